@@ -1,0 +1,114 @@
+=====================================================
+Direct-Electron Camera Readout FPGA: Interface
+=====================================================
+
+.. sectnum::
+   :depth: 3
+
+This document gives what is seen at the device ports, at the ports between the
+partitions and in the registers. Word formats and packet layouts are given in
+the specification.
+
+Partition ports
+===============
+
+Shell to variant core
+---------------------
+
+The variant core is the only partition that differs between the counting and
+the event image. The following table gives its port list, which is the same in
+both images. Every signal is in sys_clk.
+
+===========================  ======  =====  ==================================================
+Signal                       Dir     Width  Meaning
+===========================  ======  =====  ==================================================
+sys_clk                      in      1
+sys_reset                    in      1      synchronous, active high
+record_valid                 in      1      record or marker word from the stripe-to-sys FIFO
+record_data                  in      64
+record_ready                 out     1
+sram_request_valid           out     1
+sram_request_ready           in      1      low while the controller is busy or in reset
+sram_request_write           out     1
+sram_request_address         out     21
+sram_request_data            out     36
+sram_response_valid          in      1      read data, SRAM_READ_LATENCY cycles after the
+                                            read was accepted, in request order
+sram_response_data           in      36
+packet_valid                 out     1      UDP payload byte stream to the MAC
+packet_data                  out     8
+packet_last                  out     1
+packet_length                out     11     payload bytes, stable from the first byte to
+                                            the last
+packet_ready                 in      1
+frame_table_frame            out     12     frame number, low 12 bits
+frame_table_timestamp        in      48     one cycle after frame_table_frame
+frame_table_scan             in      16     one cycle after frame_table_frame
+variant_register_write       in      1      register window 0x0400 to 0x04FC
+variant_register_read        in      1
+variant_register_address     in      6      word index in the window
+variant_register_write_data  in      32
+variant_register_read_data   out     32     one cycle after variant_register_read
+variant_status               out     32     shown in the STATUS register
+===========================  ======  =====  ==================================================
+
+Shell to pipeline
+-----------------
+
+Each side's row buffers are read by the stripe sequencer in stripe_clk. The
+following table gives one side's read port.
+
+===========================  ======  =====  ==================================================
+Signal                       Dir     Width  Meaning
+===========================  ======  =====  ==================================================
+row_available                out     1      at least one complete row slot is filled
+row_kind                     out     2      0 pixel row, 1 frame sync, 2 row with an error
+row_number                   out     10     row number of the head slot
+row_read_column              in      7      column within the stripe
+row_read_pixels              out     40     pixels of the side's four stripes, one cycle
+                                            after row_read_column
+row_release                  in      1      frees the head slot
+side_trained                 out     1      synchronized to stripe_clk
+===========================  ======  =====  ==================================================
+
+Register map
+============
+
+Registers are 32 bits wide and addressed in bytes. Every register lives in
+sys_clk. A setting for another domain is kept in a sys shadow register and
+copied to that domain whenever the domain leaves reset and whenever the shadow
+changes, so no setting is lost when a domain is reset alone. The following
+table gives the map. Unlisted addresses read 0 and reply with status 1.
+
+=============  ===================  ====  ======================================================
+Address        Name                 Acc   Content
+=============  ===================  ====  ======================================================
+0x0000         ID                   RO    0x42444544
+0x0004         VERSION              RO    build version
+0x0008         VARIANT              RO    0 counting, 1 event
+0x000C         SCRATCH              RW    free for the host
+0x0010         CONTROL              RW    [0] acquire, [1] stripe domain reset, [2] left
+                                          receiver reset, [3] right receiver reset
+0x0014         STATUS               RO    [0] left trained, [1] right trained, [2] left clock
+                                          present, [3] right clock present, [31:16] variant
+0x0018         FRAME_COUNT          RO    frames started (stripe frame counter)
+0x0020         LOCAL_MAC_LOW        RW    FPGA MAC address [31:0]
+0x0024         LOCAL_MAC_HIGH       RW    FPGA MAC address [47:32]
+0x0028         LOCAL_IP             RW    FPGA IP address
+0x002C         HOST_IP              RW    data destination IP address
+0x0030         HOST_MAC_LOW         RW    data destination MAC address [31:0]
+0x0034         HOST_MAC_HIGH        RW    data destination MAC address [47:32]
+0x0038         HOST_PORT            RW    [15:0] data destination UDP port
+0x0040         THRESHOLD            RW    [11:0] hit threshold on the corrected value
+0x0044         HIT_LEVEL            RW    [11:0] common-mode exclusion level
+0x0048-0x005C  ESTIMATOR            RW    estimator settings (section Estimator)
+0x0080-0x00BC  LANE_DELAY           RW    [6:0] DELAYF setting of lanes 0 to 15
+0x00C0         LANE_INVERT          RW    [15:0] polarity inversion of lanes 0 to 15
+0x0100         OFFSET_ADDRESS       RW    [9:0] column
+0x0104         OFFSET_DATA          WO    [9:0] offset, a write starts the table write
+0x0108         OFFSET_STATUS        RO    [1:0] 0 idle, 1 busy, 2 done, 3 cancelled
+0x0110-0x011C  HOT_PIXEL            RW    reserved for the hot-pixel list
+0x0200-0x02FC  LOSS_TOTALS          RO    totals of the loss counters since reset
+0x0400-0x04FC  VARIANT_WINDOW       RW    decoded by the variant core
+0x0800-0x081C  FLASH                RW    flash controller
+=============  ===================  ====  ======================================================
