@@ -1,0 +1,61 @@
+# =============================================================================
+# Makefile : build, test and implementation entry points
+# =============================================================================
+
+SHELL   := /bin/bash
+BUILD   ?= build
+VARIANT ?= counting
+SEED    ?= 1
+JOBS    ?= 4
+
+# -- sources
+PACKAGE      := rtl/pkg/readout_pkg.sv
+RTL_SHARED   := $(filter-out $(PACKAGE),$(sort $(shell find rtl -name '*.sv' -not -path 'rtl/sim/*' -not -path 'rtl/variant/*')))
+RTL_VARIANT   = $(sort $(shell find rtl/variant/$(VARIANT) -name '*.sv'))
+RTL           = $(PACKAGE) $(RTL_SHARED) $(RTL_VARIANT)
+SIM_MODELS   := $(sort $(wildcard rtl/sim/ecp5/*.v))
+export RTL
+
+.PHONY: all test lint model-test unit-test tb synth pack full ooc model release clean
+
+all: test
+
+# -- continuous integration
+test: lint model-test unit-test tb synth pack
+	@echo "make test: all stages passed"
+
+lint:
+	@mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module camera_top \
+	  -Mdir $(BUILD)/lint $(RTL) $(SIM_MODELS)
+
+model-test:
+	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
+
+unit-test:
+	flow/run_unit_tests.sh $(BUILD)/unit
+
+tb:
+	$(MAKE) -C tests/tb run BUILD=$(abspath $(BUILD))/tb VARIANT=$(VARIANT)
+
+synth:
+	flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
+
+pack: synth
+	flow/pack.sh $(VARIANT) $(BUILD)/$(VARIANT)
+
+# -- implementation, outside continuous integration
+full: synth
+	flow/place_route.sh $(VARIANT) $(BUILD)/$(VARIANT) $(SEED)
+
+ooc:
+	flow/ooc_units.sh $(BUILD)/ooc
+
+model:
+	$(MAKE) -C murphi model BUILD=$(abspath $(BUILD))/murphi
+
+release:
+	flow/release.sh $(BUILD)/release
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ooc.sh : out-of-context timing of one unit
+# =============================================================================
+# usage: ooc.sh TOP MHZ OUTDIR SEED FILE...
+set -euo pipefail
+
+top=$1
+mhz=$2
+out=$3
+seed=$4
+shift 4
+mkdir -p "$out"
+
+# -- synthesis
+yosys -q -l "$out/synth.log" -p "
+  read_verilog -lib +/ecp5/cells_bb.v
+  read_slang --top $top $*
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  tee -q -o $out/utilization.txt stat
+"
+
+# -- place and route without pads
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+  --placer static --seed "$seed" --freq "$mhz" --timing-allow-fail \
+  --json "$out/$top.json" --report "$out/report.json" \
+  --log "$out/nextpnr.log" --quiet
+
+# -- summary, failing when the target is missed
+python3 flow/timing_report.py "$out/report.json" "$out/nextpnr.log" --require-pass --allow-fail-used | tee "$out/summary.txt"

@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# =============================================================================
+# synth.sh : synthesize one image with yosys
+# =============================================================================
+set -euo pipefail
+
+variant=$1
+out=$2
+top=${TOP:-camera_top}
+mkdir -p "$out"
+: "${RTL:?RTL must list the sources}"
+
+# -- synthesis
+yosys -q -l "$out/synth.log" -p "
+  read_verilog -lib +/ecp5/cells_bb.v
+  read_slang --top $top -DVARIANT_$(echo "$variant" | tr a-z A-Z) $RTL
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  tee -q -o $out/utilization.txt stat
+"
+
+# -- summary
+grep -E 'LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18X18D|TRELLIS_IO|Number of cells' "$out/utilization.txt" | tail -n 12
