@@ -19,6 +19,7 @@ Direct-Electron Camera Readout FPGA: Specification
 .. include:: spec/counting.rst
 .. include:: spec/event.rst
 .. include:: spec/host_link.rst
+.. include:: spec/mac.rst
 .. include:: spec/memory_interface.rst
 .. include:: spec/clocks_resets.rst
 .. include:: spec/pins.rst
