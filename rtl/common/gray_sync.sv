@@ -1,0 +1,55 @@
+// =============================================================================
+// gray_sync.sv : counter crossing through Gray code
+// =============================================================================
+
+module gray_sync #(
+  parameter int WIDTH = 8
+) (
+  input  logic             source_clk,
+  input  logic             source_reset,
+  input  logic [WIDTH-1:0] source_count,
+
+  input  logic             destination_clk,
+  input  logic             destination_reset,
+  output logic [WIDTH-1:0] destination_count,
+  output logic             destination_hold
+);
+
+  // source register
+  logic [WIDTH-1:0] source_gray;
+
+  always_ff @(posedge source_clk or posedge source_reset)
+    if (source_reset) source_gray <= '0;
+    else              source_gray <= source_count ^ (source_count >> 1);
+
+  // A source reset moves every bit at once, so the destination is held from
+  // the assertion until the source count has restarted from zero.
+  reset_sync hold_sync (
+    .clk       (destination_clk),
+    .reset_in  (source_reset | destination_reset),
+    .reset_out (destination_hold)
+  );
+
+  // destination
+  logic [WIDTH-1:0] gray_meta;
+  logic [WIDTH-1:0] gray_stable;
+  logic [WIDTH-1:0] binary;
+
+  always_ff @(posedge destination_clk or posedge destination_hold)
+    if (destination_hold) begin
+      gray_meta   <= '0;
+      gray_stable <= '0;
+    end else begin
+      gray_meta   <= source_gray;
+      gray_stable <= gray_meta;
+    end
+
+  for (genvar i = 0; i < WIDTH; i++) begin : decode
+    assign binary[i] = ^gray_stable[WIDTH-1:i];
+  end
+
+  always_ff @(posedge destination_clk or posedge destination_hold)
+    if (destination_hold) destination_count <= '0;
+    else                  destination_count <= binary;
+
+endmodule
