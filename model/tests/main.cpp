@@ -29,6 +29,7 @@ void skip(const std::string& reason) { skip_reason = reason; }
 }  // namespace test
 
 int main(int argc, char** argv) {
+    std::setvbuf(stdout, nullptr, _IOLBF, 0);
     std::string filter = argc > 1 ? argv[1] : "";
     int passed = 0, failed = 0, skipped = 0;
 

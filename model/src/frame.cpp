@@ -1,0 +1,15 @@
+// =============================================================================
+// frame.cpp : raw sensor frame helpers
+// =============================================================================
+#include "frame.hpp"
+
+namespace readout {
+
+SensorRow blank_row(uint16_t number, uint16_t value) {
+    SensorRow row;
+    row.number = number;
+    row.pixels.assign(SENSOR_COLUMNS, value);
+    return row;
+}
+
+}  // namespace readout
