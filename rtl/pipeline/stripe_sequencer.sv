@@ -2,7 +2,11 @@
 // stripe_sequencer.sv : frame pairing and stripe bus
 // =============================================================================
 
-module stripe_sequencer (
+module stripe_sequencer
+  import readout_pkg::ROW_SPACING_CYCLES, readout_pkg::STRIPE_COLUMNS,
+         readout_pkg::FLAG_DROPPED, readout_pkg::FLAG_PARTIAL,
+         readout_pkg::FLAG_LEFT_MISSING, readout_pkg::FLAG_RIGHT_MISSING;
+(
   input  logic        stripe_clk,
   input  logic        stripe_reset,
 
@@ -40,27 +44,255 @@ module stripe_sequencer (
   output logic [31:0] frame_count
 );
 
-  assign left_row_read_column  = '0;
-  assign left_row_release      = 1'b0;
-  assign right_row_read_column = '0;
-  assign right_row_release     = 1'b0;
-  assign frame_start           = 1'b0;
-  assign frame_number          = '0;
-  assign row_start             = 1'b0;
-  assign row_number            = '0;
-  assign pixel_valid           = 1'b0;
-  assign pixel_column          = '0;
-  assign pixel_value           = '0;
-  assign frame_end             = 1'b0;
-  assign frame_flags           = '0;
-  assign first_lost_row        = '0;
-  assign frame_count           = '0;
+  // One row time is 175.5 stripe cycles, so the pairing window and the stall
+  // limit are both one row time rounded up.
+  localparam int WINDOW = 176;
 
-  logic unused;
-  assign unused = ^{stripe_clk, stripe_reset,
-                    left_row_available, left_row_kind, left_row_number,
-                    left_row_read_pixels, left_side_trained,
-                    right_row_available, right_row_kind, right_row_number,
-                    right_row_read_pixels, right_side_trained};
+  localparam logic [1:0] KIND_PIXEL = 2'd0;
+  localparam logic [1:0] KIND_FRAME = 2'd1;
+
+  // heads
+  logic left_pixel;
+  logic left_frame;
+  logic left_bad;
+  logic right_pixel;
+  logic right_frame;
+  logic right_bad;
+
+  assign left_pixel  = left_row_available  && left_row_kind  == KIND_PIXEL;
+  assign left_frame  = left_row_available  && left_row_kind  == KIND_FRAME;
+  assign left_bad    = left_row_available  && !left_pixel  && !left_frame;
+  assign right_pixel = right_row_available && right_row_kind == KIND_PIXEL;
+  assign right_frame = right_row_available && right_row_kind == KIND_FRAME;
+  assign right_bad   = right_row_available && !right_pixel && !right_frame;
+
+  // paired frame syncs
+  logic left_ready;
+  logic right_ready;
+
+  assign left_ready  = left_frame  && left_side_trained;
+  assign right_ready = right_frame && right_side_trained;
+
+  // fault classification
+  // A side that cannot deliver the next row of the frame is the missing one.
+  // Where both deliver rows that disagree, the side that has skipped ahead (a
+  // frame sync, or the higher row number) has lost the rows in between.
+  logic       in_frame;
+  logic       any_row;
+  logic [9:0] last_row;
+  logic [1:0] missing;
+  logic [9:0] lost_row;
+  logic       rows_match;
+
+  assign rows_match = left_pixel && right_pixel && left_row_number == right_row_number;
+
+  always_comb begin
+    missing = 2'b00;
+    if (!left_side_trained || !right_side_trained)
+      missing = {!right_side_trained, !left_side_trained};
+    else if (left_row_available != right_row_available)
+      missing = {!right_row_available, !left_row_available};
+    else if (left_bad || right_bad)
+      missing = {right_bad, left_bad};
+    else if (left_frame || right_frame)
+      missing = {right_frame, left_frame};
+    else if (left_row_number > right_row_number)
+      missing = 2'b01;
+    else
+      missing = 2'b10;
+  end
+
+  always_comb begin
+    if (left_pixel && right_pixel)
+      lost_row = (left_row_number < right_row_number) ? left_row_number : right_row_number;
+    else if (left_pixel)
+      lost_row = left_row_number;
+    else if (right_pixel)
+      lost_row = right_row_number;
+    else if (any_row)
+      lost_row = last_row + 10'd1;
+    else
+      lost_row = 10'd0;
+  end
+
+  // control
+  typedef enum logic [2:0] {DECIDE, SETTLE, OPEN, DROP_OPEN, DROP_CLOSE, BURST, DRAIN} state_t;
+
+  state_t      state;
+  logic [8:0]  wait_count;
+  logic [7:0]  since_row;
+  logic [6:0]  column;
+  logic        address_live;
+  logic        data_live;
+  logic [6:0]  data_column;
+  logic [1:0]  drop_missing;
+  logic        waiting;
+  logic        window_over;
+  logic        spacing_met;
+  logic        sides_down;
+
+  assign sides_down  = !left_side_trained || !right_side_trained;
+  assign window_over = wait_count >= 9'(WINDOW);
+  assign spacing_met = since_row >= 8'(ROW_SPACING_CYCLES - 1);
+  assign waiting     = in_frame ? (left_row_available != right_row_available)
+                                : (left_ready != right_ready);
+
+  always_ff @(posedge stripe_clk)
+    if (stripe_reset) begin
+      state             <= DECIDE;
+      in_frame          <= 1'b0;
+      any_row           <= 1'b0;
+      last_row          <= '0;
+      wait_count        <= '0;
+      since_row         <= '1;
+      column            <= '0;
+      address_live      <= 1'b0;
+      data_live         <= 1'b0;
+      data_column       <= '0;
+      drop_missing      <= 2'b00;
+      frame_count       <= '0;
+      frame_start       <= 1'b0;
+      frame_number      <= '0;
+      row_start         <= 1'b0;
+      row_number        <= '0;
+      pixel_valid       <= 1'b0;
+      pixel_column      <= '0;
+      pixel_value       <= '0;
+      frame_end         <= 1'b0;
+      frame_flags       <= '0;
+      first_lost_row    <= '0;
+      left_row_release  <= 1'b0;
+      right_row_release <= 1'b0;
+      left_row_read_column  <= '0;
+      right_row_read_column <= '0;
+    end else begin
+      frame_start       <= 1'b0;
+      row_start         <= 1'b0;
+      frame_end         <= 1'b0;
+      left_row_release  <= 1'b0;
+      right_row_release <= 1'b0;
+
+      if (since_row != 8'hFF) since_row <= since_row + 8'd1;
+
+      if (state == DECIDE || state == SETTLE) begin
+        if (!waiting)                    wait_count <= '0;
+        else if (wait_count != 9'h1FF)   wait_count <= wait_count + 9'd1;
+      end
+
+      // pixel pipeline
+      data_live    <= address_live;
+      data_column  <= left_row_read_column;
+      pixel_valid  <= data_live;
+      pixel_column <= data_column;
+      if (data_live) pixel_value <= {right_row_read_pixels, left_row_read_pixels};
+
+      case (state)
+        DECIDE:
+          if (in_frame) begin
+            if (sides_down || (left_row_available && right_row_available && !rows_match &&
+                               !(left_frame && right_frame)) ||
+                (waiting && window_over && !left_frame && !right_frame)) begin
+              frame_end      <= 1'b1;
+              frame_flags    <= '0;
+              frame_flags[FLAG_PARTIAL]       <= 1'b1;
+              frame_flags[FLAG_LEFT_MISSING]  <= missing[0];
+              frame_flags[FLAG_RIGHT_MISSING] <= missing[1];
+              first_lost_row <= lost_row;
+              in_frame       <= 1'b0;
+              wait_count     <= '0;
+              state          <= SETTLE;
+            end else if (left_frame && right_frame) begin
+              frame_end         <= 1'b1;
+              frame_flags       <= '0;
+              first_lost_row    <= '0;
+              left_row_release  <= 1'b1;
+              right_row_release <= 1'b1;
+              state             <= OPEN;
+            end else if (waiting && window_over) begin
+              // The running side has its next frame sync and the other side
+              // has stopped after the last row, so this frame is whole.
+              frame_end      <= 1'b1;
+              frame_flags    <= '0;
+              first_lost_row <= '0;
+              in_frame       <= 1'b0;
+              state          <= SETTLE;
+            end else if (rows_match && spacing_met) begin
+              row_start    <= 1'b1;
+              row_number   <= left_row_number;
+              last_row     <= left_row_number;
+              any_row      <= 1'b1;
+              since_row    <= '0;
+              column       <= '0;
+              state        <= BURST;
+            end
+          end else begin
+            if (left_ready && right_ready) begin
+              left_row_release  <= 1'b1;
+              right_row_release <= 1'b1;
+              state             <= OPEN;
+            end else if ((left_row_available && !left_ready) ||
+                         (right_row_available && !right_ready)) begin
+              left_row_release  <= left_row_available && !left_ready;
+              right_row_release <= right_row_available && !right_ready;
+              state             <= SETTLE;
+            end else if (waiting && window_over) begin
+              left_row_release  <= left_ready;
+              right_row_release <= right_ready;
+              drop_missing      <= {!right_ready, !left_ready};
+              wait_count        <= '0;
+              state             <= DROP_OPEN;
+            end
+          end
+
+        SETTLE:
+          state <= DECIDE;
+
+        OPEN: begin
+          frame_start  <= 1'b1;
+          frame_number <= frame_count;
+          frame_count  <= frame_count + 32'd1;
+          in_frame     <= 1'b1;
+          any_row      <= 1'b0;
+          wait_count   <= '0;
+          state        <= SETTLE;
+        end
+
+        DROP_OPEN: begin
+          frame_start  <= 1'b1;
+          frame_number <= frame_count;
+          frame_count  <= frame_count + 32'd1;
+          state        <= DROP_CLOSE;
+        end
+
+        DROP_CLOSE: begin
+          frame_end      <= 1'b1;
+          frame_flags    <= '0;
+          frame_flags[FLAG_DROPPED]       <= 1'b1;
+          frame_flags[FLAG_LEFT_MISSING]  <= drop_missing[0];
+          frame_flags[FLAG_RIGHT_MISSING] <= drop_missing[1];
+          first_lost_row <= '0;
+          state          <= SETTLE;
+        end
+
+        BURST: begin
+          left_row_read_column  <= column;
+          right_row_read_column <= column;
+          address_live          <= 1'b1;
+          column                <= column + 7'd1;
+          if (column == 7'(STRIPE_COLUMNS - 1)) state <= DRAIN;
+        end
+
+        DRAIN: begin
+          address_live <= 1'b0;
+          if (!address_live && !data_live) begin
+            left_row_release  <= 1'b1;
+            right_row_release <= 1'b1;
+            state             <= SETTLE;
+          end
+        end
+
+        default: state <= DECIDE;
+      endcase
+    end
 
 endmodule
