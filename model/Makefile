@@ -21,9 +21,10 @@ LIBRARY := $(BUILD)/libreadout_model.a
 TOOLS   := $(TOOL_SOURCES:tools/%.cpp=$(BUILD)/%)
 TESTS   := $(BUILD)/model_tests
 
-# The estimator joins the library when its source exists. Code that needs
-# estimate_blob is compiled only then, so no stand-in estimator is ever linked.
-ifneq ($(wildcard src/estimator.cpp),)
+# Every source joins the library. Code that calls estimate_blob is compiled
+# only once estimator.cpp defines it, so no stand-in estimator is ever linked.
+ESTIMATOR_DEFINED := $(shell grep -s -l -E '^(readout::)?BlobEstimate\s+(readout::)?estimate_blob\b' src/estimator.cpp)
+ifneq ($(ESTIMATOR_DEFINED),)
 CPPFLAGS += -DREADOUT_WITH_ESTIMATOR=1
 endif
 

@@ -1,0 +1,231 @@
+// =============================================================================
+// pipeline.cpp : correction, labeling, moments, records and markers
+// =============================================================================
+#include "pipeline.hpp"
+
+#include <algorithm>
+#include <numeric>
+#include <stdexcept>
+
+namespace readout {
+
+// =============================================================================
+// Correction
+// =============================================================================
+
+int hit_level_value(uint16_t hit_level) {
+    int value = hit_level & 0xFFF;
+    return value >= 0x800 ? value - 0x1000 : value;
+}
+
+uint32_t common_mode_reciprocal(int n) {
+    if (n < 1 || n > STRIPE_COLUMNS) throw std::out_of_range("common-mode count");
+    return uint32_t((65536 + n / 2) / n);
+}
+
+StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_level) {
+    StripeCommonMode mode;
+    int level = hit_level_value(hit_level);
+    for (int i = 0; i < STRIPE_COLUMNS; ++i)
+        if (offset_corrected[i] < level) {
+            ++mode.count;
+            mode.sum += offset_corrected[i];
+        }
+
+    // floor shift of a signed product, as the RTL's arithmetic shift
+    if (mode.count > 0) {
+        int64_t product = mode.sum * int64_t(common_mode_reciprocal(mode.count)) + 32768;
+        mode.value = int(product >= 0 ? product >> 16 : -((-product + 65535) >> 16));
+    }
+    return mode;
+}
+
+CorrectedRow correct_row(const SensorRow& row, const CorrectionSettings& settings) {
+    if (row.pixels.size() != size_t(SENSOR_COLUMNS)) throw std::invalid_argument("row width");
+    CorrectedRow out;
+    out.number = row.number;
+
+    std::array<int, SENSOR_COLUMNS> offset_corrected;
+    for (int c = 0; c < SENSOR_COLUMNS; ++c)
+        offset_corrected[c] = int(row.pixels[c] & 0x3FF) - int(settings.offsets[c] & 0x3FF);
+
+    int threshold = std::max(int(settings.threshold & 0xFFF), 1);
+    for (int s = 0; s < STRIPES; ++s) {
+        const int* d = offset_corrected.data() + s * STRIPE_COLUMNS;
+        out.common_mode[s] = stripe_common_mode(d, settings.hit_level);
+
+        for (int i = 0; i < STRIPE_COLUMNS; ++i) {
+            int column = s * STRIPE_COLUMNS + i;
+            int corrected = d[i] - out.common_mode[s].value;
+            out.value[column] = corrected;
+            out.intensity[column] = corrected >= threshold ? uint16_t(std::min(corrected, 1023)) : 0;
+        }
+    }
+    return out;
+}
+
+std::vector<CorrectedRow> correct_frame(const SensorFrame& frame, const CorrectionSettings& settings) {
+    std::vector<CorrectedRow> rows;
+    rows.reserve(frame.rows.size());
+    for (const auto& row : frame.rows) rows.push_back(correct_row(row, settings));
+    return rows;
+}
+
+// =============================================================================
+// Labeling and moments
+// =============================================================================
+
+namespace {
+
+uint32_t find_root(std::vector<uint32_t>& parent, uint32_t node) {
+    while (parent[node] != node) {
+        parent[node] = parent[parent[node]];
+        node = parent[node];
+    }
+    return node;
+}
+
+void join(std::vector<uint32_t>& parent, uint32_t a, uint32_t b) {
+    a = find_root(parent, a);
+    b = find_root(parent, b);
+    if (a != b) parent[std::max(a, b)] = std::min(a, b);
+}
+
+}  // namespace
+
+std::vector<Blob> label_frame(const std::vector<CorrectedRow>& rows) {
+    const uint32_t width = SENSOR_COLUMNS;
+    const uint32_t none = ~uint32_t(0);
+    std::vector<uint32_t> parent(rows.size() * width, none);
+
+    // union of each pixel with its left and upper three neighbours
+    for (size_t r = 0; r < rows.size(); ++r)
+        for (uint32_t c = 0; c < width; ++c) {
+            if (rows[r].intensity[c] == 0) continue;
+            uint32_t index = uint32_t(r * width + c);
+            parent[index] = index;
+            if (c > 0 && rows[r].intensity[c - 1]) join(parent, index, index - 1);
+            if (r == 0) continue;
+            for (int dc = -1; dc <= 1; ++dc) {
+                int neighbour = int(c) + dc;
+                if (neighbour < 0 || neighbour >= int(width)) continue;
+                if (rows[r - 1].intensity[neighbour]) join(parent, index, uint32_t((r - 1) * width + neighbour));
+            }
+        }
+
+    // blobs in order of their first pixel
+    std::vector<Blob> blobs;
+    std::vector<uint32_t> blob_of_root(parent.size(), none);
+    for (size_t r = 0; r < rows.size(); ++r)
+        for (uint32_t c = 0; c < width; ++c) {
+            uint32_t index = uint32_t(r * width + c);
+            if (parent[index] == none) continue;
+            uint32_t root = find_root(parent, index);
+            if (blob_of_root[root] == none) {
+                blob_of_root[root] = uint32_t(blobs.size());
+                blobs.emplace_back();
+            }
+            blobs[blob_of_root[root]].pixels.push_back(
+                {uint16_t(c), rows[r].number, rows[r].intensity[c]});
+        }
+
+    for (auto& blob : blobs) blob.moments = accumulate_moments(blob.pixels);
+    return blobs;
+}
+
+Moments accumulate_moments(const std::vector<BlobPixel>& pixels) {
+    Moments m;
+    for (const auto& pixel : pixels) {
+        if (m.n == uint32_t(BLOB_PIXEL_LIMIT)) {
+            m.oversized = true;
+            break;
+        }
+        uint64_t x = pixel.x, y = pixel.y, i = pixel.intensity;
+        if (m.n == 0) {
+            m.x_min = m.x_max = pixel.x;
+            m.y_min = m.y_max = pixel.y;
+        }
+        m.x_min = std::min(m.x_min, pixel.x);
+        m.x_max = std::max(m.x_max, pixel.x);
+        m.y_min = std::min(m.y_min, pixel.y);
+        m.y_max = std::max(m.y_max, pixel.y);
+        ++m.n;
+        m.s_i += i;
+        m.s_ix += i * x;
+        m.s_iy += i * y;
+        m.s_ixx += i * x * x;
+        m.s_iyy += i * y * y;
+        m.s_ixy += i * x * y;
+    }
+    return m;
+}
+
+// =============================================================================
+// Records and markers
+// =============================================================================
+
+bool estimator_linked() {
+#ifdef READOUT_WITH_ESTIMATOR
+    return true;
+#else
+    return false;
+#endif
+}
+
+PipelineSettings default_pipeline_settings() {
+    PipelineSettings settings;
+#ifdef READOUT_WITH_ESTIMATOR
+    settings.estimator = default_estimator_settings();
+#endif
+    return settings;
+}
+
+FrameMarker frame_marker(const SensorFrame& frame, const std::vector<ElectronRecord>& records,
+                         uint64_t oversized_blobs) {
+    FrameMarker marker;
+    marker.frame_number = frame.number;
+    marker.dropped = frame.status.dropped;
+    marker.partial = frame.status.partial;
+    marker.left_missing = frame.status.left_missing;
+    marker.right_missing = frame.status.right_missing;
+    marker.first_lost_row = frame.status.partial ? frame.status.first_lost_row : 0;
+    marker.oversized_blobs = oversized_blobs;
+    for (const auto& record : records) {
+        marker.electrons += record.multiplicity;
+        if (record.multiplicity > 1) ++marker.multiple_blobs;
+    }
+    return marker;
+}
+
+FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& settings) {
+    FrameResult result;
+    uint64_t oversized = 0;
+
+    if (!frame.status.dropped) {
+        result.blobs = label_frame(correct_frame(frame, settings.correction));
+        for (const auto& blob : result.blobs) {
+            if (blob.moments.oversized) {
+                ++oversized;
+                continue;
+            }
+#ifdef READOUT_WITH_ESTIMATOR
+            BlobEstimate estimate = estimate_blob(blob.moments, blob.pixels, settings.estimator);
+            ElectronRecord record;
+            record.x_q2 = estimate.x_q2;
+            record.y_q2 = estimate.y_q2;
+            record.intensity = estimate.intensity;
+            record.frame = uint16_t(frame.number & 0xFFF);
+            record.multiplicity = estimate.multiplicity;
+            result.records.push_back(record);
+#else
+            throw std::runtime_error("the model was built without the estimator (model/src/estimator.cpp)");
+#endif
+        }
+    }
+
+    sort_records(result.records);
+    result.marker = frame_marker(frame, result.records, oversized);
+    return result;
+}
+
+}  // namespace readout
