@@ -1,0 +1,92 @@
+Correction
+==========
+
+Each stripe channel removes the column offsets and the row common mode from its
+128 columns and thresholds the result. The common mode is the mean of the
+row's offset-corrected pixels that are not hits, so a row can only be corrected
+once all of it has arrived. The row is kept in a one-row delay while its common
+mode is formed, and is corrected as it is read out into the labeler's pass.
+
+Arithmetic
+----------
+
+For every row and every column c of the stripe, with raw the 10-bit pixel and
+offset[c] the 10-bit unsigned offset of the column, the following is computed.
+Division is integer division rounded down, and >>> is an arithmetic shift.
+
+=================  ===========================================================
+Quantity           Definition
+=================  ===========================================================
+d                  raw − offset[c], signed, −1023 to 1023
+H                  the columns with d < hit_level (HIT_LEVEL, signed 12 bits)
+n                  number of columns in H, 0 to 128
+S                  sum of d over H
+R[n]               (65536 + n / 2) / n, for n = 1 to 128
+cm                 0 if n = 0, otherwise (S · R[n] + 32768) >>> 16
+c                  d − cm
+foreground         c ≥ max(threshold, 1), threshold (THRESHOLD) unsigned 12 bits
+intensity          min(c, 1023) for a foreground pixel
+=================  ===========================================================
+
+R[n] is formed by a 17-step restoring division once per row, which gives the
+table value exactly, and S · R[n] by one 18 x 18 multiplier. cm lies between
+−1023 and 1023, so c fits 12 bits.
+
+Timing
+------
+
+A row's pixels arrive in a burst of 128 cycles. Each is offset-corrected on
+arrival, added to n and S when it is not a hit, and written into the delay. The
+common mode is ready 22 cycles after the burst. The labeler then starts the row's
+pass, in which the delay is read, c is formed and the foreground decision goes to
+the labeler at one column per cycle. A row is therefore corrected and labeled
+while the next row arrives, and the last row of a frame needs no flush. The
+delay holds two rows, so a pass may start up to one row time late without loss.
+
+Memory
+------
+
+The offsets and the delay share one EBR, organized as 512 words of 36 bits with
+one read and one write port. The following table gives its map.
+
+=============  ======  =========================================================
+Words          Count   Content
+=============  ======  =========================================================
+0 to 63        64      offsets, column 2k in bits 9:0 and 2k+1 in bits 27:18
+64 to 127      64      delay, row bank 0, d of columns 2k and 2k+1 in bits 10:0
+                       and 32:22
+128 to 191     64      delay, row bank 1
+192 to 511     320     free
+=============  ======  =========================================================
+
+Offsets are stored two to a word, so an arriving row reads an offset word every
+other cycle and the pass reads a delay word every other cycle. The write port
+writes a delay word every other cycle of a burst, and an offset write takes any
+other write cycle. Each offset has its own two byte lanes, so no offset write
+needs a read. An offset write is accepted on any cycle and applied within two
+cycles. Stripe s takes the writes to columns 128s to 128s+127.
+
+More than half of the EBR is free for a later hot-pixel list of up to 256
+pixels. The list would take 128 of the free words, two entries of 17 bits (row
+and column) per word, in raster order. The read port is idle between passes, so
+the entries of the next row would be read there, two per cycle, into a 128 x 1
+column mask in distributed memory that the arriving row reads and clears. A row
+could then hold up to 94 listed pixels.
+
+Settings
+--------
+
+The following table gives the inputs of the correction, all static copies in
+stripe_clk.
+
+==================  ======  ====================================================
+Input               Bits    Meaning
+==================  ======  ====================================================
+threshold           12      THRESHOLD, unsigned
+hit_level           12      HIT_LEVEL, two's complement
+offset_write        1       one-cycle pulse, writes offset_value to offset_column
+offset_column       10      global column, 0 to 1023
+offset_value        10      unsigned offset
+==================  ======  ====================================================
+
+Offsets are not cleared by a reset. After configuration they are 0.

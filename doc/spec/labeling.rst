@@ -1,0 +1,282 @@
+Labeling
+========
+
+Each stripe channel labels its corrected rows with 8-connectivity in one raster
+pass per row at one pixel per cycle. The method is the single-scan labeling with
+an equivalence table of "Metodyka zrównoleglania algorytmów przetwarzania i
+analizy obrazów w systemach przepływowych" (M. Jabłoński, AGH, 2009), section
+6.3.3. Label merges and blob completions take a content-dependent number of
+cycles, so they are not done in the pass. They are queued and executed in the
+cycles between passes, which is the slack that a stream leaves for irregular
+work in section 6.5 of the same work. A blob is complete when a row shows no
+continuation of it. Its moment record then goes to the estimator, or to the
+merge unit when the blob touches a stripe edge, followed by its pixels from the
+pixel ring.
+
+Row pass
+--------
+
+A row is labeled in a pass of 128 cycles, one column per cycle, which starts
+when the row's common mode is known (section `Correction`_). Row starts are at
+least 175 cycles apart, so the labeler is free for at least 47 cycles after
+every pass.
+
+The pass works on runs, the horizontal sequences of foreground pixels. The
+previous row is kept as a list of its runs (first column, last column, label),
+at most 64. A run of the current row touches a run of the previous row when
+their column ranges overlap after the previous run is widened by one column on
+each side. This is exactly 8-connectivity. Each run gets its label by the
+following rules.
+
+1. Before the pass, the label of every previous run is replaced by its root in
+   the equivalence table. The table does not change during a pass.
+2. The previous runs that a run touches are taken from left to right. The first
+   gives the run its label. Every later one whose root differs from the run's
+   label queues a merge of that root (the victim) into the run's label (the
+   survivor).
+3. A run that touches no previous run takes a new label. If no label is free,
+   the run is left out of the row's run list and counted as a label overflow.
+
+Two rows are adjacent when the previous pass was for the row above in the same
+frame. When they are not, no run touches a previous run, but the previous runs
+are still checked for completion. After the last row of a frame an empty pass
+(no foreground) is made, so that every run of the last row is checked.
+
+A previous run is a completion candidate when the pass has gone past its last
+column plus one and no run with the same root has touched it. A run that was
+touched only by runs of other labels is therefore a candidate as well, which is
+discarded when its merge has been executed. The candidate carries the previous
+row's number as its row tag. Candidates are held until the end of the pass.
+
+Labels
+------
+
+A stripe has 512 labels of 9 bits. The following table gives the state kept for
+each label.
+
+=================  ======  ==========================================================
+Field              Bits    Content
+=================  ======  ==========================================================
+parent             9       root of the label's blob, the label itself for a root
+alive              1       set for a root of an open blob
+generation         4       incremented each time the label is taken
+edge               1       the root has been named to the merge unit
+next               9       member list of a root, and the free list
+member tail        9       last label in a root's member list
+record             288     moment record and the pixel ring pointers of a root
+=================  ======  ==========================================================
+
+A new label is taken from the never-used labels first and then from the free
+list, in the order in which labels were freed. Every label of a blob goes back
+to the free list when the blob is closed and its record has been read for the
+walk. The fragment id of a label is {generation, label}.
+
+Moments
+-------
+
+While a run passes, its own sums are accumulated in registers: n, sum of I, sum
+of I·c and sum of I·c², with c the column in the stripe. At the end of the run
+they are converted to global coordinates (x = 128·STRIPE + c, y = row) and added
+to the record of the run's label by one read-modify-write. Runs are separated by
+at least one background pixel, so the record memory sees at most one
+read-modify-write every two cycles. The first run of a label writes its record
+without reading it.
+
+A run or merge that would take N above 1024 leaves the sums unchanged and sets
+oversized, which no later addition clears. Because an oversized blob is never
+measured, only its flag is specified, and the flag is set exactly when the blob
+has more than 1024 pixels. A blob taller than 512 rows is also flagged oversized
+when it is closed, because the pixel ring keeps y modulo 512.
+
+Work queue
+----------
+
+The work queue holds four kinds of entry, executed strictly in queue order. The
+following table gives them.
+
+=============  ===========================  ================================================
+Entry          Fields                       Queued
+=============  ===========================  ================================================
+MERGE          victim, survivor             during the pass, when found
+EDGE           row, left and right label    at the end of the pass, for every row
+COMPLETION     label, row tag               after the row's EDGE, for every candidate
+FRAME_END      frame                        after the completions of the empty pass
+=============  ===========================  ================================================
+
+The queue holds QUEUE_DEPTH MERGE and COMPLETION entries (a parameter, 64 until
+the dose study fixes it). EDGE and FRAME_END entries are always taken. A MERGE or
+COMPLETION that finds the queue full is dropped and counted as a work queue
+overflow. A dropped merge leaves two blobs where there is one, and both are
+completed because of the candidate rule. A dropped completion leaves its blob
+open. When such a frame's FRAME_END entry is executed, every root of that frame
+that is still alive is closed without being measured and its labels are freed.
+This sweep takes 1,024 executor cycles.
+
+Executor
+--------
+
+The executor runs only between passes. It starts 6 cycles after the last column
+of a pass, when the last read-modify-write has been written, and stops 4 cycles
+before the first column of the next pass, which the pass needs to resolve its
+first previous runs. At the minimum row spacing this leaves 37 cycles per row.
+An entry in progress is finished before the pass starts. The only exception is
+the member walk of a merge, which pauses between members. A walk request from
+the list walk (freeing a blob's labels) is served before the next queue entry.
+
+The following table gives the executor cycles of each entry. The dose study
+uses these figures.
+
+========================================  ===============  ======================================
+Entry                                     Cycles           Notes
+========================================  ===============  ======================================
+EDGE, no foreground at column 0 or 127    1
+EDGE, foreground at column 0 or 127       3                the roots are marked as named
+MERGE, both labels in one blob            2
+MERGE of two blobs                        6 + 2(k − 1)     k labels in the victim's blob
+COMPLETION                                3                discarded or closed
+FRAME_END                                 1                plus the sweep after a dropped
+                                                           completion
+label release                             2                one per measured or lost blob
+========================================  ===============  ======================================
+
+A COMPLETION that closes a blob waits while the list walk's queue (16 blobs) is
+full. A COMPLETION of a fragment also waits while the previous COMPLETE message
+is still being sent.
+
+Completion rule
+---------------
+
+A COMPLETION (L, t) closes the root r of L only if r is alive and the blob's
+last row y_max equals t, that is, the blob has no pixel below the row in which
+the candidate was found. Otherwise it is discarded. Because entries are
+executed in order, every merge found in rows up to t is executed before a
+COMPLETION with tag t, so y_max then covers the whole merged blob.
+
+The following case shows why the tag is needed. In row r−1, label A covers
+columns 10 and 11 and label B covers columns 13 to 20. In row r, a run in
+columns 11 to 13 takes A and queues MERGE(B, A), and a run in columns 18 to 20
+takes B. The merge is still queued when row r+1 is labeled with only column 19
+foreground, which takes B. The run of A in row r is not continued, so
+COMPLETION(A, r) is queued behind the merge. When it is executed, A is the root
+of the merged blob and y_max is r+1, so it is discarded. Row r+2 is empty and
+queues COMPLETION(B, r+1), which finds the root A with y_max = r+1 and closes
+it. In the mirror case (B in columns 10 and 11, A in 13 to 20) the merge is
+MERGE(A, B) and the same rule closes B once.
+
+Candidates are queued after the row's merges because a merge found later in the
+same row can still join a candidate to a continued blob. If in row r−1 a blob
+has runs with labels A (columns 10 and 11) and C (columns 20 and 21) and a
+separate label D covers column 18, a row-r run in columns 18 to 21 takes D and
+queues MERGE(C, D) after the candidate of A has been found at column 12.
+
+Closing a blob
+--------------
+
+A blob that is closed has its root's alive bit cleared. The following table
+gives what is done with it.
+
+=====================================  =================================================
+Blob                                   Action
+=====================================  =================================================
+oversized, not a fragment              counted as oversized, labels freed, no record
+oldest pixel already overwritten,      counted as a pixel ring overflow, labels freed,
+not a fragment                         no record
+fragment (edge bit set)                COMPLETE and four MOMENT messages, then its
+                                       pixels and END on the pixel port
+other                                  moments and pixels to the estimator
+=====================================  =================================================
+
+A fragment that is oversized or whose oldest pixel is already overwritten sends
+END with no PIXEL message, and the merge unit counts it. Its pixel ring overflow
+is counted here.
+
+Fragment messages
+-----------------
+
+The fragment port carries the messages of the section `Seam ports`_, all sent by
+the executor in queue order, so FRAME_END follows every message of its frame.
+EDGE is sent when its entry is executed, with each label replaced by its current
+root, and sets the edge bit of those roots. MERGE is sent when the victim's edge
+bit is set, and the survivor's edge bit is then set. A blob whose edge bit is set
+is a fragment. The row field of COMPLETE is the last row whose pass had ended
+when the completion was executed.
+
+Pixel ring
+----------
+
+Every foreground pixel of a labeled run is written into a ring of 1024 entries.
+The following table gives an entry.
+
+=======  ===========================================================
+Bits     Field
+=======  ===========================================================
+35:26    link to the previous pixel of the same label
+25:19    x, column in the stripe
+18:10    y modulo 512
+9:0      I
+=======  ===========================================================
+
+Each root keeps the positions of its newest and oldest linked pixel and the
+16-bit write count of its oldest pixel. The first pixel of a label links to
+itself. The first pixel of every later run is linked to the label's newest pixel
+once the run's label is known. A merge links the survivor's oldest pixel to the
+victim's newest, so a blob's pixels form one list.
+
+A blob's oldest pixel is overwritten when 1024 or more pixels have been written
+since it. This is checked when the blob is closed and before every read of its
+walk.
+
+List walk
+---------
+
+Closed blobs are walked in the order in which they were closed, one at a time.
+The walk reads the blob's record (moments, newest pixel) and frees the blob's
+labels, then follows the list at two cycles per pixel. The row of a pixel is
+y_max − ((y_max − y) mod 512). A measured blob is started at the estimator with
+its moment record and frame number, and its pixels follow with the last one
+marked. A fragment's pixels go to the pixel port as PIXEL messages, followed by
+END. A walk whose oldest pixel is overwritten during the walk ends at the last
+pixel read and is counted as a pixel ring overflow.
+
+Frame end
+---------
+
+After the last row of a frame the empty pass is made and FRAME_END is queued
+behind its completions. When the executor reaches it, every blob of the frame
+has been closed. It sends FRAME_END on the fragment port and passes a frame end
+to the list walk. The list walk, once the frame's last blob is walked and every
+record of the frame has left the estimator, sends the frame-end token on the
+record port. The estimator gives exactly one record per started blob.
+
+The following table gives the loss counts of the token.
+
+=====================  =================================================
+Count                  Incremented when
+=====================  =================================================
+label overflow         a new run finds no free label
+pixel ring overflow    a blob's oldest pixel is overwritten before or
+                       during its walk
+work queue overflow    a MERGE or COMPLETION finds the queue full
+oversized              a measured blob is oversized or taller than 512
+                       rows (fragments are counted by the merge unit)
+=====================  =================================================
+
+Resources
+---------
+
+The following table gives the memories of the labeler and the list walk.
+
+=======================  ==========  ===================================================
+Memory                   EBR         Organization
+=======================  ==========  ===================================================
+record memory            8           512 x 288, seven words of moments and the ring
+                                     pointers, one read and one write port
+label table              1           512 x 18: parent, alive, generation, edge
+member table             1           512 x 18: next, member tail
+work queue               1           512 x 36
+pixel ring               2           1024 x 36
+run lists, candidates    0           distributed memory, two banks of 64 each
+=======================  ==========  ===================================================
+
+The labeler uses five multipliers: two for I·c and I·c² at every pixel and three
+shared over two cycles by y·ΣI, y·ΣI·c and y²·ΣI at every run end.
