@@ -1,0 +1,185 @@
+// =============================================================================
+// loss_totals.sv : loss totals from outgoing frame markers
+// =============================================================================
+
+module loss_totals (
+  input  logic        clk,
+  input  logic        reset,
+  output logic        busy,
+
+  // data packet bytes as accepted
+  input  logic        tap_valid,
+  input  logic [7:0]  tap_data,
+  input  logic        tap_last,
+
+  // receive losses
+  input  logic        frame_error,
+  input  logic        frame_overflow,
+
+  // register read, data one cycle later
+  input  logic        read,
+  input  logic [5:0]  read_index,
+  output logic [31:0] read_data
+);
+
+  localparam logic [5:0] TOTAL_MARKERS  = 6'd0;
+  localparam logic [5:0] TOTAL_LOSSES   = 6'd5;
+  localparam logic [5:0] TOTAL_ELECTRON = 6'd15;
+  localparam logic [5:0] TOTAL_ERROR    = 6'd16;
+  localparam logic [5:0] TOTAL_OVERFLOW = 6'd17;
+
+  // ---------------------------------------------------------------------------
+  // marker words in the packet stream
+  // ---------------------------------------------------------------------------
+  logic [10:0] position;
+  logic [7:0]  packet_type;
+  logic [55:0] word_head;
+  logic [63:0] word;
+  logic        word_done;
+  logic        marker;
+
+  assign word = {word_head, tap_data};
+  assign word_done = tap_valid && position >= 11'd16 && position[2:0] == 3'd7;
+  assign marker = word_done && (packet_type == 8'd2 || packet_type == 8'd3) &&
+                  word[39:28] == 12'd0;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      position <= '0;
+    end else if (tap_valid) begin
+      position  <= tap_last ? '0 : (position == '1 ? position : position + 1'b1);
+      word_head <= word[55:0];
+      if (position == 11'd2) packet_type <= tap_data;
+    end
+
+  // ---------------------------------------------------------------------------
+  // update job per marker word
+  // ---------------------------------------------------------------------------
+  logic [3:0]  job_word;
+  logic [35:0] job_payload;
+  logic [3:0]  job_flags;
+  logic [2:0]  job_step;
+  logic [2:0]  job_steps;
+  logic        job_active;
+  logic        issue;
+  logic [5:0]  issue_index;
+  logic [31:0] issue_amount;
+  logic        event_issue;
+  logic        error_pending;
+  logic        overflow_pending;
+  logic [2:0]  in_flight;
+  logic [5:0]  clear_index;
+  logic        clearing;
+
+  assign job_flags = job_payload[3:0];
+
+  always_comb
+    case (job_word)
+      4'd0:    job_steps = 3'd5;
+      4'd3:    job_steps = 3'd1;
+      4'd4, 4'd5, 4'd6, 4'd7, 4'd8:
+               job_steps = 3'd2;
+      default: job_steps = 3'd0;
+    endcase
+
+  always_comb begin
+    issue_index  = TOTAL_MARKERS;
+    issue_amount = 32'd1;
+    if (job_word == 4'd0) begin
+      issue_index  = TOTAL_MARKERS + 6'(job_step);
+      issue_amount = job_step == 3'd0 ? 32'd1 : {31'd0, job_flags[2'(job_step - 3'd1)]};
+    end else if (job_word == 4'd3) begin
+      issue_index  = TOTAL_ELECTRON;
+      issue_amount = {6'd0, job_payload[25:0]};
+    end else begin
+      issue_index  = TOTAL_LOSSES + {1'b0, job_word - 4'd4, 1'b0} + 6'(job_step);
+      issue_amount = {16'd0, job_step == 3'd0 ? job_payload[35:20] : job_payload[19:4]};
+    end
+    if (!job_active)
+      issue_index = error_pending ? TOTAL_ERROR : TOTAL_OVERFLOW;
+  end
+
+  // A register read takes the read port for its cycle and the job waits.
+  assign issue       = job_active && job_step < job_steps && !read;
+  assign event_issue = !job_active && !read && in_flight == 3'd0 && !clearing &&
+                       (error_pending || overflow_pending);
+  assign busy        = job_active || clearing;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      job_active       <= 1'b0;
+      error_pending    <= 1'b0;
+      overflow_pending <= 1'b0;
+    end else begin
+      if (marker) begin
+        job_active  <= 1'b1;
+        job_word    <= word[63:60];
+        job_payload <= {word[59:40], word[15:0]};
+        job_step    <= '0;
+      end else if (job_active && job_step >= job_steps) begin
+        job_active  <= 1'b0;
+      end else if (issue) begin
+        job_step    <= job_step + 1'b1;
+      end
+
+      if (frame_error)                       error_pending    <= 1'b1;
+      else if (event_issue && error_pending) error_pending    <= 1'b0;
+      if (frame_overflow)                    overflow_pending <= 1'b1;
+      else if (event_issue && !error_pending) overflow_pending <= 1'b0;
+    end
+
+  // ---------------------------------------------------------------------------
+  // read-modify-write, one update per cycle
+  // ---------------------------------------------------------------------------
+  // Updates in flight never share an address: a job touches distinct totals
+  // and the receive events start only with the pipeline empty.
+  (* ram_style = "block" *)
+  logic [31:0] total_memory [64];
+  logic [5:0]  read_address;
+  logic [31:0] read_word;
+  logic [5:0]  index_1;
+  logic [5:0]  index_2;
+  logic [5:0]  index_3;
+  logic [31:0] amount_1;
+  logic [31:0] amount_2;
+  logic [31:0] value_2;
+  logic [32:0] sum;
+  logic [31:0] value_3;
+  logic        write_3;
+
+  assign read_address = read ? read_index : issue_index;
+  assign read_data    = read_word;
+  assign sum          = {1'b0, value_2} + {1'b0, amount_2};
+
+  always_ff @(posedge clk) begin
+    read_word <= total_memory[read_address];
+    if (clearing)     total_memory[clear_index] <= '0;
+    else if (write_3) total_memory[index_3]     <= value_3;
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      in_flight   <= '0;
+      write_3     <= 1'b0;
+      clearing    <= 1'b1;
+      clear_index <= '0;
+    end else begin
+      in_flight <= {in_flight[1:0], issue || event_issue};
+      write_3   <= in_flight[1];
+      if (clearing) begin
+        clear_index <= clear_index + 1'b1;
+        if (clear_index == '1) clearing <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    index_1  <= issue_index;
+    amount_1 <= event_issue ? 32'd1 : issue_amount;
+    index_2  <= index_1;
+    amount_2 <= amount_1;
+    value_2  <= read_word;
+    index_3  <= index_2;
+    value_3  <= sum[32] ? '1 : sum[31:0];
+  end
+
+endmodule

@@ -1,0 +1,373 @@
+// =============================================================================
+// register_file.sv : sys_clk registers of the host interface
+// =============================================================================
+
+module register_file #(
+  parameter logic [31:0]  BUILD_VERSION     = 32'h0000_0001,
+  parameter logic [47:0]  DEFAULT_LOCAL_MAC = 48'h02_42_44_45_44_00,
+  parameter logic [31:0]  DEFAULT_LOCAL_IP  = 32'hC0A8_0164,
+  parameter logic [31:0]  DEFAULT_HOST_IP   = 32'hC0A8_0101,
+  parameter logic [47:0]  DEFAULT_HOST_MAC  = 48'hFF_FF_FF_FF_FF_FF,
+  parameter logic [15:0]  DEFAULT_HOST_PORT = 16'd50002,
+  parameter logic [11:0]  DEFAULT_THRESHOLD = 12'd20,
+  parameter logic [11:0]  DEFAULT_HIT_LEVEL = 12'd20,
+  parameter logic [191:0] DEFAULT_ESTIMATOR = '0
+) (
+  input  logic         clk,
+  input  logic         reset,
+
+  // access from the bridge
+  input  logic         access_read,
+  input  logic         access_write,
+  input  logic [15:0]  access_address,
+  input  logic [31:0]  access_write_data,
+  output logic         access_done,
+  output logic [31:0]  access_read_data,
+  output logic [1:0]   access_status,
+
+  // host link
+  output logic [47:0]  local_mac,
+  output logic [31:0]  local_ip,
+  output logic [31:0]  host_ip,
+  output logic [47:0]  host_mac,
+  output logic [15:0]  host_port,
+
+  // control
+  output logic         acquire,
+  output logic         stripe_reset_request,
+  output logic         left_reset_request,
+  output logic         right_reset_request,
+
+  // status, already in sys_clk
+  input  logic [31:0]  variant_status,
+  input  logic         left_trained,
+  input  logic         right_trained,
+  input  logic         left_clock_present,
+  input  logic         right_clock_present,
+  input  logic         stripe_in_reset,
+  input  logic         left_in_reset,
+  input  logic         right_in_reset,
+  input  logic [15:0]  lane_locked,
+  input  logic [31:0]  frame_count,
+  input  logic [95:0]  receiver_counts,
+
+  // setting shadows
+  output logic [11:0]  threshold,
+  output logic [11:0]  hit_level,
+  output logic [191:0] estimator_settings,
+  output logic [111:0] lane_delay,
+  output logic [15:0]  lane_invert,
+  output logic         stripe_written,
+  output logic         left_written,
+  output logic         right_written,
+
+  // table writes
+  input  logic         table_ready,
+  output logic         table_start,
+  output logic         table_hot_pixel,
+  output logic [17:0]  table_value,
+  output logic [10:0]  table_address,
+  input  logic [1:0]   offset_status,
+  input  logic [1:0]   hot_pixel_status,
+
+  // loss totals
+  output logic         totals_read,
+  output logic [5:0]   totals_index,
+  input  logic [31:0]  totals_data,
+
+  // variant window
+  output logic         variant_register_write,
+  output logic         variant_register_read,
+  output logic [5:0]   variant_register_address,
+  output logic [31:0]  variant_register_write_data,
+  input  logic [31:0]  variant_register_read_data,
+
+  // flash window
+  output logic         flash_register_write,
+  output logic         flash_register_read,
+  output logic [2:0]   flash_register_address,
+  output logic [31:0]  flash_register_write_data,
+  input  logic [31:0]  flash_register_read_data
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4244_4544;
+
+  localparam logic [1:0] STATUS_DONE    = 2'd0;
+  localparam logic [1:0] STATUS_ADDRESS = 2'd1;
+  localparam logic [1:0] STATUS_RESET   = 2'd2;
+
+  typedef enum logic [2:0] {LOCAL, TOTALS, VARIANT, FLASH, UNMAPPED} region_t;
+
+  // local word index
+  localparam logic [6:0] ID               = 7'h00;
+  localparam logic [6:0] VERSION          = 7'h01;
+  localparam logic [6:0] VARIANT_KIND     = 7'h02;
+  localparam logic [6:0] SCRATCH          = 7'h03;
+  localparam logic [6:0] CONTROL          = 7'h04;
+  localparam logic [6:0] STATUS           = 7'h05;
+  localparam logic [6:0] FRAME_COUNT      = 7'h06;
+  localparam logic [6:0] LANE_LOCKED      = 7'h07;
+  localparam logic [6:0] LOCAL_MAC_LOW    = 7'h08;
+  localparam logic [6:0] LOCAL_MAC_HIGH   = 7'h09;
+  localparam logic [6:0] LOCAL_IP         = 7'h0A;
+  localparam logic [6:0] HOST_IP          = 7'h0B;
+  localparam logic [6:0] HOST_MAC_LOW     = 7'h0C;
+  localparam logic [6:0] HOST_MAC_HIGH    = 7'h0D;
+  localparam logic [6:0] HOST_PORT        = 7'h0E;
+  localparam logic [6:0] THRESHOLD        = 7'h10;
+  localparam logic [6:0] HIT_LEVEL        = 7'h11;
+  localparam logic [6:0] ESTIMATOR        = 7'h12;
+  localparam logic [6:0] RECEIVER_COUNT   = 7'h18;
+  localparam logic [6:0] LANE_DELAY       = 7'h20;
+  localparam logic [6:0] LANE_INVERT      = 7'h30;
+  localparam logic [6:0] OFFSET_ADDRESS   = 7'h40;
+  localparam logic [6:0] OFFSET_DATA      = 7'h41;
+  localparam logic [6:0] OFFSET_STATUS    = 7'h42;
+  localparam logic [6:0] HOT_PIXEL_ADDR   = 7'h44;
+  localparam logic [6:0] HOT_PIXEL_DATA   = 7'h45;
+  localparam logic [6:0] HOT_PIXEL_STATUS = 7'h46;
+  localparam logic [6:0] HOT_PIXEL_SPARE  = 7'h47;
+
+  // ---------------------------------------------------------------------------
+  // stage 1: decode
+  // ---------------------------------------------------------------------------
+  region_t     region;
+  region_t     region_1;
+  logic        read_1;
+  logic        write_1;
+  logic [6:0]  index_1;
+  logic [31:0] data_1;
+
+  always_comb
+    if (access_address[15:9] == 7'd0)        region = LOCAL;
+    else if (access_address[15:8] == 8'h02)  region = TOTALS;
+    else if (access_address[15:8] == 8'h04)  region = VARIANT;
+    else if (access_address[15:5] == 11'h040) region = FLASH;
+    else                                     region = UNMAPPED;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      read_1                 <= 1'b0;
+      write_1                <= 1'b0;
+      variant_register_read  <= 1'b0;
+      variant_register_write <= 1'b0;
+      flash_register_read    <= 1'b0;
+      flash_register_write   <= 1'b0;
+      totals_read            <= 1'b0;
+    end else begin
+      read_1                 <= access_read;
+      write_1                <= access_write;
+      variant_register_read  <= access_read  && region == VARIANT;
+      variant_register_write <= access_write && region == VARIANT;
+      flash_register_read    <= access_read  && region == FLASH;
+      flash_register_write   <= access_write && region == FLASH;
+      totals_read            <= access_read  && region == TOTALS;
+    end
+
+  always_ff @(posedge clk) begin
+    region_1                    <= region;
+    index_1                     <= access_address[8:2];
+    data_1                      <= access_write_data;
+    variant_register_address    <= access_address[7:2];
+    variant_register_write_data <= access_write_data;
+    flash_register_address      <= access_address[4:2];
+    flash_register_write_data   <= access_write_data;
+    totals_index                <= access_address[7:2];
+  end
+
+  // ---------------------------------------------------------------------------
+  // stage 2: local registers
+  // ---------------------------------------------------------------------------
+  logic [31:0]  scratch;
+  logic [3:0]   control;
+  logic [6:0]   lane_delays [16];
+  logic [9:0]   offset_column;
+  logic [10:0]  hot_pixel_address;
+  logic         local_write;
+  logic         done_2;
+  region_t      region_2;
+  logic [31:0]  local_data_2;
+  logic [1:0]   status_2;
+
+  assign local_write = write_1 && region_1 == LOCAL;
+
+  assign acquire              = control[0];
+  assign stripe_reset_request = control[1];
+  assign left_reset_request   = control[2];
+  assign right_reset_request  = control[3];
+
+  for (genvar lane = 0; lane < 16; lane++) begin : delays
+    assign lane_delay[7*lane +: 7] = lane_delays[lane];
+  end
+
+  // writes
+  always_ff @(posedge clk)
+    if (reset) begin
+      scratch            <= '0;
+      control            <= '0;
+      local_mac          <= DEFAULT_LOCAL_MAC;
+      local_ip           <= DEFAULT_LOCAL_IP;
+      host_ip            <= DEFAULT_HOST_IP;
+      host_mac           <= DEFAULT_HOST_MAC;
+      host_port          <= DEFAULT_HOST_PORT;
+      threshold          <= DEFAULT_THRESHOLD;
+      hit_level          <= DEFAULT_HIT_LEVEL;
+      estimator_settings <= DEFAULT_ESTIMATOR;
+      lane_invert        <= '0;
+      offset_column      <= '0;
+      hot_pixel_address  <= '0;
+      for (int lane = 0; lane < 16; lane++) lane_delays[lane] <= '0;
+    end else if (local_write) begin
+      case (index_1)
+        SCRATCH:        scratch             <= data_1;
+        CONTROL:        control             <= data_1[3:0];
+        LOCAL_MAC_LOW:  local_mac[31:0]     <= data_1;
+        LOCAL_MAC_HIGH: local_mac[47:32]    <= data_1[15:0];
+        LOCAL_IP:       local_ip            <= data_1;
+        HOST_IP:        host_ip             <= data_1;
+        HOST_MAC_LOW:   host_mac[31:0]      <= data_1;
+        HOST_MAC_HIGH:  host_mac[47:32]     <= data_1[15:0];
+        HOST_PORT:      host_port           <= data_1[15:0];
+        THRESHOLD:      threshold           <= data_1[11:0];
+        HIT_LEVEL:      hit_level           <= data_1[11:0];
+        LANE_INVERT:    lane_invert         <= data_1[15:0];
+        OFFSET_ADDRESS: offset_column       <= data_1[9:0];
+        HOT_PIXEL_ADDR: hot_pixel_address   <= data_1[10:0];
+        default: ;
+      endcase
+      if (index_1 >= ESTIMATOR && index_1 < ESTIMATOR + 7'd6)
+        estimator_settings[32*(index_1 - ESTIMATOR) +: 32] <= data_1;
+      if (index_1[6:4] == LANE_DELAY[6:4])
+        lane_delays[index_1[3:0]] <= data_1[6:0];
+    end
+
+  // changes to copy out
+  always_ff @(posedge clk)
+    if (reset) begin
+      stripe_written <= 1'b0;
+      left_written   <= 1'b0;
+      right_written  <= 1'b0;
+    end else begin
+      stripe_written <= local_write && (index_1 == CONTROL || index_1 == THRESHOLD ||
+                        index_1 == HIT_LEVEL ||
+                        (index_1 >= ESTIMATOR && index_1 < ESTIMATOR + 7'd6));
+      left_written   <= local_write && (index_1 == LANE_INVERT ||
+                        index_1[6:3] == LANE_DELAY[6:3]);
+      right_written  <= local_write && (index_1 == LANE_INVERT ||
+                        index_1[6:3] == LANE_DELAY[6:3] + 4'd1);
+    end
+
+  // table writes
+  logic table_write;
+
+  assign table_write = local_write && (index_1 == OFFSET_DATA || index_1 == HOT_PIXEL_DATA);
+
+  always_ff @(posedge clk)
+    if (reset) table_start <= 1'b0;
+    else       table_start <= table_write && table_ready;
+
+  always_ff @(posedge clk)
+    if (table_write && table_ready) begin
+      table_hot_pixel <= index_1 == HOT_PIXEL_DATA;
+      table_address   <= index_1 == HOT_PIXEL_DATA ? hot_pixel_address : {1'b0, offset_column};
+      table_value     <= index_1 == HOT_PIXEL_DATA ? data_1[17:0] : {8'd0, data_1[9:0]};
+    end
+
+  // local reads and status
+  logic [31:0] local_data;
+  logic        local_known;
+  logic        local_writable;
+
+  always_comb begin
+    local_data     = '0;
+    local_known    = 1'b1;
+    local_writable = 1'b1;
+    case (index_1)
+      ID:               begin local_data = ID_VALUE;      local_writable = 1'b0; end
+      VERSION:          begin local_data = BUILD_VERSION; local_writable = 1'b0; end
+      VARIANT_KIND:     begin local_data = {16'd0, variant_status[31:16]}; local_writable = 1'b0; end
+      SCRATCH:          local_data = scratch;
+      CONTROL:          local_data = {28'd0, control};
+      STATUS: begin
+        local_data = {variant_status[15:0], 9'd0, right_in_reset, left_in_reset,
+                      stripe_in_reset, right_clock_present, left_clock_present,
+                      right_trained, left_trained};
+        local_writable = 1'b0;
+      end
+      FRAME_COUNT:      begin local_data = frame_count;          local_writable = 1'b0; end
+      LANE_LOCKED:      begin local_data = {16'd0, lane_locked}; local_writable = 1'b0; end
+      LOCAL_MAC_LOW:    local_data = local_mac[31:0];
+      LOCAL_MAC_HIGH:   local_data = {16'd0, local_mac[47:32]};
+      LOCAL_IP:         local_data = local_ip;
+      HOST_IP:          local_data = host_ip;
+      HOST_MAC_LOW:     local_data = host_mac[31:0];
+      HOST_MAC_HIGH:    local_data = {16'd0, host_mac[47:32]};
+      HOST_PORT:        local_data = {16'd0, host_port};
+      THRESHOLD:        local_data = {20'd0, threshold};
+      HIT_LEVEL:        local_data = {20'd0, hit_level};
+      LANE_INVERT:      local_data = {16'd0, lane_invert};
+      OFFSET_ADDRESS:   local_data = {22'd0, offset_column};
+      OFFSET_DATA:      local_data = '0;
+      OFFSET_STATUS:    begin local_data = {30'd0, offset_status};    local_writable = 1'b0; end
+      HOT_PIXEL_ADDR:   local_data = {21'd0, hot_pixel_address};
+      HOT_PIXEL_DATA:   local_data = '0;
+      HOT_PIXEL_STATUS: begin local_data = {30'd0, hot_pixel_status}; local_writable = 1'b0; end
+      HOT_PIXEL_SPARE:  local_data = '0;
+      default: begin
+        local_known = 1'b0;
+        if (index_1 >= ESTIMATOR && index_1 < ESTIMATOR + 7'd6) begin
+          local_known = 1'b1;
+          local_data  = estimator_settings[32*(index_1 - ESTIMATOR) +: 32];
+        end
+        if (index_1 >= RECEIVER_COUNT && index_1 < RECEIVER_COUNT + 7'd6) begin
+          local_known    = 1'b1;
+          local_writable = 1'b0;
+          local_data     = {16'd0, receiver_counts[16*(index_1 - RECEIVER_COUNT) +: 16]};
+        end
+        if (index_1[6:4] == LANE_DELAY[6:4]) begin
+          local_known = 1'b1;
+          local_data  = {25'd0, lane_delays[index_1[3:0]]};
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    region_2     <= region_1;
+    local_data_2 <= local_data;
+    case (region_1)
+      LOCAL:    status_2 <= !local_known || (write_1 && !local_writable) ? STATUS_ADDRESS
+                          : table_write && !table_ready ? STATUS_RESET : STATUS_DONE;
+      TOTALS:   status_2 <= write_1 ? STATUS_ADDRESS : STATUS_DONE;
+      VARIANT,
+      FLASH:    status_2 <= STATUS_DONE;
+      default:  status_2 <= STATUS_ADDRESS;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (reset) done_2 <= 1'b0;
+    else       done_2 <= read_1 || write_1;
+
+  // ---------------------------------------------------------------------------
+  // stage 3: reply
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk)
+    if (reset) access_done <= 1'b0;
+    else       access_done <= done_2;
+
+  always_ff @(posedge clk) begin
+    access_status <= status_2;
+    case (region_2)
+      LOCAL:   access_read_data <= status_2 == STATUS_ADDRESS ? 32'd0 : local_data_2;
+      TOTALS:  access_read_data <= totals_data;
+      VARIANT: access_read_data <= variant_register_read_data;
+      FLASH:   access_read_data <= flash_register_read_data;
+      default: access_read_data <= '0;
+    endcase
+  end
+
+  logic unused;
+  assign unused = ^access_address[1:0];
+
+endmodule
