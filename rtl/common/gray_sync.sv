@@ -3,7 +3,8 @@
 // =============================================================================
 
 module gray_sync #(
-  parameter int WIDTH = 8
+  parameter int WIDTH       = 8,
+  parameter bit SOURCE_GRAY = 1'b0
 ) (
   input  logic             source_clk,
   input  logic             source_reset,
@@ -16,11 +17,18 @@ module gray_sync #(
 );
 
   // source register
+  // With SOURCE_GRAY set, source_count must already be a Gray-coded register.
   logic [WIDTH-1:0] source_gray;
 
-  always_ff @(posedge source_clk or posedge source_reset)
-    if (source_reset) source_gray <= '0;
-    else              source_gray <= source_count ^ (source_count >> 1);
+  if (SOURCE_GRAY) begin : source_is_gray
+    logic unused_clock;
+    assign unused_clock = source_clk;
+    assign source_gray  = source_count;
+  end else begin : source_is_binary
+    always_ff @(posedge source_clk)
+      if (source_reset) source_gray <= '0;
+      else              source_gray <= source_count ^ (source_count >> 1);
+  end
 
   // A source reset moves every bit at once, so the destination is held from
   // the assertion until the source count has restarted from zero.
@@ -35,7 +43,7 @@ module gray_sync #(
   logic [WIDTH-1:0] gray_stable;
   logic [WIDTH-1:0] binary;
 
-  always_ff @(posedge destination_clk or posedge destination_hold)
+  always_ff @(posedge destination_clk)
     if (destination_hold) begin
       gray_meta   <= '0;
       gray_stable <= '0;
@@ -48,7 +56,7 @@ module gray_sync #(
     assign binary[i] = ^gray_stable[WIDTH-1:i];
   end
 
-  always_ff @(posedge destination_clk or posedge destination_hold)
+  always_ff @(posedge destination_clk)
     if (destination_hold) destination_count <= '0;
     else                  destination_count <= binary;
 

@@ -49,11 +49,12 @@ module pulse_sync (
   assign destination_pulse = toggle_seen[2] ^ toggle_seen[1];
 
   // acknowledge
-  sync_2ff return_sync (
-    .clk      (source_clk),
-    .reset    (source_hold),
-    .data_in  (toggle_seen[2]),
-    .data_out (toggle_returned)
-  );
+  logic [1:0] return_chain;
+
+  always_ff @(posedge source_clk or posedge source_hold)
+    if (source_hold) return_chain <= '0;
+    else             return_chain <= {return_chain[0], toggle_seen[2]};
+
+  assign toggle_returned = return_chain[1];
 
 endmodule

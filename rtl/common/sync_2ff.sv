@@ -14,7 +14,7 @@ module sync_2ff #(
 
   logic [STAGES*WIDTH-1:0] chain;
 
-  always_ff @(posedge clk or posedge reset)
+  always_ff @(posedge clk)
     if (reset) chain <= '0;
     else       chain <= {chain[(STAGES-1)*WIDTH-1:0], data_in};
 

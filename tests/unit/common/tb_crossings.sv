@@ -186,8 +186,12 @@ module tb_crossings;
     .destination_clk(slow_clk), .destination_reset(slow_reset),
     .destination_count(count_destination), .destination_hold(count_hold));
 
+  logic count_hold_last = 0;
+
   always @(posedge slow_clk) begin
-    if (count_hold) check(count_destination == 0, "gray output not zero in hold");
+    count_hold_last <= count_hold;
+    if (count_hold && count_hold_last) check(count_destination == 0, "gray output not zero in hold");
+    else if (count_hold) ;
     else begin
       check(count_destination >= count_last, $sformatf("gray count went back %0d to %0d", count_last, count_destination));
       check(count_destination <= count_source, "gray count ahead of source");

@@ -1,0 +1,88 @@
+// =============================================================================
+// frame_table.sv : timestamp and scan position per frame
+// =============================================================================
+
+module frame_table (
+  input  logic         sys_clk,
+  input  logic         sys_reset,
+
+  // stripe frame counter
+  input  logic         stripe_clk,
+  input  logic         stripe_reset,
+  input  logic [31:0]  frame_count_gray,
+  output logic [31:0]  frame_count,
+
+  // values latched at each frame start
+  input  logic [47:0]  timestamp,
+  input  logic [15:0]  scan_position,
+
+  // lookup
+  input  logic [11:0]  frame_table_frame,
+  output logic [47:0]  frame_table_timestamp,
+  output logic [15:0]  frame_table_scan
+);
+
+  // frame counter crossing
+  logic        count_hold;
+  logic [31:0] count_seen;
+
+  gray_sync #(
+    .WIDTH       (32),
+    .SOURCE_GRAY (1'b1)
+  ) count_sync (
+    .source_clk        (stripe_clk),
+    .source_reset      (stripe_reset),
+    .source_count      (frame_count_gray),
+    .destination_clk   (sys_clk),
+    .destination_reset (sys_reset),
+    .destination_count (count_seen),
+    .destination_hold  (count_hold)
+  );
+
+  // advance detect
+  // A count of c means frame c-1 has just started, so its entry is written.
+  logic [31:0] count_last;
+  logic        advance;
+  logic [11:0] started;
+
+  assign advance = !count_hold && count_seen != count_last && count_seen != '0;
+  assign started = count_seen[11:0] - 12'd1;
+
+  always_ff @(posedge sys_clk)
+    if (count_hold) count_last <= '0;
+    else            count_last <= count_seen;
+
+  assign frame_count = count_last;
+
+  // table
+  // Each entry holds its frame number, and a lookup of a frame that is no
+  // longer in the table returns zeros.
+  logic [75:0] entries [16];
+  logic [15:0] entry_valid;
+  logic [75:0] entry_read;
+  logic        entry_read_valid;
+  logic [11:0] frame_asked;
+
+  always_ff @(posedge sys_clk)
+    if (advance) entries[started[3:0]] <= {started, scan_position, timestamp};
+
+  always_ff @(posedge sys_clk)
+    if (sys_reset || count_hold) entry_valid <= '0;
+    else if (advance)            entry_valid[started[3:0]] <= 1'b1;
+
+  always_ff @(posedge sys_clk) begin
+    entry_read       <= entries[frame_table_frame[3:0]];
+    entry_read_valid <= entry_valid[frame_table_frame[3:0]];
+    frame_asked      <= frame_table_frame;
+  end
+
+  always_comb
+    if (entry_read_valid && entry_read[75:64] == frame_asked) begin
+      frame_table_timestamp = entry_read[47:0];
+      frame_table_scan      = entry_read[63:48];
+    end else begin
+      frame_table_timestamp = '0;
+      frame_table_scan      = '0;
+    end
+
+endmodule

@@ -1,0 +1,394 @@
+// =============================================================================
+// camera_top.sv : device pads, PLLs and the three partitions
+// =============================================================================
+
+module camera_top
+  import sram_config_pkg::*;
+#(
+  parameter logic [31:0] BUILD_VERSION  = 32'h0000_0001,
+  parameter int          POWER_UP_BITS  = 18,
+  parameter int          STABLE_WINDOWS = 100
+) (
+  // reference oscillator
+  input  logic         reference_clock,
+
+  // sensor, LVDS positive pins
+  input  logic         left_sensor_clock,
+  input  logic [7:0]   left_sensor_lane,
+  input  logic         right_sensor_clock,
+  input  logic [7:0]   right_sensor_lane,
+
+  // SRAM
+  output logic         sram_clock,
+  output logic [20:0]  sram_address,
+  inout  wire  [35:0]  sram_data,
+  output logic         sram_chip_enable_n,
+  output logic         sram_write_enable_n,
+  output logic         sram_advance_load,
+  output logic         sram_output_enable_n,
+  output logic [3:0]   sram_byte_write_n,
+  output logic         sram_clock_enable_n,
+  output logic         sram_sleep,
+
+  // Ethernet PHY
+  input  logic         rgmii_rxc,
+  input  logic [3:0]   rgmii_rxd,
+  input  logic         rgmii_rx_ctl,
+  output logic         rgmii_txc,
+  output logic [3:0]   rgmii_txd,
+  output logic         rgmii_tx_ctl,
+  output logic         phy_mdc,
+  inout  wire          phy_mdio,
+  output logic         phy_reset_n,
+  input  logic         phy_interrupt_n,
+
+  // scan sync and indicators
+  input  logic         scan_pixel,
+  input  logic         scan_line,
+  input  logic         scan_frame,
+  output logic [1:0]   led,
+
+  // sensor control, 1.8 V bank
+  output logic         sensor_spi_clock,
+  output logic         sensor_spi_select_n,
+  output logic         sensor_spi_mosi,
+  input  logic         sensor_spi_miso,
+  output logic         sensor_reset_n,
+  output logic         sensor_trigger,
+  input  logic         sensor_protection,
+
+  // configuration flash and reconfiguration
+  output logic         flash_select_n,
+  output logic         flash_mosi,
+  input  logic         flash_miso,
+  output wire          program_n
+);
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  logic ref_clk;
+  logic sys_clk;
+  logic stripe_clk;
+  logic sys_pll_locked;
+  logic stripe_pll_locked;
+  logic [5:0] sys_pll_unused;
+  logic [5:0] stripe_pll_unused;
+
+  assign ref_clk = reference_clock;
+
+  // PLL A, 25 MHz to 125 MHz, VCO 625 MHz
+  EHXPLLL #(
+    .CLKI_DIV         (1),
+    .CLKFB_DIV        (5),
+    .CLKOP_DIV        (5),
+    .CLKOP_CPHASE     (4),
+    .CLKOP_FPHASE     (0),
+    .CLKOP_ENABLE     ("ENABLED"),
+    .FEEDBK_PATH      ("CLKOP"),
+    .OUTDIVIDER_MUXA  ("DIVA"),
+    .PLLRST_ENA       ("DISABLED"),
+    .INTFB_WAKE       ("DISABLED"),
+    .STDBY_ENABLE     ("DISABLED"),
+    .DPHASE_SOURCE    ("DISABLED")
+  ) sys_pll (
+    .CLKI         (ref_clk),
+    .CLKFB        (sys_clk),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b1),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (sys_clk),
+    .CLKOS        (sys_pll_unused[0]),
+    .CLKOS2       (sys_pll_unused[1]),
+    .CLKOS3       (sys_pll_unused[2]),
+    .LOCK         (sys_pll_locked),
+    .INTLOCK      (sys_pll_unused[3]),
+    .REFCLK       (sys_pll_unused[4]),
+    .CLKINTFB     (sys_pll_unused[5])
+  );
+
+  // PLL B, 25 MHz to 90 MHz, VCO 630 MHz
+  EHXPLLL #(
+    .CLKI_DIV         (5),
+    .CLKFB_DIV        (18),
+    .CLKOP_DIV        (7),
+    .CLKOP_CPHASE     (6),
+    .CLKOP_FPHASE     (0),
+    .CLKOP_ENABLE     ("ENABLED"),
+    .FEEDBK_PATH      ("CLKOP"),
+    .OUTDIVIDER_MUXA  ("DIVA"),
+    .PLLRST_ENA       ("DISABLED"),
+    .INTFB_WAKE       ("DISABLED"),
+    .STDBY_ENABLE     ("DISABLED"),
+    .DPHASE_SOURCE    ("DISABLED")
+  ) stripe_pll (
+    .CLKI         (ref_clk),
+    .CLKFB        (stripe_clk),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b1),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (stripe_clk),
+    .CLKOS        (stripe_pll_unused[0]),
+    .CLKOS2       (stripe_pll_unused[1]),
+    .CLKOS3       (stripe_pll_unused[2]),
+    .LOCK         (stripe_pll_locked),
+    .INTLOCK      (stripe_pll_unused[3]),
+    .REFCLK       (stripe_pll_unused[4]),
+    .CLKINTFB     (stripe_pll_unused[5])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Configuration pins
+  // ---------------------------------------------------------------------------
+
+  // The flash clock leaves on the dedicated configuration clock pin, which
+  // only USRMCLK can drive after configuration.
+  logic flash_clock;
+  logic reconfigure;
+
+  USRMCLK flash_clock_pin (
+    .USRMCLKI  (flash_clock),
+    .USRMCLKTS (1'b0)
+  );
+
+  // PROGRAMN is open drain on the board
+  assign program_n = reconfigure ? 1'b0 : 1'bz;
+
+  // MDIO is left to the PHY strapping
+  assign phy_mdc  = 1'b0;
+  assign phy_mdio = 1'bz;
+
+  // ---------------------------------------------------------------------------
+  // Partitions
+  // ---------------------------------------------------------------------------
+
+  logic         sys_reset;
+  logic         stripe_reset;
+
+  logic         left_row_available;
+  logic [1:0]   left_row_kind;
+  logic [9:0]   left_row_number;
+  logic [6:0]   left_row_read_column;
+  logic [39:0]  left_row_read_pixels;
+  logic         left_row_release;
+  logic         left_side_trained;
+  logic         right_row_available;
+  logic [1:0]   right_row_kind;
+  logic [9:0]   right_row_number;
+  logic [6:0]   right_row_read_column;
+  logic [39:0]  right_row_read_pixels;
+  logic         right_row_release;
+  logic         right_side_trained;
+  logic [11:0]  threshold;
+  logic [11:0]  hit_level;
+  logic [191:0] estimator_settings;
+  logic         offset_write;
+  logic [9:0]   offset_column;
+  logic [9:0]   offset_value;
+  logic [31:0]  frame_count_gray;
+  logic [31:0]  sorted_frames_gray;
+
+  logic         record_valid;
+  logic [63:0]  record_data;
+  logic         record_ready;
+  logic         sram_request_valid;
+  logic         sram_request_ready;
+  logic         sram_request_write;
+  logic [20:0]  sram_request_address;
+  logic [35:0]  sram_request_data;
+  logic         sram_response_valid;
+  logic [35:0]  sram_response_data;
+  logic         packet_valid;
+  logic [7:0]   packet_data;
+  logic         packet_last;
+  logic [10:0]  packet_length;
+  logic         packet_ready;
+  logic [11:0]  frame_table_frame;
+  logic [47:0]  frame_table_timestamp;
+  logic [15:0]  frame_table_scan;
+  logic         variant_register_write;
+  logic         variant_register_read;
+  logic [5:0]   variant_register_address;
+  logic [31:0]  variant_register_write_data;
+  logic [31:0]  variant_register_read_data;
+  logic [31:0]  variant_status;
+
+  logic unused_top;
+  assign unused_top = ^{phy_interrupt_n, sorted_frames_gray, sys_pll_unused, stripe_pll_unused};
+
+  interface_shell #(
+    .BUILD_VERSION  (BUILD_VERSION),
+    .POWER_UP_BITS  (POWER_UP_BITS),
+    .STABLE_WINDOWS (STABLE_WINDOWS)
+  ) shell (
+    .ref_clk                     (ref_clk),
+    .sys_clk                     (sys_clk),
+    .stripe_clk                  (stripe_clk),
+    .sys_pll_locked              (sys_pll_locked),
+    .stripe_pll_locked           (stripe_pll_locked),
+    .sys_reset                   (sys_reset),
+    .stripe_reset                (stripe_reset),
+    .left_sensor_clock           (left_sensor_clock),
+    .left_sensor_lane            (left_sensor_lane),
+    .right_sensor_clock          (right_sensor_clock),
+    .right_sensor_lane           (right_sensor_lane),
+    .sram_clock                  (sram_clock),
+    .sram_address                (sram_address),
+    .sram_data                   (sram_data),
+    .sram_chip_enable_n          (sram_chip_enable_n),
+    .sram_write_enable_n         (sram_write_enable_n),
+    .sram_advance_load           (sram_advance_load),
+    .sram_output_enable_n        (sram_output_enable_n),
+    .sram_byte_write_n           (sram_byte_write_n),
+    .sram_clock_enable_n         (sram_clock_enable_n),
+    .sram_sleep                  (sram_sleep),
+    .rgmii_rx_clk                (rgmii_rxc),
+    .rgmii_rxd                   (rgmii_rxd),
+    .rgmii_rx_ctl                (rgmii_rx_ctl),
+    .rgmii_txc                   (rgmii_txc),
+    .rgmii_txd                   (rgmii_txd),
+    .rgmii_tx_ctl                (rgmii_tx_ctl),
+    .phy_reset_n                 (phy_reset_n),
+    .scan_pixel                  (scan_pixel),
+    .scan_line                   (scan_line),
+    .scan_frame                  (scan_frame),
+    .led                         (led),
+    .sensor_spi_clock            (sensor_spi_clock),
+    .sensor_spi_select_n         (sensor_spi_select_n),
+    .sensor_spi_mosi             (sensor_spi_mosi),
+    .sensor_spi_miso             (sensor_spi_miso),
+    .sensor_reset_n              (sensor_reset_n),
+    .sensor_trigger              (sensor_trigger),
+    .sensor_protection           (sensor_protection),
+    .flash_clock                 (flash_clock),
+    .flash_select_n              (flash_select_n),
+    .flash_mosi                  (flash_mosi),
+    .flash_miso                  (flash_miso),
+    .reconfigure                 (reconfigure),
+    .left_row_available          (left_row_available),
+    .left_row_kind               (left_row_kind),
+    .left_row_number             (left_row_number),
+    .left_row_read_column        (left_row_read_column),
+    .left_row_read_pixels        (left_row_read_pixels),
+    .left_row_release            (left_row_release),
+    .left_side_trained           (left_side_trained),
+    .right_row_available         (right_row_available),
+    .right_row_kind              (right_row_kind),
+    .right_row_number            (right_row_number),
+    .right_row_read_column       (right_row_read_column),
+    .right_row_read_pixels       (right_row_read_pixels),
+    .right_row_release           (right_row_release),
+    .right_side_trained          (right_side_trained),
+    .threshold                   (threshold),
+    .hit_level                   (hit_level),
+    .estimator_settings          (estimator_settings),
+    .offset_write                (offset_write),
+    .offset_column               (offset_column),
+    .offset_value                (offset_value),
+    .frame_count_gray            (frame_count_gray),
+    .sram_request_valid          (sram_request_valid),
+    .sram_request_ready          (sram_request_ready),
+    .sram_request_write          (sram_request_write),
+    .sram_request_address        (sram_request_address),
+    .sram_request_data           (sram_request_data),
+    .sram_response_valid         (sram_response_valid),
+    .sram_response_data          (sram_response_data),
+    .packet_valid                (packet_valid),
+    .packet_data                 (packet_data),
+    .packet_last                 (packet_last),
+    .packet_length               (packet_length),
+    .packet_ready                (packet_ready),
+    .frame_table_frame           (frame_table_frame),
+    .frame_table_timestamp       (frame_table_timestamp),
+    .frame_table_scan            (frame_table_scan),
+    .variant_register_write      (variant_register_write),
+    .variant_register_read       (variant_register_read),
+    .variant_register_address    (variant_register_address),
+    .variant_register_write_data (variant_register_write_data),
+    .variant_register_read_data  (variant_register_read_data),
+    .variant_status              (variant_status)
+  );
+
+  pipeline pipeline (
+    .stripe_clk            (stripe_clk),
+    .stripe_reset          (stripe_reset),
+    .sys_clk               (sys_clk),
+    .sys_reset             (sys_reset),
+    .left_row_available    (left_row_available),
+    .left_row_kind         (left_row_kind),
+    .left_row_number       (left_row_number),
+    .left_row_read_column  (left_row_read_column),
+    .left_row_read_pixels  (left_row_read_pixels),
+    .left_row_release      (left_row_release),
+    .left_side_trained     (left_side_trained),
+    .right_row_available   (right_row_available),
+    .right_row_kind        (right_row_kind),
+    .right_row_number      (right_row_number),
+    .right_row_read_column (right_row_read_column),
+    .right_row_read_pixels (right_row_read_pixels),
+    .right_row_release     (right_row_release),
+    .right_side_trained    (right_side_trained),
+    .threshold             (threshold),
+    .hit_level             (hit_level),
+    .estimator_settings    (estimator_settings),
+    .offset_write          (offset_write),
+    .offset_column         (offset_column),
+    .offset_value          (offset_value),
+    .record_valid          (record_valid),
+    .record_data           (record_data),
+    .record_ready          (record_ready),
+    .frame_count_gray      (frame_count_gray),
+    .sorted_frames_gray    (sorted_frames_gray)
+  );
+
+  variant_core #(
+    .SRAM_READ_LATENCY (SRAM_READ_LATENCY)
+  ) variant (
+    .sys_clk                     (sys_clk),
+    .sys_reset                   (sys_reset),
+    .record_valid                (record_valid),
+    .record_data                 (record_data),
+    .record_ready                (record_ready),
+    .sram_request_valid          (sram_request_valid),
+    .sram_request_ready          (sram_request_ready),
+    .sram_request_write          (sram_request_write),
+    .sram_request_address        (sram_request_address),
+    .sram_request_data           (sram_request_data),
+    .sram_response_valid         (sram_response_valid),
+    .sram_response_data          (sram_response_data),
+    .packet_valid                (packet_valid),
+    .packet_data                 (packet_data),
+    .packet_last                 (packet_last),
+    .packet_length               (packet_length),
+    .packet_ready                (packet_ready),
+    .frame_table_frame           (frame_table_frame),
+    .frame_table_timestamp       (frame_table_timestamp),
+    .frame_table_scan            (frame_table_scan),
+    .variant_register_write      (variant_register_write),
+    .variant_register_read       (variant_register_read),
+    .variant_register_address    (variant_register_address),
+    .variant_register_write_data (variant_register_write_data),
+    .variant_register_read_data  (variant_register_read_data),
+    .variant_status              (variant_status)
+  );
+
+endmodule
