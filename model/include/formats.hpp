@@ -78,7 +78,8 @@ constexpr int MOMENT_SIYY_LSB  = 171;
 constexpr int MOMENT_SIXY_LSB  = 211;
 constexpr int MOMENT_OVERSIZED = 251;
 constexpr int MOMENT_WORDS     = 7;
-constexpr int BLOB_PIXEL_LIMIT = 1024;
+constexpr int BLOB_PIXEL_LIMIT  = 1024;
+constexpr int BLOB_HEIGHT_LIMIT = 512;
 
 // -- seam ports
 constexpr unsigned FRAGMENT_EDGE      = 1;

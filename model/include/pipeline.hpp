@@ -53,10 +53,12 @@ std::vector<CorrectedRow> correct_frame(const SensorFrame& frame, const Correcti
 // =============================================================================
 
 // 8-connected set of foreground pixels over all 1024 columns, pixels in raster
-// order (row, then column), rows adjacent when consecutive in the frame
+// order (row, then column). Two rows are adjacent only when their numbers differ
+// by one.
 struct Blob {
     std::vector<BlobPixel> pixels;
     Moments                moments;
+    bool                   tall = false;  // more than 512 rows, measured as oversized
 };
 
 std::vector<Blob> label_frame(const std::vector<CorrectedRow>& rows);
@@ -85,8 +87,8 @@ struct FrameResult {
 // true when the library was built with the estimator
 bool estimator_linked();
 
-// Records and marker of one frame. A dropped frame gives no records. An
-// oversized blob gives no record and is counted in marker word 7.
+// Records and marker of one frame. A dropped frame gives no records. A blob of
+// more than 1024 pixels or 512 rows gives no record and is counted in word 7.
 FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& settings);
 
 // marker of a frame from its records, without the estimator

@@ -105,7 +105,7 @@ std::vector<Blob> label_frame(const std::vector<CorrectedRow>& rows) {
             uint32_t index = uint32_t(r * width + c);
             parent[index] = index;
             if (c > 0 && rows[r].intensity[c - 1]) join(parent, index, index - 1);
-            if (r == 0) continue;
+            if (r == 0 || rows[r - 1].number + 1 != rows[r].number) continue;
             for (int dc = -1; dc <= 1; ++dc) {
                 int neighbour = int(c) + dc;
                 if (neighbour < 0 || neighbour >= int(width)) continue;
@@ -129,7 +129,11 @@ std::vector<Blob> label_frame(const std::vector<CorrectedRow>& rows) {
                 {uint16_t(c), rows[r].number, rows[r].intensity[c]});
         }
 
-    for (auto& blob : blobs) blob.moments = accumulate_moments(blob.pixels);
+    for (auto& blob : blobs) {
+        blob.moments = accumulate_moments(blob.pixels);
+        uint16_t top = blob.pixels.front().y, bottom = blob.pixels.back().y;
+        blob.tall = bottom - top + 1 > BLOB_HEIGHT_LIMIT;
+    }
     return blobs;
 }
 
@@ -204,7 +208,7 @@ FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& sett
     if (!frame.status.dropped) {
         result.blobs = label_frame(correct_frame(frame, settings.correction));
         for (const auto& blob : result.blobs) {
-            if (blob.moments.oversized) {
+            if (blob.moments.oversized || blob.tall) {
                 ++oversized;
                 continue;
             }

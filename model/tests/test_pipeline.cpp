@@ -294,3 +294,40 @@ TEST(frame_records) {
     CHECK(result.marker.dropped);
 #endif
 }
+
+TEST(labeling_row_gap) {
+    // rows 10 and 12 are not adjacent, so the two pixels are two blobs
+    SensorFrame frame;
+    frame.rows = {flat_row(10, 100), flat_row(12, 100), flat_row(13, 100)};
+    set_pixel(frame, 40, 10, 300);
+    set_pixel(frame, 40, 12, 300);
+    set_pixel(frame, 41, 13, 300);
+    auto blobs = label_frame(correct_frame(frame, calibrated(100)));
+    CHECK_EQ(blobs.size(), 2u);
+    if (blobs.size() == 2) CHECK_EQ(blobs[1].pixels.size(), 2u);
+}
+
+TEST(oversized_and_tall_blobs) {
+    // a column 513 rows tall and a 1025-pixel band: no record, both counted
+    SensorFrame frame = dark_frame(3, 0, 600);
+    for (int r = 0; r < 513; ++r) set_pixel(frame, 700, r, 300);
+    for (int c = 0; c < 600; ++c) {
+        set_pixel(frame, c, 550, 300);
+        set_pixel(frame, c, 551, 300);
+    }
+    PipelineSettings settings = default_pipeline_settings();
+    settings.correction = calibrated(100);
+    settings.correction.hit_level = 50;
+    FrameResult result = process_frame(frame, settings);
+    CHECK_EQ(result.blobs.size(), 2u);
+    CHECK(result.records.empty());
+    CHECK_EQ(result.marker.oversized_blobs, 2u);
+    CHECK_EQ(pack_marker(result.marker)[7] & 0xFFFF, 2u << 4);
+
+    // 512 rows is not tall
+    for (auto& blob : result.blobs) CHECK(blob.tall || blob.moments.oversized);
+    set_pixel(frame, 700, 512, 100);
+    auto blobs = label_frame(correct_frame(frame, settings.correction));
+    CHECK_EQ(blobs.size(), 2u);
+    if (blobs.size() == 2) CHECK(!blobs[0].tall);
+}
