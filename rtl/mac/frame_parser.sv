@@ -113,11 +113,14 @@ module frame_parser (
       if (position == 11'd0) begin
         to_local     <= data == local_mac_byte;
         to_broadcast <= data == 8'hFF;
+        is_arp       <= 1'b0;
+        is_ip        <= 1'b0;
       end else if (position < 11'd6) begin
         if (data != local_mac_byte) to_local     <= 1'b0;
         if (data != 8'hFF)          to_broadcast <= 1'b0;
       end
-      if (position >= 11'd6 && position < 11'd12)
+      if (is_arp ? (position >= 11'd22 && position < 11'd28)
+                 : (position >= 11'd6 && position < 11'd12))
         source_mac <= {source_mac[39:0], data};
       if (position == 11'd12) type_high <= data;
       if (position == 11'd13) begin

@@ -346,7 +346,7 @@ module mac_transmit (
     endcase
   end
 
-  // register reply, from the stored reply or as an echo of a bad command
+  // register reply, from the stored reply or echoing a bad command
   logic [7:0] command_bytes [32];
   logic [7:0] command_byte;
 
@@ -359,8 +359,8 @@ module mac_transmit (
 
   always_comb
     case (reply_index)
-      5'd0:  reply_byte = reply_bad ? command_byte : REGISTER_MAGIC[15:8];
-      5'd1:  reply_byte = reply_bad ? command_byte : REGISTER_MAGIC[7:0];
+      5'd0:  reply_byte = REGISTER_MAGIC[15:8];
+      5'd1:  reply_byte = REGISTER_MAGIC[7:0];
       5'd2:  reply_byte = reply_bad ? command_byte + 8'h80 : (reply_write ? 8'h82 : 8'h81);
       5'd3:  reply_byte = reply_bad ? 8'd3 : {6'd0, reply_status};
       5'd12, 5'd13, 5'd14, 5'd15:

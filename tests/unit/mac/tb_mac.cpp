@@ -501,8 +501,8 @@ static bool test_arp(Bench& bench) {
     auto arp = [&](uint32_t target_ip) {
         Bytes a;
         put16(a, 1); put16(a, 0x0800); a.push_back(6); a.push_back(4); put16(a, 1);
-        put48(a, HOST_MAC); put32(a, HOST_IP); put48(a, 0); put32(a, target_ip);
-        bench.send(ethernet(0xFFFFFFFFFFFFull, HOST_MAC, 0x0806, a));
+        put48(a, HOST_MAC + 0x200); put32(a, HOST_IP); put48(a, 0); put32(a, target_ip);
+        bench.send(ethernet(0xFFFFFFFFFFFFull, HOST_MAC + 0x100, 0x0806, a));
     };
     size_t before = bench.frames.size();
     arp(FPGA_IP + 1);
@@ -516,11 +516,11 @@ static bool test_arp(Bench& bench) {
     const Bytes& b = f.bytes;
     EXPECT(f.preamble_ok && f.fcs_ok, "framing and FCS");
     EXPECT(b.size() == 64, "padded to 64 bytes");
-    EXPECT(get48(b, 0) == HOST_MAC && get48(b, 6) == FPGA_MAC, "Ethernet addresses");
+    EXPECT(get48(b, 0) == HOST_MAC + 0x200 && get48(b, 6) == FPGA_MAC, "Ethernet addresses");
     EXPECT(get16(b, 12) == 0x0806 && get16(b, 14) == 1 && get16(b, 16) == 0x0800, "ARP header");
     EXPECT(b[18] == 6 && b[19] == 4 && get16(b, 20) == 2, "ARP reply operation");
     EXPECT(get48(b, 22) == FPGA_MAC && get32(b, 28) == FPGA_IP, "sender fields");
-    EXPECT(get48(b, 32) == HOST_MAC && get32(b, 38) == HOST_IP, "target fields");
+    EXPECT(get48(b, 32) == HOST_MAC + 0x200 && get32(b, 38) == HOST_IP, "target fields");
     return ok;
 }
 
@@ -623,7 +623,7 @@ static bool test_repeated_command(Bench& bench) {
     bad.magic = 0x1234;
     bad.sequence = 900;
     r = transact(bench, bad);
-    EXPECT(r.ok && r.status == 3 && r.magic == 0x1234 && r.op == 0x82, "bad magic answered with status 3");
+    EXPECT(r.ok && r.status == 3 && r.magic == 0xBD5C && r.op == 0x82, "bad magic answered with status 3");
     bad.magic = 0xBD5C;
     bad.op = 7;
     r = transact(bench, bad);
