@@ -1,0 +1,47 @@
+// =============================================================================
+// case_file.hpp : text case files and their expected output
+// =============================================================================
+#pragma once
+
+#include <cstdint>
+#include <iosfwd>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "counting.hpp"
+#include "frame.hpp"
+#include "pipeline.hpp"
+
+namespace readout {
+
+class CaseError : public std::runtime_error {
+public:
+    CaseError(const std::string& source, int line, const std::string& message)
+        : std::runtime_error(source + ":" + std::to_string(line) + ": " + message) {}
+};
+
+// one frame of a case with the settings in force when it was read
+struct CaseFrame {
+    SensorFrame      frame;
+    PipelineSettings settings;
+    uint64_t         timestamp = 0;
+    uint16_t         scan      = 0;
+};
+
+struct Case {
+    std::vector<CaseFrame> frames;
+    bool                   counting = false;
+    CountingSettings       counting_settings;
+};
+
+Case parse_case(std::istream& input, const std::string& source);
+Case read_case(const std::string& path);
+
+// expected records, markers and fraction words as text
+void write_expected(const Case& test_case, std::ostream& out);
+
+// raw rows as text, one line per row
+void write_raw(const Case& test_case, std::ostream& out);
+
+}  // namespace readout

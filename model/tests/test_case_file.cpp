@@ -1,0 +1,145 @@
+// =============================================================================
+// test_case_file.cpp : case file parsing and expected output
+// =============================================================================
+#include <sstream>
+#include <string>
+
+#include "case_file.hpp"
+#include "test.hpp"
+
+using namespace readout;
+
+namespace {
+
+Case parse(const std::string& text) {
+    std::istringstream input(text);
+    return parse_case(input, "inline");
+}
+
+std::string error_of(const std::string& text) {
+    try {
+        parse(text);
+    } catch (const CaseError& error) {
+        return error.what();
+    }
+    return "";
+}
+
+int count_lines(const std::string& text, const std::string& prefix) {
+    std::istringstream input(text);
+    int count = 0;
+    for (std::string line; std::getline(input, line);)
+        if (line.compare(0, prefix.size(), prefix) == 0) ++count;
+    return count;
+}
+
+}  // namespace
+
+TEST(case_plain_frame) {
+    Case test_case = parse(
+        "# two frames\n"
+        "dark 100\n"
+        "calibrate\n"
+        "threshold 25\n"
+        "hit_level -3\n"
+        "offset 1000 1023 7   # a range\n"
+        "frame 12 rows 500 4 seed 3\n"
+        "  blob 10 501 200 2 2\n"
+        "  pixel 20 502 900\n"
+        "  electron 30.5 503.5 100\n"
+        "  electron 40.75 500.5 100\n"
+        "  timestamp 0x123\n"
+        "  scan 9\n"
+        "end\n"
+        "threshold 30\n"
+        "frame 13 rows 0 2\n"
+        "  status partial 1\n"
+        "end\n");
+
+    CHECK_EQ(test_case.frames.size(), 2u);
+    const CaseFrame& first = test_case.frames[0];
+    CHECK_EQ(first.frame.number, 12u);
+    CHECK_EQ(first.frame.rows.size(), 4u);
+    CHECK_EQ(first.frame.rows[0].number, 500);
+    CHECK_EQ(first.frame.rows[1].pixels[10], 300);
+    CHECK_EQ(first.frame.rows[2].pixels[11], 300);
+    CHECK_EQ(first.frame.rows[2].pixels[12], 100);
+    CHECK_EQ(first.frame.rows[2].pixels[20], 900);
+    CHECK_EQ(first.frame.rows[3].pixels[30], 200);  // centred on pixel 30
+    CHECK_EQ(first.frame.rows[0].pixels[40], 175);  // 3/4 of 100
+    CHECK_EQ(first.frame.rows[0].pixels[41], 125);
+    CHECK_EQ(first.timestamp, 0x123u);
+    CHECK_EQ(first.scan, 9);
+    CHECK_EQ(first.settings.correction.threshold, 25);
+    CHECK_EQ(first.settings.correction.hit_level, 0xFFD);
+    CHECK_EQ(first.settings.correction.offsets[0], 100);
+    CHECK_EQ(first.settings.correction.offsets[1010], 7);
+
+    const CaseFrame& second = test_case.frames[1];
+    CHECK_EQ(second.settings.correction.threshold, 30);
+    CHECK(second.frame.status.partial);
+    CHECK_EQ(second.frame.status.first_lost_row, 1);
+}
+
+TEST(case_random_content_repeats) {
+    const char* text =
+        "dark 120\n"
+        "column_spread 8 5\n"
+        "row_spread 3\n"
+        "noise 2\n"
+        "calibrate\n"
+        "frame 1 rows 0 16\n"
+        "  dose 0.01\n"
+        "end\n";
+    Case a = parse(text), b = parse(text);
+    CHECK(a.frames[0].frame.rows[7].pixels == b.frames[0].frame.rows[7].pixels);
+    int above = 0;
+    for (const auto& row : a.frames[0].frame.rows)
+        for (int c = 0; c < SENSOR_COLUMNS; ++c)
+            above += row.pixels[c] > a.frames[0].settings.correction.offsets[c] + 40 ? 1 : 0;
+    CHECK(above > 100);
+}
+
+TEST(case_errors_name_their_line) {
+    CHECK(error_of("threshold 5000\n").find("inline:1:") == 0);
+    CHECK(error_of("\n\nbogus 1\n").find("inline:3: unknown line bogus") == 0);
+    CHECK(error_of("frame 1 rows 0 2\n").find("frame without end") != std::string::npos);
+    CHECK(error_of("frame 1 rows 0 2\n pixel 0 0 1020\nend\n").find("inline:2:") == 0);
+    CHECK(error_of("frame 1 rows 1000 30\nend\n").find("inline:1:") == 0);
+    CHECK(error_of("counting lines\n").find("inline:1:") == 0);
+    CHECK(error_of("threshold 2x\n").find("not an integer") != std::string::npos);
+}
+
+TEST(case_expected_output) {
+    Case test_case = parse(
+        "dark 100\n"
+        "calibrate\n"
+        "counting frames_per_fraction 2 lines 1024 idle_frames 0\n"
+        "frame 7 rows 100 8\n"
+        "  blob 50 101 300 2 2\n"
+        "  blob 600 104 250 3 1\n"
+        "  scan 5\n"
+        "end\n"
+        "frame 8 rows 100 8\n"
+        "  status dropped\n"
+        "end\n");
+    std::ostringstream out;
+#ifdef READOUT_WITH_ESTIMATOR
+    write_expected(test_case, out);
+    std::string text = out.str();
+    CHECK_EQ(count_lines(text, "frame "), 2);
+    CHECK_EQ(count_lines(text, "record 7 "), 2);
+    CHECK_EQ(count_lines(text, "marker 7 "), 9);
+    CHECK_EQ(count_lines(text, "sent_marker 8 "), 9);
+    CHECK_EQ(count_lines(text, "fraction 7 bank 0 frames 2 words 524288"), 1);
+    CHECK(count_lines(text, "fraction_word 7 ") >= 1);
+    CHECK(text.find("marker 8 0 0000000000080081") != std::string::npos);
+#else
+    CHECK_THROWS(write_expected(test_case, out));
+#endif
+
+    std::ostringstream raw;
+    write_raw(test_case, raw);
+    CHECK_EQ(count_lines(raw.str(), "row "), 16);
+    CHECK_EQ(count_lines(raw.str(), "raw_frame 8 rows 8"), 1);
+}

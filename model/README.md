@@ -1,0 +1,138 @@
+# Bit-exact model
+
+The model defines every word that the readout FPGA emits. It is a C++17 library
+(`libreadout_model.a`, namespace `readout`), a command-line tool that turns a
+case file into expected records, markers and fraction words, a unit-test binary,
+and the dose study that sizes the labeler's work queue. The RTL must match the
+model record for record. Within a frame the record order is free, so both sides
+are compared after `sort_records` (y, then x, then intensity).
+
+## 1 Build and test
+
+The following table gives the make targets. Output goes to `build/model/`.
+
+| Command | Result |
+|---|---|
+| `make -C model` | library, tools and `model_tests` |
+| `make -C model test` | runs the unit tests, last line `N passed, N failed` |
+| `make -C model dose` | the dose study at full length (section 6) |
+| `build/model/readout_model CASE [-o OUT] [--raw RAW]` | expected output of a case file |
+
+Every `model/src/*.cpp` joins the library. Code that calls `estimate_blob` is
+compiled only when `model/src/estimator.cpp` defines it (the Makefile greps for
+the definition and sets `READOUT_WITH_ESTIMATOR`). Without it `process_frame`
+throws for a frame that has a blob, the tool stops with that message, and the
+tests that need records are listed as skipped. The case keywords `track`,
+`tracks` and `sensor tracks` need `model/src/tracks.cpp` in the same way
+(`READOUT_WITH_TRACKS`).
+
+## 2 Library
+
+A testbench harness links `build/model/libreadout_model.a` with `-Imodel/include`
+and `-std=c++17`. The following table gives the headers.
+
+| Header | Content |
+|---|---|
+| `formats.hpp` | constants of `readout_pkg.sv`, electron record, event word, marker words, frame-end token, fraction word, SRAM address, moment record, seam messages, packet header |
+| `frame.hpp` | `SensorFrame` (frame number, rows of 1024 raw pixels, pairing status) |
+| `sensor_link.hpp` | lane encoder (`encode_words`, `encode_bits`), bit source `LaneBitStream`, reference decoder (`decode_side`, `assemble_frames`) |
+| `pipeline.hpp` | `correct_row`, `label_frame`, `accumulate_moments`, `process_frame` |
+| `counting.hpp` | `CountingVariant`, `fraction_packets`, `marker_packet` |
+| `host_link.hpp` | Ethernet/IPv4/UDP frames with FCS, ARP, register commands, `RegisterBridge` |
+| `case_file.hpp` | case reader and the writers of the tool |
+| `random.hpp` | `Random64`, the integer generator of the case files |
+
+A testbench that drives the lanes bit by bit builds one `LaneBitStream` per side
+from `link_rows(frames)` and calls `next()` once per bit time of that side. Bit
+`l` of the result is lane `l`, most significant word bit first. Lane skew and
+polarity are set in `LinkOptions`. After the last row every lane sends the
+0101 idle pattern.
+
+`process_frame` returns the records in canonical order and the marker with
+words 0 and 3 to 7 filled. `CountingVariant::frame` takes those records and that
+marker together with the frame table's timestamp and scan position, and returns
+the marker as sent (words 1, 2 and 8 filled), its packet and, when the frame
+ends a fraction, the fraction's words and packets.
+
+## 3 Case files
+
+A case file is plain text, one directive per line, `#` starts a comment.
+Settings apply to every frame that follows them. A frame is a block from `frame`
+to `end`. The following table gives the settings.
+
+| Line | Meaning |
+|---|---|
+| `threshold T` | THRESHOLD, 0 to 4095 (default 20) |
+| `hit_level H` | HIT_LEVEL, -2048 to 2047 or its 12-bit code (default 20) |
+| `estimator W0 .. W5` | the six ESTIMATOR words (default: the estimator's reset values) |
+| `offset C V` or `offset C1 C2 V` | offset table entries, 10 bits (default 0) |
+| `sensor plain` or `sensor tracks` | raw pixel source, see below (default plain) |
+| `dark D` | plain sensor dark level (default 100) |
+| `column_spread W SEED` | plain sensor column offsets, uniform in -W..W |
+| `row_spread W` | plain sensor row common mode, uniform in -W..W per row |
+| `noise W` | plain sensor pixel noise of width W |
+| `calibrate` | loads the offset table with the sensor's pedestals |
+| `counting frames_per_fraction N lines L idle_frames I` | runs the counting variant, each pair optional |
+
+The following table gives the lines of a frame block. Coordinates are sensor
+columns and rows.
+
+| Line | Meaning |
+|---|---|
+| `frame N [rows FIRST COUNT] [seed S]` | frame number N, rows FIRST..FIRST+COUNT-1 (default all 1024), seed default N |
+| `blob X Y I [W H]` | adds I to a W x H rectangle with its corner at (X, Y) |
+| `electron X Y E` | adds E shared bilinearly over the four pixels around (X, Y), pixel c covering c to c+1 |
+| `electrons N` or `dose D` | N electrons (or D per pixel of the frame) at random positions, E uniform in 150 to 450 |
+| `track X Y`, `tracks N` | tracks of the synthetic track model at (X, Y) or at N random entries |
+| `pixel X Y V` | sets the raw value, 4 to 1019, after everything else |
+| `timestamp T`, `scan S` | frame table values for the counting variant (default 0) |
+| `status dropped`, `left_missing`, `right_missing`, `partial ROW` | pairing outcome of the frame |
+| `end` | closes the frame |
+
+The plain sensor gives dark + column offset + row common mode + noise + signal,
+rounded and clipped to 4 to 1019. The tracks sensor is the one of the specification's section Track model, with
+every signal of the block added as a deposit.
+Errors name the file and line, and the tool then exits with status 1.
+
+## 4 Output
+
+The tool writes one line per item. The following table gives them.
+
+| Line | Content |
+|---|---|
+| `frame N rows R blobs B records K` | one per frame |
+| `record N HEX x X y Y i I k K` | records of frame N in canonical order, HEX the 64-bit word |
+| `marker N I HEX` | marker word I as the pipeline emits it |
+| `sent_marker N I HEX` | marker word I as the counting variant sends it |
+| `fraction F bank B frames N words W packets P` | a finished fraction, F its first frame |
+| `fraction_word F ADDRESS HEX` | every non-zero word of fraction F, address within the bank |
+
+`--raw FILE` writes the raw rows (`raw_frame N rows R`, then `row NUMBER v0 .. v1023`).
+
+## 5 Model rules where the contract leaves a choice
+
+The following table lists the rules the model fixes. Each is reported with the
+model and follows the labeling and counting sections of the specification where
+they exist.
+
+| Item | Rule in the model |
+|---|---|
+| Row adjacency | rows are adjacent only when their numbers differ by one |
+| Oversized blob | more than 1024 pixels or 512 rows: no record, counted in marker word 7 |
+| Blob order | free within a frame, compared after `sort_records` |
+| First fraction | starts after `idle_frames` frames (1 when the bank clear ends before the first marker) |
+| Saturations, drops | counted in electrons, as the counting section gives |
+| Register reply to a malformed command | magic 0xBD5C, op + 0x80, status 3, the other fields copied from the bytes received, missing bytes 0 |
+| Unaligned register address | status 1, no access, stored for replay |
+| Replay state after reset | nothing stored, so the first command is always executed |
+| IPv4 header | identification 0, DF set, TTL 64, UDP checksum 0, padded to 60 bytes |
+| Idle lanes | 0101 pattern before skewed lanes and after the last row |
+
+## 6 What the model does not cover
+
+Losses that depend on timing inside the FPGA (label, pixel ring, work queue,
+fragment, sort and FIFO overflows, held swaps, records during the bank clear)
+are never produced by the frame model, and their marker fields stay 0. A
+testbench compares them only in cases built to stay below those limits. The
+dose study models the labeler's work queue separately (`model/tools/dose_study.cpp`,
+specification section Dose).
