@@ -140,74 +140,74 @@ LOCATE COMP "sram_output_enable_n"  SITE "B4";
 LOCATE COMP "sram_clock_enable_n"   SITE "A3";
 LOCATE COMP "sram_sleep"            SITE "B3";
 
-IOBUF PORT "sram_clock"             IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_chip_enable_n"     IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_write_enable_n"    IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_advance_load"      IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_byte_write_n[0]"   IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_byte_write_n[1]"   IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_byte_write_n[2]"   IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_byte_write_n[3]"   IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_output_enable_n"   IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_clock_enable_n"    IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_sleep"             IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[0]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[1]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[2]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[3]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[4]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[5]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[6]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[7]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[8]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[9]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[10]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[11]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[12]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[13]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[14]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[15]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[16]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[17]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[18]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[19]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_address[20]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[0]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[1]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[2]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[3]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[4]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[5]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[6]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[7]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[8]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[9]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[10]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[11]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[12]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[13]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[14]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[15]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[16]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[17]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[18]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[19]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[20]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[21]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[22]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[23]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[24]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[25]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[26]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[27]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[28]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[29]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[30]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[31]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[32]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[33]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[34]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "sram_data[35]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "sram_clock"             IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_chip_enable_n"     IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_write_enable_n"    IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_advance_load"      IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_byte_write_n[0]"   IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_byte_write_n[1]"   IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_byte_write_n[2]"   IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_byte_write_n[3]"   IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_output_enable_n"   IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_clock_enable_n"    IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_sleep"             IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[0]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[1]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[2]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[3]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[4]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[5]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[6]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[7]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[8]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[9]"        IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[10]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[11]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[12]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[13]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[14]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[15]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[16]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[17]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[18]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[19]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_address[20]"       IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[0]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[1]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[2]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[3]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[4]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[5]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[6]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[7]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[8]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[9]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[10]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[11]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[12]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[13]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[14]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[15]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[16]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[17]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[18]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[19]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[20]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[21]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[22]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[23]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[24]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[25]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[26]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[27]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[28]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[29]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[30]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[31]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[32]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[33]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[34]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "sram_data[35]"          IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # =============================================================================
 # Ethernet PHY, bank 3, RGMII with the PHY's internal delays on
@@ -236,12 +236,12 @@ IOBUF PORT "rgmii_rxd[0]"           IO_TYPE=LVCMOS25;
 IOBUF PORT "rgmii_rxd[1]"           IO_TYPE=LVCMOS25;
 IOBUF PORT "rgmii_rxd[2]"           IO_TYPE=LVCMOS25;
 IOBUF PORT "rgmii_rxd[3]"           IO_TYPE=LVCMOS25;
-IOBUF PORT "rgmii_txc"              IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "rgmii_tx_ctl"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "rgmii_txd[0]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "rgmii_txd[1]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "rgmii_txd[2]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF PORT "rgmii_txd[3]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
+IOBUF PORT "rgmii_txc"              IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[0]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[1]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[2]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[3]"           IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 IOBUF PORT "phy_mdc"                IO_TYPE=LVCMOS25;
 IOBUF PORT "phy_mdio"               IO_TYPE=LVCMOS25 PULLMODE=UP;
 IOBUF PORT "phy_reset_n"            IO_TYPE=LVCMOS25;

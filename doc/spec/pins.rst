@@ -42,7 +42,7 @@ clocks use PCLKT7_0 and PCLKT2_0, which feed the edge clocks of their own bank.
 The PHY receive clock uses PCLKT3_0. The 25 MHz oscillator enters on
 LRC_GPLL0T_IN, the input of the lower right PLL.
 
-The SRAM outputs are LVCMOS25 at 8 mA with fast slew. Address, control and
+The SRAM outputs are LVCMOS25 with fast slew at the default drive strength. Address, control and
 write data leave from I/O registers and read data is caught in I/O registers
 (section `Memory interface`_), so each bit is placed on one pin and not split
 between two cells. The SRAM pins are assigned so that every byte lane of the

@@ -4,7 +4,9 @@
 
 module sram_controller
   import sram_config_pkg::*;
-(
+#(
+  parameter int INPUT_DELAY = SRAM_INPUT_DELAY
+) (
   input  logic        sys_clk,
   input  logic        sys_reset,
 
@@ -74,38 +76,33 @@ module sram_controller
 
   // write data and bus drive
   // Slot history: bit 0 is the slot that leaves the pads at the next edge.
+  // These stages are not reset, so a write already on the bus at a reset
+  // still gets its data slot and never writes an undriven bus into the SRAM.
   logic [1:0]  slot_write;
-  logic [1:0]  slot_read;
   logic [35:0] data_stage_1;
   logic [35:0] data_stage_2;
   logic        drive_next;
   (* keep *) logic [3:0] drive;
 
   always_ff @(posedge sys_clk) begin
-    if (sys_reset) begin
-      slot_write <= '0;
-      slot_read  <= '0;
-    end else begin
-      slot_write <= {slot_write[0], issue_valid && issue_write};
-      slot_read  <= {slot_read[0],  issue_valid && !issue_write};
-    end
+    slot_write   <= {slot_write[0], issue_valid && issue_write};
     data_stage_1 <= issue_data;
     data_stage_2 <= data_stage_1;
   end
 
-  // Drive during a write's data slot, and from one slot early when that slot
-  // carries no read data, so the bus is settled before the SRAM samples it.
-  assign drive_next = slot_write[1] || (slot_write[0] && !slot_read[1]);
+  // Drive during a write's data slot and from one slot early, so the bus is
+  // settled before the SRAM samples it. The slot before the first write of a
+  // run is a turnaround cycle or another write, never read data.
+  assign drive_next = slot_write[1] || slot_write[0];
 
   always_ff @(posedge sys_clk)
-    if (sys_reset) drive <= '0;
-    else           drive <= {4{drive_next}};
+    drive <= {4{drive_next}};
 
   // pads
   logic [35:0] captured;
 
   sram_pads #(
-    .INPUT_DELAY (SRAM_INPUT_DELAY)
+    .INPUT_DELAY (INPUT_DELAY)
   ) pads (
     .sys_clk              (sys_clk),
     .address              (issue_address),

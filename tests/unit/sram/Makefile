@@ -1,0 +1,10 @@
+# =============================================================================
+# Makefile : SRAM controller testbench
+# =============================================================================
+
+BUILD ?= build
+
+.PHONY: run
+
+run:
+	BUILD=$(BUILD) ./run.sh
