@@ -38,30 +38,131 @@ module frame_parser (
 
   localparam logic [15:0] REGISTER_PORT = 16'd50000;
 
+  // ---------------------------------------------------------------------------
+  // input register
+  // ---------------------------------------------------------------------------
+  // The FIFO output comes straight from block RAM, so it is registered before
+  // any decoding. The receive FIFO is emptied whenever the receive domain is
+  // reset, and the parser restarts with it at the first byte of a frame.
+  logic       holding;
+  logic       byte_valid;
+  logic [8:0] byte_data;
+  logic       consume;
+
+  assign consume    = byte_valid && !holding && !restart;
+  assign fifo_ready = !restart && (!byte_valid || consume);
+
+  always_ff @(posedge clk)
+    if (reset || restart)  byte_valid <= 1'b0;
+    else if (fifo_ready)   byte_valid <= fifo_valid;
+    else if (consume)      byte_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (fifo_ready) byte_data <= fifo_data;
+
+  // ---------------------------------------------------------------------------
   // byte position
-  // The receive FIFO is emptied whenever the receive domain is reset, so the
-  // parser restarts with it at the first byte of a frame.
+  // ---------------------------------------------------------------------------
   logic        take;
   logic        terminator;
-  logic        holding;
   logic [7:0]  data;
   logic [10:0] position;
+  logic        early;
+  logic [5:0]  slot;
 
-  assign fifo_ready = !holding && !restart;
-  assign terminator = fifo_valid && fifo_ready && fifo_data[8];
-  assign data       = fifo_data[7:0];
-  assign take       = fifo_valid && fifo_ready && !fifo_data[8];
+  assign terminator = consume && byte_data[8];
+  assign take       = consume && !byte_data[8];
+  assign data       = byte_data[7:0];
+  assign early      = position[10:6] == 5'd0;
+  assign slot       = position[5:0];
 
   always_ff @(posedge clk)
     if (reset || restart || terminator) position <= '0;
     else if (take && position != '1)    position <= position + 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // header fields
+  // ---------------------------------------------------------------------------
+  logic        to_local;
+  logic        to_broadcast;
+  logic [7:0]  type_high;
+  logic        is_arp;
+  logic        is_ip;
+  logic        arp_ok;
+  logic        ip_ok;
+  logic        target_ok;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [47:0] ports;
+  logic [16:0] checksum;
+  logic [7:0]  held_byte;
+  logic        checksum_add;
+  logic        payload;
+  logic [10:0] payload_left;
+
+  // ---------------------------------------------------------------------------
+  // field of each header byte
+  // ---------------------------------------------------------------------------
+  typedef enum logic [3:0] {
+    OTHER, DESTINATION, SOURCE, TYPE_HIGH, TYPE_LOW, ARP_FIXED, ARP_SENDER_MAC,
+    ARP_SENDER_IP, ARP_TARGET_IP, IP_VERSION, IP_LENGTH, IP_FLAGS, IP_PROTOCOL,
+    IP_SOURCE, IP_DESTINATION, UDP_PORTS
+  } field_t;
+
+  field_t     field;
+  logic [7:0] expected;
+
+  always_comb begin
+    field    = OTHER;
+    expected = 8'h00;
+    case (slot)
+      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:       field = DESTINATION;
+      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:     field = SOURCE;
+      6'd12:                                    field = TYPE_HIGH;
+      6'd13:                                    field = TYPE_LOW;
+      default: ;
+    endcase
+
+    // ARP request: htype 1, ptype 0x0800, lengths 6 and 4, operation 1
+    if (is_arp)
+      case (slot)
+        6'd14, 6'd17, 6'd20: field = ARP_FIXED;
+        6'd15, 6'd21:        begin field = ARP_FIXED; expected = 8'h01; end
+        6'd16:               begin field = ARP_FIXED; expected = 8'h08; end
+        6'd18:               begin field = ARP_FIXED; expected = 8'h06; end
+        6'd19:               begin field = ARP_FIXED; expected = 8'h04; end
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
+                             field = ARP_SENDER_MAC;
+        6'd28, 6'd29, 6'd30, 6'd31:
+                             field = ARP_SENDER_IP;
+        6'd38, 6'd39, 6'd40, 6'd41:
+                             field = ARP_TARGET_IP;
+        default: ;
+      endcase
+    else
+      case (slot)
+        6'd14:               field = IP_VERSION;
+        6'd16, 6'd17:        field = IP_LENGTH;
+        6'd20, 6'd21:        field = IP_FLAGS;
+        6'd23:               field = IP_PROTOCOL;
+        6'd26, 6'd27, 6'd28, 6'd29:
+                             field = IP_SOURCE;
+        6'd30, 6'd31, 6'd32, 6'd33:
+                             field = IP_DESTINATION;
+        6'd34, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39:
+                             field = UDP_PORTS;
+        default: ;
+      endcase
+
+    if (!early) field = OTHER;
+  end
 
   // own address bytes
   logic [7:0] local_mac_byte;
   logic [7:0] local_ip_byte;
 
   always_comb begin
-    case (position[2:0])
+    case (slot[2:0])
       3'd0:    local_mac_byte = local_mac[47:40];
       3'd1:    local_mac_byte = local_mac[39:32];
       3'd2:    local_mac_byte = local_mac[31:24];
@@ -69,7 +170,7 @@ module frame_parser (
       3'd4:    local_mac_byte = local_mac[15:8];
       default: local_mac_byte = local_mac[7:0];
     endcase
-    case (position[1:0])
+    case (slot[1:0])
       2'd2:    local_ip_byte = local_ip[31:24];
       2'd3:    local_ip_byte = local_ip[23:16];
       2'd0:    local_ip_byte = local_ip[15:8];
@@ -77,116 +178,84 @@ module frame_parser (
     endcase
   end
 
-  // header fields
-  logic        to_local;
-  logic        to_broadcast;
-  logic [7:0]  type_high;
-  logic        is_arp;
-  logic        is_ip;
-  logic        arp_fixed_ok;
-  logic        arp_target_ok;
-  logic        ip_fixed_ok;
-  logic        ip_target_ok;
-  logic        port_ok;
-  logic [15:0] ip_length;
-  logic [15:0] udp_length;
-  logic [16:0] checksum;
-  logic [7:0]  held_byte;
-  logic [10:0] payload_left;
+  // ---------------------------------------------------------------------------
+  // header checks
+  // ---------------------------------------------------------------------------
+  // header checksum over bytes 14 to 33, one 16-bit word per odd byte
+  assign checksum_add = early && slot >= 6'd15 && slot <= 6'd33 && slot[0];
 
-  // fixed ARP request fields, bytes 14 to 21
-  function automatic logic [7:0] arp_constant(input logic [2:0] index);
-    case (index)
-      3'd1, 3'd7: return 8'h01;
-      3'd2:       return 8'h08;
-      3'd4:       return 8'h06;
-      3'd5:       return 8'h04;
-      default:    return 8'h00;
-    endcase
-  endfunction
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (take) begin
       held_byte <= data;
 
-      // Ethernet
-      if (position == 11'd0) begin
-        to_local     <= data == local_mac_byte;
-        to_broadcast <= data == 8'hFF;
-        is_arp       <= 1'b0;
-        is_ip        <= 1'b0;
-      end else if (position < 11'd6) begin
-        if (data != local_mac_byte) to_local     <= 1'b0;
-        if (data != 8'hFF)          to_broadcast <= 1'b0;
+      case (field)
+        DESTINATION: begin
+          to_local     <= (slot == 6'd0 || to_local) && data == local_mac_byte;
+          to_broadcast <= (slot == 6'd0 || to_broadcast) && data == 8'hFF;
+        end
+        SOURCE:         source_mac <= {source_mac[39:0], data};
+        TYPE_HIGH:      type_high  <= data;
+        ARP_FIXED:      if (data != expected) arp_ok <= 1'b0;
+        ARP_SENDER_MAC: source_mac <= {source_mac[39:0], data};
+        ARP_SENDER_IP:  source_ip  <= {source_ip[23:0], data};
+        ARP_TARGET_IP,
+        IP_DESTINATION: if (data != local_ip_byte) target_ok <= 1'b0;
+        IP_VERSION:     if (data != 8'h45) ip_ok <= 1'b0;
+        IP_LENGTH:      ip_length  <= {ip_length[7:0], data};
+        IP_FLAGS:       if (data[5:0] != 6'd0 || (slot[0] && data[7:6] != 2'd0)) ip_ok <= 1'b0;
+        IP_PROTOCOL:    if (data != 8'd17) ip_ok <= 1'b0;
+        IP_SOURCE:      source_ip  <= {source_ip[23:0], data};
+        UDP_PORTS:      ports      <= {ports[39:0], data};
+        default: ;
+      endcase
+
+      // frame type, checks restart at every frame
+      if (field == TYPE_LOW) begin
+        is_arp    <= type_high == 8'h08 && data == 8'h06;
+        is_ip     <= type_high == 8'h08 && data == 8'h00;
+        arp_ok    <= 1'b1;
+        ip_ok     <= 1'b1;
+        target_ok <= 1'b1;
+        checksum  <= '0;
+      end else if (slot == 6'd0 && early) begin
+        is_arp <= 1'b0;
+        is_ip  <= 1'b0;
       end
-      if (is_arp ? (position >= 11'd22 && position < 11'd28)
-                 : (position >= 11'd6 && position < 11'd12))
-        source_mac <= {source_mac[39:0], data};
-      if (position == 11'd12) type_high <= data;
-      if (position == 11'd13) begin
-        is_arp <= type_high == 8'h08 && data == 8'h06;
-        is_ip  <= type_high == 8'h08 && data == 8'h00;
-      end
 
-      // ARP request
-      if (position == 11'd14) arp_fixed_ok <= data == arp_constant(3'd0);
-      else if (position >= 11'd15 && position < 11'd22 && data != arp_constant(3'(position - 11'd14)))
-        arp_fixed_ok <= 1'b0;
-      if (position == 11'd38) arp_target_ok <= data == local_ip_byte;
-      else if (position > 11'd38 && position < 11'd42 && data != local_ip_byte)
-        arp_target_ok <= 1'b0;
-
-      // IPv4 without options or fragments, UDP
-      if (position == 11'd14) ip_fixed_ok <= data == 8'h45;
-      if (position == 11'd20 && data[5:0] != 6'd0) ip_fixed_ok <= 1'b0;
-      if (position == 11'd21 && data != 8'd0)      ip_fixed_ok <= 1'b0;
-      if (position == 11'd23 && data != 8'd17)     ip_fixed_ok <= 1'b0;
-      if (position == 11'd16) ip_length[15:8] <= data;
-      if (position == 11'd17) ip_length[7:0]  <= data;
-      if (position == 11'd30) ip_target_ok <= data == local_ip_byte;
-      else if (position > 11'd30 && position < 11'd34 && data != local_ip_byte)
-        ip_target_ok <= 1'b0;
-      if (is_arp ? (position >= 11'd28 && position < 11'd32)
-                 : (position >= 11'd26 && position < 11'd30))
-        source_ip <= {source_ip[23:0], data};
-      if (position == 11'd34) source_port[15:8] <= data;
-      if (position == 11'd35) source_port[7:0]  <= data;
-      if (position == 11'd36) port_ok <= data == REGISTER_PORT[15:8];
-      if (position == 11'd37 && data != REGISTER_PORT[7:0]) port_ok <= 1'b0;
-      if (position == 11'd38) udp_length[15:8] <= data;
-      if (position == 11'd39) udp_length[7:0]  <= data;
-
-      // header checksum, bytes 14 to 33
-      if (position == 11'd14)
-        checksum <= '0;
-      else if (position > 11'd14 && position < 11'd34 && position[0])
+      if (checksum_add)
         checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]} + {1'b0, held_byte, data};
-      else if (position == 11'd34)
+      else if (early && slot == 6'd34)
         checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]};
 
       // command payload, zero beyond the UDP length
-      if (position == 11'd40)
-        payload_left <= udp_length[15:11] != 5'd0 ? 11'h7FF : udp_length[10:0] - 11'd8;
-      else if (position > 11'd41 && payload_left != 11'd0)
+      if (early && slot == 6'd41) begin
+        payload_left <= ports[15:11] != 5'd0 ? 11'h7FF : ports[10:0] - 11'd8;
+        payload      <= 1'b1;
+      end else if (payload && payload_left != 11'd0) begin
         payload_left <= payload_left - 1'b1;
-      if (position >= 11'd42 && position < 11'd62)
-        command <= {command[151:0], payload_left != 11'd0 ? data : 8'h00};
+      end
+      if (early && slot == 6'd61) payload <= 1'b0;
+      if (payload) command <= {command[151:0], payload_left != 11'd0 ? data : 8'h00};
     end
-  end
 
+  assign udp_length  = ports[15:0];
+  assign source_port = ports[47:32];
+
+  // ---------------------------------------------------------------------------
   // frame decision at the terminator
+  // ---------------------------------------------------------------------------
   logic good;
   logic lengths_ok;
   logic arp_match;
   logic command_match;
 
-  assign good       = fifo_data[0];
+  assign good       = byte_data[0];
   assign lengths_ok = ip_length >= 16'd28 && udp_length >= 16'd8 &&
                       {5'd0, position} >= ip_length + 16'd18 &&
                       ip_length >= udp_length + 16'd20;
-  assign arp_match  = is_arp && arp_fixed_ok && arp_target_ok && (to_local || to_broadcast);
-  assign command_match = is_ip && ip_fixed_ok && ip_target_ok && port_ok && to_local &&
-                         lengths_ok && checksum[15:0] == 16'hFFFF;
+  assign arp_match  = is_arp && arp_ok && target_ok && (to_local || to_broadcast);
+  assign command_match = is_ip && ip_ok && target_ok && to_local && lengths_ok &&
+                         ports[31:16] == REGISTER_PORT && checksum[15:0] == 16'hFFFF;
 
   assign command_length_ok = udp_length == 16'd28;
 
@@ -209,8 +278,8 @@ module frame_parser (
       frame_error    <= 1'b0;
       frame_overflow <= 1'b0;
     end else begin
-      frame_error    <= terminator && (fifo_data[1] || fifo_data[2] || fifo_data[4]);
-      frame_overflow <= terminator && (fifo_data[3] || fifo_data[5]);
+      frame_error    <= terminator && (byte_data[1] || byte_data[2] || byte_data[4]);
+      frame_overflow <= terminator && (byte_data[3] || byte_data[5]);
     end
 
 endmodule

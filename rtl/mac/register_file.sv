@@ -15,6 +15,7 @@ module register_file #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  output logic         busy,
 
   // access from the bridge
   input  logic         access_read,
@@ -178,7 +179,6 @@ module register_file #(
   // ---------------------------------------------------------------------------
   // stage 2: local registers
   // ---------------------------------------------------------------------------
-  logic [31:0]  scratch;
   logic [3:0]   control;
   logic [6:0]   lane_delays [16];
   logic [9:0]   offset_column;
@@ -203,7 +203,6 @@ module register_file #(
   // writes
   always_ff @(posedge clk)
     if (reset) begin
-      scratch            <= '0;
       control            <= '0;
       local_mac          <= DEFAULT_LOCAL_MAC;
       local_ip           <= DEFAULT_LOCAL_IP;
@@ -219,7 +218,6 @@ module register_file #(
       for (int lane = 0; lane < 16; lane++) lane_delays[lane] <= '0;
     end else if (local_write) begin
       case (index_1)
-        SCRATCH:        scratch             <= data_1;
         CONTROL:        control             <= data_1[3:0];
         LOCAL_MAC_LOW:  local_mac[31:0]     <= data_1;
         LOCAL_MAC_HIGH: local_mac[47:32]    <= data_1[15:0];
@@ -273,64 +271,128 @@ module register_file #(
       table_value     <= index_1 == HOT_PIXEL_DATA ? data_1[17:0] : {8'd0, data_1[9:0]};
     end
 
-  // local reads and status
+  // ---------------------------------------------------------------------------
+  // read-only registers and status
+  // ---------------------------------------------------------------------------
   logic [31:0] local_data;
   logic        local_known;
   logic        local_writable;
+  logic        local_mirrored;
 
   always_comb begin
     local_data     = '0;
     local_known    = 1'b1;
-    local_writable = 1'b1;
+    local_writable = 1'b0;
+    local_mirrored = 1'b0;
     case (index_1)
-      ID:               begin local_data = ID_VALUE;      local_writable = 1'b0; end
-      VERSION:          begin local_data = BUILD_VERSION; local_writable = 1'b0; end
-      VARIANT_KIND:     begin local_data = {16'd0, variant_status[31:16]}; local_writable = 1'b0; end
-      SCRATCH:          local_data = scratch;
-      CONTROL:          local_data = {28'd0, control};
-      STATUS: begin
-        local_data = {variant_status[15:0], 9'd0, right_in_reset, left_in_reset,
-                      stripe_in_reset, right_clock_present, left_clock_present,
-                      right_trained, left_trained};
-        local_writable = 1'b0;
+      ID:               local_data = ID_VALUE;
+      VERSION:          local_data = BUILD_VERSION;
+      VARIANT_KIND:     local_data = {16'd0, variant_status[31:16]};
+      STATUS:           local_data = {variant_status[15:0], 9'd0, right_in_reset, left_in_reset,
+                                      stripe_in_reset, right_clock_present, left_clock_present,
+                                      right_trained, left_trained};
+      FRAME_COUNT:      local_data = frame_count;
+      LANE_LOCKED:      local_data = {16'd0, lane_locked};
+      OFFSET_STATUS:    local_data = {30'd0, offset_status};
+      HOT_PIXEL_STATUS: local_data = {30'd0, hot_pixel_status};
+      OFFSET_DATA, HOT_PIXEL_DATA, HOT_PIXEL_SPARE:
+                        local_writable = 1'b1;
+      SCRATCH, CONTROL, LOCAL_MAC_LOW, LOCAL_MAC_HIGH, LOCAL_IP, HOST_IP,
+      HOST_MAC_LOW, HOST_MAC_HIGH, HOST_PORT, THRESHOLD, HIT_LEVEL,
+      LANE_INVERT, OFFSET_ADDRESS, HOT_PIXEL_ADDR: begin
+        local_writable = 1'b1;
+        local_mirrored = 1'b1;
       end
-      FRAME_COUNT:      begin local_data = frame_count;          local_writable = 1'b0; end
-      LANE_LOCKED:      begin local_data = {16'd0, lane_locked}; local_writable = 1'b0; end
-      LOCAL_MAC_LOW:    local_data = local_mac[31:0];
-      LOCAL_MAC_HIGH:   local_data = {16'd0, local_mac[47:32]};
-      LOCAL_IP:         local_data = local_ip;
-      HOST_IP:          local_data = host_ip;
-      HOST_MAC_LOW:     local_data = host_mac[31:0];
-      HOST_MAC_HIGH:    local_data = {16'd0, host_mac[47:32]};
-      HOST_PORT:        local_data = {16'd0, host_port};
-      THRESHOLD:        local_data = {20'd0, threshold};
-      HIT_LEVEL:        local_data = {20'd0, hit_level};
-      LANE_INVERT:      local_data = {16'd0, lane_invert};
-      OFFSET_ADDRESS:   local_data = {22'd0, offset_column};
-      OFFSET_DATA:      local_data = '0;
-      OFFSET_STATUS:    begin local_data = {30'd0, offset_status};    local_writable = 1'b0; end
-      HOT_PIXEL_ADDR:   local_data = {21'd0, hot_pixel_address};
-      HOT_PIXEL_DATA:   local_data = '0;
-      HOT_PIXEL_STATUS: begin local_data = {30'd0, hot_pixel_status}; local_writable = 1'b0; end
-      HOT_PIXEL_SPARE:  local_data = '0;
       default: begin
         local_known = 1'b0;
-        if (index_1 >= ESTIMATOR && index_1 < ESTIMATOR + 7'd6) begin
-          local_known = 1'b1;
-          local_data  = estimator_settings[32*(index_1 - ESTIMATOR) +: 32];
+        if ((index_1 >= ESTIMATOR && index_1 < ESTIMATOR + 7'd6) ||
+            index_1[6:4] == LANE_DELAY[6:4]) begin
+          local_known    = 1'b1;
+          local_writable = 1'b1;
+          local_mirrored = 1'b1;
         end
         if (index_1 >= RECEIVER_COUNT && index_1 < RECEIVER_COUNT + 7'd6) begin
-          local_known    = 1'b1;
-          local_writable = 1'b0;
-          local_data     = {16'd0, receiver_counts[16*(index_1 - RECEIVER_COUNT) +: 16]};
-        end
-        if (index_1[6:4] == LANE_DELAY[6:4]) begin
           local_known = 1'b1;
-          local_data  = {25'd0, lane_delays[index_1[3:0]]};
+          local_data  = {16'd0, receiver_counts[16*(index_1 - RECEIVER_COUNT) +: 16]};
         end
       end
     endcase
   end
+
+  // ---------------------------------------------------------------------------
+  // read-back mirror of the read-write registers
+  // ---------------------------------------------------------------------------
+  // Every read-write register is also written into one block RAM and read
+  // back from there, so only the read-only registers need a read multiplexer.
+  // After reset a sweep loads the reset values, and commands wait for it.
+  typedef enum logic [2:0] {WIDTH_4, WIDTH_7, WIDTH_10, WIDTH_11, WIDTH_12,
+                            WIDTH_16, WIDTH_32} width_t;
+
+  (* ram_style = "block" *)
+  logic [31:0] mirror [128];
+  logic [6:0]  sweep_index;
+  logic        sweeping;
+  logic [31:0] sweep_value;
+  logic [31:0] mirror_word;
+  logic [31:0] mask;
+  width_t      width;
+
+  assign busy = sweeping;
+
+  always_comb begin
+    width = WIDTH_32;
+    case (index_1)
+      CONTROL:                                     width = WIDTH_4;
+      LOCAL_MAC_HIGH, HOST_MAC_HIGH, HOST_PORT,
+      LANE_INVERT:                                 width = WIDTH_16;
+      THRESHOLD, HIT_LEVEL:                        width = WIDTH_12;
+      OFFSET_ADDRESS:                              width = WIDTH_10;
+      HOT_PIXEL_ADDR:                              width = WIDTH_11;
+      default: if (index_1[6:4] == LANE_DELAY[6:4]) width = WIDTH_7;
+    endcase
+    mask = {{16{width == WIDTH_32}}, {4{width >= WIDTH_16}}, width >= WIDTH_12,
+            width >= WIDTH_11, {3{width >= WIDTH_10}}, {3{width >= WIDTH_7}}, 4'hF};
+  end
+
+  always_comb
+    case (sweep_index)
+      LOCAL_MAC_LOW:  sweep_value = DEFAULT_LOCAL_MAC[31:0];
+      LOCAL_MAC_HIGH: sweep_value = {16'd0, DEFAULT_LOCAL_MAC[47:32]};
+      LOCAL_IP:       sweep_value = DEFAULT_LOCAL_IP;
+      HOST_IP:        sweep_value = DEFAULT_HOST_IP;
+      HOST_MAC_LOW:   sweep_value = DEFAULT_HOST_MAC[31:0];
+      HOST_MAC_HIGH:  sweep_value = {16'd0, DEFAULT_HOST_MAC[47:32]};
+      HOST_PORT:      sweep_value = {16'd0, DEFAULT_HOST_PORT};
+      THRESHOLD:      sweep_value = {20'd0, DEFAULT_THRESHOLD};
+      HIT_LEVEL:      sweep_value = {20'd0, DEFAULT_HIT_LEVEL};
+      ESTIMATOR:      sweep_value = DEFAULT_ESTIMATOR[31:0];
+      ESTIMATOR + 1:  sweep_value = DEFAULT_ESTIMATOR[63:32];
+      ESTIMATOR + 2:  sweep_value = DEFAULT_ESTIMATOR[95:64];
+      ESTIMATOR + 3:  sweep_value = DEFAULT_ESTIMATOR[127:96];
+      ESTIMATOR + 4:  sweep_value = DEFAULT_ESTIMATOR[159:128];
+      ESTIMATOR + 5:  sweep_value = DEFAULT_ESTIMATOR[191:160];
+      default:        sweep_value = '0;
+    endcase
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      sweeping    <= 1'b1;
+      sweep_index <= '0;
+    end else if (sweeping) begin
+      sweep_index <= sweep_index + 1'b1;
+      if (sweep_index == '1) sweeping <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    mirror_word <= mirror[index_1];
+    if (sweeping)                          mirror[sweep_index] <= sweep_value;
+    else if (local_write && local_mirrored) mirror[index_1]     <= data_1 & mask;
+  end
+
+  logic mirrored_2;
+
+  always_ff @(posedge clk)
+    mirrored_2 <= local_mirrored;
 
   always_ff @(posedge clk) begin
     region_2     <= region_1;
@@ -350,19 +412,51 @@ module register_file #(
     else       done_2 <= read_1 || write_1;
 
   // ---------------------------------------------------------------------------
-  // stage 3: reply
+  // stage 3: read data registered
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk)
-    if (reset) access_done <= 1'b0;
-    else       access_done <= done_2;
+  // Block RAM outputs arrive late in the cycle, so every source is registered
+  // before the reply multiplexer.
+  region_t     region_3;
+  logic [1:0]  status_3;
+  logic        mirrored_3;
+  logic        done_3;
+  logic [31:0] local_data_3;
+  logic [31:0] mirror_data_3;
+  logic [31:0] totals_data_3;
+  logic [31:0] variant_data_3;
+  logic [31:0] flash_data_3;
 
   always_ff @(posedge clk) begin
-    access_status <= status_2;
-    case (region_2)
-      LOCAL:   access_read_data <= status_2 == STATUS_ADDRESS ? 32'd0 : local_data_2;
-      TOTALS:  access_read_data <= totals_data;
-      VARIANT: access_read_data <= variant_register_read_data;
-      FLASH:   access_read_data <= flash_register_read_data;
+    region_3       <= region_2;
+    status_3       <= status_2;
+    mirrored_3     <= mirrored_2;
+    local_data_3   <= local_data_2;
+    mirror_data_3  <= mirror_word;
+    totals_data_3  <= totals_data;
+    variant_data_3 <= variant_register_read_data;
+    flash_data_3   <= flash_register_read_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // stage 4: reply
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk)
+    if (reset) begin
+      done_3      <= 1'b0;
+      access_done <= 1'b0;
+    end else begin
+      done_3      <= done_2;
+      access_done <= done_3;
+    end
+
+  always_ff @(posedge clk) begin
+    access_status <= status_3;
+    case (region_3)
+      LOCAL:   access_read_data <= status_3 == STATUS_ADDRESS ? 32'd0
+                                 : mirrored_3 ? mirror_data_3 : local_data_3;
+      TOTALS:  access_read_data <= totals_data_3;
+      VARIANT: access_read_data <= variant_data_3;
+      FLASH:   access_read_data <= flash_data_3;
       default: access_read_data <= '0;
     endcase
   end
