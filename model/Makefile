@@ -35,7 +35,7 @@ CPPFLAGS += -DREADOUT_WITH_TRACKS=1
 endif
 endif
 
-.PHONY: all test lib tools clean FORCE
+.PHONY: all test lib tools dose clean FORCE
 
 all: lib tools $(TESTS)
 
@@ -45,6 +45,14 @@ tools: $(TOOLS)
 
 test: $(TESTS)
 	cd .. && $(abspath $(TESTS))
+
+# -- dose study, outside continuous integration (about 20 minutes on 4 cores)
+DOSE_FRAMES ?= 10000
+DOSE_DEPTH  ?= 1073741824
+
+dose: $(BUILD)/dose_study
+	$(BUILD)/dose_study --frames $(DOSE_FRAMES) --jobs 4 --streams 4 --depth $(DOSE_DEPTH) \
+	  | tee $(BUILD)/dose_study.txt
 
 clean:
 	rm -rf $(BUILD)

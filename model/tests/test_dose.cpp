@@ -1,0 +1,117 @@
+// =============================================================================
+// test_dose.cpp : labeler work model
+// =============================================================================
+#include <array>
+
+#include "dose.hpp"
+#include "test.hpp"
+
+using namespace readout;
+
+namespace {
+
+using Row = std::array<uint8_t, STRIPE_COLUMNS>;
+
+Row columns(std::initializer_list<std::pair<int, int>> spans) {
+    Row row{};
+    for (auto [first, last] : spans)
+        for (int c = first; c <= last; ++c) row[c] = 1;
+    return row;
+}
+
+}  // namespace
+
+TEST(dose_single_pixel) {
+    StripeLabeler labeler;
+    labeler.start_frame();
+    Row empty{};
+    labeler.row(9, empty.data());
+    labeler.row(10, columns({{5, 5}}).data());
+    labeler.row(11, empty.data());
+    labeler.finish_frame();
+    StripeFrameWork work = labeler.take_work();
+    CHECK_EQ(work.completions, 1u);
+    CHECK_EQ(work.closed, 1u);
+    CHECK_EQ(work.merges, 0u);
+    CHECK_EQ(work.work_cycles, 3u * 1 + 3 + 2 + 1);  // three EDGEs, completion, release, FRAME_END
+    CHECK_EQ(work.ring_peak, 1);
+    CHECK_EQ(work.queue_peak, 1);
+}
+
+TEST(dose_completion_tag_rule) {
+    // labels A (10-11) and B (13-20), joined by a run in 11-13, continued at 19
+    for (int window : {37, 6}) {
+        LabelerCosts costs;
+        costs.window = window;
+        StripeLabeler labeler(costs);
+        labeler.start_frame();
+        labeler.row(99, columns({{10, 11}, {13, 20}}).data());
+        labeler.row(100, columns({{11, 13}, {18, 20}}).data());
+        labeler.row(101, columns({{19, 19}}).data());
+        labeler.row(102, columns({{19, 20}}).data());
+        Row empty{};
+        for (int r = 103; r < 160; ++r) labeler.row(r, empty.data());
+        labeler.finish_frame();
+        StripeFrameWork work = labeler.take_work();
+        CHECK_EQ(work.closed, 1u);
+        CHECK_EQ(work.closed_pixels, 19u);
+        CHECK_EQ(work.pixels, 19u);
+        CHECK_EQ(work.merges, 1u);
+        CHECK_EQ(work.completions, 2u);
+        CHECK_EQ(labeler.queue_length(), 0);
+        if (window == 6) CHECK(work.backlog_rows > 0);
+    }
+}
+
+TEST(dose_merge_cost_counts_members) {
+    // a comb of four teeth joined by a bar: three merges into the first tooth
+    StripeLabeler labeler;
+    labeler.start_frame();
+    Row teeth = columns({{0, 0}, {4, 4}, {8, 8}, {12, 12}});
+    labeler.row(0, teeth.data());
+    labeler.row(1, teeth.data());
+    labeler.row(2, columns({{0, 12}}).data());
+    Row empty{};
+    labeler.row(3, empty.data());
+    labeler.finish_frame();
+    StripeFrameWork work = labeler.take_work();
+    CHECK_EQ(work.merges, 3u);
+    CHECK_EQ(work.closed, 1u);
+    // the three merged teeth are candidates too, discarded once merged
+    CHECK_EQ(work.completions, 4u);
+    // EDGE 3 + 3 + 3 + 1, merges 3 x 6, completions 4 x 3, release 2, FRAME_END 1
+    CHECK_EQ(work.work_cycles, 10u + 18 + 12 + 2 + 1);
+    CHECK_EQ(work.labels_peak, 4);
+}
+
+TEST(dose_queue_and_label_overflow) {
+    Row comb{};
+    for (int c = 0; c < STRIPE_COLUMNS; c += 2) comb[c] = 1;
+
+    // no executor: labels are never freed, the ninth row finds none
+    LabelerCosts costs;
+    costs.window = 0;
+    StripeLabeler stuck(costs, 100);
+    stuck.start_frame();
+    for (int r = 0; r < 18; r += 2) stuck.row(r, comb.data());
+    StripeFrameWork work = stuck.take_work();
+    CHECK_EQ(work.label_overflows, 64);
+    CHECK_EQ(work.labels_peak, 512);
+    // completions of 8 rows of 64 runs against a depth of 100
+    CHECK_EQ(work.queue_peak, 100);
+    CHECK_EQ(work.queue_overflows, 8 * 64 - 100);
+
+    // a normal window closes 64 single pixels within 40 rows
+    StripeLabeler labeler;
+    labeler.start_frame();
+    Row empty{};
+    for (int r = 0; r < 400; ++r) labeler.row(r, r % 40 == 0 ? comb.data() : empty.data());
+    labeler.finish_frame();
+    work = labeler.take_work();
+    CHECK_EQ(work.label_overflows, 0);
+    CHECK_EQ(work.queue_overflows, 0);
+    CHECK_EQ(work.closed, 10u * 64);
+    CHECK_EQ(work.queue_peak, 64);
+    CHECK_EQ(work.labels_peak, 64);
+    CHECK_EQ(labeler.queue_length(), 0);
+}
