@@ -28,6 +28,21 @@ struct EstimatorSettings {
     uint32_t words[6] = {0, 0, 0, 0, 0, 0};  // ESTIMATOR registers 0x0048..0x005C
 };
 
+// -- reset values of the ESTIMATOR fields
+constexpr uint32_t DEFAULT_K2           = 872;
+constexpr uint32_t DEFAULT_K3           = 1472;
+constexpr uint32_t DEFAULT_K4           = 2080;
+constexpr uint32_t DEFAULT_K5           = 2632;
+constexpr uint32_t DEFAULT_K6           = 3224;
+constexpr uint32_t DEFAULT_K7           = 3888;
+constexpr uint32_t DEFAULT_COUNT_WEIGHT = 165;
+constexpr uint32_t DEFAULT_VARIANCE     = 33;
+constexpr uint32_t DEFAULT_GAIN         = 69;
+constexpr uint32_t DEFAULT_BIAS         = 0;
+constexpr uint32_t DEFAULT_EDGE_WEIGHT  = 2;
+constexpr uint32_t DEFAULT_MIN_PIXELS   = 3;
+constexpr uint32_t DEFAULT_EDGE_LEVEL   = 8;
+
 EstimatorSettings default_estimator_settings();
 
 struct BlobEstimate {
@@ -43,5 +58,24 @@ Moments moments_of(const std::vector<BlobPixel>& pixels);
 // the result must not depend on the order of pixels
 BlobEstimate estimate_blob(const Moments& moments, const std::vector<BlobPixel>& pixels,
                            const EstimatorSettings& settings);
+
+// intermediate values of one estimate, for studies and testbenches
+struct EstimatorTrace {
+    enum Mode { BOX, CENTROID, PROFILE };
+    Mode     mode       = BOX;
+    uint32_t centroid_x = 0;      // unsigned 4.6 from the box corner
+    uint32_t centroid_y = 0;
+    int      sector     = 0;      // axis direction (sector + 0.5) pi / 64
+    uint32_t profile[16] = {};    // intensity per half-pixel bin along the axis
+    int64_t  second     = 0;      // sum of I c^2, c in 1/16 pixel from the centroid
+    int64_t  third      = 0;      // sum of I c^3
+    bool     head_low   = false;  // entry toward low bins
+    int      distance   = 0;      // 1/16 pixel
+    int      edge       = 0;
+    int      reach      = 0;      // entry to centroid, 1/16 pixel
+};
+
+BlobEstimate estimate_blob_traced(const Moments& moments, const std::vector<BlobPixel>& pixels,
+                                  const EstimatorSettings& settings, EstimatorTrace* trace);
 
 }  // namespace readout

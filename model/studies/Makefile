@@ -6,19 +6,38 @@ BUILD    ?= ../../build/estimator
 CXX      ?= g++
 CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
 CPPFLAGS := -I../include -I.
+RUNS     := ../../runs/model
+DATE     := $(shell date -u +%Y-%m-%d)
 
-MODEL := ../src/tracks.cpp
+MODEL   := ../src/tracks.cpp ../src/estimator.cpp chain.cpp
+HEADERS := ../include/tracks.hpp ../include/estimator.hpp chain.hpp
+PROGRAMS := $(BUILD)/track_check $(BUILD)/tune $(BUILD)/accuracy $(BUILD)/touching
 
-.PHONY: all check clean
+.PHONY: all check tune reports clean
 
-all: $(BUILD)/track_check
+all: $(PROGRAMS)
 
 check: $(BUILD)/track_check
 	$(BUILD)/track_check
 
-$(BUILD)/track_check: track_check.cpp $(MODEL) ../include/tracks.hpp
+$(BUILD)/track_check: track_check.cpp ../src/tracks.cpp ../include/tracks.hpp
 	@mkdir -p $(BUILD)
-	$(CXX) $(CXXFLAGS) $(CPPFLAGS) track_check.cpp $(MODEL) -o $@
+	$(CXX) $(CXXFLAGS) $(CPPFLAGS) $< ../src/tracks.cpp -o $@
+
+$(BUILD)/%: %.cpp $(MODEL) $(HEADERS)
+	@mkdir -p $(BUILD)
+	$(CXX) $(CXXFLAGS) $(CPPFLAGS) $< $(MODEL) -o $@
+
+# -- tuning seeds only
+tune: $(BUILD)/tune $(BUILD)/touching
+	$(BUILD)/tune 20000
+	$(BUILD)/touching tune 1 8
+
+# -- evaluation seeds, reports under runs/model
+reports: $(BUILD)/accuracy $(BUILD)/touching
+	@mkdir -p $(RUNS)
+	$(BUILD)/accuracy 1000000 1099999 $(DATE) > $(RUNS)/accuracy_evaluation.rst
+	$(BUILD)/touching evaluate 1000000 1000019 $(DATE) > $(RUNS)/touching_evaluation.rst
 
 clean:
 	rm -rf $(BUILD)
