@@ -33,6 +33,7 @@ struct Case {
     std::vector<CaseFrame> frames;
     bool                   counting = false;
     CountingSettings       counting_settings;
+    bool                   event = false;
 };
 
 Case parse_case(std::istream& input, const std::string& source);

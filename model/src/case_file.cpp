@@ -12,6 +12,7 @@
 #include <ostream>
 #include <sstream>
 
+#include "event.hpp"
 #include "random.hpp"
 #ifdef READOUT_WITH_TRACKS
 #include "tracks.hpp"
@@ -178,7 +179,12 @@ void Parser::global(const std::vector<std::string>& w) {
                 settings.correction.offsets[c] = uint16_t(std::clamp<long>(std::lround(pedestals[c]), 0, 1023));
 #endif
         }
+    } else if (key == "event") {
+        expect(w, 1, 1);
+        if (result.counting) error("a case runs one variant");
+        result.event = true;
     } else if (key == "counting") {
+        if (result.event) error("a case runs one variant");
         result.counting = true;
         for (size_t i = 1; i + 1 < w.size(); i += 2) {
             if (w[i] == "frames_per_fraction")
@@ -407,6 +413,7 @@ std::string hex(uint64_t value, int digits) {
 void write_expected(const Case& test_case, std::ostream& out) {
     std::unique_ptr<CountingVariant> counting;
     if (test_case.counting) counting = std::make_unique<CountingVariant>(test_case.counting_settings);
+    EventVariant events;
 
     for (const auto& case_frame : test_case.frames) {
         const SensorFrame& frame = case_frame.frame;
@@ -422,6 +429,16 @@ void write_expected(const Case& test_case, std::ostream& out) {
         MarkerWords words = pack_marker(result.marker);
         for (int i = 0; i < MARKER_WORDS; ++i)
             out << "marker " << frame.number << " " << i << " " << hex(words[i], 16) << "\n";
+
+        if (test_case.event) {
+            EventFrame sent = events.frame(result.records, result.marker, case_frame.timestamp, case_frame.scan);
+            for (uint64_t word : sent.words) {
+                if (is_marker_word(word))
+                    out << "sent_marker " << frame.number << " " << marker_index(word) << " " << hex(word, 16) << "\n";
+                else
+                    out << "event " << frame.number << " " << hex(word, 16) << "\n";
+            }
+        }
 
         if (!counting) continue;
         CountingFrame variant = counting->frame(result.records, result.marker, case_frame.timestamp, case_frame.scan);

@@ -108,6 +108,7 @@ TEST(case_errors_name_their_line) {
     CHECK(error_of("frame 1 rows 1000 30\nend\n").find("inline:1:") == 0);
     CHECK(error_of("counting lines\n").find("inline:1:") == 0);
     CHECK(error_of("threshold 2x\n").find("not an integer") != std::string::npos);
+    CHECK(error_of("event\ncounting\n").find("inline:2: a case runs one variant") == 0);
 }
 
 TEST(case_expected_output) {
@@ -136,6 +137,16 @@ TEST(case_expected_output) {
     CHECK(text.find("marker 8 0 0000000000080081") != std::string::npos);
 #else
     CHECK_THROWS(write_expected(test_case, out));
+#endif
+
+    test_case.counting = false;
+    test_case.event = true;
+    std::ostringstream events;
+#ifdef READOUT_WITH_ESTIMATOR
+    write_expected(test_case, events);
+    CHECK(count_lines(events.str(), "event 7 ") >= 2);
+    CHECK_EQ(count_lines(events.str(), "sent_marker 7 "), 9);
+    CHECK_EQ(count_lines(events.str(), "fraction"), 0);
 #endif
 
     std::ostringstream raw;

@@ -38,6 +38,7 @@ and `-std=c++17`. The following table gives the headers.
 | `sensor_link.hpp` | lane encoder (`encode_words`, `encode_bits`), bit source `LaneBitStream`, reference decoder (`decode_side`, `assemble_frames`) |
 | `pipeline.hpp` | `correct_row`, `label_frame`, `accumulate_moments`, `process_frame` |
 | `counting.hpp` | `CountingVariant`, `fraction_packets`, `marker_packet` |
+| `event.hpp` | `EventVariant`, event words and event packets |
 | `host_link.hpp` | Ethernet/IPv4/UDP frames with FCS, ARP, register commands, `RegisterBridge` |
 | `case_file.hpp` | case reader and the writers of the tool |
 | `random.hpp` | `Random64`, the integer generator of the case files |
@@ -73,6 +74,7 @@ to `end`. The following table gives the settings.
 | `noise W` | plain sensor pixel noise of width W |
 | `calibrate` | loads the offset table with the sensor's pedestals |
 | `counting frames_per_fraction N lines L idle_frames I` | runs the counting variant, each pair optional |
+| `event` | runs the event variant (ring drops are not modelled) |
 
 The following table gives the lines of a frame block. Coordinates are sensor
 columns and rows.
@@ -103,7 +105,8 @@ The tool writes one line per item. The following table gives them.
 | `frame N rows R blobs B records K` | one per frame |
 | `record N HEX x X y Y i I k K` | records of frame N in canonical order, HEX the 64-bit word |
 | `marker N I HEX` | marker word I as the pipeline emits it |
-| `sent_marker N I HEX` | marker word I as the counting variant sends it |
+| `event N HEX` | event words of frame N, k per record (event variant) |
+| `sent_marker N I HEX` | marker word I as the variant core sends it |
 | `fraction F bank B frames N words W packets P` | a finished fraction, F its first frame |
 | `fraction_word F ADDRESS HEX` | every non-zero word of fraction F, address within the bank |
 
