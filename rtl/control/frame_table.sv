@@ -76,13 +76,10 @@ module frame_table (
     frame_asked      <= frame_table_frame;
   end
 
-  always_comb
-    if (entry_read_valid && entry_read[75:64] == frame_asked) begin
-      frame_table_timestamp = entry_read[47:0];
-      frame_table_scan      = entry_read[63:48];
-    end else begin
-      frame_table_timestamp = '0;
-      frame_table_scan      = '0;
-    end
+  logic hit;
+
+  assign hit                   = entry_read_valid && entry_read[75:64] == frame_asked;
+  assign frame_table_timestamp = hit ? entry_read[47:0]  : 48'd0;
+  assign frame_table_scan      = hit ? entry_read[63:48] : 16'd0;
 
 endmodule

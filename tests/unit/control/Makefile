@@ -1,0 +1,10 @@
+# =============================================================================
+# Makefile : control testbench
+# =============================================================================
+
+BUILD ?= build
+
+.PHONY: run
+
+run:
+	BUILD=$(BUILD) ./run.sh

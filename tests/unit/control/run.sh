@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run.sh : control testbench and planted faults
+# =============================================================================
+set -uo pipefail
+
+build=$(realpath -m "${BUILD:-build}")
+root=../../..
+mkdir -p "$build"
+passed=0
+failed=0
+
+# simulate NAME RTL_DIR: prints the testbench result line
+simulate() {
+  local name=$1 dir=$2
+  if ! iverilog -g2012 -o "$build/$name.vvp" -s tb_control tb_control.sv spi_flash_model.sv \
+       "$root"/rtl/common/*.sv "$dir"/*.sv > "$build/$name.build.log" 2>&1; then
+    echo "control $name: build failed"; cat "$build/$name.build.log"; return
+  fi
+  timeout 900 vvp -n "$build/$name.vvp" > "$build/$name.log" 2>&1
+  grep -E '^control: [0-9]+ passed, [0-9]+ failed' "$build/$name.log" | tail -n 1
+}
+
+# -- testbench
+line=$(simulate control "$root/rtl/control")
+echo "control testbench: ${line:-no result line}"
+if [[ "$line" =~ ([0-9]+)\ passed,\ ([0-9]+)\ failed ]]; then
+  passed=$((passed + BASH_REMATCH[1])); failed=$((failed + BASH_REMATCH[2]))
+else
+  failed=$((failed + 1))
+fi
+
+# -- faults that must fail
+# plant NAME FILE PATTERN REPLACEMENT
+plant() {
+  local name=$1 file=$2 pattern=$3 replacement=$4
+  local dir="$build/fault_$name"
+  rm -rf "$dir" && mkdir -p "$dir"
+  cp "$root"/rtl/control/*.sv "$dir"/
+  sed -i "s/$pattern/$replacement/" "$dir/$file"
+  if cmp -s "$root/rtl/control/$file" "$dir/$file"; then
+    echo "control fault $name: pattern not found"; failed=$((failed + 1)); return
+  fi
+  line=$(simulate "fault_$name" "$dir")
+  if [[ "$line" =~ [0-9]+\ passed,\ ([1-9][0-9]*)\ failed ]]; then
+    echo "control fault $name: caught"; passed=$((passed + 1))
+  else
+    echo "control fault $name: missed (${line:-no result line})"; failed=$((failed + 1))
+  fi
+}
+
+plant monitor_undivided   clock_monitor.sv    '\.data_in  (divider\[3\])' '.data_in  (divider[0])'
+plant receiver_not_held   control.sv          'sys_reset_request || !left_clock_present  || left_reset_request' 'sys_reset_request || left_reset_request'
+plant table_off_by_one    frame_table.sv      'entries\[started\[3:0\]\] <= ' 'entries[count_seen[3:0]] <= '
+plant golden_writable     flash_controller.sv '!(with_address \&\& in_primary)' '!with_address'
+plant frame_pixel_counted scan_sync.sv        'end else if (rising\[2\]) begin' 'end else if (rising[2] \&\& !rising[0]) begin'
+
+echo "control: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
