@@ -63,7 +63,7 @@ BlobEstimate estimate_blob(const Moments& moments, const std::vector<BlobPixel>&
 struct EstimatorTrace {
     enum Mode { BOX, CENTROID, PROFILE };
     Mode     mode       = BOX;
-    uint32_t centroid_x = 0;      // unsigned 4.6 from the box corner
+    uint32_t centroid_x = 0;      // unsigned 3.6 from the box corner
     uint32_t centroid_y = 0;
     int      sector     = 0;      // axis direction (sector + 0.5) pi / 64
     uint32_t profile[16] = {};    // intensity per half-pixel bin along the axis

@@ -138,8 +138,8 @@ BlobEstimate estimate_blob_traced(const Moments& m, const std::vector<BlobPixel>
     // -- mode
     uint32_t x_min = m.x_min & 0x3FF, x_max = m.x_max & 0x3FF;
     uint32_t y_min = m.y_min & 0x3FF, y_max = m.y_max & 0x3FF;
-    bool compact = !m.oversized && s_i != 0 && s_i < (1u << 14) && x_max >= x_min &&
-                   y_max >= y_min && x_max - x_min <= 15 && y_max - y_min <= 15;
+    bool compact = !m.oversized && s_i != 0 && s_i < (1u << 12) && x_max >= x_min &&
+                   y_max >= y_min && x_max - x_min <= 7 && y_max - y_min <= 7;
     t.mode = !compact ? EstimatorTrace::BOX : n < min_pixels ? EstimatorTrace::CENTROID
                                                              : EstimatorTrace::PROFILE;
 
@@ -150,13 +150,13 @@ BlobEstimate estimate_blob_traced(const Moments& m, const std::vector<BlobPixel>
     } else {
         // -- sums about the box corner, exact below their bounds
         uint64_t si = s_i;
-        uint64_t sx = (m.s_ix - x_min * si) & 0x3FFFF;
-        uint64_t sy = (m.s_iy - y_min * si) & 0x3FFFF;
-        uint64_t sxx = (m.s_ixx - x_min * ((m.s_ix + sx) & 0x3FFFFF)) & 0x3FFFFF;
-        uint64_t syy = (m.s_iyy - y_min * ((m.s_iy + sy) & 0x3FFFFF)) & 0x3FFFFF;
-        uint64_t sxy = (m.s_ixy - x_min * (m.s_iy & 0x3FFFFF) - y_min * sx) & 0x3FFFFF;
+        uint64_t sx = (m.s_ix - x_min * si) & 0x7FFF;
+        uint64_t sy = (m.s_iy - y_min * si) & 0x7FFF;
+        uint64_t sxx = (m.s_ixx - x_min * ((m.s_ix + sx) & 0x3FFFF)) & 0x3FFFF;
+        uint64_t syy = (m.s_iyy - y_min * ((m.s_iy + sy) & 0x3FFFF)) & 0x3FFFF;
+        uint64_t sxy = (m.s_ixy - x_min * (m.s_iy & 0x3FFFF) - y_min * sx) & 0x3FFFF;
 
-        // -- centroid, unsigned 4.6 from the corner
+        // -- centroid, unsigned 3.6 from the corner
         t.centroid_x = static_cast<uint32_t>((sx << 6) / si);
         t.centroid_y = static_cast<uint32_t>((sy << 6) / si);
 
@@ -196,14 +196,14 @@ BlobEstimate estimate_blob_traced(const Moments& m, const std::vector<BlobPixel>
         // -- profile, one pass in any order
         if (t.mode == EstimatorTrace::PROFILE) {
             for (const auto& pixel : pixels) {
-                int64_t xl = (pixel.x - x_min) & 15, yl = (pixel.y - y_min) & 15;
+                int64_t xl = (pixel.x - x_min) & 7, yl = (pixel.y - y_min) & 7;
                 int64_t along = xl * ux + yl * uy + offset;
                 int bin = static_cast<int>(std::clamp<int64_t>(shift_floor(along, 7) + 8, 0, 15));
                 int64_t c = 2 * std::clamp<int64_t>(shift_floor(along, 5), -32, 31) + 1;
                 uint32_t intensity = pixel.intensity & 0x3FF;
-                t.profile[bin] = (t.profile[bin] + intensity) & 0x3FFF;
-                t.second = (t.second + intensity * c * c) & 0x3FFFFFF;
-                t.third = sign_extend(t.third + intensity * c * c * c, 34);
+                t.profile[bin] = (t.profile[bin] + intensity) & 0xFFF;
+                t.second = (t.second + intensity * c * c) & 0xFFFFFF;
+                t.third = sign_extend(t.third + intensity * c * c * c, 31);
             }
 
             // -- entry side and moment distance
@@ -213,8 +213,8 @@ BlobEstimate estimate_blob_traced(const Moments& m, const std::vector<BlobPixel>
             int distance = 0;
             for (int probe : {32, 16, 8, 4, 2, 1}) {
                 int64_t candidate = distance | probe;
-                int64_t test = static_cast<int64_t>((candidate * candidate * si) >> 4);
-                if (test <= limit) distance = static_cast<int>(candidate);
+                if (candidate * candidate * static_cast<int64_t>(si) <= 16 * limit)
+                    distance = static_cast<int>(candidate);
             }
 
             // -- profile edge on the entry side, 1/16 pixel from the centroid
