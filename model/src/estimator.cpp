@@ -138,7 +138,7 @@ BlobEstimate estimate_blob_traced(const Moments& m, const std::vector<BlobPixel>
     // -- mode
     uint32_t x_min = m.x_min & 0x3FF, x_max = m.x_max & 0x3FF;
     uint32_t y_min = m.y_min & 0x3FF, y_max = m.y_max & 0x3FF;
-    bool compact = !m.oversized && s_i != 0 && s_i < (1u << 12) && x_max >= x_min &&
+    bool compact = !m.oversized && s_i != 0 && s_i < (1u << 11) && x_max >= x_min &&
                    y_max >= y_min && x_max - x_min <= 7 && y_max - y_min <= 7;
     t.mode = !compact ? EstimatorTrace::BOX : n < min_pixels ? EstimatorTrace::CENTROID
                                                              : EstimatorTrace::PROFILE;
