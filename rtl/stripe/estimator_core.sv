@@ -1,0 +1,804 @@
+// =============================================================================
+// estimator_core.sv : blob axis, profile, entry point and multiplicity
+// =============================================================================
+
+module estimator_core (
+  input  logic         stripe_clk,
+  input  logic         stripe_reset,
+  input  logic [191:0] estimator_settings,
+
+  // blob start
+  input  logic         start_valid,
+  input  logic [251:0] start_moments,
+  input  logic [11:0]  start_frame,
+  output logic         start_ready,
+
+  // blob pixels
+  input  logic         pixel_valid,
+  input  logic [9:0]   pixel_x,
+  input  logic [9:0]   pixel_y,
+  input  logic [9:0]   pixel_intensity,
+  input  logic         pixel_last,
+  output logic         pixel_ready,
+
+  // electron record
+  output logic         record_valid,
+  output logic [63:0]  record_data,
+  input  logic         record_ready
+);
+
+  import readout_pkg::*;
+
+  localparam logic [1:0] MODE_BOX      = 2'd0;
+  localparam logic [1:0] MODE_CENTROID = 2'd1;
+  localparam logic [1:0] MODE_PROFILE  = 2'd2;
+
+  localparam int SETUP_DONE = 19;
+  localparam int FIT_DONE   = 16;
+
+  // tan(j pi / 32) x 2^16
+  localparam logic [17:0] TANGENT_1 = 18'd6455;
+  localparam logic [17:0] TANGENT_2 = 18'd13036;
+  localparam logic [17:0] TANGENT_3 = 18'd19880;
+  localparam logic [17:0] TANGENT_4 = 18'd27146;
+  localparam logic [17:0] TANGENT_5 = 18'd35030;
+  localparam logic [17:0] TANGENT_6 = 18'd43790;
+  localparam logic [17:0] TANGENT_7 = 18'd53784;
+
+  // round(256 cos), round(256 sin) of (sector + 0.5) pi / 64
+  function automatic logic [18:0] direction(input logic [5:0] sector);
+    case (sector)
+      6'd0 : direction = {10'h100, 9'd6};
+      6'd1 : direction = {10'h0FF, 9'd19};
+      6'd2 : direction = {10'h0FE, 9'd31};
+      6'd3 : direction = {10'h0FC, 9'd44};
+      6'd4 : direction = {10'h0FA, 9'd56};
+      6'd5 : direction = {10'h0F7, 9'd68};
+      6'd6 : direction = {10'h0F3, 9'd80};
+      6'd7 : direction = {10'h0EF, 9'd92};
+      6'd8 : direction = {10'h0EA, 9'd104};
+      6'd9 : direction = {10'h0E5, 9'd115};
+      6'd10: direction = {10'h0DF, 9'd126};
+      6'd11: direction = {10'h0D8, 9'd137};
+      6'd12: direction = {10'h0D1, 9'd147};
+      6'd13: direction = {10'h0CA, 9'd157};
+      6'd14: direction = {10'h0C2, 9'd167};
+      6'd15: direction = {10'h0B9, 9'd177};
+      6'd16: direction = {10'h0B1, 9'd185};
+      6'd17: direction = {10'h0A7, 9'd194};
+      6'd18: direction = {10'h09D, 9'd202};
+      6'd19: direction = {10'h093, 9'd209};
+      6'd20: direction = {10'h089, 9'd216};
+      6'd21: direction = {10'h07E, 9'd223};
+      6'd22: direction = {10'h073, 9'd229};
+      6'd23: direction = {10'h068, 9'd234};
+      6'd24: direction = {10'h05C, 9'd239};
+      6'd25: direction = {10'h050, 9'd243};
+      6'd26: direction = {10'h044, 9'd247};
+      6'd27: direction = {10'h038, 9'd250};
+      6'd28: direction = {10'h02C, 9'd252};
+      6'd29: direction = {10'h01F, 9'd254};
+      6'd30: direction = {10'h013, 9'd255};
+      6'd31: direction = {10'h006, 9'd256};
+      6'd32: direction = {10'h3FA, 9'd256};
+      6'd33: direction = {10'h3ED, 9'd255};
+      6'd34: direction = {10'h3E1, 9'd254};
+      6'd35: direction = {10'h3D4, 9'd252};
+      6'd36: direction = {10'h3C8, 9'd250};
+      6'd37: direction = {10'h3BC, 9'd247};
+      6'd38: direction = {10'h3B0, 9'd243};
+      6'd39: direction = {10'h3A4, 9'd239};
+      6'd40: direction = {10'h398, 9'd234};
+      6'd41: direction = {10'h38D, 9'd229};
+      6'd42: direction = {10'h382, 9'd223};
+      6'd43: direction = {10'h377, 9'd216};
+      6'd44: direction = {10'h36D, 9'd209};
+      6'd45: direction = {10'h363, 9'd202};
+      6'd46: direction = {10'h359, 9'd194};
+      6'd47: direction = {10'h34F, 9'd185};
+      6'd48: direction = {10'h347, 9'd177};
+      6'd49: direction = {10'h33E, 9'd167};
+      6'd50: direction = {10'h336, 9'd157};
+      6'd51: direction = {10'h32F, 9'd147};
+      6'd52: direction = {10'h328, 9'd137};
+      6'd53: direction = {10'h321, 9'd126};
+      6'd54: direction = {10'h31B, 9'd115};
+      6'd55: direction = {10'h316, 9'd104};
+      6'd56: direction = {10'h311, 9'd92};
+      6'd57: direction = {10'h30D, 9'd80};
+      6'd58: direction = {10'h309, 9'd68};
+      6'd59: direction = {10'h306, 9'd56};
+      6'd60: direction = {10'h304, 9'd44};
+      6'd61: direction = {10'h302, 9'd31};
+      6'd62: direction = {10'h301, 9'd19};
+      6'd63: direction = {10'h300, 9'd6};
+      default: direction = '0;
+    endcase
+  endfunction
+
+  // c^2 and c^3 of the odd moment coordinate c = 2 index + 1
+  function automatic logic [29:0] power(input logic [4:0] index);
+    case (index)
+      5'd0 : power = {12'd1, 18'd1};
+      5'd1 : power = {12'd9, 18'd27};
+      5'd2 : power = {12'd25, 18'd125};
+      5'd3 : power = {12'd49, 18'd343};
+      5'd4 : power = {12'd81, 18'd729};
+      5'd5 : power = {12'd121, 18'd1331};
+      5'd6 : power = {12'd169, 18'd2197};
+      5'd7 : power = {12'd225, 18'd3375};
+      5'd8 : power = {12'd289, 18'd4913};
+      5'd9 : power = {12'd361, 18'd6859};
+      5'd10: power = {12'd441, 18'd9261};
+      5'd11: power = {12'd529, 18'd12167};
+      5'd12: power = {12'd625, 18'd15625};
+      5'd13: power = {12'd729, 18'd19683};
+      5'd14: power = {12'd841, 18'd24389};
+      5'd15: power = {12'd961, 18'd29791};
+      5'd16: power = {12'd1089, 18'd35937};
+      5'd17: power = {12'd1225, 18'd42875};
+      5'd18: power = {12'd1369, 18'd50653};
+      5'd19: power = {12'd1521, 18'd59319};
+      5'd20: power = {12'd1681, 18'd68921};
+      5'd21: power = {12'd1849, 18'd79507};
+      5'd22: power = {12'd2025, 18'd91125};
+      5'd23: power = {12'd2209, 18'd103823};
+      5'd24: power = {12'd2401, 18'd117649};
+      5'd25: power = {12'd2601, 18'd132651};
+      5'd26: power = {12'd2809, 18'd148877};
+      5'd27: power = {12'd3025, 18'd166375};
+      5'd28: power = {12'd3249, 18'd185193};
+      5'd29: power = {12'd3481, 18'd205379};
+      5'd30: power = {12'd3721, 18'd226981};
+      5'd31: power = {12'd3969, 18'd250047};
+      default: power = '0;
+    endcase
+  endfunction
+
+  function automatic logic [12:0] times_3bit(input logic [2:0] scale, input logic signed [9:0] value);
+    logic signed [12:0] wide;
+    wide = 13'(value);
+    times_3bit = (scale[0] ? wide : '0) + (scale[1] ? wide <<< 1 : '0) + (scale[2] ? wide <<< 2 : '0);
+  endfunction
+
+  // ===========================================================================
+  // Setup: mode, multiplicity, axis and centroid
+  // ===========================================================================
+
+  logic         setup_busy;
+  logic [4:0]   setup_step;
+  logic [10:0]  setup_n;
+  logic [9:0]   setup_x_min, setup_x_max, setup_y_min, setup_y_max;
+  logic [19:0]  setup_si;
+  logic [17:0]  setup_six, setup_siy, setup_sixx, setup_siyy, setup_sixy;
+  logic         setup_oversized;
+  logic [11:0]  setup_frame;
+  logic [159:0] setup_settings;
+  logic [1:0]   setup_mode;
+  logic [2:0]   setup_k;
+  logic [15:0]  setup_score;
+
+  logic [14:0]  sum_x, sum_y;
+  logic [17:0]  sum_xx, sum_yy, sum_xy;
+  logic signed [17:0] sum_difference;
+  logic signed [35:0] square_difference, cross_term;
+  logic signed [31:0] axis_a, axis_b;
+  logic [31:0]  fold_a, fold_b;
+  logic [5:0]   fold_base;
+  logic         mirror;
+  logic [31:0]  larger, smaller;
+  logic [15:0]  larger_scaled, smaller_scaled;
+  logic [6:1]   tangent_passed;
+  logic [5:0]   sector;
+  logic signed [9:0] direction_x;
+  logic [8:0]   direction_y;
+  logic signed [13:0] axis_offset;
+
+  logic [11:0]  divide_x_rest, divide_y_rest;
+  logic [8:0]   divide_x_bits, divide_y_bits;
+  logic [8:0]   centroid_x, centroid_y;
+
+  logic signed [17:0] setup_operand_1a, setup_operand_1b, setup_operand_2a, setup_operand_2b;
+  logic signed [35:0] setup_product_1, setup_product_2;
+
+  logic         pass_busy;
+  logic         setup_handover;
+
+  assign start_ready    = !setup_busy && !stripe_reset;
+  assign setup_handover = setup_busy && setup_step == 5'(SETUP_DONE) && !pass_busy;
+
+  logic [10:0] si_low;
+  assign si_low = setup_si[10:0];
+
+  // -- settings fields
+  logic [7:0] count_weight;
+  logic [3:0] min_pixels;
+  assign count_weight = setup_settings[103:96];
+  assign min_pixels   = setup_settings[139:136];
+
+  // -- mode
+  logic compact;
+  always_comb begin
+    compact = !setup_oversized && setup_si != '0 && setup_si < 20'd2048 &&
+              setup_x_max >= setup_x_min && setup_y_max >= setup_y_min &&
+              setup_x_max - setup_x_min <= 10'd7 && setup_y_max - setup_y_min <= 10'd7;
+  end
+
+  // -- multiplier operands
+  logic [17:0] wrap_x, wrap_y;
+  assign wrap_x = setup_six + 18'(sum_x);
+  assign wrap_y = setup_siy + 18'(sum_y);
+
+  logic [15:0] tangent_operand_1, tangent_operand_2;
+  always_comb begin
+    setup_operand_1a = '0;
+    setup_operand_1b = '0;
+    setup_operand_2a = '0;
+    setup_operand_2b = '0;
+    tangent_operand_1 = '0;
+    tangent_operand_2 = '0;
+    case (setup_step)
+      5'd1: begin
+        setup_operand_1a = 18'(setup_x_min);
+        setup_operand_1b = 18'(si_low);
+        setup_operand_2a = 18'(setup_y_min);
+        setup_operand_2b = 18'(si_low);
+      end
+      5'd2: begin
+        setup_operand_1a = 18'(count_weight);
+        setup_operand_1b = 18'(setup_n);
+      end
+      5'd3: begin
+        setup_operand_1a = 18'(setup_x_min);
+        setup_operand_1b = wrap_x;
+        setup_operand_2a = 18'(setup_y_min);
+        setup_operand_2b = wrap_y;
+      end
+      5'd4: begin
+        setup_operand_1a = 18'(setup_x_min);
+        setup_operand_1b = setup_siy;
+        setup_operand_2a = 18'(setup_y_min);
+        setup_operand_2b = 18'(sum_x);
+      end
+      5'd5: begin
+        setup_operand_1a = 18'($signed({1'b0, sum_x}) - $signed({1'b0, sum_y}));
+        setup_operand_1b = 18'(sum_x) + 18'(sum_y);
+        setup_operand_2a = 18'(sum_x);
+        setup_operand_2b = 18'(sum_y);
+      end
+      5'd6: begin
+        setup_operand_1a = 18'(si_low);
+        setup_operand_1b = sum_difference;
+        setup_operand_2a = 18'(si_low);
+        setup_operand_2b = sum_xy;
+      end
+      5'd11: begin
+        tangent_operand_1 = TANGENT_1[15:0];
+        tangent_operand_2 = TANGENT_2[15:0];
+      end
+      5'd12: begin
+        tangent_operand_1 = TANGENT_3[15:0];
+        tangent_operand_2 = TANGENT_4[15:0];
+      end
+      5'd13: begin
+        tangent_operand_1 = TANGENT_5[15:0];
+        tangent_operand_2 = TANGENT_6[15:0];
+      end
+      5'd14: tangent_operand_1 = TANGENT_7[15:0];
+      5'd17: begin
+        setup_operand_1a = 18'(centroid_x);
+        setup_operand_1b = 18'(direction_x);
+        setup_operand_2a = 18'(centroid_y);
+        setup_operand_2b = 18'(direction_y);
+      end
+      default: ;
+    endcase
+    if (setup_step >= 5'd11 && setup_step <= 5'd14) begin
+      setup_operand_1a = 18'(larger_scaled);
+      setup_operand_1b = 18'(tangent_operand_1);
+      setup_operand_2a = 18'(larger_scaled);
+      setup_operand_2b = 18'(tangent_operand_2);
+    end
+  end
+
+  always_ff @(posedge stripe_clk) begin
+    setup_product_1 <= setup_operand_1a * setup_operand_1b;
+    setup_product_2 <= setup_operand_2a * setup_operand_2b;
+  end
+
+  // -- axis fold and scale
+  logic signed [31:0] negative_a, negative_b;
+  assign negative_a = -axis_a;
+  assign negative_b = -axis_b;
+
+  logic [4:0] larger_length;
+  always_comb begin
+    larger_length = '0;
+    for (int bit_index = 0; bit_index < 31; bit_index++)
+      if (larger[bit_index]) larger_length = 5'(bit_index + 1);
+  end
+
+  logic [4:0] scale_shift;
+  assign scale_shift = larger_length > 5'd16 ? larger_length - 5'd16 : 5'd0;
+
+  // -- tangent tests
+  logic [32:0] smaller_shifted;
+  logic test_1, test_2;
+  assign smaller_shifted = {1'b0, smaller_scaled, 16'd0};
+  assign test_1 = $signed({1'b0, smaller_shifted}) >= 34'(setup_product_1);
+  assign test_2 = $signed({1'b0, smaller_shifted}) >= 34'(setup_product_2);
+
+  logic [2:0] tangent_count;
+  always_comb begin
+    tangent_count = 3'(test_1);
+    for (int index = 1; index <= 6; index++) tangent_count = tangent_count + 3'(tangent_passed[index]);
+  end
+
+  // -- score against the six limits
+  logic [20:0] score_sum;
+  assign score_sum = 21'(setup_si) + 21'(setup_product_1[18:2]);
+
+  logic [2:0] multiplicity;
+  always_comb begin
+    multiplicity = 3'd1;
+    for (int limit = 0; limit < 6; limit++)
+      if (setup_score >= setup_settings[16 * limit +: 16]) multiplicity = multiplicity + 3'd1;
+  end
+
+  // -- divider step
+  logic [12:0] trial_x, trial_y;
+  assign trial_x = {divide_x_rest, divide_x_bits[8]};
+  assign trial_y = {divide_y_rest, divide_y_bits[8]};
+
+  always_ff @(posedge stripe_clk) begin
+    if (stripe_reset) begin
+      setup_busy <= 1'b0;
+      setup_step <= '0;
+    end else if (start_valid && start_ready) begin
+      setup_busy <= 1'b1;
+      setup_step <= 5'd1;
+    end else if (setup_handover) begin
+      setup_busy <= 1'b0;
+      setup_step <= '0;
+    end else if (setup_busy && setup_step != 5'(SETUP_DONE)) begin
+      setup_step <= setup_step + 5'd1;
+    end
+  end
+
+  always_ff @(posedge stripe_clk) begin
+    if (start_valid && start_ready) begin
+      setup_n         <= start_moments[MOMENT_N_LSB +: 11];
+      setup_x_min     <= start_moments[MOMENT_XMIN_LSB +: 10];
+      setup_x_max     <= start_moments[MOMENT_XMAX_LSB +: 10];
+      setup_y_min     <= start_moments[MOMENT_YMIN_LSB +: 10];
+      setup_y_max     <= start_moments[MOMENT_YMAX_LSB +: 10];
+      setup_si        <= start_moments[MOMENT_SI_LSB +: 20];
+      setup_six       <= start_moments[MOMENT_SIX_LSB +: 18];
+      setup_siy       <= start_moments[MOMENT_SIY_LSB +: 18];
+      setup_sixx      <= start_moments[MOMENT_SIXX_LSB +: 18];
+      setup_siyy      <= start_moments[MOMENT_SIYY_LSB +: 18];
+      setup_sixy      <= start_moments[MOMENT_SIXY_LSB +: 18];
+      setup_oversized <= start_moments[MOMENT_OVERSIZED];
+      setup_frame     <= start_frame;
+      setup_settings  <= estimator_settings[159:0];
+    end
+
+    case (setup_step)
+      5'd1: setup_mode <= !compact ? MODE_BOX :
+                          setup_n < 11'(min_pixels) ? MODE_CENTROID : MODE_PROFILE;
+      5'd2: begin
+        sum_x <= setup_six[14:0] - setup_product_1[14:0];
+        sum_y <= setup_siy[14:0] - setup_product_2[14:0];
+      end
+      5'd3: begin
+        setup_score   <= score_sum > 21'hFFFF ? 16'hFFFF : score_sum[15:0];
+        divide_x_rest <= 12'(sum_x[14:3]);
+        divide_y_rest <= 12'(sum_y[14:3]);
+        divide_x_bits <= {sum_x[2:0], 6'd0};
+        divide_y_bits <= {sum_y[2:0], 6'd0};
+      end
+      5'd4: begin
+        sum_xx  <= setup_sixx - setup_product_1[17:0];
+        sum_yy  <= setup_siyy - setup_product_2[17:0];
+        setup_k <= multiplicity;
+      end
+      5'd5: begin
+        sum_xy         <= setup_sixy - setup_product_1[17:0] - setup_product_2[17:0];
+        sum_difference <= $signed(sum_xx - sum_yy);
+      end
+      5'd6: begin
+        square_difference <= setup_product_1;
+        cross_term             <= setup_product_2;
+      end
+      5'd7: begin
+        axis_a <= 32'(setup_product_1 - square_difference);
+        axis_b <= 32'((setup_product_2 - cross_term) <<< 1);
+      end
+
+      // fold 2 phi into the first octant
+      5'd8: begin
+        if (!axis_b[31] && !axis_a[31]) begin
+          fold_a <= axis_a;      fold_b <= axis_b;      fold_base <= 6'd0;
+        end else if (!axis_b[31]) begin
+          fold_a <= axis_b;      fold_b <= negative_a;  fold_base <= 6'd16;
+        end else if (!negative_a[31]) begin
+          fold_a <= negative_a;  fold_b <= negative_b;  fold_base <= 6'd32;
+        end else begin
+          fold_a <= negative_b;  fold_b <= axis_a;      fold_base <= 6'd48;
+        end
+      end
+      5'd9: begin
+        mirror  <= fold_b > fold_a;
+        larger  <= fold_b > fold_a ? fold_b : fold_a;
+        smaller <= fold_b > fold_a ? fold_a : fold_b;
+      end
+      5'd10: begin
+        larger_scaled  <= 16'(larger >> scale_shift);
+        smaller_scaled <= 16'(smaller >> scale_shift);
+      end
+      5'd12: tangent_passed[2:1] <= {test_2, test_1};
+      5'd13: tangent_passed[4:3] <= {test_2, test_1};
+      5'd14: tangent_passed[6:5] <= {test_2, test_1};
+      5'd15: sector <= mirror ? fold_base + 6'd15 - 6'(tangent_count) : fold_base + 6'(tangent_count);
+      5'd16: {direction_x, direction_y} <= direction(sector);
+      5'd18: axis_offset <= 14'(-((setup_product_1 + setup_product_2) >>> 6));
+      default: ;
+    endcase
+
+    // centroid, nine quotient bits from step 4 to step 12
+    if (setup_step >= 5'd4 && setup_step <= 5'd12) begin
+      divide_x_bits <= divide_x_bits << 1;
+      divide_y_bits <= divide_y_bits << 1;
+      if (trial_x >= 13'(si_low)) begin
+        divide_x_rest <= 12'(trial_x - 13'(si_low));
+        centroid_x    <= {centroid_x[7:0], 1'b1};
+      end else begin
+        divide_x_rest <= 12'(trial_x);
+        centroid_x    <= {centroid_x[7:0], 1'b0};
+      end
+      if (trial_y >= 13'(si_low)) begin
+        divide_y_rest <= 12'(trial_y - 13'(si_low));
+        centroid_y    <= {centroid_y[7:0], 1'b1};
+      end else begin
+        divide_y_rest <= 12'(trial_y);
+        centroid_y    <= {centroid_y[7:0], 1'b0};
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Pass: profile along the axis, one pixel per cycle
+  // ===========================================================================
+
+  logic         pass_closing;
+  logic [1:0]   pass_mode;
+  logic [9:0]   pass_x_min, pass_x_max, pass_y_min, pass_y_max;
+  logic [10:0]  pass_si;
+  logic [11:0]  pass_intensity;
+  logic [2:0]   pass_k;
+  logic [11:0]  pass_frame;
+  logic [36:0]  pass_fit_settings;
+  logic signed [9:0] pass_direction_x;
+  logic [8:0]   pass_direction_y;
+  logic signed [13:0] pass_offset;
+  logic [8:0]   pass_centroid_x, pass_centroid_y;
+
+  logic [11:0]  profile [16];
+  logic [23:0]  second;
+  logic signed [30:0] third;
+
+  logic         stage_1_valid, stage_2_valid, stage_3_valid, stage_4_valid, stage_5_valid;
+  logic [2:0]   stage_1_x, stage_1_y;
+  logic [9:0]   stage_1_intensity, stage_2_intensity, stage_3_intensity, stage_4_intensity;
+  logic signed [12:0] stage_2_along_x, stage_2_along_y;
+  logic [3:0]   stage_3_bin;
+  logic [4:0]   stage_3_index;
+  logic         stage_3_negative, stage_4_negative, stage_5_negative;
+  logic [11:0]  stage_4_square;
+  logic [17:0]  stage_4_cube;
+  logic [21:0]  stage_5_square;
+  logic [27:0]  stage_5_cube;
+
+  logic         fit_busy;
+  logic         pass_finished, pass_handover;
+
+  assign pixel_ready   = pass_busy && !pass_closing && !stripe_reset;
+  assign pass_finished = pass_busy && pass_closing &&
+                         !(stage_1_valid || stage_2_valid || stage_3_valid || stage_4_valid || stage_5_valid);
+  assign pass_handover = pass_finished && !fit_busy;
+
+  always_ff @(posedge stripe_clk) begin
+    if (stripe_reset) begin
+      pass_busy    <= 1'b0;
+      pass_closing <= 1'b0;
+    end else if (setup_handover) begin
+      pass_busy    <= 1'b1;
+      pass_closing <= 1'b0;
+    end else if (pass_handover) begin
+      pass_busy    <= 1'b0;
+      pass_closing <= 1'b0;
+    end else if (pixel_valid && pixel_ready && pixel_last) begin
+      pass_closing <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge stripe_clk) begin
+    if (setup_handover) begin
+      pass_mode         <= setup_mode;
+      pass_x_min        <= setup_x_min;
+      pass_x_max        <= setup_x_max;
+      pass_y_min        <= setup_y_min;
+      pass_y_max        <= setup_y_max;
+      pass_si           <= setup_si[10:0];
+      pass_intensity    <= setup_si > 20'd4095 ? 12'd4095 : setup_si[11:0];
+      pass_k            <= setup_k;
+      pass_frame        <= setup_frame;
+      pass_fit_settings <= {setup_settings[151:144], setup_settings[132:128], setup_settings[127:104]};
+      pass_direction_x  <= direction_x;
+      pass_direction_y  <= direction_y;
+      pass_offset       <= axis_offset;
+      pass_centroid_x   <= centroid_x;
+      pass_centroid_y   <= centroid_y;
+    end
+  end
+
+  // -- projection and moment coordinate
+  logic signed [13:0] along;
+  logic signed [6:0]  along_bin, along_fine;
+  assign along      = 14'(stage_2_along_x) + 14'(stage_2_along_y) + pass_offset;
+  assign along_bin  = 7'(along >>> 7);
+  assign along_fine = 7'(along >>> 5);
+
+  logic [3:0] bin;
+  logic signed [5:0] fine;
+  assign bin  = along_bin < -7'sd8 ? 4'd0 : along_bin > 7'sd7 ? 4'd15 : 4'(along_bin + 7'sd8);
+  assign fine = along_fine < -7'sd32 ? -6'sd32 : along_fine > 7'sd31 ? 6'sd31 : 6'(along_fine);
+
+  logic [29:0] stage_3_power;
+  assign stage_3_power = power(stage_3_index);
+
+  always_ff @(posedge stripe_clk) begin
+    if (stripe_reset || setup_handover) begin
+      stage_1_valid <= 1'b0;
+      stage_2_valid <= 1'b0;
+      stage_3_valid <= 1'b0;
+      stage_4_valid <= 1'b0;
+      stage_5_valid <= 1'b0;
+    end else begin
+      stage_1_valid <= pixel_valid && pixel_ready;
+      stage_2_valid <= stage_1_valid;
+      stage_3_valid <= stage_2_valid;
+      stage_4_valid <= stage_3_valid;
+      stage_5_valid <= stage_4_valid;
+    end
+
+    stage_1_x         <= 3'(pixel_x - pass_x_min);
+    stage_1_y         <= 3'(pixel_y - pass_y_min);
+    stage_1_intensity <= pixel_intensity;
+
+    stage_2_along_x   <= times_3bit(stage_1_x, pass_direction_x);
+    stage_2_along_y   <= times_3bit(stage_1_y, $signed({1'b0, pass_direction_y}));
+    stage_2_intensity <= stage_1_intensity;
+
+    stage_3_bin       <= bin;
+    stage_3_negative  <= fine[5];
+    stage_3_index     <= fine[5] ? ~fine[4:0] : fine[4:0];
+    stage_3_intensity <= stage_2_intensity;
+
+    stage_4_square    <= stage_3_power[29:18];
+    stage_4_cube      <= stage_3_power[17:0];
+    stage_4_negative  <= stage_3_negative;
+    stage_4_intensity <= stage_3_intensity;
+
+    stage_5_square    <= stage_4_intensity * stage_4_square;
+    stage_5_cube      <= stage_4_intensity * stage_4_cube;
+    stage_5_negative  <= stage_4_negative;
+  end
+
+  // -- accumulation
+  always_ff @(posedge stripe_clk) begin
+    if (setup_handover) begin
+      for (int index = 0; index < 16; index++) profile[index] <= '0;
+      second <= '0;
+      third  <= '0;
+    end else begin
+      if (stage_3_valid) profile[stage_3_bin] <= profile[stage_3_bin] + 12'(stage_3_intensity);
+      if (stage_5_valid) begin
+        second <= second + 24'(stage_5_square);
+        third  <= stage_5_negative ? third - 31'(stage_5_cube) : third + 31'(stage_5_cube);
+      end
+    end
+  end
+
+  // -- profile edges, 1/16 pixel from the centroid
+  logic [7:0] pass_edge_level;
+  assign pass_edge_level = pass_fit_settings[36:29];
+
+  logic [6:0] edge_low, edge_high;
+  always_comb begin
+    edge_low  = '0;
+    edge_high = '0;
+    for (int index = 7; index >= 0; index--)
+      if (profile[index] >= 12'(pass_edge_level)) edge_low = 7'((8 - index) * 8);
+    for (int index = 8; index <= 15; index++)
+      if (profile[index] >= 12'(pass_edge_level)) edge_high = 7'((index - 7) * 8);
+  end
+
+  // ===========================================================================
+  // Fit: entry end, reach and head position
+  // ===========================================================================
+
+  logic [4:0]   fit_step;
+  logic [1:0]   fit_mode;
+  logic [9:0]   fit_x_min, fit_x_max, fit_y_min, fit_y_max;
+  logic [10:0]  fit_si;
+  logic [11:0]  fit_intensity;
+  logic [2:0]   fit_k;
+  logic [11:0]  fit_frame;
+  logic [36:0]  fit_settings;
+  logic signed [9:0] fit_direction_x;
+  logic [8:0]   fit_direction_y;
+  logic [8:0]   fit_centroid_x, fit_centroid_y;
+  logic [23:0]  fit_second;
+  logic signed [30:0] fit_third;
+  logic [6:0]   fit_edge_low, fit_edge_high;
+
+  logic         head_low;
+  logic [6:0]   entry_edge;
+  logic [15:0]  spread;
+  logic [27:0]  remaining;
+  logic [23:0]  search_a, search_b;
+  logic [5:0]   distance;
+  logic signed [7:0] signed_reach;
+  logic signed [19:0] head_x, head_y;
+
+  logic signed [17:0] fit_operand_a, fit_operand_b;
+  logic signed [35:0] fit_product;
+
+  logic [7:0] variance, gain;
+  logic signed [7:0] bias;
+  logic [4:0] edge_weight;
+  assign variance    = fit_settings[7:0];
+  assign gain        = fit_settings[15:8];
+  assign bias        = $signed(fit_settings[23:16]);
+  assign edge_weight = fit_settings[28:24];
+
+  always_comb begin
+    fit_operand_a = '0;
+    fit_operand_b = '0;
+    case (fit_step)
+      5'd1: begin
+        fit_operand_a = 18'(variance);
+        fit_operand_b = 18'(fit_si);
+      end
+      5'd3: begin
+        fit_operand_a = 18'(gain);
+        fit_operand_b = 18'(spread);
+      end
+      5'd11: begin
+        fit_operand_a = 18'(edge_weight);
+        fit_operand_b = 18'($signed({1'b0, entry_edge}) - $signed({2'b0, distance}));
+      end
+      5'd13: begin
+        fit_operand_a = 18'(signed_reach);
+        fit_operand_b = 18'(fit_direction_x);
+      end
+      5'd14: begin
+        fit_operand_a = 18'(signed_reach);
+        fit_operand_b = 18'($signed({1'b0, fit_direction_y}));
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge stripe_clk) fit_product <= fit_operand_a * fit_operand_b;
+
+  // -- search step
+  logic [23:0] search_sum;
+  logic        search_fits;
+  assign search_sum  = search_b + search_a;
+  assign search_fits = 28'(search_sum) <= remaining;
+
+  // -- reach and record fields
+  logic signed [10:0] reach_sum;
+  logic [6:0]         reach;
+  assign reach_sum = 11'(distance) + 11'(fit_product >>> 4) + 11'(bias);
+  assign reach     = reach_sum < 0 ? 7'd0 : reach_sum > 11'sd127 ? 7'd127 : 7'(reach_sum);
+
+  logic signed [19:0] head_x_next, head_y_next;
+  assign head_x_next = $signed({2'b0, fit_x_min, 8'd0}) + 20'sd128 + $signed({9'b0, fit_centroid_x, 2'b0}) +
+                       20'(fit_product >>> 4);
+  assign head_y_next = $signed({2'b0, fit_y_min, 8'd0}) + 20'sd128 + $signed({9'b0, fit_centroid_y, 2'b0}) +
+                       20'(fit_product >>> 4);
+
+  function automatic logic [11:0] quarter_pixel(input logic signed [19:0] position);
+    logic signed [13:0] quarter;
+    quarter = 14'(position >>> 6);
+    quarter_pixel = quarter < 0 ? 12'd0 : quarter > 14'sd4095 ? 12'd4095 : 12'(quarter);
+  endfunction
+
+  logic [11:0] record_x, record_y;
+  always_comb begin
+    if (fit_mode == MODE_BOX) begin
+      record_x = 12'({1'b0, fit_x_min} + {1'b0, fit_x_max} + 11'd1) << 1;
+      record_y = 12'({1'b0, fit_y_min} + {1'b0, fit_y_max} + 11'd1) << 1;
+    end else begin
+      record_x = quarter_pixel(head_x);
+      record_y = quarter_pixel(head_y);
+    end
+  end
+
+  always_ff @(posedge stripe_clk) begin
+    if (stripe_reset) begin
+      fit_busy     <= 1'b0;
+      fit_step     <= '0;
+      record_valid <= 1'b0;
+    end else if (pass_handover) begin
+      fit_busy <= 1'b1;
+      fit_step <= 5'd1;
+    end else if (record_valid && record_ready) begin
+      fit_busy     <= 1'b0;
+      fit_step     <= '0;
+      record_valid <= 1'b0;
+    end else if (fit_busy && fit_step == 5'(FIT_DONE)) begin
+      record_valid <= 1'b1;
+    end else if (fit_busy) begin
+      fit_step <= fit_step + 5'd1;
+    end
+  end
+
+  always_ff @(posedge stripe_clk) begin
+    if (pass_handover) begin
+      fit_mode        <= pass_mode;
+      fit_x_min       <= pass_x_min;
+      fit_x_max       <= pass_x_max;
+      fit_y_min       <= pass_y_min;
+      fit_y_max       <= pass_y_max;
+      fit_si          <= pass_si;
+      fit_intensity   <= pass_intensity;
+      fit_k           <= pass_k;
+      fit_frame       <= pass_frame;
+      fit_settings    <= pass_fit_settings;
+      fit_direction_x <= pass_direction_x;
+      fit_direction_y <= pass_direction_y;
+      fit_centroid_x  <= pass_centroid_x;
+      fit_centroid_y  <= pass_centroid_y;
+      fit_second      <= second;
+      fit_third       <= third;
+      fit_edge_low    <= edge_low;
+      fit_edge_high   <= edge_high;
+    end
+
+    case (fit_step)
+      5'd1: begin
+        head_low <= fit_third <= 0;
+        entry_edge     <= fit_third <= 0 ? fit_edge_low : fit_edge_high;
+      end
+      5'd2: spread <= fit_second > 24'(fit_product) ? 16'((fit_second - 24'(fit_product)) >> 8) : '0;
+      5'd4: begin
+        remaining <= 28'(fit_product) << 4;
+        search_a  <= 24'(fit_si) << 10;
+        search_b  <= '0;
+        distance  <= '0;
+      end
+      5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10: begin
+        remaining <= search_fits ? remaining - 28'(search_sum) : remaining;
+        search_b  <= (search_b >> 1) + (search_fits ? search_a : '0);
+        search_a  <= search_a >> 2;
+        distance  <= {distance[4:0], search_fits};
+      end
+      5'd12: signed_reach <= fit_mode != MODE_PROFILE ? 8'sd0 : head_low ? -$signed({1'b0, reach}) :
+                                                                           $signed({1'b0, reach});
+      5'd14: head_x <= head_x_next;
+      5'd15: head_y <= head_y_next;
+      default: ;
+    endcase
+  end
+
+  assign record_data = {record_x, record_y, fit_intensity, fit_frame, 13'd0, fit_k};
+
+  // reserved word and the edge level, which the pass stage uses
+  logic unused;
+  assign unused = ^{estimator_settings[191:160], fit_settings[36:29]};
+
+endmodule
