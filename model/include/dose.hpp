@@ -66,6 +66,9 @@ public:
 
     int queue_length() const { return waiting_; }
 
+    // stripe rows by the backlog after the row's entries were queued
+    const std::vector<uint64_t>& backlog_histogram() const { return backlog_histogram_; }
+
 private:
     enum Kind { MERGE, EDGE, COMPLETION, FRAME_END };
     struct Entry {
@@ -119,7 +122,8 @@ private:
     std::deque<Walk> walks_;
     int              walk_progress_ = 0;
 
-    StripeFrameWork work_;
+    StripeFrameWork       work_;
+    std::vector<uint64_t> backlog_histogram_;
 };
 
 }  // namespace readout

@@ -271,6 +271,8 @@ void StripeLabeler::row(int number, const uint8_t* foreground) {
         else if (entry.kind == COMPLETION) demand += costs_.completion;
     }
     if (demand > costs_.window) ++work_.rows_over;
+    if (backlog_histogram_.size() <= size_t(waiting_)) backlog_histogram_.resize(size_t(waiting_) + 1, 0);
+    ++backlog_histogram_[size_t(waiting_)];
 
     walk(costs_.row_cycles - costs_.window);
     execute_window();

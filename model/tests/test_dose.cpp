@@ -114,4 +114,12 @@ TEST(dose_queue_and_label_overflow) {
     CHECK_EQ(work.queue_peak, 64);
     CHECK_EQ(work.labels_peak, 64);
     CHECK_EQ(labeler.queue_length(), 0);
+
+    // 400 rows, the 10 after a comb with 64 completions waiting
+    const auto& histogram = labeler.backlog_histogram();
+    uint64_t rows = 0;
+    for (uint64_t count : histogram) rows += count;
+    CHECK_EQ(rows, 400u);
+    CHECK_EQ(histogram.size(), 65u);
+    if (histogram.size() == 65) CHECK_EQ(histogram[64], 10u);
 }

@@ -149,11 +149,17 @@ FrameSummary run_frame(uint64_t seed, double dose, const std::vector<Track>& lib
     return summary;
 }
 
-std::vector<FrameSummary> run_dose(double multiple, const Options& options, const std::vector<Track>& library) {
+struct DoseResult {
+    std::vector<FrameSummary> frames;
+    std::vector<uint64_t>     backlog;  // stripe rows by backlog after queueing
+};
+
+DoseResult run_dose(double multiple, const Options& options, const std::vector<Track>& library) {
     double dose = multiple * RATED_ELECTRONS / double(SENSOR_COLUMNS * SENSOR_ROWS);
     uint64_t seed_base = FRAME_SEED_BASE + uint64_t(std::lround(multiple * 100000));
     CorrectionSettings correction = study_correction();
     std::vector<FrameSummary> frames(size_t(options.frames));
+    std::vector<std::vector<uint64_t>> backlogs(size_t(options.streams));
 
     // each stream is a continuous run of frames, so backlog carries over
     std::atomic<int> next{0};
@@ -165,12 +171,26 @@ std::vector<FrameSummary> run_dose(double multiple, const Options& options, cons
             int last = int(int64_t(options.frames) * (stream + 1) / options.streams);
             for (int f = first; f < last; ++f)
                 frames[size_t(f)] = run_frame(seed_base + uint64_t(f), dose, library, correction, labelers);
+
+            auto& backlog = backlogs[size_t(stream)];
+            for (const auto& labeler : labelers) {
+                const auto& histogram = labeler.backlog_histogram();
+                if (backlog.size() < histogram.size()) backlog.resize(histogram.size(), 0);
+                for (size_t i = 0; i < histogram.size(); ++i) backlog[i] += histogram[i];
+            }
         }
     };
     std::vector<std::thread> threads;
     for (int j = 0; j < std::min(options.jobs, options.streams); ++j) threads.emplace_back(worker);
     for (auto& thread : threads) thread.join();
-    return frames;
+
+    DoseResult result;
+    result.frames = std::move(frames);
+    for (const auto& backlog : backlogs) {
+        if (result.backlog.size() < backlog.size()) result.backlog.resize(backlog.size(), 0);
+        for (size_t i = 0; i < backlog.size(); ++i) result.backlog[i] += backlog[i];
+    }
+    return result;
 }
 
 // =============================================================================
@@ -185,20 +205,23 @@ struct TailFit {
     double depth_at_target = 0;
 };
 
-TailFit fit_tail(const std::map<int, int>& histogram, int frames, double target) {
+TailFit fit_tail(const std::vector<uint64_t>& histogram, double target) {
+    double samples = 0;
+    for (uint64_t count : histogram) samples += double(count);
     std::vector<std::pair<int, double>> survival;
-    int above = frames;
-    for (const auto& [value, count] : histogram) {
-        survival.push_back({value, double(above) / frames});
-        above -= count;
+    double above = samples;
+    for (size_t value = 0; value < histogram.size(); ++value) {
+        if (histogram[value] == 0) continue;
+        survival.push_back({int(value), above / samples});
+        above -= double(histogram[value]);
     }
 
-    // fit where at least 10 frames and at most a tenth of all frames lie above
+    // fit where at least 10 samples and at most a thousandth of all lie above
     TailFit fit;
     double sx = 0, sy = 0, sxx = 0, sxy = 0;
     int points = 0;
     for (auto [value, probability] : survival) {
-        if (probability > 0.1 || probability * frames < 10) continue;
+        if (probability > 1e-3 || probability * samples < 10) continue;
         double y = std::log10(probability);
         sx += value;
         sy += y;
@@ -215,7 +238,8 @@ TailFit fit_tail(const std::map<int, int>& histogram, int frames, double target)
     return fit;
 }
 
-void report(double multiple, const std::vector<FrameSummary>& frames, const Options& options) {
+void report(double multiple, const DoseResult& result, const Options& options) {
+    const std::vector<FrameSummary>& frames = result.frames;
     StripeFrameWork total;
     std::map<int, int> histogram;
     double electrons = 0;
@@ -257,12 +281,26 @@ void report(double multiple, const std::vector<FrameSummary>& frames, const Opti
         above -= count;
     }
 
-    TailFit fit = fit_tail(histogram, int(frames.size()), 1e-8);
+    // A loss needs a row whose backlog, with its own entries queued, exceeds
+    // the depth, so a frame loses with at most 8 x 1025 times that row rate.
+    std::printf("backlog per stripe row after queueing: value rows P(>=value)\n");
+    double samples = 0;
+    for (uint64_t count : result.backlog) samples += double(count);
+    double rows_above = samples;
+    for (size_t value = 0; value < result.backlog.size(); ++value) {
+        if (result.backlog[value] == 0) continue;
+        std::printf("  %4zu %11llu %.3e\n", value, (unsigned long long)result.backlog[value], rows_above / samples);
+        rows_above -= double(result.backlog[value]);
+    }
+
+    double rows_per_frame = double(STRIPES) * (SENSOR_ROWS + 1);
+    double target = 1e-8 / rows_per_frame;
+    TailFit fit = fit_tail(result.backlog, target);
     if (fit.slope < 0)
-        std::printf("tail fit log10 P = %.4f %+.4f q over q = %d..%d, P = 1e-8 at q = %.1f\n", fit.intercept,
-                    fit.slope, fit.first, fit.last, fit.depth_at_target);
+        std::printf("row tail fit log10 P(>=q) = %.4f %+.4f q over q = %d..%d; P = %.2e (1e-8 per frame) at q = %.1f\n",
+                    fit.intercept, fit.slope, fit.first, fit.last, target, fit.depth_at_target);
     else
-        std::printf("tail fit: too few points\n");
+        std::printf("row tail fit: fewer than three points\n");
 }
 
 int usage() {
@@ -304,8 +342,8 @@ int main(int argc, char** argv) {
                 options.streams, options.library, options.depth, STUDY_THRESHOLD, STUDY_HIT_LEVEL);
     std::vector<Track> library = track_library(options);
     for (double multiple : options.multiples) {
-        auto frames = run_dose(multiple, options, library);
-        report(multiple, frames, options);
+        DoseResult result = run_dose(multiple, options, library);
+        report(multiple, result, options);
         std::fflush(stdout);
     }
     return 0;
