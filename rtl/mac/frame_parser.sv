@@ -45,11 +45,12 @@ module frame_parser (
   // any decoding. The receive FIFO is emptied whenever the receive domain is
   // reset, and the parser restarts with it at the first byte of a frame.
   logic       holding;
+  logic       pause;
   logic       byte_valid;
   logic [8:0] byte_data;
   logic       consume;
 
-  assign consume    = byte_valid && !holding && !restart;
+  assign consume    = byte_valid && !holding && !pause && !restart;
   assign fifo_ready = !restart && (!byte_valid || consume);
 
   always_ff @(posedge clk)
@@ -61,14 +62,25 @@ module frame_parser (
     if (fifo_ready) byte_data <= fifo_data;
 
   // ---------------------------------------------------------------------------
-  // byte position
+  // decode stage: field of each byte from its position
   // ---------------------------------------------------------------------------
+  typedef enum logic [3:0] {
+    OTHER, DESTINATION, SOURCE, TYPE_HIGH, ARP_FIXED, ARP_SENDER_MAC,
+    ARP_SENDER_IP, ARP_TARGET_IP, IP_VERSION, IP_LENGTH, IP_FLAGS, IP_PROTOCOL,
+    IP_SOURCE, IP_DESTINATION, UDP_PORTS
+  } field_t;
+
   logic        take;
   logic        terminator;
   logic [7:0]  data;
   logic [10:0] position;
   logic        early;
   logic [5:0]  slot;
+  logic [7:0]  type_high;
+  logic        is_arp;
+  logic        is_ip;
+  field_t      field;
+  logic [7:0]  expected;
 
   assign terminator = consume && byte_data[8];
   assign take       = consume && !byte_data[8];
@@ -76,41 +88,31 @@ module frame_parser (
   assign early      = position[10:6] == 5'd0;
   assign slot       = position[5:0];
 
+  // After a terminator the decode stage waits one cycle, so the decision on
+  // the frame is made before the next frame's first byte is decoded.
+  always_ff @(posedge clk)
+    if (reset || restart) pause <= 1'b0;
+    else                  pause <= terminator;
+
   always_ff @(posedge clk)
     if (reset || restart || terminator) position <= '0;
     else if (take && position != '1)    position <= position + 1'b1;
 
-  // ---------------------------------------------------------------------------
-  // header fields
-  // ---------------------------------------------------------------------------
-  logic        to_local;
-  logic        to_broadcast;
-  logic [7:0]  type_high;
-  logic        is_arp;
-  logic        is_ip;
-  logic        arp_ok;
-  logic        ip_ok;
-  logic        target_ok;
-  logic [15:0] ip_length;
-  logic [15:0] udp_length;
-  logic [47:0] ports;
-  logic [16:0] checksum;
-  logic [7:0]  held_byte;
-  logic        checksum_add;
-  logic        payload;
-  logic [10:0] payload_left;
-
-  // ---------------------------------------------------------------------------
-  // field of each header byte
-  // ---------------------------------------------------------------------------
-  typedef enum logic [3:0] {
-    OTHER, DESTINATION, SOURCE, TYPE_HIGH, TYPE_LOW, ARP_FIXED, ARP_SENDER_MAC,
-    ARP_SENDER_IP, ARP_TARGET_IP, IP_VERSION, IP_LENGTH, IP_FLAGS, IP_PROTOCOL,
-    IP_SOURCE, IP_DESTINATION, UDP_PORTS
-  } field_t;
-
-  field_t     field;
-  logic [7:0] expected;
+  // frame type, known from byte 14 on
+  always_ff @(posedge clk)
+    if (take && early)
+      case (slot)
+        6'd0: begin
+          is_arp <= 1'b0;
+          is_ip  <= 1'b0;
+        end
+        6'd12: type_high <= data;
+        6'd13: begin
+          is_arp <= type_high == 8'h08 && data == 8'h06;
+          is_ip  <= type_high == 8'h08 && data == 8'h00;
+        end
+        default: ;
+      endcase
 
   always_comb begin
     field    = OTHER;
@@ -119,7 +121,6 @@ module frame_parser (
       6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:       field = DESTINATION;
       6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:     field = SOURCE;
       6'd12:                                    field = TYPE_HIGH;
-      6'd13:                                    field = TYPE_LOW;
       default: ;
     endcase
 
@@ -178,64 +179,117 @@ module frame_parser (
     endcase
   end
 
-  // ---------------------------------------------------------------------------
-  // header checks
-  // ---------------------------------------------------------------------------
-  // header checksum over bytes 14 to 33, one 16-bit word per odd byte
-  assign checksum_add = early && slot >= 6'd15 && slot <= 6'd33 && slot[0];
+  // decoded byte
+  logic       byte_take;
+  logic       byte_terminator;
+  logic [5:0] byte_status;
+  field_t     byte_field;
+  logic [7:0] byte_value;
+  logic [7:0] byte_expected;
+  logic       byte_first;
+  logic       byte_odd;
+  logic       byte_sum;
+  logic       byte_fold;
+  logic       byte_payload_start;
+  logic       byte_payload_stop;
+  logic [10:0] byte_position;
 
   always_ff @(posedge clk)
-    if (take) begin
-      held_byte <= data;
+    if (reset) begin
+      byte_take       <= 1'b0;
+      byte_terminator <= 1'b0;
+    end else begin
+      byte_take       <= take;
+      byte_terminator <= terminator;
+    end
 
-      case (field)
+  always_ff @(posedge clk) begin
+    byte_status        <= byte_data[5:0];
+    byte_field         <= field;
+    byte_value         <= data;
+    byte_position      <= position;
+    byte_first         <= early && slot == 6'd0;
+    byte_odd           <= slot[0];
+    byte_sum           <= early && slot >= 6'd15 && slot <= 6'd33 && slot[0];
+    byte_fold          <= early && slot == 6'd34;
+    byte_payload_start <= early && slot == 6'd41;
+    byte_payload_stop  <= early && slot == 6'd61;
+    case (field)
+      DESTINATION:                  byte_expected <= local_mac_byte;
+      ARP_TARGET_IP, IP_DESTINATION: byte_expected <= local_ip_byte;
+      IP_VERSION:                   byte_expected <= 8'h45;
+      IP_PROTOCOL:                  byte_expected <= 8'd17;
+      default:                      byte_expected <= expected;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // check stage
+  // ---------------------------------------------------------------------------
+  logic        to_local;
+  logic        to_broadcast;
+  logic        arp_ok;
+  logic        ip_ok;
+  logic        target_ok;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [47:0] ports;
+  logic [16:0] checksum;
+  logic [7:0]  held_byte;
+  logic        payload;
+  logic [10:0] payload_left;
+  logic        byte_matches;
+
+  assign byte_matches = byte_value == byte_expected;
+
+  always_ff @(posedge clk)
+    if (byte_take) begin
+      held_byte <= byte_value;
+
+      case (byte_field)
         DESTINATION: begin
-          to_local     <= (slot == 6'd0 || to_local) && data == local_mac_byte;
-          to_broadcast <= (slot == 6'd0 || to_broadcast) && data == 8'hFF;
+          to_local     <= (byte_first || to_local) && byte_matches;
+          to_broadcast <= (byte_first || to_broadcast) && byte_value == 8'hFF;
         end
-        SOURCE:         source_mac <= {source_mac[39:0], data};
-        TYPE_HIGH:      type_high  <= data;
-        ARP_FIXED:      if (data != expected) arp_ok <= 1'b0;
-        ARP_SENDER_MAC: source_mac <= {source_mac[39:0], data};
-        ARP_SENDER_IP:  source_ip  <= {source_ip[23:0], data};
+        SOURCE,
+        ARP_SENDER_MAC: source_mac <= {source_mac[39:0], byte_value};
+        ARP_SENDER_IP,
+        IP_SOURCE:      source_ip  <= {source_ip[23:0], byte_value};
+        ARP_FIXED:      if (!byte_matches) arp_ok    <= 1'b0;
         ARP_TARGET_IP,
-        IP_DESTINATION: if (data != local_ip_byte) target_ok <= 1'b0;
-        IP_VERSION:     if (data != 8'h45) ip_ok <= 1'b0;
-        IP_LENGTH:      ip_length  <= {ip_length[7:0], data};
-        IP_FLAGS:       if (data[5:0] != 6'd0 || (slot[0] && data[7:6] != 2'd0)) ip_ok <= 1'b0;
-        IP_PROTOCOL:    if (data != 8'd17) ip_ok <= 1'b0;
-        IP_SOURCE:      source_ip  <= {source_ip[23:0], data};
-        UDP_PORTS:      ports      <= {ports[39:0], data};
+        IP_DESTINATION: if (!byte_matches) target_ok <= 1'b0;
+        IP_VERSION,
+        IP_PROTOCOL:    if (!byte_matches) ip_ok     <= 1'b0;
+        IP_LENGTH:      ip_length  <= {ip_length[7:0], byte_value};
+        IP_FLAGS:       if (byte_value[5:0] != 6'd0 || (byte_odd && byte_value[7:6] != 2'd0))
+                          ip_ok <= 1'b0;
+        UDP_PORTS:      ports      <= {ports[39:0], byte_value};
         default: ;
       endcase
 
-      // frame type, checks restart at every frame
-      if (field == TYPE_LOW) begin
-        is_arp    <= type_high == 8'h08 && data == 8'h06;
-        is_ip     <= type_high == 8'h08 && data == 8'h00;
+      // checks restart at every frame
+      if (byte_field == TYPE_HIGH) begin
         arp_ok    <= 1'b1;
         ip_ok     <= 1'b1;
         target_ok <= 1'b1;
         checksum  <= '0;
-      end else if (slot == 6'd0 && early) begin
-        is_arp <= 1'b0;
-        is_ip  <= 1'b0;
       end
 
-      if (checksum_add)
-        checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]} + {1'b0, held_byte, data};
-      else if (early && slot == 6'd34)
+      // header checksum over bytes 14 to 33, one 16-bit word per odd byte
+      if (byte_sum)
+        checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]} + {1'b0, held_byte, byte_value};
+      else if (byte_fold)
         checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]};
 
       // command payload, zero beyond the UDP length
-      if (early && slot == 6'd41) begin
+      if (byte_payload_start) begin
         payload_left <= ports[15:11] != 5'd0 ? 11'h7FF : ports[10:0] - 11'd8;
         payload      <= 1'b1;
       end else if (payload && payload_left != 11'd0) begin
         payload_left <= payload_left - 1'b1;
       end
-      if (early && slot == 6'd61) payload <= 1'b0;
-      if (payload) command <= {command[151:0], payload_left != 11'd0 ? data : 8'h00};
+      if (byte_payload_stop) payload <= 1'b0;
+      if (payload) command <= {command[151:0], payload_left != 11'd0 ? byte_value : 8'h00};
     end
 
   assign udp_length  = ports[15:0];
@@ -249,9 +303,9 @@ module frame_parser (
   logic arp_match;
   logic command_match;
 
-  assign good       = byte_data[0];
+  assign good       = byte_status[0];
   assign lengths_ok = ip_length >= 16'd28 && udp_length >= 16'd8 &&
-                      {5'd0, position} >= ip_length + 16'd18 &&
+                      {5'd0, byte_position} >= ip_length + 16'd18 &&
                       ip_length >= udp_length + 16'd20;
   assign arp_match  = is_arp && arp_ok && target_ok && (to_local || to_broadcast);
   assign command_match = is_ip && ip_ok && target_ok && to_local && lengths_ok &&
@@ -265,10 +319,10 @@ module frame_parser (
       arp_valid     <= 1'b0;
       command_valid <= 1'b0;
     end else begin
-      if (terminator && good && arp_match)     arp_valid     <= 1'b1;
-      else if (arp_sent)                       arp_valid     <= 1'b0;
-      if (terminator && good && command_match) command_valid <= 1'b1;
-      else if (command_done)                   command_valid <= 1'b0;
+      if (byte_terminator && good && arp_match)     arp_valid     <= 1'b1;
+      else if (arp_sent)                            arp_valid     <= 1'b0;
+      if (byte_terminator && good && command_match) command_valid <= 1'b1;
+      else if (command_done)                        command_valid <= 1'b0;
     end
 
   assign holding = arp_valid || command_valid;
@@ -278,8 +332,8 @@ module frame_parser (
       frame_error    <= 1'b0;
       frame_overflow <= 1'b0;
     end else begin
-      frame_error    <= terminator && (byte_data[1] || byte_data[2] || byte_data[4]);
-      frame_overflow <= terminator && (byte_data[3] || byte_data[5]);
+      frame_error    <= byte_terminator && (byte_status[1] || byte_status[2] || byte_status[4]);
+      frame_overflow <= byte_terminator && (byte_status[3] || byte_status[5]);
     end
 
 endmodule

@@ -31,25 +31,40 @@ module loss_totals (
   // ---------------------------------------------------------------------------
   // marker words in the packet stream
   // ---------------------------------------------------------------------------
+  logic        byte_valid;
+  logic [7:0]  byte_data;
+  logic        byte_last;
   logic [10:0] position;
+  logic        in_words;
   logic [7:0]  packet_type;
   logic [55:0] word_head;
   logic [63:0] word;
   logic        word_done;
   logic        marker;
 
-  assign word = {word_head, tap_data};
-  assign word_done = tap_valid && position >= 11'd16 && position[2:0] == 3'd7;
-  assign marker = word_done && (packet_type == 8'd2 || packet_type == 8'd3) &&
-                  word[39:28] == 12'd0;
+  always_ff @(posedge clk)
+    if (reset) byte_valid <= 1'b0;
+    else       byte_valid <= tap_valid;
+
+  always_ff @(posedge clk) begin
+    byte_data <= tap_data;
+    byte_last <= tap_last;
+  end
+
+  assign word      = {word_head, byte_data};
+  assign word_done = byte_valid && in_words && position[2:0] == 3'd7;
+  assign marker    = word_done && (packet_type == 8'd2 || packet_type == 8'd3) &&
+                     word[39:28] == 12'd0;
 
   always_ff @(posedge clk)
     if (reset) begin
       position <= '0;
-    end else if (tap_valid) begin
-      position  <= tap_last ? '0 : (position == '1 ? position : position + 1'b1);
+      in_words <= 1'b0;
+    end else if (byte_valid) begin
+      position  <= byte_last ? '0 : (position == '1 ? position : position + 1'b1);
+      in_words  <= byte_last ? 1'b0 : (in_words || position == 11'd15);
       word_head <= word[55:0];
-      if (position == 11'd2) packet_type <= tap_data;
+      if (position == 11'd2) packet_type <= byte_data;
     end
 
   // ---------------------------------------------------------------------------

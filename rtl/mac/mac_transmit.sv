@@ -63,7 +63,6 @@ module mac_transmit (
   logic [7:0]        ring [2**RING_BITS];
   logic [RING_BITS:0] write_pointer;
   logic [RING_BITS:0] read_pointer;
-  logic              ring_full;
   logic [10:0]       packet_count;
   logic              packet_accept;
   logic              packet_close;
@@ -71,14 +70,23 @@ module mac_transmit (
   logic [10:0]       lengths [4];
   logic [2:0]        lengths_written;
   logic [2:0]        lengths_read;
-  logic              lengths_full;
   logic              lengths_empty;
   logic              lengths_pop;
 
-  assign ring_full     = write_pointer == {~read_pointer[RING_BITS], read_pointer[RING_BITS-1:0]};
-  assign lengths_full  = lengths_written == {~lengths_read[2], lengths_read[1:0]};
+  // Space is checked one cycle ahead with one byte and one packet in hand,
+  // so packet_ready comes from registers.
+  logic [RING_BITS:0] ring_count;
+  logic [2:0]         lengths_count;
+  logic               space;
+
+  assign ring_count    = write_pointer - read_pointer;
+  assign lengths_count = lengths_written - lengths_read;
   assign lengths_empty = lengths_written == lengths_read;
-  assign packet_ready  = !reset && !packet_hold && !ring_full && !lengths_full;
+  assign packet_ready  = space && !packet_hold && !reset;
+
+  always_ff @(posedge clk)
+    if (reset) space <= 1'b0;
+    else       space <= ring_count < (RING_BITS+1)'(2**RING_BITS - 1) && lengths_count < 3'd3;
   assign packet_accept = packet_valid && packet_ready;
   assign packet_close  = packet_accept && (packet_last || packet_count == MAX_PACKET - 1'b1);
 
@@ -119,7 +127,11 @@ module mac_transmit (
   logic [2:0]  pending;
   logic [3:0]  gap_count;
 
-  assign pending = {!lengths_empty, reply_valid, arp_valid};
+  // Requests are registered. They are read only in IDLE, at least twelve
+  // cycles after the frame that served the previous request.
+  always_ff @(posedge clk)
+    if (reset) pending <= '0;
+    else       pending <= {!lengths_empty, reply_valid, arp_valid};
 
   always_comb begin
     next_found  = pending != 3'd0;
@@ -150,33 +162,30 @@ module mac_transmit (
   logic [15:0] ip_length;
   logic [15:0] udp_length;
   logic [10:0] body_end;
-  logic [10:0] payload_end;
+  logic [10:0] payload_last;
   logic [15:0] identification;
   logic [16:0] checksum;
   logic [10:0] position;
   logic [2:0]  step;
 
   logic [10:0] next_payload;
-  logic [10:0] next_end;
 
-  always_comb begin
+  always_comb
     case (next_source)
       SOURCE_ARP:   next_payload = 11'd0;
       SOURCE_REPLY: next_payload = 11'd20;
       default:      next_payload = lengths[lengths_read[1:0]];
     endcase
-    next_end = next_payload < 11'd18 ? 11'd59 : next_payload + 11'd41;
-  end
 
   assign lengths_pop = state == IDLE && next_found && next_source == SOURCE_DATA;
 
-  // checksum terms, one per preamble cycle
+  // checksum terms, one per preamble cycle after the lengths are known
   logic [15:0] checksum_term;
 
   always_comb
     case (step)
-      3'd0:    checksum_term = ip_length;
-      3'd1:    checksum_term = identification;
+      3'd0:    checksum_term = identification;
+      3'd1:    checksum_term = ip_length;
       3'd2:    checksum_term = local_ip[31:16];
       3'd3:    checksum_term = local_ip[15:0];
       3'd4:    checksum_term = target_ip[31:16];
@@ -209,16 +218,18 @@ module mac_transmit (
             target_port    <= next_source == SOURCE_DATA ? host_port : peer_port;
             source_port    <= next_source == SOURCE_DATA ? DATA_SOURCE_PORT : REGISTER_PORT;
             payload_length <= next_payload;
-            ip_length      <= 16'(next_payload) + 16'd28;
-            udp_length     <= 16'(next_payload) + 16'd8;
-            body_end       <= next_end;
-            payload_end    <= next_payload + 11'd42;
             checksum       <= 17'h0C511;
             step           <= '0;
             if (lengths_pop) lengths_read <= lengths_read + 1'b1;
           end
 
         PREAMBLE: begin
+          if (step == 3'd0) begin
+            ip_length   <= 16'(payload_length) + 16'd28;
+            udp_length  <= 16'(payload_length) + 16'd8;
+            body_end    <= payload_length < 11'd18 ? 11'd59 : payload_length + 11'd41;
+            payload_last <= payload_length + 11'd41;
+          end
           step     <= step + 1'b1;
           checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]} + {1'b0, checksum_term};
           position <= '0;
@@ -288,97 +299,229 @@ module mac_transmit (
     return value[31 - 8*index -: 8];
   endfunction
 
-  logic [7:0]  header_byte;
   logic [7:0]  reply_byte;
-  logic [7:0]  body_byte;
-  logic [4:0]  reply_index;
+  logic [7:0]  reply_bytes [20];
+
+  // header bytes, first in groups of eight positions
+  logic [7:0] group_bytes [6];
+
   always_comb begin
-    header_byte = 8'h00;
-    case (position[5:0])
-      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
-        header_byte = byte_of48(target_mac, 3'(position[5:0]));
-      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:
-        header_byte = byte_of48(local_mac, 3'(position[5:0] - 6'd6));
-      6'd12: header_byte = 8'h08;
-      6'd13: header_byte = is_arp ? 8'h06 : 8'h00;
-      default:
-        if (is_arp)
-          case (position[5:0])
-            6'd15:        header_byte = 8'h01;
-            6'd21:        header_byte = 8'h02;
-            6'd16:        header_byte = 8'h08;
-            6'd18:        header_byte = 8'h06;
-            6'd19:        header_byte = 8'h04;
-            6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
-              header_byte = byte_of48(local_mac, 3'(position[5:0] - 6'd22));
-            6'd28, 6'd29, 6'd30, 6'd31:
-              header_byte = byte_of32(local_ip, 2'(position[5:0] - 6'd28));
-            6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
-              header_byte = byte_of48(target_mac, 3'(position[5:0] - 6'd32));
-            6'd38, 6'd39, 6'd40, 6'd41:
-              header_byte = byte_of32(target_ip, 2'(position[5:0] - 6'd38));
-            default:      header_byte = 8'h00;
-          endcase
-        else
-          case (position[5:0])
-            6'd14: header_byte = 8'h45;
-            6'd16: header_byte = ip_length[15:8];
-            6'd17: header_byte = ip_length[7:0];
-            6'd18: header_byte = identification[15:8];
-            6'd19: header_byte = identification[7:0];
-            6'd20: header_byte = 8'h40;
-            6'd22: header_byte = 8'd64;
-            6'd23: header_byte = 8'd17;
-            6'd24: header_byte = ~checksum[15:8];
-            6'd25: header_byte = ~checksum[7:0];
-            6'd26, 6'd27, 6'd28, 6'd29:
-              header_byte = byte_of32(local_ip, 2'(position[5:0] - 6'd26));
-            6'd30, 6'd31, 6'd32, 6'd33:
-              header_byte = byte_of32(target_ip, 2'(position[5:0] - 6'd30));
-            6'd34: header_byte = source_port[15:8];
-            6'd35: header_byte = source_port[7:0];
-            6'd36: header_byte = target_port[15:8];
-            6'd37: header_byte = target_port[7:0];
-            6'd38: header_byte = udp_length[15:8];
-            6'd39: header_byte = udp_length[7:0];
-            default: header_byte = 8'h00;
-          endcase
-    endcase
+    for (int group = 0; group < 6; group++) group_bytes[group] = 8'h00;
+    if (is_arp)
+      case (position[2:0])
+        3'd0: begin
+          group_bytes[0] = target_mac[47:40];
+          group_bytes[1] = local_mac[31:24];
+          group_bytes[2] = 8'h08;
+          group_bytes[3] = local_mac[31:24];
+          group_bytes[4] = target_mac[47:40];
+          group_bytes[5] = target_ip[15:8];
+        end
+        3'd1: begin
+          group_bytes[0] = target_mac[39:32];
+          group_bytes[1] = local_mac[23:16];
+          group_bytes[3] = local_mac[23:16];
+          group_bytes[4] = target_mac[39:32];
+          group_bytes[5] = target_ip[7:0];
+        end
+        3'd2: begin
+          group_bytes[0] = target_mac[31:24];
+          group_bytes[1] = local_mac[15:8];
+          group_bytes[2] = 8'h06;
+          group_bytes[3] = local_mac[15:8];
+          group_bytes[4] = target_mac[31:24];
+        end
+        3'd3: begin
+          group_bytes[0] = target_mac[23:16];
+          group_bytes[1] = local_mac[7:0];
+          group_bytes[2] = 8'h04;
+          group_bytes[3] = local_mac[7:0];
+          group_bytes[4] = target_mac[23:16];
+        end
+        3'd4: begin
+          group_bytes[0] = target_mac[15:8];
+          group_bytes[1] = 8'h08;
+          group_bytes[3] = local_ip[31:24];
+          group_bytes[4] = target_mac[15:8];
+        end
+        3'd5: begin
+          group_bytes[0] = target_mac[7:0];
+          group_bytes[1] = 8'h06;
+          group_bytes[2] = 8'h02;
+          group_bytes[3] = local_ip[23:16];
+          group_bytes[4] = target_mac[7:0];
+        end
+        3'd6: begin
+          group_bytes[0] = local_mac[47:40];
+          group_bytes[2] = local_mac[47:40];
+          group_bytes[3] = local_ip[15:8];
+          group_bytes[4] = target_ip[31:24];
+        end
+        3'd7: begin
+          group_bytes[0] = local_mac[39:32];
+          group_bytes[1] = 8'h01;
+          group_bytes[2] = local_mac[39:32];
+          group_bytes[3] = local_ip[7:0];
+          group_bytes[4] = target_ip[23:16];
+        end
+        default: ;
+      endcase
+    else
+      case (position[2:0])
+        3'd0: begin
+          group_bytes[0] = target_mac[47:40];
+          group_bytes[1] = local_mac[31:24];
+          group_bytes[2] = ip_length[15:8];
+          group_bytes[3] = ~checksum[15:8];
+          group_bytes[4] = target_ip[15:8];
+        end
+        3'd1: begin
+          group_bytes[0] = target_mac[39:32];
+          group_bytes[1] = local_mac[23:16];
+          group_bytes[2] = ip_length[7:0];
+          group_bytes[3] = ~checksum[7:0];
+          group_bytes[4] = target_ip[7:0];
+        end
+        3'd2: begin
+          group_bytes[0] = target_mac[31:24];
+          group_bytes[1] = local_mac[15:8];
+          group_bytes[2] = identification[15:8];
+          group_bytes[3] = local_ip[31:24];
+          group_bytes[4] = source_port[15:8];
+        end
+        3'd3: begin
+          group_bytes[0] = target_mac[23:16];
+          group_bytes[1] = local_mac[7:0];
+          group_bytes[2] = identification[7:0];
+          group_bytes[3] = local_ip[23:16];
+          group_bytes[4] = source_port[7:0];
+        end
+        3'd4: begin
+          group_bytes[0] = target_mac[15:8];
+          group_bytes[1] = 8'h08;
+          group_bytes[2] = 8'h40;
+          group_bytes[3] = local_ip[15:8];
+          group_bytes[4] = target_port[15:8];
+        end
+        3'd5: begin
+          group_bytes[0] = target_mac[7:0];
+          group_bytes[3] = local_ip[7:0];
+          group_bytes[4] = target_port[7:0];
+        end
+        3'd6: begin
+          group_bytes[0] = local_mac[47:40];
+          group_bytes[1] = 8'h45;
+          group_bytes[2] = 8'd64;
+          group_bytes[3] = target_ip[31:24];
+          group_bytes[4] = udp_length[15:8];
+        end
+        3'd7: begin
+          group_bytes[0] = local_mac[39:32];
+          group_bytes[2] = 8'd17;
+          group_bytes[3] = target_ip[23:16];
+          group_bytes[4] = udp_length[7:0];
+        end
+        default: ;
+      endcase
   end
 
   // register reply, from the stored reply or echoing a bad command
-  logic [7:0] command_bytes [32];
-  logic [7:0] command_byte;
-
-  for (genvar i = 0; i < 32; i++) begin : command_split
-    assign command_bytes[i] = i < 20 ? command[8*(19 - i % 20) +: 8] : 8'h00;
+  always_comb begin
+    reply_bytes[0] = REGISTER_MAGIC[15:8];
+    reply_bytes[1] = REGISTER_MAGIC[7:0];
+    reply_bytes[2] = reply_bad ? command[143:136] + 8'h80 : (reply_write ? 8'h82 : 8'h81);
+    reply_bytes[3] = reply_bad ? 8'd3 : {6'd0, reply_status};
+    for (int i = 4; i < 20; i++)
+      reply_bytes[i] = command[159 - 8*i -: 8];
+    if (!reply_bad)
+      for (int i = 0; i < 4; i++) begin
+        reply_bytes[12 + i] = reply_address[31 - 8*i -: 8];
+        reply_bytes[16 + i] = reply_data[31 - 8*i -: 8];
+      end
   end
 
-  assign reply_index  = 5'(position - 11'd42);
-  assign command_byte = command_bytes[reply_index];
+  // The reply occupies positions 42 to 61, decoded without an adder.
+  always_comb begin
+    reply_byte = 8'h00;
+    for (int i = 0; i < 20; i++)
+      if (position[5:0] == 6'(42 + i)) reply_byte = reply_bytes[i];
+  end
 
-  always_comb
-    case (reply_index)
-      5'd0:  reply_byte = REGISTER_MAGIC[15:8];
-      5'd1:  reply_byte = REGISTER_MAGIC[7:0];
-      5'd2:  reply_byte = reply_bad ? command_byte + 8'h80 : (reply_write ? 8'h82 : 8'h81);
-      5'd3:  reply_byte = reply_bad ? 8'd3 : {6'd0, reply_status};
-      5'd12, 5'd13, 5'd14, 5'd15:
-             reply_byte = reply_bad ? command_byte : byte_of32(reply_address, 2'(reply_index));
-      5'd16, 5'd17, 5'd18, 5'd19:
-             reply_byte = reply_bad ? command_byte : byte_of32(reply_data, 2'(reply_index));
-      default:
-             reply_byte = command_byte;
-    endcase
+  // region of the current position
+  logic in_header;
+  logic in_payload;
 
-  always_comb
-    if (position < 11'd42)                                      body_byte = header_byte;
-    else if (position >= payload_end || is_arp)                 body_byte = 8'h00;
-    else if (is_data)                                           body_byte = ring_byte;
-    else                                                        body_byte = reply_byte;
+  always_ff @(posedge clk)
+    if (state == PREAMBLE) begin
+      in_header  <= 1'b1;
+      in_payload <= 1'b0;
+    end else if (state == BODY) begin
+      if (position == 11'd41) begin
+        in_header  <= 1'b0;
+        in_payload <= payload_length != 11'd0;
+      end else if (position == payload_last) begin
+        in_payload <= 1'b0;
+      end
+    end
 
   // ---------------------------------------------------------------------------
-  // stage A: byte and its role
+  // stage A: candidate bytes and the role of the byte
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {ROLE_IDLE, ROLE_PREAMBLE, ROLE_SFD, ROLE_HEADER,
+                            ROLE_REPLY, ROLE_DATA, ROLE_PAD, ROLE_FCS} role_t;
+
+  role_t      role_early;
+  logic [1:0] index_early;
+  logic [2:0] group_early;
+  logic [7:0] group_candidates [6];
+  logic [7:0] reply_early;
+  logic [7:0] data_early;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      role_early <= ROLE_IDLE;
+    end else begin
+      case (state)
+        PREAMBLE:
+          if (step == 3'd7)     role_early <= ROLE_SFD;
+          else                  role_early <= ROLE_PREAMBLE;
+        BODY:
+          if (in_header)        role_early <= ROLE_HEADER;
+          else if (!in_payload) role_early <= ROLE_PAD;
+          else if (is_data)     role_early <= ROLE_DATA;
+          else                  role_early <= ROLE_REPLY;
+        FCS:                    role_early <= ROLE_FCS;
+        default:                role_early <= ROLE_IDLE;
+      endcase
+    end
+
+  always_ff @(posedge clk) begin
+    index_early      <= state == PREAMBLE ? {1'b0, step == 3'd0} : position[1:0];
+    group_early      <= position[5:3];
+    for (int group = 0; group < 6; group++) group_candidates[group] <= group_bytes[group];
+    reply_early      <= reply_byte;
+    data_early       <= ring_byte;
+  end
+
+  role_t      role;
+  logic [1:0] role_index;
+  logic [7:0] header_candidate;
+  logic [7:0] reply_candidate;
+  logic [7:0] data_candidate;
+
+  always_ff @(posedge clk)
+    if (reset) role <= ROLE_IDLE;
+    else       role <= role_early;
+
+  always_ff @(posedge clk) begin
+    role_index       <= index_early;
+    header_candidate <= group_early < 3'd6 ? group_candidates[group_early] : 8'h00;
+    reply_candidate  <= reply_early;
+    data_candidate   <= data_early;
+  end
+
+  // ---------------------------------------------------------------------------
+  // stage B: byte value
   // ---------------------------------------------------------------------------
   logic       byte_enable;
   logic       byte_start;
@@ -394,16 +537,24 @@ module mac_transmit (
       byte_counted <= 1'b0;
       byte_fcs     <= 1'b0;
     end else begin
-      byte_enable    <= state == PREAMBLE || state == BODY || state == FCS;
-      byte_start     <= state == PREAMBLE && step == 3'd0;
-      byte_counted   <= state == BODY;
-      byte_fcs       <= state == FCS;
-      byte_fcs_index <= position[1:0];
-      byte_value     <= state == PREAMBLE ? (step == 3'd7 ? 8'hD5 : 8'h55) : body_byte;
+      byte_enable    <= role != ROLE_IDLE;
+      byte_start     <= role == ROLE_PREAMBLE && role_index[0];
+      byte_counted   <= role == ROLE_HEADER || role == ROLE_REPLY || role == ROLE_DATA ||
+                        role == ROLE_PAD;
+      byte_fcs       <= role == ROLE_FCS;
+      byte_fcs_index <= role_index;
+      case (role)
+        ROLE_PREAMBLE: byte_value <= 8'h55;
+        ROLE_SFD:      byte_value <= 8'hD5;
+        ROLE_HEADER:   byte_value <= header_candidate;
+        ROLE_REPLY:    byte_value <= reply_candidate;
+        ROLE_DATA:     byte_value <= data_candidate;
+        default:       byte_value <= 8'h00;
+      endcase
     end
 
   // ---------------------------------------------------------------------------
-  // stage B: CRC and output
+  // stage C: CRC and output
   // ---------------------------------------------------------------------------
   logic [31:0] crc;
   logic [31:0] crc_next;
@@ -426,5 +577,8 @@ module mac_transmit (
       tx_enable <= byte_enable;
       tx_data   <= byte_fcs ? ~crc[8*byte_fcs_index +: 8] : byte_value;
     end
+
+  logic unused;
+  assign unused = ^{command[159:144], command[135:128]};
 
 endmodule

@@ -9,7 +9,7 @@ MODELS  := $(ROOT)/rtl/sim/ecp5/ODDRX1F.v $(ROOT)/rtl/sim/ecp5/IDDRX1F.v
 VFLAGS  := --cc --exe --build -j 2 -Wall -Wno-fatal --timescale 1ns/1ps \
            --top-module mac_shell -CFLAGS "-std=c++17 -O2"
 
-.PHONY: run build clean
+.PHONY: run build mutants clean
 
 run: build
 	$(BUILD)/Vmac_shell
@@ -19,6 +19,29 @@ build: $(BUILD)/Vmac_shell
 $(BUILD)/Vmac_shell: tb_mac.cpp $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -Mdir $(BUILD) $(RTL) $(MODELS) $(abspath tb_mac.cpp) -o Vmac_shell
+
+# Each line of mutants.txt plants one fault (file|pattern|replacement) in a
+# copy of rtl/mac. The target fails if the testbench passes any of them.
+mutants:
+	@survivors=0; index=0; \
+	while IFS='|' read -r file pattern replacement; do \
+	  index=$$((index + 1)); dir=$(BUILD)/mutant_$$index; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(ROOT)/rtl/mac/*.sv $$dir/rtl/; \
+	  sed -i "s|$$pattern|$$replacement|" $$dir/rtl/$$file; \
+	  if cmp -s $$dir/rtl/$$file $(ROOT)/rtl/mac/$$file; then \
+	    echo "mutant $$index ($$file): pattern not found"; survivors=$$((survivors + 1)); continue; fi; \
+	  verilator $(VFLAGS) -Mdir $$dir/obj $(wildcard $(ROOT)/rtl/common/*.sv) $$dir/rtl/*.sv \
+	    $(MODELS) $(abspath tb_mac.cpp) -o Vmac_shell > $$dir/build.log 2>&1 || \
+	    { echo "mutant $$index ($$file): does not build"; survivors=$$((survivors + 1)); continue; }; \
+	  $$dir/obj/Vmac_shell > $$dir/run.log 2>&1; \
+	  result=$$(tail -n 1 $$dir/run.log); \
+	  case "$$result" in \
+	    *" 0 failed") echo "mutant $$index ($$file): survived, $$result"; survivors=$$((survivors + 1));; \
+	    *" failed") echo "mutant $$index ($$file): caught, $$result";; \
+	    *) echo "mutant $$index ($$file): no result line"; survivors=$$((survivors + 1));; \
+	  esac; \
+	done < mutants.txt; \
+	echo "mutants: $$survivors not caught"; test $$survivors -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -234,6 +234,10 @@ public:
         bool rising = !dut->sys_clk;
         if (rising) {
             if (dut->packet_valid && dut->packet_ready) {
+                if (packet_queue.empty()) {
+                    std::printf("  bench error: transfer with no byte offered\n");
+                    std::exit(2);
+                }
                 packet_queue.pop_front();
                 packet_bytes_sent++;
             }
@@ -276,7 +280,10 @@ public:
         dut->packet_last = packet_queue.front().second;
     }
 
+    uint64_t stripe_cycles = 0;
+
     void stripe_posedge() {
+        stripe_cycles++;
         if (dut->offset_write) offset_writes.push_back({dut->offset_column, dut->offset_value});
         if (dut->hot_pixel_write) hot_pixel_writes.push_back({dut->hot_pixel_address, dut->hot_pixel_data});
     }
@@ -724,9 +731,14 @@ static bool test_write_during_stripe_reset(Bench& bench) {
     // release at a stripe edge and check the first cycles after
     bench.run_until([&] { return bench.dut->stripe_clk == 1; }, 100);
     bench.dut->stripe_reset = 0;
+    uint64_t released = bench.stripe_cycles;
+    bench.run_until([&] { return bench.dut->threshold == 0x321; }, 1000);
+    uint64_t reload = bench.stripe_cycles - released;
+    std::printf("  threshold copied %llu stripe cycles after reset\n", (unsigned long long)reload);
+    EXPECT(bench.dut->threshold == 0x321, "threshold copied when the domain left reset");
+    EXPECT(reload <= 12, "copy within 12 destination cycles of the reset end");
     bench.run_ns(1000);
     EXPECT(bench.offset_writes.size() == writes, "refused write never applied late");
-    EXPECT(bench.dut->threshold == 0x321, "threshold copied when the domain left reset");
     r = host.write(0x0104, 98);
     EXPECT(r.ok && r.status == 0, "offset write after reset");
     bench.run_ns(1000);
@@ -937,6 +949,8 @@ static bool test_sys_reset_first_cycle(Bench& bench) {
     bench.run_until([&] { return bench.dut->sys_clk == 1; }, 100);
     bench.dut->sys_reset = 1;
     bench.packet_queue.clear();
+    bench.dut->packet_valid = 0;
+    bench.dut->eval();
     bench.run_ns(100);
     Bytes fresh = data_packet(2, 2, std::vector<uint64_t>(4, 0x2222222220000000ull));
     bench.queue_packet(fresh);
@@ -957,6 +971,10 @@ static bool test_sys_reset_first_cycle(Bench& bench) {
         }
     }
     EXPECT(found, "packet offered at reset release sent whole");
+    if (!found)
+        for (size_t i = before; i < bench.frames.size(); i++)
+            std::printf("  frame %zu: %zu bytes, fcs %d, port %u\n", i, bench.frames[i].bytes.size(),
+                        bench.frames[i].fcs_ok, get16(bench.frames[i].bytes, 36));
     Host host(bench);
     Reply r = host.read(0x0200);
     EXPECT(r.ok && r.data == 0, "totals cleared by the reset");
