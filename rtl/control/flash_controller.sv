@@ -117,7 +117,7 @@ module flash_controller #(
   // Data buffer, 64 words, first byte in bits 31:24
   // ---------------------------------------------------------------------------
 
-  logic [31:0] buffer [64];
+  (* ram_style = "distributed" *) logic [31:0] buffer [64];
   logic [5:0]  host_pointer;
   logic        buffer_write_host;
   logic        buffer_read_host;
@@ -132,9 +132,21 @@ module flash_controller #(
   assign buffer_write_host = register_write && register_address == DATA && !busy;
   assign buffer_read_host  = register_read  && register_address == DATA && !busy;
 
+  // Host words are written a cycle after the register write, which is long
+  // before the next register access can arrive.
+  logic        host_store;
+  logic [5:0]  host_store_word;
+  logic [31:0] host_store_data;
+
   always_ff @(posedge sys_clk) begin
-    if (buffer_write_host) buffer[host_pointer] <= register_write_data;
-    else if (store)        buffer[store_word]   <= received;
+    host_store      <= buffer_write_host;
+    host_store_word <= host_pointer;
+    host_store_data <= register_write_data;
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (host_store) buffer[host_store_word] <= host_store_data;
+    else if (store) buffer[store_word]      <= received;
     host_word   <= buffer[host_pointer];
     engine_word <= buffer[engine_read_word];
   end
@@ -166,27 +178,48 @@ module flash_controller #(
   logic [11:0] total_bits;
   logic [11:0] bit_index;
   logic [11:0] next_index;
-  logic [11:0] data_index;
+  logic [10:0] data_index;
   logic [10:0] next_data_index;
   logic        next_bit;
+  logic        next_bit_register;
   logic        mosi;
   logic        miso_register;
   logic        sample_pending;
+  logic        sample_is_data;
+  logic        sample_last;
+  logic [4:0]  sample_position;
+  logic [5:0]  sample_word;
   logic        end_of_half;
 
   assign half_period     = target_sensor ? 4'(SENSOR_HALF_PERIOD - 1) : 4'(FLASH_HALF_PERIOD - 1);
   assign end_of_half     = phase == half_period;
   assign busy            = state != IDLE;
   assign next_index      = bit_index + 12'd1;
-  assign data_index      = bit_index - 12'(header_length);
+  assign data_index      = 11'(bit_index - 12'(header_length));
   assign next_data_index = 11'(next_index - 12'(header_length));
 
-  assign engine_read_word = next_data_index[10:5];
-  assign next_bit = next_index < 12'(header_length) ? header[5'd31 - next_index[4:0]]
-                                                    : engine_word[5'd31 - next_data_index[4:0]];
+  // The next bit is prepared over three cycles (index, buffer word, bit) while
+  // a bit lasts at least four.
+  logic [10:0] data_index_ahead;
+  logic [4:0]  header_bit_ahead;
+  logic        in_header_ahead;
+  logic        last_bit_ahead;
 
-  always_ff @(posedge sys_clk)
-    miso_register <= target_sensor ? sensor_spi_miso : flash_miso;
+  always_ff @(posedge sys_clk) begin
+    data_index_ahead <= next_data_index;
+    header_bit_ahead <= 5'd31 - next_index[4:0];
+    in_header_ahead  <= next_index < 12'(header_length);
+    last_bit_ahead   <= next_index == total_bits;
+  end
+
+  assign engine_read_word = data_index_ahead[10:5];
+  assign next_bit = in_header_ahead ? header[header_bit_ahead]
+                                    : engine_word[5'd31 - data_index_ahead[4:0]];
+
+  always_ff @(posedge sys_clk) begin
+    miso_register     <= target_sensor ? sensor_spi_miso : flash_miso;
+    next_bit_register <= next_bit;
+  end
 
   always_ff @(posedge sys_clk) begin
     store <= 1'b0;
@@ -204,11 +237,11 @@ module flash_controller #(
       if (store) received <= '0;
 
       // received bit, one cycle after the falling edge
-      if (sample_pending && reading && bit_index > 12'(header_length)) begin
-        received[5'd31 - data_index[4:0] + 5'd1] <= miso_register;
-        if (data_index[4:0] == 5'd0 || bit_index == total_bits) begin
+      if (sample_pending && sample_is_data) begin
+        received[sample_position] <= miso_register;
+        if (sample_last) begin
           store      <= 1'b1;
-          store_word <= 6'(({1'b0, data_index} - 13'd1) >> 5);
+          store_word <= sample_word;
         end
       end
 
@@ -242,10 +275,14 @@ module flash_controller #(
             phase      <= '0;
             clock_high <= !clock_high;
             if (clock_high) begin
-              sample_pending <= 1'b1;
-              bit_index      <= next_index;
-              if (next_index == total_bits) state <= RELEASE;
-              else                          mosi  <= next_bit;
+              sample_pending  <= 1'b1;
+              sample_is_data  <= reading && bit_index >= 12'(header_length);
+              sample_position <= 5'd31 - data_index[4:0];
+              sample_last     <= data_index[4:0] == 5'd31 || last_bit_ahead;
+              sample_word     <= data_index[10:5];
+              bit_index       <= next_index;
+              if (last_bit_ahead) state <= RELEASE;
+              else                          mosi  <= next_bit_register;
             end
           end
         end

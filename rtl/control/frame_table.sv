@@ -63,12 +63,21 @@ module frame_table (
   logic        entry_read_valid;
   logic [11:0] frame_asked;
 
+  // latch, then write
+  logic        write_pending;
+  logic [75:0] write_value;
+
+  always_ff @(posedge sys_clk) begin
+    write_pending <= advance && !sys_reset;
+    write_value   <= {started, scan_position, timestamp};
+  end
+
   always_ff @(posedge sys_clk)
-    if (advance) entries[started[3:0]] <= {started, scan_position, timestamp};
+    if (write_pending) entries[write_value[67:64]] <= write_value;
 
   always_ff @(posedge sys_clk)
     if (sys_reset || count_hold) entry_valid <= '0;
-    else if (advance)            entry_valid[started[3:0]] <= 1'b1;
+    else if (write_pending)      entry_valid[write_value[67:64]] <= 1'b1;
 
   always_ff @(posedge sys_clk) begin
     entry_read       <= entries[frame_table_frame[3:0]];

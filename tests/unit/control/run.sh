@@ -51,7 +51,7 @@ plant() {
 
 plant monitor_undivided   clock_monitor.sv    '\.data_in  (divider\[3\])' '.data_in  (divider[0])'
 plant receiver_not_held   control.sv          'sys_reset_request || !left_clock_present  || left_reset_request' 'sys_reset_request || left_reset_request'
-plant table_off_by_one    frame_table.sv      'entries\[started\[3:0\]\] <= ' 'entries[count_seen[3:0]] <= '
+plant table_off_by_one    frame_table.sv      'write_value   <= {started, ' 'write_value   <= {count_seen[11:0], '
 plant golden_writable     flash_controller.sv '!(with_address \&\& in_primary)' '!with_address'
 plant frame_pixel_counted scan_sync.sv        'end else if (rising\[2\]) begin' 'end else if (rising[2] \&\& !rising[0]) begin'
 

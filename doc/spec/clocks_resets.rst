@@ -1,0 +1,192 @@
+Clocks and resets
+=================
+
+Two PLLs make the internal clocks from the 25 MHz board oscillator, and each
+sensor side and the PHY bring their own receive clock, which can stop at any
+time. The control unit makes one synchronous, active-high reset for every
+domain from reset synchronizers that assert without a clock and release on
+the domain's own clock. Every path between domains passes through one of the
+crossing modules of ``rtl/common``, and no other path crosses.
+
+Clock generation
+----------------
+
+The domains and their frequencies are listed in section `Clock domains`_. The
+following table gives how each clock is made.
+
+============  =====================  ===================================================
+Clock         Source                 Generation
+============  =====================  ===================================================
+ref_clk       oscillator, U16        used directly, 25 MHz
+sys_clk       PLL A, CLKOP           CLKI_DIV 1, CLKFB_DIV 5, CLKOP_DIV 5, VCO 625 MHz,
+                                     125.000 MHz
+stripe_clk    PLL B, CLKOP           CLKI_DIV 5, CLKFB_DIV 18, CLKOP_DIV 7, VCO 630 MHz,
+                                     90.000 MHz
+rx_left_clk   left forwarded clock   ECLKSYNCB and CLKDIVF by 2 in the receiver, 100 MHz
+rx_right_clk  right forwarded clock  as the left side
+rgmii_rx_clk  PHY, PCLKT3_0          used directly, 125 MHz
+============  =====================  ===================================================
+
+Both PLLs feed back from CLKOP at zero phase. The RGMII transmit clock and the
+forwarded SRAM clock leave through ODDRX1F cells clocked by sys_clk, so they
+are not separate domains.
+
+Reset sequence
+--------------
+
+The reference domain is held in reset until both PLLs report lock. A power-up
+timer then counts 2^18 ref_clk cycles (10.5 ms) while the PHY and the sensor
+reset pins are held low. At its end the sys and stripe domains leave reset,
+and phy_reset_n and sensor_reset_n rise. A receive domain leaves reset only
+when its clock monitor declares its clock present. The following table gives
+the condition that holds each domain in reset. Every condition is the OR of
+register outputs, so it cannot pulse on its own.
+
+============  ==================================================================
+Domain        Held in reset while
+============  ==================================================================
+ref           a PLL is not locked
+sys           ref is in reset or the power-up timer runs
+stripe        as sys, or CONTROL bit 1 is set
+rx_left       as sys, or the left clock is not present, or CONTROL bit 2 is set
+rx_right      as sys, or the right clock is not present, or CONTROL bit 3 is set
+rgmii_rx      as sys, or the PHY receive clock is not present
+============  ==================================================================
+
+Clock monitors
+--------------
+
+Each stoppable clock (rx_left_clk, rx_right_clk, rgmii_rx_clk) drives a 4-bit
+divider in its own domain whose top bit toggles every eight cycles. The
+divider is reset only at power-up, never by its own domain's reset, so it keeps
+running while that domain is held in reset. The toggle crosses into ref_clk
+through a two-flop synchronizer. It is never compared with ref_clk directly,
+because a 100 MHz clock sampled at 25 MHz shows the same phase on every sample.
+
+The monitor counts toggle edges over windows of 256 ref_clk cycles (10.24 us).
+A window is good when its count is within the limits of the following table. A
+clock is declared lost at the end of the first bad window and present after
+100 consecutive good windows (1.02 ms).
+
+============  =========  ==============  ===============  =====================
+Clock         Nominal    Edges expected  Limits           Frequency accepted
+============  =========  ==============  ===============  =====================
+rx_left_clk   100 MHz    128             112 to 144       87.5 to 112.5 MHz
+rx_right_clk  100 MHz    128             112 to 144       87.5 to 112.5 MHz
+rgmii_rx_clk  125 MHz    160             140 to 180       109.4 to 140.6 MHz
+============  =========  ==============  ===============  =====================
+
+The receiver stops rx_clk for four ref_clk cycles at each gearing start, which
+removes at most two edges from one window and never makes a window bad. The
+receiver must keep rx_clk running while rx_reset is asserted, because the
+monitor counts it.
+
+Lost sensor clock
+~~~~~~~~~~~~~~~~~
+
+A stopped sensor clock puts its receive domain in reset at the end of the
+window in which it stopped, at most 20.5 us later. The reset synchronizer
+asserts without a clock, so the receive domain and the stripe side of its row
+buffers are held even though the clock is gone. No other domain is reset, and
+no register access waits on the receive domain. The following table gives the
+recovery after the clock returns, against the specification's limit of ten
+frames (20 ms).
+
+===========================================  ==============
+Step                                         Longest time
+===========================================  ==============
+clock declared present                       1.04 ms
+receive reset released                       3 rx_clk cycles
+settings copied into the receive domain      1 us
+gearing start and lane lock, 3 rows          8 us
+next frame sync of the side                  2.0 ms
+pairing with the other side                  1 row, 2 us
+Total                                        3.05 ms, 1.5 frames
+===========================================  ==============
+
+When the detector protection stops both sides, both return together and follow
+the same timeline. The margin to the limit is 17 ms.
+
+Reset of one domain
+-------------------
+
+Settings live in sys shadow registers and are copied again into a domain each
+time it leaves reset, so no setting is lost when a domain other than sys is
+reset. The following table gives what a reset of each domain alone does.
+
+============  ==========================================================================
+Domain        Effect of its reset alone
+============  ==========================================================================
+rx_left,      The receiver retrains. Its row buffers are reset as a unit with their
+rx_right      stripe side, and the stripe sequencer ignores them until their first
+              frame sync. Frames started meanwhile are dropped whole and counted, and
+              the other side's channels go on. Lane delay and polarity are copied
+              again at the release.
+stripe        The pipeline and the frame counter restart. The stripe-to-sys FIFO is
+              reset as a unit, so records in it are lost, and the sys copy of the
+              frame count reads 0 until the counter runs again. An offset-table write
+              in flight is cancelled and reported as such. Threshold, hit level and
+              estimator settings are copied again.
+sys           The register file returns to its defaults, the timestamp restarts at 0,
+              the frame table is emptied and the variant core starts over (the
+              counting core clears both banks). Reads already accepted by the SRAM
+              controller are dropped, writes already on the bus complete. Every
+              FIFO with a side in sys is reset as a unit.
+rgmii_rx      The MAC receive path restarts and its FIFO into sys is reset as a unit,
+              so a command being received is lost. The host repeats it, and the
+              session and sequence number make the repeat safe.
+ref           Every other domain is reset (a PLL lost lock).
+============  ==========================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Each crossing
+module enforces this on both sides: a reset of either side clears both sides
+at once without a clock, and each side is released by its own clock, so ready
+and valid are low on both sides from the assertion until each side's release.
+The SRAM controller holds sram_request_ready low during sys_reset.
+
+Crossings
+---------
+
+The following table lists every clock crossing with its structure and the
+routed-delay bound that its structure needs. The bound applies to the routed
+delay from the last register in the source domain to the first register in the
+destination domain.
+
+=====================  ===========  ==================================  ================  ======================
+From                   To           Content                             Structure         Routed-delay bound
+=====================  ===========  ==================================  ================  ======================
+rx_left, rx_right      stripe       pixel rows, row numbers, syncs      row buffer with   one source period,
+                                                                        Gray pointers     10 ns
+rx_left, rx_right,     ref          clock activity                      sync_2ff of the   one ref period, 40 ns
+rgmii_rx                                                                divided toggle
+stripe                 sys          records and marker words            async_fifo        one source period,
+                                                                                          11.1 ns
+stripe                 sys          frame counter (frame table)         gray_sync         one source period,
+                                                                                          11.1 ns
+stripe                 sys          frame counter (status)              gray_sync         one source period,
+                                                                                          11.1 ns
+rgmii_rx               sys          received frames                     async_fifo        one source period, 8 ns
+sys                    stripe, rx   settings                            bus_sync          two destination
+                                                                                          periods
+sys                    stripe       offset-table writes                 bus_sync and      two destination
+                                                                        pulse_sync        periods
+stripe, rx             sys          status and counters                 sync_2ff,         one destination
+                                                                        gray_sync         period, 8 ns
+ref, sys               all          resets                              reset_sync        one period of the
+                                                                                          faster side
+scan pins              sys          scan strobes                        sync_2ff and      none, asynchronous
+                                                                        edge detect       pins
+=====================  ===========  ==================================  ================  ======================
+
+The Gray pointer bound keeps the bits of one pointer value from arriving in
+different destination cycles, so a sampled value is always an old or a new
+pointer. The bus_sync bound lets the held word settle before the destination
+samples it, two destination cycles after the toggle crossed. The reset bound
+makes a crossing hold its destination before the source can move a counter or
+pointer in its first cycle of reset. A scan strobe must be high for at least
+two sys_clk cycles (16 ns) to be seen.
+
+nextpnr does not time these paths and its false-path constraint has no effect,
+so each crossing's routed delay is read from the routed report and compared
+with its bound. That comparison is made on a full-device run; it has not yet
+been run on the complete design.
