@@ -22,7 +22,7 @@ yosys -q -l "$out/synth.log" -p "
 
 # -- place and route without pads
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-  --placer static --seed "$seed" --freq "$mhz" --timing-allow-fail \
+  --placer "${PLACER:-static}" --seed "$seed" --freq "$mhz" --timing-allow-fail \
   --json "$out/$top.json" --report "$out/report.json" \
   --log "$out/nextpnr.log" --quiet
 
