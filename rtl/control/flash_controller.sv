@@ -3,8 +3,8 @@
 // =============================================================================
 
 module flash_controller #(
-  parameter logic [23:0] PRIMARY_BASE       = 24'h40_0000,
-  parameter logic [24:0] PRIMARY_LIMIT      = 25'h80_0000,
+  parameter logic [23:0] PRIMARY_BASE       = 24'h00_0000,
+  parameter logic [24:0] PRIMARY_LIMIT      = 25'h40_0000,
   parameter int          FLASH_HALF_PERIOD  = 2,
   parameter int          SENSOR_HALF_PERIOD = 8
 ) (
@@ -86,7 +86,7 @@ module flash_controller #(
     allowed_read   = opcode == 8'h03 || opcode == 8'h05 || opcode == 8'h9F
                   || opcode == 8'h06 || opcode == 8'h04 || opcode == 8'hAB;
     allowed_modify = opcode == 8'h02 || opcode == 8'h20 || opcode == 8'hD8;
-    in_primary     = address >= PRIMARY_BASE && {1'b0, address} < PRIMARY_LIMIT;
+    in_primary     = {1'b0, address} - {1'b0, PRIMARY_BASE} < PRIMARY_LIMIT - {1'b0, PRIMARY_BASE};
     refuse = byte_count > 9'd256
           || (!sensor_bus && !allowed_read && !allowed_modify)
           || (!sensor_bus && allowed_modify && !(with_address && in_primary));

@@ -324,17 +324,17 @@ module tb_control;
     for (int i = 0; i < 8; i++) register_write(2, 32'hC0DE_0000 + i);
     start_modified = flash.modified.size();
     flash_command(8'h06, 0, 0, 0, 0, refused);
-    flash_command(8'h02, 24'h40_0100, 1, 32, 0, refused);
+    flash_command(8'h02, 24'h00_0100, 1, 32, 0, refused);
     check(!refused && flash.modified.size() == start_modified + 1, "page program in the primary region");
     register_write(4, 0);
-    flash_command(8'h03, 24'h40_0100, 1, 32, 1, refused);
+    flash_command(8'h03, 24'h00_0100, 1, 32, 1, refused);
     register_write(4, 0);
     for (int i = 0; i < 8; i++) begin
       register_read(2, value);
       check(value == 32'hC0DE_0000 + i, $sformatf("read back word %0d: %h", i, value));
     end
     register_write(4, 0);
-    flash_command(8'h03, 24'h40_0102, 1, 3, 1, refused);
+    flash_command(8'h03, 24'h00_0102, 1, 3, 1, refused);
     register_write(4, 0);
     register_read(2, value);
     check(value == 32'h0000_C000, $sformatf("partial read %h", value));
@@ -343,21 +343,21 @@ module tb_control;
     // ---- flash: writes outside the primary region and unsafe commands are refused
     start_modified = flash.modified.size();
     flash_command(8'h06, 0, 0, 0, 0, refused);
-    flash_command(8'h02, 24'h00_0100, 1, 4, 0, refused);
-    check(refused, "page program in the golden region not refused");
-    flash_command(8'h20, 24'h3F_F000, 1, 0, 0, refused);
-    check(refused, "sector erase below the primary region not refused");
-    flash_command(8'hD8, 24'h80_0000, 1, 0, 0, refused);
-    check(refused, "block erase above the primary region not refused");
+    flash_command(8'h02, 24'h40_0100, 1, 4, 0, refused);
+    check(refused, "page program in the golden image not refused");
+    flash_command(8'h20, 24'h40_0000, 1, 0, 0, refused);
+    check(refused, "sector erase just above the primary region not refused");
+    flash_command(8'hD8, 24'hFF_0000, 1, 0, 0, refused);
+    check(refused, "block erase of the jump sector not refused");
     flash_command(8'hC7, 0, 0, 0, 0, refused);
     check(refused, "chip erase not refused");
     flash_command(8'h01, 0, 0, 1, 0, refused);
     check(refused, "status register write not refused");
-    flash_command(8'h02, 24'h40_0000, 0, 4, 0, refused);
+    flash_command(8'h02, 24'h00_0000, 0, 4, 0, refused);
     check(refused, "program without address phase not refused");
     check(flash.modified.size() == start_modified, "a refused command reached the flash");
-    flash_command(8'h20, 24'h40_1000, 1, 0, 0, refused);
-    check(!refused && flash.modified.size() == start_modified + 1, "sector erase in the primary region");
+    flash_command(8'h20, 24'h3F_F000, 1, 0, 0, refused);
+    check(!refused && flash.modified.size() == start_modified + 1, "sector erase at the top of the primary region");
     close_test("flash protection");
 
     // ---- sensor bus: only the sensor pins move
