@@ -34,7 +34,7 @@ module estimator_core (
   localparam logic [1:0] MODE_PROFILE  = 2'd2;
 
   localparam int SETUP_DONE = 19;
-  localparam int FIT_DONE   = 16;
+  localparam int FIT_DONE   = 18;
 
   // tan(j pi / 32) x 2^16
   localparam logic [17:0] TANGENT_1 = 18'd6455;
@@ -179,7 +179,6 @@ module estimator_core (
   logic [15:0]  setup_score;
 
   logic [14:0]  sum_x, sum_y;
-  logic [17:0]  sum_xx, sum_yy, sum_xy;
   logic signed [17:0] sum_difference;
   logic signed [35:0] square_difference, cross_term;
   logic signed [31:0] axis_a, axis_b;
@@ -187,8 +186,8 @@ module estimator_core (
   logic [5:0]   fold_base;
   logic         mirror;
   logic [31:0]  larger, smaller;
-  logic [15:0]  larger_scaled, smaller_scaled;
-  logic [6:1]   tangent_passed;
+  logic [15:0]  smaller_scaled;
+  logic [7:1]   tangent_passed;
   logic [5:0]   sector;
   logic signed [9:0] direction_x;
   logic [8:0]   direction_y;
@@ -224,80 +223,78 @@ module estimator_core (
               setup_x_max - setup_x_min <= 10'd7 && setup_y_max - setup_y_min <= 10'd7;
   end
 
-  // -- multiplier operands
-  logic [17:0] wrap_x, wrap_y;
-  assign wrap_x = setup_six + 18'(sum_x);
-  assign wrap_y = setup_siy + 18'(sum_y);
+  // -- multiplier operands, loaded one step ahead
+  logic [14:0] next_sum_x, next_sum_y;
+  logic [17:0] wrap_x, wrap_y, next_sum_xy;
+  assign next_sum_x  = setup_six[14:0] - setup_product_1[14:0];
+  assign next_sum_y  = setup_siy[14:0] - setup_product_2[14:0];
+  assign wrap_x      = setup_six + 18'(next_sum_x);
+  assign wrap_y      = setup_siy + 18'(next_sum_y);
+  assign next_sum_xy = setup_sixy - setup_product_1[17:0] - setup_product_2[17:0];
 
-  logic [15:0] tangent_operand_1, tangent_operand_2;
-  always_comb begin
-    setup_operand_1a = '0;
-    setup_operand_1b = '0;
-    setup_operand_2a = '0;
-    setup_operand_2b = '0;
-    tangent_operand_1 = '0;
-    tangent_operand_2 = '0;
-    case (setup_step)
-      5'd1: begin
-        setup_operand_1a = 18'(setup_x_min);
-        setup_operand_1b = 18'(si_low);
-        setup_operand_2a = 18'(setup_y_min);
-        setup_operand_2b = 18'(si_low);
-      end
-      5'd2: begin
-        setup_operand_1a = 18'(count_weight);
-        setup_operand_1b = 18'(setup_n);
-      end
-      5'd3: begin
-        setup_operand_1a = 18'(setup_x_min);
-        setup_operand_1b = wrap_x;
-        setup_operand_2a = 18'(setup_y_min);
-        setup_operand_2b = wrap_y;
-      end
-      5'd4: begin
-        setup_operand_1a = 18'(setup_x_min);
-        setup_operand_1b = setup_siy;
-        setup_operand_2a = 18'(setup_y_min);
-        setup_operand_2b = 18'(sum_x);
-      end
-      5'd5: begin
-        setup_operand_1a = 18'($signed({1'b0, sum_x}) - $signed({1'b0, sum_y}));
-        setup_operand_1b = 18'(sum_x) + 18'(sum_y);
-        setup_operand_2a = 18'(sum_x);
-        setup_operand_2b = 18'(sum_y);
-      end
-      5'd6: begin
-        setup_operand_1a = 18'(si_low);
-        setup_operand_1b = sum_difference;
-        setup_operand_2a = 18'(si_low);
-        setup_operand_2b = sum_xy;
-      end
-      5'd11: begin
-        tangent_operand_1 = TANGENT_1[15:0];
-        tangent_operand_2 = TANGENT_2[15:0];
-      end
-      5'd12: begin
-        tangent_operand_1 = TANGENT_3[15:0];
-        tangent_operand_2 = TANGENT_4[15:0];
-      end
-      5'd13: begin
-        tangent_operand_1 = TANGENT_5[15:0];
-        tangent_operand_2 = TANGENT_6[15:0];
-      end
-      5'd14: tangent_operand_1 = TANGENT_7[15:0];
-      5'd17: begin
-        setup_operand_1a = 18'(centroid_x);
-        setup_operand_1b = 18'(direction_x);
-        setup_operand_2a = 18'(centroid_y);
-        setup_operand_2b = 18'(direction_y);
-      end
-      default: ;
-    endcase
-    if (setup_step >= 5'd11 && setup_step <= 5'd14) begin
-      setup_operand_1a = 18'(larger_scaled);
-      setup_operand_1b = 18'(tangent_operand_1);
-      setup_operand_2a = 18'(larger_scaled);
-      setup_operand_2b = 18'(tangent_operand_2);
+  logic [15:0] next_larger_scaled;
+  logic [18:0] next_direction;
+  assign next_direction = direction(sector);
+
+  always_ff @(posedge stripe_clk) begin
+    if (start_valid && start_ready) begin
+      setup_operand_1a <= 18'(start_moments[MOMENT_XMIN_LSB +: 10]);
+      setup_operand_1b <= 18'(start_moments[MOMENT_SI_LSB +: 11]);
+      setup_operand_2a <= 18'(start_moments[MOMENT_YMIN_LSB +: 10]);
+      setup_operand_2b <= 18'(start_moments[MOMENT_SI_LSB +: 11]);
+    end else begin
+      case (setup_step)
+        5'd1: begin
+          setup_operand_2a <= 18'(count_weight);
+          setup_operand_2b <= 18'(setup_n);
+        end
+        5'd2: begin
+          setup_operand_1a <= 18'(setup_x_min);
+          setup_operand_1b <= wrap_x;
+          setup_operand_2a <= 18'(setup_y_min);
+          setup_operand_2b <= wrap_y;
+        end
+        5'd3: begin
+          setup_operand_1a <= 18'(setup_x_min);
+          setup_operand_1b <= setup_siy;
+          setup_operand_2a <= 18'(setup_y_min);
+          setup_operand_2b <= 18'(sum_x);
+        end
+        5'd4: begin
+          setup_operand_1a <= 18'($signed({1'b0, sum_x}) - $signed({1'b0, sum_y}));
+          setup_operand_1b <= 18'(sum_x) + 18'(sum_y);
+          setup_operand_2a <= 18'(sum_x);
+          setup_operand_2b <= 18'(sum_y);
+        end
+        5'd5: begin
+          setup_operand_1a <= 18'(si_low);
+          setup_operand_1b <= sum_difference;
+          setup_operand_2a <= 18'(si_low);
+          setup_operand_2b <= next_sum_xy;
+        end
+        5'd10: begin
+          setup_operand_1a <= 18'(next_larger_scaled);
+          setup_operand_1b <= TANGENT_1;
+          setup_operand_2a <= 18'(next_larger_scaled);
+          setup_operand_2b <= TANGENT_2;
+        end
+        5'd11: begin
+          setup_operand_1b <= TANGENT_3;
+          setup_operand_2b <= TANGENT_4;
+        end
+        5'd12: begin
+          setup_operand_1b <= TANGENT_5;
+          setup_operand_2b <= TANGENT_6;
+        end
+        5'd13: setup_operand_1b <= TANGENT_7;
+        5'd16: begin
+          setup_operand_1a <= 18'(centroid_x);
+          setup_operand_1b <= 18'($signed(next_direction[18:9]));
+          setup_operand_2a <= 18'(centroid_y);
+          setup_operand_2b <= 18'(next_direction[8:0]);
+        end
+        default: ;
+      endcase
     end
   end
 
@@ -311,15 +308,17 @@ module estimator_core (
   assign negative_a = -axis_a;
   assign negative_b = -axis_b;
 
-  logic [4:0] larger_length;
+  // the larger of two values has the bit length of their union
+  logic [31:0] fold_union;
+  logic [4:0]  larger_length, scale_shift;
+  assign fold_union = fold_a | fold_b;
   always_comb begin
     larger_length = '0;
     for (int bit_index = 0; bit_index < 31; bit_index++)
-      if (larger[bit_index]) larger_length = 5'(bit_index + 1);
+      if (fold_union[bit_index]) larger_length = 5'(bit_index + 1);
   end
 
-  logic [4:0] scale_shift;
-  assign scale_shift = larger_length > 5'd16 ? larger_length - 5'd16 : 5'd0;
+  assign next_larger_scaled = 16'(larger >> scale_shift);
 
   // -- tangent tests
   logic [32:0] smaller_shifted;
@@ -328,15 +327,19 @@ module estimator_core (
   assign test_1 = $signed({1'b0, smaller_shifted}) >= 34'(setup_product_1);
   assign test_2 = $signed({1'b0, smaller_shifted}) >= 34'(setup_product_2);
 
+  // passed tests form a prefix, because the tangents rise
   logic [2:0] tangent_count;
   always_comb begin
-    tangent_count = 3'(test_1);
-    for (int index = 1; index <= 6; index++) tangent_count = tangent_count + 3'(tangent_passed[index]);
+    tangent_count = '0;
+    for (int index = 1; index <= 7; index++)
+      if (tangent_passed[index]) tangent_count = 3'(index);
   end
+
+  assign sector = mirror ? fold_base + 6'd15 - 6'(tangent_count) : fold_base + 6'(tangent_count);
 
   // -- score against the six limits
   logic [20:0] score_sum;
-  assign score_sum = 21'(setup_si) + 21'(setup_product_1[18:2]);
+  assign score_sum = 21'(setup_si) + 21'(setup_product_2[18:2]);
 
   logic [2:0] multiplicity;
   always_comb begin
@@ -387,8 +390,8 @@ module estimator_core (
       5'd1: setup_mode <= !compact ? MODE_BOX :
                           setup_n < 11'(min_pixels) ? MODE_CENTROID : MODE_PROFILE;
       5'd2: begin
-        sum_x <= setup_six[14:0] - setup_product_1[14:0];
-        sum_y <= setup_siy[14:0] - setup_product_2[14:0];
+        sum_x <= next_sum_x;
+        sum_y <= next_sum_y;
       end
       5'd3: begin
         setup_score   <= score_sum > 21'hFFFF ? 16'hFFFF : score_sum[15:0];
@@ -398,17 +401,12 @@ module estimator_core (
         divide_y_bits <= {sum_y[2:0], 6'd0};
       end
       5'd4: begin
-        sum_xx  <= setup_sixx - setup_product_1[17:0];
-        sum_yy  <= setup_siyy - setup_product_2[17:0];
-        setup_k <= multiplicity;
-      end
-      5'd5: begin
-        sum_xy         <= setup_sixy - setup_product_1[17:0] - setup_product_2[17:0];
-        sum_difference <= $signed(sum_xx - sum_yy);
+        sum_difference <= $signed((setup_sixx - setup_product_1[17:0]) - (setup_siyy - setup_product_2[17:0]));
+        setup_k        <= multiplicity;
       end
       5'd6: begin
         square_difference <= setup_product_1;
-        cross_term             <= setup_product_2;
+        cross_term        <= setup_product_2;
       end
       5'd7: begin
         axis_a <= 32'(setup_product_1 - square_difference);
@@ -428,19 +426,17 @@ module estimator_core (
         end
       end
       5'd9: begin
+        scale_shift <= larger_length > 5'd16 ? larger_length - 5'd16 : 5'd0;
         mirror  <= fold_b > fold_a;
         larger  <= fold_b > fold_a ? fold_b : fold_a;
         smaller <= fold_b > fold_a ? fold_a : fold_b;
       end
-      5'd10: begin
-        larger_scaled  <= 16'(larger >> scale_shift);
-        smaller_scaled <= 16'(smaller >> scale_shift);
-      end
+      5'd10: smaller_scaled <= 16'(smaller >> scale_shift);
       5'd12: tangent_passed[2:1] <= {test_2, test_1};
       5'd13: tangent_passed[4:3] <= {test_2, test_1};
       5'd14: tangent_passed[6:5] <= {test_2, test_1};
-      5'd15: sector <= mirror ? fold_base + 6'd15 - 6'(tangent_count) : fold_base + 6'(tangent_count);
-      5'd16: {direction_x, direction_y} <= direction(sector);
+      5'd15: tangent_passed[7] <= test_1;
+      5'd16: {direction_x, direction_y} <= next_direction;
       5'd18: axis_offset <= 14'(-((setup_product_1 + setup_product_2) >>> 6));
       default: ;
     endcase
@@ -484,6 +480,9 @@ module estimator_core (
   logic [8:0]   pass_centroid_x, pass_centroid_y;
 
   logic [11:0]  profile [16];
+  logic [11:0]  bin_total;
+  logic [15:0]  bin_reached;
+  logic [7:0]   pass_edge_level;
   logic [23:0]  second;
   logic signed [30:0] third;
 
@@ -495,6 +494,8 @@ module estimator_core (
   logic [4:0]   stage_3_index;
   logic         stage_3_negative, stage_4_negative, stage_5_negative;
   logic [11:0]  stage_4_square;
+  logic [3:0]   stage_4_bin;
+  logic [11:0]  stage_4_total;
   logic [17:0]  stage_4_cube;
   logic [21:0]  stage_5_square;
   logic [27:0]  stage_5_cube;
@@ -588,6 +589,8 @@ module estimator_core (
     stage_4_square    <= stage_3_power[29:18];
     stage_4_cube      <= stage_3_power[17:0];
     stage_4_negative  <= stage_3_negative;
+    stage_4_bin       <= stage_3_bin;
+    stage_4_total     <= bin_total;
     stage_4_intensity <= stage_3_intensity;
 
     stage_5_square    <= stage_4_intensity * stage_4_square;
@@ -596,13 +599,19 @@ module estimator_core (
   end
 
   // -- accumulation
+  assign pass_edge_level = pass_fit_settings[36:29];
+  assign bin_total       = profile[stage_3_bin] + 12'(stage_3_intensity);
+
+  // A bin only grows, so its flag follows the last sum written into it.
   always_ff @(posedge stripe_clk) begin
     if (setup_handover) begin
       for (int index = 0; index < 16; index++) profile[index] <= '0;
-      second <= '0;
-      third  <= '0;
+      bin_reached <= {16{setup_settings[151:144] == 8'd0}};
+      second      <= '0;
+      third       <= '0;
     end else begin
-      if (stage_3_valid) profile[stage_3_bin] <= profile[stage_3_bin] + 12'(stage_3_intensity);
+      if (stage_3_valid) profile[stage_3_bin] <= bin_total;
+      if (stage_4_valid) bin_reached[stage_4_bin] <= stage_4_total >= 12'(pass_edge_level);
       if (stage_5_valid) begin
         second <= second + 24'(stage_5_square);
         third  <= stage_5_negative ? third - 31'(stage_5_cube) : third + 31'(stage_5_cube);
@@ -611,17 +620,14 @@ module estimator_core (
   end
 
   // -- profile edges, 1/16 pixel from the centroid
-  logic [7:0] pass_edge_level;
-  assign pass_edge_level = pass_fit_settings[36:29];
-
   logic [6:0] edge_low, edge_high;
   always_comb begin
     edge_low  = '0;
     edge_high = '0;
     for (int index = 7; index >= 0; index--)
-      if (profile[index] >= 12'(pass_edge_level)) edge_low = 7'((8 - index) * 8);
+      if (bin_reached[index]) edge_low = 7'((8 - index) * 8);
     for (int index = 8; index <= 15; index++)
-      if (profile[index] >= 12'(pass_edge_level)) edge_high = 7'((index - 7) * 8);
+      if (bin_reached[index]) edge_high = 7'((index - 7) * 8);
   end
 
   // ===========================================================================
@@ -645,7 +651,6 @@ module estimator_core (
 
   logic         head_low;
   logic [6:0]   entry_edge;
-  logic [15:0]  spread;
   logic [27:0]  remaining;
   logic [23:0]  search_a, search_b;
   logic [5:0]   distance;
@@ -655,49 +660,54 @@ module estimator_core (
   logic signed [17:0] fit_operand_a, fit_operand_b;
   logic signed [35:0] fit_product;
 
-  logic [7:0] variance, gain;
+  logic [7:0] gain;
   logic signed [7:0] bias;
   logic [4:0] edge_weight;
-  assign variance    = fit_settings[7:0];
   assign gain        = fit_settings[15:8];
   assign bias        = $signed(fit_settings[23:16]);
   assign edge_weight = fit_settings[28:24];
 
-  always_comb begin
-    fit_operand_a = '0;
-    fit_operand_b = '0;
-    case (fit_step)
-      5'd1: begin
-        fit_operand_a = 18'(variance);
-        fit_operand_b = 18'(fit_si);
-      end
-      5'd3: begin
-        fit_operand_a = 18'(gain);
-        fit_operand_b = 18'(spread);
-      end
-      5'd11: begin
-        fit_operand_a = 18'(edge_weight);
-        fit_operand_b = 18'($signed({1'b0, entry_edge}) - $signed({2'b0, distance}));
-      end
-      5'd13: begin
-        fit_operand_a = 18'(signed_reach);
-        fit_operand_b = 18'(fit_direction_x);
-      end
-      5'd14: begin
-        fit_operand_a = 18'(signed_reach);
-        fit_operand_b = 18'($signed({1'b0, fit_direction_y}));
-      end
-      default: ;
-    endcase
+  // -- multiplier operands, loaded one step ahead
+  logic [15:0] spread;
+  assign spread = 16'((fit_second - 24'(fit_product)) >> 8);
+
+  always_ff @(posedge stripe_clk) begin
+    if (pass_handover) begin
+      fit_operand_a <= 18'(pass_fit_settings[7:0]);
+      fit_operand_b <= 18'(pass_si);
+    end else begin
+      case (fit_step)
+        5'd2: begin
+          fit_operand_a <= 18'(gain);
+          fit_operand_b <= fit_second > 24'(fit_product) ? 18'(spread) : '0;
+        end
+        5'd11: begin
+          fit_operand_a <= 18'(edge_weight);
+          fit_operand_b <= 18'($signed({1'b0, entry_edge}) - $signed({2'b0, distance}));
+        end
+        5'd14: begin
+          fit_operand_a <= 18'(signed_reach);
+          fit_operand_b <= 18'(fit_direction_x);
+        end
+        5'd15: begin
+          fit_operand_a <= 18'(signed_reach);
+          fit_operand_b <= 18'($signed({1'b0, fit_direction_y}));
+        end
+        default: ;
+      endcase
+    end
   end
 
   always_ff @(posedge stripe_clk) fit_product <= fit_operand_a * fit_operand_b;
 
   // -- search step
-  logic [23:0] search_sum;
+  logic [23:0] search_sum, search_b_taken;
+  logic [28:0] search_difference;
   logic        search_fits;
-  assign search_sum  = search_b + search_a;
-  assign search_fits = 28'(search_sum) <= remaining;
+  assign search_sum        = search_b + search_a;
+  assign search_difference = {1'b0, remaining} - 29'(search_sum);
+  assign search_fits       = !search_difference[28];
+  assign search_b_taken    = (search_b >> 1) + search_a;
 
   // -- reach and record fields
   logic signed [10:0] reach_sum;
@@ -771,10 +781,9 @@ module estimator_core (
 
     case (fit_step)
       5'd1: begin
-        head_low <= fit_third <= 0;
-        entry_edge     <= fit_third <= 0 ? fit_edge_low : fit_edge_high;
+        head_low   <= fit_third <= 0;
+        entry_edge <= fit_third <= 0 ? fit_edge_low : fit_edge_high;
       end
-      5'd2: spread <= fit_second > 24'(fit_product) ? 16'((fit_second - 24'(fit_product)) >> 8) : '0;
       5'd4: begin
         remaining <= 28'(fit_product) << 4;
         search_a  <= 24'(fit_si) << 10;
@@ -782,23 +791,23 @@ module estimator_core (
         distance  <= '0;
       end
       5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10: begin
-        remaining <= search_fits ? remaining - 28'(search_sum) : remaining;
-        search_b  <= (search_b >> 1) + (search_fits ? search_a : '0);
+        remaining <= search_fits ? search_difference[27:0] : remaining;
+        search_b  <= search_fits ? search_b_taken : search_b >> 1;
         search_a  <= search_a >> 2;
         distance  <= {distance[4:0], search_fits};
       end
-      5'd12: signed_reach <= fit_mode != MODE_PROFILE ? 8'sd0 : head_low ? -$signed({1'b0, reach}) :
+      5'd13: signed_reach <= fit_mode != MODE_PROFILE ? 8'sd0 : head_low ? -$signed({1'b0, reach}) :
                                                                            $signed({1'b0, reach});
-      5'd14: head_x <= head_x_next;
-      5'd15: head_y <= head_y_next;
+      5'd16: head_x <= head_x_next;
+      5'd17: head_y <= head_y_next;
       default: ;
     endcase
   end
 
   assign record_data = {record_x, record_y, fit_intensity, fit_frame, 13'd0, fit_k};
 
-  // reserved word and the edge level, which the pass stage uses
+  // reserved word, and the fields that earlier stages use
   logic unused;
-  assign unused = ^{estimator_settings[191:160], fit_settings[36:29]};
+  assign unused = ^{estimator_settings[191:160], fit_settings[36:29], fit_settings[7:0]};
 
 endmodule
