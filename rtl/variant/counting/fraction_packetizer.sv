@@ -1,0 +1,209 @@
+// =============================================================================
+// fraction_packetizer.sv : fraction and marker packets to the MAC
+// =============================================================================
+
+module fraction_packetizer
+  import readout_pkg::*;
+#(
+  parameter int FRACTION_WORDS = 1 << 20
+) (
+  input  logic          clk,
+  input  logic          reset,
+
+  // sweep words
+  input  logic          sweep_start,
+  input  logic [31:0]   sweep_fraction,
+  input  logic          sweep_word_valid,
+  input  logic [35:0]   sweep_word,
+  output logic          sweep_release,
+  output logic          fraction_sent,
+
+  // marker buffer, held while marker_pending
+  input  logic          marker_pending,
+  input  logic [323:0]  marker_payload,
+  input  logic [11:0]   marker_frame,
+  output logic          marker_taken,
+  output logic          marker_sent,
+
+  // packet port
+  output logic          packet_valid,
+  output logic [7:0]    packet_data,
+  output logic          packet_last,
+  output logic [10:0]   packet_length,
+  input  logic          packet_ready
+);
+
+  localparam int OFFSET_BITS = $clog2(FRACTION_WORDS + 1);
+  localparam int FULL_WORDS  = FRACTION_PACKET_WORDS;
+
+  // ===========================================================================
+  // Word pairs into the sweep buffer
+  // ===========================================================================
+
+  logic        even_valid;
+  logic [35:0] even_word;
+  logic        pair_push;
+  logic        pair_pop;
+  logic        head_valid;
+  logic [71:0] head_pair;
+  logic [10:0] pairs_stored;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      even_valid <= 1'b0;
+    end else if (sweep_word_valid) begin
+      even_valid <= !even_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_word_valid && !even_valid) even_word <= sweep_word;
+  end
+
+  assign pair_push = sweep_word_valid && even_valid;
+
+  sweep_buffer #(
+    .WIDTH      (72),
+    .DEPTH_BITS (9)
+  ) buffer (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (pair_push),
+    .push_data  ({even_word, sweep_word}),
+    .pop        (pair_pop),
+    .head_valid (head_valid),
+    .head_data  (head_pair),
+    .level      (pairs_stored)
+  );
+
+  assign sweep_release = pair_pop;
+
+  // ===========================================================================
+  // Fraction packet sequence
+  // ===========================================================================
+
+  logic                   fraction_active;
+  logic [31:0]            fraction_number;
+  logic [OFFSET_BITS-1:0] fraction_offset;
+  logic [OFFSET_BITS-1:0] words_left;
+  logic [8:0]             packet_words;
+  logic                   packet_is_last;
+  logic                   fraction_ready;
+
+  assign words_left     = OFFSET_BITS'(FRACTION_WORDS) - fraction_offset;
+  assign packet_is_last = words_left <= OFFSET_BITS'(FULL_WORDS);
+  assign packet_words   = packet_is_last ? 9'(words_left) : 9'(FULL_WORDS);
+  assign fraction_ready = fraction_active && pairs_stored >= 11'(packet_words >> 1);
+
+  // ===========================================================================
+  // Byte serializer
+  // ===========================================================================
+
+  logic         busy;
+  logic         sending_marker;
+  logic         sending_last;
+  logic [127:0] shift;
+  logic [10:0]  bytes_left;
+  logic [4:0]   unit_left;
+  logic [3:0]   marker_index;
+  logic [31:0]  sequence_fraction;
+  logic [31:0]  sequence_marker;
+  logic         start_marker;
+  logic         start_fraction;
+  logic         byte_taken;
+  logic         unit_end;
+
+  assign start_marker   = !busy && marker_pending;
+  assign start_fraction = !busy && !marker_pending && fraction_ready;
+  assign byte_taken     = packet_valid && packet_ready;
+  assign unit_end       = byte_taken && unit_left == 5'd1 && bytes_left != 11'd1;
+  assign pair_pop       = unit_end && !sending_marker;
+
+  function automatic logic [63:0] marker_word(input logic [3:0] index,
+                                              input logic [323:0] payload,
+                                              input logic [11:0] frame);
+    logic [35:0] word;
+    word = payload[36*index +: 36];
+    return {index, word[35:16], 12'd0, frame, word[15:0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy              <= 1'b0;
+      sending_marker    <= 1'b0;
+      sending_last      <= 1'b0;
+      bytes_left        <= '0;
+      unit_left         <= '0;
+      marker_index      <= '0;
+      packet_length     <= '0;
+      sequence_fraction <= '0;
+      sequence_marker   <= '0;
+      fraction_active   <= 1'b0;
+      fraction_number   <= '0;
+      fraction_offset   <= '0;
+    end else begin
+      if (sweep_start && !fraction_active) begin
+        fraction_active <= 1'b1;
+        fraction_number <= sweep_fraction;
+        fraction_offset <= '0;
+      end
+
+      // packet start, header first
+      if (start_marker) begin
+        busy            <= 1'b1;
+        sending_marker  <= 1'b1;
+        sending_last    <= 1'b0;
+        packet_length   <= 11'd16 + 11'd8 * 11'(MARKER_WORDS);
+        bytes_left      <= 11'd16 + 11'd8 * 11'(MARKER_WORDS);
+        unit_left       <= 5'd16;
+        marker_index    <= '0;
+        shift           <= {DATA_MAGIC, PACKET_MARKER, 8'd0, sequence_marker,
+                            marker_payload[35:4], 32'd0};
+        sequence_marker <= sequence_marker + 1'b1;
+      end else if (start_fraction) begin
+        busy              <= 1'b1;
+        sending_marker    <= 1'b0;
+        sending_last      <= packet_is_last;
+        packet_length     <= 11'd16 + 11'd9 * 11'(packet_words >> 1);
+        bytes_left        <= 11'd16 + 11'd9 * 11'(packet_words >> 1);
+        unit_left         <= 5'd16;
+        shift             <= {DATA_MAGIC, PACKET_FRACTION, {7'd0, packet_is_last},
+                              sequence_fraction, fraction_number,
+                              24'(fraction_offset), 8'd0};
+        sequence_fraction <= sequence_fraction + 1'b1;
+        fraction_offset   <= fraction_offset + OFFSET_BITS'(packet_words);
+      end
+
+      // byte out, next unit loaded with the last byte of the previous one
+      if (byte_taken) begin
+        bytes_left <= bytes_left - 1'b1;
+        if (bytes_left == 11'd1) begin
+          busy <= 1'b0;
+          if (!sending_marker && sending_last) fraction_active <= 1'b0;
+        end
+        if (unit_end && sending_marker) begin
+          shift        <= {marker_word(marker_index, marker_payload, marker_frame), 64'd0};
+          unit_left    <= 5'd8;
+          marker_index <= marker_index + 1'b1;
+        end else if (unit_end) begin
+          shift     <= {head_pair, 56'd0};
+          unit_left <= 5'd9;
+        end else begin
+          shift     <= shift << 8;
+          unit_left <= unit_left - 1'b1;
+        end
+      end
+    end
+  end
+
+  assign packet_valid  = busy && !reset;
+  assign packet_data   = shift[127:120];
+  assign packet_last   = bytes_left == 11'd1;
+  assign marker_taken  = start_marker;
+  assign marker_sent   = byte_taken && bytes_left == 11'd1 && sending_marker;
+  assign fraction_sent = byte_taken && bytes_left == 11'd1 && !sending_marker && sending_last;
+
+  logic unused;
+  assign unused = head_valid;
+
+endmodule
