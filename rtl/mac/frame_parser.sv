@@ -239,6 +239,9 @@ module frame_parser (
   logic        payload;
   logic [10:0] payload_left;
   logic        byte_matches;
+  logic [15:0] frame_needed;
+  logic        frame_long_enough;
+  logic        header_lengths_ok;
 
   assign byte_matches = byte_value == byte_expected;
 
@@ -275,6 +278,17 @@ module frame_parser (
         checksum  <= '0;
       end
 
+      // IP length against the bytes received, counted as they arrive
+      if (byte_payload_start) begin
+        frame_needed      <= ip_length + 16'd17;
+        header_lengths_ok <= ip_length >= 16'd28 && ports[15:0] >= 16'd8 &&
+                             ip_length >= ports[15:0] + 16'd20;
+      end
+      if (byte_first)
+        frame_long_enough <= 1'b0;
+      else if ({5'd0, byte_position} == frame_needed)
+        frame_long_enough <= 1'b1;
+
       // header checksum over bytes 14 to 33, one 16-bit word per odd byte
       if (byte_sum)
         checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]} + {1'b0, held_byte, byte_value};
@@ -304,9 +318,7 @@ module frame_parser (
   logic command_match;
 
   assign good       = byte_status[0];
-  assign lengths_ok = ip_length >= 16'd28 && udp_length >= 16'd8 &&
-                      {5'd0, byte_position} >= ip_length + 16'd18 &&
-                      ip_length >= udp_length + 16'd20;
+  assign lengths_ok = header_lengths_ok && frame_long_enough;
   assign arp_match  = is_arp && arp_ok && target_ok && (to_local || to_broadcast);
   assign command_match = is_ip && ip_ok && target_ok && to_local && lengths_ok &&
                          ports[31:16] == REGISTER_PORT && checksum[15:0] == 16'hFFFF;

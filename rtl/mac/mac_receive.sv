@@ -52,11 +52,13 @@ module mac_receive (
 
   // frame checks
   logic [10:0] length;
-  logic        length_overrun;
+  logic        long_enough;
+  logic        too_long;
   logic        error_seen;
   logic        overflow;
   logic [31:0] crc;
   logic [31:0] crc_next;
+  logic        crc_ok;
   logic        length_bad;
   logic [7:0]  status;
 
@@ -66,9 +68,9 @@ module mac_receive (
     .crc_out (crc_next)
   );
 
-  assign length_bad = length_overrun || length < MIN_FRAME || length > MAX_FRAME;
-  assign status = {3'b000, length_bad, overflow, error_seen, crc != CRC_RESIDUE,
-                   !length_bad && !overflow && !error_seen && crc == CRC_RESIDUE};
+  assign length_bad = !long_enough || too_long;
+  assign status = {3'b000, length_bad, overflow, error_seen, !crc_ok,
+                   !length_bad && !overflow && !error_seen && crc_ok};
 
   // terminator slot
   // A terminator that finds the FIFO full waits here. Frames ending while it
@@ -82,23 +84,29 @@ module mac_receive (
   always_ff @(posedge clk)
     if (reset) begin
       length         <= '0;
-      length_overrun <= 1'b0;
+      long_enough    <= 1'b0;
+      too_long       <= 1'b0;
       error_seen     <= 1'b0;
       overflow       <= 1'b0;
       crc            <= '1;
+      crc_ok         <= 1'b0;
       pending        <= 1'b0;
       pending_status <= '0;
     end else begin
       if (frame_start) begin
         length         <= '0;
-        length_overrun <= 1'b0;
+        long_enough    <= 1'b0;
+        too_long       <= 1'b0;
         error_seen     <= 1'b0;
         overflow       <= 1'b0;
         crc            <= '1;
+        crc_ok         <= 1'b0;
       end else if (frame_byte) begin
-        crc <= crc_next;
-        if (length == '1) length_overrun <= 1'b1;
-        else              length         <= length + 1'b1;
+        crc    <= crc_next;
+        crc_ok <= crc_next == CRC_RESIDUE;
+        if (!too_long)                   length      <= length + 1'b1;
+        if (length == MIN_FRAME - 11'd1) long_enough <= 1'b1;
+        if (length == MAX_FRAME)         too_long    <= 1'b1;
         if (error)        error_seen     <= 1'b1;
         if (!byte_write)  overflow       <= 1'b1;
       end

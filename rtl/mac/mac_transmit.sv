@@ -273,7 +273,17 @@ module mac_transmit (
   logic [7:0]  ring_byte;
   logic [10:0] fetch_count;
 
-  assign fetch = state == BODY && is_data && position >= 11'd40 && fetch_count != 11'd0;
+  logic        fetching;
+
+  assign fetch = state == BODY && fetching;
+
+  always_ff @(posedge clk)
+    if (reset || state == PREAMBLE)
+      fetching <= 1'b0;
+    else if (state == BODY && position == 11'd39 && is_data && payload_length != 11'd0)
+      fetching <= 1'b1;
+    else if (fetch && fetch_count == 11'd1)
+      fetching <= 1'b0;
 
   always_ff @(posedge clk)
     if (reset)                   read_pointer <= '0;
@@ -299,7 +309,6 @@ module mac_transmit (
     return value[31 - 8*index -: 8];
   endfunction
 
-  logic [7:0]  reply_byte;
   logic [7:0]  reply_bytes [20];
 
   // header bytes, first in groups of eight positions
@@ -440,13 +449,6 @@ module mac_transmit (
       end
   end
 
-  // The reply occupies positions 42 to 61, decoded without an adder.
-  always_comb begin
-    reply_byte = 8'h00;
-    for (int i = 0; i < 20; i++)
-      if (position[5:0] == 6'(42 + i)) reply_byte = reply_bytes[i];
-  end
-
   // region of the current position
   logic in_header;
   logic in_payload;
@@ -464,6 +466,19 @@ module mac_transmit (
       end
     end
 
+  // The reply occupies positions 42 to 61. Its bytes are counted from 0 and
+  // selected in groups of four.
+  logic [4:0] reply_index;
+  logic [7:0] reply_groups [5];
+
+  always_ff @(posedge clk)
+    if (state == PREAMBLE)             reply_index <= '0;
+    else if (state == BODY && !in_header) reply_index <= reply_index + 1'b1;
+
+  always_comb
+    for (int group = 0; group < 5; group++)
+      reply_groups[group] = reply_bytes[4*group + int'(reply_index[1:0])];
+
   // ---------------------------------------------------------------------------
   // stage A: candidate bytes and the role of the byte
   // ---------------------------------------------------------------------------
@@ -474,7 +489,8 @@ module mac_transmit (
   logic [1:0] index_early;
   logic [2:0] group_early;
   logic [7:0] group_candidates [6];
-  logic [7:0] reply_early;
+  logic [7:0] reply_groups_early [5];
+  logic [2:0] reply_group_early;
   logic [7:0] data_early;
 
   always_ff @(posedge clk)
@@ -499,7 +515,8 @@ module mac_transmit (
     index_early      <= state == PREAMBLE ? {1'b0, step == 3'd0} : position[1:0];
     group_early      <= position[5:3];
     for (int group = 0; group < 6; group++) group_candidates[group] <= group_bytes[group];
-    reply_early      <= reply_byte;
+    reply_group_early <= reply_index[4:2];
+    for (int group = 0; group < 5; group++) reply_groups_early[group] <= reply_groups[group];
     data_early       <= ring_byte;
   end
 
@@ -516,7 +533,7 @@ module mac_transmit (
   always_ff @(posedge clk) begin
     role_index       <= index_early;
     header_candidate <= group_early < 3'd6 ? group_candidates[group_early] : 8'h00;
-    reply_candidate  <= reply_early;
+    reply_candidate  <= reply_group_early < 3'd5 ? reply_groups_early[reply_group_early] : 8'h00;
     data_candidate   <= data_early;
   end
 

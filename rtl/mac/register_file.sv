@@ -133,18 +133,72 @@ module register_file #(
   // stage 1: decode
   // ---------------------------------------------------------------------------
   region_t     region;
+  logic [6:0]  index;
+  logic        known;
+  logic        writable;
+  logic        mirrored;
+  logic [31:0] mask;
+
+  assign index = access_address[8:2];
+
+  always_comb
+    if (access_address[15:9] == 7'd0)         region = LOCAL;
+    else if (access_address[15:8] == 8'h02)   region = TOTALS;
+    else if (access_address[15:8] == 8'h04)   region = VARIANT;
+    else if (access_address[15:5] == 11'h040) region = FLASH;
+    else                                      region = UNMAPPED;
+
+  // kind of each local register and the bits it keeps
+  always_comb begin
+    known    = 1'b1;
+    writable = 1'b1;
+    mirrored = 1'b1;
+    mask     = '1;
+    case (index)
+      ID, VERSION, VARIANT_KIND, STATUS, FRAME_COUNT, LANE_LOCKED,
+      OFFSET_STATUS, HOT_PIXEL_STATUS: begin
+        writable = 1'b0;
+        mirrored = 1'b0;
+      end
+      OFFSET_DATA, HOT_PIXEL_DATA, HOT_PIXEL_SPARE:
+        mirrored = 1'b0;
+      SCRATCH, LOCAL_MAC_LOW, LOCAL_IP, HOST_IP, HOST_MAC_LOW: ;
+      CONTROL:                                      mask = 32'h0000_000F;
+      LOCAL_MAC_HIGH, HOST_MAC_HIGH, HOST_PORT,
+      LANE_INVERT:                                  mask = 32'h0000_FFFF;
+      THRESHOLD, HIT_LEVEL:                         mask = 32'h0000_0FFF;
+      OFFSET_ADDRESS:                               mask = 32'h0000_03FF;
+      HOT_PIXEL_ADDR:                               mask = 32'h0000_07FF;
+      default:
+        if (index[6:4] == LANE_DELAY[6:4]) begin
+          mask = 32'h0000_007F;
+        end else if (index >= ESTIMATOR && index < ESTIMATOR + 7'd6) begin
+        end else if (index >= RECEIVER_COUNT && index < RECEIVER_COUNT + 7'd6) begin
+          writable = 1'b0;
+          mirrored = 1'b0;
+        end else begin
+          known    = 1'b0;
+          writable = 1'b0;
+          mirrored = 1'b0;
+        end
+    endcase
+  end
+
   region_t     region_1;
   logic        read_1;
   logic        write_1;
   logic [6:0]  index_1;
   logic [31:0] data_1;
-
-  always_comb
-    if (access_address[15:9] == 7'd0)        region = LOCAL;
-    else if (access_address[15:8] == 8'h02)  region = TOTALS;
-    else if (access_address[15:8] == 8'h04)  region = VARIANT;
-    else if (access_address[15:5] == 11'h040) region = FLASH;
-    else                                     region = UNMAPPED;
+  logic        known_1;
+  logic        writable_1;
+  logic        mirrored_1;
+  logic [31:0] mask_1;
+  logic [5:0]  estimator_1;
+  logic [5:0]  receiver_1;
+  logic        stripe_1;
+  logic        left_1;
+  logic        right_1;
+  logic        table_1;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -166,9 +220,22 @@ module register_file #(
     end
 
   always_ff @(posedge clk) begin
-    region_1                    <= region;
-    index_1                     <= access_address[8:2];
-    data_1                      <= access_write_data;
+    region_1   <= region;
+    index_1    <= index;
+    data_1     <= access_write_data;
+    known_1    <= known;
+    writable_1 <= writable;
+    mirrored_1 <= mirrored;
+    mask_1     <= mask;
+    stripe_1   <= index == CONTROL || index == THRESHOLD || index == HIT_LEVEL ||
+                  (index >= ESTIMATOR && index < ESTIMATOR + 7'd6);
+    left_1     <= index == LANE_INVERT || index[6:3] == LANE_DELAY[6:3];
+    right_1    <= index == LANE_INVERT || index[6:3] == LANE_DELAY[6:3] + 4'd1;
+    table_1    <= index == OFFSET_DATA || index == HOT_PIXEL_DATA;
+    for (int word = 0; word < 6; word++) begin
+      estimator_1[word] <= index == ESTIMATOR + 7'(word);
+      receiver_1[word]  <= index == RECEIVER_COUNT + 7'(word);
+    end
     variant_register_address    <= access_address[7:2];
     variant_register_write_data <= access_write_data;
     flash_register_address      <= access_address[4:2];
@@ -179,17 +246,15 @@ module register_file #(
   // ---------------------------------------------------------------------------
   // stage 2: local registers
   // ---------------------------------------------------------------------------
-  logic [3:0]   control;
-  logic [6:0]   lane_delays [16];
-  logic [9:0]   offset_column;
-  logic [10:0]  hot_pixel_address;
-  logic         local_write;
-  logic         done_2;
-  region_t      region_2;
-  logic [31:0]  local_data_2;
-  logic [1:0]   status_2;
+  logic [3:0]  control;
+  logic [6:0]  lane_delays [16];
+  logic [9:0]  offset_column;
+  logic [10:0] hot_pixel_address;
+  logic        local_write;
+  logic        table_write;
 
-  assign local_write = write_1 && region_1 == LOCAL;
+  assign local_write = write_1 && region_1 == LOCAL && writable_1;
+  assign table_write = local_write && table_1;
 
   assign acquire              = control[0];
   assign stripe_reset_request = control[1];
@@ -218,23 +283,23 @@ module register_file #(
       for (int lane = 0; lane < 16; lane++) lane_delays[lane] <= '0;
     end else if (local_write) begin
       case (index_1)
-        CONTROL:        control             <= data_1[3:0];
-        LOCAL_MAC_LOW:  local_mac[31:0]     <= data_1;
-        LOCAL_MAC_HIGH: local_mac[47:32]    <= data_1[15:0];
-        LOCAL_IP:       local_ip            <= data_1;
-        HOST_IP:        host_ip             <= data_1;
-        HOST_MAC_LOW:   host_mac[31:0]      <= data_1;
-        HOST_MAC_HIGH:  host_mac[47:32]     <= data_1[15:0];
-        HOST_PORT:      host_port           <= data_1[15:0];
-        THRESHOLD:      threshold           <= data_1[11:0];
-        HIT_LEVEL:      hit_level           <= data_1[11:0];
-        LANE_INVERT:    lane_invert         <= data_1[15:0];
-        OFFSET_ADDRESS: offset_column       <= data_1[9:0];
-        HOT_PIXEL_ADDR: hot_pixel_address   <= data_1[10:0];
+        CONTROL:        control           <= data_1[3:0];
+        LOCAL_MAC_LOW:  local_mac[31:0]   <= data_1;
+        LOCAL_MAC_HIGH: local_mac[47:32]  <= data_1[15:0];
+        LOCAL_IP:       local_ip          <= data_1;
+        HOST_IP:        host_ip           <= data_1;
+        HOST_MAC_LOW:   host_mac[31:0]    <= data_1;
+        HOST_MAC_HIGH:  host_mac[47:32]   <= data_1[15:0];
+        HOST_PORT:      host_port         <= data_1[15:0];
+        THRESHOLD:      threshold         <= data_1[11:0];
+        HIT_LEVEL:      hit_level         <= data_1[11:0];
+        LANE_INVERT:    lane_invert       <= data_1[15:0];
+        OFFSET_ADDRESS: offset_column     <= data_1[9:0];
+        HOT_PIXEL_ADDR: hot_pixel_address <= data_1[10:0];
         default: ;
       endcase
-      if (index_1 >= ESTIMATOR && index_1 < ESTIMATOR + 7'd6)
-        estimator_settings[32*(index_1 - ESTIMATOR) +: 32] <= data_1;
+      for (int word = 0; word < 6; word++)
+        if (estimator_1[word]) estimator_settings[32*word +: 32] <= data_1;
       if (index_1[6:4] == LANE_DELAY[6:4])
         lane_delays[index_1[3:0]] <= data_1[6:0];
     end
@@ -246,20 +311,12 @@ module register_file #(
       left_written   <= 1'b0;
       right_written  <= 1'b0;
     end else begin
-      stripe_written <= local_write && (index_1 == CONTROL || index_1 == THRESHOLD ||
-                        index_1 == HIT_LEVEL ||
-                        (index_1 >= ESTIMATOR && index_1 < ESTIMATOR + 7'd6));
-      left_written   <= local_write && (index_1 == LANE_INVERT ||
-                        index_1[6:3] == LANE_DELAY[6:3]);
-      right_written  <= local_write && (index_1 == LANE_INVERT ||
-                        index_1[6:3] == LANE_DELAY[6:3] + 4'd1);
+      stripe_written <= local_write && stripe_1;
+      left_written   <= local_write && left_1;
+      right_written  <= local_write && right_1;
     end
 
   // table writes
-  logic table_write;
-
-  assign table_write = local_write && (index_1 == OFFSET_DATA || index_1 == HOT_PIXEL_DATA);
-
   always_ff @(posedge clk)
     if (reset) table_start <= 1'b0;
     else       table_start <= table_write && table_ready;
@@ -271,19 +328,11 @@ module register_file #(
       table_value     <= index_1 == HOT_PIXEL_DATA ? data_1[17:0] : {8'd0, data_1[9:0]};
     end
 
-  // ---------------------------------------------------------------------------
-  // read-only registers and status
-  // ---------------------------------------------------------------------------
+  // read-only registers
   logic [31:0] local_data;
-  logic        local_known;
-  logic        local_writable;
-  logic        local_mirrored;
 
   always_comb begin
-    local_data     = '0;
-    local_known    = 1'b1;
-    local_writable = 1'b0;
-    local_mirrored = 1'b0;
+    local_data = '0;
     case (index_1)
       ID:               local_data = ID_VALUE;
       VERSION:          local_data = BUILD_VERSION;
@@ -295,27 +344,9 @@ module register_file #(
       LANE_LOCKED:      local_data = {16'd0, lane_locked};
       OFFSET_STATUS:    local_data = {30'd0, offset_status};
       HOT_PIXEL_STATUS: local_data = {30'd0, hot_pixel_status};
-      OFFSET_DATA, HOT_PIXEL_DATA, HOT_PIXEL_SPARE:
-                        local_writable = 1'b1;
-      SCRATCH, CONTROL, LOCAL_MAC_LOW, LOCAL_MAC_HIGH, LOCAL_IP, HOST_IP,
-      HOST_MAC_LOW, HOST_MAC_HIGH, HOST_PORT, THRESHOLD, HIT_LEVEL,
-      LANE_INVERT, OFFSET_ADDRESS, HOT_PIXEL_ADDR: begin
-        local_writable = 1'b1;
-        local_mirrored = 1'b1;
-      end
-      default: begin
-        local_known = 1'b0;
-        if ((index_1 >= ESTIMATOR && index_1 < ESTIMATOR + 7'd6) ||
-            index_1[6:4] == LANE_DELAY[6:4]) begin
-          local_known    = 1'b1;
-          local_writable = 1'b1;
-          local_mirrored = 1'b1;
-        end
-        if (index_1 >= RECEIVER_COUNT && index_1 < RECEIVER_COUNT + 7'd6) begin
-          local_known = 1'b1;
-          local_data  = {16'd0, receiver_counts[16*(index_1 - RECEIVER_COUNT) +: 16]};
-        end
-      end
+      default:
+        for (int word = 0; word < 6; word++)
+          if (receiver_1[word]) local_data = {16'd0, receiver_counts[16*word +: 16]};
     endcase
   end
 
@@ -325,34 +356,14 @@ module register_file #(
   // Every read-write register is also written into one block RAM and read
   // back from there, so only the read-only registers need a read multiplexer.
   // After reset a sweep loads the reset values, and commands wait for it.
-  typedef enum logic [2:0] {WIDTH_4, WIDTH_7, WIDTH_10, WIDTH_11, WIDTH_12,
-                            WIDTH_16, WIDTH_32} width_t;
-
   (* ram_style = "block" *)
   logic [31:0] mirror [128];
   logic [6:0]  sweep_index;
   logic        sweeping;
   logic [31:0] sweep_value;
   logic [31:0] mirror_word;
-  logic [31:0] mask;
-  width_t      width;
 
   assign busy = sweeping;
-
-  always_comb begin
-    width = WIDTH_32;
-    case (index_1)
-      CONTROL:                                     width = WIDTH_4;
-      LOCAL_MAC_HIGH, HOST_MAC_HIGH, HOST_PORT,
-      LANE_INVERT:                                 width = WIDTH_16;
-      THRESHOLD, HIT_LEVEL:                        width = WIDTH_12;
-      OFFSET_ADDRESS:                              width = WIDTH_10;
-      HOT_PIXEL_ADDR:                              width = WIDTH_11;
-      default: if (index_1[6:4] == LANE_DELAY[6:4]) width = WIDTH_7;
-    endcase
-    mask = {{16{width == WIDTH_32}}, {4{width >= WIDTH_16}}, width >= WIDTH_12,
-            width >= WIDTH_11, {3{width >= WIDTH_10}}, {3{width >= WIDTH_7}}, 4'hF};
-  end
 
   always_comb
     case (sweep_index)
@@ -385,25 +396,28 @@ module register_file #(
 
   always_ff @(posedge clk) begin
     mirror_word <= mirror[index_1];
-    if (sweeping)                          mirror[sweep_index] <= sweep_value;
-    else if (local_write && local_mirrored) mirror[index_1]     <= data_1 & mask;
+    if (sweeping)                       mirror[sweep_index] <= sweep_value;
+    else if (local_write && mirrored_1) mirror[index_1]     <= data_1 & mask_1;
   end
 
-  logic mirrored_2;
-
-  always_ff @(posedge clk)
-    mirrored_2 <= local_mirrored;
+  // status and local read data
+  region_t     region_2;
+  logic        mirrored_2;
+  logic        done_2;
+  logic [31:0] local_data_2;
+  logic [1:0]  status_2;
 
   always_ff @(posedge clk) begin
     region_2     <= region_1;
+    mirrored_2   <= mirrored_1;
     local_data_2 <= local_data;
     case (region_1)
-      LOCAL:    status_2 <= !local_known || (write_1 && !local_writable) ? STATUS_ADDRESS
-                          : table_write && !table_ready ? STATUS_RESET : STATUS_DONE;
-      TOTALS:   status_2 <= write_1 ? STATUS_ADDRESS : STATUS_DONE;
+      LOCAL:   status_2 <= !known_1 || (write_1 && !writable_1) ? STATUS_ADDRESS
+                         : table_write && !table_ready ? STATUS_RESET : STATUS_DONE;
+      TOTALS:  status_2 <= write_1 ? STATUS_ADDRESS : STATUS_DONE;
       VARIANT,
-      FLASH:    status_2 <= STATUS_DONE;
-      default:  status_2 <= STATUS_ADDRESS;
+      FLASH:   status_2 <= STATUS_DONE;
+      default: status_2 <= STATUS_ADDRESS;
     endcase
   end
 

@@ -2,6 +2,7 @@
 # Makefile : mac_shell unit testbench
 # =============================================================================
 
+SHELL   := /bin/bash
 ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/mac/unit
 RTL     := $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/mac/*.sv)
@@ -9,7 +10,7 @@ MODELS  := $(ROOT)/rtl/sim/ecp5/ODDRX1F.v $(ROOT)/rtl/sim/ecp5/IDDRX1F.v
 VFLAGS  := --cc --exe --build -j 2 -Wall -Wno-fatal --timescale 1ns/1ps \
            --top-module mac_shell -CFLAGS "-std=c++17 -O2"
 
-.PHONY: run build mutants clean
+.PHONY: run build mutants model clean
 
 run: build
 	$(BUILD)/Vmac_shell
@@ -42,6 +43,31 @@ mutants:
 	  esac; \
 	done < mutants.txt; \
 	echo "mutants: $$survivors not caught"; test $$survivors -eq 0
+
+# The replay model runs in three link configurations. An in-order link must
+# pass; a reordering link and a bridge reset must each break the at-most-once
+# invariant, as the specification states.
+MURPHI := $(BUILD)/murphi
+CONFIGS := in_order:true:false:pass reordering:false:false:fail bridge_reset:true:true:fail
+
+model:
+	@mkdir -p $(MURPHI); misses=0; \
+	for config in $(CONFIGS); do \
+	  IFS=: read -r name order reset expect <<< "$$config"; \
+	  sed -e "s/^  IN_ORDER     : .*;/  IN_ORDER     : $$order;/" \
+	      -e "s/^  BRIDGE_RESET : .*;/  BRIDGE_RESET : $$reset;/" bridge_replay.m > $(MURPHI)/$$name.m; \
+	  rumur --threads 1 --deadlock-detection stuck $(MURPHI)/$$name.m -o $(MURPHI)/$$name.c && \
+	  gcc -std=c11 -O2 -mcx16 $(MURPHI)/$$name.c -o $(MURPHI)/$$name -lpthread || \
+	    { echo "model $$name: does not build"; misses=$$((misses + 1)); continue; }; \
+	  timeout 300 $(MURPHI)/$$name > $(MURPHI)/$$name.log 2>&1; status=$$?; \
+	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MURPHI)/$$name.log | tail -n 1); \
+	  if [ $$status -eq 0 ] && grep -q "No error found" $(MURPHI)/$$name.log; then result=pass; \
+	  elif [ $$status -eq 1 ] && grep -q 'invariant "every command is executed at most once" failed' $(MURPHI)/$$name.log; then result=fail; \
+	  else result="undecided (exit $$status)"; fi; \
+	  echo "model $$name: $$result, expected $$expect, $$states"; \
+	  [ "$$result" = "$$expect" ] || misses=$$((misses + 1)); \
+	done; \
+	echo "models: $$misses not as expected"; test $$misses -eq 0
 
 clean:
 	rm -rf $(BUILD)

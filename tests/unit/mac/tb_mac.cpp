@@ -62,6 +62,7 @@ struct IpOptions {
     uint16_t flags = 0x4000;
     uint8_t protocol = 17;
     bool bad_checksum = false;
+    uint16_t total_length = 0;
 };
 
 static Bytes udp_ip(uint32_t source_ip, uint32_t destination_ip, uint16_t source_port,
@@ -70,7 +71,7 @@ static Bytes udp_ip(uint32_t source_ip, uint32_t destination_ip, uint16_t source
     size_t header = (options.version_length & 0xF) * 4;
     packet.push_back(options.version_length);
     packet.push_back(0);
-    put16(packet, uint32_t(header + 8 + data.size()));
+    put16(packet, options.total_length ? options.total_length : uint32_t(header + 8 + data.size()));
     put16(packet, 0x1234);
     put16(packet, options.flags);
     packet.push_back(64);
@@ -677,14 +678,29 @@ static bool test_bad_fcs(Bench& bench) {
     checksum.bad_checksum = true;
     bench.send_command(c, HOST_PORT, false, checksum);
     bench.send_command(c, HOST_PORT, false, {}, FPGA_IP + 1);
+    IpOptions truncated;
+    truncated.total_length = 200;
+    bench.send_command(c, HOST_PORT, false, truncated);
     bench.send_command(c, 1234 /* wrong port is a source port */, false);
-    bench.run_ns(30000);
+
+    // a runt of 63 bytes and a giant of 1523 bytes, both with a good FCS
+    auto raw = [&](size_t length) {
+        Bytes frame = ethernet(FPGA_MAC, HOST_MAC, 0x0800,
+                               udp_ip(HOST_IP, FPGA_IP, HOST_PORT, 50000, command_bytes(c)));
+        frame.resize(length - 4, 0);
+        uint32_t fcs = crc32(frame.data(), frame.size());
+        for (int i = 0; i < 4; i++) frame.push_back(fcs >> (8 * i));
+        bench.send(frame);
+    };
+    raw(63);
+    raw(1523);
+    bench.run_ns(60000);
     // the last one has a wrong source port only, so it is answered
-    EXPECT(bench.frames.size() == before + 1, "fragment, options, checksum and other IP dropped");
+    EXPECT(bench.frames.size() == before + 1, "fragment, options, checksum, other IP and truncated frame dropped");
     r = host.read(0x000C);
     EXPECT(r.ok && r.data == 0xBAD, "scratch written only by the good frame");
     r = host.read(0x0240);
-    EXPECT(r.ok && r.data == errors + 1, "receive error total counted");
+    EXPECT(r.ok && r.data == errors + 3, "bad FCS, runt and giant counted as receive errors");
     return ok;
 }
 
@@ -1005,6 +1021,49 @@ static bool test_rgmii_reset_mid_frame(Bench& bench) {
     return ok;
 }
 
+// Counterexamples of the replay model: a delayed copy of an older command, and
+// a retransmission after a sys reset, are both executed again.
+static bool test_replay_limits(Bench& bench) {
+    bool ok = true;
+    Command first;
+    first.op = 2;
+    first.session = ++session_counter;
+    first.sequence = 1;
+    first.address = 0x000C;
+    first.data = 0xA1;
+    Command second = first;
+    second.sequence = 2;
+    second.data = 0xB2;
+    Reply r = transact(bench, second);
+    EXPECT(r.ok && r.status == 0 && r.data == 0xB2, "second command executed first");
+    r = transact(bench, first);
+    EXPECT(r.ok && r.status == 0 && r.data == 0xA1, "delayed first command executed");
+    r = transact(bench, second);
+    EXPECT(r.ok && r.status == 0 && r.data == 0xB2, "copy of the second command executed again");
+    Host host(bench);
+    r = host.read(0x000C);
+    EXPECT(r.ok && r.data == 0xB2, "register holds the copy's value");
+
+    Command stored = first;
+    stored.sequence = 7;
+    stored.data = 0xC3;
+    r = transact(bench, stored);
+    EXPECT(r.ok && r.status == 0, "command before the reset");
+    bench.run_until([&] { return bench.dut->sys_clk == 1; }, 100);
+    bench.dut->sys_reset = 1;
+    bench.run_ns(100);
+    bench.run_until([&] { return bench.dut->sys_clk == 1; }, 100);
+    bench.dut->sys_reset = 0;
+    bench.run_ns(2000);
+    r = host.read(0x000C);
+    EXPECT(r.ok && r.data == 0, "scratch back at its reset value");
+    r = transact(bench, stored);
+    EXPECT(r.ok && r.status == 0, "retransmission after the reset answered");
+    r = host.read(0x000C);
+    EXPECT(r.ok && r.data == 0xC3, "retransmission after the reset executed again");
+    return ok;
+}
+
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     Bench bench;
@@ -1016,6 +1075,7 @@ int main(int argc, char** argv) {
         {"register_read_write", test_register_read_write},
         {"new_session_reuses_sequence", test_new_session_reuses_sequence},
         {"repeated_command", test_repeated_command},
+        {"replay_limits", test_replay_limits},
         {"bad_fcs_and_filters", test_bad_fcs},
         {"back_to_back_commands", test_back_to_back},
         {"write_during_stripe_reset", test_write_during_stripe_reset},
