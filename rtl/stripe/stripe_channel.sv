@@ -40,17 +40,196 @@ module stripe_channel #(
   output logic [47:0]  seam_pixel_data
 );
 
-  assign record_valid     = 1'b0;
-  assign record_data      = '0;
-  assign fragment_valid   = 1'b0;
-  assign fragment_data    = '0;
-  assign seam_pixel_valid = 1'b0;
-  assign seam_pixel_data  = '0;
+  // ===========================================================================
+  // Correction
+  // ===========================================================================
+
+  logic        request_valid, request_frame_end, request_bank;
+  logic [9:0]  request_row;
+  logic [11:0] request_frame;
+  logic        stream_start, stream_bank;
+  logic        stream_valid, stream_foreground;
+  logic [9:0]  stream_intensity;
+  logic        offset_here;
+
+  assign offset_here = offset_write && offset_column[9:7] == 3'(STRIPE);
+
+  stripe_correction correction (
+    .clk               (stripe_clk),
+    .reset             (stripe_reset),
+    .frame_start       (frame_start),
+    .frame_number      (frame_number),
+    .row_start         (row_start),
+    .row_number        (row_number),
+    .pixel_valid       (pixel_valid),
+    .pixel_column      (pixel_column),
+    .pixel_value       (pixel_value),
+    .frame_end         (frame_end),
+    .threshold         (threshold),
+    .hit_level         (hit_level),
+    .offset_write      (offset_here),
+    .offset_column     (offset_column[6:0]),
+    .offset_value      (offset_value),
+    .request_valid     (request_valid),
+    .request_frame_end (request_frame_end),
+    .request_row       (request_row),
+    .request_bank      (request_bank),
+    .request_frame     (request_frame),
+    .stream_start      (stream_start),
+    .stream_bank       (stream_bank),
+    .stream_valid      (stream_valid),
+    .stream_foreground (stream_foreground),
+    .stream_intensity  (stream_intensity)
+  );
+
+  // ===========================================================================
+  // Labeler
+  // ===========================================================================
+
+  logic         walk_push, walk_full;
+  logic [25:0]  walk_entry;
+  logic         end_push, end_full, marker_push, marker_full;
+  logic [12:0]  end_id;
+  logic [11:0]  marker_frame;
+  logic         record_request, record_grant;
+  logic [8:0]   record_label;
+  logic [287:0] record_q;
+  logic         release_valid, release_ready;
+  logic [8:0]   release_label;
+  logic [9:0]   ring_read_address;
+  logic [35:0]  ring_read_data;
+  logic [15:0]  ring_write_count;
+  logic         pass_parity, label_overflow, exec_parity, oversized_blob, ring_overflow;
+  logic [6:0]   queue_overflow;
+  logic         pass_active;
+  logic [9:0]   queue_count;
+
+  stripe_labeler #(
+    .STRIPE      (STRIPE),
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) labeler (
+    .clk                 (stripe_clk),
+    .reset               (stripe_reset),
+    .request_valid       (request_valid),
+    .request_frame_end   (request_frame_end),
+    .request_row         (request_row),
+    .request_bank        (request_bank),
+    .request_frame       (request_frame),
+    .stream_start        (stream_start),
+    .stream_bank         (stream_bank),
+    .stream_valid        (stream_valid),
+    .stream_foreground   (stream_foreground),
+    .stream_intensity    (stream_intensity),
+    .fragment_valid      (fragment_valid),
+    .fragment_data       (fragment_data),
+    .walk_push           (walk_push),
+    .walk_entry          (walk_entry),
+    .walk_full           (walk_full),
+    .end_push            (end_push),
+    .end_id              (end_id),
+    .end_full            (end_full),
+    .marker_push         (marker_push),
+    .marker_frame        (marker_frame),
+    .marker_full         (marker_full),
+    .walk_record_request (record_request),
+    .walk_record_label   (record_label),
+    .walk_record_grant   (record_grant),
+    .record_q            (record_q),
+    .release_valid       (release_valid),
+    .release_label       (release_label),
+    .release_ready       (release_ready),
+    .ring_read_address   (ring_read_address),
+    .ring_read_data      (ring_read_data),
+    .ring_write_count    (ring_write_count),
+    .pass_parity         (pass_parity),
+    .label_overflow      (label_overflow),
+    .queue_overflow      (queue_overflow),
+    .exec_parity         (exec_parity),
+    .oversized_blob      (oversized_blob),
+    .ring_overflow       (ring_overflow),
+    .pass_active         (pass_active),
+    .queue_count         (queue_count)
+  );
+
+  // ===========================================================================
+  // List walk and estimator
+  // ===========================================================================
+
+  logic         estimator_start, estimator_start_ready;
+  logic [251:0] estimator_moments;
+  logic [11:0]  estimator_frame;
+  logic         estimator_pixel_valid, estimator_pixel_last, estimator_pixel_ready;
+  logic [9:0]   estimator_pixel_x, estimator_pixel_y, estimator_pixel_intensity;
+  logic         estimator_record_valid, estimator_record_ready;
+  logic [63:0]  estimator_record_data;
+
+  stripe_walk #(.STRIPE(STRIPE)) walk (
+    .clk                       (stripe_clk),
+    .reset                     (stripe_reset),
+    .walk_push                 (walk_push),
+    .walk_entry                (walk_entry),
+    .walk_full                 (walk_full),
+    .end_push                  (end_push),
+    .end_id                    (end_id),
+    .end_full                  (end_full),
+    .marker_push               (marker_push),
+    .marker_frame              (marker_frame),
+    .marker_full               (marker_full),
+    .record_request            (record_request),
+    .record_label              (record_label),
+    .record_grant              (record_grant),
+    .record_q                  (record_q),
+    .release_valid             (release_valid),
+    .release_label             (release_label),
+    .release_ready             (release_ready),
+    .ring_read_address         (ring_read_address),
+    .ring_read_data            (ring_read_data),
+    .ring_write_count          (ring_write_count),
+    .pass_parity               (pass_parity),
+    .label_overflow            (label_overflow),
+    .queue_overflow            (queue_overflow),
+    .exec_parity               (exec_parity),
+    .oversized_blob            (oversized_blob),
+    .exec_ring_overflow        (ring_overflow),
+    .estimator_start           (estimator_start),
+    .estimator_start_ready     (estimator_start_ready),
+    .estimator_moments         (estimator_moments),
+    .estimator_frame           (estimator_frame),
+    .estimator_pixel_valid     (estimator_pixel_valid),
+    .estimator_pixel_x         (estimator_pixel_x),
+    .estimator_pixel_y         (estimator_pixel_y),
+    .estimator_pixel_intensity (estimator_pixel_intensity),
+    .estimator_pixel_last      (estimator_pixel_last),
+    .estimator_pixel_ready     (estimator_pixel_ready),
+    .estimator_record_valid    (estimator_record_valid),
+    .estimator_record_data     (estimator_record_data),
+    .estimator_record_ready    (estimator_record_ready),
+    .record_valid              (record_valid),
+    .record_data               (record_data),
+    .seam_pixel_valid          (seam_pixel_valid),
+    .seam_pixel_data           (seam_pixel_data)
+  );
+
+  estimator_core estimator (
+    .stripe_clk         (stripe_clk),
+    .stripe_reset       (stripe_reset),
+    .estimator_settings (estimator_settings),
+    .start_valid        (estimator_start),
+    .start_moments      (estimator_moments),
+    .start_frame        (estimator_frame),
+    .start_ready        (estimator_start_ready),
+    .pixel_valid        (estimator_pixel_valid),
+    .pixel_x            (estimator_pixel_x),
+    .pixel_y            (estimator_pixel_y),
+    .pixel_intensity    (estimator_pixel_intensity),
+    .pixel_last         (estimator_pixel_last),
+    .pixel_ready        (estimator_pixel_ready),
+    .record_valid       (estimator_record_valid),
+    .record_data        (estimator_record_data),
+    .record_ready       (estimator_record_ready)
+  );
 
   logic unused;
-  assign unused = ^{stripe_clk, stripe_reset, frame_start, frame_number, row_start,
-                    row_number, pixel_valid, pixel_column, pixel_value, frame_end,
-                    threshold, hit_level, estimator_settings, offset_write,
-                    offset_column, offset_value, 32'(STRIPE), 32'(QUEUE_DEPTH)};
+  assign unused = ^{pass_active, queue_count};
 
 endmodule

@@ -1,0 +1,1686 @@
+// =============================================================================
+// stripe_labeler.sv : streaming 8-connected blob labeler
+// =============================================================================
+
+module stripe_labeler #(
+  parameter int STRIPE      = 0,
+  parameter int QUEUE_DEPTH = 64
+) (
+  input  logic         clk,
+  input  logic         reset,
+
+  // pass requests
+  input  logic         request_valid,
+  input  logic         request_frame_end,
+  input  logic [9:0]   request_row,
+  input  logic         request_bank,
+  input  logic [11:0]  request_frame,
+
+  // corrected row
+  output logic         stream_start,
+  output logic         stream_bank,
+  input  logic         stream_valid,
+  input  logic         stream_foreground,
+  input  logic [9:0]   stream_intensity,
+
+  // fragment port
+  output logic         fragment_valid,
+  output logic [71:0]  fragment_data,
+
+  // list walk
+  output logic         walk_push,
+  output logic [25:0]  walk_entry,
+  input  logic         walk_full,
+  output logic         end_push,
+  output logic [12:0]  end_id,
+  input  logic         end_full,
+  output logic         marker_push,
+  output logic [11:0]  marker_frame,
+  input  logic         marker_full,
+  input  logic         walk_record_request,
+  input  logic [8:0]   walk_record_label,
+  output logic         walk_record_grant,
+  output logic [287:0] record_q,
+  input  logic         release_valid,
+  input  logic [8:0]   release_label,
+  output logic         release_ready,
+  input  logic [9:0]   ring_read_address,
+  output logic [35:0]  ring_read_data,
+  output logic [15:0]  ring_write_count,
+
+  // losses, each with the parity of its frame
+  output logic         pass_parity,
+  output logic         label_overflow,
+  output logic [6:0]   queue_overflow,
+  output logic         exec_parity,
+  output logic         oversized_blob,
+  output logic         ring_overflow,
+
+  // status
+  output logic         pass_active,
+  output logic [9:0]   queue_count
+);
+
+  import readout_pkg::MOMENT_OVERSIZED;
+  import readout_pkg::FRAGMENT_EDGE;
+  import readout_pkg::FRAGMENT_MERGE;
+  import readout_pkg::FRAGMENT_COMPLETE;
+  import readout_pkg::FRAGMENT_MOMENT;
+  import readout_pkg::FRAGMENT_FRAME_END;
+
+  localparam logic [2:0] STRIPE_BITS = 3'(STRIPE);
+
+  // forward declarations
+  logic [8:0] survivor;
+
+  // ===========================================================================
+  // Record layout
+  // ===========================================================================
+
+  // moments in 251:0 as the moment record, ring pointers above
+  localparam int HEAD_LSB   = 252;
+  localparam int TAIL_LSB   = 262;
+  localparam int OLDEST_LSB = 272;
+
+  // run description carried down the pipeline
+  localparam int RUN_LABEL       = 0;
+  localparam int RUN_NEW         = 9;
+  localparam int RUN_LABELED     = 10;
+  localparam int RUN_FIRST       = 11;
+  localparam int RUN_LAST        = 18;
+  localparam int RUN_FIRST_INDEX = 25;
+  localparam int RUN_LAST_INDEX  = 35;
+  localparam int RUN_FIRST_COUNT = 45;
+  localparam int RUN_FIRST_I     = 61;
+  localparam int RUN_BITS        = 71;
+
+  typedef enum logic [1:0] {ENTRY_MERGE, ENTRY_COMPLETION, ENTRY_EDGE, ENTRY_FRAME_END} entry_kind_t;
+
+  function automatic logic [39:0] times_constant(input logic [39:0] value, input int constant);
+    logic [39:0] sum;
+    sum = '0;
+    for (int b = 0; b < 8; b++)
+      if (constant[b]) sum = sum + (value << b);
+    return sum;
+  endfunction
+
+  function automatic logic [15:0] age(input logic [15:0] written, input logic [15:0] count);
+    return count - written;
+  endfunction
+
+  // sums of two records; a new label takes the addend as it is
+  function automatic logic [287:0] combine(input logic [287:0] old_record,
+                                           input logic [287:0] addend,
+                                           input logic         is_new,
+                                           input logic         is_merge,
+                                           input logic [15:0]  count);
+    logic [287:0] result;
+    logic [11:0]  total;
+    total  = 12'(old_record[10:0]) + 12'(addend[10:0]);
+    result = old_record;
+    if (is_new) begin
+      result = addend;
+    end else begin
+      // the box keeps growing past 1024 pixels, because completion needs y_max
+      result[20:11] = addend[20:11] < old_record[20:11] ? addend[20:11] : old_record[20:11];
+      result[30:21] = addend[30:21] > old_record[30:21] ? addend[30:21] : old_record[30:21];
+      result[40:31] = addend[40:31] < old_record[40:31] ? addend[40:31] : old_record[40:31];
+      result[50:41] = addend[50:41] > old_record[50:41] ? addend[50:41] : old_record[50:41];
+      if (old_record[MOMENT_OVERSIZED] || addend[MOMENT_OVERSIZED] || total > 12'd1024) begin
+        result[MOMENT_OVERSIZED] = 1'b1;
+      end else begin
+        result[10:0]    = total[10:0];
+        result[70:51]   = old_record[70:51]   + addend[70:51];
+        result[100:71]  = old_record[100:71]  + addend[100:71];
+        result[130:101] = old_record[130:101] + addend[130:101];
+        result[170:131] = old_record[170:131] + addend[170:131];
+        result[210:171] = old_record[210:171] + addend[210:171];
+        result[250:211] = old_record[250:211] + addend[250:211];
+      end
+      if (is_merge) begin
+        result[TAIL_LSB +: 10] = addend[TAIL_LSB +: 10];
+        if (age(addend[OLDEST_LSB +: 16], count) > age(old_record[OLDEST_LSB +: 16], count))
+          result[OLDEST_LSB +: 16] = addend[OLDEST_LSB +: 16];
+      end else begin
+        result[HEAD_LSB +: 10] = addend[HEAD_LSB +: 10];
+      end
+    end
+    return result;
+  endfunction
+
+  // ===========================================================================
+  // Memories
+  // ===========================================================================
+
+  // -- label table: byte 0 parent, byte 1 {parity, edge, generation, alive}
+  logic        label_a_write, label_b_write;
+  logic [1:0]  label_a_bytes, label_b_bytes;
+  logic [8:0]  label_a_address, label_b_address;
+  logic [17:0] label_a_data, label_b_data, label_a_q, label_b_q;
+
+  stripe_tdp_ram #(.WIDTH(18), .DEPTH(512), .BYTES(2)) label_ram (
+    .clk       (clk),
+    .a_write   (label_a_write),
+    .a_bytes   (label_a_bytes),
+    .a_address (label_a_address),
+    .a_data    (label_a_data),
+    .a_q       (label_a_q),
+    .b_write   (label_b_write),
+    .b_bytes   (label_b_bytes),
+    .b_address (label_b_address),
+    .b_data    (label_b_data),
+    .b_q       (label_b_q)
+  );
+
+  function automatic logic [17:0] label_word(input logic [8:0] parent, input logic [1:0] tag,
+                                             input logic edge_bit, input logic [3:0] generation,
+                                             input logic alive);
+    return {1'b0, tag, edge_bit, generation, alive, parent};
+  endfunction
+
+  // -- member table: byte 0 next, byte 1 member tail
+  logic        member_a_write, member_b_write;
+  logic [1:0]  member_a_bytes, member_b_bytes;
+  logic [8:0]  member_a_address, member_b_address;
+  logic [17:0] member_a_data, member_b_data, member_a_q, member_b_q;
+
+  stripe_tdp_ram #(.WIDTH(18), .DEPTH(512), .BYTES(2)) member_ram (
+    .clk       (clk),
+    .a_write   (member_a_write),
+    .a_bytes   (member_a_bytes),
+    .a_address (member_a_address),
+    .a_data    (member_a_data),
+    .a_q       (member_a_q),
+    .b_write   (member_b_write),
+    .b_bytes   (member_b_bytes),
+    .b_address (member_b_address),
+    .b_data    (member_b_data),
+    .b_q       (member_b_q)
+  );
+
+  // -- record memory
+  logic         record_write;
+  logic [8:0]   record_write_address;
+  logic [287:0] record_write_data;
+  logic [8:0]   record_read_address;
+
+  stripe_sdp_ram #(.WIDTH(288), .DEPTH(512)) record_ram (
+    .clk           (clk),
+    .write_enable  (record_write),
+    .write_bytes   (1'b1),
+    .write_address (record_write_address),
+    .write_data    (record_write_data),
+    .read_address  (record_read_address),
+    .read_data     (record_q)
+  );
+
+  // -- pixel ring
+  logic        ring_write;
+  logic [9:0]  ring_address;
+  logic [35:0] ring_data, ring_q;
+
+  stripe_tdp_ram #(.WIDTH(36), .DEPTH(1024)) ring_ram (
+    .clk       (clk),
+    .a_write   (ring_write),
+    .a_bytes   (1'b1),
+    .a_address (ring_address),
+    .a_data    (ring_data),
+    .a_q       (ring_q),
+    .b_write   (1'b0),
+    .b_bytes   (1'b1),
+    .b_address (ring_read_address),
+    .b_data    (36'd0),
+    .b_q       (ring_read_data)
+  );
+
+  // -- work queue
+  logic        queue_write;
+  logic [8:0]  queue_write_address;
+  logic [31:0] queue_write_data;
+  logic [8:0]  queue_read_address;
+  logic [31:0] queue_q;
+
+  stripe_sdp_ram #(.WIDTH(32), .DEPTH(512)) queue_ram (
+    .clk           (clk),
+    .write_enable  (queue_write),
+    .write_bytes   (1'b1),
+    .write_address (queue_write_address),
+    .write_data    (queue_write_data),
+    .read_address  (queue_read_address),
+    .read_data     (queue_q)
+  );
+
+  // -- run lists and completion candidates, two banks each
+  logic [22:0] run_list [128];
+  logic [8:0]  candidates [128];
+
+  // ===========================================================================
+  // Pass scheduling
+  // ===========================================================================
+
+  typedef enum logic [2:0] {PHASE_EXEC, PHASE_HOLD, PHASE_PRE, PHASE_PASS, PHASE_POST} phase_t;
+
+  phase_t      phase;
+  logic        exec_idle;
+
+  // -- request queue
+  logic [23:0] request_fifo [4];
+  logic [1:0]  request_read, request_write;
+  logic [2:0]  request_count;
+  logic        request_take;
+  logic [23:0] request_head;
+
+  assign request_head = request_fifo[request_read];
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      request_fifo[request_write] <= {request_frame_end, request_row, request_bank, request_frame};
+      request_write <= request_write + 2'd1;
+    end
+    if (request_take) request_read <= request_read + 2'd1;
+    request_count <= request_count + 3'(request_valid) - 3'(request_take);
+    if (reset) begin
+      request_read  <= '0;
+      request_write <= '0;
+      request_count <= '0;
+    end
+  end
+
+  // -- pass parameters
+  logic        pass_frame_end;
+  logic [9:0]  pass_row;
+  logic        pass_adjacent;
+  logic [9:0]  last_row;
+  logic        last_row_valid;
+  logic [1:0]  frame_tag;
+  logic [11:0] frame_numbers [2];
+  logic [7:0]  pre_count;
+  logic        prefetch_ready;
+  logic        pipeline_idle;
+  logic [3:0]  post_count;
+  logic        pass_finish;
+  logic        label_column_done;
+
+  assign request_take = phase == PHASE_HOLD && exec_idle && request_count != 0;
+  assign pass_active  = phase != PHASE_EXEC;
+  // losses of a pass are reported one cycle late, so their frame is too
+  always_ff @(posedge clk) pass_parity <= frame_tag[0];
+
+  always_ff @(posedge clk) begin
+    stream_start <= 1'b0;
+    case (phase)
+      PHASE_EXEC:
+        if (request_count != 0) phase <= PHASE_HOLD;
+
+      PHASE_HOLD:
+        if (request_take) begin
+          pass_frame_end <= request_head[23];
+          pass_row       <= request_head[22:13];
+          pass_adjacent  <= !request_head[23] && last_row_valid && request_head[22:13] == last_row + 10'd1;
+          frame_numbers[frame_tag[0]] <= request_head[11:0];
+          stream_start   <= !request_head[23];
+          stream_bank    <= request_head[12];
+          pre_count      <= '0;
+          phase          <= PHASE_PRE;
+        end
+
+      PHASE_PRE: begin
+        pre_count <= pre_count + 8'd1;
+        if (pre_count == 8'd2) phase <= PHASE_PASS;
+      end
+
+      PHASE_PASS:
+        if (label_column_done) begin
+          post_count <= '0;
+          phase      <= PHASE_POST;
+        end
+
+      PHASE_POST: begin
+        if (post_count != 4'd15) post_count <= post_count + 4'd1;
+        if (post_count >= 4'd2 && pipeline_idle) phase <= PHASE_EXEC;
+      end
+
+      default: phase <= PHASE_EXEC;
+    endcase
+
+    if (pass_finish) begin
+      last_row       <= pass_frame_end ? last_row : pass_row;
+      last_row_valid <= !pass_frame_end;
+      if (pass_frame_end) frame_tag <= frame_tag + 2'd1;
+    end
+
+    if (reset) begin
+      phase          <= PHASE_EXEC;
+      stream_start   <= 1'b0;
+      last_row_valid <= 1'b0;
+      frame_tag      <= '0;
+    end
+  end
+
+  // ===========================================================================
+  // Column stream
+  // ===========================================================================
+
+  // The stream can arrive before the previous runs are resolved, so it is
+  // buffered and the label step starts once both are ready.
+  logic [10:0] column_fifo [16];
+  logic [3:0]  column_read, column_write;
+  logic [4:0]  column_count;
+  logic [7:0]  column_in;
+  logic        column_take;
+  logic        label_step;
+  logic [7:0]  label_column;
+  logic        label_running;
+  logic        column_push;
+
+  assign column_push = stream_valid
+                       || pass_frame_end && (phase == PHASE_PRE || phase == PHASE_PASS) && column_in < 8'd128;
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_HOLD) column_in <= '0;
+    if (column_push) begin
+      column_fifo[column_write] <= pass_frame_end ? 11'd0 : {stream_foreground, stream_intensity};
+      column_write <= column_write + 4'd1;
+      column_in    <= column_in + 8'd1;
+    end
+    column_count <= column_count + 5'(column_push) - 5'(column_take);
+    if (column_take) column_read <= column_read + 4'd1;
+    if (reset) begin
+      column_read  <= '0;
+      column_write <= '0;
+      column_count <= '0;
+    end
+  end
+
+  // Column c is labeled when column c+1 is known; the virtual column 128 only
+  // retires the last previous run.
+  logic        label_next_known;
+  logic [10:0] column_head;
+  logic [10:0] column_after;
+
+  assign column_head      = column_fifo[column_read];
+  assign column_after     = column_fifo[column_read + 4'd1];
+  assign label_next_known = label_column >= 8'd127 || column_count >= 5'd2;
+  assign label_step       = label_running && prefetch_ready && label_next_known
+                            && (label_column == 8'd128 || column_count != 0);
+  assign column_take      = label_step && label_column < 8'd128;
+  assign label_column_done = label_step && label_column == 8'd128;
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_PRE) begin
+      label_running <= 1'b1;
+      label_column  <= '0;
+    end else if (label_step) begin
+      label_column <= label_column + 8'd1;
+      if (label_column == 8'd128) label_running <= 1'b0;
+    end
+    if (reset) label_running <= 1'b0;
+  end
+
+  logic       pixel_on, pixel_next_on;
+  logic [9:0] pixel_intensity;
+
+  assign pixel_on        = label_column < 8'd128 && column_head[10];
+  assign pixel_intensity = column_head[9:0];
+  assign pixel_next_on   = label_column < 8'd127 && column_after[10];
+
+  // ===========================================================================
+  // Previous runs
+  // ===========================================================================
+
+  logic        current_bank;
+  logic [6:0]  previous_count;
+  logic [6:0]  prefetch_index;
+  logic        prefetch_stage1;
+  logic [13:0] prefetch_span1;
+  logic [22:0] prefetch_entry;
+  logic [22:0] prefetch_fifo [4];
+  logic [1:0]  prefetch_read, prefetch_write;
+  logic [2:0]  prefetch_count;
+  logic [2:0]  prefetch_flight;
+  logic        prefetch_issue;
+  logic        prefetch_pop;
+
+  // slots A and B: the two earliest previous runs not yet retired
+  logic        a_valid, b_valid;
+  logic [6:0]  a_first, a_last, b_first, b_last;
+  logic [8:0]  a_root, b_root;
+  logic        a_same, b_same, a_seen, b_seen;
+
+  assign prefetch_entry  = run_list[{!current_bank, prefetch_index[5:0]}];
+  assign prefetch_flight = 3'(prefetch_stage1);
+  assign prefetch_issue  = (phase == PHASE_PRE || phase == PHASE_PASS) && prefetch_index < previous_count
+                           && prefetch_count + prefetch_flight < 3'd4;
+  assign prefetch_ready  = phase == PHASE_PASS
+                           && (a_valid || prefetch_index == previous_count && prefetch_flight == 0 && prefetch_count == 0)
+                           && (b_valid || prefetch_index == previous_count && prefetch_flight == 0 && prefetch_count == 0);
+
+  always_ff @(posedge clk) begin
+    prefetch_stage1 <= prefetch_issue;
+    prefetch_span1  <= prefetch_entry[22:9];
+    if (prefetch_issue) prefetch_index <= prefetch_index + 7'd1;
+    if (phase == PHASE_HOLD) prefetch_index <= '0;
+
+    if (prefetch_stage1) begin
+      prefetch_fifo[prefetch_write] <= {prefetch_span1, label_a_q[8:0]};
+      prefetch_write <= prefetch_write + 2'd1;
+    end
+    if (prefetch_pop) prefetch_read <= prefetch_read + 2'd1;
+    prefetch_count <= prefetch_count + 3'(prefetch_stage1) - 3'(prefetch_pop);
+
+    if (reset || phase == PHASE_HOLD) begin
+      prefetch_stage1 <= 1'b0;
+      prefetch_read   <= '0;
+      prefetch_write  <= '0;
+      prefetch_count  <= '0;
+    end
+  end
+
+  // ===========================================================================
+  // Label step
+  // ===========================================================================
+
+  logic       pixel_previous_on;
+  logic       label_valid_run;
+  logic [8:0] label_run;
+  logic [6:0] run_first;
+  logic [9:0] run_first_index;
+  logic [15:0] run_first_count;
+  logic [9:0] run_first_intensity;
+  logic [15:0] write_count;
+
+  logic       run_start, run_end;
+  logic       touch_a, touch_b, do_a, do_b;
+  logic       valid_0, valid_1, valid_2;
+  logic [8:0] label_0, label_1, label_2;
+  logic       same_a, same_b, merge_a, merge_b;
+  logic       seen_a, seen_b;
+  logic       retire;
+  logic       merge_found;
+  logic [8:0] merge_victim, merge_survivor;
+
+  // -- allocator
+  logic        allocate;
+  logic        allocate_ok;
+  logic [8:0]  allocate_label;
+  logic [3:0]  allocate_generation;
+  logic [9:0]  fresh;
+  logic [12:0] ready_fifo [2];
+  logic        ready_read, ready_write;
+  logic [1:0]  ready_count;
+
+  assign allocate_ok         = fresh < 10'd512 || ready_count != 0;
+  assign allocate_label      = fresh < 10'd512 ? fresh[8:0] : ready_fifo[ready_read][12:4];
+  assign allocate_generation = fresh < 10'd512 ? 4'd0 : ready_fifo[ready_read][3:0];
+
+  always_comb begin
+    run_start = label_step && pixel_on && !pixel_previous_on;
+    run_end   = label_step && pixel_on && !pixel_next_on;
+
+    touch_a = pass_adjacent && a_valid && {1'b0, label_column} + 9'd1 >= {2'b00, a_first}
+              && {1'b0, label_column} <= {2'b00, a_last} + 9'd1;
+    touch_b = pass_adjacent && b_valid && {1'b0, label_column} + 9'd1 >= {2'b00, b_first}
+              && {1'b0, label_column} <= {2'b00, b_last} + 9'd1;
+
+    valid_0 = run_start ? 1'b0 : label_valid_run;
+    label_0 = label_run;
+    seen_a  = !run_start && a_seen;
+    seen_b  = !run_start && b_seen;
+    do_a    = label_step && pixel_on && touch_a && !seen_a;
+    do_b    = label_step && pixel_on && touch_b && !seen_b;
+
+    // first touched previous run names the run, later ones are merged into it
+    same_a  = 1'b0;
+    merge_a = 1'b0;
+    valid_1 = valid_0;
+    label_1 = label_0;
+    if (do_a) begin
+      if (!valid_0) begin
+        valid_1 = 1'b1;
+        label_1 = a_root;
+        same_a  = 1'b1;
+      end else if (a_root == label_0) begin
+        same_a = 1'b1;
+      end else begin
+        merge_a = 1'b1;
+      end
+    end
+
+    same_b  = 1'b0;
+    merge_b = 1'b0;
+    valid_2 = valid_1;
+    label_2 = label_1;
+    if (do_b) begin
+      if (!valid_1) begin
+        valid_2 = 1'b1;
+        label_2 = b_root;
+        same_b  = 1'b1;
+      end else if (b_root == label_1) begin
+        same_b = 1'b1;
+      end else begin
+        merge_b = 1'b1;
+      end
+    end
+
+    merge_found    = merge_a || merge_b;
+    merge_victim   = merge_a ? a_root : b_root;
+    merge_survivor = merge_a ? label_0 : label_1;
+
+    retire   = label_step && a_valid && {1'b0, label_column} == {2'b00, a_last} + 9'd1;
+    allocate = run_end && !valid_2;
+  end
+
+  // -- slots
+  logic a_same_next, b_same_next;
+
+  assign a_same_next  = a_same || same_a;
+  assign b_same_next  = b_same || same_b;
+  assign prefetch_pop = prefetch_count != 0
+                        && (retire ? 1'b1 : (!a_valid || !b_valid));
+
+  always_ff @(posedge clk) begin
+    if (label_step) begin
+      a_same <= a_same_next;
+      b_same <= b_same_next;
+      a_seen <= pixel_on && (seen_a || touch_a);
+      b_seen <= pixel_on && (seen_b || touch_b);
+    end
+
+    if (retire) begin
+      a_valid <= b_valid;
+      a_first <= b_first;
+      a_last  <= b_last;
+      a_root  <= b_root;
+      a_same  <= b_same_next;
+      a_seen  <= pixel_on && (seen_b || touch_b);
+      b_valid <= prefetch_count != 0;
+      {b_first, b_last, b_root} <= prefetch_fifo[prefetch_read];
+      b_same  <= 1'b0;
+      b_seen  <= 1'b0;
+    end else if (!a_valid && prefetch_count != 0) begin
+      a_valid <= 1'b1;
+      {a_first, a_last, a_root} <= prefetch_fifo[prefetch_read];
+      a_same  <= 1'b0;
+      a_seen  <= 1'b0;
+    end else if (a_valid && !b_valid && prefetch_count != 0) begin
+      b_valid <= 1'b1;
+      {b_first, b_last, b_root} <= prefetch_fifo[prefetch_read];
+      b_same  <= 1'b0;
+      b_seen  <= 1'b0;
+    end
+
+    if (reset || phase == PHASE_HOLD) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end
+  end
+
+  // -- run state and ring writes
+  always_ff @(posedge clk) begin
+    if (label_step) begin
+      pixel_previous_on <= pixel_on;
+      label_valid_run   <= pixel_on && valid_2;
+      label_run         <= label_2;
+      if (run_start) begin
+        run_first           <= label_column[6:0];
+        run_first_index     <= write_count[9:0];
+        run_first_count     <= write_count;
+        run_first_intensity <= pixel_intensity;
+      end
+    end
+    if (phase == PHASE_PRE) pixel_previous_on <= 1'b0;
+  end
+
+  // ===========================================================================
+  // Pass outputs
+  // ===========================================================================
+
+  logic        out_merge;
+  logic [8:0]  out_victim, out_survivor;
+  logic        out_candidate;
+  logic [8:0]  out_candidate_root;
+  logic        out_run_end;
+  logic        out_run_labeled;
+  logic [8:0]  out_run_label;
+  logic [6:0]  out_run_first, out_run_last;
+  logic        out_allocate;
+  logic [3:0]  out_generation;
+  logic        out_last_column;
+  logic [6:0]  run_count;
+  logic [6:0]  candidate_count;
+  logic        edge_left_valid, edge_right_valid;
+  logic [8:0]  edge_left_label, edge_right_label;
+
+  always_ff @(posedge clk) begin
+    out_merge          <= merge_found;
+    out_victim         <= merge_victim;
+    out_survivor       <= merge_survivor;
+    out_candidate      <= retire && !a_same_next;
+    out_candidate_root <= a_root;
+    out_run_end        <= run_end;
+    out_run_labeled    <= run_end && (valid_2 || allocate_ok);
+    out_run_label      <= valid_2 ? label_2 : allocate_label;
+    out_run_first      <= run_start ? label_column[6:0] : run_first;
+    out_run_last       <= label_column[6:0];
+    out_allocate       <= allocate && allocate_ok;
+    out_generation     <= allocate_generation + 4'd1;
+    out_last_column    <= label_column_done;
+
+    if (out_run_end && out_run_labeled) begin
+      run_list[{current_bank, run_count[5:0]}] <= {out_run_first, out_run_last, out_run_label};
+      run_count <= run_count + 7'd1;
+      if (out_run_first == 7'd0) begin
+        edge_left_valid <= 1'b1;
+        edge_left_label <= out_run_label;
+      end
+      if (out_run_last == 7'd127) begin
+        edge_right_valid <= 1'b1;
+        edge_right_label <= out_run_label;
+      end
+    end
+    if (out_candidate) begin
+      candidates[{current_bank, candidate_count[5:0]}] <= out_candidate_root;
+      candidate_count <= candidate_count + 7'd1;
+    end
+
+    if (phase == PHASE_PRE) begin
+      run_count        <= '0;
+      candidate_count  <= '0;
+      edge_left_valid  <= 1'b0;
+      edge_right_valid <= 1'b0;
+    end
+    if (pass_finish) begin
+      current_bank   <= !current_bank;
+      previous_count <= pass_frame_end ? 7'd0 : run_count;
+    end
+
+    if (reset) begin
+      out_merge       <= 1'b0;
+      out_candidate   <= 1'b0;
+      out_run_end     <= 1'b0;
+      out_allocate    <= 1'b0;
+      out_last_column <= 1'b0;
+      current_bank    <= 1'b0;
+      previous_count  <= '0;
+    end
+  end
+
+  assign label_overflow = out_run_end && !out_run_labeled;
+
+  always_ff @(posedge clk) begin
+    pass_finish <= out_last_column;
+    if (reset) pass_finish <= 1'b0;
+  end
+
+  // -- allocator: fresh labels first, then the free list through two ready slots
+  logic       free_nonempty;
+  logic [8:0] free_head, free_tail;
+  logic       refill_issue, refill_flight;
+  logic [8:0] refill_label;
+  logic       allocator_active;
+  logic       release_append;
+  logic [8:0] release_first, release_last;
+
+  assign allocator_active = phase == PHASE_PRE || phase == PHASE_PASS || phase == PHASE_POST;
+  assign refill_issue     = allocator_active && free_nonempty && !refill_flight
+                            && ready_count < 2'd2 && !out_allocate;
+
+  always_ff @(posedge clk) begin
+    refill_flight <= refill_issue;
+    if (refill_issue) refill_label <= free_head;
+
+    if (refill_issue) begin
+      free_nonempty <= free_head != free_tail;
+    end
+    if (refill_flight) free_head <= member_a_q[8:0];
+
+    if (refill_flight) begin
+      ready_fifo[ready_write] <= {refill_label, label_b_q[13:10]};
+      ready_write <= !ready_write;
+    end
+    if (allocate && allocate_ok) begin
+      if (fresh < 10'd512) fresh <= fresh + 10'd1;
+      else                 ready_read <= !ready_read;
+    end
+    ready_count <= ready_count + 2'(refill_flight) - 2'(allocate && allocate_ok && fresh >= 10'd512);
+
+    if (release_append) begin
+      if (!free_nonempty) free_head <= release_first;
+      free_tail     <= release_last;
+      free_nonempty <= 1'b1;
+    end
+
+    if (reset) begin
+      fresh         <= '0;
+      ready_read    <= 1'b0;
+      ready_write   <= 1'b0;
+      ready_count   <= '0;
+      refill_flight <= 1'b0;
+      free_nonempty <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Run sums
+  // ===========================================================================
+
+  logic        s2_on, s2_start, s2_end, s2_labeled, s2_new;
+  logic [6:0]  s2_column, s2_first;
+  logic [9:0]  s2_intensity;
+  logic [8:0]  s2_label;
+  logic [9:0]  s2_first_index, s2_last_index, s2_first_intensity;
+  logic [15:0] s2_first_count;
+
+  always_ff @(posedge clk) begin
+    s2_on              <= label_step && pixel_on;
+    s2_start           <= run_start;
+    s2_end             <= run_end;
+    s2_column          <= label_column[6:0];
+    s2_intensity       <= pixel_intensity;
+    s2_labeled         <= valid_2 || allocate_ok;
+    s2_new             <= !valid_2;
+    s2_label           <= valid_2 ? label_2 : allocate_label;
+    s2_first           <= run_start ? label_column[6:0] : run_first;
+    s2_first_index     <= run_start ? write_count[9:0] : run_first_index;
+    s2_first_count     <= run_start ? write_count : run_first_count;
+    s2_first_intensity <= run_start ? pixel_intensity : run_first_intensity;
+    s2_last_index      <= write_count[9:0];
+    if (reset) s2_on <= 1'b0;
+  end
+
+  logic        s3_on, s3_start, s3_end, s4_on, s4_start, s4_end, s5_end;
+  logic [6:0]  s3_column, s4_column;
+  logic [7:0]  sum_n, s4_n, s5_n;
+  logic [16:0] sum_i, s4_i, s5_i;
+  logic [16:0] s3_ic;
+  logic [23:0] sum_ic, s5_ic;
+  logic [23:0] s4_icc;
+  logic [30:0] sum_icc;
+  logic [RUN_BITS-1:0] s3_run, s4_run, s5_run;
+
+  always_ff @(posedge clk) begin
+    if (s2_on) begin
+      sum_n <= s2_start ? 8'd1 : sum_n + 8'd1;
+      sum_i <= s2_start ? 17'(s2_intensity) : sum_i + 17'(s2_intensity);
+    end
+    s3_on     <= s2_on;
+    s3_start  <= s2_start;
+    s3_end    <= s2_end;
+    s3_column <= s2_column;
+    s3_ic     <= 17'(s2_intensity * s2_column);
+    s3_run    <= {s2_first_intensity, s2_first_count, s2_last_index, s2_first_index,
+                  s2_column, s2_first, s2_labeled, s2_new, s2_label};
+    if (!s2_end) s3_run[RUN_LABELED] <= 1'b0;
+
+    if (s3_on) sum_ic <= s3_start ? 24'(s3_ic) : sum_ic + 24'(s3_ic);
+    s4_on     <= s3_on;
+    s4_start  <= s3_start;
+    s4_end    <= s3_end;
+    s4_column <= s3_column;
+    s4_n      <= sum_n;
+    s4_i      <= sum_i;
+    s4_icc    <= 24'(s3_ic * s3_column);
+    s4_run    <= s3_run;
+
+    if (s4_on) sum_icc <= s4_start ? 31'(s4_icc) : sum_icc + 31'(s4_icc);
+    s5_end <= s4_end;
+    s5_n   <= s4_n;
+    s5_i   <= s4_i;
+    s5_ic  <= sum_ic;
+    s5_run <= s4_run;
+
+    if (reset) begin
+      s3_on  <= 1'b0;
+      s4_on  <= 1'b0;
+      s5_end <= 1'b0;
+    end
+  end
+
+  // -- run products: y·ΣI, then y·ΣIc and y·(y·ΣI) on one shared multiplier
+  logic        t1_end, t2_end;
+  logic [26:0] t1_p1;
+  logic [36:0] shared_product;
+  logic [33:0] t1_p2;
+  logic [7:0]  t1_n;
+  logic [16:0] t1_i;
+  logic [23:0] t1_ic;
+  logic [30:0] t1_icc;
+  logic [RUN_BITS-1:0] t1_run, t2_run;
+  logic [26:0] shared_operand;
+  logic [7:0]  t2_n;
+  logic [19:0] t2_i;
+  logic [29:0] t2_ix, t2_iy;
+  logic [39:0] t2_ixx, t2_iyy, t2_ixy;
+  logic        t0_read;
+
+  assign shared_operand = t1_end ? t1_p1 : 27'(s5_ic);
+  assign shared_product = pass_row * shared_operand;
+  assign t0_read        = s5_end && s5_run[RUN_LABELED];
+
+  always_ff @(posedge clk) begin
+    t1_end <= t0_read;
+    t1_p1  <= 27'(pass_row * s5_i);
+    t1_p2  <= 34'(shared_product);
+    t1_n   <= s5_n;
+    t1_i   <= s5_i;
+    t1_ic  <= s5_ic;
+    t1_icc <= sum_icc;
+    t1_run <= s5_run;
+
+    t2_end <= t1_end;
+    t2_run <= t1_run;
+    t2_n   <= t1_n;
+    t2_i   <= 20'(t1_i);
+    t2_ix  <= 30'(40'(t1_ic) + (times_constant(40'(t1_i), STRIPE) << 7));
+    t2_iy  <= 30'(t1_p1);
+    t2_iyy <= 40'(shared_product);
+    t2_ixx <= 40'(t1_icc) + (times_constant(40'(t1_ic), STRIPE) << 8)
+              + (times_constant(40'(t1_i), STRIPE * STRIPE) << 14);
+    t2_ixy <= 40'(t1_p2) + (times_constant(40'(t1_p1), STRIPE) << 7);
+
+    if (reset) begin
+      t1_end <= 1'b0;
+      t2_end <= 1'b0;
+    end
+  end
+
+  logic [287:0] run_record;
+
+  always_comb begin
+    run_record = '0;
+    run_record[10:0]    = 11'(t2_n);
+    run_record[20:11]   = {STRIPE_BITS, t2_run[RUN_FIRST +: 7]};
+    run_record[30:21]   = {STRIPE_BITS, t2_run[RUN_LAST +: 7]};
+    run_record[40:31]   = pass_row;
+    run_record[50:41]   = pass_row;
+    run_record[70:51]   = t2_i;
+    run_record[100:71]  = t2_ix;
+    run_record[130:101] = t2_iy;
+    run_record[170:131] = t2_ixx;
+    run_record[210:171] = t2_iyy;
+    run_record[250:211] = t2_ixy;
+    run_record[HEAD_LSB +: 10]   = t2_run[RUN_LAST_INDEX +: 10];
+    run_record[TAIL_LSB +: 10]   = t2_run[RUN_FIRST_INDEX +: 10];
+    run_record[OLDEST_LSB +: 16] = t2_run[RUN_FIRST_COUNT +: 16];
+  end
+
+  // ===========================================================================
+  // Record read-modify-write
+  // ===========================================================================
+
+  // Read at T0, data registered at T1, sum at T2, write at T3. Operations are
+  // at least two cycles apart, so only the previous result can be newer than
+  // the memory and it is forwarded.
+  logic         exec_rmw;
+  logic [287:0] exec_addend;
+  logic         rmw0_valid, rmw1_valid, rmw2_valid;
+  logic         rmw1_new, rmw2_new, rmw1_merge, rmw2_merge;
+  logic [8:0]   rmw0_label, rmw1_label, rmw2_label;
+  logic [287:0] rmw2_old;
+  logic         rmw2_forward;
+  logic [287:0] rmw_result;
+  logic [8:0]   written_label;
+  logic         written_valid;
+  logic [287:0] written_record;
+  logic         written_pending;
+  logic [RUN_BITS-1:0] rmw1_run, rmw2_run;
+  logic         join_request;
+  logic [9:0]   join_index, join_link;
+
+  assign rmw0_valid = t0_read || exec_rmw;
+  assign rmw0_label = exec_rmw ? survivor : s5_run[RUN_LABEL +: 9];
+
+  always_ff @(posedge clk) begin
+    rmw1_valid   <= rmw0_valid;
+    rmw1_label   <= rmw0_label;
+    rmw1_new     <= !exec_rmw && s5_run[RUN_NEW];
+    rmw1_merge   <= exec_rmw;
+    rmw1_run     <= s5_run;
+    rmw2_valid   <= rmw1_valid;
+    rmw2_label   <= rmw1_label;
+    rmw2_new     <= rmw1_new;
+    rmw2_merge   <= rmw1_merge;
+    rmw2_run     <= rmw1_run;
+    rmw2_old     <= record_q;
+    rmw2_forward <= written_valid && written_label == rmw1_label;
+    if (reset) begin
+      rmw1_valid <= 1'b0;
+      rmw2_valid <= 1'b0;
+    end
+  end
+
+  assign rmw_result = combine(rmw2_forward ? written_record : rmw2_old,
+                              rmw2_merge ? exec_addend : run_record,
+                              rmw2_new, rmw2_merge, write_count);
+
+  always_ff @(posedge clk) begin
+    written_pending <= rmw2_valid;
+    if (rmw2_valid) begin
+      written_label  <= rmw2_label;
+      written_record <= rmw_result;
+      written_valid  <= 1'b1;
+    end
+    join_request <= rmw2_valid && rmw2_merge;
+    join_index   <= (rmw2_forward ? written_record[TAIL_LSB +: 10] : rmw2_old[TAIL_LSB +: 10]);
+    join_link    <= exec_addend[HEAD_LSB +: 10];
+    if (reset) begin
+      written_pending <= 1'b0;
+      written_valid   <= 1'b0;
+      join_request    <= 1'b0;
+    end
+  end
+
+  assign record_write         = written_pending;
+  assign record_write_address = written_label;
+  assign record_write_data    = written_record;
+
+  // -- first-pixel links, written when the ring port is free
+  logic [45:0] fixup_fifo [8];
+  logic [2:0]  fixup_read, fixup_write;
+  logic [3:0]  fixup_count;
+  logic        fixup_push, fixup_pop;
+  logic [45:0] fixup_entry;
+  logic        ring_pixel;
+  logic        join_read, join_write;
+
+  assign fixup_push  = rmw2_valid && !rmw2_merge && !rmw2_new;
+  assign fixup_entry = {rmw2_run[RUN_FIRST_INDEX +: 10],
+                        rmw2_forward ? written_record[HEAD_LSB +: 10] : rmw2_old[HEAD_LSB +: 10],
+                        rmw2_run[RUN_FIRST +: 7], pass_row[8:0], rmw2_run[RUN_FIRST_I +: 10]};
+  assign ring_pixel  = label_step && pixel_on;
+  assign fixup_pop   = fixup_count != 0 && !ring_pixel && !join_read && !join_write;
+
+  always_ff @(posedge clk) begin
+    if (fixup_push) begin
+      fixup_fifo[fixup_write] <= fixup_entry;
+      fixup_write <= fixup_write + 3'd1;
+    end
+    if (fixup_pop) fixup_read <= fixup_read + 3'd1;
+    fixup_count <= fixup_count + 4'(fixup_push) - 4'(fixup_pop);
+    if (reset) begin
+      fixup_read  <= '0;
+      fixup_write <= '0;
+      fixup_count <= '0;
+    end
+  end
+
+  // -- ring port A: pixels, links, merge joins
+  logic [45:0] fixup_head;
+  logic        join_pending;
+  logic [9:0]  join_pending_index, join_pending_link;
+
+  assign fixup_head = fixup_fifo[fixup_read];
+  assign join_read  = join_request;
+
+  always_ff @(posedge clk) begin
+    join_write <= join_read;
+    if (join_read) begin
+      join_pending_index <= join_index;
+      join_pending_link  <= join_link;
+    end
+    if (reset) join_write <= 1'b0;
+  end
+
+  always_comb begin
+    ring_write   = 1'b0;
+    ring_address = write_count[9:0];
+    ring_data    = {run_start ? write_count[9:0] : write_count[9:0] - 10'd1,
+                    label_column[6:0], pass_row[8:0], pixel_intensity};
+    if (ring_pixel) begin
+      ring_write = 1'b1;
+    end else if (join_read) begin
+      ring_address = join_index;
+    end else if (join_write) begin
+      ring_write   = 1'b1;
+      ring_address = join_pending_index;
+      ring_data    = {join_pending_link, ring_q[25:0]};
+    end else if (fixup_pop) begin
+      ring_write   = 1'b1;
+      ring_address = fixup_head[45:36];
+      ring_data    = fixup_head[35:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_pixel) write_count <= write_count + 16'd1;
+    if (reset) write_count <= '0;
+  end
+
+  assign ring_write_count = write_count;
+  assign join_pending = join_read || join_write;
+
+  assign pipeline_idle = !s2_on && !s3_on && !s4_on && !s5_end && !t1_end && !t2_end
+                         && !rmw1_valid && !rmw2_valid && !written_pending
+                         && fixup_count == 0 && !join_pending;
+
+  // ===========================================================================
+  // Work queue
+  // ===========================================================================
+
+  logic [8:0]  queue_tail, queue_head, queue_commit;
+  logic [9:0]  work_count;
+  logic        drain_active;
+  logic [8:0]  drain_pointer;
+  logic        drain_bank;
+  logic [6:0]  drain_total, drain_index;
+  logic        drain_edge, drain_frame_end;
+  logic [31:0] drain_edge_entry, drain_frame_end_entry;
+  logic [9:0]  drain_tag, drain_row;
+  logic        drain_write;
+  logic [31:0] drain_data;
+  logic        drain_last;
+  logic        merge_accept;
+  logic        queue_pop, queue_pop_work;
+  logic        leak_pending;
+  logic [9:0]  queue_room;
+  logic [6:0]  candidate_taken;
+
+  assign merge_accept    = out_merge && work_count < 10'(QUEUE_DEPTH);
+  assign queue_room      = work_count >= 10'(QUEUE_DEPTH) ? 10'd0 : 10'(QUEUE_DEPTH) - work_count;
+  assign candidate_taken = 10'(candidate_count) <= queue_room ? candidate_count : 7'(queue_room);
+  assign queue_commit    = drain_active ? drain_pointer : queue_tail;
+  assign queue_count     = work_count;
+
+  // order of a row's entries: its merges, EDGE, its completions, FRAME_END
+  always_comb begin
+    drain_write = drain_active && !merge_accept;
+    drain_data  = drain_edge_entry;
+    drain_last  = 1'b0;
+    if (drain_edge) begin
+      drain_last = drain_total == 7'd0 && !drain_frame_end;
+    end else if (drain_index != drain_total) begin
+      drain_data = {ENTRY_COMPLETION, 1'b0, drain_row, drain_tag, candidates[{drain_bank, drain_index[5:0]}]};
+      drain_last = drain_index + 7'd1 == drain_total && !drain_frame_end;
+    end else begin
+      drain_data = drain_frame_end_entry;
+      drain_last = 1'b1;
+    end
+    queue_write         = merge_accept || drain_write;
+    queue_write_address = merge_accept ? queue_tail : drain_pointer;
+    queue_write_data    = merge_accept ? {ENTRY_MERGE, 12'd0, out_survivor, out_victim} : drain_data;
+  end
+
+  always_ff @(posedge clk) begin
+    queue_overflow <= 7'(out_merge && !merge_accept);
+
+    if (merge_accept) queue_tail <= queue_tail + 9'd1;
+
+    if (drain_write) begin
+      drain_pointer <= drain_pointer + 9'd1;
+      if (drain_edge) drain_edge <= 1'b0;
+      else if (drain_index != drain_total) drain_index <= drain_index + 7'd1;
+      if (drain_last) drain_active <= 1'b0;
+    end
+
+    // the row's entries go behind its merges, in a place reserved now
+    if (pass_finish) begin
+      drain_active    <= 1'b1;
+      drain_pointer   <= queue_tail;
+      drain_bank      <= current_bank;
+      drain_total     <= candidate_taken;
+      drain_index     <= '0;
+      drain_edge      <= !pass_frame_end;
+      drain_frame_end <= pass_frame_end;
+      drain_tag       <= last_row;
+      drain_row       <= pass_frame_end ? last_row : pass_row;
+      drain_edge_entry <= {ENTRY_EDGE, pass_row, edge_right_valid, edge_left_valid,
+                           edge_right_label, edge_left_label};
+      drain_frame_end_entry <= {ENTRY_FRAME_END, 17'd0,
+                                leak_pending || candidate_taken != candidate_count,
+                                frame_numbers[frame_tag[0]]};
+      queue_tail     <= queue_tail + 9'(!pass_frame_end) + 9'(candidate_taken) + 9'(pass_frame_end);
+      queue_overflow <= candidate_count - candidate_taken;
+      if (pass_frame_end) leak_pending <= 1'b0;
+      else if (candidate_taken != candidate_count) leak_pending <= 1'b1;
+    end
+
+    work_count <= work_count + 10'(merge_accept) + (pass_finish ? 10'(candidate_taken) : 10'd0)
+                  - 10'(queue_pop_work);
+
+    if (reset) begin
+      queue_tail      <= '0;
+      work_count      <= '0;
+      drain_active    <= 1'b0;
+      drain_edge      <= 1'b0;
+      drain_frame_end <= 1'b0;
+      leak_pending    <= 1'b0;
+      queue_overflow  <= '0;
+    end
+  end
+
+  // -- two entries read ahead into registers for the executor
+  logic [31:0] head_fifo [2];
+  logic        head_read, head_write;
+  logic [1:0]  head_count;
+  logic        head_fetch, head_arrive;
+  logic [31:0] head_entry;
+
+  assign head_fetch         = queue_head != queue_commit && 2'(head_count) + 2'(head_arrive) < 2'd2
+                              && !(head_arrive && queue_pop == 1'b0 && head_count == 2'd1);
+  assign queue_read_address = queue_head;
+  assign head_entry         = head_fifo[head_read];
+
+  always_ff @(posedge clk) begin
+    head_arrive <= head_fetch;
+    if (head_fetch) queue_head <= queue_head + 9'd1;
+    if (head_arrive) begin
+      head_fifo[head_write] <= queue_q;
+      head_write <= !head_write;
+    end
+    if (queue_pop) head_read <= !head_read;
+    head_count <= head_count + 2'(head_arrive) - 2'(queue_pop);
+    if (reset) begin
+      queue_head  <= '0;
+      head_arrive <= 1'b0;
+      head_read   <= 1'b0;
+      head_write  <= 1'b0;
+      head_count  <= '0;
+    end
+  end
+
+  // ===========================================================================
+  // Executor
+  // ===========================================================================
+
+  typedef enum logic [4:0] {
+    EXEC_IDLE, EXEC_EDGE_ROOTS, EXEC_EDGE_SEND,
+    EXEC_MERGE_ROOTS, EXEC_MERGE_INFO, EXEC_WALK_WRITE, EXEC_WALK_READ,
+    EXEC_MERGE_JOIN, EXEC_MERGE_READ, EXEC_MERGE_SUM, EXEC_MERGE_WRITE,
+    EXEC_COMPLETE_ROOT, EXEC_COMPLETE_LATCH, EXEC_COMPLETE_CHECK,
+    EXEC_RELEASE_READ, EXEC_RELEASE_LINK,
+    EXEC_SWEEP_READ, EXEC_SWEEP_CHECK, EXEC_SWEEP_NEXT
+  } exec_state_t;
+
+  exec_state_t exec_state;
+  logic        exec_enable, exec_hold, exec_free;
+  logic [31:0] entry;
+  logic [8:0]  victim;
+  logic [7:0]  victim_info, survivor_info;
+  logic [8:0]  victim_tail, survivor_tail;
+  logic [8:0]  member;
+  logic [8:0]  release_target;
+  logic        release_resume_sweep;
+  logic        sweep_active;
+  logic [1:0]  sweep_tag;
+  logic [1:0]  exec_tag;
+  logic        sweep_go;
+  logic [8:0]  sweep_index;
+  logic [8:0]  complete_root;
+  logic        exec_record_read;
+  logic [8:0]  exec_record_address;
+  logic        exec_message;
+  logic [71:0] exec_message_data;
+  logic        serializer_busy;
+  logic        serializer_load;
+  logic [12:0] serializer_id;
+  logic [9:0]  serializer_row;
+  logic [251:0] serializer_record;
+
+  // label word fields as seen in bits 16:9 (info): 0 alive, 4:1 generation,
+  // 5 edge, 6 parity
+  assign exec_parity = exec_tag[0];
+  assign exec_enable = phase == PHASE_EXEC || phase == PHASE_HOLD;
+  assign exec_hold   = phase == PHASE_HOLD;
+  assign exec_free   = exec_enable && !exec_hold;
+  assign exec_idle   = exec_state == EXEC_IDLE || exec_state == EXEC_WALK_WRITE
+                       || exec_state == EXEC_SWEEP_READ;
+  assign exec_rmw    = exec_state == EXEC_MERGE_READ;
+
+  // -- head entry; a queue entry starts only with room in the walk queue, so
+  // no entry waits on the list walk
+  logic [1:0]  head_kind;
+  logic        head_ready;
+  logic        head_blocked;
+
+  assign head_kind    = head_entry[31:30];
+  assign head_ready   = exec_free && head_count != 0 && !release_valid;
+  assign head_blocked = (head_kind == ENTRY_EDGE && head_entry[19:18] == 2'b00 || head_kind == ENTRY_FRAME_END)
+                        && serializer_busy
+                        || head_kind == ENTRY_FRAME_END && (marker_full || sweep_active);
+  assign sweep_go     = exec_free && sweep_active && !release_valid && (head_count == 0 || head_blocked);
+  assign queue_pop      = exec_state == EXEC_IDLE && head_ready && !head_blocked;
+  assign queue_pop_work = queue_pop && (head_kind == ENTRY_MERGE || head_kind == ENTRY_COMPLETION);
+  assign release_ready  = exec_state == EXEC_IDLE && exec_free;
+
+  // -- merge join, after the info step or the victim's last member
+  logic [7:0] victim_info_now, survivor_info_now;
+  logic [8:0] victim_tail_now, survivor_tail_now;
+  logic       join_now, join_go;
+
+  assign victim_info_now   = victim_info;
+  assign survivor_info_now = survivor_info;
+  assign victim_tail_now   = victim_tail;
+  assign survivor_tail_now = survivor_tail;
+  assign join_now = exec_state == EXEC_MERGE_JOIN;
+  assign join_go  = join_now && (!victim_info[5] || !serializer_busy);
+
+  // -- completion decision
+  logic [7:0]  root_info;
+  logic        complete_alive, complete_match, complete_edge, complete_tall, complete_lost;
+  logic [251:0] complete_record;
+  logic [15:0]  complete_oldest;
+  logic        complete_oversized;
+  logic        complete_close;
+
+  logic [17:0] root_word;
+
+  assign complete_edge      = root_info[5];
+  assign complete_close     = exec_state == EXEC_COMPLETE_CHECK && complete_alive && complete_match
+                              && !(complete_edge && (serializer_busy || end_full));
+
+  // block-memory outputs are registered before any decision
+  always_ff @(posedge clk) begin
+    if (exec_state == EXEC_COMPLETE_LATCH) begin
+      root_word          <= label_a_q;
+      root_info          <= label_a_q[16:9];
+      complete_alive     <= label_a_q[9];
+      complete_match     <= record_q[50:41] == entry[18:9];
+      complete_record    <= record_q[251:0];
+      complete_oldest    <= record_q[OLDEST_LSB +: 16];
+    end
+  end
+
+  assign complete_tall = complete_record[50:41] - complete_record[40:31] >= 10'd512;
+  assign complete_lost = age(complete_oldest, write_count) >= 16'd1024;
+
+  assign complete_oversized = complete_record[MOMENT_OVERSIZED] || complete_tall;
+
+  always_ff @(posedge clk) begin
+    exec_message    <= 1'b0;
+    serializer_load <= 1'b0;
+    walk_push       <= 1'b0;
+    end_push        <= 1'b0;
+    marker_push     <= 1'b0;
+    oversized_blob  <= 1'b0;
+    ring_overflow   <= 1'b0;
+    release_append  <= 1'b0;
+
+    case (exec_state)
+      EXEC_IDLE:
+        if (exec_free && release_valid) begin
+          release_target       <= release_label;
+          release_resume_sweep <= 1'b0;
+          exec_state           <= EXEC_RELEASE_LINK;
+        end else if (queue_pop) begin
+          entry <= head_entry;
+          case (head_kind)
+            ENTRY_EDGE:
+              if (head_entry[19:18] == 2'b00) begin
+                exec_message      <= 1'b1;
+                exec_message_data <= {FRAGMENT_EDGE, head_entry[29:20], 58'd0};
+              end else begin
+                exec_state <= EXEC_EDGE_ROOTS;
+              end
+            ENTRY_MERGE:      exec_state <= EXEC_MERGE_ROOTS;
+            ENTRY_COMPLETION: exec_state <= EXEC_COMPLETE_ROOT;
+            default: begin
+              exec_message      <= 1'b1;
+              exec_message_data <= {FRAGMENT_FRAME_END, head_entry[11:0], 56'd0};
+              marker_push       <= 1'b1;
+              marker_frame      <= head_entry[11:0];
+              exec_tag          <= exec_tag + 2'd1;
+              if (head_entry[12]) begin
+                sweep_active <= 1'b1;
+                sweep_tag    <= exec_tag;
+                sweep_index  <= '0;
+              end
+            end
+          endcase
+        end else if (sweep_go) begin
+          exec_state <= EXEC_SWEEP_READ;
+        end
+
+      // -- EDGE: name the current roots and mark them
+      EXEC_EDGE_ROOTS: begin
+        survivor   <= label_a_q[8:0];
+        victim     <= label_b_q[8:0];
+        exec_state <= EXEC_EDGE_SEND;
+      end
+
+      EXEC_EDGE_SEND:
+        if (!serializer_busy) begin
+          exec_message      <= 1'b1;
+          exec_message_data <= {FRAGMENT_EDGE, entry[29:20],
+                                entry[18], entry[18] ? {label_a_q[13:10], survivor} : 13'd0,
+                                entry[19], entry[19] ? {label_b_q[13:10], victim} : 13'd0, 30'd0};
+          exec_state        <= EXEC_IDLE;
+        end
+
+      // -- MERGE: victim root into survivor root
+      EXEC_MERGE_ROOTS: begin
+        victim   <= label_a_q[8:0];
+        survivor <= label_b_q[8:0];
+        if (label_a_q[8:0] == label_b_q[8:0]) exec_state <= EXEC_IDLE;
+        else                                  exec_state <= EXEC_MERGE_INFO;
+      end
+
+      EXEC_MERGE_INFO: begin
+        victim_info   <= label_a_q[16:9];
+        survivor_info <= label_b_q[16:9];
+        victim_tail   <= member_a_q[17:9];
+        survivor_tail <= member_b_q[17:9];
+        member        <= member_a_q[8:0];
+        exec_state    <= member_a_q[17:9] == victim ? EXEC_MERGE_JOIN : EXEC_WALK_WRITE;
+      end
+
+      // the member walk pauses here while a pass runs
+      EXEC_WALK_WRITE:
+        if (exec_free) exec_state <= EXEC_WALK_READ;
+
+      EXEC_WALK_READ: begin
+        member     <= member_a_q[8:0];
+        exec_state <= member == victim_tail ? EXEC_MERGE_JOIN : EXEC_WALK_WRITE;
+      end
+
+      EXEC_MERGE_JOIN: ;
+
+      EXEC_MERGE_READ: begin
+        exec_addend <= record_q;
+        exec_state  <= EXEC_MERGE_SUM;
+      end
+
+      EXEC_MERGE_SUM:
+        exec_state <= EXEC_MERGE_WRITE;
+
+      EXEC_MERGE_WRITE:
+        exec_state <= EXEC_IDLE;
+
+      // -- COMPLETION
+      EXEC_COMPLETE_ROOT: begin
+        complete_root <= label_a_q[8:0];
+        exec_state    <= EXEC_COMPLETE_LATCH;
+      end
+
+      EXEC_COMPLETE_LATCH:
+        exec_state <= EXEC_COMPLETE_CHECK;
+
+      EXEC_COMPLETE_CHECK:
+        if (!complete_alive || !complete_match) begin
+          exec_state <= EXEC_IDLE;
+        end else if (complete_close) begin
+          // A blob that finds the walk queue full is lost and counted, so the
+          // executor never waits on the estimator.
+          if (complete_edge) begin
+            serializer_load   <= 1'b1;
+            serializer_id     <= {root_info[4:1], complete_root};
+            serializer_row    <= entry[28:19];
+            serializer_record <= {complete_oversized, complete_record[250:0]};
+            ring_overflow     <= !complete_oversized && (complete_lost || walk_full);
+            if (complete_oversized || complete_lost || walk_full) begin
+              end_push             <= 1'b1;
+              end_id               <= {root_info[4:1], complete_root};
+              release_target       <= complete_root;
+              release_resume_sweep <= 1'b0;
+              exec_state           <= EXEC_RELEASE_READ;
+            end else begin
+              walk_push  <= 1'b1;
+              walk_entry <= {1'b1, complete_root, root_info[4:1], frame_numbers[exec_tag[0]]};
+              exec_state <= EXEC_IDLE;
+            end
+          end else if (complete_oversized || complete_lost || walk_full) begin
+            oversized_blob       <= complete_oversized;
+            ring_overflow        <= !complete_oversized;
+            release_target       <= complete_root;
+            release_resume_sweep <= 1'b0;
+            exec_state           <= EXEC_RELEASE_READ;
+          end else begin
+            walk_push  <= 1'b1;
+            walk_entry <= {1'b0, complete_root, root_info[4:1], frame_numbers[exec_tag[0]]};
+            exec_state <= EXEC_IDLE;
+          end
+        end
+
+      // -- label release: the blob's member list joins the free list
+      EXEC_RELEASE_READ:
+        exec_state <= EXEC_RELEASE_LINK;
+
+      EXEC_RELEASE_LINK: begin
+        release_append <= 1'b1;
+        release_first  <= release_target;
+        release_last   <= member_a_q[17:9];
+        exec_state     <= release_resume_sweep ? EXEC_SWEEP_NEXT : EXEC_IDLE;
+      end
+
+      // -- sweep: close the roots a dropped completion left open
+      EXEC_SWEEP_READ:
+        if (exec_free) exec_state <= EXEC_SWEEP_CHECK;
+
+      EXEC_SWEEP_CHECK:
+        if (label_a_q[9] && label_a_q[16:15] == sweep_tag) begin
+          release_target       <= sweep_index;
+          release_resume_sweep <= 1'b1;
+          exec_state           <= EXEC_RELEASE_READ;
+        end else begin
+          exec_state <= EXEC_SWEEP_NEXT;
+        end
+
+      // one label at a time, so queue entries keep their priority
+      EXEC_SWEEP_NEXT: begin
+        sweep_index <= sweep_index + 9'd1;
+        if (sweep_index == 9'd511) sweep_active <= 1'b0;
+        exec_state <= EXEC_IDLE;
+      end
+
+      default: exec_state <= EXEC_IDLE;
+    endcase
+
+    if (join_go) begin
+      exec_state <= EXEC_MERGE_READ;
+      if (victim_info_now[5]) begin
+        exec_message      <= 1'b1;
+        exec_message_data <= {FRAGMENT_MERGE, victim_info_now[4:1], victim,
+                              survivor_info_now[4:1], survivor, 42'd0};
+      end
+    end
+
+    if (reset) begin
+      exec_state   <= EXEC_IDLE;
+      exec_tag     <= '0;
+      sweep_active <= 1'b0;
+      walk_push    <= 1'b0;
+      end_push     <= 1'b0;
+      marker_push  <= 1'b0;
+      exec_message <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Table ports
+  // ===========================================================================
+
+  // States that address a table with a value just read take it straight from
+  // the block-memory output through one multiplexer, selected by a register.
+  logic address_from_q;
+
+  always_ff @(posedge clk) begin
+    address_from_q <= queue_pop && (head_kind == ENTRY_MERGE || head_kind == ENTRY_COMPLETION
+                                    || head_kind == ENTRY_EDGE && head_entry[19:18] != 2'b00);
+    if (reset) address_from_q <= 1'b0;
+  end
+
+  logic [8:0] label_a_address_other, label_b_address_other, member_a_address_other, member_b_address_other;
+  logic [8:0] exec_record_address_other;
+
+  assign label_a_address     = address_from_q ? label_a_q[8:0] : label_a_address_other;
+  assign label_b_address     = address_from_q ? label_b_q[8:0] : label_b_address_other;
+  assign member_a_address    = address_from_q ? label_a_q[8:0] : member_a_address_other;
+  assign member_b_address    = address_from_q ? label_b_q[8:0] : member_b_address_other;
+  assign exec_record_address = address_from_q ? label_a_q[8:0] : exec_record_address_other;
+
+  always_comb begin
+    label_a_write   = 1'b0;
+    label_a_bytes   = 2'b11;
+    label_a_address_other = prefetch_entry[8:0];
+    label_a_data    = '0;
+    label_b_write   = 1'b0;
+    label_b_bytes   = 2'b11;
+    label_b_address_other = free_head;
+    label_b_data    = label_word(s2_label, frame_tag, 1'b0, out_generation, 1'b1);
+    member_a_write   = 1'b0;
+    member_a_bytes   = 2'b11;
+    member_a_address_other = free_head;
+    member_a_data    = '0;
+    member_b_write   = 1'b0;
+    member_b_bytes   = 2'b10;
+    member_b_address_other = s2_label;
+    member_b_data    = {s2_label, s2_label};
+    exec_record_read    = 1'b0;
+    exec_record_address_other = complete_root;
+
+    if (!exec_enable) begin
+      // pass: previous runs on label A, allocation on label B and member B,
+      // free-list refill on member A and label B
+      if (out_allocate) label_b_address_other = s2_label;
+      label_b_write  = out_allocate;
+      member_b_write = out_allocate;
+    end else begin
+      case (exec_state)
+        EXEC_IDLE: begin
+          label_a_address_other  = head_entry[8:0];
+          label_b_address_other  = head_entry[17:9];
+          member_a_address_other = release_label;
+        end
+        EXEC_EDGE_SEND: begin
+          label_a_address_other = survivor;
+          label_b_address_other = victim;
+          if (!serializer_busy) begin
+            label_a_write = entry[18];
+            label_a_bytes = 2'b10;
+            label_a_data  = {label_a_q[17:15], 1'b1, label_a_q[13:0]};
+            label_b_write = entry[19] && !(entry[18] && survivor == victim);
+            label_b_bytes = 2'b10;
+            label_b_data  = {label_b_q[17:15], 1'b1, label_b_q[13:0]};
+          end
+        end
+        EXEC_MERGE_INFO: begin
+          label_a_address_other  = victim;
+          label_b_address_other  = survivor;
+          member_a_address_other = victim;
+          member_b_address_other = survivor;
+        end
+        EXEC_WALK_WRITE: begin
+          label_a_address_other  = member;
+          member_a_address_other = member;
+          if (exec_free) begin
+            label_a_write = 1'b1;
+            label_a_bytes = 2'b01;
+            label_a_data  = {9'd0, survivor};
+          end
+        end
+        EXEC_WALK_READ:
+          member_a_address_other = member;
+        EXEC_COMPLETE_ROOT:
+          exec_record_read = 1'b1;
+        EXEC_COMPLETE_LATCH: begin
+          label_a_address_other     = complete_root;
+          exec_record_read    = 1'b1;
+          exec_record_address_other = complete_root;
+        end
+        EXEC_COMPLETE_CHECK: begin
+          label_a_address_other = complete_root;
+          if (complete_close) begin
+            label_a_write = 1'b1;
+            label_a_bytes = 2'b10;
+            label_a_data  = {root_word[17:10], 1'b0, root_word[8:0]};
+          end
+        end
+        EXEC_RELEASE_READ:
+          member_a_address_other = release_target;
+        EXEC_RELEASE_LINK:
+          if (free_nonempty) begin
+            member_a_write   = 1'b1;
+            member_a_bytes   = 2'b01;
+            member_a_address_other = free_tail;
+            member_a_data    = {9'd0, release_target};
+          end
+        EXEC_SWEEP_READ:
+          label_a_address_other = sweep_index;
+        EXEC_SWEEP_CHECK: begin
+          label_a_address_other = sweep_index;
+          if (label_a_q[9] && label_a_q[16:15] == sweep_tag) begin
+            label_a_write = 1'b1;
+            label_a_bytes = 2'b10;
+            label_a_data  = {label_a_q[17:10], 1'b0, label_a_q[8:0]};
+          end
+        end
+        default: ;
+      endcase
+
+      // join: victim under the survivor, member lists spliced
+      if (join_go) begin
+        exec_record_read    = 1'b1;
+        exec_record_address_other = victim;
+        label_a_write   = 1'b1;
+        label_a_bytes   = 2'b11;
+        label_a_address_other = victim;
+        label_a_data    = label_word(survivor, victim_info_now[7:6], victim_info_now[5],
+                                     victim_info_now[4:1], 1'b0);
+        label_b_write   = victim_info_now[5];
+        label_b_bytes   = 2'b10;
+        label_b_address_other = survivor;
+        label_b_data    = label_word(survivor, survivor_info_now[7:6], 1'b1, survivor_info_now[4:1], 1'b1);
+        member_a_write  = 1'b1;
+        member_b_write  = 1'b0;
+        if (survivor_tail_now == survivor) begin
+          member_a_bytes   = 2'b11;
+          member_a_address_other = survivor;
+          member_a_data    = {victim_tail_now, victim};
+        end else begin
+          member_a_bytes   = 2'b01;
+          member_a_address_other = survivor_tail_now;
+          member_a_data    = {9'd0, victim};
+          member_b_write   = 1'b1;
+          member_b_bytes   = 2'b10;
+          member_b_address_other = survivor;
+          member_b_data    = {victim_tail_now, 9'd0};
+        end
+      end
+    end
+  end
+
+  // -- record read port: read-modify-write, executor, list walk
+  always_comb begin
+    record_read_address = walk_record_label;
+    walk_record_grant   = 1'b0;
+    if (rmw0_valid)            record_read_address = rmw0_label;
+    else if (exec_record_read) record_read_address = exec_record_address;
+    else                       walk_record_grant   = walk_record_request;
+  end
+
+  // ===========================================================================
+  // Fragment port
+  // ===========================================================================
+
+  logic [2:0] serializer_beat;
+
+  assign serializer_busy = serializer_beat != 3'd0 || serializer_load;
+
+  always_ff @(posedge clk) begin
+    fragment_valid <= 1'b0;
+    if (serializer_load) begin
+      serializer_beat <= 3'd1;
+      fragment_valid  <= 1'b1;
+      fragment_data   <= {FRAGMENT_COMPLETE, serializer_id, serializer_row, 45'd0};
+    end else if (serializer_beat != 3'd0) begin
+      fragment_valid  <= 1'b1;
+      fragment_data   <= {FRAGMENT_MOMENT, 4'd0, 64'(serializer_record >> (64 * (32'(serializer_beat) - 1)))};
+      serializer_beat <= serializer_beat == 3'd4 ? 3'd0 : serializer_beat + 3'd1;
+    end else if (exec_message) begin
+      fragment_valid <= 1'b1;
+      fragment_data  <= exec_message_data;
+    end
+    if (reset) begin
+      fragment_valid  <= 1'b0;
+      serializer_beat <= 3'd0;
+    end
+  end
+
+  logic unused;
+  assign unused = ^{member_b_q[8:0], column_after[9:0], rmw2_run, entry[31:30], entry[8:0],
+                    victim_info_now[7], victim_info_now[0], survivor_info_now[7], survivor_info_now[5],
+                    survivor_info_now[0],
+                    root_info[7:6], root_info[0], root_word[9], label_b_q[17:14], label_b_q[9:0], label_a_q[17:16],
+                    prefetch_span1[0], t2_run, rmw1_run[0], s4_column, refill_label,
+                    ring_q[35:26], run_first_count[0], release_first, release_last};
+
+endmodule

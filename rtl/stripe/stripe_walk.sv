@@ -1,0 +1,434 @@
+// =============================================================================
+// stripe_walk.sv : pixel list walk, frame-end token, loss counts
+// =============================================================================
+
+module stripe_walk #(
+  parameter int STRIPE = 0
+) (
+  input  logic         clk,
+  input  logic         reset,
+
+  // closed blobs, fragment ends and frame ends from the labeler
+  input  logic         walk_push,
+  input  logic [25:0]  walk_entry,
+  output logic         walk_full,
+  input  logic         end_push,
+  input  logic [12:0]  end_id,
+  output logic         end_full,
+  input  logic         marker_push,
+  input  logic [11:0]  marker_frame,
+  output logic         marker_full,
+
+  // labeler memories
+  output logic         record_request,
+  output logic [8:0]   record_label,
+  input  logic         record_grant,
+  input  logic [287:0] record_q,
+  output logic         release_valid,
+  output logic [8:0]   release_label,
+  input  logic         release_ready,
+  output logic [9:0]   ring_read_address,
+  input  logic [35:0]  ring_read_data,
+  input  logic [15:0]  ring_write_count,
+
+  // loss events
+  input  logic         pass_parity,
+  input  logic         label_overflow,
+  input  logic [6:0]   queue_overflow,
+  input  logic         exec_parity,
+  input  logic         oversized_blob,
+  input  logic         exec_ring_overflow,
+
+  // estimator
+  output logic         estimator_start,
+  input  logic         estimator_start_ready,
+  output logic [251:0] estimator_moments,
+  output logic [11:0]  estimator_frame,
+  output logic         estimator_pixel_valid,
+  output logic [9:0]   estimator_pixel_x,
+  output logic [9:0]   estimator_pixel_y,
+  output logic [9:0]   estimator_pixel_intensity,
+  output logic         estimator_pixel_last,
+  input  logic         estimator_pixel_ready,
+  input  logic         estimator_record_valid,
+  input  logic [63:0]  estimator_record_data,
+  output logic         estimator_record_ready,
+
+  // record port
+  output logic         record_valid,
+  output logic [63:0]  record_data,
+
+  // pixel port
+  output logic         seam_pixel_valid,
+  output logic [47:0]  seam_pixel_data
+);
+
+  import readout_pkg::PIXEL_ENTRY;
+  import readout_pkg::PIXEL_END;
+
+  localparam logic [2:0] STRIPE_BITS = 3'(STRIPE);
+
+  // ===========================================================================
+  // Walk queue
+  // ===========================================================================
+
+  logic [25:0] walk_fifo [16];
+  logic [4:0]  walk_read, walk_write;
+  logic [4:0]  walk_count;
+  logic        walk_pop;
+  logic [25:0] walk_head;
+
+  assign walk_full = walk_count == 5'd16;
+  assign walk_head = walk_fifo[walk_read[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (walk_push) begin
+      walk_fifo[walk_write[3:0]] <= walk_entry;
+      walk_write <= walk_write + 5'd1;
+    end
+    if (walk_pop) walk_read <= walk_read + 5'd1;
+    walk_count <= walk_count + 5'(walk_push) - 5'(walk_pop);
+    if (reset) begin
+      walk_read  <= '0;
+      walk_write <= '0;
+      walk_count <= '0;
+    end
+  end
+
+  // -- frame ends, each tagged with the number of blobs queued before it
+  logic [16:0] marker_fifo [4];
+  logic [1:0]  marker_read, marker_write;
+  logic [2:0]  marker_count;
+  logic        marker_pop;
+  logic [16:0] marker_head;
+  logic        marker_due;
+
+  assign marker_full = marker_count == 3'd4;
+  assign marker_head = marker_fifo[marker_read];
+  assign marker_due  = marker_count != 0 && marker_head[16:12] == walk_read;
+
+  always_ff @(posedge clk) begin
+    if (marker_push) begin
+      marker_fifo[marker_write] <= {walk_write + 5'(walk_push), marker_frame};
+      marker_write <= marker_write + 2'd1;
+    end
+    if (marker_pop) marker_read <= marker_read + 2'd1;
+    marker_count <= marker_count + 3'(marker_push) - 3'(marker_pop);
+    if (reset) begin
+      marker_read  <= '0;
+      marker_write <= '0;
+      marker_count <= '0;
+    end
+  end
+
+  // -- ends of fragments that are not walked, sent in free cycles
+  logic [12:0] end_fifo [8];
+  logic [2:0]  end_read, end_write;
+  logic [3:0]  end_count;
+  logic        end_pop;
+
+  assign end_full = end_count >= 4'd7;
+
+  always_ff @(posedge clk) begin
+    if (end_push) begin
+      end_fifo[end_write] <= end_id;
+      end_write <= end_write + 3'd1;
+    end
+    if (end_pop) end_read <= end_read + 3'd1;
+    end_count <= end_count + 4'(end_push) - 4'(end_pop);
+    if (reset) begin
+      end_read  <= '0;
+      end_write <= '0;
+      end_count <= '0;
+    end
+  end
+
+  // -- releases, so the walk never waits on the executor
+  logic [8:0] release_fifo [4];
+  logic [1:0] release_read, release_write;
+  logic [2:0] release_count;
+  logic       release_push;
+
+  assign release_valid = release_count != 0;
+  assign release_label = release_fifo[release_read];
+
+  always_ff @(posedge clk) begin
+    if (release_push) begin
+      release_fifo[release_write] <= record_label;
+      release_write <= release_write + 2'd1;
+    end
+    if (release_valid && release_ready) release_read <= release_read + 2'd1;
+    release_count <= release_count + 3'(release_push) - 3'(release_valid && release_ready);
+    if (reset) begin
+      release_read  <= '0;
+      release_write <= '0;
+      release_count <= '0;
+    end
+  end
+
+  // ===========================================================================
+  // Walk
+  // ===========================================================================
+
+  typedef enum logic [3:0] {
+    WALK_IDLE, WALK_RECORD, WALK_RECORD_DATA, WALK_FIRST, WALK_FIRST_DATA, WALK_START,
+    WALK_NEXT, WALK_NEXT_DATA, WALK_WAIT, WALK_LAST, WALK_END
+  } walk_state_t;
+
+  walk_state_t walk_state;
+  logic        fragment;
+  logic [12:0] fragment_id;
+  logic [9:0]  head_index, held_index, next_index;
+  logic [15:0] oldest;
+  logic [9:0]  y_max;
+  logic [35:0] held, fetched;
+  logic        overwritten;
+  logic        ring_overflow_walk;
+  logic [11:0] walk_frame;
+  logic        token_send;
+  logic [7:0]  outstanding;
+
+  // one pixel of the ring in global coordinates
+  logic [9:0]  held_x, held_y;
+  logic [8:0]  held_lag;
+
+  assign overwritten = ring_write_count - oldest >= 16'd1024;
+  assign held_lag    = y_max[8:0] - held[18:10];
+  assign held_x      = {STRIPE_BITS, held[25:19]};
+  assign held_y      = y_max - 10'(held_lag);
+
+  logic pixel_accept;
+  logic held_end;
+
+  assign held_end     = held[35:26] == held_index;
+  assign pixel_accept = fragment || estimator_pixel_ready;
+
+  always_comb begin
+    estimator_pixel_valid     = 1'b0;
+    estimator_pixel_last      = 1'b0;
+    estimator_pixel_x         = held_x;
+    estimator_pixel_y         = held_y;
+    estimator_pixel_intensity = held[9:0];
+    if (!fragment && (walk_state == WALK_NEXT_DATA || walk_state == WALK_WAIT || walk_state == WALK_LAST)) begin
+      estimator_pixel_valid = 1'b1;
+      estimator_pixel_last  = walk_state == WALK_LAST;
+    end
+  end
+
+  assign record_request    = walk_state == WALK_RECORD;
+  assign release_push      = walk_state == WALK_RECORD_DATA;
+  assign walk_pop          = walk_state == WALK_IDLE && walk_count != 0 && !marker_due
+                             && release_count != 3'd4;
+  assign marker_pop        = token_send;
+  assign estimator_start   = walk_state == WALK_START;
+  assign estimator_frame   = walk_frame;
+
+  always_comb begin
+    ring_read_address = next_index;
+    if (walk_state == WALK_FIRST) ring_read_address = head_index;
+  end
+
+  logic own_message;
+
+  assign own_message = fragment && pixel_accept && (walk_state == WALK_NEXT_DATA || walk_state == WALK_LAST)
+                       || walk_state == WALK_END;
+  assign end_pop     = end_count != 0 && !own_message;
+
+  always_ff @(posedge clk) begin
+    seam_pixel_valid   <= 1'b0;
+    ring_overflow_walk <= 1'b0;
+    if (end_pop) begin
+      seam_pixel_valid <= 1'b1;
+      seam_pixel_data  <= {PIXEL_END, end_fifo[end_read], 32'd0};
+    end
+
+    case (walk_state)
+      WALK_IDLE:
+        if (walk_pop) begin
+          fragment     <= walk_head[25];
+          record_label <= walk_head[24:16];
+          fragment_id  <= {walk_head[15:12], walk_head[24:16]};
+          walk_frame   <= walk_head[11:0];
+          walk_state   <= WALK_RECORD;
+        end
+
+      WALK_RECORD:
+        if (record_grant) walk_state <= WALK_RECORD_DATA;
+
+      // the labels are freed once the record has been read
+      WALK_RECORD_DATA: begin
+        estimator_moments <= record_q[251:0];
+        y_max             <= record_q[50:41];
+        head_index        <= record_q[261:252];
+        oldest            <= record_q[287:272];
+        walk_state        <= WALK_FIRST;
+      end
+
+      WALK_FIRST:
+        if (overwritten) begin
+          ring_overflow_walk <= 1'b1;
+          walk_state         <= fragment ? WALK_END : WALK_IDLE;
+        end else begin
+          held_index <= head_index;
+          walk_state <= WALK_FIRST_DATA;
+        end
+
+      WALK_FIRST_DATA: begin
+        held       <= ring_read_data;
+        next_index <= ring_read_data[35:26];
+        walk_state <= fragment ? WALK_NEXT : WALK_START;
+      end
+
+      WALK_START:
+        if (estimator_start_ready) walk_state <= WALK_NEXT;
+
+      // read the next pixel before the held one leaves, so its last flag is
+      // final when it is offered
+      WALK_NEXT:
+        if (held_end) begin
+          walk_state <= WALK_LAST;
+        end else if (overwritten) begin
+          ring_overflow_walk <= 1'b1;
+          walk_state         <= WALK_LAST;
+        end else begin
+          walk_state <= WALK_NEXT_DATA;
+        end
+
+      // the fetched pixel is kept, because its slot can be rewritten while
+      // the estimator holds the walk
+      WALK_NEXT_DATA: begin
+        fetched <= ring_read_data;
+        if (pixel_accept) begin
+          if (fragment) begin
+            seam_pixel_valid <= 1'b1;
+            seam_pixel_data  <= {PIXEL_ENTRY, fragment_id, 2'b00, held_x, held_y, held[9:0]};
+          end
+          held       <= ring_read_data;
+          held_index <= next_index;
+          next_index <= ring_read_data[35:26];
+          walk_state <= WALK_NEXT;
+        end else begin
+          walk_state <= WALK_WAIT;
+        end
+      end
+
+      WALK_WAIT:
+        if (pixel_accept) begin
+          held       <= fetched;
+          held_index <= next_index;
+          next_index <= fetched[35:26];
+          walk_state <= WALK_NEXT;
+        end
+
+      WALK_LAST:
+        if (pixel_accept) begin
+          if (fragment) begin
+            seam_pixel_valid <= 1'b1;
+            seam_pixel_data  <= {PIXEL_ENTRY, fragment_id, 2'b00, held_x, held_y, held[9:0]};
+            walk_state       <= WALK_END;
+          end else begin
+            walk_state <= WALK_IDLE;
+          end
+        end
+
+      WALK_END: begin
+        seam_pixel_valid <= 1'b1;
+        seam_pixel_data  <= {PIXEL_END, fragment_id, 32'd0};
+        walk_state       <= WALK_IDLE;
+      end
+
+      default: walk_state <= WALK_IDLE;
+    endcase
+
+    if (reset) begin
+      walk_state       <= WALK_IDLE;
+      seam_pixel_valid <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Records and the frame-end token
+  // ===========================================================================
+
+  logic        walk_parity;
+  logic [11:0] label_count [2];
+  logic [11:0] ring_count [2];
+  logic [7:0]  queue_count [2];
+  logic [7:0]  oversized_count [2];
+
+  // The token takes the record port for one cycle, so the estimator is held
+  // for that cycle. Every started blob gives one record.
+  assign token_send             = walk_state == WALK_IDLE && marker_due && outstanding == 8'd0
+                                  && !estimator_record_valid;
+  assign estimator_record_ready = !token_send;
+
+  always_ff @(posedge clk) begin
+    record_valid <= 1'b0;
+    if (token_send) begin
+      record_valid <= 1'b1;
+      record_data  <= {label_count[walk_parity], ring_count[walk_parity], 12'd0, marker_head[11:0],
+                       queue_count[walk_parity], oversized_count[walk_parity]};
+    end else if (estimator_record_valid) begin
+      record_valid <= 1'b1;
+      record_data  <= estimator_record_data;
+    end
+
+    outstanding <= outstanding + 8'(estimator_start && estimator_start_ready)
+                   - 8'(estimator_record_valid && estimator_record_ready);
+
+    if (token_send) walk_parity <= !walk_parity;
+
+    if (reset) begin
+      record_valid <= 1'b0;
+      outstanding  <= '0;
+      walk_parity  <= 1'b0;
+    end
+  end
+
+  // -- loss counts per frame parity, saturating
+  function automatic logic [11:0] add12(input logic [11:0] count, input logic [6:0] amount);
+    logic [12:0] sum;
+    sum = 13'(count) + 13'(amount);
+    return sum[12] ? 12'hFFF : sum[11:0];
+  endfunction
+
+  function automatic logic [7:0] add8(input logic [7:0] count, input logic [6:0] amount);
+    logic [8:0] sum;
+    sum = 9'(count) + 9'(amount);
+    return sum[8] ? 8'hFF : sum[7:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic [11:0] label_next, ring_next;
+      logic [7:0]  queue_next, oversized_next;
+      label_next     = token_send && walk_parity == 1'(p) ? 12'd0 : label_count[p];
+      ring_next      = token_send && walk_parity == 1'(p) ? 12'd0 : ring_count[p];
+      queue_next     = token_send && walk_parity == 1'(p) ? 8'd0  : queue_count[p];
+      oversized_next = token_send && walk_parity == 1'(p) ? 8'd0  : oversized_count[p];
+      if (pass_parity == 1'(p)) begin
+        label_next = add12(label_next, 7'(label_overflow));
+        queue_next = add8(queue_next, queue_overflow);
+      end
+      if (exec_parity == 1'(p)) begin
+        oversized_next = add8(oversized_next, 7'(oversized_blob));
+        ring_next      = add12(ring_next, 7'(exec_ring_overflow));
+      end
+      if (walk_parity == 1'(p)) ring_next = add12(ring_next, 7'(ring_overflow_walk));
+      label_count[p]     <= label_next;
+      ring_count[p]      <= ring_next;
+      queue_count[p]     <= queue_next;
+      oversized_count[p] <= oversized_next;
+      if (reset) begin
+        label_count[p]     <= '0;
+        ring_count[p]      <= '0;
+        queue_count[p]     <= '0;
+        oversized_count[p] <= '0;
+      end
+    end
+  end
+
+  logic unused;
+  assign unused = ^{record_q[271:262], record_q[40:0]};
+
+endmodule
