@@ -161,6 +161,17 @@ module estimator_core (
     times_3bit = (scale[0] ? wide : '0) + (scale[1] ? wide <<< 1 : '0) + (scale[2] ? wide <<< 2 : '0);
   endfunction
 
+  function automatic logic [2:0] bit_length_4(input logic [3:0] value);
+    bit_length_4 = value[3] ? 3'd4 : value[2] ? 3'd3 : value[1] ? 3'd2 : value[0] ? 3'd1 : 3'd0;
+  endfunction
+
+  function automatic logic [4:0] bit_length(input logic [15:0] value);
+    if (|value[15:8])
+      bit_length = |value[15:12] ? 5'd12 + 5'(bit_length_4(value[15:12])) : 5'd8 + 5'(bit_length_4(value[11:8]));
+    else
+      bit_length = |value[7:4] ? 5'd4 + 5'(bit_length_4(value[7:4])) : 5'(bit_length_4(value[3:0]));
+  endfunction
+
   // ===========================================================================
   // Setup: mode, multiplicity, axis and centroid
   // ===========================================================================
@@ -309,14 +320,9 @@ module estimator_core (
   assign negative_b = -axis_b;
 
   // the larger of two values has the bit length of their union
-  logic [31:0] fold_union;
-  logic [4:0]  larger_length, scale_shift;
-  assign fold_union = fold_a | fold_b;
-  always_comb begin
-    larger_length = '0;
-    for (int bit_index = 0; bit_index < 31; bit_index++)
-      if (fold_union[bit_index]) larger_length = 5'(bit_index + 1);
-  end
+  logic [14:0] fold_union;
+  logic [4:0]  scale_shift;
+  assign fold_union = fold_a[30:16] | fold_b[30:16];
 
   assign next_larger_scaled = 16'(larger >> scale_shift);
 
@@ -426,7 +432,7 @@ module estimator_core (
         end
       end
       5'd9: begin
-        scale_shift <= larger_length > 5'd16 ? larger_length - 5'd16 : 5'd0;
+        scale_shift <= bit_length({1'b0, fold_union});
         mirror  <= fold_b > fold_a;
         larger  <= fold_b > fold_a ? fold_b : fold_a;
         smaller <= fold_b > fold_a ? fold_a : fold_b;
