@@ -5,6 +5,9 @@
 # usage: ooc.sh TOP MHZ OUTDIR SEED FILE...
 set -euo pipefail
 
+# ECP5 primitives are read as black boxes by slang itself, so their parameters survive
+primitives="$(yosys-config --datdir)/ecp5/cells_bb.v"
+
 top=$1
 mhz=$2
 out=$3
@@ -14,8 +17,7 @@ mkdir -p "$out"
 
 # -- synthesis
 yosys -q -l "$out/synth.log" -p "
-  read_verilog -lib +/ecp5/cells_bb.v
-  read_slang --top $top $*
+  read_slang --top $top $* $primitives
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -q -o $out/utilization.txt stat
 "

@@ -5,6 +5,9 @@
 # usage: shell_lock.sh OUTDIR FIRST_SEED SECOND_SEED
 set -euo pipefail
 
+# ECP5 primitives are read as black boxes by slang itself, so their parameters survive
+primitives="$(yosys-config --datdir)/ecp5/cells_bb.v"
+
 out=$1
 first_seed=${2:-1}
 second_seed=${3:-2}
@@ -15,17 +18,15 @@ mkdir -p "$out"
 
 # -- shell, synthesized once out of context
 yosys -q -l "$out/shell_synth.log" -p "
-  read_verilog -lib +/ecp5/cells_bb.v
-  read_slang --top interface_shell $SHELL_RTL
+  read_slang --top interface_shell $SHELL_RTL $primitives
   synth_ecp5 -nowidelut -top interface_shell -json $out/shell.json
 "
 yosys -q -p "read_json $out/shell.json; blackbox interface_shell; write_verilog -blackboxes -selected $out/shell_stub.v" 
 
 # -- pipeline, variant and top around the shell's black box
 yosys -q -l "$out/rest_synth.log" -p "
-  read_verilog -lib +/ecp5/cells_bb.v
   read_verilog -lib $out/shell_stub.v
-  read_slang --top camera_top $REST_RTL
+  read_slang --top camera_top $REST_RTL $primitives
   synth_ecp5 -nowidelut -top camera_top -json $out/rest.json
 "
 

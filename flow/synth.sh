@@ -4,6 +4,9 @@
 # =============================================================================
 set -euo pipefail
 
+# ECP5 primitives are read as black boxes by slang itself, so their parameters survive
+primitives="$(yosys-config --datdir)/ecp5/cells_bb.v"
+
 variant=$1
 out=$2
 top=${TOP:-camera_top}
@@ -12,8 +15,7 @@ mkdir -p "$out"
 
 # -- synthesis
 yosys -q -l "$out/synth.log" -p "
-  read_verilog -lib +/ecp5/cells_bb.v
-  read_slang --top $top -DVARIANT_$(echo "$variant" | tr a-z A-Z) $RTL
+  read_slang --top $top -DVARIANT_$(echo "$variant" | tr a-z A-Z) $RTL $primitives
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -q -o $out/utilization.txt stat
 "
