@@ -1,0 +1,78 @@
+Estimator core out of context
+=============================
+
+Run on 2026-12-21 with Yosys 0.69 (read_slang), nextpnr-ecp5 and Verilator
+5.046, on the committed ``rtl/stripe/estimator_core.sv``. Each seed was run as
+
+::
+
+    flow/ooc.sh estimator_core 120 build/estimator/ooc_seed<N> <N> \
+        rtl/pkg/readout_pkg.sv rtl/stripe/estimator_core.sv
+
+Result
+------
+
+The following table gives the figures of both seeds at the 120 MHz target (a
+third above the 90 MHz stripe clock).
+
+====  ==========  =============  ===========  ==========  =====
+Seed  Fmax (MHz)  TRELLIS_COMB   TRELLIS_FF   MULT18X18D  EBR
+====  ==========  =============  ===========  ==========  =====
+1     126.86      2977           1885         5           0
+2     128.75      2977           1885         5           0
+====  ==========  =============  ===========  ==========  =====
+
+Yosys reports 1,815 LUT4 and 474 CCU2C cells. The budget of about 2,000 LUTs is
+exceeded by about half and is listed as a miss. No block RAM is used, because
+the profile is held in 16 registers and the pixels arrive on their own port.
+
+Timing closure
+--------------
+
+The first placement reached 93.84 MHz. Its worst path ran from the setup step
+counter through the operand multiplexer, which included a subtraction, into a
+MULT18X18D (3.07 ns) and its product register. Every multiplier operand is now a
+register, loaded one step ahead from the values it depends on, so the schedule
+kept its 19 setup cycles. The later worst paths were each split in the same
+spirit, as the following table gives.
+
+=========================================================  ==========  ==========
+Worst path before the change                               Before      After
+=========================================================  ==========  ==========
+step counter, operand multiplexer, multiplier              93.84       97.03
+last tangent product, compare, count, sector, table        97.03       100.93
+profile bin read, add, level compare into the edge flag    100.93      107.03
+entry search add, compare and second add                   107.03      115.57
+leading-one search and shift into the operand register     115.57      126.84
+leading-one search as a 31-deep multiplexer chain (seed 2) 118.08      128.75
+=========================================================  ==========  ==========
+
+The figures before the last row are seed 1. The final paths are
+``tangent_passed`` to ``setup_operand_2b`` (seed 1, 7.88 ns) and ``stage_3_bin``
+to ``profile[3]`` (seed 2).
+
+Unit testbench
+--------------
+
+``make -C tests/unit/estimator_core run`` compares every record of the core with
+``estimate_blob`` on 7,806 blobs (1,500 isolated tracks, 3,000 blobs of a flood
+frame at the rated dose, 3,300 random blobs, oversized and corner blobs), in
+three driving patterns, with random settings on a third of the blobs and a reset
+in mid-traffic. It ends with ``25621 passed, 0 failed``. The planted fault
+(``make -C tests/unit/estimator_core break``, S_I raised by one on every 97th
+blob) gives ``25420 passed, 201 failed`` and a non-zero exit.
+
+The following lines are the testbench's throughput figures.
+
+::
+
+    pass 0 (stalls, back-pressure, reset): 7806 blobs, 85194 pixels, 203041 cycles, 26.0 cycles per blob, 15.1 beyond one per pixel
+    pass 1 (next start early): 7806 blobs, 85219 pixels, 186223 cycles, 23.9 cycles per blob, 12.9 beyond one per pixel
+    pass 2 (next start late): 7806 blobs, 85219 pixels, 241364 cycles, 30.9 cycles per blob, 20.0 beyond one per pixel
+
+Not run
+-------
+
+The core was not placed inside the full design, so its timing is known only out
+of context. Icarus Verilog compiles the core but no Icarus
+simulation of it was run.
