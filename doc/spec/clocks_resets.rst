@@ -187,6 +187,8 @@ pointer in its first cycle of reset. A scan strobe must be high for at least
 two sys_clk cycles (16 ns) to be seen.
 
 nextpnr does not time these paths and its false-path constraint has no effect,
-so each crossing's routed delay is read from the routed report and compared
-with its bound. That comparison is made on a full-device run; it has not yet
-been run on the complete design.
+so ``flow/crossings.py`` reads the routed report of a full-device run. It takes
+every net whose driver and sink have different clocks, requires the sink to be
+a register of the crossing library and compares the routed delay, including
+any LUT on the way, with the bound above. A crossing into any other register
+fails the check.
