@@ -36,16 +36,16 @@ register, loaded one step ahead from the values it depends on, so the schedule
 kept its 19 setup cycles. The later worst paths were each split in the same
 spirit, as the following table gives.
 
-=========================================================  ==========  ==========
-Worst path before the change                               Before      After
-=========================================================  ==========  ==========
-step counter, operand multiplexer, multiplier              93.84       97.03
-last tangent product, compare, count, sector, table        97.03       100.93
-profile bin read, add, level compare into the edge flag    100.93      107.03
-entry search add, compare and second add                   107.03      115.57
-leading-one search and shift into the operand register     115.57      126.84
-leading-one search as a 31-deep multiplexer chain (seed 2) 118.08      128.75
-=========================================================  ==========  ==========
+==========================================================  ==========  ==========
+Worst path before the change                                Before      After
+==========================================================  ==========  ==========
+step counter, operand multiplexer, multiplier               93.84       97.03
+last tangent product, compare, count, sector, table         97.03       100.93
+profile bin read, add, level compare into the edge flag     100.93      107.03
+entry search add, compare and second add                    107.03      115.57
+leading-one search and shift into the operand register      115.57      126.84
+leading-one search as a 31-deep multiplexer chain (seed 2)  118.08      128.75
+==========================================================  ==========  ==========
 
 The figures before the last row are seed 1. The final paths are
 ``tangent_passed`` to ``setup_operand_2b`` (seed 1, 7.88 ns) and ``stage_3_bin``
