@@ -4,7 +4,9 @@
 
 module merge_unit
   import readout_pkg::*;
-(
+#(
+  parameter int TIMEOUT_CYCLES = 8192
+) (
   input  logic         clk,
   input  logic         reset,
 
@@ -39,22 +41,1704 @@ module merge_unit
   output logic [15:0]  record_fragment_overflows
 );
 
-  assign estimator_start           = 1'b0;
-  assign estimator_moments         = '0;
-  assign estimator_frame           = '0;
-  assign estimator_pixel_valid     = 1'b0;
-  assign estimator_pixel_x         = '0;
-  assign estimator_pixel_y         = '0;
-  assign estimator_pixel_intensity = '0;
-  assign estimator_pixel_last      = 1'b0;
-  assign estimator_record_ready    = 1'b1;
-  assign record_valid              = 1'b0;
-  assign record_data               = '0;
-  assign record_fragment_overflows = '0;
+  localparam int SLOTS      = 64;
+  localparam int SLOT_BITS  = 6;
+  localparam int STORE_BITS = 10;
+
+  typedef logic [SLOT_BITS-1:0]  slot_index_t;
+  typedef logic [STORE_BITS-1:0] store_index_t;
+
+  // slot word 0, identity and set structure, the parent is always the root;
+  // the shadow is an older slot of the same label still awaiting its END
+  typedef struct packed {
+    logic         shadow_valid;
+    slot_index_t  shadow;
+    slot_index_t  next;
+    slot_index_t  parent;
+    logic [2:0]   stripe;
+    logic [12:0]  id;
+  } identity_t;
+
+  // slot word 1, written by COMPLETE
+  typedef struct packed {
+    logic         lost;
+    logic         oversized;
+    logic [9:0]   y_max;
+  } close_t;
+
+  // slot word 2, written by END
+  typedef struct packed {
+    logic         lost;
+    logic         has_pixels;
+    store_index_t head;
+    store_index_t tail;
+  } list_t;
+
+  typedef struct packed {
+    logic [2:0]   stripe;
+    logic [12:0]  id;
+    logic         has_pixels;
+    logic         lost;
+    store_index_t head;
+    store_index_t tail;
+  } end_event_t;
+
+  typedef struct packed {
+    logic [2:0]   stripe;
+    logic [9:0]   y_max;
+    store_index_t head;
+    store_index_t tail;
+  } member_t;
+
+  typedef struct packed {
+    store_index_t head;
+    store_index_t tail;
+  } free_request_t;
+
+  // lowest set bit, eight groups of eight
+  function automatic logic [6:0] first_set(input logic [SLOTS-1:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group;
+    logic [7:0] members;
+    logic [2:0] member;
+    for (int g = 0; g < 8; g++) group_any[g] = |bits[8*g +: 8];
+    group = '0;
+    for (int g = 7; g >= 0; g--) if (group_any[g]) group = 3'(g);
+    members = bits[8*group +: 8];
+    member  = '0;
+    for (int i = 7; i >= 0; i--) if (members[i]) member = 3'(i);
+    return {|group_any, group, member};
+  endfunction
+
+  logic       flush;
+  logic [1:0] spare_more;
+
+  assign flush = reset;
+
+  // ===========================================================================
+  // Input FIFOs
+  // ===========================================================================
+
+  // fragment entry {type, message[67:30]}; beats 1 and 2 are not kept
+  logic [7:0]  fragment_head_valid;
+  logic [7:0]  fragment_pop;
+  logic [40:0] fragment_head [8];
+  logic [7:0]  fragment_drop;
+
+  // pixel entry {end, column, y, intensity} or {end, 14'b0, id}
+  logic [7:0]  pixel_head_valid;
+  logic [7:0]  pixel_head_more;
+  logic [7:0]  pixel_pop;
+  logic [27:0] pixel_head [8];
+  logic [7:0]  pixel_drop;
+
+  for (genvar s = 0; s < 8; s++) begin : g_input
+    logic [71:0] message;
+    logic        message_known;
+    logic        message_keep;
+    logic [1:0]  beat;
+    logic        fragment_full;
+    logic        fragment_more;
+    logic [47:0] pixel_message;
+    logic        pixel_known;
+    logic        pixel_is_end;
+    logic        pixel_full;
+
+    assign message       = fragment_data[72*s +: 72];
+    assign message_known = message[71:68] >= FRAGMENT_EDGE && message[71:68] <= FRAGMENT_FRAME_END;
+    assign message_keep  = message_known
+                           && !(message[71:68] == FRAGMENT_MOMENT && (beat == 2'd1 || beat == 2'd2));
+
+    always_ff @(posedge clk)
+      if (reset)
+        beat <= '0;
+      else if (fragment_valid[s])
+        beat <= message[71:68] == FRAGMENT_MOMENT ? beat + 2'd1 : 2'd0;
+
+    assign pixel_message = seam_pixel_data[48*s +: 48];
+    assign pixel_is_end  = pixel_message[47:45] == PIXEL_END;
+    assign pixel_known   = pixel_message[47:45] == PIXEL_ENTRY || pixel_is_end;
+
+    assign fragment_drop[s] = !reset && fragment_valid[s] && (!message_known || (message_keep && fragment_full));
+    assign pixel_drop[s]    = !reset && seam_pixel_valid[s] && (!pixel_known || pixel_full);
+
+    // a dropped pixel message marks the next END written, whose list it was in
+    logic pixel_lost;
+    always_ff @(posedge clk)
+      if (reset)
+        pixel_lost <= 1'b0;
+      else if (pixel_drop[s])
+        pixel_lost <= 1'b1;
+      else if (seam_pixel_valid[s] && pixel_is_end)
+        pixel_lost <= 1'b0;
+
+    merge_fifo #(.WIDTH(41), .DEPTH_BITS(4)) fragment_fifo (
+      .clk         (clk),
+      .reset       (reset),
+      .write_valid (fragment_valid[s] && message_keep),
+      .write_data  ({message[70:68], message[67:30]}),
+      .full        (fragment_full),
+      .read_valid  (fragment_head_valid[s]),
+      .read_more   (fragment_more),
+      .read_data   (fragment_head[s]),
+      .read_pop    (fragment_pop[s])
+    );
+
+    merge_fifo #(.WIDTH(28), .DEPTH_BITS(4)) pixel_fifo (
+      .clk         (clk),
+      .reset       (reset),
+      .write_valid (seam_pixel_valid[s] && pixel_known),
+      .write_data  ({pixel_is_end, pixel_is_end ? pixel_lost : pixel_message[26],
+                     pixel_message[25:13],
+                     pixel_is_end ? pixel_message[44:32] : pixel_message[12:0]}),
+      .full        (pixel_full),
+      .read_valid  (pixel_head_valid[s]),
+      .read_more   (pixel_head_more[s]),
+      .read_data   (pixel_head[s]),
+      .read_pop    (pixel_pop[s])
+    );
+
+    logic unused_bits;
+    assign unused_bits = ^{message[29:0], pixel_message[31:27], fragment_more};
+  end
+
+  // ===========================================================================
+  // Memories
+  // ===========================================================================
+
+  // fragment map, {stripe, label} to slot
+  logic [5:0]  map_memory [4096];
+  logic [11:0] map_read_address;
+  logic [5:0]  map_read_data;
+  logic        map_write;
+  logic [11:0] map_write_address;
+  logic [5:0]  map_write_data;
+
+  // Every block RAM output is registered once more before logic, because the
+  // RAM's own clock-to-output leaves too little of the cycle.
+  logic [5:0]  map_q;
+
+  always_ff @(posedge clk)
+    if (map_write) map_memory[map_write_address] <= map_write_data;
+
+  always_ff @(posedge clk) begin
+    map_read_data <= map_memory[map_read_address];
+    map_q         <= map_read_data;
+  end
+
+  // slot table, words 0 to 2 of each slot
+  logic [34:0] slot_memory [256];
+  logic [7:0]  slot_read_address;
+  logic [34:0] slot_read_data;
+  logic        slot_write;
+  logic [7:0]  slot_write_address;
+  logic [34:0] slot_write_data;
+  logic [34:0] slot_q;
+  identity_t   slot_identity;
+  close_t      slot_close;
+  list_t       slot_list;
+
+  always_ff @(posedge clk)
+    if (slot_write) slot_memory[slot_write_address] <= slot_write_data;
+
+  always_ff @(posedge clk) begin
+    slot_read_data <= slot_memory[slot_read_address];
+    slot_q         <= slot_read_data;
+  end
+
+  assign slot_identity = identity_t'(slot_q);
+  assign slot_close    = close_t'(slot_q[11:0]);
+  assign slot_list     = list_t'(slot_q[21:0]);
+
+  // slot state, one-cycle read-modify-write
+  typedef struct packed {
+    logic       parity;
+    logic       completed;
+    logic       ended;
+    logic [6:0] count;
+  } pending_t;
+
+  pending_t    pending_memory [SLOTS];
+  slot_index_t pending_address;
+  pending_t    pending_read;
+  logic        pending_write;
+  pending_t    pending_write_data;
+
+  assign pending_read = pending_memory[pending_address];
+
+  always_ff @(posedge clk)
+    if (pending_write) pending_memory[pending_address] <= pending_write_data;
+
+  // pixel store, {link, column, y[8:0], intensity}
+  logic [35:0]  store_memory [1 << STORE_BITS];
+  logic         store_read;
+  store_index_t store_read_address;
+  logic [35:0]  store_read_data;
+  logic         store_write;
+  store_index_t store_write_address;
+  logic [35:0]  store_write_data;
+
+  logic [35:0]  store_q;
+
+  always_ff @(posedge clk)
+    if (store_write) store_memory[store_write_address] <= store_write_data;
+
+  always_ff @(posedge clk) begin
+    if (store_read) store_read_data <= store_memory[store_read_address];
+    store_q <= store_read_data;
+  end
+
+  // ===========================================================================
+  // Frame numbers
+  // ===========================================================================
+
+  logic [11:0] frame_queue [4];
+  logic [1:0]  frame_queue_head;
+  logic [2:0]  frame_queue_count;
+  logic        frame_queue_pop;
+  logic [11:0] measure_frame;
+
+  assign measure_frame = frame_queue[frame_queue_head];
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      frame_queue_head  <= '0;
+      frame_queue_count <= '0;
+      for (int i = 0; i < 4; i++) frame_queue[i] <= '0;
+    end else begin
+      if (frame_start && frame_queue_count != 3'd4)
+        frame_queue[frame_queue_head + frame_queue_count[1:0]] <= frame_number;
+      frame_queue_head  <= frame_queue_head + 2'(frame_queue_pop && frame_queue_count != 0);
+      frame_queue_count <= frame_queue_count
+                           + 3'(frame_start && frame_queue_count != 3'd4)
+                           - 3'(frame_queue_pop && frame_queue_count != 0);
+    end
+
+  // ===========================================================================
+  // Queues between the blocks
+  // ===========================================================================
+
+  logic       end_push;
+  end_event_t end_push_data;
+  logic       end_full;
+  logic       end_valid;
+  end_event_t end_head;
+  logic       end_pop;
+
+  merge_fifo #(.WIDTH($bits(end_event_t)), .DEPTH_BITS(4)) end_fifo (
+    .clk         (clk),
+    .reset       (flush),
+    .write_valid (end_push),
+    .write_data  (end_push_data),
+    .full        (end_full),
+    .read_valid  (end_valid),
+    .read_more   (spare_more[0]),
+    .read_data   (end_head),
+    .read_pop    (end_pop)
+  );
+
+  logic          free_push_engine;
+  free_request_t free_data_engine;
+  logic          free_push_stream;
+  free_request_t free_data_stream;
+  logic          free_full;
+  logic          free_valid;
+  free_request_t free_head;
+  logic          free_pop;
+
+  merge_fifo #(.WIDTH($bits(free_request_t)), .DEPTH_BITS(4)) free_fifo (
+    .clk         (clk),
+    .reset       (flush),
+    .write_valid (free_push_engine || free_push_stream),
+    .write_data  (free_push_engine ? free_data_engine : free_data_stream),
+    .full        (free_full),
+    .read_valid  (free_valid),
+    .read_more   (spare_more[1]),
+    .read_data   (free_head),
+    .read_pop    (free_pop)
+  );
+
+  // members of the blob being measured
+  member_t     member_memory [16];
+  logic [4:0]  member_count;
+
+  // counted events
+  logic        pixel_overflow;
+  logic        engine_fragment_loss;
+  logic        stream_fragment_loss;
+  logic        stream_oversized;
+
+  // ===========================================================================
+  // Pixel store allocation
+  // ===========================================================================
+
+  logic [STORE_BITS:0] fresh;
+  store_index_t        free_list_head;
+  store_index_t        free_list_tail;
+  logic                free_list_valid;
+  store_index_t        free_list_link;
+  logic                free_list_link_valid;
+  logic [1:0]          prefetch_pending;
+  logic                prefetch_issue;
+  logic                allocate;
+  logic                allocate_ready;
+  logic                store_exhausted;
+  store_index_t        allocate_index;
+  logic                append;
+  logic                pixel_write;
+
+  assign store_exhausted = fresh[STORE_BITS] && !free_list_valid;
+  assign allocate_ready  = !fresh[STORE_BITS]
+                           || (free_list_valid
+                               && (free_list_head == free_list_tail || free_list_link_valid));
+  assign allocate_index  = !fresh[STORE_BITS] ? fresh[STORE_BITS-1:0] : free_list_head;
+
+  // Returned lists are appended at the tail through the write port, so an
+  // append waits for a cycle without a pixel write.
+  assign append         = free_valid && !pixel_write;
+  assign free_pop       = append;
+  assign prefetch_issue = free_list_valid && free_list_head != free_list_tail
+                          && !free_list_link_valid && prefetch_pending == '0 && !append && !allocate;
+
+  always_ff @(posedge clk)
+    if (flush) begin
+      fresh                <= '0;
+      free_list_valid      <= 1'b0;
+      free_list_link_valid <= 1'b0;
+      prefetch_pending     <= '0;
+      free_list_head       <= '0;
+      free_list_tail       <= '0;
+      free_list_link       <= '0;
+    end else begin
+      prefetch_pending <= {prefetch_pending[0], prefetch_issue};
+      if (prefetch_pending[1]) begin
+        free_list_link       <= store_q[35:26];
+        free_list_link_valid <= 1'b1;
+      end
+
+      if (allocate) begin
+        if (!fresh[STORE_BITS]) begin
+          fresh <= fresh + 1'b1;
+        end else if (free_list_head == free_list_tail) begin
+          free_list_valid <= 1'b0;
+        end else begin
+          free_list_head       <= free_list_link;
+          free_list_link_valid <= 1'b0;
+        end
+      end else if (append) begin
+        if (!free_list_valid) begin
+          free_list_head       <= free_head.head;
+          free_list_tail       <= free_head.tail;
+          free_list_valid      <= 1'b1;
+          free_list_link_valid <= 1'b0;
+        end else begin
+          free_list_tail <= free_head.tail;
+          if (free_list_head == free_list_tail) begin
+            free_list_link       <= free_head.head;
+            free_list_link_valid <= 1'b1;
+          end
+        end
+      end
+    end
+
+  // ===========================================================================
+  // Pixel path
+  // ===========================================================================
+
+  // per-stripe run of the list being received {has, lost, head, tail}
+  logic [7:0]   run_has;
+  logic [7:0]   run_lost;
+  logic [19:0]  run_memory [8];
+
+  // stage 1: stripe chosen in round robin, loaded on the next cycle; a stripe
+  // being loaded is chosen again only if a second entry waits
+  logic [7:0]   eligible;
+  logic         pick_valid;
+  logic [2:0]   pick_stripe;
+  logic [2:0]   pick_turn;
+  logic         load;
+
+  // stage 2: one message a cycle
+  logic         stage_valid;
+  logic [2:0]   stage_stripe;
+  logic [27:0]  stage_entry;
+  logic         stage_done;
+  logic [21:0]  stage_run;
+  logic [21:0]  stage_run_next;
+  logic         stage_run_write;
+
+  assign load = pick_valid && pixel_head_valid[pick_stripe] && (!stage_valid || stage_done);
+
+  always_comb
+    for (int s = 0; s < 8; s++) begin
+      pixel_pop[s] = load && pick_stripe == 3'(s);
+      eligible[s]  = pixel_head_valid[s] && (!pixel_pop[s] || pixel_head_more[s]);
+    end
+
+  always_ff @(posedge clk)
+    if (flush) begin
+      pick_valid  <= 1'b0;
+      pick_turn   <= '0;
+      pick_stripe <= '0;
+    end else begin
+      pick_valid <= 1'b0;
+      for (int step = 7; step >= 0; step--)
+        if (eligible[3'(pick_turn + 3'(step))]) begin
+          pick_valid  <= 1'b1;
+          pick_stripe <= 3'(pick_turn + 3'(step));
+        end
+      if (|eligible) pick_turn <= pick_turn + 3'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (flush) begin
+      stage_valid  <= 1'b0;
+      stage_stripe <= '0;
+      stage_entry  <= '0;
+    end else begin
+      if (load) begin
+        stage_valid  <= 1'b1;
+        stage_stripe <= pick_stripe;
+        stage_entry  <= pixel_head[pick_stripe];
+      end else if (stage_done) begin
+        stage_valid <= 1'b0;
+      end
+    end
+
+  // stage 2 actions
+  assign stage_run = {run_has[stage_stripe], run_lost[stage_stripe], run_memory[stage_stripe]};
+
+  always_comb begin
+    stage_done      = 1'b0;
+    allocate        = 1'b0;
+    pixel_write     = 1'b0;
+    pixel_overflow  = 1'b0;
+    end_push        = 1'b0;
+    stage_run_write = 1'b0;
+    stage_run_next  = stage_run;
+    if (stage_valid) begin
+      if (stage_entry[27]) begin
+        if (!end_full) begin
+          stage_done      = 1'b1;
+          end_push        = 1'b1;
+          stage_run_write = 1'b1;
+          stage_run_next  = '0;
+        end
+      end else if (store_exhausted) begin
+        stage_done         = 1'b1;
+        pixel_overflow     = 1'b1;
+        stage_run_write    = 1'b1;
+        stage_run_next[20] = 1'b1;
+      end else if (allocate_ready) begin
+        stage_done      = 1'b1;
+        allocate        = 1'b1;
+        pixel_write     = 1'b1;
+        stage_run_write = 1'b1;
+        stage_run_next  = {1'b1, stage_run[20], allocate_index,
+                           stage_run[21] ? stage_run[9:0] : allocate_index};
+      end
+    end
+  end
+
+  assign end_push_data = {stage_stripe, stage_entry[12:0], stage_run[21], stage_run[20] | stage_entry[26],
+                          stage_run[19:10], stage_run[9:0]};
+
+  always_ff @(posedge clk)
+    if (stage_run_write) run_memory[stage_stripe] <= stage_run_next[19:0];
+
+  always_ff @(posedge clk)
+    if (flush) begin
+      run_has  <= '0;
+      run_lost <= '0;
+    end else if (stage_run_write) begin
+      run_has[stage_stripe]  <= stage_run_next[21];
+      run_lost[stage_stripe] <= stage_run_next[20];
+    end
+
+  // store writes, pixels first
+  assign store_write         = pixel_write || (append && free_list_valid);
+  assign store_write_address = pixel_write ? allocate_index : free_list_tail;
+  assign store_write_data    = pixel_write
+                               ? {stage_run[21] ? stage_run[19:10] : allocate_index,
+                                  stage_entry[26:20], stage_entry[18:0]}
+                               : {free_head.head, 26'd0};
+
+  // ===========================================================================
+  // Streamer
+  // ===========================================================================
+
+  typedef enum logic [3:0] {
+    STREAM_IDLE,
+    STREAM_MEMBER,
+    STREAM_READ,
+    STREAM_WAIT,
+    STREAM_DATA,
+    STREAM_PIXEL,
+    STREAM_DRAIN,
+    STREAM_DECIDE,
+    STREAM_START,
+    STREAM_FREE
+  } stream_state_t;
+
+  stream_state_t stream_state;
+  logic          stream_go;
+  logic          stream_bad;
+  logic          stream_oversized_flag;
+  logic          stream_second;
+  logic [4:0]    stream_index;
+  member_t       stream_member;
+  store_index_t  stream_entry;
+  store_index_t  stream_link;
+  logic [11:0]   stream_frame;
+  logic          stream_idle;
+  logic          stream_read;
+  logic [5:0]    in_flight;
+  logic          moments_clear;
+  logic          moments_valid;
+  logic          moments_busy;
+  logic [10:0]   moments_count;
+  logic          moments_over;
+  logic [250:0]  moments_sums;
+  logic [9:0]    pixel_y;
+
+  assign stream_idle = stream_state == STREAM_IDLE && !stream_go;
+  assign stream_read = stream_state == STREAM_READ && !prefetch_issue;
+
+  assign store_read         = prefetch_issue || stream_read;
+  assign store_read_address = prefetch_issue ? free_list_head : stream_entry;
+
+  member_t free_member;
+  assign free_member      = member_memory[stream_index[3:0]];
+  assign free_push_stream = stream_state == STREAM_FREE && stream_index != member_count && !free_push_engine;
+  assign free_data_stream = {free_member.head, free_member.tail};
+
+  // y is kept modulo 512 and restored below the fragment's last row
+  assign pixel_y = stream_member.y_max
+                   - 10'((stream_member.y_max[8:0] - store_q[18:10]) & 9'h1FF);
+
+  assign moments_valid = stream_state == STREAM_DATA && !stream_second;
+
+  merge_moments moments (
+    .clk             (clk),
+    .clear           (moments_clear),
+    .pixel_valid     (moments_valid),
+    .pixel_x         ({stream_member.stripe, store_q[25:19]}),
+    .pixel_y         (pixel_y),
+    .pixel_intensity (store_q[9:0]),
+    .busy            (moments_busy),
+    .count           (moments_count),
+    .count_over      (moments_over),
+    .sums            (moments_sums)
+  );
+
+  assign moments_clear         = stream_go;
+  assign estimator_start       = stream_state == STREAM_START;
+  assign estimator_moments     = {1'b0, moments_sums};
+  assign estimator_frame       = stream_frame;
+  assign estimator_pixel_valid = stream_state == STREAM_PIXEL;
+  assign estimator_pixel_last  = stream_entry == stream_member.tail && stream_index + 5'd1 == member_count;
+
+  always_ff @(posedge clk)
+    if (flush) begin
+      stream_state  <= STREAM_IDLE;
+      stream_index  <= '0;
+      stream_second <= 1'b0;
+      stream_member <= '0;
+      stream_entry  <= '0;
+      stream_link   <= '0;
+      stream_frame  <= '0;
+      estimator_pixel_x         <= '0;
+      estimator_pixel_y         <= '0;
+      estimator_pixel_intensity <= '0;
+    end else begin
+      case (stream_state)
+        STREAM_IDLE:
+          if (stream_go) begin
+            stream_index  <= '0;
+            stream_second <= 1'b0;
+            stream_frame  <= measure_frame;
+            stream_state  <= STREAM_MEMBER;
+          end
+
+        STREAM_MEMBER:
+          if (stream_index == member_count) begin
+            stream_state <= stream_state_t'(stream_second ? STREAM_FREE : STREAM_DRAIN);
+            stream_index <= '0;
+          end else begin
+            stream_member <= free_member;
+            stream_entry  <= free_member.head;
+            stream_state  <= STREAM_READ;
+          end
+
+        STREAM_READ:
+          if (stream_read) stream_state <= STREAM_WAIT;
+
+        STREAM_WAIT:
+          stream_state <= STREAM_DATA;
+
+        STREAM_DATA: begin
+          stream_link               <= store_q[35:26];
+          estimator_pixel_x         <= {stream_member.stripe, store_q[25:19]};
+          estimator_pixel_y         <= pixel_y;
+          estimator_pixel_intensity <= store_q[9:0];
+          stream_state              <= STREAM_PIXEL;
+        end
+
+        STREAM_PIXEL:
+          if (!stream_second || estimator_pixel_ready) begin
+            if (stream_entry == stream_member.tail) begin
+              stream_index <= stream_index + 5'd1;
+              stream_state <= STREAM_MEMBER;
+            end else begin
+              stream_entry <= stream_link;
+              stream_state <= STREAM_READ;
+            end
+          end
+
+        STREAM_DRAIN:
+          if (!moments_busy) stream_state <= STREAM_DECIDE;
+
+        STREAM_DECIDE:
+          if (stream_bad || stream_oversized_flag || moments_over || moments_count == 0) begin
+            stream_state <= STREAM_FREE;
+          end else begin
+            stream_state <= STREAM_START;
+          end
+
+        STREAM_START:
+          if (estimator_start_ready) begin
+            stream_second <= 1'b1;
+            stream_state  <= STREAM_MEMBER;
+          end
+
+        STREAM_FREE:
+          if (stream_index == member_count)
+            stream_state <= STREAM_IDLE;
+          else if (free_push_stream && !free_full)
+            stream_index <= stream_index + 5'd1;
+
+        default:
+          stream_state <= STREAM_IDLE;
+      endcase
+    end
+
+  assign stream_fragment_loss = stream_state == STREAM_DECIDE && !stream_oversized_flag
+                                && (stream_bad || moments_count == 0);
+  assign stream_oversized     = stream_state == STREAM_DECIDE
+                                && (stream_oversized_flag || moments_over);
+
+  always_ff @(posedge clk)
+    if (reset)
+      in_flight <= '0;
+    else
+      in_flight <= in_flight + 6'(estimator_start && estimator_start_ready)
+                             - 6'(estimator_record_valid && in_flight != 0);
+
+  // ===========================================================================
+  // Engine
+  // ===========================================================================
+
+  typedef enum logic [5:0] {
+    ENGINE_IDLE,
+    ENGINE_WAIT,
+    ENGINE_FIND_MAP,
+    ENGINE_FIND_READ,
+    ENGINE_FIND_CHECK,
+    ENGINE_SHADOW,
+    ENGINE_UNION_KEEP,
+    ENGINE_UNION_GONE,
+    ENGINE_UNION_LINK,
+    ENGINE_UNION_ROOT,
+    ENGINE_RELABEL_READ,
+    ENGINE_RELABEL,
+    ENGINE_DECREMENT,
+    ENGINE_MERGE_AWAY,
+    ENGINE_MERGE_SURVIVOR,
+    ENGINE_MERGE_JOIN,
+    ENGINE_COMPLETE_FOUND,
+    ENGINE_BEAT_FIRST,
+    ENGINE_BEAT_LAST,
+    ENGINE_COMPLETE_CLOSE,
+    ENGINE_END_FOUND,
+    ENGINE_END_DROP,
+    ENGINE_END_LIST,
+    ENGINE_ROW_LOAD,
+    ENGINE_SEAM_NEXT,
+    ENGINE_SEAM_CURRENT,
+    ENGINE_SEAM_PREVIOUS,
+    ENGINE_SEAM,
+    ENGINE_SEAM_FIRST,
+    ENGINE_SEAM_SECOND,
+    ENGINE_PAIR_NEXT,
+    ENGINE_ROW_DONE,
+    ENGINE_FRAME,
+    ENGINE_ABANDON,
+    ENGINE_ABANDON_LIST,
+    ENGINE_ABANDON_FREE,
+    ENGINE_MEASURE_IDENTITY,
+    ENGINE_MEASURE_CLOSE,
+    ENGINE_MEASURE_LIST,
+    ENGINE_MEASURE_FLAGS,
+    ENGINE_MEASURE_MEMBER,
+    ENGINE_MEASURE_DONE,
+    ENGINE_TOKEN
+  } engine_state_t;
+
+  engine_state_t engine_state;
+  engine_state_t find_return;
+  engine_state_t union_return;
+  engine_state_t wait_return;
+  identity_t     new_identity;
+  logic [2:0]    seam_pick;
+  logic [6:0]    seam_candidates;
+  logic          member_write_enable;
+  logic [9:0]    member_y_max;
+
+  // registered views of the fragment FIFO heads
+  logic [2:0]    engine_stripe;
+  logic [2:0]    head_stripe;
+  logic [40:0]   head;
+  logic          head_valid;
+  logic          head_fresh;
+  logic [2:0]    work_pick;
+  logic          any_work;
+  logic          barrier_ready;
+  logic [9:0]    row_first;
+  logic          row_any;
+
+  // find
+  logic [2:0]    find_stripe;
+  logic [12:0]   find_id;
+  slot_index_t   find_slot;
+  slot_index_t   find_root;
+  identity_t     find_identity;
+  logic          find_ok;
+  slot_index_t   map_slot;
+  slot_index_t   map_head;
+  logic          label_match;
+  logic          find_same_label;
+  logic [6:0]    free_pick;
+  logic          find_hit;
+  logic          find_allocate;
+
+  // union, relabel and decrement
+  slot_index_t   union_keep;
+  slot_index_t   union_gone;
+  identity_t     keep_identity;
+  identity_t     gone_identity;
+  logic [6:0]    gone_pending;
+  slot_index_t   relabel;
+  slot_index_t   decrement_root;
+  logic [1:0]    decrement_amount;
+
+  // work messages
+  logic [2:0]    work_stripe;
+  logic [40:0]   work_entry;
+  slot_index_t   first_root;
+  logic          was_closed;
+  logic          member_completed;
+  logic          member_ended;
+  logic          beat_lost;
+  logic [9:0]    beat_y_max;
+  logic          beat_tall;
+  logic          beat_oversized;
+  end_event_t    end_entry;
+
+  // rows
+  logic [9:0]    row_current;
+  logic [9:0]    row_last;
+  logic          row_last_valid;
+  logic          previous_adjacent;
+  logic [3:0]    scan_step;
+  logic          row_parity;
+  logic [7:0]    left_mask;
+  logic [7:0]    right_mask;
+  logic [7:0]    previous_left_mask;
+  logic [7:0]    previous_right_mask;
+  logic [6:0]    seams_left;
+  logic [13:0]   edge_left_memory [16];
+  logic [13:0]   edge_right_memory [16];
+  logic [13:0]   seam_current_right;
+  logic [13:0]   seam_current_left;
+  logic [13:0]   seam_previous_right;
+  logic [13:0]   seam_previous_left;
+  logic [2:0]    seam;
+  logic [1:0]    pair;
+  logic          pair_valid;
+  logic [12:0]   pair_first;
+  logic [12:0]   pair_second;
+  logic [9:0]    head_row;
+  logic          head_current;
+  logic          head_participant;
+
+  // frames
+  logic          measure_parity;
+  logic          frame_ahead;
+  logic [13:0]   timer;
+  logic          timer_expired;
+  logic          abandon_done;
+  logic          frame_done;
+  logic          abandon;
+  logic [6:0]    used_count [2];
+  logic [SLOTS-1:0] slot_used;
+  logic [1:0]    ready_valid;
+  slot_index_t   ready_head [2];
+  logic          measure_ready;
+
+  // measurement
+  slot_index_t   measure_root;
+  slot_index_t   walk;
+  identity_t     measure_identity;
+  logic          measure_bad;
+  logic          measure_oversized;
+
+  // idle choices
+  logic          choose_token;
+  logic          choose_abandon;
+  logic          choose_end;
+  logic          choose_work;
+  logic          choose_measure;
+  logic          choose_row;
+  logic          work_ready;
+
+  // counts for the frame-end token
+  logic [15:0]   fragment_overflows;
+  logic [11:0]   pixel_overflows;
+  logic [7:0]    oversized_blobs;
+
+  // ---------------------------------------------------------------------------
+  // FIFO heads, the lowest row among them and the barrier
+
+  logic [7:0] head_work;
+  logic [7:0] head_edge;
+  logic       barrier;
+  logic [9:0] row_minimum;
+  logic       row_found;
+
+  always_comb begin
+    logic [7:0] head_end;
+    for (int s = 0; s < 8; s++) begin
+      head_edge[s] = fragment_head_valid[s] && fragment_head[s][40:38] == FRAGMENT_EDGE[2:0];
+      head_end[s]  = fragment_head_valid[s] && fragment_head[s][40:38] == FRAGMENT_FRAME_END[2:0];
+      head_work[s] = fragment_head_valid[s] && !head_edge[s] && !head_end[s];
+    end
+    barrier     = &(head_edge | head_end);
+    row_minimum = '1;
+    row_found   = 1'b0;
+    for (int s = 0; s < 8; s++)
+      if (head_edge[s] && (!row_last_valid || fragment_head[s][37:28] > row_last)
+          && fragment_head[s][37:28] <= row_minimum) begin
+        row_minimum = fragment_head[s][37:28];
+        row_found   = 1'b1;
+      end
+  end
+
+  // The head views are registered, and a decision waits one cycle after a pop.
+  always_ff @(posedge clk)
+    if (reset) begin
+      any_work      <= 1'b0;
+      work_pick     <= '0;
+      head_valid    <= 1'b0;
+      head_fresh    <= 1'b0;
+      head_stripe   <= '0;
+      head          <= '0;
+      barrier_ready <= 1'b0;
+      row_first     <= '0;
+      row_any       <= 1'b0;
+    end else begin
+      any_work  <= |head_work;
+      work_pick <= '0;
+      for (int s = 7; s >= 0; s--)
+        if (head_work[s]) work_pick <= 3'(s);
+      head          <= fragment_head[engine_stripe];
+      head_valid    <= fragment_head_valid[engine_stripe];
+      head_stripe   <= engine_stripe;
+      head_fresh    <= fragment_pop == '0;
+      barrier_ready <= barrier && fragment_pop == '0;
+      row_first     <= row_minimum;
+      row_any       <= row_found;
+    end
+
+  logic beat_head_ready;
+  assign beat_head_ready  = head_fresh && head_valid && head_stripe == work_stripe;
+  assign head_row         = head[37:28];
+  assign head_current     = head_valid && head[40:38] == FRAGMENT_EDGE[2:0]
+                            && (!row_last_valid || head_row > row_last);
+  assign head_participant = head_current && head_row == row_current;
+
+  // ---------------------------------------------------------------------------
+  // seam pairs: right of stripe k against left of stripe k+1, rows r and r-1
+
+  always_ff @(posedge clk)
+    if (engine_state == ENGINE_ROW_LOAD && scan_step != 0) begin
+      edge_left_memory[{row_parity, head_stripe}]  <= head_participant ? head[27:14] : 14'd0;
+      edge_right_memory[{row_parity, head_stripe}] <= head_participant ? head[13:0] : 14'd0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_SEAM_CURRENT) begin
+      seam_current_right <= edge_right_memory[{row_parity, seam_pick}];
+      seam_current_left  <= edge_left_memory[{row_parity, seam_pick + 3'd1}];
+    end
+    if (engine_state == ENGINE_SEAM_PREVIOUS) begin
+      seam_previous_right <= previous_adjacent ? edge_right_memory[{!row_parity, seam}] : 14'd0;
+      seam_previous_left  <= previous_adjacent ? edge_left_memory[{!row_parity, seam + 3'd1}] : 14'd0;
+    end
+  end
+
+  always_comb begin
+    logic [13:0] a;
+    logic [13:0] b;
+    case (pair)
+      2'd0: begin
+        a = seam_current_right;
+        b = seam_current_left;
+      end
+      2'd1: begin
+        a = seam_current_right;
+        b = seam_current_left[13] && seam_current_left[12:0] == seam_previous_left[12:0]
+            ? 14'd0 : seam_previous_left;
+      end
+      default: begin
+        a = seam_current_right[13] && seam_current_right[12:0] == seam_previous_right[12:0]
+            ? 14'd0 : seam_previous_right;
+        b = seam_current_left;
+      end
+    endcase
+    pair_valid  = a[13] && b[13];
+    pair_first  = a[12:0];
+    pair_second = b[12:0];
+  end
+
+  // seams with an edge pixel on both sides, in this row or the one before
+  always_comb begin
+    logic [7:0] left_any;
+    logic [7:0] right_any;
+    left_any  = left_mask | (previous_adjacent ? previous_left_mask : 8'd0);
+    right_any = right_mask | (previous_adjacent ? previous_right_mask : 8'd0);
+    for (int k = 0; k < 7; k++) seam_candidates[k] = right_any[k] && left_any[k+1];
+    seam_pick = '0;
+    for (int k = 6; k >= 0; k--) if (seams_left[k]) seam_pick = 3'(k);
+  end
+
+  // ---------------------------------------------------------------------------
+  // slots: used bitmap, pending counts and ready queues
+
+  logic bitmap_free;
+  logic ready_push;
+  logic ready_pop;
+
+  assign find_allocate = engine_state == ENGINE_FIND_CHECK && !find_hit && free_pick[6]
+                         && !(label_match && slot_identity.shadow_valid);
+  assign bitmap_free   = engine_state == ENGINE_MEASURE_LIST || engine_state == ENGINE_ABANDON_FREE;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < SLOTS; i++)
+      if (flush)
+        slot_used[i] <= 1'b0;
+      else if (find_allocate && free_pick[5:0] == slot_index_t'(i))
+        slot_used[i] <= 1'b1;
+      else if (bitmap_free && walk == slot_index_t'(i))
+        slot_used[i] <= 1'b0;
+
+  always_ff @(posedge clk)
+    free_pick <= first_set(~slot_used);
+
+  always_ff @(posedge clk)
+    if (flush) begin
+      used_count[0] <= '0;
+      used_count[1] <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++)
+        used_count[p] <= used_count[p]
+                         + 7'(find_allocate && (measure_parity ^ frame_ahead) == 1'(p))
+                         - 7'(bitmap_free && measure_parity == 1'(p));
+    end
+
+  // a root whose pending count reaches zero is queued by its frame parity
+  assign ready_push = engine_state == ENGINE_DECREMENT && pending_read.count != 0
+                      && pending_read.count <= 7'(decrement_amount);
+  assign ready_pop  = engine_state == ENGINE_IDLE && choose_measure;
+
+  for (genvar p = 0; p < 2; p++) begin : g_ready
+    logic ready_full;
+    logic ready_more;
+    merge_fifo #(.WIDTH(SLOT_BITS), .DEPTH_BITS(6)) ready_fifo (
+      .clk         (clk),
+      .reset       (flush || (abandon_done && measure_parity == 1'(p))),
+      .write_valid (ready_push && pending_read.parity == 1'(p)),
+      .write_data  (decrement_root),
+      .full        (ready_full),
+      .read_valid  (ready_valid[p]),
+      .read_more   (ready_more),
+      .read_data   (ready_head[p]),
+      .read_pop    (ready_pop && measure_parity == 1'(p))
+    );
+    logic unused_flags;
+    assign unused_flags = ready_full ^ ready_more;
+  end
+
+  assign measure_ready = ready_valid[measure_parity];
+  assign label_match   = slot_used[map_slot] && slot_identity.stripe == find_stripe
+                         && slot_identity.id[8:0] == find_id[8:0];
+  assign find_hit      = label_match && slot_identity.id[12:9] == find_id[12:9];
+
+  // ---------------------------------------------------------------------------
+  // idle choices in priority order
+
+
+  // a work head is taken from the registered view once it belongs to work_pick
+  assign work_ready     = head_fresh && head_valid && head_stripe == work_pick && any_work
+                          && head[40:38] != FRAGMENT_EDGE[2:0] && head[40:38] != FRAGMENT_FRAME_END[2:0];
+  assign frame_done     = frame_ahead && used_count[measure_parity] == 0 && stream_idle && in_flight == 0;
+  assign timer_expired  = timer >= 14'(TIMEOUT_CYCLES);
+  assign abandon        = frame_ahead && timer_expired;
+  assign choose_token   = frame_done;
+  assign choose_abandon = !choose_token && abandon && stream_idle && !abandon_done;
+  assign choose_end     = !choose_token && !abandon && end_valid;
+  assign choose_work    = !choose_token && !abandon && !end_valid && work_ready;
+  assign choose_measure = !choose_token && !abandon && !end_valid && !any_work
+                          && measure_ready && stream_idle;
+  assign choose_row     = !choose_token && !abandon && !end_valid && !any_work
+                          && !(measure_ready && stream_idle) && barrier_ready;
+
+  always_comb begin
+    case (engine_state)
+      ENGINE_IDLE:     engine_stripe = work_pick;
+      ENGINE_ROW_LOAD: engine_stripe = scan_step[2:0];
+      default:         engine_stripe = work_stripe;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // engine sequence
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      engine_state        <= ENGINE_IDLE;
+      find_return         <= ENGINE_IDLE;
+      union_return        <= ENGINE_IDLE;
+      wait_return         <= ENGINE_IDLE;
+      measure_parity      <= 1'b0;
+      abandon_done        <= 1'b0;
+      frame_ahead         <= 1'b0;
+      timer               <= '0;
+      row_last_valid      <= 1'b0;
+      row_last            <= '0;
+      row_current         <= '0;
+      row_parity          <= 1'b0;
+      left_mask           <= '0;
+      right_mask          <= '0;
+      previous_left_mask  <= '0;
+      previous_right_mask <= '0;
+      stream_go           <= 1'b0;
+      record_valid        <= 1'b0;
+      record_data         <= '0;
+      record_fragment_overflows <= '0;
+      work_stripe         <= '0;
+      scan_step           <= '0;
+    end else begin
+      stream_go <= 1'b0;
+
+      // seam records pass through, the token is placed when none is in flight
+      record_valid <= estimator_record_valid;
+      record_data  <= estimator_record_data;
+
+      if (frame_ahead && !timer_expired) timer <= timer + 14'd1;
+
+      case (engine_state)
+
+        ENGINE_IDLE:
+          if (choose_token) begin
+            engine_state <= ENGINE_TOKEN;
+          end else if (choose_abandon) begin
+            walk         <= '0;
+            engine_state <= ENGINE_ABANDON;
+          end else if (choose_end) begin
+            end_entry    <= end_head;
+            find_stripe  <= end_head.stripe;
+            find_id      <= end_head.id;
+            find_return  <= ENGINE_END_FOUND;
+            engine_state <= ENGINE_FIND_MAP;
+          end else if (choose_work) begin
+            work_stripe  <= head_stripe;
+            work_entry   <= head;
+            find_stripe  <= head_stripe;
+            find_id      <= head[37:25];
+            if (head[40:38] == FRAGMENT_MERGE[2:0]) begin
+              find_return  <= ENGINE_MERGE_AWAY;
+              engine_state <= ENGINE_FIND_MAP;
+            end else if (head[40:38] == FRAGMENT_COMPLETE[2:0]) begin
+              find_return  <= ENGINE_COMPLETE_FOUND;
+              engine_state <= ENGINE_FIND_MAP;
+            end
+          end else if (choose_measure) begin
+            measure_root      <= ready_head[measure_parity];
+            walk              <= ready_head[measure_parity];
+            measure_bad       <= 1'b0;
+            measure_oversized <= 1'b0;
+            engine_state      <= ENGINE_MEASURE_IDENTITY;
+          end else if (choose_row) begin
+            if (row_any) begin
+              row_current  <= row_first;
+              scan_step    <= '0;
+              left_mask    <= '0;
+              right_mask   <= '0;
+              engine_state <= ENGINE_ROW_LOAD;
+            end else begin
+              engine_state <= ENGINE_FRAME;
+            end
+          end
+
+        ENGINE_WAIT:
+          engine_state <= wait_return;
+
+        // find: fragment id to slot and root, allocating on a miss
+        ENGINE_FIND_MAP: begin
+          wait_return  <= ENGINE_FIND_READ;
+          engine_state <= ENGINE_WAIT;
+        end
+
+        ENGINE_FIND_READ: begin
+          map_slot        <= map_q;
+          map_head        <= map_q;
+          find_same_label <= 1'b0;
+          wait_return     <= ENGINE_FIND_CHECK;
+          engine_state    <= ENGINE_WAIT;
+        end
+
+        ENGINE_FIND_CHECK: begin
+          if (map_slot == map_head && label_match) find_same_label <= 1'b1;
+          if (!find_hit && label_match && slot_identity.shadow_valid) begin
+            map_slot     <= slot_identity.shadow;
+            wait_return  <= ENGINE_FIND_CHECK;
+            engine_state <= ENGINE_SHADOW;
+          end else if (find_hit) begin
+            find_slot     <= map_slot;
+            find_root     <= slot_identity.parent;
+            find_identity <= slot_identity;
+            find_ok       <= 1'b1;
+          end else if (free_pick[6]) begin
+            find_slot     <= free_pick[5:0];
+            find_root     <= free_pick[5:0];
+            find_identity <= new_identity;
+            find_ok       <= 1'b1;
+          end else begin
+            find_ok       <= 1'b0;
+          end
+          if (!(!find_hit && label_match && slot_identity.shadow_valid)) engine_state <= find_return;
+        end
+
+        ENGINE_SHADOW:
+          engine_state <= ENGINE_WAIT;
+
+        // union: every member of the gone set is relabelled to the kept root
+        ENGINE_UNION_KEEP: begin
+          wait_return  <= ENGINE_UNION_GONE;
+          engine_state <= ENGINE_WAIT;
+        end
+
+        ENGINE_UNION_GONE: begin
+          keep_identity <= slot_identity;
+          wait_return   <= ENGINE_UNION_LINK;
+          engine_state  <= ENGINE_WAIT;
+        end
+
+        ENGINE_UNION_LINK: begin
+          gone_identity <= slot_identity;
+          gone_pending  <= pending_read.count;
+          engine_state  <= ENGINE_UNION_ROOT;
+        end
+
+        ENGINE_UNION_ROOT: begin
+          relabel      <= gone_identity.next;
+          engine_state <= engine_state_t'(gone_identity.next == union_gone ? union_return
+                                                                            : ENGINE_RELABEL_READ);
+        end
+
+        ENGINE_RELABEL_READ: begin
+          wait_return  <= ENGINE_RELABEL;
+          engine_state <= ENGINE_WAIT;
+        end
+
+        ENGINE_RELABEL: begin
+          relabel      <= slot_identity.next;
+          engine_state <= engine_state_t'(slot_identity.next == union_gone ? union_return
+                                                                            : ENGINE_RELABEL_READ);
+        end
+
+        ENGINE_DECREMENT:
+          engine_state <= ENGINE_IDLE;
+
+        // MERGE: the merged-away label leaves its stripe's pending count
+        ENGINE_MERGE_AWAY: begin
+          first_root   <= find_root;
+          find_id      <= work_entry[24:12];
+          find_return  <= ENGINE_MERGE_SURVIVOR;
+          engine_state <= engine_state_t'(find_ok ? ENGINE_FIND_MAP : ENGINE_IDLE);
+        end
+
+        ENGINE_MERGE_SURVIVOR:
+          if (!find_ok) begin
+            engine_state <= ENGINE_IDLE;
+          end else if (find_root != first_root) begin
+            union_keep   <= first_root;
+            union_gone   <= find_root;
+            union_return <= ENGINE_MERGE_JOIN;
+            engine_state <= ENGINE_UNION_KEEP;
+          end else begin
+            engine_state <= ENGINE_MERGE_JOIN;
+          end
+
+        ENGINE_MERGE_JOIN: begin
+          decrement_root   <= first_root;
+          decrement_amount <= 2'd2;
+          engine_state     <= ENGINE_DECREMENT;
+        end
+
+        // COMPLETE, then MOMENT beat 0 (rows) and beat 3 (oversized)
+        ENGINE_COMPLETE_FOUND: begin
+          first_root     <= find_root;
+          was_closed     <= pending_read.completed;
+          beat_lost      <= !find_ok;
+          beat_y_max     <= '0;
+          beat_tall      <= 1'b0;
+          beat_oversized <= 1'b0;
+          engine_state   <= ENGINE_BEAT_FIRST;
+        end
+
+        ENGINE_BEAT_FIRST:
+          if (beat_head_ready) begin
+            if (head[40:38] == FRAGMENT_MOMENT[2:0]) begin
+              beat_y_max   <= head[20:11];
+              beat_tall    <= head[20:11] - head[10:1] >= 10'd512;
+              engine_state <= ENGINE_BEAT_LAST;
+            end else begin
+              beat_lost    <= 1'b1;
+              engine_state <= engine_state_t'(find_ok ? ENGINE_COMPLETE_CLOSE : ENGINE_IDLE);
+            end
+          end
+
+        ENGINE_BEAT_LAST:
+          if (beat_head_ready) begin
+            if (head[40:38] == FRAGMENT_MOMENT[2:0]) beat_oversized <= head[29];
+            else beat_lost <= 1'b1;
+            engine_state <= engine_state_t'(find_ok ? ENGINE_COMPLETE_CLOSE : ENGINE_IDLE);
+          end
+
+        ENGINE_COMPLETE_CLOSE: begin
+          decrement_root   <= first_root;
+          decrement_amount <= 2'd1;
+          engine_state     <= ENGINE_DECREMENT;
+        end
+
+        // END: the pixel list joins its slot
+        ENGINE_END_FOUND: begin
+          first_root   <= find_root;
+          was_closed   <= pending_read.ended;
+          engine_state <= engine_state_t'(find_ok ? ENGINE_END_LIST : ENGINE_END_DROP);
+        end
+
+        ENGINE_END_DROP:
+          if (!end_entry.has_pixels || !free_full) engine_state <= ENGINE_IDLE;
+
+        ENGINE_END_LIST: begin
+          decrement_root   <= first_root;
+          decrement_amount <= 2'd1;
+          engine_state     <= ENGINE_DECREMENT;
+        end
+
+        // rows: stripes 0 to 7 loaded, then the seams with candidates
+        ENGINE_ROW_LOAD: begin
+          scan_step <= scan_step + 4'd1;
+          if (scan_step != 0 && head_participant) begin
+            left_mask[head_stripe]  <= head[27];
+            right_mask[head_stripe] <= head[13];
+          end
+          if (scan_step == 4'd8) begin
+            previous_adjacent <= row_last_valid && row_current == row_last + 10'd1;
+            engine_state      <= ENGINE_SEAM_NEXT;
+            seams_left        <= 7'h7F;
+          end
+        end
+
+        ENGINE_SEAM_NEXT:
+          if ((seams_left & seam_candidates) == '0) begin
+            engine_state <= ENGINE_ROW_DONE;
+          end else begin
+            seams_left   <= seams_left & seam_candidates;
+            engine_state <= ENGINE_SEAM_CURRENT;
+          end
+
+        ENGINE_SEAM_CURRENT: begin
+          seam         <= seam_pick;
+          seams_left[seam_pick] <= 1'b0;
+          pair         <= '0;
+          engine_state <= ENGINE_SEAM_PREVIOUS;
+        end
+
+        ENGINE_SEAM_PREVIOUS:
+          engine_state <= ENGINE_SEAM;
+
+        ENGINE_SEAM:
+          if (pair_valid) begin
+            find_stripe  <= seam;
+            find_id      <= pair_first;
+            find_return  <= ENGINE_SEAM_FIRST;
+            engine_state <= ENGINE_FIND_MAP;
+          end else begin
+            engine_state <= ENGINE_PAIR_NEXT;
+          end
+
+        ENGINE_SEAM_FIRST: begin
+          first_root   <= find_root;
+          find_stripe  <= seam + 3'd1;
+          find_id      <= pair_second;
+          find_return  <= ENGINE_SEAM_SECOND;
+          engine_state <= engine_state_t'(find_ok ? ENGINE_FIND_MAP : ENGINE_PAIR_NEXT);
+        end
+
+        ENGINE_SEAM_SECOND:
+          if (find_ok && find_root != first_root) begin
+            union_keep   <= first_root;
+            union_gone   <= find_root;
+            union_return <= ENGINE_PAIR_NEXT;
+            engine_state <= ENGINE_UNION_KEEP;
+          end else begin
+            engine_state <= ENGINE_PAIR_NEXT;
+          end
+
+        ENGINE_PAIR_NEXT:
+          if (pair == 2'd2) begin
+            engine_state <= ENGINE_SEAM_NEXT;
+          end else begin
+            pair         <= pair + 2'd1;
+            engine_state <= ENGINE_SEAM;
+          end
+
+        ENGINE_ROW_DONE: begin
+          row_parity          <= !row_parity;
+          row_last            <= row_current;
+          row_last_valid      <= 1'b1;
+          previous_left_mask  <= left_mask;
+          previous_right_mask <= right_mask;
+          engine_state        <= ENGINE_IDLE;
+        end
+
+        // frame end: a third frame is never opened, the oldest is abandoned
+        ENGINE_FRAME: begin
+          if (frame_ahead) begin
+            timer <= 14'(TIMEOUT_CYCLES);
+          end else begin
+            row_last_valid <= 1'b0;
+            frame_ahead    <= 1'b1;
+            timer          <= '0;
+          end
+          engine_state <= ENGINE_IDLE;
+        end
+
+        // abandon: every slot of the oldest frame is freed and counted
+        ENGINE_ABANDON:
+          if (slot_used[walk] && pending_read.parity == measure_parity) begin
+            wait_return  <= engine_state_t'(pending_read.ended ? ENGINE_ABANDON_LIST : ENGINE_ABANDON_FREE);
+            engine_state <= engine_state_t'(pending_read.ended ? ENGINE_WAIT : ENGINE_ABANDON_FREE);
+          end else begin
+            if (walk == 6'd63) abandon_done <= 1'b1;
+            walk         <= walk + 6'd1;
+            engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON);
+          end
+
+        ENGINE_ABANDON_LIST:
+          if (!slot_list.has_pixels || !free_full) engine_state <= ENGINE_ABANDON_FREE;
+
+        ENGINE_ABANDON_FREE: begin
+          if (walk == 6'd63) abandon_done <= 1'b1;
+          walk         <= walk + 6'd1;
+          engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON);
+        end
+
+        // measurement: each member's three words, then the next member
+        ENGINE_MEASURE_IDENTITY: begin
+          member_completed <= pending_read.completed;
+          member_ended     <= pending_read.ended;
+          engine_state     <= ENGINE_MEASURE_CLOSE;
+        end
+
+        ENGINE_MEASURE_CLOSE:
+          engine_state <= ENGINE_MEASURE_LIST;
+
+        ENGINE_MEASURE_LIST: begin
+          measure_identity <= slot_identity;
+          engine_state     <= ENGINE_MEASURE_FLAGS;
+        end
+
+        ENGINE_MEASURE_FLAGS: begin
+          if (member_completed) begin
+            if (slot_close.lost) measure_bad <= 1'b1;
+            if (slot_close.oversized) measure_oversized <= 1'b1;
+          end
+          member_y_max <= slot_close.y_max;
+          engine_state <= ENGINE_MEASURE_MEMBER;
+        end
+
+        ENGINE_MEASURE_MEMBER: begin
+          if (member_ended && (slot_list.lost || (slot_list.has_pixels && member_count[4])))
+            measure_bad <= 1'b1;
+          walk         <= measure_identity.next;
+          engine_state <= engine_state_t'(measure_identity.next == measure_root ? ENGINE_MEASURE_DONE
+                                                                                 : ENGINE_MEASURE_IDENTITY);
+        end
+
+        ENGINE_MEASURE_DONE: begin
+          stream_go    <= 1'b1;
+          engine_state <= ENGINE_IDLE;
+        end
+
+        ENGINE_TOKEN: begin
+          abandon_done <= 1'b0;
+          record_valid <= 1'b1;
+          record_data  <= {12'd0, pixel_overflows, 12'd0, measure_frame, 8'd0, oversized_blobs};
+          record_fragment_overflows <= fragment_overflows;
+          measure_parity <= !measure_parity;
+          frame_ahead    <= 1'b0;
+          timer          <= '0;
+          engine_state   <= ENGINE_IDLE;
+        end
+
+        default:
+          engine_state <= ENGINE_IDLE;
+      endcase
+
+    end
+
+  // ---------------------------------------------------------------------------
+  // engine memory accesses
+
+
+  assign new_identity = {find_same_label || (map_slot == map_head && label_match), map_head,
+                         free_pick[5:0], free_pick[5:0], find_stripe, find_id};
+
+  always_comb begin
+    identity_t identity_next;
+
+    map_read_address   = {find_stripe, find_id[8:0]};
+    map_write          = find_allocate;
+    map_write_address  = {find_stripe, find_id[8:0]};
+    map_write_data     = free_pick[5:0];
+    slot_read_address  = {walk, 2'd0};
+    slot_write         = 1'b0;
+    slot_write_address = {find_slot, 2'd0};
+    slot_write_data    = '0;
+    identity_next      = find_identity;
+    pending_address    = decrement_root;
+    pending_write      = 1'b0;
+    pending_write_data = pending_read;
+    fragment_pop       = '0;
+    free_push_engine   = 1'b0;
+    free_data_engine   = {end_entry.head, end_entry.tail};
+    engine_fragment_loss = 1'b0;
+    end_pop            = 1'b0;
+    frame_queue_pop    = 1'b0;
+
+    case (engine_state)
+      ENGINE_IDLE: begin
+        if (choose_work) fragment_pop[head_stripe] = 1'b1;
+        if (choose_work && head[40:38] == FRAGMENT_MOMENT[2:0]) engine_fragment_loss = 1'b1;
+        end_pop = choose_end;
+      end
+
+      ENGINE_FIND_READ:
+        slot_read_address = {map_q, 2'd0};
+
+      ENGINE_SHADOW:
+        slot_read_address = {map_slot, 2'd0};
+
+      ENGINE_FIND_CHECK:
+        if (find_allocate) begin
+          slot_write         = 1'b1;
+          slot_write_address = {free_pick[5:0], 2'd0};
+          slot_write_data    = new_identity;
+          pending_address    = free_pick[5:0];
+          pending_write      = 1'b1;
+          pending_write_data = {measure_parity ^ frame_ahead, 2'b00, 7'd2};
+        end else if (!find_hit && !(label_match && slot_identity.shadow_valid)) begin
+          engine_fragment_loss = 1'b1;
+        end
+
+      ENGINE_UNION_KEEP:
+        slot_read_address = {union_keep, 2'd0};
+
+      ENGINE_UNION_GONE:
+        slot_read_address = {union_gone, 2'd0};
+
+      ENGINE_UNION_LINK: begin
+        pending_address      = union_gone;
+        slot_write           = 1'b1;
+        slot_write_address   = {union_gone, 2'd0};
+        identity_next        = slot_identity;
+        identity_next.parent = union_keep;
+        identity_next.next   = keep_identity.next;
+        slot_write_data      = identity_next;
+      end
+
+      ENGINE_UNION_ROOT: begin
+        pending_address      = union_keep;
+        pending_write        = 1'b1;
+        pending_write_data       = pending_read;
+        pending_write_data.count = pending_read.count + gone_pending;
+        slot_write           = 1'b1;
+        slot_write_address   = {union_keep, 2'd0};
+        identity_next        = keep_identity;
+        identity_next.next   = gone_identity.next;
+        slot_write_data      = identity_next;
+        slot_read_address    = {gone_identity.next, 2'd0};
+      end
+
+      ENGINE_RELABEL_READ:
+        slot_read_address = {relabel, 2'd0};
+
+      ENGINE_RELABEL: begin
+        slot_write           = 1'b1;
+        slot_write_address   = {relabel, 2'd0};
+        identity_next        = slot_identity;
+        identity_next.parent = union_keep;
+        slot_write_data      = identity_next;
+        slot_read_address    = {slot_identity.next, 2'd0};
+      end
+
+      ENGINE_DECREMENT: begin
+        pending_write      = 1'b1;
+        pending_write_data.count = pending_read.count <= 7'(decrement_amount)
+                                   ? 7'd0 : pending_read.count - 7'(decrement_amount);
+      end
+
+      ENGINE_BEAT_FIRST,
+      ENGINE_BEAT_LAST:
+        fragment_pop[work_stripe] = beat_head_ready && head[40:38] == FRAGMENT_MOMENT[2:0];
+
+      // a repeated COMPLETE or END marks the fragment lost
+      ENGINE_COMPLETE_CLOSE: begin
+        slot_write              = 1'b1;
+        slot_write_address      = {find_slot, 2'd1};
+        slot_write_data         = {23'd0, was_closed | beat_lost | beat_tall, beat_oversized, beat_y_max};
+        engine_fragment_loss    = was_closed | beat_lost;
+      end
+
+      ENGINE_COMPLETE_FOUND: begin
+        pending_address              = find_slot;
+        pending_write                = find_ok;
+        pending_write_data.completed = 1'b1;
+      end
+
+      ENGINE_END_FOUND: begin
+        pending_address          = find_slot;
+        pending_write            = find_ok;
+        pending_write_data.ended = 1'b1;
+      end
+
+      ENGINE_MEASURE_IDENTITY: begin
+        pending_address   = walk;
+        slot_read_address = {walk, 2'd0};
+      end
+
+      ENGINE_MEASURE_CLOSE:
+        slot_read_address = {walk, 2'd1};
+
+      ENGINE_MEASURE_LIST:
+        slot_read_address = {walk, 2'd2};
+
+      ENGINE_END_LIST: begin
+        slot_write           = 1'b1;
+        slot_write_address   = {find_slot, 2'd2};
+        slot_write_data      = {13'd0, end_entry.lost | was_closed, end_entry.has_pixels,
+                                end_entry.head, end_entry.tail};
+        engine_fragment_loss = was_closed;
+      end
+
+      ENGINE_END_DROP: begin
+        free_push_engine     = end_entry.has_pixels && !free_full;
+        engine_fragment_loss = !end_entry.has_pixels || !free_full;
+      end
+
+      ENGINE_ROW_LOAD:
+        fragment_pop[head_stripe] = scan_step != 0 && head_participant;
+
+      ENGINE_FRAME:
+        if (!frame_ahead)
+          for (int s = 0; s < 8; s++)
+            fragment_pop[s] = fragment_head_valid[s]
+                              && fragment_head[s][40:38] == FRAGMENT_FRAME_END[2:0];
+
+      ENGINE_ABANDON: begin
+        pending_address   = walk;
+        slot_read_address = {walk, 2'd2};
+      end
+
+      ENGINE_ABANDON_LIST: begin
+        free_push_engine     = slot_list.has_pixels && !free_full;
+        free_data_engine     = {slot_list.head, slot_list.tail};
+      end
+
+      ENGINE_ABANDON_FREE:
+        engine_fragment_loss = 1'b1;
+
+
+      ENGINE_TOKEN:
+        frame_queue_pop = 1'b1;
+
+      default: ;
+    endcase
+  end
+
+  // members with pixels, written when their list word arrives
+
+  assign member_write_enable = engine_state == ENGINE_MEASURE_MEMBER && member_ended
+                               && slot_list.has_pixels && !member_count[4];
+
+  always_ff @(posedge clk) begin
+    if (member_write_enable)
+      member_memory[member_count[3:0]] <= {measure_identity.stripe, member_y_max, slot_list.head,
+                                           slot_list.tail};
+    if (flush || (engine_state == ENGINE_IDLE && choose_measure))
+      member_count <= '0;
+    else if (member_write_enable)
+      member_count <= member_count + 5'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (engine_state == ENGINE_MEASURE_DONE) begin
+      stream_bad            <= measure_bad;
+      stream_oversized_flag <= measure_oversized;
+    end
+
+  // ---------------------------------------------------------------------------
+  // counters, saturating, cleared by the token
+
+  always_ff @(posedge clk)
+    if (reset || engine_state == ENGINE_TOKEN) begin
+      fragment_overflows <= '0;
+      pixel_overflows    <= '0;
+      oversized_blobs    <= '0;
+    end else begin
+      logic [6:0]  events;
+      logic [16:0] fragment_sum;
+      logic [12:0] pixel_sum;
+      logic [8:0]  oversized_sum;
+      events = 7'(engine_fragment_loss) + 7'(stream_fragment_loss);
+      for (int s = 0; s < 8; s++) events = events + 7'(fragment_drop[s]) + 7'(pixel_drop[s]);
+      fragment_sum  = {1'b0, fragment_overflows} + 17'(events);
+      pixel_sum     = {1'b0, pixel_overflows} + 13'(pixel_overflow);
+      oversized_sum = {1'b0, oversized_blobs} + 9'(stream_oversized);
+      fragment_overflows <= fragment_sum[16] ? 16'hFFFF : fragment_sum[15:0];
+      pixel_overflows    <= pixel_sum[12] ? 12'hFFF : pixel_sum[11:0];
+      oversized_blobs    <= oversized_sum[8] ? 8'hFF : oversized_sum[7:0];
+    end
+
+  assign estimator_record_ready = 1'b1;
 
   logic unused;
-  assign unused = ^{clk, reset, frame_start, frame_number, fragment_valid, fragment_data,
-                    seam_pixel_valid, seam_pixel_data, estimator_start_ready,
-                    estimator_pixel_ready, estimator_record_valid, estimator_record_data};
+  assign unused = ^{spare_more, stage_entry[19], stream_member.head, free_member.stripe,
+                    free_member.y_max, gone_identity, work_entry[40:25], work_entry[11:0],
+                    end_entry.stripe, end_entry.id, measure_identity};
 
 endmodule

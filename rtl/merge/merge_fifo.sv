@@ -1,0 +1,49 @@
+// =============================================================================
+// merge_fifo.sv : small synchronous FIFO in distributed RAM
+// =============================================================================
+
+module merge_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_BITS = 4
+) (
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic             write_valid,
+  input  logic [WIDTH-1:0] write_data,
+  output logic             full,
+
+  output logic             read_valid,
+  output logic             read_more,
+  output logic [WIDTH-1:0] read_data,
+  input  logic             read_pop
+);
+
+  localparam int DEPTH = 1 << DEPTH_BITS;
+
+  logic [WIDTH-1:0]    memory [DEPTH];
+  logic [DEPTH_BITS:0] write_pointer;
+  logic [DEPTH_BITS:0] read_pointer;
+  logic                write;
+  logic                read;
+
+  assign full       = write_pointer == {~read_pointer[DEPTH_BITS], read_pointer[DEPTH_BITS-1:0]};
+  assign read_valid = write_pointer != read_pointer;
+  assign read_more  = write_pointer - read_pointer > (DEPTH_BITS+1)'(1);
+  assign read_data  = memory[read_pointer[DEPTH_BITS-1:0]];
+  assign write      = write_valid && !full && !reset;
+  assign read       = read_pop && read_valid;
+
+  always_ff @(posedge clk)
+    if (write) memory[write_pointer[DEPTH_BITS-1:0]] <= write_data;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      if (write) write_pointer <= write_pointer + 1'b1;
+      if (read)  read_pointer  <= read_pointer + 1'b1;
+    end
+
+endmodule

@@ -1,0 +1,122 @@
+// =============================================================================
+// merge_moments.sv : moment record of a pixel stream
+// =============================================================================
+
+module merge_moments (
+  input  logic         clk,
+  input  logic         clear,
+
+  // pixels at least two cycles apart
+  input  logic         pixel_valid,
+  input  logic [9:0]   pixel_x,
+  input  logic [9:0]   pixel_y,
+  input  logic [9:0]   pixel_intensity,
+
+  output logic         busy,
+  output logic [10:0]  count,
+  output logic         count_over,
+  output logic [250:0] sums
+);
+
+  // stage A: I x and I y
+  logic        a_valid;
+  logic [19:0] a_ix;
+  logic [19:0] a_iy;
+  logic [9:0]  a_x;
+  logic [9:0]  a_y;
+  logic [9:0]  a_i;
+
+  always_ff @(posedge clk) begin
+    a_valid <= pixel_valid && !clear;
+    if (pixel_valid) begin
+      a_ix <= pixel_intensity * pixel_x;
+      a_iy <= pixel_intensity * pixel_y;
+      a_x  <= pixel_x;
+      a_y  <= pixel_y;
+      a_i  <= pixel_intensity;
+    end
+  end
+
+  // stages B and C: one multiplier forms I x x, then I x y
+  // The 20-bit factor is split at bit 18, so each product uses one 18x18
+  // multiplier and the top two bits are added as shifted copies.
+  logic        b_valid;
+  logic        c_valid;
+  logic [9:0]  shared_factor;
+  logic [29:0] shared_product;
+  logic [29:0] yy_product;
+  logic [29:0] b_xx;
+  logic [29:0] b_yy;
+  logic [29:0] c_xy;
+
+  function automatic logic [29:0] wide_product(input logic [19:0] wide, input logic [9:0] narrow);
+    return 30'(wide[17:0] * narrow)
+           + (wide[18] ? {2'b0, narrow, 18'd0} : 30'd0)
+           + (wide[19] ? {1'b0, narrow, 19'd0} : 30'd0);
+  endfunction
+
+  assign shared_factor  = b_valid ? a_y : a_x;
+  assign shared_product = wide_product(a_ix, shared_factor);
+  assign yy_product     = wide_product(a_iy, a_y);
+
+  always_ff @(posedge clk) begin
+    b_valid <= a_valid && !clear;
+    c_valid <= b_valid && !clear;
+    if (a_valid) begin
+      b_xx <= shared_product;
+      b_yy <= yy_product;
+    end
+    if (b_valid) c_xy <= shared_product;
+  end
+
+  // accumulation
+  logic [10:0] n;
+  logic [9:0]  x_min;
+  logic [9:0]  x_max;
+  logic [9:0]  y_min;
+  logic [9:0]  y_max;
+  logic [19:0] s_i;
+  logic [29:0] s_ix;
+  logic [29:0] s_iy;
+  logic [39:0] s_ixx;
+  logic [39:0] s_iyy;
+  logic [39:0] s_ixy;
+  logic        over;
+
+  always_ff @(posedge clk)
+    if (clear) begin
+      n     <= '0;
+      over  <= 1'b0;
+      s_i   <= '0;
+      s_ix  <= '0;
+      s_iy  <= '0;
+      s_ixx <= '0;
+      s_iyy <= '0;
+      s_ixy <= '0;
+      x_min <= '1;
+      x_max <= '0;
+      y_min <= '1;
+      y_max <= '0;
+    end else begin
+      if (b_valid) begin
+        if (n == 11'd1024) over <= 1'b1;
+        n     <= n == 11'd1024 ? n : n + 11'd1;
+        s_i   <= s_i + 20'(a_i);
+        s_ix  <= s_ix + 30'(a_ix);
+        s_iy  <= s_iy + 30'(a_iy);
+        s_ixx <= s_ixx + 40'(b_xx);
+        s_iyy <= s_iyy + 40'(b_yy);
+        if (a_x < x_min) x_min <= a_x;
+        if (a_x > x_max) x_max <= a_x;
+        if (a_y < y_min) y_min <= a_y;
+        if (a_y > y_max) y_max <= a_y;
+      end
+      if (c_valid) s_ixy <= s_ixy + 40'(c_xy);
+    end
+
+  assign busy       = a_valid || b_valid || c_valid;
+  assign count      = n;
+  assign count_over = over;
+  assign sums       = {s_ixy, s_iyy, s_ixx, s_iy, s_ix, s_i, y_max, y_min, x_max, x_min, n};
+
+endmodule
