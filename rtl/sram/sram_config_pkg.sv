@@ -4,10 +4,10 @@
 
 package sram_config_pkg;
 
-  // Cycles from the cycle a read is accepted to the cycle its response is valid
+  // read latency, cycles
   localparam int SRAM_READ_LATENCY = 6;
 
-  // DELAYG taps on the read data inputs, about 1.7 ns
+  // read delay, 25 ps taps
   localparam int SRAM_INPUT_DELAY  = 68;
 
 endpackage

@@ -64,8 +64,8 @@ module sram_pads #(
   assign sram_write_enable_n = write_enable_register;
 
   // data pins
-  // Drive enables are fabric registers, one per byte lane, because the write
-  // slots are framed by turnaround cycles and leave them a cycle of margin.
+  // Synthesis merges identical enable registers, which then cannot sit in the
+  // I/O cells, so the enables are fabric registers that rise a slot early.
   logic [35:0] pad_input;
   logic [35:0] delayed;
 
