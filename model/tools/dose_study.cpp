@@ -26,8 +26,8 @@ namespace {
 // =============================================================================
 
 constexpr double   RATED_ELECTRONS   = 20000;  // per frame, the customer's figure
-constexpr uint64_t LIBRARY_SEED      = 500000;
-constexpr uint64_t FRAME_SEED_BASE   = 300000;  // + 100000 per dose multiple
+constexpr uint64_t LIBRARY_SEED      = 900000;  // + chunk
+constexpr uint64_t FRAME_SEED_BASE   = 300000;  // + 100000 per dose multiple + frame
 constexpr int      LIBRARY_CHUNK     = 1000;
 constexpr int      STUDY_THRESHOLD   = 15;
 constexpr int      STUDY_HIT_LEVEL   = 15;
@@ -254,8 +254,10 @@ void report(double multiple, const DoseResult& result, const Options& options) {
     double n = double(frames.size());
     double stripe_rows = n * STRIPES * (SENSOR_ROWS + 1);
 
-    std::printf("\n== dose %.1f x rated (%.5f electrons per pixel), %zu frames, %d streams\n", multiple,
-                multiple * RATED_ELECTRONS / (SENSOR_COLUMNS * SENSOR_ROWS), frames.size(), options.streams);
+    uint64_t seed_base = FRAME_SEED_BASE + uint64_t(std::lround(multiple * 100000));
+    std::printf("\n== dose %.1f x rated (%.5f electrons per pixel), %zu frames, %d streams, seeds %llu to %llu\n",
+                multiple, multiple * RATED_ELECTRONS / (SENSOR_COLUMNS * SENSOR_ROWS), frames.size(),
+                options.streams, (unsigned long long)seed_base, (unsigned long long)(seed_base + frames.size() - 1));
     std::printf("electrons per frame          %10.1f\n", electrons / n);
     std::printf("blobs closed per frame       %10.1f\n", total.closed / n);
     std::printf("foreground pixels per frame  %10.1f\n", total.pixels / n);
@@ -338,8 +340,9 @@ int main(int argc, char** argv) {
     }
     if (options.frames < options.streams || options.streams < 1 || options.library < 1) return usage();
 
-    std::printf("dose_study frames %d streams %d library %d depth %d threshold %d hit_level %d\n", options.frames,
-                options.streams, options.library, options.depth, STUDY_THRESHOLD, STUDY_HIT_LEVEL);
+    std::printf("dose_study frames %d streams %d library %d (seeds from %llu) depth %d threshold %d hit_level %d\n",
+                options.frames, options.streams, options.library, (unsigned long long)LIBRARY_SEED, options.depth,
+                STUDY_THRESHOLD, STUDY_HIT_LEVEL);
     std::vector<Track> library = track_library(options);
     for (double multiple : options.multiples) {
         DoseResult result = run_dose(multiple, options, library);
