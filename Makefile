@@ -26,8 +26,9 @@ test: lint model-test unit-test tb synth pack
 
 lint:
 	@mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module camera_top \
-	  -Mdir $(BUILD)/lint $(RTL) $(SIM_MODELS)
+	verilator --lint-only -Wall --top-module camera_top -Mdir $(BUILD)/lint \
+	  flow/lint.vlt $(RTL) $(shell yosys-config --datdir)/ecp5/cells_bb.v
+	@echo "lint: 1 passed, 0 failed"
 
 model-test:
 	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
