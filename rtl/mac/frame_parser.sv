@@ -142,10 +142,10 @@ module frame_parser (
       endcase
     else
       case (slot)
-        6'd14:               field = IP_VERSION;
+        6'd14:               begin field = IP_VERSION; expected = 8'h45; end
         6'd16, 6'd17:        field = IP_LENGTH;
         6'd20, 6'd21:        field = IP_FLAGS;
-        6'd23:               field = IP_PROTOCOL;
+        6'd23:               begin field = IP_PROTOCOL; expected = 8'd17; end
         6'd26, 6'd27, 6'd28, 6'd29:
                              field = IP_SOURCE;
         6'd30, 6'd31, 6'd32, 6'd33:
@@ -185,7 +185,10 @@ module frame_parser (
   logic [5:0] byte_status;
   field_t     byte_field;
   logic [7:0] byte_value;
-  logic [7:0] byte_expected;
+  logic       byte_is_mac;
+  logic       byte_is_ip;
+  logic       byte_is_broadcast;
+  logic       byte_is_expected;
   logic       byte_first;
   logic       byte_odd;
   logic       byte_sum;
@@ -214,13 +217,10 @@ module frame_parser (
     byte_fold          <= early && slot == 6'd34;
     byte_payload_start <= early && slot == 6'd41;
     byte_payload_stop  <= early && slot == 6'd61;
-    case (field)
-      DESTINATION:                  byte_expected <= local_mac_byte;
-      ARP_TARGET_IP, IP_DESTINATION: byte_expected <= local_ip_byte;
-      IP_VERSION:                   byte_expected <= 8'h45;
-      IP_PROTOCOL:                  byte_expected <= 8'd17;
-      default:                      byte_expected <= expected;
-    endcase
+    byte_is_mac        <= data == local_mac_byte;
+    byte_is_ip         <= data == local_ip_byte;
+    byte_is_broadcast  <= data == 8'hFF;
+    byte_is_expected   <= data == expected;
   end
 
   // ---------------------------------------------------------------------------
@@ -238,12 +238,9 @@ module frame_parser (
   logic [7:0]  held_byte;
   logic        payload;
   logic [10:0] payload_left;
-  logic        byte_matches;
   logic [15:0] frame_needed;
   logic        frame_long_enough;
   logic        header_lengths_ok;
-
-  assign byte_matches = byte_value == byte_expected;
 
   always_ff @(posedge clk)
     if (byte_take) begin
@@ -251,18 +248,18 @@ module frame_parser (
 
       case (byte_field)
         DESTINATION: begin
-          to_local     <= (byte_first || to_local) && byte_matches;
-          to_broadcast <= (byte_first || to_broadcast) && byte_value == 8'hFF;
+          to_local     <= (byte_first || to_local) && byte_is_mac;
+          to_broadcast <= (byte_first || to_broadcast) && byte_is_broadcast;
         end
         SOURCE,
         ARP_SENDER_MAC: source_mac <= {source_mac[39:0], byte_value};
         ARP_SENDER_IP,
         IP_SOURCE:      source_ip  <= {source_ip[23:0], byte_value};
-        ARP_FIXED:      if (!byte_matches) arp_ok    <= 1'b0;
+        ARP_FIXED:      if (!byte_is_expected) arp_ok    <= 1'b0;
         ARP_TARGET_IP,
-        IP_DESTINATION: if (!byte_matches) target_ok <= 1'b0;
+        IP_DESTINATION: if (!byte_is_ip)       target_ok <= 1'b0;
         IP_VERSION,
-        IP_PROTOCOL:    if (!byte_matches) ip_ok     <= 1'b0;
+        IP_PROTOCOL:    if (!byte_is_expected) ip_ok     <= 1'b0;
         IP_LENGTH:      ip_length  <= {ip_length[7:0], byte_value};
         IP_FLAGS:       if (byte_value[5:0] != 6'd0 || (byte_odd && byte_value[7:6] != 2'd0))
                           ip_ok <= 1'b0;

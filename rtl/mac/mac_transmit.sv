@@ -179,18 +179,18 @@ module mac_transmit (
 
   assign lengths_pop = state == IDLE && next_found && next_source == SOURCE_DATA;
 
-  // checksum terms, one per preamble cycle after the lengths are known
+  // checksum terms, registered one preamble cycle before they are added
   logic [15:0] checksum_term;
 
-  always_comb
+  always_ff @(posedge clk)
     case (step)
-      3'd0:    checksum_term = identification;
-      3'd1:    checksum_term = ip_length;
-      3'd2:    checksum_term = local_ip[31:16];
-      3'd3:    checksum_term = local_ip[15:0];
-      3'd4:    checksum_term = target_ip[31:16];
-      3'd5:    checksum_term = target_ip[15:0];
-      default: checksum_term = 16'd0;
+      3'd0:    checksum_term <= identification;
+      3'd1:    checksum_term <= ip_length;
+      3'd2:    checksum_term <= local_ip[31:16];
+      3'd3:    checksum_term <= local_ip[15:0];
+      3'd4:    checksum_term <= target_ip[31:16];
+      3'd5:    checksum_term <= target_ip[15:0];
+      default: checksum_term <= 16'd0;
     endcase
 
   always_ff @(posedge clk)
@@ -230,14 +230,17 @@ module mac_transmit (
             body_end    <= payload_length < 11'd18 ? 11'd59 : payload_length + 11'd41;
             payload_last <= payload_length + 11'd41;
           end
-          step     <= step + 1'b1;
-          checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]} + {1'b0, checksum_term};
+          step <= step + 1'b1;
+          if (step != 3'd0)
+            checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]} + {1'b0, checksum_term};
           position <= '0;
           if (step == 3'd7) state <= BODY;
         end
 
         BODY: begin
           position <= position + 1'b1;
+          if (position == 11'd0)
+            checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]};
           if (position == body_end) begin
             state    <= FCS;
             position <= '0;

@@ -199,11 +199,19 @@ module register_file #(
   logic        left_1;
   logic        right_1;
   logic        table_1;
+  logic        local_write_1;
+  logic [15:0] lane_1;
+
+  typedef enum logic [2:0] {READ_ID, READ_VERSION, READ_VARIANT, READ_STATUS,
+                            READ_FRAME_COUNT, READ_LANE_LOCKED, READ_OFFSET_STATUS,
+                            READ_HOT_PIXEL_STATUS} read_only_t;
+  logic [7:0]  read_only_1;
 
   always_ff @(posedge clk)
     if (reset) begin
       read_1                 <= 1'b0;
       write_1                <= 1'b0;
+      local_write_1          <= 1'b0;
       variant_register_read  <= 1'b0;
       variant_register_write <= 1'b0;
       flash_register_read    <= 1'b0;
@@ -212,6 +220,7 @@ module register_file #(
     end else begin
       read_1                 <= access_read;
       write_1                <= access_write;
+      local_write_1          <= access_write && region == LOCAL && writable;
       variant_register_read  <= access_read  && region == VARIANT;
       variant_register_write <= access_write && region == VARIANT;
       flash_register_read    <= access_read  && region == FLASH;
@@ -232,6 +241,16 @@ module register_file #(
     left_1     <= index == LANE_INVERT || index[6:3] == LANE_DELAY[6:3];
     right_1    <= index == LANE_INVERT || index[6:3] == LANE_DELAY[6:3] + 4'd1;
     table_1    <= index == OFFSET_DATA || index == HOT_PIXEL_DATA;
+    for (int lane = 0; lane < 16; lane++)
+      lane_1[lane] <= index == LANE_DELAY + 7'(lane);
+    read_only_1[READ_ID]               <= index == ID;
+    read_only_1[READ_VERSION]          <= index == VERSION;
+    read_only_1[READ_VARIANT]          <= index == VARIANT_KIND;
+    read_only_1[READ_STATUS]           <= index == STATUS;
+    read_only_1[READ_FRAME_COUNT]      <= index == FRAME_COUNT;
+    read_only_1[READ_LANE_LOCKED]      <= index == LANE_LOCKED;
+    read_only_1[READ_OFFSET_STATUS]    <= index == OFFSET_STATUS;
+    read_only_1[READ_HOT_PIXEL_STATUS] <= index == HOT_PIXEL_STATUS;
     for (int word = 0; word < 6; word++) begin
       estimator_1[word] <= index == ESTIMATOR + 7'(word);
       receiver_1[word]  <= index == RECEIVER_COUNT + 7'(word);
@@ -253,7 +272,7 @@ module register_file #(
   logic        local_write;
   logic        table_write;
 
-  assign local_write = write_1 && region_1 == LOCAL && writable_1;
+  assign local_write = local_write_1;
   assign table_write = local_write && table_1;
 
   assign acquire              = control[0];
@@ -300,8 +319,8 @@ module register_file #(
       endcase
       for (int word = 0; word < 6; word++)
         if (estimator_1[word]) estimator_settings[32*word +: 32] <= data_1;
-      if (index_1[6:4] == LANE_DELAY[6:4])
-        lane_delays[index_1[3:0]] <= data_1[6:0];
+      for (int lane = 0; lane < 16; lane++)
+        if (lane_1[lane]) lane_delays[lane] <= data_1[6:0];
     end
 
   // changes to copy out
@@ -328,26 +347,26 @@ module register_file #(
       table_value     <= index_1 == HOT_PIXEL_DATA ? data_1[17:0] : {8'd0, data_1[9:0]};
     end
 
-  // read-only registers
+  // read-only registers, one select each
   logic [31:0] local_data;
 
   always_comb begin
     local_data = '0;
-    case (index_1)
-      ID:               local_data = ID_VALUE;
-      VERSION:          local_data = BUILD_VERSION;
-      VARIANT_KIND:     local_data = {16'd0, variant_status[31:16]};
-      STATUS:           local_data = {variant_status[15:0], 9'd0, right_in_reset, left_in_reset,
-                                      stripe_in_reset, right_clock_present, left_clock_present,
-                                      right_trained, left_trained};
-      FRAME_COUNT:      local_data = frame_count;
-      LANE_LOCKED:      local_data = {16'd0, lane_locked};
-      OFFSET_STATUS:    local_data = {30'd0, offset_status};
-      HOT_PIXEL_STATUS: local_data = {30'd0, hot_pixel_status};
-      default:
-        for (int word = 0; word < 6; word++)
-          if (receiver_1[word]) local_data = {16'd0, receiver_counts[16*word +: 16]};
-    endcase
+    if (read_only_1[READ_ID])          local_data |= ID_VALUE;
+    if (read_only_1[READ_VERSION])     local_data |= BUILD_VERSION;
+    if (read_only_1[READ_VARIANT])     local_data |= {16'd0, variant_status[31:16]};
+    if (read_only_1[READ_STATUS])      local_data |= {variant_status[15:0], 9'd0, right_in_reset,
+                                                      left_in_reset, stripe_in_reset,
+                                                      right_clock_present, left_clock_present,
+                                                      right_trained, left_trained};
+    if (read_only_1[READ_FRAME_COUNT]) local_data |= frame_count;
+    if (read_only_1[READ_LANE_LOCKED]) local_data |= {16'd0, lane_locked};
+    if (read_only_1[READ_OFFSET_STATUS])
+      local_data |= {30'd0, offset_status};
+    if (read_only_1[READ_HOT_PIXEL_STATUS])
+      local_data |= {30'd0, hot_pixel_status};
+    for (int word = 0; word < 6; word++)
+      if (receiver_1[word]) local_data |= {16'd0, receiver_counts[16*word +: 16]};
   end
 
   // ---------------------------------------------------------------------------
