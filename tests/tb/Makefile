@@ -1,0 +1,80 @@
+# =============================================================================
+# Makefile : top-level testbench of camera_top
+# =============================================================================
+
+SHELL   := /bin/bash
+ROOT    := $(abspath ../..)
+BUILD   ?= $(ROOT)/build/tb
+VARIANT ?= counting
+JOBS    ?= 4
+
+# reduced fraction height of the bench build, sensor rows 0 to 15
+FRACTION_LINES := 32
+
+# -- sources
+PACKAGES := $(ROOT)/rtl/pkg/readout_pkg.sv $(ROOT)/rtl/sram/sram_config_pkg.sv
+RTL      := $(PACKAGES) \
+            $(filter-out $(PACKAGES),$(sort $(shell find $(ROOT)/rtl -name '*.sv' -not -path '*/rtl/sim/*' -not -path '*/rtl/variant/*'))) \
+            $(sort $(shell find $(ROOT)/rtl/variant/$(VARIANT) -name '*.sv'))
+MODELS   := $(sort $(wildcard $(ROOT)/rtl/sim/ecp5/*.v))
+BENCH_SV := $(abspath tb_top.sv zbt_sram.sv)
+BENCH_CC := $(abspath harness.cpp bench.cpp)
+CASES    := $(sort $(filter-out $(ROOT)/tests/cases/counting_%,$(wildcard $(ROOT)/tests/cases/*.txt)))
+LIBRARY  := $(BUILD)/model/libreadout_model.a
+
+# camera_top must pass FRACTION_LINES to the variant core. Until it does, the
+# bench compiles a copy that only adds that parameter, and the run counts the
+# missing parameter as a failed case.
+TOP_HAS_LINES := $(shell grep -c FRACTION_LINES $(ROOT)/rtl/top/camera_top.sv)
+ifeq ($(TOP_HAS_LINES),0)
+TOP_COPY := $(BUILD)/top/camera_top.sv
+RTL      := $(filter-out $(ROOT)/rtl/top/camera_top.sv,$(RTL)) $(TOP_COPY)
+endif
+
+VFLAGS := --cc --exe --build -j 2 --timing -O2 --timescale 1ps/1ps --top-module tb_top \
+          -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+          -GFRACTION_LINES=$(FRACTION_LINES) \
+          -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_FRACTION_LINES=$(FRACTION_LINES)" \
+          -LDFLAGS "$(LIBRARY)"
+
+.PHONY: run build smoke coverage clean
+
+run: $(BUILD)/obj/Vtb_top
+	./run_cases.sh $(BUILD)/obj/Vtb_top $(BUILD)/cases $(JOBS) $(TOP_HAS_LINES) $(CASES)
+
+build: $(BUILD)/obj/Vtb_top
+
+$(LIBRARY): FORCE
+	$(MAKE) -C $(ROOT)/model lib BUILD=$(BUILD)/model
+
+$(TOP_COPY): $(ROOT)/rtl/top/camera_top.sv
+	mkdir -p $(dir $@)
+	sed -e 's/^\(  parameter int          STABLE_WINDOWS = 100\)$$/\1,\n  parameter int          FRACTION_LINES = 2048/' \
+	    -e 's/^\(    .SRAM_READ_LATENCY (SRAM_READ_LATENCY)\)$$/\1,\n    .FRACTION_LINES    (FRACTION_LINES)/' $< > $@
+	grep -q '.FRACTION_LINES    (FRACTION_LINES)' $@
+
+$(BUILD)/obj/Vtb_top: $(LIBRARY) $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC) bench.hpp
+	mkdir -p $(BUILD)/obj
+	verilator $(VFLAGS) -Mdir $(BUILD)/obj $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top
+
+# -- line coverage of the RTL over every case
+coverage: $(LIBRARY) $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC)
+	mkdir -p $(BUILD)/coverage/obj
+	verilator $(VFLAGS) --coverage-line -Mdir $(BUILD)/coverage/obj $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top
+	-COVERAGE_DIR=$(BUILD)/coverage/data ./run_cases.sh $(BUILD)/coverage/obj/Vtb_top $(BUILD)/coverage/cases \
+	  $(JOBS) $(TOP_HAS_LINES) $(CASES)
+	./coverage_report.sh $(BUILD)/coverage $(ROOT)/rtl
+
+# -- smoke case, on the RTL or on a simulation netlist given as NETLIST
+SMOKE_SOURCES = $(if $(NETLIST),$(NETLIST) +define+TB_NETLIST,$(RTL))
+
+smoke: $(LIBRARY)
+	mkdir -p $(BUILD)/smoke/obj
+	verilator $(VFLAGS) $(if $(NETLIST),-CFLAGS -DTB_NETLIST) -Mdir $(BUILD)/smoke/obj $(SMOKE_SOURCES) \
+	  $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top
+	./run_cases.sh $(BUILD)/smoke/obj/Vtb_top $(BUILD)/smoke/cases 1 1 $(ROOT)/tests/cases/smoke.txt
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

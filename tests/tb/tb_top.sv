@@ -1,0 +1,285 @@
+// =============================================================================
+// tb_top.sv : camera_top on its board, with port monitors
+// =============================================================================
+`timescale 1ps / 1ps
+
+module tb_top
+  import sram_config_pkg::*;
+#(
+  parameter int FRACTION_LINES = 32,
+  parameter int POWER_UP_BITS  = 8,
+  parameter int STABLE_WINDOWS = 4
+) (
+  input  logic        reference_clock,
+  input  logic        left_sensor_clock,
+  input  logic [7:0]  left_sensor_lane,
+  input  logic        right_sensor_clock,
+  input  logic [7:0]  right_sensor_lane,
+  input  logic        rgmii_rxc,
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        rgmii_rx_ctl,
+  output logic        rgmii_txc,
+  output logic [3:0]  rgmii_txd,
+  output logic        rgmii_tx_ctl,
+  input  logic        scan_pixel,
+  input  logic        scan_line,
+  input  logic        scan_frame,
+  input  logic        sensor_protection,
+  input  logic        force_sys_reset,
+  output logic        phy_reset_n,
+  output logic        sensor_reset_n,
+  output logic [1:0]  led,
+  output int          sram_errors,
+  output int          monitor_errors,
+  output int          first_cycle_accesses
+);
+
+  // ===========================================================================
+  // Device
+  // ===========================================================================
+
+  wire  [35:0] sram_data;
+  logic        sram_clock;
+  logic [20:0] sram_address;
+  logic        sram_chip_enable_n;
+  logic        sram_write_enable_n;
+  logic        sram_advance_load;
+  logic        sram_output_enable_n;
+  logic [3:0]  sram_byte_write_n;
+  logic        sram_clock_enable_n;
+  logic        sram_sleep;
+  logic        phy_mdc;
+  wire         phy_mdio;
+  logic        sensor_spi_clock;
+  logic        sensor_spi_select_n;
+  logic        sensor_spi_mosi;
+  logic        sensor_trigger;
+  logic        flash_select_n;
+  logic        flash_mosi;
+  wire         program_n;
+
+  camera_top #(
+    .POWER_UP_BITS  (POWER_UP_BITS),
+    .STABLE_WINDOWS (STABLE_WINDOWS),
+    .FRACTION_LINES (FRACTION_LINES)
+  ) camera (
+    .reference_clock      (reference_clock),
+    .left_sensor_clock    (left_sensor_clock),
+    .left_sensor_lane     (left_sensor_lane),
+    .right_sensor_clock   (right_sensor_clock),
+    .right_sensor_lane    (right_sensor_lane),
+    .sram_clock           (sram_clock),
+    .sram_address         (sram_address),
+    .sram_data            (sram_data),
+    .sram_chip_enable_n   (sram_chip_enable_n),
+    .sram_write_enable_n  (sram_write_enable_n),
+    .sram_advance_load    (sram_advance_load),
+    .sram_output_enable_n (sram_output_enable_n),
+    .sram_byte_write_n    (sram_byte_write_n),
+    .sram_clock_enable_n  (sram_clock_enable_n),
+    .sram_sleep           (sram_sleep),
+    .rgmii_rxc            (rgmii_rxc),
+    .rgmii_rxd            (rgmii_rxd),
+    .rgmii_rx_ctl         (rgmii_rx_ctl),
+    .rgmii_txc            (rgmii_txc),
+    .rgmii_txd            (rgmii_txd),
+    .rgmii_tx_ctl         (rgmii_tx_ctl),
+    .phy_mdc              (phy_mdc),
+    .phy_mdio             (phy_mdio),
+    .phy_reset_n          (phy_reset_n),
+    .phy_interrupt_n      (1'b1),
+    .scan_pixel           (scan_pixel),
+    .scan_line            (scan_line),
+    .scan_frame           (scan_frame),
+    .led                  (led),
+    .sensor_spi_clock     (sensor_spi_clock),
+    .sensor_spi_select_n  (sensor_spi_select_n),
+    .sensor_spi_mosi      (sensor_spi_mosi),
+    .sensor_spi_miso      (1'b0),
+    .sensor_reset_n       (sensor_reset_n),
+    .sensor_trigger       (sensor_trigger),
+    .sensor_protection    (sensor_protection),
+    .flash_select_n       (flash_select_n),
+    .flash_mosi           (flash_mosi),
+    .flash_miso           (1'b1),
+    .program_n            (program_n)
+  );
+
+  // ===========================================================================
+  // SRAM
+  // ===========================================================================
+
+  logic [35:0] sram_out;
+  logic        sram_visible;
+  logic        fpga_driving;
+
+`ifdef TB_NETLIST
+  assign fpga_driving = 1'b0;
+`else
+  assign fpga_driving = |camera.shell.sram.pads.drive;
+`endif
+
+  zbt_sram memory (
+    .clock           (sram_clock),
+    .address         (sram_address),
+    .chip_enable_n   (sram_chip_enable_n),
+    .write_enable_n  (sram_write_enable_n),
+    .advance_load    (sram_advance_load),
+    .output_enable_n (sram_output_enable_n),
+    .byte_write_n    (sram_byte_write_n),
+    .clock_enable_n  (sram_clock_enable_n),
+    .sleep           (sram_sleep),
+    .bus_in          (sram_data),
+    .fpga_driving    (fpga_driving),
+    .bus_out         (sram_out),
+    .bus_visible     (sram_visible),
+    .errors          (sram_errors)
+  );
+
+  assign sram_data = sram_visible ? sram_out : 36'bz;
+
+`ifdef TB_NETLIST
+  assign monitor_errors       = 0;
+  assign first_cycle_accesses = 0;
+`else
+
+  // ===========================================================================
+  // Partition port monitors
+  // ===========================================================================
+
+  import "DPI-C" function void tb_record_word(input longint unsigned data, input int clearing);
+  import "DPI-C" function void tb_sys_reset_event();
+  import "DPI-C" function void tb_offset_write(input int column, input int value);
+
+  logic sys_clk;
+  logic sys_reset;
+  logic stripe_clk;
+  logic stripe_reset;
+
+  assign sys_clk      = camera.sys_clk;
+  assign sys_reset    = camera.sys_reset;
+  assign stripe_clk   = camera.stripe_clk;
+  assign stripe_reset = camera.stripe_reset;
+
+  // force the sys reset synchronizer, which no device pin reaches alone
+  always @(posedge force_sys_reset) force camera.shell.control.sys_reset_sync.chain = '1;
+  always @(negedge force_sys_reset) release camera.shell.control.sys_reset_sync.chain;
+
+  int errors = 0;
+  int first_accesses = 0;
+  assign monitor_errors       = errors;
+  assign first_cycle_accesses = first_accesses;
+
+  // -- record stream
+  always @(posedge sys_clk)
+    if (camera.record_valid && camera.record_ready) begin
+      if (sys_reset) begin
+        errors++;
+        $display("monitor: record taken during sys_reset at %0t", $time);
+      end
+      tb_record_word(camera.record_data, int'(camera.variant_status[0]));
+    end
+
+  logic reset_seen = 1'b0;
+
+  always @(posedge sys_clk) begin
+    if (sys_reset && !reset_seen) tb_sys_reset_event();
+    reset_seen <= sys_reset;
+  end
+
+  // -- packet port
+  always @(posedge sys_clk)
+    if (sys_reset && camera.packet_valid && camera.packet_ready) begin
+      errors++;
+      $display("monitor: packet byte taken during sys_reset at %0t", $time);
+    end
+
+  // -- SRAM request port
+  // Every accepted read must answer exactly SRAM_READ_LATENCY cycles later with
+  // the data of all writes accepted before it.
+  logic [35:0] written [int];
+  longint      cycle = 0;
+  longint      read_due     [$];
+  logic [35:0] read_expect  [$];
+  int          read_address [$];
+  logic        reset_before = 1'b1;
+
+  always @(posedge sys_clk) begin
+    cycle++;
+
+    if (sys_reset) begin
+      if (camera.sram_request_ready) begin
+        errors++;
+        $display("monitor: sram_request_ready high during sys_reset at %0t", $time);
+      end
+      read_due.delete();
+      read_expect.delete();
+      read_address.delete();
+    end else begin
+      if (reset_before) begin
+        if (!camera.sram_request_ready) begin
+          errors++;
+          $display("monitor: sram_request_ready low in the first cycle after sys_reset at %0t", $time);
+        end
+        if (camera.sram_request_valid) first_accesses++;
+      end
+
+      if (camera.sram_response_valid) begin
+        if (read_due.size() == 0 || read_due[0] != cycle) begin
+          errors++;
+          $display("monitor: SRAM response without a read due at %0t", $time);
+        end else begin
+          if (camera.sram_response_data != read_expect[0]) begin
+            errors++;
+            $display("monitor: SRAM read of %06h gave %09h, expected %09h at %0t", read_address[0],
+                     camera.sram_response_data, read_expect[0], $time);
+          end
+          void'(read_due.pop_front());
+          void'(read_expect.pop_front());
+          void'(read_address.pop_front());
+        end
+      end else if (read_due.size() != 0 && read_due[0] <= cycle) begin
+        errors++;
+        $display("monitor: SRAM read of %06h not answered after %0d cycles at %0t", read_address[0],
+                 SRAM_READ_LATENCY, $time);
+        void'(read_due.pop_front());
+        void'(read_expect.pop_front());
+        void'(read_address.pop_front());
+      end
+
+      if (camera.sram_request_valid && camera.sram_request_ready) begin
+        if (camera.sram_request_write) begin
+          written[int'(camera.sram_request_address)] = camera.sram_request_data;
+        end else begin
+          read_due.push_back(cycle + SRAM_READ_LATENCY);
+          read_address.push_back(int'(camera.sram_request_address));
+          if (written.exists(int'(camera.sram_request_address)))
+            read_expect.push_back(written[int'(camera.sram_request_address)]);
+          else
+            read_expect.push_back(memory.memory[camera.sram_request_address]);
+        end
+      end
+    end
+
+    reset_before = sys_reset;
+  end
+
+  // -- stripe settings
+  always @(posedge stripe_clk)
+    if (camera.offset_write) begin
+      if (stripe_reset) begin
+        errors++;
+        $display("monitor: offset write during stripe_reset at %0t", $time);
+      end
+      tb_offset_write(int'(camera.offset_column), int'(camera.offset_value));
+    end
+
+  always @(posedge stripe_clk)
+    if (stripe_reset && (camera.left_row_release || camera.right_row_release)) begin
+      errors++;
+      $display("monitor: row released during stripe_reset at %0t", $time);
+    end
+
+`endif
+
+endmodule
