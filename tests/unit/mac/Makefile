@@ -21,14 +21,14 @@ $(BUILD)/Vmac_shell: tb_mac.cpp $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -Mdir $(BUILD) $(RTL) $(MODELS) $(abspath tb_mac.cpp) -o Vmac_shell
 
-# Each line of mutants.txt plants one fault (file|pattern|replacement) in a
+# Each line of mutants.txt plants one fault (file@pattern@replacement) in a
 # copy of rtl/mac. The target fails if the testbench passes any of them.
 mutants:
 	@survivors=0; index=0; \
-	while IFS='|' read -r file pattern replacement; do \
+	while IFS='@' read -r file pattern replacement; do \
 	  index=$$((index + 1)); dir=$(BUILD)/mutant_$$index; \
 	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(ROOT)/rtl/mac/*.sv $$dir/rtl/; \
-	  sed -i "s|$$pattern|$$replacement|" $$dir/rtl/$$file; \
+	  sed -i "s@$$pattern@$$replacement@" $$dir/rtl/$$file; \
 	  if cmp -s $$dir/rtl/$$file $(ROOT)/rtl/mac/$$file; then \
 	    echo "mutant $$index ($$file): pattern not found"; survivors=$$((survivors + 1)); continue; fi; \
 	  verilator $(VFLAGS) -Mdir $$dir/obj $(wildcard $(ROOT)/rtl/common/*.sv) $$dir/rtl/*.sv \

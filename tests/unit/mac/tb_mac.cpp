@@ -827,6 +827,18 @@ static bool test_receiver_setting_reload(Bench& bench) {
     EXPECT(((bench.dut->left_lane_delay >> 21) & 0x7F) == 0x2A, "lane 3 delay restored");
     EXPECT(((bench.dut->left_lane_delay >> 35) & 0x7F) == 0x33, "lane 5 delay from the outage");
     EXPECT(bench.dut->left_lane_invert == 0x01, "inversion restored");
+
+    // a second outage with no write: only the reload on reset exit restores it
+    bench.run_until([&] { return bench.dut->rx_left_clk == 1; }, 100);
+    bench.dut->rx_left_reset = 1;
+    bench.run_ns(200);
+    EXPECT(bench.dut->left_lane_delay == 0, "copy cleared while the domain is in reset");
+    bench.run_until([&] { return bench.dut->rx_left_clk == 1; }, 100);
+    bench.dut->rx_left_reset = 0;
+    bench.run_ns(1000);
+    EXPECT(((bench.dut->left_lane_delay >> 21) & 0x7F) == 0x2A &&
+               ((bench.dut->left_lane_delay >> 35) & 0x7F) == 0x33 && bench.dut->left_lane_invert == 0x01,
+           "settings reloaded after a reset with no write");
     return ok;
 }
 
