@@ -9,11 +9,25 @@ RTL    := $(ROOT)/rtl/pkg/readout_pkg.sv $(ROOT)/rtl/merge/merge_fifo.sv \
 VFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM -O2 \
           -CFLAGS "-std=c++17 -O2" --top-module merge_unit -GTIMEOUT_CYCLES=2048
 
-.PHONY: run
+SORT   := $(ROOT)/rtl/pkg/readout_pkg.sv $(ROOT)/rtl/merge/event_sort.sv
+SFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM -O2 \
+          -CFLAGS "-std=c++17 -O2" --top-module event_sort
 
-run:
+.PHONY: run faults
+
+# Planted faults run first, so the last line is the testbench result.
+run: faults
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -Mdir $(BUILD)/merge_unit $(RTL) tb_merge.cpp -o tb_merge > $(BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/build.log; exit 1; }
-	$(BUILD)/merge_unit/tb_merge | tee $(BUILD)/tb_merge.log
-	grep -q ' 0 failed' $(BUILD)/tb_merge.log
+	verilator $(SFLAGS) -Mdir $(BUILD)/event_sort $(SORT) tb_sort.cpp -o tb_sort > $(BUILD)/build_sort.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/build_sort.log; exit 1; }
+	$(BUILD)/merge_unit/tb_merge > $(BUILD)/tb_merge.log; true
+	$(BUILD)/event_sort/tb_sort > $(BUILD)/tb_sort.log; true
+	grep -h '^FAIL' $(BUILD)/tb_merge.log $(BUILD)/tb_sort.log | head -n 40 || true
+	@awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
+	  END { if (n != 2) f += 1; printf "merge_sort: %d passed, %d failed\n", p, f; exit f != 0 }' \
+	  $(BUILD)/tb_merge.log $(BUILD)/tb_sort.log
+
+faults:
+	BUILD=$(BUILD) ./plant_faults.sh

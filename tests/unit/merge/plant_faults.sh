@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# =============================================================================
+# plant_faults.sh : merge and sort testbenches must fail on planted faults
+# =============================================================================
+set -uo pipefail
+
+build=$(realpath -m "${BUILD:-build}")/faults
+root=$(realpath ../../..)
+caught=0
+missed=0
+
+plant() {
+  local name=$1 file=$2 pattern=$3 replacement=$4 top=$5 bench=$6
+  local copy="$build/$name"
+  rm -rf "$copy" && mkdir -p "$copy"
+  cp "$root"/rtl/pkg/readout_pkg.sv "$root"/rtl/merge/*.sv "$copy"/
+  sed -i "s/$pattern/$replacement/" "$copy/$file"
+  if cmp -s "$root/rtl/merge/$file" "$copy/$file"; then
+    echo "fault $name: pattern not found"; missed=$((missed + 1)); return
+  fi
+  local sources="$copy/readout_pkg.sv $copy/merge_fifo.sv $copy/merge_moments.sv $copy/merge_unit.sv"
+  local parameters=-GTIMEOUT_CYCLES=2048
+  if [ "$top" = event_sort ]; then
+    sources="$copy/readout_pkg.sv $copy/event_sort.sv"
+    parameters=
+  fi
+  verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-UNUSEDPARAM -O2 -CFLAGS "-std=c++17 -O2" \
+    --top-module "$top" $parameters -Mdir "$copy/obj" $sources "$bench" -o tb > "$copy/build.log" 2>&1 \
+    || { echo "fault $name: build failed"; missed=$((missed + 1)); return; }
+  "$copy/obj/tb" > "$copy/tb.log" 2>&1
+  if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed' "$copy/tb.log"; then
+    echo "fault $name: caught"; caught=$((caught + 1))
+  else
+    echo "fault $name: missed"; missed=$((missed + 1))
+  fi
+}
+
+# -- faults
+plant diagonal_seam_ignored merge_unit.sv 'seam_candidates\[k\] = right_any\[k\] && left_any\[k+1\]' \
+      'seam_candidates[k] = right_mask[k] \&\& left_mask[k+1]' merge_unit tb_merge.cpp
+plant merge_counted_once    merge_unit.sv "decrement_amount <= 2'd2" "decrement_amount <= 2'd1" merge_unit tb_merge.cpp
+plant cross_moment_dropped  merge_moments.sv 's_ixy <= s_ixy + 40.(c_xy)' 's_ixy <= s_ixy' merge_unit tb_merge.cpp
+plant multiple_blobs_missed event_sort.sv "> 3'd1" "> 3'd2" event_sort tb_sort.cpp
+
+echo "faults: $caught passed, $missed failed"
+[ "$missed" -eq 0 ]

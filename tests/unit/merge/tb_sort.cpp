@@ -1,0 +1,282 @@
+// =============================================================================
+// tb_sort.cpp : event sort testbench
+// =============================================================================
+#include "Vevent_sort.h"
+#include "verilated.h"
+
+#include <algorithm>
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+namespace {
+
+constexpr int kSources = 9;
+constexpr int kDepth = 32;
+
+int passed = 0, failed = 0;
+
+void check(bool ok, const std::string& name, const std::string& detail = "") {
+    if (ok) {
+        ++passed;
+    } else {
+        ++failed;
+        std::printf("FAIL %s %s\n", name.c_str(), detail.c_str());
+    }
+}
+
+uint64_t record(uint32_t frame, uint32_t serial, int k) {
+    // x carries a serial number so every record is distinct
+    return (uint64_t(serial & 0xFFF) << 52) | (uint64_t((serial >> 12) & 0xFFF) << 40) |
+           (uint64_t(1 + serial % 4000) << 28) | (uint64_t(frame & 0xFFF) << 16) | uint64_t(k);
+}
+
+uint64_t token(uint32_t frame, int label, int ring, int work, int oversized) {
+    return (uint64_t(label) << 52) | (uint64_t(ring) << 40) | (uint64_t(frame & 0xFFF) << 16) |
+           (uint64_t(work) << 8) | uint64_t(oversized);
+}
+
+struct FrameSpec {
+    uint32_t number;
+    int flags = 0;
+    int lost_row = 0;
+    int records[kSources] = {};  // records per source
+    bool dropped = false;        // no rows: start and end back to back
+};
+
+struct Event {
+    long when;
+    uint64_t data;
+    uint16_t fragments;
+};
+
+struct Options {
+    int seam_lag = 0;         // extra cycles before the seam source's records and token
+    int burst_source = -1;    // records of this source back to back
+    long stall_from = -1;     // stripe-to-sys FIFO not drained in this window
+    long stall_to = -1;
+    int frame_cycles = 3000;
+};
+
+struct Expected {
+    uint32_t number;
+    int flags, lost_row;
+    std::multiset<uint64_t> records;
+    uint64_t electrons = 0, multiple = 0;
+    uint64_t label = 0, ring = 0, work = 0, oversized = 0, fragments = 0;
+};
+
+void run_case(const std::string& name, const std::vector<FrameSpec>& frames, const Options& options,
+              uint32_t seed) {
+    std::mt19937 random(seed);
+    auto dut = std::make_unique<Vevent_sort>();
+    std::vector<std::deque<Event>> sources(kSources);
+    std::vector<std::pair<long, int>> bus;  // (cycle, frame index), negative index is frame end
+    std::vector<Expected> expected;
+    uint32_t serial = 0;
+    long t = 20;
+    for (size_t f = 0; f < frames.size(); ++f) {
+        const auto& spec = frames[f];
+        Expected e{spec.number, spec.flags, spec.lost_row, {}};
+        long start = t;
+        long end = spec.dropped ? start + 2 : start + options.frame_cycles;
+        bus.push_back({start, int(f)});
+        bus.push_back({end, -int(f) - 1});
+        for (int s = 0; s < kSources; ++s) {
+            long lag = s == kSources - 1 ? options.seam_lag : 0;
+            long when = start + 10 + lag;
+            for (int r = 0; r < spec.records[s]; ++r) {
+                int k = 1 + (random() % 10 == 0 ? 1 + random() % 3 : 0);
+                uint64_t rec = record(spec.number, serial++, k);
+                when += s == options.burst_source ? 1 : 4 + random() % (2 * options.frame_cycles / (spec.records[s] + 1));
+                when = std::min(when, end + lag + 50 + r);
+                sources[s].push_back({when, rec, 0});
+                e.records.insert(rec);
+                e.electrons += k;
+                if (k > 1) ++e.multiple;
+            }
+            int label = random() % 5, ring = random() % 5, work = random() % 3, over = random() % 2;
+            int fragments = s == kSources - 1 ? int(random() % 7) : 0;
+            long when_token = std::max(when + 2, end + 60 + lag + long(random() % 40));
+            sources[s].push_back({when_token, token(spec.number, label, ring, work, over), uint16_t(fragments)});
+            e.label += label;
+            e.ring += ring;
+            e.work += work;
+            e.oversized += over;
+            e.fragments += fragments;
+        }
+        expected.push_back(e);
+        t = end + 200;
+    }
+
+    auto tick = [&]() {
+        dut->clk = 0;
+        dut->eval();
+        dut->clk = 1;
+        dut->eval();
+    };
+    dut->reset = 1;
+    for (int c = 0; c < 4; ++c) tick();
+    dut->reset = 0;
+
+    std::deque<uint64_t> fifo;
+    std::vector<uint64_t> out;
+    long limit = t + 40000;
+    size_t bus_index = 0;
+    for (long cycle = 0; cycle < limit; ++cycle) {
+        dut->frame_start = 0;
+        dut->frame_end = 0;
+        while (bus_index < bus.size() && bus[bus_index].first == cycle) {
+            int f = bus[bus_index].second;
+            if (f >= 0) {
+                dut->frame_start = 1;
+                dut->frame_number = frames[f].number;
+            } else {
+                dut->frame_end = 1;
+                dut->frame_flags = frames[-f - 1].flags;
+                dut->first_lost_row = frames[-f - 1].lost_row;
+            }
+            ++bus_index;
+        }
+        uint32_t valid = 0;
+        for (int s = 0; s < kSources; ++s) {
+            if (!sources[s].empty() && sources[s].front().when <= cycle) {
+                uint64_t d = sources[s].front().data;
+                dut->source_data[2 * s] = uint32_t(d);
+                dut->source_data[2 * s + 1] = uint32_t(d >> 32);
+                if (s == kSources - 1) dut->seam_fragment_overflows = sources[s].front().fragments;
+                valid |= 1u << s;
+                sources[s].pop_front();
+            }
+        }
+        dut->source_valid = valid;
+        dut->fifo_write_ready = 1;
+        dut->fifo_write_level = uint32_t(fifo.size());
+        dut->eval();
+        if (dut->fifo_write_valid) {
+            if (fifo.size() < size_t(kDepth)) fifo.push_back(dut->fifo_write_data);
+            else check(false, name + " writes only with room");
+        }
+        bool stalled = cycle >= options.stall_from && cycle < options.stall_to;
+        if (!stalled && !fifo.empty() && cycle % 2 == 0) {
+            out.push_back(fifo.front());
+            fifo.pop_front();
+        }
+        tick();
+    }
+
+    // the stream: records of a frame, then its nine marker words
+    size_t i = 0;
+    uint64_t total_sort = 0, total_fifo = 0;
+    for (const auto& e : expected) {
+        std::multiset<uint64_t> got;
+        while (i < out.size() && ((out[i] >> 28) & 0xFFF) != 0) {
+            uint32_t frame = (out[i] >> 16) & 0xFFF;
+            check(frame == (e.number & 0xFFF), name + " record in its own frame",
+                  "frame " + std::to_string(frame) + " expected " + std::to_string(e.number & 0xFFF));
+            got.insert(out[i]);
+            ++i;
+        }
+        bool whole = i + 9 <= out.size();
+        check(whole, name + " marker present", "frame " + std::to_string(e.number));
+        if (!whole) return;
+        uint64_t payload[9];
+        bool indices = true;
+        for (int w = 0; w < 9; ++w) {
+            uint64_t m = out[i + w];
+            if ((m >> 60) != uint64_t(w) || ((m >> 28) & 0xFFF) != 0 || ((m >> 16) & 0xFFF) != (e.number & 0xFFF))
+                indices = false;
+            payload[w] = (((m >> 40) & 0xFFFFF) << 16) | (m & 0xFFFF);
+        }
+        i += 9;
+        check(indices, name + " marker word index and frame");
+        uint64_t sort_drops = (payload[6] >> 20) & 0xFFFF;
+        uint64_t fifo_drops = (payload[6] >> 4) & 0xFFFF;
+        total_sort += sort_drops;
+        total_fifo += fifo_drops;
+        check((payload[0] >> 4) == e.number && (payload[0] & 15) == uint64_t(e.flags), name + " marker frame and flags");
+        check((payload[3] >> 26) == uint64_t(e.lost_row), name + " first lost row");
+        check(((payload[4] >> 20) & 0xFFFF) == e.label && ((payload[4] >> 4) & 0xFFFF) == e.ring,
+              name + " label and ring counts");
+        check(((payload[5] >> 20) & 0xFFFF) == e.work && ((payload[5] >> 4) & 0xFFFF) == e.fragments,
+              name + " work queue and fragment counts");
+        check(((payload[7] >> 4) & 0xFFFF) == e.oversized, name + " oversized count");
+        check(payload[1] == 0 && payload[2] == 0 && payload[8] == 0, name + " variant words left zero");
+        // every record is released or counted, never both
+        bool subset = std::includes(e.records.begin(), e.records.end(), got.begin(), got.end());
+        check(subset, name + " released records were sent in that frame");
+        check(got.size() + sort_drops + fifo_drops == e.records.size(), name + " released plus dropped",
+              std::to_string(got.size()) + " + " + std::to_string(sort_drops) + " + " + std::to_string(fifo_drops) +
+                  " of " + std::to_string(e.records.size()));
+        uint64_t electrons = 0, multiple = 0;
+        for (uint64_t r : got) {
+            electrons += r & 7;
+            if ((r & 7) > 1) ++multiple;
+        }
+        check((payload[3] & 0x3FFFFFF) == electrons && ((payload[7] >> 20) & 0xFFFF) == multiple,
+              name + " electrons and k > 1 of the released records");
+    }
+    check(i == out.size(), name + " nothing after the last marker");
+    check(dut->sorted_frames == expected.size(), name + " sorted frame count");
+    // a stalled sys side also fills the regions behind the waiting marker
+    if (options.burst_source < 0 && options.stall_from < 0)
+        check(total_sort == 0, name + " no sort drop", std::to_string(total_sort));
+    if (options.burst_source >= 0) check(total_sort > 0, name + " burst drops counted");
+    if (options.stall_from < 0) check(total_fifo == 0, name + " no FIFO drop", std::to_string(total_fifo));
+    else check(total_fifo > 0, name + " stall drops counted");
+    dut->final();
+}
+
+FrameSpec frame(uint32_t number, int per_source, std::mt19937& random) {
+    FrameSpec f;
+    f.number = number;
+    for (int s = 0; s < kSources; ++s) f.records[s] = per_source / 2 + random() % (per_source + 1);
+    return f;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    std::mt19937 random(5);
+    Options plain;
+
+    run_case("three_frames", {frame(100, 20, random), frame(101, 20, random), frame(102, 20, random)}, plain, 1);
+
+    // the seam source runs a frame behind the channels
+    Options lag = plain;
+    lag.seam_lag = 3500;
+    run_case("seam_lag", {frame(4094, 15, random), frame(4095, 15, random), frame(4096, 15, random)}, lag, 2);
+
+    // dropped and partial frames: flags, lost row, tokens with nothing else
+    {
+        FrameSpec d;
+        d.number = 7;
+        d.flags = 1 | 4;
+        d.dropped = true;
+        FrameSpec p = frame(8, 10, random);
+        p.flags = 2 | 8;
+        p.lost_row = 517;
+        run_case("dropped_partial", {frame(6, 10, random), d, p}, plain, 3);
+    }
+
+    // a source with back-to-back records overflows its stage
+    Options burst = plain;
+    burst.burst_source = 2;
+    run_case("stage_burst", {frame(20, 30, random), frame(21, 30, random)}, burst, 4);
+
+    // the sys side stops reading: records are dropped and counted, markers stay whole
+    Options stall = plain;
+    stall.stall_from = 500;
+    stall.stall_to = 5000;
+    run_case("fifo_stall", {frame(30, 40, random), frame(31, 40, random), frame(32, 40, random)}, stall, 5);
+
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed == 0 ? 0 : 1;
+}
