@@ -44,22 +44,224 @@ module pipeline (
   output logic [31:0]  sorted_frames_gray
 );
 
-  assign left_row_read_column  = '0;
-  assign left_row_release      = 1'b0;
-  assign right_row_read_column = '0;
-  assign right_row_release     = 1'b0;
-  assign record_valid          = 1'b0;
-  assign record_data           = '0;
-  assign frame_count_gray      = '0;
-  assign sorted_frames_gray    = '0;
+  localparam int FIFO_DEPTH_BITS = 5;
+
+  // ===========================================================================
+  // Stripe bus
+  // ===========================================================================
+
+  logic        frame_start;
+  logic [31:0] frame_number;
+  logic        row_start;
+  logic [9:0]  row_number;
+  logic        pixel_valid;
+  logic [6:0]  pixel_column;
+  logic [79:0] pixel_value;
+  logic        frame_end;
+  logic [3:0]  frame_flags;
+  logic [9:0]  first_lost_row;
+  logic [31:0] frame_count;
+
+  stripe_sequencer sequencer (
+    .stripe_clk            (stripe_clk),
+    .stripe_reset          (stripe_reset),
+    .left_row_available    (left_row_available),
+    .left_row_kind         (left_row_kind),
+    .left_row_number       (left_row_number),
+    .left_row_read_column  (left_row_read_column),
+    .left_row_read_pixels  (left_row_read_pixels),
+    .left_row_release      (left_row_release),
+    .left_side_trained     (left_side_trained),
+    .right_row_available   (right_row_available),
+    .right_row_kind        (right_row_kind),
+    .right_row_number      (right_row_number),
+    .right_row_read_column (right_row_read_column),
+    .right_row_read_pixels (right_row_read_pixels),
+    .right_row_release     (right_row_release),
+    .right_side_trained    (right_side_trained),
+    .frame_start           (frame_start),
+    .frame_number          (frame_number),
+    .row_start             (row_start),
+    .row_number            (row_number),
+    .pixel_valid           (pixel_valid),
+    .pixel_column          (pixel_column),
+    .pixel_value           (pixel_value),
+    .frame_end             (frame_end),
+    .frame_flags           (frame_flags),
+    .first_lost_row        (first_lost_row),
+    .frame_count           (frame_count)
+  );
+
+  // ===========================================================================
+  // Stripe channels
+  // ===========================================================================
+
+  logic [8:0]   record_port_valid;
+  logic [575:0] record_port_data;
+  logic [7:0]   fragment_valid;
+  logic [575:0] fragment_data;
+  logic [7:0]   seam_pixel_valid;
+  logic [383:0] seam_pixel_data;
+
+  for (genvar s = 0; s < 8; s++) begin : g_stripe
+    stripe_channel #(
+      .STRIPE (s)
+    ) channel (
+      .stripe_clk         (stripe_clk),
+      .stripe_reset       (stripe_reset),
+      .frame_start        (frame_start),
+      .frame_number       (frame_number[11:0]),
+      .row_start          (row_start),
+      .row_number         (row_number),
+      .pixel_valid        (pixel_valid),
+      .pixel_column       (pixel_column),
+      .pixel_value        (pixel_value[10*s +: 10]),
+      .frame_end          (frame_end),
+      .threshold          (threshold),
+      .hit_level          (hit_level),
+      .estimator_settings (estimator_settings),
+      .offset_write       (offset_write),
+      .offset_column      (offset_column),
+      .offset_value       (offset_value),
+      .record_valid       (record_port_valid[s]),
+      .record_data        (record_port_data[64*s +: 64]),
+      .fragment_valid     (fragment_valid[s]),
+      .fragment_data      (fragment_data[72*s +: 72]),
+      .seam_pixel_valid   (seam_pixel_valid[s]),
+      .seam_pixel_data    (seam_pixel_data[48*s +: 48])
+    );
+  end
+
+  // ===========================================================================
+  // Stripe-edge merge and the seam estimator
+  // ===========================================================================
+
+  logic         seam_start;
+  logic [251:0] seam_moments;
+  logic [11:0]  seam_frame;
+  logic         seam_start_ready;
+  logic         seam_pixel_valid_out;
+  logic [9:0]   seam_pixel_x;
+  logic [9:0]   seam_pixel_y;
+  logic [9:0]   seam_pixel_intensity;
+  logic         seam_pixel_last;
+  logic         seam_pixel_ready;
+  logic         seam_record_valid;
+  logic [63:0]  seam_record_data;
+  logic         seam_record_ready;
+  logic [15:0]  seam_fragment_overflows;
+
+  merge_unit merge (
+    .clk                       (stripe_clk),
+    .reset                     (stripe_reset),
+    .frame_start               (frame_start),
+    .frame_number              (frame_number[11:0]),
+    .fragment_valid            (fragment_valid),
+    .fragment_data             (fragment_data),
+    .seam_pixel_valid          (seam_pixel_valid),
+    .seam_pixel_data           (seam_pixel_data),
+    .estimator_start           (seam_start),
+    .estimator_moments         (seam_moments),
+    .estimator_frame           (seam_frame),
+    .estimator_start_ready     (seam_start_ready),
+    .estimator_pixel_valid     (seam_pixel_valid_out),
+    .estimator_pixel_x         (seam_pixel_x),
+    .estimator_pixel_y         (seam_pixel_y),
+    .estimator_pixel_intensity (seam_pixel_intensity),
+    .estimator_pixel_last      (seam_pixel_last),
+    .estimator_pixel_ready     (seam_pixel_ready),
+    .estimator_record_valid    (seam_record_valid),
+    .estimator_record_data     (seam_record_data),
+    .estimator_record_ready    (seam_record_ready),
+    .record_valid              (record_port_valid[8]),
+    .record_data               (record_port_data[575:512]),
+    .record_fragment_overflows (seam_fragment_overflows)
+  );
+
+  estimator_core seam_estimator (
+    .stripe_clk         (stripe_clk),
+    .stripe_reset       (stripe_reset),
+    .estimator_settings (estimator_settings),
+    .start_valid        (seam_start),
+    .start_moments      (seam_moments),
+    .start_frame        (seam_frame),
+    .start_ready        (seam_start_ready),
+    .pixel_valid        (seam_pixel_valid_out),
+    .pixel_x            (seam_pixel_x),
+    .pixel_y            (seam_pixel_y),
+    .pixel_intensity    (seam_pixel_intensity),
+    .pixel_last         (seam_pixel_last),
+    .pixel_ready        (seam_pixel_ready),
+    .record_valid       (seam_record_valid),
+    .record_data        (seam_record_data),
+    .record_ready       (seam_record_ready)
+  );
+
+  // ===========================================================================
+  // Event sort and the stripe-to-sys FIFO
+  // ===========================================================================
+
+  logic                     fifo_write_valid;
+  logic [63:0]              fifo_write_data;
+  logic                     fifo_write_ready;
+  logic [FIFO_DEPTH_BITS:0] fifo_write_level;
+  logic [FIFO_DEPTH_BITS:0] fifo_read_level;
+  logic [31:0]              sorted_frames;
+
+  event_sort #(
+    .FIFO_DEPTH_BITS (FIFO_DEPTH_BITS)
+  ) sort (
+    .clk                     (stripe_clk),
+    .reset                   (stripe_reset),
+    .frame_start             (frame_start),
+    .frame_number            (frame_number),
+    .frame_end               (frame_end),
+    .frame_flags             (frame_flags),
+    .first_lost_row          (first_lost_row),
+    .source_valid            (record_port_valid),
+    .source_data             (record_port_data),
+    .seam_fragment_overflows (seam_fragment_overflows),
+    .fifo_write_valid        (fifo_write_valid),
+    .fifo_write_data         (fifo_write_data),
+    .fifo_write_ready        (fifo_write_ready),
+    .fifo_write_level        (fifo_write_level),
+    .sorted_frames           (sorted_frames)
+  );
+
+  async_fifo #(
+    .WIDTH      (64),
+    .DEPTH_BITS (FIFO_DEPTH_BITS)
+  ) stripe_to_sys (
+    .write_clk   (stripe_clk),
+    .write_reset (stripe_reset),
+    .write_valid (fifo_write_valid),
+    .write_data  (fifo_write_data),
+    .write_ready (fifo_write_ready),
+    .write_level (fifo_write_level),
+    .read_clk    (sys_clk),
+    .read_reset  (sys_reset),
+    .read_valid  (record_valid),
+    .read_data   (record_data),
+    .read_ready  (record_ready),
+    .read_level  (fifo_read_level)
+  );
+
+  // ===========================================================================
+  // Status counts in Gray code
+  // ===========================================================================
+
+  // The count of frames started is one more than the last frame's number, so
+  // a count of c tells sys that frame c-1 has started.
+  always_ff @(posedge stripe_clk)
+    if (stripe_reset) begin
+      frame_count_gray   <= '0;
+      sorted_frames_gray <= '0;
+    end else begin
+      frame_count_gray   <= frame_count ^ (frame_count >> 1);
+      sorted_frames_gray <= sorted_frames ^ (sorted_frames >> 1);
+    end
 
   logic unused;
-  assign unused = ^{stripe_clk, stripe_reset, sys_clk, sys_reset,
-                    left_row_available, left_row_kind, left_row_number,
-                    left_row_read_pixels, left_side_trained,
-                    right_row_available, right_row_kind, right_row_number,
-                    right_row_read_pixels, right_side_trained,
-                    threshold, hit_level, estimator_settings, offset_write,
-                    offset_column, offset_value, record_ready};
+  assign unused = ^fifo_read_level;
 
 endmodule
