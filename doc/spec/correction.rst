@@ -37,11 +37,13 @@ Timing
 
 A row's pixels arrive in a burst of 128 cycles. Each is offset-corrected on
 arrival, added to n and S when it is not a hit, and written into the delay. The
-common mode is ready 22 cycles after the burst. The labeler then starts the row's
-pass, in which the delay is read, c is formed and the foreground decision goes to
-the labeler at one column per cycle. A row is therefore corrected and labeled
-while the next row arrives, and the last row of a frame needs no flush. The
-delay holds two rows, so a pass may start up to one row time late without loss.
+common mode is ready 24 cycles after the last pixel of the burst, and the row's
+pass is then requested. When the labeler takes the request, the delay is read, c
+is formed and the foreground decision goes to the labeler at one column per
+cycle, 6 cycles after the request is taken. A row is therefore corrected and
+labeled while the next row arrives, and the last row of a frame needs no flush.
+A frame end is passed on after the last row's request. The delay holds two rows,
+so a pass may start up to one row time late without loss.
 
 Memory
 ------
@@ -68,10 +70,11 @@ cycles. Stripe s takes the writes to columns 128s to 128s+127.
 
 More than half of the EBR is free for a later hot-pixel list of up to 256
 pixels. The list would take 128 of the free words, two entries of 17 bits (row
-and column) per word, in raster order. The read port is idle between passes, so
-the entries of the next row would be read there, two per cycle, into a 128 x 1
-column mask in distributed memory that the arriving row reads and clears. A row
-could then hold up to 94 listed pixels.
+and column) per word, in raster order. The read port is busy during a burst but
+idle for about 40 cycles before the next one, so the entries of the next row
+would be read there, one per cycle, into a 128 x 1 column mask in distributed
+memory that the arriving row reads and clears. A row could then hold up to 40
+listed pixels.
 
 Settings
 --------

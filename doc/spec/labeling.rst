@@ -16,10 +16,11 @@ pixel ring.
 Row pass
 --------
 
-A row is labeled in a pass of 128 cycles, one column per cycle, which starts
-when the row's common mode is known (section `Correction`_). Row starts are at
-least 175 cycles apart, so the labeler is free for at least 47 cycles after
-every pass.
+A row is labeled in a pass of 129 label steps, one column per step and one
+more to retire the last previous run. The pass is requested when the row's
+common mode is known (section `Correction`_), and the corrected row is streamed
+into a 16-column queue at once. Row starts are at least 175 cycles apart, so
+the labeler is free for about 47 cycles after every pass.
 
 The pass works on runs, the horizontal sequences of foreground pixels. The
 previous row is kept as a list of its runs (first column, last column, label),
@@ -36,6 +37,8 @@ following rules.
    survivor).
 3. A run that touches no previous run takes a new label. If no label is free,
    the run is left out of the row's run list and counted as a label overflow.
+   Its pixels are not labeled, and it is not named in EDGE even at column 0 or
+   127.
 
 Two rows are adjacent when the previous pass was for the row above in the same
 frame. When they are not, no run touches a previous run, but the previous runs
@@ -61,6 +64,7 @@ parent             9       root of the label's blob, the label itself for a root
 alive              1       set for a root of an open blob
 generation         4       incremented each time the label is taken
 edge               1       the root has been named to the merge unit
+frame              2       low bits of the frame count when the label was taken
 next               9       member list of a root, and the free list
 member tail        9       last label in a root's member list
 record             288     moment record and the pixel ring pointers of a root
@@ -82,11 +86,12 @@ at least one background pixel, so the record memory sees at most one
 read-modify-write every two cycles. The first run of a label writes its record
 without reading it.
 
-A run or merge that would take N above 1024 leaves the sums unchanged and sets
-oversized, which no later addition clears. Because an oversized blob is never
-measured, only its flag is specified, and the flag is set exactly when the blob
-has more than 1024 pixels. A blob taller than 512 rows is also flagged oversized
-when it is closed, because the pixel ring keeps y modulo 512.
+A run or merge that would take N above 1024 leaves N and the sums unchanged and
+sets oversized, which no later addition clears. The bounding box is still
+updated, because the completion rule needs y_max. Because an oversized blob is
+never measured, only its flag and box are specified, and the flag is set exactly
+when the blob has more than 1024 pixels. A blob taller than 512 rows is also
+flagged oversized when it is closed, because the pixel ring keeps y modulo 512.
 
 Work queue
 ----------
@@ -108,20 +113,25 @@ the dose study fixes it). EDGE and FRAME_END entries are always taken. A MERGE o
 COMPLETION that finds the queue full is dropped and counted as a work queue
 overflow. A dropped merge leaves two blobs where there is one, and both are
 completed because of the candidate rule. A dropped completion leaves its blob
-open. When such a frame's FRAME_END entry is executed, every root of that frame
-that is still alive is closed without being measured and its labels are freed.
-This sweep takes 1,024 executor cycles.
+open. When such a frame's FRAME_END entry is executed, a sweep starts that
+closes every root of that frame (by its frame bits) that is still alive, without
+measuring it, and frees its labels. The sweep runs only in executor cycles that
+no queue entry can use, one label per visit, and the next FRAME_END waits for
+it. It takes 4 cycles per label and 2 more per root it closes.
 
 Executor
 --------
 
-The executor runs only between passes. It starts 6 cycles after the last column
-of a pass, when the last read-modify-write has been written, and stops 4 cycles
-before the first column of the next pass, which the pass needs to resolve its
-first previous runs. At the minimum row spacing this leaves 37 cycles per row.
-An entry in progress is finished before the pass starts. The only exception is
-the member walk of a merge, which pauses between members. A walk request from
-the list walk (freeing a blob's labels) is served before the next queue entry.
+The executor runs only between passes. It starts when the pass pipeline has
+drained, 8 cycles after the last label step, and keeps starting entries for 3
+cycles after the next pass is requested, while that row is streamed. An entry in
+progress is then finished before the pass resolves its previous runs. The only
+exception is the member walk of a merge, which pauses between members. At the
+minimum row spacing of 175 cycles the executor can start entries in 34 cycles
+of every row (measured by the testbench, section `Labeling tests`_). Time spent
+finishing an entry after the request delays the pass and is taken from the next
+row's cycles. A label release requested by the list walk is served before the
+next queue entry.
 
 The following table gives the executor cycles of each entry. The dose study
 uses these figures.
@@ -130,18 +140,20 @@ uses these figures.
 Entry                                     Cycles           Notes
 ========================================  ===============  ======================================
 EDGE, no foreground at column 0 or 127    1
-EDGE, foreground at column 0 or 127       3                the roots are marked as named
+EDGE, foreground at column 0 or 127       4                the roots are marked as named
 MERGE, both labels in one blob            2
-MERGE of two blobs                        6 + 2(k − 1)     k labels in the victim's blob
-COMPLETION                                3                discarded or closed
-FRAME_END                                 1                plus the sweep after a dropped
-                                                           completion
-label release                             2                one per measured or lost blob
+MERGE of two blobs                        7 + 2(k − 1)     k labels in the victim's blob
+COMPLETION, discarded or measured         4
+COMPLETION, closing a lost blob           6                oversized, ring overwritten or walk
+                                                           queue full, labels freed here
+FRAME_END                                 1                waits for a running sweep
+label release after a walk                2
 ========================================  ===============  ======================================
 
-A COMPLETION that closes a blob waits while the list walk's queue (16 blobs) is
-full. A COMPLETION of a fragment also waits while the previous COMPLETE message
-is still being sent.
+A COMPLETION of a fragment waits while the previous COMPLETE message is still
+being sent (5 cycles). Block-memory outputs are registered before any decision,
+which is why every entry that reads a table takes one cycle more than its
+reads.
 
 Completion rule
 ---------------
@@ -179,16 +191,20 @@ gives what is done with it.
 Blob                                   Action
 =====================================  =================================================
 oversized, not a fragment              counted as oversized, labels freed, no record
-oldest pixel already overwritten,      counted as a pixel ring overflow, labels freed,
-not a fragment                         no record
+oldest pixel already overwritten, or   counted as a pixel ring overflow, labels freed,
+walk queue full, not a fragment        no record
 fragment (edge bit set)                COMPLETE and four MOMENT messages, then its
                                        pixels and END on the pixel port
 other                                  moments and pixels to the estimator
 =====================================  =================================================
 
-A fragment that is oversized or whose oldest pixel is already overwritten sends
-END with no PIXEL message, and the merge unit counts it. Its pixel ring overflow
-is counted here.
+The list walk holds 16 closed blobs. A blob that finds it full is lost rather
+than waited for, so the executor never waits on the estimator. A fragment that
+is oversized, whose oldest pixel is already overwritten, or that finds the walk
+queue full, sends COMPLETE (with oversized set for the first) and then END with
+no PIXEL message. That END can come before the pixel lists of earlier
+fragments, which every PIXEL and END message names by fragment id. The merge
+unit counts oversized fragments, and the ring overflow is counted here.
 
 Fragment messages
 -----------------
@@ -231,7 +247,8 @@ List walk
 
 Closed blobs are walked in the order in which they were closed, one at a time.
 The walk reads the blob's record (moments, newest pixel) and frees the blob's
-labels, then follows the list at two cycles per pixel. The row of a pixel is
+labels, then follows the list at two cycles per pixel, with 6 cycles per blob
+besides. The row of a pixel is
 y_max − ((y_max − y) mod 512). A measured blob is started at the estimator with
 its moment record and frame number, and its pixels follow with the last one
 marked. A fragment's pixels go to the pixel port as PIXEL messages, followed by
@@ -243,10 +260,11 @@ Frame end
 
 After the last row of a frame the empty pass is made and FRAME_END is queued
 behind its completions. When the executor reaches it, every blob of the frame
-has been closed. It sends FRAME_END on the fragment port and passes a frame end
-to the list walk. The list walk, once the frame's last blob is walked and every
-record of the frame has left the estimator, sends the frame-end token on the
-record port. The estimator gives exactly one record per started blob.
+has been closed. It sends FRAME_END on the fragment port and passes a frame-end
+marker to the list walk, tagged with the number of blobs queued for the walk
+before it. The list walk, once those blobs are walked and every record of the
+frame has left the estimator, sends the frame-end token on the record port. The
+estimator gives exactly one record per started blob.
 
 The following table gives the loss counts of the token.
 
@@ -255,7 +273,7 @@ Count                  Incremented when
 =====================  =================================================
 label overflow         a new run finds no free label
 pixel ring overflow    a blob's oldest pixel is overwritten before or
-                       during its walk
+                       during its walk, or the walk queue is full
 work queue overflow    a MERGE or COMPLETION finds the queue full
 oversized              a measured blob is oversized or taller than 512
                        rows (fragments are counted by the merge unit)
@@ -280,3 +298,28 @@ run lists, candidates    0           distributed memory, two banks of 64 each
 
 The labeler uses five multipliers: two for I·c and I·c² at every pixel and three
 shared over two cycles by y·ΣI, y·ΣI·c and y²·ΣI at every run end.
+
+Labeling tests
+--------------
+
+The stripe testbench (tests/unit/stripe) drives the channel with a stand-in
+estimator that recomputes the moment record from the walked pixels, and checks
+every record, token, fragment message and pixel list against a reference
+labeling of the same frames. The following table gives its cases.
+
+=====================================  ===========================================================
+Case                                   Content
+=====================================  ===========================================================
+shapes                                 U, spiral, combs up and down, diagonals, W, ring, checker
+edges                                  fragments at both edges, a full-width line, edge merges
+queued merge, and its mirror           the case of section `Completion rule`_, with a backlog of
+                                       single pixels that holds the merge past row r+1
+random                                 sparse clusters, short, empty and skipped-row frames
+correction                             thresholds 0 to 2000, negative and extreme hit levels
+oversized                              1200-pixel blob, 1080-pixel fragment, 580-row line
+dose                                   two 1024-row frames at twice the rated dose
+overflow                               an estimator that holds every start for 3000 cycles
+flood                                  noise at threshold 1, then two normal frames
+reset                                  stripe reset in mid-row, offset write right after it
+=====================================  ===========================================================
+

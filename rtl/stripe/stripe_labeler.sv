@@ -108,15 +108,19 @@ module stripe_labeler #(
     return count - written;
   endfunction
 
-  // sums of two records; a new label takes the addend as it is
+  // sums of two records; a new label takes the addend as it is. The
+  // oversized decision is made a cycle earlier and only gates the addend.
   function automatic logic [287:0] combine(input logic [287:0] old_record,
                                            input logic [287:0] addend,
                                            input logic         is_new,
                                            input logic         is_merge,
+                                           input logic         oversized,
                                            input logic [15:0]  count);
     logic [287:0] result;
-    logic [11:0]  total;
-    total  = 12'(old_record[10:0]) + 12'(addend[10:0]);
+    logic [10:0]  count_add;
+    logic [250:51] sums;
+    count_add = oversized ? '0 : addend[10:0];
+    sums      = oversized ? '0 : addend[250:51];
     result = old_record;
     if (is_new) begin
       result = addend;
@@ -126,17 +130,14 @@ module stripe_labeler #(
       result[30:21] = addend[30:21] > old_record[30:21] ? addend[30:21] : old_record[30:21];
       result[40:31] = addend[40:31] < old_record[40:31] ? addend[40:31] : old_record[40:31];
       result[50:41] = addend[50:41] > old_record[50:41] ? addend[50:41] : old_record[50:41];
-      if (old_record[MOMENT_OVERSIZED] || addend[MOMENT_OVERSIZED] || total > 12'd1024) begin
-        result[MOMENT_OVERSIZED] = 1'b1;
-      end else begin
-        result[10:0]    = total[10:0];
-        result[70:51]   = old_record[70:51]   + addend[70:51];
-        result[100:71]  = old_record[100:71]  + addend[100:71];
-        result[130:101] = old_record[130:101] + addend[130:101];
-        result[170:131] = old_record[170:131] + addend[170:131];
-        result[210:171] = old_record[210:171] + addend[210:171];
-        result[250:211] = old_record[250:211] + addend[250:211];
-      end
+      result[MOMENT_OVERSIZED] = oversized;
+      result[10:0]    = old_record[10:0]    + count_add;
+      result[70:51]   = old_record[70:51]   + sums[70:51];
+      result[100:71]  = old_record[100:71]  + sums[100:71];
+      result[130:101] = old_record[130:101] + sums[130:101];
+      result[170:131] = old_record[170:131] + sums[170:131];
+      result[210:171] = old_record[210:171] + sums[210:171];
+      result[250:211] = old_record[250:211] + sums[250:211];
       if (is_merge) begin
         result[TAIL_LSB +: 10] = addend[TAIL_LSB +: 10];
         if (age(addend[OLDEST_LSB +: 16], count) > age(old_record[OLDEST_LSB +: 16], count))
@@ -258,7 +259,7 @@ module stripe_labeler #(
   // Pass scheduling
   // ===========================================================================
 
-  typedef enum logic [2:0] {PHASE_EXEC, PHASE_HOLD, PHASE_PRE, PHASE_PASS, PHASE_POST} phase_t;
+  typedef enum logic [2:0] {PHASE_EXEC, PHASE_LEAD, PHASE_HOLD, PHASE_PRE, PHASE_PASS, PHASE_POST} phase_t;
 
   phase_t      phase;
   logic        exec_idle;
@@ -301,7 +302,7 @@ module stripe_labeler #(
   logic        pass_finish;
   logic        label_column_done;
 
-  assign request_take = phase == PHASE_HOLD && exec_idle && request_count != 0;
+  assign request_take = phase == PHASE_EXEC && request_count != 0;
   assign pass_active  = phase != PHASE_EXEC;
   // losses of a pass are reported one cycle late, so their frame is too
   always_ff @(posedge clk) pass_parity <= frame_tag[0];
@@ -309,10 +310,9 @@ module stripe_labeler #(
   always_ff @(posedge clk) begin
     stream_start <= 1'b0;
     case (phase)
+      // The row is streamed at once and the executor keeps working through
+      // the stream latency; the column queue holds the row until the pass.
       PHASE_EXEC:
-        if (request_count != 0) phase <= PHASE_HOLD;
-
-      PHASE_HOLD:
         if (request_take) begin
           pass_frame_end <= request_head[23];
           pass_row       <= request_head[22:13];
@@ -321,7 +321,18 @@ module stripe_labeler #(
           stream_start   <= !request_head[23];
           stream_bank    <= request_head[12];
           pre_count      <= '0;
-          phase          <= PHASE_PRE;
+          phase          <= PHASE_LEAD;
+        end
+
+      PHASE_LEAD: begin
+        pre_count <= pre_count + 8'd1;
+        if (pre_count == 8'd2) phase <= PHASE_HOLD;
+      end
+
+      PHASE_HOLD:
+        if (exec_idle) begin
+          pre_count <= '0;
+          phase     <= PHASE_PRE;
         end
 
       PHASE_PRE: begin
@@ -337,7 +348,7 @@ module stripe_labeler #(
 
       PHASE_POST: begin
         if (post_count != 4'd15) post_count <= post_count + 4'd1;
-        if (post_count >= 4'd2 && pipeline_idle) phase <= PHASE_EXEC;
+        if (pipeline_idle && post_count >= 4'd3) phase <= PHASE_EXEC;
       end
 
       default: phase <= PHASE_EXEC;
@@ -377,7 +388,7 @@ module stripe_labeler #(
                        || pass_frame_end && (phase == PHASE_PRE || phase == PHASE_PASS) && column_in < 8'd128;
 
   always_ff @(posedge clk) begin
-    if (phase == PHASE_HOLD) column_in <= '0;
+    if (request_take) column_in <= '0;
     if (column_push) begin
       column_fifo[column_write] <= pass_frame_end ? 11'd0 : {stream_foreground, stream_intensity};
       column_write <= column_write + 4'd1;
@@ -431,7 +442,8 @@ module stripe_labeler #(
   logic        current_bank;
   logic [6:0]  previous_count;
   logic [6:0]  prefetch_index;
-  logic        prefetch_stage1;
+  logic        prefetch_stage0, prefetch_stage1;
+  logic [22:0] prefetch_read_entry;
   logic [13:0] prefetch_span1;
   logic [22:0] prefetch_entry;
   logic [22:0] prefetch_fifo [4];
@@ -448,7 +460,7 @@ module stripe_labeler #(
   logic        a_same, b_same, a_seen, b_seen;
 
   assign prefetch_entry  = run_list[{!current_bank, prefetch_index[5:0]}];
-  assign prefetch_flight = 3'(prefetch_stage1);
+  assign prefetch_flight = 3'(prefetch_stage0) + 3'(prefetch_stage1);
   assign prefetch_issue  = (phase == PHASE_PRE || phase == PHASE_PASS) && prefetch_index < previous_count
                            && prefetch_count + prefetch_flight < 3'd4;
   assign prefetch_ready  = phase == PHASE_PASS
@@ -456,10 +468,12 @@ module stripe_labeler #(
                            && (b_valid || prefetch_index == previous_count && prefetch_flight == 0 && prefetch_count == 0);
 
   always_ff @(posedge clk) begin
-    prefetch_stage1 <= prefetch_issue;
-    prefetch_span1  <= prefetch_entry[22:9];
+    prefetch_stage0     <= prefetch_issue;
+    prefetch_read_entry <= prefetch_entry;
+    prefetch_stage1     <= prefetch_stage0;
+    prefetch_span1      <= prefetch_read_entry[22:9];
     if (prefetch_issue) prefetch_index <= prefetch_index + 7'd1;
-    if (phase == PHASE_HOLD) prefetch_index <= '0;
+    if (phase != PHASE_PRE && phase != PHASE_PASS) prefetch_index <= '0;
 
     if (prefetch_stage1) begin
       prefetch_fifo[prefetch_write] <= {prefetch_span1, label_a_q[8:0]};
@@ -468,7 +482,8 @@ module stripe_labeler #(
     if (prefetch_pop) prefetch_read <= prefetch_read + 2'd1;
     prefetch_count <= prefetch_count + 3'(prefetch_stage1) - 3'(prefetch_pop);
 
-    if (reset || phase == PHASE_HOLD) begin
+    if (reset || phase != PHASE_PRE && phase != PHASE_PASS) begin
+      prefetch_stage0 <= 1'b0;
       prefetch_stage1 <= 1'b0;
       prefetch_read   <= '0;
       prefetch_write  <= '0;
@@ -609,7 +624,7 @@ module stripe_labeler #(
       b_seen  <= 1'b0;
     end
 
-    if (reset || phase == PHASE_HOLD) begin
+    if (reset || phase != PHASE_PRE && phase != PHASE_PASS) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
     end
@@ -707,9 +722,15 @@ module stripe_labeler #(
 
   assign label_overflow = out_run_end && !out_run_labeled;
 
+  logic pass_counted;
+
   always_ff @(posedge clk) begin
-    pass_finish <= out_last_column;
-    if (reset) pass_finish <= 1'b0;
+    pass_counted <= out_last_column;
+    pass_finish  <= pass_counted;
+    if (reset) begin
+      pass_counted <= 1'b0;
+      pass_finish  <= 1'b0;
+    end
   end
 
   // -- allocator: fresh labels first, then the free list through two ready slots
@@ -917,7 +938,9 @@ module stripe_labeler #(
   logic         rmw1_new, rmw2_new, rmw1_merge, rmw2_merge;
   logic [8:0]   rmw0_label, rmw1_label, rmw2_label;
   logic [287:0] rmw2_old;
-  logic         rmw2_forward;
+  logic         rmw2_forward, rmw1_forward;
+  logic         rmw2_oversized, rmw1_old_oversized, rmw1_old_n_over;
+  logic [10:0]  rmw1_old_n;
   logic [287:0] rmw_result;
   logic [8:0]   written_label;
   logic         written_valid;
@@ -943,15 +966,24 @@ module stripe_labeler #(
     rmw2_run     <= rmw1_run;
     rmw2_old     <= record_q;
     rmw2_forward <= written_valid && written_label == rmw1_label;
+
+    // At T1 the newest result of this label is the one combined at T0 when
+    // the labels match, else the memory; N decides oversized here.
+    rmw1_forward <= rmw2_valid ? rmw2_label == rmw0_label : written_valid && written_label == rmw0_label;
+    rmw2_oversized <= rmw1_old_n_over || rmw1_old_oversized || (rmw1_merge && exec_addend[MOMENT_OVERSIZED]);
     if (reset) begin
       rmw1_valid <= 1'b0;
       rmw2_valid <= 1'b0;
     end
   end
 
+  assign rmw1_old_n        = rmw1_forward ? written_record[10:0] : record_q[10:0];
+  assign rmw1_old_oversized = rmw1_forward ? written_record[MOMENT_OVERSIZED] : record_q[MOMENT_OVERSIZED];
+  assign rmw1_old_n_over   = 12'(rmw1_old_n) + (rmw1_merge ? 12'(exec_addend[10:0]) : 12'(t1_n)) > 12'd1024;
+
   assign rmw_result = combine(rmw2_forward ? written_record : rmw2_old,
                               rmw2_merge ? exec_addend : run_record,
-                              rmw2_new, rmw2_merge, write_count);
+                              rmw2_new, rmw2_merge, rmw2_oversized, write_count);
 
   always_ff @(posedge clk) begin
     written_pending <= rmw2_valid;
@@ -980,15 +1012,17 @@ module stripe_labeler #(
   logic [3:0]  fixup_count;
   logic        fixup_push, fixup_pop;
   logic [45:0] fixup_entry;
-  logic        ring_pixel;
-  logic        join_read, join_write;
+  logic        ring_pixel, ring_pixel_write;
+  logic [9:0]  ring_pixel_index;
+  logic [35:0] ring_pixel_data;
+  logic        join_read, join_latch, join_write;
 
   assign fixup_push  = rmw2_valid && !rmw2_merge && !rmw2_new;
   assign fixup_entry = {rmw2_run[RUN_FIRST_INDEX +: 10],
                         rmw2_forward ? written_record[HEAD_LSB +: 10] : rmw2_old[HEAD_LSB +: 10],
                         rmw2_run[RUN_FIRST +: 7], pass_row[8:0], rmw2_run[RUN_FIRST_I +: 10]};
   assign ring_pixel  = label_step && pixel_on;
-  assign fixup_pop   = fixup_count != 0 && !ring_pixel && !join_read && !join_write;
+  assign fixup_pop   = fixup_count != 0 && !ring_pixel_write && !join_read && !join_latch && !join_write;
 
   always_ff @(posedge clk) begin
     if (fixup_push) begin
@@ -1012,28 +1046,43 @@ module stripe_labeler #(
   assign fixup_head = fixup_fifo[fixup_read];
   assign join_read  = join_request;
 
+  logic [35:0] join_word;
+
   always_ff @(posedge clk) begin
-    join_write <= join_read;
+    join_latch <= join_read;
+    join_write <= join_latch;
+    if (join_latch) join_word <= ring_q;
     if (join_read) begin
       join_pending_index <= join_index;
       join_pending_link  <= join_link;
     end
-    if (reset) join_write <= 1'b0;
+    if (reset) begin
+      join_latch <= 1'b0;
+      join_write <= 1'b0;
+    end
+  end
+
+  // pixels are written one cycle after their label step
+  always_ff @(posedge clk) begin
+    ring_pixel_write <= ring_pixel;
+    ring_pixel_index <= write_count[9:0];
+    ring_pixel_data  <= {run_start ? write_count[9:0] : write_count[9:0] - 10'd1,
+                         label_column[6:0], pass_row[8:0], pixel_intensity};
+    if (reset) ring_pixel_write <= 1'b0;
   end
 
   always_comb begin
     ring_write   = 1'b0;
-    ring_address = write_count[9:0];
-    ring_data    = {run_start ? write_count[9:0] : write_count[9:0] - 10'd1,
-                    label_column[6:0], pass_row[8:0], pixel_intensity};
-    if (ring_pixel) begin
+    ring_address = ring_pixel_index;
+    ring_data    = ring_pixel_data;
+    if (ring_pixel_write) begin
       ring_write = 1'b1;
-    end else if (join_read) begin
+    end else if (join_read || join_latch) begin
       ring_address = join_index;
     end else if (join_write) begin
       ring_write   = 1'b1;
       ring_address = join_pending_index;
-      ring_data    = {join_pending_link, ring_q[25:0]};
+      ring_data    = {join_pending_link, join_word[25:0]};
     end else if (fixup_pop) begin
       ring_write   = 1'b1;
       ring_address = fixup_head[45:36];
@@ -1047,9 +1096,9 @@ module stripe_labeler #(
   end
 
   assign ring_write_count = write_count;
-  assign join_pending = join_read || join_write;
+  assign join_pending = join_read || join_latch || join_write;
 
-  assign pipeline_idle = !s2_on && !s3_on && !s4_on && !s5_end && !t1_end && !t2_end
+  assign pipeline_idle = !ring_pixel_write && !s2_on && !s3_on && !s4_on && !s5_end && !t1_end && !t2_end
                          && !rmw1_valid && !rmw2_valid && !written_pending
                          && fixup_count == 0 && !join_pending;
 
@@ -1074,10 +1123,18 @@ module stripe_labeler #(
   logic        leak_pending;
   logic [9:0]  queue_room;
   logic [6:0]  candidate_taken;
+  logic        candidates_cut;
 
-  assign merge_accept    = out_merge && work_count < 10'(QUEUE_DEPTH);
-  assign queue_room      = work_count >= 10'(QUEUE_DEPTH) ? 10'd0 : 10'(QUEUE_DEPTH) - work_count;
-  assign candidate_taken = 10'(candidate_count) <= queue_room ? candidate_count : 7'(queue_room);
+  // the row's room is taken one cycle before its entries are placed
+  assign merge_accept = out_merge && work_count < 10'(QUEUE_DEPTH);
+  assign queue_room   = work_count >= 10'(QUEUE_DEPTH) ? 10'd0 : 10'(QUEUE_DEPTH) - work_count;
+
+  always_ff @(posedge clk) begin
+    if (pass_counted) begin
+      candidate_taken <= 10'(candidate_count) <= queue_room ? candidate_count : 7'(queue_room);
+      candidates_cut  <= 10'(candidate_count) > queue_room;
+    end
+  end
   assign queue_commit    = drain_active ? drain_pointer : queue_tail;
   assign queue_count     = work_count;
 
@@ -1126,12 +1183,12 @@ module stripe_labeler #(
       drain_edge_entry <= {ENTRY_EDGE, pass_row, edge_right_valid, edge_left_valid,
                            edge_right_label, edge_left_label};
       drain_frame_end_entry <= {ENTRY_FRAME_END, 17'd0,
-                                leak_pending || candidate_taken != candidate_count,
+                                leak_pending || candidates_cut,
                                 frame_numbers[frame_tag[0]]};
       queue_tail     <= queue_tail + 9'(!pass_frame_end) + 9'(candidate_taken) + 9'(pass_frame_end);
       queue_overflow <= candidate_count - candidate_taken;
       if (pass_frame_end) leak_pending <= 1'b0;
-      else if (candidate_taken != candidate_count) leak_pending <= 1'b1;
+      else if (candidates_cut) leak_pending <= 1'b1;
     end
 
     work_count <= work_count + 10'(merge_accept) + (pass_finish ? 10'(candidate_taken) : 10'd0)
@@ -1183,12 +1240,12 @@ module stripe_labeler #(
   // ===========================================================================
 
   typedef enum logic [4:0] {
-    EXEC_IDLE, EXEC_EDGE_ROOTS, EXEC_EDGE_SEND,
+    EXEC_IDLE, EXEC_EDGE_ROOTS, EXEC_EDGE_LATCH, EXEC_EDGE_SEND,
     EXEC_MERGE_ROOTS, EXEC_MERGE_INFO, EXEC_WALK_WRITE, EXEC_WALK_READ,
     EXEC_MERGE_JOIN, EXEC_MERGE_READ, EXEC_MERGE_SUM, EXEC_MERGE_WRITE,
     EXEC_COMPLETE_ROOT, EXEC_COMPLETE_LATCH, EXEC_COMPLETE_CHECK,
     EXEC_RELEASE_READ, EXEC_RELEASE_LINK,
-    EXEC_SWEEP_READ, EXEC_SWEEP_CHECK, EXEC_SWEEP_NEXT
+    EXEC_SWEEP_READ, EXEC_SWEEP_LATCH, EXEC_SWEEP_CHECK, EXEC_SWEEP_NEXT
   } exec_state_t;
 
   exec_state_t exec_state;
@@ -1197,6 +1254,7 @@ module stripe_labeler #(
   logic [8:0]  victim;
   logic [7:0]  victim_info, survivor_info;
   logic [8:0]  victim_tail, survivor_tail;
+  logic [17:0] edge_left_word, edge_right_word, sweep_word;
   logic [8:0]  member;
   logic [8:0]  release_target;
   logic        release_resume_sweep;
@@ -1219,7 +1277,7 @@ module stripe_labeler #(
   // label word fields as seen in bits 16:9 (info): 0 alive, 4:1 generation,
   // 5 edge, 6 parity
   assign exec_parity = exec_tag[0];
-  assign exec_enable = phase == PHASE_EXEC || phase == PHASE_HOLD;
+  assign exec_enable = phase == PHASE_EXEC || phase == PHASE_LEAD || phase == PHASE_HOLD;
   assign exec_hold   = phase == PHASE_HOLD;
   assign exec_free   = exec_enable && !exec_hold;
   assign exec_idle   = exec_state == EXEC_IDLE || exec_state == EXEC_WALK_WRITE
@@ -1334,15 +1392,21 @@ module stripe_labeler #(
       EXEC_EDGE_ROOTS: begin
         survivor   <= label_a_q[8:0];
         victim     <= label_b_q[8:0];
-        exec_state <= EXEC_EDGE_SEND;
+        exec_state <= EXEC_EDGE_LATCH;
+      end
+
+      EXEC_EDGE_LATCH: begin
+        edge_left_word  <= label_a_q;
+        edge_right_word <= label_b_q;
+        exec_state      <= EXEC_EDGE_SEND;
       end
 
       EXEC_EDGE_SEND:
         if (!serializer_busy) begin
           exec_message      <= 1'b1;
           exec_message_data <= {FRAGMENT_EDGE, entry[29:20],
-                                entry[18], entry[18] ? {label_a_q[13:10], survivor} : 13'd0,
-                                entry[19], entry[19] ? {label_b_q[13:10], victim} : 13'd0, 30'd0};
+                                entry[18], entry[18] ? {edge_left_word[13:10], survivor} : 13'd0,
+                                entry[19], entry[19] ? {edge_right_word[13:10], victim} : 13'd0, 30'd0};
           exec_state        <= EXEC_IDLE;
         end
 
@@ -1360,7 +1424,8 @@ module stripe_labeler #(
         victim_tail   <= member_a_q[17:9];
         survivor_tail <= member_b_q[17:9];
         member        <= member_a_q[8:0];
-        exec_state    <= member_a_q[17:9] == victim ? EXEC_MERGE_JOIN : EXEC_WALK_WRITE;
+        if (member_a_q[17:9] == victim) exec_state <= EXEC_MERGE_JOIN;
+        else                            exec_state <= EXEC_WALK_WRITE;
       end
 
       // the member walk pauses here while a pass runs
@@ -1369,7 +1434,8 @@ module stripe_labeler #(
 
       EXEC_WALK_READ: begin
         member     <= member_a_q[8:0];
-        exec_state <= member == victim_tail ? EXEC_MERGE_JOIN : EXEC_WALK_WRITE;
+        if (member == victim_tail) exec_state <= EXEC_MERGE_JOIN;
+        else                       exec_state <= EXEC_WALK_WRITE;
       end
 
       EXEC_MERGE_JOIN: ;
@@ -1438,15 +1504,21 @@ module stripe_labeler #(
         release_append <= 1'b1;
         release_first  <= release_target;
         release_last   <= member_a_q[17:9];
-        exec_state     <= release_resume_sweep ? EXEC_SWEEP_NEXT : EXEC_IDLE;
+        if (release_resume_sweep) exec_state <= EXEC_SWEEP_NEXT;
+        else                      exec_state <= EXEC_IDLE;
       end
 
       // -- sweep: close the roots a dropped completion left open
       EXEC_SWEEP_READ:
-        if (exec_free) exec_state <= EXEC_SWEEP_CHECK;
+        if (exec_free) exec_state <= EXEC_SWEEP_LATCH;
+
+      EXEC_SWEEP_LATCH: begin
+        sweep_word <= label_a_q;
+        exec_state <= EXEC_SWEEP_CHECK;
+      end
 
       EXEC_SWEEP_CHECK:
-        if (label_a_q[9] && label_a_q[16:15] == sweep_tag) begin
+        if (sweep_word[9] && sweep_word[16:15] == sweep_tag) begin
           release_target       <= sweep_index;
           release_resume_sweep <= 1'b1;
           exec_state           <= EXEC_RELEASE_READ;
@@ -1510,7 +1582,7 @@ module stripe_labeler #(
   always_comb begin
     label_a_write   = 1'b0;
     label_a_bytes   = 2'b11;
-    label_a_address_other = prefetch_entry[8:0];
+    label_a_address_other = prefetch_read_entry[8:0];
     label_a_data    = '0;
     label_b_write   = 1'b0;
     label_b_bytes   = 2'b11;
@@ -1540,16 +1612,20 @@ module stripe_labeler #(
           label_b_address_other  = head_entry[17:9];
           member_a_address_other = release_label;
         end
+        EXEC_EDGE_LATCH: begin
+          label_a_address_other = survivor;
+          label_b_address_other = victim;
+        end
         EXEC_EDGE_SEND: begin
           label_a_address_other = survivor;
           label_b_address_other = victim;
           if (!serializer_busy) begin
             label_a_write = entry[18];
             label_a_bytes = 2'b10;
-            label_a_data  = {label_a_q[17:15], 1'b1, label_a_q[13:0]};
+            label_a_data  = {edge_left_word[17:15], 1'b1, edge_left_word[13:0]};
             label_b_write = entry[19] && !(entry[18] && survivor == victim);
             label_b_bytes = 2'b10;
-            label_b_data  = {label_b_q[17:15], 1'b1, label_b_q[13:0]};
+            label_b_data  = {edge_right_word[17:15], 1'b1, edge_right_word[13:0]};
           end
         end
         EXEC_MERGE_INFO: begin
@@ -1595,21 +1671,27 @@ module stripe_labeler #(
           end
         EXEC_SWEEP_READ:
           label_a_address_other = sweep_index;
+        EXEC_SWEEP_LATCH:
+          label_a_address_other = sweep_index;
         EXEC_SWEEP_CHECK: begin
           label_a_address_other = sweep_index;
-          if (label_a_q[9] && label_a_q[16:15] == sweep_tag) begin
+          if (sweep_word[9] && sweep_word[16:15] == sweep_tag) begin
             label_a_write = 1'b1;
             label_a_bytes = 2'b10;
-            label_a_data  = {label_a_q[17:10], 1'b0, label_a_q[8:0]};
+            label_a_data  = {sweep_word[17:10], 1'b0, sweep_word[8:0]};
           end
         end
         default: ;
       endcase
 
-      // join: victim under the survivor, member lists spliced
-      if (join_go) begin
-        exec_record_read    = 1'b1;
+      // join: victim under the survivor, member lists spliced; the victim's
+      // record is read in every join cycle so the read does not depend on
+      // the fragment port
+      if (exec_state == EXEC_MERGE_JOIN) begin
+        exec_record_read          = 1'b1;
         exec_record_address_other = victim;
+      end
+      if (join_go) begin
         label_a_write   = 1'b1;
         label_a_bytes   = 2'b11;
         label_a_address_other = victim;
@@ -1679,8 +1761,9 @@ module stripe_labeler #(
   assign unused = ^{member_b_q[8:0], column_after[9:0], rmw2_run, entry[31:30], entry[8:0],
                     victim_info_now[7], victim_info_now[0], survivor_info_now[7], survivor_info_now[5],
                     survivor_info_now[0],
-                    root_info[7:6], root_info[0], root_word[9], label_b_q[17:14], label_b_q[9:0], label_a_q[17:16],
+                    root_info[7:6], root_info[0], root_word[9], edge_left_word[14], edge_left_word[9:0], edge_right_word[14], edge_right_word[9:0],
+                    label_a_q[13:9], label_b_q[17:9], label_b_q[17:14], label_b_q[9:0], label_a_q[17:16],
                     prefetch_span1[0], t2_run, rmw1_run[0], s4_column, refill_label,
-                    ring_q[35:26], run_first_count[0], release_first, release_last};
+                    ring_q[35:26], join_word[35:26], run_first_count[0], release_first, release_last};
 
 endmodule

@@ -27,16 +27,19 @@ module stripe_tdp_ram #(
   (* no_rw_check *)
   logic [WIDTH-1:0] memory [DEPTH];
 
-  // Both ports in one process, so every tool sees a single driver. A write
-  // from both ports to one address in one cycle is never issued.
+  // A write from both ports to one address in one cycle is never issued, so
+  // the ports are kept in separate processes and neither has priority.
   always_ff @(posedge clk) begin
     if (a_write)
       for (int i = 0; i < BYTES; i++)
         if (a_bytes[i]) memory[a_address][i*LANE +: LANE] <= a_data[i*LANE +: LANE];
+    a_q <= memory[a_address];
+  end
+
+  always_ff @(posedge clk) begin
     if (b_write)
       for (int i = 0; i < BYTES; i++)
         if (b_bytes[i]) memory[b_address][i*LANE +: LANE] <= b_data[i*LANE +: LANE];
-    a_q <= memory[a_address];
     b_q <= memory[b_address];
   end
 

@@ -267,7 +267,8 @@ module stripe_walk #(
       WALK_FIRST:
         if (overwritten) begin
           ring_overflow_walk <= 1'b1;
-          walk_state         <= fragment ? WALK_END : WALK_IDLE;
+          if (fragment) walk_state <= WALK_END;
+          else          walk_state <= WALK_IDLE;
         end else begin
           held_index <= head_index;
           walk_state <= WALK_FIRST_DATA;
@@ -276,7 +277,8 @@ module stripe_walk #(
       WALK_FIRST_DATA: begin
         held       <= ring_read_data;
         next_index <= ring_read_data[35:26];
-        walk_state <= fragment ? WALK_NEXT : WALK_START;
+        if (fragment) walk_state <= WALK_NEXT;
+        else          walk_state <= WALK_START;
       end
 
       WALK_START:

@@ -339,8 +339,19 @@ public:
             out_.fragments.push_back({cycle_, {uint64_t(top_->fragment_data[0]) | (uint64_t(top_->fragment_data[1]) << 32),
                                                uint64_t(top_->fragment_data[2])}});
         if (top_->seam_pixel_valid) out_.pixels.push_back({cycle_, {top_->seam_pixel_data, 0}});
-        int depth = top_->rootp->stripe_channel__DOT__labeler__DOT__work_count;
+        auto* root = top_->rootp;
+        int depth = root->stripe_channel__DOT__labeler__DOT__work_count;
         queue_peak_ = std::max(queue_peak_, depth);
+        column_peak_ = std::max(column_peak_, int(root->stripe_channel__DOT__labeler__DOT__column_count));
+
+        // executor cycles between a row's request and the one before it
+        if (root->stripe_channel__DOT__labeler__DOT__exec_enable && !root->stripe_channel__DOT__labeler__DOT__exec_hold)
+            ++free_cycles_;
+        if (root->stripe_channel__DOT__labeler__DOT__request_take) {
+            if (last_request_ && cycle_ - last_request_ == ROW_SPACING) window_min_ = std::min(window_min_, free_cycles_);
+            last_request_ = cycle_;
+            free_cycles_ = 0;
+        }
     }
 
     int tokens() const {
@@ -366,6 +377,8 @@ public:
     Outputs&         outputs() { return out_; }
     uint64_t         cycle() const { return cycle_; }
     int              queue_peak() const { return queue_peak_; }
+    int              column_peak() const { return column_peak_; }
+    uint64_t         window_min() const { return window_min_; }
 
 private:
     std::unique_ptr<VerilatedContext> context_;
@@ -379,6 +392,8 @@ private:
     Outputs                           out_;
     uint64_t                          cycle_ = 0;
     int                               queue_peak_ = 0;
+    int                               column_peak_ = 0;
+    uint64_t                          free_cycles_ = 0, last_request_ = 0, window_min_ = ~0ull;
 };
 
 // =============================================================================
@@ -714,11 +729,13 @@ bool run_frames(const std::string& name, Bench& bench, const std::vector<Frame>&
     Checker checker;
     checker.name = name;
     if (!drained) checker.fail("frames did not finish");
+    if (bench.column_peak() >= 16) checker.fail("column queue full");
     checker.check(frames, settings, expects, bench.outputs());
     bool ok = checker.failures == 0;
-    std::printf("%-44s %s (%zu frames, %zu records, %zu fragment messages, queue peak %d)\n", name.c_str(),
-                ok ? "pass" : "FAIL", frames.size(), bench.outputs().records.size(),
-                bench.outputs().fragments.size(), bench.queue_peak());
+    std::printf("%-44s %s (%zu frames, %zu records, %zu fragment messages, queue peak %d, window %d)\n",
+                name.c_str(), ok ? "pass" : "FAIL", frames.size(), bench.outputs().records.size(),
+                bench.outputs().fragments.size(), bench.queue_peak(),
+                bench.window_min() == ~0ull ? -1 : int(bench.window_min()));
     (ok ? result.passed : result.failed)++;
     return ok;
 }

@@ -1,2 +1,6 @@
 `verilator_config
 public_flat_rd -module "stripe_labeler" -var "work_count"
+public_flat_rd -module "stripe_labeler" -var "column_count"
+public_flat_rd -module "stripe_labeler" -var "exec_enable"
+public_flat_rd -module "stripe_labeler" -var "exec_hold"
+public_flat_rd -module "stripe_labeler" -var "request_take"

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# =============================================================================
+# mutants.sh : stripe testbench against deliberately broken copies of the RTL
+# =============================================================================
+# Each mutant must make at least one test fail; a mutant that passes, or does
+# not build, makes this script fail.
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=$(realpath -m "${1:-$root/build/unit/stripe_mutants}")
+mkdir -p "$out"
+
+# name | file | original text | replacement | tests to run
+mutants=(
+  "row_tag_ignored|stripe_labeler.sv|complete_match     <= record_q[50:41] == entry[18:9];|complete_match     <= 1'b1;|queued_merge"
+  "four_connected|stripe_labeler.sv|{1'b0, label_column} + 9'd1 >= {2'b00, a_first}|{1'b0, label_column} >= {2'b00, a_first}|shapes"
+  "common_mode_truncated|stripe_correction.sv|12'((product + 36'sd32768) >>> 16)|12'((product + 36'sd32768) / 65536)|correction"
+  "ring_row_off_by_one|stripe_walk.sv|assign held_y      = y_max - 10'(held_lag);|assign held_y      = y_max - 10'(held_lag) - 10'd1;|shapes"
+)
+
+caught=0
+missed=0
+for entry in "${mutants[@]}"; do
+  IFS='|' read -r name file original replacement tests <<<"$entry"
+  dir="$out/$name"
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp -r "$root/rtl/pkg" "$root/rtl/stripe" "$dir/rtl/"
+  if ! grep -qF -- "$original" "$dir/rtl/stripe/$file"; then
+    echo "mutant $name: text not found in $file"
+    missed=$((missed + 1))
+    continue
+  fi
+  python3 - "$dir/rtl/stripe/$file" "$original" "$replacement" <<'PY'
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+open(path, "w").write(text.replace(old, new, 1))
+PY
+  sed -e "s|^ROOT    := .*|ROOT    := $dir|" -e "s|\$(ROOT)/rtl|$dir/rtl|g" "$here/Makefile" > "$dir/Makefile"
+  cp "$here"/stripe_tb.cpp "$here"/estimator_core.sv "$here"/tb.vlt "$dir/"
+  if ! make -C "$dir" "$dir/build/stripe7/Vstripe_channel" BUILD="$dir/build" > "$dir/build.log" 2>&1; then
+    echo "mutant $name: does not build"
+    missed=$((missed + 1))
+    continue
+  fi
+  "$dir/build/stripe7/Vstripe_channel" $tests > "$dir/run.log" 2>&1
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$dir/run.log" | tail -n 1)
+  failed=$(sed -E 's/.*passed, ([0-9]+) failed.*/\1/' <<<"$line")
+  if [ -n "$line" ] && [ "$failed" -gt 0 ]; then
+    echo "mutant $name: caught ($line)"
+    caught=$((caught + 1))
+  else
+    echo "mutant $name: MISSED (${line:-no result line})"
+    missed=$((missed + 1))
+  fi
+done
+echo "mutants: $caught caught, $missed missed"
+[ "$missed" -eq 0 ]
