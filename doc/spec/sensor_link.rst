@@ -75,4 +75,239 @@ receiver of each side then does the following.
 
 A side is trained when every lane is locked and aligned. A side that loses
 lock, or whose clock stops, drops out of training and is retrained from the
-training pattern and syncs of the following rows.
+syncs of the following rows. The input delays are static settings. The training
+pattern is not used by the receiver, and no automatic eye search is made.
+
+Gearing start
+~~~~~~~~~~~~~
+
+CLKDIVF and the eight IDDRX2F of a side must leave reset on the same edge clock
+edge, or the 1:4 transfer into rx_clk can fall in the wrong phase. The receiver
+therefore stops the edge clock with ECLKSYNCB, releases CLKDIVF and IDDRX2F from
+reset and then restarts the edge clock. The sequence runs in ref_clk after
+ref_reset and each time rx_reset rises. It stops rx_clk for four ref_clk cycles
+(160 ns), and the clock monitor must not take this for a lost clock.
+
+rx_reset must assert while rx_clk is stopped, because a lost clock is the usual
+reason for it. The row buffers and the gearing start take it through reset
+synchronizers of their own clocks.
+
+Input delay
+~~~~~~~~~~~
+
+When rx_reset ends, every DELAYF is loaded to tap 0 and then stepped to its
+LANE_DELAY setting, one tap every four rx_clk cycles. DIRECTION is stable for a
+cycle on either side of each MOVE pulse. A new setting is reached the same way.
+The lanes are held out of the sync search until every delay has reached its
+setting, because a step in the middle of a word corrupts that word. A change of
+setting therefore costs the side its training for about five row times.
+
+Word boundary and lock
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lane searches its bit stream for the 30-bit sync sequence at every bit
+position. The first sync found sets the lane's word boundary and word count. The
+lane is locked when the sync is found at the expected place in three consecutive
+rows. A locked lane that misses one sync stays locked, and the row is caught by
+the row check. Two consecutive misses unlock the lane, which returns to the
+search.
+
+Lane alignment
+~~~~~~~~~~~~~~
+
+Once every lane is locked, alignment is armed at word 39 of a row of lane 0, in
+the middle of the row for every lane. From its next sync word on, each lane
+writes its words into its own eight-word FIFO. The eight FIFOs are read together
+whenever none of them is empty, and the first read must find a sync word at the
+head of every FIFO. The side is then trained. Every later read checks that the
+eight head words are either all first words of a row or none of them. A
+disagreement, a FIFO overflow or a lane that loses lock flushes the FIFOs,
+clears training and arms the alignment again.
+
+Row check
+~~~~~~~~~
+
+Words 0 to 5 of a row must be equal on all eight lanes. Words 0 to 2 must be the
+sync words, word 3 must be one of the two codes, and words 4 and 5 must carry
+0x200 in their five high bits. A frame sync row must carry row number 0. A row
+that fails any of these checks is stored as a row with an error. The training
+words are not checked.
+
+Row buffers
+~~~~~~~~~~~
+
+Each side has four row buffers, one EBR per stripe, written in rx_clk and read in
+stripe_clk. A buffer word holds the two lanes of its stripe (column c in bits
+9:0 and column 64+c in bits 19:10), so a row slot takes 64 words and an EBR holds
+eight slots. The four buffers of a side share one slot table, which holds each
+slot's kind and row number, and one pair of slot pointers. The pointers cross
+between the clocks in Gray code at row granularity.
+
+A row takes a slot at its first sync word if a slot is free, and it is committed
+after its word 77. Pixel words are written for pixel rows only. The following
+table gives the kinds of a committed slot.
+
+====  ===============  ================================================================
+Kind  Name             Written for
+====  ===============  ================================================================
+0     pixel row        a pixel row that passed the row check
+1     frame sync       a frame sync row that passed the row check
+2     row with error   a row that failed the row check, or the first pixel row after a
+                       row of the side was lost
+====  ===============  ================================================================
+
+Kind 3 is never written, and the sequencer treats it as an error. A row is lost
+when no slot is free at its first word (it is counted in row_overflow_count) or
+when training drops before its commit. The next pixel row of the side is then
+stored as a row with an error, so the sequencer sees the loss even when the
+untrained interval is shorter than a row time. A frame sync after a loss is
+stored as a frame sync.
+
+The buffer is reset as a unit. While rx_reset or stripe_reset is asserted, both
+sides of the buffer are held in reset, each by a reset synchronized to its own
+clock. A row that was being received when the write side left reset is not
+committed. After the release the read side discards slots up to the first frame
+sync, so the stripes never see the tail of a frame that began before the reset.
+
+The read port is given in the interface document. Its row_read_pixels carries
+stripe i of the side (0 to 3) in bits 10i+9:10i, and its side_trained is
+trained passed through a two-flop synchronizer, held low while the read side is
+in reset.
+
+Receiver status
+~~~~~~~~~~~~~~~
+
+The following table gives the status outputs of a receiver. All of them are in
+the side's rx_clk. The counters wrap at 2^16 and change by at most one per
+cycle, so they can be carried into sys_clk as Gray counters.
+
+====================  =====  ==========================================================
+Signal                Width  Meaning
+====================  =====  ==========================================================
+trained               1      every lane locked and the lanes aligned
+lane_locked           8      lane l locked, in bit l
+row_error_count       16     slots committed as rows with an error
+row_overflow_count    16     rows lost because no slot was free
+training_loss_count   16     times trained fell
+====================  =====  ==========================================================
+
+Frame pairing
+-------------
+
+The stripe sequencer runs in stripe_clk. It reads the head slot of both sides,
+pairs their frames and drives the stripe bus of all eight channels in lockstep.
+One 32-bit frame counter, cleared by stripe_reset, numbers the frames. It counts
+every frame_start, dropped frames included, and is the FRAME_COUNT register.
+
+A frame starts when both sides are trained and hold a frame sync at the head of
+their buffers within one row time of each other. The window is 176 stripe_clk
+cycles, one row time (175.5 cycles) rounded up. Within the frame the sequencer
+waits until both heads hold a slot. Two pixel rows with the same row number are
+sent as one burst to all eight stripes, and both slots are freed after the
+burst. Two frame syncs end the frame with no flags and start the next one.
+
+Any other pair of heads, or a side that stops or drops out of training, ends
+the frame as partial. The following table gives the faults and the side that is
+flagged missing for each.
+
+=============================================================  ======================
+Fault                                                          Side flagged missing
+=============================================================  ======================
+side_trained low                                               that side
+one side holds a slot and the other none for 176 cycles        the side without one
+a row with an error at a head                                  the side that holds it
+a frame sync at one head and a pixel row at the other          the frame sync side
+pixel rows with different row numbers                          the higher number side
+=============================================================  ======================
+
+The frame_end of a partial frame carries the partial flag, the missing side
+flags and first_lost_row. first_lost_row is the lower of the row numbers of the
+pixel rows at the two heads when the fault is found. When neither head holds a
+pixel row it is the last row sent plus one, or 0 if the frame sent no row. The
+records of rows sent before the fault are kept. Every later slot of both sides
+is discarded up to the next frame sync, so no row of the frame follows the
+fault. When a clock stops, the row in the receiver's pipeline (about ten rx_clk
+cycles deep) stops with it, so first_lost_row can be one lower than the first
+row that the sensor did not finish.
+
+When one side holds its next frame sync and the other side has nothing for 176
+cycles, every row of the frame has been sent. That frame ends with no flags, and
+the waiting frame sync then opens a dropped frame as described below.
+
+Between frames, every slot that is not a frame sync is discarded, and so is every
+slot of a side that is not trained. A frame sync that finds no frame sync on the
+other side within 176 cycles opens a dropped frame. Its frame_start is followed
+one cycle later by a frame_end with the dropped flag and the other side flagged
+missing, and its rows are discarded. While a side is down, every frame sync of
+the running side gives such a frame, so nothing downstream waits for the missing
+side. The side rejoins at the next frame sync that pairs.
+
+A frame lasts at least two row times, so a frame sync can never pair with the
+other side's sync of the next frame. For example, with the left side trained 20
+rows before frame sync n and the right side 30 rows after it, the left sync n
+finds no partner and frame n is dropped with the right side missing. The left
+rows of frame n are discarded, and frame n+1 is the first paired frame.
+
+Stripe bus timing
+~~~~~~~~~~~~~~~~~
+
+The following table gives the timing of the stripe bus in stripe_clk cycles.
+
+==========================================  ==========================================
+Event                                       Timing
+==========================================  ==========================================
+row_start to the first pixel_valid          3 cycles
+burst                                       128 consecutive cycles, columns 0 to 127
+row_start to the next row_start             at least 175 cycles
+frame_start to the first row_start          at least 2 cycles
+last pixel_valid to frame_end               at least 3 cycles
+frame_end of a dropped frame                1 cycle after its frame_start
+==========================================  ==========================================
+
+frame_start, row_start and frame_end never share a cycle.
+
+Receiver timing
+---------------
+
+The following table gives the figures of the receiver's timing budget. Figures
+marked assumed come from neither the sensor nor the device documents and must be
+confirmed on the board.
+
+=======================================  ==============================  ==========
+Item                                     Value                           Source
+=======================================  ==============================  ==========
+Bit time (UI)                            2.5 ns                          400 Mb/s
+Forwarded clock                          200 MHz, edges centred in the   assumed
+                                         data eye
+Sensor clock tolerance                   ±100 ppm, one clock for both    assumed
+                                         sides
+DELAYF step                              25 ps                           assumed
+DELAYF range                             127 steps, 3.2 ns               assumed
+Input register setup and hold            0.32 ns each                    assumed
+Eye left for jitter and drift            ±0.93 ns about the centre       derived
+Lane-to-lane skew                        2 word times (50 ns) required,  derived
+                                         6 word times (150 ns) held
+rx_clk cycles per word                   2.5                             derived
+rx_clk cycles per row                    195                             derived
+Sensor clock fast against stripe_clk     at most 0.38%                   derived
+=======================================  ==============================  ==========
+
+The setup and hold figure is the example that the "ECP5 and ECP5-5G High-Speed
+I/O Interface" technical note gives for a centred X2 receive interface at full
+speed. With 0.64 ns of the 2.5 ns bit taken by the input register, 1.86 ns are
+left, so the sampling point stays valid while jitter and drift between a lane
+and its clock stay within ±0.93 ns of the centre. Because the DELAYF range is
+longer than one UI, any static lane-to-clock phase can be centred. Whole bits of
+skew are absorbed by each lane's own word boundary, and whole words by the
+alignment FIFOs. An eight-word FIFO holds the lead of the earliest lane plus one
+word of phase, which gives six word times.
+
+The sequencer spends at least 175 cycles on a pixel row and about six on a frame
+sync, against 175.5 cycles per row time. A full frame of 1025 row times gives
+179,887 cycles, of which 1024 x 175 + 6 = 179,206 are needed, so the buffers keep
+up while the sensor clock is at most 0.38% fast against stripe_clk. The eight
+slots absorb the shorter excess within a frame.
+
+A side trains in about five row times after its delays settle. Stepping all
+delays takes at most 127 x 4 rx_clk cycles (5.1 us), the lock needs the third
+sync after the search starts, and the alignment needs one more row.

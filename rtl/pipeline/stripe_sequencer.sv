@@ -44,8 +44,8 @@ module stripe_sequencer
   output logic [31:0] frame_count
 );
 
-  // One row time is 175.5 stripe cycles, so the pairing window and the stall
-  // limit are both one row time rounded up.
+  // The pairing window and the stall limit are both one row time (175.5
+  // stripe cycles) rounded up.
   localparam int WINDOW = 176;
 
   localparam logic [1:0] KIND_PIXEL = 2'd0;
@@ -210,7 +210,7 @@ module stripe_sequencer
               state             <= OPEN;
             end else if (waiting && window_over) begin
               // The running side has its next frame sync and the other side
-              // has stopped after the last row, so this frame is whole.
+              // stopped after the last row. The frame is whole.
               frame_end      <= 1'b1;
               frame_flags    <= '0;
               first_lost_row <= '0;

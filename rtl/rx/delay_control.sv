@@ -59,6 +59,6 @@ module delay_control (
 
   always_ff @(posedge clk)
     if (reset) delay_settled <= 1'b0;
-    else       delay_settled <= &delay_load_n && at_target == 8'hFF && phase == 2'd3;
+    else       delay_settled <= &delay_load_n && at_target == 8'hFF && delay_move == 8'h00;
 
 endmodule

@@ -81,7 +81,7 @@ module row_buffer
 
   // storage
   // Each stripe memory word holds column c in bits 9:0 and column 64+c in bits
-  // 19:10, the two lanes of the stripe, so a row slot is 64 words.
+  // 19:10, the two lanes of the stripe. A row slot is therefore 64 words.
   logic [11:0] slot_info [8];
   logic [19:0] stripe_memory_0 [512];
   logic [19:0] stripe_memory_1 [512];
@@ -109,13 +109,13 @@ module row_buffer
   assign slot_ready = !write_held && !read_slot_hold && !full;
   assign slot_full  = !write_held && !read_slot_hold && full;
 
-  always_ff @(posedge write_clk or posedge write_held)
+  always_ff @(posedge write_clk)
     if (write_held)                write_slot <= '0;
     else if (commit && slot_ready) write_slot <= write_slot + 4'd1;
 
   // read side
-  // After a reset the read side discards slots up to the first frame sync, so
-  // the stripes never see the tail of a frame that began before the reset.
+  // After a reset the read side discards slots up to the first frame sync. The
+  // stripes then never see the tail of a frame that began before the reset.
   logic       slot_waiting;
   logic       frame_seen;
   logic [1:0] head_kind;
@@ -126,7 +126,7 @@ module row_buffer
   assign row_kind      = head_kind;
   assign row_number    = slot_info[read_slot[2:0]][9:0];
 
-  always_ff @(posedge read_clk or posedge read_held)
+  always_ff @(posedge read_clk)
     if (read_held) begin
       read_slot  <= '0;
       frame_seen <= 1'b0;

@@ -12,7 +12,7 @@ module rx_clock_start (
 
   // The divider and every IDDRX2F leave reset while the edge clock is stopped,
   // so all of them start on the same edge and the 1:4 transfer stays in phase.
-  // The sequence runs after ref_reset and whenever rx_reset rises; it stops
+  // The sequence runs after ref_reset and whenever rx_reset rises. It stops
   // rx_clk for four ref_clk cycles.
   logic rx_reset_seen;
   logic rx_reset_before;
@@ -25,7 +25,7 @@ module rx_clock_start (
     .data_out (rx_reset_seen)
   );
 
-  always_ff @(posedge ref_clk or posedge ref_reset)
+  always_ff @(posedge ref_clk)
     if (ref_reset) begin
       rx_reset_before <= 1'b0;
       step            <= 3'd0;

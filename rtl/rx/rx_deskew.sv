@@ -18,8 +18,8 @@ module rx_deskew (
   localparam int DEPTH_BITS = 3;
   localparam int DEPTH      = 1 << DEPTH_BITS;
 
-  // Alignment is armed in the middle of a row of lane 0, so every lane, early
-  // or late by up to a few words, starts its FIFO on the sync of the same row.
+  // Alignment is armed in the middle of a row of lane 0. Every lane, early or
+  // late by a few words, then starts its FIFO on the sync of the same row.
   localparam logic [6:0] ARM_INDEX = 7'd39;
 
   typedef enum logic [1:0] {IDLE, ARMED, FILLING, RUNNING} align_state_t;
@@ -69,14 +69,21 @@ module rx_deskew (
   end
 
   // alignment control
+  // A fault flushes the FIFOs one cycle after it is seen, which keeps the lane
+  // write path out of the read path. The word read in that cycle is dropped.
   logic heads_agree;
   logic overflow;
+  logic fault;
 
   assign read        = (state == FILLING || state == RUNNING) && lane_empty == 8'd0;
   assign heads_agree = head_first == 8'h00 || head_first == 8'hFF;
   assign overflow    = |(lane_full & lane_write);
-  assign flush       = !all_locked || overflow || (read && !heads_agree) ||
+  assign fault       = !all_locked || overflow || (read && !heads_agree) ||
                        (state == FILLING && read && head_first != 8'hFF);
+
+  always_ff @(posedge clk)
+    if (reset) flush <= 1'b1;
+    else       flush <= fault;
 
   always_ff @(posedge clk)
     if (reset || flush) begin
@@ -86,8 +93,8 @@ module rx_deskew (
       aligned_first <= 1'b0;
       trained       <= 1'b0;
     end else begin
-      aligned_valid <= read;
-      aligned_first <= read && head_first[0];
+      aligned_valid <= read && heads_agree;
+      aligned_first <= read && heads_agree && head_first[0];
       if (read) begin
         read_pointer  <= read_pointer + 1'b1;
         aligned_words <= head_words;

@@ -50,8 +50,8 @@ module rx_lane
   end
 
   // word boundary
-  // offset is how many bits past the last word end the newest bit lies, so a
-  // word is complete in every cycle with an offset of 0 to 3.
+  // offset is the number of bits by which the newest bit lies past the last
+  // word end. A word is complete in every cycle with an offset of 0 to 3.
   logic [3:0] offset;
   logic       word_ready;
   logic [9:0] word_now;

@@ -59,8 +59,12 @@ module IDDRX2F #(
   wire bit_bad  = sample_setup_bad || hold_bad;
   wire committed = bit_bad ? ^noise : sample;
 
-  // Groups of four close on a falling edge, half an ECLK period away from the
-  // SCLK rising edge that transfers them.
+  // After a reset released together with CLKDIVF, groups of four close on a
+  // falling edge, half an ECLK period away from the SCLK rising edge that
+  // transfers them. A group that closes on the SCLK edge itself is a gearing
+  // start fault and is transferred as noise.
+  time word_time;
+
   always @(posedge ECLK or negedge ECLK or posedge RST)
     if (RST) begin
       sample_valid     <= 1'b0;
@@ -68,14 +72,18 @@ module IDDRX2F #(
       sample_setup_bad <= 1'b0;
       sample_time      <= 0;
       shift            <= 3'd0;
-      count            <= 2'd0;
+      count            <= 2'd1;
       word             <= 4'd0;
+      word_time        <= 0;
       align_seen       <= 1'b0;
       noise            <= 32'd0;
     end else if (ECLK || sample_valid) begin
       if (sample_valid) begin
         shift <= {shift[1:0], committed};
-        if (count == 2'd3) word <= {shift[2:0], committed};
+        if (count == 2'd3) begin
+          word      <= {shift, committed};
+          word_time <= $time;
+        end
         count <= count + 2'd1;
         if (ECLK && ALIGNWD && !align_seen) count <= count - 2'd1;
         noise <= $random;
@@ -88,7 +96,8 @@ module IDDRX2F #(
     end
 
   always @(posedge SCLK or posedge RST)
-    if (RST) {Q0, Q1, Q2, Q3} <= 4'd0;
-    else     {Q0, Q1, Q2, Q3} <= word;
+    if (RST)                    {Q0, Q1, Q2, Q3} <= 4'd0;
+    else if (word_time == $time) {Q0, Q1, Q2, Q3} <= noise[3:0];
+    else                        {Q0, Q1, Q2, Q3} <= word;
 
 endmodule

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# =============================================================================
+# mutants.sh : planted faults that the scenarios must catch
+# =============================================================================
+# Each row: file, scenario that must fail, sed expression. A fault whose sed
+# changes nothing stops the run, so a renamed line cannot pass unnoticed.
+set -u
+
+out=${1:-../../../build/rx/unit/mutants}
+root=../../..
+mkdir -p "$out"
+
+faults=(
+  "rtl/rx/row_buffer.sv|basic|s/read_high ? read_word\[i\]\[19:10\] : read_word\[i\]\[9:0\]/read_high ? read_word[i][9:0] : read_word[i][19:10]/"
+  "rtl/rx/delay_control.sv|basic|s/delay_direction\[l\] <= goal < taps;/delay_direction[l] <= goal > taps;/"
+  "rtl/pipeline/stripe_sequencer.sv|stagger|s/localparam int WINDOW = 176;/localparam int WINDOW = 60000;/"
+  "rtl/pipeline/stripe_sequencer.sv|stop|s/missing = {!right_row_available, !left_row_available};/missing = {!left_row_available, !right_row_available};/"
+)
+
+killed=0
+survived=0
+index=0
+
+for fault in "${faults[@]}"; do
+  IFS='|' read -r file scenario expression <<<"$fault"
+  index=$((index + 1))
+  dir="$out/$index"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp "$root/$file" "$dir/$(basename "$file")"
+  sed -i "$expression" "$dir/$(basename "$file")"
+  if cmp -s "$root/$file" "$dir/$(basename "$file")"; then
+    echo "mutant $index: the fault does not apply to $file"
+    exit 1
+  fi
+
+  sources=$(make -s -f Makefile print-sources | tr ' ' '\n' | grep -v "/$(basename "$file")\$" | tr '\n' ' ')
+  iverilog -g2012 -o "$dir/tb.vvp" $sources "$dir/$(basename "$file")" || { echo "mutant $index: does not build"; exit 1; }
+  timeout 1800 vvp -n "$dir/tb.vvp" +scenario="$scenario" > "$dir/run.log" 2>&1
+  line=$(grep -E "^rx $scenario: [0-9]+ passed, [0-9]+ failed" "$dir/run.log" | tail -n 1)
+  failures=$(sed -E 's/.*passed, ([0-9]+) failed.*/\1/' <<<"${line:-x passed, 1 failed}")
+  if [ "$failures" -gt 0 ]; then
+    killed=$((killed + 1))
+    echo "mutant $index ($file, $scenario): caught, $line"
+    grep '^FAIL' "$dir/run.log" | head -n 3
+  else
+    survived=$((survived + 1))
+    echo "mutant $index ($file, $scenario): not caught"
+  fi
+done
+
+echo "rx mutants: $killed caught, $survived not caught"
+[ "$survived" -eq 0 ]
