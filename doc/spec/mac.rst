@@ -345,4 +345,5 @@ commands, the two replay counterexamples, a table write during a stripe reset, a
 stopped stripe clock, the receive settings across a clock loss, data packets at
 line rate, arbitration of a reply against a stream of data packets, the loss
 totals, a receive reset in mid-frame and a sys reset in mid-packet with a packet
-offered in the first cycle after it.
+offered in the first cycle after it. A short Icarus run checks that no control
+output is unknown from the first cycle after the resets.

@@ -556,6 +556,7 @@ module mac_transmit (
       byte_start   <= 1'b0;
       byte_counted <= 1'b0;
       byte_fcs     <= 1'b0;
+      byte_value   <= 8'h00;
     end else begin
       byte_enable    <= role != ROLE_IDLE;
       byte_start     <= role == ROLE_PREAMBLE && role_index[0];

@@ -10,16 +10,35 @@ MODELS  := $(ROOT)/rtl/sim/ecp5/ODDRX1F.v $(ROOT)/rtl/sim/ecp5/IDDRX1F.v
 VFLAGS  := --cc --exe --build -j 2 -Wall -Wno-fatal --timescale 1ns/1ps \
            --top-module mac_shell -CFLAGS "-std=c++17 -O2"
 
-.PHONY: run build mutants model clean
+.PHONY: run build four-state mutants model clean
 
+# The Verilator cases and the four-state run give one result line together.
 run: build
-	$(BUILD)/Vmac_shell
+	@$(BUILD)/Vmac_shell | tee $(BUILD)/cases.log; \
+	$(MAKE) --no-print-directory four-state BUILD=$(BUILD) > $(BUILD)/four_state_make.log 2>&1; \
+	grep '^four-state' $(BUILD)/four_state_make.log; \
+	cases=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/cases.log | tail -n 1); \
+	state=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/four_state.log 2>/dev/null | tail -n 1); \
+	[ -n "$$state" ] || state="0 passed, 1 failed"; \
+	[ -n "$$cases" ] || cases="0 passed, 1 failed"; \
+	passed=$$(( $${cases%% passed*} + $${state%% passed*} )); \
+	failed=$$(( $$(echo $$cases | sed -E 's/.*, ([0-9]+) failed/\1/') + $$(echo $$state | sed -E 's/.*, ([0-9]+) failed/\1/') )); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 build: $(BUILD)/Vmac_shell
 
 $(BUILD)/Vmac_shell: tb_mac.cpp $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -Mdir $(BUILD) $(RTL) $(MODELS) $(abspath tb_mac.cpp) -o Vmac_shell
+
+# Short four-state run in Icarus: no unknown control output after reset.
+four-state:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/four_state -s tb_four_state $(RTL) $(MODELS) tb_four_state.sv \
+	  2> $(BUILD)/four_state_build.log || { cat $(BUILD)/four_state_build.log; exit 1; }
+	vvp -n $(BUILD)/four_state | tee $(BUILD)/four_state.log
+	grep -q '^1 passed, 0 failed' $(BUILD)/four_state.log
 
 # Each line of mutants.txt plants one fault (file@pattern@replacement) in a
 # copy of rtl/mac. The target fails if the testbench passes any of them.
