@@ -5,6 +5,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <set>
 #include <vector>
 
 #include "formats.hpp"
@@ -66,6 +67,9 @@ public:
 
     int queue_length() const { return waiting_; }
 
+    // as if a completion of this frame had been dropped: FRAME_END sweeps
+    void inject_completion_loss() { dropped_frames_.insert(frame_); }
+
     // stripe rows by the backlog after the row's entries were queued
     const std::vector<uint64_t>& backlog_histogram() const { return backlog_histogram_; }
 
@@ -101,6 +105,8 @@ private:
     std::vector<int>      parent_, next_, tail_, pixels_, y_max_;
     std::vector<uint8_t>  alive_;
     std::vector<uint64_t> first_ring_;
+    std::vector<int>      frame_of_;
+    int                   frame_ = 0;
     std::deque<int>       free_;
     int                   never_used_ = 0;
     int                   labels_taken_ = 0;
@@ -116,7 +122,7 @@ private:
     int               merge_members_  = 0;  // member steps left of a paused merge
     int               releases_       = 0;
     int               sweep_left_     = 0;
-    bool              dropped_completion_ = false;
+    std::set<int>     dropped_frames_;  // frames that lost a completion
 
     // list walk
     std::deque<Walk> walks_;

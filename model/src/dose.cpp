@@ -16,7 +16,8 @@ StripeLabeler::StripeLabeler(const LabelerCosts& costs, int queue_depth)
       pixels_(LABELS, 0),
       y_max_(LABELS, -1),
       alive_(LABELS, 0),
-      first_ring_(LABELS, 0) {}
+      first_ring_(LABELS, 0),
+      frame_of_(LABELS, -1) {}
 
 // =============================================================================
 // Labels
@@ -39,6 +40,7 @@ int StripeLabeler::take_label() {
     pixels_[label] = 0;
     alive_[label] = 1;
     first_ring_[label] = ring_writes_;
+    frame_of_[label] = frame_;
     ++labels_taken_;
     work_.labels_peak = std::max(work_.labels_peak, labels_taken_);
     return label;
@@ -66,7 +68,7 @@ void StripeLabeler::enqueue(const Entry& entry) {
     if (entry.kind == MERGE || entry.kind == COMPLETION) {
         if (waiting_ >= queue_depth_) {
             ++work_.queue_overflows;
-            if (entry.kind == COMPLETION) dropped_completion_ = true;
+            if (entry.kind == COMPLETION) dropped_frames_.insert(frame_);
             return;
         }
         ++waiting_;
@@ -168,11 +170,10 @@ bool StripeLabeler::start_entry(const Entry& entry, int& budget) {
         if (costs_.frame_end > budget) return false;
         budget -= costs_.frame_end;
         work_.work_cycles += uint64_t(costs_.frame_end);
-        if (dropped_completion_) {
+        if (dropped_frames_.erase(entry.b)) {
             for (int label = 0; label < never_used_; ++label)
-                if (alive_[label] && parent_[label] == label) close_blob(label);
+                if (alive_[label] && parent_[label] == label && frame_of_[label] == entry.b) close_blob(label);
             sweep_left_ = costs_.sweep;
-            dropped_completion_ = false;
         }
         return true;
     }
@@ -281,7 +282,8 @@ void StripeLabeler::row(int number, const uint8_t* foreground) {
 
 void StripeLabeler::finish_frame() {
     pass(previous_number_ + 1, {}, true, false, false);
-    enqueue({FRAME_END, 0, 0});
+    enqueue({FRAME_END, 0, frame_});
+    ++frame_;
     previous_.clear();
     previous_number_ = -2;
 

@@ -123,3 +123,23 @@ TEST(dose_queue_and_label_overflow) {
     CHECK_EQ(histogram.size(), 65u);
     if (histogram.size() == 65) CHECK_EQ(histogram[64], 10u);
 }
+
+TEST(dose_frame_end_sweep) {
+    // with no room in the queue the completion is lost, and FRAME_END closes
+    // the blob and sweeps for 1024 cycles
+    StripeLabeler labeler(LabelerCosts{}, 0);
+    Row empty{};
+    labeler.start_frame();
+    labeler.row(5, columns({{7, 8}}).data());
+    labeler.row(6, empty.data());
+    labeler.finish_frame();
+    labeler.start_frame();
+    for (int r = 0; r < 40; ++r) labeler.row(r, empty.data());
+    StripeFrameWork work = labeler.take_work();
+    CHECK_EQ(work.queue_overflows, 1);
+    CHECK_EQ(work.closed, 1u);
+    CHECK_EQ(work.closed_pixels, 2u);
+    // EDGE 1 x 42, FRAME_END 1, release 2, sweep 1024
+    CHECK_EQ(work.work_cycles, 42u + 1 + 2 + 1024);
+    CHECK(work.backlog_rows >= 27);
+}

@@ -38,6 +38,7 @@ struct Options {
     int                 jobs     = 4;
     int                 library  = 100000;
     int                 depth    = 1 << 30;
+    int                 inject   = -1;  // frame whose stripe 0 loses a completion
     std::vector<double> multiples = {1.0, 2.0};
 };
 
@@ -105,7 +106,7 @@ CorrectionSettings study_correction() {
 }
 
 FrameSummary run_frame(uint64_t seed, double dose, const std::vector<Track>& library,
-                       const CorrectionSettings& correction, std::vector<StripeLabeler>& labelers) {
+                       const CorrectionSettings& correction, std::vector<StripeLabeler>& labelers, bool inject) {
     TrackRandom random(seed);
     FrameSummary summary;
     summary.electrons = int(random.poisson(dose * SENSOR_COLUMNS * SENSOR_ROWS));
@@ -138,6 +139,7 @@ FrameSummary run_frame(uint64_t seed, double dose, const std::vector<Track>& lib
         for (int c = 0; c < SENSOR_COLUMNS; ++c) foreground[c] = corrected.intensity[c] != 0;
         for (int s = 0; s < STRIPES; ++s) labelers[s].row(r, foreground.data() + s * STRIPE_COLUMNS);
     }
+    if (inject) labelers[0].inject_completion_loss();
     for (auto& labeler : labelers) {
         labeler.finish_frame();
         add(summary.total, labeler.take_work());
@@ -170,7 +172,8 @@ DoseResult run_dose(double multiple, const Options& options, const std::vector<T
             int first = int(int64_t(options.frames) * stream / options.streams);
             int last = int(int64_t(options.frames) * (stream + 1) / options.streams);
             for (int f = first; f < last; ++f)
-                frames[size_t(f)] = run_frame(seed_base + uint64_t(f), dose, library, correction, labelers);
+                frames[size_t(f)] =
+                    run_frame(seed_base + uint64_t(f), dose, library, correction, labelers, f == options.inject);
 
             auto& backlog = backlogs[size_t(stream)];
             for (const auto& labeler : labelers) {
@@ -275,6 +278,12 @@ void report(double multiple, const DoseResult& result, const Options& options) {
     std::printf("label overflows              %10d\n", total.label_overflows);
     std::printf("ring overflows               %10d\n", total.ring_overflows);
     std::printf("frames with any overflow     %10d\n", frames_over);
+    if (options.inject >= 0) {
+        std::printf("queue overflows by frame from the injected loss at frame %d:", options.inject);
+        int last = std::min(int(frames.size()), options.inject + 10);
+        for (int f = options.inject; f < last; ++f) std::printf(" %d", frames[size_t(f)].total.queue_overflows);
+        std::printf("\n");
+    }
 
     std::printf("queue backlog per frame (largest of 8 stripes): value frames P(>=value)\n");
     int above = int(frames.size());
@@ -308,7 +317,7 @@ void report(double multiple, const DoseResult& result, const Options& options) {
 int usage() {
     std::fprintf(stderr,
                  "usage: dose_study [--frames N] [--jobs J] [--streams S] [--library L] [--depth D] "
-                 "[--multiples a,b]\n");
+                 "[--inject F] [--multiples a,b]\n");
     return 2;
 }
 
@@ -325,6 +334,7 @@ int main(int argc, char** argv) {
         else if (argument == "--streams") options.streams = std::stoi(value);
         else if (argument == "--library") options.library = std::stoi(value);
         else if (argument == "--depth") options.depth = std::stoi(value);
+        else if (argument == "--inject") options.inject = std::stoi(value);
         else if (argument == "--multiples") {
             options.multiples.clear();
             for (size_t start = 0; start < value.size();) {
