@@ -100,7 +100,7 @@ LANE_DELAY setting, one tap every four rx_clk cycles. DIRECTION is stable for a
 cycle on either side of each MOVE pulse. A new setting is reached the same way.
 The lanes are held out of the sync search until every delay has reached its
 setting, because a step in the middle of a word corrupts that word. A change of
-setting therefore costs the side its training for about five row times.
+setting therefore costs the side its training until it has retrained.
 
 Word boundary and lock
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -308,6 +308,7 @@ sync, against 175.5 cycles per row time. A full frame of 1025 row times gives
 up while the sensor clock is at most 0.38% fast against stripe_clk. The eight
 slots absorb the shorter excess within a frame.
 
-A side trains in about five row times after its delays settle. Stepping all
-delays takes at most 127 x 4 rx_clk cycles (5.1 us), the lock needs the third
-sync after the search starts, and the alignment needs one more row.
+Stepping all delays takes at most 127 x 4 rx_clk cycles (5.1 us). The lock
+then needs the third sync after the search starts, and the alignment needs one
+more row. In the unit testbench both sides, each with one lane stepped 50 taps,
+trained 9.4 us (4.8 row times) after rx_reset ended (runs/rx/unit_tests.md).

@@ -13,7 +13,7 @@ mkdir -p "$out"
 faults=(
   "rtl/rx/row_buffer.sv|basic|s/read_high ? read_word\[i\]\[19:10\] : read_word\[i\]\[9:0\]/read_high ? read_word[i][9:0] : read_word[i][19:10]/"
   "rtl/rx/delay_control.sv|basic|s/delay_direction\[l\] <= goal < taps;/delay_direction[l] <= goal > taps;/"
-  "rtl/pipeline/stripe_sequencer.sv|stagger|s/localparam int WINDOW = 176;/localparam int WINDOW = 60000;/"
+  "rtl/pipeline/stripe_sequencer.sv|stagger|s/assign window_over = wait_count >= 9'(WINDOW);/assign window_over = wait_count >= 9'(WINDOW) \&\& in_frame;/"
   "rtl/pipeline/stripe_sequencer.sv|stop|s/missing = {!right_row_available, !left_row_available};/missing = {!left_row_available, !right_row_available};/"
 )
 

@@ -467,14 +467,17 @@ module tb_rx;
   task automatic scenario_basic;
     bit ok;
     int complete;
+    time released;
     default_sides();
     start_all();
     release_rx(0);
     release_rx(1);
+    released = $time;
     wait_trained(0, 40, ok);
     check(ok, "left side trains");
     wait_trained(1, 40, ok);
     check(ok, "right side trains");
+    $display("both sides trained %0t ps after rx_reset ended", $time - released);
     check(lane_locked == 16'hFFFF, "all sixteen lanes locked");
     wait_rows(8 * (frame_length + 1));
     count_complete(0, complete);
@@ -566,8 +569,9 @@ module tb_rx;
     basic_checks();
   endtask
 
-  // The right clock stops for five frames: the frame ends partial, every left
-  // frame sync in the outage gives a dropped frame, the right side rejoins.
+  // The right clock stops for five frames. The stall ends the frame as partial
+  // before the clock monitor's rx_reset (6 us later) arrives, every left frame
+  // sync in the outage gives a dropped frame, and the right side rejoins.
   task automatic scenario_stop;
     bit ok;
     int k;
@@ -577,6 +581,7 @@ module tb_rx;
     int dropped;
     int rejoin;
     int return_frame;
+    time reset_time;
     default_sides();
     start_all();
     release_rx(0);
@@ -590,7 +595,8 @@ module tb_rx;
     wait_row(1, k);
     first = frames_closed;
     clock_running[1] = 1'b0;
-    #2000000;
+    #6000000;
+    reset_time = $time;
     rx_reset[1] = 1'b1;
     wait_row(0, k + 5 * (frame_length + 1));
     clock_running[1] = 1'b1;
@@ -602,6 +608,7 @@ module tb_rx;
     index = -1;
     for (int i = first; i < frames_closed; i++) if (closed_sensor[i] == f) index = i;
     check(index >= 0 && closed_flags[index] == 4'b1010, "stopped clock: partial, right missing");
+    check(index >= 0 && closed_time[index] < reset_time, "stopped clock: stall found before rx_reset");
     check(index >= 0 && closed_lost[index] >= sched_row[k] - 1 && closed_lost[index] <= sched_row[k] + 1,
           $sformatf("stopped clock: first lost row near %0d", sched_row[k]));
     dropped = 0;
