@@ -18,7 +18,7 @@ SOURCES := tb_rx.sv \
            $(ROOT)/rtl/sim/ecp5/CLKDIVF.v \
            $(ROOT)/rtl/sim/ecp5/DELAYF.v
 
-.PHONY: run lint mutants print-sources
+.PHONY: run lint mutants print-sources probe
 
 # -- scenarios, two at a time
 run:
@@ -45,3 +45,14 @@ mutants:
 
 print-sources:
 	@echo $(SOURCES)
+
+# -- one receiver with its pads through place and route
+probe:
+	@mkdir -p $(BUILD)/probe
+	yosys -q -l $(BUILD)/probe/synth.log -p "read_slang --top pnr_probe pnr_probe.sv \
+	  $(filter-out tb_rx.sv $(ROOT)/rtl/pipeline/% $(ROOT)/rtl/sim/%,$(SOURCES)) \
+	  $$(yosys-config --datdir)/ecp5/cells_bb.v; \
+	  synth_ecp5 -nowidelut -top pnr_probe -json $(BUILD)/probe/probe.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --json $(BUILD)/probe/probe.json \
+	  --lpf pnr_probe.lpf --textcfg $(BUILD)/probe/probe.config --log $(BUILD)/probe/nextpnr.log --quiet
+	grep 'Max frequency' $(BUILD)/probe/nextpnr.log | tail -n 3

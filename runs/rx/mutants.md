@@ -26,4 +26,4 @@ the stop) always dropped side_trained before the stall limit ran out, so the
 stall rule was never used. The stop case now holds rx_reset off for 6 us and
 checks that the stall ends the frame (runs/rx/unit_tests.md).
 
-Second run: rx mutants: 4 caught, 0 not caught, 3 min 41 s.
+Second run: rx mutants: 4 caught, 0 not caught, 4 min 24 s.

@@ -56,6 +56,26 @@ the fault and the word read in that cycle is dropped.
 | before | 135.08 MHz | lane word index to aligned words, 7.40 ns |
 | after | 154.49 MHz | lane history to lane lock state, 6.47 ns |
 
+## Pad-level probe
+
+One receiver with its pads, its input primitives and the gearing start was
+also placed and routed on the left sensor pins (bank 7, clock on PCLKT7_0):
+
+    make -C tests/unit/rx probe BUILD=$(realpath -m build/rx/unit)
+
+nextpnr accepts the ECLKSYNCB, CLKDIVF, DELAYF and IDDRX2F structure and
+derives rx_clk at 100 MHz from the 200 MHz pad clock constraint. Lines from
+its log (seed 1):
+
+    Max frequency for clock '$glbnet$rx_clk': 150.83 MHz (PASS at 100.00 MHz)
+    Max frequency for clock '$glbnet$stripe_clk$TRELLIS_IO_IN': 122.49 MHz (PASS at 90.00 MHz)
+
+The stripe_clk path of the probe starts at a row buffer EBR output (clock to
+output 4.10 ns, no output register) and ends in the probe's own parity logic.
+The same EBR output feeds the column-half selector and the sequencer's pixel
+register in the design, so that path must be kept short when the shell is
+floorplanned.
+
 ## Not checked
 
 The paths from the row buffer EBRs in the receiver to the sequencer's pixel
