@@ -138,8 +138,8 @@ Row buffers
 
 Each side has four row buffers, one EBR per stripe, written in rx_clk and read in
 stripe_clk. A buffer word holds the two lanes of its stripe (column c in bits
-9:0 and column 64+c in bits 19:10), so a row slot takes 64 words and an EBR holds
-eight slots. The four buffers of a side share one slot table, which holds each
+9:0 and column 64+c in bits 19:10). A row slot therefore takes 64 words, and an
+EBR holds eight slots. The four buffers of a side share one slot table, which holds each
 slot's kind and row number, and one pair of slot pointers. The pointers cross
 between the clocks in Gray code at row granularity.
 
@@ -159,7 +159,7 @@ Kind  Name             Written for
 Kind 3 is never written, and the sequencer treats it as an error. A row is lost
 when no slot is free at its first word (it is counted in row_overflow_count) or
 when training drops before its commit. The next pixel row of the side is then
-stored as a row with an error, so the sequencer sees the loss even when the
+stored as a row with an error. The sequencer then sees the loss even when the
 untrained interval is shorter than a row time. A frame sync after a loss is
 stored as a frame sync.
 
@@ -167,7 +167,8 @@ The buffer is reset as a unit. While rx_reset or stripe_reset is asserted, both
 sides of the buffer are held in reset, each by a reset synchronized to its own
 clock. A row that was being received when the write side left reset is not
 committed. After the release the read side discards slots up to the first frame
-sync, so the stripes never see the tail of a frame that began before the reset.
+sync, because the tail of a frame that began before the reset must not reach
+the stripes.
 
 The read port is given in the interface document. Its row_read_pixels carries
 stripe i of the side (0 to 3) in bits 10i+9:10i, and its side_trained is
@@ -225,8 +226,7 @@ flags and first_lost_row. first_lost_row is the lower of the row numbers of the
 pixel rows at the two heads when the fault is found. When neither head holds a
 pixel row it is the last row sent plus one, or 0 if the frame sent no row. The
 records of rows sent before the fault are kept. Every later slot of both sides
-is discarded up to the next frame sync, so no row of the frame follows the
-fault. When a clock stops, the row in the receiver's pipeline (about ten rx_clk
+is discarded up to the next frame sync. When a clock stops, the row in the receiver's pipeline (about ten rx_clk
 cycles deep) stops with it, so first_lost_row can be one lower than the first
 row that the sensor did not finish.
 
@@ -239,8 +239,8 @@ slot of a side that is not trained. A frame sync that finds no frame sync on the
 other side within 176 cycles opens a dropped frame. Its frame_start is followed
 one cycle later by a frame_end with the dropped flag and the other side flagged
 missing, and its rows are discarded. While a side is down, every frame sync of
-the running side gives such a frame, so nothing downstream waits for the missing
-side. The side rejoins at the next frame sync that pairs.
+the running side gives such a frame, and nothing downstream waits for the
+missing side. The side rejoins at the next frame sync that pairs.
 
 A frame lasts at least two row times, so a frame sync can never pair with the
 other side's sync of the next frame. For example, with the left side trained 20
@@ -295,17 +295,19 @@ Sensor clock fast against stripe_clk     at most 0.38%                   derived
 The setup and hold figure is the example that the "ECP5 and ECP5-5G High-Speed
 I/O Interface" technical note gives for a centred X2 receive interface at full
 speed. With 0.64 ns of the 2.5 ns bit taken by the input register, 1.86 ns are
-left, so the sampling point stays valid while jitter and drift between a lane
-and its clock stay within ±0.93 ns of the centre. Because the DELAYF range is
+left. The sampling point stays valid while jitter and drift between a lane and
+its clock stay within ±0.93 ns of the centre. Because the DELAYF range is
 longer than one UI, any static lane-to-clock phase can be centred. Whole bits of
 skew are absorbed by each lane's own word boundary, and whole words by the
-alignment FIFOs. An eight-word FIFO holds the lead of the earliest lane plus one
-word of phase, which gives six word times.
+alignment FIFOs. An eight-word FIFO holds the words by which the earliest lane
+is ahead, plus one word of phase and one of margin, which gives six word
+times.
 
 The sequencer spends at least 175 cycles on a pixel row and about six on a frame
 sync, against 175.5 cycles per row time. A full frame of 1025 row times gives
-179,887 cycles, of which 1024 x 175 + 6 = 179,206 are needed, so the buffers keep
-up while the sensor clock is at most 0.38% fast against stripe_clk. The eight
+179,887 cycles, of which 1024 x 175 + 6 = 179,206 are needed. The buffers
+therefore keep up while the sensor clock is at most 0.38% fast against
+stripe_clk. The eight
 slots absorb the shorter excess within a frame.
 
 Stepping all delays takes at most 127 x 4 rx_clk cycles (5.1 us). The lock

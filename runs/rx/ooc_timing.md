@@ -41,7 +41,7 @@ Counting a CCU2C as two LUTs, the receiver is about 1,610 LUTs and 27
 distributed RAMs against the estimate of 1,200 LUTs. The estimate is not met.
 The logic is eight lanes of four 30-bit sync comparators, a 10-bit word
 selector and the lock counters, eight lane FIFOs, eight delay steppers, the
-row check and the buffer pointers. The EBR count matches the plan's four.
+row check and the buffer pointers. The EBR count is the four of the unit table.
 
 ## Lane alignment path
 
