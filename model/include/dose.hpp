@@ -12,7 +12,7 @@
 
 namespace readout {
 
-// executor cycles of each work entry, from the labeling section
+// executor and list walk cycles
 struct LabelerCosts {
     int window          = 37;    // executor cycles per row at the minimum spacing
     int row_cycles      = 175;   // cycles per row time

@@ -312,7 +312,7 @@ struct PacketHeader {
 std::array<uint8_t, PACKET_HEADER_BYTES> pack_header(const PacketHeader& header);
 PacketHeader                            unpack_header(const uint8_t* bytes);
 
-// big-endian helpers
+// big-endian byte access
 void     put_be(std::vector<uint8_t>& out, uint64_t value, int bytes);
 uint64_t get_be(const uint8_t* bytes, int count);
 

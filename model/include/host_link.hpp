@@ -18,7 +18,8 @@ using MacAddress = std::array<uint8_t, 6>;
 
 constexpr uint16_t ETHERTYPE_IPV4     = 0x0800;
 constexpr uint16_t ETHERTYPE_ARP      = 0x0806;
-constexpr int      ETHERNET_MIN_BYTES = 60;  // without FCS
+constexpr int      ETHERNET_MIN_BYTES = 60;    // without FCS
+constexpr int      ETHERNET_MAX_BYTES = 1522;  // with FCS
 constexpr int      REGISTER_BYTES     = 20;
 
 // =============================================================================
@@ -31,6 +32,7 @@ uint32_t crc32(const uint8_t* data, size_t length);
 // ones' complement header checksum
 uint16_t ipv4_checksum(const uint8_t* header, size_t length);
 
+// The MAC counts the identification of its IPv4 frames from 0 after reset.
 struct UdpDatagram {
     MacAddress destination_mac{};
     MacAddress source_mac{};

@@ -32,6 +32,7 @@ Bytes finish_frame(Bytes frame) {
 
 bool check_fcs(const Bytes& frame, std::string* error) {
     if (frame.size() < size_t(ETHERNET_MIN_BYTES) + 4) return fail(error, "runt frame");
+    if (frame.size() > size_t(ETHERNET_MAX_BYTES)) return fail(error, "frame too long");
     uint32_t fcs = crc32(frame.data(), frame.size() - 4);
     for (int i = 0; i < 4; ++i)
         if (frame[frame.size() - 4 + i] != uint8_t(fcs >> (8 * i))) return fail(error, "bad FCS");
@@ -236,9 +237,9 @@ Bytes RegisterBridge::handle(const Bytes& payload, const RegisterExecutor& execu
     // repeat: stored reply, no access
     if (stored_ && command.session == session_ && command.sequence == sequence_) return reply_;
 
-    // an unaligned address is answered with status 1 and never reaches a register
+    // an unaligned address or one above 0xFFFF gets status 1 without an access
     RegisterAccess access{STATUS_BAD_ADDRESS, 0};
-    if ((command.address & 3) == 0) {
+    if ((command.address & 3) == 0 && command.address <= 0xFFFF) {
         access = execute(command.op == REGISTER_WRITE, command.address, command.data);
         executed_ = true;
     }

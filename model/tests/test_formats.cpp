@@ -1,5 +1,5 @@
 // =============================================================================
-// test_formats.cpp : word formats against the specification
+// test_formats.cpp : word format packing tests
 // =============================================================================
 #include <fstream>
 #include <map>

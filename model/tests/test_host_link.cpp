@@ -86,6 +86,8 @@ TEST(udp_frame_layout) {
     CHECK_EQ(parsed.source_ip, device_ip);
     CHECK_EQ(parsed.destination_port, 40000);
 
+    CHECK(!parse_udp_frame(build_udp_frame(sample_datagram(1477)), parsed, &error));
+    CHECK(error == "frame too long");
     Bytes large = build_udp_frame(sample_datagram(1456));
     CHECK_EQ(large.size(), 14u + 20 + 8 + 1456 + 4);
     CHECK(parse_udp_frame(large, parsed));
@@ -204,6 +206,10 @@ TEST(register_replay_rule) {
     parse_register(bridge.handle(command_bytes(REGISTER_READ, 0xA, 3, 0x0D, 0), registers.executor()), reply);
     CHECK_EQ(reply.status, STATUS_BAD_ADDRESS);
     CHECK_EQ(registers.accesses, accesses);
+    parse_register(bridge.handle(command_bytes(REGISTER_READ, 0xA, 4, 0x10000, 0), registers.executor()), reply);
+    CHECK_EQ(reply.status, STATUS_BAD_ADDRESS);
+    CHECK_EQ(registers.accesses, accesses);
+    CHECK(bridge.executed() == false);
 }
 
 TEST(register_bad_commands) {

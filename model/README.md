@@ -15,7 +15,7 @@ The following table gives the make targets. Output goes to `build/model/`.
 |---|---|
 | `make -C model` | library, tools and `model_tests` |
 | `make -C model test` | runs the unit tests, last line `N passed, N failed` |
-| `make -C model dose` | the dose study at full length (section 6) |
+| `make -C model dose` | the dose study at full length, about 20 minutes on 4 cores |
 | `build/model/readout_model CASE [-o OUT] [--raw RAW]` | expected output of a case file |
 
 Every `model/src/*.cpp` joins the library. Code that calls `estimate_blob` is
@@ -114,9 +114,8 @@ The tool writes one line per item. The following table gives them.
 
 ## 5 Model rules where the contract leaves a choice
 
-The following table lists the rules the model fixes. Each is reported with the
-model and follows the labeling and counting sections of the specification where
-they exist.
+The following table lists the rules the model fixes. Where the labeling or
+counting section of the specification gives a rule, the model follows it.
 
 | Item | Rule in the model |
 |---|---|
@@ -126,9 +125,9 @@ they exist.
 | First fraction | starts after `idle_frames` frames (1 when the bank clear ends before the first marker) |
 | Saturations, drops | counted in electrons, as the counting section gives |
 | Register reply to a malformed command | magic 0xBD5C, op + 0x80, status 3, the other fields copied from the bytes received, missing bytes 0 |
-| Unaligned register address | status 1, no access, stored for replay |
+| Register address unaligned or above 0xFFFF | status 1, no access, stored for replay |
 | Replay state after reset | nothing stored, so the first command is always executed |
-| IPv4 header | identification 0, DF set, TTL 64, UDP checksum 0, padded to 60 bytes |
+| IPv4 header | DF set, TTL 64, UDP checksum 0, padded to 60 bytes, identification given by the caller (the MAC counts frames from 0) |
 | Idle lanes | 0101 pattern before skewed lanes and after the last row |
 
 ## 6 What the model does not cover
@@ -137,5 +136,5 @@ Losses that depend on timing inside the FPGA (label, pixel ring, work queue,
 fragment, sort and FIFO overflows, held swaps, records during the bank clear)
 are never produced by the frame model, and their marker fields stay 0. A
 testbench compares them only in cases built to stay below those limits. The
-dose study models the labeler's work queue separately (`model/tools/dose_study.cpp`,
-specification section Dose).
+dose study models the labeler's work queue separately (`model/tools/dose_study.cpp`, the
+specification's section Dose and sizes).
