@@ -43,7 +43,7 @@ lib: $(LIBRARY)
 
 tools: $(TOOLS)
 
-test: $(TESTS)
+test: all
 	cd .. && $(abspath $(TESTS))
 
 # -- dose study, outside continuous integration (about 20 minutes on 4 cores)
