@@ -21,8 +21,9 @@ The following table gives the make targets. Output goes to `build/model/`.
 Every `model/src/*.cpp` joins the library. Code that calls `estimate_blob` is
 compiled only when `model/src/estimator.cpp` defines it (the Makefile greps for
 the definition and sets `READOUT_WITH_ESTIMATOR`). Without it `process_frame`
-throws for a frame that has a blob, the tool stops with that message, and the
-tests that need records are listed as skipped. The case keywords `track`,
+throws for a frame that has a blob, the tool stops with that message, the
+record tests check that throw instead, and the comparison with `moments_of` is
+listed as skipped. The case keywords `track`,
 `tracks` and `sensor tracks` need `model/src/tracks.cpp` in the same way
 (`READOUT_WITH_TRACKS`).
 
