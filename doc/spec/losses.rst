@@ -26,13 +26,13 @@ stripe-to-sys overflow     a record finds the stripe-to-sys FIFO at its marker  
                            reserve
 blobs with k > 1           a record with multiplicity above 1 is released        event sort              7
                            (not a loss, reported with the losses)
-oversized blob             a blob exceeds 1024 pixels and its moments stop       labeler, merge unit     7
-                           accumulating
-variant drop               counting: a record during the bank clear, during a    variant core            8
-                           held swap, or outside the fraction; event: an event
+oversized blob             a blob exceeds 1024 pixels; it is not measured and    labeler, merge unit     7
+                           gives no record
+variant drop               counting: electrons of a record during the bank       variant core            8
+                           clear or outside the fraction; event: an event
                            dropped at the ring reserve
-variant saturation         counting: an increment that reaches 511 and           variant core            8
-                           saturates
+variant saturation         counting: electrons that do not fit because a count   variant core            8
+                           reached 511
 =========================  ====================================================  ======================  ===========
 
 The counters of a frame are complete when its marker is written, because every

@@ -147,8 +147,9 @@ Moment record
 
 A blob's moments are exact integer sums in global sensor coordinates (x is the
 column 0 to 1023, y the row 0 to 1023, I the corrected intensity 1 to 1023). A
-blob of more than 1024 pixels stops accumulating at 1024 and is flagged
-oversized. The record is 252 bits, seven 36-bit words. The following table gives
+blob whose pixel count would exceed 1024 is flagged oversized, is never
+measured and gives no record (section `Labeling`_). The record is 252 bits,
+seven 36-bit words. The following table gives
 its layout.
 
 =========  ===========  =========================================================
