@@ -249,9 +249,25 @@ blobs at the rated dose with k equal to the truth    90.24 %
 sum of k over the true electrons in blobs            0.9918
 ===================================================  ==========  ==========
 
-The head target is not met. Most misses (30.7% of tracks) put the head at the
-wrong end. Over a track of a few pixels the deposit rise of the track model
-(2.6 from entry to end) is comparable with its clumping (gamma shape 8 per
-pixel), so the third moment along the axis often has the wrong sign. The choice
-of end is the main limit, although turning every wrong-end miss into a hit would
-still give only 89.3%.
+The head target is not met, and no method found reaches it on this track model.
+Most misses (30.7% of tracks) put the head at the wrong end. Over a track of a
+few pixels the deposit rise of the track model (2.6 from entry to end) is
+comparable with its clumping (gamma shape 8 per pixel), so the lighter end is
+often the exit. The following table gives the limits measured on tuning seeds 1 to 100,000
+in the run ``runs/model/accuracy_attempts.rst``.
+
+===========================================================  ==========
+Quantity                                                     Share
+===========================================================  ==========
+right end, third moment                                      67.9 %
+right end, maximum-likelihood fit of the track model         69.5 %
+head within 0.5 pixel with the true end given                83.7 %
+upper bound, every step's deposit known                      86.9 %
+upper bound, deposits and the direction per pixel of path    89.6 %
+===========================================================  ==========
+
+A fit of the track model's own physics finds the end no better than the third
+moment. An estimator that knew the deposit of every 1/32-pixel step and the
+track's direction once per pixel of path would still fall short of 90%, while
+the sensor samples the track at one pixel and spreads its charge by 0.30 px. The
+estimator is therefore kept as it is.

@@ -2,18 +2,18 @@
 # Makefile : track model checks and estimator studies
 # =============================================================================
 
-BUILD    ?= ../../build/estimator
+BUILD    ?= ../../build/estimator2
 CXX      ?= g++
-CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
+CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -pthread
 CPPFLAGS := -I../include -I.
 RUNS     := ../../runs/model
 DATE     := $(shell date -u +%Y-%m-%d)
 
 MODEL   := ../src/tracks.cpp ../src/estimator.cpp chain.cpp
 HEADERS := ../include/tracks.hpp ../include/estimator.hpp chain.hpp
-PROGRAMS := $(BUILD)/track_check $(BUILD)/tune $(BUILD)/accuracy $(BUILD)/touching
+PROGRAMS := $(BUILD)/track_check $(BUILD)/tune $(BUILD)/accuracy $(BUILD)/touching $(BUILD)/accuracy_bounds
 
-.PHONY: all check tune reports clean
+.PHONY: all check tune bounds reports clean
 
 all: $(PROGRAMS)
 
@@ -32,6 +32,11 @@ $(BUILD)/%: %.cpp $(MODEL) $(HEADERS)
 tune: $(BUILD)/tune $(BUILD)/touching
 	$(BUILD)/tune 20000
 	$(BUILD)/touching tune 1 8
+
+# -- reachable accuracy, tuning seeds only (about 5 minutes on 4 cores)
+bounds: $(BUILD)/accuracy_bounds
+	@mkdir -p $(RUNS)
+	$(BUILD)/accuracy_bounds 1 100000 25 4 $(DATE) > $(RUNS)/accuracy_bounds.txt
 
 # -- evaluation seeds, reports under runs/model
 reports: $(BUILD)/accuracy $(BUILD)/touching
