@@ -54,8 +54,10 @@ module IDDRX2F #(
   reg       align_seen;
   reg [31:0] noise;
 
-  wire hold_bad = (last_change   > sample_time && last_change   < sample_time + HOLD_PS) ||
-                  (change_before > sample_time && change_before < sample_time + HOLD_PS);
+  // A change in the same time step as the edge counts as a violation, whatever
+  // order the simulator runs the two events in.
+  wire hold_bad = (last_change   >= sample_time && last_change   < sample_time + HOLD_PS) ||
+                  (change_before >= sample_time && change_before < sample_time + HOLD_PS);
   wire bit_bad  = sample_setup_bad || hold_bad;
   wire committed = bit_bad ? ^noise : sample;
 

@@ -300,6 +300,17 @@ module tb_rx;
   int  pairing_errors  = 0;
   int  spacing_errors  = 0;
   int  protocol_errors = 0;
+  int  unknown_errors  = 0;
+
+  // head fields are only defined while a row is available
+  function automatic bit [1:0] heads_unknown;
+    bit [1:0] unknown;
+    unknown = 2'b00;
+    for (int s = 0; s < 2; s++)
+      if (row_available[s] && ($isunknown(row_kind[2*s +: 2]) || $isunknown(row_number_side[10*s +: 10])))
+        unknown[s] = 1'b1;
+    return unknown;
+  endfunction
   int  next_number     = 0;
   longint cycle        = 0;
   longint last_row_start = -1000;
@@ -318,6 +329,15 @@ module tb_rx;
       next_number = 0;
     end else begin
       reset_seen = 1'b0;
+      // one call per signal, because Icarus misreads some concatenations here
+      if ($isunknown(frame_start) || $isunknown(row_start) || $isunknown(pixel_valid) ||
+          $isunknown(frame_end) || $isunknown(row_release) || $isunknown(row_available) ||
+          heads_unknown() != 2'b00)
+        unknown_errors++;
+      if (pixel_valid && $isunknown(pixel_value)) unknown_errors++;
+      if ((frame_start || frame_end) &&
+          ($isunknown(frame_number) || $isunknown(frame_flags) || $isunknown(first_lost_row)))
+        unknown_errors++;
       if (int'(frame_start) + int'(row_start) + int'(frame_end) > 1) protocol_errors++;
 
       if (frame_start) begin
@@ -436,6 +456,10 @@ module tb_rx;
     check(pairing_errors == 0,  "left and right rows come from one sensor frame");
     check(spacing_errors == 0,  "row_start pulses at least 175 cycles apart");
     check(protocol_errors == 0, "stripe bus order and frame numbering");
+    check(unknown_errors == 0,  "no unknown value on the stripe bus or the heads");
+    check(!($isunknown(trained) || $isunknown(lane_locked) || $isunknown(row_error_count) ||
+            $isunknown(row_overflow_count) || $isunknown(training_loss_count) ||
+            $isunknown(side_trained)), "receiver status known");
     check(row_overflow_count == 0, "no row buffer overflow");
   endtask
 
@@ -489,9 +513,12 @@ module tb_rx;
     basic_checks();
   endtask
 
-  // A lane whose eye sits on the sampling edge locks only with its delay.
+  // A lane whose eye sits on the sampling edge samples noise at every bit
+  // change without its delay. It can still find the sync now and then (a sync
+  // has only two bit changes), but the left side never gives a whole frame.
   task automatic scenario_delay;
     bit ok;
+    int complete;
     default_sides();
     lane_delay[0][7*6 +: 7] = 7'd0;
     start_all();
@@ -499,12 +526,14 @@ module tb_rx;
     release_rx(1);
     wait_trained(1, 40, ok);
     check(ok, "right side trains with its delays");
-    wait_rows(3 * (frame_length + 1));
-    check(!trained[0] && lane_locked[6] == 1'b0,
-          "left lane 6 does not lock with its eye on the sampling edge");
-    check(lane_locked[7:0] == 8'b1011_1111, "the other left lanes lock");
-    check(frames_closed > 0 && closed_flags[frames_closed - 1] == 4'b0101,
-          "frames close dropped with the left side missing");
+    wait_rows(6 * (frame_length + 1));
+    count_complete(0, complete);
+    check(complete == 0, "no whole frame with left lane 6 on the sampling edge");
+    ok = frames_closed >= 5;
+    for (int i = 0; i < frames_closed; i++)
+      if ((closed_flags[i] & 4'b0100) == 0) ok = 1'b0;
+    check(ok, "every frame closes with the left side missing");
+    check((lane_locked[7:0] & 8'b1011_1111) == 8'b1011_1111, "the other left lanes lock");
     basic_checks();
   endtask
 

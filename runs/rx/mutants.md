@@ -15,6 +15,7 @@ longer applies to its file.
 | DELAYF direction inverted | basic | caught, 5 failed | caught, 5 failed |
 | no pairing time-out between frames | stagger | (other fault) | caught, 6 failed |
 | missing side swapped for a stall | stop | not caught | caught, 1 failed |
+| one stripe of pixel_value unknown | basic | (not in the run) | caught, 3 failed |
 
 In the first run the third fault set the pairing window to 60000 cycles, but
 the 9-bit wait counter truncated that to 96, so the design still dropped
@@ -26,4 +27,8 @@ the stop) always dropped side_trained before the stall limit ran out, so the
 stall rule was never used. The stop case now holds rx_reset off for 6 us and
 checks that the stall ends the frame (runs/rx/unit_tests.md).
 
-Second run: rx mutants: 4 caught, 0 not caught, 4 min 24 s.
+Second run: rx mutants: 4 caught, 0 not caught, 4 min 24 s. The fifth fault
+was added with the unknown-value checks, which are the ones it must trip
+(pixel comparisons with an unknown operand do not count as mismatches). Third
+run: rx mutants: 5 caught, 0 not caught, 4 min 59 s, the fifth failing
+"no unknown value on the stripe bus or the heads".
