@@ -86,12 +86,13 @@ at least one background pixel, so the record memory sees at most one
 read-modify-write every two cycles. The first run of a label writes its record
 without reading it.
 
-A run or merge that would take N above 1024 leaves N and the sums unchanged and
-sets oversized, which no later addition clears. The bounding box is still
-updated, because the completion rule needs y_max. Because an oversized blob is
-never measured, only its flag and box are specified, and the flag is set exactly
-when the blob has more than 1024 pixels. A blob taller than 512 rows is also
-flagged oversized when it is closed, because the pixel ring keeps y modulo 512.
+A run or merge that takes N above 1024 sets oversized, which no later addition
+clears. Because an oversized blob is never measured, only its flag and its box
+are specified. Its N and sums keep adding modulo their field widths, so that the
+flag can be found beside the adders rather than in front of them. The flag is
+set exactly when the blob has more than 1024 pixels. A blob taller than 512 rows
+is also flagged oversized when it is closed, because the pixel ring keeps y
+modulo 512.
 
 Work queue
 ----------

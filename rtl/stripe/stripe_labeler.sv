@@ -108,19 +108,17 @@ module stripe_labeler #(
     return count - written;
   endfunction
 
-  // sums of two records; a new label takes the addend as it is. The
-  // oversized decision is made a cycle earlier and only gates the addend.
+  // Sums of two records; a new label takes the addend as it is. Oversized is
+  // sticky and found beside the adders, not in front of them, because N and
+  // the sums of an oversized record are never used.
   function automatic logic [287:0] combine(input logic [287:0] old_record,
                                            input logic [287:0] addend,
                                            input logic         is_new,
                                            input logic         is_merge,
-                                           input logic         oversized,
                                            input logic [15:0]  count);
     logic [287:0] result;
-    logic [10:0]  count_add;
-    logic [250:51] sums;
-    count_add = oversized ? '0 : addend[10:0];
-    sums      = oversized ? '0 : addend[250:51];
+    logic [11:0]  total;
+    total  = 12'(old_record[10:0]) + 12'(addend[10:0]);
     result = old_record;
     if (is_new) begin
       result = addend;
@@ -130,14 +128,14 @@ module stripe_labeler #(
       result[30:21] = addend[30:21] > old_record[30:21] ? addend[30:21] : old_record[30:21];
       result[40:31] = addend[40:31] < old_record[40:31] ? addend[40:31] : old_record[40:31];
       result[50:41] = addend[50:41] > old_record[50:41] ? addend[50:41] : old_record[50:41];
-      result[MOMENT_OVERSIZED] = oversized;
-      result[10:0]    = old_record[10:0]    + count_add;
-      result[70:51]   = old_record[70:51]   + sums[70:51];
-      result[100:71]  = old_record[100:71]  + sums[100:71];
-      result[130:101] = old_record[130:101] + sums[130:101];
-      result[170:131] = old_record[170:131] + sums[170:131];
-      result[210:171] = old_record[210:171] + sums[210:171];
-      result[250:211] = old_record[250:211] + sums[250:211];
+      result[MOMENT_OVERSIZED] = old_record[MOMENT_OVERSIZED] || addend[MOMENT_OVERSIZED] || total > 12'd1024;
+      result[10:0]    = total[10:0];
+      result[70:51]   = old_record[70:51]   + addend[70:51];
+      result[100:71]  = old_record[100:71]  + addend[100:71];
+      result[130:101] = old_record[130:101] + addend[130:101];
+      result[170:131] = old_record[170:131] + addend[170:131];
+      result[210:171] = old_record[210:171] + addend[210:171];
+      result[250:211] = old_record[250:211] + addend[250:211];
       if (is_merge) begin
         result[TAIL_LSB +: 10] = addend[TAIL_LSB +: 10];
         if (age(addend[OLDEST_LSB +: 16], count) > age(old_record[OLDEST_LSB +: 16], count))
@@ -252,7 +250,9 @@ module stripe_labeler #(
   );
 
   // -- run lists and completion candidates, two banks each
+  (* ram_style = "distributed" *)
   logic [22:0] run_list [128];
+  (* ram_style = "distributed" *)
   logic [8:0]  candidates [128];
 
   // ===========================================================================
@@ -411,21 +411,35 @@ module stripe_labeler #(
 
   assign column_head      = column_fifo[column_read];
   assign column_after     = column_fifo[column_read + 4'd1];
-  assign label_next_known = label_column >= 8'd127 || column_count >= 5'd2;
-  assign label_step       = label_running && prefetch_ready && label_next_known
-                            && (label_column == 8'd128 || column_count != 0);
-  assign column_take      = label_step && label_column < 8'd128;
+  // Once started the steps run on every cycle: the stream delivers a column
+  // per cycle two columns ahead, and the previous runs are fetched at one per
+  // cycle while a step retires at most one every two cycles.
+  logic label_start, label_done;
+
+  assign label_next_known  = label_column >= 8'd127 || column_count >= 5'd2;
+  assign label_start       = !label_running && !label_done && prefetch_ready && column_count >= 5'd2;
+  assign label_step        = label_running;
+  assign column_take       = label_step && label_column < 8'd128;
   assign label_column_done = label_step && label_column == 8'd128;
 
   always_ff @(posedge clk) begin
     if (phase == PHASE_PRE) begin
-      label_running <= 1'b1;
+      label_running <= 1'b0;
+      label_done    <= 1'b0;
       label_column  <= '0;
+    end else if (label_start) begin
+      label_running <= 1'b1;
     end else if (label_step) begin
       label_column <= label_column + 8'd1;
-      if (label_column == 8'd128) label_running <= 1'b0;
+      if (label_column == 8'd128) begin
+        label_running <= 1'b0;
+        label_done    <= 1'b1;
+      end
     end
-    if (reset) label_running <= 1'b0;
+    if (reset) begin
+      label_running <= 1'b0;
+      label_done    <= 1'b0;
+    end
   end
 
   logic       pixel_on, pixel_next_on;
@@ -458,6 +472,7 @@ module stripe_labeler #(
   logic [6:0]  a_first, a_last, b_first, b_last;
   logic [8:0]  a_root, b_root;
   logic        a_same, b_same, a_seen, b_seen;
+  logic        a_in, b_in, a_end, b_end;
 
   assign prefetch_entry  = run_list[{!current_bank, prefetch_index[5:0]}];
   assign prefetch_flight = 3'(prefetch_stage0) + 3'(prefetch_stage1);
@@ -532,10 +547,8 @@ module stripe_labeler #(
     run_start = label_step && pixel_on && !pixel_previous_on;
     run_end   = label_step && pixel_on && !pixel_next_on;
 
-    touch_a = pass_adjacent && a_valid && {1'b0, label_column} + 9'd1 >= {2'b00, a_first}
-              && {1'b0, label_column} <= {2'b00, a_last} + 9'd1;
-    touch_b = pass_adjacent && b_valid && {1'b0, label_column} + 9'd1 >= {2'b00, b_first}
-              && {1'b0, label_column} <= {2'b00, b_last} + 9'd1;
+    touch_a = pass_adjacent && a_valid && a_in;
+    touch_b = pass_adjacent && b_valid && b_in;
 
     valid_0 = run_start ? 1'b0 : label_valid_run;
     label_0 = label_run;
@@ -581,12 +594,34 @@ module stripe_labeler #(
     merge_victim   = merge_a ? a_root : b_root;
     merge_survivor = merge_a ? label_0 : label_1;
 
-    retire   = label_step && a_valid && {1'b0, label_column} == {2'b00, a_last} + 9'd1;
+    retire   = label_step && a_valid && a_end;
     allocate = run_end && !valid_2;
   end
 
-  // -- slots
+  // -- slots; each slot's window flags are found one column ahead
   logic a_same_next, b_same_next;
+
+  // {column touches the run's widened span, column is one past the run}
+  function automatic logic [1:0] window(input logic [7:0] column, input logic [6:0] first,
+                                        input logic [6:0] last);
+    logic [8:0] next;
+    next = {1'b0, column} + 9'd1;
+    return {next >= {2'b00, first} && {1'b0, column} <= {2'b00, last} + 9'd1,
+            {1'b0, column} == {2'b00, last} + 9'd1};
+  endfunction
+
+  logic [22:0] fifo_head;
+  logic [7:0]  column_after_step;
+  logic [1:0]  a_window, b_window, f_window, a_window_step, b_window_step, f_window_step;
+
+  assign fifo_head         = prefetch_fifo[prefetch_read];
+  assign column_after_step = label_column + 8'd1;
+  assign a_window          = window(label_column, a_first, a_last);
+  assign b_window          = window(label_column, b_first, b_last);
+  assign f_window          = window(label_column, fifo_head[22:16], fifo_head[15:9]);
+  assign a_window_step     = window(column_after_step, a_first, a_last);
+  assign b_window_step     = window(column_after_step, b_first, b_last);
+  assign f_window_step     = window(column_after_step, fifo_head[22:16], fifo_head[15:9]);
 
   assign a_same_next  = a_same || same_a;
   assign b_same_next  = b_same || same_b;
@@ -601,6 +636,9 @@ module stripe_labeler #(
       b_seen <= pixel_on && (seen_b || touch_b);
     end
 
+    {a_in, a_end} <= label_step ? a_window_step : a_window;
+    {b_in, b_end} <= label_step ? b_window_step : b_window;
+
     if (retire) begin
       a_valid <= b_valid;
       a_first <= b_first;
@@ -608,18 +646,22 @@ module stripe_labeler #(
       a_root  <= b_root;
       a_same  <= b_same_next;
       a_seen  <= pixel_on && (seen_b || touch_b);
+      {a_in, a_end} <= b_window_step;
       b_valid <= prefetch_count != 0;
-      {b_first, b_last, b_root} <= prefetch_fifo[prefetch_read];
+      {b_first, b_last, b_root} <= fifo_head;
+      {b_in, b_end} <= f_window_step;
       b_same  <= 1'b0;
       b_seen  <= 1'b0;
     end else if (!a_valid && prefetch_count != 0) begin
       a_valid <= 1'b1;
-      {a_first, a_last, a_root} <= prefetch_fifo[prefetch_read];
+      {a_first, a_last, a_root} <= fifo_head;
+      {a_in, a_end} <= label_step ? f_window_step : f_window;
       a_same  <= 1'b0;
       a_seen  <= 1'b0;
     end else if (a_valid && !b_valid && prefetch_count != 0) begin
       b_valid <= 1'b1;
-      {b_first, b_last, b_root} <= prefetch_fifo[prefetch_read];
+      {b_first, b_last, b_root} <= fifo_head;
+      {b_in, b_end} <= label_step ? f_window_step : f_window;
       b_same  <= 1'b0;
       b_seen  <= 1'b0;
     end
@@ -858,30 +900,34 @@ module stripe_labeler #(
   end
 
   // -- run products: y·ΣI, then y·ΣIc and y·(y·ΣI) on one shared multiplier
-  logic        t1_end, t2_end;
-  logic [26:0] t1_p1;
-  logic [36:0] shared_product;
-  logic [33:0] t1_p2;
-  logic [7:0]  t1_n;
-  logic [16:0] t1_i;
-  logic [23:0] t1_ic;
-  logic [30:0] t1_icc;
-  logic [RUN_BITS-1:0] t1_run, t2_run;
+  // whose second operand is always a register, loaded with ΣIc at T0 and with
+  // y·ΣI at T1; runs are two cycles apart, so the uses never meet.
+  logic        t1_end, t2_end, t3_end;
+  logic [16:0] product_i;
   logic [26:0] shared_operand;
-  logic [7:0]  t2_n;
-  logic [19:0] t2_i;
-  logic [29:0] t2_ix, t2_iy;
-  logic [39:0] t2_ixx, t2_iyy, t2_ixy;
+  logic [26:0] p1_product;
+  logic [36:0] shared_product;
+  logic [26:0] t2_p1;
+  logic [33:0] t2_p2;
+  logic [7:0]  t1_n, t2_n, t3_n;
+  logic [16:0] t1_i, t2_i;
+  logic [23:0] t1_ic, t2_ic;
+  logic [30:0] t1_icc, t2_icc;
+  logic [RUN_BITS-1:0] t1_run, t2_run, t3_run;
+  logic [19:0] t3_i;
+  logic [29:0] t3_ix, t3_iy;
+  logic [39:0] t3_ixx, t3_iyy, t3_ixy;
   logic        t0_read;
 
-  assign shared_operand = t1_end ? t1_p1 : 27'(s5_ic);
-  assign shared_product = pass_row * shared_operand;
   assign t0_read        = s5_end && s5_run[RUN_LABELED];
+  assign p1_product     = 27'(pass_row * product_i);
+  assign shared_product = pass_row * shared_operand;
 
   always_ff @(posedge clk) begin
+    product_i      <= s5_i;
+    shared_operand <= t1_end ? p1_product : 27'(s5_ic);
+
     t1_end <= t0_read;
-    t1_p1  <= 27'(pass_row * s5_i);
-    t1_p2  <= 34'(shared_product);
     t1_n   <= s5_n;
     t1_i   <= s5_i;
     t1_ic  <= s5_ic;
@@ -889,19 +935,29 @@ module stripe_labeler #(
     t1_run <= s5_run;
 
     t2_end <= t1_end;
-    t2_run <= t1_run;
+    t2_p1  <= p1_product;
+    t2_p2  <= 34'(shared_product);
     t2_n   <= t1_n;
-    t2_i   <= 20'(t1_i);
-    t2_ix  <= 30'(40'(t1_ic) + (times_constant(40'(t1_i), STRIPE) << 7));
-    t2_iy  <= 30'(t1_p1);
-    t2_iyy <= 40'(shared_product);
-    t2_ixx <= 40'(t1_icc) + (times_constant(40'(t1_ic), STRIPE) << 8)
-              + (times_constant(40'(t1_i), STRIPE * STRIPE) << 14);
-    t2_ixy <= 40'(t1_p2) + (times_constant(40'(t1_p1), STRIPE) << 7);
+    t2_i   <= t1_i;
+    t2_ic  <= t1_ic;
+    t2_icc <= t1_icc;
+    t2_run <= t1_run;
+
+    t3_end <= t2_end;
+    t3_run <= t2_run;
+    t3_n   <= t2_n;
+    t3_i   <= 20'(t2_i);
+    t3_ix  <= 30'(40'(t2_ic) + (times_constant(40'(t2_i), STRIPE) << 7));
+    t3_iy  <= 30'(t2_p1);
+    t3_iyy <= 40'(shared_product);
+    t3_ixx <= 40'(t2_icc) + (times_constant(40'(t2_ic), STRIPE) << 8)
+              + (times_constant(40'(t2_i), STRIPE * STRIPE) << 14);
+    t3_ixy <= 40'(t2_p2) + (times_constant(40'(t2_p1), STRIPE) << 7);
 
     if (reset) begin
       t1_end <= 1'b0;
       t2_end <= 1'b0;
+      t3_end <= 1'b0;
     end
   end
 
@@ -909,27 +965,27 @@ module stripe_labeler #(
 
   always_comb begin
     run_record = '0;
-    run_record[10:0]    = 11'(t2_n);
-    run_record[20:11]   = {STRIPE_BITS, t2_run[RUN_FIRST +: 7]};
-    run_record[30:21]   = {STRIPE_BITS, t2_run[RUN_LAST +: 7]};
+    run_record[10:0]    = 11'(t3_n);
+    run_record[20:11]   = {STRIPE_BITS, t3_run[RUN_FIRST +: 7]};
+    run_record[30:21]   = {STRIPE_BITS, t3_run[RUN_LAST +: 7]};
     run_record[40:31]   = pass_row;
     run_record[50:41]   = pass_row;
-    run_record[70:51]   = t2_i;
-    run_record[100:71]  = t2_ix;
-    run_record[130:101] = t2_iy;
-    run_record[170:131] = t2_ixx;
-    run_record[210:171] = t2_iyy;
-    run_record[250:211] = t2_ixy;
-    run_record[HEAD_LSB +: 10]   = t2_run[RUN_LAST_INDEX +: 10];
-    run_record[TAIL_LSB +: 10]   = t2_run[RUN_FIRST_INDEX +: 10];
-    run_record[OLDEST_LSB +: 16] = t2_run[RUN_FIRST_COUNT +: 16];
+    run_record[70:51]   = t3_i;
+    run_record[100:71]  = t3_ix;
+    run_record[130:101] = t3_iy;
+    run_record[170:131] = t3_ixx;
+    run_record[210:171] = t3_iyy;
+    run_record[250:211] = t3_ixy;
+    run_record[HEAD_LSB +: 10]   = t3_run[RUN_LAST_INDEX +: 10];
+    run_record[TAIL_LSB +: 10]   = t3_run[RUN_FIRST_INDEX +: 10];
+    run_record[OLDEST_LSB +: 16] = t3_run[RUN_FIRST_COUNT +: 16];
   end
 
   // ===========================================================================
   // Record read-modify-write
   // ===========================================================================
 
-  // Read at T0, data registered at T1, sum at T2, write at T3. Operations are
+  // Read at T1, data registered at T2, sum at T3, write at T4. Operations are
   // at least two cycles apart, so only the previous result can be newer than
   // the memory and it is forwarded.
   logic         exec_rmw;
@@ -938,9 +994,7 @@ module stripe_labeler #(
   logic         rmw1_new, rmw2_new, rmw1_merge, rmw2_merge;
   logic [8:0]   rmw0_label, rmw1_label, rmw2_label;
   logic [287:0] rmw2_old;
-  logic         rmw2_forward, rmw1_forward;
-  logic         rmw2_oversized, rmw1_old_oversized, rmw1_old_n_over;
-  logic [10:0]  rmw1_old_n;
+  logic         rmw2_forward;
   logic [287:0] rmw_result;
   logic [8:0]   written_label;
   logic         written_valid;
@@ -950,15 +1004,15 @@ module stripe_labeler #(
   logic         join_request;
   logic [9:0]   join_index, join_link;
 
-  assign rmw0_valid = t0_read || exec_rmw;
-  assign rmw0_label = exec_rmw ? survivor : s5_run[RUN_LABEL +: 9];
+  assign rmw0_valid = t1_end || exec_rmw;
+  assign rmw0_label = exec_rmw ? survivor : t1_run[RUN_LABEL +: 9];
 
   always_ff @(posedge clk) begin
     rmw1_valid   <= rmw0_valid;
     rmw1_label   <= rmw0_label;
-    rmw1_new     <= !exec_rmw && s5_run[RUN_NEW];
+    rmw1_new     <= !exec_rmw && t1_run[RUN_NEW];
     rmw1_merge   <= exec_rmw;
-    rmw1_run     <= s5_run;
+    rmw1_run     <= t1_run;
     rmw2_valid   <= rmw1_valid;
     rmw2_label   <= rmw1_label;
     rmw2_new     <= rmw1_new;
@@ -967,23 +1021,15 @@ module stripe_labeler #(
     rmw2_old     <= record_q;
     rmw2_forward <= written_valid && written_label == rmw1_label;
 
-    // At T1 the newest result of this label is the one combined at T0 when
-    // the labels match, else the memory; N decides oversized here.
-    rmw1_forward <= rmw2_valid ? rmw2_label == rmw0_label : written_valid && written_label == rmw0_label;
-    rmw2_oversized <= rmw1_old_n_over || rmw1_old_oversized || (rmw1_merge && exec_addend[MOMENT_OVERSIZED]);
     if (reset) begin
       rmw1_valid <= 1'b0;
       rmw2_valid <= 1'b0;
     end
   end
 
-  assign rmw1_old_n        = rmw1_forward ? written_record[10:0] : record_q[10:0];
-  assign rmw1_old_oversized = rmw1_forward ? written_record[MOMENT_OVERSIZED] : record_q[MOMENT_OVERSIZED];
-  assign rmw1_old_n_over   = 12'(rmw1_old_n) + (rmw1_merge ? 12'(exec_addend[10:0]) : 12'(t1_n)) > 12'd1024;
-
   assign rmw_result = combine(rmw2_forward ? written_record : rmw2_old,
                               rmw2_merge ? exec_addend : run_record,
-                              rmw2_new, rmw2_merge, rmw2_oversized, write_count);
+                              rmw2_new, rmw2_merge, write_count);
 
   always_ff @(posedge clk) begin
     written_pending <= rmw2_valid;
@@ -1098,7 +1144,7 @@ module stripe_labeler #(
   assign ring_write_count = write_count;
   assign join_pending = join_read || join_latch || join_write;
 
-  assign pipeline_idle = !ring_pixel_write && !s2_on && !s3_on && !s4_on && !s5_end && !t1_end && !t2_end
+  assign pipeline_idle = !ring_pixel_write && !s2_on && !s3_on && !s4_on && !s5_end && !t1_end && !t2_end && !t3_end
                          && !rmw1_valid && !rmw2_valid && !written_pending
                          && fixup_count == 0 && !join_pending;
 
@@ -1265,10 +1311,9 @@ module stripe_labeler #(
   logic [8:0]  sweep_index;
   logic [8:0]  complete_root;
   logic        exec_record_read;
-  logic [8:0]  exec_record_address;
   logic        exec_message;
   logic [71:0] exec_message_data;
-  logic        serializer_busy;
+  logic        message_room, record_held;
   logic        serializer_load;
   logic [12:0] serializer_id;
   logic [9:0]  serializer_row;
@@ -1293,7 +1338,7 @@ module stripe_labeler #(
   assign head_kind    = head_entry[31:30];
   assign head_ready   = exec_free && head_count != 0 && !release_valid;
   assign head_blocked = (head_kind == ENTRY_EDGE && head_entry[19:18] == 2'b00 || head_kind == ENTRY_FRAME_END)
-                        && serializer_busy
+                        && !message_room
                         || head_kind == ENTRY_FRAME_END && (marker_full || sweep_active);
   assign sweep_go     = exec_free && sweep_active && !release_valid && (head_count == 0 || head_blocked);
   assign queue_pop      = exec_state == EXEC_IDLE && head_ready && !head_blocked;
@@ -1309,8 +1354,12 @@ module stripe_labeler #(
   assign survivor_info_now = survivor_info;
   assign victim_tail_now   = victim_tail;
   assign survivor_tail_now = survivor_tail;
-  assign join_now = exec_state == EXEC_MERGE_JOIN;
-  assign join_go  = join_now && (!victim_info[5] || !serializer_busy);
+  // the join state first sends a victim with more labels through the walk
+  logic victim_members_left;
+  logic merge_same;
+
+  assign join_now = exec_state == EXEC_MERGE_JOIN && !victim_members_left;
+  assign join_go  = join_now && (!victim_info[5] || message_room);
 
   // -- completion decision
   logic [7:0]  root_info;
@@ -1324,7 +1373,7 @@ module stripe_labeler #(
 
   assign complete_edge      = root_info[5];
   assign complete_close     = exec_state == EXEC_COMPLETE_CHECK && complete_alive && complete_match
-                              && !(complete_edge && (serializer_busy || end_full));
+                              && !(complete_edge && (!message_room || record_held || end_full));
 
   // block-memory outputs are registered before any decision
   always_ff @(posedge clk) begin
@@ -1402,7 +1451,7 @@ module stripe_labeler #(
       end
 
       EXEC_EDGE_SEND:
-        if (!serializer_busy) begin
+        if (message_room) begin
           exec_message      <= 1'b1;
           exec_message_data <= {FRAGMENT_EDGE, entry[29:20],
                                 entry[18], entry[18] ? {edge_left_word[13:10], survivor} : 13'd0,
@@ -1414,18 +1463,19 @@ module stripe_labeler #(
       EXEC_MERGE_ROOTS: begin
         victim   <= label_a_q[8:0];
         survivor <= label_b_q[8:0];
-        if (label_a_q[8:0] == label_b_q[8:0]) exec_state <= EXEC_IDLE;
-        else                                  exec_state <= EXEC_MERGE_INFO;
+        merge_same <= label_a_q[8:0] == label_b_q[8:0];
+        exec_state <= EXEC_MERGE_INFO;
       end
 
       EXEC_MERGE_INFO: begin
+        if (merge_same) exec_state <= EXEC_IDLE;
+        else            exec_state <= EXEC_MERGE_JOIN;
+        victim_members_left <= member_a_q[17:9] != victim;
         victim_info   <= label_a_q[16:9];
         survivor_info <= label_b_q[16:9];
         victim_tail   <= member_a_q[17:9];
         survivor_tail <= member_b_q[17:9];
         member        <= member_a_q[8:0];
-        if (member_a_q[17:9] == victim) exec_state <= EXEC_MERGE_JOIN;
-        else                            exec_state <= EXEC_WALK_WRITE;
       end
 
       // the member walk pauses here while a pass runs
@@ -1434,11 +1484,13 @@ module stripe_labeler #(
 
       EXEC_WALK_READ: begin
         member     <= member_a_q[8:0];
+        victim_members_left <= member != victim_tail;
         if (member == victim_tail) exec_state <= EXEC_MERGE_JOIN;
         else                       exec_state <= EXEC_WALK_WRITE;
       end
 
-      EXEC_MERGE_JOIN: ;
+      EXEC_MERGE_JOIN:
+        if (victim_members_left) exec_state <= EXEC_WALK_WRITE;
 
       EXEC_MERGE_READ: begin
         exec_addend <= record_q;
@@ -1577,7 +1629,6 @@ module stripe_labeler #(
   assign label_b_address     = address_from_q ? label_b_q[8:0] : label_b_address_other;
   assign member_a_address    = address_from_q ? label_a_q[8:0] : member_a_address_other;
   assign member_b_address    = address_from_q ? label_b_q[8:0] : member_b_address_other;
-  assign exec_record_address = address_from_q ? label_a_q[8:0] : exec_record_address_other;
 
   always_comb begin
     label_a_write   = 1'b0;
@@ -1619,7 +1670,7 @@ module stripe_labeler #(
         EXEC_EDGE_SEND: begin
           label_a_address_other = survivor;
           label_b_address_other = victim;
-          if (!serializer_busy) begin
+          if (message_room) begin
             label_a_write = entry[18];
             label_a_bytes = 2'b10;
             label_a_data  = {edge_left_word[17:15], 1'b1, edge_left_word[13:0]};
@@ -1720,45 +1771,79 @@ module stripe_labeler #(
     end
   end
 
-  // -- record read port: read-modify-write, executor, list walk
+  // -- record read port: read-modify-write, executor, list walk; an address
+  // just read from the label table passes one multiplexer only
+  logic [8:0] record_address_other;
+
   always_comb begin
-    record_read_address = walk_record_label;
-    walk_record_grant   = 1'b0;
-    if (rmw0_valid)            record_read_address = rmw0_label;
-    else if (exec_record_read) record_read_address = exec_record_address;
-    else                       walk_record_grant   = walk_record_request;
+    record_address_other = walk_record_label;
+    walk_record_grant    = 1'b0;
+    if (rmw0_valid)            record_address_other = rmw0_label;
+    else if (exec_record_read) record_address_other = exec_record_address_other;
+    else if (!address_from_q)  walk_record_grant    = walk_record_request;
   end
+
+  assign record_read_address = address_from_q ? label_a_q[8:0] : record_address_other;
 
   // ===========================================================================
   // Fragment port
   // ===========================================================================
 
-  logic [2:0] serializer_beat;
+  // Messages leave in the order the executor made them. A COMPLETE entry is
+  // followed by the four MOMENT beats of the one record held for it.
+  (* ram_style = "distributed" *)
+  logic [71:0] message_fifo [8];
+  logic [2:0]  message_read, message_write;
+  logic [3:0]  message_count;
+  logic        message_push, message_pop;
+  logic [71:0] message_head;
+  logic [2:0]  moment_beat;
 
-  assign serializer_busy = serializer_beat != 3'd0 || serializer_load;
+  assign message_push = exec_message || serializer_load;
+  assign message_head = message_fifo[message_read];
+  assign message_pop  = moment_beat == 3'd0 && message_count != 0;
 
   always_ff @(posedge clk) begin
-    fragment_valid <= 1'b0;
-    if (serializer_load) begin
-      serializer_beat <= 3'd1;
-      fragment_valid  <= 1'b1;
-      fragment_data   <= {FRAGMENT_COMPLETE, serializer_id, serializer_row, 45'd0};
-    end else if (serializer_beat != 3'd0) begin
-      fragment_valid  <= 1'b1;
-      fragment_data   <= {FRAGMENT_MOMENT, 4'd0, 64'(serializer_record >> (64 * (32'(serializer_beat) - 1)))};
-      serializer_beat <= serializer_beat == 3'd4 ? 3'd0 : serializer_beat + 3'd1;
-    end else if (exec_message) begin
-      fragment_valid <= 1'b1;
-      fragment_data  <= exec_message_data;
+    if (message_push) begin
+      message_fifo[message_write] <= serializer_load
+                                     ? {FRAGMENT_COMPLETE, serializer_id, serializer_row, 45'd0}
+                                     : exec_message_data;
+      message_write <= message_write + 3'd1;
     end
+    if (message_pop) message_read <= message_read + 3'd1;
+    message_count <= message_count + 4'(message_push) - 4'(message_pop);
+    message_room  <= message_count + 4'(message_push) - 4'(message_pop) <= 4'd4;
+    if (serializer_load) record_held <= 1'b1;
+
+    fragment_valid <= 1'b0;
+    if (moment_beat != 3'd0) begin
+      fragment_valid <= 1'b1;
+      fragment_data  <= {FRAGMENT_MOMENT, 4'd0, 64'(serializer_record >> (64 * (32'(moment_beat) - 1)))};
+      if (moment_beat == 3'd4) begin
+        moment_beat <= 3'd0;
+        record_held <= 1'b0;
+      end else begin
+        moment_beat <= moment_beat + 3'd1;
+      end
+    end else if (message_pop) begin
+      fragment_valid <= 1'b1;
+      fragment_data  <= message_head;
+      if (message_head[71:68] == FRAGMENT_COMPLETE) moment_beat <= 3'd1;
+    end
+
     if (reset) begin
-      fragment_valid  <= 1'b0;
-      serializer_beat <= 3'd0;
+      message_read   <= '0;
+      message_write  <= '0;
+      message_count  <= '0;
+      message_room   <= 1'b1;
+      record_held    <= 1'b0;
+      moment_beat    <= 3'd0;
+      fragment_valid <= 1'b0;
     end
   end
 
   logic unused;
-  assign unused = ^{member_b_q[8:0], column_after[9:0], rmw2_run, entry[31:30], entry[8:0],
+  assign unused = ^{member_b_q[8:0], column_after[9:0], b_end, label_next_known, t3_run[70:61], t3_run[10:0], rmw2_run, entry[31:30], entry[8:0],
                     victim_info_now[7], victim_info_now[0], survivor_info_now[7], survivor_info_now[5],
                     survivor_info_now[0],
                     root_info[7:6], root_info[0], root_word[9], edge_left_word[14], edge_left_word[9:0], edge_right_word[14], edge_right_word[9:0],

@@ -344,6 +344,15 @@ public:
         queue_peak_ = std::max(queue_peak_, depth);
         column_peak_ = std::max(column_peak_, int(root->stripe_channel__DOT__labeler__DOT__column_count));
 
+        // a label step must find its column, the next one, and its previous runs
+        if (root->stripe_channel__DOT__labeler__DOT__label_step) {
+            bool column_missing = root->stripe_channel__DOT__labeler__DOT__label_column < 128
+                                  && root->stripe_channel__DOT__labeler__DOT__column_count == 0;
+            if (column_missing || !root->stripe_channel__DOT__labeler__DOT__label_next_known
+                || !root->stripe_channel__DOT__labeler__DOT__prefetch_ready)
+                ++starved_;
+        }
+
         // executor cycles between a row's request and the one before it
         if (root->stripe_channel__DOT__labeler__DOT__exec_enable && !root->stripe_channel__DOT__labeler__DOT__exec_hold)
             ++free_cycles_;
@@ -378,6 +387,7 @@ public:
     uint64_t         cycle() const { return cycle_; }
     int              queue_peak() const { return queue_peak_; }
     int              column_peak() const { return column_peak_; }
+    int              starved() const { return starved_; }
     uint64_t         window_min() const { return window_min_; }
 
 private:
@@ -393,6 +403,7 @@ private:
     uint64_t                          cycle_ = 0;
     int                               queue_peak_ = 0;
     int                               column_peak_ = 0;
+    int                               starved_ = 0;
     uint64_t                          free_cycles_ = 0, last_request_ = 0, window_min_ = ~0ull;
 };
 
@@ -619,21 +630,18 @@ public:
                     const Blob& blob = ref.blobs[b];
                     auto want = pack_moments(blob.moments);
                     if (blob.lost) {
-                        if (((words[3] >> 59) & 1) && pixels.empty() && want[0] == words[0]) { found = b; break; }
+                        // only the flag and the box of an oversized record are defined
+                        uint64_t box = ((1ull << 40) - 1) << 11;
+                        if (((words[3] >> 59) & 1) && pixels.empty() && (want[0] & box) == (words[0] & box)) {
+                            found = b;
+                            break;
+                        }
                         continue;
                     }
                     if (want != words) continue;
                     std::vector<Pixel> expected_pixels = blob.pixels;
                     std::sort(expected_pixels.begin(), expected_pixels.end());
                     if (expected_pixels == pixels) { found = b; break; }
-                }
-                if (found < 0) {
-                    // oversized fragments are matched by their flag and first word only
-                    for (int b : edge_blobs)
-                        if (!matched.count(b) && ref.blobs[b].lost && ((words[3] >> 59) & 1) && pixels.empty()) {
-                            found = b;
-                            break;
-                        }
                 }
                 if (found < 0) fail("fragment matches no reference blob", tag);
                 else {
@@ -669,7 +677,7 @@ struct Canvas {
 };
 
 Frame build_frame(int number, int first_row, const Canvas& canvas, const Settings& settings, std::mt19937& rng,
-                  int noise = 4) {
+                  int noise = 4, int pedestal = 0) {
     Frame frame;
     frame.number = number;
     std::uniform_int_distribution<int> jitter(-noise, noise), drift(-10, 20);
@@ -678,7 +686,7 @@ Frame build_frame(int number, int first_row, const Canvas& canvas, const Setting
         row.number = first_row + int(r);
         int level = drift(rng);
         for (int c = 0; c < COLUMNS; ++c) {
-            int value = settings.offsets[c] + level + jitter(rng) + canvas.signal[r][c];
+            int value = settings.offsets[c] + pedestal + level + jitter(rng) + canvas.signal[r][c];
             row.raw[c] = std::clamp(value, 4, 1019);
         }
         frame.rows.push_back(row);
@@ -730,6 +738,7 @@ bool run_frames(const std::string& name, Bench& bench, const std::vector<Frame>&
     checker.name = name;
     if (!drained) checker.fail("frames did not finish");
     if (bench.column_peak() >= 16) checker.fail("column queue full");
+    if (bench.starved() != 0) checker.fail("label step without its column or previous runs");
     checker.check(frames, settings, expects, bench.outputs());
     bool ok = checker.failures == 0;
     std::printf("%-44s %s (%zu frames, %zu records, %zu fragment messages, queue peak %d, window %d)\n",
@@ -875,27 +884,34 @@ int main(int argc, char** argv) {
                    std::vector<Settings>(frames.size(), settings), std::vector<Expect>(frames.size()), result);
     }
 
-    // -- correction: varied levels, negative hit level, threshold 0
+    // -- correction: threshold 0, a negative hit level with a low pedestal,
+    //    a hit level that takes every pixel, and a threshold above the range
     if (want("correction")) {
         std::mt19937 rng(15);
         Bench bench(15);
         std::vector<Frame> frames;
         std::vector<Settings> all;
+        const std::array<int, 4> thresholds = {0, 5, 60, 2000};
+        const std::array<int, 4> hit_levels = {40, -30 & 0xFFF, 2047, 0x800};
+        const std::array<int, 4> pedestals  = {0, -60, 0, 0};
+        const std::array<int, 4> noises     = {0, 4, 4, 60};
         for (int f = 0; f < 4; ++f) {
-            Settings settings = default_settings(rng);
-            settings.threshold = std::array<int, 4>{0, 5, 60, 2000}[f];
-            settings.hit_level = std::array<int, 4>{20, -30 & 0xFFF, 2047, 0x800}[f];
+            Settings settings;
+            std::uniform_int_distribution<int> offset(100, 300);
+            for (auto& o : settings.offsets) o = offset(rng);
+            settings.threshold = thresholds[f];
+            settings.hit_level = hit_levels[f];
             bench.apply_settings(settings);
             bench.write_foreign_offset(5, 1000);
             Canvas canvas(30);
             for (int k = 0; k < 80; ++k) draw_cluster(canvas, int(rng() % 30), int(rng() % COLUMNS), rng);
-            Frame frame = build_frame(300 + f, 100, canvas, settings, rng, 60);
+            Frame frame = build_frame(300 + f, 100, canvas, settings, rng, noises[f], pedestals[f]);
             frames.push_back(frame);
             all.push_back(settings);
             bench.drive_frame(frame);
             bench.run_until_tokens(f + 1, 200000);
         }
-        run_frames("correction: thresholds, hit levels, noise", bench, frames, all,
+        run_frames("correction: thresholds, hit levels, pedestals", bench, frames, all,
                    std::vector<Expect>(frames.size()), result);
     }
 
