@@ -32,21 +32,46 @@ module event_sort
   output logic [31:0]              sorted_frames
 );
 
-  localparam int SOURCES     = 9;
-  localparam int REGION      = 56;
-  localparam int FIFO_DEPTH  = 1 << FIFO_DEPTH_BITS;
+  localparam int SOURCES    = 9;
+  localparam int REGION     = 56;
+  localparam int FIFO_DEPTH = 1 << FIFO_DEPTH_BITS;
 
   typedef logic [5:0] region_index_t;
+  typedef logic [3:0] source_t;
 
-  // saturating additions of the marker counters
   function automatic logic [15:0] add16(input logic [15:0] a, input logic [15:0] b);
     logic [16:0] sum;
     sum = {1'b0, a} + {1'b0, b};
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
-  function automatic logic [8:0] region_base(input logic [3:0] source);
-    return 9'(REGION * int'(source));
+  // first request at or above the turn, else the first request
+  function automatic logic [4:0] round_robin(input logic [SOURCES-1:0] request, input source_t turn);
+    logic [SOURCES-1:0] upper;
+    logic [4:0]         pick;
+    for (int i = 0; i < SOURCES; i++) upper[i] = request[i] && source_t'(i) >= turn;
+    pick = '0;
+    for (int i = SOURCES - 1; i >= 0; i--) if (request[i]) pick = {1'b1, source_t'(i)};
+    for (int i = SOURCES - 1; i >= 0; i--) if (upper[i]) pick = {1'b1, source_t'(i)};
+    return pick;
+  endfunction
+
+  function automatic logic [8:0] region_base(input source_t source);
+    case (source)
+      4'd0:    return 9'd0;
+      4'd1:    return 9'd56;
+      4'd2:    return 9'd112;
+      4'd3:    return 9'd168;
+      4'd4:    return 9'd224;
+      4'd5:    return 9'd280;
+      4'd6:    return 9'd336;
+      4'd7:    return 9'd392;
+      default: return 9'd448;
+    endcase
+  endfunction
+
+  function automatic source_t next_source(input source_t source);
+    return source == source_t'(SOURCES - 1) ? 4'd0 : source + 4'd1;
   endfunction
 
   // ===========================================================================
@@ -105,20 +130,48 @@ module event_sort
   // Staging, two records and one token per source
   // ===========================================================================
 
-  logic [63:0]  stage_data [SOURCES][2];
-  logic [1:0]   stage_full [SOURCES];
+  // staged record {x, y, intensity, k, frame lane}, the frame restored on release
+  typedef struct packed {
+    logic [11:0] x;
+    logic [11:0] y;
+    logic [11:0] intensity;
+    logic [2:0]  k;
+    logic [1:0]  lane;
+  } entry_t;
+
+  entry_t             stage_data [SOURCES][2];
+  logic [1:0]         stage_full [SOURCES];
   logic [SOURCES-1:0] stage_write_index;
   logic [SOURCES-1:0] stage_read_index;
   logic [SOURCES-1:0] token_pending;
-  logic [63:0]  token_data [SOURCES];
-  logic [15:0]  token_fragments;
+  logic [41:0]        token_data [SOURCES];
+  logic [15:0]        token_fragments;
+  logic [SOURCES-1:0] arrival_record;
+  logic [SOURCES-1:0] arrival_token;
   logic [SOURCES-1:0] stage_drop;
-  logic [1:0]   stage_drop_lane [SOURCES];
 
-  // arbiter grant, one record or token a cycle
-  logic         grant_valid;
-  logic [3:0]   grant_source;
-  logic         grant_token;
+  // grant, decided from registers and carried out on the next cycle
+  logic               grant_valid;
+  source_t            grant_source;
+  logic               grant_token;
+  logic               grant_index;
+  source_t            grant_turn;
+
+  // a word more than three frames ahead of the release, or behind it, has no lane
+  logic [SOURCES-1:0] arrival_near;
+  entry_t             arrival_entry [SOURCES];
+
+  always_comb
+    for (int s = 0; s < SOURCES; s++) begin
+      arrival_token[s]  = source_valid[s] && source_data[64*s + RECORD_INTENSITY_LSB +: 12] == 12'd0;
+      arrival_record[s] = source_valid[s] && !arrival_token[s];
+      arrival_near[s]   = release_valid
+                          && 12'(source_data[64*s + RECORD_FRAME_LSB +: 12] - release_frame) < 12'd4;
+      arrival_entry[s]  = {source_data[64*s + 28 +: 36], source_data[64*s +: 3],
+                           source_data[64*s + RECORD_FRAME_LSB +: 2]};
+      stage_drop[s]     = !reset && arrival_record[s]
+                          && (stage_full[s][stage_write_index[s]] || !arrival_near[s]);
+    end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -129,78 +182,64 @@ module event_sort
       for (int s = 0; s < SOURCES; s++) stage_full[s] <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        logic [63:0] word;
-        logic        taken;
-        word  = source_data[64*s +: 64];
-        taken = grant_valid && !grant_token && grant_source == 4'(s);
-        if (taken) begin
-          stage_full[s][stage_read_index[s]] <= 1'b0;
-          stage_read_index[s] <= !stage_read_index[s];
+        if (grant_valid && !grant_token && grant_source == source_t'(s)) begin
+          stage_full[s][grant_index] <= 1'b0;
+          stage_read_index[s]        <= !grant_index;
         end
-        if (source_valid[s] && word[RECORD_INTENSITY_MSB:RECORD_INTENSITY_LSB] != 0
-            && !stage_full[s][stage_write_index[s]]) begin
-          stage_data[s][stage_write_index[s]] <= word;
+        if (arrival_record[s] && arrival_near[s] && !stage_full[s][stage_write_index[s]]) begin
+          stage_data[s][stage_write_index[s]] <= arrival_entry[s];
           stage_full[s][stage_write_index[s]] <= 1'b1;
-          stage_write_index[s] <= !stage_write_index[s];
+          stage_write_index[s]                <= !stage_write_index[s];
         end
-        if (grant_valid && grant_token && grant_source == 4'(s)) token_pending[s] <= 1'b0;
-        if (source_valid[s] && word[RECORD_INTENSITY_MSB:RECORD_INTENSITY_LSB] == 0) begin
+        if (grant_valid && grant_token && grant_source == source_t'(s)) token_pending[s] <= 1'b0;
+        if (arrival_token[s] && arrival_near[s]) begin
           token_pending[s] <= 1'b1;
-          token_data[s]    <= word;
-          if (s == SOURCES - 1) token_fragments <= seam_fragment_overflows;
+          token_data[s]    <= {source_data[64*s + 40 +: 24], source_data[64*s +: 16],
+                               source_data[64*s + RECORD_FRAME_LSB +: 2]};
         end
       end
+      if (arrival_token[SOURCES-1]) token_fragments <= seam_fragment_overflows;
     end
 
-  always_comb
-    for (int s = 0; s < SOURCES; s++) begin
-      stage_drop[s]      = !reset && source_valid[s]
-                           && source_data[64*s + RECORD_INTENSITY_LSB +: 12] != 0
-                           && stage_full[s][stage_write_index[s]];
-      stage_drop_lane[s] = source_data[64*s + RECORD_FRAME_LSB +: 2];
-    end
-
-  // round robin over sources with a staged record, or a token behind an empty stage
-  logic [3:0] grant_turn;
-
-  always_comb begin
-    logic [SOURCES-1:0] want;
-    logic [SOURCES-1:0] want_token;
-    for (int s = 0; s < SOURCES; s++) begin
-      want_token[s] = token_pending[s] && stage_full[s] == 2'b00;
-      want[s]       = stage_full[s] != 2'b00 || want_token[s];
-    end
-    grant_valid  = 1'b0;
-    grant_source = '0;
-    grant_token  = 1'b0;
-    for (int step = SOURCES - 1; step >= 0; step--) begin
-      logic [3:0] s;
-      s = 4'((int'(grant_turn) + step) % SOURCES);
-      if (want[s]) begin
-        grant_valid  = 1'b1;
-        grant_source = 4'(s);
-        grant_token  = want_token[s];
-      end
-    end
-  end
-
+  // A source granted in the last cycle still shows that entry full, so it is
+  // granted again at once only for its other entry, and never for a token.
   always_ff @(posedge clk)
-    if (reset)
-      grant_turn <= '0;
-    else if (grant_valid)
-      grant_turn <= grant_source == 4'(SOURCES - 1) ? 4'd0 : grant_source + 4'd1;
+    if (reset) begin
+      grant_valid  <= 1'b0;
+      grant_source <= '0;
+      grant_token  <= 1'b0;
+      grant_index  <= 1'b0;
+      grant_turn   <= '0;
+    end else begin
+      logic [SOURCES-1:0] want;
+      logic [SOURCES-1:0] want_token;
+      logic [SOURCES-1:0] again;
+      logic [4:0]         pick;
+      for (int s = 0; s < SOURCES; s++) begin
+        again[s]      = grant_valid && grant_source == source_t'(s);
+        want_token[s] = token_pending[s] && stage_full[s] == 2'b00 && !again[s];
+        want[s]       = want_token[s] || (again[s] ? !grant_token && stage_full[s] == 2'b11
+                                                   : stage_full[s] != 2'b00);
+      end
+      pick         = round_robin(want, grant_turn);
+      grant_valid  <= pick[4];
+      grant_source <= pick[3:0];
+      grant_token  <= want_token[pick[3:0]];
+      grant_index  <= again[pick[3:0]] ? !grant_index : stage_read_index[pick[3:0]];
+      if (pick[4]) grant_turn <= next_source(pick[3:0]);
+    end
 
   // ===========================================================================
   // Record buffer, one region per source
   // ===========================================================================
 
-  logic [63:0]   buffer_memory [512];
+  entry_t        buffer_memory [512];
   logic          buffer_write;
   logic [8:0]    buffer_write_address;
-  logic [63:0]   buffer_write_data;
+  entry_t        buffer_write_data;
   logic [8:0]    buffer_read_address;
-  logic [63:0]   buffer_read_data;
-  logic [63:0]   buffer_q;
+  entry_t        buffer_read_data;
+  entry_t        buffer_q;
 
   always_ff @(posedge clk)
     if (buffer_write) buffer_memory[buffer_write_address] <= buffer_write_data;
@@ -213,25 +252,28 @@ module event_sort
   region_index_t write_pointer [SOURCES];
   region_index_t read_pointer [SOURCES];
   region_index_t region_count [SOURCES];
+  region_index_t region_count_next [SOURCES];
 
-  logic [63:0]   grant_record;
-  logic [11:0]   grant_distance;
+  entry_t        grant_record;
   logic          region_accept;
   logic          region_drop;
   logic          read_pop;
-  logic [3:0]    read_source;
+  source_t       read_source;
 
-  assign grant_record   = stage_data[grant_source][stage_read_index[grant_source]];
-  assign grant_distance = grant_record[RECORD_FRAME_MSB:RECORD_FRAME_LSB] - release_frame;
+  assign grant_record = stage_data[grant_source][grant_index];
 
-  // records more than three frames ahead, or behind, have no lane
-  assign region_accept = grant_valid && !grant_token && release_valid && grant_distance < 12'd4
-                         && region_count[grant_source] != region_index_t'(REGION);
+  assign region_accept = grant_valid && !grant_token && region_count[grant_source] != region_index_t'(REGION);
   assign region_drop   = grant_valid && !grant_token && !region_accept;
 
   assign buffer_write         = region_accept;
   assign buffer_write_address = region_base(grant_source) + 9'(write_pointer[grant_source]);
   assign buffer_write_data    = grant_record;
+
+  always_comb
+    for (int s = 0; s < SOURCES; s++)
+      region_count_next[s] = region_count[s]
+                             + region_index_t'(region_accept && grant_source == source_t'(s))
+                             - region_index_t'(read_pop && read_source == source_t'(s));
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -244,11 +286,11 @@ module event_sort
       for (int s = 0; s < SOURCES; s++) begin
         logic push;
         logic pop;
-        push = region_accept && grant_source == 4'(s);
-        pop  = read_pop && read_source == 4'(s);
+        push = region_accept && grant_source == source_t'(s);
+        pop  = read_pop && read_source == source_t'(s);
         if (push) write_pointer[s] <= write_pointer[s] == region_index_t'(REGION - 1) ? '0 : write_pointer[s] + 1'b1;
         if (pop)  read_pointer[s]  <= read_pointer[s] == region_index_t'(REGION - 1) ? '0 : read_pointer[s] + 1'b1;
-        region_count[s] <= region_count[s] + region_index_t'(push) - region_index_t'(pop);
+        region_count[s] <= region_count_next[s];
       end
     end
 
@@ -264,14 +306,43 @@ module event_sort
   logic [15:0] lane_fragment [4];
   logic [15:0] lane_sort [4];
 
-  logic [63:0] grant_token_data;
+  // token {label[11:0], ring[11:0], work[7:0], oversized[7:0], frame lane}
+  logic [41:0] token;
   logic [1:0]  token_lane;
   logic        token_accept;
+  logic [15:0] token_fragment_count;
 
-  assign grant_token_data = token_data[grant_source];
-  assign token_lane       = grant_token_data[RECORD_FRAME_LSB +: 2];
-  assign token_accept     = grant_valid && grant_token && release_valid
-                            && 12'(grant_token_data[RECORD_FRAME_MSB:RECORD_FRAME_LSB] - release_frame) < 12'd4;
+  assign token        = token_data[grant_source];
+  assign token_lane   = token[1:0];
+  assign token_accept = grant_valid && grant_token;
+  assign token_fragment_count = grant_source == source_t'(SOURCES - 1) ? token_fragments : 16'd0;
+
+  // one adder set serves the lane of the token
+  logic [15:0] sum_label;
+  logic [15:0] sum_ring;
+  logic [15:0] sum_work;
+  logic [15:0] sum_oversized;
+  logic [15:0] sum_fragment;
+
+  assign sum_label     = add16(lane_label[token_lane], 16'(token[41:30]));
+  assign sum_ring      = add16(lane_ring[token_lane], 16'(token[29:18]));
+  assign sum_work      = add16(lane_work[token_lane], 16'(token[17:10]));
+  assign sum_oversized = add16(lane_oversized[token_lane], 16'(token[9:2]));
+  assign sum_fragment  = add16(lane_fragment[token_lane], token_fragment_count);
+
+  // record drops are registered with their lanes, then counted
+  logic [SOURCES-1:0] drop_q;
+  logic [1:0]         drop_lane_q [SOURCES];
+  logic               region_drop_q;
+  logic [1:0]         region_drop_lane_q;
+
+  always_ff @(posedge clk) begin
+    drop_q             <= stage_drop;
+    region_drop_q      <= region_drop;
+    region_drop_lane_q <= grant_record.lane;
+    for (int s = 0; s < SOURCES; s++)
+      drop_lane_q[s] <= arrival_near[s] ? source_data[64*s + RECORD_FRAME_LSB +: 2] : release_lane;
+  end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -286,7 +357,10 @@ module event_sort
       end
     end else begin
       for (int l = 0; l < 4; l++) begin
-        logic [15:0] drops;
+        logic [3:0] drops;
+        drops = 4'(region_drop_q && region_drop_lane_q == 2'(l));
+        for (int s = 0; s < SOURCES; s++) drops = drops + 4'(drop_q[s] && drop_lane_q[s] == 2'(l));
+
         if (marker_done && release_lane == 2'(l)) begin
           token_seen[l]     <= '0;
           lane_label[l]     <= '0;
@@ -294,25 +368,18 @@ module event_sort
           lane_work[l]      <= '0;
           lane_oversized[l] <= '0;
           lane_fragment[l]  <= '0;
+          lane_sort[l]      <= 16'(drops);
+        end else begin
+          lane_sort[l] <= add16(lane_sort[l], 16'(drops));
         end
         if (token_accept && token_lane == 2'(l)) begin
           token_seen[l][grant_source] <= 1'b1;
-          lane_label[l]     <= add16(lane_label[l], 16'(grant_token_data[63:52]));
-          lane_ring[l]      <= add16(lane_ring[l], 16'(grant_token_data[51:40]));
-          lane_work[l]      <= add16(lane_work[l], 16'(grant_token_data[15:8]));
-          lane_oversized[l] <= add16(lane_oversized[l], 16'(grant_token_data[7:0]));
-          if (grant_source == 4'(SOURCES - 1))
-            lane_fragment[l] <= add16(lane_fragment[l], token_fragments);
+          lane_label[l]     <= sum_label;
+          lane_ring[l]      <= sum_ring;
+          lane_work[l]      <= sum_work;
+          lane_oversized[l] <= sum_oversized;
+          lane_fragment[l]  <= sum_fragment;
         end
-
-        // drops of records of this lane, from the stages and the regions
-        drops = 16'(region_drop && grant_record[RECORD_FRAME_LSB +: 2] == 2'(l));
-        for (int s = 0; s < SOURCES; s++)
-          drops = drops + 16'(stage_drop[s] && stage_drop_lane[s] == 2'(l));
-        if (marker_done && release_lane == 2'(l))
-          lane_sort[l] <= drops;
-        else
-          lane_sort[l] <= add16(lane_sort[l], drops);
       end
     end
 
@@ -325,13 +392,16 @@ module event_sort
     RELEASE_READ,
     RELEASE_WAIT,
     RELEASE_CHECK,
-    RELEASE_MARKER
+    RELEASE_MARKER,
+    RELEASE_SETTLE
   } release_state_t;
 
   release_state_t     release_state;
   logic [SOURCES-1:0] blocked;
-  logic [SOURCES-1:0] source_done;
-  logic [3:0]         release_turn;
+  logic [SOURCES-1:0] occupied;
+  logic               all_done;
+  source_t            release_turn;
+  logic [4:0]         release_pick;
   logic [3:0]         marker_word;
   logic [25:0]        electrons;
   logic [15:0]        multiple_blobs;
@@ -339,55 +409,50 @@ module event_sort
   logic [FIFO_DEPTH_BITS:0] fifo_free;
   logic               record_room;
   logic               marker_room;
-  logic               pick_valid;
-  logic [3:0]         pick_source;
 
   assign fifo_free   = (FIFO_DEPTH_BITS+1)'(FIFO_DEPTH) - fifo_write_level;
   assign record_room = fifo_write_ready && fifo_free >= (FIFO_DEPTH_BITS+1)'(MARKER_WORDS + 1);
   assign marker_room = fifo_write_ready && fifo_free >= (FIFO_DEPTH_BITS+1)'(MARKER_WORDS);
 
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++)
-      source_done[s] = token_seen[release_lane][s] && (region_count[s] == 0 || blocked[s]);
-    pick_valid  = 1'b0;
-    pick_source = '0;
-    for (int step = SOURCES - 1; step >= 0; step--) begin
-      logic [3:0] s;
-      s = 4'((int'(release_turn) + step) % SOURCES);
-      if (region_count[s] != 0 && !blocked[s]) begin
-        pick_valid  = 1'b1;
-        pick_source = 4'(s);
+  // occupancy follows the next counts; all_done may lag by a cycle, which only
+  // delays a marker, and a settle cycle after each marker lets it follow the lane
+  always_ff @(posedge clk)
+    if (reset) begin
+      occupied <= '0;
+      all_done <= 1'b0;
+    end else begin
+      logic [SOURCES-1:0] done;
+      for (int s = 0; s < SOURCES; s++) begin
+        occupied[s] <= region_count_next[s] != 0;
+        done[s]     = token_seen[release_lane][s] && (region_count[s] == 0 || blocked[s]);
       end
+      all_done <= &done && release_state != RELEASE_MARKER;
     end
-  end
 
+  assign release_pick        = round_robin(occupied & ~blocked, release_turn);
   assign buffer_read_address = region_base(read_source) + 9'(read_pointer[read_source]);
 
   // marker words {index, payload[35:16], 12'b0, frame, payload[15:0]}
   logic [35:0] payload;
-  logic [1:0]  lane;
-
-  assign lane = release_lane;
 
   always_comb begin
     payload = '0;
     case (marker_word)
-      4'd0: payload = {lane_number[lane], lane_flags[lane]};
-      4'd3: payload = {lane_lost_row[lane], electrons};
-      4'd4: payload = {lane_label[lane], lane_ring[lane], 4'd0};
-      4'd5: payload = {lane_work[lane], lane_fragment[lane], 4'd0};
-      4'd6: payload = {lane_sort[lane], fifo_overflows, 4'd0};
-      4'd7: payload = {multiple_blobs, lane_oversized[lane], 4'd0};
+      4'd0: payload = {lane_number[release_lane], lane_flags[release_lane]};
+      4'd3: payload = {lane_lost_row[release_lane], electrons};
+      4'd4: payload = {lane_label[release_lane], lane_ring[release_lane], 4'd0};
+      4'd5: payload = {lane_work[release_lane], lane_fragment[release_lane], 4'd0};
+      4'd6: payload = {lane_sort[release_lane], fifo_overflows, 4'd0};
+      4'd7: payload = {multiple_blobs, lane_oversized[release_lane], 4'd0};
       default: payload = '0;
     endcase
   end
 
+  logic release_match;
   logic release_record;
   logic release_drop;
-  logic release_match;
 
-  assign release_match  = release_state == RELEASE_CHECK
-                          && buffer_q[RECORD_FRAME_MSB:RECORD_FRAME_LSB] == release_frame;
+  assign release_match  = release_state == RELEASE_CHECK && buffer_q.lane == release_lane;
   assign release_record = release_match && record_room;
   assign release_drop   = release_match && !record_room;
   assign read_pop       = release_match;
@@ -395,7 +460,7 @@ module event_sort
   assign fifo_write_valid = release_record || release_state == RELEASE_MARKER;
   assign fifo_write_data  = release_state == RELEASE_MARKER
                             ? {marker_word, payload[35:16], 12'd0, release_frame, payload[15:0]}
-                            : buffer_q;
+                            : {buffer_q.x, buffer_q.y, buffer_q.intensity, release_frame, 13'd0, buffer_q.k};
   assign marker_done      = release_state == RELEASE_MARKER && marker_word == 4'(MARKER_WORDS - 1);
 
   always_ff @(posedge clk)
@@ -411,16 +476,18 @@ module event_sort
       sorted_frames  <= '0;
     end else begin
       case (release_state)
+        // all_done and occupied are a cycle old, so a source released in the
+        // last cycle is seen again only after they have settled
         RELEASE_IDLE:
           if (release_valid && lane_valid[release_lane]) begin
-            if (&source_done && lane_ended[release_lane]) begin
+            if (all_done && lane_ended[release_lane]) begin
               if (marker_room) begin
                 marker_word   <= '0;
                 release_state <= RELEASE_MARKER;
               end
-            end else if (pick_valid) begin
-              read_source   <= pick_source;
-              release_turn  <= pick_source == 4'(SOURCES - 1) ? 4'd0 : pick_source + 4'd1;
+            end else if (release_pick[4]) begin
+              read_source   <= release_pick[3:0];
+              release_turn  <= next_source(release_pick[3:0]);
               release_state <= RELEASE_READ;
             end
           end
@@ -434,9 +501,8 @@ module event_sort
         RELEASE_CHECK: begin
           if (!release_match) blocked[read_source] <= 1'b1;
           if (release_record) begin
-            electrons      <= electrons + 26'(buffer_q[RECORD_K_MSB:RECORD_K_LSB]) < electrons
-                              ? '1 : electrons + 26'(buffer_q[RECORD_K_MSB:RECORD_K_LSB]);
-            multiple_blobs <= add16(multiple_blobs, 16'(buffer_q[RECORD_K_MSB:RECORD_K_LSB] > 3'd1));
+            electrons      <= electrons + 26'(buffer_q.k) < electrons ? '1 : electrons + 26'(buffer_q.k);
+            multiple_blobs <= add16(multiple_blobs, 16'(buffer_q.k > 3'd1));
           end
           if (release_drop) fifo_overflows <= add16(fifo_overflows, 16'd1);
           release_state <= RELEASE_IDLE;
@@ -450,16 +516,16 @@ module event_sort
             multiple_blobs <= '0;
             fifo_overflows <= '0;
             sorted_frames  <= sorted_frames + 32'd1;
-            release_state  <= RELEASE_IDLE;
+            release_state  <= RELEASE_SETTLE;
           end
         end
+
+        RELEASE_SETTLE:
+          release_state <= RELEASE_IDLE;
 
         default:
           release_state <= RELEASE_IDLE;
       endcase
     end
-
-  logic unused;
-  assign unused = ^{buffer_q[15:3], grant_token_data[39:28]};
 
 endmodule

@@ -21,29 +21,38 @@ module merge_fifo #(
 
   localparam int DEPTH = 1 << DEPTH_BITS;
 
-  logic [WIDTH-1:0]    memory [DEPTH];
-  logic [DEPTH_BITS:0] write_pointer;
-  logic [DEPTH_BITS:0] read_pointer;
-  logic                write;
-  logic                read;
+  logic [WIDTH-1:0]      memory [DEPTH];
+  logic [DEPTH_BITS-1:0] write_pointer;
+  logic [DEPTH_BITS-1:0] read_pointer;
+  logic [DEPTH_BITS:0]   count;
+  logic [DEPTH_BITS:0]   count_next;
+  logic                  write;
+  logic                  read;
 
-  assign full       = write_pointer == {~read_pointer[DEPTH_BITS], read_pointer[DEPTH_BITS-1:0]};
-  assign read_valid = write_pointer != read_pointer;
-  assign read_more  = write_pointer - read_pointer > (DEPTH_BITS+1)'(1);
-  assign read_data  = memory[read_pointer[DEPTH_BITS-1:0]];
   assign write      = write_valid && !full && !reset;
   assign read       = read_pop && read_valid;
+  assign count_next = count + (DEPTH_BITS+1)'(write) - (DEPTH_BITS+1)'(read);
+  assign read_data  = memory[read_pointer];
 
   always_ff @(posedge clk)
-    if (write) memory[write_pointer[DEPTH_BITS-1:0]] <= write_data;
+    if (write) memory[write_pointer] <= write_data;
 
+  // occupancy flags are registered from the next count
   always_ff @(posedge clk)
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      count         <= '0;
+      full          <= 1'b0;
+      read_valid    <= 1'b0;
+      read_more     <= 1'b0;
     end else begin
       if (write) write_pointer <= write_pointer + 1'b1;
       if (read)  read_pointer  <= read_pointer + 1'b1;
+      count      <= count_next;
+      full       <= count_next == (DEPTH_BITS+1)'(DEPTH);
+      read_valid <= count_next != 0;
+      read_more  <= count_next > (DEPTH_BITS+1)'(1);
     end
 
 endmodule

@@ -260,11 +260,14 @@ module merge_unit
 
   pending_t    pending_memory [SLOTS];
   slot_index_t pending_address;
+  slot_index_t pending_slot;
   pending_t    pending_read;
   logic        pending_write;
   pending_t    pending_write_data;
 
-  assign pending_read = pending_memory[pending_address];
+  // the address is a register loaded in the cycle before each access
+  assign pending_address = pending_slot;
+  assign pending_read    = pending_memory[pending_address];
 
   always_ff @(posedge clk)
     if (pending_write) pending_memory[pending_address] <= pending_write_data;
@@ -751,6 +754,7 @@ module merge_unit
     ENGINE_UNION_ROOT,
     ENGINE_RELABEL_READ,
     ENGINE_RELABEL,
+    ENGINE_DECREMENT_READ,
     ENGINE_DECREMENT,
     ENGINE_MERGE_AWAY,
     ENGINE_MERGE_SURVIVOR,
@@ -912,8 +916,6 @@ module merge_unit
   logic [7:0] head_work;
   logic [7:0] head_edge;
   logic       barrier;
-  logic [9:0] row_minimum;
-  logic       row_found;
 
   always_comb begin
     logic [7:0] head_end;
@@ -922,15 +924,37 @@ module merge_unit
       head_end[s]  = fragment_head_valid[s] && fragment_head[s][40:38] == FRAGMENT_FRAME_END[2:0];
       head_work[s] = fragment_head_valid[s] && !head_edge[s] && !head_end[s];
     end
-    barrier     = &(head_edge | head_end);
-    row_minimum = '1;
-    row_found   = 1'b0;
+    barrier = &(head_edge | head_end);
+  end
+
+  // lowest row of the running frame among the heads, a two-stage tree
+  // Each stripe's row is registered, then quads and the pair are compared, so
+  // the result is three cycles old. The barrier passes the same three stages
+  // and holds only while no head was popped and no row step ended.
+  typedef struct packed {
+    logic       found;
+    logic [9:0] row;
+  } row_candidate_t;
+
+  function automatic row_candidate_t lower(input row_candidate_t a, input row_candidate_t b);
+    if (!b.found || (a.found && a.row <= b.row)) return a;
+    return b;
+  endfunction
+
+  row_candidate_t row_head [8];
+  row_candidate_t row_half [2];
+  row_candidate_t row_lowest;
+  logic [2:0]     quiet;
+
+  assign row_lowest    = lower(row_half[0], row_half[1]);
+  assign barrier_ready = &quiet;
+
+  always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++)
-      if (head_edge[s] && (!row_last_valid || fragment_head[s][37:28] > row_last)
-          && fragment_head[s][37:28] <= row_minimum) begin
-        row_minimum = fragment_head[s][37:28];
-        row_found   = 1'b1;
-      end
+      row_head[s] <= {head_edge[s] && (!row_last_valid || fragment_head[s][37:28] > row_last),
+                      fragment_head[s][37:28]};
+    for (int h = 0; h < 2; h++)
+      row_half[h] <= lower(lower(row_head[4*h], row_head[4*h+1]), lower(row_head[4*h+2], row_head[4*h+3]));
   end
 
   // The head views are registered, and a decision waits one cycle after a pop.
@@ -940,9 +964,9 @@ module merge_unit
       work_pick     <= '0;
       head_valid    <= 1'b0;
       head_fresh    <= 1'b0;
+      quiet         <= '0;
       head_stripe   <= '0;
       head          <= '0;
-      barrier_ready <= 1'b0;
       row_first     <= '0;
       row_any       <= 1'b0;
     end else begin
@@ -954,9 +978,9 @@ module merge_unit
       head_valid    <= fragment_head_valid[engine_stripe];
       head_stripe   <= engine_stripe;
       head_fresh    <= fragment_pop == '0;
-      barrier_ready <= barrier && fragment_pop == '0;
-      row_first     <= row_minimum;
-      row_any       <= row_found;
+      quiet         <= {quiet[1:0], barrier && fragment_pop == '0 && engine_state != ENGINE_ROW_DONE};
+      row_first     <= row_lowest.row;
+      row_any       <= row_lowest.found;
     end
 
   logic beat_head_ready;
@@ -1024,8 +1048,11 @@ module merge_unit
   // ---------------------------------------------------------------------------
   // slots: used bitmap, pending counts and ready queues
 
-  logic bitmap_free;
-  logic ready_push;
+  logic        bitmap_free;
+  logic        ready_push;
+  logic        ready_push_parity;
+  slot_index_t ready_push_slot;
+  pending_t    pending_q;
   logic ready_pop;
 
   assign find_allocate = engine_state == ENGINE_FIND_CHECK && !find_hit && free_pick[6]
@@ -1056,8 +1083,17 @@ module merge_unit
     end
 
   // a root whose pending count reaches zero is queued by its frame parity
-  assign ready_push = engine_state == ENGINE_DECREMENT && pending_read.count != 0
-                      && pending_read.count <= 7'(decrement_amount);
+  always_ff @(posedge clk)
+    if (flush) begin
+      ready_push        <= 1'b0;
+      ready_push_parity <= 1'b0;
+      ready_push_slot   <= '0;
+    end else begin
+      ready_push        <= engine_state == ENGINE_DECREMENT && pending_q.count != 0
+                           && pending_q.count <= 7'(decrement_amount);
+      ready_push_parity <= pending_q.parity;
+      ready_push_slot   <= decrement_root;
+    end
   assign ready_pop  = engine_state == ENGINE_IDLE && choose_measure;
 
   for (genvar p = 0; p < 2; p++) begin : g_ready
@@ -1066,8 +1102,8 @@ module merge_unit
     merge_fifo #(.WIDTH(SLOT_BITS), .DEPTH_BITS(6)) ready_fifo (
       .clk         (clk),
       .reset       (flush || (abandon_done && measure_parity == 1'(p))),
-      .write_valid (ready_push && pending_read.parity == 1'(p)),
-      .write_data  (decrement_root),
+      .write_valid (ready_push && ready_push_parity == 1'(p)),
+      .write_data  (ready_push_slot),
       .full        (ready_full),
       .read_valid  (ready_valid[p]),
       .read_more   (ready_more),
@@ -1079,7 +1115,11 @@ module merge_unit
   end
 
   assign measure_ready = ready_valid[measure_parity];
-  assign label_match   = slot_used[map_slot] && slot_identity.stripe == find_stripe
+  // map_slot settles a cycle before the check, so its used bit is registered
+  logic map_slot_used;
+  always_ff @(posedge clk) map_slot_used <= slot_used[map_slot];
+
+  assign label_match   = map_slot_used && slot_identity.stripe == find_stripe
                          && slot_identity.id[8:0] == find_id[8:0];
   assign find_hit      = label_match && slot_identity.id[12:9] == find_id[12:9];
 
@@ -1090,8 +1130,22 @@ module merge_unit
   // a work head is taken from the registered view once it belongs to work_pick
   assign work_ready     = head_fresh && head_valid && head_stripe == work_pick && any_work
                           && head[40:38] != FRAGMENT_EDGE[2:0] && head[40:38] != FRAGMENT_FRAME_END[2:0];
-  assign frame_done     = frame_ahead && used_count[measure_parity] == 0 && stream_idle && in_flight == 0;
-  assign timer_expired  = timer >= 14'(TIMEOUT_CYCLES);
+  // frame end conditions are registered; a stale one is masked by frame_ahead
+  logic frame_done_q;
+  logic timer_expired_q;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      frame_done_q    <= 1'b0;
+      timer_expired_q <= 1'b0;
+    end else begin
+      frame_done_q    <= used_count[measure_parity] == 0 && stream_idle && in_flight == 0
+                         && engine_state == ENGINE_IDLE && !choose_token;
+      timer_expired_q <= timer >= 14'(TIMEOUT_CYCLES);
+    end
+
+  assign timer_expired  = timer_expired_q;
+  assign frame_done     = frame_ahead && frame_done_q;
   assign abandon        = frame_ahead && timer_expired;
   assign choose_token   = frame_done;
   assign choose_abandon = !choose_token && abandon && stream_idle && !abandon_done;
@@ -1153,6 +1207,7 @@ module merge_unit
             engine_state <= ENGINE_TOKEN;
           end else if (choose_abandon) begin
             walk         <= '0;
+            pending_slot <= '0;
             engine_state <= ENGINE_ABANDON;
           end else if (choose_end) begin
             end_entry    <= end_head;
@@ -1175,6 +1230,7 @@ module merge_unit
           end else if (choose_measure) begin
             measure_root      <= ready_head[measure_parity];
             walk              <= ready_head[measure_parity];
+            pending_slot      <= ready_head[measure_parity];
             measure_bad       <= 1'b0;
             measure_oversized <= 1'b0;
             engine_state      <= ENGINE_MEASURE_IDENTITY;
@@ -1200,6 +1256,7 @@ module merge_unit
         end
 
         ENGINE_FIND_READ: begin
+          pending_slot    <= free_pick[5:0];
           map_slot        <= map_q;
           map_head        <= map_q;
           find_same_label <= 1'b0;
@@ -1208,6 +1265,7 @@ module merge_unit
         end
 
         ENGINE_FIND_CHECK: begin
+          pending_slot <= find_hit ? map_slot : free_pick[5:0];
           if (map_slot == map_head && label_match) find_same_label <= 1'b1;
           if (!find_hit && label_match && slot_identity.shadow_valid) begin
             map_slot     <= slot_identity.shadow;
@@ -1229,8 +1287,10 @@ module merge_unit
           if (!(!find_hit && label_match && slot_identity.shadow_valid)) engine_state <= find_return;
         end
 
-        ENGINE_SHADOW:
+        ENGINE_SHADOW: begin
+          pending_slot <= free_pick[5:0];
           engine_state <= ENGINE_WAIT;
+        end
 
         // union: every member of the gone set is relabelled to the kept root
         ENGINE_UNION_KEEP: begin
@@ -1239,12 +1299,14 @@ module merge_unit
         end
 
         ENGINE_UNION_GONE: begin
+          pending_slot  <= union_gone;
           keep_identity <= slot_identity;
           wait_return   <= ENGINE_UNION_LINK;
           engine_state  <= ENGINE_WAIT;
         end
 
         ENGINE_UNION_LINK: begin
+          pending_slot  <= union_keep;
           gone_identity <= slot_identity;
           gone_pending  <= pending_read.count;
           engine_state  <= ENGINE_UNION_ROOT;
@@ -1265,6 +1327,11 @@ module merge_unit
           relabel      <= slot_identity.next;
           engine_state <= engine_state_t'(slot_identity.next == union_gone ? union_return
                                                                             : ENGINE_RELABEL_READ);
+        end
+
+        ENGINE_DECREMENT_READ: begin
+          pending_q    <= pending_read;
+          engine_state <= ENGINE_DECREMENT;
         end
 
         ENGINE_DECREMENT:
@@ -1292,8 +1359,9 @@ module merge_unit
 
         ENGINE_MERGE_JOIN: begin
           decrement_root   <= first_root;
+          pending_slot     <= first_root;
           decrement_amount <= 2'd2;
-          engine_state     <= ENGINE_DECREMENT;
+          engine_state     <= ENGINE_DECREMENT_READ;
         end
 
         // COMPLETE, then MOMENT beat 0 (rows) and beat 3 (oversized)
@@ -1328,8 +1396,9 @@ module merge_unit
 
         ENGINE_COMPLETE_CLOSE: begin
           decrement_root   <= first_root;
+          pending_slot     <= first_root;
           decrement_amount <= 2'd1;
-          engine_state     <= ENGINE_DECREMENT;
+          engine_state     <= ENGINE_DECREMENT_READ;
         end
 
         // END: the pixel list joins its slot
@@ -1344,8 +1413,9 @@ module merge_unit
 
         ENGINE_END_LIST: begin
           decrement_root   <= first_root;
+          pending_slot     <= first_root;
           decrement_amount <= 2'd1;
-          engine_state     <= ENGINE_DECREMENT;
+          engine_state     <= ENGINE_DECREMENT_READ;
         end
 
         // rows: stripes 0 to 7 loaded, then the seams with candidates
@@ -1445,6 +1515,7 @@ module merge_unit
           end else begin
             if (walk == 6'd63) abandon_done <= 1'b1;
             walk         <= walk + 6'd1;
+            pending_slot <= walk + 6'd1;
             engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON);
           end
 
@@ -1454,6 +1525,7 @@ module merge_unit
         ENGINE_ABANDON_FREE: begin
           if (walk == 6'd63) abandon_done <= 1'b1;
           walk         <= walk + 6'd1;
+          pending_slot <= walk + 6'd1;
           engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON);
         end
 
@@ -1485,6 +1557,7 @@ module merge_unit
           if (member_ended && (slot_list.lost || (slot_list.has_pixels && member_count[4])))
             measure_bad <= 1'b1;
           walk         <= measure_identity.next;
+          pending_slot <= measure_identity.next;
           engine_state <= engine_state_t'(measure_identity.next == measure_root ? ENGINE_MEASURE_DONE
                                                                                  : ENGINE_MEASURE_IDENTITY);
         end
@@ -1530,7 +1603,6 @@ module merge_unit
     slot_write_address = {find_slot, 2'd0};
     slot_write_data    = '0;
     identity_next      = find_identity;
-    pending_address    = decrement_root;
     pending_write      = 1'b0;
     pending_write_data = pending_read;
     fragment_pop       = '0;
@@ -1553,17 +1625,18 @@ module merge_unit
       ENGINE_SHADOW:
         slot_read_address = {map_slot, 2'd0};
 
-      ENGINE_FIND_CHECK:
+      // addresses come from registers, the hit decision only enables the writes
+      ENGINE_FIND_CHECK: begin
+        slot_write_address = {free_pick[5:0], 2'd0};
+        slot_write_data    = new_identity;
         if (find_allocate) begin
           slot_write         = 1'b1;
-          slot_write_address = {free_pick[5:0], 2'd0};
-          slot_write_data    = new_identity;
-          pending_address    = free_pick[5:0];
           pending_write      = 1'b1;
           pending_write_data = {measure_parity ^ frame_ahead, 2'b00, 7'd2};
         end else if (!find_hit && !(label_match && slot_identity.shadow_valid)) begin
           engine_fragment_loss = 1'b1;
         end
+      end
 
       ENGINE_UNION_KEEP:
         slot_read_address = {union_keep, 2'd0};
@@ -1572,7 +1645,6 @@ module merge_unit
         slot_read_address = {union_gone, 2'd0};
 
       ENGINE_UNION_LINK: begin
-        pending_address      = union_gone;
         slot_write           = 1'b1;
         slot_write_address   = {union_gone, 2'd0};
         identity_next        = slot_identity;
@@ -1582,7 +1654,6 @@ module merge_unit
       end
 
       ENGINE_UNION_ROOT: begin
-        pending_address      = union_keep;
         pending_write        = 1'b1;
         pending_write_data       = pending_read;
         pending_write_data.count = pending_read.count + gone_pending;
@@ -1591,7 +1662,6 @@ module merge_unit
         identity_next        = keep_identity;
         identity_next.next   = gone_identity.next;
         slot_write_data      = identity_next;
-        slot_read_address    = {gone_identity.next, 2'd0};
       end
 
       ENGINE_RELABEL_READ:
@@ -1603,13 +1673,13 @@ module merge_unit
         identity_next        = slot_identity;
         identity_next.parent = union_keep;
         slot_write_data      = identity_next;
-        slot_read_address    = {slot_identity.next, 2'd0};
       end
 
       ENGINE_DECREMENT: begin
-        pending_write      = 1'b1;
-        pending_write_data.count = pending_read.count <= 7'(decrement_amount)
-                                   ? 7'd0 : pending_read.count - 7'(decrement_amount);
+        pending_write            = 1'b1;
+        pending_write_data       = pending_q;
+        pending_write_data.count = pending_q.count <= 7'(decrement_amount)
+                                   ? 7'd0 : pending_q.count - 7'(decrement_amount);
       end
 
       ENGINE_BEAT_FIRST,
@@ -1625,19 +1695,16 @@ module merge_unit
       end
 
       ENGINE_COMPLETE_FOUND: begin
-        pending_address              = find_slot;
         pending_write                = find_ok;
         pending_write_data.completed = 1'b1;
       end
 
       ENGINE_END_FOUND: begin
-        pending_address          = find_slot;
         pending_write            = find_ok;
         pending_write_data.ended = 1'b1;
       end
 
       ENGINE_MEASURE_IDENTITY: begin
-        pending_address   = walk;
         slot_read_address = {walk, 2'd0};
       end
 
@@ -1670,7 +1737,6 @@ module merge_unit
                               && fragment_head[s][40:38] == FRAGMENT_FRAME_END[2:0];
 
       ENGINE_ABANDON: begin
-        pending_address   = walk;
         slot_read_address = {walk, 2'd2};
       end
 
@@ -1714,19 +1780,31 @@ module merge_unit
   // ---------------------------------------------------------------------------
   // counters, saturating, cleared by the token
 
+  // Loss events are registered and summed before they are counted, so a loss
+  // in the last two cycles before a token is counted with the next frame.
+  logic [17:0] loss_q;
+  logic [4:0]  loss_sum;
+
+  always_ff @(posedge clk) begin
+    loss_q <= {engine_fragment_loss, stream_fragment_loss, fragment_drop, pixel_drop};
+    begin
+      logic [4:0] total;
+      total = '0;
+      for (int i = 0; i < 18; i++) total = total + 5'(loss_q[i]);
+      loss_sum <= total;
+    end
+  end
+
   always_ff @(posedge clk)
     if (reset || engine_state == ENGINE_TOKEN) begin
       fragment_overflows <= '0;
       pixel_overflows    <= '0;
       oversized_blobs    <= '0;
     end else begin
-      logic [6:0]  events;
       logic [16:0] fragment_sum;
       logic [12:0] pixel_sum;
       logic [8:0]  oversized_sum;
-      events = 7'(engine_fragment_loss) + 7'(stream_fragment_loss);
-      for (int s = 0; s < 8; s++) events = events + 7'(fragment_drop[s]) + 7'(pixel_drop[s]);
-      fragment_sum  = {1'b0, fragment_overflows} + 17'(events);
+      fragment_sum  = {1'b0, fragment_overflows} + 17'(loss_sum);
       pixel_sum     = {1'b0, pixel_overflows} + 13'(pixel_overflow);
       oversized_sum = {1'b0, oversized_blobs} + 9'(stream_oversized);
       fragment_overflows <= fragment_sum[16] ? 16'hFFFF : fragment_sum[15:0];

@@ -94,8 +94,8 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
             for (int r = 0; r < spec.records[s]; ++r) {
                 int k = 1 + (random() % 10 == 0 ? 1 + random() % 3 : 0);
                 uint64_t rec = record(spec.number, serial++, k);
-                when += s == options.burst_source ? 1 : 4 + random() % (2 * options.frame_cycles / (spec.records[s] + 1));
-                when = std::min(when, end + lag + 50 + r);
+                // an estimator delivers a record at most every few cycles
+                when += s == options.burst_source ? 1 : 5 + random() % (options.frame_cycles / (spec.records[s] + 1));
                 sources[s].push_back({when, rec, 0});
                 e.records.insert(rec);
                 e.electrons += k;
