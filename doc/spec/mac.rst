@@ -204,16 +204,16 @@ A host that needs exactly-once execution must therefore send one command at a
 time on a link that does not reorder, and read back the registers it wrote after
 the FPGA has been reset.
 
-Register accesses never wait for another clock domain. The register file answers
-an access four sys_clk cycles after the bridge issues it. Every register lives in sys_clk, and the
-variant and FLASH windows are in sys_clk too.
+Register accesses never wait for another clock domain. Every register lives in
+sys_clk, the variant and FLASH windows are in sys_clk too, and the register file
+answers an access five sys_clk cycles after the bridge issues it.
 
 Registers
 ---------
 
 The register map of the interface document applies. The following table gives
-the registers that the map leaves to this unit, with their layout and reset
-values. Writes to read-only registers and to unlisted addresses leave the
+the layout of the registers that the map leaves open and of the registers added
+by this unit. Writes to read-only registers and to unlisted addresses leave the
 registers unchanged.
 
 =============  =================  ====  =================================================
@@ -293,10 +293,10 @@ replies status 0, and the value reaches the domain when it leaves reset.
 Offset and hot-pixel table writes go through one request channel, a
 ``bus_sync`` whose toggle is the request tag. A write to OFFSET_DATA or
 HOT_PIXEL_DATA starts a request when the stripe domain is out of reset and no
-request is outstanding, and replies status 0. The request is applied by the
-stripe domain within 8 stripe_clk cycles, and its status then reads 2. Otherwise
-the write replies status 2, is never applied and leaves the status unchanged. The
-following table gives what happens to an outstanding request.
+request is outstanding, and replies status 0. Its status reads 2 once the stripe
+domain has applied it. Otherwise the write replies status 2, is never applied and
+leaves the status unchanged. The following table gives what happens to an
+outstanding request.
 
 ===========================================  ======================================================
 Event                                        Outcome
@@ -323,14 +323,32 @@ The following table gives what a reset of one domain alone does.
 Reset            Effect
 ===============  =======================================================================
 sys_reset        every register to its reset value, stored reply cleared, totals and
-                 mirror swept, data ring emptied, both FIFOs and all crossings cleared
-rgmii_rx_reset   receive FIFO emptied with the frame in progress, parser restarts at the
-                 next frame, a reply already held is still sent
+                 mirror swept, receive FIFO and data ring emptied, all crossings cleared
+rgmii_rx_reset   receive FIFO emptied, so the frames in it are lost, parser restarts at
+                 the next frame, a reply already held is still sent
 stripe_reset     stripe copy cleared and reloaded after the reset, outstanding table
                  write cancelled
 rx_left_reset,   that side's copy cleared and reloaded after the reset, receiver counts
 rx_right_reset   restart from zero
 ===============  =======================================================================
+
+Resources and timing
+--------------------
+
+The EBRs hold the receive FIFO, the data packet ring (two), the loss totals and
+the register read-back mirror. The following table gives the out-of-context
+figures of ``mac_core`` (all but the pad registers) at a 167 MHz target, from the
+run record runs/mac/ooc_timing.md.
+
+===================  =================================================
+Figure               Value
+===================  =================================================
+Comb cells           3,250 (estimate 3,000 LUTs)
+Flip-flops           4,140
+EBR                  5 (estimate 8)
+sys_clk              170.9 to 177.0 MHz on seeds 1 to 4
+rgmii_rx_clk         201.9 to 204.0 MHz on seeds 1 to 4
+===================  =================================================
 
 Verification
 ------------
@@ -340,10 +358,11 @@ through the ECP5 input and output models, with the PHY clock 500 ppm off sys_clk
 and checks every transmitted frame for preamble, FCS, minimum length, gap, IPv4
 header and checksum. Its cases are ARP, register reads and writes, a new session
 reusing sequence number 1, a repeated command and two commands with one sequence
-number, malformed commands, bad FCS and the receive filters, twelve back-to-back
-commands, the two replay counterexamples, a table write during a stripe reset, a table write time-out with a
-stopped stripe clock, the receive settings across a clock loss, data packets at
-line rate, arbitration of a reply against a stream of data packets, the loss
-totals, a receive reset in mid-frame and a sys reset in mid-packet with a packet
-offered in the first cycle after it. A short Icarus run checks that no control
-output is unknown from the first cycle after the resets.
+number, malformed commands, the two replay counterexamples, bad FCS, runt and
+giant frames and the receive filters, twelve back-to-back commands, a table write
+during a stripe reset, a table write time-out with a stopped stripe clock, the
+receive settings across a clock loss, data packets at line rate, arbitration of a
+reply against a stream of data packets, the loss totals, a receive reset in
+mid-frame and a sys reset in mid-packet with a packet offered in the first cycle
+after it. A short Icarus run checks that no control output is unknown from the
+first cycle after the resets.

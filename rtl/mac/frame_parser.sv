@@ -64,6 +64,8 @@ module frame_parser (
   // ---------------------------------------------------------------------------
   // decode stage: field of each byte from its position
   // ---------------------------------------------------------------------------
+  // The position of the first 64 bytes is also kept one-hot, so every header
+  // field is found from one or a few flip-flops.
   typedef enum logic [3:0] {
     OTHER, DESTINATION, SOURCE, TYPE_HIGH, ARP_FIXED, ARP_SENDER_MAC,
     ARP_SENDER_IP, ARP_TARGET_IP, IP_VERSION, IP_LENGTH, IP_FLAGS, IP_PROTOCOL,
@@ -74,8 +76,7 @@ module frame_parser (
   logic        terminator;
   logic [7:0]  data;
   logic [10:0] position;
-  logic        early;
-  logic [5:0]  slot;
+  logic [63:0] slot;
   logic [7:0]  type_high;
   logic        is_arp;
   logic        is_ip;
@@ -85,8 +86,6 @@ module frame_parser (
   assign terminator = consume && byte_data[8];
   assign take       = consume && !byte_data[8];
   assign data       = byte_data[7:0];
-  assign early      = position[10:6] == 5'd0;
-  assign slot       = position[5:0];
 
   // After a terminator the decode stage waits one cycle, so the decision on
   // the frame is made before the next frame's first byte is decoded.
@@ -95,106 +94,85 @@ module frame_parser (
     else                  pause <= terminator;
 
   always_ff @(posedge clk)
-    if (reset || restart || terminator) position <= '0;
-    else if (take && position != '1)    position <= position + 1'b1;
+    if (reset || restart || terminator) begin
+      position <= '0;
+      slot     <= 64'd1;
+    end else if (take) begin
+      if (position != '1) position <= position + 1'b1;
+      slot <= slot << 1;
+    end
 
   // frame type, known from byte 14 on
   always_ff @(posedge clk)
-    if (take && early)
-      case (slot)
-        6'd0: begin
-          is_arp <= 1'b0;
-          is_ip  <= 1'b0;
-        end
-        6'd12: type_high <= data;
-        6'd13: begin
-          is_arp <= type_high == 8'h08 && data == 8'h06;
-          is_ip  <= type_high == 8'h08 && data == 8'h00;
-        end
-        default: ;
-      endcase
+    if (take) begin
+      if (slot[0]) begin
+        is_arp <= 1'b0;
+        is_ip  <= 1'b0;
+      end
+      if (slot[12]) type_high <= data;
+      if (slot[13]) begin
+        is_arp <= type_high == 8'h08 && data == 8'h06;
+        is_ip  <= type_high == 8'h08 && data == 8'h00;
+      end
+    end
 
   always_comb begin
     field    = OTHER;
     expected = 8'h00;
-    case (slot)
-      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:       field = DESTINATION;
-      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:     field = SOURCE;
-      6'd12:                                    field = TYPE_HIGH;
-      default: ;
-    endcase
+    if (|slot[5:0])  field = DESTINATION;
+    if (|slot[11:6]) field = SOURCE;
+    if (slot[12])    field = TYPE_HIGH;
 
     // ARP request: htype 1, ptype 0x0800, lengths 6 and 4, operation 1
-    if (is_arp)
-      case (slot)
-        6'd14, 6'd17, 6'd20: field = ARP_FIXED;
-        6'd15, 6'd21:        begin field = ARP_FIXED; expected = 8'h01; end
-        6'd16:               begin field = ARP_FIXED; expected = 8'h08; end
-        6'd18:               begin field = ARP_FIXED; expected = 8'h06; end
-        6'd19:               begin field = ARP_FIXED; expected = 8'h04; end
-        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
-                             field = ARP_SENDER_MAC;
-        6'd28, 6'd29, 6'd30, 6'd31:
-                             field = ARP_SENDER_IP;
-        6'd38, 6'd39, 6'd40, 6'd41:
-                             field = ARP_TARGET_IP;
-        default: ;
-      endcase
-    else
-      case (slot)
-        6'd14:               begin field = IP_VERSION; expected = 8'h45; end
-        6'd16, 6'd17:        field = IP_LENGTH;
-        6'd20, 6'd21:        field = IP_FLAGS;
-        6'd23:               begin field = IP_PROTOCOL; expected = 8'd17; end
-        6'd26, 6'd27, 6'd28, 6'd29:
-                             field = IP_SOURCE;
-        6'd30, 6'd31, 6'd32, 6'd33:
-                             field = IP_DESTINATION;
-        6'd34, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39:
-                             field = UDP_PORTS;
-        default: ;
-      endcase
-
-    if (!early) field = OTHER;
+    if (is_arp) begin
+      if (|slot[21:14])                    field = ARP_FIXED;
+      if (slot[15] || slot[21])            expected = 8'h01;
+      if (slot[16])                        expected = 8'h08;
+      if (slot[18])                        expected = 8'h06;
+      if (slot[19])                        expected = 8'h04;
+      if (|slot[27:22])                    field = ARP_SENDER_MAC;
+      if (|slot[31:28])                    field = ARP_SENDER_IP;
+      if (|slot[41:38])                    field = ARP_TARGET_IP;
+    end else begin
+      if (slot[14])                        begin field = IP_VERSION; expected = 8'h45; end
+      if (slot[16] || slot[17])            field = IP_LENGTH;
+      if (slot[20] || slot[21])            field = IP_FLAGS;
+      if (slot[23])                        begin field = IP_PROTOCOL; expected = 8'd17; end
+      if (|slot[29:26])                    field = IP_SOURCE;
+      if (|slot[33:30])                    field = IP_DESTINATION;
+      if (|slot[39:34])                    field = UDP_PORTS;
+    end
   end
 
-  // own address bytes
-  logic [7:0] local_mac_byte;
-  logic [7:0] local_ip_byte;
+  // own address, each byte compared at once and the result picked by position
+  logic [5:0] mac_equal;
+  logic [3:0] ip_equal;
+  logic       is_mac_byte;
+  logic       is_ip_byte;
 
   always_comb begin
-    case (slot[2:0])
-      3'd0:    local_mac_byte = local_mac[47:40];
-      3'd1:    local_mac_byte = local_mac[39:32];
-      3'd2:    local_mac_byte = local_mac[31:24];
-      3'd3:    local_mac_byte = local_mac[23:16];
-      3'd4:    local_mac_byte = local_mac[15:8];
-      default: local_mac_byte = local_mac[7:0];
-    endcase
-    case (slot[1:0])
-      2'd2:    local_ip_byte = local_ip[31:24];
-      2'd3:    local_ip_byte = local_ip[23:16];
-      2'd0:    local_ip_byte = local_ip[15:8];
-      default: local_ip_byte = local_ip[7:0];
-    endcase
+    for (int i = 0; i < 6; i++) mac_equal[i] = data == local_mac[47 - 8*i -: 8];
+    for (int i = 0; i < 4; i++) ip_equal[i]  = data == local_ip[31 - 8*i -: 8];
+    is_mac_byte = |(slot[5:0] & mac_equal);
+    is_ip_byte  = |((slot[33:30] | slot[41:38]) & ip_equal);
   end
 
   // decoded byte
-  logic       byte_take;
-  logic       byte_terminator;
-  logic [5:0] byte_status;
-  field_t     byte_field;
-  logic [7:0] byte_value;
-  logic       byte_is_mac;
-  logic       byte_is_ip;
-  logic       byte_is_broadcast;
-  logic       byte_is_expected;
-  logic       byte_first;
-  logic       byte_odd;
-  logic       byte_sum;
-  logic       byte_fold;
-  logic       byte_payload_start;
-  logic       byte_payload_stop;
+  logic        byte_take;
+  logic        byte_terminator;
+  logic [5:0]  byte_status;
+  field_t      byte_field;
+  logic [7:0]  byte_value;
+  logic        byte_is_mac;
+  logic        byte_is_ip;
+  logic        byte_is_broadcast;
+  logic        byte_is_expected;
+  logic        byte_first;
+  logic        byte_odd;
+  logic        byte_sum;
+  logic        byte_fold;
+  logic        byte_payload_start;
+  logic        byte_payload_stop;
   logic [10:0] byte_position;
 
   always_ff @(posedge clk)
@@ -211,14 +189,15 @@ module frame_parser (
     byte_field         <= field;
     byte_value         <= data;
     byte_position      <= position;
-    byte_first         <= early && slot == 6'd0;
-    byte_odd           <= slot[0];
-    byte_sum           <= early && slot >= 6'd15 && slot <= 6'd33 && slot[0];
-    byte_fold          <= early && slot == 6'd34;
-    byte_payload_start <= early && slot == 6'd41;
-    byte_payload_stop  <= early && slot == 6'd61;
-    byte_is_mac        <= data == local_mac_byte;
-    byte_is_ip         <= data == local_ip_byte;
+    byte_first         <= slot[0];
+    byte_odd           <= position[0];
+    byte_sum           <= |{slot[33], slot[31], slot[29], slot[27], slot[25], slot[23],
+                            slot[21], slot[19], slot[17], slot[15]};
+    byte_fold          <= slot[34];
+    byte_payload_start <= slot[41];
+    byte_payload_stop  <= slot[61];
+    byte_is_mac        <= is_mac_byte;
+    byte_is_ip         <= is_ip_byte;
     byte_is_broadcast  <= data == 8'hFF;
     byte_is_expected   <= data == expected;
   end

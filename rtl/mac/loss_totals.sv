@@ -36,7 +36,6 @@ module loss_totals (
   logic        byte_last;
   logic [10:0] position;
   logic        in_words;
-  logic [7:0]  packet_type;
   logic [55:0] word_head;
   logic [63:0] word;
   logic        word_done;
@@ -51,10 +50,22 @@ module loss_totals (
     byte_last <= tap_last;
   end
 
+  // The packet type and the intensity field are known before the word ends,
+  // so the marker test is registered ahead of the last byte.
+  logic marker_packet;
+  logic intensity_zero;
+
   assign word      = {word_head, byte_data};
   assign word_done = byte_valid && in_words && position[2:0] == 3'd7;
-  assign marker    = word_done && (packet_type == 8'd2 || packet_type == 8'd3) &&
-                     word[39:28] == 12'd0;
+  assign marker    = word_done && marker_packet && intensity_zero;
+
+  always_ff @(posedge clk)
+    if (byte_valid) begin
+      if (position == 11'd2)
+        marker_packet <= byte_data == 8'd2 || byte_data == 8'd3;
+      if (position[2:0] == 3'd4)
+        intensity_zero <= word_head[7:0] == 8'd0 && byte_data[7:4] == 4'd0;
+    end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -64,82 +75,89 @@ module loss_totals (
       position  <= byte_last ? '0 : (position == '1 ? position : position + 1'b1);
       in_words  <= byte_last ? 1'b0 : (in_words || position == 11'd15);
       word_head <= word[55:0];
-      if (position == 11'd2) packet_type <= byte_data;
     end
 
   // ---------------------------------------------------------------------------
   // update job per marker word
   // ---------------------------------------------------------------------------
-  logic [3:0]  job_word;
-  logic [35:0] job_payload;
-  logic [3:0]  job_flags;
-  logic [2:0]  job_step;
-  logic [2:0]  job_steps;
+  // Each marker word becomes up to five updates. Their index, amount and count
+  // are loaded when the word arrives and shifted one step per issue.
+  logic [35:0] payload;
+  logic [3:0]  word_index;
   logic        job_active;
+  logic [2:0]  job_left;
+  logic [5:0]  job_index;
+  logic [31:0] job_amount;
+  logic [31:0] job_next;
+  logic [3:0]  job_flags;
+  logic        job_flag_mode;
   logic        issue;
+  logic        event_issue;
   logic [5:0]  issue_index;
   logic [31:0] issue_amount;
-  logic        event_issue;
   logic        error_pending;
   logic        overflow_pending;
   logic [2:0]  in_flight;
   logic [5:0]  clear_index;
   logic        clearing;
 
-  assign job_flags = job_payload[3:0];
-
-  always_comb
-    case (job_word)
-      4'd0:    job_steps = 3'd5;
-      4'd3:    job_steps = 3'd1;
-      4'd4, 4'd5, 4'd6, 4'd7, 4'd8:
-               job_steps = 3'd2;
-      default: job_steps = 3'd0;
-    endcase
-
-  always_comb begin
-    issue_index  = TOTAL_MARKERS;
-    issue_amount = 32'd1;
-    if (job_word == 4'd0) begin
-      issue_index  = TOTAL_MARKERS + 6'(job_step);
-      issue_amount = job_step == 3'd0 ? 32'd1 : {31'd0, job_flags[2'(job_step - 3'd1)]};
-    end else if (job_word == 4'd3) begin
-      issue_index  = TOTAL_ELECTRON;
-      issue_amount = {6'd0, job_payload[25:0]};
-    end else begin
-      issue_index  = TOTAL_LOSSES + {1'b0, job_word - 4'd4, 1'b0} + 6'(job_step);
-      issue_amount = {16'd0, job_step == 3'd0 ? job_payload[35:20] : job_payload[19:4]};
-    end
-    if (!job_active)
-      issue_index = error_pending ? TOTAL_ERROR : TOTAL_OVERFLOW;
-  end
+  assign payload    = {word[59:40], word[15:0]};
+  assign word_index = word[63:60];
 
   // A register read takes the read port for its cycle and the job waits.
-  assign issue       = job_active && job_step < job_steps && !read;
+  assign issue       = job_active && !read;
   assign event_issue = !job_active && !read && in_flight == 3'd0 && !clearing &&
                        (error_pending || overflow_pending);
   assign busy        = job_active || clearing;
 
+  assign issue_index  = job_active ? job_index
+                      : error_pending ? TOTAL_ERROR : TOTAL_OVERFLOW;
+  assign issue_amount = job_active ? job_amount : 32'd1;
+
   always_ff @(posedge clk)
     if (reset) begin
-      job_active       <= 1'b0;
+      job_active <= 1'b0;
+    end else if (marker) begin
+      job_flag_mode <= word_index == 4'd0;
+      job_flags     <= payload[3:0];
+      case (word_index)
+        4'd0: begin
+          job_active <= 1'b1;
+          job_left   <= 3'd4;
+          job_index  <= TOTAL_MARKERS;
+          job_amount <= 32'd1;
+        end
+        4'd3: begin
+          job_active <= 1'b1;
+          job_left   <= 3'd0;
+          job_index  <= TOTAL_ELECTRON;
+          job_amount <= {6'd0, payload[25:0]};
+        end
+        4'd4, 4'd5, 4'd6, 4'd7, 4'd8: begin
+          job_active <= 1'b1;
+          job_left   <= 3'd1;
+          job_index  <= TOTAL_LOSSES + {1'b0, word_index - 4'd4, 1'b0};
+          job_amount <= {16'd0, payload[35:20]};
+          job_next   <= {16'd0, payload[19:4]};
+        end
+        default: ;
+      endcase
+    end else if (issue) begin
+      job_index  <= job_index + 1'b1;
+      job_amount <= job_flag_mode ? {31'd0, job_flags[0]} : job_next;
+      job_flags  <= job_flags >> 1;
+      job_left   <= job_left - 1'b1;
+      if (job_left == 3'd0) job_active <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (reset) begin
       error_pending    <= 1'b0;
       overflow_pending <= 1'b0;
     end else begin
-      if (marker) begin
-        job_active  <= 1'b1;
-        job_word    <= word[63:60];
-        job_payload <= {word[59:40], word[15:0]};
-        job_step    <= '0;
-      end else if (job_active && job_step >= job_steps) begin
-        job_active  <= 1'b0;
-      end else if (issue) begin
-        job_step    <= job_step + 1'b1;
-      end
-
-      if (frame_error)                       error_pending    <= 1'b1;
-      else if (event_issue && error_pending) error_pending    <= 1'b0;
-      if (frame_overflow)                    overflow_pending <= 1'b1;
+      if (frame_error)                        error_pending    <= 1'b1;
+      else if (event_issue && error_pending)  error_pending    <= 1'b0;
+      if (frame_overflow)                     overflow_pending <= 1'b1;
       else if (event_issue && !error_pending) overflow_pending <= 1'b0;
     end
 
@@ -189,7 +207,7 @@ module loss_totals (
 
   always_ff @(posedge clk) begin
     index_1  <= issue_index;
-    amount_1 <= event_issue ? 32'd1 : issue_amount;
+    amount_1 <= issue_amount;
     index_2  <= index_1;
     amount_2 <= amount_1;
     value_2  <= read_word;

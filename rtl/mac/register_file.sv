@@ -130,6 +130,28 @@ module register_file #(
   localparam logic [6:0] HOT_PIXEL_SPARE  = 7'h47;
 
   // ---------------------------------------------------------------------------
+  // stage 0: access registered beside the decode
+  // ---------------------------------------------------------------------------
+  logic        read_0;
+  logic        write_0;
+  logic [15:0] address_0;
+  logic [31:0] data_0;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      read_0  <= 1'b0;
+      write_0 <= 1'b0;
+    end else begin
+      read_0  <= access_read;
+      write_0 <= access_write;
+    end
+
+  always_ff @(posedge clk) begin
+    address_0 <= access_address;
+    data_0    <= access_write_data;
+  end
+
+  // ---------------------------------------------------------------------------
   // stage 1: decode
   // ---------------------------------------------------------------------------
   region_t     region;
@@ -139,14 +161,21 @@ module register_file #(
   logic        mirrored;
   logic [31:0] mask;
 
-  assign index = access_address[8:2];
+  assign index = address_0[8:2];
 
   always_comb
-    if (access_address[15:9] == 7'd0)         region = LOCAL;
-    else if (access_address[15:8] == 8'h02)   region = TOTALS;
-    else if (access_address[15:8] == 8'h04)   region = VARIANT;
-    else if (access_address[15:5] == 11'h040) region = FLASH;
+    if (address_0[15:9] == 7'd0)         region = LOCAL;
+    else if (address_0[15:8] == 8'h02)   region = TOTALS;
+    else if (address_0[15:8] == 8'h04)   region = VARIANT;
+    else if (address_0[15:5] == 11'h040) region = FLASH;
     else                                      region = UNMAPPED;
+
+  // ESTIMATOR is 0x12 to 0x17 and the receiver counts 0x18 to 0x1D
+  logic estimator_word;
+  logic receiver_word;
+
+  assign estimator_word = index[6:3] == 4'b0010 && index[2:1] != 2'b00;
+  assign receiver_word  = index[6:3] == 4'b0011 && index[2:1] != 2'b11;
 
   // kind of each local register and the bits it keeps
   always_comb begin
@@ -172,8 +201,8 @@ module register_file #(
       default:
         if (index[6:4] == LANE_DELAY[6:4]) begin
           mask = 32'h0000_007F;
-        end else if (index >= ESTIMATOR && index < ESTIMATOR + 7'd6) begin
-        end else if (index >= RECEIVER_COUNT && index < RECEIVER_COUNT + 7'd6) begin
+        end else if (estimator_word) begin
+        end else if (receiver_word) begin
           writable = 1'b0;
           mirrored = 1'b0;
         end else begin
@@ -218,26 +247,26 @@ module register_file #(
       flash_register_write   <= 1'b0;
       totals_read            <= 1'b0;
     end else begin
-      read_1                 <= access_read;
-      write_1                <= access_write;
-      local_write_1          <= access_write && region == LOCAL && writable;
-      variant_register_read  <= access_read  && region == VARIANT;
-      variant_register_write <= access_write && region == VARIANT;
-      flash_register_read    <= access_read  && region == FLASH;
-      flash_register_write   <= access_write && region == FLASH;
-      totals_read            <= access_read  && region == TOTALS;
+      read_1                 <= read_0;
+      write_1                <= write_0;
+      local_write_1          <= write_0 && region == LOCAL && writable;
+      variant_register_read  <= read_0  && region == VARIANT;
+      variant_register_write <= write_0 && region == VARIANT;
+      flash_register_read    <= read_0  && region == FLASH;
+      flash_register_write   <= write_0 && region == FLASH;
+      totals_read            <= read_0  && region == TOTALS;
     end
 
   always_ff @(posedge clk) begin
     region_1   <= region;
     index_1    <= index;
-    data_1     <= access_write_data;
+    data_1     <= data_0;
     known_1    <= known;
     writable_1 <= writable;
     mirrored_1 <= mirrored;
     mask_1     <= mask;
     stripe_1   <= index == CONTROL || index == THRESHOLD || index == HIT_LEVEL ||
-                  (index >= ESTIMATOR && index < ESTIMATOR + 7'd6);
+                  estimator_word;
     left_1     <= index == LANE_INVERT || index[6:3] == LANE_DELAY[6:3];
     right_1    <= index == LANE_INVERT || index[6:3] == LANE_DELAY[6:3] + 4'd1;
     table_1    <= index == OFFSET_DATA || index == HOT_PIXEL_DATA;
@@ -255,11 +284,11 @@ module register_file #(
       estimator_1[word] <= index == ESTIMATOR + 7'(word);
       receiver_1[word]  <= index == RECEIVER_COUNT + 7'(word);
     end
-    variant_register_address    <= access_address[7:2];
-    variant_register_write_data <= access_write_data;
-    flash_register_address      <= access_address[4:2];
-    flash_register_write_data   <= access_write_data;
-    totals_index                <= access_address[7:2];
+    variant_register_address    <= address_0[7:2];
+    variant_register_write_data <= data_0;
+    flash_register_address      <= address_0[4:2];
+    flash_register_write_data   <= data_0;
+    totals_index                <= address_0[7:2];
   end
 
   // ---------------------------------------------------------------------------
@@ -495,6 +524,6 @@ module register_file #(
   end
 
   logic unused;
-  assign unused = ^access_address[1:0];
+  assign unused = ^address_0[1:0];
 
 endmodule

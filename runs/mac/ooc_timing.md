@@ -37,18 +37,30 @@ frequency and the comb cells of each run.
 | step2 | 1 | 107.24 MHz | 177.59 MHz | 3379 | parser position decode, 12 levels |
 | step4 | 1 / 2 | 162.42 / 160.23 MHz | 188.22 / 177.84 MHz | 3308 | register file estimator decode / reply byte mux |
 | step6 | 1 / 2 | 164.58 / 162.10 MHz | 204.50 / 203.25 MHz | 3177 | IP length check / payload fetch compare |
-| step8 | 1 / 2 | 165.56 / 158.10 MHz | 205.59 / 200.60 MHz | not recorded | checksum adder / register write enable |
-| step9 | 1 | 164.99 MHz | 198.37 MHz | 3230 | gray_sync decode (receiver count) |
-| step9 | 2 | 171.29 MHz | 196.46 MHz | 3230 | met |
-| step9 | 3 | 166.31 MHz | 192.42 MHz | 3230 | gray_sync decode (receiver count) |
-| step9 | 4 | 160.23 MHz | 187.93 MHz | 3230 | gray_sync decode (receiver count) |
+| step9 | 1 to 4 | 164.99, 171.29, 166.31, 160.23 MHz | 187.9 to 198.4 MHz | 3230 | gray_sync decode (receiver count) on seeds 1, 3, 4 |
+| last | 1 to 4 | 176.49, 175.19, 162.79, 169.78 MHz | 185.2 to 203.5 MHz | 3227 | register file decode from the bridge (seed 3) |
+| final | 1 | 170.91 MHz | 201.94 MHz | 3250 | ring pointers to packet space flag, 5.85 ns |
+| final | 2 | 173.88 MHz | 203.96 MHz | 3250 | parser byte position to IP length flag, 5.75 ns |
+| final | 3 | 171.73 MHz | 203.17 MHz | 3250 | ring pointers to packet space flag, 5.82 ns |
+| final | 4 | 177.02 MHz | 202.68 MHz | 3250 | parser IP length to IP length flag, 5.65 ns |
 
+Between step 9 and the final run the register file took one more stage for the
+access from the bridge, the loss-totals jobs were loaded whole when their marker
+word arrives, and the parser kept the position of its first 64 bytes one-hot.
 The stripe and receive clocks met the target in every run (244 MHz or more).
 
 ## Result and what is not met
 
-rgmii_rx_clk meets 167 MHz on all four seeds. sys_clk meets it on seed 2 only.
-On seeds 1, 3 and 4 the worst path lies inside `rtl/common/gray_sync.sv`, whose
+The final run meets 167 MHz on all four seeds for sys_clk and rgmii_rx_clk. The
+rgmii_rx_clk worst path is the per-byte FCS flag, 4.90 to 4.95 ns:
+
+```
+seed 1 rgmii_rx_clk receiver.crc_TRELLIS_FF_Q_2 -> receiver.crc_ok_TRELLIS_FF_Q 4.95
+seed 1 sys_clk transmitter.read_pointer_TRELLIS_FF_Q -> transmitter.space_TRELLIS_FF_Q 5.85
+```
+
+The sys_clk margin is small, 0.1 to 0.3 ns of the 5.99 ns period. At step 9 the
+worst path on three seeds lay inside `rtl/common/gray_sync.sv`, whose
 Gray-to-binary decode of a 16-bit receiver count synthesizes to a chain of six
 to seven LUTs:
 
@@ -58,24 +70,23 @@ logic     0.18 count_sync[0].left_count.binary_LUT4_Z_9  ... 7 LUT levels
 setup     0.00 count_sync[0].left_count.destination_count_TRELLIS_FF_Q_2
 ```
 
-To see whether any MAC path is behind it, a copy of `mac_core` in
-build/mac/exp, with the six receiver-count crossings replaced by plain
-synchronizers, was placed on seeds 1 and 3. It is a measurement only and was not
-committed.
+A copy of that version in build/mac/exp, with the six receiver-count crossings
+replaced by plain synchronizers, reached 170.15 and 177.37 MHz on seeds 1 and 3.
+It was a measurement only and was not committed. In the final run the decode is
+not the worst path on any seed, but it stays within a few tenths of a nanosecond
+of the target and depends on placement.
 
-| Run | Seed | sys_clk | rgmii_rx_clk |
-|---|---|---|---|
-| without count crossings | 1 | 170.15 MHz | 187.20 MHz |
-| without count crossings | 3 | 177.37 MHz | 189.79 MHz |
-
-The MAC's own logic therefore meets 167 MHz on these seeds, and the sys_clk
-target stays unmet on three of four seeds until `gray_sync` decodes in fewer
-levels. The pad registers of `rgmii_io` and the RGMII pin timing were not
-checked, because they need the full design on its pins.
+The pad registers of `rgmii_io` and the RGMII pin timing were not checked,
+because they need the full design on its pins. Only nextpnr's worst path per
+clock pair was read, so paths just below it were not listed.
 
 ## Resources
 
-Yosys on `mac_core` (step 9) gives 2,622 LUT4, 224 CCU2C, 3 TRELLIS_DPR16X4,
-4,022 flip-flops and 5 DP16KD. nextpnr counts 3,230 comb cells against the
-estimate of 3,000 LUTs, and 5 EBR against 8. The EBRs are the receive FIFO, the
+Yosys on `mac_core` (final) gives 2,662 LUT4, 218 CCU2C, 3 TRELLIS_DPR16X4,
+4,140 flip-flops and 5 DP16KD. nextpnr counts 3,250 comb cells against the
+estimate of 3,000 LUTs, which is exceeded by about 8 %, and 5 EBR against 8.
+Most of the registers and part of the comb cells were added to meet timing at
+167 MHz (per-byte flags, one-hot position, registered decodes), and the six
+16-bit receiver-count crossings and the 32-bit frame count crossing take about
+200 comb cells. The EBRs are the receive FIFO, the
 data packet ring (two), the loss totals and the register read-back mirror.

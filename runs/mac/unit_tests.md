@@ -75,7 +75,7 @@ and runs the testbench. All six were caught:
 mutant 1 (register_bridge.sv): caught, 12 passed, 3 failed
 mutant 2 (frame_parser.sv): caught, 14 passed, 1 failed
 mutant 3 (mac_transmit.sv): caught, 13 passed, 2 failed
-mutant 4 (loss_totals.sv): caught, 13 passed, 2 failed
+mutant 4 (loss_totals.sv): caught, 14 passed, 1 failed
 mutant 5 (frame_parser.sv): caught, 14 passed, 1 failed
 mutant 6 (setting_copy.sv): caught, 14 passed, 1 failed
 mutants: 0 not caught
