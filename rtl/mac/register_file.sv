@@ -11,7 +11,8 @@ module register_file #(
   parameter logic [15:0]  DEFAULT_HOST_PORT = 16'd50002,
   parameter logic [11:0]  DEFAULT_THRESHOLD = 12'd20,
   parameter logic [11:0]  DEFAULT_HIT_LEVEL = 12'd20,
-  parameter logic [191:0] DEFAULT_ESTIMATOR = '0
+  parameter logic [191:0] DEFAULT_ESTIMATOR = {32'h00000000, 32'h00080302, 32'h004521A5,
+                                                32'h0F300C98, 32'h0A480820, 32'h05C00368}
 ) (
   input  logic         clk,
   input  logic         reset,
