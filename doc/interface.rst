@@ -78,20 +78,25 @@ Registers are 32 bits wide and addressed in bytes. Every register lives in
 sys_clk. A setting for another domain is kept in a sys shadow register and
 copied to that domain whenever the domain leaves reset and whenever the shadow
 changes, so no setting is lost when a domain is reset alone. The following
-table gives the map. Unlisted addresses read 0 and reply with status 1.
+table gives the map. Unlisted addresses read 0 and reply with status 1, and so do
+writes to read-only registers. Reset values and the layout of each table-write
+register are given in the MAC section of the specification.
 
 =============  ===================  ====  ======================================================
 Address        Name                 Acc   Content
 =============  ===================  ====  ======================================================
 0x0000         ID                   RO    0x42444544
 0x0004         VERSION              RO    build version
-0x0008         VARIANT              RO    0 counting, 1 event
+0x0008         VARIANT              RO    variant_status[31:16]: 0 counting, 1 event
 0x000C         SCRATCH              RW    free for the host
 0x0010         CONTROL              RW    [0] acquire, [1] stripe domain reset, [2] left
                                           receiver reset, [3] right receiver reset
 0x0014         STATUS               RO    [0] left trained, [1] right trained, [2] left clock
-                                          present, [3] right clock present, [31:16] variant
+                                          present, [3] right clock present, [4] stripe domain
+                                          in reset, [5] left receiver in reset, [6] right
+                                          receiver in reset, [31:16] variant_status[15:0]
 0x0018         FRAME_COUNT          RO    frames started (stripe frame counter)
+0x001C         LANE_LOCKED          RO    [7:0] left lanes locked, [15:8] right lanes locked
 0x0020         LOCAL_MAC_LOW        RW    FPGA MAC address [31:0]
 0x0024         LOCAL_MAC_HIGH       RW    FPGA MAC address [47:32]
 0x0028         LOCAL_IP             RW    FPGA IP address
@@ -102,12 +107,15 @@ Address        Name                 Acc   Content
 0x0040         THRESHOLD            RW    [11:0] hit threshold on the corrected value
 0x0044         HIT_LEVEL            RW    [11:0] common-mode exclusion level
 0x0048-0x005C  ESTIMATOR            RW    estimator settings (section Estimator)
+0x0060-0x0068  LEFT_COUNTS          RO    [15:0] row errors, row overflows, training losses
+0x006C-0x0074  RIGHT_COUNTS         RO    the same for the right receiver
 0x0080-0x00BC  LANE_DELAY           RW    [6:0] DELAYF setting of lanes 0 to 15
 0x00C0         LANE_INVERT          RW    [15:0] polarity inversion of lanes 0 to 15
 0x0100         OFFSET_ADDRESS       RW    [9:0] column
 0x0104         OFFSET_DATA          WO    [9:0] offset, a write starts the table write
 0x0108         OFFSET_STATUS        RO    [1:0] 0 idle, 1 busy, 2 done, 3 cancelled
-0x0110-0x011C  HOT_PIXEL            RW    reserved for the hot-pixel list
+0x0110-0x011C  HOT_PIXEL            RW    hot-pixel table write (address, data, status),
+                                          reserved for the hot-pixel list
 0x0200-0x02FC  LOSS_TOTALS          RO    totals of the loss counters since reset
 0x0400-0x04FC  VARIANT_WINDOW       RW    decoded by the variant core
 0x0800-0x081C  FLASH                RW    flash controller
