@@ -13,7 +13,7 @@ SORT   := $(ROOT)/rtl/pkg/readout_pkg.sv $(ROOT)/rtl/merge/event_sort.sv
 SFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM -O2 \
           -CFLAGS "-std=c++17 -O2" --top-module event_sort
 
-.PHONY: run faults
+.PHONY: run faults seam-load
 
 # Planted faults run first, so the last line is the testbench result.
 run: faults
@@ -31,3 +31,12 @@ run: faults
 
 faults:
 	BUILD=$(BUILD) ./plant_faults.sh
+
+# fragment load on model flood frames, outside continuous integration
+MODEL := $(ROOT)/model
+seam-load:
+	mkdir -p $(BUILD)
+	g++ -std=c++17 -O2 -Wall -Wextra -I$(MODEL)/include -I$(MODEL)/studies seam_load.cpp \
+	  $(MODEL)/studies/chain.cpp $(MODEL)/src/tracks.cpp $(MODEL)/src/estimator.cpp -o $(BUILD)/seam_load
+	$(BUILD)/seam_load 1 20 0.0191 6
+	$(BUILD)/seam_load 1 20 0.0382 6

@@ -675,7 +675,7 @@ int main(int argc, char** argv) {
         box(f, 250, 105, 260, 108);
         Options late = plain;
         late.walk_delay[2] = 3000;
-        run_case("late_pixels", {f}, late, {});
+        run_case("seam_estimator_busy", {f}, late, {});
     }
 
     // across the left-right seam, stripes 3 and 4
@@ -684,7 +684,7 @@ int main(int argc, char** argv) {
         box(f, 509, 503, 514, 506);
         dot(f, 511, 510);
         dot(f, 512, 511);
-        run_case("left_right_seam", {f}, plain, {});
+        run_case("seam_stripes_3_4", {f}, plain, {});
     }
 
     // one blob over three stripes

@@ -275,7 +275,7 @@ int main(int argc, char** argv) {
     Options stall = plain;
     stall.stall_from = 500;
     stall.stall_to = 5000;
-    run_case("fifo_stall", {frame(30, 40, random), frame(31, 40, random), frame(32, 40, random)}, stall, 5);
+    run_case("marker_reserve", {frame(30, 40, random), frame(31, 40, random), frame(32, 40, random)}, stall, 5);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;

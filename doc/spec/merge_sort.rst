@@ -1,0 +1,283 @@
+Stripe-edge merge and event sort
+================================
+
+A blob that touches column 0 or 127 of its stripe leaves its channel as a
+fragment (section `Seam ports`_). The merge unit joins the fragments of every
+blob across the seven seams, recomputes the blob's moment record from its pixels
+and measures it once with the seam estimator, an instance of the channels'
+estimator core. The event sort takes the records of the eight channels and the
+seam estimator, releases them in frame order and closes each frame with its
+marker. The stripe-to-sys FIFO carries the result into sys_clk. All three run in
+stripe_clk and are reset by stripe_reset, the FIFO as a unit with sys_reset.
+
+Merge unit
+----------
+
+The merge unit is an equivalence table over fragment ids, the same method as
+the channels' labeling (section 6.3.3 of "Metodyka zrównoleglania algorytmów
+przetwarzania i analizy obrazów w systemach przepływowych", M. Jabłoński, AGH,
+2009), with the seams taking the place of the previous row. The following table
+gives its ports.
+
+===========================  ===  ======  ==================================================
+Port                         Dir  Width   Meaning
+===========================  ===  ======  ==================================================
+clk, reset                   in   1       stripe_clk, stripe_reset
+frame_start, frame_number    in   1, 12   stripe bus, numbers the frames of the seam records
+fragment_valid/_data         in   8, 576  fragment ports, stripe s in bits 72s+71:72s
+seam_pixel_valid/_data       in   8, 384  pixel ports, stripe s in bits 48s+47:48s
+estimator_*                  out          start, moments, frame and pixels of a seam blob,
+                                          ports of the estimator core
+estimator_record_*           in           records of the seam estimator, ready tied high
+record_valid, record_data    out  1, 64   seam record port to the event sort
+record_fragment_overflows    out  16      fragment table overflows, valid with the seam
+                                          frame-end token
+===========================  ===  ======  ==================================================
+
+Intake
+~~~~~~
+
+Every port of every stripe has its own 16-entry FIFO, so the eight channels can
+deliver in the same cycle. MOMENT beats 1 and 2 are not kept, because the moment
+record is recomputed from the pixels. Beat 0 gives the fragment's last row and
+height, beat 3 its oversized flag. A message that finds its FIFO full, or has an
+unknown type, is dropped and counted as a fragment table overflow. A pixel
+message dropped this way marks the next END of its stripe lost, because the
+dropped pixel belongs to that END's list.
+
+Fragment table
+~~~~~~~~~~~~~~
+
+The table has 64 slots. A map of 4096 entries, indexed by stripe and label,
+names the slot of a fragment. Each slot holds its owner (stripe and fragment
+id), its root and the next member of its blob's circular member list. Every
+root is written into all members when two blobs join, so a lookup is one map
+read and one slot read. A label that is taken again with a new generation while
+the old fragment still waits for its END gets a new slot, which keeps the old
+slot as its shadow, so the old END still finds its slot.
+
+A fragment is complete when its blob has no more pixels to deliver. The unit
+counts this per blob with a pending count that follows these rules.
+
+1. A slot starts with a count of 2, its COMPLETE and its END.
+2. MERGE removes 2 from the surviving blob, because the merged-away label gets
+   neither message.
+3. COMPLETE and END each remove 1.
+4. When two blobs join across a seam, their counts are added.
+
+A blob whose count reaches zero is measured. A COMPLETE leaves its stripe after
+the EDGE messages of every row up to the row it names, and the unit joins the
+EDGE messages of a row only when all eight stripes have delivered that row.
+Every seam contact of the blob is therefore joined before its last COMPLETE
+takes the count to zero. COMPLETE and END can be taken in either order, so a
+stripe whose pixels arrive late, because its estimator was busy, only delays
+the measurement.
+
+Rows and seams
+~~~~~~~~~~~~~~
+
+A row step is made when every fragment FIFO shows an EDGE or a FRAME_END at its
+head. It takes the lowest row among the EDGE heads of the running frame, and a
+stripe whose head shows a higher row counts as empty in that row. For each seam
+k between stripes k and k+1 the following pairs are joined when both ids are
+valid. Row r-1 takes part only when it is the row before r.
+
+=====  ============================  ===============================
+Pair   Stripe k, column 127          Stripe k+1, column 0
+=====  ============================  ===============================
+1      row r                         row r
+2      row r                         row r-1
+3      row r-1                       row r
+=====  ============================  ===============================
+
+A pair that repeats pair 1 with the same id is skipped, and seams with no edge
+pixel on either side are not visited. When every head shows FRAME_END the frame
+step pops them and the frame's last blobs can complete.
+
+Pixels and measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+PIXEL messages are written into a 1024-entry pixel store as one linked list per
+stripe, with y kept modulo 512, and END hands the list to the fragment's slot.
+A blob is measured by walking its member circle. The streamer then reads every
+member's list twice, at two cycles per pixel: once to form the moment record
+(four multipliers, exact sums in global coordinates) and once to send the pixels
+to the seam estimator after its start, the last one marked. The lists are then
+returned to the store's free list.
+
+A blob is not measured in the following cases, and the count named in the table
+is incremented.
+
+=========================================================  ============================
+Case                                                       Counted as
+=========================================================  ============================
+a fragment is oversized, or the blob has over 1024 pixels  oversized blob
+a fragment was lost (dropped message, pixel store full,    fragment table overflow
+table full, a repeated COMPLETE or END, 16 members)
+no pixels arrived                                          fragment table overflow
+=========================================================  ============================
+
+Blobs are measured in frame order. After the last record of a frame the unit
+writes its frame-end token on the seam record port. Its layout is the record
+port's token, with the pixel ring field carrying the pixels refused by the full
+pixel store and the label and work queue fields zero. The fragment table
+overflows leave on record_fragment_overflows, in the same cycle. A loss is
+counted in the token that follows it, so a loss in the last cycles of a frame
+can appear in the next frame's token.
+
+Abandoned frames
+~~~~~~~~~~~~~~~~
+
+A frame whose blobs are still open 8192 cycles (TIMEOUT_CYCLES, 47 row times)
+after its frame step, or when the next frame's frame step arrives, is abandoned.
+Every slot of that frame is freed, its pixel lists are returned, and each slot is
+counted as a fragment table overflow. Slots of the next frame are kept. Only a
+lost message leaves a blob open this long, because a channel sends the last END
+of a frame within its walk backlog.
+
+Engine costs
+~~~~~~~~~~~~
+
+One engine does all table work, one operation at a time. The following table
+gives its cycles, read from the RTL.
+
+==============================  ==========================================
+Operation                       Cycles
+==============================  ==========================================
+fragment lookup                 5, and 3 per shadow followed
+join of two blobs               6, and 3 per member of the joined blob
+COMPLETE with its beats         14
+END                             10
+MERGE                           16, and 6 when it joins two blobs
+row step                        14, and 8 per seam visited, 12 per pair
+measurement start               2, and 5 per member
+==============================  ==========================================
+
+Event sort
+----------
+
+The event sort has one source per channel and the seam record port as source
+8. The following table gives its ports.
+
+============================  ===  ======  ==================================================
+Port                          Dir  Width   Meaning
+============================  ===  ======  ==================================================
+clk, reset                    in   1       stripe_clk, stripe_reset
+frame_start, frame_number     in   1, 32   stripe bus
+frame_end, frame_flags        in   1, 4    stripe bus, the marker's flags
+first_lost_row                in   10      stripe bus, valid with frame_end
+source_valid, source_data     in   9, 576  record ports, source s in bits 64s+63:64s
+seam_fragment_overflows       in   16      valid with source 8's frame-end token
+fifo_write_*                  out          stripe-to-sys FIFO write side and its level
+sorted_frames                 out  32      markers written
+============================  ===  ======  ==================================================
+
+Each source has a stage of two records and one token. The stage keeps x, y,
+intensity, k and the frame's two low bits, and the frame number is restored on
+release. A round robin moves one staged word a cycle into the source's region
+of a 504-entry record buffer (nine regions of 56), or adds a token's counts into
+its frame's lane. Four lanes hold the counts of four frames in flight, indexed
+by the frame number's two low bits.
+
+The sort releases the oldest frame. It reads the head of each region in turn
+and sends it on when it belongs to that frame. A source is done with the frame
+when its token has been taken and its region is empty or shows a later frame.
+When all nine are done and the stripe bus has ended the frame, the nine marker
+words are written. The following table gives where the marker's counts come
+from.
+
+=====  ==================================  ==========================================
+Word   Count                               Source
+=====  ==================================  ==========================================
+0      frame number and flags              stripe bus
+3      first lost row                      stripe bus
+3      electrons                           sum of k of the released records
+4      label and pixel ring overflows      sum of the nine tokens
+5      work queue overflows                sum of the nine tokens
+5      fragment table overflows            seam_fragment_overflows
+6      sort buffer overflows               stage or region full, frame out of reach
+6      stripe-to-sys FIFO overflows        records dropped at the marker reserve
+7      blobs with k > 1                    released records
+7      oversized blobs                     sum of the nine tokens
+=====  ==================================  ==========================================
+
+Words 1, 2 and 8 are left zero for the variant core. A record is written only
+while at least ten FIFO entries are free and is otherwise dropped and counted,
+so a marker, which waits for nine free entries, is always written whole. A
+record of a frame more than three frames ahead of the one being released has no
+lane and is dropped and counted in that frame's marker.
+
+A source may deliver a word every cycle, but its stage is freed only when the
+round robin reaches it, after at most nine cycles. A source that delivers three
+records within nine cycles can therefore lose one, which is counted. The
+estimators deliver a record per blob of at least one pixel, at two cycles or
+more per pixel.
+
+Stripe-to-sys FIFO
+------------------
+
+The FIFO is the common async_fifo, 64 bits wide and 32 entries deep, with Gray
+pointers and a unit reset. The variant core drains it at up to one word per
+sys_clk cycle and drops records itself when it cannot take them, so the FIFO
+only absorbs a marker and the variation between release bursts. Its 32 entries
+hold the 10-entry record reserve, a whole marker and 13 records.
+
+Sizes
+-----
+
+The sizes rest on the fragment load of model flood frames. The study program in
+the merge unit testbench labels frames of the model's track generator and counts
+the fragments, the fragments alive at once when a blob is held six row times
+after its last row, and the pixels held over that time. The following table
+gives its results (run record ``runs/merge/seam_load.md``).
+
+==================================  ==========  ============  ==========
+Figure                              Rated dose  Twice rated   Size
+==================================  ==========  ============  ==========
+fragments per stripe per frame      87.7        148.2
+blobs touching an edge per frame    478         757
+pixels of those blobs per frame     3,868       10,006
+peak live fragments                 19          25            64 slots
+peak pixels held                    120         256           1,024
+largest such blob, pixels           59          155
+most fragments in one blob          6           8             16 members
+==================================  ==========  ============  ==========
+
+At twice the rated dose a row brings 1.2 fragments (COMPLETE and END), 0.74
+measurements and about one seam pair, which with the operation costs above is
+about 75 engine cycles of the 175 in a row time. The streamer spends four cycles
+per pixel in each of its two passes, about 91,000 cycles of a frame's 180,000.
+The study does not count merged-away labels, which add slots only to blobs
+that join inside a stripe.
+
+The 16-entry FIFOs absorb the rows in which several fragments of a stripe close
+at once.
+
+Resources
+---------
+
+The following table gives the out-of-context results at the 120 MHz target
+(run record ``runs/merge/ooc.md``, seeds 1 to 3). Neither unit meets the target.
+
+==============  ===========  =====  ===  ===========  =================
+Unit            LUT4, carry  FF     EBR  Multipliers  Fmax
+==============  ===========  =====  ===  ===========  =================
+merge_unit      5,845        2,157  5    4            96.7 to 103.0 MHz
+event_sort      4,029        2,272  2    0            81.9 to 83.3 MHz
+==============  ===========  =====  ===  ===========  =================
+
+Choices where the contract is silent
+------------------------------------
+
+The following rules are fixed here, and the model follows them for blobs that
+touch a stripe edge.
+
+- The seam record port's frame-end token carries the pixel store's refusals in
+  its pixel ring field, and the fragment table overflows on a separate 16-bit
+  port, because the token has no field for them.
+- PIXEL and END name the fragment id of the blob's root at its COMPLETE, and a
+  PIXEL's x lies in the sending stripe.
+- A blob that touches a stripe edge and has more than 1024 pixels, or contains
+  an oversized fragment, gives no record and is counted as oversized, as the
+  model does for any blob over 1024 pixels.
+- A loss is counted in the next frame-end token of the unit that saw it.
