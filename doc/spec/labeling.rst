@@ -109,8 +109,9 @@ COMPLETION     label, row tag               after the row's EDGE, for every cand
 FRAME_END      frame                        after the completions of the empty pass
 =============  ===========================  ================================================
 
-The queue holds QUEUE_DEPTH MERGE and COMPLETION entries (a parameter, 64 until
-the dose study fixes it). EDGE and FRAME_END entries are always taken. A MERGE or
+The queue holds QUEUE_DEPTH MERGE and COMPLETION entries, 128 by default from
+the dose study (section `Work queue depth`_), in a block memory of 512 entries.
+EDGE and FRAME_END entries are always taken, in the entries above QUEUE_DEPTH. A MERGE or
 COMPLETION that finds the queue full is dropped and counted as a work queue
 overflow. A dropped merge leaves two blobs where there is one, and both are
 completed because of the candidate rule. A dropped completion leaves its blob
@@ -142,8 +143,9 @@ Entry                                     Cycles           Notes
 ========================================  ===============  ======================================
 EDGE, no foreground at column 0 or 127    1
 EDGE, foreground at column 0 or 127       4                the roots are marked as named
-MERGE, both labels in one blob            2
-MERGE of two blobs                        7 + 2(k − 1)     k labels in the victim's blob
+MERGE, both labels in one blob            3
+MERGE of two blobs, victim of one label   7
+MERGE of two blobs, victim of k labels    8 + 2(k − 1)     the member walk pauses for passes
 COMPLETION, discarded or measured         4
 COMPLETION, closing a lost blob           6                oversized, ring overwritten or walk
                                                            queue full, labels freed here
@@ -151,10 +153,11 @@ FRAME_END                                 1                waits for a running s
 label release after a walk                2
 ========================================  ===============  ======================================
 
-A COMPLETION of a fragment waits while the previous COMPLETE message is still
-being sent (5 cycles). Block-memory outputs are registered before any decision,
-which is why every entry that reads a table takes one cycle more than its
-reads.
+Fragment messages leave through an 8-entry queue. An entry that sends one waits
+while that queue holds more than four messages, and a COMPLETION of a fragment
+also waits while the record of the previous COMPLETE is still being sent.
+Block-memory outputs are registered before any decision, which is why every
+entry that reads a table takes one cycle more than its reads.
 
 Completion rule
 ---------------
@@ -312,6 +315,7 @@ labeling of the same frames. The following table gives its cases.
 Case                                   Content
 =====================================  ===========================================================
 shapes                                 U, spiral, combs up and down, diagonals, W, ring, checker
+members                                a repeated merge of one pair, a victim of two labels
 edges                                  fragments at both edges, a full-width line, edge merges
 queued merge, and its mirror           the case of section `Completion rule`_, with a backlog of
                                        single pixels that holds the merge past row r+1

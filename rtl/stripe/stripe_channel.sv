@@ -4,7 +4,7 @@
 
 module stripe_channel #(
   parameter int STRIPE      = 0,
-  parameter int QUEUE_DEPTH = 64
+  parameter int QUEUE_DEPTH = 128
 ) (
   input  logic         stripe_clk,
   input  logic         stripe_reset,

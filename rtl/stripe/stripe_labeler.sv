@@ -4,7 +4,7 @@
 
 module stripe_labeler #(
   parameter int STRIPE      = 0,
-  parameter int QUEUE_DEPTH = 64
+  parameter int QUEUE_DEPTH = 128
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -403,23 +403,27 @@ module stripe_labeler #(
     end
   end
 
-  // Column c is labeled when column c+1 is known; the virtual column 128 only
-  // retires the last previous run.
-  logic        label_next_known;
+  // Column c is labeled with column c+1 known; the virtual column 128 only
+  // retires the last previous run. Both come from registers that the queue
+  // fills one step ahead.
   logic [10:0] column_head;
-  logic [10:0] column_after;
+  logic [10:0] window_this, window_next;
+  logic [1:0]  window_filled;
+  logic        window_fill;
+  logic        label_start, label_done;
+  logic        column_wanted;
 
-  assign column_head      = column_fifo[column_read];
-  assign column_after     = column_fifo[column_read + 4'd1];
+  assign column_head   = column_fifo[column_read];
+  assign column_wanted = label_column + 8'd2 <= 8'd127;
+  assign window_fill   = (phase == PHASE_PRE || phase == PHASE_PASS) && window_filled != 2'd2 && column_count != 0;
+
   // Once started the steps run on every cycle: the stream delivers a column
-  // per cycle two columns ahead, and the previous runs are fetched at one per
+  // per cycle ahead of the steps, and the previous runs are fetched at one per
   // cycle while a step retires at most one every two cycles.
-  logic label_start, label_done;
-
-  assign label_next_known  = label_column >= 8'd127 || column_count >= 5'd2;
-  assign label_start       = !label_running && !label_done && prefetch_ready && column_count >= 5'd2;
+  assign label_start       = !label_running && !label_done && prefetch_ready && window_filled == 2'd2
+                             && column_count != 0;
   assign label_step        = label_running;
-  assign column_take       = label_step && label_column < 8'd128;
+  assign column_take       = window_fill || label_step && column_wanted;
   assign label_column_done = label_step && label_column == 8'd128;
 
   always_ff @(posedge clk) begin
@@ -436,18 +440,30 @@ module stripe_labeler #(
         label_done    <= 1'b1;
       end
     end
+
+    if (window_fill) begin
+      window_filled <= window_filled + 2'd1;
+      if (window_filled == 2'd0) window_this <= column_head;
+      else                       window_next <= column_head;
+    end else if (label_step) begin
+      window_this <= window_next;
+      window_next <= column_wanted ? column_head : 11'd0;
+    end
+    if (request_take) window_filled <= '0;
+
     if (reset) begin
       label_running <= 1'b0;
       label_done    <= 1'b0;
+      window_filled <= '0;
     end
   end
 
   logic       pixel_on, pixel_next_on;
   logic [9:0] pixel_intensity;
 
-  assign pixel_on        = label_column < 8'd128 && column_head[10];
-  assign pixel_intensity = column_head[9:0];
-  assign pixel_next_on   = label_column < 8'd127 && column_after[10];
+  assign pixel_on        = label_column < 8'd128 && window_this[10];
+  assign pixel_intensity = window_this[9:0];
+  assign pixel_next_on   = label_column < 8'd127 && window_next[10];
 
   // ===========================================================================
   // Previous runs
@@ -1843,7 +1859,7 @@ module stripe_labeler #(
   end
 
   logic unused;
-  assign unused = ^{member_b_q[8:0], column_after[9:0], b_end, label_next_known, t3_run[70:61], t3_run[10:0], rmw2_run, entry[31:30], entry[8:0],
+  assign unused = ^{member_b_q[8:0], b_end, t3_run[70:61], t3_run[10:0], rmw2_run, entry[31:30], entry[8:0],
                     victim_info_now[7], victim_info_now[0], survivor_info_now[7], survivor_info_now[5],
                     survivor_info_now[0],
                     root_info[7:6], root_info[0], root_word[9], edge_left_word[14], edge_left_word[9:0], edge_right_word[14], edge_right_word[9:0],

@@ -172,7 +172,7 @@ module stripe_walk #(
 
   typedef enum logic [3:0] {
     WALK_IDLE, WALK_RECORD, WALK_RECORD_DATA, WALK_FIRST, WALK_FIRST_DATA, WALK_START,
-    WALK_NEXT, WALK_NEXT_DATA, WALK_WAIT, WALK_LAST, WALK_END
+    WALK_NEXT, WALK_NEXT_DATA, WALK_WAIT, WALK_LAST, WALK_END, WALK_TOKEN
   } walk_state_t;
 
   walk_state_t walk_state;
@@ -187,6 +187,7 @@ module stripe_walk #(
   logic [11:0] walk_frame;
   logic        token_send;
   logic [7:0]  outstanding;
+  logic        records_settled;
 
   // one pixel of the ring in global coordinates
   logic [9:0]  held_x, held_y;
@@ -244,7 +245,9 @@ module stripe_walk #(
 
     case (walk_state)
       WALK_IDLE:
-        if (walk_pop) begin
+        if (marker_due) begin
+          walk_state <= WALK_TOKEN;
+        end else if (walk_pop) begin
           fragment     <= walk_head[25];
           record_label <= walk_head[24:16];
           fragment_id  <= {walk_head[15:12], walk_head[24:16]};
@@ -333,6 +336,9 @@ module stripe_walk #(
           end
         end
 
+      WALK_TOKEN:
+        if (token_send) walk_state <= WALK_IDLE;
+
       WALK_END: begin
         seam_pixel_valid <= 1'b1;
         seam_pixel_data  <= {PIXEL_END, fragment_id, 32'd0};
@@ -360,8 +366,7 @@ module stripe_walk #(
 
   // The token takes the record port for one cycle, so the estimator is held
   // for that cycle. Every started blob gives one record.
-  assign token_send             = walk_state == WALK_IDLE && marker_due && outstanding == 8'd0
-                                  && !estimator_record_valid;
+  assign token_send             = walk_state == WALK_TOKEN && records_settled && !estimator_record_valid;
   assign estimator_record_ready = !token_send;
 
   always_ff @(posedge clk) begin
@@ -377,12 +382,15 @@ module stripe_walk #(
 
     outstanding <= outstanding + 8'(estimator_start && estimator_start_ready)
                    - 8'(estimator_record_valid && estimator_record_ready);
+    records_settled <= outstanding == 8'(estimator_record_valid && estimator_record_ready)
+                       && !(estimator_start && estimator_start_ready);
 
     if (token_send) walk_parity <= !walk_parity;
 
     if (reset) begin
       record_valid <= 1'b0;
       outstanding  <= '0;
+      records_settled <= 1'b1;
       walk_parity  <= 1'b0;
     end
   end

@@ -35,7 +35,7 @@ build: $(BUILD)/stripe7/Vstripe_channel $(BUILD)/stripe0/Vstripe_channel
 
 $(BUILD)/stripe7/Vstripe_channel: | $(BUILD)
 $(BUILD)/stripe7/Vstripe_channel: $(RTL) stripe_tb.cpp tb.vlt
-	verilator $(VFLAGS) -GSTRIPE=7 -GQUEUE_DEPTH=64 -CFLAGS "-DSTRIPE=7 -DQUEUE_DEPTH=64" \
+	verilator $(VFLAGS) -GSTRIPE=7 -GQUEUE_DEPTH=128 -CFLAGS "-DSTRIPE=7 -DQUEUE_DEPTH=128" \
 	  -Mdir $(BUILD)/stripe7 $(RTL) stripe_tb.cpp > $(BUILD)/stripe7.build.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/stripe7.build.log; exit 1; }
 

@@ -346,11 +346,9 @@ public:
 
         // a label step must find its column, the next one, and its previous runs
         if (root->stripe_channel__DOT__labeler__DOT__label_step) {
-            bool column_missing = root->stripe_channel__DOT__labeler__DOT__label_column < 128
+            bool column_missing = root->stripe_channel__DOT__labeler__DOT__column_wanted
                                   && root->stripe_channel__DOT__labeler__DOT__column_count == 0;
-            if (column_missing || !root->stripe_channel__DOT__labeler__DOT__label_next_known
-                || !root->stripe_channel__DOT__labeler__DOT__prefetch_ready)
-                ++starved_;
+            if (column_missing || !root->stripe_channel__DOT__labeler__DOT__prefetch_ready) ++starved_;
         }
 
         // executor cycles between a row's request and the one before it
@@ -860,6 +858,25 @@ int main(int argc, char** argv) {
                           result);
         }
     }
+
+    // -- a second merge of a pair already joined, and a victim of two labels
+    //    whose member list is walked
+    if (want("members"))
+        test_canvases("members: repeated merge, two-label victim", 21, 40, 2,
+                      [](Canvas& c, int f, std::mt19937&) {
+                          for (int x = 40; x < COLUMNS - 1; x += 3) c.set(5 + f, x, 200);
+                          for (int r = 3; r <= 6; ++r) c.set(r + f, 10, 300), c.set(r + f, 30, 300);
+                          for (int r = 7; r <= 9; ++r) c.set(r + f, 9, 300), c.set(r + f, 31, 300);
+                          for (int x = 11; x <= 29; ++x) c.set(7 + f, x, 300);
+                          for (int x = 8; x <= 32; ++x) c.set(8 + f, x, 300);
+                          for (int r = 12; r <= 20; ++r) c.set(r, 62, 300);
+                          for (int r = 12; r <= 14; ++r) c.set(r, 80, 300), c.set(r, 84, 300);
+                          c.set(15, 81, 300);
+                          c.set(15, 83, 300);
+                          for (int r = 16; r <= 18; ++r) c.set(r, 82, 300);
+                          for (int x = 62; x <= 82; ++x) c.set(19, x, 300);
+                      },
+                      result);
 
     // -- random sparse frames with short, non-adjacent and empty frames
     if (want("random")) {

@@ -5,6 +5,6 @@ public_flat_rd -module "stripe_labeler" -var "exec_enable"
 public_flat_rd -module "stripe_labeler" -var "exec_hold"
 public_flat_rd -module "stripe_labeler" -var "request_take"
 public_flat_rd -module "stripe_labeler" -var "label_step"
-public_flat_rd -module "stripe_labeler" -var "label_next_known"
+public_flat_rd -module "stripe_labeler" -var "column_wanted"
 public_flat_rd -module "stripe_labeler" -var "prefetch_ready"
 public_flat_rd -module "stripe_labeler" -var "label_column"
