@@ -89,7 +89,8 @@ module event_sort
   logic [11:0] release_frame;
   logic        marker_done;
 
-  assign release_frame = lane_number[release_lane][11:0];
+  // the release frame is registered; it changes only at a frame start or a marker end
+  always_ff @(posedge clk) release_frame <= lane_number[release_lane][11:0];
 
   always_ff @(posedge clk)
     if (reset) begin

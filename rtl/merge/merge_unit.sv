@@ -391,16 +391,17 @@ module merge_unit
   logic                pixel_write;
 
   assign store_exhausted = fresh[STORE_BITS] && !free_list_valid;
+  logic free_list_single;
+
   assign allocate_ready  = !fresh[STORE_BITS]
-                           || (free_list_valid
-                               && (free_list_head == free_list_tail || free_list_link_valid));
+                           || (free_list_valid && (free_list_single || free_list_link_valid));
   assign allocate_index  = !fresh[STORE_BITS] ? fresh[STORE_BITS-1:0] : free_list_head;
 
   // Returned lists are appended at the tail through the write port, so an
   // append waits for a cycle without a pixel write.
   assign append         = free_valid && !pixel_write;
   assign free_pop       = append;
-  assign prefetch_issue = free_list_valid && free_list_head != free_list_tail
+  assign prefetch_issue = free_list_valid && !free_list_single
                           && !free_list_link_valid && prefetch_pending == '0 && !append && !allocate;
 
   always_ff @(posedge clk)
@@ -411,6 +412,7 @@ module merge_unit
       prefetch_pending     <= '0;
       free_list_head       <= '0;
       free_list_tail       <= '0;
+      free_list_single     <= 1'b1;
       free_list_link       <= '0;
     end else begin
       prefetch_pending <= {prefetch_pending[0], prefetch_issue};
@@ -422,21 +424,24 @@ module merge_unit
       if (allocate) begin
         if (!fresh[STORE_BITS]) begin
           fresh <= fresh + 1'b1;
-        end else if (free_list_head == free_list_tail) begin
+        end else if (free_list_single) begin
           free_list_valid <= 1'b0;
         end else begin
           free_list_head       <= free_list_link;
+          free_list_single     <= free_list_link == free_list_tail;
           free_list_link_valid <= 1'b0;
         end
       end else if (append) begin
         if (!free_list_valid) begin
           free_list_head       <= free_head.head;
           free_list_tail       <= free_head.tail;
+          free_list_single     <= free_head.head == free_head.tail;
           free_list_valid      <= 1'b1;
           free_list_link_valid <= 1'b0;
         end else begin
-          free_list_tail <= free_head.tail;
-          if (free_list_head == free_list_tail) begin
+          free_list_tail   <= free_head.tail;
+          free_list_single <= free_list_head == free_head.tail;
+          if (free_list_single) begin
             free_list_link       <= free_head.head;
             free_list_link_valid <= 1'b1;
           end
