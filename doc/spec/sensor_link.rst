@@ -95,12 +95,13 @@ synchronizers of their own clocks.
 Input delay
 ~~~~~~~~~~~
 
-When rx_reset ends, every DELAYF is loaded to tap 0 and then stepped to its
-LANE_DELAY setting, one tap every four rx_clk cycles. DIRECTION is stable for a
-cycle on either side of each MOVE pulse. A new setting is reached the same way.
-The lanes are held out of the sync search until every delay has reached its
-setting, because a step in the middle of a word corrupts that word. A change of
-setting therefore costs the side its training until it has retrained.
+When rx_reset ends, and whenever any lane's setting changes, every DELAYF of the
+side is loaded to tap 0 and stepped up, one tap every four rx_clk cycles, until
+it reaches its own LANE_DELAY setting. DIRECTION stays low, and MOVE is high for
+one cycle of the four. The lanes are held out of the sync search until every
+delay has reached its setting, because a step in the middle of a word corrupts
+that word. A change of setting therefore costs the side its training until it
+has retrained.
 
 Word boundary and lock
 ~~~~~~~~~~~~~~~~~~~~~~

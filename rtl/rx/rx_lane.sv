@@ -38,8 +38,23 @@ module rx_lane
   logic       sync_any;
   logic [1:0] sync_position;
 
+  // The four windows overlap, so bits 3 to 19 (zeros) and 23 to 29 (ones) are
+  // tested once and each window tests only the bits it does not share.
+  function automatic logic [29:0] shared_bits(input int k);
+    for (int i = 0; i < 30; i++)
+      shared_bits[i] = (k + i >= 3 && k + i <= 19) || (k + i >= 23 && k + i <= 29);
+  endfunction
+
+  logic shared_zeros;
+  logic shared_ones;
+
+  assign shared_zeros = history[19:3] == '0;
+  assign shared_ones  = &history[29:23];
+
   for (genvar k = 0; k < 4; k++) begin : search
-    assign sync_seen[k] = history[k+29:k] == SYNC_PATTERN;
+    localparam logic [29:0] OWN = ~shared_bits(k);
+    assign sync_seen[k] = shared_zeros && shared_ones &&
+                          (history[k+29:k] & OWN) == (SYNC_PATTERN & OWN);
   end
 
   always_comb begin

@@ -32,3 +32,8 @@ was added with the unknown-value checks, which are the ones it must trip
 (pixel comparisons with an unknown operand do not count as mismatches). Third
 run: rx mutants: 5 caught, 0 not caught, 4 min 59 s, the fifth failing
 "no unknown value on the stripe bus or the heads".
+
+The delay stepper was then rewritten to step every lane up from tap 0, and the
+DELAYF direction fault followed its line (DIRECTION tied high instead of low).
+Fourth run, on the final sources: rx mutants: 5 caught, 0 not caught, 4 min
+57 s.

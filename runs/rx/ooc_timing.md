@@ -16,16 +16,16 @@ without the gearing start (rx_clock_start, ref_clk, four flops). Both of its
 clocks are constrained to 133 MHz, which also covers the 120 MHz target of
 its stripe_clk read side.
 
-The following table gives the post-route results.
+The following table gives the post-route results of the final sources.
 
 | Unit | Seed | Clock | Fmax (MHz) | Target (MHz) |
 |---|---|---|---|---|
-| receiver_core | 1 | rx_clk | 154.49 | 133 |
-| receiver_core | 1 | stripe_clk | 323.62 | 133 |
-| receiver_core | 2 | rx_clk | 152.46 | 133 |
-| receiver_core | 2 | stripe_clk | 329.06 | 133 |
-| receiver_core | 3 | rx_clk | 153.40 | 133 |
-| receiver_core | 3 | stripe_clk | 309.79 | 133 |
+| receiver_core | 1 | rx_clk | 156.37 | 133 |
+| receiver_core | 1 | stripe_clk | 302.94 | 133 |
+| receiver_core | 2 | rx_clk | 154.25 | 133 |
+| receiver_core | 2 | stripe_clk | 289.35 | 133 |
+| receiver_core | 3 | rx_clk | 155.69 | 133 |
+| receiver_core | 3 | stripe_clk | 260.69 | 133 |
 | stripe_sequencer | 1 | stripe_clk | 192.83 | 120 |
 | stripe_sequencer | 2 | stripe_clk | 201.41 | 120 |
 | stripe_sequencer | 3 | stripe_clk | 206.65 | 120 |
@@ -34,14 +34,26 @@ The following table gives the resources, from yosys and nextpnr.
 
 | Unit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | nextpnr COMB cells |
 |---|---|---|---|---|---|---|
-| receiver_core | 1310 | 151 | 27 | 1075 | 4 | 1924 |
+| receiver_core | 1170 | 91 | 27 | 1018 | 4 | 1604 |
 | stripe_sequencer | 181 | 44 | 0 | 232 | 0 | 303 |
 
-Counting a CCU2C as two LUTs, the receiver is about 1,610 LUTs and 27
-distributed RAMs against the estimate of 1,200 LUTs. The estimate is not met.
-The logic is eight lanes of four 30-bit sync comparators, a 10-bit word
-selector and the lock counters, eight lane FIFOs, eight delay steppers, the
-row check and the buffer pointers. The EBR count is the four of the unit table.
+Counting a CCU2C as two LUTs, the receiver is about 1,350 LUTs and 27
+distributed RAMs against the estimate of 1,200 LUTs, so the estimate is not
+met. The logic is eight lanes of sync search, word selector and lock counters,
+eight lane FIFOs, the delay stepper, the row check and the buffer pointers. The
+EBR count is the four of the unit table.
+
+## Receiver size
+
+The first version stepped each DELAYF up or down with its own tap counter and
+searched the four sync windows of a lane with four full 30-bit comparisons.
+The stepper now reloads every delay to tap 0 on any change and steps all lanes
+up with one shared count, and the four windows test their shared bits once.
+
+| Version | LUT4 | CCU2C | FF | COMB cells | rx_clk Fmax, seed 1 |
+|---|---|---|---|---|---|
+| per-lane up/down stepper, full windows | 1310 | 151 | 1075 | 1924 | 154.49 MHz |
+| shared stepper, shared window bits | 1170 | 91 | 1018 | 1604 | 156.37 MHz |
 
 ## Lane alignment path
 
