@@ -77,10 +77,10 @@ also placed and routed on the left sensor pins (bank 7, clock on PCLKT7_0):
 
 nextpnr accepts the ECLKSYNCB, CLKDIVF, DELAYF and IDDRX2F structure and
 derives rx_clk at 100 MHz from the 200 MHz pad clock constraint. Lines from
-its log (seed 1):
+its log (seed 1, final sources):
 
-    Max frequency for clock '$glbnet$rx_clk': 150.83 MHz (PASS at 100.00 MHz)
-    Max frequency for clock '$glbnet$stripe_clk$TRELLIS_IO_IN': 122.49 MHz (PASS at 90.00 MHz)
+    Max frequency for clock '$glbnet$rx_clk': 159.18 MHz (PASS at 100.00 MHz)
+    Max frequency for clock '$glbnet$stripe_clk$TRELLIS_IO_IN': 114.30 MHz (PASS at 90.00 MHz)
 
 The stripe_clk path of the probe starts at a row buffer EBR output (clock to
 output 4.10 ns, no output register) and ends in the probe's own parity logic.
