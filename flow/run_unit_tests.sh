@@ -3,22 +3,34 @@
 # run_unit_tests.sh : run every unit testbench under tests/unit
 # =============================================================================
 # Each tests/unit/<unit>/ has a Makefile whose target `run` builds into BUILD
-# and ends with the line "N passed, N failed".
+# and ends with the line "N passed, N failed". Units run PARALLEL at a time.
 set -uo pipefail
 
-out=${1:-build/unit}
+out=$(realpath -m "${1:-build/unit}")
+parallel=${PARALLEL:-4}
 mkdir -p "$out"
+
+# -- run
+run_unit() {
+  local dir=$1 out=$2 unit
+  unit=$(basename "$dir")
+  make -C "$dir" run BUILD="$out/$unit" > "$out/$unit.log" 2>&1
+  echo $? > "$out/$unit.status"
+}
+export -f run_unit
+rm -f "$out"/*.status
+ls -d tests/unit/*/ | xargs -P "$parallel" -I{} bash -c 'run_unit "$@"' _ {} "$out"
+
+# -- collect
 total_passed=0
 total_failed=0
 broken=()
-
 for dir in tests/unit/*/; do
   unit=$(basename "$dir")
-  [ -f "$dir/Makefile" ] || { broken+=("$unit: no Makefile"); continue; }
   log="$out/$unit.log"
-  make -C "$dir" run BUILD="$(realpath -m "$out/$unit")" > "$log" 2>&1
-  status=$?
-  line=$(grep -E '^[A-Za-z_:]* ?[0-9]+ passed, [0-9]+ failed' "$log" | tail -n 1)
+  status=$(cat "$out/$unit.status" 2>/dev/null || echo missing)
+  [ -f "$dir/Makefile" ] || { broken+=("$unit: no Makefile"); continue; }
+  line=$(grep -E '^[A-Za-z_:-]* ?[0-9]+ passed, [0-9]+ failed' "$log" | tail -n 1)
   if [ -z "$line" ]; then
     broken+=("$unit: no result line (exit $status)")
     tail -n 20 "$log"
@@ -28,8 +40,9 @@ for dir in tests/unit/*/; do
   failed=$(sed -E 's/.*passed, ([0-9]+) failed.*/\1/' <<<"$line")
   total_passed=$((total_passed + passed))
   total_failed=$((total_failed + failed))
-  if [ "$status" -ne 0 ] && [ "$failed" -eq 0 ]; then
+  if [ "$status" != 0 ] && [ "$failed" -eq 0 ]; then
     broken+=("$unit: exit $status with no failed test")
+    tail -n 20 "$log"
   fi
   echo "unit $unit: $line"
 done
