@@ -116,45 +116,6 @@ module estimator_core (
     endcase
   endfunction
 
-  // c^2 and c^3 of the odd moment coordinate c = 2 index + 1
-  function automatic logic [29:0] power(input logic [4:0] index);
-    case (index)
-      5'd0 : power = {12'd1, 18'd1};
-      5'd1 : power = {12'd9, 18'd27};
-      5'd2 : power = {12'd25, 18'd125};
-      5'd3 : power = {12'd49, 18'd343};
-      5'd4 : power = {12'd81, 18'd729};
-      5'd5 : power = {12'd121, 18'd1331};
-      5'd6 : power = {12'd169, 18'd2197};
-      5'd7 : power = {12'd225, 18'd3375};
-      5'd8 : power = {12'd289, 18'd4913};
-      5'd9 : power = {12'd361, 18'd6859};
-      5'd10: power = {12'd441, 18'd9261};
-      5'd11: power = {12'd529, 18'd12167};
-      5'd12: power = {12'd625, 18'd15625};
-      5'd13: power = {12'd729, 18'd19683};
-      5'd14: power = {12'd841, 18'd24389};
-      5'd15: power = {12'd961, 18'd29791};
-      5'd16: power = {12'd1089, 18'd35937};
-      5'd17: power = {12'd1225, 18'd42875};
-      5'd18: power = {12'd1369, 18'd50653};
-      5'd19: power = {12'd1521, 18'd59319};
-      5'd20: power = {12'd1681, 18'd68921};
-      5'd21: power = {12'd1849, 18'd79507};
-      5'd22: power = {12'd2025, 18'd91125};
-      5'd23: power = {12'd2209, 18'd103823};
-      5'd24: power = {12'd2401, 18'd117649};
-      5'd25: power = {12'd2601, 18'd132651};
-      5'd26: power = {12'd2809, 18'd148877};
-      5'd27: power = {12'd3025, 18'd166375};
-      5'd28: power = {12'd3249, 18'd185193};
-      5'd29: power = {12'd3481, 18'd205379};
-      5'd30: power = {12'd3721, 18'd226981};
-      5'd31: power = {12'd3969, 18'd250047};
-      default: power = '0;
-    endcase
-  endfunction
-
   function automatic logic [12:0] times_3bit(input logic [2:0] scale, input logic signed [9:0] value);
     logic signed [12:0] wide;
     wide = 13'(value);
@@ -188,28 +149,30 @@ module estimator_core (
   logic [1:0]   setup_mode;
   logic [2:0]   setup_k;
   logic [15:0]  setup_score;
+  logic         setup_score_full;
 
   logic [14:0]  sum_x, sum_y;
   logic signed [17:0] sum_difference;
-  logic signed [35:0] square_difference, cross_term;
-  logic signed [31:0] axis_a, axis_b;
-  logic [31:0]  fold_a, fold_b;
+  logic signed [28:0] square_difference, cross_term;
+  logic signed [28:0] axis_a, axis_half_b;
+  logic [27:0]  magnitude_a, magnitude_half_b;
+  logic         a_greater, b_greater;
   logic [5:0]   fold_base;
+  logic         fold_turned;
   logic         mirror;
-  logic [31:0]  larger, smaller;
   logic [15:0]  smaller_scaled;
   logic [7:1]   tangent_passed;
   logic [5:0]   sector;
   logic signed [9:0] direction_x;
   logic [8:0]   direction_y;
-  logic signed [13:0] axis_offset;
+  logic signed [12:0] axis_offset;
 
   logic [11:0]  divide_x_rest, divide_y_rest;
   logic [8:0]   divide_x_bits, divide_y_bits;
   logic [8:0]   centroid_x, centroid_y;
 
   logic signed [17:0] setup_operand_1a, setup_operand_1b, setup_operand_2a, setup_operand_2b;
-  logic signed [35:0] setup_product_1, setup_product_2;
+  logic signed [31:0] setup_product_1, setup_product_2;
 
   logic         pass_busy;
   logic         setup_handover;
@@ -227,12 +190,16 @@ module estimator_core (
   assign min_pixels   = setup_settings[139:136];
 
   // -- mode
-  logic compact;
-  always_comb begin
-    compact = !setup_oversized && setup_si != '0 && setup_si < 20'd2048 &&
-              setup_x_max >= setup_x_min && setup_y_max >= setup_y_min &&
-              setup_x_max - setup_x_min <= 10'd7 && setup_y_max - setup_y_min <= 10'd7;
-  end
+  logic [10:0] width_x, width_y;
+  logic        compact, few_pixels;
+  assign width_x    = {1'b0, setup_x_max} - {1'b0, setup_x_min};
+  assign width_y    = {1'b0, setup_y_max} - {1'b0, setup_y_min};
+  assign compact    = !setup_oversized && setup_si[19:11] == '0 && setup_si[10:0] != '0 &&
+                      width_x[10:3] == '0 && width_y[10:3] == '0;
+
+  logic unused_width;
+  assign unused_width = ^{width_x[2:0], width_y[2:0]};
+  assign few_pixels = setup_n[10:4] == '0 && setup_n[3:0] < min_pixels;
 
   // -- multiplier operands, loaded one step ahead
   logic [14:0] next_sum_x, next_sum_y;
@@ -310,28 +277,36 @@ module estimator_core (
   end
 
   always_ff @(posedge stripe_clk) begin
-    setup_product_1 <= setup_operand_1a * setup_operand_1b;
-    setup_product_2 <= setup_operand_2a * setup_operand_2b;
+    setup_product_1 <= 32'(setup_operand_1a * setup_operand_1b);
+    setup_product_2 <= 32'(setup_operand_2a * setup_operand_2b);
   end
 
+  // centroid on the axis, |cx ux + cy uy| < 2^18
+  logic signed [18:0] axis_dot;
+  assign axis_dot = setup_product_1[18:0] + setup_product_2[18:0];
+
   // -- axis fold and scale
-  logic signed [31:0] negative_a, negative_b;
-  assign negative_a = -axis_a;
-  assign negative_b = -axis_b;
+  // |a| < 2^28 and |b| = 2 |half b| < 2^29, so the magnitudes are compared
+  // and shifted as they stand and swapped only once they are 16 bits wide.
+  logic [28:0] magnitude_b;
+  logic [29:0] magnitude_difference;
+  assign magnitude_b          = {magnitude_half_b, 1'b0};
+  assign magnitude_difference = {1'b0, magnitude_b} - {2'b0, magnitude_a};
 
   // the larger of two values has the bit length of their union
-  logic [14:0] fold_union;
+  logic [12:0] fold_union;
   logic [4:0]  scale_shift;
-  assign fold_union = fold_a[30:16] | fold_b[30:16];
+  assign fold_union = {1'b0, magnitude_a[27:16]} | magnitude_b[28:16];
 
-  assign next_larger_scaled = 16'(larger >> scale_shift);
+  logic [15:0] scaled_a, scaled_b;
+  assign scaled_a           = 16'(magnitude_a >> scale_shift);
+  assign scaled_b           = 16'(magnitude_b >> scale_shift);
+  assign next_larger_scaled = b_greater ? scaled_b : scaled_a;
 
-  // -- tangent tests
-  logic [32:0] smaller_shifted;
+  // -- tangent tests, smaller x 2^16 >= product
   logic test_1, test_2;
-  assign smaller_shifted = {1'b0, smaller_scaled, 16'd0};
-  assign test_1 = $signed({1'b0, smaller_shifted}) >= 34'(setup_product_1);
-  assign test_2 = $signed({1'b0, smaller_shifted}) >= 34'(setup_product_2);
+  assign test_1 = {smaller_scaled, 1'b1} > {setup_product_1[31:16], setup_product_1[15:0] != '0};
+  assign test_2 = {smaller_scaled, 1'b1} > {setup_product_2[31:16], setup_product_2[15:0] != '0};
 
   // passed tests form a prefix, because the tangents rise
   logic [2:0] tangent_count;
@@ -347,11 +322,12 @@ module estimator_core (
   logic [20:0] score_sum;
   assign score_sum = 21'(setup_si) + 21'(setup_product_2[18:2]);
 
+  // a score past 16 bits saturates and reaches every limit
   logic [2:0] multiplicity;
   always_comb begin
     multiplicity = 3'd1;
     for (int limit = 0; limit < 6; limit++)
-      if (setup_score >= setup_settings[16 * limit +: 16]) multiplicity = multiplicity + 3'd1;
+      multiplicity = multiplicity + 3'(setup_score_full || setup_score >= setup_settings[16 * limit +: 16]);
   end
 
   // -- divider step
@@ -393,14 +369,14 @@ module estimator_core (
     end
 
     case (setup_step)
-      5'd1: setup_mode <= !compact ? MODE_BOX :
-                          setup_n < 11'(min_pixels) ? MODE_CENTROID : MODE_PROFILE;
+      5'd1: setup_mode <= !compact ? MODE_BOX : few_pixels ? MODE_CENTROID : MODE_PROFILE;
       5'd2: begin
         sum_x <= next_sum_x;
         sum_y <= next_sum_y;
       end
       5'd3: begin
-        setup_score   <= score_sum > 21'hFFFF ? 16'hFFFF : score_sum[15:0];
+        setup_score      <= score_sum[15:0];
+        setup_score_full <= score_sum[20:16] != '0;
         divide_x_rest <= 12'(sum_x[14:3]);
         divide_y_rest <= 12'(sum_y[14:3]);
         divide_x_bits <= {sum_x[2:0], 6'd0};
@@ -411,39 +387,41 @@ module estimator_core (
         setup_k        <= multiplicity;
       end
       5'd6: begin
-        square_difference <= setup_product_1;
-        cross_term        <= setup_product_2;
+        square_difference <= 29'(setup_product_1);
+        cross_term        <= 29'(setup_product_2);
       end
       5'd7: begin
-        axis_a <= 32'(setup_product_1 - square_difference);
-        axis_b <= 32'((setup_product_2 - cross_term) <<< 1);
+        axis_a      <= 29'(setup_product_1) - square_difference;
+        axis_half_b <= 29'(setup_product_2) - cross_term;
       end
 
-      // fold 2 phi into the first octant
+      // fold 2 phi into the first octant, folded pair (b, -a) or (-b, a) is turned
       5'd8: begin
-        if (!axis_b[31] && !axis_a[31]) begin
-          fold_a <= axis_a;      fold_b <= axis_b;      fold_base <= 6'd0;
-        end else if (!axis_b[31]) begin
-          fold_a <= axis_b;      fold_b <= negative_a;  fold_base <= 6'd16;
-        end else if (!negative_a[31]) begin
-          fold_a <= negative_a;  fold_b <= negative_b;  fold_base <= 6'd32;
+        magnitude_a      <= 28'(axis_a[28] ? -axis_a : axis_a);
+        magnitude_half_b <= 28'(axis_half_b[28] ? -axis_half_b : axis_half_b);
+        if (!axis_half_b[28]) begin
+          fold_base   <= axis_a[28] ? 6'd16 : 6'd0;
+          fold_turned <= axis_a[28];
         end else begin
-          fold_a <= negative_b;  fold_b <= axis_a;      fold_base <= 6'd48;
+          fold_base   <= axis_a[28] || axis_a == '0 ? 6'd32 : 6'd48;
+          fold_turned <= !(axis_a[28] || axis_a == '0);
         end
       end
       5'd9: begin
-        scale_shift <= bit_length({1'b0, fold_union});
-        mirror  <= fold_b > fold_a;
-        larger  <= fold_b > fold_a ? fold_b : fold_a;
-        smaller <= fold_b > fold_a ? fold_a : fold_b;
+        scale_shift <= bit_length({3'b0, fold_union});
+        b_greater   <= !magnitude_difference[29] && magnitude_difference != '0;
+        a_greater   <= magnitude_difference[29];
       end
-      5'd10: smaller_scaled <= 16'(smaller >> scale_shift);
+      5'd10: begin
+        mirror         <= fold_turned ? a_greater : b_greater;
+        smaller_scaled <= b_greater ? scaled_a : scaled_b;
+      end
       5'd12: tangent_passed[2:1] <= {test_2, test_1};
       5'd13: tangent_passed[4:3] <= {test_2, test_1};
       5'd14: tangent_passed[6:5] <= {test_2, test_1};
       5'd15: tangent_passed[7] <= test_1;
       5'd16: {direction_x, direction_y} <= next_direction;
-      5'd18: axis_offset <= 14'(-((setup_product_1 + setup_product_2) >>> 6));
+      5'd18: axis_offset <= 13'(axis_dot >>> 6);
       default: ;
     endcase
 
@@ -482,29 +460,29 @@ module estimator_core (
   logic [36:0]  pass_fit_settings;
   logic signed [9:0] pass_direction_x;
   logic [8:0]   pass_direction_y;
-  logic signed [13:0] pass_offset;
+  logic signed [12:0] pass_offset;
   logic [8:0]   pass_centroid_x, pass_centroid_y;
 
-  logic [11:0]  profile [16];
-  logic [11:0]  bin_total;
+  logic [7:0]   bin_sum [16];
+  logic [15:0]  bin_written;
+  logic [10:0]  bin_total;
   logic [15:0]  bin_reached;
   logic [7:0]   pass_edge_level;
   logic [23:0]  second;
-  logic signed [30:0] third;
+  logic signed [29:0] third;
 
   logic         stage_1_valid, stage_2_valid, stage_3_valid, stage_4_valid, stage_5_valid;
   logic [2:0]   stage_1_x, stage_1_y;
-  logic [9:0]   stage_1_intensity, stage_2_intensity, stage_3_intensity, stage_4_intensity;
+  logic [9:0]   stage_1_intensity, stage_2_intensity, stage_3_intensity;
   logic signed [12:0] stage_2_along_x, stage_2_along_y;
   logic [3:0]   stage_3_bin;
-  logic [4:0]   stage_3_index;
-  logic         stage_3_negative, stage_4_negative, stage_5_negative;
-  logic [11:0]  stage_4_square;
+  logic signed [6:0]  stage_3_moment, stage_4_moment;
   logic [3:0]   stage_4_bin;
-  logic [11:0]  stage_4_total;
-  logic [17:0]  stage_4_cube;
-  logic [21:0]  stage_5_square;
-  logic [27:0]  stage_5_cube;
+  logic [10:0]  stage_4_total;
+  logic signed [17:0] stage_4_first;
+  logic [11:0]  stage_4_square_moment;
+  logic signed [22:0] stage_5_square;
+  logic signed [28:0] stage_5_cube;
 
   logic         fit_busy;
   logic         pass_finished, pass_handover;
@@ -552,7 +530,7 @@ module estimator_core (
   // -- projection and moment coordinate
   logic signed [13:0] along;
   logic signed [6:0]  along_bin, along_fine;
-  assign along      = 14'(stage_2_along_x) + 14'(stage_2_along_y) + pass_offset;
+  assign along      = 14'(stage_2_along_x) + 14'(stage_2_along_y) - 14'(pass_offset);
   assign along_bin  = 7'(along >>> 7);
   assign along_fine = 7'(along >>> 5);
 
@@ -560,9 +538,6 @@ module estimator_core (
   logic signed [5:0] fine;
   assign bin  = along_bin < -7'sd8 ? 4'd0 : along_bin > 7'sd7 ? 4'd15 : 4'(along_bin + 7'sd8);
   assign fine = along_fine < -7'sd32 ? -6'sd32 : along_fine > 7'sd31 ? 6'sd31 : 6'(along_fine);
-
-  logic [29:0] stage_3_power;
-  assign stage_3_power = power(stage_3_index);
 
   always_ff @(posedge stripe_clk) begin
     if (stripe_reset || setup_handover) begin
@@ -588,39 +563,42 @@ module estimator_core (
     stage_2_intensity <= stage_1_intensity;
 
     stage_3_bin       <= bin;
-    stage_3_negative  <= fine[5];
-    stage_3_index     <= fine[5] ? ~fine[4:0] : fine[4:0];
+    stage_3_moment    <= {fine, 1'b1};
     stage_3_intensity <= stage_2_intensity;
 
-    stage_4_square    <= stage_3_power[29:18];
-    stage_4_cube      <= stage_3_power[17:0];
-    stage_4_negative  <= stage_3_negative;
-    stage_4_bin       <= stage_3_bin;
-    stage_4_total     <= bin_total;
-    stage_4_intensity <= stage_3_intensity;
+    // I c and c^2, then I c^2 and I c^3, on four multipliers
+    stage_4_first         <= $signed({1'b0, stage_3_intensity}) * stage_3_moment;
+    stage_4_square_moment <= 12'(stage_3_moment * stage_3_moment);
+    stage_4_moment        <= stage_3_moment;
+    stage_4_bin           <= stage_3_bin;
+    stage_4_total         <= bin_total;
 
-    stage_5_square    <= stage_4_intensity * stage_4_square;
-    stage_5_cube      <= stage_4_intensity * stage_4_cube;
-    stage_5_negative  <= stage_4_negative;
+    stage_5_square <= 23'(stage_4_first * stage_4_moment);
+    stage_5_cube   <= 29'(stage_4_first * $signed({1'b0, stage_4_square_moment}));
   end
 
   // -- accumulation
   assign pass_edge_level = pass_fit_settings[36:29];
-  assign bin_total       = profile[stage_3_bin] + 12'(stage_3_intensity);
+  assign bin_total       = 11'(bin_written[stage_3_bin] ? bin_sum[stage_3_bin] : 8'd0) + 11'(stage_3_intensity);
 
-  // A bin only grows, so its flag follows the last sum written into it.
+  // Bin sums are kept to 8 bits in distributed RAM. A sum that passes 255 has
+  // already passed the 8-bit edge level, and its flag stays set.
+  always_ff @(posedge stripe_clk) begin
+    if (stage_3_valid) bin_sum[stage_3_bin] <= bin_total[7:0];
+  end
+
   always_ff @(posedge stripe_clk) begin
     if (setup_handover) begin
-      for (int index = 0; index < 16; index++) profile[index] <= '0;
+      bin_written <= '0;
       bin_reached <= {16{setup_settings[151:144] == 8'd0}};
       second      <= '0;
       third       <= '0;
     end else begin
-      if (stage_3_valid) profile[stage_3_bin] <= bin_total;
-      if (stage_4_valid) bin_reached[stage_4_bin] <= stage_4_total >= 12'(pass_edge_level);
+      if (stage_3_valid) bin_written[stage_3_bin] <= 1'b1;
+      if (stage_4_valid && stage_4_total >= 11'(pass_edge_level)) bin_reached[stage_4_bin] <= 1'b1;
       if (stage_5_valid) begin
         second <= second + 24'(stage_5_square);
-        third  <= stage_5_negative ? third - 31'(stage_5_cube) : third + 31'(stage_5_cube);
+        third  <= third + 30'(stage_5_cube);
       end
     end
   end
@@ -652,7 +630,7 @@ module estimator_core (
   logic [8:0]   fit_direction_y;
   logic [8:0]   fit_centroid_x, fit_centroid_y;
   logic [23:0]  fit_second;
-  logic signed [30:0] fit_third;
+  logic         fit_third_low;
   logic [6:0]   fit_edge_low, fit_edge_high;
 
   logic         head_low;
@@ -780,15 +758,15 @@ module estimator_core (
       fit_centroid_x  <= pass_centroid_x;
       fit_centroid_y  <= pass_centroid_y;
       fit_second      <= second;
-      fit_third       <= third;
+      fit_third_low   <= third[29] || third == '0;
       fit_edge_low    <= edge_low;
       fit_edge_high   <= edge_high;
     end
 
     case (fit_step)
       5'd1: begin
-        head_low   <= fit_third <= 0;
-        entry_edge <= fit_third <= 0 ? fit_edge_low : fit_edge_high;
+        head_low   <= fit_third_low;
+        entry_edge <= fit_third_low ? fit_edge_low : fit_edge_high;
       end
       5'd4: begin
         remaining <= 28'(fit_product) << 4;
