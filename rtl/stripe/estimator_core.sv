@@ -635,11 +635,11 @@ module estimator_core (
 
   logic         head_low;
   logic [6:0]   entry_edge;
-  logic [27:0]  remaining;
-  logic [23:0]  search_a, search_b;
+  logic [22:0]  remaining;
+  logic [20:0]  search_a, search_b;
   logic [5:0]   distance;
   logic signed [7:0] signed_reach;
-  logic signed [19:0] head_x, head_y;
+  logic signed [13:0] head_x, head_y;
 
   logic signed [17:0] fit_operand_a, fit_operand_b;
   logic signed [35:0] fit_product;
@@ -652,8 +652,8 @@ module estimator_core (
   assign edge_weight = fit_settings[28:24];
 
   // -- multiplier operands, loaded one step ahead
-  logic [15:0] spread;
-  assign spread = 16'((fit_second - 24'(fit_product)) >> 8);
+  logic [24:0] spread;
+  assign spread = {1'b0, fit_second} - {1'b0, fit_product[23:0]};
 
   always_ff @(posedge stripe_clk) begin
     if (pass_handover) begin
@@ -663,7 +663,7 @@ module estimator_core (
       case (fit_step)
         5'd2: begin
           fit_operand_a <= 18'(gain);
-          fit_operand_b <= fit_second > 24'(fit_product) ? 18'(spread) : '0;
+          fit_operand_b <= spread[24] ? '0 : 18'(spread[23:8]);
         end
         5'd11: begin
           fit_operand_a <= 18'(edge_weight);
@@ -685,12 +685,15 @@ module estimator_core (
   always_ff @(posedge stripe_clk) fit_product <= fit_operand_a * fit_operand_b;
 
   // -- search step
-  logic [23:0] search_sum, search_b_taken;
-  logic [28:0] search_difference;
+  // Terms stay below 2^21 and their sum below 2^22. A limit 16 L of 2^23 or
+  // more passes every distance, because 63^2 S_I < 2^23, so it is held there.
+  logic [21:0] search_sum;
+  logic [20:0] search_b_taken;
+  logic [23:0] search_difference;
   logic        search_fits;
-  assign search_sum        = search_b + search_a;
-  assign search_difference = {1'b0, remaining} - 29'(search_sum);
-  assign search_fits       = !search_difference[28];
+  assign search_sum        = 22'(search_b) + 22'(search_a);
+  assign search_difference = {1'b0, remaining} - 24'(search_sum);
+  assign search_fits       = !search_difference[23];
   assign search_b_taken    = (search_b >> 1) + search_a;
 
   // -- reach and record fields
@@ -699,15 +702,15 @@ module estimator_core (
   assign reach_sum = 11'(distance) + 11'(fit_product >>> 4) + 11'(bias);
   assign reach     = reach_sum < 0 ? 7'd0 : reach_sum > 11'sd127 ? 7'd127 : 7'(reach_sum);
 
-  logic signed [19:0] head_x_next, head_y_next;
-  assign head_x_next = $signed({2'b0, fit_x_min, 8'd0}) + 20'sd128 + $signed({9'b0, fit_centroid_x, 2'b0}) +
-                       20'(fit_product >>> 4);
-  assign head_y_next = $signed({2'b0, fit_y_min, 8'd0}) + 20'sd128 + $signed({9'b0, fit_centroid_y, 2'b0}) +
-                       20'(fit_product >>> 4);
+  // head in quarter pixels, 4 min + 2 + floor((4 c + reach u / 16) / 64)
+  logic signed [12:0] head_x_offset, head_y_offset;
+  logic signed [13:0] head_x_next, head_y_next;
+  assign head_x_offset = $signed({2'b0, fit_centroid_x, 2'b0}) + 13'(fit_product >>> 4);
+  assign head_y_offset = $signed({2'b0, fit_centroid_y, 2'b0}) + 13'(fit_product >>> 4);
+  assign head_x_next   = $signed({2'b0, fit_x_min, 2'b10}) + 14'(head_x_offset >>> 6);
+  assign head_y_next   = $signed({2'b0, fit_y_min, 2'b10}) + 14'(head_y_offset >>> 6);
 
-  function automatic logic [11:0] quarter_pixel(input logic signed [19:0] position);
-    logic signed [13:0] quarter;
-    quarter = 14'(position >>> 6);
+  function automatic logic [11:0] quarter_pixel(input logic signed [13:0] quarter);
     quarter_pixel = quarter < 0 ? 12'd0 : quarter > 14'sd4095 ? 12'd4095 : 12'(quarter);
   endfunction
 
@@ -769,13 +772,13 @@ module estimator_core (
         entry_edge <= fit_third_low ? fit_edge_low : fit_edge_high;
       end
       5'd4: begin
-        remaining <= 28'(fit_product) << 4;
-        search_a  <= 24'(fit_si) << 10;
+        remaining <= fit_product[23:19] != '0 ? '1 : {fit_product[18:0], 4'd0};
+        search_a  <= 21'(fit_si) << 10;
         search_b  <= '0;
         distance  <= '0;
       end
       5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10: begin
-        remaining <= search_fits ? search_difference[27:0] : remaining;
+        remaining <= search_fits ? search_difference[22:0] : remaining;
         search_b  <= search_fits ? search_b_taken : search_b >> 1;
         search_a  <= search_a >> 2;
         distance  <= {distance[4:0], search_fits};
@@ -792,6 +795,6 @@ module estimator_core (
 
   // reserved word, and the fields that earlier stages use
   logic unused;
-  assign unused = ^{estimator_settings[191:160], fit_settings[36:29], fit_settings[7:0]};
+  assign unused = ^{estimator_settings[191:160], fit_settings[36:29], fit_settings[7:0], spread[7:0]};
 
 endmodule
