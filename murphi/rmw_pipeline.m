@@ -15,7 +15,7 @@ const
   K_MAX        : 2;
   RECORD_LIMIT : 4;
   MARKER_LIMIT : 2;
-  DRAIN_BOUND  : LATENCY;
+  DRAIN_BOUND  : LATENCY + 1;
 
   -- seeded faults, all false in the committed model
   FAULT_NO_COALESCE       : false;
@@ -41,6 +41,7 @@ type
     increment  : counts_t;
     data       : counts_t;
     data_valid : boolean;
+    fresh      : boolean;
   end;
 
   stage_t : record
@@ -153,12 +154,19 @@ var
   frame_end    : boolean;
   sent         : lost_t;
   added        : lost_t;
+  fresh_next   : array [slot_t] of boolean;
 begin
   -- decisions on the registered state
   intake_ready := !lookup_valid & !draining;
   frame_end := draining & !lookup_valid & (table_count = 0 | FAULT_NO_DRAIN);
 
-  write_wanted := table_count > 0 & table[0].data_valid;
+  -- the head writes only when its registered sum is current
+  write_wanted := table_count > 0 & table[0].data_valid & table[0].fresh;
+
+  -- an entry's sum is current next cycle if it has data and nothing changes now
+  for i : slot_t do
+    fresh_next[i] := i < table_count & table[i].data_valid;
+  end;
   undefine write_data;
   write_lost := 0;
   if write_wanted then
@@ -184,7 +192,7 @@ begin
   read_wanted := false;
   if lookup_valid then
     if hit then
-      if hit_slot = 0 & write_wanted & !FAULT_MERGE_INTO_WRITE then
+      if write_wanted & !FAULT_MERGE_INTO_WRITE then
         seen_write_stall := true;
       else
         merge := true;
@@ -199,7 +207,7 @@ begin
   -- fixed-priority arbitration, granted when the controller is ready
   grant_write := ready & write_wanted;
   grant_read  := ready & !write_wanted & read_wanted;
-  grant_sweep := ready & !write_wanted & !read_wanted & sweep_wants;
+  grant_sweep := ready & !write_wanted & !lookup_valid & sweep_wants;
 
   -- response capture, in request order
   if pipeline[LATENCY].tag = TAG_INCREMENT then
@@ -212,6 +220,7 @@ begin
     if waiting = TABLE_DEPTH then error "read data without a waiting entry"; end;
     table[waiting].data := pipeline[LATENCY].data;
     table[waiting].data_valid := true;
+    fresh_next[waiting] := false;
   end;
 
   -- coalesce into the hit entry
@@ -219,6 +228,7 @@ begin
     seen_coalesce := true;
     sum := table[hit_slot].increment[lookup_lane] + lookup_k;
     table[hit_slot].increment[lookup_lane] := saturate(sum);
+    fresh_next[hit_slot] := false;
     frame_lost := frame_lost + excess(sum);
     if excess(sum) > 0 then seen_saturation := true; end;
   end;
@@ -236,8 +246,10 @@ begin
     if write_lost > 0 then seen_saturation := true; end;
     for i : 0..TABLE_DEPTH - 2 do
       if i + 1 < table_count then table[i] := table[i + 1]; else free_entry(table[i]); end;
+      fresh_next[i] := fresh_next[i + 1];
     end;
     free_entry(table[TABLE_DEPTH - 1]);
+    fresh_next[TABLE_DEPTH - 1] := false;
     table_count := table_count - 1;
   end;
 
@@ -251,6 +263,7 @@ begin
       undefine e.data;
       e.data_valid := false;
     end;
+    fresh_next[table_count] := false;
     table_count := table_count + 1;
     pipeline[1].tag := TAG_INCREMENT;
     pipeline[1].data := memory[lookup_word];
@@ -258,6 +271,10 @@ begin
 
   if grant_sweep then
     pipeline[1].tag := TAG_SWEEP;
+  end;
+
+  for i : slot_t do
+    if i < table_count then table[i].fresh := fresh_next[i]; end;
   end;
 
   if merge | grant_read then

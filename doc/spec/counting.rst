@@ -30,9 +30,9 @@ FRAMES_PER_FRACTION is set below 21.
 The fraction number, sent in every fraction packet, is the 32-bit frame number of
 the fraction's first frame. A host finds the frames of fraction n between its
 number and the next fraction's number, including fractions lengthened by a held
-swap. A new FRAMES_PER_FRACTION value applies to the fraction in progress. A
-fraction that already holds as many frames as the new value ends at the next
-frame end. The value 0 acts as 1.
+swap. A new FRAMES_PER_FRACTION value applies to the fraction in progress from the
+next frame end on. A fraction that already holds as many frames as the new value
+ends at that frame end. The value 0 acts as 1.
 
 Record intake
 -------------
@@ -71,9 +71,10 @@ Read-modify-write pipeline
 
 Each record is a read-modify-write of one SRAM word. The SRAM controller accepts
 one request per cycle while its ready is high and returns read data exactly
-SRAM_READ_LATENCY (L) cycles after the read was accepted. The core relies on the
-controller executing requests in the order it accepted them, so a read accepted
-after a write to the same word returns the written data.
+SRAM_READ_LATENCY (L, a build parameter from 2 to 15) cycles after the read was
+accepted. The core relies on the controller executing requests in the order it
+accepted them, so a read accepted after a write to the same word returns the
+written data.
 
 Words in flight are kept in an in-flight table of eight entries, allocated and
 retired in order. The following table gives an entry.
@@ -86,6 +87,7 @@ address        20      word within the accumulating bank
 increment      4 x 9   electrons to add to each lane, saturating at 511
 data           36      read data
 data valid     1       read data has arrived
+sum            4 x 10  data + increment of each lane, registered
 =============  ======  ===================================================================
 
 A record that finds its word in the table is coalesced: its k is added to the
@@ -96,28 +98,34 @@ a record that misses, counted from its intake.
 =========  ==========  ===============================================================
 Cycle      Stage       Action
 =========  ==========  ===============================================================
-0          intake      word taken into the lookup register
-1          lookup      address compared with every live entry, entry allocated and
-                       read presented, accepted at the end of the cycle when granted
+0          intake      word taken into the lookup register, its address compared
+                       with every live entry and the hits registered
+1          lookup      entry allocated and read presented, accepted at the end of
+                       the cycle when granted
 1 + L      capture     read data written into the entry
-2 + L      write       oldest entry presents sat(data + increment) on every lane,
-                       held until accepted, entry retired at acceptance
+2 + L      sum         data + increment registered
+3 + L      write       oldest entry presents its clamped sum on every lane, held
+                       until accepted, entry retired at acceptance
 =========  ==========  ===============================================================
 
-With L = 5 the write is accepted 7 cycles after intake at the earliest. Responses
+With L = 5 the write is accepted 8 cycles after intake at the earliest. Responses
 come back in request order, so the oldest live entry always has its data first
 and writes leave in allocation order. Read data is routed by a tag that travels
 with each accepted read through an L-stage delay line (increment or sweep).
 
-An entry accepts coalesced increments from its allocation up to the cycle in
-which it presents its write. The following rules are the only stalls and the only
-bypass of the pipeline.
+The sum is registered so that the write path is a multiplexer and a clamp. An
+entry therefore presents its write only when its data has arrived and neither
+its data nor its increment changed in the previous cycle. The following rules
+are the only stalls and the only bypass of the pipeline.
 
-#. A record that hits the entry presenting its write waits in the lookup stage
-   until that write is accepted, and then misses and issues a fresh read. Adding
-   to the entry in that cycle would change data already on the request port.
-#. A record that misses waits while the table is full or its read is not
-   granted.
+#. A record that hits any entry waits while a write is presented. Only a hit on
+   the writing entry needs the wait, because adding to it in that cycle would
+   change data already on the request port. The wider rule keeps the head
+   selection out of the coalescing path. When the entry it hit retires
+   meanwhile, the record misses and issues a fresh read, which the controller
+   executes after the write.
+#. A record that misses waits while the table is full, while a write is
+   presented or while the controller is not ready.
 #. Intake stops while the lookup register is full, during a frame end, and for a
    marker word while the marker buffer is busy.
 #. Coalescing is the only bypass. No read data is forwarded from one entry to
@@ -126,13 +134,16 @@ bypass of the pipeline.
 A count saturates at 511. The electrons that do not fit are counted as variant
 saturations of the record's frame. At the write the loss of each lane is data +
 increment - 511 when that sum exceeds 511. An increment that would pass 511 while
-coalescing is held at 511 and the excess is counted at once. The sum of counts
+coalescing is held at 511 and the excess is counted as well. The sum of counts
 sent and saturations reported is therefore exactly the number of electrons added.
+Losses reach the counters four cycles after their write or coalescing.
 
 Arbitration
 -----------
 
-One request is presented per cycle, chosen by fixed priority.
+One request is presented per cycle, chosen by fixed priority. The bank clear and
+the sweep take a slot only while the lookup register is empty, which keeps the
+lookup's outcome out of their grants.
 
 #. write of the oldest table entry
 #. read of a record that missed
@@ -182,9 +193,10 @@ and the scan position, and word 8 with its drops and saturations of the frame.
 Both counts are in electrons and saturate at 65535. The per-frame counts then
 restart from 0.
 
-The frame end waits until the lookup register is empty and every entry of the
-in-flight table has retired. While the controller stays ready it comes at most
-L + 1 cycles after word 8 was taken. Records of the next frame wait in the stripe-to-sys FIFO
+The frame end waits until the lookup register is empty, every entry of the
+in-flight table has retired and the last loss has reached the counters. While
+the controller stays ready the pipeline has drained at most L + 1 cycles after
+word 8 was taken, and the frame end follows at most five cycles later. Records of the next frame wait in the stripe-to-sys FIFO
 meanwhile, so no increment of two frames is ever coalesced into one write.
 
 The marker is sent as one packet. The buffer is free again once its packet has
@@ -193,8 +205,8 @@ been sent. A marker word 0 that finds the buffer still sending waits in the FIFO
 Packets
 -------
 
-Packets go to the MAC as a byte stream with packet_length set one cycle before
-the first byte and held to the last. Bytes are presented on every cycle from the
+Packets go to the MAC as a byte stream with packet_length valid from the first
+byte and held to the last. Bytes are presented on every cycle from the
 first to the last (packet_valid stays high), because a fraction packet starts
 only when all of its words are in the sweep buffer. At a packet boundary a
 waiting marker packet goes before the next fraction packet. The following table
@@ -267,7 +279,7 @@ Address  Name                  Acc   Content
 =======  ====================  ====  ==================================================
 
 The shell shows bits 15:0 of variant_status in STATUS bits 31:16. The following
-table gives variant_status, whose bits 31:5 are 0.
+table gives variant_status, whose bits 31:6 are 0.
 
 =====  ==================================================================
 Bit    Meaning
@@ -277,6 +289,7 @@ Bit    Meaning
 2      sweep running
 3      swap held
 4      marker waiting for the link
+5      read response out of step with SRAM_READ_LATENCY, held until reset
 =====  ==================================================================
 
 Reset

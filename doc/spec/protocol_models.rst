@@ -81,10 +81,11 @@ Each rule chooses the word offered by the FIFO (nothing, a record or a frame-end
 marker), the controller's ready and whether the sweep wants a slot. All
 registers then change at once from the state at the start of the cycle. The
 model contains the lookup register, the in-flight table with its increments,
-data and data valid, the L-stage read pipeline with its tags, the SRAM words
-and the arbitration of section `Arbitration`_. It has exactly the stalls and the
-one bypass of section `Read-modify-write pipeline`_. The SRAM executes each
-request when it is accepted, which is the in-order behaviour the core relies on.
+data, data valid and the currency of its registered sum, the L-stage read
+pipeline with its tags, the SRAM words and the arbitration of section
+`Arbitration`_. It has exactly the stalls and the one bypass of section
+`Read-modify-write pipeline`_. The SRAM executes each request when it is
+accepted, which is the in-order behaviour the core relies on.
 
 The following table gives the model's size.
 
@@ -114,8 +115,7 @@ idle pipeline holds exact counts           data
 count differs at a frame end               data
 saturations reported in the wrong frame    data
 write of an entry with no increment        data
-frame end within L ready cycles of the     deadlock, bound
-marker
+frame end within L + 1 ready cycles        deadlock, bound
 =========================================  ==========================================
 
 Covers confirm that a record is coalesced, that a record waits for a write, that
@@ -134,7 +134,7 @@ The following table gives the last runs, recorded in
 Model               States      Rules fired  Seconds   Result
 ==================  ==========  ===========  ========  =====================
 fraction protocol   20,023,800  72,733,596   116       no error, 5 covers hit
-pipeline            2,756,860   30,928,296   91        no error, 4 covers hit
+pipeline            5,163,570   56,666,624   157       no error, 4 covers hit
 ==================  ==========  ===========  ========  =====================
 
 Neither model found a fault in the specified design. Writing them settled the
@@ -145,17 +145,31 @@ following points, which are now in section `Counting variant`_.
 #. The frame end waits until every increment of the frame has retired. Without
    it the fraction model sends an increment into a bank that the sweep owns, and
    the pipeline model reports a frame's saturations in the next frame.
-#. A record that hits the entry presenting its write waits for the write and
-   reads again. Merging in that cycle loses the increment.
+#. A record must not be added to an entry in the cycle its write is presented.
+   Merging in that cycle loses the increment.
 #. The sweep counts as finished only after the last packet of its fraction, so
    a new sweep never shares the sweep buffer with an old one.
 #. The fraction number is the number of the fraction's first frame, so a host
    can tell a held fraction from the link alone.
-#. With the controller ready, the frame end comes at most L + 1 cycles after the
-   marker. The bound L passes and L - 1 fails.
 
 The first pipeline run, with two words, never reached a full table, because two
 entries then hold every word. The model was widened to three words.
+
+The RTL at first missed 167 MHz out of context by far (63 MHz), with the address
+compare, the coalescing adder and the write sum in one cycle. Three changes to
+the pipeline followed, and the pipeline model was changed with them and run
+again before the RTL was kept.
+
+#. The sum of each entry is registered, so an entry writes one cycle after its
+   data arrives and one cycle after any coalescing. The write moved from cycle
+   2 + L to 3 + L.
+#. A record that hits any entry waits while a write is presented, instead of
+   only a record that hits the writing entry.
+#. The bank clear and the sweep take a slot only while the lookup register is
+   empty.
+
+With these, the frame-end bound rose from L to L + 1 ready cycles after the
+marker. The bound L + 1 passes and L fails.
 
 Seeded faults
 -------------
@@ -173,7 +187,7 @@ fraction protocol   swap not held                    27     start while a start 
 fraction protocol   clear of bank 0 only             38     fraction count differs from the
                                                             electrons added
 pipeline            no coalescing                    4      one entry per word
-pipeline            merge into the writing entry     5      idle pipeline holds exact counts
+pipeline            merge into the writing entry     6      idle pipeline holds exact counts
 pipeline            frame end without drain          4      count differs from the electrons
                                                             added
 ==================  ===============================  =====  ==================================

@@ -49,7 +49,6 @@ module fraction_accumulator #(
   localparam int OFFSET_BITS  = $clog2(FRACTION_WORDS + 1);
   localparam int RESERVE_BITS = $clog2(SWEEP_CAPACITY + 1);
   localparam logic [OFFSET_BITS-1:0] LAST_OFFSET = OFFSET_BITS'(FRACTION_WORDS - 1);
-  localparam logic [OFFSET_BITS-1:0] END_OFFSET  = OFFSET_BITS'(FRACTION_WORDS);
   localparam logic [8:0] COUNT_MAX = 9'd511;
 
   // ===========================================================================
@@ -91,72 +90,137 @@ module fraction_accumulator #(
   logic [19:0]             entry_address    [TABLE_DEPTH];
   logic [35:0]             entry_increment  [TABLE_DEPTH];
   logic [35:0]             entry_data       [TABLE_DEPTH];
-  logic [POINTER_BITS-1:0] head;
-  logic [POINTER_BITS-1:0] tail;
-  logic [POINTER_BITS-1:0] data_pointer;
+  logic [39:0]             entry_sum        [TABLE_DEPTH];
+  logic [TABLE_DEPTH-1:0]  head;
+  logic [TABLE_DEPTH-1:0]  tail;
+  logic [TABLE_DEPTH-1:0]  data_pointer;
   logic [POINTER_BITS:0]   entry_count;
 
-  // address compare
-  logic [TABLE_DEPTH-1:0]  hit_vector;
-  logic [POINTER_BITS-1:0] hit_index;
-  logic                    hit;
+  // Addresses are compared at intake and the hit vector is registered. Only the
+  // lookup itself allocates, so while it waits only retirement changes the
+  // vector, by clearing the retired entry's bit.
+  logic [TABLE_DEPTH-1:0] retire_vector;
+  logic [TABLE_DEPTH-1:0] intake_hits;
+  logic [TABLE_DEPTH-1:0] hit_vector;
+  logic [TABLE_DEPTH-1:0] hit_vector_next;
+  logic [TABLE_DEPTH-1:0] head_next;
+  logic [POINTER_BITS:0]  count_next;
+  logic                   hit;
+  logic                   table_full;
+  logic                   head_writing;
+  logic                   retire;
+  logic                   allocate;
 
+  // intake compare
   always_comb begin
-    hit_vector = '0;
-    hit_index  = '0;
     for (int i = 0; i < TABLE_DEPTH; i++) begin
-      hit_vector[i] = entry_live[i] && entry_address[i] == lookup_address;
-      if (hit_vector[i]) hit_index = POINTER_BITS'(i);
+      intake_hits[i] = entry_live[i] && entry_address[i] == record_address;
     end
-    hit = |hit_vector;
   end
 
-  // head write and lookup outcome
-  logic head_writing;
-  logic write_stall;
+  // An empty lookup takes the intake compare even when no record is loaded, to
+  // keep the intake decode out of this path.
+  assign hit_vector_next = (lookup_valid ? hit_vector : intake_hits) & ~retire_vector;
+  assign head_next       = retire ? {head[TABLE_DEPTH-2:0], head[TABLE_DEPTH-1]} : head;
+  assign count_next      = entry_count + (POINTER_BITS+1)'(allocate) - (POINTER_BITS+1)'(retire);
+
+  always_ff @(posedge clk) begin
+    hit_vector <= hit_vector_next;
+  end
+
+  assign hit = |hit_vector;
+
+  // table full flag
+  always_ff @(posedge clk) begin
+    if (reset) table_full <= 1'b0;
+    else       table_full <= count_next == (POINTER_BITS+1)'(TABLE_DEPTH);
+  end
+
+  // lookup outcome
+  logic merge_allowed;
   logic merge;
   logic read_wanted;
 
-  assign head_writing = entry_live[head] && entry_data_valid[head];
-  assign write_stall  = hit && hit_index == head && head_writing;
-  assign merge        = lookup_valid && hit && !write_stall;
-  assign read_wanted  = lookup_valid && !hit && entry_count != (POINTER_BITS+1)'(TABLE_DEPTH);
+  // A record that hits any entry waits while a write is presented. Only a hit
+  // on the head itself needs it, but the wider rule keeps the head's one-hot
+  // select out of the coalescing path.
+  assign merge_allowed = lookup_valid && !head_writing;
+  assign merge         = merge_allowed && hit;
+  assign read_wanted   = lookup_valid && !hit && !table_full;
 
-  // saturating add of one count, loss in the upper bits
-  function automatic logic [12:0] add_count(input logic [8:0] count, input logic [8:0] increment);
-    logic [9:0] sum;
-    sum = {1'b0, count} + {1'b0, increment};
-    if (sum > {1'b0, COUNT_MAX}) return {3'd0, sum - {1'b0, COUNT_MAX}} << 9 | 13'(COUNT_MAX);
-    return 13'(sum);
-  endfunction
-
-  // write data of the head entry
-  logic [35:0] write_data;
-  logic [11:0] write_lost;
-  logic [12:0] lane_sum [4];
-
-  for (genvar lane = 0; lane < 4; lane++) begin : head_lane
-    assign lane_sum[lane]          = add_count(entry_data[head][9*lane +: 9],
-                                               entry_increment[head][9*lane +: 9]);
-    assign write_data[9*lane +: 9] = lane_sum[lane][8:0];
+  // Sums are registered to shorten the write path. An entry may write only when
+  // neither its data nor its increment changed in the cycle before.
+  for (genvar i = 0; i < TABLE_DEPTH; i++) begin : entry_add
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_add
+      always_ff @(posedge clk) begin
+        entry_sum[i][10*lane +: 10] <= {1'b0, entry_data[i][9*lane +: 9]}
+                                     + {1'b0, entry_increment[i][9*lane +: 9]};
+      end
+    end
   end
 
-  assign write_lost = 12'(lane_sum[0][12:9]) + 12'(lane_sum[1][12:9])
-                    + 12'(lane_sum[2][12:9]) + 12'(lane_sum[3][12:9]);
+  // write data of the head entry
+  logic [39:0] head_sum;
+  logic [35:0] write_data;
 
-  // coalesced increment of the hit entry
-  logic [35:0] hit_increment;
-  logic [35:0] merged_increment;
-  logic [12:0] merge_sum;
-  logic [3:0]  merge_lost;
+  // head address and sum
+  logic [19:0] head_address;
 
-  assign hit_increment = entry_increment[hit_index];
-  assign merge_sum     = add_count(hit_increment[9*lookup_lane +: 9], 9'(lookup_k));
-  assign merge_lost    = merge_sum[12:9];
+  always_comb begin
+    head_address = '0;
+    for (int i = 0; i < TABLE_DEPTH; i++) head_address = head_address | (head[i] ? entry_address[i] : 20'd0);
+  end
 
-  for (genvar lane = 0; lane < 4; lane++) begin : merge_lane
-    assign merged_increment[9*lane +: 9] = lookup_lane == 2'(lane) ? merge_sum[8:0]
-                                                                 : hit_increment[9*lane +: 9];
+  always_comb begin
+    head_sum = '0;
+    for (int i = 0; i < TABLE_DEPTH; i++) head_sum = head_sum | (head[i] ? entry_sum[i] : 40'd0);
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : head_lane
+    assign write_data[9*lane +: 9] = head_sum[10*lane + 9] ? COUNT_MAX : head_sum[10*lane +: 9];
+  end
+
+  // coalescing adders
+  logic [35:0]            merged_increment [TABLE_DEPTH];
+  logic [9:0]             entry_merge_sum  [TABLE_DEPTH];
+  logic [TABLE_DEPTH-1:0] merge_hits;
+  logic [9:0]             merge_sum;
+
+  // Live increments change only by this lookup's own merge, so the lane of each
+  // entry is selected once at intake and held while the lookup waits.
+  logic [8:0] lane_increment [TABLE_DEPTH];
+
+  for (genvar i = 0; i < TABLE_DEPTH; i++) begin : entry_merge
+    logic [9:0] sum;
+
+    always_ff @(posedge clk) begin
+      if (!lookup_valid) lane_increment[i] <= entry_increment[i][9*record_lane +: 9];
+    end
+
+    assign sum = {1'b0, lane_increment[i]} + 10'(lookup_k);
+
+    always_ff @(posedge clk) begin
+      entry_merge_sum[i] <= sum;
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : merge_lane
+      assign merged_increment[i][9*lane +: 9] =
+        lookup_lane != 2'(lane) ? entry_increment[i][9*lane +: 9]
+                                : sum[9] ? COUNT_MAX : sum[8:0];
+    end
+  end
+
+  // raw sum of the hit entry
+  always_comb begin
+    merge_sum = '0;
+    for (int i = 0; i < TABLE_DEPTH; i++) merge_sum = merge_sum | (merge_hits[i] ? entry_merge_sum[i] : 10'd0);
+  end
+
+  // increment of a new entry
+  logic [35:0] first_increment;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : first_lane
+    assign first_increment[9*lane +: 9] = lookup_lane == 2'(lane) ? 9'(lookup_k) : 9'd0;
   end
 
   // ===========================================================================
@@ -171,19 +235,26 @@ module fraction_accumulator #(
   logic [OFFSET_BITS-1:0] sweep_read_offset;
   logic [OFFSET_BITS-1:0] sweep_clear_offset;
   logic [RESERVE_BITS-1:0] sweep_reserved;
+  logic                    sweep_read_taken;
 
   logic want_bank_clear;
   logic want_sweep_clear;
   logic want_sweep_read;
 
+  logic       sweep_reading;
+  logic       sweep_room;
+  logic [1:0] clears_owed;
+
   assign want_bank_clear  = clear_busy;
-  assign want_sweep_clear = sweep_active && sweep_clear_offset != sweep_read_offset;
-  assign want_sweep_read  = sweep_active && sweep_read_offset != END_OFFSET
-                            && sweep_reserved != RESERVE_BITS'(SWEEP_CAPACITY);
+  assign want_sweep_clear = clears_owed != 2'd0;
+  assign want_sweep_read  = sweep_reading && sweep_room;
 
   // ===========================================================================
   // Arbitration, fixed priority
   // ===========================================================================
+
+  // The clear and the sweep take a slot only while the lookup register is
+  // empty, which keeps the lookup's outcome out of their grants.
 
   logic grant_write;
   logic grant_read;
@@ -200,6 +271,7 @@ module fraction_accumulator #(
     grant_sweep_read  = 1'b0;
     if (head_writing)          grant_write       = 1'b1;
     else if (read_wanted)      grant_read        = 1'b1;
+    else if (lookup_valid)     grant_read        = 1'b0;
     else if (want_bank_clear)  grant_bank_clear  = 1'b1;
     else if (want_sweep_clear) grant_sweep_clear = 1'b1;
     else if (want_sweep_read)  grant_sweep_read  = 1'b1;
@@ -207,12 +279,14 @@ module fraction_accumulator #(
 
   assign sram_request_valid = !reset && (grant_write || grant_read || grant_bank_clear
                                          || grant_sweep_clear || grant_sweep_read);
-  assign accepted = sram_request_valid && sram_request_ready;
+  // ready goes to the grants directly, not through the request valid
+  assign accepted = sram_request_ready && !reset;
 
+  // request fields
   always_comb begin
     sram_request_write   = 1'b1;
     sram_request_data    = '0;
-    sram_request_address = {bank, entry_address[head]};
+    sram_request_address = {bank, head_address};
     if (grant_write) begin
       sram_request_data = write_data;
     end else if (grant_read) begin
@@ -242,11 +316,12 @@ module fraction_accumulator #(
       tag_valid <= '0;
       tag_sweep <= '0;
     end else begin
-      tag_valid <= {tag_valid[L-2:0], accepted && !sram_request_write};
+      tag_valid <= {tag_valid[L-2:0], (grant_read || grant_sweep_read) && accepted};
       tag_sweep <= {tag_sweep[L-2:0], grant_sweep_read};
     end
   end
 
+  // response routing
   logic response_increment;
 
   assign response_increment = tag_valid[L-1] && !tag_sweep[L-1];
@@ -267,53 +342,129 @@ module fraction_accumulator #(
   // Table update
   // ===========================================================================
 
-  logic retire;
-  logic allocate;
+  logic [TABLE_DEPTH-1:0] allocate_vector;
+  logic [TABLE_DEPTH-1:0] capture_vector;
+  logic [TABLE_DEPTH-1:0] merge_vector;
 
-  assign retire   = grant_write && accepted;
-  assign allocate = grant_read && accepted;
+  assign retire          = grant_write && accepted;
+  assign allocate        = grant_read && accepted;
+  assign retire_vector   = retire ? head : '0;
+  assign allocate_vector = allocate ? tail : '0;
+  assign capture_vector  = response_increment ? data_pointer : '0;
+  // entry write enables
+  assign merge_vector    = merge_allowed ? hit_vector : '0;
 
+  // write readiness
+  logic [TABLE_DEPTH-1:0] ready_next;
+
+  always_comb begin
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      ready_next[i] = entry_live[i] && entry_data_valid[i] && !retire_vector[i]
+                      && !capture_vector[i] && !merge_vector[i];
+    end
+  end
+
+  function automatic logic [TABLE_DEPTH-1:0] rotate(input logic [TABLE_DEPTH-1:0] pointer);
+    return {pointer[TABLE_DEPTH-2:0], pointer[TABLE_DEPTH-1]};
+  endfunction
+
+  // A free entry takes the lookup's address and increment on every cycle, so
+  // allocation only has to set it live. The controller's ready then never
+  // reaches the wide address and increment registers.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      if (!entry_live[i]) begin
+        entry_address[i]   <= lookup_address;
+        entry_increment[i] <= first_increment;
+      end else if (merge_vector[i]) begin
+        entry_increment[i] <= merged_increment[i];
+      end
+    end
+  end
+
+  // table state and pointers
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int i = 0; i < TABLE_DEPTH; i++) begin
         entry_live[i]       <= 1'b0;
         entry_data_valid[i] <= 1'b0;
       end
-      head         <= '0;
-      tail         <= '0;
-      data_pointer <= '0;
+      head_writing <= 1'b0;
+      head         <= TABLE_DEPTH'(1);
+      tail         <= TABLE_DEPTH'(1);
+      data_pointer <= TABLE_DEPTH'(1);
       entry_count  <= '0;
     end else begin
-      if (response_increment) begin
-        entry_data[data_pointer]       <= sram_response_data;
-        entry_data_valid[data_pointer] <= 1'b1;
-        data_pointer                   <= data_pointer + 1'b1;
-      end
+      for (int i = 0; i < TABLE_DEPTH; i++) begin
+        if (capture_vector[i]) begin
+          entry_data[i]       <= sram_response_data;
+          entry_data_valid[i] <= 1'b1;
+        end
+        if (retire_vector[i]) begin
+          entry_live[i]       <= 1'b0;
+          entry_data_valid[i] <= 1'b0;
+        end
+        if (allocate_vector[i]) begin
+          entry_live[i]       <= 1'b1;
+          entry_data_valid[i] <= 1'b0;
+        end
 
-      if (merge) begin
-        entry_increment[hit_index] <= merged_increment;
       end
+      head_writing <= |(ready_next & head_next);
 
-      if (retire) begin
-        entry_live[head]       <= 1'b0;
-        entry_data_valid[head] <= 1'b0;
-        head                   <= head + 1'b1;
-      end
-
-      if (allocate) begin
-        entry_live[tail]       <= 1'b1;
-        entry_data_valid[tail] <= 1'b0;
-        entry_address[tail]    <= lookup_address;
-        entry_increment[tail]  <= 36'(lookup_k) << (9 * lookup_lane);
-        tail                   <= tail + 1'b1;
-      end
-
-      entry_count <= entry_count + (POINTER_BITS+1)'(allocate) - (POINTER_BITS+1)'(retire);
+      if (response_increment) data_pointer <= rotate(data_pointer);
+      if (retire)             head         <= rotate(head);
+      if (allocate)           tail         <= rotate(tail);
+      entry_count <= count_next;
     end
   end
 
-  assign idle      = !lookup_valid && entry_count == '0;
-  assign lost      = (retire ? write_lost : 12'd0) + (merge ? 12'(merge_lost) : 12'd0);
+  // Losses reach the counters four cycles after their write or coalescing. The
+  // core counts as idle only when none is on its way.
+  function automatic logic [9:0] lane_loss(input logic [9:0] sum);
+    return sum[9] ? sum - 10'(COUNT_MAX) : 10'd0;
+  endfunction
+
+  logic [39:0] retired_sum;
+  logic [9:0]  retired_loss [4];
+  logic        retired_valid;
+  logic        retired_loss_valid;
+  logic [9:0]  merge_sum_held;
+  logic [10:0] loss_low;
+  logic [10:0] loss_high;
+  logic [3:0]  merge_lost_late;
+  logic        loss_valid;
+
+  always_ff @(posedge clk) begin
+    retired_sum <= head_sum;
+    for (int lane = 0; lane < 4; lane++) retired_loss[lane] <= lane_loss(retired_sum[10*lane +: 10]);
+    loss_low  <= 11'(retired_loss[0]) + 11'(retired_loss[1]);
+    loss_high <= 11'(retired_loss[2]) + 11'(retired_loss[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retired_valid      <= 1'b0;
+      retired_loss_valid <= 1'b0;
+      loss_valid         <= 1'b0;
+      merge_hits         <= '0;
+      merge_sum_held     <= '0;
+      merge_lost_late    <= '0;
+      lost               <= '0;
+    end else begin
+      retired_valid      <= retire;
+      retired_loss_valid <= retired_valid;
+      loss_valid         <= retired_loss_valid;
+      merge_hits         <= merge_vector;
+      merge_sum_held     <= merge_sum;
+      merge_lost_late    <= 4'(lane_loss(merge_sum_held));
+      lost               <= (loss_valid ? 12'(loss_low) + 12'(loss_high) : 12'd0) + 12'(merge_lost_late);
+    end
+  end
+
+  assign idle      = !lookup_valid && entry_count == '0 && !retired_valid && !retired_loss_valid
+                     && !loss_valid && merge_hits == '0 && merge_sum_held == '0
+                     && merge_lost_late == '0;
   assign coalesced = merge;
 
   // ===========================================================================
@@ -341,16 +492,24 @@ module fraction_accumulator #(
   // Sweep pointers and buffer reserve
   // ===========================================================================
 
+  // The reserve counts a read one cycle after its acceptance and the room flag
+  // follows the reserve a cycle later, so three words of the buffer are kept
+  // back to cover those cycles.
   always_ff @(posedge clk) begin
     if (reset) begin
       sweep_active       <= 1'b0;
+      sweep_reading      <= 1'b0;
+      sweep_room         <= 1'b0;
       sweep_bank_held    <= 1'b0;
       sweep_read_offset  <= '0;
       sweep_clear_offset <= '0;
       sweep_reserved     <= '0;
+      sweep_read_taken   <= 1'b0;
+      clears_owed        <= '0;
     end else begin
       if (sweep_start && !sweep_active) begin
         sweep_active       <= 1'b1;
+        sweep_reading      <= 1'b1;
         sweep_bank_held    <= sweep_bank;
         sweep_read_offset  <= '0;
         sweep_clear_offset <= '0;
@@ -358,6 +517,7 @@ module fraction_accumulator #(
 
       if (grant_sweep_read && accepted) begin
         sweep_read_offset <= sweep_read_offset + 1'b1;
+        if (sweep_read_offset == LAST_OFFSET) sweep_reading <= 1'b0;
       end
 
       if (grant_sweep_clear && accepted) begin
@@ -365,8 +525,12 @@ module fraction_accumulator #(
         if (sweep_clear_offset == LAST_OFFSET) sweep_active <= 1'b0;
       end
 
-      sweep_reserved <= sweep_reserved + RESERVE_BITS'(grant_sweep_read && accepted)
+      clears_owed <= clears_owed + 2'(grant_sweep_read && accepted) - 2'(grant_sweep_clear && accepted);
+
+      sweep_read_taken <= grant_sweep_read && accepted;
+      sweep_reserved   <= sweep_reserved + RESERVE_BITS'(sweep_read_taken)
                         - (sweep_release ? RESERVE_BITS'(2) : '0);
+      sweep_room       <= sweep_reserved < RESERVE_BITS'(SWEEP_CAPACITY - 3);
     end
   end
 

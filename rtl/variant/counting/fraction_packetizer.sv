@@ -76,7 +76,10 @@ module fraction_packetizer
     .level      (pairs_stored)
   );
 
-  assign sweep_release = pair_pop;
+  // released a cycle late, which only holds the sweep back by one cycle
+  always_ff @(posedge clk) begin
+    sweep_release <= pair_pop && !reset;
+  end
 
   // ===========================================================================
   // Fraction packet sequence
@@ -88,12 +91,17 @@ module fraction_packetizer
   logic [OFFSET_BITS-1:0] words_left;
   logic [8:0]             packet_words;
   logic                   packet_is_last;
+  logic [10:0]            fraction_length;
   logic                   fraction_ready;
 
-  assign words_left     = OFFSET_BITS'(FRACTION_WORDS) - fraction_offset;
-  assign packet_is_last = words_left <= OFFSET_BITS'(FULL_WORDS);
-  assign packet_words   = packet_is_last ? 9'(words_left) : 9'(FULL_WORDS);
-  assign fraction_ready = fraction_active && pairs_stored >= 11'(packet_words >> 1);
+  // Next packet's size and readiness, registered in up to three steps. Packet
+  // starts are at least 16 cycles apart, so the lag never shows.
+  always_ff @(posedge clk) begin
+    packet_is_last  <= words_left <= OFFSET_BITS'(FULL_WORDS);
+    packet_words    <= words_left <= OFFSET_BITS'(FULL_WORDS) ? 9'(words_left) : 9'(FULL_WORDS);
+    fraction_length <= 11'd16 + {packet_words[8:1], 3'd0} + 11'(packet_words[8:1]);
+    fraction_ready  <= fraction_active && words_left != '0 && pairs_stored >= 11'(packet_words[8:1]);
+  end
 
   // ===========================================================================
   // Byte serializer
@@ -112,11 +120,16 @@ module fraction_packetizer
   logic         start_fraction;
   logic         byte_taken;
   logic         unit_end;
+  logic         at_unit_end;
+  logic         at_last_byte;
+  logic [63:0]  next_marker_word;
 
+  // The byte position flags and the next marker word are registered ahead of
+  // use, so the link's ready only selects between prepared values.
   assign start_marker   = !busy && marker_pending;
   assign start_fraction = !busy && !marker_pending && fraction_ready;
   assign byte_taken     = packet_valid && packet_ready;
-  assign unit_end       = byte_taken && unit_left == 5'd1 && bytes_left != 11'd1;
+  assign unit_end       = byte_taken && at_unit_end;
   assign pair_pop       = unit_end && !sending_marker;
 
   function automatic logic [63:0] marker_word(input logic [3:0] index,
@@ -127,13 +140,38 @@ module fraction_packetizer
     return {index, word[35:16], 12'd0, frame, word[15:0]};
   endfunction
 
+  logic [10:0] bytes_left_next;
+  logic [4:0]  unit_left_next;
+
+  always_comb begin
+    bytes_left_next = bytes_left;
+    unit_left_next  = unit_left;
+    if (start_marker) begin
+      bytes_left_next = 11'd16 + 11'd8 * 11'(MARKER_WORDS);
+      unit_left_next  = 5'd16;
+    end else if (start_fraction) begin
+      bytes_left_next = fraction_length;
+      unit_left_next  = 5'd16;
+    end else if (byte_taken) begin
+      bytes_left_next = bytes_left - 1'b1;
+      if (at_unit_end)         unit_left_next = sending_marker ? 5'd8 : 5'd9;
+      else                     unit_left_next = unit_left - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bytes_left       <= reset ? 11'd0 : bytes_left_next;
+    unit_left        <= reset ? 5'd0 : unit_left_next;
+    at_unit_end      <= unit_left_next == 5'd1 && bytes_left_next != 11'd1;
+    at_last_byte     <= bytes_left_next == 11'd1;
+    next_marker_word <= marker_word(marker_index, marker_payload, marker_frame);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       busy              <= 1'b0;
       sending_marker    <= 1'b0;
       sending_last      <= 1'b0;
-      bytes_left        <= '0;
-      unit_left         <= '0;
       marker_index      <= '0;
       packet_length     <= '0;
       sequence_fraction <= '0;
@@ -141,11 +179,13 @@ module fraction_packetizer
       fraction_active   <= 1'b0;
       fraction_number   <= '0;
       fraction_offset   <= '0;
+      words_left        <= '0;
     end else begin
       if (sweep_start && !fraction_active) begin
         fraction_active <= 1'b1;
         fraction_number <= sweep_fraction;
         fraction_offset <= '0;
+        words_left      <= OFFSET_BITS'(FRACTION_WORDS);
       end
 
       // packet start, header first
@@ -154,8 +194,6 @@ module fraction_packetizer
         sending_marker  <= 1'b1;
         sending_last    <= 1'b0;
         packet_length   <= 11'd16 + 11'd8 * 11'(MARKER_WORDS);
-        bytes_left      <= 11'd16 + 11'd8 * 11'(MARKER_WORDS);
-        unit_left       <= 5'd16;
         marker_index    <= '0;
         shift           <= {DATA_MAGIC, PACKET_MARKER, 8'd0, sequence_marker,
                             marker_payload[35:4], 32'd0};
@@ -164,33 +202,28 @@ module fraction_packetizer
         busy              <= 1'b1;
         sending_marker    <= 1'b0;
         sending_last      <= packet_is_last;
-        packet_length     <= 11'd16 + 11'd9 * 11'(packet_words >> 1);
-        bytes_left        <= 11'd16 + 11'd9 * 11'(packet_words >> 1);
-        unit_left         <= 5'd16;
+        packet_length     <= fraction_length;
         shift             <= {DATA_MAGIC, PACKET_FRACTION, {7'd0, packet_is_last},
                               sequence_fraction, fraction_number,
                               24'(fraction_offset), 8'd0};
         sequence_fraction <= sequence_fraction + 1'b1;
         fraction_offset   <= fraction_offset + OFFSET_BITS'(packet_words);
+        words_left        <= words_left - OFFSET_BITS'(packet_words);
       end
 
       // byte out, next unit loaded with the last byte of the previous one
       if (byte_taken) begin
-        bytes_left <= bytes_left - 1'b1;
-        if (bytes_left == 11'd1) begin
+        if (at_last_byte) begin
           busy <= 1'b0;
           if (!sending_marker && sending_last) fraction_active <= 1'b0;
         end
         if (unit_end && sending_marker) begin
-          shift        <= {marker_word(marker_index, marker_payload, marker_frame), 64'd0};
-          unit_left    <= 5'd8;
+          shift        <= {next_marker_word, 64'd0};
           marker_index <= marker_index + 1'b1;
         end else if (unit_end) begin
-          shift     <= {head_pair, 56'd0};
-          unit_left <= 5'd9;
+          shift <= {head_pair, 56'd0};
         end else begin
-          shift     <= shift << 8;
-          unit_left <= unit_left - 1'b1;
+          shift <= shift << 8;
         end
       end
     end
@@ -198,10 +231,10 @@ module fraction_packetizer
 
   assign packet_valid  = busy && !reset;
   assign packet_data   = shift[127:120];
-  assign packet_last   = bytes_left == 11'd1;
+  assign packet_last   = at_last_byte;
   assign marker_taken  = start_marker;
-  assign marker_sent   = byte_taken && bytes_left == 11'd1 && sending_marker;
-  assign fraction_sent = byte_taken && bytes_left == 11'd1 && !sending_marker && sending_last;
+  assign marker_sent   = byte_taken && at_last_byte && sending_marker;
+  assign fraction_sent = byte_taken && at_last_byte && !sending_marker && sending_last;
 
   logic unused;
   assign unused = head_valid;

@@ -31,8 +31,16 @@ module sweep_buffer #(
     if (push) memory[write_pointer] <= push_data;
   end
 
+  // The block RAM output is copied into a fabric register, because its own
+  // clock-to-output leaves too little of the cycle for the byte multiplexer.
+  logic [WIDTH-1:0] read_data;
+
   always_ff @(posedge clk) begin
-    if (fetch) head_data <= memory[read_pointer];
+    if (fetch) read_data <= memory[read_pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_pending) head_data <= read_data;
   end
 
   always_ff @(posedge clk) begin

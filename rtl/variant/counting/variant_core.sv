@@ -83,6 +83,7 @@ module variant_core
   logic        record_in_range;
   logic        record_added;
   logic        record_dropped;
+  logic        word_malformed;
 
   assign word_is_marker = record_data[RECORD_INTENSITY_MSB:RECORD_INTENSITY_LSB] == '0;
   assign word_index     = record_data[63:60];
@@ -153,13 +154,27 @@ module variant_core
     .response_error       (response_error)
   );
 
+  // saturating counter adds
+  function automatic logic [15:0] add_saturating16(input logic [15:0] value,
+                                                   input logic [15:0] increment);
+    logic [16:0] sum;
+    sum = {1'b0, value} + {1'b0, increment};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  function automatic logic [31:0] add_saturating32(input logic [31:0] value,
+                                                   input logic [31:0] increment);
+    logic [32:0] sum;
+    sum = {1'b0, value} + {1'b0, increment};
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
+
   // ===========================================================================
   // Marker buffer and frame end
   // ===========================================================================
 
   logic [35:0] marker_words [MARKER_WORDS];
   logic [11:0] marker_frame;
-  logic        drain_settled;
   logic        frame_end;
   logic        marker_taken;
   logic        marker_sent;
@@ -167,18 +182,17 @@ module variant_core
   logic [15:0] frame_saturations;
   logic [323:0] marker_payload;
 
-  // Word 8 starts the frame end. The first cycle is skipped so that the frame
-  // table answer for the marker's frame is always in.
-  assign frame_end = draining && drain_settled && accumulator_idle;
+  // Word 8 starts the drain and the frame end follows one cycle after the
+  // accumulator is idle. The register also gives the frame table its cycle.
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
       marker_state  <= MARKER_FREE;
       draining      <= 1'b0;
-      drain_settled <= 1'b0;
+      frame_end     <= 1'b0;
       marker_frame  <= '0;
     end else begin
-      drain_settled <= draining && !frame_end;
+      frame_end <= draining && accumulator_idle && !frame_end;
 
       if (take_marker && word_index < 4'(MARKER_WORDS)) begin
         marker_words[word_index] <= {record_data[59:40], record_data[15:0]};
@@ -192,7 +206,7 @@ module variant_core
         marker_state    <= MARKER_PENDING;
         marker_words[1] <= frame_table_timestamp[35:0];
         marker_words[2] <= {frame_table_timestamp[47:36], frame_table_scan, 8'd0};
-        marker_words[8] <= {frame_drops, frame_saturations, 4'd0};
+        marker_words[8] <= {frame_drops, add_saturating16(frame_saturations, 16'(lost)), 4'd0};
       end
 
       if (marker_taken) marker_state <= MARKER_SENDING;
@@ -210,30 +224,29 @@ module variant_core
   // Per-frame counts
   // ===========================================================================
 
-  function automatic logic [15:0] add_saturating16(input logic [15:0] value,
-                                                   input logic [15:0] increment);
-    logic [16:0] sum;
-    sum = {1'b0, value} + {1'b0, increment};
-    return sum[16] ? 16'hFFFF : sum[15:0];
-  endfunction
+  // intake events are counted a cycle after the word is taken
+  logic [2:0] dropped_now;
+  logic [2:0] added_now;
+  logic       malformed_now;
 
-  function automatic logic [31:0] add_saturating32(input logic [31:0] value,
-                                                   input logic [31:0] increment);
-    logic [32:0] sum;
-    sum = {1'b0, value} + {1'b0, increment};
-    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
-  endfunction
-
-  logic [15:0] dropped_now;
-
-  assign dropped_now = record_dropped ? 16'(word_k) : 16'd0;
+  always_ff @(posedge sys_clk) begin
+    if (sys_reset) begin
+      dropped_now   <= '0;
+      added_now     <= '0;
+      malformed_now <= 1'b0;
+    end else begin
+      dropped_now   <= record_dropped ? word_k : 3'd0;
+      added_now     <= record_added ? word_k : 3'd0;
+      malformed_now <= word_malformed;
+    end
+  end
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset || frame_end) begin
       frame_drops       <= '0;
       frame_saturations <= '0;
     end else begin
-      frame_drops       <= add_saturating16(frame_drops, dropped_now);
+      frame_drops       <= add_saturating16(frame_drops, 16'(dropped_now));
       frame_saturations <= add_saturating16(frame_saturations, 16'(lost));
     end
   end
@@ -255,8 +268,13 @@ module variant_core
   logic        sweep_packets_done;
 
   assign ended_frame = marker_words[0][35:4];
-  assign swap_due    = mode == MODE_ACCUMULATE
-                       && 17'(frames_in_fraction) + 17'd1 >= 17'(frames_per_fraction);
+
+  // Frame ends are at least nine words apart, so the swap condition is
+  // registered without ever being stale at a frame end.
+  always_ff @(posedge sys_clk) begin
+    swap_due <= mode == MODE_ACCUMULATE
+                && 17'(frames_in_fraction) + 17'd1 >= 17'(frames_per_fraction);
+  end
   assign sweep_start = frame_end && swap_due && !sweep_busy;
 
   always_ff @(posedge sys_clk) begin
@@ -348,8 +366,6 @@ module variant_core
   logic [31:0] markers_sent;
   logic [31:0] fractions_sent;
   logic [31:0] malformed;
-  logic        word_malformed;
-
   assign word_malformed = take && ((word_is_marker && word_index >= 4'(MARKER_WORDS))
                                    || (!word_is_marker && word_k == '0));
 
@@ -366,14 +382,14 @@ module variant_core
     end else begin
       total_drops       <= add_saturating32(total_drops, 32'(dropped_now));
       total_saturations <= add_saturating32(total_saturations, 32'(lost));
-      if (record_added) begin
+      if (added_now != '0) begin
         records_added   <= records_added + 1'b1;
-        electrons_added <= electrons_added + 32'(word_k);
+        electrons_added <= electrons_added + 32'(added_now);
       end
       if (coalesced)      coalesced_count <= coalesced_count + 1'b1;
       if (marker_sent)    markers_sent    <= markers_sent + 1'b1;
       if (fraction_sent)  fractions_sent  <= fractions_sent + 1'b1;
-      if (word_malformed) malformed       <= add_saturating32(malformed, 32'd1);
+      if (malformed_now)  malformed       <= add_saturating32(malformed, 32'd1);
     end
   end
 

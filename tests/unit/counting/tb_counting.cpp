@@ -36,6 +36,7 @@ constexpr uint64_t kWordMask      = 0xFFFFFFFFFull;
 constexpr uint32_t kFrameBase     = 4090;  // frame numbers cross a 12-bit wrap
 constexpr uint64_t kWaitLimit     = 4000000;
 constexpr int      kCountMax      = 511;
+constexpr int      kFrameEndExtra = 6;  // drain L + 1, losses 4, frame end 1
 
 // register word indices
 constexpr int kFramesPerFraction = 0x00;
@@ -157,6 +158,11 @@ class Testbench {
       fail("port active during reset");
     if (!in_reset && (d.variant_status & kResponseError)) fail("read response out of step");
     bool took = present && d.record_ready;
+    if (drain_start_ != 0 && d.record_ready) {
+      drain_longest_ = std::max<uint64_t>(drain_longest_, cycle_ - drain_start_);
+      drain_start_ = 0;
+    }
+    if (took && ((d.record_data >> 28) & 0xFFF) == 0 && (d.record_data >> 60) == 8) drain_start_ = cycle_;
     bool accepted = d.sram_request_valid && sram_ready;
     bool write = d.sram_request_write;
     uint32_t address = d.sram_request_address;
@@ -578,6 +584,8 @@ class Testbench {
   std::vector<Fraction> fractions_;
   uint64_t cycle_ = 0;
   uint64_t stream_taken_cycle_ = 0;
+  uint64_t drain_start_ = 0;
+  uint64_t drain_longest_ = 0;
 
  private:
   std::unique_ptr<Vvariant_core> dut_;
@@ -690,6 +698,24 @@ int test_saturation_flood() {
   return tb.errors();
 }
 
+// With the controller always ready, intake resumes within the frame-end bound
+// after word 8 of a marker, whatever was in flight.
+int test_frame_end_bound() {
+  Testbench tb(9);
+  start(tb, 1000);
+  std::mt19937 rng(9);
+  for (int frame = 0; frame < 40; ++frame) {
+    int records = 1 + int(rng() % 12);
+    for (int r = 0; r < records; ++r) tb.push_record(int(rng() % 8), 0, 1 + int(rng() % 7));
+    tb.push_marker();
+  }
+  tb.settle();
+  tb.verify_segment();
+  printf("    longest frame end %llu cycles\n", (unsigned long long)tb.drain_longest_);
+  if (tb.drain_longest_ > uint64_t(kLatency + kFrameEndExtra)) tb.fail("frame end beyond its bound");
+  return tb.errors();
+}
+
 int test_registers() {
   Testbench tb(3);
   tb.reset();
@@ -752,6 +778,7 @@ int main(int argc, char** argv) {
   tests.push_back({"random_traffic_stalls", [] { return test_random_traffic(12, 0.6, 0.7, true, 4); }});
   tests.push_back({"random_traffic_slow_link", [] { return test_random_traffic(13, 0.8, 0.15, false, 1); }});
   tests.push_back({"saturation_flood", test_saturation_flood});
+  tests.push_back({"frame_end_bound", test_frame_end_bound});
   tests.push_back({"registers", test_registers});
   tests.push_back({"reset_edges", test_reset_edges});
 
