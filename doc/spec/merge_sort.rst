@@ -262,8 +262,8 @@ The following table gives the out-of-context results at the 120 MHz target
 ==============  ===========  =====  ===  ===========  =================
 Unit            LUT4, carry  FF     EBR  Multipliers  Fmax
 ==============  ===========  =====  ===  ===========  =================
-merge_unit      5,845        2,157  5    4            96.7 to 103.0 MHz
-event_sort      4,029        2,272  2    0            81.9 to 83.3 MHz
+merge_unit      5,844        2,158  5    4            103.3 to 104.1 MHz
+event_sort      4,012        2,284  2    0            92.0 to 94.9 MHz
 ==============  ===========  =====  ===  ===========  =================
 
 Choices where the contract is silent

@@ -89,7 +89,8 @@ module event_sort
   logic [11:0] release_frame;
   logic        marker_done;
 
-  // the release frame is registered; it changes only at a frame start or a marker end
+  // The release frame is registered, since it changes only at a frame start or
+  // at the end of a marker.
   always_ff @(posedge clk) release_frame <= lane_number[release_lane][11:0];
 
   always_ff @(posedge clk)
@@ -415,8 +416,8 @@ module event_sort
   assign record_room = fifo_write_ready && fifo_free >= (FIFO_DEPTH_BITS+1)'(MARKER_WORDS + 1);
   assign marker_room = fifo_write_ready && fifo_free >= (FIFO_DEPTH_BITS+1)'(MARKER_WORDS);
 
-  // occupancy follows the next counts; all_done may lag by a cycle, which only
-  // delays a marker, and a settle cycle after each marker lets it follow the lane
+  // Occupancy follows the next counts. all_done may lag by a cycle, which only
+  // delays a marker, and a settle cycle after each marker lets it follow the lane.
   always_ff @(posedge clk)
     if (reset) begin
       occupied <= '0;

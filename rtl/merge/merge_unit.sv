@@ -48,8 +48,9 @@ module merge_unit
   typedef logic [SLOT_BITS-1:0]  slot_index_t;
   typedef logic [STORE_BITS-1:0] store_index_t;
 
-  // slot word 0, identity and set structure, the parent is always the root;
-  // the shadow is an older slot of the same label still awaiting its END
+  // slot word 0, identity and set structure
+  // The parent is always the root. The shadow is an older slot of the same
+  // label that still waits for its END.
   typedef struct packed {
     logic         shadow_valid;
     slot_index_t  shadow;
@@ -119,13 +120,13 @@ module merge_unit
   // Input FIFOs
   // ===========================================================================
 
-  // fragment entry {type, message[67:30]}; beats 1 and 2 are not kept
+  // fragment entry {type, message[67:30]}, MOMENT beats 1 and 2 not kept
   logic [7:0]  fragment_head_valid;
   logic [7:0]  fragment_pop;
   logic [40:0] fragment_head [8];
   logic [7:0]  fragment_drop;
 
-  // pixel entry {end, column, y, intensity} or {end, 14'b0, id}
+  // pixel entry {end, column, y, intensity}, or {end, lost, id} for END
   logic [7:0]  pixel_head_valid;
   logic [7:0]  pixel_head_more;
   logic [7:0]  pixel_pop;
@@ -458,8 +459,8 @@ module merge_unit
   logic [7:0]   run_lost;
   logic [19:0]  run_memory [8];
 
-  // stage 1: stripe chosen in round robin, loaded on the next cycle; a stripe
-  // being loaded is chosen again only if a second entry waits
+  // stage 1: round robin pick, loaded on the next cycle
+  // A stripe being loaded is picked again only if a second entry waits.
   logic [7:0]   eligible;
   logic         pick_valid;
   logic [2:0]   pick_stripe;
@@ -1135,7 +1136,7 @@ module merge_unit
   // a work head is taken from the registered view once it belongs to work_pick
   assign work_ready     = head_fresh && head_valid && head_stripe == work_pick && any_work
                           && head[40:38] != FRAGMENT_EDGE[2:0] && head[40:38] != FRAGMENT_FRAME_END[2:0];
-  // frame end conditions are registered; a stale one is masked by frame_ahead
+  // Frame-end conditions are registered, and a stale one is masked by frame_ahead.
   logic frame_done_q;
   logic timer_expired_q;
 

@@ -1,7 +1,8 @@
 # Merge unit and event sort out of context at 120 MHz
 
 Run on 2026-12-21 with Yosys 0.69 and nextpnr-ecp5 0.11.1, LFE5U-85F-8 CABGA381,
-on the RTL of commit 1531371 (merge_unit, merge_fifo, merge_moments, event_sort).
+on the RTL of commit c4d2913 (merge_unit, merge_fifo, merge_moments, event_sort);
+the earlier figures in the step tables come from the commits before it.
 
 ```
 flow/ooc.sh merge_unit 120 build/merge/ooc/merge_unit SEED rtl/pkg/readout_pkg.sv \
@@ -21,22 +22,22 @@ Neither unit meets the 120 MHz target, a third above stripe_clk. Both pass
 
 | Unit | Seed | Fmax | LUT4 and carry cells | FF | EBR | MULT18X18D |
 |---|---|---|---|---|---|---|
-| merge_unit | 1 | 102.99 MHz | 5,845 | 2,157 | 5 | 4 |
-| merge_unit | 2 | 99.69 MHz | 5,845 | 2,157 | 5 | 4 |
-| merge_unit | 3 | 96.67 MHz | 5,845 | 2,157 | 5 | 4 |
-| event_sort | 1 | 83.33 MHz | 4,029 | 2,272 | 2 | 0 |
-| event_sort | 2 | 82.75 MHz | 4,029 | 2,272 | 2 | 0 |
-| event_sort | 3 | 81.85 MHz | 4,029 | 2,272 | 2 | 0 |
+| merge_unit | 1 | 103.27 MHz | 5,844 | 2,158 | 5 | 4 |
+| merge_unit | 2 | 104.11 MHz | 5,844 | 2,158 | 5 | 4 |
+| merge_unit | 3 | 104.12 MHz | 5,844 | 2,158 | 5 | 4 |
+| event_sort | 1 | 94.35 MHz | 4,012 | 2,284 | 2 | 0 |
+| event_sort | 2 | 94.91 MHz | 4,012 | 2,284 | 2 | 0 |
+| event_sort | 3 | 92.04 MHz | 4,012 | 2,284 | 2 | 0 |
 
 Worst paths on seed 1:
 
 ```
-merge_unit  9.71 ns, routing 6.51 ns, 31 steps
-    from free_list_head_TRELLIS_FF_Q_5
-    to   g_input[7].pixel_fifo.read_valid_TRELLIS_FF_Q
-event_sort 12.00 ns, routing 8.45 ns, 45 steps
-    from release_lane_TRELLIS_FF_Q
-    to   stage_full[7]_TRELLIS_FF_Q
+merge_unit  9.68 ns, routing 6.84 ns, 27 steps
+    from head_TRELLIS_FF_Q_28
+    to   g_input[5].fragment_fifo.read_valid_TRELLIS_FF_Q
+event_sort 10.60 ns, routing 7.75 ns, 47 steps
+    from grant_source_TRELLIS_FF_Q_1
+    to   lane_work[0]_TRELLIS_FF_Q_14
 ```
 
 The seam estimator is a separate estimator_core instance and is timed in its
@@ -64,23 +65,24 @@ logic. The remaining steps each removed the path that then led:
 | loss flags registered before counting | 87.4 MHz | state decode into the pending RAM address |
 | pending RAM address loaded a cycle ahead | 95.0 MHz | 64-way used-bit select into the allocation |
 | used bit of the looked-up slot registered, FIFO flags registered, frame-end flags registered | 103.0 MHz | pixel store allocation into the pixel FIFO pick |
+| single-entry free-list flag registered | 103.3 MHz | row participant of a head into the fragment FIFO flags |
 
 The event sort first ran at 36 MHz with 5,437 cells and two multipliers: its
 round robins used a modulo by nine, the region base a multiplication, and every
 frame lane had its own adders. After rewriting those, deciding grants a cycle
 ahead and staging 41-bit entries (the frame number restored on release), it
-reaches 83 MHz with 4,029 cells. Its remaining paths run from the release lane
-and the grant through the nine stage and region updates, and routing is about
-70% of each.
+reached 83 MHz with 4,029 cells, and 94.4 MHz once the release frame number
+was registered. Its remaining paths run from the grant through the token counts
+and the nine stage and region updates, and routing is about 70% of each.
 
 ## Not met or not checked
 
-- 120 MHz is missed by both units (best 103.0 and 83.3 MHz); listed as a known
-  miss. The next steps would be one registered stage between the pixel FIFO
-  pick and the pixel store, and splitting the sort's stage and region updates
-  over two cycles.
+- 120 MHz is missed by both units (best 104.1 and 94.9 MHz); listed as a known
+  miss. The next steps would be a registered pop between the engine's head view
+  and the fragment FIFOs, and splitting the sort's token counts and stage and
+  region updates over two cycles.
 - The cell counts exceed the size estimate of 2,500 LUTs for merge and sort
-  together (9,874 cells), and the EBR count (7) exceeds its estimate of 6. The
+  together (9,856 cells), and the EBR count (7) exceeds its estimate of 6. The
   sixteen input FIFOs (144 distributed RAM cells), the sort's staged records and
   the slot table are the main shares; the estimate was not padded or cut to.
 - Hold was not reported separately; nextpnr checks it in the same run.
