@@ -167,7 +167,7 @@ module estimator_core (
   logic [8:0]   direction_y;
   logic signed [12:0] axis_offset;
 
-  logic [11:0]  divide_x_rest, divide_y_rest;
+  logic [10:0]  divide_x_rest, divide_y_rest;
   logic [8:0]   divide_x_bits, divide_y_bits;
   logic [8:0]   centroid_x, centroid_y;
 
@@ -331,9 +331,13 @@ module estimator_core (
   end
 
   // -- divider step
-  logic [12:0] trial_x, trial_y;
-  assign trial_x = {divide_x_rest, divide_x_bits[8]};
-  assign trial_y = {divide_y_rest, divide_y_bits[8]};
+  // Sx < 8 S_I, so every remainder is below S_I < 2^11
+  logic [11:0] trial_x, trial_y;
+  logic [12:0] divide_x_difference, divide_y_difference;
+  assign trial_x             = {divide_x_rest, divide_x_bits[8]};
+  assign trial_y             = {divide_y_rest, divide_y_bits[8]};
+  assign divide_x_difference = {1'b0, trial_x} - {2'b0, si_low};
+  assign divide_y_difference = {1'b0, trial_y} - {2'b0, si_low};
 
   always_ff @(posedge stripe_clk) begin
     if (stripe_reset) begin
@@ -377,8 +381,8 @@ module estimator_core (
       5'd3: begin
         setup_score      <= score_sum[15:0];
         setup_score_full <= score_sum[20:16] != '0;
-        divide_x_rest <= 12'(sum_x[14:3]);
-        divide_y_rest <= 12'(sum_y[14:3]);
+        divide_x_rest <= 11'(sum_x[14:3]);
+        divide_y_rest <= 11'(sum_y[14:3]);
         divide_x_bits <= {sum_x[2:0], 6'd0};
         divide_y_bits <= {sum_y[2:0], 6'd0};
       end
@@ -429,20 +433,10 @@ module estimator_core (
     if (setup_step >= 5'd4 && setup_step <= 5'd12) begin
       divide_x_bits <= divide_x_bits << 1;
       divide_y_bits <= divide_y_bits << 1;
-      if (trial_x >= 13'(si_low)) begin
-        divide_x_rest <= 12'(trial_x - 13'(si_low));
-        centroid_x    <= {centroid_x[7:0], 1'b1};
-      end else begin
-        divide_x_rest <= 12'(trial_x);
-        centroid_x    <= {centroid_x[7:0], 1'b0};
-      end
-      if (trial_y >= 13'(si_low)) begin
-        divide_y_rest <= 12'(trial_y - 13'(si_low));
-        centroid_y    <= {centroid_y[7:0], 1'b1};
-      end else begin
-        divide_y_rest <= 12'(trial_y);
-        centroid_y    <= {centroid_y[7:0], 1'b0};
-      end
+      divide_x_rest <= divide_x_difference[12] ? trial_x[10:0] : divide_x_difference[10:0];
+      divide_y_rest <= divide_y_difference[12] ? trial_y[10:0] : divide_y_difference[10:0];
+      centroid_x    <= {centroid_x[7:0], !divide_x_difference[12]};
+      centroid_y    <= {centroid_y[7:0], !divide_y_difference[12]};
     end
   end
 
@@ -515,7 +509,7 @@ module estimator_core (
       pass_y_min        <= setup_y_min;
       pass_y_max        <= setup_y_max;
       pass_si           <= setup_si[10:0];
-      pass_intensity    <= setup_si > 20'd4095 ? 12'd4095 : setup_si[11:0];
+      pass_intensity    <= setup_si[19:12] != '0 ? 12'd4095 : setup_si[11:0];
       pass_k            <= setup_k;
       pass_frame        <= setup_frame;
       pass_fit_settings <= {setup_settings[151:144], setup_settings[132:128], setup_settings[127:104]};
@@ -529,15 +523,19 @@ module estimator_core (
 
   // -- projection and moment coordinate
   logic signed [13:0] along;
-  logic signed [6:0]  along_bin, along_fine;
+  logic signed [6:0]  along_bin;
+  logic signed [8:0]  along_fine;
   assign along      = 14'(stage_2_along_x) + 14'(stage_2_along_y) - 14'(pass_offset);
   assign along_bin  = 7'(along >>> 7);
-  assign along_fine = 7'(along >>> 5);
+  assign along_fine = 9'(along >>> 5);
 
   logic [3:0] bin;
   logic signed [5:0] fine;
-  assign bin  = along_bin < -7'sd8 ? 4'd0 : along_bin > 7'sd7 ? 4'd15 : 4'(along_bin + 7'sd8);
-  assign fine = along_fine < -7'sd32 ? -6'sd32 : along_fine > 7'sd31 ? 6'sd31 : 6'(along_fine);
+  // in range when the dropped high bits repeat the sign
+  assign bin  = along_bin[6:3] == {4{along_bin[3]}} ? {!along_bin[3], along_bin[2:0]} :
+                along_bin[6] ? 4'd0 : 4'd15;
+  assign fine = along_fine[8:5] == {4{along_fine[5]}} ? 6'(along_fine) :
+                along_fine[8] ? -6'sd32 : 6'sd31;
 
   always_ff @(posedge stripe_clk) begin
     if (stripe_reset || setup_handover) begin
@@ -700,7 +698,7 @@ module estimator_core (
   logic signed [10:0] reach_sum;
   logic [6:0]         reach;
   assign reach_sum = 11'(distance) + 11'(fit_product >>> 4) + 11'(bias);
-  assign reach     = reach_sum < 0 ? 7'd0 : reach_sum > 11'sd127 ? 7'd127 : 7'(reach_sum);
+  assign reach     = reach_sum[10] ? 7'd0 : reach_sum[9:7] != '0 ? 7'd127 : reach_sum[6:0];
 
   // head in quarter pixels, 4 min + 2 + floor((4 c + reach u / 16) / 64)
   logic signed [12:0] head_x_offset, head_y_offset;
@@ -711,7 +709,7 @@ module estimator_core (
   assign head_y_next   = $signed({2'b0, fit_y_min, 2'b10}) + 14'(head_y_offset >>> 6);
 
   function automatic logic [11:0] quarter_pixel(input logic signed [13:0] quarter);
-    quarter_pixel = quarter < 0 ? 12'd0 : quarter > 14'sd4095 ? 12'd4095 : 12'(quarter);
+    quarter_pixel = quarter[13] ? 12'd0 : quarter[12] ? 12'd4095 : quarter[11:0];
   endfunction
 
   logic [11:0] record_x, record_y;
@@ -795,6 +793,7 @@ module estimator_core (
 
   // reserved word, and the fields that earlier stages use
   logic unused;
-  assign unused = ^{estimator_settings[191:160], fit_settings[36:29], fit_settings[7:0], spread[7:0]};
+  assign unused = ^{estimator_settings[191:160], fit_settings[36:29], fit_settings[7:0], spread[7:0],
+                    divide_x_difference[11], divide_y_difference[11]};
 
 endmodule

@@ -161,6 +161,17 @@ int main(int argc, char** argv) {
     add({{1023, 1023, 1023}}, "corner 1023 1023", false);
     add({{1022, 1023, 20}, {1023, 1022, 40}, {1023, 1023, 300}}, "corner triple", false);
 
+    // -- heavy end and a faint diagonal tail, pixels more than 8 pixels along the axis
+    for (int corner = 0; corner < 4; ++corner) {
+        std::vector<BlobPixel> pixels;
+        for (int step = 0; step < 8; ++step) {
+            int along_x = corner & 1 ? 7 - step : step, along_y = corner & 2 ? 7 - step : step;
+            uint16_t intensity = step < 2 ? 900 : step == 7 ? 100 : 20;
+            pixels.push_back({static_cast<uint16_t>(300 + along_x), static_cast<uint16_t>(500 + along_y), intensity});
+        }
+        add(pixels, "diagonal tail " + std::to_string(corner), false);
+    }
+
     // =========================================================================
     // Core
     // =========================================================================
