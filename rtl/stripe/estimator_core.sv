@@ -165,7 +165,6 @@ module estimator_core (
   logic [5:0]   sector;
   logic signed [9:0] direction_x;
   logic [8:0]   direction_y;
-  logic signed [12:0] axis_offset;
 
   logic [10:0]  divide_x_rest, divide_y_rest;
   logic [8:0]   divide_x_bits, divide_y_bits;
@@ -214,66 +213,64 @@ module estimator_core (
   logic [18:0] next_direction;
   assign next_direction = direction(sector);
 
+  // Operands are loaded from the captured record a step after the start, and
+  // each product is arranged so that an operand repeats where it can.
   always_ff @(posedge stripe_clk) begin
-    if (start_valid && start_ready) begin
-      setup_operand_1a <= 18'(start_moments[MOMENT_XMIN_LSB +: 10]);
-      setup_operand_1b <= 18'(start_moments[MOMENT_SI_LSB +: 11]);
-      setup_operand_2a <= 18'(start_moments[MOMENT_YMIN_LSB +: 10]);
-      setup_operand_2b <= 18'(start_moments[MOMENT_SI_LSB +: 11]);
-    end else begin
-      case (setup_step)
-        5'd1: begin
-          setup_operand_2a <= 18'(count_weight);
-          setup_operand_2b <= 18'(setup_n);
-        end
-        5'd2: begin
-          setup_operand_1a <= 18'(setup_x_min);
-          setup_operand_1b <= wrap_x;
-          setup_operand_2a <= 18'(setup_y_min);
-          setup_operand_2b <= wrap_y;
-        end
-        5'd3: begin
-          setup_operand_1a <= 18'(setup_x_min);
-          setup_operand_1b <= setup_siy;
-          setup_operand_2a <= 18'(setup_y_min);
-          setup_operand_2b <= 18'(sum_x);
-        end
-        5'd4: begin
-          setup_operand_1a <= 18'($signed({1'b0, sum_x}) - $signed({1'b0, sum_y}));
-          setup_operand_1b <= 18'(sum_x) + 18'(sum_y);
-          setup_operand_2a <= 18'(sum_x);
-          setup_operand_2b <= 18'(sum_y);
-        end
-        5'd5: begin
-          setup_operand_1a <= 18'(si_low);
-          setup_operand_1b <= sum_difference;
-          setup_operand_2a <= 18'(si_low);
-          setup_operand_2b <= next_sum_xy;
-        end
-        5'd10: begin
-          setup_operand_1a <= 18'(next_larger_scaled);
-          setup_operand_1b <= TANGENT_1;
-          setup_operand_2a <= 18'(next_larger_scaled);
-          setup_operand_2b <= TANGENT_2;
-        end
-        5'd11: begin
-          setup_operand_1b <= TANGENT_3;
-          setup_operand_2b <= TANGENT_4;
-        end
-        5'd12: begin
-          setup_operand_1b <= TANGENT_5;
-          setup_operand_2b <= TANGENT_6;
-        end
-        5'd13: setup_operand_1b <= TANGENT_7;
-        5'd16: begin
-          setup_operand_1a <= 18'(centroid_x);
-          setup_operand_1b <= 18'($signed(next_direction[18:9]));
-          setup_operand_2a <= 18'(centroid_y);
-          setup_operand_2b <= 18'(next_direction[8:0]);
-        end
-        default: ;
-      endcase
-    end
+    case (setup_step)
+      5'd1: begin
+        setup_operand_1a <= 18'(setup_x_min);
+        setup_operand_1b <= 18'(si_low);
+        setup_operand_2a <= 18'(setup_y_min);
+        setup_operand_2b <= 18'(si_low);
+      end
+      5'd2: begin
+        setup_operand_2a <= 18'(count_weight);
+        setup_operand_2b <= 18'(setup_n);
+      end
+      5'd3: begin
+        setup_operand_1b <= wrap_x;
+        setup_operand_2a <= 18'(setup_y_min);
+        setup_operand_2b <= wrap_y;
+      end
+      5'd4: begin
+        setup_operand_1b <= setup_siy;
+        setup_operand_2b <= 18'(sum_x);
+      end
+      5'd5: begin
+        setup_operand_1a <= 18'($signed({1'b0, sum_x}) - $signed({1'b0, sum_y}));
+        setup_operand_1b <= 18'(sum_x) + 18'(sum_y);
+        setup_operand_2a <= 18'(sum_y);
+        setup_operand_2b <= 18'(sum_x);
+      end
+      5'd6: begin
+        setup_operand_1a <= sum_difference;
+        setup_operand_1b <= 18'(si_low);
+        setup_operand_2a <= next_sum_xy;
+        setup_operand_2b <= 18'(si_low);
+      end
+      5'd11: begin
+        setup_operand_1a <= 18'(next_larger_scaled);
+        setup_operand_1b <= TANGENT_1;
+        setup_operand_2a <= 18'(next_larger_scaled);
+        setup_operand_2b <= TANGENT_2;
+      end
+      5'd12: begin
+        setup_operand_1b <= TANGENT_3;
+        setup_operand_2b <= TANGENT_4;
+      end
+      5'd13: begin
+        setup_operand_1b <= TANGENT_5;
+        setup_operand_2b <= TANGENT_6;
+      end
+      5'd14: setup_operand_1b <= TANGENT_7;
+      5'd17: begin
+        setup_operand_1a <= 18'(centroid_x);
+        setup_operand_1b <= 18'($signed(next_direction[18:9]));
+        setup_operand_2a <= 18'(centroid_y);
+        setup_operand_2b <= 18'(next_direction[8:0]);
+      end
+      default: ;
+    endcase
   end
 
   always_ff @(posedge stripe_clk) begin
@@ -374,11 +371,11 @@ module estimator_core (
 
     case (setup_step)
       5'd1: setup_mode <= !compact ? MODE_BOX : few_pixels ? MODE_CENTROID : MODE_PROFILE;
-      5'd2: begin
+      5'd3: begin
         sum_x <= next_sum_x;
         sum_y <= next_sum_y;
       end
-      5'd3: begin
+      5'd4: begin
         setup_score      <= score_sum[15:0];
         setup_score_full <= score_sum[20:16] != '0;
         divide_x_rest <= 11'(sum_x[14:3]);
@@ -386,21 +383,21 @@ module estimator_core (
         divide_x_bits <= {sum_x[2:0], 6'd0};
         divide_y_bits <= {sum_y[2:0], 6'd0};
       end
-      5'd4: begin
+      5'd5: begin
         sum_difference <= $signed((setup_sixx - setup_product_1[17:0]) - (setup_siyy - setup_product_2[17:0]));
         setup_k        <= multiplicity;
       end
-      5'd6: begin
+      5'd7: begin
         square_difference <= 29'(setup_product_1);
         cross_term        <= 29'(setup_product_2);
       end
-      5'd7: begin
+      5'd8: begin
         axis_a      <= 29'(setup_product_1) - square_difference;
         axis_half_b <= 29'(setup_product_2) - cross_term;
       end
 
       // fold 2 phi into the first octant, folded pair (b, -a) or (-b, a) is turned
-      5'd8: begin
+      5'd9: begin
         magnitude_a      <= 28'(axis_a[28] ? -axis_a : axis_a);
         magnitude_half_b <= 28'(axis_half_b[28] ? -axis_half_b : axis_half_b);
         if (!axis_half_b[28]) begin
@@ -411,26 +408,25 @@ module estimator_core (
           fold_turned <= !(axis_a[28] || axis_a == '0);
         end
       end
-      5'd9: begin
+      5'd10: begin
         scale_shift <= bit_length({3'b0, fold_union});
         b_greater   <= !magnitude_difference[29] && magnitude_difference != '0;
         a_greater   <= magnitude_difference[29];
       end
-      5'd10: begin
+      5'd11: begin
         mirror         <= fold_turned ? a_greater : b_greater;
         smaller_scaled <= b_greater ? scaled_a : scaled_b;
       end
-      5'd12: tangent_passed[2:1] <= {test_2, test_1};
-      5'd13: tangent_passed[4:3] <= {test_2, test_1};
-      5'd14: tangent_passed[6:5] <= {test_2, test_1};
-      5'd15: tangent_passed[7] <= test_1;
-      5'd16: {direction_x, direction_y} <= next_direction;
-      5'd18: axis_offset <= 13'(axis_dot >>> 6);
+      5'd13: tangent_passed[2:1] <= {test_2, test_1};
+      5'd14: tangent_passed[4:3] <= {test_2, test_1};
+      5'd15: tangent_passed[6:5] <= {test_2, test_1};
+      5'd16: tangent_passed[7] <= test_1;
+      5'd17: {direction_x, direction_y} <= next_direction;
       default: ;
     endcase
 
-    // centroid, nine quotient bits from step 4 to step 12
-    if (setup_step >= 5'd4 && setup_step <= 5'd12) begin
+    // centroid, nine quotient bits from step 5 to step 13
+    if (setup_step >= 5'd5 && setup_step <= 5'd13) begin
       divide_x_bits <= divide_x_bits << 1;
       divide_y_bits <= divide_y_bits << 1;
       divide_x_rest <= divide_x_difference[12] ? trial_x[10:0] : divide_x_difference[10:0];
@@ -515,7 +511,7 @@ module estimator_core (
       pass_fit_settings <= {setup_settings[151:144], setup_settings[132:128], setup_settings[127:104]};
       pass_direction_x  <= direction_x;
       pass_direction_y  <= direction_y;
-      pass_offset       <= axis_offset;
+      pass_offset       <= 13'(axis_dot >>> 6);
       pass_centroid_x   <= centroid_x;
       pass_centroid_y   <= centroid_y;
     end
