@@ -10,6 +10,9 @@ VFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM -O2 \
           -CFLAGS "-std=c++17 -O2" --top-module merge_unit -GTIMEOUT_CYCLES=2048
 
 SORT   := $(ROOT)/rtl/pkg/readout_pkg.sv $(ROOT)/rtl/merge/event_sort.sv
+SEAM   := $(RTL) $(ROOT)/rtl/stripe/estimator_core.sv seam_top.sv
+EFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM -O2 --top-module seam_top \
+          -CFLAGS "-std=c++17 -O2 -DSEAM_ESTIMATOR -I$(ROOT)/model/include"
 SFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM -O2 \
           -CFLAGS "-std=c++17 -O2" --top-module event_sort
 
@@ -22,12 +25,15 @@ run: faults
 	  || { tail -n 30 $(BUILD)/build.log; exit 1; }
 	verilator $(SFLAGS) -Mdir $(BUILD)/event_sort $(SORT) tb_sort.cpp -o tb_sort > $(BUILD)/build_sort.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/build_sort.log; exit 1; }
+	verilator $(EFLAGS) -Mdir $(BUILD)/seam $(SEAM) tb_merge.cpp $(ROOT)/model/src/estimator.cpp -o tb_seam \
+	  > $(BUILD)/build_seam.log 2>&1 || { tail -n 30 $(BUILD)/build_seam.log; exit 1; }
 	$(BUILD)/merge_unit/tb_merge > $(BUILD)/tb_merge.log; true
 	$(BUILD)/event_sort/tb_sort > $(BUILD)/tb_sort.log; true
-	grep -h '^FAIL' $(BUILD)/tb_merge.log $(BUILD)/tb_sort.log | head -n 40 || true
+	$(BUILD)/seam/tb_seam > $(BUILD)/tb_seam.log; true
+	grep -h '^FAIL' $(BUILD)/tb_merge.log $(BUILD)/tb_sort.log $(BUILD)/tb_seam.log | head -n 40 || true
 	@awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
-	  END { if (n != 2) f += 1; printf "merge_sort: %d passed, %d failed\n", p, f; exit f != 0 }' \
-	  $(BUILD)/tb_merge.log $(BUILD)/tb_sort.log
+	  END { if (n != 3) f += 1; printf "merge_sort: %d passed, %d failed\n", p, f; exit f != 0 }' \
+	  $(BUILD)/tb_merge.log $(BUILD)/tb_sort.log $(BUILD)/tb_seam.log
 
 faults:
 	BUILD=$(BUILD) ./plant_faults.sh

@@ -20,12 +20,19 @@ plant() {
   fi
   local sources="$copy/readout_pkg.sv $copy/merge_fifo.sv $copy/merge_moments.sv $copy/merge_unit.sv"
   local parameters=-GTIMEOUT_CYCLES=2048
+  local flags="-std=c++17 -O2"
+  local extra=
   if [ "$top" = event_sort ]; then
     sources="$copy/readout_pkg.sv $copy/event_sort.sv"
     parameters=
+  elif [ "$top" = seam_top ]; then
+    sources="$sources $root/rtl/stripe/estimator_core.sv seam_top.sv"
+    parameters=
+    flags="$flags -DSEAM_ESTIMATOR -I$root/model/include"
+    extra=$root/model/src/estimator.cpp
   fi
-  verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-UNUSEDPARAM -O2 -CFLAGS "-std=c++17 -O2" \
-    --top-module "$top" $parameters -Mdir "$copy/obj" $sources "$bench" -o tb > "$copy/build.log" 2>&1 \
+  verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-UNUSEDPARAM -O2 -CFLAGS "$flags" \
+    --top-module "$top" $parameters -Mdir "$copy/obj" $sources "$bench" $extra -o tb > "$copy/build.log" 2>&1 \
     || { echo "fault $name: build failed"; missed=$((missed + 1)); return; }
   "$copy/obj/tb" > "$copy/tb.log" 2>&1
   if grep -qE '^[0-9]+ passed, [1-9][0-9]* failed' "$copy/tb.log"; then
@@ -41,6 +48,7 @@ plant diagonal_seam_ignored merge_unit.sv 'seam_candidates\[k\] = right_any\[k\]
 plant merge_counted_once    merge_unit.sv "decrement_amount <= 2'd2" "decrement_amount <= 2'd1" merge_unit tb_merge.cpp
 plant cross_moment_dropped  merge_moments.sv 's_ixy <= s_ixy + 40.(c_xy)' 's_ixy <= s_ixy' merge_unit tb_merge.cpp
 plant multiple_blobs_missed event_sort.sv "> 3'd1" "> 3'd2" event_sort tb_sort.cpp
+plant last_pixel_late       merge_unit.sv "stream_index + 5'd1 == member_count" "stream_index == member_count" seam_top tb_merge.cpp
 
 echo "faults: $caught passed, $missed failed"
 [ "$missed" -eq 0 ]

@@ -1,8 +1,18 @@
 // =============================================================================
 // tb_merge.cpp : merge unit testbench with channel and estimator stand-ins
 // =============================================================================
-#include "Vmerge_unit.h"
 #include "verilated.h"
+
+// With SEAM_ESTIMATOR the unit runs with the real estimator core, and every
+// record is compared with the model's estimate of the whole blob.
+#ifdef SEAM_ESTIMATOR
+#include "Vseam_top.h"
+#include "estimator.hpp"
+using Dut = Vseam_top;
+#else
+#include "Vmerge_unit.h"
+using Dut = Vmerge_unit;
+#endif
 
 #include <algorithm>
 #include <cstdint>
@@ -423,7 +433,11 @@ void set_wide12(VlWide<12>& w, int lsb, int width, uint64_t value) {
 Result simulate(const std::vector<Frame>& frames, const Options& options, uint32_t seed) {
     Result result;
     std::mt19937 random(seed);
-    auto dut = std::make_unique<Vmerge_unit>();
+    auto dut = std::make_unique<Dut>();
+#ifdef SEAM_ESTIMATOR
+    readout::EstimatorSettings settings = readout::default_estimator_settings();
+    for (int w = 0; w < 6; ++w) dut->estimator_settings[w] = settings.words[w];
+#endif
     std::vector<Channel> channels;
     for (int s = 0; s < kStripes; ++s) {
         channels.emplace_back(s, options);
@@ -483,6 +497,7 @@ Result simulate(const std::vector<Frame>& frames, const Options& options, uint32
         dut->fragment_valid = fragment_valid;
         dut->seam_pixel_valid = pixel_valid;
 
+#ifndef SEAM_ESTIMATOR
         // estimator handshakes, sampled before the edge
         dut->estimator_start_ready = state == IDLE && (random() % 4 != 0);
         dut->estimator_pixel_ready = state == PIXELS && (random() % 3 != 0);
@@ -519,6 +534,9 @@ Result simulate(const std::vector<Frame>& frames, const Options& options, uint32
                 record_at = cycle + 3 + random() % 30;
             }
         }
+#else
+        dut->eval();
+#endif
         tick();
 
         // record port after the edge
@@ -626,6 +644,34 @@ void run_case(const std::string& name, const std::vector<Frame>& frames, const O
     }
 }
 
+#ifdef SEAM_ESTIMATOR
+// every seam blob gives exactly the record the model gives the whole blob
+void run_model_case(const std::string& name, const std::vector<Frame>& frames, const Options& options,
+                    uint32_t seed = 1) {
+    if (!only.empty() && only != name) return;
+    Result r = simulate(frames, options, seed);
+    readout::EstimatorSettings settings = readout::default_estimator_settings();
+    check(!r.timed_out, name + " completes");
+    check(r.tokens.size() == frames.size(), name + " one token per frame");
+    for (const auto& f : frames) {
+        std::multiset<uint64_t> expected, got;
+        for (const auto& b : seam_blobs(f)) {
+            if (b.size() > 1024) continue;
+            std::vector<readout::BlobPixel> pixels;
+            for (const auto& p : b) pixels.push_back({uint16_t(p.x), uint16_t(p.y), uint16_t(p.i)});
+            readout::BlobEstimate e = readout::estimate_blob(readout::moments_of(pixels), pixels, settings);
+            expected.insert((uint64_t(e.x_q2) << 52) | (uint64_t(e.y_q2) << 40) | (uint64_t(e.intensity) << 28) |
+                            (uint64_t(f.number & 0xFFF) << 16) | uint64_t(e.multiplicity));
+        }
+        for (uint64_t record : r.records)
+            if (((record >> 16) & 0xFFF) == (f.number & 0xFFF)) got.insert(record);
+        check(got == expected, name + " records equal the model's",
+              "frame " + std::to_string(f.number) + ": " + std::to_string(got.size()) + " records, " +
+                  std::to_string(expected.size()) + " expected");
+    }
+}
+#endif
+
 // =============================================================================
 // Frames
 // =============================================================================
@@ -668,6 +714,25 @@ int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     if (argc > 1 && argv[1][0] != '+') only = argv[1];
     Options plain;
+#ifdef SEAM_ESTIMATOR
+    {
+        Frame a = blank(7, 100, 24);
+        box(a, 250, 105, 260, 108);
+        box(a, 509, 110, 514, 113);
+        box(a, 120, 116, 260, 117);
+        Options late = plain;
+        late.walk_delay[2] = 3000;
+        run_model_case("model_required_cases", {a}, late);
+        std::mt19937 random(23);
+        std::vector<Frame> frames;
+        for (uint32_t n = 0; n < 3; ++n) frames.push_back(random_frame(200 + n, 100 + 40 * n, 40, 160, random));
+        Options busy = plain;
+        for (int s = 0; s < kStripes; ++s) busy.walk_delay[s] = (s * 53) % 300;
+        run_model_case("model_dense_frames", frames, busy);
+    }
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed == 0 ? 0 : 1;
+#endif
 
     // seam blob whose other half arrives late
     {
