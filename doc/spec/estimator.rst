@@ -26,7 +26,7 @@ early therefore hides the setup time. The settings in force when a start is
 accepted apply to that blob throughout.
 
 The following table gives the throughput measured by the unit testbench on its
-7,806 blobs (10.9 pixels each on average, no stalls) in run
+7,810 blobs (10.9 pixels each on average, no stalls) in run
 ``runs/estimator_core/ooc.rst``.
 
 ==========================================  ==================  ==========================

@@ -704,20 +704,15 @@ module estimator_core (
   assign head_x_next   = $signed({2'b0, fit_x_min, 2'b10}) + 14'(head_x_offset >>> 6);
   assign head_y_next   = $signed({2'b0, fit_y_min, 2'b10}) + 14'(head_y_offset >>> 6);
 
-  function automatic logic [11:0] quarter_pixel(input logic signed [13:0] quarter);
-    quarter_pixel = quarter[13] ? 12'd0 : quarter[12] ? 12'd4095 : quarter[11:0];
-  endfunction
-
+  // -- record position, clamped to 0 .. 4095
+  logic [11:0] box_x, box_y, clamped_x, clamped_y;
   logic [11:0] record_x, record_y;
-  always_comb begin
-    if (fit_mode == MODE_BOX) begin
-      record_x = 12'({1'b0, fit_x_min} + {1'b0, fit_x_max} + 11'd1) << 1;
-      record_y = 12'({1'b0, fit_y_min} + {1'b0, fit_y_max} + 11'd1) << 1;
-    end else begin
-      record_x = quarter_pixel(head_x);
-      record_y = quarter_pixel(head_y);
-    end
-  end
+  assign box_x     = 12'({1'b0, fit_x_min} + {1'b0, fit_x_max} + 11'd1) << 1;
+  assign box_y     = 12'({1'b0, fit_y_min} + {1'b0, fit_y_max} + 11'd1) << 1;
+  assign clamped_x = head_x[13] ? 12'd0 : head_x[12] ? 12'd4095 : head_x[11:0];
+  assign clamped_y = head_y[13] ? 12'd0 : head_y[12] ? 12'd4095 : head_y[11:0];
+  assign record_x  = fit_mode == MODE_BOX ? box_x : clamped_x;
+  assign record_y  = fit_mode == MODE_BOX ? box_y : clamped_y;
 
   always_ff @(posedge stripe_clk) begin
     if (stripe_reset) begin

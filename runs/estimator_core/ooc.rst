@@ -6,8 +6,11 @@ Run on 2026-12-21 with Yosys 0.69 (read_slang), nextpnr-ecp5 and Verilator
 
 ::
 
-    flow/ooc.sh estimator_core 120 build/estimator/ooc_seed<N> <N> \
+    flow/ooc.sh estimator_core 120 build/estimator3/<step>/ooc<N> <N> \
         rtl/pkg/readout_pkg.sv rtl/stripe/estimator_core.sv
+
+The figures below are those of the reduced core. The record ``area.md`` beside
+this one gives the first version's figures and each step between them.
 
 Result
 ------
@@ -18,18 +21,22 @@ third above the 90 MHz stripe clock).
 ====  ==========  =============  ===========  ==========  =====
 Seed  Fmax (MHz)  TRELLIS_COMB   TRELLIS_FF   MULT18X18D  EBR
 ====  ==========  =============  ===========  ==========  =====
-1     126.86      2977           1885         5           0
-2     128.75      2977           1885         5           0
+1     139.28      2449           1568         7           0
+2     147.51      2449           1568         7           0
 ====  ==========  =============  ===========  ==========  =====
 
-Yosys reports 1,815 LUT4 and 474 CCU2C cells. The budget of about 2,000 LUTs is
-exceeded by about half and is listed as a miss. No block RAM is used, because
-the profile is held in 16 registers and the pixels arrive on their own port.
+Yosys reports 1,423 LUT4, 406 CCU2C and 2 TRELLIS_DPR16X4 cells. The budget of
+about 2,000 LUTs is exceeded by about a fifth and is listed as a miss. No block
+RAM is used, because the profile bins fit two distributed RAMs and the pixels
+arrive on their own port. The worst paths run from ``fit_product`` to ``signed_reach``
+(seed 1, 7.18 ns) and from ``scale_shift`` to ``setup_operand_2a`` (seed 2,
+6.78 ns).
 
 Timing closure
 --------------
 
-The first placement reached 93.84 MHz. Its worst path ran from the setup step
+This section records the closure of the first version. The first placement
+reached 93.84 MHz. Its worst path ran from the setup step
 counter through the operand multiplexer, which included a subtraction, into a
 MULT18X18D (3.07 ns) and its product register. Every multiplier operand is now a
 register, loaded one step ahead from the values it depends on, so the schedule
@@ -55,20 +62,20 @@ Unit testbench
 --------------
 
 ``make -C tests/unit/estimator_core run`` compares every record of the core with
-``estimate_blob`` on 7,806 blobs (1,500 isolated tracks, 3,000 blobs of a flood
-frame at the rated dose, 3,300 random blobs, oversized and corner blobs), in
-three driving patterns, with random settings on a third of the blobs and a reset
-in mid-traffic. It ends with ``25621 passed, 0 failed``. The planted fault
-(``make -C tests/unit/estimator_core break``, S_I raised by one on every 97th
-blob) gives ``25420 passed, 201 failed`` and a non-zero exit.
+``estimate_blob`` on 7,810 blobs (1,500 isolated tracks, 3,000 blobs of a flood
+frame at the rated dose, 3,300 random blobs, oversized, corner and diagonal-tail
+blobs), in three driving patterns, with random settings on a third of the blobs
+and a reset in mid-traffic. It ends with ``25633 passed, 0 failed``. The planted
+fault (``make -C tests/unit/estimator_core break``, S_I raised by one on every
+97th blob) gives ``25432 passed, 201 failed`` and a non-zero exit.
 
 The following lines are the testbench's throughput figures.
 
 ::
 
-    pass 0 (stalls, back-pressure, reset): 7806 blobs, 85194 pixels, 203041 cycles, 26.0 cycles per blob, 15.1 beyond one per pixel
-    pass 1 (next start early): 7806 blobs, 85219 pixels, 186223 cycles, 23.9 cycles per blob, 12.9 beyond one per pixel
-    pass 2 (next start late): 7806 blobs, 85219 pixels, 241364 cycles, 30.9 cycles per blob, 20.0 beyond one per pixel
+    pass 0 (stalls, back-pressure, reset): 7810 blobs, 85243 pixels, 203104 cycles, 26.0 cycles per blob, 15.1 beyond one per pixel
+    pass 1 (next start early): 7810 blobs, 85251 pixels, 186303 cycles, 23.9 cycles per blob, 12.9 beyond one per pixel
+    pass 2 (next start late): 7810 blobs, 85251 pixels, 241476 cycles, 30.9 cycles per blob, 20.0 beyond one per pixel
 
 Not run
 -------

@@ -1,0 +1,102 @@
+# Estimator core area reduction
+
+Run on 2026-12-21 with Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1 and
+Verilator 5.046. Cells were counted with
+
+```
+yosys -p "read_slang --top estimator_core rtl/pkg/readout_pkg.sv rtl/stripe/estimator_core.sv \
+  $(yosys-config --datdir)/ecp5/cells_bb.v; synth_ecp5 -nowidelut -top estimator_core; stat"
+```
+
+and each committed step was placed and routed on seeds 1 and 2 with
+
+```
+flow/ooc.sh estimator_core 120 build/estimator3/<step>/ooc<N> <N> \
+    rtl/pkg/readout_pkg.sv rtl/stripe/estimator_core.sv
+```
+
+Every step also passed `make -C tests/unit/estimator_core run` and failed
+`make -C tests/unit/estimator_core break` as it must.
+
+## Cause
+
+The core was 1,815 LUT4, 474 CCU2C, 1,885 FF and 5 MULT18X18D, about 2,770 LUT
+sites, and it is placed nine times. Grouping the cells by source line before LUT
+mapping showed where they went. The largest items were the setup operand
+multiplexers, the 16 x 12-bit profile held in registers behind a 16-way read
+multiplexer, the 32-bit axis fold through a four-way multiplexer after two
+negations, the 32-bit swap and compare, 34-bit tangent compares, the c^2 and
+c^3 tables, a third-moment accumulator built as an adder, a subtractor and a
+multiplexer, and head, clamp and search arithmetic at 20 to 36 bits where the
+values need 11 to 23.
+
+## Fix
+
+Each change keeps the arithmetic of the estimator section and its 19, 6 and 18
+cycle stage timing, so the cycles per blob did not change.
+
+- Profile bins are 8-bit sums in distributed RAM (two TRELLIS_DPR16X4) with one
+  written flag per bin. Only the edge flags leave the pass, the edge level is 8
+  bits, and a sum that passes 255 has already passed it, so its flag stays set.
+- The pass computes I c and c^2, then I c^2 and I c^3, on four multipliers.
+  The tables and the signed add-or-subtract are gone, and the third moment is
+  one 30-bit adder (|S3| < 2047 x 63^3 < 2^29). Only its sign goes to the fit.
+- The fold takes the magnitudes of a (below 2^28) and of b / 2 (below 2^28),
+  compares them once at full width, shifts both and swaps them at 16 bits. A
+  tangent test is a 17-bit compare of the smaller value against the high half
+  of the product, with the low half reduced to one bit.
+- Score limits use a saturation flag instead of a saturated score. The mode test
+  uses one subtraction per axis. The divider keeps 11-bit remainders (Sx < 8 S_I)
+  with one borrow chain per step.
+- The fit takes the spread with one subtraction, holds 16 L at 2^23 (63^2 S_I is
+  below it) so the search is 23 bits wide, and builds the head in quarter pixels
+  as 4 min + 2 + floor((4 c + reach u / 16) / 64). Clamps use sign and high bits.
+- Setup operands are loaded from the captured record one step after the start,
+  paired so that an operand repeats, and the axis offset is taken at the
+  handover instead of one step before it.
+
+## Defect found
+
+The old core kept the moment coordinate floor(t / 32) in 7 bits before its clamp
+to -32 .. 31. A pixel more than 8 pixels along the axis from the centroid, which
+an 8 x 8 box allows on its diagonal, wrapped to the wrong sign. The new core keeps
+9 bits. The testbench now adds four blobs with a heavy end and a faint diagonal
+tail. The old core fails all four in each of the three passes:
+
+```
+FAIL core: diagonal tail 0 record 4ad7ce7d03630004, model 4bf7de7d03630004
+25621 passed, 12 failed
+```
+
+## Result
+
+The following table gives the figures of each committed step. TRELLIS_COMB and
+Fmax come from nextpnr on seeds 1 and 2, the rest from Yosys. The first row is
+the record in `ooc.rst` and its Yosys count.
+
+| Step | LUT4 | CCU2C | DPR16X4 | FF | MULT18X18D | TRELLIS_COMB | Fmax seed 1 / 2 (MHz) |
+|---|---|---|---|---|---|---|---|
+| before | 1,815 | 474 | 0 | 1,885 | 5 | 2,977 | 126.86 / 128.75 |
+| profile RAM, pass multipliers, fold | 1,495 | 419 | 2 | 1,594 | 7 | 2,543 | 125.33 / 129.92 |
+| fit widths | 1,469 | 409 | 2 | 1,586 | 7 | 2,501 | 129.42 / 128.82 |
+| coordinate width, clamps, divider | 1,469 | 402 | 2 | 1,578 | 7 | 2,479 | 138.70 / 135.04 |
+| setup operands | 1,422 | 406 | 2 | 1,568 | 7 | 2,448 | 137.91 / 141.54 |
+| record clamp as assigns | 1,423 | 406 | 2 | 1,568 | 7 | 2,449 | 139.28 / 147.51 |
+
+Over nine cores this saves about 4,700 LUT sites and 2,850 FF, and costs 18
+more MULT18X18D and 18 TRELLIS_RAMW. The unit testbench ends with
+`25633 passed, 0 failed` on 7,810 blobs, and the planted fault gives
+`25432 passed, 201 failed`. Cycles per blob are 23.9 with the next start
+offered early and 30.9 with it offered late, as before.
+
+## Not done
+
+The estimate of about 2,000 LUTs per core is still exceeded, by about a fifth,
+and stays a listed miss. The setup operand multiplexers (four 18-bit registers
+with five to seven sources), the six 16-bit score compares (about 100 LUT sites)
+and the two 16-bit barrel shifters of the fold are the largest items left. A
+shared datapath for setup and fit was not tried, because both run at once when
+the next start is offered late and their 37 cycles would not fit in 32 per
+blob. The stripe channel, the merge unit and the full image were not
+synthesized again, so the saving in the full design is inferred from the
+count of cores. No Icarus simulation was run.
