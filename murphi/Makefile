@@ -11,8 +11,8 @@ LIMIT   := 300
 RUMUR   := rumur --threads $(THREADS) --deadlock-detection stuck
 CC      := gcc -std=c11 -O2 -mcx16
 
-.PHONY: all model faults clean
-.SECONDARY:
+.PHONY: all model faults clean always
+.PRECIOUS: $(BUILD)/% $(BUILD)/%.c
 
 all: model faults
 
@@ -34,7 +34,8 @@ $(BUILD)/%: $(BUILD)/%.c
 # -----------------------------------------------------------------------------
 
 # The verifier exits 0 only when no error, deadlock or unreached cover is found.
-$(RUNS)/murphi_%.txt: $(BUILD)/%
+# The models run on every call, whatever the age of the last record.
+$(RUNS)/murphi_%.txt: $(BUILD)/% always
 	mkdir -p $(RUNS)
 	start=$$(date +%s); \
 	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
@@ -72,7 +73,7 @@ FAULTS := \
 
 faults: $(RUNS)/murphi_faults.txt
 
-$(RUNS)/murphi_faults.txt: $(MODELS:%=%.m)
+$(RUNS)/murphi_faults.txt: $(MODELS:%=%.m) always
 	mkdir -p $(BUILD) $(RUNS)
 	{ \
 	  printf '%-12s %s\n' command "make -C murphi faults"; \

@@ -126,15 +126,15 @@ drop rules and the marker buffer.
 Results
 -------
 
-The following table gives the last runs, recorded in
+The following table gives the runs of 2026-12-21 on two threads, recorded in
 ``runs/model/murphi_fraction_protocol.txt`` and
 ``runs/model/murphi_rmw_pipeline.txt``.
 
 ==================  ==========  ===========  ========  =====================
 Model               States      Rules fired  Seconds   Result
 ==================  ==========  ===========  ========  =====================
-fraction protocol   20,023,800  72,733,596   116       no error, 5 covers hit
-pipeline            5,163,570   56,666,624   157       no error, 4 covers hit
+fraction protocol   20,023,800  72,733,596   109       no error, 5 covers hit
+pipeline            5,163,570   56,666,624   182       no error, 4 covers hit
 ==================  ==========  ===========  ========  =====================
 
 Neither model found a fault in the specified design. Writing them settled the
