@@ -16,8 +16,10 @@ Shell to variant core
 ---------------------
 
 The variant core is the only partition that differs between the counting and
-the event image. The following table gives its port list, which is the same in
-both images. Every signal is in sys_clk.
+the event image. Both take the parameters SRAM_READ_LATENCY (set by the SRAM
+controller's configuration) and FRACTION_LINES (super-resolution lines of a
+fraction, 2048, reduced only in testbenches). The following table gives the port
+list, which is the same in both images. Every signal is in sys_clk.
 
 ===========================  ======  =====  ==================================================
 Signal                       Dir     Width  Meaning
@@ -39,7 +41,8 @@ packet_valid                 out     1      UDP payload byte stream to the MAC
 packet_data                  out     8
 packet_last                  out     1
 packet_length                out     11     payload bytes, stable from the first byte to
-                                            the last
+                                            the last; it must equal the bytes up to
+                                            packet_last, which ends the packet
 packet_ready                 in      1
 frame_table_frame            out     12     frame number, low 12 bits
 frame_table_timestamp        in      48     one cycle after frame_table_frame
@@ -49,7 +52,8 @@ variant_register_read        in      1
 variant_register_address     in      6      word index in the window
 variant_register_write_data  in      32
 variant_register_read_data   out     32     one cycle after variant_register_read
-variant_status               out     32     shown in the STATUS register
+variant_status               out     32     [31:16] shown as VARIANT (0 counting,
+                                            1 event), [15:0] in STATUS[31:16]
 ===========================  ======  =====  ==================================================
 
 Shell to pipeline

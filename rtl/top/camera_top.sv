@@ -7,7 +7,8 @@ module camera_top
 #(
   parameter logic [31:0] BUILD_VERSION  = 32'h0000_0001,
   parameter int          POWER_UP_BITS  = 18,
-  parameter int          STABLE_WINDOWS = 100
+  parameter int          STABLE_WINDOWS = 100,
+  parameter int          FRACTION_LINES = 2048
 ) (
   // reference oscillator
   input  logic         reference_clock,
@@ -361,7 +362,8 @@ module camera_top
   );
 
   variant_core #(
-    .SRAM_READ_LATENCY (SRAM_READ_LATENCY)
+    .SRAM_READ_LATENCY (SRAM_READ_LATENCY),
+    .FRACTION_LINES    (FRACTION_LINES)
   ) variant (
     .sys_clk                     (sys_clk),
     .sys_reset                   (sys_reset),
