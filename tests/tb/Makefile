@@ -7,6 +7,7 @@ ROOT    := $(abspath ../..)
 BUILD   ?= $(ROOT)/build/tb
 VARIANT ?= counting
 JOBS    ?= 4
+BUILD_JOBS ?= 2
 
 # reduced fraction height of the bench build, sensor rows 0 to 15
 FRACTION_LINES := 32
@@ -31,11 +32,15 @@ TOP_COPY := $(BUILD)/top/camera_top.sv
 RTL      := $(filter-out $(ROOT)/rtl/top/camera_top.sv,$(RTL)) $(TOP_COPY)
 endif
 
-VFLAGS := --cc --exe --build -j 2 --timing -O2 --timescale 1ps/1ps --top-module tb_top \
+VFLAGS := --cc --exe --timing -O2 --timescale 1ps/1ps --top-module tb_top \
           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
           -GFRACTION_LINES=$(FRACTION_LINES) \
-          -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_FRACTION_LINES=$(FRACTION_LINES)" \
+          -CFLAGS "-std=c++17 -I$(ROOT)/model/include -DTB_FRACTION_LINES=$(FRACTION_LINES)" \
           -LDFLAGS "$(LIBRARY)"
+
+# The fast path and the harness are compiled at -O2 and the once-run
+# initialisation at -O0, which saves about a minute of build.
+CXX_OPT := OPT_FAST=-O2 OPT_GLOBAL=-O2 OPT_SLOW=-O0
 
 .PHONY: run build smoke coverage clean
 
@@ -44,7 +49,7 @@ run: $(BUILD)/obj/Vtb_top
 
 build: $(BUILD)/obj/Vtb_top
 
-$(LIBRARY): FORCE
+$(LIBRARY): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/*.hpp)
 	$(MAKE) -C $(ROOT)/model lib BUILD=$(BUILD)/model
 
 $(TOP_COPY): $(ROOT)/rtl/top/camera_top.sv
@@ -53,14 +58,20 @@ $(TOP_COPY): $(ROOT)/rtl/top/camera_top.sv
 	    -e 's/^\(    .SRAM_READ_LATENCY (SRAM_READ_LATENCY)\)$$/\1,\n    .FRACTION_LINES    (FRACTION_LINES)/' $< > $@
 	grep -q '.FRACTION_LINES    (FRACTION_LINES)' $@
 
-$(BUILD)/obj/Vtb_top: $(LIBRARY) $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC) bench.hpp
+# Verilation depends on the RTL only, so a change of the harness recompiles the
+# harness alone.
+$(BUILD)/obj/Vtb_top.mk: $(RTL) $(MODELS) $(BENCH_SV)
 	mkdir -p $(BUILD)/obj
 	verilator $(VFLAGS) -Mdir $(BUILD)/obj $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top
+
+$(BUILD)/obj/Vtb_top: $(BUILD)/obj/Vtb_top.mk $(LIBRARY) $(BENCH_CC) bench.hpp
+	$(MAKE) -C $(BUILD)/obj -f Vtb_top.mk -j $(BUILD_JOBS) $(CXX_OPT)
 
 # -- line coverage of the RTL over every case
 coverage: $(LIBRARY) $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC)
 	mkdir -p $(BUILD)/coverage/obj
 	verilator $(VFLAGS) --coverage-line -Mdir $(BUILD)/coverage/obj $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top
+	$(MAKE) -C $(BUILD)/coverage/obj -f Vtb_top.mk -j $(BUILD_JOBS) $(CXX_OPT)
 	-COVERAGE_DIR=$(BUILD)/coverage/data ./run_cases.sh $(BUILD)/coverage/obj/Vtb_top $(BUILD)/coverage/cases \
 	  $(JOBS) $(TOP_HAS_LINES) $(CASES)
 	./coverage_report.sh $(BUILD)/coverage $(ROOT)/rtl
@@ -72,9 +83,8 @@ smoke: $(LIBRARY)
 	mkdir -p $(BUILD)/smoke/obj
 	verilator $(VFLAGS) $(if $(NETLIST),-CFLAGS -DTB_NETLIST) -Mdir $(BUILD)/smoke/obj $(SMOKE_SOURCES) \
 	  $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top
+	$(MAKE) -C $(BUILD)/smoke/obj -f Vtb_top.mk -j $(BUILD_JOBS) $(CXX_OPT)
 	./run_cases.sh $(BUILD)/smoke/obj/Vtb_top $(BUILD)/smoke/cases 1 1 $(ROOT)/tests/cases/smoke.txt
 
 clean:
 	rm -rf $(BUILD)
-
-FORCE:

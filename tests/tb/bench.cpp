@@ -99,6 +99,11 @@ uint8_t SensorSide::lane_bits(uint64_t bit) {
 void SensorSide::fire(uint64_t) {
     if (!clock_next) {
         // data change half a bit ahead of the clock edge, so data is centred
+        if (bit_ == stop_row_ * ROW_BITS) {
+            running_  = false;
+            stop_row_ = ~uint64_t(0);
+            return;
+        }
         if (bit_ % ROW_BITS == 0 && on_row_start) on_row_start(bit_ / ROW_BITS);
         uint8_t bits = lane_bits(bit_);
         if (side_ == readout::SIDE_LEFT) top_->left_sensor_lane = bits;
@@ -210,6 +215,10 @@ void Host::send_frame(const readout::Bytes& frame) {
 }
 
 void Host::send_command(const readout::RegisterCommand& command) {
+    send_payload(readout::pack_register(command));
+}
+
+void Host::send_payload(const readout::Bytes& payload) {
     readout::UdpDatagram datagram;
     datagram.destination_mac  = device_mac;
     datagram.source_mac       = host_mac;
@@ -217,7 +226,7 @@ void Host::send_command(const readout::RegisterCommand& command) {
     datagram.destination_ip   = device_ip;
     datagram.source_port      = host_port;
     datagram.destination_port = readout::REGISTER_PORT;
-    datagram.payload          = readout::pack_register(command);
+    datagram.payload          = payload;
     send_frame(readout::build_udp_frame(datagram));
 }
 
@@ -275,6 +284,17 @@ void Host::observe(uint64_t now) {
 void Host::frame_done(uint64_t now) {
     ++frames_received;
     last_frame_time = now;
+
+    // a sys reset cuts the frame on the wire, which the host drops
+    if (reset_time && now >= reset_time && now < reset_time + 2 * US) {
+        readout::Bytes frame(raw_.size() > 8 ? raw_.begin() + 8 : raw_.end(), raw_.end());
+        if (frame.size() < 64 || readout::crc32(frame.data(), frame.size() - 4) !=
+                                     uint32_t(frame[frame.size() - 4] | frame[frame.size() - 3] << 8 |
+                                              frame[frame.size() - 2] << 16 | uint32_t(frame[frame.size() - 1]) << 24)) {
+            report.note("RGMII: frame cut by the sys reset, dropped");
+            return;
+        }
+    }
 
     size_t start = 0;
     while (start < raw_.size() && raw_[start] == 0x55) ++start;

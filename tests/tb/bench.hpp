@@ -103,6 +103,7 @@ public:
     void     fire(uint64_t now) override;
 
     void stop(uint64_t now);
+    void stop_at_row(uint64_t row) { stop_row_ = row; }
     void restart(uint64_t now, const SensorSide& reference);
 
     DriftSettings                     drift;
@@ -125,6 +126,7 @@ private:
     int          side_;
     RowSchedule* schedule_;
     bool         running_   = true;
+    uint64_t     stop_row_  = ~uint64_t(0);
     bool         clock_next = false;
     bool         clock_     = false;
     uint64_t     bit_       = 0;
@@ -199,6 +201,7 @@ public:
     // frames to the device
     void send_frame(const readout::Bytes& frame);
     void send_command(const readout::RegisterCommand& command);
+    void send_payload(const readout::Bytes& payload);
     void send_arp_request();
     bool sending() const { return !tx_bytes_.empty(); }
 
@@ -211,6 +214,7 @@ public:
 
     // sys reset seen by the bench, restarts the per-reset checks
     void device_reset();
+    uint64_t reset_time = 0;
 
 private:
     void frame_done(uint64_t now);

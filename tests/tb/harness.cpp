@@ -153,7 +153,9 @@ struct SentFrame {
     bool                      closed      = false;
     bool                      uncertain   = false;
     uint64_t                  sync_time   = 0;
+    uint64_t                  sync_slot   = 0;
     int                       scan_strobes = 0;
+    int                       stripe_epoch = 0;
 };
 
 // =============================================================================
@@ -181,8 +183,12 @@ private:
     void               queue_frame(const readout::CaseFrame& frame, int case_index);
     void               wait_sent();
     void               close_frames();
+    void               queue_background_frame(int rows);
     void               directive(const Directive& directive);
     void               row_started(uint64_t index);
+    void               replay_check();
+    void               final_checks();
+    uint64_t           side_position() const;
 
     const CaseSpec& spec_;
     Simulation&     sim_;
@@ -202,6 +208,17 @@ private:
     std::multimap<std::pair<int, int>, Directive> row_directives_;  // {case frame, row}
     std::map<int, int>        case_to_sent_;
     int                       frames_per_fraction_ = readout::DEFAULT_FRAMES_PER_FRACTION;
+    int                       stripe_epoch_ = 0;
+    uint32_t                  fraction_register_ = 0;
+    int                       filler_rows_ = 1024;
+    bool                      require_multiple_ = false;
+    uint64_t                  stop_slot_ = 0;
+    std::vector<SensorSide*>  pending_stop_;
+    bool                      require_held_ = false;
+    int                       required_fractions_ = 0;
+    uint64_t                  last_fraction_time_ = NEVER;
+    int                       swaps_held_ = 0;
+    uint32_t                  scratch_session_ = 0x7E570000;
 };
 
 // -- register commands
@@ -213,20 +230,27 @@ readout::RegisterCommand Run::command(uint8_t op, uint32_t address, uint32_t dat
     request.sequence = ++sequence_;
     request.address  = address;
     request.data     = data;
-    size_t seen = sim_.host->replies.size();
-    sim_.host->send_command(request);
 
+    // A lost command or reply is sent again with the same sequence number, as
+    // a host does, so the replay rule keeps the access single.
     readout::RegisterCommand reply;
-    bool received = sim_.run_until([&] { return sim_.host->replies.size() > seen; }, 400 * US,
-                                   "the reply to a register command at " + std::to_string(address));
-    if (!received) {
-        reply.status = 0xFF;
+    reply.status = 0xFF;
+    for (int attempt = 0; attempt < 3; ++attempt) {
+        size_t seen = sim_.host->replies.size();
+        sim_.host->send_command(request);
+        uint64_t end = sim_.now + 200 * US;
+        while (sim_.host->replies.size() == seen && sim_.now < end) sim_.step();
+        if (sim_.host->replies.size() == seen) {
+            report.note("no reply to the command at " + std::to_string(address) + ", sent again");
+            continue;
+        }
+        reply = sim_.host->replies.back();
+        if (reply.magic != readout::REGISTER_MAGIC || reply.op != uint8_t(op + 0x80) || reply.session != session_ ||
+            reply.sequence != request.sequence || reply.address != address)
+            report.fail("register reply fields differ from the command at " + std::to_string(address));
         return reply;
     }
-    reply = sim_.host->replies.back();
-    if (reply.magic != readout::REGISTER_MAGIC || reply.op != uint8_t(op + 0x80) || reply.session != session_ ||
-        reply.sequence != request.sequence || reply.address != address)
-        report.fail("register reply fields differ from the command at " + std::to_string(address));
+    report.fail("no reply to the register command at " + std::to_string(address));
     return reply;
 }
 
@@ -251,10 +275,6 @@ uint32_t Run::read(uint32_t address) {
 }
 
 void Run::arp_check() {
-    size_t seen = sim_.host->arp_replies.size();
-    sim_.host->send_arp_request();
-    if (!sim_.run_until([&] { return sim_.host->arp_replies.size() > seen; }, 200 * US, "an ARP reply")) return;
-
     readout::ArpMessage request;
     request.operation  = readout::ARP_REQUEST;
     request.sender_mac = sim_.host->host_mac;
@@ -263,7 +283,21 @@ void Run::arp_check() {
     readout::MacAddress broadcast{{0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF}};
     Bytes expected = readout::device_arp_reply(readout::build_arp_frame(broadcast, sim_.host->host_mac, request),
                                                sim_.host->device_mac, sim_.host->device_ip);
-    if (sim_.host->arp_replies.back() != expected) report.fail("ARP reply differs from the model");
+
+    // A host asks again after a lost reply, but a device that is out of reset
+    // must answer the first request.
+    for (int attempt = 0; attempt < 3; ++attempt) {
+        size_t seen = sim_.host->arp_replies.size();
+        sim_.host->send_arp_request();
+        uint64_t end = sim_.now + 100 * US;
+        while (sim_.host->arp_replies.size() == seen && sim_.now < end) sim_.step();
+        if (sim_.host->arp_replies.size() == seen) {
+            report.fail("no ARP reply to request " + std::to_string(attempt + 1));
+            continue;
+        }
+        if (sim_.host->arp_replies.back() != expected) report.fail("ARP reply differs from the model");
+        return;
+    }
 }
 
 void Run::configure(const readout::PipelineSettings& settings) {
@@ -308,11 +342,13 @@ RowSlot Run::filler(uint64_t index) {
         slot.row.pixels = filler_row(slot.row.number).pixels;
         return slot;
     }
-    if (next_row_ > 1023) {
+    if (next_row_ >= filler_rows_) {
         SentFrame frame;
         frame.filler         = true;
         frame.settings       = hardware_;
         frame.frame.number   = frame_count_++;
+        frame.sync_slot      = index;
+        frame.stripe_epoch   = stripe_epoch_;
         sent_.push_back(frame);
         if (open_frame_ >= 0) sent_[size_t(open_frame_)].closed = true;
         open_frame_ = int(sent_.size()) - 1;
@@ -335,6 +371,8 @@ void Run::queue_frame(const readout::CaseFrame& case_frame, int case_index) {
     frame.settings      = case_frame.settings;
     frame.frame.number  = frame_count_++;
     frame.frame.status  = case_frame.frame.status;
+    frame.sync_slot     = sim_.schedule.decided() + sim_.schedule.pending.size();
+    frame.stripe_epoch  = stripe_epoch_;
     sent_.push_back(frame);
     int index = int(sent_.size()) - 1;
     case_to_sent_[case_index] = index;
@@ -343,6 +381,8 @@ void Run::queue_frame(const readout::CaseFrame& case_frame, int case_index) {
     sync.row.frame_sync = true;
     sync.frame = index;
     sim_.schedule.pending.push_back(sync);
+    for (SensorSide* side : pending_stop_) side->stop_at_row(frame.sync_slot);
+    pending_stop_.clear();
 
     // A frame is closed by the next frame sync, which the schedule sends later.
     for (const auto& row : case_frame.frame.rows) {
@@ -374,13 +414,17 @@ void Run::row_started(uint64_t index) {
     }
 }
 
+uint64_t Run::side_position() const {
+    uint64_t position = 0;
+    if (sim_.left->running()) position = std::max(position, sim_.left->row_index());
+    if (sim_.right->running()) position = std::max(position, sim_.right->row_index());
+    return position;
+}
+
 void Run::wait_sent() {
     uint64_t target = sim_.schedule.decided() + sim_.schedule.pending.size();
-    sim_.run_until([&] {
-        uint64_t position = std::max(sim_.left->running() ? sim_.left->row_index() : 0,
-                                     sim_.right->running() ? sim_.right->row_index() : 0);
-        return sim_.schedule.pending.empty() && position >= target;
-    }, 50 * MS, "the sensor to send its queued rows");
+    sim_.run_until([&] { return sim_.schedule.pending.empty() && side_position() >= target; }, 50 * MS,
+                   "the sensor to send its queued rows");
 }
 
 // -- directives
@@ -390,11 +434,45 @@ void Run::directive(const Directive& directive) {
     const std::string& key = w[0];
     report.note("bench " + key + " (line " + std::to_string(directive.line) + ")");
 
-    if (key == "drift" || key == "skew" || key == "sram_random") {
+    if (key == "drift" || key == "skew" || key == "sram_random" || key == "invert" || key == "boot_stopped") {
         return;
+    } else if (key == "at_row") {
+        const SentFrame& frame = sent_.back();
+        long row = number_of(directive, 1);
+        long first = frame.frame.rows.empty() ? 0 : frame.frame.rows.front().number;
+        uint64_t slot = frame.sync_slot + 1 + uint64_t(row - first);
+        Directive rest = directive;
+        rest.words.erase(rest.words.begin(), rest.words.begin() + 2);
+        if (rest.words.at(0) == "stop") {
+            stop_slot_ = slot;
+            this->directive(rest);
+            stop_slot_ = 0;
+            return;
+        }
+        sim_.run_until([&] { return side_position() >= slot; }, 20 * MS, "row " + std::to_string(row));
+        this->directive(rest);
+    } else if (key == "filler_frames") {
+        for (long i = 0; i < number_of(directive, 1); ++i) queue_background_frame(16);
+    } else if (key == "require_fractions") {
+        required_fractions_ = int(number_of(directive, 1));
+    } else if (key == "require_multiple") {
+        require_multiple_ = true;
+    } else if (key == "require_held") {
+        require_held_ = true;
+    } else if (key == "repeat_frame") {
+        // the frame just queued is sent again, each copy with its own number
+        const auto& case_frame = spec_.model.frames[size_t(directive.frame)];
+        for (long copy = 1; copy < number_of(directive, 1); ++copy) queue_frame(case_frame, directive.frame);
+    } else if (key == "boot_read" || key == "boot_write") {
+        return;
+    } else if (key == "uncertain") {
+        sent_.back().uncertain = true;
+    } else if (key == "replay") {
+        replay_check();
     } else if (key == "wait_us") {
         sim_.run_for(uint64_t(number_of(directive, 1)) * US);
     } else if (key == "sys_reset") {
+        sim_.host->reset_time = sim_.now;
         sim_.top->force_sys_reset = 1;
         sim_.run_for(100 * NS);
         sim_.top->force_sys_reset = 0;
@@ -420,10 +498,17 @@ void Run::directive(const Directive& directive) {
         write(REG_CONTROL, control_);
         for (auto& frame : sent_)
             if (!frame.closed || frame.sync_time + 100 * US > sim_.now) frame.uncertain = true;
-        if (key == "stripe_reset") frame_count_ = 0;
+        if (key == "stripe_reset") {
+            frame_count_ = 0;
+            ++stripe_epoch_;
+        }
     } else if (key == "stop") {
+        // A stop between frames takes effect at the next frame sync, so the
+        // open frame is complete on both sides. Inside a frame it takes effect
+        // at the row that at_row waited for.
         SensorSide& side = w.at(1) == "left" ? *sim_.left : *sim_.right;
-        side.stop(sim_.now);
+        if (stop_slot_) side.stop_at_row(stop_slot_);
+        else            pending_stop_.push_back(&side);
     } else if (key == "start") {
         SensorSide& side  = w.at(1) == "left" ? *sim_.left : *sim_.right;
         SensorSide& other = w.at(1) == "left" ? *sim_.right : *sim_.left;
@@ -435,6 +520,11 @@ void Run::directive(const Directive& directive) {
     } else if (key == "write") {
         write(uint32_t(number_of(directive, 1)), uint32_t(number_of(directive, 2)),
               w.size() > 3 ? uint8_t(number_of(directive, 3)) : readout::STATUS_DONE);
+    } else if (key == "read_status") {
+        auto reply = command(readout::REGISTER_READ, uint32_t(number_of(directive, 1)), 0);
+        if (reply.status != uint8_t(number_of(directive, 2)) || reply.data != uint32_t(number_of(directive, 3)))
+            report.fail("read of " + w[1] + " gave status " + std::to_string(reply.status) + " data " +
+                        std::to_string(reply.data));
     } else if (key == "read") {
         uint32_t value = read(uint32_t(number_of(directive, 1)));
         uint32_t mask  = w.size() > 3 ? uint32_t(number_of(directive, 3)) : 0xFFFFFFFFu;
@@ -454,30 +544,37 @@ void Run::directive(const Directive& directive) {
     }
 }
 
-void Run::close_frames() {
-    // two background frames close the last case frame and leave one open
-    for (int i = 0; i < 2; ++i) {
-        SentFrame frame;
-        frame.filler       = true;
-        frame.settings     = hardware_;
-        frame.frame.number = frame_count_++;
-        sent_.push_back(frame);
-        int index = int(sent_.size()) - 1;
-        RowSlot sync;
-        sync.row.frame_sync = true;
-        sync.frame = index;
-        sim_.schedule.pending.push_back(sync);
-        for (int r = 0; r < 4; ++r) {
-            readout::SensorRow row = filler_row(uint16_t(r));
-            RowSlot slot;
-            slot.row.number = row.number;
-            slot.row.pixels = row.pixels;
-            slot.frame = index;
-            sim_.schedule.pending.push_back(slot);
-            sent_[size_t(index)].frame.rows.push_back(row);
-        }
-        next_row_ = 4;
+void Run::queue_background_frame(int rows) {
+    SentFrame frame;
+    frame.filler       = true;
+    frame.settings     = hardware_;
+    frame.frame.number = frame_count_++;
+    frame.sync_slot    = sim_.schedule.decided() + sim_.schedule.pending.size();
+    frame.stripe_epoch = stripe_epoch_;
+    sent_.push_back(frame);
+    int index = int(sent_.size()) - 1;
+    RowSlot sync;
+    sync.row.frame_sync = true;
+    sync.frame = index;
+    sim_.schedule.pending.push_back(sync);
+    for (SensorSide* side : pending_stop_) side->stop_at_row(frame.sync_slot);
+    pending_stop_.clear();
+    for (int r = 0; r < rows; ++r) {
+        readout::SensorRow row = filler_row(uint16_t(r));
+        RowSlot slot;
+        slot.row.number = row.number;
+        slot.row.pixels = row.pixels;
+        slot.frame = index;
+        sim_.schedule.pending.push_back(slot);
+        sent_[size_t(index)].frame.rows.push_back(row);
     }
+    next_row_ = rows;
+}
+
+void Run::close_frames() {
+    // two background frames close the last case frame, and the second stays open
+    queue_background_frame(16);
+    queue_background_frame(4);
     wait_sent();
 }
 
@@ -506,6 +603,13 @@ void Run::execute() {
     uint32_t id = read(REG_ID);
     if (id != 0x42444544) report.fail("ID register reads " + std::to_string(id));
 
+    for (const auto& boot : spec_.directives) {
+        if (boot.words[0] != "boot_read" && boot.words[0] != "boot_write") continue;
+        Directive plain = boot;
+        plain.words[0] = boot.words[0] == "boot_read" ? "read" : "write";
+        directive(plain);
+    }
+
     write(REG_HOST_IP, sim_.host->host_ip);
     write(REG_HOST_MAC_LOW, uint32_t(readout::get_be(sim_.host->host_mac.data() + 2, 4)));
     write(REG_HOST_MAC_HIGH, uint32_t(readout::get_be(sim_.host->host_mac.data(), 2)));
@@ -524,23 +628,29 @@ void Run::execute() {
 
     configure(spec_.model.frames.front().settings);
     write(REG_CONTROL, control_);
+    run_directives(0, false);
     sim_.run_until([&] { return (read(REG_VARIANT_STATUS) & 1) == 0; }, 5 * MS, "the bank clear");
-    sim_.run_until([&] { return (read(REG_STATUS) & 3) == 3; }, 5 * MS, "both sides trained");
+    uint32_t trained = (sim_.left->running() ? 1u : 0u) | (sim_.right->running() ? 2u : 0u);
+    sim_.run_until([&] { return (read(REG_STATUS) & trained) == trained; }, 5 * MS, "the running sides trained");
 
     for (size_t i = 0; i < spec_.model.frames.size(); ++i) {
-        run_directives(int(i), false);
         const auto& case_frame = spec_.model.frames[i];
-        if (case_frame.settings.correction.threshold != hardware_.correction.threshold ||
-            case_frame.settings.correction.hit_level != hardware_.correction.hit_level ||
-            case_frame.settings.correction.offsets != hardware_.correction.offsets ||
-            !std::equal(std::begin(case_frame.settings.estimator.words), std::end(case_frame.settings.estimator.words),
-                        std::begin(hardware_.estimator.words))) {
-            wait_sent();
-            configure(case_frame.settings);
-        }
+        bool changed = case_frame.settings.correction.threshold != hardware_.correction.threshold ||
+                       case_frame.settings.correction.hit_level != hardware_.correction.hit_level ||
+                       case_frame.settings.correction.offsets != hardware_.correction.offsets ||
+                       !std::equal(std::begin(case_frame.settings.estimator.words),
+                                   std::end(case_frame.settings.estimator.words),
+                                   std::begin(hardware_.estimator.words));
+        bool directives_before = next_directive < spec_.directives.size() &&
+                                 spec_.directives[next_directive].frame == int(i) &&
+                                 !spec_.directives[next_directive].inside;
+        if (changed || directives_before) wait_sent();
+        run_directives(int(i), false);
+        if (changed) configure(case_frame.settings);
         queue_frame(case_frame, int(i));
         run_directives(int(i), true);
     }
+    if (next_directive < spec_.directives.size()) wait_sent();
     run_directives(int(spec_.model.frames.size()), false);
     close_frames();
 
@@ -553,8 +663,108 @@ void Run::execute() {
         return count;
     };
     sim_.run_until([&] { return markers_in() >= closed; }, 3 * MS, "the marker packets of the case");
-    sim_.run_until([&] { return (read(REG_VARIANT_STATUS) & 0x1C) == 0; }, 20 * MS, "the last sweep");
-    sim_.run_for(20 * US);
+
+    // The last frame stays open, so a held swap stays held and its fraction
+    // is the one the FRACTION register shows at the end.
+    sim_.run_until([&] { return (read(REG_VARIANT_STATUS) & 0x14) == 0; }, 20 * MS, "the last sweep");
+
+    sim_.run_for(60 * US);
+    final_checks();
+}
+
+// -- register replay rule
+
+void Run::replay_check() {
+    const uint32_t scratch = 0x000C;
+    auto exchange = [&](const readout::RegisterCommand& request) {
+        size_t seen = sim_.host->replies.size();
+        sim_.host->send_command(request);
+        readout::RegisterCommand reply;
+        reply.status = 0xFF;
+        if (sim_.run_until([&] { return sim_.host->replies.size() > seen; }, 200 * US, "a register reply"))
+            reply = sim_.host->replies.back();
+        return reply;
+    };
+    auto make = [&](uint32_t session, uint32_t sequence, uint8_t op, uint32_t data) {
+        readout::RegisterCommand request;
+        request.op       = op;
+        request.session  = session;
+        request.sequence = sequence;
+        request.address  = scratch;
+        request.data     = data;
+        return request;
+    };
+
+    // repeat of the last command: stored reply, not executed
+    uint32_t session = ++scratch_session_;
+    auto first = exchange(make(session, 7, readout::REGISTER_WRITE, 0x1111));
+    auto again = exchange(make(session, 7, readout::REGISTER_WRITE, 0x2222));
+    report.check(first.status == 0 && first.data == 0x1111, "replay: first write not done");
+    report.check(again.data == 0x1111 && again.status == first.status, "replay: repeat did not get the stored reply");
+    report.check(read(scratch) == 0x1111, "replay: repeated command was executed");
+
+    // new session with a sequence number already seen: executed
+    uint32_t other = ++scratch_session_;
+    auto fresh = exchange(make(other, 7, readout::REGISTER_WRITE, 0x3333));
+    report.check(fresh.status == 0 && fresh.data == 0x3333, "replay: new session not executed");
+    report.check(read(scratch) == 0x3333, "replay: new session's write missing");
+
+    // malformed commands get status 3 and leave the stored reply alone
+    auto stored = make(other, 9, readout::REGISTER_WRITE, 0x4444);
+    auto done = exchange(stored);
+    Bytes short_payload = readout::pack_register(make(other, 10, readout::REGISTER_READ, 0));
+    short_payload.pop_back();
+    size_t seen = sim_.host->replies.size();
+    sim_.host->send_payload(short_payload);
+    if (sim_.run_until([&] { return sim_.host->replies.size() > seen; }, 200 * US, "the reply to a short command"))
+        report.check(sim_.host->replies.back().status == readout::STATUS_BAD_COMMAND, "replay: short command status");
+    auto bad_op = make(other, 11, 5, 0);
+    auto bad = exchange(bad_op);
+    report.check(bad.status == readout::STATUS_BAD_COMMAND && bad.op == 0x85, "replay: bad op not answered with status 3");
+    auto repeat = exchange(stored);
+    report.check(repeat.data == done.data && repeat.status == done.status, "replay: malformed command changed the stored reply");
+    report.check(read(scratch) == 0x4444, "replay: scratch after the repeat");
+
+    // an older command after a newer one is executed again (the documented limit)
+    auto older = exchange(make(other, 9, readout::REGISTER_WRITE, 0x5555));
+    report.check(older.status == 0, "replay: older command status");
+    exchange(make(other, 12, readout::REGISTER_WRITE, 0x6666));
+    auto late = exchange(make(other, 9, readout::REGISTER_WRITE, 0x7777));
+    report.check(late.data == 0x7777 && read(scratch) == 0x7777,
+                 "replay: a command older than the last one must be executed again");
+}
+
+// -- totals and status after the run
+
+void Run::final_checks() {
+    // loss totals are taken from the markers that left since the last sys reset
+    std::array<uint64_t, 16> totals{};
+    uint64_t since = sys_reset_times.empty() ? 0 : sys_reset_times.back();
+    for (const auto& packet : sim_.host->packets) {
+        if (packet.header.type != readout::PACKET_MARKER || packet.time < since || packet.payload.size() != 72) continue;
+        readout::MarkerWords words{};
+        for (int i = 0; i < 9; ++i) words[size_t(i)] = readout::get_be(packet.payload.data() + 8 * i, 8);
+        auto marker = readout::unpack_marker(words);
+        uint64_t values[16] = {1, marker.dropped, marker.partial, marker.left_missing, marker.right_missing,
+                               marker.label_overflows, marker.ring_overflows, marker.queue_overflows,
+                               marker.fragment_overflows, marker.sort_overflows, marker.fifo_overflows,
+                               marker.multiple_blobs, marker.oversized_blobs, marker.variant_drops,
+                               marker.variant_saturations, marker.electrons};
+        for (int i = 0; i < 16; ++i) totals[size_t(i)] += values[i];
+    }
+    for (int i = 0; i < 16; ++i) {
+        uint32_t value = read(REG_LOSS_TOTALS + 4 * uint32_t(i));
+        if (value != std::min<uint64_t>(totals[size_t(i)], 0xFFFFFFFFu))
+            report.fail("loss total " + std::to_string(i) + " reads " + std::to_string(value) + ", markers sent give " +
+                        std::to_string(totals[size_t(i)]));
+    }
+
+    fraction_register_ = read(0x0408);
+    swaps_held_        = int(read(0x0414));
+
+    uint32_t started = read(REG_FRAME_COUNT);
+    if (started != frame_count_)
+        report.fail("FRAME_COUNT reads " + std::to_string(started) + ", frame syncs sent " + std::to_string(frame_count_));
 }
 
 // =============================================================================
@@ -567,6 +777,7 @@ struct TappedFrame {
     int                                  epoch = 0;
     int                                  clearing_markers = 0;
     bool                                 clearing = false;
+    uint64_t                             time = 0;
 };
 
 std::string hex(uint64_t value) {
@@ -596,6 +807,7 @@ void Run::compare() {
         if (index >= 0 && index < readout::MARKER_WORDS) building.marker[size_t(index)] = word.data;
         if (index == readout::MARKER_WORDS - 1) {
             building.clearing = word.clearing;
+            building.time     = word.time;
             frames.push_back(building);
             building = TappedFrame{};
             building.epoch = word.epoch;
@@ -603,6 +815,21 @@ void Run::compare() {
         }
     }
 
+#ifdef TB_NETLIST
+    // A netlist has no partition ports to watch, so the variant reference is
+    // fed with the model's records of the frames as sent.
+    frames.clear();
+    for (const auto& frame : sent_) {
+        if (!frame.closed || frame.uncertain) continue;
+        auto result = readout::process_frame(frame.frame, frame.settings);
+        TappedFrame model;
+        model.records = result.records;
+        model.marker  = readout::pack_marker(result.marker);
+        model.epoch   = 1;
+        model.time    = frame.sync_time;
+        frames.push_back(model);
+    }
+#else
     // -- pipeline against the model, frame by frame
     std::map<uint32_t, const TappedFrame*> by_number;
     for (const auto& frame : frames) {
@@ -644,12 +871,25 @@ void Run::compare() {
             }
         }
         auto expected = readout::pack_marker(result.marker);
+        if (input.status.partial && input.status.first_lost_row > 0) {
+            // A stopped clock takes the row in the receiver's pipeline with it,
+            // so the first lost row may be one lower than the stop.
+            auto earlier = result.marker;
+            earlier.first_lost_row = uint16_t(input.status.first_lost_row - 1);
+            auto alternative = readout::pack_marker(earlier);
+            if (found->second->marker[3] == alternative[3]) {
+                expected[3] = alternative[3];
+                report.note(name + ": first lost row one below the stop");
+            }
+        }
         for (int i : {0, 3, 4, 5, 6, 7})
             if (found->second->marker[size_t(i)] != expected[size_t(i)])
                 report.fail(name + ": pipeline marker word " + std::to_string(i) + " " +
                          hex(found->second->marker[size_t(i)]) + ", model " + hex(expected[size_t(i)]));
     }
     report.note(std::to_string(compared) + " frames compared with the model");
+
+#endif
 
     // -- variant core against the model, fed with what it took
     std::vector<const DataPacket*> markers, fractions;
@@ -659,35 +899,118 @@ void Run::compare() {
         else report.fail("data packet of type " + std::to_string(packet.header.type));
     }
 
-    readout::CountingSettings settings;
-    settings.frames_per_fraction = frames_per_fraction_;
-    settings.fraction_lines      = TB_FRACTION_LINES;
-    std::vector<readout::Packet> expected_markers, expected_fractions;
-    std::vector<int> marker_epoch, fraction_epoch;
+    // -- timestamp and scan position of every marker packet
+    const SentFrame* previous = nullptr;
+    uint64_t previous_timestamp = 0;
+    for (const DataPacket* packet : markers) {
+        if (packet->payload.size() != 72 || packet->header.arg1 != 0 || packet->header.flags != 0) {
+            report.fail("marker packet of frame " + std::to_string(packet->header.arg0) + " has a wrong size or header");
+            continue;
+        }
+        readout::MarkerWords words{};
+        for (int i = 0; i < 9; ++i) words[size_t(i)] = readout::get_be(packet->payload.data() + 8 * i, 8);
+        auto marker = readout::unpack_marker(words);
+        const SentFrame* frame = nullptr;
+        for (const auto& candidate : sent_)
+            if (candidate.frame.number == marker.frame_number && candidate.sync_time && candidate.sync_time < packet->time)
+                frame = &candidate;
+        if (!frame) {
+            report.fail("marker packet of frame " + std::to_string(marker.frame_number) + " that was never sent");
+            continue;
+        }
+        if (marker.scan != uint16_t(frame->scan_strobes))
+            report.fail("frame " + std::to_string(marker.frame_number) + ": scan position " +
+                        std::to_string(marker.scan) + ", strobes sent by its sync " + std::to_string(frame->scan_strobes));
+        bool same_run = previous && previous->sync_time < frame->sync_time &&
+                        std::none_of(sys_reset_times.begin(), sys_reset_times.end(),
+                                     [&](uint64_t t) { return t > previous->sync_time && t < packet->time; });
+        if (same_run) {
+            double sensor = double(frame->sync_time - previous->sync_time) / 8000.0;
+            double device = double(marker.timestamp) - double(previous_timestamp);
+            if (std::fabs(sensor - device) > 400.0)
+                report.fail("frame " + std::to_string(marker.frame_number) + ": timestamp step " +
+                            std::to_string(int64_t(device)) + " ticks, frame syncs " + std::to_string(int64_t(sensor)) +
+                            " ticks apart");
+        }
+        previous = frame;
+        previous_timestamp = marker.timestamp;
+    }
+
+    // -- variant core against the model, fed with the words it took
+    // Fraction starts come from the packets and the FRACTION register, so a
+    // held swap lengthens the reference fraction as the specification allows,
+    // and a fraction is never shorter than FRAMES_PER_FRACTION.
+    auto epoch_at = [&](uint64_t time) {
+        return int(std::count_if(sys_reset_times.begin(), sys_reset_times.end(), [&](uint64_t t) { return t <= time; }));
+    };
+    std::map<int, std::vector<uint32_t>> starts_by_epoch;
+    for (const DataPacket* packet : fractions) {
+        auto& list = starts_by_epoch[epoch_at(packet->time)];
+        if (list.empty() || list.back() != packet->header.arg0) list.push_back(packet->header.arg0);
+    }
+    starts_by_epoch[sys_epoch].push_back(fraction_register_);
+
+    struct Expected {
+        readout::Packet packet;
+        int             epoch;
+        uint64_t        taken;
+    };
+    std::vector<Expected> expected_markers, expected_fractions;
+    int held = 0;
     int epoch = -1;
-    std::unique_ptr<readout::CountingVariant> variant;
+    size_t frame_in_epoch = 0;
+    int idle = 1;
+    uint32_t marker_sequence = 0, fraction_sequence = 0, fraction_frames = 0;
+    unsigned bank = 0;
+    readout::Fraction fraction;
+    std::vector<uint16_t> counts;
     size_t marker_cursor = 0;
+    const int per_fraction = std::max(frames_per_fraction_, 1);
+
     for (size_t f = 0; f < frames.size(); ++f) {
         const auto& frame = frames[f];
         if (frame.epoch != epoch) {
             epoch = frame.epoch;
-            settings.idle_frames = 1;
-            for (size_t g = f; g < frames.size() && frames[g].epoch == epoch && frames[g].clearing; ++g)
-                ++settings.idle_frames;
-            variant = std::make_unique<readout::CountingVariant>(settings);
+            frame_in_epoch = 0;
+            idle = 1;
+            for (size_t g = f; g < frames.size() && frames[g].epoch == epoch && frames[g].clearing; ++g) ++idle;
+            marker_sequence = fraction_sequence = fraction_frames = 0;
+            bank = 0;
+            counts.assign(size_t(TB_FRACTION_LINES) * readout::FRACTION_SIZE, 0);
+            held = 0;
         }
+        bool active = frame_in_epoch >= size_t(idle);
+        ++frame_in_epoch;
         auto marker = readout::unpack_marker(frame.marker);
+        if (active && fraction_frames == 0) fraction.number = marker.frame_number;
 
-        // timestamp and scan position are checked here and then taken as sent
-        uint64_t timestamp = 0;
-        uint16_t scan = 0;
+        uint64_t drops = 0, saturations = 0;
+        for (const auto& record : frame.records) {
+            if (record.multiplicity == 0) continue;
+            unsigned x = readout::fraction_x(record), y = readout::fraction_y(record);
+            if (!active || y >= unsigned(TB_FRACTION_LINES)) {
+                drops += record.multiplicity;
+                continue;
+            }
+            uint16_t& count = counts[size_t(y) * readout::FRACTION_SIZE + x];
+            unsigned sum = count + record.multiplicity;
+            if (sum > unsigned(readout::FRACTION_COUNT_MAX)) {
+                saturations += sum - readout::FRACTION_COUNT_MAX;
+                sum = readout::FRACTION_COUNT_MAX;
+            }
+            count = uint16_t(sum);
+        }
+
+        // timestamp and scan position are checked above and taken as sent
         const DataPacket* packet = nullptr;
         for (size_t m = marker_cursor; m < markers.size(); ++m)
-            if (markers[m]->header.arg0 == marker.frame_number) {
+            if (markers[m]->header.arg0 == marker.frame_number && markers[m]->time > frame.time) {
                 packet = markers[m];
                 marker_cursor = m + 1;
                 break;
             }
+        uint64_t timestamp = 0;
+        uint16_t scan = 0;
         if (packet && packet->payload.size() == 72) {
             readout::MarkerWords words{};
             for (int i = 0; i < 9; ++i) words[size_t(i)] = readout::get_be(packet->payload.data() + 8 * i, 8);
@@ -695,50 +1018,97 @@ void Run::compare() {
             timestamp = sent.timestamp;
             scan      = sent.scan;
         }
-        auto out = variant->frame(frame.records, marker, timestamp, scan);
+        readout::FrameMarker filled = marker;
+        readout::fill_variant_fields(filled, timestamp, scan, drops, saturations);
+        auto want = readout::marker_packet(readout::pack_marker(filled), filled.frame_number, marker_sequence++);
+
+        bool cut = std::any_of(sys_reset_times.begin(), sys_reset_times.end(),
+                               [&](uint64_t t) { return t > frame.time && t < frame.time + 40 * US; });
         if (!packet) {
-            report.fail("frame " + std::to_string(marker.frame_number) + ": no marker packet");
-        } else {
-            Bytes got = packet->payload;
-            Bytes want = out.marker_packet.payload;
-            if (got != want) {
-                report.fail("frame " + std::to_string(marker.frame_number) + ": marker packet differs from the model");
-                for (int i = 0; i < 9 && size_t(8 * i + 8) <= got.size() && size_t(8 * i + 8) <= want.size(); ++i) {
-                    uint64_t a = readout::get_be(got.data() + 8 * i, 8), b = readout::get_be(want.data() + 8 * i, 8);
-                    if (a != b) report.note("  word " + std::to_string(i) + " " + hex(a) + " model " + hex(b));
-                }
+            if (!cut) report.fail("frame " + std::to_string(marker.frame_number) + ": no marker packet");
+        } else if (packet->payload != want.payload || packet->header.sequence != want.header.sequence) {
+            report.fail("frame " + std::to_string(marker.frame_number) + ": marker packet differs from the model");
+            for (int i = 0; i < 9; ++i) {
+                uint64_t a = readout::get_be(packet->payload.data() + 8 * i, 8);
+                uint64_t b = readout::get_be(want.payload.data() + 8 * i, 8);
+                if (a != b) report.note("  word " + std::to_string(i) + " " + hex(a) + " model " + hex(b));
             }
         }
-        if (out.fraction_done)
-            for (auto& p : out.fraction_packets) {
-                expected_fractions.push_back(p);
-                fraction_epoch.push_back(epoch);
-            }
+
+        if (!active) continue;
+        ++fraction_frames;
+        if (fraction_frames < uint32_t(frame.time > last_fraction_time_ ? 0xFFFF : per_fraction)) continue;
+
+        // The swap is held while the next start is not the next frame. The
+        // fraction that the FRACTION register shows at the end never ended.
+        const auto& starts = starts_by_epoch[epoch];
+        auto current_start = std::find(starts.begin(), starts.end(), fraction.number);
+        bool still_open = epoch == sys_epoch && current_start != starts.end() && current_start + 1 == starts.end();
+        bool known      = current_start != starts.end() && current_start + 1 != starts.end() && !still_open;
+        bool next_is_start = known && f + 1 < frames.size() && frames[f + 1].epoch == epoch &&
+                             readout::unpack_marker(frames[f + 1].marker).frame_number == *(current_start + 1);
+        bool due_now = fraction_frames == uint32_t(per_fraction) && frame.time <= last_fraction_time_;
+        if (still_open || (known && !next_is_start)) {
+            if (due_now) ++held;
+            continue;
+        }
+
+        fraction.bank   = bank;
+        fraction.frames = fraction_frames;
+        fraction.words.assign(size_t(TB_FRACTION_LINES) * 512, 0);
+        for (size_t w = 0; w < fraction.words.size(); ++w) {
+            readout::FractionCounts lanes;
+            for (int lane = 0; lane < 4; ++lane) lanes[size_t(lane)] = counts[4 * w + size_t(lane)];
+            fraction.words[w] = readout::pack_fraction_word(lanes);
+        }
+        for (auto& p : readout::fraction_packets(fraction, fraction_sequence)) expected_fractions.push_back({p, epoch, 0});
+        std::fill(counts.begin(), counts.end(), 0);
+        fraction_frames = 0;
+        bank ^= 1;
+    }
+    if (held != swaps_held_)
+        report.fail("SWAPS_HELD reads " + std::to_string(swaps_held_) + ", the packets show " + std::to_string(held));
+    if (held) report.note(std::to_string(held) + " swaps held");
+    auto& last_epoch = starts_by_epoch[sys_epoch];
+    int complete = int(last_epoch.size()) - 1;
+    if (complete < required_fractions_)
+        report.fail("the case was built for " + std::to_string(required_fractions_) + " fractions after the last " +
+                    "sys reset and " + std::to_string(complete) + " were sent");
+    if (require_held_ && held == 0) report.fail("the case was built to hold a swap and none was held");
+    if (require_multiple_) {
+        bool multiple = false;
+        for (const auto& frame : frames)
+            for (const auto& record : frame.records) multiple |= record.multiplicity > 1;
+        if (!multiple) report.fail("the case was built for blobs with k above 1 and none came");
     }
 
     // fraction packets in order, cut short only by a sys reset
     size_t got = 0;
     for (size_t i = 0; i < expected_fractions.size(); ++i) {
+        const readout::Packet& want = expected_fractions[i].packet;
+        int packet_epoch = got < fractions.size() ? epoch_at(fractions[got]->time) : sys_epoch + 1;
+        if (expected_fractions[i].epoch < packet_epoch && expected_fractions[i].epoch < sys_epoch &&
+            (got >= fractions.size() || fractions[got]->header.arg0 != want.header.arg0 ||
+             fractions[got]->header.arg1 != want.header.arg1))
+            continue;  // the rest of a sweep cut by the sys reset
         if (got >= fractions.size()) {
-            report.fail("fraction packet " + std::to_string(i) + " of the model never arrived");
+            report.fail("fraction " + std::to_string(want.header.arg0) + " packet at word " +
+                        std::to_string(want.header.arg1 >> 8) + " never arrived");
             break;
         }
         const DataPacket& packet = *fractions[got];
-        const readout::Packet& want = expected_fractions[i];
         if (packet.header.arg0 != want.header.arg0 || packet.header.arg1 != want.header.arg1) {
-            // a sweep cut by a sys reset leaves the rest of its fraction unsent
-            if (fraction_epoch[i] < sys_epoch && packet.header.arg0 != want.header.arg0) continue;
-            report.fail("fraction packet header " + std::to_string(packet.header.arg0) + "/" +
-                     std::to_string(packet.header.arg1) + ", model " + std::to_string(want.header.arg0) + "/" +
-                     std::to_string(want.header.arg1));
+            report.fail("fraction packet " + std::to_string(packet.header.arg0) + "/" +
+                        std::to_string(packet.header.arg1 >> 8) + ", model " + std::to_string(want.header.arg0) + "/" +
+                        std::to_string(want.header.arg1 >> 8));
         } else if (packet.payload != want.payload || packet.header.flags != want.header.flags) {
             int differing = 0;
             for (size_t b = 0; b + 9 <= std::min(packet.payload.size(), want.payload.size()); b += 9)
                 differing += !std::equal(packet.payload.begin() + long(b), packet.payload.begin() + long(b) + 9,
                                          want.payload.begin() + long(b));
             report.fail("fraction " + std::to_string(want.header.arg0) + " packet at word " +
-                     std::to_string(want.header.arg1 >> 8) + ": " + std::to_string(differing) +
-                     " word pairs differ from the model");
+                        std::to_string(want.header.arg1 >> 8) + ": " + std::to_string(differing) +
+                        " word pairs differ from the model");
         }
         ++got;
     }
@@ -796,6 +1166,11 @@ int main(int argc, char** argv) {
                 SensorSide& side = w.at(1) == "left" ? *sim.left : *sim.right;
                 side.drift.ppm        = std::stod(w.at(2));
                 side.drift.wander_ppm = w.size() > 3 ? std::stod(w[3]) : 0.0;
+            } else if (w[0] == "invert") {
+                SensorSide& side = w.at(1) == "left" ? *sim.left : *sim.right;
+                side.invert = uint8_t(std::stoul(w.at(2), nullptr, 0));
+            } else if (w[0] == "boot_stopped") {
+                (w.at(1) == "left" ? *sim.left : *sim.right).stop(0);
             } else if (w[0] == "skew") {
                 SensorSide& side = w.at(1) == "left" ? *sim.left : *sim.right;
                 for (int lane = 0; lane < 8; ++lane) side.skew_bits[size_t(lane)] = std::stoi(w.at(size_t(2 + lane)));
@@ -805,6 +1180,9 @@ int main(int argc, char** argv) {
         Run run(spec, sim);
         run.execute();
         run.compare();
+#if VM_COVERAGE
+        if (const char* file = std::getenv("COVERAGE_FILE")) sim.context->coveragep()->write(file);
+#endif
         int monitors = sim.top->monitor_errors + sim.top->sram_errors;
         if (monitors) report.fail(std::to_string(monitors) + " monitor errors in the device ports and SRAM");
         std::printf("case %s: %s (%.3f ms simulated)\n", spec.name.c_str(), report.failures() ? "FAIL" : "pass",
