@@ -194,15 +194,18 @@ struct Options {
     int burst_stripe = -1;                                   // junk MERGE burst in frame 0
     int burst_length = 0;
     int oversized_stripe = -1;                               // flag fragments of a stripe oversized
+    bool reset_before_last = false;                          // stripe reset ends as the last frame starts
 };
 
 struct Timed72 {
     long when;
     u128 data;
+    int frame = 0;
 };
 struct Timed48 {
     long when;
     uint64_t data;
+    int frame = 0;
 };
 
 u128 field(u128 v, int lsb) { return v << lsb; }
@@ -214,6 +217,7 @@ public:
     }
 
     void run_frame(const Frame& f, long start) {
+        ++frame_index_;
         std::vector<Run> previous;
         int previous_row = -10;
         long t = start;
@@ -287,6 +291,7 @@ public:
     std::deque<Timed72> fragment;
     std::deque<Timed48> pixel;
     int fragments_sent = 0;
+    int frame_index_ = 0;
 
 private:
     struct Run {
@@ -367,13 +372,13 @@ private:
                 for (auto it = pixels_[l].rbegin(); it != pixels_[l].rend(); ++it) {
                     uint64_t p = (uint64_t(1) << 45) | (uint64_t(id(l)) << 32) | (uint64_t(it->x) << 20) |
                                  (uint64_t(it->y) << 10) | uint64_t(it->i);
-                    pixel.push_back({t, p});
+                    pixel.push_back({t, p, frame_index_});
                     t += 2;
                 }
             }
             bool suppress = options_.suppress_end_stripe == stripe_;
             if (suppress) options_.suppress_end_stripe = -1;
-            else pixel.push_back({t, (uint64_t(2) << 45) | (uint64_t(id(l)) << 32)});
+            else pixel.push_back({t, (uint64_t(2) << 45) | (uint64_t(id(l)) << 32), frame_index_});
             walk_clock_ = t + 2;
         }
         for (int member : members_[l]) {
@@ -384,7 +389,7 @@ private:
 
     long send(long when, u128 data) {
         fragment_clock_ = std::max(fragment_clock_ + 1, when);
-        fragment.push_back({fragment_clock_, data});
+        fragment.push_back({fragment_clock_, data, frame_index_});
         return fragment_clock_;
     }
 };
@@ -468,10 +473,29 @@ Result simulate(const std::vector<Frame>& frames, const Options& options, uint32
     for (int c = 0; c < 5; ++c) tick();
     dut->reset = 0;
 
+    // a stripe reset in mid-traffic: the channels restart with it, so their
+    // earlier messages are gone, and the last frame starts in the first cycle after it
+    long reset_end = options.reset_before_last ? frame_starts.back().first : -1;
+    if (reset_end >= 0)
+        for (auto& c : channels) {
+            int last = int(frames.size());
+            for (auto* q : {&c.fragment}) {
+                std::deque<Timed72> kept;
+                for (const auto& m : *q)
+                    if (m.frame == last || m.when < reset_end - 4) kept.push_back(m);
+                *q = kept;
+            }
+            std::deque<Timed48> kept;
+            for (const auto& m : c.pixel)
+                if (m.frame == last || m.when < reset_end - 4) kept.push_back(m);
+            c.pixel = kept;
+        }
+
     long limit = t0 + 200000;
     size_t start_index = 0;
     for (long cycle = 0; cycle < limit; ++cycle) {
         // stimulus
+        dut->reset = reset_end >= 0 && cycle >= reset_end - 4 && cycle < reset_end;
         dut->frame_start = 0;
         if (start_index < frame_starts.size() && frame_starts[start_index].first == cycle) {
             dut->frame_start = 1;
@@ -824,13 +848,40 @@ int main(int argc, char** argv) {
         box(g, 254, 12, 257, 14);
         Options lost = plain;
         lost.suppress_end_stripe = 0;
-        if (!only.empty() && only != "lost_end") goto done;
+        if (only.empty() || only == "lost_end") {
         Result r = simulate({f, g}, lost, 3);
         check(r.tokens.size() == 2, "lost_end two tokens");
         check(r.tokens.size() == 2 && r.tokens[0].fragment_overflows > 0, "lost_end counted");
         check(r.measured.size() == 1 && r.measured[0].frame == 16, "lost_end next frame measured");
+        }
     }
-done:
+    // stripe reset in the middle of a frame, the next frame starts right after it
+    {
+        Frame f = blank(17, 10, 30);
+        box(f, 126, 12, 129, 30);
+        box(f, 382, 14, 385, 16);
+        Frame g = blank(18, 10, 16);
+        box(g, 254, 12, 257, 14);
+        box(g, 893, 11, 897, 13);
+        Options reset = plain;
+        reset.reset_before_last = true;
+        if (only.empty() || only == "reset_mid_traffic") {
+        Result r = simulate({f, g}, reset, 4);
+        check(r.tokens.size() == 1 && r.tokens[0].frame == 18, "reset_mid_traffic one token, for the new frame");
+        check(r.tokens.size() == 1 && r.tokens[0].fragment_overflows == 0, "reset_mid_traffic no loss after reset");
+        std::multiset<std::vector<Pixel>> got;
+        // blobs of the old frame closed before the reset may have been measured
+        for (const auto& m : r.measured) {
+            if (m.frame != 18) continue;
+            auto p = m.pixels;
+            std::sort(p.begin(), p.end());
+            got.insert(p);
+        }
+        std::multiset<std::vector<Pixel>> expected;
+        for (const auto& b : seam_blobs(g)) expected.insert(b);
+        check(got == expected, "reset_mid_traffic new frame's seam blobs measured once");
+        }
+    }
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
