@@ -269,8 +269,8 @@ event_sort      4,012        2,284  2    0            92.0 to 94.9 MHz
 Choices where the contract is silent
 ------------------------------------
 
-The following rules are fixed here, and the model follows them for blobs that
-touch a stripe edge.
+The following rules are fixed here. Only the third changes a record, and it
+agrees with the model.
 
 - The seam record port's frame-end token carries the pixel store's refusals in
   its pixel ring field, and the fragment table overflows on a separate 16-bit
