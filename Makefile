@@ -16,12 +16,12 @@ RTL           = $(PACKAGE) $(RTL_SHARED) $(RTL_VARIANT)
 SIM_MODELS   := $(sort $(wildcard rtl/sim/ecp5/*.v))
 export RTL
 
-.PHONY: all test lint model-test unit-test tb synth pack full ooc model release clean
+.PHONY: all test docs lint model-test unit-test tb synth pack full ooc model release clean
 
 all: test
 
 # -- continuous integration
-test: lint model-test unit-test tb synth pack
+test: lint docs model-test unit-test tb synth pack
 	@echo "make test: all stages passed"
 
 lint:
@@ -29,6 +29,9 @@ lint:
 	verilator --lint-only -Wall --top-module camera_top -Mdir $(BUILD)/lint \
 	  flow/lint.vlt $(RTL) $(shell yosys-config --datdir)/ecp5/cells_bb.v
 	@echo "lint: 1 passed, 0 failed"
+
+docs:
+	python3 flow/check_docs.py
 
 model-test:
 	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model

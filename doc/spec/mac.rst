@@ -251,8 +251,7 @@ HOST_MAC             FF:FF:FF:FF:FF:FF    broadcast until set
 HOST_PORT            50002
 THRESHOLD            20                   model default
 HIT_LEVEL            20                   model default
-ESTIMATOR            see the estimator    parameter DEFAULT_ESTIMATOR
-                     section's reset words
+ESTIMATOR            estimator section    parameter DEFAULT_ESTIMATOR
 ===================  ===================  ===============================
 
 The loss totals at 0x0200 + 4i are 32-bit counts since sys_reset that saturate at
