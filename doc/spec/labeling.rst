@@ -283,6 +283,17 @@ oversized              a measured blob is oversized or taller than 512
                        rows (fragments are counted by the merge unit)
 =====================  =================================================
 
+Reset
+-----
+
+A stripe reset empties every queue and clears every counter and state of the
+correction, the labeler and the list walk. The tables keep their contents but
+are not read again before they are written, because labels are taken from the
+never-used ones first after a reset. A frame cut by the reset sends neither its
+remaining records nor its frame-end token, and the channel takes the stripe bus
+again from its next frame_start. A transfer during the reset (a pixel or an
+offset write) is ignored.
+
 Resources
 ---------
 

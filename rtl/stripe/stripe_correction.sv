@@ -80,9 +80,18 @@ module stripe_correction (
   assign offset_read    = pixel_valid && !pixel_column[0];
   assign arrive1_offset = arrive1_column[0] ? offset_high : offset_word[9:0];
 
+  // rows count only between frame_start and frame_end
+  logic in_frame;
+
+  always_ff @(posedge clk) begin
+    if (frame_start)    in_frame <= 1'b1;
+    else if (frame_end) in_frame <= 1'b0;
+    if (reset) in_frame <= 1'b0;
+  end
+
   // the block-memory output is registered before the subtraction
   always_ff @(posedge clk) begin
-    arrive0_valid  <= pixel_valid;
+    arrive0_valid  <= pixel_valid && in_frame;
     arrive0_column <= pixel_column;
     arrive0_raw    <= pixel_value;
     arrive1_valid  <= arrive0_valid;
@@ -248,7 +257,7 @@ module stripe_correction (
       request_frame     <= current_frame;
     end
 
-    if (frame_end) frame_end_pending <= 1'b1;
+    if (frame_end && in_frame) frame_end_pending <= 1'b1;
     else if (!row_in_flight && mode_state != MODE_DONE) frame_end_pending <= 1'b0;
 
     if (reset) begin

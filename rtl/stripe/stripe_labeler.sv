@@ -476,6 +476,7 @@ module stripe_labeler #(
   logic [22:0] prefetch_read_entry;
   logic [13:0] prefetch_span1;
   logic [22:0] prefetch_entry;
+  (* ram_style = "logic" *)
   logic [22:0] prefetch_fifo [4];
   logic [1:0]  prefetch_read, prefetch_write;
   logic [2:0]  prefetch_count;
@@ -920,6 +921,7 @@ module stripe_labeler #(
   // y·ΣI at T1; runs are two cycles apart, so the uses never meet.
   logic        t1_end, t2_end, t3_end;
   logic [16:0] product_i;
+  logic [9:0]  product_row;
   logic [26:0] shared_operand;
   logic [26:0] p1_product;
   logic [36:0] shared_product;
@@ -936,10 +938,13 @@ module stripe_labeler #(
   logic        t0_read;
 
   assign t0_read        = s5_end && s5_run[RUN_LABELED];
-  assign p1_product     = 27'(pass_row * product_i);
-  assign shared_product = pass_row * shared_operand;
+  assign p1_product     = 27'(product_row * product_i);
+  assign shared_product = product_row * shared_operand;
 
+  // The row is copied beside the multipliers, because the pass row register
+  // drives most of the labeler.
   always_ff @(posedge clk) begin
+    product_row    <= pass_row;
     product_i      <= s5_i;
     shared_operand <= t1_end ? p1_product : 27'(s5_ic);
 
@@ -1268,6 +1273,7 @@ module stripe_labeler #(
   end
 
   // -- two entries read ahead into registers for the executor
+  (* ram_style = "logic" *)
   logic [31:0] head_fifo [2];
   logic        head_read, head_write;
   logic [1:0]  head_count;

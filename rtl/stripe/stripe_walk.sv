@@ -408,14 +408,25 @@ module stripe_walk #(
     return sum[8] ? 8'hFF : sum[7:0];
   endfunction
 
+  // A frame's counts are cleared the cycle after its token, which is still
+  // before any loss of the next frame of the same parity.
+  logic       clear_pending;
+  logic       clear_parity;
+
+  always_ff @(posedge clk) begin
+    clear_pending <= token_send;
+    clear_parity  <= walk_parity;
+    if (reset) clear_pending <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       logic [11:0] label_next, ring_next;
       logic [7:0]  queue_next, oversized_next;
-      label_next     = token_send && walk_parity == 1'(p) ? 12'd0 : label_count[p];
-      ring_next      = token_send && walk_parity == 1'(p) ? 12'd0 : ring_count[p];
-      queue_next     = token_send && walk_parity == 1'(p) ? 8'd0  : queue_count[p];
-      oversized_next = token_send && walk_parity == 1'(p) ? 8'd0  : oversized_count[p];
+      label_next     = clear_pending && clear_parity == 1'(p) ? 12'd0 : label_count[p];
+      ring_next      = clear_pending && clear_parity == 1'(p) ? 12'd0 : ring_count[p];
+      queue_next     = clear_pending && clear_parity == 1'(p) ? 8'd0  : queue_count[p];
+      oversized_next = clear_pending && clear_parity == 1'(p) ? 8'd0  : oversized_count[p];
       if (pass_parity == 1'(p)) begin
         label_next = add12(label_next, 7'(label_overflow));
         queue_next = add8(queue_next, queue_overflow);

@@ -1061,9 +1061,29 @@ int main(int argc, char** argv) {
         bench.reset_pulse(3);
         bench.outputs() = Outputs{};
         bench.write_offset(0, settings.offsets[0]);
+
+        // rows and a frame end that belong to no frame are ignored
+        for (int r = 0; r < 3; ++r) {
+            bench.top().row_start = 1;
+            bench.top().row_number = 40 + r;
+            bench.tick();
+            bench.top().row_start = 0;
+            for (int c = 0; c < COLUMNS; ++c) {
+                bench.top().pixel_valid = 1;
+                bench.top().pixel_column = c;
+                bench.top().pixel_value = 900;
+                bench.tick();
+            }
+            bench.top().pixel_valid = 0;
+            for (int i = 0; i < 50; ++i) bench.tick();
+        }
+        bench.top().frame_end = 1;
+        bench.tick();
+        bench.top().frame_end = 0;
+        for (int i = 0; i < 400; ++i) bench.tick();
         Frame after = build_frame(701, 0, canvas, settings, rng);
         bench.drive_frame(after);
-        run_frames("reset in mid-frame, offset write right after", bench, {after}, {settings}, {Expect{}}, result);
+        run_frames("reset in mid-frame, stray rows, offset write", bench, {after}, {settings}, {Expect{}}, result);
     }
 
     std::printf("%d passed, %d failed\n", result.passed, result.failed);
