@@ -56,7 +56,9 @@ ooc:
 	flow/ooc_units.sh $(BUILD)/ooc
 
 model:
+	command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C murphi model BUILD=$(abspath $(BUILD))/murphi
+	$(MAKE) -C tests/unit/mac model BUILD=$(abspath $(BUILD))/unit/mac
 
 release:
 	flow/release.sh $(BUILD)/release
