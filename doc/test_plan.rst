@@ -40,6 +40,12 @@ RGMII PHY and host  bench.cpp     RXC at 125 MHz with its own ppm offset and dat
                                   with the model's functions
 ==================  ============  ================================================================
 
+Unless a case sets its own, the left side runs 60 ppm fast and the right side
+45 ppm slow, each with a sinusoidal wander of 25 ppm (periods of 200 us and
+170 us), so both stay within the sensor clock tolerance of ±100 ppm that the
+receiver budget assumes. The lanes carry whole-bit skews of 0 to 9 bits, within
+the two word times that alignment must absorb, and cases reach 19 bits.
+
 The SRAM model returns read data at the FPGA pins after the board round trip
 of the memory interface budget. The following table gives its figures, which
 are the typical values of that budget.
@@ -77,11 +83,6 @@ Records in rows 16 and above are dropped by the counting core as outside the
 fraction and counted in marker word 8, which the model reproduces. The records
 themselves are still compared, because the bench also watches the record port
 of the variant core.
-
-``camera_top`` has no FRACTION_LINES parameter yet. Until it has, the bench
-compiles a copy of ``camera_top.sv`` in the build folder that adds only this
-parameter and passes it to the variant core, and the run counts the missing
-parameter as one failed case.
 
 Stimulus
 ========
@@ -188,6 +189,8 @@ require_multiple, require_held  the case fails unless a record with k above 1 ca
                                 was held
 require_fractions N             the case fails unless N fractions were sent after the last
                                 sys reset
+require_first_access            the case fails unless the variant core presents an SRAM
+                                request in the first cycle after every sys reset
 ==============================  ==============================================================
 
 The following table lists the cases with what each checks and the section of
@@ -244,9 +247,11 @@ The counterexample cases carry the situations of the counting testbench cases
 (``tests/cases/counting_*.txt``) to the device pins. Their cycle patterns cannot
 be forced from the pins, because the SRAM controller decides its ready and the
 read latency is fixed at 6. Two records of one frame never share a SRAM word,
-because their blobs would touch, so the coalescing and write-stall collisions
-of the pipeline model are reached only between frames. The counting testbench
-keeps the exact cycle patterns.
+because their blobs would touch, and the frame end drains the pipeline before
+the next frame's records, so the coalescing and write-stall collisions of the
+pipeline model cannot be reached from the pins at all. Those cases drive the
+nearest patterns instead (one word counted in every frame, a line of
+neighbouring words). The counting testbench keeps the exact cycle patterns.
 
 Register replay
 ---------------
@@ -272,10 +277,44 @@ make run                        builds the bench into ``BUILD/obj``, runs every 
                                 ``tb: N passed, N failed``, non-zero exit on any failure
 make smoke [NETLIST=FILE]       the smoke case, on the RTL or on a simulation netlist
 make coverage                   every case with ``--coverage-line``, line coverage of ``rtl/``
+                                without ``rtl/sim``
+make faults                     the smoke case once per check with one reference value
+                                corrupted (record, marker, fraction, SRAM read data, loss total,
+                                timestamp, scan position, Ethernet byte), fails unless every run
+                                fails
 ==============================  ==================================================================
 
 A case that cannot run fails. A missing result line, a time-out, an exception
 or a missing unit is a failure, never a skip.
 
 On a netlist the bench cannot watch the partition ports, so only the link
-outputs are compared, against the model driven with the frames as sent.
+outputs are compared, against the model driven with the frames as sent. A
+netlist mapped by ``synth_ecp5`` also needs simulation models of DP16KD and
+MULT18X18D, which yosys gives only as black boxes and which the repository does
+not have yet, so the smoke case has not been run on a netlist.
+
+Frames of three rows, one every 5.9 us, overflow the stripe-to-sys FIFO while a
+marker packet waits up to 12 us behind a fraction packet on the link. The
+design counts these overflows correctly, but the model does not produce them,
+so the cases use frames of at least six rows.
+
+Results
+=======
+
+The last full run is recorded in ``runs/tb/top_level.md``. The following table
+summarizes it.
+
+==============================  ==================================================
+Item                            Result
+==============================  ==================================================
+cases                           24 passed, 2 failed
+failed                          reset_each_domain, rx_setting_survives_clock_loss
+planted reference faults        8 of 8 caught
+line coverage of ``rtl/``       92.6 % (25 cases)
+smoke case on a netlist         not run
+==============================  ==================================================
+
+The two failures are kept as cases. rx_setting_survives_clock_loss finds STATUS
+bit 0 set while the left clock is stopped. reset_each_domain finds the first
+ARP request after a sys reset alone unanswered, and a fraction numbered by the
+frame before a stripe reset instead of by its first frame.

@@ -23,15 +23,6 @@ BENCH_CC := $(abspath harness.cpp bench.cpp)
 CASES    := $(sort $(filter-out $(ROOT)/tests/cases/counting_%,$(wildcard $(ROOT)/tests/cases/*.txt)))
 LIBRARY  := $(BUILD)/model/libreadout_model.a
 
-# camera_top must pass FRACTION_LINES to the variant core. Until it does, the
-# bench compiles a copy that only adds that parameter, and the run counts the
-# missing parameter as a failed case.
-TOP_HAS_LINES := $(shell grep -c FRACTION_LINES $(ROOT)/rtl/top/camera_top.sv)
-ifeq ($(TOP_HAS_LINES),0)
-TOP_COPY := $(BUILD)/top/camera_top.sv
-RTL      := $(filter-out $(ROOT)/rtl/top/camera_top.sv,$(RTL)) $(TOP_COPY)
-endif
-
 VFLAGS := --cc --exe --timing -O2 --timescale 1ps/1ps --top-module tb_top \
           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
           -GFRACTION_LINES=$(FRACTION_LINES) \
@@ -42,21 +33,15 @@ VFLAGS := --cc --exe --timing -O2 --timescale 1ps/1ps --top-module tb_top \
 # initialisation at -O0, which saves about a minute of build.
 CXX_OPT := OPT_FAST=-O2 OPT_GLOBAL=-O2 OPT_SLOW=-O0
 
-.PHONY: run build smoke coverage clean
+.PHONY: run build smoke coverage faults clean
 
 run: $(BUILD)/obj/Vtb_top
-	./run_cases.sh $(BUILD)/obj/Vtb_top $(BUILD)/cases $(JOBS) $(TOP_HAS_LINES) $(CASES)
+	./run_cases.sh $(BUILD)/obj/Vtb_top $(BUILD)/cases $(JOBS) $(CASES)
 
 build: $(BUILD)/obj/Vtb_top
 
 $(LIBRARY): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/*.hpp)
 	$(MAKE) -C $(ROOT)/model lib BUILD=$(BUILD)/model
-
-$(TOP_COPY): $(ROOT)/rtl/top/camera_top.sv
-	mkdir -p $(dir $@)
-	sed -e 's/^\(  parameter int          STABLE_WINDOWS = 100\)$$/\1,\n  parameter int          FRACTION_LINES = 2048/' \
-	    -e 's/^\(    .SRAM_READ_LATENCY (SRAM_READ_LATENCY)\)$$/\1,\n    .FRACTION_LINES    (FRACTION_LINES)/' $< > $@
-	grep -q '.FRACTION_LINES    (FRACTION_LINES)' $@
 
 # Verilation depends on the RTL only, so a change of the harness recompiles the
 # harness alone.
@@ -73,7 +58,7 @@ coverage: $(LIBRARY) $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC)
 	verilator $(VFLAGS) --coverage-line -Mdir $(BUILD)/coverage/obj $(RTL) $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top
 	$(MAKE) -C $(BUILD)/coverage/obj -f Vtb_top.mk -j $(BUILD_JOBS) $(CXX_OPT)
 	-COVERAGE_DIR=$(BUILD)/coverage/data ./run_cases.sh $(BUILD)/coverage/obj/Vtb_top $(BUILD)/coverage/cases \
-	  $(JOBS) $(TOP_HAS_LINES) $(CASES)
+	  $(JOBS) $(CASES)
 	./coverage_report.sh $(BUILD)/coverage $(ROOT)/rtl
 
 # -- smoke case, on the RTL or on a simulation netlist given as NETLIST
@@ -84,7 +69,21 @@ smoke: $(LIBRARY)
 	verilator $(VFLAGS) $(if $(NETLIST),-CFLAGS -DTB_NETLIST) -Mdir $(BUILD)/smoke/obj $(SMOKE_SOURCES) \
 	  $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top
 	$(MAKE) -C $(BUILD)/smoke/obj -f Vtb_top.mk -j $(BUILD_JOBS) $(CXX_OPT)
-	./run_cases.sh $(BUILD)/smoke/obj/Vtb_top $(BUILD)/smoke/cases 1 1 $(ROOT)/tests/cases/smoke.txt
+	./run_cases.sh $(BUILD)/smoke/obj/Vtb_top $(BUILD)/smoke/cases 1 $(ROOT)/tests/cases/smoke.txt
+
+# -- each check seen to fail: one reference value corrupted per run
+PLANTS := record marker fraction sram totals timestamp scan ethernet
+
+faults: $(BUILD)/obj/Vtb_top
+	@mkdir -p $(BUILD)/faults; missed=0; \
+	for plant in $(PLANTS); do \
+	  (cd $(BUILD)/faults && TB_PLANT=$$plant timeout 900 $(BUILD)/obj/Vtb_top $(ROOT)/tests/cases/smoke.txt) \
+	    > $(BUILD)/faults/$$plant.log 2>&1; \
+	  if grep -q '^case .*: FAIL' $(BUILD)/faults/$$plant.log; then \
+	    echo "caught  $$plant: $$(grep -m 1 '^FAIL' $(BUILD)/faults/$$plant.log | cut -c1-120)"; \
+	  else echo "missed  $$plant"; missed=$$((missed + 1)); fi; \
+	done; \
+	echo "faults: $$missed not caught"; test $$missed -eq 0
 
 clean:
 	rm -rf $(BUILD)

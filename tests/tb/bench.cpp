@@ -6,6 +6,7 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 
 #include "Vtb_top.h"
 #include "verilated.h"
@@ -303,6 +304,12 @@ void Host::frame_done(uint64_t now) {
         return;
     }
     readout::Bytes frame(raw_.begin() + long(start) + 1, raw_.end());
+    static bool corrupted = false;
+    const char* planted = std::getenv("TB_PLANT");
+    if (planted && std::string(planted) == "ethernet" && !corrupted && frame.size() > 20) {
+        frame[20] ^= 0x10;
+        corrupted = true;
+    }
     if (gap_before_ < 12) report.fail("RGMII: inter-frame gap of " + std::to_string(gap_before_) + " bytes");
     if (frame.size() < 64) {
         report.fail("RGMII: frame of " + std::to_string(frame.size()) + " bytes");

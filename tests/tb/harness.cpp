@@ -70,6 +70,15 @@ struct TappedWord {
 };
 
 std::vector<TappedWord> tapped;
+
+// A planted fault corrupts one reference value, so each check is seen to fail.
+std::string planted = std::getenv("TB_PLANT") ? std::getenv("TB_PLANT") : "";
+bool plant(const char* name) {
+    static std::set<std::string> used;
+    if (planted != name || used.count(name)) return false;
+    used.insert(name);
+    return true;
+}
 int                      sys_epoch = 0;
 std::vector<uint64_t>    sys_reset_times;
 std::vector<std::pair<int, int>> offset_writes;
@@ -168,6 +177,7 @@ public:
 
     void execute();
     void compare();
+    bool requires_first_access() const { return require_first_access_; }
 
 private:
     // host side
@@ -216,6 +226,7 @@ private:
     std::vector<SensorSide*>  pending_stop_;
     bool                      require_held_ = false;
     int                       required_fractions_ = 0;
+    bool                      require_first_access_ = false;
     uint64_t                  last_fraction_time_ = NEVER;
     int                       swaps_held_ = 0;
     uint32_t                  scratch_session_ = 0x7E570000;
@@ -453,6 +464,8 @@ void Run::directive(const Directive& directive) {
         this->directive(rest);
     } else if (key == "filler_frames") {
         for (long i = 0; i < number_of(directive, 1); ++i) queue_background_frame(16);
+    } else if (key == "require_first_access") {
+        require_first_access_ = true;
     } else if (key == "require_fractions") {
         required_fractions_ = int(number_of(directive, 1));
     } else if (key == "require_multiple") {
@@ -754,6 +767,7 @@ void Run::final_checks() {
     }
     for (int i = 0; i < 16; ++i) {
         uint32_t value = read(REG_LOSS_TOTALS + 4 * uint32_t(i));
+        if (i == 0 && plant("totals")) ++value;
         if (value != std::min<uint64_t>(totals[size_t(i)], 0xFFFFFFFFu))
             report.fail("loss total " + std::to_string(i) + " reads " + std::to_string(value) + ", markers sent give " +
                         std::to_string(totals[size_t(i)]));
@@ -848,6 +862,7 @@ void Run::compare() {
                        rows.end());
         }
         auto result = readout::process_frame(input, frame.settings);
+        if (!result.records.empty() && plant("record")) result.records[0].x_q2 ^= 1;
         auto found = by_number.find(frame.frame.number);
         std::string name = "frame " + std::to_string(frame.frame.number);
         if (found == by_number.end()) {
@@ -858,8 +873,8 @@ void Run::compare() {
         auto records = found->second->records;
         readout::sort_records(records);
         if (records != result.records) {
-            report.fail(name + ": " + std::to_string(records.size()) + " records, model " +
-                     std::to_string(result.records.size()));
+            report.fail(name + ": records differ from the model (" + std::to_string(records.size()) +
+                        " records, model " + std::to_string(result.records.size()) + ")");
             size_t shown = 0;
             for (size_t i = 0; i < std::max(records.size(), result.records.size()) && shown < 6; ++i) {
                 uint64_t got  = i < records.size() ? readout::pack_record(records[i]) : 0;
@@ -891,7 +906,7 @@ void Run::compare() {
 
 #endif
 
-    // -- variant core against the model, fed with what it took
+    // -- packets by type
     std::vector<const DataPacket*> markers, fractions;
     for (const auto& packet : sim_.host->packets) {
         if (packet.header.type == readout::PACKET_MARKER) markers.push_back(&packet);
@@ -918,6 +933,7 @@ void Run::compare() {
             report.fail("marker packet of frame " + std::to_string(marker.frame_number) + " that was never sent");
             continue;
         }
+        if (plant("scan")) ++marker.scan;
         if (marker.scan != uint16_t(frame->scan_strobes))
             report.fail("frame " + std::to_string(marker.frame_number) + ": scan position " +
                         std::to_string(marker.scan) + ", strobes sent by its sync " + std::to_string(frame->scan_strobes));
@@ -926,6 +942,7 @@ void Run::compare() {
                                      [&](uint64_t t) { return t > previous->sync_time && t < packet->time; });
         if (same_run) {
             double sensor = double(frame->sync_time - previous->sync_time) / 8000.0;
+            if (plant("timestamp")) sensor += 1000.0;
             double device = double(marker.timestamp) - double(previous_timestamp);
             if (std::fabs(sensor - device) > 400.0)
                 report.fail("frame " + std::to_string(marker.frame_number) + ": timestamp step " +
@@ -1021,6 +1038,7 @@ void Run::compare() {
         readout::FrameMarker filled = marker;
         readout::fill_variant_fields(filled, timestamp, scan, drops, saturations);
         auto want = readout::marker_packet(readout::pack_marker(filled), filled.frame_number, marker_sequence++);
+        if (plant("marker")) want.payload[8 * 3 + 7] ^= 1;
 
         bool cut = std::any_of(sys_reset_times.begin(), sys_reset_times.end(),
                                [&](uint64_t t) { return t > frame.time && t < frame.time + 40 * US; });
@@ -1061,6 +1079,7 @@ void Run::compare() {
             for (int lane = 0; lane < 4; ++lane) lanes[size_t(lane)] = counts[4 * w + size_t(lane)];
             fraction.words[w] = readout::pack_fraction_word(lanes);
         }
+        if (plant("fraction")) fraction.words[0] ^= 1;
         for (auto& p : readout::fraction_packets(fraction, fraction_sequence)) expected_fractions.push_back({p, epoch, 0});
         std::fill(counts.begin(), counts.end(), 0);
         fraction_frames = 0;
@@ -1157,9 +1176,19 @@ int main(int argc, char** argv) {
         for (const auto& directive : spec.directives)
             if (directive.words[0] == "sram_random" && directive.words.size() > 1)
                 plusargs.push_back("+sram_random=" + directive.words[1]);
+        if (planted == "sram") plusargs.push_back("+sram_corrupt=1000");
 
         Simulation sim(plusargs);
         current = &sim;
+
+        // every case runs with drifting sides and skewed lanes unless it sets its own
+        sim.left->drift.ppm         = 60;
+        sim.left->drift.wander_ppm  = 25;
+        sim.right->drift.ppm        = -45;
+        sim.right->drift.wander_ppm = 25;
+        sim.right->drift.wander_period = 170.0 * US;
+        sim.left->skew_bits  = {0, 2, 5, 1, 7, 3, 9, 4};
+        sim.right->skew_bits = {6, 1, 0, 8, 3, 2, 5, 7};
         for (const auto& directive : spec.directives) {
             const auto& w = directive.words;
             if (w[0] == "drift") {
@@ -1184,6 +1213,11 @@ int main(int argc, char** argv) {
         if (const char* file = std::getenv("COVERAGE_FILE")) sim.context->coveragep()->write(file);
 #endif
         int monitors = sim.top->monitor_errors + sim.top->sram_errors;
+        report.note(std::to_string(sim.top->first_cycle_accesses) +
+                    " SRAM requests presented in the first cycle after a sys reset, " +
+                    std::to_string(sys_reset_times.size()) + " sys resets");
+        if (run.requires_first_access() && sim.top->first_cycle_accesses < int(sys_reset_times.size()))
+            report.fail("a sys reset was not followed by an SRAM request in its first cycle");
         if (monitors) report.fail(std::to_string(monitors) + " monitor errors in the device ports and SRAM");
         std::printf("case %s: %s (%.3f ms simulated)\n", spec.name.c_str(), report.failures() ? "FAIL" : "pass",
                     double(sim.now) / double(MS));

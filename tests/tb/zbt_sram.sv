@@ -32,6 +32,8 @@ module zbt_sram #(
 
   logic [35:0] memory [0:(1 << 21) - 1];
   int unsigned seed;
+  int          corrupt_read = -1;
+  int          reads = 0;
   logic        bus_driven;
 
   initial begin
@@ -39,6 +41,7 @@ module zbt_sram #(
     bus_out     = '0;
     bus_visible = 1'b0;
     bus_driven  = 1'b0;
+    void'($value$plusargs("sram_corrupt=%d", corrupt_read));
     if ($value$plusargs("sram_random=%d", seed)) begin
       void'($urandom(seed));
       for (int i = 0; i < (1 << 21); i++) memory[i] = {4'($urandom), $urandom};
@@ -86,7 +89,8 @@ module zbt_sram #(
     // between the output hold and the clock-to-data time the bus carries junk
     if (stage_valid[0] && !stage_write[0]) begin
       bus_out     <= #(OUTPUT_HOLD_PS + ROUND_TRIP_PS) {4'($urandom), $urandom};
-      bus_out     <= #(CLOCK_DATA_PS + ROUND_TRIP_PS) memory[stage_address[0]];
+      bus_out     <= #(CLOCK_DATA_PS + ROUND_TRIP_PS) memory[stage_address[0]] ^ 36'(reads == corrupt_read);
+      reads++;
       bus_visible <= #(LOW_Z_PS + ROUND_TRIP_PS) 1'b1;
       bus_driven  <= #(LOW_Z_PS) 1'b1;
       driving      = 1'b1;
