@@ -1377,9 +1377,14 @@ module stripe_labeler #(
   assign victim_tail_now   = victim_tail;
   assign survivor_tail_now = survivor_tail;
   // the join state first sends a victim with more labels through the walk
+  logic victim_walked, victim_single;
   logic victim_members_left;
   logic merge_same;
 
+  assign victim_members_left = !victim_walked && !victim_single;
+
+  always_ff @(posedge clk)
+    if (exec_state == EXEC_MERGE_INFO) victim_single <= member_a_q[17:9] == victim;
   assign join_now = exec_state == EXEC_MERGE_JOIN && !victim_members_left;
   assign join_go  = join_now && (!victim_info[5] || message_room);
 
@@ -1492,7 +1497,7 @@ module stripe_labeler #(
       EXEC_MERGE_INFO: begin
         if (merge_same) exec_state <= EXEC_IDLE;
         else            exec_state <= EXEC_MERGE_JOIN;
-        victim_members_left <= member_a_q[17:9] != victim;
+        victim_walked <= 1'b0;
         victim_info   <= label_a_q[16:9];
         survivor_info <= label_b_q[16:9];
         victim_tail   <= member_a_q[17:9];
@@ -1506,7 +1511,7 @@ module stripe_labeler #(
 
       EXEC_WALK_READ: begin
         member     <= member_a_q[8:0];
-        victim_members_left <= member != victim_tail;
+        if (member == victim_tail) victim_walked <= 1'b1;
         if (member == victim_tail) exec_state <= EXEC_MERGE_JOIN;
         else                       exec_state <= EXEC_WALK_WRITE;
       end
