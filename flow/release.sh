@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# =============================================================================
+# release.sh : every release result from committed files
+# =============================================================================
+# usage: release.sh OUTDIR
+# Runs from a clean checkout. Each step must pass; the first failure stops it.
+set -euo pipefail
+
+out=$(realpath -m "${1:-build/release}")
+mkdir -p "$out"
+if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+  echo "release: the checkout has uncommitted changes" >&2
+  exit 1
+fi
+git rev-parse HEAD > "$out/commit.txt"
+
+# -- tests, models and unit timing
+make test BUILD="$out/test"
+make model BUILD="$out/model"
+flow/ooc_units.sh "$out/ooc"
+
+# -- both images on four seeds, no timing waiver
+for variant in counting event; do
+  if [ ! -d "rtl/variant/$variant" ]; then
+    echo "release: the $variant variant is not built" >&2
+    exit 1
+  fi
+  make synth VARIANT="$variant" BUILD="$out"
+  for seed in 1 2 3 4; do
+    flow/place_route.sh "$variant" "$out/$variant" "$seed" &
+  done
+  wait
+  for seed in 1 2 3 4; do
+    python3 flow/timing_report.py "$out/$variant/seed$seed/report.json" \
+      "$out/$variant/seed$seed/nextpnr.log" --require-pass
+    python3 flow/crossings.py "$out/$variant/seed$seed/report.json" "$out/$variant/camera_top.json"
+  done
+done
+
+# -- locked shell across the two images
+SHELL_RTL="$(find rtl/pkg rtl/common rtl/shell rtl/rx rtl/sram rtl/mac rtl/control -name '*.sv' | sort | tr '\n' ' ')" \
+REST_RTL="rtl/pkg/readout_pkg.sv $(find rtl/common rtl/pipeline rtl/stripe rtl/merge rtl/top rtl/variant/counting -name '*.sv' | sort | tr '\n' ' ')" \
+  flow/shell_lock.sh "$out/shell_lock" 1 2
+echo "release: every step passed for $(cat "$out/commit.txt")"
