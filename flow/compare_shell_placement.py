@@ -3,10 +3,13 @@
 # compare_shell_placement.py : compare shell placement of two images
 # =============================================================================
 """Usage: compare_shell_placement.py FIRST.json SECOND.json [PREFIX]
+       compare_shell_placement.py --self-test ROUTED.json [PREFIX]
 
 Both inputs are routed netlists written by nextpnr. Exits 1 on any shell cell
 that is missing from either image or placed at another site, 2 when an input
-has no placed shell cell.
+has no placed shell cell. The self-test compares a routed netlist with a copy
+of itself in which one shell cell takes another shell cell's site, and exits 0
+only if that comparison fails.
 """
 import json
 import sys
@@ -18,7 +21,31 @@ def shell_sites(path, prefix):
             if name.startswith(prefix)}
 
 
+def compare(first, second):
+    differences = []
+    for name in sorted(set(first) | set(second)):
+        if first.get(name) != second.get(name) or first.get(name) is None:
+            differences.append(f"{name}: {first.get(name)} != {second.get(name)}")
+    return differences
+
+
+def self_test(path, prefix):
+    first = shell_sites(path, prefix)
+    placed = sorted(name for name, site in first.items() if site)
+    if len(placed) < 2:
+        print("compare_shell_placement: self-test needs two placed shell cells", file=sys.stderr)
+        return 2
+    moved = dict(first)
+    moved[placed[0]], moved[placed[1]] = first[placed[1]], first[placed[0]]
+    differences = compare(first, moved)
+    print(f"compare_shell_placement: self-test with {placed[0]} and {placed[1]} swapped, "
+          f"{len(differences)} differ")
+    return 0 if differences else 1
+
+
 def main(argv):
+    if len(argv) >= 3 and argv[1] == "--self-test":
+        return self_test(argv[2], argv[3] if len(argv) > 3 else "u_shell.")
     if len(argv) < 3:
         print("usage: compare_shell_placement.py FIRST.json SECOND.json [PREFIX]", file=sys.stderr)
         return 2
@@ -27,10 +54,7 @@ def main(argv):
     if not any(first.values()) or not any(second.values()):
         print("compare_shell_placement: an input has no placed shell cell", file=sys.stderr)
         return 2
-    differences = []
-    for name in sorted(set(first) | set(second)):
-        if first.get(name) != second.get(name) or first.get(name) is None:
-            differences.append(f"{name}: {first.get(name)} != {second.get(name)}")
+    differences = compare(first, second)
     for line in differences[:20]:
         print(f"  {line}")
     print(f"compare_shell_placement: {len(first)} shell cells, {len(differences)} differ")

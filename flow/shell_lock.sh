@@ -3,25 +3,27 @@
 # shell_lock.sh : locked-shell flow, shown on two placements
 # =============================================================================
 # usage: shell_lock.sh OUTDIR FIRST_SEED SECOND_SEED
+# The first placement is a full-size run of the image; the second places the
+# same netlist again with every shell cell fixed to the first run's site.
 set -euo pipefail
 
-# ECP5 primitives are read as black boxes by slang itself, so their parameters survive
-primitives="$(yosys-config --datdir)/ecp5/cells_bb.v"
-
-out=$1
+out=$(realpath -m "$1")
 first_seed=${2:-1}
 second_seed=${3:-2}
-instance=${SHELL_INSTANCE:-u_shell}
+instance=${SHELL_INSTANCE:-shell}
 mkdir -p "$out"
 : "${SHELL_RTL:?SHELL_RTL must list the shell sources}"
 : "${REST_RTL:?REST_RTL must list the other sources}"
+
+# ECP5 primitives are read as black boxes by slang itself, so their parameters survive
+primitives="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # -- shell, synthesized once out of context
 yosys -q -l "$out/shell_synth.log" -p "
   read_slang --top interface_shell $SHELL_RTL $primitives
   synth_ecp5 -nowidelut -top interface_shell -json $out/shell.json
 "
-yosys -q -p "read_json $out/shell.json; blackbox interface_shell; write_verilog -blackboxes -selected $out/shell_stub.v" 
+yosys -q -p "read_json $out/shell.json; select interface_shell; blackbox interface_shell; write_verilog -blackboxes -selected $out/shell_stub.v"
 
 # -- pipeline, variant and top around the shell's black box
 yosys -q -l "$out/rest_synth.log" -p "
@@ -32,20 +34,33 @@ yosys -q -l "$out/rest_synth.log" -p "
 
 # -- join without re-synthesis
 python3 flow/join_netlists.py "$out/joined_hier.json" "$out/rest.json" "$out/shell.json"
-yosys -q -p "read_json $out/joined_hier.json; hierarchy -top camera_top; flatten; write_json $out/joined.json"
+yosys -q -p "read_json $out/joined_hier.json; hierarchy -top camera_top; flatten; write_json $out/joined.json; tee -q -o $out/utilization.txt stat"
 sha256sum "$out/shell.json" > "$out/shell.sha256"
 
-# -- first placement, shell free
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/joined.json" \
-  --lpf constraints/camera_top.lpf --placer static --seed "$first_seed" --timing-allow-fail \
-  --write "$out/first.json" --report "$out/first_report.json" --log "$out/first.log" --quiet
+# -- placements
+place() {
+  local name=$1 seed=$2
+  shift 2
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/joined.json" \
+    --lpf constraints/camera_top.lpf --placer static --seed "$seed" ${ALLOW_FAIL:+--timing-allow-fail} \
+    --write "$out/$name.json" --textcfg "$out/$name.config" \
+    --report "$out/${name}_report.json" --detailed-timing-report \
+    --log "$out/$name.log" --quiet "$@"
+  ecppack --compress "$out/$name.config" "$out/$name.bit"
+  python3 flow/timing_report.py "$out/${name}_report.json" "$out/$name.log" \
+    ${ALLOW_FAIL:+--allow-fail-used} > "$out/${name}_summary.txt"
+  python3 flow/placement_png.py "$out/$name.json" "$out/$name.png" 3
+}
+
+start=$(date +%s)
+place first "$first_seed"
+echo "first placement: $(( $(date +%s) - start )) s" | tee "$out/elapsed.txt"
 python3 flow/export_shell_placement.py "$out/first.json" "$out/shell_map.json" "$instance."
 
-# -- second placement, shell fixed to the exported sites
-SHELL_MAP="$out/shell_map.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/joined.json" \
-  --lpf constraints/camera_top.lpf --placer static --seed "$second_seed" --timing-allow-fail \
-  --pre-place flow/apply_shell_placement.py \
-  --write "$out/second.json" --report "$out/second_report.json" --log "$out/second.log" --quiet
+start=$(date +%s)
+SHELL_MAP="$out/shell_map.json" place second "$second_seed" --pre-place flow/apply_shell_placement.py
+echo "second placement: $(( $(date +%s) - start )) s" | tee -a "$out/elapsed.txt"
 
-# -- compare
-python3 flow/compare_shell_placement.py "$out/first.json" "$out/second.json" "$instance."
+# -- compare, and see the compare fail on a placement with one shell cell moved
+python3 flow/compare_shell_placement.py "$out/first.json" "$out/second.json" "$instance." | tee "$out/compare.txt"
+python3 flow/compare_shell_placement.py --self-test "$out/second.json" "$instance." | tee -a "$out/compare.txt"
