@@ -39,6 +39,6 @@ done
 
 # -- locked shell across the two images
 SHELL_RTL="$(find rtl/pkg rtl/common rtl/shell rtl/rx rtl/sram rtl/mac rtl/control -name '*.sv' | sort | tr '\n' ' ')" \
-REST_RTL="rtl/pkg/readout_pkg.sv $(find rtl/common rtl/pipeline rtl/stripe rtl/merge rtl/top rtl/variant/counting -name '*.sv' | sort | tr '\n' ' ')" \
+REST_RTL="rtl/pkg/readout_pkg.sv rtl/sram/sram_config_pkg.sv $(find rtl/common rtl/pipeline rtl/stripe rtl/merge rtl/top rtl/variant/counting -name '*.sv' | sort | tr '\n' ' ')" \
   flow/shell_lock.sh "$out/shell_lock" 1 2
 echo "release: every step passed for $(cat "$out/commit.txt")"
