@@ -23,7 +23,7 @@ yosys -q -l "$out/shell_synth.log" -p "
   read_slang --top interface_shell $SHELL_RTL $primitives
   synth_ecp5 -nowidelut -top interface_shell -json $out/shell.json
 "
-yosys -q -p "read_json $out/shell.json; select interface_shell; blackbox interface_shell; write_verilog -blackboxes -selected $out/shell_stub.v"
+yosys -q -p "read_json $out/shell.json; blackbox interface_shell; select =interface_shell; write_verilog -blackboxes -selected $out/shell_stub.v"
 
 # -- pipeline, variant and top around the shell's black box
 yosys -q -l "$out/rest_synth.log" -p "
