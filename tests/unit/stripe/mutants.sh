@@ -14,7 +14,7 @@ mkdir -p "$out"
 # name | file | original text | replacement | tests to run
 mutants=(
   "row_tag_ignored|stripe_labeler.sv|complete_match     <= record_q[50:41] == entry[18:9];|complete_match     <= 1'b1;|queued_merge"
-  "four_connected|stripe_labeler.sv|{1'b0, label_column} + 9'd1 >= {2'b00, a_first}|{1'b0, label_column} >= {2'b00, a_first}|shapes"
+  "no_up_right_neighbour|stripe_labeler.sv|return {next >= {2'b00, first} &&|return {{1'b0, column} >= {2'b00, first} &&|shapes"
   "common_mode_truncated|stripe_correction.sv|12'((product + 36'sd32768) >>> 16)|12'((product + 36'sd32768) / 65536)|correction"
   "ring_row_off_by_one|stripe_walk.sv|assign held_y      = y_max - 10'(held_lag);|assign held_y      = y_max - 10'(held_lag) - 10'd1;|shapes"
 )

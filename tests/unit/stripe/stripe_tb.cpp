@@ -244,6 +244,9 @@ struct Outputs {
     std::vector<Message> records, fragments, pixels;
 };
 
+// every output transfer with its cycle, for comparing two versions of the RTL
+FILE* port_log = nullptr;
+
 class Bench {
 public:
     explicit Bench(uint64_t seed) {
@@ -339,6 +342,7 @@ public:
             out_.fragments.push_back({cycle_, {uint64_t(top_->fragment_data[0]) | (uint64_t(top_->fragment_data[1]) << 32),
                                                uint64_t(top_->fragment_data[2])}});
         if (top_->seam_pixel_valid) out_.pixels.push_back({cycle_, {top_->seam_pixel_data, 0}});
+        if (port_log) log_ports();
         auto* root = top_->rootp;
         int depth = root->stripe_channel__DOT__labeler__DOT__work_count;
         queue_peak_ = std::max(queue_peak_, depth);
@@ -359,6 +363,18 @@ public:
             last_request_ = cycle_;
             free_cycles_ = 0;
         }
+    }
+
+    void log_ports() {
+        if (top_->record_valid)
+            std::fprintf(port_log, "%llu record %016llx\n", (unsigned long long)cycle_,
+                         (unsigned long long)top_->record_data);
+        if (top_->fragment_valid)
+            std::fprintf(port_log, "%llu fragment %02x%08x%08x\n", (unsigned long long)cycle_,
+                         top_->fragment_data[2] & 0xFF, top_->fragment_data[1], top_->fragment_data[0]);
+        if (top_->seam_pixel_valid)
+            std::fprintf(port_log, "%llu pixel %012llx\n", (unsigned long long)cycle_,
+                         (unsigned long long)top_->seam_pixel_data);
     }
 
     int tokens() const {
@@ -796,6 +812,7 @@ const std::vector<std::string> RING = {
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
+    if (const char* path = std::getenv("STRIPE_PORT_LOG")) port_log = std::fopen(path, "w");
     Result result;
     std::set<std::string> only;
     for (int i = 1; i < argc; ++i)
@@ -852,7 +869,7 @@ int main(int argc, char** argv) {
                                   span(r - 1, 13, 20);
                                   span(r, 11, 13);
                                   span(r, 18, 20);
-                                  span(r + 1, 19, 19);
+                                  for (int k = 1; k <= 4; ++k) span(r + k, 19, 19);
                               }
                           },
                           result);
@@ -1086,6 +1103,7 @@ int main(int argc, char** argv) {
         run_frames("reset in mid-frame, stray rows, offset write", bench, {after}, {settings}, {Expect{}}, result);
     }
 
+    if (port_log) std::fclose(port_log);
     std::printf("%d passed, %d failed\n", result.passed, result.failed);
     return result.failed == 0 ? 0 : 1;
 }
