@@ -42,8 +42,10 @@ pass is then requested. When the labeler takes the request, the delay is read, c
 is formed and the foreground decision goes to the labeler at one column per
 cycle, 6 cycles after the request is taken. A row is therefore corrected and
 labeled while the next row arrives, and the last row of a frame needs no flush.
-A frame end is passed on after the last row's request. The delay holds two rows,
-so a pass may start up to one row time late without loss.
+A frame end is passed on after the last row's request. Rows are taken only
+between frame_start and frame_end, so rows that reach a channel after its reset
+and before the next frame are ignored. The delay holds two rows, so a pass may
+start up to one row time late without loss.
 
 Memory
 ------

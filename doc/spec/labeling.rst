@@ -125,11 +125,11 @@ Executor
 --------
 
 The executor runs only between passes. It starts when the pass pipeline has
-drained, 8 cycles after the last label step, and keeps starting entries for 3
+drained, 9 cycles after the last label step, and keeps starting entries for 3
 cycles after the next pass is requested, while that row is streamed. An entry in
 progress is then finished before the pass resolves its previous runs. The only
 exception is the member walk of a merge, which pauses between members. At the
-minimum row spacing of 175 cycles the executor can start entries in 34 cycles
+minimum row spacing of 175 cycles the executor can start entries in 31 cycles
 of every row (measured by the testbench, section `Labeling tests`_). Time spent
 finishing an entry after the request delays the pass and is taken from the next
 row's cycles. A label release requested by the list walk is served before the
