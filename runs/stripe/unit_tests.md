@@ -38,22 +38,22 @@ entry's remaining cycles are executor work too.
 
 ## Executor costs
 
-The costs in the labeling section were read from waveforms of the shapes,
-edges, queued merge and members cases (a debug build with tracing), by the
-cycles from a queue entry's pop to the executor's next idle cycle. The
-following table gives what was seen.
+The costs in the labeling section were read from waveforms of a debug build
+with tracing, at commit 9a8003e, by the cycles from a queue entry's pop to the
+executor's next idle cycle. The following table gives what was seen in five
+cases.
 
-| Entry | Cycles | Seen |
-|---|---|---|
-| EDGE, no edge pixel | 1 | 192 |
-| COMPLETION | 4 | 205 |
-| MERGE, same blob | 3 | 2 |
-| MERGE, one-label victim | 7 | 61 |
-| MERGE, two-label victim | 10 | 2 |
-| FRAME_END | 1 | 5 |
-
-EDGE with an edge pixel (4 cycles) and a COMPLETION that frees a lost blob (6)
-follow from the state sequence and were not counted in a waveform.
+| Entry | Cycles | shapes | edges | queued merge | members | oversized |
+|---|---|---|---|---|---|---|
+| EDGE, no edge pixel | 1 | 192 | 68 | 80 | 80 | 620 |
+| EDGE, edge pixel | 4 | | 28 | | | 40 |
+| COMPLETION | 4 | 135 | 32 | 192 | 70 | 1 |
+| COMPLETION, fragment behind a COMPLETE still sent | 7 | | 4 | | | |
+| COMPLETION, lost blob freed | 6 | | | | | 3 |
+| MERGE, same blob | 3 | | | | 2 | |
+| MERGE, one-label victim | 7 | 57 | 12 | 6 | 4 | |
+| MERGE, two-label victim | 10 | | | | 2 | |
+| FRAME_END | 1 | 3 | 2 | 2 | 2 | 2 |
 
 ## Planted faults
 
