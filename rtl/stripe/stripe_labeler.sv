@@ -117,33 +117,32 @@ module stripe_labeler #(
                                            input logic         is_merge,
                                            input logic [15:0]  count);
     logic [287:0] result;
+    logic [287:0] base;
     logic [11:0]  total;
-    total  = 12'(old_record[10:0]) + 12'(addend[10:0]);
+
+    // a new label adds to zero, so no multiplexer follows the adders
+    base   = is_new ? '0 : old_record;
+    total  = 12'(base[10:0]) + 12'(addend[10:0]);
     result = old_record;
-    if (is_new) begin
-      result = addend;
-    end else begin
-      // the box keeps growing past 1024 pixels, because completion needs y_max
-      result[20:11] = addend[20:11] < old_record[20:11] ? addend[20:11] : old_record[20:11];
-      result[30:21] = addend[30:21] > old_record[30:21] ? addend[30:21] : old_record[30:21];
-      result[40:31] = addend[40:31] < old_record[40:31] ? addend[40:31] : old_record[40:31];
-      result[50:41] = addend[50:41] > old_record[50:41] ? addend[50:41] : old_record[50:41];
-      result[MOMENT_OVERSIZED] = old_record[MOMENT_OVERSIZED] || addend[MOMENT_OVERSIZED] || total > 12'd1024;
-      result[10:0]    = total[10:0];
-      result[70:51]   = old_record[70:51]   + addend[70:51];
-      result[100:71]  = old_record[100:71]  + addend[100:71];
-      result[130:101] = old_record[130:101] + addend[130:101];
-      result[170:131] = old_record[170:131] + addend[170:131];
-      result[210:171] = old_record[210:171] + addend[210:171];
-      result[250:211] = old_record[250:211] + addend[250:211];
-      if (is_merge) begin
-        result[TAIL_LSB +: 10] = addend[TAIL_LSB +: 10];
-        if (age(addend[OLDEST_LSB +: 16], count) > age(old_record[OLDEST_LSB +: 16], count))
-          result[OLDEST_LSB +: 16] = addend[OLDEST_LSB +: 16];
-      end else begin
-        result[HEAD_LSB +: 10] = addend[HEAD_LSB +: 10];
-      end
-    end
+
+    // the box keeps growing past 1024 pixels, because completion needs y_max
+    result[20:11] = is_new || addend[20:11] < old_record[20:11] ? addend[20:11] : old_record[20:11];
+    result[30:21] = is_new || addend[30:21] > old_record[30:21] ? addend[30:21] : old_record[30:21];
+    result[40:31] = is_new || addend[40:31] < old_record[40:31] ? addend[40:31] : old_record[40:31];
+    result[50:41] = is_new || addend[50:41] > old_record[50:41] ? addend[50:41] : old_record[50:41];
+    result[MOMENT_OVERSIZED] = base[MOMENT_OVERSIZED] || addend[MOMENT_OVERSIZED] || total > 12'd1024;
+    result[10:0]    = total[10:0];
+    result[70:51]   = base[70:51]   + addend[70:51];
+    result[100:71]  = base[100:71]  + addend[100:71];
+    result[130:101] = base[130:101] + addend[130:101];
+    result[170:131] = base[170:131] + addend[170:131];
+    result[210:171] = base[210:171] + addend[210:171];
+    result[250:211] = base[250:211] + addend[250:211];
+
+    if (is_new || !is_merge) result[HEAD_LSB +: 10] = addend[HEAD_LSB +: 10];
+    if (is_new || is_merge)  result[TAIL_LSB +: 10] = addend[TAIL_LSB +: 10];
+    if (is_new || is_merge && age(addend[OLDEST_LSB +: 16], count) > age(old_record[OLDEST_LSB +: 16], count))
+      result[OLDEST_LSB +: 16] = addend[OLDEST_LSB +: 16];
     return result;
   endfunction
 
@@ -250,10 +249,33 @@ module stripe_labeler #(
   );
 
   // -- run lists and completion candidates, two banks each
-  (* ram_style = "distributed" *)
-  logic [22:0] run_list [128];
-  (* ram_style = "distributed" *)
-  logic [8:0]  candidates [128];
+  logic        run_write, candidate_write;
+  logic [6:0]  run_write_address, candidate_write_address;
+  logic [22:0] run_write_data;
+  logic [8:0]  candidate_write_data;
+  logic [6:0]  run_read_address, candidate_read_address;
+  logic [22:0] run_q;
+  logic [8:0]  candidate_q;
+
+  stripe_sdp_ram #(.WIDTH(23), .DEPTH(128)) run_ram (
+    .clk           (clk),
+    .write_enable  (run_write),
+    .write_bytes   (1'b1),
+    .write_address (run_write_address),
+    .write_data    (run_write_data),
+    .read_address  (run_read_address),
+    .read_data     (run_q)
+  );
+
+  stripe_sdp_ram #(.WIDTH(9), .DEPTH(128)) candidate_ram (
+    .clk           (clk),
+    .write_enable  (candidate_write),
+    .write_bytes   (1'b1),
+    .write_address (candidate_write_address),
+    .write_data    (candidate_write_data),
+    .read_address  (candidate_read_address),
+    .read_data     (candidate_q)
+  );
 
   // ===========================================================================
   // Pass scheduling
@@ -475,7 +497,6 @@ module stripe_labeler #(
   logic        prefetch_stage0, prefetch_stage1;
   logic [22:0] prefetch_read_entry;
   logic [13:0] prefetch_span1;
-  logic [22:0] prefetch_entry;
   (* ram_style = "logic" *)
   logic [22:0] prefetch_fifo [4];
   logic [1:0]  prefetch_read, prefetch_write;
@@ -491,7 +512,8 @@ module stripe_labeler #(
   logic        a_same, b_same, a_seen, b_seen;
   logic        a_in, b_in, a_end, b_end;
 
-  assign prefetch_entry  = run_list[{!current_bank, prefetch_index[5:0]}];
+  assign run_read_address    = {!current_bank, prefetch_index[5:0]};
+  assign prefetch_read_entry = run_q;
   assign prefetch_flight = 3'(prefetch_stage0) + 3'(prefetch_stage1);
   assign prefetch_issue  = (phase == PHASE_PRE || phase == PHASE_PASS) && prefetch_index < previous_count
                            && prefetch_count + prefetch_flight < 3'd4;
@@ -501,7 +523,6 @@ module stripe_labeler #(
 
   always_ff @(posedge clk) begin
     prefetch_stage0     <= prefetch_issue;
-    prefetch_read_entry <= prefetch_entry;
     prefetch_stage1     <= prefetch_stage0;
     prefetch_span1      <= prefetch_read_entry[22:9];
     if (prefetch_issue) prefetch_index <= prefetch_index + 7'd1;
@@ -741,7 +762,6 @@ module stripe_labeler #(
     out_last_column    <= label_column_done;
 
     if (out_run_end && out_run_labeled) begin
-      run_list[{current_bank, run_count[5:0]}] <= {out_run_first, out_run_last, out_run_label};
       run_count <= run_count + 7'd1;
       if (out_run_first == 7'd0) begin
         edge_left_valid <= 1'b1;
@@ -752,10 +772,7 @@ module stripe_labeler #(
         edge_right_label <= out_run_label;
       end
     end
-    if (out_candidate) begin
-      candidates[{current_bank, candidate_count[5:0]}] <= out_candidate_root;
-      candidate_count <= candidate_count + 7'd1;
-    end
+    if (out_candidate) candidate_count <= candidate_count + 7'd1;
 
     if (phase == PHASE_PRE) begin
       run_count        <= '0;
@@ -778,6 +795,13 @@ module stripe_labeler #(
       previous_count  <= '0;
     end
   end
+
+  assign run_write               = out_run_end && out_run_labeled;
+  assign run_write_address       = {current_bank, run_count[5:0]};
+  assign run_write_data          = {out_run_first, out_run_last, out_run_label};
+  assign candidate_write         = out_candidate;
+  assign candidate_write_address = {current_bank, candidate_count[5:0]};
+  assign candidate_write_data    = out_candidate_root;
 
   assign label_overflow = out_run_end && !out_run_labeled;
 
@@ -1074,20 +1098,21 @@ module stripe_labeler #(
   assign record_write_data    = written_record;
 
   // -- first-pixel links, written when the ring port is free
-  logic [45:0] fixup_fifo [8];
+  logic [36:0] fixup_fifo [8];
   logic [2:0]  fixup_read, fixup_write;
   logic [3:0]  fixup_count;
   logic        fixup_push, fixup_pop;
-  logic [45:0] fixup_entry;
+  logic [36:0] fixup_entry;
   logic        ring_pixel, ring_pixel_write;
   logic [9:0]  ring_pixel_index;
   logic [35:0] ring_pixel_data;
   logic        join_read, join_latch, join_write;
 
   assign fixup_push  = rmw2_valid && !rmw2_merge && !rmw2_new;
+  // the row is left out, because the pass row holds until the queue is empty
   assign fixup_entry = {rmw2_run[RUN_FIRST_INDEX +: 10],
                         rmw2_forward ? written_record[HEAD_LSB +: 10] : rmw2_old[HEAD_LSB +: 10],
-                        rmw2_run[RUN_FIRST +: 7], pass_row[8:0], rmw2_run[RUN_FIRST_I +: 10]};
+                        rmw2_run[RUN_FIRST +: 7], rmw2_run[RUN_FIRST_I +: 10]};
   assign ring_pixel  = label_step && pixel_on;
   assign fixup_pop   = fixup_count != 0 && !ring_pixel_write && !join_read && !join_latch && !join_write;
 
@@ -1106,7 +1131,7 @@ module stripe_labeler #(
   end
 
   // -- ring port A: pixels, links, merge joins
-  logic [45:0] fixup_head;
+  logic [36:0] fixup_head;
   logic        join_pending;
   logic [9:0]  join_pending_index, join_pending_link;
 
@@ -1152,8 +1177,8 @@ module stripe_labeler #(
       ring_data    = {join_pending_link, join_word[25:0]};
     end else if (fixup_pop) begin
       ring_write   = 1'b1;
-      ring_address = fixup_head[45:36];
-      ring_data    = fixup_head[35:0];
+      ring_address = fixup_head[36:27];
+      ring_data    = {fixup_head[26:10], pass_row[8:0], fixup_head[9:0]};
     end
   end
 
@@ -1205,6 +1230,22 @@ module stripe_labeler #(
   assign queue_commit    = drain_active ? drain_pointer : queue_tail;
   assign queue_count     = work_count;
 
+  // The candidate memory is addressed with the drain index of the next cycle,
+  // so its registered output is the candidate of the current one.
+  logic       drain_bank_next;
+  logic [6:0] drain_index_next;
+
+  always_comb begin
+    drain_bank_next  = pass_finish ? current_bank : drain_bank;
+    drain_index_next = drain_index;
+    if (pass_finish)
+      drain_index_next = '0;
+    else if (drain_write && !drain_edge && drain_index != drain_total)
+      drain_index_next = drain_index + 7'd1;
+  end
+
+  assign candidate_read_address = {drain_bank_next, drain_index_next[5:0]};
+
   // order of a row's entries: its merges, EDGE, its completions, FRAME_END
   always_comb begin
     drain_write = drain_active && !merge_accept;
@@ -1213,7 +1254,7 @@ module stripe_labeler #(
     if (drain_edge) begin
       drain_last = drain_total == 7'd0 && !drain_frame_end;
     end else if (drain_index != drain_total) begin
-      drain_data = {ENTRY_COMPLETION, 1'b0, drain_row, drain_tag, candidates[{drain_bank, drain_index[5:0]}]};
+      drain_data = {ENTRY_COMPLETION, 1'b0, drain_row, drain_tag, candidate_q};
       drain_last = drain_index + 7'd1 == drain_total && !drain_frame_end;
     end else begin
       drain_data = drain_frame_end_entry;
@@ -1368,14 +1409,8 @@ module stripe_labeler #(
   assign release_ready  = exec_state == EXEC_IDLE && exec_free;
 
   // -- merge join, after the info step or the victim's last member
-  logic [7:0] victim_info_now, survivor_info_now;
-  logic [8:0] victim_tail_now, survivor_tail_now;
   logic       join_now, join_go;
 
-  assign victim_info_now   = victim_info;
-  assign survivor_info_now = survivor_info;
-  assign victim_tail_now   = victim_tail;
-  assign survivor_tail_now = survivor_tail;
   // the join state first sends a victim with more labels through the walk
   logic victim_walked, victim_single;
   logic victim_members_left;
@@ -1617,10 +1652,10 @@ module stripe_labeler #(
 
     if (join_go) begin
       exec_state <= EXEC_MERGE_READ;
-      if (victim_info_now[5]) begin
+      if (victim_info[5]) begin
         exec_message      <= 1'b1;
-        exec_message_data <= {FRAGMENT_MERGE, victim_info_now[4:1], victim,
-                              survivor_info_now[4:1], survivor, 42'd0};
+        exec_message_data <= {FRAGMENT_MERGE, victim_info[4:1], victim,
+                              survivor_info[4:1], survivor, 42'd0};
       end
     end
 
@@ -1773,26 +1808,26 @@ module stripe_labeler #(
         label_a_write   = 1'b1;
         label_a_bytes   = 2'b11;
         label_a_address_other = victim;
-        label_a_data    = label_word(survivor, victim_info_now[7:6], victim_info_now[5],
-                                     victim_info_now[4:1], 1'b0);
-        label_b_write   = victim_info_now[5];
+        label_a_data    = label_word(survivor, victim_info[7:6], victim_info[5],
+                                     victim_info[4:1], 1'b0);
+        label_b_write   = victim_info[5];
         label_b_bytes   = 2'b10;
         label_b_address_other = survivor;
-        label_b_data    = label_word(survivor, survivor_info_now[7:6], 1'b1, survivor_info_now[4:1], 1'b1);
+        label_b_data    = label_word(survivor, survivor_info[7:6], 1'b1, survivor_info[4:1], 1'b1);
         member_a_write  = 1'b1;
         member_b_write  = 1'b0;
-        if (survivor_tail_now == survivor) begin
+        if (survivor_tail == survivor) begin
           member_a_bytes   = 2'b11;
           member_a_address_other = survivor;
-          member_a_data    = {victim_tail_now, victim};
+          member_a_data    = {victim_tail, victim};
         end else begin
           member_a_bytes   = 2'b01;
-          member_a_address_other = survivor_tail_now;
+          member_a_address_other = survivor_tail;
           member_a_data    = {9'd0, victim};
           member_b_write   = 1'b1;
           member_b_bytes   = 2'b10;
           member_b_address_other = survivor;
-          member_b_data    = {victim_tail_now, 9'd0};
+          member_b_data    = {victim_tail, 9'd0};
         end
       end
     end
@@ -1818,8 +1853,9 @@ module stripe_labeler #(
 
   // Messages leave in the order the executor made them. A COMPLETE entry is
   // followed by the four MOMENT beats of the one record held for it.
+  // every message has zeros in bits 29:0, so they are not stored
   (* ram_style = "distributed" *)
-  logic [71:0] message_fifo [8];
+  logic [71:30] message_fifo [8];
   logic [2:0]  message_read, message_write;
   logic [3:0]  message_count;
   logic        message_push, message_pop;
@@ -1827,14 +1863,14 @@ module stripe_labeler #(
   logic [2:0]  moment_beat;
 
   assign message_push = exec_message || serializer_load;
-  assign message_head = message_fifo[message_read];
+  assign message_head = {message_fifo[message_read], 30'd0};
   assign message_pop  = moment_beat == 3'd0 && message_count != 0;
 
   always_ff @(posedge clk) begin
     if (message_push) begin
       message_fifo[message_write] <= serializer_load
-                                     ? {FRAGMENT_COMPLETE, serializer_id, serializer_row, 45'd0}
-                                     : exec_message_data;
+                                     ? {FRAGMENT_COMPLETE, serializer_id, serializer_row, 15'd0}
+                                     : exec_message_data[71:30];
       message_write <= message_write + 3'd1;
     end
     if (message_pop) message_read <= message_read + 3'd1;
@@ -1870,12 +1906,11 @@ module stripe_labeler #(
   end
 
   logic unused;
-  assign unused = ^{member_b_q[8:0], b_end, t3_run[70:61], t3_run[10:0], rmw2_run, entry[31:30], entry[8:0],
-                    victim_info_now[7], victim_info_now[0], survivor_info_now[7], survivor_info_now[5],
-                    survivor_info_now[0],
-                    root_info[7:6], root_info[0], root_word[9], edge_left_word[14], edge_left_word[9:0], edge_right_word[14], edge_right_word[9:0],
-                    label_a_q[13:9], label_b_q[17:9], label_b_q[17:14], label_b_q[9:0], label_a_q[17:16],
-                    prefetch_span1[0], t2_run, rmw1_run[0], s4_column, refill_label,
+  assign unused = ^{member_b_q[8:0], b_end, t3_run[70:61], t3_run[10:0], rmw2_run, t2_run, rmw1_run[0],
+                    entry[31:30], entry[8:0], victim_info[7], victim_info[0], survivor_info[7],
+                    survivor_info[5], survivor_info[0], root_info[7:6], root_info[0], root_word[9],
+                    edge_left_word[14], edge_left_word[9:0], edge_right_word[14], edge_right_word[9:0],
+                    label_a_q[17:9], label_b_q[17:9], prefetch_span1[0], s4_column, refill_label,
                     ring_q[35:26], join_word[35:26], run_first_count[0], release_first, release_last};
 
 endmodule
