@@ -101,6 +101,12 @@ last case frame, one background frame closes it and a second one stays open
 until the run ends. No frame end follows, so the last fraction stays open and
 the bench waits only for the last sweep and the last marker packet.
 
+When the settings change between two case frames, a background frame of four
+rows is sent and stays open while the registers are written, because its rows
+are corrected partly with the old and partly with the new values. That frame is
+not compared. Each offset write must reach the stripe domain exactly once with
+the column and value written.
+
 A lost command or reply is sent again with the same session and sequence
 number, as a host would do.
 
@@ -218,7 +224,7 @@ seam_estimator_busy                   seam blob closing with twenty blobs of the
                                       stripe
 seam_stripes_3_4                      blobs across columns 511/512 with the sides drifting        Stripe edges, review 2
                                       apart
-high_rows_column_127                  bright blobs at columns 126 to 128 in rows 600 to 1023     Pixel ring, review 3
+high_rows_column_127                  bright blobs at columns 126 to 128, rows 600 to 1023        Pixel ring, review 3
                                       and across row 512
 touching_tracks                       touching electrons, multiplicity in records, fractions      Estimator, review 2
                                       and marker word 7
@@ -233,6 +239,8 @@ scan_strobe_each_frame                strobe at every frame sync, blobs in the l
 register_replay                       repeat, new session, malformed commands, older copy         Register bridge
 register_reset_values                 reset value of every read-write register, unlisted          Register map, MAC
                                       address, write to a read-only register
+offset_table                          offsets beside stripe edges written between frames,         Correction, Settings
+                                      applied by the right stripe, written back to 0              crossing
 counterexample_clear_both_banks       random SRAM, the fractions of both banks clean              Protocol models
 counterexample_coalesce_same_count    one word counted in every frame, a line of records          Protocol models
 counterexample_merge_into_write       one word written and read again a frame later               Protocol models
@@ -307,10 +315,10 @@ summarizes it.
 ==============================  ==================================================
 Item                            Result
 ==============================  ==================================================
-cases                           24 passed, 2 failed
+cases                           25 passed, 2 failed
 failed                          reset_each_domain, rx_setting_survives_clock_loss
 planted reference faults        8 of 8 caught
-line coverage of ``rtl/``       92.6 % (25 cases)
+line coverage of ``rtl/``       93.4 % (26 cases)
 smoke case on a netlist         not run
 ==============================  ==================================================
 

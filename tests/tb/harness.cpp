@@ -324,11 +324,17 @@ void Run::configure(const readout::PipelineSettings& settings) {
     for (int column = 0; column < readout::SENSOR_COLUMNS; ++column) {
         uint16_t value = settings.correction.offsets[size_t(column)];
         if (value == hardware_.correction.offsets[size_t(column)]) continue;
+        size_t seen = offset_writes.size();
         write(REG_OFFSET_ADDRESS, uint32_t(column));
         write(REG_OFFSET_DATA, value);
         uint32_t status = 0;
         for (int attempt = 0; attempt < 20 && status != 2; ++attempt) status = read(REG_OFFSET_STATUS) & 3;
         if (status != 2) report.fail("offset write of column " + std::to_string(column) + " not done");
+
+        // exactly one write reaches the stripe domain, with the column and value sent
+        if (offset_writes.size() != seen + 1 || offset_writes.back() != std::make_pair(column, int(value)))
+            report.fail("offset write of column " + std::to_string(column) + " reached the stripes " +
+                        std::to_string(offset_writes.size() - seen) + " times or changed");
     }
     hardware_ = settings;
 }
@@ -659,7 +665,15 @@ void Run::execute() {
                                  !spec_.directives[next_directive].inside;
         if (changed || directives_before) wait_sent();
         run_directives(int(i), false);
-        if (changed) configure(case_frame.settings);
+        if (changed) {
+            // The frame open while settings change is corrected partly with the
+            // old and partly with the new values, so a background frame takes
+            // that place and is not compared.
+            queue_background_frame(4);
+            sent_.back().uncertain = true;
+            wait_sent();
+            configure(case_frame.settings);
+        }
         queue_frame(case_frame, int(i));
         run_directives(int(i), true);
     }
