@@ -33,6 +33,10 @@ LIBRARY = {
     "sync_2ff.sv":   (("D", 1.0), "two-flop synchronizer"),
 }
 FIFO_STORAGE = (("D", 2.0), "FIFO storage read")
+# The gearing start drives the reset and stop pins of the receiver's clock and
+# input primitives from ref_clk registers on purpose; each step waits a
+# ref_clk period, so the routed delay must stay within one.
+GEARING_START = (("S", 1.0), "gearing start")
 FIFO_POINTER = (("S", 1.0), "Gray pointer")
 
 LUT_DELAY_NS = 0.4
@@ -45,8 +49,10 @@ def period(event):
     return None
 
 
-def classify(cell, sources, fifo_storage_line):
+def classify(cell, sources, fifo_storage_line, driver=""):
     source = sources.get(cell, "")
+    if "rtl/rx/rx_io.sv" in source and "rtl/rx/rx_clock_start.sv" in sources.get(driver, ""):
+        return GEARING_START
     match = re.search(r"rtl/common/(\w+\.sv):(\d+)", source)
     if not match:
         return None, None
@@ -98,7 +104,7 @@ def analyse(report, sources, fifo_storage_line):
             source, destination = net["event"], endpoint["event"]
             if source == destination or "async" in source or "async" in destination:
                 continue
-            bound_rule, structure = classify(endpoint["cell"], sources, fifo_storage_line)
+            bound_rule, structure = classify(endpoint["cell"], sources, fifo_storage_line, net["driver"])
             delay = arrival(net, endpoint)
             source_period, destination_period = period(source), period(destination)
             if structure is None:
