@@ -10,32 +10,42 @@ LFE5U-85F, speed grade 8, CABGA381 package:
 - the event image emits one 8-byte event per electron instead.
 
 Both images share one locked interface shell (sensor receivers, SRAM controller,
-MAC with register bridge, control and clocking). The specification is
-[doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the design review table is
-[doc/design_review.rst](doc/design_review.rst).
+MAC with register bridge, control and clocking). The pipeline partition (frame
+pairing, eight stripe channels, stripe-edge merge, event sort) is common to both
+images but not locked, so the hot-pixel change can be made without touching the
+shell. Only the variant core differs between the images.
+
+| Document | Content |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | formats, rates, sizes, units, clocks and resets, pins, losses, field update, protocol models, track model |
+| [doc/interface.rst](doc/interface.rst) | partition ports and the register map |
+| [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
+| [doc/test_plan.rst](doc/test_plan.rst) | top-level testbench, board models and cases |
+| [model/README.md](model/README.md) | the bit-exact C++ model and its case files |
 
 ## Build and test
 
-The tools come with the machine image: Yosys with `read_slang`, nextpnr-ecp5,
-ecppack, Verilator 5 and Icarus Verilog 13. A C++17 compiler, GNU make and
-Python 3 are installed from Debian by `.ci/run` when missing.
+The FPGA tools come with the machine image: Yosys 0.69 with `read_slang`,
+nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046 and Icarus Verilog 13. A C++17
+compiler, GNU make, Python 3 and docutils are installed by `.ci/run` when
+missing. `make model` installs `rumur` from Debian.
 
-| Command            | What it does                                                                    |
-|--------------------|---------------------------------------------------------------------------------|
-| `make test`        | the test command: lint, model tests, unit testbenches, top-level testbench, synthesis of the counting image, pack for the device |
-| `make model`       | both Murphi protocol models (installs `rumur` from Debian), outside CI          |
-| `make full`        | full-size synthesis, place and route and bitstream of one image (`VARIANT=counting`, `SEED=1`) |
-| `make ooc`         | out-of-context timing of every unit                                             |
-| `make release`     | every result from committed files: both images on four seeds and the reports    |
+The test command is `make test` (CI runs it as `make -j4 -O test` through
+`.ci/run`).
+
+| Command | What it does |
+|---|---|
+| `make test` | lint of the whole RTL, document build, model unit tests, every unit testbench, the top-level testbench against the model, synthesis of the counting image, pack for the device |
+| `make model` | both Murphi protocol models and the register-replay model (about 4 minutes), outside CI |
+| `make full SEED=n` | full-size synthesis, place and route, bitstream, reports and placement picture of one image (`VARIANT=counting`) |
+| `make ooc` | out-of-context timing of every unit on two seeds, with a summary table |
+| `make release` | every release result from a clean checkout: tests, models, unit timing, both images on four seeds, crossings, locked shell |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-The figures below come from the commit named with each.
-
-Status is being assembled; see the known issues below.
+Status is being assembled.
 
 ## Known issues
 
