@@ -12,38 +12,47 @@
 
 namespace readout {
 
-// executor and list walk cycles
-struct LabelerCosts {
-    int window          = 37;    // executor cycles per row at the minimum spacing
-    int row_cycles      = 175;   // cycles per row time
-    int edge            = 1;
-    int edge_foreground = 3;
-    int merge_same      = 2;
-    int merge_first     = 6;     // first label of a victim blob
-    int merge_member    = 2;     // every further label, pausable
-    int completion      = 3;
-    int frame_end       = 1;
-    int release         = 2;     // per closed blob
-    int sweep           = 1024;  // after a dropped completion
-    int walk_pixel      = 2;     // list walk cycles per pixel
-    int walk_blob       = 4;     // list walk cycles per blob
-    int walk_queue      = 16;    // closed blobs waiting for the walk
-};
+constexpr int LABELS = 1 << LABEL_BITS;
 
-constexpr int LABELS       = 1 << LABEL_BITS;
-constexpr int RING_ENTRIES = 1024;
+// executor, list walk and estimator cycles
+struct LabelerCosts {
+    int window            = 31;    // executor start cycles per row at the minimum spacing
+    int row_cycles        = 175;
+    int edge              = 1;
+    int edge_foreground   = 4;
+    int merge_same        = 3;
+    int merge_single      = 7;     // victim blob of one label
+    int merge_first       = 8;     // victim blob of several labels, then members
+    int merge_member      = 2;     // every further label, pausable
+    int completion        = 4;
+    int completion_lost   = 6;     // oversized, ring overwritten or walk queue full
+    int frame_end         = 1;
+    int release           = 2;     // per walked blob
+    int release_fifo      = 4;     // releases waiting before the walk stops
+    int sweep_label       = 4;     // after a dropped completion, idle cycles only
+    int sweep_root        = 2;
+    int walk_pixel        = 2;
+    int walk_blob         = 6;
+    int estimator_blob    = 20;    // setup beyond its pixels, start after the last pixel
+    int walk_queue        = 16;    // closed blobs waiting for the walk
+    int ring_entries      = 1024;
+    int blob_pixels       = 1024;  // larger blobs are oversized
+};
 
 // what one frame asked of one stripe's labeler
 struct StripeFrameWork {
     int      queue_peak      = 0;  // MERGE and COMPLETION entries waiting, largest
     int      queue_overflows = 0;
     int      label_overflows = 0;
-    int      ring_overflows  = 0;
+    int      ring_overflows  = 0;  // overwritten before or during the walk
+    int      walk_losses     = 0;  // closed with the walk queue full
+    int      oversized       = 0;
     int      labels_peak     = 0;  // labels taken and not yet freed
     int      ring_peak       = 0;  // ring writes from a blob's first pixel to its walk end
     int      walk_peak       = 0;  // closed blobs waiting for the walk
     int      rows_over       = 0;  // rows whose new work exceeded one window
     int      backlog_rows    = 0;  // rows that ended with work left
+    int      overrun_rows    = 0;  // rows whose last entry ran into the next pass
     uint64_t merges          = 0;
     uint64_t completions     = 0;
     uint64_t closed          = 0;
@@ -55,7 +64,7 @@ struct StripeFrameWork {
 
 // Row-level model of one stripe's labeler: run lists, equivalence table, work
 // queue executed in the window after each pass, and the list walk over the
-// pixel ring. Merges change the table when they start.
+// pixel ring into the estimator. Merges change the table when they start.
 class StripeLabeler {
 public:
     explicit StripeLabeler(const LabelerCosts& costs = {}, int queue_depth = 1 << 30);
@@ -66,12 +75,17 @@ public:
     StripeFrameWork take_work();
 
     int queue_length() const { return waiting_; }
+    int labels_in_use() const { return labels_taken_; }
 
     // as if a completion of this frame had been dropped: FRAME_END sweeps
     void inject_completion_loss() { dropped_frames_.insert(frame_); }
 
     // stripe rows by the backlog after the row's entries were queued
     const std::vector<uint64_t>& backlog_histogram() const { return backlog_histogram_; }
+
+    // stripe rows by executor cycles used, and by blobs waiting for the walk
+    const std::vector<uint64_t>& usage_histogram() const { return usage_histogram_; }
+    const std::vector<uint64_t>& walk_histogram() const { return walk_histogram_; }
 
 private:
     enum Kind { MERGE, EDGE, COMPLETION, FRAME_END };
@@ -86,16 +100,18 @@ private:
         int label;
     };
     struct Walk {
+        int      root;
         int      cycles;
         uint64_t first_ring;
     };
 
     int  take_label();
+    void free_labels(int root);
     void enqueue(const Entry& entry);
     void pass(int number, const std::vector<Run>& runs, bool adjacent, bool edge_foreground, bool row_pass);
     void execute_window();
     bool start_entry(const Entry& entry, int& budget);
-    void close_blob(int root);
+    void close_blob(int root, int& cost);
     void walk(int cycles);
 
     LabelerCosts costs_;
@@ -119,17 +135,23 @@ private:
     // executor
     std::deque<Entry> queue_;
     int               waiting_        = 0;
+    int               overrun_        = 0;  // cycles taken from the next window
     int               merge_members_  = 0;  // member steps left of a paused merge
     int               releases_       = 0;
     int               sweep_left_     = 0;
+    std::vector<int>  swept_roots_;
     std::set<int>     dropped_frames_;  // frames that lost a completion
 
     // list walk
-    std::deque<Walk> walks_;
+    std::deque<Walk> walks_;  // waiting, the one in progress excluded
+    bool             walking_ = false;
+    Walk             current_{};
     int              walk_progress_ = 0;
 
     StripeFrameWork       work_;
     std::vector<uint64_t> backlog_histogram_;
+    std::vector<uint64_t> usage_histogram_;
+    std::vector<uint64_t> walk_histogram_;
 };
 
 }  // namespace readout

@@ -7,6 +7,15 @@
 
 namespace readout {
 
+namespace {
+
+void count(std::vector<uint64_t>& histogram, int value) {
+    if (histogram.size() <= size_t(value)) histogram.resize(size_t(value) + 1, 0);
+    ++histogram[size_t(value)];
+}
+
+}  // namespace
+
 StripeLabeler::StripeLabeler(const LabelerCosts& costs, int queue_depth)
     : costs_(costs),
       queue_depth_(queue_depth),
@@ -46,18 +55,35 @@ int StripeLabeler::take_label() {
     return label;
 }
 
-void StripeLabeler::close_blob(int root) {
-    alive_[root] = 0;
-    ++work_.closed;
-    work_.closed_pixels += uint64_t(pixels_[root]);
-
+void StripeLabeler::free_labels(int root) {
     for (int label = root; label >= 0; label = next_[label]) {
         free_.push_back(label);
         --labels_taken_;
     }
-    walks_.push_back({costs_.walk_blob + costs_.walk_pixel * int(pixels_[root]), first_ring_[root]});
+}
+
+// A blob that cannot be walked is closed at the higher cost and its labels are
+// freed at once. Every other blob keeps its labels until the walk reads it.
+void StripeLabeler::close_blob(int root, int& cost) {
+    alive_[root] = 0;
+    ++work_.closed;
+    work_.closed_pixels += uint64_t(pixels_[root]);
+
+    bool oversized = pixels_[root] > costs_.blob_pixels;
+    bool overwritten = ring_writes_ - first_ring_[root] > uint64_t(costs_.ring_entries);
+    bool full = int(walks_.size()) >= costs_.walk_queue;
+    if (oversized || overwritten || full) {
+        if (oversized) ++work_.oversized;
+        else if (overwritten) ++work_.ring_overflows;
+        else ++work_.walk_losses;
+        free_labels(root);
+        cost = costs_.completion_lost;
+        return;
+    }
+
+    int cycles = costs_.walk_blob + costs_.estimator_blob + costs_.walk_pixel * pixels_[root];
+    walks_.push_back({root, cycles, first_ring_[root]});
     work_.walk_peak = std::max(work_.walk_peak, int(walks_.size()));
-    ++releases_;
 }
 
 // =============================================================================
@@ -123,21 +149,21 @@ void StripeLabeler::pass(int number, const std::vector<Run>& runs, bool adjacent
 // Executor
 // =============================================================================
 
+// An entry starts on any start cycle of the window, and the cycles it runs past
+// the window are taken from the next one, as the pass waits for it.
 bool StripeLabeler::start_entry(const Entry& entry, int& budget) {
+    int cost = 0;
     switch (entry.kind) {
     case EDGE:
-        if (entry.a > budget) return false;
-        budget -= entry.a;
-        work_.work_cycles += uint64_t(entry.a);
-        return true;
+        cost = entry.a;
+        break;
 
     case MERGE: {
         int victim = parent_[entry.a], survivor = parent_[entry.b];
-        int cost = victim == survivor ? costs_.merge_same : costs_.merge_first;
-        if (cost > budget) return false;
-        budget -= cost;
-        work_.work_cycles += uint64_t(cost);
-        if (victim == survivor) return true;
+        if (victim == survivor) {
+            cost = costs_.merge_same;
+            break;
+        }
 
         // members join the survivor, the walk over them pauses between windows
         int members = 0;
@@ -151,70 +177,77 @@ bool StripeLabeler::start_entry(const Entry& entry, int& budget) {
         y_max_[survivor] = std::max(y_max_[survivor], y_max_[victim]);
         first_ring_[survivor] = std::min(first_ring_[survivor], first_ring_[victim]);
         alive_[victim] = 0;
+        cost = members == 1 ? costs_.merge_single : costs_.merge_first;
         merge_members_ = members - 1;
-        return true;
+        break;
     }
 
     case COMPLETION: {
-        if (costs_.completion > budget) return false;
+        cost = costs_.completion;
         int root = parent_[entry.a];
-        bool closes = alive_[root] && y_max_[root] == entry.b;
-        if (closes && int(walks_.size()) >= costs_.walk_queue) return false;
-        budget -= costs_.completion;
-        work_.work_cycles += uint64_t(costs_.completion);
-        if (closes) close_blob(root);
-        return true;
+        if (alive_[root] && y_max_[root] == entry.b) close_blob(root, cost);
+        break;
     }
 
     case FRAME_END:
-        if (costs_.frame_end > budget) return false;
-        budget -= costs_.frame_end;
-        work_.work_cycles += uint64_t(costs_.frame_end);
+        if (sweep_left_ > 0) return false;
+        cost = costs_.frame_end;
         if (dropped_frames_.erase(entry.b)) {
+            swept_roots_.clear();
             for (int label = 0; label < never_used_; ++label)
-                if (alive_[label] && parent_[label] == label && frame_of_[label] == entry.b) close_blob(label);
-            sweep_left_ = costs_.sweep;
+                if (alive_[label] && parent_[label] == label && frame_of_[label] == entry.b) {
+                    alive_[label] = 0;
+                    swept_roots_.push_back(label);
+                }
+            sweep_left_ = costs_.sweep_label * LABELS + costs_.sweep_root * int(swept_roots_.size());
         }
-        return true;
+        break;
     }
-    return false;
+
+    budget -= cost;
+    work_.work_cycles += uint64_t(cost);
+    return true;
 }
 
 void StripeLabeler::execute_window() {
-    int budget = costs_.window;
+    int budget = costs_.window - overrun_;
+    uint64_t cycles_before = work_.work_cycles;
 
     while (budget > 0) {
-        if (sweep_left_ > 0) {
-            int step = std::min(budget, sweep_left_);
-            sweep_left_ -= step;
-            budget -= step;
-            work_.work_cycles += uint64_t(step);
-            continue;
-        }
         if (merge_members_ > 0) {
-            while (merge_members_ > 0 && budget >= costs_.merge_member) {
-                budget -= costs_.merge_member;
-                work_.work_cycles += uint64_t(costs_.merge_member);
-                --merge_members_;
-            }
-            if (merge_members_ > 0) break;
+            budget -= costs_.merge_member;
+            work_.work_cycles += uint64_t(costs_.merge_member);
+            --merge_members_;
             continue;
         }
         if (releases_ > 0) {
-            if (budget < costs_.release) break;
             budget -= costs_.release;
             work_.work_cycles += uint64_t(costs_.release);
             --releases_;
             continue;
         }
-        if (queue_.empty()) break;
+        if (!queue_.empty() && start_entry(queue_.front(), budget)) {
+            if (queue_.front().kind == MERGE || queue_.front().kind == COMPLETION) --waiting_;
+            queue_.pop_front();
+            continue;
+        }
 
-        Entry entry = queue_.front();
-        if (!start_entry(entry, budget)) break;
-        queue_.pop_front();
-        if (entry.kind == MERGE || entry.kind == COMPLETION) --waiting_;
+        // sweep in cycles no entry can use
+        if (sweep_left_ > 0) {
+            int step = std::min(budget, sweep_left_);
+            sweep_left_ -= step;
+            budget -= step;
+            work_.work_cycles += uint64_t(step);
+            if (sweep_left_ == 0)
+                for (int root : swept_roots_) free_labels(root);
+            continue;
+        }
+        break;
     }
 
+    overrun_ = budget < 0 ? -budget : 0;
+    if (overrun_ > 0) ++work_.overrun_rows;
+    count(usage_histogram_, int(work_.work_cycles - cycles_before));
     if (!queue_.empty() || merge_members_ > 0 || sweep_left_ > 0) ++work_.backlog_rows;
 }
 
@@ -222,22 +255,32 @@ void StripeLabeler::execute_window() {
 // List walk
 // =============================================================================
 
+// The walk frees a blob's labels when it reads the record, and stops while the
+// executor still owes four releases.
 void StripeLabeler::walk(int cycles) {
-    while (cycles > 0 && !walks_.empty()) {
-        Walk& head = walks_.front();
-        int need = head.cycles - walk_progress_;
+    while (cycles > 0) {
+        if (!walking_) {
+            if (walks_.empty() || releases_ >= costs_.release_fifo) return;
+            current_ = walks_.front();
+            walks_.pop_front();
+            walking_ = true;
+            walk_progress_ = 0;
+            free_labels(current_.root);
+            ++releases_;
+        }
+
+        int need = current_.cycles - walk_progress_;
         if (need > cycles) {
             walk_progress_ += cycles;
             return;
         }
         cycles -= need;
-        walk_progress_ = 0;
+        walking_ = false;
 
         // writes since the oldest pixel, itself included
-        int distance = int(std::min<uint64_t>(ring_writes_ - head.first_ring, 1u << 30));
+        int distance = int(std::min<uint64_t>(ring_writes_ - current_.first_ring, 1u << 30));
         work_.ring_peak = std::max(work_.ring_peak, distance);
-        if (distance > RING_ENTRIES) ++work_.ring_overflows;
-        walks_.pop_front();
+        if (distance > costs_.ring_entries) ++work_.ring_overflows;
     }
 }
 
@@ -268,16 +311,16 @@ void StripeLabeler::row(int number, const uint8_t* foreground) {
     for (size_t i = queued_before; i < queue_.size(); ++i) {
         const Entry& entry = queue_[i];
         if (entry.kind == EDGE) demand += entry.a;
-        else if (entry.kind == MERGE) demand += costs_.merge_first;
+        else if (entry.kind == MERGE) demand += costs_.merge_single;
         else if (entry.kind == COMPLETION) demand += costs_.completion;
     }
     if (demand > costs_.window) ++work_.rows_over;
-    if (backlog_histogram_.size() <= size_t(waiting_)) backlog_histogram_.resize(size_t(waiting_) + 1, 0);
-    ++backlog_histogram_[size_t(waiting_)];
+    count(backlog_histogram_, waiting_);
 
     walk(costs_.row_cycles - costs_.window);
     execute_window();
     walk(costs_.window);
+    count(walk_histogram_, int(walks_.size()));
 }
 
 void StripeLabeler::finish_frame() {

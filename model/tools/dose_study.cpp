@@ -38,6 +38,7 @@ struct Options {
     int                 jobs     = 4;
     int                 library  = 100000;
     int                 depth    = 1 << 30;
+    int                 ring     = 1024;
     int                 inject   = -1;  // frame whose stripe 0 loses a completion
     std::vector<double> multiples = {1.0, 2.0};
 };
@@ -56,6 +57,9 @@ void add(StripeFrameWork& total, const StripeFrameWork& work) {
     total.queue_overflows += work.queue_overflows;
     total.label_overflows += work.label_overflows;
     total.ring_overflows += work.ring_overflows;
+    total.walk_losses += work.walk_losses;
+    total.oversized += work.oversized;
+    total.overrun_rows += work.overrun_rows;
     total.labels_peak = std::max(total.labels_peak, work.labels_peak);
     total.ring_peak = std::max(total.ring_peak, work.ring_peak);
     total.walk_peak = std::max(total.walk_peak, work.walk_peak);
@@ -151,23 +155,30 @@ FrameSummary run_frame(uint64_t seed, double dose, const std::vector<Track>& lib
     return summary;
 }
 
+// stripe rows by backlog after queueing, executor cycles and walk queue
 struct DoseResult {
     std::vector<FrameSummary> frames;
-    std::vector<uint64_t>     backlog;  // stripe rows by backlog after queueing
+    std::vector<uint64_t>     backlog, usage, walk;
 };
+
+void merge(std::vector<uint64_t>& total, const std::vector<uint64_t>& histogram) {
+    if (total.size() < histogram.size()) total.resize(histogram.size(), 0);
+    for (size_t i = 0; i < histogram.size(); ++i) total[i] += histogram[i];
+}
 
 DoseResult run_dose(double multiple, const Options& options, const std::vector<Track>& library) {
     double dose = multiple * RATED_ELECTRONS / double(SENSOR_COLUMNS * SENSOR_ROWS);
     uint64_t seed_base = FRAME_SEED_BASE + uint64_t(std::lround(multiple * 100000));
     CorrectionSettings correction = study_correction();
     std::vector<FrameSummary> frames(size_t(options.frames));
-    std::vector<std::vector<uint64_t>> backlogs(size_t(options.streams));
+    std::vector<DoseResult> streams(size_t(options.streams));
 
     // each stream is a continuous run of frames, so backlog carries over
     std::atomic<int> next{0};
     auto worker = [&]() {
         for (int stream = next++; stream < options.streams; stream = next++) {
             LabelerCosts costs;
+            costs.ring_entries = options.ring;
             std::vector<StripeLabeler> labelers(STRIPES, StripeLabeler(costs, options.depth));
             int first = int(int64_t(options.frames) * stream / options.streams);
             int last = int(int64_t(options.frames) * (stream + 1) / options.streams);
@@ -175,11 +186,11 @@ DoseResult run_dose(double multiple, const Options& options, const std::vector<T
                 frames[size_t(f)] =
                     run_frame(seed_base + uint64_t(f), dose, library, correction, labelers, f == options.inject);
 
-            auto& backlog = backlogs[size_t(stream)];
+            auto& part = streams[size_t(stream)];
             for (const auto& labeler : labelers) {
-                const auto& histogram = labeler.backlog_histogram();
-                if (backlog.size() < histogram.size()) backlog.resize(histogram.size(), 0);
-                for (size_t i = 0; i < histogram.size(); ++i) backlog[i] += histogram[i];
+                merge(part.backlog, labeler.backlog_histogram());
+                merge(part.usage, labeler.usage_histogram());
+                merge(part.walk, labeler.walk_histogram());
             }
         }
     };
@@ -189,9 +200,10 @@ DoseResult run_dose(double multiple, const Options& options, const std::vector<T
 
     DoseResult result;
     result.frames = std::move(frames);
-    for (const auto& backlog : backlogs) {
-        if (result.backlog.size() < backlog.size()) result.backlog.resize(backlog.size(), 0);
-        for (size_t i = 0; i < backlog.size(); ++i) result.backlog[i] += backlog[i];
+    for (const auto& part : streams) {
+        merge(result.backlog, part.backlog);
+        merge(result.usage, part.usage);
+        merge(result.walk, part.walk);
     }
     return result;
 }
@@ -241,6 +253,18 @@ TailFit fit_tail(const std::vector<uint64_t>& histogram, double target) {
     return fit;
 }
 
+void print_histogram(const char* title, const std::vector<uint64_t>& histogram) {
+    double samples = 0;
+    for (uint64_t count : histogram) samples += double(count);
+    std::printf("%s: value rows P(>=value)\n", title);
+    double above = samples;
+    for (size_t value = 0; value < histogram.size(); ++value) {
+        if (histogram[value] == 0) continue;
+        std::printf("  %4zu %11llu %.3e\n", value, (unsigned long long)histogram[value], above / samples);
+        above -= double(histogram[value]);
+    }
+}
+
 void report(double multiple, const DoseResult& result, const Options& options) {
     const std::vector<FrameSummary>& frames = result.frames;
     StripeFrameWork total;
@@ -251,7 +275,8 @@ void report(double multiple, const DoseResult& result, const Options& options) {
         add(total, frame.total);
         histogram[frame.queue_peak]++;
         electrons += frame.electrons;
-        if (frame.total.queue_overflows > 0 || frame.total.label_overflows > 0 || frame.total.ring_overflows > 0)
+        const StripeFrameWork& work = frame.total;
+        if (work.queue_overflows > 0 || work.label_overflows > 0 || work.ring_overflows > 0 || work.walk_losses > 0)
             ++frames_over;
     }
     double n = double(frames.size());
@@ -270,13 +295,16 @@ void report(double multiple, const DoseResult& result, const Options& options) {
     std::printf("executor cycles per row      %10.2f of %d\n", total.work_cycles / stripe_rows, LabelerCosts{}.window);
     std::printf("rows with new work > window  %10.4f\n", total.rows_over / stripe_rows);
     std::printf("rows ending with backlog     %10.4f\n", total.backlog_rows / stripe_rows);
+    std::printf("rows running into next pass  %10.4f\n", total.overrun_rows / stripe_rows);
     std::printf("largest queue backlog        %10d\n", total.queue_peak);
     std::printf("largest labels in use        %10d of %d\n", total.labels_peak, LABELS);
-    std::printf("largest ring distance        %10d of %d\n", total.ring_peak, RING_ENTRIES);
+    std::printf("largest ring distance        %10d of %d\n", total.ring_peak, options.ring);
     std::printf("largest walk queue           %10d of %d\n", total.walk_peak, LabelerCosts{}.walk_queue);
     std::printf("queue overflows              %10d\n", total.queue_overflows);
     std::printf("label overflows              %10d\n", total.label_overflows);
     std::printf("ring overflows               %10d\n", total.ring_overflows);
+    std::printf("walk queue full losses       %10d\n", total.walk_losses);
+    std::printf("oversized blobs              %10d\n", total.oversized);
     std::printf("frames with any overflow     %10d\n", frames_over);
     if (options.inject >= 0) {
         std::printf("queue overflows by frame from the injected loss at frame %d:", options.inject);
@@ -294,15 +322,9 @@ void report(double multiple, const DoseResult& result, const Options& options) {
 
     // A loss needs a row whose backlog, with its own entries queued, exceeds
     // the depth, so a frame loses with at most 8 x 1025 times that row rate.
-    std::printf("backlog per stripe row after queueing: value rows P(>=value)\n");
-    double samples = 0;
-    for (uint64_t count : result.backlog) samples += double(count);
-    double rows_above = samples;
-    for (size_t value = 0; value < result.backlog.size(); ++value) {
-        if (result.backlog[value] == 0) continue;
-        std::printf("  %4zu %11llu %.3e\n", value, (unsigned long long)result.backlog[value], rows_above / samples);
-        rows_above -= double(result.backlog[value]);
-    }
+    print_histogram("backlog per stripe row after queueing", result.backlog);
+    print_histogram("executor cycles used per stripe row", result.usage);
+    print_histogram("blobs waiting for the walk per stripe row", result.walk);
 
     double rows_per_frame = double(STRIPES) * (SENSOR_ROWS + 1);
     double target = 1e-8 / rows_per_frame;
@@ -317,7 +339,7 @@ void report(double multiple, const DoseResult& result, const Options& options) {
 int usage() {
     std::fprintf(stderr,
                  "usage: dose_study [--frames N] [--jobs J] [--streams S] [--library L] [--depth D] "
-                 "[--inject F] [--multiples a,b]\n");
+                 "[--inject F] [--multiples a,b] [--ring R]\n");
     return 2;
 }
 
@@ -335,6 +357,7 @@ int main(int argc, char** argv) {
         else if (argument == "--library") options.library = std::stoi(value);
         else if (argument == "--depth") options.depth = std::stoi(value);
         else if (argument == "--inject") options.inject = std::stoi(value);
+        else if (argument == "--ring") options.ring = std::stoi(value);
         else if (argument == "--multiples") {
             options.multiples.clear();
             for (size_t start = 0; start < value.size();) {
@@ -348,11 +371,12 @@ int main(int argc, char** argv) {
         std::fprintf(stderr, "dose_study: --jobs is 1 to 4\n");
         return 2;
     }
-    if (options.frames < options.streams || options.streams < 1 || options.library < 1) return usage();
+    if (options.frames < options.streams || options.streams < 1 || options.library < 1 || options.ring < 1) return usage();
 
-    std::printf("dose_study frames %d streams %d library %d (seeds from %llu) depth %d threshold %d hit_level %d\n",
+    std::printf("dose_study frames %d streams %d library %d (seeds from %llu) depth %d ring %d threshold %d "
+                "hit_level %d\n",
                 options.frames, options.streams, options.library, (unsigned long long)LIBRARY_SEED, options.depth,
-                STUDY_THRESHOLD, STUDY_HIT_LEVEL);
+                options.ring, STUDY_THRESHOLD, STUDY_HIT_LEVEL);
     std::vector<Track> library = track_library(options);
     for (double multiple : options.multiples) {
         DoseResult result = run_dose(multiple, options, library);
