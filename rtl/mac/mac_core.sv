@@ -238,19 +238,31 @@ module mac_core #(
   logic [95:0] receiver_counts;
   logic        frame_count_hold;
   logic [5:0]  count_hold;
+  logic        stripe_in_reset;
+  logic        left_in_reset;
+  logic        right_in_reset;
 
-  sync_2ff #(.WIDTH(4)) status_sync (
+  sync_2ff #(.WIDTH(2)) clock_present_sync (
     .clk      (sys_clk),
     .reset    (sys_reset),
-    .data_in  ({right_clock_present, left_clock_present, right_trained, left_trained}),
-    .data_out (status_seen)
+    .data_in  ({right_clock_present, left_clock_present}),
+    .data_out (status_seen[3:2])
   );
 
-  sync_2ff #(.WIDTH(16)) lane_sync (
+  // Receiver state is held at zero while its domain is in reset. The receiver
+  // clears it on its own clock, which is usually stopped at that moment.
+  sync_2ff #(.WIDTH(9)) left_state_sync (
     .clk      (sys_clk),
-    .reset    (sys_reset),
-    .data_in  ({right_lane_locked, left_lane_locked}),
-    .data_out (lane_locked_seen)
+    .reset    (left_in_reset),
+    .data_in  ({left_lane_locked, left_trained}),
+    .data_out ({lane_locked_seen[7:0], status_seen[0]})
+  );
+
+  sync_2ff #(.WIDTH(9)) right_state_sync (
+    .clk      (sys_clk),
+    .reset    (right_in_reset),
+    .data_in  ({right_lane_locked, right_trained}),
+    .data_out ({lane_locked_seen[15:8], status_seen[1]})
   );
 
   gray_sync #(.WIDTH(32)) frame_count_sync (
@@ -299,9 +311,6 @@ module mac_core #(
   logic         stripe_written;
   logic         left_written;
   logic         right_written;
-  logic         stripe_in_reset;
-  logic         left_in_reset;
-  logic         right_in_reset;
   logic         table_ready;
   logic         table_start;
   logic         table_hot_pixel;

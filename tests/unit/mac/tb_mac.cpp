@@ -842,6 +842,52 @@ static bool test_receiver_setting_reload(Bench& bench) {
     return ok;
 }
 
+// The receiver clears trained on its own clock, which has stopped, so the sys
+// copy must follow the domain reset alone.
+static bool test_status_with_clock_stopped(Bench& bench) {
+    bool ok = true;
+    Host host(bench);
+    bench.dut->left_trained = 1;
+    bench.dut->left_lane_locked = 0xFF;
+    bench.dut->right_trained = 1;
+    bench.dut->right_lane_locked = 0xFF;
+    bench.run_ns(200);
+    Reply r = host.read(0x0014);
+    EXPECT(r.ok && (r.data & 0x3F) == 0x0F, "both sides trained, both clocks present");
+    r = host.read(0x001C);
+    EXPECT(r.ok && (r.data & 0xFFFF) == 0xFFFF, "every lane locked");
+
+    // clock stopped with the receiver outputs frozen high
+    bench.left.running = false;
+    bench.dut->left_clock_present = 0;
+    bench.dut->rx_left_reset = 1;
+    bench.run_ns(500);
+    r = host.read(0x0014);
+    EXPECT(r.ok && (r.data & 0x25) == 0x20, "left side not trained while its clock is stopped");
+    EXPECT(r.ok && (r.data & 0x02) == 0x02, "right side still trained");
+    r = host.read(0x001C);
+    EXPECT(r.ok && (r.data & 0xFFFF) == 0xFF00, "left lanes not locked while its clock is stopped");
+
+    // clock back, receiver trained again
+    bench.left.running = true;
+    bench.left.next = bench.now + 1000;
+    bench.dut->left_clock_present = 1;
+    bench.dut->left_trained = 0;
+    bench.dut->left_lane_locked = 0;
+    bench.run_ns(300);
+    bench.run_until([&] { return bench.dut->rx_left_clk == 1; }, 100);
+    bench.dut->rx_left_reset = 0;
+    bench.run_ns(200);
+    bench.dut->left_trained = 1;
+    bench.dut->left_lane_locked = 0xFF;
+    bench.run_ns(200);
+    r = host.read(0x0014);
+    EXPECT(r.ok && (r.data & 0x3F) == 0x0F, "left side trained again after the reset");
+    r = host.read(0x001C);
+    EXPECT(r.ok && (r.data & 0xFFFF) == 0xFFFF, "left lanes locked again");
+    return ok;
+}
+
 static Bytes data_packet(uint8_t type, uint32_t sequence, const std::vector<uint64_t>& words) {
     Bytes p;
     put16(p, 0xBD5D);
@@ -1093,6 +1139,7 @@ int main(int argc, char** argv) {
         {"write_during_stripe_reset", test_write_during_stripe_reset},
         {"offset_write_time_out", test_offset_time_out},
         {"receiver_setting_reload", test_receiver_setting_reload},
+        {"status_with_clock_stopped", test_status_with_clock_stopped},
         {"data_packets", test_data_packets},
         {"arbitration", test_arbitration},
         {"loss_totals", test_loss_totals},
