@@ -254,7 +254,8 @@ module event_sort
   region_index_t write_pointer [SOURCES];
   region_index_t read_pointer [SOURCES];
   region_index_t region_count [SOURCES];
-  region_index_t region_count_next [SOURCES];
+  logic [SOURCES-1:0] region_full;
+  logic [SOURCES-1:0] occupied;
 
   entry_t        grant_record;
   logic          region_accept;
@@ -264,21 +265,17 @@ module event_sort
 
   assign grant_record = stage_data[grant_source][grant_index];
 
-  assign region_accept = grant_valid && !grant_token && region_count[grant_source] != region_index_t'(REGION);
+  assign region_accept = grant_valid && !grant_token && !region_full[grant_source];
   assign region_drop   = grant_valid && !grant_token && !region_accept;
 
   assign buffer_write         = region_accept;
   assign buffer_write_address = region_base(grant_source) + 9'(write_pointer[grant_source]);
   assign buffer_write_data    = grant_record;
 
-  always_comb
-    for (int s = 0; s < SOURCES; s++)
-      region_count_next[s] = region_count[s]
-                             + region_index_t'(region_accept && grant_source == source_t'(s))
-                             - region_index_t'(read_pop && read_source == source_t'(s));
-
   always_ff @(posedge clk)
     if (reset) begin
+      region_full <= '0;
+      occupied    <= '0;
       for (int s = 0; s < SOURCES; s++) begin
         write_pointer[s] <= '0;
         read_pointer[s]  <= '0;
@@ -292,7 +289,15 @@ module event_sort
         pop  = read_pop && read_source == source_t'(s);
         if (push) write_pointer[s] <= write_pointer[s] == region_index_t'(REGION - 1) ? '0 : write_pointer[s] + 1'b1;
         if (pop)  read_pointer[s]  <= read_pointer[s] == region_index_t'(REGION - 1) ? '0 : read_pointer[s] + 1'b1;
-        region_count[s] <= region_count_next[s];
+        // flags decoded from the count, selected by the push and pop
+        if (push != pop) region_count[s] <= region_count[s] + {{5{pop}}, 1'b1};
+        if (push && !pop) begin
+          region_full[s]  <= region_count[s] == region_index_t'(REGION - 1);
+          occupied[s]     <= 1'b1;
+        end else if (pop && !push) begin
+          region_full[s]  <= 1'b0;
+          occupied[s]     <= region_count[s] != region_index_t'(1);
+        end
       end
     end
 
@@ -301,36 +306,60 @@ module event_sort
   // ===========================================================================
 
   logic [SOURCES-1:0] token_seen [4];
-  logic [15:0] lane_label [4];
-  logic [15:0] lane_ring [4];
-  logic [15:0] lane_work [4];
-  logic [15:0] lane_oversized [4];
-  logic [15:0] lane_fragment [4];
   logic [15:0] lane_sort [4];
 
   // token {label[11:0], ring[11:0], work[7:0], oversized[7:0], frame lane}
+  // A granted token is registered before its counts are added, so the lane
+  // update starts from flip-flops. token_seen follows a cycle later, which
+  // only delays the marker.
   logic [41:0] token;
   logic [1:0]  token_lane;
   logic        token_accept;
+  source_t     token_source;
   logic [15:0] token_fragment_count;
 
-  assign token        = token_data[grant_source];
-  assign token_lane   = token[1:0];
-  assign token_accept = grant_valid && grant_token;
-  assign token_fragment_count = grant_source == source_t'(SOURCES - 1) ? token_fragments : 16'd0;
+  always_ff @(posedge clk)
+    if (reset) begin
+      token_accept         <= 1'b0;
+      token                <= '0;
+      token_source         <= '0;
+      token_fragment_count <= '0;
+    end else begin
+      token_accept         <= grant_valid && grant_token;
+      token                <= token_data[grant_source];
+      token_source         <= grant_source;
+      token_fragment_count <= grant_source == source_t'(SOURCES - 1) ? token_fragments : 16'd0;
+    end
 
-  // one adder set serves the lane of the token
-  logic [15:0] sum_label;
-  logic [15:0] sum_ring;
-  logic [15:0] sum_work;
-  logic [15:0] sum_oversized;
-  logic [15:0] sum_fragment;
+  assign token_lane = token[1:0];
 
-  assign sum_label     = add16(lane_label[token_lane], 16'(token[41:30]));
-  assign sum_ring      = add16(lane_ring[token_lane], 16'(token[29:18]));
-  assign sum_work      = add16(lane_work[token_lane], 16'(token[17:10]));
-  assign sum_oversized = add16(lane_oversized[token_lane], 16'(token[9:2]));
-  assign sum_fragment  = add16(lane_fragment[token_lane], token_fragment_count);
+  // token counts in distributed RAM, one copy per read port
+  // A lane cleared by its marker is only flagged fresh, and its first token
+  // then adds to zero, so a clear never competes with a token for the write.
+  logic [79:0] count_memory [4];
+  logic [3:0]  lane_fresh;
+  logic [79:0] token_counts;
+  logic [79:0] release_counts;
+  logic [31:0] release_label_ring;
+  logic [15:0] release_work;
+  logic [15:0] release_oversized;
+  logic [15:0] release_fragment;
+  logic [79:0] count_write_data;
+
+  assign token_counts   = lane_fresh[token_lane] ? 80'd0 : count_memory[token_lane];
+  assign release_counts = count_memory[release_lane];
+
+  assign {release_label_ring, release_work, release_oversized, release_fragment} = release_counts;
+
+  // {label, ring, work, oversized, fragment}, one adder set
+  assign count_write_data = {add16(token_counts[79:64], 16'(token[41:30])),
+                             add16(token_counts[63:48], 16'(token[29:18])),
+                             add16(token_counts[47:32], 16'(token[17:10])),
+                             add16(token_counts[31:16], 16'(token[9:2])),
+                             add16(token_counts[15:0], token_fragment_count)};
+
+  always_ff @(posedge clk)
+    if (token_accept) count_memory[token_lane] <= count_write_data;
 
   // record drops are registered with their lanes, then counted
   logic [SOURCES-1:0] drop_q;
@@ -348,14 +377,10 @@ module event_sort
 
   always_ff @(posedge clk)
     if (reset) begin
+      lane_fresh <= '1;
       for (int l = 0; l < 4; l++) begin
-        token_seen[l]     <= '0;
-        lane_label[l]     <= '0;
-        lane_ring[l]      <= '0;
-        lane_work[l]      <= '0;
-        lane_oversized[l] <= '0;
-        lane_fragment[l]  <= '0;
-        lane_sort[l]      <= '0;
+        token_seen[l] <= '0;
+        lane_sort[l]  <= '0;
       end
     end else begin
       for (int l = 0; l < 4; l++) begin
@@ -364,23 +389,15 @@ module event_sort
         for (int s = 0; s < SOURCES; s++) drops = drops + 4'(drop_q[s] && drop_lane_q[s] == 2'(l));
 
         if (marker_done && release_lane == 2'(l)) begin
-          token_seen[l]     <= '0;
-          lane_label[l]     <= '0;
-          lane_ring[l]      <= '0;
-          lane_work[l]      <= '0;
-          lane_oversized[l] <= '0;
-          lane_fragment[l]  <= '0;
-          lane_sort[l]      <= 16'(drops);
+          token_seen[l] <= '0;
+          lane_fresh[l] <= 1'b1;
+          lane_sort[l]  <= 16'(drops);
         end else begin
           lane_sort[l] <= add16(lane_sort[l], 16'(drops));
         end
         if (token_accept && token_lane == 2'(l)) begin
-          token_seen[l][grant_source] <= 1'b1;
-          lane_label[l]     <= sum_label;
-          lane_ring[l]      <= sum_ring;
-          lane_work[l]      <= sum_work;
-          lane_oversized[l] <= sum_oversized;
-          lane_fragment[l]  <= sum_fragment;
+          token_seen[l][token_source] <= 1'b1;
+          lane_fresh[l]               <= 1'b0;
         end
       end
     end
@@ -400,7 +417,6 @@ module event_sort
 
   release_state_t     release_state;
   logic [SOURCES-1:0] blocked;
-  logic [SOURCES-1:0] occupied;
   logic               all_done;
   source_t            release_turn;
   logic [4:0]         release_pick;
@@ -420,13 +436,11 @@ module event_sort
   // delays a marker, and a settle cycle after each marker lets it follow the lane.
   always_ff @(posedge clk)
     if (reset) begin
-      occupied <= '0;
       all_done <= 1'b0;
     end else begin
       logic [SOURCES-1:0] done;
       for (int s = 0; s < SOURCES; s++) begin
-        occupied[s] <= region_count_next[s] != 0;
-        done[s]     = token_seen[release_lane][s] && (region_count[s] == 0 || blocked[s]);
+        done[s] = token_seen[release_lane][s] && (!occupied[s] || blocked[s]);
       end
       all_done <= &done && release_state != RELEASE_MARKER;
     end
@@ -442,10 +456,10 @@ module event_sort
     case (marker_word)
       4'd0: payload = {lane_number[release_lane], lane_flags[release_lane]};
       4'd3: payload = {lane_lost_row[release_lane], electrons};
-      4'd4: payload = {lane_label[release_lane], lane_ring[release_lane], 4'd0};
-      4'd5: payload = {lane_work[release_lane], lane_fragment[release_lane], 4'd0};
+      4'd4: payload = {release_label_ring, 4'd0};
+      4'd5: payload = {release_work, release_fragment, 4'd0};
       4'd6: payload = {lane_sort[release_lane], fifo_overflows, 4'd0};
-      4'd7: payload = {multiple_blobs, lane_oversized[release_lane], 4'd0};
+      4'd7: payload = {multiple_blobs, release_oversized, 4'd0};
       default: payload = '0;
     endcase
   end

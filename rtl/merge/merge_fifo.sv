@@ -25,19 +25,22 @@ module merge_fifo #(
   logic [DEPTH_BITS-1:0] write_pointer;
   logic [DEPTH_BITS-1:0] read_pointer;
   logic [DEPTH_BITS:0]   count;
-  logic [DEPTH_BITS:0]   count_next;
   logic                  write;
   logic                  read;
+  logic                  grow;
+  logic                  shrink;
 
   assign write      = write_valid && !full && !reset;
   assign read       = read_pop && read_valid;
-  assign count_next = count + (DEPTH_BITS+1)'(write) - (DEPTH_BITS+1)'(read);
+  assign grow       = write && !read;
+  assign shrink     = read && !write;
   assign read_data  = memory[read_pointer];
 
   always_ff @(posedge clk)
     if (write) memory[write_pointer] <= write_data;
 
-  // occupancy flags are registered from the next count
+  // Each flag is decoded from the registered count and only selected by the
+  // push and pop, so a late pop passes two LUTs before the flag registers.
   always_ff @(posedge clk)
     if (reset) begin
       write_pointer <= '0;
@@ -49,10 +52,16 @@ module merge_fifo #(
     end else begin
       if (write) write_pointer <= write_pointer + 1'b1;
       if (read)  read_pointer  <= read_pointer + 1'b1;
-      count      <= count_next;
-      full       <= count_next == (DEPTH_BITS+1)'(DEPTH);
-      read_valid <= count_next != 0;
-      read_more  <= count_next > (DEPTH_BITS+1)'(1);
+      if (grow || shrink) count <= count + {{DEPTH_BITS{shrink}}, 1'b1};
+      if (grow) begin
+        full       <= count == (DEPTH_BITS+1)'(DEPTH - 1);
+        read_valid <= 1'b1;
+        read_more  <= count != 0;
+      end else if (shrink) begin
+        full       <= 1'b0;
+        read_valid <= count != (DEPTH_BITS+1)'(1);
+        read_more  <= count > (DEPTH_BITS+1)'(2);
+      end
     end
 
 endmodule

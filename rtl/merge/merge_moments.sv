@@ -18,6 +18,21 @@ module merge_moments (
   output logic [250:0] sums
 );
 
+  // input register
+  logic        p_valid;
+  logic [9:0]  p_x;
+  logic [9:0]  p_y;
+  logic [9:0]  p_i;
+
+  always_ff @(posedge clk) begin
+    p_valid <= pixel_valid && !clear;
+    if (pixel_valid) begin
+      p_x <= pixel_x;
+      p_y <= pixel_y;
+      p_i <= pixel_intensity;
+    end
+  end
+
   // stage A: I x and I y
   logic        a_valid;
   logic [19:0] a_ix;
@@ -27,37 +42,43 @@ module merge_moments (
   logic [9:0]  a_i;
 
   always_ff @(posedge clk) begin
-    a_valid <= pixel_valid && !clear;
-    if (pixel_valid) begin
-      a_ix <= pixel_intensity * pixel_x;
-      a_iy <= pixel_intensity * pixel_y;
-      a_x  <= pixel_x;
-      a_y  <= pixel_y;
-      a_i  <= pixel_intensity;
+    a_valid <= p_valid && !clear;
+    if (p_valid) begin
+      a_ix <= p_i * p_x;
+      a_iy <= p_i * p_y;
+      a_x  <= p_x;
+      a_y  <= p_y;
+      a_i  <= p_i;
     end
   end
 
   // stages B and C: one multiplier forms I x x, then I x y
   // The 20-bit factor is split at bit 18, so each product uses one 18x18
-  // multiplier and the top two bits are added as shifted copies.
+  // multiplier. The top two bits give a 12-bit partial that is registered
+  // beside the multiplier output and added in at the accumulation.
   logic        b_valid;
   logic        c_valid;
   logic [9:0]  shared_factor;
-  logic [29:0] shared_product;
-  logic [29:0] yy_product;
-  logic [29:0] b_xx;
-  logic [29:0] b_yy;
-  logic [29:0] c_xy;
+  logic [39:0] shared_product;
+  logic [39:0] yy_product;
+  logic [39:0] b_xx;
+  logic [39:0] b_yy;
+  logic [39:0] c_xy;
 
-  function automatic logic [29:0] wide_product(input logic [19:0] wide, input logic [9:0] narrow);
-    return 30'(wide[17:0] * narrow)
-           + (wide[18] ? {2'b0, narrow, 18'd0} : 30'd0)
-           + (wide[19] ? {1'b0, narrow, 19'd0} : 30'd0);
+  // {high partial, 28-bit product}
+  function automatic logic [39:0] split_product(input logic [19:0] wide, input logic [9:0] narrow);
+    logic [11:0] high;
+    high = (wide[18] ? {2'b0, narrow} : 12'd0) + (wide[19] ? {1'b0, narrow, 1'b0} : 12'd0);
+    return {high, 28'(wide[17:0] * narrow)};
+  endfunction
+
+  function automatic logic [39:0] joined(input logic [39:0] split);
+    return 40'({12'(split[27:18]) + split[39:28], split[17:0]});
   endfunction
 
   assign shared_factor  = b_valid ? a_y : a_x;
-  assign shared_product = wide_product(a_ix, shared_factor);
-  assign yy_product     = wide_product(a_iy, a_y);
+  assign shared_product = split_product(a_ix, shared_factor);
+  assign yy_product     = split_product(a_iy, a_y);
 
   always_ff @(posedge clk) begin
     b_valid <= a_valid && !clear;
@@ -104,17 +125,17 @@ module merge_moments (
         s_i   <= s_i + 20'(a_i);
         s_ix  <= s_ix + 30'(a_ix);
         s_iy  <= s_iy + 30'(a_iy);
-        s_ixx <= s_ixx + 40'(b_xx);
-        s_iyy <= s_iyy + 40'(b_yy);
+        s_ixx <= s_ixx + joined(b_xx);
+        s_iyy <= s_iyy + joined(b_yy);
         if (a_x < x_min) x_min <= a_x;
         if (a_x > x_max) x_max <= a_x;
         if (a_y < y_min) y_min <= a_y;
         if (a_y > y_max) y_max <= a_y;
       end
-      if (c_valid) s_ixy <= s_ixy + 40'(c_xy);
+      if (c_valid) s_ixy <= s_ixy + joined(c_xy);
     end
 
-  assign busy       = a_valid || b_valid || c_valid;
+  assign busy       = p_valid || a_valid || b_valid || c_valid;
   assign count      = n;
   assign count_over = over;
   assign sums       = {s_ixy, s_iyy, s_ixx, s_iy, s_ix, s_i, y_max, y_min, x_max, x_min, n};

@@ -782,6 +782,7 @@ module merge_unit
     ENGINE_PAIR_NEXT,
     ENGINE_ROW_DONE,
     ENGINE_FRAME,
+    ENGINE_ABANDON_STEP,
     ENGINE_ABANDON,
     ENGINE_ABANDON_LIST,
     ENGINE_ABANDON_FREE,
@@ -877,8 +878,6 @@ module merge_unit
   logic          pair_valid;
   logic [12:0]   pair_first;
   logic [12:0]   pair_second;
-  logic [9:0]    head_row;
-  logic          head_current;
   logic          head_participant;
 
   // frames
@@ -921,10 +920,10 @@ module merge_unit
 
   logic [7:0] head_work;
   logic [7:0] head_edge;
+  logic [7:0] head_end;
   logic       barrier;
 
   always_comb begin
-    logic [7:0] head_end;
     for (int s = 0; s < 8; s++) begin
       head_edge[s] = fragment_head_valid[s] && fragment_head[s][40:38] == FRAGMENT_EDGE[2:0];
       head_end[s]  = fragment_head_valid[s] && fragment_head[s][40:38] == FRAGMENT_FRAME_END[2:0];
@@ -955,10 +954,21 @@ module merge_unit
   assign row_lowest    = lower(row_half[0], row_half[1]);
   assign barrier_ready = &quiet;
 
+  // row_match flags the heads of the row being loaded, aligned with the head view
+  // The frame step pops the registered FRAME_END heads. Every head was valid
+  // and no pop was made for three cycles before it, so they are current.
+  logic [7:0] row_match;
+  logic [7:0] head_end_q;
+
+  always_ff @(posedge clk) head_end_q <= head_end;
+
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++)
-      row_head[s] <= {head_edge[s] && (!row_last_valid || fragment_head[s][37:28] > row_last),
-                      fragment_head[s][37:28]};
+    for (int s = 0; s < 8; s++) begin
+      row_head[s]  <= {head_edge[s] && (!row_last_valid || fragment_head[s][37:28] > row_last),
+                       fragment_head[s][37:28]};
+      row_match[s] <= head_edge[s] && (!row_last_valid || fragment_head[s][37:28] > row_last)
+                      && fragment_head[s][37:28] == row_current;
+    end
     for (int h = 0; h < 2; h++)
       row_half[h] <= lower(lower(row_head[4*h], row_head[4*h+1]), lower(row_head[4*h+2], row_head[4*h+3]));
   end
@@ -991,10 +1001,9 @@ module merge_unit
 
   logic beat_head_ready;
   assign beat_head_ready  = head_fresh && head_valid && head_stripe == work_stripe;
-  assign head_row         = head[37:28];
-  assign head_current     = head_valid && head[40:38] == FRAGMENT_EDGE[2:0]
-                            && (!row_last_valid || head_row > row_last);
-  assign head_participant = head_current && head_row == row_current;
+  // Only the row load uses the participant, and row_last and row_current hold
+  // still over it, so the flag registered beside the head view is exact.
+  assign head_participant = row_match[head_stripe];
 
   // ---------------------------------------------------------------------------
   // seam pairs: right of stripe k against left of stripe k+1, rows r and r-1
@@ -1123,7 +1132,12 @@ module merge_unit
   assign measure_ready = ready_valid[measure_parity];
   // map_slot settles a cycle before the check, so its used bit is registered
   logic map_slot_used;
-  always_ff @(posedge clk) map_slot_used <= slot_used[map_slot];
+  logic walk_used;
+
+  always_ff @(posedge clk) begin
+    map_slot_used <= slot_used[map_slot];
+    walk_used     <= slot_used[walk];
+  end
 
   assign label_match   = map_slot_used && slot_identity.stripe == find_stripe
                          && slot_identity.id[8:0] == find_id[8:0];
@@ -1214,7 +1228,7 @@ module merge_unit
           end else if (choose_abandon) begin
             walk         <= '0;
             pending_slot <= '0;
-            engine_state <= ENGINE_ABANDON;
+            engine_state <= ENGINE_ABANDON_STEP;
           end else if (choose_end) begin
             end_entry    <= end_head;
             find_stripe  <= end_head.stripe;
@@ -1514,15 +1528,20 @@ module merge_unit
         end
 
         // abandon: every slot of the oldest frame is freed and counted
+        // Each slot takes a step cycle, in which the used bit of the walk is
+        // registered, to keep the 64-way select out of the decision.
+        ENGINE_ABANDON_STEP:
+          engine_state <= ENGINE_ABANDON;
+
         ENGINE_ABANDON:
-          if (slot_used[walk] && pending_read.parity == measure_parity) begin
+          if (walk_used && pending_read.parity == measure_parity) begin
             wait_return  <= engine_state_t'(pending_read.ended ? ENGINE_ABANDON_LIST : ENGINE_ABANDON_FREE);
             engine_state <= engine_state_t'(pending_read.ended ? ENGINE_WAIT : ENGINE_ABANDON_FREE);
           end else begin
             if (walk == 6'd63) abandon_done <= 1'b1;
             walk         <= walk + 6'd1;
             pending_slot <= walk + 6'd1;
-            engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON);
+            engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON_STEP);
           end
 
         ENGINE_ABANDON_LIST:
@@ -1532,7 +1551,7 @@ module merge_unit
           if (walk == 6'd63) abandon_done <= 1'b1;
           walk         <= walk + 6'd1;
           pending_slot <= walk + 6'd1;
-          engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON);
+          engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON_STEP);
         end
 
         // measurement: each member's three words, then the next member
@@ -1737,10 +1756,7 @@ module merge_unit
         fragment_pop[head_stripe] = scan_step != 0 && head_participant;
 
       ENGINE_FRAME:
-        if (!frame_ahead)
-          for (int s = 0; s < 8; s++)
-            fragment_pop[s] = fragment_head_valid[s]
-                              && fragment_head[s][40:38] == FRAGMENT_FRAME_END[2:0];
+        if (!frame_ahead) fragment_pop = head_end_q;
 
       ENGINE_ABANDON: begin
         slot_read_address = {walk, 2'd2};

@@ -46,7 +46,7 @@ plant() {
 plant diagonal_seam_ignored merge_unit.sv 'seam_candidates\[k\] = right_any\[k\] && left_any\[k+1\]' \
       'seam_candidates[k] = right_mask[k] \&\& left_mask[k+1]' merge_unit tb_merge.cpp
 plant merge_counted_once    merge_unit.sv "decrement_amount <= 2'd2" "decrement_amount <= 2'd1" merge_unit tb_merge.cpp
-plant cross_moment_dropped  merge_moments.sv 's_ixy <= s_ixy + 40.(c_xy)' 's_ixy <= s_ixy' merge_unit tb_merge.cpp
+plant cross_moment_dropped  merge_moments.sv 's_ixy <= s_ixy + joined(c_xy)' 's_ixy <= s_ixy' merge_unit tb_merge.cpp
 plant multiple_blobs_missed event_sort.sv "> 3'd1" "> 3'd2" event_sort tb_sort.cpp
 plant last_pixel_late       merge_unit.sv "stream_index + 5'd1 == member_count" "stream_index == member_count" seam_top tb_merge.cpp
 
