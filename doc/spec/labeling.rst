@@ -78,9 +78,10 @@ walk. The fragment id of a label is {generation, label}.
 Moments
 -------
 
-While a run passes, its own sums are accumulated in registers: n, sum of I, sum
-of I·c and sum of I·c², with c the column in the stripe. At the end of the run
-they are converted to global coordinates (x = 128·STRIPE + c, y = row) and added
+While a run passes, its own sums are accumulated in registers: n, ΣI, ΣI·c and
+ΣI·c·x, with c the column in the stripe and x = 128·STRIPE + c its global
+column. At the end of the run they are converted to global coordinates
+(ΣI·x = ΣI·c + 128·STRIPE·ΣI, ΣI·x² = ΣI·c·x + 128·STRIPE·ΣI·x, y = row) and added
 to the record of the run's label by one read-modify-write. Runs are separated by
 at least one background pixel, so the record memory sees at most one
 read-modify-write every two cycles. The first run of a label writes its record
@@ -308,11 +309,12 @@ label table              1           512 x 18: parent, alive, generation, edge
 member table             1           512 x 18: next, member tail
 work queue               1           512 x 36
 pixel ring               2           1024 x 36
-run lists, candidates    0           distributed memory, two banks of 64 each
+run lists                1           128 x 23, two banks of 64 runs
+completion candidates    1           128 x 9, two banks of 64 labels
 =======================  ==========  ===================================================
 
-The labeler uses five multipliers: two for I·c and I·c² at every pixel and three
-shared over two cycles by y·ΣI, y·ΣI·c and y²·ΣI at every run end.
+The labeler uses five multipliers: two for I·c and I·c·x at every pixel and three
+shared over two cycles by y·ΣI, y·ΣI·x and y²·ΣI at every run end.
 
 Labeling tests
 --------------

@@ -896,10 +896,12 @@ module stripe_labeler #(
   logic [6:0]  s3_column, s4_column;
   logic [7:0]  sum_n, s4_n, s5_n;
   logic [16:0] sum_i, s4_i, s5_i;
+  logic [19:0] s4_si;
   logic [16:0] s3_ic;
-  logic [23:0] sum_ic, s5_ic;
-  logic [23:0] s4_icc;
-  logic [30:0] sum_icc;
+  logic [23:0] sum_ic;
+  logic [26:0] s5_ix;
+  logic [26:0] s4_icx;
+  logic [34:0] sum_icx;
   logic [RUN_BITS-1:0] s3_run, s4_run, s5_run;
 
   always_ff @(posedge clk) begin
@@ -923,14 +925,16 @@ module stripe_labeler #(
     s4_column <= s3_column;
     s4_n      <= sum_n;
     s4_i      <= sum_i;
-    s4_icc    <= 24'(s3_ic * s3_column);
+    s4_si     <= 20'(times_constant(40'(sum_i), STRIPE));
+    s4_icx    <= 27'(s3_ic * {STRIPE_BITS, s3_column});
     s4_run    <= s3_run;
 
-    if (s4_on) sum_icc <= s4_start ? 31'(s4_icc) : sum_icc + 31'(s4_icc);
+    // sums in global x, from I·c·x per pixel and x = 128·STRIPE + c
+    if (s4_on) sum_icx <= s4_start ? 35'(s4_icx) : sum_icx + 35'(s4_icx);
     s5_end <= s4_end;
     s5_n   <= s4_n;
     s5_i   <= s4_i;
-    s5_ic  <= sum_ic;
+    s5_ix  <= 27'(sum_ic) + {s4_si, 7'd0};
     s5_run <= s4_run;
 
     if (reset) begin
@@ -940,8 +944,8 @@ module stripe_labeler #(
     end
   end
 
-  // -- run products: y·ΣI, then y·ΣIc and y·(y·ΣI) on one shared multiplier
-  // whose second operand is always a register, loaded with ΣIc at T0 and with
+  // -- run products: y·ΣI, then y·ΣIx and y·(y·ΣI) on one shared multiplier
+  // whose second operand is always a register, loaded with ΣIx at T0 and with
   // y·ΣI at T1; runs are two cycles apart, so the uses never meet.
   logic        t1_end, t2_end, t3_end;
   logic [16:0] product_i;
@@ -950,11 +954,11 @@ module stripe_labeler #(
   logic [26:0] p1_product;
   logic [36:0] shared_product;
   logic [26:0] t2_p1;
-  logic [33:0] t2_p2;
+  logic [36:0] t2_p2;
   logic [7:0]  t1_n, t2_n, t3_n;
   logic [16:0] t1_i, t2_i;
-  logic [23:0] t1_ic, t2_ic;
-  logic [30:0] t1_icc, t2_icc;
+  logic [26:0] t1_ix, t2_ix;
+  logic [34:0] t1_icx, t2_icx;
   logic [RUN_BITS-1:0] t1_run, t2_run, t3_run;
   logic [19:0] t3_i;
   logic [29:0] t3_ix, t3_iy;
@@ -970,34 +974,34 @@ module stripe_labeler #(
   always_ff @(posedge clk) begin
     product_row    <= pass_row;
     product_i      <= s5_i;
-    shared_operand <= t1_end ? p1_product : 27'(s5_ic);
+    shared_operand <= t1_end ? p1_product : s5_ix;
 
     t1_end <= t0_read;
     t1_n   <= s5_n;
     t1_i   <= s5_i;
-    t1_ic  <= s5_ic;
-    t1_icc <= sum_icc;
+    t1_ix  <= s5_ix;
+    t1_icx <= sum_icx;
     t1_run <= s5_run;
 
     t2_end <= t1_end;
     t2_p1  <= p1_product;
-    t2_p2  <= 34'(shared_product);
+    t2_p2  <= 37'(shared_product);
     t2_n   <= t1_n;
     t2_i   <= t1_i;
-    t2_ic  <= t1_ic;
-    t2_icc <= t1_icc;
+    t2_ix  <= t1_ix;
+    t2_icx <= t1_icx;
     t2_run <= t1_run;
 
+    // ΣIx² = ΣIcx + 128·STRIPE·ΣIx
     t3_end <= t2_end;
     t3_run <= t2_run;
     t3_n   <= t2_n;
     t3_i   <= 20'(t2_i);
-    t3_ix  <= 30'(40'(t2_ic) + (times_constant(40'(t2_i), STRIPE) << 7));
+    t3_ix  <= 30'(t2_ix);
     t3_iy  <= 30'(t2_p1);
     t3_iyy <= 40'(shared_product);
-    t3_ixx <= 40'(t2_icc) + (times_constant(40'(t2_ic), STRIPE) << 8)
-              + (times_constant(40'(t2_i), STRIPE * STRIPE) << 14);
-    t3_ixy <= 40'(t2_p2) + (times_constant(40'(t2_p1), STRIPE) << 7);
+    t3_ixx <= 40'(t2_icx) + (times_constant(40'(t2_ix), STRIPE) << 7);
+    t3_ixy <= 40'(t2_p2);
 
     if (reset) begin
       t1_end <= 1'b0;
