@@ -30,39 +30,47 @@ def committed_files(commit, pool):
     return sorted(name for name in names if operators.pool_of(name) == pool)
 
 
-def free_sites(lpf_lines, site):
-    """Package pins in the bank of SITE that the constraints leave unused, pair partners of used pins excluded."""
+def package_pins():
     data = json.loads(IODB.read_text())
     meta = {(m["row"], m["col"], m["pio"]): m for m in data["pio_metadata"]}
-    pins = {name: (loc["row"], loc["col"], loc["pio"]) for name, loc in data["packages"]["CABGA381"].items()}
+    return {name: ((loc["row"], loc["col"], loc["pio"]), meta.get((loc["row"], loc["col"], loc["pio"]), {}).get("bank"))
+            for name, loc in data["packages"]["CABGA381"].items()}
+
+
+def free_sites(pins, lpf_lines, site):
+    """Package pins in the bank of SITE that the constraints leave unused, pair partners of used pins excluded."""
     used = set(re.findall(r'SITE\s+"(\w+)"', "\n".join(lpf_lines)))
     partner = {"A": "B", "B": "A", "C": "D", "D": "C"}
-    taken = {(pins[s][0], pins[s][1], partner.get(pins[s][2])) for s in used if s in pins}
-    bank = meta.get(pins.get(site), {}).get("bank")
-    return sorted(name for name, key in pins.items()
-                  if meta.get(key, {}).get("bank") == bank and name not in used and key not in taken)
+    taken = {(pins[s][0][0], pins[s][0][1], partner.get(pins[s][0][2])) for s in used if s in pins}
+    bank = pins[site][1] if site in pins else None
+    return sorted(name for name, (key, pin_bank) in pins.items()
+                  if pin_bank == bank and name not in used and key not in taken)
 
 
-def draw_row(pool, seed, commit, texts, taken):
+def applicable(name, lines, index, pins):
+    sites = operators.line_sites(name, lines, index, {"new_site": "-"})
+    if sites and name == "pin_move":
+        # a full bank leaves no site to move to
+        current = re.search(r'SITE\s+"(\w+)"', lines[index]).group(1)
+        return bool(free_sites(pins, lines, current))
+    return bool(sites)
+
+
+def draw_row(pool, seed, commit, texts, taken, pins):
     rng = random.Random(seed)
     candidates = [(path, i) for path in sorted(texts) for i in range(len(texts[path]))
-                  if any(operators.line_sites(name, texts[path], i, {"new_site": "-"})
-                         for name in operators.operators_for(pool))]
+                  if any(applicable(name, texts[path], i, pins) for name in operators.operators_for(pool))]
     if not candidates:
         raise SystemExit(f"draw: no line of pool {pool} takes an operator")
     path, index = rng.choice(candidates)
     lines = texts[path]
-    names = [name for name in operators.operators_for(pool)
-             if operators.line_sites(name, lines, index, {"new_site": "-"})]
+    names = [name for name in operators.operators_for(pool) if applicable(name, lines, index, pins)]
     name = rng.choice(names)
 
     context = {}
     if name == "pin_move":
         current = re.search(r'SITE\s+"(\w+)"', lines[index]).group(1)
-        choices = free_sites(lines, current)
-        if not choices:
-            return None
-        context["new_site"] = rng.choice(choices)
+        context["new_site"] = rng.choice(free_sites(pins, lines, current))
     sites = operators.line_sites(name, lines, index, context)
     site = rng.randrange(len(sites))
     faulted = operators.apply_site(lines[index], sites[site])
@@ -92,6 +100,7 @@ def main():
     commit = git("rev-parse", args.commit).strip()
     texts = {path: git("show", f"{commit}:{path}").splitlines() for path in committed_files(commit, args.pool)}
     taken = {(row["file"], row["text"], row["operator"], row["site"]) for row in rows}
+    pins = package_pins() if args.pool == "constraints" else {}
 
     # seeds continue from the table, so a later draw never reuses one
     seed = max((int(row["seed"]) for row in rows), default=0) + 1
@@ -100,7 +109,7 @@ def main():
     next_id = max((int(row["id"]) for row in rows), default=0) + 1
     added = 0
     while added < args.count:
-        row = draw_row(args.pool, seed, commit, texts, taken)
+        row = draw_row(args.pool, seed, commit, texts, taken, pins)
         seed += 1
         if row is None:
             continue

@@ -12,6 +12,7 @@ limit=${FAULT_TIMEOUT:-600}
 
 rm -rf "$out/baseline" "$out"/row_*
 mkdir -p "$out"
+start=$(date +%s)
 
 # -- rows
 mapfile -t rows < <(python3 "$root/flow/faults/apply.py" rows "$table")
@@ -21,9 +22,15 @@ if [ "${#rows[@]}" -eq 0 ]; then
   exit 1
 fi
 
+# FAULT_COMMIT takes the copies from a commit instead of the working tree, so
+# uncommitted edits in a shared checkout do not enter the clean result.
 copy_tree() {
   mkdir -p "$1"
-  (cd "$root" && cp -r Makefile rtl tests model flow constraints doc "$1"/)
+  if [ -n "${FAULT_COMMIT:-}" ]; then
+    git -C "$root" archive "$FAULT_COMMIT" Makefile rtl tests model flow constraints doc | tar -x -C "$1"
+  else
+    (cd "$root" && cp -r Makefile rtl tests model flow constraints doc "$1"/)
+  fi
 }
 
 # -- plant each active row in its own copy
@@ -160,5 +167,6 @@ if [ -n "$rule_failures" ]; then
   failed=$((failed + $(wc -l <<<"$rule_failures")))
 fi
 
+echo "faults: $(( $(date +%s) - start )) s with $jobs checks at a time"
 echo "faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
