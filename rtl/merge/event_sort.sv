@@ -375,6 +375,17 @@ module event_sort
       drop_lane_q[s] <= arrival_near[s] ? source_data[64*s + RECORD_FRAME_LSB +: 2] : release_lane;
   end
 
+  // drops per lane, summed into a register before the saturating count
+  logic [3:0] lane_drops [4];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      logic [3:0] drops;
+      drops = 4'(region_drop_q && region_drop_lane_q == 2'(l));
+      for (int s = 0; s < SOURCES; s++) drops = drops + 4'(drop_q[s] && drop_lane_q[s] == 2'(l));
+      lane_drops[l] <= reset ? 4'd0 : drops;
+    end
+
   always_ff @(posedge clk)
     if (reset) begin
       lane_fresh <= '1;
@@ -384,16 +395,12 @@ module event_sort
       end
     end else begin
       for (int l = 0; l < 4; l++) begin
-        logic [3:0] drops;
-        drops = 4'(region_drop_q && region_drop_lane_q == 2'(l));
-        for (int s = 0; s < SOURCES; s++) drops = drops + 4'(drop_q[s] && drop_lane_q[s] == 2'(l));
-
         if (marker_done && release_lane == 2'(l)) begin
           token_seen[l] <= '0;
           lane_fresh[l] <= 1'b1;
-          lane_sort[l]  <= 16'(drops);
+          lane_sort[l]  <= 16'(lane_drops[l]);
         end else begin
-          lane_sort[l] <= add16(lane_sort[l], 16'(drops));
+          lane_sort[l] <= add16(lane_sort[l], 16'(lane_drops[l]));
         end
         if (token_accept && token_lane == 2'(l)) begin
           token_seen[l][token_source] <= 1'b1;
