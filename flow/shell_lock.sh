@@ -35,6 +35,7 @@ done
 # -- pipeline, variant and top around the shell's black box
 yosys -q -l "$out/rest_synth.log" -p "
   read_slang --top camera_top $REST_RTL $out/shell_stub.v $primitives
+  $(for name in ${SHELL_PARAMETERS:-BUILD_VERSION POWER_UP_BITS STABLE_WINDOWS}; do echo "setparam -unset $name t:interface_shell;"; done)
   synth_ecp5 -nowidelut -top camera_top -json $out/rest.json
 "
 
