@@ -74,10 +74,9 @@ module clock_monitor #(
         if (!in_range) begin
           stable  <= '0;
           present <= 1'b0;
-        end else if (stable != STABLE_BITS'(STABLE_WINDOWS)) begin
-          stable <= stable + 1'b1;
         end else begin
-          present <= 1'b1;
+          if (stable != STABLE_BITS'(STABLE_WINDOWS))      stable  <= stable + 1'b1;
+          if (stable >= STABLE_BITS'(STABLE_WINDOWS - 1))  present <= 1'b1;
         end
       end else if (edge_seen && !(&edges)) begin
         edges <= edges + 1'b1;
