@@ -1079,6 +1079,48 @@ static bool test_rgmii_reset_mid_frame(Bench& bench) {
     return ok;
 }
 
+// Each domain is reset once while idle, with an ARP request whose preamble
+// starts in the first PHY cycle after the release, and once while the parser
+// is inside a request, which must be dropped while the next one is answered.
+static bool test_arp_after_each_reset(Bench& bench) {
+    bool ok = true;
+    Bytes request;
+    put16(request, 1); put16(request, 0x0800); request.push_back(6); request.push_back(4); put16(request, 1);
+    put48(request, HOST_MAC); put32(request, HOST_IP); put48(request, 0); put32(request, FPGA_IP);
+    Bytes frame = ethernet(0xFFFFFFFFFFFFull, HOST_MAC, 0x0806, request);
+
+    for (int run = 0; run < 4; run++) {
+        bool sys_domain = run < 2;
+        bool mid_frame  = run % 2 == 1;
+        bench.run_ns(2000);
+        size_t before = bench.frames.size();
+        if (mid_frame) {
+            bench.send(frame);
+            bench.run_ns(420);
+        }
+        bench.run_until([&] { return bench.dut->sys_clk == 1; }, 100);
+        if (sys_domain) bench.dut->sys_reset = 1;
+        else            bench.dut->rgmii_rx_reset = 1;
+        bench.run_ns(200);
+        bench.run_until([&] { return bench.rgmii_phase == 0; }, 100);
+        bench.dut->sys_reset = 0;
+        bench.dut->rgmii_rx_reset = 0;
+        bench.send(frame);
+        bench.run_until([&] { return bench.frames.size() > before; }, 20000);
+        bench.run_ns(3000);
+
+        std::string where = std::string(sys_domain ? "sys" : "PHY receive") + " reset" +
+                            (mid_frame ? " in mid-frame" : " while idle");
+        EXPECT(bench.frames.size() == before + 1, ("one ARP reply after a " + where).c_str());
+        if (bench.frames.size() > before) {
+            const Bytes& b = bench.frames[before].bytes;
+            EXPECT(b.size() == 64 && get16(b, 12) == 0x0806 && get16(b, 20) == 2 && get32(b, 28) == FPGA_IP,
+                   ("ARP reply fields after a " + where).c_str());
+        }
+    }
+    return ok;
+}
+
 // Counterexamples of the replay model: a delayed copy of an older command, and
 // a retransmission after a sys reset, are both executed again.
 static bool test_replay_limits(Bench& bench) {
@@ -1145,6 +1187,7 @@ int main(int argc, char** argv) {
         {"loss_totals", test_loss_totals},
         {"rgmii_reset_mid_frame", test_rgmii_reset_mid_frame},
         {"sys_reset_first_cycle", test_sys_reset_first_cycle},
+        {"arp_after_each_reset", test_arp_after_each_reset},
     };
     Result result;
     for (auto& t : tests) {
