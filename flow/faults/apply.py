@@ -84,11 +84,15 @@ def find_line(row, tree):
             score = (2 * ratio + context_score(row, lines, i)) / 3
             candidates.append((score, path, i))
     candidates.sort(reverse=True)
-    if candidates and candidates[0][0] >= SCORE_RATIO and (
-            len(candidates) == 1 or candidates[0][0] - candidates[1][0] >= MARGIN):
-        score, path, index = candidates[0]
-        return path, index, f"rewritten, followed at similarity {score:.2f}"
-    return None, None, "line not found"
+    if not candidates or candidates[0][0] < SCORE_RATIO:
+        return None, None, "line not found"
+    best = [c for c in candidates if candidates[0][0] - c[0] < MARGIN]
+    if len({texts[p][i].strip() for _, p, i in best}) > 1:
+        return None, None, f"line not found, {len(best)} lines match it equally well"
+    # a rename reaches every twin of the line, so the drawn line number decides
+    drawn = int(row["line"]) - 1
+    score, path, index = max(best, key=lambda c: (c[1] == row["file"], -abs(c[2] - drawn)))
+    return path, index, f"rewritten, followed at similarity {score:.2f}"
 
 
 def site_context(row):
