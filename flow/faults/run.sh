@@ -112,17 +112,21 @@ for entry in "${rows[@]}"; do
   base_status=$(cat "$base/check.status" 2>/dev/null || echo missing)
   fault_status=$(cat "$dir/check.status" 2>/dev/null || echo missing)
   verdict=
+  note=
 
   if [ "$fault_status" = 124 ] || [ "$base_status" = 124 ]; then
     verdict="timed out after $limit s"
   elif [ "$check" = lint ]; then
     # lint prints no result line of its own, so its exit status and messages decide
-    if [ "$base_status" != 0 ]; then
-      verdict="clean copy fails $check too"
-    elif [ "$fault_status" != 0 ] && grep -qE '%(Error|Warning)' "$dir/check.log"; then
+    new=$(comm -13 <(failure_lines "$base/check.log" "$base") \
+                   <(failure_lines "$dir/check.log" "$dir") | grep -v '^%Error: Exiting due to' | head -n 1)
+    if [ "$base_status" = missing ] || [ "$fault_status" = missing ]; then
+      verdict="no exit status"
+    elif [ "$fault_status" != 0 ] && [ -n "$new" ]; then
       verdict=caught
+      [ "$base_status" != 0 ] && note=" (the clean copy fails lint as well, with other messages)"
     elif [ "$fault_status" != 0 ]; then
-      verdict="$check failed without a message"
+      verdict="no message beyond those of the clean copy"
     fi
   else
     base_line=$(result_line "$base/check.log")
@@ -141,7 +145,7 @@ for entry in "${rows[@]}"; do
   fi
 
   if [ "$verdict" = caught ]; then
-    echo "row $id: caught by $check"
+    echo "row $id: caught by $check$note"
     passed=$((passed + 1))
   else
     echo "row $id: NOT caught by $check${verdict:+, $verdict} (see $dir/check.log)"
