@@ -37,8 +37,10 @@ record_fragment_overflows    out  16      fragment table overflows, valid with t
 Intake
 ~~~~~~
 
-Every port of every stripe has its own 16-entry FIFO, so the eight channels can
-deliver in the same cycle. MOMENT beats 1 and 2 are not kept, because the moment
+Every port of every stripe has its own 16-entry FIFO in distributed RAM, so the
+eight channels can deliver in the same cycle. The stripes run in lockstep and
+send their EDGE messages in the same cycle, so a block RAM shared by the ports
+would drop messages that these FIFOs accept. MOMENT beats 1 and 2 are not kept, because the moment
 record is recomputed from the pixels. Beat 0 gives the fragment's last row and
 height, beat 3 its oversized flag. A message that finds its FIFO full, or has an
 unknown type, is dropped and counted as a fragment table overflow. A pixel
@@ -257,14 +259,14 @@ Resources
 ---------
 
 The following table gives the out-of-context results at the 120 MHz target
-(run record ``runs/merge/ooc.md``, seeds 1 to 3). Neither unit meets the target.
+(run record ``runs/merge/area.md``, seeds 1 to 3). Neither unit meets the target.
 
-==============  ===========  =====  ===  ===========  =================
-Unit            LUT4, carry  FF     EBR  Multipliers  Fmax
-==============  ===========  =====  ===  ===========  =================
-merge_unit      5,844        2,158  5    4            103.3 to 104.1 MHz
-event_sort      4,012        2,284  2    0            92.0 to 94.9 MHz
-==============  ===========  =====  ===  ===========  =================
+==============  ============  =====  ===  ===========  ==================
+Unit            TRELLIS_COMB  FF     EBR  Multipliers  Fmax
+==============  ============  =====  ===  ===========  ==================
+merge_unit      5,791         2,237  5    4            111.6 to 113.0 MHz
+event_sort      3,825         2,056  2    0            105.9 to 108.1 MHz
+==============  ============  =====  ===  ===========  ==================
 
 Choices where the contract is silent
 ------------------------------------
