@@ -24,10 +24,16 @@ fi
 
 # FAULT_COMMIT takes the copies from a commit instead of the working tree, so
 # uncommitted edits in a shared checkout do not enter the clean result.
+commit=
+if [ -n "${FAULT_COMMIT:-}" ]; then
+  commit=$(git -C "$root" rev-parse --verify "$FAULT_COMMIT^{commit}") || { echo "faults: 0 passed, 1 failed"; exit 1; }
+  echo "faults: copies of commit ${commit:0:12}"
+fi
+
 copy_tree() {
   mkdir -p "$1"
-  if [ -n "${FAULT_COMMIT:-}" ]; then
-    git -C "$root" archive "$FAULT_COMMIT" Makefile rtl tests model flow constraints doc | tar -x -C "$1"
+  if [ -n "$commit" ]; then
+    git -C "$root" archive "$commit" Makefile rtl tests model flow constraints doc | tar -x -C "$1"
   else
     (cd "$root" && cp -r Makefile rtl tests model flow constraints doc "$1"/)
   fi
@@ -154,10 +160,17 @@ for entry in "${rows[@]}"; do
 done
 
 # -- table rules
-rule_failures=$(python3 - "$table" <<'PY'
+# A row must be committed before it runs, so an edited table fails the run.
+committed=yes
+if [ -z "${FAULT_TABLE:-}" ] && git -C "$root" rev-parse --git-dir > /dev/null 2>&1; then
+  git -C "$root" diff --quiet HEAD -- tests/faults/table.csv || committed=no
+fi
+rule_failures=$(python3 - "$table" "$committed" <<'PY'
 import csv, sys
 rows = [row for row in csv.DictReader(open(sys.argv[1])) if row["status"] == "active"]
 problems = []
+if sys.argv[2] == "no":
+    problems.append("the table has changes that are not committed")
 if len(rows) < 3:
     problems.append(f"{len(rows)} active rows, at least 3 are needed")
 if not any(row["pool"] in ("constraints", "flow") for row in rows):
