@@ -21,6 +21,7 @@ FIELDS = ["id", "pool", "file", "line", "text", "before", "after", "operator", "
 LINE_RATIO = 0.75
 SCORE_RATIO = 0.80
 MARGIN = 0.05
+MOVED_CONTEXT = 0.6
 
 
 def read_table(path):
@@ -62,6 +63,9 @@ def find_line(row, tree):
     for scope in ([row["file"]] if row["file"] in texts else [], files):
         hits = [(path, i) for path in scope for i, line in enumerate(texts[path])
                 if line.strip() == row["text"]]
+        # in another file, a common line counts only with its neighbours
+        if scope is files:
+            hits = [(p, i) for p, i in hits if p == row["file"] or context_score(row, texts[p], i) >= MOVED_CONTEXT]
         if len(hits) == 1:
             path, index = hits[0]
             return path, index, "exact" if path == row["file"] else f"moved to {path}"
