@@ -15,8 +15,9 @@ was committed before each run that used its rows (0ad9e3c for rows 1 to 5,
 | 2 | 140a03b | 1, 3 to 6 | 3 caught, 2 not caught | 141 s |
 | 3 | 6c3b089 | 1, 3, 4, 5, 7 | 5 caught, 0 not caught | 142 s |
 | 4 | c04bcdb, table edited | 1, 3, 4, 5, 7 | 5 caught, table rule not met | 134 s |
+| 5 | 0a84970 | 1, 3, 4, 5, 7 | 5 caught, 0 not caught | 146 s |
 
-The following table gives each row in the last run.
+The following table gives each row in run 3. Run 5, on the final scripts, gave the same counts.
 
 | Row | Fault | Check | Clean copy | Faulted copy |
 |---|---|---|---|---|
