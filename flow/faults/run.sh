@@ -23,7 +23,7 @@ if [ "${#rows[@]}" -eq 0 ]; then
 fi
 
 # FAULT_COMMIT takes the copies from a commit instead of the working tree, so
-# uncommitted edits in a shared checkout do not enter the clean result.
+# uncommitted edits in a busy checkout do not enter the clean result.
 commit=
 if [ -n "${FAULT_COMMIT:-}" ]; then
   commit=$(git -C "$root" rev-parse --verify "$FAULT_COMMIT^{commit}") || { echo "faults: 0 passed, 1 failed"; exit 1; }

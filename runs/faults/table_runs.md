@@ -5,7 +5,7 @@ Command, from the top of the checkout, two checks at a time:
     FAULT_COMMIT=HEAD FAULT_JOBS=2 flow/faults/run.sh build/faults
 
 Each run copied one commit (FAULT_COMMIT) once per row and once for the clean
-results, so uncommitted edits of the shared checkout were not in it. The table
+results, so uncommitted edits in the checkout were not in it. The table
 was committed before each run that used its rows (0ad9e3c for rows 1 to 5,
 5f54b19 for row 6, 27d7e62 for row 7).
 
