@@ -16,12 +16,12 @@ RTL           = $(PACKAGE) $(RTL_SHARED) $(RTL_VARIANT)
 SIM_MODELS   := $(sort $(wildcard rtl/sim/ecp5/*.v))
 export RTL
 
-.PHONY: all test docs lint model-test unit-test tb synth pack full ooc model release clean
+.PHONY: all test docs faults lint model-test unit-test tb synth pack full ooc model release clean
 
 all: test
 
 # -- continuous integration
-test: lint docs model-test unit-test tb synth pack
+test: lint docs model-test unit-test tb faults synth pack
 	@echo "make test: all stages passed"
 
 lint:
@@ -41,6 +41,9 @@ unit-test:
 
 tb:
 	$(MAKE) -C tests/tb run BUILD=$(abspath $(BUILD))/tb VARIANT=$(VARIANT)
+
+faults:
+	flow/faults/run.sh $(BUILD)/faults
 
 synth:
 	flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
