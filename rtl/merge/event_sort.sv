@@ -156,7 +156,7 @@ module event_sort
   logic               grant_valid;
   source_t            grant_source;
   logic               grant_token;
-  logic               grant_index;
+  logic [2*SOURCES-1:0] grant_select;
   source_t            grant_turn;
 
   // a word more than three frames ahead of the release, or behind it, has no lane
@@ -184,9 +184,9 @@ module event_sort
       for (int s = 0; s < SOURCES; s++) stage_full[s] <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        if (grant_valid && !grant_token && grant_source == source_t'(s)) begin
-          stage_full[s][grant_index] <= 1'b0;
-          stage_read_index[s]        <= !grant_index;
+        if ((grant_select[2*s] || grant_select[2*s+1]) && !grant_token) begin
+          stage_full[s][grant_select[2*s+1]] <= 1'b0;
+          stage_read_index[s]                <= !grant_select[2*s+1];
         end
         if (arrival_record[s] && arrival_near[s] && !stage_full[s][stage_write_index[s]]) begin
           stage_data[s][stage_write_index[s]] <= arrival_entry[s];
@@ -205,12 +205,13 @@ module event_sort
 
   // A source granted in the last cycle still shows that entry full, so it is
   // granted again at once only for its other entry, and never for a token.
+  // grant_select marks the granted source and entry, one bit per entry.
   always_ff @(posedge clk)
     if (reset) begin
       grant_valid  <= 1'b0;
       grant_source <= '0;
       grant_token  <= 1'b0;
-      grant_index  <= 1'b0;
+      grant_select <= '0;
       grant_turn   <= '0;
     end else begin
       logic [SOURCES-1:0] want;
@@ -218,7 +219,7 @@ module event_sort
       logic [SOURCES-1:0] again;
       logic [4:0]         pick;
       for (int s = 0; s < SOURCES; s++) begin
-        again[s]      = grant_valid && grant_source == source_t'(s);
+        again[s]      = grant_select[2*s] || grant_select[2*s+1];
         want_token[s] = token_pending[s] && stage_full[s] == 2'b00 && !again[s];
         want[s]       = want_token[s] || (again[s] ? !grant_token && stage_full[s] == 2'b11
                                                    : stage_full[s] != 2'b00);
@@ -227,7 +228,12 @@ module event_sort
       grant_valid  <= pick[4];
       grant_source <= pick[3:0];
       grant_token  <= want_token[pick[3:0]];
-      grant_index  <= again[pick[3:0]] ? !grant_index : stage_read_index[pick[3:0]];
+      for (int s = 0; s < SOURCES; s++) begin
+        logic index;
+        index = again[s] ? grant_select[2*s] : stage_read_index[s];
+        grant_select[2*s]   <= pick[4] && pick[3:0] == source_t'(s) && !index;
+        grant_select[2*s+1] <= pick[4] && pick[3:0] == source_t'(s) && index;
+      end
       if (pick[4]) grant_turn <= next_source(pick[3:0]);
     end
 
@@ -263,7 +269,13 @@ module event_sort
   logic          read_pop;
   source_t       read_source;
 
-  assign grant_record = stage_data[grant_source][grant_index];
+  // one-hot select of the granted entry, an AND-OR instead of an 18-way mux
+  always_comb begin
+    grant_record = '0;
+    for (int s = 0; s < SOURCES; s++)
+      for (int i = 0; i < 2; i++)
+        grant_record = grant_record | (grant_select[2*s+i] ? stage_data[s][i] : '0);
+  end
 
   assign region_accept = grant_valid && !grant_token && !region_full[grant_source];
   assign region_drop   = grant_valid && !grant_token && !region_accept;
