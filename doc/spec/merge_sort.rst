@@ -265,7 +265,7 @@ The following table gives the out-of-context results at the 120 MHz target
 Unit            TRELLIS_COMB  FF     EBR  Multipliers  Fmax
 ==============  ============  =====  ===  ===========  ==================
 merge_unit      5,791         2,237  5    4            111.6 to 113.0 MHz
-event_sort      3,825         2,056  2    0            105.9 to 108.1 MHz
+event_sort      3,698         2,073  2    0            115.1 to 117.8 MHz
 ==============  ============  =====  ===  ===========  ==================
 
 Choices where the contract is silent
