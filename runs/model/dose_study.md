@@ -1,4 +1,4 @@
-# Dose study: work queue, labels and pixel ring
+# Dose study: work queue, labels, pixel ring and list walk
 
 The study sizes the labeler's work queue and checks labels, pixel ring and list
 walk at the rated dose and at twice it. Its method is in the specification's
@@ -6,42 +6,34 @@ section Dose and sizes.
 
 ## Runs
 
-The figures of the specification come from this run, started
-2026-12-21T07:36Z on 4 threads from commit 0462f13, about 19 minutes. Its full
-report is `dose_study.txt` beside this file.
+The following runs were made from commit 1af76b5 on 4 threads each. The main
+run started 2026-12-21T09:55Z and took about 19 minutes on a loaded machine.
+Its full report is `dose_study.txt` beside this file, with the other runs
+appended.
 
 ```
-make -C model tools
-build/model/dose_study --frames 10000 --jobs 4 --streams 4
+make -C model BUILD=../build/dose
+build/dose/dose_study --frames 10000 --jobs 4 --streams 4
+build/dose/dose_study --frames 10000 --jobs 4 --streams 4 --multiples 2 --ring 2048
+build/dose/dose_study --frames 200 --jobs 1 --streams 1 --depth D --inject 20 --multiples M
 ```
 
-The lost-completion runs were made on 2026-12-21T08:10Z from commit 97594af,
-for D = 64 and 128 and M = 1 and 2.
-
-```
-build/model/dose_study --frames 200 --jobs 1 --streams 1 --depth D --inject 20 --multiples M
-```
+The 2048-entry ring run started 2026-12-21T10:14Z. The lost-completion runs,
+for D = 64 and 128 and M = 1 and 2, started 2026-12-21T10:25Z.
 
 ## Cause and fix
 
-The first full run (commit 17c0b83) fitted the tail of the largest backlog per
-frame. Only backlogs 11 to 13 qualified, and the fit put one loss in 10^8 frames
-at 19.7 entries, while one frame of 10,000 had already reached 18. The labeler
-model now counts the backlog of every stripe row after its entries are queued,
-and the fit uses those 8.2 x 10^7 samples scaled by the 8 x 1025 stripe rows of
-a frame (commit 8d2e11e).
-
-The second run (commit 8d2e11e) seeded the track library from 500,000, which
-are also the seeds of the first 100 frames at twice the rated dose. Its
-rated-dose fit gave 20.2, with two single stripe rows at backlogs 15 and 18
-above the fit, and at twice the rated dose 53 frames had a ring overflow
-(largest distance 1401). The library now starts at seed 900,000 (commit
-0462f13), and the third run gives the figures below.
-
-The unbounded queue never drops an entry, so the FRAME_END sweep that follows a
-lost completion was never exercised. With one completion lost on purpose, a
-queue of 64 did not recover at twice the rated dose. QUEUE_DEPTH was therefore
-raised from the labeling section's 64 to 128.
+The previous run (commit 0462f13) used first estimates of the executor costs:
+a 37-cycle window in which an entry started only if it fitted, merges of 6,
+completions of 3, EDGE with an edge pixel 3 and a list walk of 4 cycles per
+blob with no estimator time. The labeling section now gives the costs measured
+on the RTL, and the work model follows them. An entry starts in any of the 31
+start cycles and its overrun is taken from the next window. A blob keeps its
+labels until the walk reads it, the walk adds the estimator's 20 cycles per
+blob, and a closing completion that finds 16 blobs waiting loses the blob at 6
+cycles instead of waiting. The sweep after a lost completion now runs only in
+idle executor cycles at 4 per label and 2 per root. Frame seeds, the track
+library and the stream layout are those of the previous run.
 
 ## Results
 
@@ -49,49 +41,73 @@ These lines are from `dose_study.txt`.
 
 ```
 == dose 1.0 x rated (0.01907 electrons per pixel), 10000 frames, 4 streams, seeds 400000 to 409999
-executor cycles per row           10.96 of 37
+executor cycles per row           13.09 of 31
 largest queue backlog                14
-largest ring distance               449 of 1024
-row tail fit log10 P(>=q) = 2.9782 -0.7419 q over q = 8..13; P = 1.22e-12 (1e-8 per frame) at q = 20.1
+largest labels in use                25 of 512
+largest ring distance               471 of 1024
+largest walk queue                   10 of 16
+row tail fit log10 P(>=q) = 2.8522 -0.7217 q over q = 9..13; P = 1.22e-12 (1e-8 per frame) at q = 20.5
 == dose 2.0 x rated (0.03815 electrons per pixel), 10000 frames, 4 streams, seeds 500000 to 509999
-executor cycles per row           16.98 of 37
-largest queue backlog                19
-largest ring distance              1288 of 1024
-largest walk queue                   14 of 16
-ring overflows                       63
-row tail fit log10 P(>=q) = 3.3857 -0.5850 q over q = 11..17; P = 1.22e-12 (1e-8 per frame) at q = 26.2
+executor cycles per row           20.54 of 31
+rows running into next pass      0.1053
+largest queue backlog                24
+largest labels in use                37 of 512
+largest ring distance              1095 of 1024
+largest walk queue                   15 of 16
+ring overflows                       77
+frames with any overflow             76
+row tail fit log10 P(>=q) = 2.1216 -0.4387 q over q = 12..20; P = 1.22e-12 (1e-8 per frame) at q = 32.0
+```
+
+The run with a 2048-entry ring gave, on the same frames:
+
+```
+largest ring distance              1303 of 2048
+ring overflows                        0
 ```
 
 The lost-completion runs gave the following lines (queue overflows in frames 20
-to 29).
+to 29). The sweep now uses idle executor cycles only, so the loss no longer
+builds a backlog, and a queue of 64 entries recovers as well.
 
 ```
-depth 64  x1: largest queue backlog 50   queue overflows 0     0 0 0 0 0 0 0 0 0 0
-depth 64  x2: largest queue backlog 64   queue overflows 4894  0 39 41 37 27 18 28 23 33 30
-depth 128 x1: largest queue backlog 50   queue overflows 0     0 0 0 0 0 0 0 0 0 0
-depth 128 x2: largest queue backlog 103  queue overflows 0     0 0 0 0 0 0 0 0 0 0
+depth 64  x1: largest queue backlog 13   queue overflows 0   0 0 0 0 0 0 0 0 0 0
+depth 64  x2: largest queue backlog 17   queue overflows 0   0 0 0 0 0 0 0 0 0 0
+depth 128 x1: largest queue backlog 13   queue overflows 0   0 0 0 0 0 0 0 0 0 0
+depth 128 x2: largest queue backlog 17   queue overflows 0   0 0 0 0 0 0 0 0 0 0
 ```
 
-The following table compares the estimates before and after the fixes.
+The following table compares the previous run with this one.
 
-| Item | Before | After |
+| Item | Previous costs | Measured costs |
 |---|---|---|
-| depth for 1e-8 lossy frames at the rated dose | 19.7, frame fit on 3 points | 20.1, stripe-row fit on 6 points |
-| largest backlog at twice the rated dose | 24 (overlapping seeds) | 19 |
-| QUEUE_DEPTH | 64 | 128 |
-| track library seeds | 500,000 on | 900,000 on |
+| executor cycles per row, rated | 11.0 of 37 | 13.1 of 31 |
+| executor cycles per row, twice rated | 17.0 of 37 | 20.5 of 31 |
+| depth for 1e-8 lossy frames, rated | 20.1 | 20.5 |
+| largest backlog, twice rated | 19 | 24 |
+| largest labels in use, rated and twice | 23, 34 | 25, 37 |
+| largest ring distance, rated and twice | 449, 1288 | 471, 1095 |
+| frames with a ring overflow, twice rated | 63 | 76 (77 blobs) |
+| largest list walk queue, rated and twice | 10, 14 | 10, 15 |
 
 ## Not met or not checked
 
-- The pixel ring of 1024 entries overflows at twice the rated dose in 63 of
-  10,000 frames (one blob each). It holds the rated dose with a largest
-  distance of 449. A ring of 2048 entries would be needed at twice the rated dose.
-- The list walk queue reaches 14 of its 16 entries at twice the rated dose.
+- The pixel ring of 1024 entries is short at twice the rated dose: 77 blobs in
+  76 of 10,000 frames, largest distance 1,095. A ring of 2048 entries gives no
+  overflow there, with a largest distance of 1,303. The ring is unchanged in
+  the RTL.
+- The list walk queue reaches 15 of 16 entries at twice the rated dose, with no
+  loss in these frames.
 - No 10,000-frame run was made with QUEUE_DEPTH at 128. A queue that never
-  fills behaves exactly as the unbounded one, whose largest backlog is 19.
-- The model does not include the estimator's acceptance of walked blobs, the
-  merge unit or the seam messages. It charges the label release when a blob
-  closes rather than when the walk reads it, and it places every ring write of
-  a row before that row time's walk.
+  fills behaves exactly as the unbounded one, whose largest backlog is 24.
+- The estimator is charged a fixed 20 cycles per blob from its measured
+  throughput, not modelled stage by stage. The merge unit, fragment messages
+  (and the 7-cycle completion of a fragment behind a COMPLETE still being
+  sent) and blobs taller than 512 rows are not modelled. Every ring write of a
+  row's pass is placed before that row time's walk.
 - The study uses a threshold and hit level of 15, as the track studies do,
   rather than the reset value of 20, which gives more foreground and more work.
+- `make -C model test` was run with `BUILD=../build/dose`: 55 passed, 0 failed.
+  Two faults planted by hand in the work model (no overrun carried into the
+  next window, labels freed at close instead of at the walk) each failed one
+  of the new tests.
