@@ -15,7 +15,7 @@ const
   K_MAX        : 2;
   RECORD_LIMIT : 4;
   MARKER_LIMIT : 2;
-  DRAIN_BOUND  : LATENCY + 1;
+  DRAIN_BOUND  : LATENCY + 4;
 
   -- seeded faults, all false in the committed model
   FAULT_NO_COALESCE       : false;
@@ -23,7 +23,8 @@ const
   FAULT_NO_DRAIN          : false;
 
 type
-  word_t   : 0..WORDS - 1;
+  -- words are interchangeable, so the verifier reduces by their symmetry
+  word_t   : scalarset(WORDS);
   lane_t   : 0..LANES - 1;
   count_t  : 0..COUNT_MAX;
   k_t      : 1..K_MAX;
@@ -49,10 +50,21 @@ type
     data : counts_t;
   end;
 
+  -- A write is applied to the SRAM when it enters the register. That is exact,
+  -- because no other request can reach the SRAM before it, and it keeps the
+  -- write data out of the state.
+  request_t : record
+    valid   : boolean;
+    write   : boolean;
+    tag     : tag_t;
+    address : word_t;
+  end;
+
 var
   -- lookup register
   lookup_valid : boolean;
   lookup_word  : word_t;
+  offered_word : word_t;  -- set only inside a record cycle
   lookup_lane  : lane_t;
   lookup_k     : k_t;
   draining     : boolean;
@@ -62,7 +74,8 @@ var
   table       : array [slot_t] of entry_t;
   table_count : 0..TABLE_DEPTH;
 
-  -- SRAM and its read pipeline, stage LATENCY is the response
+  -- request register, SRAM and its read pipeline, stage LATENCY is the response
+  request  : request_t;
   memory   : array [word_t] of counts_t;
   pipeline : array [1..LATENCY] of stage_t;
 
@@ -105,6 +118,12 @@ begin
   s.tag := TAG_NONE;
 end;
 
+procedure empty_request(var r : request_t);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
 -- ---------------------------------------------------------------------------
 -- Start state
 -- ---------------------------------------------------------------------------
@@ -114,12 +133,14 @@ startstate "reset"
   undefine lookup_word;
   undefine lookup_lane;
   undefine lookup_k;
+  undefine offered_word;
   draining := false;
   drain_cycles := 0;
   for i : slot_t do free_entry(table[i]); end;
   table_count := 0;
   for w : word_t do for l : lane_t do memory[w][l] := 0; expected[w][l] := 0; end; end;
   for s : 1..LATENCY do empty_stage(pipeline[s]); end;
+  empty_request(request);
   records_left := RECORD_LIMIT;
   markers_left := MARKER_LIMIT;
   frame_lost := 0;
@@ -135,7 +156,7 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- offer: 0 nothing, 1 record, 2 frame end marker
-procedure clock(offer : 0..2; word : word_t; lane : lane_t; k : k_t;
+procedure clock(offer : 0..2; lane : lane_t; k : k_t;
                 ready : boolean; sweep_wants : boolean);
 var
   waiting      : 0..TABLE_DEPTH;
@@ -143,6 +164,7 @@ var
   write_data   : counts_t;
   write_lost   : wide_t;
   read_wanted  : boolean;
+  slot_free    : boolean;
   hit          : boolean;
   hit_slot     : slot_t;
   merge        : boolean;
@@ -158,7 +180,9 @@ var
 begin
   -- decisions on the registered state
   intake_ready := !lookup_valid & !draining;
-  frame_end := draining & !lookup_valid & (table_count = 0 | FAULT_NO_DRAIN);
+  -- a sweep read in the request register does not hold the frame end
+  frame_end := draining & !lookup_valid
+               & ((table_count = 0 & !(request.valid & request.write)) | FAULT_NO_DRAIN);
 
   -- the head writes only when its registered sum is current
   write_wanted := table_count > 0 & table[0].data_valid & table[0].fresh;
@@ -204,10 +228,12 @@ begin
     end;
   end;
 
-  -- fixed-priority arbitration, granted when the controller is ready
-  grant_write := ready & write_wanted;
-  grant_read  := ready & !write_wanted & read_wanted;
-  grant_sweep := ready & !write_wanted & !lookup_valid & sweep_wants;
+  -- fixed-priority arbitration into the request register, which takes a
+  -- grant when it is empty or handed to the controller in this cycle
+  slot_free   := !request.valid | ready;
+  grant_write := slot_free & write_wanted;
+  grant_read  := slot_free & !write_wanted & read_wanted;
+  grant_sweep := slot_free & !write_wanted & !lookup_valid & sweep_wants;
 
   -- response capture, in request order
   if pipeline[LATENCY].tag = TAG_INCREMENT then
@@ -239,8 +265,17 @@ begin
   end;
   empty_stage(pipeline[1]);
 
-  -- write of the oldest entry, retired at acceptance
+  -- controller executes the registered read
+  if request.valid & ready & !request.write then
+    pipeline[1].tag := request.tag;
+    if request.tag = TAG_INCREMENT then pipeline[1].data := memory[request.address]; end;
+  end;
+  if slot_free then empty_request(request); end;
+
+  -- write of the oldest entry, retired when it enters the request register
   if grant_write then
+    request.valid := true;
+    request.write := true;
     memory[table[0].address] := write_data;
     frame_lost := frame_lost + write_lost;
     if write_lost > 0 then seen_saturation := true; end;
@@ -253,7 +288,7 @@ begin
     table_count := table_count - 1;
   end;
 
-  -- read of a record that missed, entry allocated at acceptance
+  -- read of a record that missed, entry allocated when it enters the register
   if grant_read then
     alias e : table[table_count] do
       e.live := true;
@@ -265,12 +300,16 @@ begin
     end;
     fresh_next[table_count] := false;
     table_count := table_count + 1;
-    pipeline[1].tag := TAG_INCREMENT;
-    pipeline[1].data := memory[lookup_word];
+    request.valid := true;
+    request.write := false;
+    request.tag := TAG_INCREMENT;
+    request.address := lookup_word;
   end;
 
   if grant_sweep then
-    pipeline[1].tag := TAG_SWEEP;
+    request.valid := true;
+    request.write := false;
+    request.tag := TAG_SWEEP;
   end;
 
   for i : slot_t do
@@ -302,18 +341,19 @@ begin
     drain_cycles := 0;
     reported_lost := reported_lost + frame_lost;
     frame_lost := 0;
-  elsif draining & ready then
+  elsif draining & slot_free then
+    -- count every cycle the controller does not hold a request back
     drain_cycles := drain_cycles + 1;
   end;
 
   -- intake
   if intake_ready & offer = 1 then
     lookup_valid := true;
-    lookup_word := word;
+    lookup_word := offered_word;
     lookup_lane := lane;
     lookup_k := k;
     records_left := records_left - 1;
-    expected[word][lane] := expected[word][lane] + k;
+    expected[offered_word][lane] := expected[offered_word][lane] + k;
   elsif intake_ready & offer = 2 then
     draining := true;
     markers_left := markers_left - 1;
@@ -325,7 +365,9 @@ ruleset word : word_t; lane : lane_t; k : k_t; ready : boolean; sweep_wants : bo
     records_left > 0
   ==>
   begin
-    clock(1, word, lane, k, ready, sweep_wants);
+    offered_word := word;
+    clock(1, lane, k, ready, sweep_wants);
+    undefine offered_word;
   end;
 end;
 
@@ -334,14 +376,14 @@ ruleset ready : boolean; sweep_wants : boolean do
     markers_left > 0
   ==>
   begin
-    clock(2, 0, 0, 1, ready, sweep_wants);
+    clock(2, 0, 1, ready, sweep_wants);
   end;
 
   rule "idle cycle"
     true
   ==>
   begin
-    clock(0, 0, 0, 1, ready, sweep_wants);
+    clock(0, 0, 1, ready, sweep_wants);
   end;
 end;
 
@@ -366,7 +408,7 @@ invariant "frame end within its bound"
   drain_cycles <= DRAIN_BOUND;
 
 invariant "idle pipeline holds exact counts"
-  (!lookup_valid & table_count = 0) ->
+  (!lookup_valid & table_count = 0 & !(request.valid & request.write)) ->
     forall w : word_t do forall l : lane_t do
       memory[w][l] = (expected[w][l] > COUNT_MAX ? COUNT_MAX : expected[w][l])
     end end;

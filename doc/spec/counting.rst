@@ -13,10 +13,10 @@ Fractions and banks
 A fraction is FRAMES_PER_FRACTION consecutive frames (25 after reset, 50 ms at
 500 frames/s). Frames are counted by their markers, so a dropped frame counts
 like any other. The swap falls at a frame end, which is the moment the core has
-taken word 8 of a frame's marker and every increment of that frame has retired
-(its write has been accepted by the SRAM controller). At the frame end that
-completes a fraction, the accumulating bank becomes the sweep bank and the other
-bank starts the next fraction.
+taken word 8 of a frame's marker and every increment of that frame has been
+written (its write has been accepted by the SRAM controller). At the frame end
+that completes a fraction, the accumulating bank becomes the sweep bank and the
+other bank starts the next fraction.
 
 The swap needs the other bank swept and cleared, and the last packet of its
 fraction sent. A swap that finds the sweep unfinished is held. The fraction then
@@ -76,13 +76,20 @@ accepted. The core relies on the controller executing requests in the order it
 accepted them, so a read accepted after a write to the same word returns the
 written data.
 
+Every request leaves the core from a request register, which takes a new
+request whenever it is empty or its request is accepted in that cycle. The
+controller's ready depends on the direction of the presented request, so a
+request chosen in the same cycle would put the controller's turnaround logic
+between two parts of the core's table update. The register costs one cycle on
+the read and none on the throughput.
+
 Words in flight are kept in an in-flight table of eight entries, allocated and
 retired in order. The following table gives an entry.
 
 =============  ======  ===================================================================
 Field          Bits    Content
 =============  ======  ===================================================================
-live           1       read issued, write not yet accepted
+live           1       read issued, write not yet in the request register
 address        20      word within the accumulating bank
 increment      4 x 9   electrons to add to each lane, saturating at 511
 data           36      read data
@@ -100,18 +107,21 @@ Cycle      Stage       Action
 =========  ==========  ===============================================================
 0          intake      word taken into the lookup register, its address compared
                        with every live entry and the hits registered
-1          lookup      entry allocated and read presented, accepted at the end of
-                       the cycle when granted
-1 + L      capture     read data written into the entry
-2 + L      sum         data + increment registered
-3 + L      write       oldest entry presents its clamped sum on every lane, held
-                       until accepted, entry retired at acceptance
+1          lookup      entry allocated and read granted into the request register
+2          read        read presented to the controller, accepted at the end of
+                       the cycle when ready
+2 + L      capture     read data written into the entry
+3 + L      sum         data + increment registered
+4 + L      write       oldest entry's clamped sum on every lane granted into the
+                       request register, entry retired at the grant
+5 + L      write       write presented to the controller, held until accepted
 =========  ==========  ===============================================================
 
-With L = 5 the write is accepted 8 cycles after intake at the earliest. Responses
+With L = 5 the write is accepted 10 cycles after intake at the earliest. Responses
 come back in request order, so the oldest live entry always has its data first
 and writes leave in allocation order. Read data is routed by a tag that travels
-with each accepted read through an L-stage delay line (increment or sweep).
+with each read accepted by the controller through an L-stage delay line
+(increment or sweep).
 
 The sum is registered so that the write path is a multiplexer and a clamp. An
 entry therefore presents its write only when its data has arrived and neither
@@ -120,12 +130,13 @@ are the only stalls and the only bypass of the pipeline.
 
 #. A record that hits any entry waits while a write is presented. Only a hit on
    the writing entry needs the wait, because adding to it in that cycle would
-   change data already on the request port. The wider rule keeps the head
-   selection out of the coalescing path. When the entry it hit retires
+   change data already granted into the request register. The wider rule keeps
+   the head selection out of the coalescing path. When the entry it hit retires
    meanwhile, the record misses and issues a fresh read, which the controller
    executes after the write.
 #. A record that misses waits while the table is full, while a write is
-   presented or while the controller is not ready.
+   presented or while the request register is held by a request the controller
+   has not accepted.
 #. Intake stops while the lookup register is full, during a frame end, and for a
    marker word while the marker buffer is busy.
 #. Coalescing is the only bypass. No read data is forwarded from one entry to
@@ -141,9 +152,9 @@ Losses reach the counters four cycles after their write or coalescing.
 Arbitration
 -----------
 
-One request is presented per cycle, chosen by fixed priority. The bank clear and
-the sweep take a slot only while the lookup register is empty, which keeps the
-lookup's outcome out of their grants.
+One request is granted into the request register per cycle, chosen by fixed
+priority. The bank clear and the sweep take a slot only while the lookup
+register is empty, which keeps the lookup's outcome out of their grants.
 
 #. write of the oldest table entry
 #. read of a record that missed
@@ -194,10 +205,16 @@ Both counts are in electrons and saturate at 65535. The per-frame counts then
 restart from 0.
 
 The frame end waits until the lookup register is empty, every entry of the
-in-flight table has retired and the last loss has reached the counters. While
-the controller stays ready the pipeline has drained at most L + 1 cycles after
-word 8 was taken, and the frame end follows at most five cycles later. Records of the next frame wait in the stripe-to-sys FIFO
-meanwhile, so no increment of two frames is ever coalesced into one write.
+in-flight table has retired, no table write waits in the request register and
+the last loss has reached the counters. A sweep request in the register does not
+hold the frame end. The table has drained at most L + 3 cycles after word 8 was
+taken, not counting cycles in which the controller holds a request back, and the
+frame end follows at most five cycles later. The bound is one cycle longer than
+the read path alone because a read can wait in the request register while word 8
+is taken. The last write leaves the request register while the losses are
+counted, so it adds no cycle to the frame end. Records of the next frame wait in
+the stripe-to-sys FIFO meanwhile, so no increment of two frames is ever
+coalesced into one write.
 
 The marker is sent as one packet. The buffer is free again once its packet has
 been sent. A marker word 0 that finds the buffer still sending waits in the FIFO.

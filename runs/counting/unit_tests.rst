@@ -18,24 +18,26 @@ traffic tests compare every fraction and marker with the testbench's reference,
 with the controller ready on every cycle, ready on 60% of cycles, and with the
 link ready on 15% of cycles so that swaps are held. The other tests cover
 saturation under coalescing, the frame-end bound, the register window, and a
-reset in mid-traffic with a record waiting in the first cycle after it.
+reset in mid-traffic with a record waiting in the first cycle after it. On
+every cycle the testbench also checks that a request the controller did not
+accept is presented again unchanged in the next cycle.
 
 With the controller always ready, intake resumed at most 3 cycles after word 8
-of a marker in both builds, against the bound of L + 6 checked by the test.
+of a marker in both builds, against the bound of L + 8 checked by the test.
 The nine marker words leave the pipeline time to drain before word 8 arrives.
 
 Planted faults
 --------------
 
 Each line of ``tests/unit/counting/mutants.txt`` plants one fault in a copy of
-the RTL, which is then run with the testbench at latency 2. All eight were
+the RTL, which is then run with the testbench at latency 2. All nine were
 caught. The following table gives the tests that failed for each.
 
 ===================================  ====================================================
 Fault                                Tests failed
 ===================================  ====================================================
-coalescing into the writing entry    counting_merge_into_write, counting_marker_drain,
-                                     random traffic (3), saturation_flood
+coalescing into the writing entry    counting_marker_drain, random_traffic_ready,
+                                     random_traffic_stalls, saturation_flood
 no coalescing                        counting_coalesce_same_count,
                                      counting_merge_into_write, counting_marker_drain,
                                      random traffic (3), saturation_flood
@@ -46,12 +48,20 @@ clear of bank 0 only                 counting_swap_drain, counting_swap_held,
 write losses not counted             counting_marker_drain, saturation_flood
 no sweep clear writes                12 of 14 (the sweep never ends)
 fraction packet length one too long  12 of 14
+request fields loaded while held     counting_coalesce_same_count,
+                                     counting_merge_into_write, counting_marker_drain,
+                                     counting_swap_drain, random_traffic_stalls,
+                                     random_traffic_slow_link, reset_edges (each by the
+                                     check of an unaccepted request)
 ===================================  ====================================================
 
 Each model counterexample case fails on the RTL fault that matches its model
 fault. The case for coalescing into the writing entry was redrawn from the
 pipeline model after the pipeline gained its registered sums, because the old
-cycle alignment no longer reached the writing entry.
+cycle alignment no longer reached the writing entry. The request register
+moved the alignment again, and counting_merge_into_write no longer fails on
+that fault, which the other four tests still catch. The case has not been
+redrawn from the changed model.
 
 Not checked
 -----------

@@ -103,7 +103,6 @@ module fraction_accumulator #(
   logic [TABLE_DEPTH-1:0] intake_hits;
   logic [TABLE_DEPTH-1:0] hit_vector;
   logic [TABLE_DEPTH-1:0] hit_vector_next;
-  logic [TABLE_DEPTH-1:0] head_next;
   logic [POINTER_BITS:0]  count_next;
   logic                   hit;
   logic                   table_full;
@@ -121,7 +120,6 @@ module fraction_accumulator #(
   // An empty lookup takes the intake compare even when no record is loaded, to
   // keep the intake decode out of this path.
   assign hit_vector_next = (lookup_valid ? hit_vector : intake_hits) & ~retire_vector;
-  assign head_next       = retire ? {head[TABLE_DEPTH-2:0], head[TABLE_DEPTH-1]} : head;
   assign count_next      = entry_count + (POINTER_BITS+1)'(allocate) - (POINTER_BITS+1)'(retire);
 
   always_ff @(posedge clk) begin
@@ -277,30 +275,66 @@ module fraction_accumulator #(
     else if (want_sweep_read)  grant_sweep_read  = 1'b1;
   end
 
-  assign sram_request_valid = !reset && (grant_write || grant_read || grant_bank_clear
-                                         || grant_sweep_clear || grant_sweep_read);
-  // ready goes to the grants directly, not through the request valid
-  assign accepted = sram_request_ready && !reset;
+  // next request fields
+  logic        next_write;
+  logic [20:0] next_address;
+  logic [35:0] next_data;
 
-  // request fields
   always_comb begin
-    sram_request_write   = 1'b1;
-    sram_request_data    = '0;
-    sram_request_address = {bank, head_address};
+    next_write   = 1'b1;
+    next_data    = '0;
+    next_address = {bank, head_address};
     if (grant_write) begin
-      sram_request_data = write_data;
+      next_data = write_data;
     end else if (grant_read) begin
-      sram_request_write   = 1'b0;
-      sram_request_address = {bank, lookup_address};
+      next_write   = 1'b0;
+      next_address = {bank, lookup_address};
     end else if (grant_bank_clear) begin
-      sram_request_address = {clear_bank, 20'(clear_offset)};
+      next_address = {clear_bank, 20'(clear_offset)};
     end else if (grant_sweep_clear) begin
-      sram_request_address = {sweep_bank_held, 20'(sweep_clear_offset)};
+      next_address = {sweep_bank_held, 20'(sweep_clear_offset)};
     end else if (grant_sweep_read) begin
-      sram_request_write   = 1'b0;
-      sram_request_address = {sweep_bank_held, 20'(sweep_read_offset)};
+      next_write   = 1'b0;
+      next_address = {sweep_bank_held, 20'(sweep_read_offset)};
     end
   end
+
+  // ===========================================================================
+  // Request register
+  // ===========================================================================
+
+  // The request leaves from registers, so the controller's ready, which depends
+  // on the presented direction, is a function of flops only. A grant is taken
+  // whenever the register is empty or handed over in this cycle.
+  logic request_held;
+  logic request_sweep;
+  logic request_increment;
+  logic handed_over;
+
+  assign handed_over = request_held && sram_request_ready;
+  assign accepted    = !reset && (!request_held || sram_request_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_held      <= 1'b0;
+      request_increment <= 1'b0;
+    end else if (accepted) begin
+      request_held      <= grant_write || grant_read || grant_bank_clear
+                           || grant_sweep_clear || grant_sweep_read;
+      request_increment <= grant_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      sram_request_write   <= next_write;
+      sram_request_address <= next_address;
+      sram_request_data    <= next_data;
+      request_sweep        <= grant_sweep_read;
+    end
+  end
+
+  assign sram_request_valid = request_held && !reset;
 
   assign lookup_done = merge || (grant_read && accepted);
 
@@ -316,8 +350,8 @@ module fraction_accumulator #(
       tag_valid <= '0;
       tag_sweep <= '0;
     end else begin
-      tag_valid <= {tag_valid[L-2:0], (grant_read || grant_sweep_read) && accepted};
-      tag_sweep <= {tag_sweep[L-2:0], grant_sweep_read};
+      tag_valid <= {tag_valid[L-2:0], handed_over && !sram_request_write};
+      tag_sweep <= {tag_sweep[L-2:0], request_sweep};
     end
   end
 
@@ -354,19 +388,26 @@ module fraction_accumulator #(
   // entry write enables
   assign merge_vector    = merge_allowed ? hit_vector : '0;
 
-  // write readiness
-  logic [TABLE_DEPTH-1:0] ready_next;
-
-  always_comb begin
-    for (int i = 0; i < TABLE_DEPTH; i++) begin
-      ready_next[i] = entry_live[i] && entry_data_valid[i] && !retire_vector[i]
-                      && !capture_vector[i] && !merge_vector[i];
-    end
-  end
-
   function automatic logic [TABLE_DEPTH-1:0] rotate(input logic [TABLE_DEPTH-1:0] pointer);
     return {pointer[TABLE_DEPTH-2:0], pointer[TABLE_DEPTH-1]};
   endfunction
+
+  // write readiness
+  // Both candidates for the next head are evaluated without the retire, which
+  // then only selects between them. The retire carries the controller's ready,
+  // so it is kept to the last gate.
+  logic [TABLE_DEPTH-1:0] settled;
+  logic                   head_stays_ready;
+  logic                   head_advances_ready;
+
+  always_comb begin
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      settled[i] = entry_live[i] && entry_data_valid[i] && !capture_vector[i] && !merge_vector[i];
+    end
+  end
+
+  assign head_stays_ready    = |(settled & head);
+  assign head_advances_ready = |(settled & rotate(head));
 
   // A free entry takes the lookup's address and increment on every cycle, so
   // allocation only has to set it live. The controller's ready then never
@@ -410,7 +451,7 @@ module fraction_accumulator #(
         end
 
       end
-      head_writing <= |(ready_next & head_next);
+      head_writing <= retire ? head_advances_ready : head_stays_ready;
 
       if (response_increment) data_pointer <= rotate(data_pointer);
       if (retire)             head         <= rotate(head);
@@ -462,7 +503,10 @@ module fraction_accumulator #(
     end
   end
 
-  assign idle      = !lookup_valid && entry_count == '0 && !retired_valid && !retired_loss_valid
+  // Only a table write waiting in the request register holds the frame end. A
+  // sweep request there must not, or a running sweep could hold it for good.
+  assign idle      = !lookup_valid && entry_count == '0 && !request_increment
+                     && !retired_valid && !retired_loss_valid
                      && !loss_valid && merge_hits == '0 && merge_sum_held == '0
                      && merge_lost_late == '0;
   assign coalesced = merge;

@@ -36,7 +36,7 @@ constexpr uint64_t kWordMask      = 0xFFFFFFFFFull;
 constexpr uint32_t kFrameBase     = 4090;  // frame numbers cross a 12-bit wrap
 constexpr uint64_t kWaitLimit     = 4000000;
 constexpr int      kCountMax      = 511;
-constexpr int      kFrameEndExtra = 6;  // drain L + 1, losses 4, frame end 1
+constexpr int      kFrameEndExtra = 8;  // drain L + 3, losses 4, frame end 1
 
 // register word indices
 constexpr int kFramesPerFraction = 0x00;
@@ -167,6 +167,16 @@ class Testbench {
     bool write = d.sram_request_write;
     uint32_t address = d.sram_request_address;
     uint64_t data = d.sram_request_data;
+
+    // a request not taken stays on the port unchanged
+    if (!in_reset && request_waiting_ &&
+        (!d.sram_request_valid || write != waiting_write_ || address != waiting_address_ ||
+         (write && (data & kWordMask) != waiting_data_)))
+      fail("SRAM request changed before it was accepted");
+    request_waiting_ = !in_reset && d.sram_request_valid && !sram_ready;
+    waiting_write_ = write;
+    waiting_address_ = address;
+    waiting_data_ = data & kWordMask;
     observe_packet(d.packet_valid, link_ready, d.packet_data, d.packet_last, d.packet_length, in_reset);
     uint32_t next_table_frame = d.frame_table_frame;
     if (took) stream_taken_cycle_ = cycle_;
@@ -598,6 +608,9 @@ class Testbench {
   bool register_write_ = false, register_read_ = false;
   int register_address_ = 0;
   uint32_t register_write_data_ = 0;
+  bool request_waiting_ = false, waiting_write_ = false;
+  uint32_t waiting_address_ = 0;
+  uint64_t waiting_data_ = 0;
   std::string ready_pattern_;
   size_t pattern_position_ = 0;
   bool pattern_armed_ = false, pattern_running_ = false;
