@@ -224,8 +224,10 @@ Address        Name               Acc   Content
                                         clock present, [3] right clock present, [4] stripe
                                         domain in reset, [5] left receiver in reset, [6]
                                         right receiver in reset, [31:16]
-                                        variant_status[15:0]
-0x001C         LANE_LOCKED        RO    [7:0] left lanes locked, [15:8] right lanes locked
+                                        variant_status[15:0]; bits 0 and 1 read 0
+                                        while that receive domain is in reset
+0x001C         LANE_LOCKED        RO    [7:0] left lanes locked, [15:8] right lanes locked,
+                                        0 for a side whose receive domain is in reset
 0x0060-0x0068  LEFT counts        RO    [15:0] row errors, row overflows and training
                                         losses of the left receiver, since its last reset
 0x006C-0x0074  RIGHT counts       RO    the same for the right receiver
