@@ -85,6 +85,16 @@ final, all four seeds                                 170.01 to
 Not checked
 -----------
 
-The timing is out of context only. The SRAM request outputs are driven from the
-arbitration logic without a register, so the path into the SRAM controller's
-own registers is timed only when the core is placed with the shell.
+The timing is out of context only. At the time of these runs the SRAM request
+outputs were driven from the arbitration logic without a register, so the path
+into the SRAM controller's own registers was not timed here.
+
+Request register
+----------------
+
+The core's SRAM request later moved into a request register, so that the
+controller's ready, which depends on the presented direction, no longer closes
+a path through both units. The core alone then reaches 172.12 and 177.02 MHz on
+seeds 1 and 2 with 4279 TRELLIS_COMB and 3051 TRELLIS_FF (run of 2026-12-21,
+``flow/ooc.sh variant_core 167 build/accum/core_sN N`` with the files above).
+The joined run is recorded in ``runs/counting/ooc_sram_accumulator.md``.

@@ -101,10 +101,14 @@ The following table gives both seeds before (commit b2a89eb) and after.
 | register only | 2 | 170.94 MHz PASS | 4287 | 3325 | previous_valid to entry_data_valid[1], 15 steps |
 | after | 1 | 174.06 MHz PASS | 4287 | 3325 | head to sram_request_address, 15 steps |
 | after | 2 | 170.04 MHz PASS | 4287 | 3325 | head to sram_request_address, 15 steps |
+| after | 3 | 180.57 MHz PASS | 4287 | 3325 | head to sram_request_address, 13 steps |
+| after | 4 | 170.56 MHz PASS | 4287 | 3325 | packetizer buffer stored to stored, 27 steps |
 
 The register adds 61 flip-flops and 48 LUT cells. Both units use 2 DP16KD.
 Seed 2 leaves 1.8% above the target, so the joined units are close to the
-limit on some placements.
+limit on some placements. The core alone (`flow/ooc.sh variant_core 167 ...`)
+reaches 172.12 and 177.02 MHz on seeds 1 and 2 with 4279 TRELLIS_COMB and 3051
+TRELLIS_FF.
 
 ## Tests
 
@@ -115,6 +119,6 @@ ninth fault (request fields loaded on every cycle) is caught by that check.
 
 ## Not checked
 
-Seeds 3 and 4 were not run. The joined units were not placed on the pins, and
+The joined units were not placed on the pins, and
 the controller's own placement run was not repeated because the controller did
 not change.
