@@ -191,7 +191,7 @@ After every sys reset, including the one that ends configuration, the core
 writes 0 to every word of both banks before it accumulates (2^21 writes, 16.8
 ms). Records taken meanwhile are dropped and counted. Markers pass and are sent
 as usual. Accumulation starts after the first frame end that follows the clear,
-in bank 0, and that fraction's number is the ended frame's number plus one.
+in bank 0, and that fraction is numbered by its first frame like every other.
 
 Frame markers
 -------------
@@ -280,7 +280,9 @@ Address  Name                  Acc   Content
 =======  ====================  ====  ==================================================
 0x0400   FRAMES_PER_FRACTION   RW    [15:0] frames per fraction, 25 after reset
 0x0404   VARIANT_STATUS        RO    same as variant_status
-0x0408   FRACTION              RO    number of the fraction being accumulated
+0x0408   FRACTION              RO    number of the fraction being accumulated; the
+                                     last ended frame's number plus one until the
+                                     fraction's first frame has ended
 0x040C   SWEEP_FRACTION        RO    number of the fraction being sent
 0x0410   FRACTIONS_SENT        RO    fractions whose last packet has been sent
 0x0414   SWAPS_HELD            RO    swaps held for an unfinished sweep

@@ -277,6 +277,11 @@ module variant_core
   end
   assign sweep_start = frame_end && swap_due && !sweep_busy;
 
+  // A fraction is numbered by its first frame, which is known only at that
+  // frame's end because a stripe reset can restart the frame counter.
+  logic [31:0] sweep_number;
+  assign sweep_number = frames_in_fraction == '0 ? ended_frame : fraction_number;
+
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
       mode               <= MODE_CLEAR;
@@ -300,7 +305,7 @@ module variant_core
       if (frame_end && mode == MODE_ACCUMULATE) begin
         if (sweep_start) begin
           sweep_busy         <= 1'b1;
-          sweep_fraction     <= fraction_number;
+          sweep_fraction     <= sweep_number;
           bank               <= !bank;
           fraction_number    <= ended_frame + 1'b1;
           frames_in_fraction <= '0;
@@ -308,6 +313,7 @@ module variant_core
         end else begin
           if (swap_due && !swap_held) swaps_held <= add_saturating32(swaps_held, 32'd1);
           swap_held          <= swap_due;
+          if (frames_in_fraction == '0) fraction_number <= ended_frame;
           frames_in_fraction <= frames_in_fraction == 16'hFFFF ? frames_in_fraction
                                                                 : frames_in_fraction + 1'b1;
         end
@@ -337,7 +343,7 @@ module variant_core
     .clk              (sys_clk),
     .reset            (sys_reset),
     .sweep_start      (sweep_start),
-    .sweep_fraction   (fraction_number),
+    .sweep_fraction   (sweep_number),
     .sweep_word_valid (sweep_word_valid),
     .sweep_word       (sweep_word),
     .sweep_release    (sweep_release),
