@@ -84,8 +84,14 @@ model contains the lookup register, the in-flight table with its increments,
 data, data valid and the currency of its registered sum, the L-stage read
 pipeline with its tags, the SRAM words and the arbitration of section
 `Arbitration`_. It has exactly the stalls and the one bypass of section
-`Read-modify-write pipeline`_. The SRAM executes each request when it is
-accepted, which is the in-order behaviour the core relies on.
+`Read-modify-write pipeline`_, including the one-entry request register from
+which every SRAM request leaves the core. A write is applied to the modelled
+SRAM when it enters that register, which is exact because no request can
+overtake it, and the SRAM otherwise executes each request when it is accepted,
+which is the in-order behaviour the core relies on. Words are a scalarset, so
+states that differ only by a renaming of words are merged; this kept the model
+under five minutes after the request register was added, without leaving out
+any case.
 
 The following table gives the model's size.
 
@@ -115,7 +121,7 @@ idle pipeline holds exact counts           data
 count differs at a frame end               data
 saturations reported in the wrong frame    data
 write of an entry with no increment        data
-frame end within L + 1 ready cycles        deadlock, bound
+frame end within L + 4 ready cycles        deadlock, bound
 =========================================  ==========================================
 
 Covers confirm that a record is coalesced, that a record waits for a write, that
@@ -134,7 +140,7 @@ The following table gives the runs of 2026-12-21 on two threads, recorded in
 Model               States      Rules fired  Seconds   Result
 ==================  ==========  ===========  ========  =====================
 fraction protocol   20,023,800  72,733,596   109       no error, 5 covers hit
-pipeline            5,163,570   56,666,624   182       no error, 4 covers hit
+pipeline            5,110,256   54,618,888   175       no error, 4 covers hit
 ==================  ==========  ===========  ========  =====================
 
 Neither model found a fault in the specified design. Writing them settled the
@@ -169,7 +175,11 @@ again before the RTL was kept.
    empty.
 
 With these, the frame-end bound rose from L to L + 1 ready cycles after the
-marker. The bound L + 1 passes and L fails.
+marker. To reach 167 MHz with the SRAM controller, whose ready depends on the
+direction of the request in the same cycle, every request now leaves the core
+from a one-entry register, and the model was changed and run again before the
+RTL was kept. The bound then rose to L + 4 ready cycles. L + 4 passes and L + 3
+fails.
 
 Seeded faults
 -------------
