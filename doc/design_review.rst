@@ -42,7 +42,7 @@ The following table gives the findings of the first review.
        close each frame with an empty dropped frame end.
      - Testbench cases ``sides_trained_apart`` and ``side_clock_stop``;
        receiver unit test.
-     - planned
+     - passes
    * - 2
      - A lost clock reset the write pointer of an asynchronous FIFO to 0 while
        its read pointer stayed at 5, leaving a false fill of 11.
@@ -52,7 +52,7 @@ The following table gives the findings of the first review.
        first frame sync.
      - Testbench case ``reset_each_domain`` (each domain alone, mid-traffic,
        access in the first cycle after release); crossing library unit test.
-     - planned
+     - open
    * - 3
      - The SRAM held old data at power-up, after a sys reset in mid-sweep and
        after loading over the event image, so the first fractions carried it.
@@ -62,7 +62,7 @@ The following table gives the findings of the first review.
        frame.
      - Testbench cases ``sram_random_start`` and ``sys_reset_mid_sweep``;
        counting unit test.
-     - planned
+     - passes
    * - 4
      - Sizing the work queue at the largest backlog of 10,000 frames gave about
        1e-4 lossy frames, 180 an hour at the rated dose.
@@ -70,7 +70,7 @@ The following table gives the findings of the first review.
      - Queue sized for no loss at twice the rated dose over 10,000 frames, with
        the tail extrapolated at the rated dose under one loss in 10^8 frames.
      - Dose study of the model (runs/model); full-length run at the rated dose.
-     - planned
+     - run
    * - 5
      - A DELAYF or polarity setting returned to its default after a protection
        stop, and a write timed out during the outage was applied late.
@@ -80,7 +80,7 @@ The following table gives the findings of the first review.
        enters reset.
      - Testbench case ``rx_setting_survives_clock_loss``; MAC unit test of a
        write while the stripe domain is in reset.
-     - planned
+     - passes
    * - 6
      - Records of a frame's last rows reached sys after the next scan strobe, so
        their events and the marker got the next scan position.
@@ -89,7 +89,7 @@ The following table gives the findings of the first review.
        latched at each advance into a table indexed by frame number.
      - Testbench case ``scan_strobe_each_frame`` (marker scan positions in the
        counting image, every event in the event image).
-     - planned
+     - passes
    * - 7
      - A fragment was declared complete while its pixels were still queued in its
        stripe's estimator, so a seam blob was measured with half its pixels.
@@ -98,14 +98,14 @@ The following table gives the findings of the first review.
        Fragments carry a generation tag.
      - Testbench cases ``seam_estimator_busy`` and ``seam_stripes_3_4``; merge
        unit test.
-     - planned
+     - passes
    * - 8
      - A plain row FIFO returned columns 0, 64, 1, 65 because two lanes deliver
        columns j and 64+j together.
      - major
      - Row buffers written by column address, with Gray pointers per row.
      - Testbench case ``columns_63_64`` with bit-level lane drive.
-     - planned
+     - passes
    * - 9
      - About a third of 2 x 2 clusters touch another at the rated dose, and one
        electron per blob was counted.
@@ -115,7 +115,7 @@ The following table gives the findings of the first review.
        per frame.
      - Touching-track study of the model (runs/model); testbench case
        ``touching_tracks``.
-     - planned
+     - passes
    * - 10
      - A separate capture clock for SRAM read data was unrelated to sys_clk in
        nextpnr, so the capture path was never timed.
@@ -124,34 +124,34 @@ The following table gives the findings of the first review.
        the read latency of the interface budget.
      - SRAM interface timing budget; routed report of the capture path;
        testbench case ``sram_read_latency``.
-     - planned
+     - open
    * - 11
      - Sampling a 100 MHz clock with 25 MHz sees the same phase each time, so a
        healthy sensor clock looked lost.
      - major
      - Divide by 16 in the rx domain and carry a Gray count into ref_clk.
      - Control unit test with nominal drifting clocks and a stopped clock.
-     - planned
+     - passes
    * - 12
      - The merge unit was to contain an estimator that its budget could not hold.
      - minor
      - A seam estimator of its own (2,000 LUTs, 2 EBR, 5 multipliers) fed with
        added fragment moment records.
      - Utilization report of the first full-size run.
-     - planned
+     - run
    * - 13
      - A pixel ring entry needed 37 bits.
      - minor
-     - y stored relative to the blob (modulo 128), recovered against the blob's
-       last row.
+     - y stored modulo 512 in the ring entry and recovered against the blob's
+       last row. A blob taller than 512 rows is flagged oversized.
      - Testbench case ``high_rows_column_127``.
-     - planned
+     - passes
    * - 14
      - The frame marker did not fit one 64-bit word.
      - minor
      - A marker of nine words with a word index.
      - Specification (Records and words); marker check of every testbench case.
-     - planned
+     - passes
    * - 15
      - 0.02 electrons per pixel gives 20,972 electrons, not the customer's
        20,000 per frame.
@@ -159,7 +159,7 @@ The following table gives the findings of the first review.
      - The customer's 20,000 per frame is kept (0.0191 per pixel, 2,500 per
        stripe), with the arithmetic in the specification.
      - Specification (Dose and sizes).
-     - planned
+     - run
 
 Findings of the second review
 =============================
@@ -188,7 +188,7 @@ The following table gives its findings as they stand for this design.
        form a common pipeline partition outside it. Register addresses for the
        hot-pixel list are reserved in the shell now.
      - Locked-shell flow run (runs/); register map (Interface, Register map).
-     - planned
+     - open
    * - 17
      - A merge still queued behind a backlog let a growing blob look finished
        (A in columns 10-11 and B in 13-20 of row r-1, runs 11-13 and 18-20 in row
@@ -198,7 +198,7 @@ The following table gives its findings as they stand for this design.
        only if the merged blob's last row is earlier than that row, otherwise the
        completion is discarded.
      - Stripe unit tests ``queued_merge`` and ``queued_merge_mirror``.
-     - planned
+     - passes
    * - 18
      - A frame whose right clock stops at row 700 has already released about
        13,700 electrons into the fraction, so it cannot be dropped as a whole.
@@ -207,7 +207,7 @@ The following table gives its findings as they stand for this design.
        dropped. The marker flags the frame partial with its first lost row, and
        the model does the same.
      - Testbench case ``side_fault_mid_frame``; receiver unit test.
-     - planned
+     - passes
    * - 19
      - With the event ring full, the marker words that report the loss go
        through the same full ring and are lost too.
@@ -226,4 +226,4 @@ The following table gives its findings as they stand for this design.
      - Every command carries a session number chosen afresh by the host. A
        command is a repeat only if both session and sequence number match.
      - MAC unit test ``new_session_reuses_sequence``.
-     - planned
+     - passes
