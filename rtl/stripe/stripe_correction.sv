@@ -274,7 +274,7 @@ module stripe_correction (
   logic        stream_read_bank;
   logic [6:0]  words_read;
   logic [7:0]  stream_step;
-  logic [35:0] word_buffer [4];
+  logic [21:0] word_buffer [4];
   logic        word_arrived;
   logic [1:0]  word_slot;
   logic        stream_read;
@@ -297,7 +297,7 @@ module stripe_correction (
   always_ff @(posedge clk) begin
     word_arrived <= stream_read;
     word_slot    <= words_read[1:0];
-    if (word_arrived) word_buffer[word_slot] <= ram_q;
+    if (word_arrived) word_buffer[word_slot] <= {ram_q[32:22], ram_q[10:0]};
 
     if (stream_start) begin
       streaming        <= 1'b1;
@@ -316,7 +316,7 @@ module stripe_correction (
   end
 
   // -- correction and threshold
-  logic [35:0]        output_word;
+  logic [21:0]        output_word;
   logic signed [10:0] output_d;
   logic signed [11:0] corrected;
   logic [11:0]        threshold_floor;
@@ -324,7 +324,7 @@ module stripe_correction (
   logic               output_bank;
 
   assign output_word = word_buffer[output_index[2:1]];
-  assign output_d    = output_index[0] ? $signed(output_word[32:22]) : $signed(output_word[10:0]);
+  assign output_d    = output_index[0] ? $signed(output_word[21:11]) : $signed(output_word[10:0]);
 
   always_ff @(posedge clk) begin
     threshold_floor <= threshold == 12'd0 ? 12'd1 : threshold;
@@ -344,7 +344,6 @@ module stripe_correction (
   end
 
   logic unused;
-  assign unused = ^{output_bank, offset_word[35:28], offset_word[17:10], output_word[35:33],
-                    output_word[21:11]};
+  assign unused = ^{output_bank, offset_word[35:28], offset_word[17:10]};
 
 endmodule

@@ -96,22 +96,30 @@ module stripe_walk #(
   end
 
   // -- frame ends, each tagged with the number of blobs queued before it
-  logic [16:0] marker_fifo [4];
+  logic [11:0] marker_fifo [4];
+  logic [4:0]  marker_tags [4];
   logic [1:0]  marker_read, marker_write;
   logic [2:0]  marker_count;
   logic        marker_pop;
-  logic [16:0] marker_head;
+  logic [11:0] marker_head;
+  logic [4:0]  marker_tag, marker_push_tag;
   logic        marker_due;
 
-  assign marker_full = marker_count == 3'd4;
-  assign marker_head = marker_fifo[marker_read];
-  assign marker_due  = marker_count != 0 && marker_head[16:12] == walk_read;
+  assign marker_full     = marker_count == 3'd4;
+  assign marker_head     = marker_fifo[marker_read];
+  assign marker_push_tag = walk_write + 5'(walk_push);
+  assign marker_due      = marker_count != 0 && marker_tag == walk_read;
 
+  // The head's tag is held in a register, so the walk's pop decision does not
+  // wait on a distributed-memory read.
   always_ff @(posedge clk) begin
     if (marker_push) begin
-      marker_fifo[marker_write] <= {walk_write + 5'(walk_push), marker_frame};
+      marker_fifo[marker_write] <= marker_frame;
+      marker_tags[marker_write] <= marker_push_tag;
       marker_write <= marker_write + 2'd1;
     end
+    if (marker_push && marker_write == marker_read + 2'(marker_pop)) marker_tag <= marker_push_tag;
+    else if (marker_pop)                                             marker_tag <= marker_tags[marker_read + 2'd1];
     if (marker_pop) marker_read <= marker_read + 2'd1;
     marker_count <= marker_count + 3'(marker_push) - 3'(marker_pop);
     if (reset) begin
@@ -124,10 +132,12 @@ module stripe_walk #(
   // -- ends of fragments that are not walked, sent in free cycles
   logic [12:0] end_fifo [8];
   logic [2:0]  end_read, end_write;
-  logic [3:0]  end_count;
+  logic [3:0]  end_count, end_next;
   logic        end_pop;
 
-  assign end_full = end_count >= 4'd7;
+  // full is registered from the next count, to keep the labeler's pop
+  // decision off the walk's own logic
+  assign end_next = end_count + 4'(end_push) - 4'(end_pop);
 
   always_ff @(posedge clk) begin
     if (end_push) begin
@@ -135,11 +145,13 @@ module stripe_walk #(
       end_write <= end_write + 3'd1;
     end
     if (end_pop) end_read <= end_read + 3'd1;
-    end_count <= end_count + 4'(end_push) - 4'(end_pop);
+    end_count <= end_next;
+    end_full  <= end_next >= 4'd7;
     if (reset) begin
       end_read  <= '0;
       end_write <= '0;
       end_count <= '0;
+      end_full  <= 1'b0;
     end
   end
 
@@ -373,7 +385,7 @@ module stripe_walk #(
     record_valid <= 1'b0;
     if (token_send) begin
       record_valid <= 1'b1;
-      record_data  <= {label_count[walk_parity], ring_count[walk_parity], 12'd0, marker_head[11:0],
+      record_data  <= {label_count[walk_parity], ring_count[walk_parity], 12'd0, marker_head,
                        queue_count[walk_parity], oversized_count[walk_parity]};
     end else if (estimator_record_valid) begin
       record_valid <= 1'b1;
@@ -396,12 +408,6 @@ module stripe_walk #(
   end
 
   // -- loss counts per frame parity, saturating
-  function automatic logic [11:0] add12(input logic [11:0] count, input logic [6:0] amount);
-    logic [12:0] sum;
-    sum = 13'(count) + 13'(amount);
-    return sum[12] ? 12'hFFF : sum[11:0];
-  endfunction
-
   function automatic logic [7:0] add8(input logic [7:0] count, input logic [6:0] amount);
     logic [8:0] sum;
     sum = 9'(count) + 9'(amount);
@@ -419,27 +425,30 @@ module stripe_walk #(
     if (reset) clear_pending <= 1'b0;
   end
 
+  // Single-event counts stop at all ones through the carry input, so no
+  // multiplexer follows their adders.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      logic [11:0] label_next, ring_next;
-      logic [7:0]  queue_next, oversized_next;
-      label_next     = clear_pending && clear_parity == 1'(p) ? 12'd0 : label_count[p];
-      ring_next      = clear_pending && clear_parity == 1'(p) ? 12'd0 : ring_count[p];
-      queue_next     = clear_pending && clear_parity == 1'(p) ? 8'd0  : queue_count[p];
-      oversized_next = clear_pending && clear_parity == 1'(p) ? 8'd0  : oversized_count[p];
-      if (pass_parity == 1'(p)) begin
-        label_next = add12(label_next, 7'(label_overflow));
-        queue_next = add8(queue_next, queue_overflow);
-      end
-      if (exec_parity == 1'(p)) begin
-        oversized_next = add8(oversized_next, 7'(oversized_blob));
-        ring_next      = add12(ring_next, 7'(exec_ring_overflow));
-      end
-      if (walk_parity == 1'(p)) ring_next = add12(ring_next, 7'(ring_overflow_walk));
-      label_count[p]     <= label_next;
-      ring_count[p]      <= ring_next;
-      queue_count[p]     <= queue_next;
-      oversized_count[p] <= oversized_next;
+      logic        clear, label_add, oversized_add, ring_exec, ring_walk;
+      logic [11:0] label_base, ring_base;
+      logic [7:0]  queue_base, oversized_base;
+      logic [12:0] ring_sum;
+      clear          = clear_pending && clear_parity == 1'(p);
+      label_base     = clear ? 12'd0 : label_count[p];
+      ring_base      = clear ? 12'd0 : ring_count[p];
+      queue_base     = clear ? 8'd0  : queue_count[p];
+      oversized_base = clear ? 8'd0  : oversized_count[p];
+
+      label_add     = pass_parity == 1'(p) && label_overflow && !(&label_base);
+      oversized_add = exec_parity == 1'(p) && oversized_blob && !(&oversized_base);
+      ring_exec     = exec_parity == 1'(p) && exec_ring_overflow;
+      ring_walk     = walk_parity == 1'(p) && ring_overflow_walk;
+      ring_sum      = 13'(ring_base) + 13'({ring_exec && ring_walk, ring_exec ^ ring_walk});
+
+      label_count[p]     <= label_base + 12'(label_add);
+      oversized_count[p] <= oversized_base + 8'(oversized_add);
+      ring_count[p]      <= ring_sum[12] ? 12'hFFF : ring_sum[11:0];
+      queue_count[p]     <= pass_parity == 1'(p) ? add8(queue_base, queue_overflow) : queue_base;
       if (reset) begin
         label_count[p]     <= '0;
         ring_count[p]      <= '0;

@@ -17,6 +17,7 @@ mutants=(
   "no_up_right_neighbour|stripe_labeler.sv|return {next >= {2'b00, first} &&|return {{1'b0, column} >= {2'b00, first} &&|shapes"
   "common_mode_truncated|stripe_correction.sv|12'((product + 36'sd32768) >>> 16)|12'((product + 36'sd32768) / 65536)|correction"
   "ring_row_off_by_one|stripe_walk.sv|assign held_y      = y_max - 10'(held_lag);|assign held_y      = y_max - 10'(held_lag) - 10'd1;|shapes"
+  "marker_tag_not_taken|stripe_walk.sv|if (marker_push && marker_write == marker_read + 2'(marker_pop)) marker_tag <= marker_push_tag;|if (marker_push && marker_write == marker_read + 2'(marker_pop)) marker_tag <= marker_tag;|random edges reset"
 )
 
 caught=0

@@ -90,3 +90,84 @@ first full-size run needs.
 The walk (904 TRELLIS_COMB) and the correction (457) were not changed. The
 record forwarding, addend and moment-beat multiplexers remain the largest
 labeler items. STRIPE 1 to 6 were not synthesized, and no full-size run was made.
+
+# Second pass: list walk and correction
+
+Run on 2026-12-21 with the same tools and commands, from 090049d (before).
+Unit figures are from `synth_ecp5 -nowidelut` of the unit alone, with the
+sites estimated as LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4. Channel figures are
+TRELLIS_COMB from the out-of-context runs, placed and routed on seeds 1 and 2
+at STRIPE 0 and 7 with flow/ooc.sh as above, outputs under build/stripe3/.
+
+## Cause
+
+The walk kept four loss counts for each frame parity, and each passed a clear
+multiplexer, a saturating adder with a multiplexer behind it and a parity
+multiplexer. The ring count added its two sources in two chained saturating
+adders. The coarse netlist showed 18 twelve-bit and 14 eight-bit multiplexers
+and six 13-bit adders for them. The correction kept whole 36-bit delay words in
+its stream buffer, of which 22 bits are read.
+
+With the counts smaller, the placement exposed two walk paths. The pop
+decision read the head frame-end tag from distributed memory before comparing
+it with the walk queue pointer (105.63 MHz at STRIPE 7, seed 2), and the
+labeler took the fragment-end full flag as a comparison on the walk's count.
+
+## Fix
+
+- The label and oversized counts are saturating increments whose all-ones
+  test gates the increment, so no multiplexer follows their adders.
+- The ring count adds both sources as one 2-bit amount, which saturates to the
+  same value as the two chained additions.
+- The stream buffer holds the two 11-bit differences of each word (4 x 22).
+- The head frame-end tag is kept in a register. It takes the pushed tag
+  whenever a push writes the slot that becomes the head, so a push into a full
+  queue behaves as before.
+- The fragment-end full flag is registered from the next count.
+
+## Result
+
+The following table gives the sites before and after.
+
+| Unit | STRIPE | Before | After | Fmax after, seeds 1 and 2 (MHz) |
+|---|---|---|---|---|
+| stripe_walk (estimate) | 0 | 826 | 765 | |
+| stripe_walk (estimate) | 7 | 824 | 763 | |
+| stripe_correction (estimate) | | 393 | 387 | |
+| stripe_channel | 0 | 7,724 | 7,655 | 122.28, 119.63 |
+| stripe_channel | 7 | 7,938 | 7,889 | 120.82, 114.55 |
+
+The walk went from 514 to 489 LUT4 and from 99 to 81 CCU2C, and gained 6
+flip-flops. The correction went from 10 to 9 TRELLIS_DPR16X4. Over eight
+channels the saving is about 8 x 60 = 480 LUT sites, an estimate from STRIPE 0
+and 7. The worst paths are now in the labeler:
+
+```
+stripe0 seed 2: 8.36 ns, routing 5.52 ns, from labeler.write_count to labeler.exec_state
+stripe7 seed 2: 8.73 ns, routing 3.75 ns, from labeler.candidate_ram to labeler.queue_ram
+```
+
+`tests/unit/stripe/compare.sh 090049d` found 15,531 and 15,516 transfers
+identical, `make -C tests/unit/stripe run` gave 17 passed, 0 failed, and
+`tests/unit/stripe/mutants.sh` caught 5 of 5. The new row drops the pushed
+tag (marker_tag_not_taken) and failed 3 cases.
+
+## Tried and dropped
+
+- Forwarding the newer record into the T2 register of the labeler's record
+  read-modify-write, cleared for a new label, instead of selecting it in front
+  of the adders. It was identical at the ports but gave 7,863 TRELLIS_COMB at
+  STRIPE 7 against 7,848 without it, and missed 120 MHz there on both seeds
+  (118.06, 114.26).
+- Rounding the common mode from product bits 27:15 and a single subtraction
+  in the divider gave no saving.
+- The counts and buffer alone, without the two registered flags, missed
+  120 MHz on all four runs (116.08, 117.98, 114.93, 105.63).
+
+## Not done
+
+The labeler's small queues and its three wide multiplexers were not changed.
+A block-memory queue read ahead needs a write bypass as wide as its entry,
+which leaves little of the saving. STRIPE 1 to 6 were not synthesized, and no
+full-size run was made. Fmax varies by about 7% between seeds here, so the
+channel stays close to its 120 MHz target on either seed.
