@@ -33,6 +33,9 @@ module pipeline (
   input  logic         offset_write,
   input  logic [9:0]   offset_column,
   input  logic [9:0]   offset_value,
+  input  logic         hot_pixel_write,
+  input  logic [10:0]  hot_pixel_address,
+  input  logic [17:0]  hot_pixel_data,
 
   // records to the variant core, sys_clk
   output logic         record_valid,
@@ -261,7 +264,9 @@ module pipeline (
       sorted_frames_gray <= sorted_frames ^ (sorted_frames >> 1);
     end
 
+  // The hot-pixel table write reaches the pipeline now, so the locked shell
+  // needs no change when the correction units take the list.
   logic unused;
-  assign unused = ^fifo_read_level;
+  assign unused = ^{fifo_read_level, hot_pixel_write, hot_pixel_address, hot_pixel_data};
 
 endmodule

@@ -88,6 +88,9 @@ module interface_shell #(
   output logic         offset_write,
   output logic [9:0]   offset_column,
   output logic [9:0]   offset_value,
+  output logic         hot_pixel_write,
+  output logic [10:0]  hot_pixel_address,
+  output logic [17:0]  hot_pixel_data,
   input  logic [31:0]  frame_count_gray,
 
   // variant core, sys_clk
@@ -293,16 +296,11 @@ module interface_shell #(
   // MAC, register file and settings
   // ---------------------------------------------------------------------------
 
-  // The hot-pixel table and the stripe acquire flag have no user in the
-  // pipeline yet.
+  // The stripe acquire flag has no user in the pipeline yet.
   logic        stripe_acquire;
-  logic        hot_pixel_write;
-  logic [10:0] hot_pixel_address;
-  logic [17:0] hot_pixel_data;
   logic        unused_shell;
 
-  assign unused_shell = ^{stripe_acquire, hot_pixel_write, hot_pixel_address,
-                          hot_pixel_data, rgmii_clock_present, frame_count};
+  assign unused_shell = ^{stripe_acquire, rgmii_clock_present, frame_count};
 
   mac_shell #(
     .BUILD_VERSION (BUILD_VERSION)

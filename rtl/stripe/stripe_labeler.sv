@@ -1915,6 +1915,7 @@ module stripe_labeler #(
                     survivor_info[5], survivor_info[0], root_info[7:6], root_info[0], root_word[9],
                     edge_left_word[14], edge_left_word[9:0], edge_right_word[14], edge_right_word[9:0],
                     label_a_q[17:9], label_b_q[17:9], prefetch_span1[0], s4_column, refill_label,
-                    ring_q[35:26], join_word[35:26], run_first_count[0], release_first, release_last};
+                    ring_q[35:26], join_word[35:26], run_first_count[0], release_first, release_last,
+                    drain_index_next[6], exec_message_data[29:0]};
 
 endmodule

@@ -205,6 +205,9 @@ module camera_top
   logic         offset_write;
   logic [9:0]   offset_column;
   logic [9:0]   offset_value;
+  logic         hot_pixel_write;
+  logic [10:0]  hot_pixel_address;
+  logic [17:0]  hot_pixel_data;
   logic [31:0]  frame_count_gray;
   logic [31:0]  sorted_frames_gray;
 
@@ -305,6 +308,9 @@ module camera_top
     .offset_write                (offset_write),
     .offset_column               (offset_column),
     .offset_value                (offset_value),
+    .hot_pixel_write             (hot_pixel_write),
+    .hot_pixel_address           (hot_pixel_address),
+    .hot_pixel_data              (hot_pixel_data),
     .frame_count_gray            (frame_count_gray),
     .sram_request_valid          (sram_request_valid),
     .sram_request_ready          (sram_request_ready),
@@ -354,6 +360,9 @@ module camera_top
     .offset_write          (offset_write),
     .offset_column         (offset_column),
     .offset_value          (offset_value),
+    .hot_pixel_write       (hot_pixel_write),
+    .hot_pixel_address     (hot_pixel_address),
+    .hot_pixel_data        (hot_pixel_data),
     .record_valid          (record_valid),
     .record_data           (record_data),
     .record_ready          (record_ready),
