@@ -124,3 +124,60 @@ Address        Name                 Acc   Content
 0x0400-0x04FC  VARIANT_WINDOW       RW    decoded by the variant core
 0x0800-0x081C  FLASH                RW    flash controller
 =============  ===================  ====  ======================================================
+
+Requests that meet
+==================
+
+Several requests can meet on one address or resource. The following table gives
+the outcome of each case, or states that the order is free, with the section of
+the specification that defines it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Section
+   * - Two blobs on one fraction word while the first is in flight
+     - The second record is coalesced into the entry of the first, so the word is
+       read once and written once with both increments. A record that hits an
+       entry in the cycle that entry's write is presented waits one cycle.
+     - Counting variant
+   * - A sweep and an increment at a swap
+     - The swap falls at a frame end after every increment of the ending fraction
+       has been accepted by the SRAM controller. Increments of the next fraction
+       go to the other bank. The sweep only reads and clears the swept bank.
+     - Counting variant
+   * - A swap while the previous sweep is unfinished
+     - The swap is held and retried at each frame end. Records go on into the
+       same bank, nothing is lost, and SWAPS_HELD counts the held swap once.
+     - Counting variant
+   * - A read and a write to one SRAM word
+     - Requests execute in the order accepted, so a read accepted after a write
+       returns the written data.
+     - Memory interface
+   * - A register write while the destination domain is in reset
+     - A static setting is kept in its sys shadow register, acknowledged with
+       status 0 and copied into the domain when it leaves reset. An offset or
+       hot-pixel table write is refused with status 2 and never applied late.
+     - MAC
+   * - A table write while the previous one is outstanding
+     - Refused with status 2, the outstanding write is unaffected.
+     - MAC
+   * - Two host commands with one session and sequence number
+     - The second is a repeat: the stored reply of the first is sent again and
+       the command is not executed. The same sequence number with another
+       session is executed.
+     - Host link
+   * - A register reply, an ARP reply and a data packet ready together
+     - Whole frames are sent in round-robin order, never interleaved.
+     - MAC
+   * - Records of one frame from several stripe channels
+     - The order of records within a frame is free. Every record of a frame
+       leaves before that frame's marker, and frames leave in order.
+     - Merge and sort
+   * - A marker and records when the stripe-to-sys FIFO is nearly full
+     - Records are dropped and counted while fewer than nine entries are free,
+       so a marker is always written whole.
+     - Merge and sort
