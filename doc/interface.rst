@@ -141,8 +141,8 @@ the specification that defines it.
      - Section
    * - Two blobs on one fraction word while the first is in flight
      - The second record is coalesced into the entry of the first, so the word is
-       read once and written once with both increments. A record that hits an
-       entry in the cycle that entry's write is presented waits one cycle.
+       read once and written once with both increments. A record that hits any
+       in-flight entry waits while a write is presented.
      - Counting variant
    * - A sweep and an increment at a swap
      - The swap falls at a frame end after every increment of the ending fraction
@@ -161,10 +161,10 @@ the specification that defines it.
      - A static setting is kept in its sys shadow register, acknowledged with
        status 0 and copied into the domain when it leaves reset. An offset or
        hot-pixel table write is refused with status 2 and never applied late.
-     - MAC
+     - Gigabit MAC and register bridge
    * - A table write while the previous one is outstanding
      - Refused with status 2, the outstanding write is unaffected.
-     - MAC
+     - Gigabit MAC and register bridge
    * - Two host commands with one session and sequence number
      - The second is a repeat: the stored reply of the first is sent again and
        the command is not executed. The same sequence number with another
@@ -172,12 +172,12 @@ the specification that defines it.
      - Host link
    * - A register reply, an ARP reply and a data packet ready together
      - Whole frames are sent in round-robin order, never interleaved.
-     - MAC
+     - Gigabit MAC and register bridge
    * - Records of one frame from several stripe channels
      - The order of records within a frame is free. Every record of a frame
        leaves before that frame's marker, and frames leave in order.
-     - Merge and sort
+     - Stripe-edge merge and event sort
    * - A marker and records when the stripe-to-sys FIFO is nearly full
      - Records are dropped and counted while fewer than nine entries are free,
        so a marker is always written whole.
-     - Merge and sort
+     - Stripe-edge merge and event sort
