@@ -47,3 +47,40 @@ The stripe channel's tables move from distributed RAM to block RAM where a
 registered read fits the label loop, and the channel's area is reduced at its
 cause before the next full-size run. The EBR count (142 of 208) leaves room for
 that.
+
+## Second attempt, after the first area passes
+
+Run on 2026-12-21 from commit bb30a8a with the locked-shell flow
+(`flow/shell_lock.sh`, shell synthesized alone, the rest around its black box,
+joined without re-synthesis). The estimator core, the labeler, the merge unit
+and the event sort had been reduced with their behaviour unchanged (records in
+runs/estimator_core/area.md, runs/stripe/area.md and runs/merge/area.md).
+nextpnr's packer reported:
+
+```
+Info:             DP16KD:     150/    208    72%
+Info:         MULT18X18D:     115/    156    73%
+Info:         TRELLIS_FF:   63851/  83640    76%
+Info:       TRELLIS_COMB:   86573/  83640   103%
+Info:       TRELLIS_RAMW:     951/  10455     9%
+```
+
+The placement was stopped by hand, because the logic still needs 103% of the
+LUT sites and legalization cannot succeed. A second stripe-channel pass saved
+about 480 sites more (runs/stripe/area.md). The image therefore has still not
+been placed and routed at full size.
+
+| Run | Commit | TRELLIS_COMB | Share of 83,640 | Result |
+|---|---|---|---|---|
+| first | 6d44968 | 96,030 | 114% | legalization failed on seeds 1 and 2 |
+| second | bb30a8a | 86,573 | 103% | stopped, cannot legalize |
+
+What limits it: the eight stripe channels at about 7,650 to 7,900 LUT sites each
+(estimate 5,000), the nine estimator cores at about 2,450 each (estimate 2,000),
+the merge unit and sort at about 9,500 (estimate 2,500), and about 950
+distributed RAMs, each of which costs its RAM slices and read multiplexers. The
+next step is a change of structure rather than another local pass: one
+estimator datapath shared by the setup and fit stages of a faster core, the
+merge unit's sixteen intake FIFOs and the labeler's remaining queues in block
+RAM with a write schedule that keeps the drop rule, and the walk's tables in
+block RAM.
