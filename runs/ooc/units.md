@@ -1,0 +1,42 @@
+# Out-of-context timing of every unit
+
+Run on 2026-12-21 from commit 3744c9d in a clean worktree with Yosys 0.69 and
+nextpnr-ecp5 0.11.1 (static placer), by `PARALLEL=4 flow/ooc_units.sh`, which
+synthesizes each unit alone with `synth_ecp5 -nowidelut` and places and routes
+it with `--out-of-context` on seeds 1 and 2. The targets are a third faster than
+each unit's clock. The SRAM controller is timed with its fabric pad stand-in,
+because its pad file needs package pins. `comb` is nextpnr's TRELLIS_COMB count.
+
+```
+unit               target  seed   achieved       comb  result
+receiver_core         133     1     156.37       1604  met
+receiver_core         133     2     154.25       1604  met
+stripe_sequencer      120     1     192.83        303  met
+stripe_sequencer      120     2     201.41        303  met
+stripe_channel        120     1     122.28       7655  met
+stripe_channel        120     2     119.63       7655  missed
+estimator_core        120     1     139.28       2449  met
+estimator_core        120     2     147.51       2449  met
+merge_unit            120     1     112.13       5791  missed
+merge_unit            120     2     113.01       5791  missed
+event_sort            120     1     116.16       3698  missed
+event_sort            120     2     115.05       3698  missed
+control               167     1     200.16       1887  met
+control               167     2     197.47       1887  met
+mac_core              167     1     181.69       3271  met
+mac_core              167     2     181.46       3271  met
+variant_core          167     1     166.72       4377  missed
+variant_core          167     2     170.07       4377  met
+sram_accumulator      167     1     161.39       4390  missed
+sram_accumulator      167     2     173.22       4390  met
+```
+
+Met on both seeds: receiver core, stripe sequencer, estimator core, control and
+MAC core. Met on one of two seeds: stripe channel (seed 2 at 119.63 MHz, on the
+labeler's pass-step slot path), counting core and the SRAM controller with the
+counting core (seed 1 at 166.72 and 161.39 MHz). The counting core had met 167
+MHz on four seeds at commit 86fe53e (runs/counting/ooc_sram_accumulator.md);
+the fraction-number select added at 3744c9d costs that margin on seed 1.
+Missed on both seeds: merge unit (best 113.01 MHz) and event sort (best 116.16
+MHz), whose routing-heavy paths are described in runs/merge/area.md. Every unit
+passes its own clock out of context.
