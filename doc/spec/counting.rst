@@ -189,7 +189,8 @@ Bank clear
 
 After every sys reset, including the one that ends configuration, the core
 writes 0 to every word of both banks before it accumulates (2^21 writes, 16.8
-ms). Records taken meanwhile are dropped and counted. Markers pass and are sent
+ms). The request register leaves reset holding the first of these writes, so
+the SRAM port carries a request in the first cycle after the reset ends. Records taken meanwhile are dropped and counted. Markers pass and are sent
 as usual. Accumulation starts after the first frame end that follows the clear,
 in bank 0, and that fraction is numbered by its first frame like every other.
 

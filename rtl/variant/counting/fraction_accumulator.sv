@@ -314,9 +314,11 @@ module fraction_accumulator #(
   assign handed_over = request_held && sram_request_ready;
   assign accepted    = !reset && (!request_held || sram_request_ready);
 
+  // The register leaves reset holding the first write of the bank clear, so
+  // the SRAM port is used in the first cycle after a sys reset ends.
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_held      <= 1'b0;
+      request_held      <= 1'b1;
       request_increment <= 1'b0;
     end else if (accepted) begin
       request_held      <= grant_write || grant_read || grant_bank_clear
@@ -331,6 +333,12 @@ module fraction_accumulator #(
       sram_request_address <= next_address;
       sram_request_data    <= next_data;
       request_sweep        <= grant_sweep_read;
+    end
+    if (reset) begin
+      sram_request_write   <= 1'b1;
+      sram_request_address <= '0;
+      sram_request_data    <= '0;
+      request_sweep        <= 1'b0;
     end
   end
 
@@ -519,7 +527,7 @@ module fraction_accumulator #(
     if (reset) begin
       clear_busy   <= 1'b1;
       clear_bank   <= 1'b0;
-      clear_offset <= '0;
+      clear_offset <= 1;
     end else if (grant_bank_clear && accepted) begin
       if (clear_offset != LAST_OFFSET) begin
         clear_offset <= clear_offset + 1'b1;
