@@ -52,7 +52,7 @@ The following table gives the findings of the first review.
        first frame sync.
      - Testbench case ``reset_each_domain`` (each domain alone, mid-traffic,
        access in the first cycle after release); crossing library unit test.
-     - open
+     - passes
    * - 3
      - The SRAM held old data at power-up, after a sys reset in mid-sweep and
        after loading over the event image, so the first fractions carried it.

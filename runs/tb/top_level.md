@@ -121,3 +121,16 @@ hit.
 The smoke case has not been run on a netlist. A `synth_ecp5` netlist needs
 simulation models of DP16KD and MULT18X18D, which yosys gives only as black
 boxes.
+
+## Run at commit c199031
+
+`make -C tests/tb run BUILD=... JOBS=4` on 2026-12-21 ended `tb: 27 passed, 0
+failed` (the same result in the CI run of that commit). The two earlier
+failures were closed at their causes:
+
+| Case | Cause | Fix |
+|---|---|---|
+| rx_setting_survives_clock_loss | the trained and lane-locked bits crossed into sys_clk through a synchronizer cleared only by sys_reset, while the receiver clears them on its own stopped clock | each side's bits are held clear while its receive domain is in reset (commit 1fcaa97) |
+| reset_each_domain, ARP | the PHY receive domain was still in reset, as the clock and reset section requires, when the request came | the case waits 30 us for the domain before the sys reset; the clock monitor also declared a clock present one window late (commit 21da936) |
+| reset_each_domain, fraction number | after a stripe reset restarts the frame counter the core numbered a fraction by the ended frame plus one | every fraction is numbered by its first frame |
+| reset_each_domain, first access | the request register added for 167 MHz left reset empty, so the SRAM port had no request in the first cycle after a sys reset | the register leaves reset holding the first bank-clear write |
