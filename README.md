@@ -63,8 +63,9 @@ under `runs/`.
 | Synthesis and pack of the whole counting image | in CI | `make synth pack` |
 | Pin and bank plan checked against the package database | 137 pins, 880 checks | tests/unit/pins |
 
-The following table gives the out-of-context timing of each unit, each a third
-faster than its clock.
+The following table gives the out-of-context timing of each unit against a
+target a third faster than its clock. runs/ooc/units.md has all units from one
+commit (3744c9d).
 
 | Unit | Target | Achieved (seeds) | Result | Record |
 |---|---|---|---|---|
@@ -75,7 +76,7 @@ faster than its clock.
 | estimator core | 120 MHz | 139.3, 147.5 MHz | met | runs/estimator_core/ooc.rst |
 | merge unit | 120 MHz | 112.1, 113.0, 111.6 MHz | missed | runs/merge/area.md |
 | event sort | 120 MHz | 116.2, 115.1, 117.8 MHz | missed | runs/merge/area.md |
-| SRAM controller with counting core | 167 MHz | 174.06, 170.04, 180.57, 170.56 MHz | met | runs/counting/ooc_sram_accumulator.md |
+| SRAM controller with counting core | 167 MHz | 174.06, 170.04, 180.57, 170.56 MHz at 86fe53e; 161.39, 173.22 MHz at 3744c9d | met on four seeds at 86fe53e, on one of two at 3744c9d | runs/counting/ooc_sram_accumulator.md, runs/ooc/units.md |
 | MAC core (sys_clk, rgmii_rx_clk) | 167 MHz | 170.9 to 177.0, 201.9 to 204.0 MHz | met | runs/mac/ooc_timing.md |
 | control | 167 MHz | 183.5, 182.1 MHz | met | runs/control/ooc_167mhz.md |
 
