@@ -101,7 +101,7 @@ built, each with its reason.
 | 4 | The pixel ring of 1,024 entries overflows at twice the rated dose (77 blobs in 76 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring (two more EBR per channel, y kept modulo 256 to keep the 36-bit entry) gives no overflow in the study; not yet in the RTL |
 | 5 | The list-walk queue reaches 15 of 16 entries at twice the rated dose | No loss seen, one entry of margin |
 | 6 | The event variant core is not built | Specified (Event variant section) and modelled; the RTL, its testbench and its image are open |
-| 7 | The locked-shell flow has not been run on the full design | Shown on a small design; the full design does not fit yet (issue 1) |
+| 7 | The locked-shell flow has not been run on the full design | Shown on a small design; the full design does not fit yet (item 1) |
 | 8 | Hold timing is not checked, and the routed clock-crossing check ran only on an early, partly tied-off image (commit 5fd0415) | nextpnr-ecp5 reports setup only; the crossing check's gearing-start class has not yet run on a routed image |
 | 9 | The RGMII receive data have no input delay (about 108 taps would be needed with the PHY's receive delay on); MDIO is not driven | The PHY's internal delays and strapping are board assumptions |
 | 10 | CONTROL[0] (acquire) reaches the shell but has no effect in the pipeline | Not built |
