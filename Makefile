@@ -16,12 +16,12 @@ RTL           = $(PACKAGE) $(RTL_SHARED) $(RTL_VARIANT)
 SIM_MODELS   := $(sort $(wildcard rtl/sim/ecp5/*.v))
 export RTL
 
-.PHONY: all test docs faults lint model-test unit-test tb synth pack full ooc model release clean
+.PHONY: all test docs faults shell-demo lint model-test unit-test tb synth pack full ooc model release clean
 
 all: test
 
 # -- continuous integration
-test: lint docs model-test unit-test tb faults synth pack
+test: lint docs model-test unit-test tb faults shell-demo synth pack
 	@echo "make test: all stages passed"
 
 lint:
@@ -44,6 +44,9 @@ tb:
 
 faults:
 	flow/faults/run.sh $(BUILD)/faults
+
+shell-demo:
+	flow/shell_lock_demo.sh $(BUILD)/shell_lock_demo
 
 synth:
 	flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
