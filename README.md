@@ -62,6 +62,7 @@ under `runs/`.
 | Dose study: work queue of 128 at twice the rated dose | no loss in 10,000 frames; tail at the rated dose needs 20.5 entries for one loss in 10^8 frames | runs/model/dose_study.md, commit 1af76b5 |
 | Synthesis and pack of the whole counting image | in CI | `make synth pack` |
 | Pin and bank plan checked against the package database | 137 pins, 880 checks | tests/unit/pins |
+| Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 3 passed, 0 failed, in CI | runs/shell_lock/demo.md |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock. runs/ooc/units.md has all units from one
@@ -85,7 +86,8 @@ commit (3744c9d).
 The full-size counting image does not fit the device yet. Its logic needs 103%
 of the LFE5U-85F's 83,640 LUT sites (86,573 TRELLIS_COMB at commit bb30a8a,
 down from 114% at 6d44968), so it has not been placed and routed at full size,
-and the locked-shell flow has been shown on a small design only. See
+and the locked-shell flow has been shown on a small design only
+(runs/shell_lock/demo.md). See
 runs/full/counting_first_run.md and the known issues below.
 
 ## Known issues
@@ -101,7 +103,7 @@ built, each with its reason.
 | 4 | The pixel ring of 1,024 entries overflows at twice the rated dose (77 blobs in 76 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring (two more EBR per channel, y kept modulo 256 to keep the 36-bit entry) gives no overflow in the study; not yet in the RTL |
 | 5 | The list-walk queue reaches 15 of 16 entries at twice the rated dose | No loss seen, one entry of margin |
 | 6 | The event variant core is not built | Specified (Event variant section) and modelled; the RTL, its testbench and its image are open |
-| 7 | The locked-shell flow has not been run on the full design | Shown on a small design; the full design does not fit yet (item 1) |
+| 7 | The locked-shell flow has not been run on the full design | Shown in CI on a small design (runs/shell_lock/demo.md); the full design does not fit yet (item 1) |
 | 8 | Hold timing is not checked, and the routed clock-crossing check ran only on an early, partly tied-off image (commit 5fd0415) | nextpnr-ecp5 reports setup only; the crossing check's gearing-start class has not yet run on a routed image |
 | 9 | The RGMII receive data have no input delay (about 108 taps would be needed with the PHY's receive delay on); MDIO is not driven | The PHY's internal delays and strapping are board assumptions |
 | 10 | CONTROL[0] (acquire) reaches the shell but has no effect in the pipeline | Not built |
