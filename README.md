@@ -35,7 +35,7 @@ The test command is `make test` (CI runs it as `make -k -j4 -O test` through
 
 | Command | What it does |
 |---|---|
-| `make test` | lint of the whole RTL, document build, model unit tests, every unit testbench, the top-level testbench against the model, synthesis of the counting image, pack for the device |
+| `make test` | lint of the whole RTL, document build, model unit tests, every unit testbench, the top-level testbench against the model, the planted-fault table, the locked-shell flow on a small design, synthesis of the counting image, pack for the device |
 | `make model` | both Murphi protocol models and the register-replay model (about 4 minutes), outside CI |
 | `make full SEED=n` | full-size synthesis, place and route, bitstream, reports and placement picture of one image (`VARIANT=counting`) |
 | `make ooc` | out-of-context timing of every unit on two seeds, with a summary table |
