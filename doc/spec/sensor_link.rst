@@ -40,8 +40,9 @@ Word    Value                   Meaning
 The 30-bit sequence of ten ones followed by twenty zeros appears only at the sync,
 because twenty consecutive zeros need one whole word of 0x000, which no pixel
 carries. The receiver finds the word boundary of each lane from this sequence.
-The training pattern is a continuous 0101 bit stream, used to centre each lane's
-input delay in its eye.
+The training pattern is a continuous 0101 bit stream, suited to centring each
+lane's input delay in its eye. The receiver does not search the eye yet: each
+lane's delay is the static LANE_DELAY setting.
 
 A frame sync row carries code 0x30F, row number 0 and the training pattern in
 words 6 to 77. It carries no pixels.
