@@ -313,7 +313,7 @@ module variant_core
         end else begin
           if (swap_due && !swap_held) swaps_held <= add_saturating32(swaps_held, 32'd1);
           swap_held          <= swap_due;
-          if (frames_in_fraction == '0) fraction_number <= ended_frame;
+          fraction_number    <= sweep_number;
           frames_in_fraction <= frames_in_fraction == 16'hFFFF ? frames_in_fraction
                                                                 : frames_in_fraction + 1'b1;
         end
