@@ -5,9 +5,7 @@
 """Usage: join_netlists.py OUT.json IN.json...
 
 A module defined with cells in one input replaces the black box of the same
-name in another. An instance of such a module loses the parameters it carried
-for the black box, because the joined netlist was built with its defaults.
-Exits 2 when a module has two non-empty definitions.
+name in another. Exits 2 when a module has two non-empty definitions.
 """
 import json
 import sys
@@ -33,13 +31,6 @@ def main(argv):
             elif not is_blackbox(module) and not is_blackbox(present) and module != present:
                 print(f"join_netlists: {name} is defined in {owners[name]} and {path}", file=sys.stderr)
                 return 2
-    replaced = {name for name, module in joined["modules"].items() if not is_blackbox(module)}
-    for module in joined["modules"].values():
-        for cell_name, cell in module.get("cells", {}).items():
-            if cell["type"] in replaced and cell.get("parameters"):
-                print(f"join_netlists: {cell_name} of {cell['type']} drops parameters "
-                      f"{', '.join(sorted(cell['parameters']))}")
-                cell["parameters"] = {}
     json.dump(joined, open(argv[1], "w"))
     return 0
 

@@ -26,16 +26,18 @@ yosys -q -l "$out/shell_synth.log" -p "
 yosys -q -p "read_json $out/shell.json; blackbox interface_shell; select =interface_shell; write_verilog -blackboxes -selected $out/shell_stub.v"
 
 # The locked netlist is built with the shell's default parameters. The stub
-# declares them so the top's overrides elaborate; the image's top must pass the
-# same defaults, which this flow does not re-check.
-for name in ${SHELL_PARAMETERS:-BUILD_VERSION POWER_UP_BITS STABLE_WINDOWS}; do
+# declares them so the top's overrides elaborate, and the overrides are removed
+# from the instance before synthesis; the image's top must pass the same
+# defaults, which this flow does not re-check.
+parameters=${SHELL_PARAMETERS:-BUILD_VERSION POWER_UP_BITS STABLE_WINDOWS}
+for name in $parameters; do
   sed -i "0,/^  input /s//  parameter $name = 0;\n  input /" "$out/shell_stub.v"
 done
 
 # -- pipeline, variant and top around the shell's black box
 yosys -q -l "$out/rest_synth.log" -p "
   read_slang --top camera_top $REST_RTL $out/shell_stub.v $primitives
-  $(for name in ${SHELL_PARAMETERS:-BUILD_VERSION POWER_UP_BITS STABLE_WINDOWS}; do echo "setparam -unset $name t:interface_shell;"; done)
+  $(for name in $parameters; do echo "setparam -unset $name t:interface_shell;"; done)
   synth_ecp5 -nowidelut -top camera_top -json $out/rest.json
 "
 
