@@ -523,6 +523,13 @@ module stripe_labeler #(
   assign pixel_intensity = window_this[9:0];
   assign pixel_next_on   = !label_column[7] && label_column[6:0] != 7'd127 && window_next[10];
 
+`ifndef SYNTHESIS
+  // pixel_on stands in for its column test in every label step
+  always @(posedge clk)
+    if (!reset && label_step && pixel_on != (!label_column[7] && window_this[10]))
+      $fatal(1, "stripe_labeler: pixel_on differs from window_this at column %0d", label_column);
+`endif
+
   // ===========================================================================
   // Previous runs
   // ===========================================================================
@@ -587,6 +594,15 @@ module stripe_labeler #(
       prefetch_count  <= '0;
     end
   end
+
+`ifndef SYNTHESIS
+  // the registered head and its last column stand in for the queue's head
+  // whenever the queue holds a run
+  always @(posedge clk)
+    if (!reset && prefetch_count != 0
+        && (fifo_head != prefetch_fifo[prefetch_read] || fifo_last_plus_one != {1'b0, fifo_head[15:9]} + 8'd1))
+      $fatal(1, "stripe_labeler: registered prefetch head differs from the queue");
+`endif
 
   // ===========================================================================
   // Label step
@@ -1925,6 +1941,14 @@ module stripe_labeler #(
   end
 
   assign record_read_address = address_from_q ? label_a_q[8:0] : record_address_other;
+
+`ifndef SYNTHESIS
+  // A run read takes the port without arbitration, so a simulation stops if
+  // an executor read ever falls in the same cycle.
+  always @(posedge clk)
+    if (!reset && t1_end && (exec_rmw || exec_record_read || address_from_q))
+      $fatal(1, "stripe_labeler: run and executor reads of the record memory in one cycle");
+`endif
 
   // ===========================================================================
   // Fragment port
