@@ -13,11 +13,13 @@ for name, cell in ctx.cells:
     site = placement.get(name)
     if site is None:
         continue
-    # The packer places the edge-clock cells from the pins. They are left as
-    # placed, because binding them again stops the placer, and only checked.
-    if cell.bel is not None:
-        if str(cell.bel) != site:
-            raise RuntimeError(f"apply_shell_placement: {name} packed at {cell.bel}, map has {site}")
+    # The packer gives the edge-clock cells a BEL attribute from the pins, and
+    # the placer binds them from it. They are checked and left to the placer,
+    # because a second bind stops it.
+    if cell.bel is not None or "BEL" in cell.attrs:
+        packed = str(cell.bel) if cell.bel is not None else str(cell.attrs["BEL"])
+        if packed != site:
+            raise RuntimeError(f"apply_shell_placement: {name} packed at {packed}, map has {site}")
         bound += 1
         continue
     ctx.bindBel(site, cell, STRENGTH_USER)
