@@ -150,8 +150,8 @@ finish, the placement was repeated with `--no-route` (same netlist and seed,
 the same placer estimates to the last digit) and exported from there.
 
 The second placement fixes those cells before placing the rest
-(`--pre-place flow/apply_shell_placement.py`). On the full image it did not
-finish, in five attempts:
+(`--pre-place flow/apply_shell_placement.py`). On the full image it first did not
+finish, in seven attempts:
 
 | Attempt | Placer | Result |
 |---|---|---|
@@ -160,15 +160,48 @@ finish, in five attempts:
 | seed 5, every mapped cell bound | heap | refused: the packer had already bound the edge-clock buffer, which the script bound again |
 | seed 3, packer-placed cells left as placed (commit 6a44795) | static | the same assertion |
 | seed 3, the 380 distributed-RAM cells left free (a copy of the script, not committed) | static | the same assertion |
+| seed 3, carry cells of shell chains added to the map (424 cells) | static | stopped at the start of annealing refinement: `Assertion failure: slot == nullptr (arch.h:585)` |
+| seed 3, the same map, BEL-attributed cells left to the placer | heap | stopped: `std::out_of_range: dict::at()` |
 
-The small design of the CI demo (runs/shell_lock/demo.md) has no distributed RAM
-and no edge clocks, and there the same script fixes the shell and the compare
-passes on it and fails on a free placement. Leaving the distributed-RAM cells
-free did not avoid the assertion, so the RAM clusters are not its cause. The
-block RAMs, the carry chains and the static placer's refinement with fixed cells
-remain to be told apart on a smaller design, and the demo itself runs the heap
-placer. The compare of the shell's placement on the full image has therefore not
-been made.
+The cause was found afterwards, on the same netlist and first placement. The
+packer joins cells into clusters (a LUT with the flip-flop it feeds, the halves
+of a carry cell, a distributed RAM with its write port, a carry chain with the
+carry cells it inserts at the chain's ends), and some of those clusters hold a
+shell cell and a cell without the shell's prefix. The map fixed the shell cell
+and left its partner free. The HeAP placer then has no location for the free
+child of a fixed root and stops (`std::out_of_range: dict::at()`), and the
+static flow's annealing stops on the same clusters. Binding subsets of the map
+told the cell types apart: flip-flops or block RAMs alone placed, while LUTs,
+carry cells or distributed-RAM cells alone stopped the HeAP placer. The heap
+attempt above also failed for a second reason: the edge-clock cells carry a
+BEL attribute from the packer, and the placer binds them from it after the
+script had bound them already.
+
+`flow/export_shell_placement.py` now also writes the cells placed with shell
+cells: every cell in a slice that holds a shell cell, every cell in a tile whose
+distributed RAM holds one, and every carry cell on a shell carry chain, repeated
+until no cell is added. On this placement that adds 7,918 cells to the 14,447
+shell cells (22,365 fixed). `flow/apply_shell_placement.py` leaves cells with a
+BEL attribute to the placer after checking the site. With both changes (commit
+b58d8e7) the second placement finished with either placer:
+
+| Second placement | Placer | Time | stripe_clk | sys_clk | Shell compare |
+|---|---|---|---|---|---|
+| seed 3 | static | 28 min | 56.23 MHz | 71.98 MHz | 14,447 cells, 0 differ |
+| seed 3 | heap | 31 min | 48.03 MHz | 71.55 MHz | 14,447 cells, 0 differ |
+
+```
+compare_shell_placement: 14447 shell cells, 0 differ
+compare_shell_placement: 14447 shell cells, 0 differ
+compare_shell_placement: self-test with shell.acquire_TRELLIS_FF_Q and shell.acquire_TRELLIS_FF_Q_CE_LUT4_Z swapped, 2 differ
+```
+
+The compare passes on both and fails on a copy of the static result with two
+shell cells swapped. The clocks that lie wholly inside the shell keep the first
+placement's estimates to the last digit (rx_left_clk 66.68 MHz, rx_right_clk
+87.80 MHz, rgmii_rx_clk 169.95 MHz), as fixed cells should. Neither second
+placement was routed, for the reason given under Routing, so the compare covers
+cell sites and not routing.
 
 ## Next run
 
@@ -186,9 +219,6 @@ changes the following before it starts:
   80% of the LUT sites.
 - Only then is a floorplan with one region per stripe channel weighed, because
   the nets between units carry little of the overuse.
-- The locked-shell assertion is reduced on a smaller design with block RAMs,
-  carry chains and the static placer, before the second placement is tried on
-  the full image again.
 
 ## Not checked
 
