@@ -75,8 +75,13 @@ smoke: $(LIBRARY)
 	mkdir -p $(SMOKE_BUILD)/obj
 	verilator $(VFLAGS) $(if $(NETLIST),-CFLAGS -DTB_NETLIST) -Mdir $(SMOKE_BUILD)/obj $(SMOKE_SOURCES) \
 	  $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top
-	$(MAKE) -C $(SMOKE_BUILD)/obj -f Vtb_top.mk -j $(BUILD_JOBS) $(CXX_OPT)
+	$(MAKE) -C $(SMOKE_BUILD)/obj -f Vtb_top.mk -j $(BUILD_JOBS) $(if $(NETLIST),$(NETLIST_CXX_OPT),$(CXX_OPT))
 	$(if $(NETLIST),$(NETLIST_RUN),./run_cases.sh $(SMOKE_BUILD)/obj/Vtb_top $(SMOKE_BUILD)/cases 1 $(ROOT)/tests/cases/smoke.txt)
+
+# The netlist's evaluation code comes in functions of several thousand
+# statements, on which -O2 takes up to fifteen times as long as -O1, so the
+# netlist build compiles that code at -O1.
+NETLIST_CXX_OPT := OPT_FAST=-O1 OPT_GLOBAL=-O2 OPT_SLOW=-O0
 
 # The netlist runs far longer than the case limit of run_cases.sh, so it gets
 # its own limit of four hours.

@@ -152,6 +152,15 @@ module tb_top
 `ifdef TB_NETLIST
   assign monitor_errors       = 0;
   assign first_cycle_accesses = 0;
+
+  // The harness numbers its reset epochs from this event, so the netlist
+  // reports it from its own sys_clk and sys_reset nets.
+  logic reset_seen = 1'b0;
+
+  always @(posedge camera.sys_clk) begin
+    if (camera.sys_reset && !reset_seen) tb_sys_reset_event();
+    reset_seen <= camera.sys_reset;
+  end
 `else
 
   // ===========================================================================
