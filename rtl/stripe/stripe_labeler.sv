@@ -1110,7 +1110,11 @@ module stripe_labeler #(
   // T4. Operations are at least two cycles apart, so only the previous result
   // can be newer than the memory. It is still in the accumulator, which then
   // skips its load instead of passing a forwarding multiplexer.
+  // The executor's records (a merge's victim, a completed blob) also pass
+  // through the accumulator on their way to the addend register, so the
+  // record memory output feeds the accumulator and the walk only.
   logic         exec_rmw;
+  logic         executor_load;
   logic [287:0] exec_addend;
   logic         rmw0_valid, rmw1_valid, rmw2_valid;
   logic         rmw1_new, rmw2_new, rmw1_merge, rmw2_merge;
@@ -1130,7 +1134,7 @@ module stripe_labeler #(
   always_ff @(posedge clk) begin
     rmw1_valid   <= rmw0_valid;
     rmw1_label   <= rmw0_label;
-    rmw1_new     <= !exec_rmw && t1_run[RUN_NEW];
+    rmw1_new     <= t1_end && t1_run[RUN_NEW];
     rmw1_merge   <= exec_rmw;
     rmw1_run     <= t1_run;
     rmw2_valid   <= rmw1_valid;
@@ -1159,17 +1163,17 @@ module stripe_labeler #(
                                : exec_addend[OLDEST_LSB +: 16] < accumulator[OLDEST_LSB +: 16];
 
   always_ff @(posedge clk) begin
-    if (rmw1_valid && (rmw1_new || !rmw1_hold))
+    if (rmw1_valid && (rmw1_new || !rmw1_hold) || executor_load)
       accumulator <= in_stripe(rmw1_new ? '0 : record_q);
     else if (rmw2_valid)
       accumulator <= in_stripe(combine(accumulator, rmw2_merge ? exec_addend : run_record,
                                        rmw2_new, rmw2_merge, addend_older));
 
+    // The accumulator also carries executor records, so it stands in for
+    // the memory only while its write is under way.
     written_pending <= rmw2_valid;
-    if (rmw2_valid) begin
-      written_label <= rmw2_label;
-      written_valid <= 1'b1;
-    end
+    written_valid   <= rmw2_valid;
+    if (rmw2_valid) written_label <= rmw2_label;
     join_request <= rmw2_valid && rmw2_merge;
     if (rmw2_valid && rmw2_merge) begin
       join_index <= accumulator[TAIL_LSB +: 10];
@@ -1181,6 +1185,13 @@ module stripe_labeler #(
       join_request    <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // an executor record may only replace an accumulator that is written back
+  always @(posedge clk)
+    if (!reset && executor_load && (rmw1_valid || rmw2_valid || written_pending))
+      $fatal(1, "stripe_labeler: executor record loaded during a read-modify-write");
+`endif
 
   assign record_write         = written_pending;
   assign record_write_address = written_label;
@@ -1465,7 +1476,6 @@ module stripe_labeler #(
   logic [71:0] exec_message_data;
   logic        message_room, record_held;
   logic        serializer_load;
-  logic [251:0] serializer_record;
   logic         serializer_oversized;
 
   // label word fields as seen in bits 16:9 (info): 0 alive, 4:1 generation,
@@ -1477,6 +1487,9 @@ module stripe_labeler #(
   assign exec_idle   = exec_state == EXEC_IDLE || exec_state == EXEC_WALK_WRITE
                        || exec_state == EXEC_SWEEP_READ;
   assign exec_rmw    = exec_state == EXEC_MERGE_READ;
+
+  // victim at the merge's first step, completed blob in its latch state
+  assign executor_load = exec_rmw || exec_state == EXEC_COMPLETE_LATCH && !record_held;
 
   // -- head entry; a queue entry starts only with room in the walk queue, so
   // no entry waits on the list walk
@@ -1506,8 +1519,11 @@ module stripe_labeler #(
 
   always_ff @(posedge clk)
     if (exec_state == EXEC_MERGE_INFO) victim_single <= member_a_q[17:9] == victim;
+  // The merge addend and the fragment serializer share one copy of the
+  // record, so a merge starts its read-modify-write only once the previous
+  // fragment's MOMENT beats have left.
   assign join_now = exec_state == EXEC_MERGE_JOIN && !victim_members_left;
-  assign join_go  = join_now && (!victim_info[5] || message_room);
+  assign join_go  = join_now && (!victim_info[5] || message_room) && !record_held;
 
   // -- completion decision
   logic        complete_alive, complete_match, complete_edge, complete_tall, complete_lost;
@@ -1533,8 +1549,10 @@ module stripe_labeler #(
       complete_flagged   <= record_q[MOMENT_OVERSIZED];
       complete_oldest    <= record_q[OLDEST_LSB +: 16];
     end
-    if (exec_state == EXEC_COMPLETE_LATCH && !record_held) serializer_record <= record_q[251:0];
-    if (serializer_load) serializer_record[MOMENT_OVERSIZED] <= serializer_oversized;
+
+    // merge addend and fragment record, both from the accumulator
+    if (exec_state == EXEC_COMPLETE_CHECK && !record_held || rmw1_merge) exec_addend <= accumulator;
+    if (serializer_load) exec_addend[MOMENT_OVERSIZED] <= serializer_oversized;
   end
 
   logic [9:0]  complete_height;
@@ -1647,10 +1665,8 @@ module stripe_labeler #(
       EXEC_MERGE_JOIN:
         if (victim_members_left) exec_state <= EXEC_WALK_WRITE;
 
-      EXEC_MERGE_READ: begin
-        exec_addend <= record_q;
-        exec_state  <= EXEC_MERGE_SUM;
-      end
+      EXEC_MERGE_READ:
+        exec_state <= EXEC_MERGE_SUM;
 
       EXEC_MERGE_SUM:
         exec_state <= EXEC_MERGE_WRITE;
@@ -1982,7 +1998,7 @@ module stripe_labeler #(
     fragment_valid <= 1'b0;
     if (moment_beat != 3'd0) begin
       fragment_valid <= 1'b1;
-      fragment_data  <= {FRAGMENT_MOMENT, 4'd0, 64'(serializer_record >> (64 * (32'(moment_beat) - 1)))};
+      fragment_data  <= {FRAGMENT_MOMENT, 4'd0, 64'(exec_addend[251:0] >> (64 * (32'(moment_beat) - 1)))};
       if (moment_beat == 3'd4) begin
         moment_beat <= 3'd0;
         record_held <= 1'b0;
