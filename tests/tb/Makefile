@@ -83,10 +83,10 @@ smoke: $(LIBRARY)
 # netlist build compiles that code at -O1.
 NETLIST_CXX_OPT := OPT_FAST=-O1 OPT_GLOBAL=-O2 OPT_SLOW=-O0
 
-# The netlist runs far longer than the case limit of run_cases.sh, so it gets
-# its own limit of four hours.
+# The netlist case takes 4 to 7 min here, about half the 900 s limit of
+# run_cases.sh, so it keeps its own limit of one hour for a loaded machine.
 NETLIST_RUN = mkdir -p $(SMOKE_BUILD)/cases && cd $(SMOKE_BUILD)/cases && \
-              { time timeout 14400 $(SMOKE_BUILD)/obj/Vtb_top $(ROOT)/tests/cases/smoke.txt; } > smoke.log 2>&1; \
+              { time timeout 3600 $(SMOKE_BUILD)/obj/Vtb_top $(ROOT)/tests/cases/smoke.txt; } > smoke.log 2>&1; \
               tail -n 5 smoke.log; grep -q '^case .*: pass' smoke.log
 
 # -- smoke case on the gate netlist of the bench parameters
