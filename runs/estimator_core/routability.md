@@ -118,6 +118,15 @@ keep attribute on the variables alone did not stop Yosys from merging equal
 flags, and in F the product copies merged until both blocks were marked. The
 netlists were checked to hold the copies apart.
 
+Variant H went the other way and gave every registered source a copy that
+holds its value only in the step it is loaded and is zero otherwise, with a
+synchronous reset, so 22 of the 38 operand inputs need no select. It passed the unit
+testbench with 1,136 LUT4 (1,998 TRELLIS_COMB), but it has 1,827 FF, and the
+HeAP placer could not legalise it in the core box on any of the six seeds
+(`Unable to find legal placement for all cells, design is probably at
+utilisation limit`). Each copy adds a control set, and at 79% of the FF sites
+they no longer fit the slices.
+
 Two more variants were synthesized and not placed, because they added logic.
 A per-operand copy of `setup_step` with its own case statement gave 1,267
 LUT4. Loading the larger magnitude into the first multiplier, so that the
@@ -149,12 +158,19 @@ core's nets summed over all iterations.
 On both seeds where the baseline converged, the variant with the lowest
 operand heat in the core box (A) took longer or did not converge.
 
+The probe copy described above, which is not a working core, was also run in
+the core box on six seeds, to see what fewer LUTs would buy. At 1,827
+TRELLIS_COMB (220 fewer) its overuse summed over all iterations was 6,820 on
+average (6,409 to 7,097), 23% below the baseline.
+
 ## Result
 
 No change was committed, because none lowered the overuse of the core or of
 the channel on the bench. The core's overuse follows its density, and moving
-the select logic only moved the congestion to other nets. A real gain needs
-fewer LUTs in the core, which none of these structures gave.
+the select logic only moved the congestion to other nets. The probe shows that
+a cut of about 200 TRELLIS_COMB would lower it by about a fifth. The working
+structures removed at most 20 LUT4 (D, with two more multipliers), or 49 LUT4
+with 251 more FF (H), which no longer placed.
 
 ## Not done
 
