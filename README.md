@@ -66,6 +66,8 @@ under `runs/`.
 | Synthesis and pack of the whole counting image | in CI | `make synth pack` |
 | Pin and bank plan checked against the package database | 137 pins, 880 checks | tests/unit/pins |
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 3 passed, 0 failed, in CI | runs/shell_lock/demo.md |
+| Smoke case of the top-level testbench on the synthesized netlist (bench parameters) | passed every check; 1.100 ms in 4 min 7 s after a 9 min C++ build | runs/tb/netlist_smoke.md, commit f6461ca |
+| Locked-shell flow on the full counting image: shell synthesized alone and joined, placement exported and applied to a second placement, compare seen to fail | 14,447 shell cells, 0 differ with the static and the heap placer; self-test 2 differ | runs/full/counting_full_run.md, first placement at 3393af5, flow at b58d8e7 |
 | The counting image fits the LFE5U-85F | 74,114 of 83,640 TRELLIS_COMB (88.6%), 57,803 FF, 187 of 208 EBR, 115 of 156 multipliers, 119 I/O | runs/full/counting_full_run.md, commit 3393af5 |
 
 The following table gives the out-of-context timing of each unit against a
@@ -113,19 +115,17 @@ built, each with its reason.
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 21 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event variant core is not built | Specified (Event variant section) and modelled; the RTL, its testbench and its image are open |
-| 8 | The locked-shell flow on the full design: the second placement with the shell fixed stops nextpnr 0.11.1 at the start of annealing refinement (assertion index < length) in five attempts, so the shell placement compare has not been made on the full image | Shown in CI on a small design with slice cells only and the heap placer (runs/shell_lock/demo.md). On the full image the cause is not yet isolated; leaving the distributed-RAM cells free did not avoid it (runs/full/counting_full_run.md) |
+| 8 | The locked-shell placements of the full image are not routed | The second placement holds every shell cell on its site (runs/full/counting_full_run.md); its routing waits on the same congestion as item 1 |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed; the routed clock-crossing check has run only on an early, partly tied-off image (commit 5fd0415), because no routed full image exists yet | nextpnr-ecp5 models no global clock delay |
 | 10 | The RGMII receive data have no input delay (about 108 taps would be needed with the PHY's receive delay on); MDIO is not driven | The PHY's internal delays and strapping are board assumptions |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |
 | 12 | The model produces no timing-dependent losses (label, ring, queue, fragment, sort and FIFO overflows, held swaps, drops during the bank clear) | The testbench checks those counters against the design's own reports; the studies use their own common-mode rounding (rounded-down mean), not the pipeline's |
 | 13 | A delayed copy of an older register command in the same session is executed again | As specified (Host link); refusing a sequence number behind the stored one would close it |
 | 14 | Two counting counterexamples (coalesce_same_count, merge_into_write) cannot be reproduced from the device pins; after the request register, merge_into_write no longer shows its fault at unit level either | Four other unit cases catch that fault; the top-level cases drive the nearest pattern |
-| 15 | The smoke case has not run on the synthesized netlist | The netlist (at the bench's parameters) verilates in 610 s, but its C++ build would take about three hours on two cores and was stopped (runs/tb/netlist_smoke.md) |
-| 16 | Full-length Verilator runs at the stated rates and the release flow have not been run; line coverage was last measured at 1b2f4db | Release items, outside this landing |
-| 17 | No planted fault of the fault table is checked by the top-level testbench | The table's rows are caught by unit tests, pins and lint; the bench's own checks are each seen to fail by `make -C tests/tb faults` |
-| 18 | Multiplier use is 115 of 156 (estimate 92); block RAM use is 187 of 208 (estimate 144) | The estimator core uses 7 multipliers and 2 EBR per instance to save LUTs, and the labeler, walk and correction moved tables into EBR |
-| 19 | Three structural assumptions in the labeler and walk are stated in comments and the specification but only one is checked in simulation: a closed blob and a frame end are never pushed in one cycle (checked), run reads and executor reads of the record memory never meet, and pixel_on and the prefetch head are used only when valid | The two unchecked ones follow from the executor running only between passes (runs/stripe/timing.md) |
-| 20 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
+| 15 | Full-length Verilator runs at the stated rates and the release flow have not been run; line coverage was last measured at 1b2f4db | Release items, outside this landing |
+| 16 | No planted fault of the fault table is checked by the top-level testbench | The table's rows are caught by unit tests, pins and lint; the bench's own checks are each seen to fail by `make -C tests/tb faults` |
+| 17 | Multiplier use is 115 of 156 (estimate 92); block RAM use is 187 of 208 (estimate 144) | The estimator core uses 7 multipliers and 2 EBR per instance to save LUTs, and the labeler, walk and correction moved tables into EBR |
+| 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 
 ## Layout
 
