@@ -26,11 +26,9 @@ which the channel takes 6,454 (86.2%) before and 6,467 (86.4%) after.
 The static placer did not finish in the box. On seed 1 its overlap of
 TRELLIS_COMB fell to 25.6% and then rose again to 33.3% over about 11,000
 iterations in 17 minutes, and seed 2 stood at 32.1% after about 7,000. Both
-runs were stopped. HeAP placed most
-netlists in 2.5 to 6 minutes, so every figure below is from HeAP. HeAP also
-stopped progressing twice, in the legalization after iteration 12 for the
-before netlist on seed 1 and after iteration 2 for an intermediate netlist on
-seed 3. Those runs were stopped after 6 and 9 minutes and give no figures.
+runs were stopped. HeAP placed most netlists in 2.5 to 6 minutes, so every
+figure below is from HeAP. HeAP also stopped progressing in legalization on
+some netlists and seeds, and those runs were stopped and give no figures.
 
 ## Cause
 
@@ -92,16 +90,32 @@ the congestion-by-net heatmap at iteration 1.
 | 3 | after | 12,188 | 1,829 | 54 left at iteration 190 | stopped | | 16,065 / 29,380 |
 | 4 | before | 12,251 | 1,775 | iteration 121 | 134 | 70.39 | 15,945 / 30,148 |
 | 4 | after | 11,768 | 1,570 | iteration 70 | 77 | 90.75 | 15,991 / 28,864 |
+| 5 | before | no placement | | | | | |
+| 5 | after | 11,617 | 1,462 | iteration 84 | 98 | 92.70 | 15,239 / 27,916 |
+| 6 | before | 12,379 | 1,894 | iteration 98 | 114 | 75.10 | 16,275 / 29,966 |
+| 6 | after | 12,044 | 1,904 | 367 left at iteration 314 | stopped | | 15,703 / 29,040 |
 
 The record memory output's own share of the heatmap fell on every seed, and
 the nets of the record path together (record_q, serializer copy, addend
 register, accumulator) fell from 4,850, 6,460 and 4,876 to 3,803, 4,135 and
-4,200 on seeds 2, 3 and 4. On seed 2 the after state took longer to converge,
-and its estimator share rose from 7,796 to 8,589. Seed 3 is the case closest
-to the full image, where router2 diverged: before, the overuse grew again from
-iteration 40 and the wires used rose from 119,620 to 161,213; after, it stayed
-between 14 and 83 from iteration 120 on, and the run was stopped at iteration
-190 without converging.
+4,200 on seeds 2, 3 and 4, but stayed at 3,916 and 3,963 on seed 6. The
+channel's total at iteration 1 was lower after on all four seeds that placed
+both states. Convergence did not follow it. The after state converged sooner
+on seed 4 and later on seed 2, and on seed 2 its estimator share rose from
+7,796 to 8,589. Seed 3 is the case closest to the full image, where router2
+diverged: before, the overuse grew again from iteration 40 and the wires used
+rose from 119,620 to 161,213; after, it stayed between 14 and 83 from
+iteration 120 on, and the run was stopped at iteration 190 without
+converging. On seed 6 the after state diverged slowly (9 overused wires at
+iteration 120, 367 at 314) where the before state converged. HeAP did not
+place the before netlist on seeds 1 and 5 (stopped in legalization after 6
+and 10 minutes) and placed the after netlist on all six seeds. The bench
+therefore shows less demand on the record path and no settled gain in
+convergence.
+
+Seeds 1 to 4 of the after state were run on a copy of the labeler that lacks
+one comment of the committed file, and seeds 5 and 6 on the committed file.
+Both synthesize to the same cell counts.
 
 ## Out-of-context timing
 
@@ -160,15 +174,17 @@ committed, with the stripe testbench:
   memory. Yosys merged them back into one register of each kind (5 drivers for
   40 copies), because keep marks the wire and not the register.
 - Four copies per select that differ in stored polarity and power-up value,
-  which yosys keeps apart (TRELLIS_COMB 6,489). Seed 2 converged at iteration
-  66 in 88 s, but seed 4 diverged (729 overused at iteration 52) and seed 3
-  did not place, so the copies were not committed.
+  which yosys keeps apart (TRELLIS_COMB 6,489), on top of the committed
+  change. Seed 2 converged at iteration 66 in 88 s, but seed 4 diverged (729
+  overused at iteration 52) and HeAP stopped in legalization on seed 3, so the
+  copies were not committed.
 - The shared register alone, loaded from the record memory output instead of
   the accumulator (TRELLIS_COMB 6,451). Seed 4 converged only at iteration 233
   and seed 2 still had 167 overused wires at iteration 132.
 
 ## Not done
 
-Seed 1 has no before figure, and seeds 3 and 4 were not repeated. The walk
+Seeds 1 and 5 have no before figure, and no seed was repeated. The intermediate
+variants below were run on two or three seeds only. The walk
 still captures 252 bits of the record memory output, of which the estimator
 uses 147; that capture lies outside the labeler. No full-size run was made.
