@@ -161,10 +161,14 @@ label release after a walk                2
 ========================================  ===============  ======================================
 
 Fragment messages leave through an 8-entry queue. An entry that sends one waits
-while that queue holds more than four messages. The record of a fragment goes
-from the record memory straight into the moment serializer, so a COMPLETION of
-a fragment also waits in its latch cycle while the record of the previous
-COMPLETE is still being sent, and keeps the record port for that time.
+while that queue holds more than four messages. The record of a fragment passes
+through the read-modify-write accumulator into the register that also holds a
+merge's victim record, and the moment serializer sends from that register. A
+COMPLETION of a fragment therefore waits in its latch cycle while the record of
+the previous COMPLETE is still being sent, and keeps the record port for that
+time. A MERGE of two blobs waits at its join for the same reason, so the cycles
+of the table exclude both waits. The record memory output then feeds only the
+accumulator and the list walk.
 Block-memory outputs are registered before any decision, which is why every
 entry that reads a table takes one cycle more than its reads.
 
