@@ -35,6 +35,9 @@ namespace {
 constexpr int COLUMNS = 128;
 constexpr int ROW_SPACING = 175;
 
+// position of EXEC_MERGE_JOIN in the labeler's executor state list
+constexpr int EXEC_MERGE_JOIN = 8;
+
 // =============================================================================
 // Stimulus
 // =============================================================================
@@ -355,6 +358,25 @@ public:
             if (column_missing || !root->stripe_channel__DOT__labeler__DOT__prefetch_ready) ++starved_;
         }
 
+        // merge at its join, held back by the moment serializer
+        if (root->stripe_channel__DOT__labeler__DOT__exec_state == EXEC_MERGE_JOIN
+            && (root->stripe_channel__DOT__labeler__DOT__victim_walked
+                || root->stripe_channel__DOT__labeler__DOT__victim_single)
+            && root->stripe_channel__DOT__labeler__DOT__record_held) {
+            ++join_waits_;
+            if (!join_waiting_) {
+                ++merges_waited_;
+                if (root->stripe_channel__DOT__labeler__DOT__victim_walked) ++walked_merges_waited_;
+            }
+            join_waiting_ = true;
+        } else {
+            join_waiting_ = false;
+        }
+        if (root->stripe_channel__DOT__labeler__DOT__join_go) {
+            ++joins_;
+            if (root->stripe_channel__DOT__labeler__DOT__exec_state != EXEC_MERGE_JOIN) ++joins_elsewhere_;
+        }
+
         // executor cycles between a row's request and the one before it
         if (root->stripe_channel__DOT__labeler__DOT__exec_enable && !root->stripe_channel__DOT__labeler__DOT__exec_hold)
             ++free_cycles_;
@@ -403,6 +425,11 @@ public:
     int              column_peak() const { return column_peak_; }
     int              starved() const { return starved_; }
     uint64_t         window_min() const { return window_min_; }
+    int              join_waits() const { return join_waits_; }
+    int              merges_waited() const { return merges_waited_; }
+    int              walked_merges_waited() const { return walked_merges_waited_; }
+    int              joins() const { return joins_; }
+    int              joins_elsewhere() const { return joins_elsewhere_; }
 
 private:
     std::unique_ptr<VerilatedContext> context_;
@@ -419,6 +446,9 @@ private:
     int                               column_peak_ = 0;
     int                               starved_ = 0;
     uint64_t                          free_cycles_ = 0, last_request_ = 0, window_min_ = ~0ull;
+    int                               join_waits_ = 0, merges_waited_ = 0, walked_merges_waited_ = 0;
+    int                               joins_ = 0, joins_elsewhere_ = 0;
+    bool                              join_waiting_ = false;
 };
 
 // =============================================================================
@@ -743,7 +773,7 @@ struct Result {
 
 bool run_frames(const std::string& name, Bench& bench, const std::vector<Frame>& frames,
                 const std::vector<Settings>& settings, const std::vector<Expect>& expects, Result& result,
-                size_t skip_records = 0) {
+                size_t skip_records = 0, bool join_wait = false) {
     (void)skip_records;
     uint64_t limit = 0;
     for (const auto& f : frames) limit += f.rows.size() * 200 + 4000;
@@ -754,6 +784,12 @@ bool run_frames(const std::string& name, Bench& bench, const std::vector<Frame>&
     if (bench.column_peak() >= 16) checker.fail("column queue full");
     if (bench.starved() != 0) checker.fail("label step without its column or previous runs");
     checker.check(frames, settings, expects, bench.outputs());
+    if (join_wait) {
+        if (bench.joins() == 0 || bench.joins_elsewhere() != 0) checker.fail("join state not where the bench expects it");
+        if (bench.join_waits() == 0) checker.fail("no merge waited at its join");
+        std::printf("  join: %d merges, %d waited (%d after a member walk), %d wait cycles\n", bench.joins(),
+                    bench.merges_waited(), bench.walked_merges_waited(), bench.join_waits());
+    }
     bool ok = checker.failures == 0;
     std::printf("%-44s %s (%zu frames, %zu records, %zu fragment messages, queue peak %d, window %d)\n",
                 name.c_str(), ok ? "pass" : "FAIL", frames.size(), bench.outputs().records.size(),
@@ -894,6 +930,53 @@ int main(int argc, char** argv) {
                           for (int x = 62; x <= 82; ++x) c.set(19, x, 300);
                       },
                       result);
+
+    // -- a merge queued right behind a fragment's COMPLETION, so its join
+    //    waits while the MOMENT beats are sent. Only a victim of one label
+    //    waits, because the member walk of a larger victim ends a cycle after
+    //    the last beat.
+    if (want("merge_wait")) {
+        std::mt19937 rng(22);
+        Bench bench(22);
+        Settings settings = default_settings(rng);
+        bench.apply_settings(settings);
+        std::vector<Frame> frames;
+        for (int f = 0; f < 8; ++f) {
+            Canvas c(24);
+            int b = 7;
+            int labels = f < 6 ? 1 : f - 4;
+            int prongs = 22 + f;
+            int join = b + 10;
+
+            // survivor of two labels, victim of one to three
+            for (int r = b - 5; r <= b - 4; ++r) c.set(r, 18, 300), c.set(r, 21, 300);
+            for (int x = 18; x <= 21; ++x) c.set(b - 3, x, 300);
+            for (int r = b - 5; r <= b - 4; ++r)
+                for (int x = 32 - 4 * (labels > 1); x <= 32 + 4 * (labels > 2); x += 4) c.set(r, x, 300);
+            for (int x = 32 - 4 * (labels > 1); x <= 32 + 4 * (labels > 2); ++x) c.set(b - 3, x, 300);
+            for (int r = b - 2; r < join; ++r) c.set(r, 21, 300), c.set(r, 32, 300);
+
+            // comb whose merges hold the queue back, kept open past the join
+            for (int r = b + 1; r <= b + 2; ++r)
+                for (int j = 0; j < prongs; ++j) c.set(r, 124 - 2 * j, 200);
+            for (int x = 124 - 2 * (prongs - 1); x <= 124; ++x) c.set(b + 3, x, 200);
+            for (int r = b + 4; r <= join + 1; ++r) c.set(r, 100, 200);
+
+            // two fragments, the second completed just ahead of the merge
+            for (int r = b + 1; r <= b + 2; ++r) c.set(r, 126, 300), c.set(r, 127, 300);
+            for (int r = b + 3; r < join - 1; ++r) c.set(r, r - b - 3, 300);
+
+            // the merge
+            for (int x = 21; x <= 32; ++x) c.set(join, x, 300);
+
+            Frame frame = build_frame(100 + f, 0, c, settings, rng);
+            frames.push_back(frame);
+            bench.drive_frame(frame);
+        }
+        run_frames("merge wait: join held by the MOMENT beats", bench, frames,
+                   std::vector<Settings>(frames.size(), settings), std::vector<Expect>(frames.size()), result, 0,
+                   true);
+    }
 
     // -- random sparse frames with short, non-adjacent and empty frames
     if (want("random")) {
