@@ -365,5 +365,7 @@ dose                                   two 1024-row frames at twice the rated do
 overflow                               an estimator that holds every start for 3000 cycles
 flood                                  noise at threshold 1, then two normal frames
 reset                                  stripe reset in mid-row, offset write right after it
+merge wait                             a one-label merge queued right behind a fragment's
+                                       COMPLETION, so that its join waits for the MOMENT beats
 =====================================  ===========================================================
 
