@@ -188,3 +188,25 @@ Seeds 1 and 5 have no before figure, and no seed was repeated. The intermediate
 variants below were run on two or three seeds only. The walk
 still captures 252 bits of the record memory output, of which the estimator
 uses 147; that capture lies outside the labeler. No full-size run was made.
+
+## Merge wait under test
+
+A merge of two blobs now waits at its join while the previous fragment's
+MOMENT beats are sent. No earlier testbench case reached that wait, so the
+stripe testbench gained the case merge_wait (commit ff37152), written from the
+specification apart from the labeler change. The case queues a one-label merge
+right behind a fragment's COMPLETION, checks every output against the reference
+as the other cases do, and fails unless the join is held at least once.
+
+| Configuration | Merges at their join | Merges that waited | Wait cycles | Result |
+|---|---|---|---|---|
+| STRIPE 0 and STRIPE 7 | 215 | 6 | 18 | passed |
+
+A copy of the labeler with the wait term removed from the join also passed
+every case, because in each wait reached the merge loads the shared register
+two cycles after its join, when the last beat has already been read. The wait
+therefore holds a margin of zero cycles at the present timing rather than
+preventing an observed error. A copy that clears the hold when the COMPLETE
+message leaves, instead of after the fourth beat, failed merge_wait and the
+edges and random cases. The wait is kept, because the margin depends on the
+executor's step timing, which no check ties to the serializer.
