@@ -216,6 +216,29 @@ with the following results.
 The record and acquire plants act on the record stream comparison, which the
 netlist build does not make (see Not run).
 
+## Whole target at cc5a4aa
+
+After the two fixes were committed, the whole target was run once more on a
+clean export of commit cc5a4aa, which also carries a change of the stripe
+labeler, with
+
+    make -C tests/tb netlist-smoke BUILD_JOBS=6
+
+It passed in 36 min 50 s with the same log lines as the second run (1 swap
+held, 4 marker and 52 fraction packets, 1 sys reset). The RTL smoke case at the
+same commit passed as well. The following table gives its steps, taken from the
+times of their output files.
+
+| Step                                   | Time       |
+|----------------------------------------|------------|
+| models, then `flow/netlist.sh`         | 12 min 45 s |
+| Verilator                              | 10 min 58 s |
+| C++ build, `-O1`, 6 jobs               | 8 min 49 s |
+| run of the case                        | 4 min 18 s |
+
+This netlist has 46,567 LUT4 and 57,124 TRELLIS_FF, the other cell counts are
+those of the table above except CCU2C (8,945).
+
 ## Not run
 
 The netlist bench has no port monitors, because the partition ports are gone
