@@ -236,8 +236,8 @@ times of their output files.
 | C++ build, `-O1`, 6 jobs               | 8 min 49 s |
 | run of the case                        | 4 min 18 s |
 
-This netlist has 46,567 LUT4 and 57,124 TRELLIS_FF, the other cell counts are
-those of the table above except CCU2C (8,945).
+This netlist has 46,567 LUT4, 57,124 TRELLIS_FF and 8,945 CCU2C, and its other
+cell counts equal those of the table above.
 
 ## Not run
 
