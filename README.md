@@ -54,7 +54,7 @@ under `runs/`.
 |---|---|---|
 | Top-level testbench of the counting image, bit level, against the model | 29 passed, 0 failed | CI trial at commit cc0c17b |
 | Top-level testbench checks, each seen to fail on a corrupted reference | 9 of 9 plants caught | `make -C tests/tb faults` at commit 4b679cb |
-| Line coverage of the RTL by the top-level testbench | 93.4% (1,763 of 1,887 lines, 26 cases) | runs/tb/top_level.md, commit 1b2f4db (not rerun since) |
+| Line coverage of the RTL by the top-level testbench | 93.7% (1,768 of 1,886 lines, 29 cases) | runs/tb/top_level.md, commit 398e0da |
 | Unit testbenches, each seen to fail on planted faults | 30,814 checks passed, 0 failed, in 11 units | CI trial at commit cc0c17b |
 | Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at commit cc0c17b, runs/faults/table_runs.md |
 | Bit-exact model unit tests | 57 passed, 0 failed | CI trial at commit cc0c17b |
@@ -122,7 +122,7 @@ built, each with its reason.
 | 12 | The model produces no timing-dependent losses (label, ring, queue, fragment, sort and FIFO overflows, held swaps, drops during the bank clear) | The testbench checks those counters against the design's own reports; the studies use their own common-mode rounding (rounded-down mean), not the pipeline's |
 | 13 | A delayed copy of an older register command in the same session is executed again | As specified (Host link); refusing a sequence number behind the stored one would close it |
 | 14 | Two counting counterexamples (coalesce_same_count, merge_into_write) cannot be reproduced from the device pins; after the request register, merge_into_write no longer shows its fault at unit level either | Four other unit cases catch that fault; the top-level cases drive the nearest pattern |
-| 15 | Full-length Verilator runs at the stated rates and the release flow have not been run; line coverage was last measured at 1b2f4db | Release items, outside this landing |
+| 15 | Full-length Verilator runs at the stated rates and the release flow have not been run | Release items, outside this landing |
 | 16 | No planted fault of the fault table is checked by the top-level testbench | The table's rows are caught by unit tests, pins and lint; the bench's own checks are each seen to fail by `make -C tests/tb faults` |
 | 17 | Multiplier use is 115 of 156 (estimate 92); block RAM use is 187 of 208 (estimate 144) | The estimator core uses 7 multipliers and 2 EBR per instance to save LUTs, and the labeler, walk and correction moved tables into EBR |
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |

@@ -105,22 +105,23 @@ been reworded to "records differ from the model".
 
 ## Coverage
 
-The coverage build ran every case of the table except offset_table, which was
-added after it:
+The coverage build was run again on 2026-12-21 at commit 398e0da, on every
+case of the table (29 passed, 0 failed, 8 min with three jobs):
 
-    rtl total                                          1763 of   1887   93.4 %
+    make -C tests/tb coverage BUILD=<cache>/cov-398e0da BUILD_JOBS=3 JOBS=3
+    rtl total                                          1768 of   1886   93.7 %
 
-The files below 90 % are `mac/settings_crossing.sv` (30.8 %, hot-pixel table
-writes and time-outs), `control/flash_controller.sv` (64.0 %, no flash
-commands), `rx/rx_lane.sv` (82.6 %) and `variant/counting/variant_core.sv`
-(83.3 %, register reads of the window). A line counts once when any of its Verilator coverage points was
-hit.
+The files below 90 % are `control/flash_controller.sv` (67.9 %, no flash
+commands), `merge/merge_unit.sv` (87.4 %), `rx/rx_lane.sv` (82.6 %) and
+`variant/counting/variant_core.sv` (84.8 %, register reads of the window). A
+line counts once when any of its Verilator coverage points was hit. The first
+measurement, at commit 1b2f4db without offset_table, gave 1,763 of 1,887 lines
+(93.4 %).
 
-## Not run
+## Netlist
 
-The smoke case has not been run on a netlist. A `synth_ecp5` netlist needs
-simulation models of DP16KD and MULT18X18D, which yosys gives only as black
-boxes.
+The smoke case has since run on the synthesized netlist and passed
+(runs/tb/netlist_smoke.md).
 
 ## Run at commit c199031
 
