@@ -78,7 +78,7 @@ runs/ooc/units.md) except where another record is named.
 |---|---|---|---|---|
 | receiver core (rx clock) | 133 MHz | 156.37, 154.25 MHz | met | runs/ooc/units.md |
 | stripe sequencer | 120 MHz | 195.24, 205.00 MHz | met | runs/ooc/units.md |
-| stripe channel, STRIPE 0 | 120 MHz | 128.67, 126.71 MHz | met | runs/ooc/units.md |
+| stripe channel, STRIPE 0 | 120 MHz | 114.68, 124.98 MHz (commit fa1ca0b; 128.67, 126.71 before it) | met on one of two seeds | runs/stripe/routability.md |
 | stripe channel, STRIPE 7 | 120 MHz | 123.43, 127.00 MHz | met | runs/stripe/timing.md, commit a25cb04 |
 | estimator core | 120 MHz | 139.14, 139.02 MHz | met | runs/ooc/units.md |
 | merge unit | 120 MHz | 121.74, 123.23 MHz (123.76, 119.72 on seeds 3 and 4) | met | runs/merge/timing.md |
@@ -111,7 +111,7 @@ built, each with its reason.
 | 1 | The full-size counting image is placed but not routed. router2 diverged and router1 still had 51,290 of 330,592 arcs queued after two hours, and the placer's estimates miss every internal clock (stripe_clk 53.8 to 65.5 MHz against 90, sys_clk 72.0 to 79.1 against 125, receive clocks 66.7 to 90.0 against 100). There is no routed timing, bitstream or routed crossing check yet | Routing congestion inside the stripe channels (the labeler's 288-bit record read-modify-write over eight block RAMs, the estimator's setup operands) at 88% of the LUT sites. The next run's changes are in runs/full/counting_full_run.md |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds, against 90% | Two attempts (profile third moment; track-model fit and a learned end filter, bounds study). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels. runs/model/accuracy_attempts.rst |
 | 3 | Units above their size estimates: stripe channel 6,454 to 6,603 LUT sites against 5,000, estimator core 2,047 against 2,000, merge unit and sort 8,992 against 2,500, counting core 4,291 against 3,000 | The structural passes so far (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md). The image fits at 88.6%, so the estimates are not pursued further; the margin is routing's (item 1) |
-| 4 | The counting core misses 167 MHz out of context on seed 2 (159.67 MHz; with the SRAM controller 164.66 MHz), and the merge unit on seed 4 (119.72 MHz) | Routing-heavy paths of the accumulator's lookup and of the merge engine's head select (runs/ooc/units.md, runs/merge/timing.md) |
+| 4 | The counting core misses 167 MHz out of context on seed 2 (159.67 MHz; with the SRAM controller 164.66 MHz), the merge unit on seed 4 (119.72 MHz), and the stripe channel on seed 1 since commit fa1ca0b (114.68 MHz) | Routing-heavy paths of the accumulator's lookup, of the merge engine's head select and of the label table output addressing the record memory (runs/ooc/units.md, runs/merge/timing.md, runs/stripe/routability.md) |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 21 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event variant core is not built | Specified (Event variant section) and modelled; the RTL, its testbench and its image are open |
