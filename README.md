@@ -52,12 +52,12 @@ under `runs/`.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 29 passed, 0 failed | CI trial at commit cc0c17b |
+| Top-level testbench of the counting image, bit level, against the model | 29 passed, 0 failed | CI trial at commit 13f0a8c |
 | Top-level testbench checks, each seen to fail on a corrupted reference | 9 of 9 plants caught | `make -C tests/tb faults` at commit 4b679cb |
 | Line coverage of the RTL by the top-level testbench | 93.7% (1,768 of 1,886 lines, 29 cases) | runs/tb/top_level.md, commit 398e0da |
-| Unit testbenches, each seen to fail on planted faults | 30,814 checks passed, 0 failed, in 11 units | CI trial at commit cc0c17b |
-| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at commit cc0c17b, runs/faults/table_runs.md |
-| Bit-exact model unit tests | 57 passed, 0 failed | CI trial at commit cc0c17b |
+| Unit testbenches, each seen to fail on planted faults | 30,816 checks passed, 0 failed, in 11 units | CI trial at commit 13f0a8c |
+| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at commit 13f0a8c, runs/faults/table_runs.md |
+| Bit-exact model unit tests | 57 passed, 0 failed | CI trial at commit 13f0a8c |
 | Murphi models of the fraction protocol and the read-modify-write pipeline | no error; 20.0 M states in 98 s and 5.11 M states in 175 s | runs/model/murphi_*.txt |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons | runs/model/touching_evaluation.rst |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
@@ -68,7 +68,7 @@ under `runs/`.
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 3 passed, 0 failed, in CI | runs/shell_lock/demo.md |
 | Smoke case of the top-level testbench on the synthesized netlist (bench parameters) | passed every check; 1.100 ms in 4 min 7 s after a 9 min C++ build | runs/tb/netlist_smoke.md, commit f6461ca |
 | Locked-shell flow on the full counting image: shell synthesized alone and joined, placement exported and applied to a second placement, compare seen to fail | 14,447 shell cells, 0 differ with the static and the heap placer; self-test 2 differ | runs/full/counting_full_run.md, first placement at 3393af5, flow at b58d8e7 |
-| The counting image fits the LFE5U-85F | 74,114 of 83,640 TRELLIS_COMB (88.6%), 57,803 FF, 187 of 208 EBR, 115 of 156 multipliers, 119 I/O | runs/full/counting_full_run.md, commit 3393af5 |
+| The counting image fits the LFE5U-85F | 74,411 of 83,640 TRELLIS_COMB (89.0%), 57,081 FF, 187 of 208 EBR, 115 of 156 multipliers, 119 I/O | runs/full/counting_routing.md, commit cc5a4aa |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from one commit (a806f88,
@@ -90,16 +90,20 @@ runs/ooc/units.md) except where another record is named.
 
 ### Not met
 
-The counting image now fits the device (88.6% of the LUT sites at commit
-3393af5), and it has been synthesized, packed and placed at full size on three
-seeds, flat and with the locked shell. Its routing did not converge inside the
-session: router2's overuse rose again after its sixth iteration, and router1
-still had 51,290 of its 330,592 arcs queued after two hours of routing when it
-was stopped. So no routed timing, bitstream or routed crossing check exists yet,
-and the placer's estimates of every internal clock fall short (stripe_clk 53.8
-to 65.5 MHz against 90, sys_clk 72.0 to 79.1 MHz against 125, receive clocks
-66.7 to 90.0 MHz against 100). runs/full/counting_full_run.md has the run, its
-figures and what the next run changes. The event image is not built.
+The counting image fits the device (89.0% of the LUT sites at commit cc5a4aa)
+and has been synthesized, packed and placed at full size, flat, with the locked
+shell and with one placement box per stripe channel. It has not been routed.
+router2 turns back after its seventh or eighth iteration at about 34,000
+overused wires on every placement tried, with or without timing weight and with
+or without the floorplan. router1 on one placement of commit 3393af5 ran for
+the whole session and still had 4,444 arcs queued after 17,692 s (4.9 hours) of
+routing when the session ended. So no routed timing, bitstream or routed
+crossing check exists yet, and the placer's estimates of every internal clock
+fall short (stripe_clk 48.0 to 66.4 MHz against 90, sys_clk 71.6 to 79.1 MHz
+against 125, receive clocks 66.7 to 96.0 MHz against 100). A stripe channel
+alone routes in one to two minutes in a box of the image's density, and the
+congestion follows the LUT count rather than any one structure, so the next run
+needs fewer LUTs (runs/full/counting_routing.md). The event image is not built.
 
 ## Known issues
 
@@ -108,7 +112,7 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The full-size counting image is placed but not routed. router2 diverged and router1 still had 51,290 of 330,592 arcs queued after two hours, and the placer's estimates miss every internal clock (stripe_clk 53.8 to 65.5 MHz against 90, sys_clk 72.0 to 79.1 against 125, receive clocks 66.7 to 90.0 against 100). There is no routed timing, bitstream or routed crossing check yet | Routing congestion inside the stripe channels (the labeler's 288-bit record read-modify-write over eight block RAMs, the estimator's setup operands) at 88% of the LUT sites. The next run's changes are in runs/full/counting_full_run.md |
+| 1 | The full-size counting image is placed but not routed: router2 turns back after iteration 7 or 8 at about 34,000 overused wires on every placement, and router1 still had 4,444 of 330,592 arcs queued after 4.9 hours on one placement of 3393af5. The placer's estimates miss every internal clock (stripe_clk 48.0 to 66.4 MHz against 90, sys_clk 71.6 to 79.1 against 125, receive clocks 66.7 to 96.0 against 100). There is no routed timing, bitstream or routed crossing check yet | Congestion that follows the LUT count at 89% of the sites. Restructuring the labeler's record path and the estimator's operands, ignoring timing in router2 and a floorplan with one box per channel did not turn router2 (runs/full/counting_routing.md, runs/stripe/routability.md, runs/estimator_core/routability.md). The next run needs fewer LUTs, mainly in the channels |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds, against 90% | Two attempts (profile third moment; track-model fit and a learned end filter, bounds study). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels. runs/model/accuracy_attempts.rst |
 | 3 | Units above their size estimates: stripe channel 6,454 to 6,603 LUT sites against 5,000, estimator core 2,047 against 2,000, merge unit and sort 8,992 against 2,500, counting core 4,291 against 3,000 | The structural passes so far (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md). The image fits at 88.6%, so the estimates are not pursued further; the margin is routing's (item 1) |
 | 4 | The counting core misses 167 MHz out of context on seed 2 (159.67 MHz; with the SRAM controller 164.66 MHz), the merge unit on seed 4 (119.72 MHz), and the stripe channel on seed 1 since commit fa1ca0b (114.68 MHz) | Routing-heavy paths of the accumulator's lookup, of the merge engine's head select and of the label table output addressing the record memory (runs/ooc/units.md, runs/merge/timing.md, runs/stripe/routability.md) |
@@ -126,6 +130,7 @@ built, each with its reason.
 | 16 | No planted fault of the fault table is checked by the top-level testbench | The table's rows are caught by unit tests, pins and lint; the bench's own checks are each seen to fail by `make -C tests/tb faults` |
 | 17 | Multiplier use is 115 of 156 (estimate 92); block RAM use is 187 of 208 (estimate 144) | The estimator core uses 7 multipliers and 2 EBR per instance to save LUTs, and the labeler, walk and correction moved tables into EBR |
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
+| 19 | The four copies of the SRAM bus-drive register, one per nine data pins, synthesize to one flip-flop, so the data pins' output enables share one net | Yosys merges the `(* keep *)` copies under read_slang because keep marks the wire, not the register (seen when sram_controller.sv was synthesized with sram_pads.sv). Copies that differ in stored polarity or power-up value stay apart; not changed |
 
 ## Layout
 

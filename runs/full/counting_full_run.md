@@ -220,6 +220,9 @@ changes the following before it starts:
 - Only then is a floorplan with one region per stripe channel weighed, because
   the nets between units carry little of the overuse.
 
+The record path, operand and floorplan changes were benched afterwards, with
+the results in runs/full/counting_routing.md.
+
 ## Not checked
 
 The routed timing of every clock, hold, the routed clock-crossing check, the

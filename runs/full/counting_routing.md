@@ -6,7 +6,7 @@ clean worktrees of the commits named below. Every run set
 never sets it. The first full-size run (runs/full/counting_full_run.md) placed
 the image at commit 3393af5 but did not route it. This record covers the routing
 attempts that followed, the stripe channel's routing in a box of the image's
-density, and a floorplan that did not place.
+density, and a floorplan with one box per channel.
 
 ## Image
 
@@ -65,7 +65,8 @@ had risen for two or more iterations.
 
 router1 routed the placement of seed 1 of commit 3393af5 again, from a new
 start with the same seed, which gives the same placement. It ran for the whole
-session. The following table gives its queue.
+session and was stopped with it, after 17,692 s (4.9 hours) of routing with
+4,444 arcs still queued. The following table gives its queue.
 
 | Routing time | Arcs remaining |
 |---|---|
@@ -78,6 +79,13 @@ session. The following table gives its queue.
 | 7,215 s | 54,157 |
 | 8,401 s | 48,692 |
 | 9,620 s | 42,326 |
+| 10,800 s | 35,942 |
+| 12,006 s | 32,742 |
+| 13,218 s | 28,200 |
+| 14,409 s | 22,544 |
+| 15,602 s | 13,652 |
+| 16,921 s | 7,401 |
+| 17,692 s | 4,444 |
 
 On the two placements of cc5a4aa router1 stalled early. After 2,079 s seed 1
 still had 259,556 arcs queued and seed 2 had 172,548 after 2,399 s, nearly the
@@ -125,11 +133,28 @@ plans:
 ERROR: Unable to find legal placement for cell 'pipeline.g_stripe[7].channel.correction.in_frame_LUT4_D' of type 'TRELLIS_COMB' after 55203917 attempts
 ```
 
-The box has room for the cell's type, so the likely cause is a packer cluster
-that joins this LUT to a cell outside the channel, which the box then splits,
-as the locked shell's clusters did (runs/full/counting_full_run.md). That was
-not confirmed. The static placer did not converge under the regions either: its
-penalty still rose after 500 iterations.
+The cell is one that Yosys shares between the channels: after flattening, one
+LUT named after channel 7 drives the `frame_end_pending` flip-flops of all eight
+channels, and the packer can pair it with the flip-flop of another channel,
+which lies in another box. The script therefore leaves both cells of every
+flip-flop pair across a box boundary free (18 cells). With that change the
+static placer placed the floorplan in 30 min 41 s, while the HeAP placer was
+still in its first legalization after 30 minutes and was stopped. The following
+table compares the floorplanned placement with the free one of the same netlist
+and seed.
+
+| Placement of cc5a4aa, seed 1 | Wirelength | Timing cost | stripe_clk | sys_clk | rx_left_clk | rx_right_clk |
+|---|---|---|---|---|---|---|
+| free | 706,376 | 3,253 | 66.40 MHz | 75.63 MHz | 85.26 MHz | 77.95 MHz |
+| floorplanned | 663,411 | 1,680 | 59.92 MHz | 76.16 MHz | 81.76 MHz | 96.01 MHz |
+
+The floorplan cut the placer's wirelength by 6% and its timing cost by half,
+but router2 took the same course on it (34,249 overused wires at iteration 7,
+39,288 at iteration 11, stopped), so the congestion that turns router2 back is
+not in the spread of the channels. router1 started faster on it than on any
+earlier placement (136,464 arcs queued after 1,133 s and 64,230 after 3,859 s,
+against 163,399 after 1,201 s and 77,640 after 4,803 s at 3393af5), and it was
+still routing when the session ended.
 
 ## Cause and next run
 
@@ -139,12 +164,13 @@ select nets), and none settled the channel's convergence. The estimator record
 (runs/estimator_core/routability.md) found that a probe with 220 fewer LUT
 sites had 23% less overuse, and the box study above shows the same dependence
 on density. router2's turn after iteration 7 is independent of the timing
-weight. The next run therefore needs fewer LUTs in the channels and a floorplan that
-places, which first needs the cells the packer joins across a channel's
-boundary found and kept in the channel's box.
+weight. The next run therefore needs fewer LUTs, mainly in the channels, which hold
+about 70% of them. The floorplan is kept for router1, on which it started
+fastest.
 
 ## Not checked
 
 No routed timing, hold report, routed clock-crossing check or bitstream came
-from these runs. The router1 run of 3393af5 was still routing when this record
-was written.
+from these runs. The last 4,444 arcs of the router1 run took about 1.6 arcs a
+second at its end, against 7 an hour earlier, so the run's end could not be
+foreseen. The event image was not placed.
