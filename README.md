@@ -96,8 +96,8 @@ shell and with one placement box per stripe channel. It has not been routed.
 router2 turns back after its seventh or eighth iteration at about 34,000
 overused wires on every placement tried, with or without timing weight and with
 or without the floorplan. router1 on one placement of commit 3393af5 ran for
-the whole session and still had 4,444 arcs queued after 17,692 s (4.9 hours) of
-routing when the session ended. So no routed timing, bitstream or routed
+the whole session and still had 1,695 arcs queued after 19,174 s (5.3 hours) of
+routing at its last reading, down to 928 at best. So no routed timing, bitstream or routed
 crossing check exists yet, and the placer's estimates of every internal clock
 fall short (stripe_clk 48.0 to 66.4 MHz against 90, sys_clk 71.6 to 79.1 MHz
 against 125, receive clocks 66.7 to 96.0 MHz against 100). A stripe channel
@@ -112,7 +112,7 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The full-size counting image is placed but not routed: router2 turns back after iteration 7 or 8 at about 34,000 overused wires on every placement, and router1 still had 4,444 of 330,592 arcs queued after 4.9 hours on one placement of 3393af5. The placer's estimates miss every internal clock (stripe_clk 48.0 to 66.4 MHz against 90, sys_clk 71.6 to 79.1 against 125, receive clocks 66.7 to 96.0 against 100). There is no routed timing, bitstream or routed crossing check yet | Congestion that follows the LUT count at 89% of the sites. Restructuring the labeler's record path and the estimator's operands, ignoring timing in router2 and a floorplan with one box per channel did not turn router2 (runs/full/counting_routing.md, runs/stripe/routability.md, runs/estimator_core/routability.md). The next run needs fewer LUTs, mainly in the channels |
+| 1 | The full-size counting image is placed but not routed: router2 turns back after iteration 7 or 8 at about 34,000 overused wires on every placement, and router1 still had 1,695 of 330,592 arcs queued after 5.3 hours on one placement of 3393af5 (928 at best). The placer's estimates miss every internal clock (stripe_clk 48.0 to 66.4 MHz against 90, sys_clk 71.6 to 79.1 against 125, receive clocks 66.7 to 96.0 against 100). There is no routed timing, bitstream or routed crossing check yet | Congestion that follows the LUT count at 89% of the sites. Restructuring the labeler's record path and the estimator's operands, ignoring timing in router2 and a floorplan with one box per channel did not turn router2 (runs/full/counting_routing.md, runs/stripe/routability.md, runs/estimator_core/routability.md). The next run needs fewer LUTs, mainly in the channels |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds, against 90% | Two attempts (profile third moment; track-model fit and a learned end filter, bounds study). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels. runs/model/accuracy_attempts.rst |
 | 3 | Units above their size estimates: stripe channel 6,454 to 6,603 LUT sites against 5,000, estimator core 2,047 against 2,000, merge unit and sort 8,992 against 2,500, counting core 4,291 against 3,000 | The structural passes so far (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md). The image fits at 88.6%, so the estimates are not pursued further; the margin is routing's (item 1) |
 | 4 | The counting core misses 167 MHz out of context on seed 2 (159.67 MHz; with the SRAM controller 164.66 MHz), the merge unit on seed 4 (119.72 MHz), and the stripe channel on seed 1 since commit fa1ca0b (114.68 MHz) | Routing-heavy paths of the accumulator's lookup, of the merge engine's head select and of the label table output addressing the record memory (runs/ooc/units.md, runs/merge/timing.md, runs/stripe/routability.md) |

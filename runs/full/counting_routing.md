@@ -65,8 +65,8 @@ had risen for two or more iterations.
 
 router1 routed the placement of seed 1 of commit 3393af5 again, from a new
 start with the same seed, which gives the same placement. It ran for the whole
-session and was stopped with it, after 17,692 s (4.9 hours) of routing with
-4,444 arcs still queued. The following table gives its queue.
+session and was stopped with it. Its queue fell to 928 arcs after 18,911 s and
+rose again to 1,695 after 19,174 s (5.3 hours), the last reading. The following table gives its queue.
 
 | Routing time | Arcs remaining |
 |---|---|
@@ -86,6 +86,8 @@ session and was stopped with it, after 17,692 s (4.9 hours) of routing with
 | 15,602 s | 13,652 |
 | 16,921 s | 7,401 |
 | 17,692 s | 4,444 |
+| 18,911 s | 928 |
+| 19,174 s | 1,695 |
 
 On the two placements of cc5a4aa router1 stalled early. After 2,079 s seed 1
 still had 259,556 arcs queued and seed 2 had 172,548 after 2,399 s, nearly the
@@ -171,6 +173,5 @@ fastest.
 ## Not checked
 
 No routed timing, hold report, routed clock-crossing check or bitstream came
-from these runs. The last 4,444 arcs of the router1 run took about 1.6 arcs a
-second at its end, against 7 an hour earlier, so the run's end could not be
-foreseen. The event image was not placed.
+from these runs. The router1 run's queue went up and down by hundreds of arcs in
+its last hour, so its end could not be foreseen. The event image was not placed.
