@@ -810,7 +810,7 @@ module stripe_labeler #(
   logic        out_run_end;
   logic        out_run_labeled;
   logic [8:0]  out_run_label;
-  logic [6:0]  out_run_first, out_run_last;
+  logic [6:0]  out_run_last;
   logic        out_allocate;
   logic [3:0]  out_generation;
   logic        out_last_column;
@@ -828,7 +828,6 @@ module stripe_labeler #(
     out_run_end        <= run_end;
     out_run_labeled    <= run_end && (valid_2 || allocate_ok);
     out_run_label      <= valid_2 ? label_2 : allocate_label;
-    out_run_first      <= run_start ? label_column[6:0] : run_first;
     out_run_last       <= label_column[6:0];
     out_allocate       <= allocate && allocate_ok;
     out_generation     <= allocate_generation + 4'd1;
@@ -836,7 +835,7 @@ module stripe_labeler #(
 
     if (out_run_end && out_run_labeled) begin
       run_count <= run_count + 7'd1;
-      if (out_run_first == 7'd0) begin
+      if (run_first == 7'd0) begin
         edge_left_valid <= 1'b1;
         edge_left_label <= out_run_label;
       end
@@ -871,7 +870,7 @@ module stripe_labeler #(
 
   assign run_write               = out_run_end && out_run_labeled;
   assign run_write_address       = {current_bank, run_count[5:0]};
-  assign run_write_data          = {out_run_first, out_run_last, out_run_label};
+  assign run_write_data          = {run_first, out_run_last, out_run_label};
   assign candidate_write         = out_candidate;
   assign candidate_write_address = {current_bank, candidate_count[5:0]};
   assign candidate_write_data    = out_candidate_root;
@@ -941,30 +940,25 @@ module stripe_labeler #(
   // Run sums
   // ===========================================================================
 
-  logic        s2_on, s2_start, s2_end, s2_labeled, s2_new;
-  logic [6:0]  s2_column, s2_first;
+  logic        s2_on, s2_end, s2_labeled, s2_new;
+  logic [6:0]  s2_column;
   logic [9:0]  s2_intensity;
   logic [8:0]  s2_label;
-  logic [9:0]  s2_first_index, s2_last_index;
-  logic [15:0] s2_first_count;
+  logic [9:0]  s2_last_index;
 
   always_ff @(posedge clk) begin
     s2_on              <= label_step && pixel_on;
-    s2_start           <= run_start;
     s2_end             <= run_end;
     s2_column          <= label_column[6:0];
     s2_intensity       <= pixel_intensity;
     s2_labeled         <= valid_2 || allocate_ok;
     s2_new             <= !valid_2;
     s2_label           <= valid_2 ? label_2 : allocate_label;
-    s2_first           <= run_start ? label_column[6:0] : run_first;
-    s2_first_index     <= run_start ? write_count[9:0] : run_first_index;
-    s2_first_count     <= run_start ? write_count : run_first_count;
     s2_last_index      <= write_count[9:0];
     if (reset) s2_on <= 1'b0;
   end
 
-  logic        s3_on, s3_start, s3_end, s4_on, s4_start, s4_end, s5_end;
+  logic        s3_on, s3_end, s4_on, s4_end, s5_end;
   logic [6:0]  s3_column, s4_column;
   logic [7:0]  sum_n, s4_n, s5_n;
   logic [16:0] sum_i, s4_i, s5_i;
@@ -977,22 +971,20 @@ module stripe_labeler #(
   logic [RUN_BITS-1:0] s3_run, s4_run, s5_run;
 
   always_ff @(posedge clk) begin
-    if (s2_on) begin
-      sum_n <= s2_start ? 8'd1 : sum_n + 8'd1;
-      sum_i <= s2_start ? 17'(s2_intensity) : sum_i + 17'(s2_intensity);
-    end
+    // Runs are always apart by a pixel that is off, where the sums are
+    // cleared, so a run's first pixel adds to zero and needs no multiplexer.
+    sum_n <= s2_on ? sum_n + 8'd1 : 8'd0;
+    sum_i <= s2_on ? sum_i + 17'(s2_intensity) : 17'd0;
     s3_on     <= s2_on;
-    s3_start  <= s2_start;
     s3_end    <= s2_end;
     s3_column <= s2_column;
     s3_ic     <= 17'(s2_intensity * s2_column);
-    s3_run    <= {s2_first_count, s2_last_index, s2_first_index,
-                  s2_column, s2_first, s2_labeled, s2_new, s2_label};
+    s3_run    <= {run_first_count, s2_last_index, run_first_index,
+                  s2_column, run_first, s2_labeled, s2_new, s2_label};
     if (!s2_end) s3_run[RUN_LABELED] <= 1'b0;
 
-    if (s3_on) sum_ic <= s3_start ? 24'(s3_ic) : sum_ic + 24'(s3_ic);
+    sum_ic    <= s3_on ? sum_ic + 24'(s3_ic) : 24'd0;
     s4_on     <= s3_on;
-    s4_start  <= s3_start;
     s4_end    <= s3_end;
     s4_column <= s3_column;
     s4_n      <= sum_n;
@@ -1002,7 +994,7 @@ module stripe_labeler #(
     s4_run    <= s3_run;
 
     // sums in global x, from I·c·x per pixel and x = 128·STRIPE + c
-    if (s4_on) sum_icx <= s4_start ? 35'(s4_icx) : sum_icx + 35'(s4_icx);
+    sum_icx <= s4_on ? sum_icx + 35'(s4_icx) : 35'd0;
     s5_end <= s4_end;
     s5_n   <= s4_n;
     s5_i   <= s4_i;
@@ -1985,6 +1977,17 @@ module stripe_labeler #(
   assign message_head = {message_fifo[message_read], 30'd0};
   assign message_pop  = moment_beat == 3'd0 && message_count != 0;
 
+  // beat 4 is the only one with bit 2 set
+  logic [63:0] moment_word;
+
+  always_comb
+    case (moment_beat[1:0])
+      2'd1:    moment_word = exec_addend[63:0];
+      2'd2:    moment_word = exec_addend[127:64];
+      2'd3:    moment_word = exec_addend[191:128];
+      default: moment_word = {4'd0, exec_addend[251:192]};
+    endcase
+
   always_ff @(posedge clk) begin
     if (message_push) begin
       message_fifo[message_write] <= exec_message_data[71:30];
@@ -1998,7 +2001,7 @@ module stripe_labeler #(
     fragment_valid <= 1'b0;
     if (moment_beat != 3'd0) begin
       fragment_valid <= 1'b1;
-      fragment_data  <= {FRAGMENT_MOMENT, 4'd0, 64'(exec_addend[251:0] >> (64 * (32'(moment_beat) - 1)))};
+      fragment_data  <= {FRAGMENT_MOMENT, 4'd0, moment_word};
       if (moment_beat == 3'd4) begin
         moment_beat <= 3'd0;
         record_held <= 1'b0;
@@ -2028,7 +2031,7 @@ module stripe_labeler #(
                     survivor_info[5], survivor_info[0], 
                     latched_word[8:0], complete_height[8:0], complete_age[9:0], edge_right_word[14], edge_right_word[8:0],
                     label_a_q[17:9], label_b_q[17:9], prefetch_span1[0], s4_column, refill_label,
-                    ring_q[35:26], ring_q[17:0], run_first_count[0], release_first, release_last,
+                    ring_q[35:26], ring_q[17:0], release_first, release_last,
                     drain_index_next[6], exec_message_data[29:0]};
 
 endmodule
