@@ -165,6 +165,7 @@ module event_sort
 `endif
 
   // grant, decided from registers and carried out on the next cycle
+  logic               token_free;
   logic               grant_valid;
   source_t            grant_source;
   logic               grant_token;
@@ -224,7 +225,7 @@ module event_sort
       logic [4:0]         pick;
       for (int s = 0; s < SOURCES; s++) begin
         want_token[s] = token_pending[s] && !stage_full[s] && !grant_select[s];
-        want[s]       = (stage_full[s] || token_pending[s]) && !grant_select[s];
+        want[s]       = (stage_full[s] || (token_pending[s] && token_free)) && !grant_select[s];
       end
       pick         = round_robin(want, grant_turn);
       grant_valid  <= pick[4];
@@ -256,7 +257,6 @@ module event_sort
 
   region_index_t write_pointer [SOURCES];
   region_index_t read_pointer [SOURCES];
-  logic [6:0]    region_count [SOURCES];
   logic [SOURCES-1:0] region_full;
   logic [SOURCES-1:0] occupied;
 
@@ -287,7 +287,6 @@ module event_sort
       for (int s = 0; s < SOURCES; s++) begin
         write_pointer[s] <= '0;
         read_pointer[s]  <= '0;
-        region_count[s]  <= '0;
       end
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
@@ -297,14 +296,13 @@ module event_sort
         pop  = read_pop && read_source == source_t'(s);
         if (push) write_pointer[s] <= write_pointer[s] + 1'b1;
         if (pop)  read_pointer[s]  <= read_pointer[s] + 1'b1;
-        // flags decoded from the count, selected by the push and pop
-        if (push != pop) region_count[s] <= region_count[s] + {{6{pop}}, 1'b1};
+        // flags from the pointers, which meet when a push fills or a pop empties
         if (push && !pop) begin
-          region_full[s]  <= region_count[s] == 7'(REGION - 1);
+          region_full[s]  <= write_pointer[s] + 1'b1 == read_pointer[s];
           occupied[s]     <= 1'b1;
         end else if (pop && !push) begin
           region_full[s]  <= 1'b0;
-          occupied[s]     <= region_count[s] != 7'd1;
+          occupied[s]     <= read_pointer[s] + 1'b1 != write_pointer[s];
         end
       end
     end
@@ -313,61 +311,140 @@ module event_sort
   // Token counts per lane
   // ===========================================================================
 
+  typedef enum logic [2:0] {
+    RELEASE_IDLE,
+    RELEASE_READ,
+    RELEASE_WAIT,
+    RELEASE_CHECK,
+    RELEASE_MARKER,
+    RELEASE_SETTLE
+  } release_state_t;
+
+  release_state_t     release_state;
+  logic [3:0]         marker_word;
+
   logic [SOURCES-1:0] token_seen [4];
   logic [15:0] lane_sort [4];
 
   // token {label[11:0], ring[11:0], work[7:0], oversized[7:0], frame lane}
-  // A granted token is registered before its counts are added, so the lane
-  // update starts from flip-flops. token_seen follows a cycle later, which
-  // only delays the marker.
+  // One granted token is held until its three count words are written, and
+  // no other token is granted meanwhile.
   logic [41:0] token;
   logic [1:0]  token_lane;
-  logic        token_accept;
+  logic        token_full;
   source_t     token_source;
   logic [15:0] token_fragment_count;
 
+  assign token_free = !token_full && !(grant_valid && grant_token);
+
+  // count words per lane {label, ring}, {work, fragment}, {0, oversized}
+  // The words are read and written back one at a time through a block RAM.
+  // The marker reads the same RAM, and an update never starts while a marker
+  // is due or running, so the two never share the read port.
+  (* ram_style = "block" *)
+  logic [31:0] count_memory [16];
+  logic [3:0]  count_read_address;
+  logic [31:0] count_read_data;
+  logic [31:0] count_q;
+  logic        count_write;
+  logic [3:0]  count_write_address;
+  logic [31:0] count_write_data;
+  logic        count_running;
+  logic        count_reading;
+  logic [1:0]  count_field;
+  logic [1:0]  count_valid;
+  logic [1:0]  count_field_delay [2];
+  logic        count_go;
+  logic        count_last;
+  logic        marker_start;
+  logic [3:0]  lane_fresh;
+  logic [15:0] count_high;
+  logic [15:0] count_low;
+  logic [15:0] token_high;
+  logic [15:0] token_low;
+  logic [1:0]  marker_field;
+
   always_ff @(posedge clk)
     if (reset) begin
-      token_accept         <= 1'b0;
+      token_full           <= 1'b0;
       token                <= '0;
       token_source         <= '0;
       token_fragment_count <= '0;
     end else begin
-      token_accept         <= grant_valid && grant_token;
-      token                <= token_data[grant_source];
-      token_source         <= grant_source;
-      token_fragment_count <= grant_source == source_t'(SOURCES - 1) ? token_fragments : 16'd0;
+      if (grant_valid && grant_token) begin
+        token_full           <= 1'b1;
+        token                <= token_data[grant_source];
+        token_source         <= grant_source;
+        token_fragment_count <= grant_source == source_t'(SOURCES - 1) ? token_fragments : 16'd0;
+      end else if (count_last) begin
+        token_full <= 1'b0;
+      end
     end
 
   assign token_lane = token[1:0];
 
-  // token counts in distributed RAM, one copy per read port
-  // A lane cleared by its marker is only flagged fresh, and its first token
-  // then adds to zero, so a clear never competes with a token for the write.
-  logic [79:0] count_memory [4];
-  logic [3:0]  lane_fresh;
-  logic [79:0] token_counts;
-  logic [79:0] release_counts;
-  logic [31:0] release_label_ring;
-  logic [15:0] release_work;
-  logic [15:0] release_oversized;
-  logic [15:0] release_fragment;
-  logic [79:0] count_write_data;
-
-  assign token_counts   = lane_fresh[token_lane] ? 80'd0 : count_memory[token_lane];
-  assign release_counts = count_memory[release_lane];
-
-  assign {release_label_ring, release_work, release_oversized, release_fragment} = release_counts;
-
-  // {label, ring, work, oversized, fragment}, one adder set
-  assign count_write_data = {add16(token_counts[79:64], 16'(token[41:30])),
-                             add16(token_counts[63:48], 16'(token[29:18])),
-                             add16(token_counts[47:32], 16'(token[17:10])),
-                             add16(token_counts[31:16], 16'(token[9:2])),
-                             add16(token_counts[15:0], token_fragment_count)};
+  // update sequence, three reads then three writes two cycles behind
+  assign count_go   = token_full && !count_running && release_state != RELEASE_MARKER && !marker_start;
+  assign count_last = count_valid[1] && count_field_delay[1] == 2'd2;
 
   always_ff @(posedge clk)
-    if (token_accept) count_memory[token_lane] <= count_write_data;
+    if (reset) begin
+      count_running <= 1'b0;
+      count_reading <= 1'b0;
+      count_field   <= '0;
+      count_valid   <= '0;
+    end else begin
+      if (count_go) begin
+        count_running <= 1'b1;
+        count_reading <= 1'b1;
+        count_field   <= '0;
+      end else begin
+        if (count_reading) count_field <= count_field + 2'd1;
+        if (count_reading && count_field == 2'd2) count_reading <= 1'b0;
+        if (count_last) count_running <= 1'b0;
+      end
+      count_valid <= {count_valid[0], count_reading};
+    end
+
+  always_ff @(posedge clk) begin
+    count_field_delay[0] <= count_field;
+    count_field_delay[1] <= count_field_delay[0];
+  end
+
+  // marker words 4, 5 and 7 take the fields 0, 1 and 2 read two words earlier
+  always_comb
+    case (marker_word)
+      4'd2:    marker_field = 2'd0;
+      4'd3:    marker_field = 2'd1;
+      default: marker_field = 2'd2;
+    endcase
+
+  assign count_read_address = release_state == RELEASE_MARKER ? {release_lane, marker_field}
+                                                              : {token_lane, count_field};
+
+  always_ff @(posedge clk) begin
+    count_read_data <= count_memory[count_read_address];
+    count_q         <= count_read_data;
+  end
+
+  // A lane cleared by its marker is only flagged fresh, and its first token
+  // then adds to zero, so no clear is written to the RAM.
+  assign count_high = lane_fresh[token_lane] ? 16'd0 : count_q[31:16];
+  assign count_low  = lane_fresh[token_lane] ? 16'd0 : count_q[15:0];
+
+  always_comb
+    case (count_field_delay[1])
+      2'd0:    {token_high, token_low} = {16'(token[41:30]), 16'(token[29:18])};
+      2'd1:    {token_high, token_low} = {16'(token[17:10]), token_fragment_count};
+      default: {token_high, token_low} = {16'd0, 16'(token[9:2])};
+    endcase
+
+  assign count_write         = count_valid[1];
+  assign count_write_address = {token_lane, count_field_delay[1]};
+  assign count_write_data    = {add16(count_high, token_high), add16(count_low, token_low)};
+
+  always_ff @(posedge clk)
+    if (count_write) count_memory[count_write_address] <= count_write_data;
 
   // record drops are registered with their lanes, then counted
   logic [SOURCES-1:0] drop_q;
@@ -410,7 +487,7 @@ module event_sort
         end else begin
           lane_sort[l] <= add16(lane_sort[l], 16'(lane_drops[l]));
         end
-        if (token_accept && token_lane == 2'(l)) begin
+        if (count_last && token_lane == 2'(l)) begin
           token_seen[l][token_source] <= 1'b1;
           lane_fresh[l]               <= 1'b0;
         end
@@ -421,21 +498,10 @@ module event_sort
   // Release in frame order and the marker
   // ===========================================================================
 
-  typedef enum logic [2:0] {
-    RELEASE_IDLE,
-    RELEASE_READ,
-    RELEASE_WAIT,
-    RELEASE_CHECK,
-    RELEASE_MARKER,
-    RELEASE_SETTLE
-  } release_state_t;
-
-  release_state_t     release_state;
   logic [SOURCES-1:0] blocked;
   logic               all_done;
   source_t            release_turn;
   logic [4:0]         release_pick;
-  logic [3:0]         marker_word;
   logic [25:0]        electrons;
   logic [15:0]        multiple_blobs;
   logic [15:0]        fifo_overflows;
@@ -461,6 +527,8 @@ module event_sort
     end
 
   assign release_pick        = round_robin(occupied & ~blocked, release_turn);
+  assign marker_start        = release_state == RELEASE_IDLE && release_valid && lane_valid[release_lane]
+                               && all_done && lane_ended[release_lane] && marker_room && !count_running;
   assign buffer_read_address = {read_source, read_pointer[read_source]};
 
   // marker words {index, payload[35:16], 12'b0, frame, payload[15:0]}
@@ -471,10 +539,10 @@ module event_sort
     case (marker_word)
       4'd0: payload = {lane_number[release_lane], lane_flags[release_lane]};
       4'd3: payload = {lane_lost_row[release_lane], electrons};
-      4'd4: payload = {release_label_ring, 4'd0};
-      4'd5: payload = {release_work, release_fragment, 4'd0};
+      4'd4: payload = {count_q, 4'd0};
+      4'd5: payload = {count_q, 4'd0};
       4'd6: payload = {lane_sort[release_lane], fifo_overflows, 4'd0};
-      4'd7: payload = {multiple_blobs, release_oversized, 4'd0};
+      4'd7: payload = {multiple_blobs, count_q[15:0], 4'd0};
       default: payload = '0;
     endcase
   end
@@ -512,7 +580,7 @@ module event_sort
         RELEASE_IDLE:
           if (release_valid && lane_valid[release_lane]) begin
             if (all_done && lane_ended[release_lane]) begin
-              if (marker_room) begin
+              if (marker_start) begin
                 marker_word   <= '0;
                 release_state <= RELEASE_MARKER;
               end
