@@ -342,10 +342,10 @@ module stripe_labeler #(
   logic        last_row_valid;
   logic [1:0]  frame_tag;
   logic [11:0] frame_numbers [2];
-  logic [7:0]  pre_count;
+  logic [1:0]  pre_count;
   logic        prefetch_ready;
   logic        pipeline_idle;
-  logic [3:0]  post_count;
+  logic [1:0]  post_count;
   logic        pass_finish;
   logic        label_column_done;
 
@@ -372,8 +372,8 @@ module stripe_labeler #(
         end
 
       PHASE_LEAD: begin
-        pre_count <= pre_count + 8'd1;
-        if (pre_count == 8'd2) phase <= PHASE_HOLD;
+        pre_count <= pre_count + 2'd1;
+        if (pre_count == 2'd2) phase <= PHASE_HOLD;
       end
 
       PHASE_HOLD:
@@ -383,8 +383,8 @@ module stripe_labeler #(
         end
 
       PHASE_PRE: begin
-        pre_count <= pre_count + 8'd1;
-        if (pre_count == 8'd2) phase <= PHASE_PASS;
+        pre_count <= pre_count + 2'd1;
+        if (pre_count == 2'd2) phase <= PHASE_PASS;
       end
 
       PHASE_PASS:
@@ -394,8 +394,8 @@ module stripe_labeler #(
         end
 
       PHASE_POST: begin
-        if (post_count != 4'd15) post_count <= post_count + 4'd1;
-        if (pipeline_idle && post_count >= 4'd3) phase <= PHASE_EXEC;
+        if (post_count != 2'd3) post_count <= post_count + 2'd1;
+        if (pipeline_idle && post_count == 2'd3) phase <= PHASE_EXEC;
       end
 
       default: phase <= PHASE_EXEC;
@@ -1143,16 +1143,20 @@ module stripe_labeler #(
   end
 
   // -- older first pixel of a merge
-  // The age order is found from three comparisons side by side instead of
-  // two subtractions and a comparison in series, because this decision gates
-  // the load of the accumulator's oldest field. A count above the write count
-  // has wrapped, so it is the older one.
+  // The age order is found from comparisons side by side instead of two
+  // subtractions and a comparison in series, because this decision gates the
+  // load of the accumulator's oldest field. A count above the write count has
+  // wrapped, so it is the older one. The victim passes the accumulator one
+  // cycle before the survivor, and the write count holds while the executor
+  // runs, so one comparison with the write count serves both.
   logic addend_wrapped, accumulator_wrapped, addend_older;
 
-  assign addend_wrapped      = exec_addend[OLDEST_LSB +: 16] > write_count;
   assign accumulator_wrapped = accumulator[OLDEST_LSB +: 16] > write_count;
   assign addend_older        = addend_wrapped != accumulator_wrapped ? addend_wrapped
                                : exec_addend[OLDEST_LSB +: 16] < accumulator[OLDEST_LSB +: 16];
+
+  always_ff @(posedge clk)
+    if (rmw1_merge) addend_wrapped <= accumulator_wrapped;
 
   always_ff @(posedge clk) begin
     if (rmw1_valid && (rmw1_new || !rmw1_hold) || executor_load)
@@ -1295,7 +1299,7 @@ module stripe_labeler #(
   logic        drain_bank;
   logic [6:0]  drain_total, drain_index;
   logic        drain_edge, drain_frame_end;
-  logic [31:0] drain_edge_entry, drain_frame_end_entry;
+  logic [31:0] drain_row_entry;
   logic [9:0]  drain_tag, drain_row;
   logic        drain_write;
   logic [31:0] drain_data;
@@ -1336,10 +1340,11 @@ module stripe_labeler #(
 
   assign candidate_read_address = {drain_bank_next, drain_index_next[5:0]};
 
-  // order of a row's entries: its merges, EDGE, its completions, FRAME_END
+  // order of a row's entries: its merges, EDGE, its completions, FRAME_END;
+  // a row has an EDGE or a FRAME_END, never both, so one register holds it
   always_comb begin
     drain_write = drain_active && !merge_accept;
-    drain_data  = drain_edge_entry;
+    drain_data  = drain_row_entry;
     drain_last  = 1'b0;
     if (drain_edge) begin
       drain_last = drain_total == 7'd0 && !drain_frame_end;
@@ -1347,7 +1352,6 @@ module stripe_labeler #(
       drain_data = {ENTRY_COMPLETION, 1'b0, drain_row, drain_tag, candidate_q};
       drain_last = drain_index + 7'd1 == drain_total && !drain_frame_end;
     end else begin
-      drain_data = drain_frame_end_entry;
       drain_last = 1'b1;
     end
     queue_write         = merge_accept || drain_write;
@@ -1378,10 +1382,9 @@ module stripe_labeler #(
       drain_frame_end <= pass_frame_end;
       drain_tag       <= last_row;
       drain_row       <= pass_frame_end ? last_row : pass_row;
-      drain_edge_entry <= {ENTRY_EDGE, pass_row, edge_right_valid, edge_left_valid,
-                           edge_right_label, edge_left_label};
-      drain_frame_end_entry <= {ENTRY_FRAME_END, frame_numbers[frame_tag[0]], 5'd0,
-                                leak_pending || candidates_cut, 12'd0};
+      drain_row_entry <= pass_frame_end
+                         ? {ENTRY_FRAME_END, frame_numbers[frame_tag[0]], 5'd0, leak_pending || candidates_cut, 12'd0}
+                         : {ENTRY_EDGE, pass_row, edge_right_valid, edge_left_valid, edge_right_label, edge_left_label};
       // one EDGE or one FRAME_END besides the completions
       queue_tail     <= queue_tail + 9'(candidate_taken) + 9'd1;
       queue_overflow <= candidate_count - candidate_taken;
@@ -1557,6 +1560,20 @@ module stripe_labeler #(
 
   assign complete_oversized = complete_flagged || complete_tall;
 
+  // Each message is formed by the state that sends it, whether it is sent or
+  // not, because the data is only read in the cycle after exec_message.
+  always_ff @(posedge clk)
+    if (exec_state == EXEC_EDGE_SEND)
+      exec_message_data <= {FRAGMENT_EDGE, entry[29:20],
+                            entry[18], entry[18] ? {latched_word[13:10], victim} : 13'd0,
+                            entry[19], entry[19] ? {edge_right_word[13:10], survivor} : 13'd0, 30'd0};
+    else if (exec_state == EXEC_COMPLETE_CHECK)
+      exec_message_data <= {FRAGMENT_COMPLETE, victim_info[4:1], victim, entry[28:19], 45'd0};
+    else if (exec_state == EXEC_MERGE_JOIN)
+      exec_message_data <= {FRAGMENT_MERGE, victim_info[4:1], victim, survivor_info[4:1], survivor, 42'd0};
+    else
+      exec_message_data <= {head_kind == ENTRY_EDGE ? FRAGMENT_EDGE : FRAGMENT_FRAME_END, head_entry[29:18], 56'd0};
+
   always_ff @(posedge clk) begin
     exec_message    <= 1'b0;
     serializer_load <= 1'b0;
@@ -1579,7 +1596,6 @@ module stripe_labeler #(
             ENTRY_EDGE:
               if (head_entry[19:18] == 2'b00) begin
                 exec_message      <= 1'b1;
-                exec_message_data <= {FRAGMENT_EDGE, head_entry[29:18], 56'd0};
               end else begin
                 exec_state <= EXEC_EDGE_ROOTS;
               end
@@ -1587,7 +1603,6 @@ module stripe_labeler #(
             ENTRY_COMPLETION: exec_state <= EXEC_COMPLETE_ROOT;
             default: begin
               exec_message      <= 1'b1;
-              exec_message_data <= {FRAGMENT_FRAME_END, head_entry[29:18], 56'd0};
               marker_push       <= 1'b1;
               marker_frame      <= head_entry[29:18];
               exec_tag          <= exec_tag + 2'd1;
@@ -1603,9 +1618,11 @@ module stripe_labeler #(
         end
 
       // -- EDGE: name the current roots and mark them
+      // The left root is kept in victim and the right one in survivor, so
+      // each label port is addressed by one of them in every state.
       EXEC_EDGE_ROOTS: begin
-        survivor   <= label_a_q[8:0];
-        victim     <= label_b_q[8:0];
+        victim     <= label_a_q[8:0];
+        survivor   <= label_b_q[8:0];
         exec_state <= EXEC_EDGE_LATCH;
       end
 
@@ -1617,15 +1634,13 @@ module stripe_labeler #(
       EXEC_EDGE_SEND:
         if (message_room) begin
           exec_message      <= 1'b1;
-          exec_message_data <= {FRAGMENT_EDGE, entry[29:20],
-                                entry[18], entry[18] ? {latched_word[13:10], survivor} : 13'd0,
-                                entry[19], entry[19] ? {edge_right_word[13:10], victim} : 13'd0, 30'd0};
           exec_state        <= EXEC_IDLE;
         end
 
       // -- MERGE: victim root into survivor root
       EXEC_MERGE_ROOTS: begin
         victim            <= label_a_q[8:0];
+        release_target    <= label_a_q[8:0];
         record_label_exec <= label_a_q[8:0];
         survivor          <= label_b_q[8:0];
         merge_same        <= label_a_q[8:0] == label_b_q[8:0];
@@ -1670,6 +1685,7 @@ module stripe_labeler #(
       // the completion keeps its root and label info in the victim registers
       EXEC_COMPLETE_ROOT: begin
         victim            <= label_a_q[8:0];
+        release_target    <= label_a_q[8:0];
         record_label_exec <= label_a_q[8:0];
         exec_state        <= EXEC_COMPLETE_LATCH;
       end
@@ -1690,13 +1706,11 @@ module stripe_labeler #(
           if (complete_edge) begin
             serializer_load      <= 1'b1;
             exec_message         <= 1'b1;
-            exec_message_data    <= {FRAGMENT_COMPLETE, victim_info[4:1], victim, entry[28:19], 45'd0};
             serializer_oversized <= complete_oversized;
             ring_overflow     <= !complete_oversized && (complete_lost || walk_full);
             if (complete_oversized || complete_lost || walk_full) begin
               end_push             <= 1'b1;
               end_id               <= {victim_info[4:1], victim};
-              release_target       <= victim;
               release_resume_sweep <= 1'b0;
               exec_state           <= EXEC_RELEASE_READ;
             end else begin
@@ -1707,7 +1721,6 @@ module stripe_labeler #(
           end else if (complete_oversized || complete_lost || walk_full) begin
             oversized_blob       <= complete_oversized;
             ring_overflow        <= !complete_oversized;
-            release_target       <= victim;
             release_resume_sweep <= 1'b0;
             exec_state           <= EXEC_RELEASE_READ;
           end else begin
@@ -1758,11 +1771,7 @@ module stripe_labeler #(
     if (join_go) begin
       exec_state        <= EXEC_MERGE_READ;
       record_label_exec <= survivor;
-      if (victim_info[5]) begin
-        exec_message      <= 1'b1;
-        exec_message_data <= {FRAGMENT_MERGE, victim_info[4:1], victim,
-                              survivor_info[4:1], survivor, 42'd0};
-      end
+      if (victim_info[5]) exec_message <= 1'b1;
     end
 
     if (reset) begin
@@ -1834,12 +1843,12 @@ module stripe_labeler #(
           member_a_address_other = release_label;
         end
         EXEC_EDGE_LATCH: begin
-          label_a_address_other = survivor;
-          label_b_address_other = victim;
+          label_a_address_other = victim;
+          label_b_address_other = survivor;
         end
         EXEC_EDGE_SEND: begin
-          label_a_address_other = survivor;
-          label_b_address_other = victim;
+          label_a_address_other = victim;
+          label_b_address_other = survivor;
           if (message_room) begin
             label_a_write = entry[18];
             label_a_bytes = 2'b10;
@@ -1852,7 +1861,7 @@ module stripe_labeler #(
         EXEC_MERGE_INFO: begin
           label_a_address_other  = victim;
           label_b_address_other  = survivor;
-          member_a_address_other = victim;
+          member_a_address_other = release_target;
           member_b_address_other = survivor;
         end
         EXEC_WALK_WRITE: begin
@@ -1914,21 +1923,15 @@ module stripe_labeler #(
         label_b_bytes   = 2'b10;
         label_b_address_other = survivor;
         label_b_data    = label_word(s2_label, survivor_info[7:6], 1'b1, survivor_info[4:1], 1'b1);
-        member_a_write  = 1'b1;
-        member_b_write  = 1'b0;
-        if (survivor_tail == survivor) begin
-          member_a_bytes   = 2'b11;
-          member_a_address_other = survivor;
-          member_a_data    = {victim_tail, victim};
-        end else begin
-          member_a_bytes   = 2'b01;
-          member_a_address_other = survivor_tail;
-          member_a_data    = {victim_tail, victim};
-          member_b_write   = 1'b1;
-          member_b_bytes   = 2'b10;
-          member_b_address_other = survivor;
-          member_b_data    = {victim_tail, s2_label};
-        end
+        // a single-label survivor is its own tail
+        member_a_write         = 1'b1;
+        member_a_bytes         = survivor_tail == survivor ? 2'b11 : 2'b01;
+        member_a_address_other = survivor_tail;
+        member_a_data          = {victim_tail, victim};
+        member_b_write         = survivor_tail != survivor;
+        member_b_bytes         = 2'b10;
+        member_b_address_other = survivor;
+        member_b_data          = {victim_tail, s2_label};
       end
     end
   end
