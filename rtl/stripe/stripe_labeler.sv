@@ -1112,6 +1112,7 @@ module stripe_labeler #(
   logic         rmw1_new, rmw2_new, rmw1_merge, rmw2_merge;
   logic [8:0]   rmw0_label, rmw1_label, rmw2_label;
   logic         rmw1_hold;
+  logic [8:0]   newest_label;
   logic [8:0]   written_label;
   logic         written_valid;
   logic [287:0] accumulator;
@@ -1134,7 +1135,10 @@ module stripe_labeler #(
     rmw2_new     <= rmw1_new;
     rmw2_merge   <= rmw1_merge;
     rmw2_run     <= rmw1_run;
-    rmw1_hold    <= rmw2_valid ? rmw2_label == rmw0_label : written_valid && written_label == rmw0_label;
+    // the newest label is rmw2_label while rmw2 is valid and written_label
+    // in the cycle after, so one register and one comparison serve both
+    if (rmw1_valid) newest_label <= rmw1_label;
+    rmw1_hold    <= (rmw2_valid || written_valid) && newest_label == rmw0_label;
 
     if (reset) begin
       rmw1_valid <= 1'b0;
@@ -1157,6 +1161,13 @@ module stripe_labeler #(
 
   always_ff @(posedge clk)
     if (rmw1_merge) addend_wrapped <= accumulator_wrapped;
+
+`ifndef SYNTHESIS
+  // the registered flag stands in for the addend's own comparison in a merge
+  always @(posedge clk)
+    if (!reset && rmw2_valid && rmw2_merge && addend_wrapped != (exec_addend[OLDEST_LSB +: 16] > write_count))
+      $fatal(1, "stripe_labeler: merge addend age flag differs from its comparison");
+`endif
 
   always_ff @(posedge clk) begin
     if (rmw1_valid && (rmw1_new || !rmw1_hold) || executor_load)
@@ -1311,9 +1322,20 @@ module stripe_labeler #(
   logic [6:0]  candidate_taken;
   logic        candidates_cut;
 
-  // the row's room is taken one cycle before its entries are placed
+  // The row's room is taken one cycle before its entries are placed. No
+  // merge comes from the last label steps, so no merge is accepted in that
+  // cycle, and the count never exceeds the depth.
   assign merge_accept = out_merge && work_count < 10'(QUEUE_DEPTH);
-  assign queue_room   = work_count >= 10'(QUEUE_DEPTH) ? 10'd0 : 10'(QUEUE_DEPTH) - work_count;
+  assign queue_room   = 10'(QUEUE_DEPTH) - work_count;
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!reset && pass_counted && merge_accept)
+      $fatal(1, "stripe_labeler: merge accepted while the row's room is taken");
+    if (!reset && work_count > 10'(QUEUE_DEPTH))
+      $fatal(1, "stripe_labeler: work count %0d beyond the queue depth", work_count);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (pass_counted) begin
