@@ -1991,31 +1991,38 @@ module stripe_labeler #(
   // followed by the four MOMENT beats of the one record held for it.
   // every message has zeros in bits 29:0, so they are not stored
   (* ram_style = "distributed" *)
-  logic [71:30] message_fifo [8];
+  logic [71:30] message_fifo [16];
   logic [2:0]  message_read, message_write;
   logic [3:0]  message_count;
   logic        message_push, message_pop;
   logic [71:0] message_head;
-  logic [2:0]  moment_beat;
-
-  assign message_push = exec_message;
-  assign message_head = {message_fifo[message_read], 30'd0};
-  assign message_pop  = moment_beat == 3'd0 && message_count != 0;
-
-  // beat 4 is the only one with bit 2 set
+  logic        moment_active;
+  logic [1:0]  moment_index;
   logic [63:0] moment_word;
 
-  always_comb
-    case (moment_beat[1:0])
-      2'd1:    moment_word = exec_addend[63:0];
-      2'd2:    moment_word = exec_addend[127:64];
-      2'd3:    moment_word = exec_addend[191:128];
+  // Entries 8 to 15 are never written, so they read as zero. The head is
+  // read from them while MOMENT beats are sent, which lets a beat and a
+  // message share the output by an OR instead of a multiplexer.
+  initial
+    for (int i = 0; i < 16; i++) message_fifo[i] = '0;
+
+  assign message_push = exec_message;
+  assign message_head = {message_fifo[{moment_active, message_read}], 30'd0};
+  assign message_pop  = !moment_active && message_count != 0;
+
+  always_comb begin
+    case (moment_index)
+      2'd0:    moment_word = exec_addend[63:0];
+      2'd1:    moment_word = exec_addend[127:64];
+      2'd2:    moment_word = exec_addend[191:128];
       default: moment_word = {4'd0, exec_addend[251:192]};
     endcase
+    if (!moment_active) moment_word = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (message_push) begin
-      message_fifo[message_write] <= exec_message_data[71:30];
+      message_fifo[{1'b0, message_write}] <= exec_message_data[71:30];
       message_write <= message_write + 3'd1;
     end
     if (message_pop) message_read <= message_read + 3'd1;
@@ -2024,19 +2031,18 @@ module stripe_labeler #(
     if (serializer_load) record_held <= 1'b1;
 
     fragment_valid <= 1'b0;
-    if (moment_beat != 3'd0) begin
+    if (moment_active || message_pop) begin
       fragment_valid <= 1'b1;
-      fragment_data  <= {FRAGMENT_MOMENT, 4'd0, moment_word};
-      if (moment_beat == 3'd4) begin
-        moment_beat <= 3'd0;
-        record_held <= 1'b0;
-      end else begin
-        moment_beat <= moment_beat + 3'd1;
+      fragment_data  <= {moment_active ? FRAGMENT_MOMENT : 4'd0, 4'd0, moment_word} | message_head;
+    end
+    if (moment_active) begin
+      moment_index <= moment_index + 2'd1;
+      if (moment_index == 2'd3) begin
+        moment_active <= 1'b0;
+        record_held   <= 1'b0;
       end
-    end else if (message_pop) begin
-      fragment_valid <= 1'b1;
-      fragment_data  <= message_head;
-      if (message_head[71:68] == FRAGMENT_COMPLETE) moment_beat <= 3'd1;
+    end else if (message_pop && message_head[71:68] == FRAGMENT_COMPLETE) begin
+      moment_active <= 1'b1;
     end
 
     if (reset) begin
@@ -2045,7 +2051,8 @@ module stripe_labeler #(
       message_count  <= '0;
       message_room   <= 1'b1;
       record_held    <= 1'b0;
-      moment_beat    <= 3'd0;
+      moment_active  <= 1'b0;
+      moment_index   <= '0;
       fragment_valid <= 1'b0;
     end
   end
