@@ -65,20 +65,36 @@ module event_sort
   // Frames in flight, four lanes by the frame number's low bits
   // ===========================================================================
 
-  logic [31:0] lane_number [4];
   logic [3:0]  lane_valid;
   logic [3:0]  lane_ended;
-  logic [3:0]  lane_flags [4];
-  logic [9:0]  lane_lost_row [4];
   logic [1:0]  start_lane;
   logic [1:0]  release_lane;
   logic        release_valid;
   logic [11:0] release_frame;
   logic        marker_done;
 
+  // frame numbers, flags and lost rows of the lanes, in distributed RAM
+  // A lane is read only after its frame has started, or ended for the flags,
+  // so the memories need no reset.
+  (* ram_style = "distributed" *)
+  logic [31:0] lane_number [4];
+  (* ram_style = "distributed" *)
+  logic [13:0] lane_end_memory [4];
+  logic [31:0] release_number;
+  logic [3:0]  release_flags;
+  logic [9:0]  release_lost_row;
+
+  always_ff @(posedge clk) begin
+    if (frame_start) lane_number[frame_number[1:0]] <= frame_number;
+    if (frame_end) lane_end_memory[start_lane] <= {frame_flags, first_lost_row};
+  end
+
+  assign release_number                    = lane_number[release_lane];
+  assign {release_flags, release_lost_row} = lane_end_memory[release_lane];
+
   // The release frame is registered, since it changes only at a frame start or
   // at the end of a marker.
-  always_ff @(posedge clk) release_frame <= lane_number[release_lane][11:0];
+  always_ff @(posedge clk) release_frame <= release_number[11:0];
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -87,11 +103,6 @@ module event_sort
       start_lane    <= '0;
       release_lane  <= '0;
       release_valid <= 1'b0;
-      for (int l = 0; l < 4; l++) begin
-        lane_number[l]   <= '0;
-        lane_flags[l]    <= '0;
-        lane_lost_row[l] <= '0;
-      end
     end else begin
       if (marker_done) begin
         lane_valid[release_lane] <= 1'b0;
@@ -99,7 +110,6 @@ module event_sort
         release_lane             <= release_lane + 2'd1;
       end
       if (frame_start) begin
-        lane_number[frame_number[1:0]] <= frame_number;
         lane_valid[frame_number[1:0]]   <= 1'b1;
         lane_ended[frame_number[1:0]]   <= 1'b0;
         start_lane                      <= frame_number[1:0];
@@ -109,9 +119,7 @@ module event_sort
         end
       end
       if (frame_end) begin
-        lane_ended[start_lane]    <= 1'b1;
-        lane_flags[start_lane]    <= frame_flags;
-        lane_lost_row[start_lane] <= first_lost_row;
+        lane_ended[start_lane] <= 1'b1;
       end
     end
 
@@ -257,6 +265,8 @@ module event_sort
 
   region_index_t write_pointer [SOURCES];
   region_index_t read_pointer [SOURCES];
+  region_index_t write_pointer_last [SOURCES];
+  region_index_t read_pointer_last [SOURCES];
   logic [SOURCES-1:0] region_full;
   logic [SOURCES-1:0] occupied;
 
@@ -280,13 +290,24 @@ module event_sort
   assign buffer_write_address = {grant_source, write_pointer[grant_source]};
   assign buffer_write_data    = grant_record;
 
+  // One push and one pop a cycle, so each side has one incrementer. Each
+  // pointer keeps its value before the last step, which is the pointer minus
+  // one, so the flags need an equality and no adder after the select.
+  region_index_t write_pointer_next;
+  region_index_t read_pointer_next;
+
+  assign write_pointer_next = write_pointer[grant_source] + 1'b1;
+  assign read_pointer_next  = read_pointer[read_source] + 1'b1;
+
   always_ff @(posedge clk)
     if (reset) begin
       region_full <= '0;
       occupied    <= '0;
       for (int s = 0; s < SOURCES; s++) begin
-        write_pointer[s] <= '0;
-        read_pointer[s]  <= '0;
+        write_pointer[s]      <= '0;
+        read_pointer[s]       <= '0;
+        write_pointer_last[s] <= '1;
+        read_pointer_last[s]  <= '1;
       end
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
@@ -294,15 +315,21 @@ module event_sort
         logic pop;
         push = region_accept && grant_source == source_t'(s);
         pop  = read_pop && read_source == source_t'(s);
-        if (push) write_pointer[s] <= write_pointer[s] + 1'b1;
-        if (pop)  read_pointer[s]  <= read_pointer[s] + 1'b1;
+        if (push) begin
+          write_pointer[s]      <= write_pointer_next;
+          write_pointer_last[s] <= write_pointer[s];
+        end
+        if (pop) begin
+          read_pointer[s]      <= read_pointer_next;
+          read_pointer_last[s] <= read_pointer[s];
+        end
         // flags from the pointers, which meet when a push fills or a pop empties
         if (push && !pop) begin
-          region_full[s]  <= write_pointer[s] + 1'b1 == read_pointer[s];
+          region_full[s]  <= write_pointer[grant_source] == read_pointer_last[s];
           occupied[s]     <= 1'b1;
         end else if (pop && !push) begin
           region_full[s]  <= 1'b0;
-          occupied[s]     <= read_pointer[s] + 1'b1 != write_pointer[s];
+          occupied[s]     <= read_pointer[read_source] != write_pointer_last[s];
         end
       end
     end
@@ -537,8 +564,8 @@ module event_sort
   always_comb begin
     payload = '0;
     case (marker_word)
-      4'd0: payload = {lane_number[release_lane], lane_flags[release_lane]};
-      4'd3: payload = {lane_lost_row[release_lane], electrons};
+      4'd0: payload = {release_number, release_flags};
+      4'd3: payload = {release_lost_row, electrons};
       4'd4: payload = {count_q, 4'd0};
       4'd5: payload = {count_q, 4'd0};
       4'd6: payload = {lane_sort[release_lane], fifo_overflows, 4'd0};
