@@ -282,3 +282,116 @@ The goal of 300 TRELLIS_COMB fewer per core is not met. The saving is 149
 The stripe channel, the merge unit and the full image were not synthesized
 again. No Icarus simulation was run (Icarus compiles the core without
 messages).
+
+# Fourth area pass: shared carry chains
+
+Run on 2026-12-22 with the same tools, starting from commit 18c8a1e. Cells
+were counted after packing as in the second pass, and each step was placed and
+routed on seeds 1 and 2, side by side, with
+`flow/ooc.sh estimator_core 120 build/g2/<step>/ooc<N> <N> rtl/pkg/readout_pkg.sv <copy of the core>`.
+
+## Cause
+
+The packed core of 18c8a1e had 848 TRELLIS_COMB in carry mode for its 342
+CCU2C, so 164 were inserted by the packer. A registered 16-bit adder alone
+packs to 22 TRELLIS_COMB for 8 CCU2C, and a 32-bit adder to 38 for 16. The
+cells written by `nextpnr-ecp5 --pack-only --write` show why: nextpnr 0.11.1
+puts a feed-in CCU2C in front of every chain, because a constant carry-in is
+a net in this version, and a feed-out CCU2C after it. Every chain therefore
+costs 4 TRELLIS_COMB on top of its own cells, whatever its length, and the
+core had 41 chains (164 = 41 x 4).
+
+## Fix
+
+- Sums of one stage that do not depend on each other are written as one
+  addition or one subtraction of concatenated fields. A bit pair between two
+  fields stops the carry: 0 + 0 in an addition, 1 - 0 in a subtraction, where
+  the sum bit of the pair is the lower field's carry or no-borrow, so a compare
+  reads its result there. The setup stage has nine chains, the pass two and
+  the fit three.
+- Yosys (`opt_expr -fine` in `synth_ecp5`) splits an adder at every bit pair
+  whose two bits it can prove constant, and a constant separator gave back the
+  41 chains. The pairs are driven by setup_busy, pass_busy and fit_busy or
+  their inverse instead. Every field is used only while its stage is busy, so
+  it is exact whenever it is read.
+- The pass subtracts t0 from the x projection in its first stage, so the second
+  stage adds two terms and both are plain chain fields. The reach is
+  d + BIAS (fit sum chain) plus the product (head chain).
+- Fields fed by another chain sit at the top of their chain and fields whose
+  inputs come late (the projection RAM) at the top of theirs, so a carry from
+  below is not added to those paths. The first placement, with the corner
+  differences below the magnitude compare, reached 116.06 / 120.57 MHz
+  (`from setup_product_1 to b_greater`), and the projection subtraction at the
+  bottom of its chain reached 119.33 / 115.71 MHz (`from projection_table.0.0
+  to bin_reached`).
+- The two step counters are LUT increments, and the limit and divider step
+  ranges are decoded from the step's high and low bits instead of two
+  5-bit compares, which Yosys had mapped as two more chains.
+- fit_idle is a register of its own. As an inverter of fit_busy it took the
+  search path to 126.74 / 128.16 MHz (`from fit_busy to remaining`).
+
+## Result
+
+The following table gives the figures of each step. TRELLIS_COMB and Fmax come
+from nextpnr, the rest from Yosys. Cycles per blob are unchanged at 27.3 and
+34.9 in every step.
+
+| Step | LUT4 | CCU2C | FF | TRELLIS_COMB | Chains | Fmax seed 1 / 2 (MHz) |
+|---|---|---|---|---|---|---|
+| before (18c8a1e) | 1,185 | 342 | 1,576 | 2,047 | 41 | 139.14 / 139.02 (third pass) |
+| setup chains (first order) | 1,083 | 377 | 1,576 | 1,963 | 28 | 116.06 / 120.57 |
+| pass and fit chains, counters, reordered | 1,034 | 388 | 1,577 | 1,896 | 18 | 139.08 / 133.44 |
+| reach and head chain, fit_idle register | 1,014 | 394 | 1,578 | 1,884 | 17 | 130.53 / 131.29 |
+
+DP16KD (2), MULT18X18D (7) and TRELLIS_DPR16X4 (2) did not change. The last
+step saves 163 TRELLIS_COMB per core, about 1,470 over nine cores. Its worst
+paths are
+
+```
+stripe_clk   130.53 MHz  target  120.00 MHz  PASS
+  from setup_product_1_TRELLIS_FF_Q_4
+  to   setup_operand_2a_TRELLIS_FF_Q_11
+stripe_clk   131.29 MHz  target  120.00 MHz  PASS
+  from distance_TRELLIS_FF_Q
+  to   signed_reach_TRELLIS_FF_Q_3
+```
+
+The reach and head step saves 12 TRELLIS_COMB against the step before it for
+about 5 MHz on the worse seed. Folding the negation of the reach into the fit
+difference chain saved nothing (1,876 either way) and was left out.
+
+## Checks
+
+Every step passed `make -C tests/unit/estimator_core run`
+(`25633 passed, 0 failed`) and failed `make -C tests/unit/estimator_core break`
+(`25432 passed, 201 failed`). Separators were broken one at a time on copies of
+the core, and the unit testbench caught three of four:
+
+| Separator changed | Result |
+|---|---|
+| width_x above the operand difference, 1 - 0 to 0 - 0 | 25159 passed, 474 failed |
+| bin total above the third moment, 0 + 0 to 1 + 0 | 25630 passed, 3 failed |
+| search sum above the reach base, 0 + 0 to 1 + 0 | 10462 passed, 15171 failed |
+| third moment above the second, 0 + 0 to 1 + 0 | 25633 passed, 0 failed |
+
+The last one is missed because S2 only adds non-negative terms and stays far
+below 2^24 on the testbench's blobs, so no carry leaves its field. The
+separator is kept, so S2 stays exact modulo 2^24 as the estimator section
+gives it. The core compiles with `iverilog -g2012` and lints clean with
+`verilator --lint-only -Wall`.
+
+The merge testbench, with the seam estimator, was run on the committed rtl of
+18c8a1e with only this core replaced, because other units had uncommitted
+changes in the working tree: `merge_sort: 4102 passed, 0 failed`, with every
+planted fault of `plant_faults.sh` caught.
+
+## Not done
+
+The stripe channel testbench uses a stand-in for the core, so it does not
+check this change. The two box-centre sums and the negation of the reach stay
+chains of their own (three chains, 12 TRELLIS_COMB): merging the box sums
+would make record_data differ from the present core while record_valid is low,
+and the negation saved nothing. Further merges of the setup chains (record and
+divider, score and axis) would save 4 TRELLIS_COMB each but put 44 to 50 carry
+cells in one path, and were not tried. The merge unit and the full image were
+not synthesized again.
