@@ -101,7 +101,10 @@ sum            4 x 10  data + increment of each lane, registered
 
 A record that finds its word in the table is coalesced: its k is added to the
 entry's increment for its lane, and no SRAM access is made. A record that misses
-allocates a new entry and issues a read. The following table gives the cycles of
+allocates a new entry and issues a read. Live addresses are unique, so at most
+one entry hits and one adder serves the whole table. The increment of the hit
+lane is selected at intake, together with the address compare, and is held while
+the lookup waits, because only the lookup's own merge can change it. The following table gives the cycles of
 a record that misses, counted from its intake.
 
 =========  ==========  ===============================================================
@@ -194,6 +197,8 @@ writes 0 to every word of both banks before it accumulates (2^21 writes, 16.8
 ms). The request register leaves reset holding the first of these writes, so
 the SRAM port carries a request in the first cycle after the reset ends. Records
 taken meanwhile are dropped and counted. Markers pass and are sent as usual.
+The bank clear steps the clear pointer of the sweep, which is free because no
+sweep can start before the bank clear has ended.
 
 A frame has begun once the core has taken any word of it since the last frame
 end or the reset. Records, words with k = 0 and marker words all count. When the
@@ -214,7 +219,9 @@ their electrons counted as variant drops.
 Frame markers
 -------------
 
-The nine words of a marker are kept in a marker buffer. While a marker is
+The nine words of a marker are kept in a marker buffer. Words 0 and 3 to 7 are
+held in a 16 x 36 distributed RAM written at the word's index, and words 1, 2
+and 8, which the core fills at the frame end, in registers. While a marker is
 collected, frame_table_frame carries its frame number, and the timestamp and
 scan position are taken from the frame table at the frame end. At the frame end
 the core fills word 1 with timestamp bits 35:0, word 2 with timestamp bits 47:36

@@ -46,7 +46,7 @@ module fraction_accumulator #(
 
   localparam int L            = SRAM_READ_LATENCY;
   localparam int POINTER_BITS = $clog2(TABLE_DEPTH);
-  localparam int OFFSET_BITS  = $clog2(FRACTION_WORDS + 1);
+  localparam int OFFSET_BITS  = $clog2(FRACTION_WORDS);
   localparam int RESERVE_BITS = $clog2(SWEEP_CAPACITY + 1);
   localparam logic [OFFSET_BITS-1:0] LAST_OFFSET = OFFSET_BITS'(FRACTION_WORDS - 1);
   localparam logic [8:0] COUNT_MAX = 9'd511;
@@ -136,6 +136,7 @@ module fraction_accumulator #(
 
   // lookup outcome
   logic merge_allowed;
+  logic [TABLE_DEPTH-1:0] merge_vector;
   logic merge;
   logic read_wanted;
 
@@ -178,41 +179,37 @@ module fraction_accumulator #(
     assign write_data[9*lane +: 9] = head_sum[10*lane + 9] ? COUNT_MAX : head_sum[10*lane +: 9];
   end
 
-  // coalescing adders
-  logic [35:0]            merged_increment [TABLE_DEPTH];
-  logic [9:0]             entry_merge_sum  [TABLE_DEPTH];
-  logic [TABLE_DEPTH-1:0] merge_hits;
-  logic [9:0]             merge_sum;
+  // coalescing adder
+  // Live addresses are unique, so at most one entry hits and one adder serves
+  // the whole table. Live increments change only by this lookup's own merge, so
+  // the hit lane is selected once at intake and held while the lookup waits.
+  // The selection is registered as four partial ORs of two entries each, to
+  // keep the intake compare and the adder in separate cycles.
+  localparam int PAIRS = TABLE_DEPTH / 2;
 
-  // Live increments change only by this lookup's own merge, so the lane of each
-  // entry is selected once at intake and held while the lookup waits.
-  logic [8:0] lane_increment [TABLE_DEPTH];
+  logic [8:0] pair_increment [PAIRS];
+  logic [8:0] hit_increment;
+  logic [9:0] merge_sum;
+  logic [8:0] merge_value;
+  logic [9:0] merge_sum_now;
+  logic       merged_now;
 
-  for (genvar i = 0; i < TABLE_DEPTH; i++) begin : entry_merge
-    logic [9:0] sum;
-
-    always_ff @(posedge clk) begin
-      if (!lookup_valid) lane_increment[i] <= entry_increment[i][9*record_lane +: 9];
-    end
-
-    assign sum = {1'b0, lane_increment[i]} + 10'(lookup_k);
-
-    always_ff @(posedge clk) begin
-      entry_merge_sum[i] <= sum;
-    end
-
-    for (genvar lane = 0; lane < 4; lane++) begin : merge_lane
-      assign merged_increment[i][9*lane +: 9] =
-        lookup_lane != 2'(lane) ? entry_increment[i][9*lane +: 9]
-                                : sum[9] ? COUNT_MAX : sum[8:0];
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (!lookup_valid) begin
+        pair_increment[pair] <= (intake_hits[2*pair]     ? entry_increment[2*pair][9*record_lane +: 9]     : 9'd0)
+                              | (intake_hits[2*pair + 1] ? entry_increment[2*pair + 1][9*record_lane +: 9] : 9'd0);
+      end
     end
   end
 
-  // raw sum of the hit entry
   always_comb begin
-    merge_sum = '0;
-    for (int i = 0; i < TABLE_DEPTH; i++) merge_sum = merge_sum | (merge_hits[i] ? entry_merge_sum[i] : 10'd0);
+    hit_increment = '0;
+    for (int pair = 0; pair < PAIRS; pair++) hit_increment = hit_increment | pair_increment[pair];
   end
+
+  assign merge_sum   = {1'b0, hit_increment} + 10'(lookup_k);
+  assign merge_value = merge_sum[9] ? COUNT_MAX : merge_sum[8:0];
 
   // increment of a new entry
   logic [35:0] first_increment;
@@ -229,9 +226,7 @@ module fraction_accumulator #(
   logic [OFFSET_BITS-1:0] clear_offset;
 
   logic                   sweep_active;
-  logic                   sweep_bank_held;
   logic [OFFSET_BITS-1:0] sweep_read_offset;
-  logic [OFFSET_BITS-1:0] sweep_clear_offset;
   logic [RESERVE_BITS-1:0] sweep_reserved;
   logic                    sweep_read_taken;
 
@@ -292,10 +287,10 @@ module fraction_accumulator #(
     end else if (grant_bank_clear) begin
       next_address = {clear_bank, 20'(clear_offset)};
     end else if (grant_sweep_clear) begin
-      next_address = {sweep_bank_held, 20'(sweep_clear_offset)};
+      next_address = {clear_bank, 20'(clear_offset)};
     end else if (grant_sweep_read) begin
       next_write   = 1'b0;
-      next_address = {sweep_bank_held, 20'(sweep_read_offset)};
+      next_address = {clear_bank, 20'(sweep_read_offset)};
     end
   end
 
@@ -350,6 +345,10 @@ module fraction_accumulator #(
   // Read tags, one stage per cycle of latency
   // ===========================================================================
 
+  function automatic logic [TABLE_DEPTH-1:0] rotate(input logic [TABLE_DEPTH-1:0] pointer);
+    return {pointer[TABLE_DEPTH-2:0], pointer[TABLE_DEPTH-1]};
+  endfunction
+
   logic [L-1:0] tag_valid;
   logic [L-1:0] tag_sweep;
 
@@ -364,9 +363,26 @@ module fraction_accumulator #(
   end
 
   // response routing
-  logic response_increment;
+  // The capture vector is registered a cycle ahead from the tag line, because
+  // it feeds the write readiness of the head, the longest path of the table.
+  logic                   response_increment;
+  logic                   response_due;
+  logic [TABLE_DEPTH-1:0] capture_vector;
 
-  assign response_increment = tag_valid[L-1] && !tag_sweep[L-1];
+  assign response_due = tag_valid[L-2] && !tag_sweep[L-2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_increment <= 1'b0;
+      capture_vector     <= '0;
+    end else begin
+      response_increment <= response_due;
+      capture_vector     <= !response_due      ? '0
+                          : response_increment ? rotate(data_pointer)
+                          :                      data_pointer;
+    end
+  end
+
   assign sweep_word_valid   = tag_valid[L-1] && tag_sweep[L-1];
   assign sweep_word         = sram_response_data;
 
@@ -385,20 +401,13 @@ module fraction_accumulator #(
   // ===========================================================================
 
   logic [TABLE_DEPTH-1:0] allocate_vector;
-  logic [TABLE_DEPTH-1:0] capture_vector;
-  logic [TABLE_DEPTH-1:0] merge_vector;
 
   assign retire          = grant_write && accepted;
   assign allocate        = grant_read && accepted;
   assign retire_vector   = retire ? head : '0;
   assign allocate_vector = allocate ? tail : '0;
-  assign capture_vector  = response_increment ? data_pointer : '0;
   // entry write enables
   assign merge_vector    = merge_allowed ? hit_vector : '0;
-
-  function automatic logic [TABLE_DEPTH-1:0] rotate(input logic [TABLE_DEPTH-1:0] pointer);
-    return {pointer[TABLE_DEPTH-2:0], pointer[TABLE_DEPTH-1]};
-  endfunction
 
   // write readiness
   // Both candidates for the next head are evaluated without the retire, which
@@ -426,7 +435,7 @@ module fraction_accumulator #(
         entry_address[i]   <= lookup_address;
         entry_increment[i] <= first_increment;
       end else if (merge_vector[i]) begin
-        entry_increment[i] <= merged_increment[i];
+        entry_increment[i][9*lookup_lane +: 9] <= merge_value;
       end
     end
   end
@@ -496,7 +505,8 @@ module fraction_accumulator #(
       retired_valid      <= 1'b0;
       retired_loss_valid <= 1'b0;
       loss_valid         <= 1'b0;
-      merge_hits         <= '0;
+      merged_now         <= 1'b0;
+      merge_sum_now      <= '0;
       merge_sum_held     <= '0;
       merge_lost_late    <= '0;
       lost               <= '0;
@@ -504,8 +514,9 @@ module fraction_accumulator #(
       retired_valid      <= retire;
       retired_loss_valid <= retired_valid;
       loss_valid         <= retired_loss_valid;
-      merge_hits         <= merge_vector;
-      merge_sum_held     <= merge_sum;
+      merged_now         <= merge;
+      merge_sum_now      <= merge ? merge_sum : 10'd0;
+      merge_sum_held     <= merge_sum_now;
       merge_lost_late    <= 4'(lane_loss(merge_sum_held));
       lost               <= (loss_valid ? 12'(loss_low) + 12'(loss_high) : 12'd0) + 12'(merge_lost_late);
     end
@@ -515,56 +526,51 @@ module fraction_accumulator #(
   // sweep request there must not, or a running sweep could hold it for good.
   assign idle      = !lookup_valid && entry_count == '0 && !request_increment
                      && !retired_valid && !retired_loss_valid
-                     && !loss_valid && merge_hits == '0 && merge_sum_held == '0
+                     && !loss_valid && !merged_now && merge_sum_held == '0
                      && merge_lost_late == '0;
   assign coalesced = merge;
 
   // ===========================================================================
-  // Bank clear pointer
+  // Clear and sweep pointers
   // ===========================================================================
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      clear_busy   <= 1'b1;
-      clear_bank   <= 1'b0;
-      clear_offset <= 1;
-    end else if (grant_bank_clear && accepted) begin
-      if (clear_offset != LAST_OFFSET) begin
-        clear_offset <= clear_offset + 1'b1;
-      end else if (!clear_bank) begin
-        clear_bank   <= 1'b1;
-        clear_offset <= '0;
-      end else begin
-        clear_busy <= 1'b0;
-      end
-    end
-  end
-
-  // ===========================================================================
-  // Sweep pointers and buffer reserve
-  // ===========================================================================
-
+  // The bank clear walks both banks with the clear pointer of the sweep, which
+  // cannot start before the bank clear has ended. The sweep reads from the bank
+  // of that pointer.
+  //
   // The reserve counts a read one cycle after its acceptance and the room flag
   // follows the reserve a cycle later, so three words of the buffer are kept
   // back to cover those cycles.
   always_ff @(posedge clk) begin
     if (reset) begin
-      sweep_active       <= 1'b0;
-      sweep_reading      <= 1'b0;
-      sweep_room         <= 1'b0;
-      sweep_bank_held    <= 1'b0;
-      sweep_read_offset  <= '0;
-      sweep_clear_offset <= '0;
-      sweep_reserved     <= '0;
-      sweep_read_taken   <= 1'b0;
-      clears_owed        <= '0;
+      clear_busy        <= 1'b1;
+      clear_bank        <= 1'b0;
+      clear_offset      <= 1;
+      sweep_active      <= 1'b0;
+      sweep_reading     <= 1'b0;
+      sweep_room        <= 1'b0;
+      sweep_read_offset <= '0;
+      sweep_reserved    <= '0;
+      sweep_read_taken  <= 1'b0;
+      clears_owed       <= '0;
     end else begin
+      if (grant_bank_clear && accepted) begin
+        if (clear_offset != LAST_OFFSET) begin
+          clear_offset <= clear_offset + 1'b1;
+        end else if (!clear_bank) begin
+          clear_bank   <= 1'b1;
+          clear_offset <= '0;
+        end else begin
+          clear_busy <= 1'b0;
+        end
+      end
+
       if (sweep_start && !sweep_active) begin
-        sweep_active       <= 1'b1;
-        sweep_reading      <= 1'b1;
-        sweep_bank_held    <= sweep_bank;
-        sweep_read_offset  <= '0;
-        sweep_clear_offset <= '0;
+        sweep_active      <= 1'b1;
+        sweep_reading     <= 1'b1;
+        clear_bank        <= sweep_bank;
+        clear_offset      <= '0;
+        sweep_read_offset <= '0;
       end
 
       if (grant_sweep_read && accepted) begin
@@ -573,8 +579,8 @@ module fraction_accumulator #(
       end
 
       if (grant_sweep_clear && accepted) begin
-        sweep_clear_offset <= sweep_clear_offset + 1'b1;
-        if (sweep_clear_offset == LAST_OFFSET) sweep_active <= 1'b0;
+        clear_offset <= clear_offset + 1'b1;
+        if (clear_offset == LAST_OFFSET) sweep_active <= 1'b0;
       end
 
       clears_owed <= clears_owed + 2'(grant_sweep_read && accepted) - 2'(grant_sweep_clear && accepted);

@@ -20,7 +20,9 @@ module fraction_packetizer
 
   // marker buffer, held while marker_pending
   input  logic          marker_pending,
-  input  logic [323:0]  marker_payload,
+  input  logic [31:0]   marker_number,
+  output logic [3:0]    marker_index,
+  input  logic [35:0]   marker_word,
   input  logic [11:0]   marker_frame,
   output logic          marker_taken,
   output logic          marker_sent,
@@ -113,7 +115,6 @@ module fraction_packetizer
   logic [127:0] shift;
   logic [10:0]  bytes_left;
   logic [4:0]   unit_left;
-  logic [3:0]   marker_index;
   logic [31:0]  sequence_fraction;
   logic [31:0]  sequence_marker;
   logic         start_marker;
@@ -131,14 +132,6 @@ module fraction_packetizer
   assign byte_taken     = packet_valid && packet_ready;
   assign unit_end       = byte_taken && at_unit_end;
   assign pair_pop       = unit_end && !sending_marker;
-
-  function automatic logic [63:0] marker_word(input logic [3:0] index,
-                                              input logic [323:0] payload,
-                                              input logic [11:0] frame);
-    logic [35:0] word;
-    word = payload[36*index +: 36];
-    return {index, word[35:16], 12'd0, frame, word[15:0]};
-  endfunction
 
   logic [10:0] bytes_left_next;
   logic [4:0]  unit_left_next;
@@ -164,7 +157,7 @@ module fraction_packetizer
     unit_left        <= reset ? 5'd0 : unit_left_next;
     at_unit_end      <= unit_left_next == 5'd1 && bytes_left_next != 11'd1;
     at_last_byte     <= bytes_left_next == 11'd1;
-    next_marker_word <= marker_word(marker_index, marker_payload, marker_frame);
+    next_marker_word <= {marker_index, marker_word[35:16], 12'd0, marker_frame, marker_word[15:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -196,7 +189,7 @@ module fraction_packetizer
         packet_length   <= 11'd16 + 11'd8 * 11'(MARKER_WORDS);
         marker_index    <= '0;
         shift           <= {DATA_MAGIC, PACKET_MARKER, 8'd0, sequence_marker,
-                            marker_payload[35:4], 32'd0};
+                            marker_number, 32'd0};
         sequence_marker <= sequence_marker + 1'b1;
       end else if (start_fraction) begin
         busy              <= 1'b1;

@@ -173,14 +173,19 @@ module variant_core
   // Marker buffer and frame end
   // ===========================================================================
 
-  logic [35:0] marker_words [MARKER_WORDS];
+  logic [35:0] marker_memory [16];
+  logic [31:0] marker_number;
+  logic [47:0] marker_timestamp;
+  logic [15:0] marker_scan;
+  logic [31:0] marker_counts;
+  logic [3:0]  marker_index;
+  logic [35:0] marker_word;
   logic [11:0] marker_frame;
   logic        frame_end;
   logic        marker_taken;
   logic        marker_sent;
   logic [15:0] frame_drops;
   logic [15:0] frame_saturations;
-  logic [323:0] marker_payload;
 
   // Word 8 starts the drain and the frame end follows one cycle after the
   // accumulator is idle. The register also gives the frame table its cycle.
@@ -195,18 +200,14 @@ module variant_core
       frame_end <= draining && accumulator_idle && !frame_end;
 
       if (take_marker && word_index < 4'(MARKER_WORDS)) begin
-        marker_words[word_index] <= {record_data[59:40], record_data[15:0]};
-        marker_frame             <= record_data[RECORD_FRAME_MSB:RECORD_FRAME_LSB];
-        marker_state             <= MARKER_COLLECTING;
+        marker_frame <= record_data[RECORD_FRAME_MSB:RECORD_FRAME_LSB];
+        marker_state <= MARKER_COLLECTING;
         if (word_index == 4'(MARKER_WORDS - 1)) draining <= 1'b1;
       end
 
       if (frame_end) begin
-        draining        <= 1'b0;
-        marker_state    <= MARKER_PENDING;
-        marker_words[1] <= frame_table_timestamp[35:0];
-        marker_words[2] <= {frame_table_timestamp[47:36], frame_table_scan, 8'd0};
-        marker_words[8] <= {frame_drops, add_saturating16(frame_saturations, 16'(lost)), 4'd0};
+        draining     <= 1'b0;
+        marker_state <= MARKER_PENDING;
       end
 
       if (marker_taken) marker_state <= MARKER_SENDING;
@@ -214,9 +215,25 @@ module variant_core
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < MARKER_WORDS; i++) marker_payload[36*i +: 36] = marker_words[i];
+  // marker words in distributed RAM
+  // Words 1, 2 and 8 are replaced at the frame end, so they are read from
+  // their own registers and their RAM copies are never sent.
+  always_ff @(posedge sys_clk) begin
+    if (take_marker && word_index < 4'(MARKER_WORDS)) begin
+      marker_memory[word_index] <= {record_data[59:40], record_data[15:0]};
+    end
+    if (take_marker && word_index == 4'd0) marker_number <= {record_data[59:40], record_data[15:4]};
+    if (frame_end) begin
+      marker_timestamp <= frame_table_timestamp;
+      marker_scan      <= frame_table_scan;
+      marker_counts    <= {frame_drops, add_saturating16(frame_saturations, 16'(lost))};
+    end
   end
+
+  assign marker_word = marker_index == 4'd1 ? marker_timestamp[35:0]
+                     : marker_index == 4'd2 ? {marker_timestamp[47:36], marker_scan, 8'd0}
+                     : marker_index == 4'd8 ? {marker_counts, 4'd0}
+                     :                        marker_memory[marker_index];
 
   assign frame_table_frame = marker_frame;
 
@@ -267,7 +284,7 @@ module variant_core
   logic [31:0] swaps_held;
   logic        sweep_packets_done;
 
-  assign ended_frame = marker_words[0][35:4];
+  assign ended_frame = marker_number;
 
   // Accumulation may start at the end of the clear only while no word of the
   // frame in progress has been taken, because such a word was dropped.
@@ -328,7 +345,7 @@ module variant_core
           frames_in_fraction <= '0;
           swap_held          <= 1'b0;
         end else begin
-          if (swap_due && !swap_held) swaps_held <= add_saturating32(swaps_held, 32'd1);
+          if (swap_due && !swap_held && swaps_held != '1) swaps_held <= swaps_held + 1'b1;
           swap_held          <= swap_due;
           fraction_number    <= sweep_number;
           frames_in_fraction <= frames_in_fraction == 16'hFFFF ? frames_in_fraction
@@ -366,7 +383,9 @@ module variant_core
     .sweep_release    (sweep_release),
     .fraction_sent    (fraction_sent),
     .marker_pending   (marker_state == MARKER_PENDING),
-    .marker_payload   (marker_payload),
+    .marker_number    (marker_number),
+    .marker_index     (marker_index),
+    .marker_word      (marker_word),
     .marker_frame     (marker_frame),
     .marker_taken     (marker_taken),
     .marker_sent      (marker_sent),
@@ -412,7 +431,7 @@ module variant_core
       if (coalesced)      coalesced_count <= coalesced_count + 1'b1;
       if (marker_sent)    markers_sent    <= markers_sent + 1'b1;
       if (fraction_sent)  fractions_sent  <= fractions_sent + 1'b1;
-      if (malformed_now)  malformed       <= add_saturating32(malformed, 32'd1);
+      if (malformed_now && malformed != '1) malformed <= malformed + 1'b1;
     end
   end
 
