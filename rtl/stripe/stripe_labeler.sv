@@ -1113,6 +1113,7 @@ module stripe_labeler #(
   logic [8:0]   rmw0_label, rmw1_label, rmw2_label;
   logic         rmw1_hold;
   logic [8:0]   newest_label;
+  logic         newest_recent;
   logic [8:0]   written_label;
   logic         written_valid;
   logic [287:0] accumulator;
@@ -1121,7 +1122,8 @@ module stripe_labeler #(
   logic         join_request;
   logic [9:0]   join_index, join_link;
 
-  assign rmw0_valid = t1_end || exec_rmw;
+  assign rmw0_valid    = t1_end || exec_rmw;
+  assign newest_recent = rmw2_valid || written_valid;
   assign rmw0_label = exec_rmw ? survivor : t1_run[RUN_LABEL +: 9];
 
   always_ff @(posedge clk) begin
@@ -1138,7 +1140,7 @@ module stripe_labeler #(
     // the newest label is rmw2_label while rmw2 is valid and written_label
     // in the cycle after, so one register and one comparison serve both
     if (rmw1_valid) newest_label <= rmw1_label;
-    rmw1_hold    <= (rmw2_valid || written_valid) && newest_label == rmw0_label;
+    rmw1_hold    <= newest_recent && newest_label == rmw0_label;
 
     if (reset) begin
       rmw1_valid <= 1'b0;

@@ -18,7 +18,7 @@ mutants=(
   "common_mode_truncated|stripe_correction.sv|12'((product + 36'sd32768) >>> 16)|12'((product + 36'sd32768) / 65536)|correction"
   "ring_row_off_by_one|stripe_walk.sv|assign held_y      = y_max - 10'(held_lag);|assign held_y      = y_max - 10'(held_lag) - 10'd1;|shapes"
   "marker_tag_not_taken|stripe_walk.sv|if (marker_push && marker_write == marker_read + 2'(marker_pop)) marker_tag <= marker_push_tag;|if (marker_push && marker_write == marker_read + 2'(marker_pop)) marker_tag <= marker_tag;|random edges reset"
-  "accumulator_never_held|stripe_labeler.sv|rmw1_hold    <= (rmw2_valid || written_valid) && newest_label == rmw0_label;|rmw1_hold    <= 1'b0;|shapes queued_merge"
+  "accumulator_never_held|stripe_labeler.sv|rmw1_hold    <= newest_recent && newest_label == rmw0_label;|rmw1_hold    <= 1'b0;|shapes queued_merge"
   "slot_end_early|stripe_labeler.sv|            column == {1'b0, last}};|            column + 8'd1 == {1'b0, last}};|shapes"
   "join_lane_two_kept|stripe_labeler.sv|      ring_bytes       = 4'b1100;|      ring_bytes       = 4'b1000;|members queued_merge"
 )
