@@ -40,7 +40,7 @@ stage's busy flag instead of a constant, because Yosys splits an adder at every
 bit pair it can prove constant. A field is therefore exact only while its stage
 is busy, which includes every cycle in which it is used. The setup stage has
 nine chains, the pass stage two and the fit stage three, besides the two sums
-of the box centre.
+of the box centre and the negation of the reach.
 
 A start is accepted whenever the setup stage is empty, which includes the time
 in which the previous blob's pixels stream. A source that offers the next start

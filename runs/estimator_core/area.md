@@ -395,3 +395,9 @@ and the negation saved nothing. Further merges of the setup chains (record and
 divider, score and axis) would save 4 TRELLIS_COMB each but put 44 to 50 carry
 cells in one path, and were not tried. The merge unit and the full image were
 not synthesized again.
+
+The separators of the first three rows are now planted by
+`make -C tests/unit/estimator_core separators`, which fails when a planted core
+passes the testbench. It gave `separators: 3 caught, 0 missed` at b98f61c and
+`separators: 3 caught, 1 missed` with exit status 1 when the fourth row was
+added to a copy of the script.

@@ -163,3 +163,101 @@ top-level lint was not clean at b332bf5 because of two warnings in
 rtl/merge/event_sort.sv and rtl/control/flash_controller.sv, and the walk and
 correction lint clean alone (`verilator --lint-only -Wall`) and compile with
 `iverilog -g2012`.
+
+# Shared carry chains in the walk
+
+Run on 2026-12-22 with Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1 and
+Verilator 5.046, from commit b98f61c. The walk was counted alone as above,
+at STRIPE 0 and 7, and the channel after packing with the committed rtl of
+c6899ee (before) and of b98f61c with the new walk (after).
+
+## Cause
+
+nextpnr 0.11.1 puts a feed-in and a feed-out CCU2C around every carry chain,
+so each chain costs 4 TRELLIS_COMB beyond its own cells (section "Fourth area
+pass" of the estimator area record). The walk had 15 chains for 73 CCU2C: the
+eight loss counts, the ring age, the row lag and the held row, the record
+count and the queue count and pointers.
+
+## Fix
+
+- The six loss counts that stop below all ones (label, ring and oversized, for
+  both parities) never carry out of their fields, so they are one addition of
+  concatenated fields without separators.
+- The two queue-loss sums, the record count and the walk queue's count, read
+  and write pointers are a second addition. A field that can carry out is
+  closed by a pair of reset and 0, because Yosys splits an adder at every bit
+  pair it can prove constant, and every one of these registers is cleared by
+  reset. The top bit of each queue-loss field is its carry, as before.
+- The held row is y_max less its lag modulo 512, so its low nine bits are the
+  ring's row itself and bit 9 is y_max[9] flipped when the row is above y_max
+  modulo 512. One 9-bit compare replaces the lag and the held-row subtractions.
+  It sits at the bottom of the ring chain, so the pixel port is exact in every
+  cycle, and the ring age above it is separated by a pair that is high exactly
+  in the two states that test it.
+
+## Result
+
+The following table gives the figures before and after. The walk's DP16KD (1),
+TRELLIS_DPR16X4 (12) and FF (632) did not change.
+
+| Unit | STRIPE | TRELLIS_COMB before | after | LUT4 before | after | CCU2C before | after | Chains before | after |
+|---|---|---|---|---|---|---|---|---|---|
+| stripe_walk | 0 | 638 | 565 | 358 | 345 | 73 | 67 | 15 | 3 |
+| stripe_walk | 7 | 641 | 567 | 361 | 347 | 73 | 67 | 15 | 3 |
+| stripe_channel, with the estimator of b98f61c | 0 | 6,354 | 5,898 | 3,980 | 3,604 | 817 | 853 | | |
+
+The channel packs to 5,964 TRELLIS_COMB with the new estimator and the old
+walk, so the walk's share in the channel is 66, close to its own 73. The
+estimator's share is 390 against its own 163, and its chains went from 118 to
+92 in the channel netlist. The rest of the difference lies in the LUT mapping
+of the flattened channel (LUT4 3,980 to 3,610) and was not traced to a unit.
+Over eight channels the walk saves about 590 TRELLIS_COMB.
+
+The channel of b98f61c with the new walk was placed and routed on seeds 1 and
+2, side by side, with the command of the first section (STRIPE 0). Before the
+change the channel reached 114.68 and 124.98 MHz. The worst paths stay in the
+labeler:
+
+```
+stripe_clk   119.53 MHz  target  120.00 MHz  FAIL
+  from labeler.label_column_TRELLIS_FF_Q_4
+  to   labeler.fresh_TRELLIS_FF_Q_4
+stripe_clk   123.24 MHz  target  120.00 MHz  PASS
+  from labeler.ring_pixel_data_TRELLIS_FF_Q_20
+  to   labeler.t3_iyy_TRELLIS_FF_Q_36
+```
+
+## Behaviour
+
+The stripe testbench was built from the committed rtl of b98f61c with and
+without the new walk (every case in both configurations, as `compare.sh`
+does), because the working tree held other uncommitted changes. Every
+transfer and every printed figure was identical cycle for cycle (15,931
+transfers at STRIPE 7 and 15,916 at STRIPE 0, 13 passed, 0 failed in each).
+
+`tests/unit/stripe/mutants.sh` was run on a copy of that tree. Its mutant
+ring_row_off_by_one names the held-row line that this change replaces, so the
+copy used the same fault on the new line (`held[18:10] - 9'd1`), and it was
+caught. Seven of eight were caught. accumulator_never_held does not build in
+the copy or in the committed tree, because its original text holds `||`, which
+the script's field separator splits. Four faults in the new chains were run
+the same way:
+
+| Fault | Result |
+|---|---|
+| record count carries into the write pointer | caught (1 passed, 2 failed) |
+| top bit of a queue-loss field forced | caught (0 passed, 5 failed) |
+| walk count carries into the read pointer | caught (0 passed, 3 failed) |
+| ring-age pair held low | missed (2 passed, 0 failed) |
+
+The missed one moves the ring age by one only when the held row is above
+y_max modulo 512, and only a ring age of exactly 1,024 would then change the
+overflow test. No case reaches it, and no check was added for it.
+
+## Not checked
+
+STRIPE 1 to 6 were not counted, and no full-size run was made. The walk lints
+clean alone (`verilator --lint-only -Wall`) and compiles with `iverilog -g2012`,
+which notes for three lines of always_comb blocks that it will be sensitive to
+whole vectors.
