@@ -86,7 +86,9 @@ between two parts of the core's table update. The register costs one cycle on
 the read and none on the throughput.
 
 Words in flight are kept in an in-flight table of eight entries, allocated and
-retired in order. The following table gives an entry.
+retired in order. The addresses are also written into an 8 x 20 distributed
+RAM in allocation order, and the write address of the oldest entry is read
+from it. The following table gives an entry.
 
 =============  ======  ===================================================================
 Field          Bits    Content

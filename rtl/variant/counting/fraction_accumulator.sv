@@ -93,6 +93,8 @@ module fraction_accumulator #(
   logic [39:0]             entry_sum        [TABLE_DEPTH];
   logic [TABLE_DEPTH-1:0]  head;
   logic [TABLE_DEPTH-1:0]  tail;
+  logic [POINTER_BITS-1:0] head_index;
+  logic [POINTER_BITS-1:0] tail_index;
   logic [TABLE_DEPTH-1:0]  data_pointer;
   logic [POINTER_BITS:0]   entry_count;
 
@@ -162,13 +164,19 @@ module fraction_accumulator #(
   logic [39:0] head_sum;
   logic [35:0] write_data;
 
-  // head address and sum
+  // head address from distributed RAM
+  // Entries are allocated in order, so a copy of every address written at the
+  // tail, like the free entry itself, gives the head's address by its index.
+  logic [19:0] address_memory [TABLE_DEPTH];
   logic [19:0] head_address;
 
-  always_comb begin
-    head_address = '0;
-    for (int i = 0; i < TABLE_DEPTH; i++) head_address = head_address | (head[i] ? entry_address[i] : 20'd0);
+  always_ff @(posedge clk) begin
+    if (!table_full) address_memory[tail_index] <= lookup_address;
   end
+
+  assign head_address = address_memory[head_index];
+
+  // head sum
 
   always_comb begin
     head_sum = '0;
@@ -450,6 +458,8 @@ module fraction_accumulator #(
       head_writing <= 1'b0;
       head         <= TABLE_DEPTH'(1);
       tail         <= TABLE_DEPTH'(1);
+      head_index   <= '0;
+      tail_index   <= '0;
       data_pointer <= TABLE_DEPTH'(1);
       entry_count  <= '0;
     end else begin
@@ -473,31 +483,37 @@ module fraction_accumulator #(
       if (response_increment) data_pointer <= rotate(data_pointer);
       if (retire)             head         <= rotate(head);
       if (allocate)           tail         <= rotate(tail);
+      if (retire)             head_index   <= head_index + 1'b1;
+      if (allocate)           tail_index   <= tail_index + 1'b1;
       entry_count <= count_next;
     end
   end
 
   // Losses reach the counters four cycles after their write or coalescing. The
   // core counts as idle only when none is on its way.
-  function automatic logic [9:0] lane_loss(input logic [9:0] sum);
-    return sum[9] ? sum - 10'(COUNT_MAX) : 10'd0;
-  endfunction
-
+  //
+  // A lane over 511 loses its low nine bits plus one. The ones of lanes 0 and
+  // 2 enter the pair sums as carries, and those of lanes 1 and 3 join the
+  // coalescing loss, which is at most 7 because k is.
   logic [39:0] retired_sum;
-  logic [9:0]  retired_loss [4];
+  logic [8:0]  retired_excess [4];
+  logic [3:0]  retired_over;
   logic        retired_valid;
   logic        retired_loss_valid;
   logic [9:0]  merge_sum_held;
   logic [10:0] loss_low;
   logic [10:0] loss_high;
-  logic [3:0]  merge_lost_late;
+  logic [3:0]  loss_extra;
   logic        loss_valid;
 
   always_ff @(posedge clk) begin
     retired_sum <= head_sum;
-    for (int lane = 0; lane < 4; lane++) retired_loss[lane] <= lane_loss(retired_sum[10*lane +: 10]);
-    loss_low  <= 11'(retired_loss[0]) + 11'(retired_loss[1]);
-    loss_high <= 11'(retired_loss[2]) + 11'(retired_loss[3]);
+    for (int lane = 0; lane < 4; lane++) begin
+      retired_excess[lane] <= retired_sum[10*lane + 9] ? retired_sum[10*lane +: 9] : 9'd0;
+      retired_over[lane]   <= retired_sum[10*lane + 9];
+    end
+    loss_low  <= 11'(retired_excess[0]) + 11'(retired_excess[1]) + 11'(retired_over[0]);
+    loss_high <= 11'(retired_excess[2]) + 11'(retired_excess[3]) + 11'(retired_over[2]);
   end
 
   always_ff @(posedge clk) begin
@@ -508,7 +524,7 @@ module fraction_accumulator #(
       merged_now         <= 1'b0;
       merge_sum_now      <= '0;
       merge_sum_held     <= '0;
-      merge_lost_late    <= '0;
+      loss_extra         <= '0;
       lost               <= '0;
     end else begin
       retired_valid      <= retire;
@@ -517,8 +533,9 @@ module fraction_accumulator #(
       merged_now         <= merge;
       merge_sum_now      <= merge ? merge_sum : 10'd0;
       merge_sum_held     <= merge_sum_now;
-      merge_lost_late    <= 4'(lane_loss(merge_sum_held));
-      lost               <= (loss_valid ? 12'(loss_low) + 12'(loss_high) : 12'd0) + 12'(merge_lost_late);
+      loss_extra         <= (merge_sum_held[9] ? 4'(merge_sum_held[2:0]) + 4'd1 : 4'd0)
+                          + (retired_loss_valid ? 4'(retired_over[1]) + 4'(retired_over[3]) : 4'd0);
+      lost               <= (loss_valid ? 12'(loss_low) + 12'(loss_high) : 12'd0) + 12'(loss_extra);
     end
   end
 
@@ -527,7 +544,7 @@ module fraction_accumulator #(
   assign idle      = !lookup_valid && entry_count == '0 && !request_increment
                      && !retired_valid && !retired_loss_valid
                      && !loss_valid && !merged_now && merge_sum_held == '0
-                     && merge_lost_late == '0;
+                     && loss_extra == '0;
   assign coalesced = merge;
 
   // ===========================================================================

@@ -37,6 +37,9 @@ module fraction_packetizer
 
   localparam int OFFSET_BITS = $clog2(FRACTION_WORDS + 1);
   localparam int FULL_WORDS  = FRACTION_PACKET_WORDS;
+  localparam logic [OFFSET_BITS-1:0] END_OFFSET  = OFFSET_BITS'(FRACTION_WORDS);
+  localparam logic [OFFSET_BITS-1:0] LAST_OFFSET = OFFSET_BITS'(FRACTION_WORDS > FULL_WORDS
+                                                                ? FRACTION_WORDS - FULL_WORDS : 0);
 
   // ===========================================================================
   // Word pairs into the sweep buffer
@@ -90,7 +93,6 @@ module fraction_packetizer
   logic                   fraction_active;
   logic [31:0]            fraction_number;
   logic [OFFSET_BITS-1:0] fraction_offset;
-  logic [OFFSET_BITS-1:0] words_left;
   logic [8:0]             packet_words;
   logic                   packet_is_last;
   logic [10:0]            fraction_length;
@@ -99,10 +101,10 @@ module fraction_packetizer
   // Next packet's size and readiness, registered in up to three steps. Packet
   // starts are at least 16 cycles apart, so the lag never shows.
   always_ff @(posedge clk) begin
-    packet_is_last  <= words_left <= OFFSET_BITS'(FULL_WORDS);
-    packet_words    <= words_left <= OFFSET_BITS'(FULL_WORDS) ? 9'(words_left) : 9'(FULL_WORDS);
+    packet_is_last  <= fraction_offset >= LAST_OFFSET;
+    packet_words    <= fraction_offset >= LAST_OFFSET ? 9'(END_OFFSET - fraction_offset) : 9'(FULL_WORDS);
     fraction_length <= 11'd16 + {packet_words[8:1], 3'd0} + 11'(packet_words[8:1]);
-    fraction_ready  <= fraction_active && words_left != '0 && pairs_stored >= 11'(packet_words[8:1]);
+    fraction_ready  <= fraction_active && fraction_offset != END_OFFSET && pairs_stored >= 11'(packet_words[8:1]);
   end
 
   // ===========================================================================
@@ -172,13 +174,11 @@ module fraction_packetizer
       fraction_active   <= 1'b0;
       fraction_number   <= '0;
       fraction_offset   <= '0;
-      words_left        <= '0;
     end else begin
       if (sweep_start && !fraction_active) begin
         fraction_active <= 1'b1;
         fraction_number <= sweep_fraction;
         fraction_offset <= '0;
-        words_left      <= OFFSET_BITS'(FRACTION_WORDS);
       end
 
       // packet start, header first
@@ -201,7 +201,6 @@ module fraction_packetizer
                               24'(fraction_offset), 8'd0};
         sequence_fraction <= sequence_fraction + 1'b1;
         fraction_offset   <= fraction_offset + OFFSET_BITS'(packet_words);
-        words_left        <= words_left - OFFSET_BITS'(packet_words);
       end
 
       // byte out, next unit loaded with the last byte of the previous one
