@@ -53,23 +53,21 @@ module merge_moments (
   end
 
   // stages B and C: one multiplier forms I x x, then I x y
-  // The 20-bit factor is split at bit 18, so each product uses one 18x18
-  // multiplier. The top two bits give a 12-bit partial that is registered
-  // beside the multiplier output and added in at the accumulation.
+  // The 20-bit factor is split at bit 18, so each part uses one 18x18
+  // multiplier. The top two bits give a 12-bit partial from a multiplier of
+  // its own, registered beside the low product and added in at the
+  // accumulation.
   logic        b_valid;
   logic        c_valid;
   logic [9:0]  shared_factor;
   logic [39:0] shared_product;
   logic [39:0] yy_product;
-  logic [39:0] b_xx;
+  logic [39:0] shared_q;
   logic [39:0] b_yy;
-  logic [39:0] c_xy;
 
   // {high partial, 28-bit product}
   function automatic logic [39:0] split_product(input logic [19:0] wide, input logic [9:0] narrow);
-    logic [11:0] high;
-    high = (wide[18] ? {2'b0, narrow} : 12'd0) + (wide[19] ? {1'b0, narrow, 1'b0} : 12'd0);
-    return {high, 28'(wide[17:0] * narrow)};
+    return {12'(wide[19:18] * narrow), 28'(wide[17:0] * narrow)};
   endfunction
 
   function automatic logic [39:0] joined(input logic [39:0] split);
@@ -83,14 +81,15 @@ module merge_moments (
   always_ff @(posedge clk) begin
     b_valid <= a_valid && !clear;
     c_valid <= b_valid && !clear;
-    if (a_valid) begin
-      b_xx <= shared_product;
-      b_yy <= yy_product;
-    end
-    if (b_valid) c_xy <= shared_product;
+    if (a_valid) b_yy <= yy_product;
+    if (a_valid) shared_q <= shared_product;
+    if (b_valid) shared_q <= shared_product;
   end
 
   // accumulation
+  // I x x and I x y share one adder. The pair swaps at each of the two adds,
+  // so the adder always takes the front word, and it is back in order once
+  // I x y is added. Pixels at least two cycles apart keep the adds apart.
   logic [10:0] n;
   logic [9:0]  x_min;
   logic [9:0]  x_max;
@@ -99,25 +98,25 @@ module merge_moments (
   logic [19:0] s_i;
   logic [29:0] s_ix;
   logic [29:0] s_iy;
-  logic [39:0] s_ixx;
+  logic [39:0] pair_front;
+  logic [39:0] pair_back;
   logic [39:0] s_iyy;
-  logic [39:0] s_ixy;
   logic        over;
 
   always_ff @(posedge clk)
     if (clear) begin
-      n     <= '0;
-      over  <= 1'b0;
-      s_i   <= '0;
-      s_ix  <= '0;
-      s_iy  <= '0;
-      s_ixx <= '0;
-      s_iyy <= '0;
-      s_ixy <= '0;
-      x_min <= '1;
-      x_max <= '0;
-      y_min <= '1;
-      y_max <= '0;
+      n          <= '0;
+      over       <= 1'b0;
+      s_i        <= '0;
+      s_ix       <= '0;
+      s_iy       <= '0;
+      pair_front <= '0;
+      pair_back  <= '0;
+      s_iyy      <= '0;
+      x_min      <= '1;
+      x_max      <= '0;
+      y_min      <= '1;
+      y_max      <= '0;
     end else begin
       if (b_valid) begin
         if (n == 11'd1024) over <= 1'b1;
@@ -125,19 +124,21 @@ module merge_moments (
         s_i   <= s_i + 20'(a_i);
         s_ix  <= s_ix + 30'(a_ix);
         s_iy  <= s_iy + 30'(a_iy);
-        s_ixx <= s_ixx + joined(b_xx);
         s_iyy <= s_iyy + joined(b_yy);
         if (a_x < x_min) x_min <= a_x;
         if (a_x > x_max) x_max <= a_x;
         if (a_y < y_min) y_min <= a_y;
         if (a_y > y_max) y_max <= a_y;
       end
-      if (c_valid) s_ixy <= s_ixy + joined(c_xy);
+      if (b_valid || c_valid) begin
+        pair_front <= pair_back;
+        pair_back  <= pair_front + joined(shared_q);
+      end
     end
 
   assign busy       = p_valid || a_valid || b_valid || c_valid;
   assign count      = n;
   assign count_over = over;
-  assign sums       = {s_ixy, s_iyy, s_ixx, s_iy, s_ix, s_i, y_max, y_min, x_max, x_min, n};
+  assign sums       = {pair_back, s_iyy, pair_front, s_iy, s_ix, s_i, y_max, y_min, x_max, x_min, n};
 
 endmodule

@@ -775,6 +775,7 @@ module merge_unit
     ENGINE_END_FOUND,
     ENGINE_END_DROP,
     ENGINE_END_LIST,
+    ENGINE_ROW_SCAN,
     ENGINE_ROW_LOAD,
     ENGINE_SEAM_NEXT,
     ENGINE_SEAM_CURRENT,
@@ -894,8 +895,6 @@ module merge_unit
   logic          frame_done;
   logic          abandon;
   logic [6:0]    used_count [2];
-  logic [1:0]    ready_valid;
-  slot_index_t   ready_head [2];
   logic          measure_ready;
 
   // measurement
@@ -936,46 +935,29 @@ module merge_unit
     barrier = &(head_edge | head_end);
   end
 
-  // lowest row of the running frame among the heads, a two-stage tree
-  // Each stripe's row is registered, then quads and the pair are compared, so
-  // the result is three cycles old. The barrier passes the same three stages
-  // and holds only while no head was popped and no row step ended.
-  typedef struct packed {
-    logic       found;
-    logic [9:0] row;
-  } row_candidate_t;
+  // The barrier must hold for three cycles with no pop and no row step ending
+  // before a row step starts.
+  logic [2:0] quiet;
 
-  function automatic row_candidate_t lower(input row_candidate_t a, input row_candidate_t b);
-    if (!b.found || (a.found && a.row <= b.row)) return a;
-    return b;
-  endfunction
-
-  row_candidate_t row_head [8];
-  row_candidate_t row_half [2];
-  row_candidate_t row_lowest;
-  logic [2:0]     quiet;
-
-  assign row_lowest    = lower(row_half[0], row_half[1]);
   assign barrier_ready = &quiet;
 
-  // row_match flags the heads of the row being loaded, aligned with the head view
   // The frame step pops the registered FRAME_END heads. Every head was valid
   // and no pop was made for three cycles before it, so they are current.
-  logic [7:0] row_match;
   logic [7:0] head_end_q;
 
   always_ff @(posedge clk) head_end_q <= head_end;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      row_head[s]  <= {head_edge[s] && (!row_last_valid || fragment_head[s][37:28] > row_last),
-                       fragment_head[s][37:28]};
-      row_match[s] <= head_edge[s] && (!row_last_valid || fragment_head[s][37:28] > row_last)
-                      && fragment_head[s][37:28] == row_current;
-    end
-    for (int h = 0; h < 2; h++)
-      row_half[h] <= lower(lower(row_head[4*h], row_head[4*h+1]), lower(row_head[4*h+2], row_head[4*h+3]));
-  end
+  // lowest row of the running frame, one head view a cycle in the row scan
+  // row_match flags the stripes whose head shows the lowest row so far.
+  logic [7:0] row_match;
+  logic       scan_candidate;
+  logic       scan_lower;
+  logic       scan_equal;
+
+  assign scan_candidate = head_valid && head[40:38] == FRAGMENT_EDGE[2:0]
+                          && (!row_last_valid || head[37:28] > row_last);
+  assign scan_lower     = scan_candidate && (!row_any || head[37:28] < row_first);
+  assign scan_equal     = scan_candidate && row_any && head[37:28] == row_first;
 
   // The head views are registered, and a decision waits one cycle after a pop.
   // work_ready_q is the head view's work test registered with the view. A
@@ -1005,8 +987,6 @@ module merge_unit
       quiet         <= '0;
       head_stripe   <= '0;
       head          <= '0;
-      row_first     <= '0;
-      row_any       <= 1'b0;
     end else begin
       any_work  <= |head_work;
       work_pick <= work_first;
@@ -1015,14 +995,12 @@ module merge_unit
       head_stripe   <= engine_stripe;
       head_fresh    <= fragment_pop == '0;
       quiet         <= {quiet[1:0], barrier && fragment_pop == '0 && engine_state != ENGINE_ROW_DONE};
-      row_first     <= row_lowest.row;
-      row_any       <= row_lowest.found;
     end
 
   logic beat_head_ready;
   assign beat_head_ready  = head_fresh && head_valid && head_stripe == work_stripe;
-  // Only the row load uses the participant, and row_last and row_current hold
-  // still over it, so the flag registered beside the head view is exact.
+  // Only the row load uses the participant, and the heads hold still from the
+  // scan until the load pops them.
   assign head_participant = row_match[head_stripe];
 
   // ---------------------------------------------------------------------------
@@ -1034,14 +1012,23 @@ module merge_unit
       edge_right_memory[{row_parity, head_stripe}] <= head_participant ? head[13:0] : 14'd0;
     end
 
+  // one read port per side, the current row's pair and then the previous one
+  logic [3:0]  edge_read_address;
+  logic [13:0] edge_right_read;
+  logic [13:0] edge_left_read;
+
+  assign edge_read_address = engine_state == ENGINE_SEAM_CURRENT ? {row_parity, seam_pick} : {!row_parity, seam};
+  assign edge_right_read   = edge_right_memory[edge_read_address];
+  assign edge_left_read    = edge_left_memory[{edge_read_address[3], edge_read_address[2:0] + 3'd1}];
+
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_SEAM_CURRENT) begin
-      seam_current_right <= edge_right_memory[{row_parity, seam_pick}];
-      seam_current_left  <= edge_left_memory[{row_parity, seam_pick + 3'd1}];
+      seam_current_right <= edge_right_read;
+      seam_current_left  <= edge_left_read;
     end
     if (engine_state == ENGINE_SEAM_PREVIOUS) begin
-      seam_previous_right <= previous_adjacent ? edge_right_memory[{!row_parity, seam}] : 14'd0;
-      seam_previous_left  <= previous_adjacent ? edge_left_memory[{!row_parity, seam + 3'd1}] : 14'd0;
+      seam_previous_right <= previous_adjacent ? edge_right_read : 14'd0;
+      seam_previous_left  <= previous_adjacent ? edge_left_read : 14'd0;
     end
   end
 
@@ -1168,25 +1155,68 @@ module merge_unit
     end
   assign ready_pop  = engine_state == ENGINE_IDLE && choose_measure;
 
-  for (genvar p = 0; p < 2; p++) begin : g_ready
-    logic ready_full;
-    logic ready_more;
-    merge_fifo #(.WIDTH(SLOT_BITS), .DEPTH_BITS(6)) ready_fifo (
-      .clk         (clk),
-      .reset       (flush || (abandon_done && measure_parity == 1'(p))),
-      .write_valid (ready_push && ready_push_parity == 1'(p)),
-      .write_data  (ready_push_slot),
-      .full        (ready_full),
-      .read_valid  (ready_valid[p]),
-      .read_more   (ready_more),
-      .read_data   (ready_head[p]),
-      .read_pop    (ready_pop && measure_parity == 1'(p))
-    );
-    logic unused_flags;
-    assign unused_flags = ready_full ^ ready_more;
+  // ready queues of both parities in one block RAM, 64 entries each
+  // The head of the measured parity is read ahead into the RAM's output
+  // registers. A pop, a parity change, a reset or a push into an empty queue
+  // changes the word read, so the head is held invalid for two cycles.
+  (* ram_style = "block" *)
+  slot_index_t ready_memory [2 * SLOTS];
+  logic [6:0]  ready_write_pointer [2];
+  logic [6:0]  ready_read_pointer [2];
+  logic [1:0]  ready_reset;
+  logic [1:0]  ready_full;
+  logic [1:0]  ready_write;
+  logic [6:0]  ready_read_address;
+  slot_index_t ready_read_data;
+  slot_index_t ready_q;
+  logic        ready_nonempty;
+  logic        ready_change;
+  logic        ready_settle;
+  logic        ready_head_valid;
+  logic        ready_parity_q;
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      ready_reset[p] = flush || (abandon_done && measure_parity == 1'(p));
+      ready_full[p]  = ready_write_pointer[p] == {!ready_read_pointer[p][6], ready_read_pointer[p][5:0]};
+      ready_write[p] = ready_push && ready_push_parity == 1'(p) && !ready_full[p] && !ready_reset[p];
+    end
+
+  always_ff @(posedge clk)
+    if (|ready_write) ready_memory[{ready_push_parity, ready_write_pointer[ready_push_parity][5:0]}] <= ready_push_slot;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      if (ready_reset[p]) begin
+        ready_write_pointer[p] <= '0;
+        ready_read_pointer[p]  <= '0;
+      end else begin
+        if (ready_write[p]) ready_write_pointer[p] <= ready_write_pointer[p] + 7'd1;
+        if (ready_pop && measure_parity == 1'(p)) ready_read_pointer[p] <= ready_read_pointer[p] + 7'd1;
+      end
+
+  assign ready_read_address = {measure_parity, ready_read_pointer[measure_parity][5:0]};
+  assign ready_nonempty     = ready_write_pointer[measure_parity] != ready_read_pointer[measure_parity];
+  assign ready_change       = ready_pop || ready_reset[measure_parity] || measure_parity != ready_parity_q
+                              || (ready_write[measure_parity] && !ready_nonempty);
+
+  always_ff @(posedge clk) begin
+    ready_read_data <= ready_memory[ready_read_address];
+    ready_q         <= ready_read_data;
   end
 
-  assign measure_ready = ready_valid[measure_parity];
+  always_ff @(posedge clk)
+    if (flush) begin
+      ready_settle     <= 1'b1;
+      ready_head_valid <= 1'b0;
+      ready_parity_q   <= 1'b0;
+    end else begin
+      ready_parity_q   <= measure_parity;
+      ready_settle     <= ready_change;
+      ready_head_valid <= ready_nonempty && !ready_settle && !ready_change;
+    end
+
+  assign measure_ready = ready_head_valid;
   // map_slot settles a cycle before the check, so its used bit is registered
   logic map_slot_used;
   logic walk_used;
@@ -1255,6 +1285,7 @@ module merge_unit
   always_comb begin
     case (engine_state)
       ENGINE_IDLE:     engine_stripe = work_pick;
+      ENGINE_ROW_SCAN,
       ENGINE_ROW_LOAD: engine_stripe = scan_step[2:0];
       default:         engine_stripe = work_stripe;
     endcase
@@ -1324,22 +1355,17 @@ module merge_unit
               engine_state <= ENGINE_FIND_MAP;
             end
           end else if (choose_measure) begin
-            measure_root      <= ready_head[measure_parity];
-            walk              <= ready_head[measure_parity];
-            pending_slot      <= ready_head[measure_parity];
+            measure_root      <= ready_q;
+            walk              <= ready_q;
+            pending_slot      <= ready_q;
             measure_bad       <= 1'b0;
             measure_oversized <= 1'b0;
             engine_state      <= ENGINE_MEASURE_IDENTITY;
           end else if (choose_row) begin
-            if (row_any) begin
-              row_current  <= row_first;
-              scan_step    <= '0;
-              left_mask    <= '0;
-              right_mask   <= '0;
-              engine_state <= ENGINE_ROW_LOAD;
-            end else begin
-              engine_state <= ENGINE_FRAME;
-            end
+            scan_step    <= '0;
+            row_any      <= 1'b0;
+            row_match    <= '0;
+            engine_state <= ENGINE_ROW_SCAN;
           end
 
         ENGINE_WAIT:
@@ -1518,7 +1544,33 @@ module merge_unit
           engine_state     <= ENGINE_DECREMENT_READ;
         end
 
-        // rows: stripes 0 to 7 loaded, then the seams with candidates
+        // rows: stripes 0 to 7 scanned for the lowest row, then loaded, then
+        // the seams with candidates
+        ENGINE_ROW_SCAN: begin
+          scan_step <= scan_step + 4'd1;
+          if (scan_step != 0) begin
+            if (scan_lower) begin
+              row_first              <= head[37:28];
+              row_any                <= 1'b1;
+              row_match              <= '0;
+              row_match[head_stripe] <= 1'b1;
+            end else if (scan_equal) begin
+              row_match[head_stripe] <= 1'b1;
+            end
+          end
+          if (scan_step == 4'd8) begin
+            scan_step  <= '0;
+            left_mask  <= '0;
+            right_mask <= '0;
+            if (row_any || scan_lower) begin
+              row_current  <= scan_lower ? head[37:28] : row_first;
+              engine_state <= ENGINE_ROW_LOAD;
+            end else begin
+              engine_state <= ENGINE_FRAME;
+            end
+          end
+        end
+
         ENGINE_ROW_LOAD: begin
           scan_step <= scan_step + 4'd1;
           if (scan_step != 0 && head_participant) begin

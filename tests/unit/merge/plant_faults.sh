@@ -46,10 +46,12 @@ plant() {
 plant diagonal_seam_ignored merge_unit.sv 'seam_candidates\[k\] = right_any\[k\] && left_any\[k+1\]' \
       'seam_candidates[k] = right_mask[k] \&\& left_mask[k+1]' merge_unit tb_merge.cpp
 plant merge_counted_once    merge_unit.sv "decrement_amount <= 2'd2" "decrement_amount <= 2'd1" merge_unit tb_merge.cpp
-plant cross_moment_dropped  merge_moments.sv 's_ixy <= s_ixy + joined(c_xy)' 's_ixy <= s_ixy' merge_unit tb_merge.cpp
+plant cross_moment_dropped  merge_moments.sv 'if (b_valid) shared_q' 'if (c_valid) shared_q' merge_unit tb_merge.cpp
 plant multiple_blobs_missed event_sort.sv "> 3'd1" "> 3'd2" event_sort tb_sort.cpp
 plant last_pixel_late       merge_unit.sv "stream_index + 5'd1 == member_count" "stream_index == member_count" seam_top tb_merge.cpp
 plant stale_shadow_kept     merge_unit.sv "= !map_slot_used;" "= 1'b0;" merge_unit tb_merge.cpp
+plant ready_head_unsettled  merge_unit.sv "ready_nonempty && !ready_settle" "ready_nonempty" merge_unit tb_merge.cpp
+plant count_word_misread    event_sort.sv "4'd3:    marker_field = 2'd1" "4'd3:    marker_field = 2'd2" event_sort tb_sort.cpp
 
 echo "faults: $caught passed, $missed failed"
 [ "$missed" -eq 0 ]
