@@ -276,9 +276,11 @@ Index  Total                       Index  Total
 8      fragment table overflows    17     received frames lost at the FIFO
 =====  ==========================  =====  ==================================
 
-The totals are cleared by a sweep of 64 cycles after sys_reset, and the
-read-write mirror is loaded with the reset values by a sweep of 128 cycles.
-``packet_ready`` is low during the first sweep and commands wait for both.
+The totals are cleared by a sweep of 64 cycles after sys_reset. The reset values
+of the read-write registers are stored in the upper half of the mirror EBR from
+configuration on, and a sweep of 130 cycles after sys_reset copies them into the
+lower half, which is the mirror. ``packet_ready`` is low during the first sweep
+and commands wait for both.
 
 Settings crossing
 -----------------
@@ -366,5 +368,8 @@ during a stripe reset, a table write time-out with a stopped stripe clock, the
 receive settings across a clock loss, data packets at line rate, arbitration of a
 reply against a stream of data packets, the loss totals, a receive reset in
 mid-frame and a sys reset in mid-packet with a packet offered in the first cycle
-after it. A short Icarus run checks that no control output is unknown from the
+after it. Three cases test limits: an IP length one byte below the UDP length
+plus 20 (dropped) and equal to it (executed), payloads of 15 to 20 bytes around
+the padding limit, and 80 packets of 1400 bytes offered without pause, which
+fill the ring until ``packet_ready`` falls. A short Icarus run checks that no control output is unknown from the
 first cycle after the resets.

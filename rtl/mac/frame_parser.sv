@@ -221,6 +221,17 @@ module frame_parser (
   logic        frame_long_enough;
   logic        header_lengths_ok;
 
+  // Length limits as one subtraction and bit tests, which saves carry chains.
+  // An IP length of at least 28 follows from the other two limits.
+  logic        udp_at_least_8;
+  logic [16:0] length_spread;
+
+  assign udp_at_least_8 = ports[15:3] != 13'd0;
+  assign length_spread  = {1'b0, ip_length} - {1'b0, ports[15:0]};
+
+  logic unused;
+  assign unused = ^length_spread[1:0];
+
   always_ff @(posedge clk)
     if (byte_take) begin
       held_byte <= byte_value;
@@ -257,8 +268,9 @@ module frame_parser (
       // IP length against the bytes received, counted as they arrive
       if (byte_payload_start) begin
         frame_needed      <= ip_length + 16'd17;
-        header_lengths_ok <= ip_length >= 16'd28 && ports[15:0] >= 16'd8 &&
-                             ip_length >= ports[15:0] + 16'd20;
+        header_lengths_ok <= udp_at_least_8 && !length_spread[16] &&
+                             (length_spread[15:5] != 11'd0 ||
+                              (length_spread[4] && length_spread[3:2] != 2'd0));
       end
       if (byte_first)
         frame_long_enough <= 1'b0;

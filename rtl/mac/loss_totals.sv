@@ -34,11 +34,12 @@ module loss_totals (
   logic        byte_valid;
   logic [7:0]  byte_data;
   logic        byte_last;
-  logic [10:0] position;
+  logic [3:0]  position;
   logic        in_words;
   logic [55:0] word_head;
   logic [63:0] word;
   logic        word_done;
+  logic        word_last;
   logic        marker;
 
   always_ff @(posedge clk)
@@ -56,24 +57,29 @@ module loss_totals (
   logic intensity_zero;
 
   assign word      = {word_head, byte_data};
-  assign word_done = byte_valid && in_words && position[2:0] == 3'd7;
+  assign word_done = byte_valid && word_last;
   assign marker    = word_done && marker_packet && intensity_zero;
 
   always_ff @(posedge clk)
     if (byte_valid) begin
-      if (position == 11'd2)
+      if (!in_words && position == 4'd2)
         marker_packet <= byte_data == 8'd2 || byte_data == 8'd3;
       if (position[2:0] == 3'd4)
         intensity_zero <= word_head[7:0] == 8'd0 && byte_data[7:4] == 4'd0;
     end
 
+  // The byte position wraps every 16 bytes, because the header is told apart
+  // by in_words and words only need the low three bits. The last byte of a
+  // word is flagged one byte ahead, to keep the marker test short.
   always_ff @(posedge clk)
     if (reset) begin
-      position <= '0;
-      in_words <= 1'b0;
+      position  <= '0;
+      in_words  <= 1'b0;
+      word_last <= 1'b0;
     end else if (byte_valid) begin
-      position  <= byte_last ? '0 : (position == '1 ? position : position + 1'b1);
-      in_words  <= byte_last ? 1'b0 : (in_words || position == 11'd15);
+      position  <= byte_last ? '0 : position + 1'b1;
+      in_words  <= byte_last ? 1'b0 : (in_words || position == 4'd15);
+      word_last <= !byte_last && (in_words || position == 4'd15) && position[2:0] == 3'd6;
       word_head <= word[55:0];
     end
 

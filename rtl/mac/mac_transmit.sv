@@ -74,19 +74,27 @@ module mac_transmit (
   logic              lengths_pop;
 
   // Space is checked one cycle ahead with one byte and one packet in hand,
-  // so packet_ready comes from registers.
-  logic [RING_BITS:0] ring_count;
+  // so packet_ready comes from registers. The ring never holds more than
+  // 2**RING_BITS bytes, so it is short of space only when it holds that many
+  // or one less. Both are pointer equalities, which need no subtraction.
+  logic [RING_BITS:0] write_next;
+  logic               ring_full;
+  logic               ring_full_next;
   logic [2:0]         lengths_count;
   logic               space;
 
-  assign ring_count    = write_pointer - read_pointer;
-  assign lengths_count = lengths_written - lengths_read;
-  assign lengths_empty = lengths_written == lengths_read;
-  assign packet_ready  = space && !packet_hold && !reset;
+  assign write_next     = write_pointer + 1'b1;
+  assign ring_full      = write_pointer[RING_BITS-1:0] == read_pointer[RING_BITS-1:0] &&
+                          write_pointer[RING_BITS] != read_pointer[RING_BITS];
+  assign ring_full_next = write_next[RING_BITS-1:0] == read_pointer[RING_BITS-1:0] &&
+                          write_next[RING_BITS] != read_pointer[RING_BITS];
+  assign lengths_count  = lengths_written - lengths_read;
+  assign lengths_empty  = lengths_written == lengths_read;
+  assign packet_ready   = space && !packet_hold && !reset;
 
   always_ff @(posedge clk)
     if (reset) space <= 1'b0;
-    else       space <= ring_count < (RING_BITS+1)'(2**RING_BITS - 1) && lengths_count < 3'd3;
+    else       space <= !ring_full && !ring_full_next && lengths_count < 3'd3;
   assign packet_accept = packet_valid && packet_ready;
   assign packet_close  = packet_accept && (packet_last || packet_count == MAX_PACKET - 1'b1);
 
@@ -106,7 +114,7 @@ module mac_transmit (
       packet_count    <= '0;
       lengths_written <= '0;
     end else if (packet_accept) begin
-      write_pointer <= write_pointer + 1'b1;
+      write_pointer <= write_next;
       packet_count  <= packet_close ? 11'd0 : packet_count + 1'b1;
       if (packet_close) lengths_written <= lengths_written + 1'b1;
     end
@@ -179,6 +187,26 @@ module mac_transmit (
 
   assign lengths_pop = state == IDLE && next_found && next_source == SOURCE_DATA;
 
+  // The lengths derived from the payload take one adder in turn, in the
+  // first preamble cycles. The IP length is needed first, for the checksum.
+  logic [5:0]  length_offset;
+  logic [11:0] length_sum;
+
+  always_comb
+    case (step)
+      3'd0:    length_offset = 6'd28;
+      3'd1:    length_offset = 6'd8;
+      default: length_offset = 6'd41;
+    endcase
+
+  assign length_sum = {1'b0, payload_length} + {6'd0, length_offset};
+
+  // payload below 18 bytes, padded to the minimum frame, decoded without a comparator
+  logic short_payload;
+
+  assign short_payload = payload_length[10:5] == 6'd0 &&
+                         (!payload_length[4] || payload_length[3:1] == 3'd0);
+
   // checksum terms, registered one preamble cycle before they are added
   logic [15:0] checksum_term;
 
@@ -224,12 +252,15 @@ module mac_transmit (
           end
 
         PREAMBLE: begin
-          if (step == 3'd0) begin
-            ip_length   <= 16'(payload_length) + 16'd28;
-            udp_length  <= 16'(payload_length) + 16'd8;
-            body_end    <= payload_length < 11'd18 ? 11'd59 : payload_length + 11'd41;
-            payload_last <= payload_length + 11'd41;
-          end
+          case (step)
+            3'd0:    ip_length <= 16'(length_sum);
+            3'd1:    udp_length <= 16'(length_sum);
+            3'd2: begin
+              body_end     <= short_payload ? 11'd59 : length_sum[10:0];
+              payload_last <= length_sum[10:0];
+            end
+            default: ;
+          endcase
           step <= step + 1'b1;
           if (step != 3'd0)
             checksum <= {1'b0, checksum[15:0]} + {16'd0, checksum[16]} + {1'b0, checksum_term};
@@ -314,128 +345,130 @@ module mac_transmit (
 
   logic [7:0]  reply_bytes [20];
 
-  // header bytes, first in groups of eight positions
-  logic [7:0] group_bytes [6];
+  // header bytes
+  // The fields are fixed for the whole header, so each position only picks
+  // one of 32 field bytes or a constant. The pick is looked up a cycle ahead,
+  // stage A selects one byte in each group of eight, and stage B picks the
+  // group.
+  logic [7:0] header_sources [32];
 
   always_comb begin
-    for (int group = 0; group < 6; group++) group_bytes[group] = 8'h00;
-    if (is_arp)
-      case (position[2:0])
-        3'd0: begin
-          group_bytes[0] = target_mac[47:40];
-          group_bytes[1] = local_mac[31:24];
-          group_bytes[2] = 8'h08;
-          group_bytes[3] = local_mac[31:24];
-          group_bytes[4] = target_mac[47:40];
-          group_bytes[5] = target_ip[15:8];
-        end
-        3'd1: begin
-          group_bytes[0] = target_mac[39:32];
-          group_bytes[1] = local_mac[23:16];
-          group_bytes[3] = local_mac[23:16];
-          group_bytes[4] = target_mac[39:32];
-          group_bytes[5] = target_ip[7:0];
-        end
-        3'd2: begin
-          group_bytes[0] = target_mac[31:24];
-          group_bytes[1] = local_mac[15:8];
-          group_bytes[2] = 8'h06;
-          group_bytes[3] = local_mac[15:8];
-          group_bytes[4] = target_mac[31:24];
-        end
-        3'd3: begin
-          group_bytes[0] = target_mac[23:16];
-          group_bytes[1] = local_mac[7:0];
-          group_bytes[2] = 8'h04;
-          group_bytes[3] = local_mac[7:0];
-          group_bytes[4] = target_mac[23:16];
-        end
-        3'd4: begin
-          group_bytes[0] = target_mac[15:8];
-          group_bytes[1] = 8'h08;
-          group_bytes[3] = local_ip[31:24];
-          group_bytes[4] = target_mac[15:8];
-        end
-        3'd5: begin
-          group_bytes[0] = target_mac[7:0];
-          group_bytes[1] = 8'h06;
-          group_bytes[2] = 8'h02;
-          group_bytes[3] = local_ip[23:16];
-          group_bytes[4] = target_mac[7:0];
-        end
-        3'd6: begin
-          group_bytes[0] = local_mac[47:40];
-          group_bytes[2] = local_mac[47:40];
-          group_bytes[3] = local_ip[15:8];
-          group_bytes[4] = target_ip[31:24];
-        end
-        3'd7: begin
-          group_bytes[0] = local_mac[39:32];
-          group_bytes[1] = 8'h01;
-          group_bytes[2] = local_mac[39:32];
-          group_bytes[3] = local_ip[7:0];
-          group_bytes[4] = target_ip[23:16];
-        end
-        default: ;
-      endcase
-    else
-      case (position[2:0])
-        3'd0: begin
-          group_bytes[0] = target_mac[47:40];
-          group_bytes[1] = local_mac[31:24];
-          group_bytes[2] = ip_length[15:8];
-          group_bytes[3] = ~checksum[15:8];
-          group_bytes[4] = target_ip[15:8];
-        end
-        3'd1: begin
-          group_bytes[0] = target_mac[39:32];
-          group_bytes[1] = local_mac[23:16];
-          group_bytes[2] = ip_length[7:0];
-          group_bytes[3] = ~checksum[7:0];
-          group_bytes[4] = target_ip[7:0];
-        end
-        3'd2: begin
-          group_bytes[0] = target_mac[31:24];
-          group_bytes[1] = local_mac[15:8];
-          group_bytes[2] = identification[15:8];
-          group_bytes[3] = local_ip[31:24];
-          group_bytes[4] = source_port[15:8];
-        end
-        3'd3: begin
-          group_bytes[0] = target_mac[23:16];
-          group_bytes[1] = local_mac[7:0];
-          group_bytes[2] = identification[7:0];
-          group_bytes[3] = local_ip[23:16];
-          group_bytes[4] = source_port[7:0];
-        end
-        3'd4: begin
-          group_bytes[0] = target_mac[15:8];
-          group_bytes[1] = 8'h08;
-          group_bytes[2] = 8'h40;
-          group_bytes[3] = local_ip[15:8];
-          group_bytes[4] = target_port[15:8];
-        end
-        3'd5: begin
-          group_bytes[0] = target_mac[7:0];
-          group_bytes[3] = local_ip[7:0];
-          group_bytes[4] = target_port[7:0];
-        end
-        3'd6: begin
-          group_bytes[0] = local_mac[47:40];
-          group_bytes[1] = 8'h45;
-          group_bytes[2] = 8'd64;
-          group_bytes[3] = target_ip[31:24];
-          group_bytes[4] = udp_length[15:8];
-        end
-        3'd7: begin
-          group_bytes[0] = local_mac[39:32];
-          group_bytes[2] = 8'd17;
-          group_bytes[3] = target_ip[23:16];
-          group_bytes[4] = udp_length[7:0];
-        end
-        default: ;
-      endcase
+    for (int i = 0; i < 6; i++) begin
+      header_sources[i]     = byte_of48(target_mac, 3'(i));
+      header_sources[6 + i] = byte_of48(local_mac, 3'(i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      header_sources[12 + i] = byte_of32(local_ip, 2'(i));
+      header_sources[16 + i] = byte_of32(target_ip, 2'(i));
+    end
+    header_sources[20] = ip_length[15:8];
+    header_sources[21] = ip_length[7:0];
+    header_sources[22] = identification[15:8];
+    header_sources[23] = identification[7:0];
+    header_sources[24] = ~checksum[15:8];
+    header_sources[25] = ~checksum[7:0];
+    header_sources[26] = source_port[15:8];
+    header_sources[27] = source_port[7:0];
+    header_sources[28] = target_port[15:8];
+    header_sources[29] = target_port[7:0];
+    header_sources[30] = udp_length[15:8];
+    header_sources[31] = udp_length[7:0];
   end
+
+  // Position to field byte or constant, one table for each frame kind. The
+  // table is read with the current position and gives the entry of the next,
+  // and the first entry is loaded before the body starts.
+  logic [13:0] pick;
+  logic [13:0] pick_now;
+  logic        pick_field;
+  logic [4:0]  pick_source;
+  logic [7:0]  pick_constant;
+  logic [5:0]  header_position;
+
+  assign header_position = position[5:0];
+  assign {pick_field, pick_source, pick_constant} = pick_now;
+
+  always_comb begin
+    pick = '0;
+    case (header_position)
+      6'd0:  pick = {1'b1, 5'd1,  8'h00};
+      6'd1:  pick = {1'b1, 5'd2,  8'h00};
+      6'd2:  pick = {1'b1, 5'd3,  8'h00};
+      6'd3:  pick = {1'b1, 5'd4,  8'h00};
+      6'd4:  pick = {1'b1, 5'd5,  8'h00};
+      6'd5:  pick = {1'b1, 5'd6,  8'h00};
+      6'd6:  pick = {1'b1, 5'd7,  8'h00};
+      6'd7:  pick = {1'b1, 5'd8,  8'h00};
+      6'd8:  pick = {1'b1, 5'd9,  8'h00};
+      6'd9:  pick = {1'b1, 5'd10, 8'h00};
+      6'd10: pick = {1'b1, 5'd11, 8'h00};
+      default:
+        if (is_arp)
+          case (header_position)
+            6'd11: pick = {1'b0, 5'd0,  8'h08};
+            6'd12: pick = {1'b0, 5'd0,  8'h06};
+            6'd14: pick = {1'b0, 5'd0,  8'h01};
+            6'd15: pick = {1'b0, 5'd0,  8'h08};
+            6'd17: pick = {1'b0, 5'd0,  8'h06};
+            6'd18: pick = {1'b0, 5'd0,  8'h04};
+            6'd20: pick = {1'b0, 5'd0,  8'h02};
+            6'd21: pick = {1'b1, 5'd6,  8'h00};
+            6'd22: pick = {1'b1, 5'd7,  8'h00};
+            6'd23: pick = {1'b1, 5'd8,  8'h00};
+            6'd24: pick = {1'b1, 5'd9,  8'h00};
+            6'd25: pick = {1'b1, 5'd10, 8'h00};
+            6'd26: pick = {1'b1, 5'd11, 8'h00};
+            6'd27: pick = {1'b1, 5'd12, 8'h00};
+            6'd28: pick = {1'b1, 5'd13, 8'h00};
+            6'd29: pick = {1'b1, 5'd14, 8'h00};
+            6'd30: pick = {1'b1, 5'd15, 8'h00};
+            6'd31: pick = {1'b1, 5'd0,  8'h00};
+            6'd32: pick = {1'b1, 5'd1,  8'h00};
+            6'd33: pick = {1'b1, 5'd2,  8'h00};
+            6'd34: pick = {1'b1, 5'd3,  8'h00};
+            6'd35: pick = {1'b1, 5'd4,  8'h00};
+            6'd36: pick = {1'b1, 5'd5,  8'h00};
+            6'd37: pick = {1'b1, 5'd16, 8'h00};
+            6'd38: pick = {1'b1, 5'd17, 8'h00};
+            6'd39: pick = {1'b1, 5'd18, 8'h00};
+            6'd40: pick = {1'b1, 5'd19, 8'h00};
+            default: ;
+          endcase
+        else
+          case (header_position)
+            6'd11: pick = {1'b0, 5'd0,  8'h08};
+            6'd13: pick = {1'b0, 5'd0,  8'h45};
+            6'd15: pick = {1'b1, 5'd20, 8'h00};
+            6'd16: pick = {1'b1, 5'd21, 8'h00};
+            6'd17: pick = {1'b1, 5'd22, 8'h00};
+            6'd18: pick = {1'b1, 5'd23, 8'h00};
+            6'd19: pick = {1'b0, 5'd0,  8'h40};
+            6'd21: pick = {1'b0, 5'd0,  8'h40};
+            6'd22: pick = {1'b0, 5'd0,  8'h11};
+            6'd23: pick = {1'b1, 5'd24, 8'h00};
+            6'd24: pick = {1'b1, 5'd25, 8'h00};
+            6'd25: pick = {1'b1, 5'd12, 8'h00};
+            6'd26: pick = {1'b1, 5'd13, 8'h00};
+            6'd27: pick = {1'b1, 5'd14, 8'h00};
+            6'd28: pick = {1'b1, 5'd15, 8'h00};
+            6'd29: pick = {1'b1, 5'd16, 8'h00};
+            6'd30: pick = {1'b1, 5'd17, 8'h00};
+            6'd31: pick = {1'b1, 5'd18, 8'h00};
+            6'd32: pick = {1'b1, 5'd19, 8'h00};
+            6'd33: pick = {1'b1, 5'd26, 8'h00};
+            6'd34: pick = {1'b1, 5'd27, 8'h00};
+            6'd35: pick = {1'b1, 5'd28, 8'h00};
+            6'd36: pick = {1'b1, 5'd29, 8'h00};
+            6'd37: pick = {1'b1, 5'd30, 8'h00};
+            6'd38: pick = {1'b1, 5'd31, 8'h00};
+            default: ;
+          endcase
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (state != BODY) pick_now <= {1'b1, 5'd0, 8'h00};
+    else               pick_now <= pick;
 
   // register reply, from the stored reply or echoing a bad command
   always_comb begin
@@ -490,8 +523,10 @@ module mac_transmit (
 
   role_t      role_early;
   logic [1:0] index_early;
-  logic [2:0] group_early;
-  logic [7:0] group_candidates [6];
+  logic       pick_field_early;
+  logic [1:0] pick_group_early;
+  logic [7:0] pick_constant_early;
+  logic [7:0] header_groups_early [4];
   logic [7:0] reply_groups_early [5];
   logic [2:0] reply_group_early;
   logic [7:0] data_early;
@@ -516,8 +551,11 @@ module mac_transmit (
 
   always_ff @(posedge clk) begin
     index_early      <= state == PREAMBLE ? {1'b0, step == 3'd0} : position[1:0];
-    group_early      <= position[5:3];
-    for (int group = 0; group < 6; group++) group_candidates[group] <= group_bytes[group];
+    pick_field_early    <= pick_field;
+    pick_group_early    <= pick_source[4:3];
+    pick_constant_early <= pick_constant;
+    for (int group = 0; group < 4; group++)
+      header_groups_early[group] <= header_sources[{2'(group), pick_source[2:0]}];
     reply_group_early <= reply_index[4:2];
     for (int group = 0; group < 5; group++) reply_groups_early[group] <= reply_groups[group];
     data_early       <= ring_byte;
@@ -526,6 +564,7 @@ module mac_transmit (
   role_t      role;
   logic [1:0] role_index;
   logic [7:0] header_candidate;
+  logic [7:0] header_constant;
   logic [7:0] reply_candidate;
   logic [7:0] data_candidate;
 
@@ -535,7 +574,8 @@ module mac_transmit (
 
   always_ff @(posedge clk) begin
     role_index       <= index_early;
-    header_candidate <= group_early < 3'd6 ? group_candidates[group_early] : 8'h00;
+    header_candidate <= pick_field_early ? header_groups_early[pick_group_early] : 8'h00;
+    header_constant  <= pick_constant_early;
     reply_candidate  <= reply_group_early < 3'd5 ? reply_groups_early[reply_group_early] : 8'h00;
     data_candidate   <= data_early;
   end
@@ -567,7 +607,7 @@ module mac_transmit (
       case (role)
         ROLE_PREAMBLE: byte_value <= 8'h55;
         ROLE_SFD:      byte_value <= 8'hD5;
-        ROLE_HEADER:   byte_value <= header_candidate;
+        ROLE_HEADER:   byte_value <= header_candidate | header_constant;
         ROLE_REPLY:    byte_value <= reply_candidate;
         ROLE_DATA:     byte_value <= data_candidate;
         default:       byte_value <= 8'h00;

@@ -411,49 +411,69 @@ module register_file #(
   // ---------------------------------------------------------------------------
   // Every read-write register is also written into one block RAM and read
   // back from there, so only the read-only registers need a read multiplexer.
-  // After reset a sweep loads the reset values, and commands wait for it.
-  (* ram_style = "block" *)
-  logic [31:0] mirror [128];
+  // The reset values sit in the upper half of the same block RAM from
+  // configuration on, and after reset a sweep copies them into the lower half.
+  // Commands wait for the sweep. A write reads its own word in the same
+  // cycle, but the reply to a write carries the written data, so the
+  // collision bypass is left out.
+  (* ram_style = "block", no_rw_check *)
+  logic [31:0] mirror [256];
   logic [6:0]  sweep_index;
   logic        sweeping;
-  logic [31:0] sweep_value;
+  logic [1:0]  sweep_write;
+  logic [6:0]  sweep_target [2];
+  logic [31:0] sweep_word;
+  logic [7:0]  mirror_address;
   logic [31:0] mirror_word;
 
-  assign busy = sweeping;
+  // Written with if statements, because read_slang evaluates a case
+  // statement in an initial block to zero.
+  function automatic logic [31:0] reset_value(input logic [6:0] word);
+    reset_value = '0;
+    if (word == LOCAL_MAC_LOW)  reset_value = DEFAULT_LOCAL_MAC[31:0];
+    if (word == LOCAL_MAC_HIGH) reset_value = {16'd0, DEFAULT_LOCAL_MAC[47:32]};
+    if (word == LOCAL_IP)       reset_value = DEFAULT_LOCAL_IP;
+    if (word == HOST_IP)        reset_value = DEFAULT_HOST_IP;
+    if (word == HOST_MAC_LOW)   reset_value = DEFAULT_HOST_MAC[31:0];
+    if (word == HOST_MAC_HIGH)  reset_value = {16'd0, DEFAULT_HOST_MAC[47:32]};
+    if (word == HOST_PORT)      reset_value = {16'd0, DEFAULT_HOST_PORT};
+    if (word == THRESHOLD)      reset_value = {20'd0, DEFAULT_THRESHOLD};
+    if (word == HIT_LEVEL)      reset_value = {20'd0, DEFAULT_HIT_LEVEL};
+    for (int part = 0; part < 6; part++)
+      if (word == ESTIMATOR + 7'(part)) reset_value = DEFAULT_ESTIMATOR[32*part +: 32];
+  endfunction
 
-  always_comb
-    case (sweep_index)
-      LOCAL_MAC_LOW:  sweep_value = DEFAULT_LOCAL_MAC[31:0];
-      LOCAL_MAC_HIGH: sweep_value = {16'd0, DEFAULT_LOCAL_MAC[47:32]};
-      LOCAL_IP:       sweep_value = DEFAULT_LOCAL_IP;
-      HOST_IP:        sweep_value = DEFAULT_HOST_IP;
-      HOST_MAC_LOW:   sweep_value = DEFAULT_HOST_MAC[31:0];
-      HOST_MAC_HIGH:  sweep_value = {16'd0, DEFAULT_HOST_MAC[47:32]};
-      HOST_PORT:      sweep_value = {16'd0, DEFAULT_HOST_PORT};
-      THRESHOLD:      sweep_value = {20'd0, DEFAULT_THRESHOLD};
-      HIT_LEVEL:      sweep_value = {20'd0, DEFAULT_HIT_LEVEL};
-      ESTIMATOR:      sweep_value = DEFAULT_ESTIMATOR[31:0];
-      ESTIMATOR + 1:  sweep_value = DEFAULT_ESTIMATOR[63:32];
-      ESTIMATOR + 2:  sweep_value = DEFAULT_ESTIMATOR[95:64];
-      ESTIMATOR + 3:  sweep_value = DEFAULT_ESTIMATOR[127:96];
-      ESTIMATOR + 4:  sweep_value = DEFAULT_ESTIMATOR[159:128];
-      ESTIMATOR + 5:  sweep_value = DEFAULT_ESTIMATOR[191:160];
-      default:        sweep_value = '0;
-    endcase
+  initial
+    for (int word = 0; word < 256; word++) mirror[word] = word >= 128 ? reset_value(7'(word)) : 32'd0;
+
+  assign busy           = sweeping || sweep_write != 2'b00;
+  assign mirror_address = sweeping ? {1'b1, sweep_index} : {1'b0, index_1};
 
   always_ff @(posedge clk)
     if (reset) begin
       sweeping    <= 1'b1;
       sweep_index <= '0;
-    end else if (sweeping) begin
-      sweep_index <= sweep_index + 1'b1;
-      if (sweep_index == '1) sweeping <= 1'b0;
+      sweep_write <= '0;
+    end else begin
+      sweep_write <= {sweep_write[0], sweeping};
+      if (sweeping) begin
+        sweep_index <= sweep_index + 1'b1;
+        if (sweep_index == '1) sweeping <= 1'b0;
+      end
     end
 
+  // The copied word is registered once in fabric, because the block RAM
+  // output is too late in the cycle to reach its own write port.
   always_ff @(posedge clk) begin
-    mirror_word <= mirror[index_1];
-    if (sweeping)                       mirror[sweep_index] <= sweep_value;
-    else if (local_write && mirrored_1) mirror[index_1]     <= data_1 & mask_1;
+    sweep_target[0] <= sweep_index;
+    sweep_target[1] <= sweep_target[0];
+    sweep_word      <= mirror_word;
+  end
+
+  always_ff @(posedge clk) begin
+    mirror_word <= mirror[mirror_address];
+    if (sweep_write[1])                 mirror[{1'b0, sweep_target[1]}] <= sweep_word;
+    else if (local_write && mirrored_1) mirror[{1'b0, index_1}]         <= data_1 & mask_1;
   end
 
   // status and local read data
@@ -487,31 +507,36 @@ module register_file #(
   // stage 3: read data registered
   // ---------------------------------------------------------------------------
   // Block RAM outputs arrive late in the cycle, so every source is registered
-  // before the reply multiplexer.
-  region_t     region_3;
+  // before the reply. A source that does not answer is cleared in its
+  // register, which takes the flip-flops' own reset, and the reply is the OR
+  // of all of them. The totals come from block RAM through a LUT, so they are
+  // registered plainly and masked in the OR instead.
   logic [1:0]  status_3;
-  logic        mirrored_3;
   logic        done_3;
-  logic [31:0] local_data_3;
   logic [15:0] receiver_binary_2;
+  logic        local_answers_2;
 
   for (genvar i = 0; i < 16; i++) begin : receiver_decode
     assign receiver_binary_2[i] = ^receiver_gray_2[15:i];
   end
+
+  assign local_answers_2 = region_2 == LOCAL && status_2 != STATUS_ADDRESS;
+
+  logic [31:0] local_data_3;
   logic [31:0] mirror_data_3;
   logic [31:0] totals_data_3;
+  logic        totals_3;
   logic [31:0] variant_data_3;
   logic [31:0] flash_data_3;
 
   always_ff @(posedge clk) begin
-    region_3       <= region_2;
     status_3       <= status_2;
-    mirrored_3     <= mirrored_2;
-    local_data_3   <= local_data_2 | {16'd0, receiver_binary_2};
-    mirror_data_3  <= mirror_word;
+    local_data_3   <= local_answers_2 && !mirrored_2 ? local_data_2 | {16'd0, receiver_binary_2} : '0;
+    mirror_data_3  <= local_answers_2 && mirrored_2 ? mirror_word : '0;
     totals_data_3  <= totals_data;
-    variant_data_3 <= variant_register_read_data;
-    flash_data_3   <= flash_register_read_data;
+    totals_3       <= region_2 == TOTALS;
+    variant_data_3 <= region_2 == VARIANT ? variant_register_read_data : '0;
+    flash_data_3   <= region_2 == FLASH ? flash_register_read_data : '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -527,15 +552,9 @@ module register_file #(
     end
 
   always_ff @(posedge clk) begin
-    access_status <= status_3;
-    case (region_3)
-      LOCAL:   access_read_data <= status_3 == STATUS_ADDRESS ? 32'd0
-                                 : mirrored_3 ? mirror_data_3 : local_data_3;
-      TOTALS:  access_read_data <= totals_data_3;
-      VARIANT: access_read_data <= variant_data_3;
-      FLASH:   access_read_data <= flash_data_3;
-      default: access_read_data <= '0;
-    endcase
+    access_status    <= status_3;
+    access_read_data <= local_data_3 | mirror_data_3 | variant_data_3 | flash_data_3 |
+                        (totals_3 ? totals_data_3 : '0);
   end
 
   logic unused;

@@ -177,6 +177,7 @@ public:
     // data packet source
     std::deque<std::pair<uint8_t, bool>> packet_queue;
     uint64_t packet_bytes_sent = 0;
+    uint64_t packet_stalls = 0;
 
     // stripe and receiver observations
     std::vector<std::pair<uint32_t, uint32_t>> offset_writes;
@@ -241,6 +242,8 @@ public:
                 }
                 packet_queue.pop_front();
                 packet_bytes_sent++;
+            } else if (dut->packet_valid) {
+                packet_stalls++;
             }
             dut->sys_clk = 1;
             dut->eval();
@@ -1164,6 +1167,92 @@ static bool test_replay_limits(Bench& bench) {
     return ok;
 }
 
+// IP length one short of the UDP length plus the IP header, then exactly that
+static bool test_length_limits(Bench& bench) {
+    bool ok = true;
+    Host host(bench);
+    Reply r = host.write(0x000C, 0x1111);
+    EXPECT(r.ok && r.status == 0, "scratch write");
+    Command c;
+    c.op = 2;
+    c.session = host.session;
+    c.sequence = ++host.sequence;
+    c.address = 0x000C;
+    c.data = 0x2222;
+    IpOptions short_ip;
+    short_ip.total_length = 20 + 8 + 20 - 1;
+    size_t before = bench.frames.size();
+    bench.send_command(c, HOST_PORT, false, short_ip);
+    bench.run_ns(20000);
+    EXPECT(bench.frames.size() == before, "IP length below UDP length plus 20 dropped");
+    IpOptions exact_ip;
+    exact_ip.total_length = 20 + 8 + 20;
+    bench.send_command(c, HOST_PORT, false, exact_ip);
+    bool seen = bench.run_until([&] { return bench.frames.size() > before; }, 60000);
+    r = seen ? decode_reply(bench.frames[before]) : Reply{};
+    EXPECT(r.ok && r.status == 0 && r.data == 0x2222, "IP length equal to UDP length plus 20 executed");
+    return ok;
+}
+
+// payloads around the 18 bytes below which a frame is padded
+static bool test_short_payloads(Bench& bench) {
+    bool ok = true;
+    Host host(bench);
+    host.write(0x002C, HOST_IP);
+    host.write(0x0030, uint32_t(HOST_MAC));
+    host.write(0x0034, uint32_t(HOST_MAC >> 32));
+    host.write(0x0038, 45000);
+    std::vector<Bytes> sent;
+    for (size_t length = 15; length <= 20; length++) {
+        Bytes payload(length);
+        for (size_t i = 0; i < length; i++) payload[i] = uint8_t(0x30 + 7 * i + length);
+        payload[2] = 1;
+        sent.push_back(payload);
+        bench.queue_packet(payload);
+    }
+    size_t before = bench.frames.size();
+    bench.run_until([&] { return bench.frames.size() >= before + sent.size(); }, 100000);
+    EXPECT(bench.frames.size() == before + sent.size(), "every short packet sent");
+    for (size_t i = 0; i < sent.size() && before + i < bench.frames.size(); i++) {
+        const Frame& f = bench.frames[before + i];
+        check_data_frame(f, sent[i], ok);
+        size_t expected = std::max<size_t>(60, 42 + sent[i].size()) + 4;
+        EXPECT(f.bytes.size() == expected, "frame padded to 64 bytes only below 18 payload bytes");
+    }
+    return ok;
+}
+
+// The variant core offers bytes faster than the wire takes them, so the ring
+// fills and packet_ready must fall before a byte is overwritten.
+static bool test_ring_full(Bench& bench) {
+    bool ok = true;
+    Host host(bench);
+    host.write(0x002C, HOST_IP);
+    host.write(0x0030, uint32_t(HOST_MAC));
+    host.write(0x0034, uint32_t(HOST_MAC >> 32));
+    host.write(0x0038, 45000);
+    std::vector<Bytes> sent;
+    uint32_t seed = 0x1234567;
+    for (int p = 0; p < 80; p++) {
+        Bytes payload(1400);
+        for (auto& b : payload) {
+            seed = seed * 1664525u + 1013904223u;
+            b = uint8_t(seed >> 24);
+        }
+        payload[2] = 1;
+        sent.push_back(payload);
+        bench.queue_packet(payload);
+    }
+    uint64_t stalls = bench.packet_stalls;
+    size_t before = bench.frames.size();
+    bench.run_until([&] { return bench.frames.size() >= before + sent.size(); }, 2000000);
+    EXPECT(bench.frames.size() == before + sent.size(), "every packet sent");
+    EXPECT(bench.packet_stalls > stalls, "ring never full, packet_ready never fell");
+    for (size_t i = 0; i < sent.size() && before + i < bench.frames.size(); i++)
+        check_data_frame(bench.frames[before + i], sent[i], ok);
+    return ok;
+}
+
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     Bench bench;
@@ -1188,6 +1277,9 @@ int main(int argc, char** argv) {
         {"rgmii_reset_mid_frame", test_rgmii_reset_mid_frame},
         {"sys_reset_first_cycle", test_sys_reset_first_cycle},
         {"arp_after_each_reset", test_arp_after_each_reset},
+        {"length_limits", test_length_limits},
+        {"short_payloads", test_short_payloads},
+        {"ring_full", test_ring_full},
     };
     Result result;
     for (auto& t : tests) {
