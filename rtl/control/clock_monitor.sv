@@ -53,33 +53,47 @@ module clock_monitor #(
   localparam int COUNT_BITS  = WINDOW_BITS + 1;
   localparam int STABLE_BITS = $clog2(STABLE_WINDOWS + 1);
 
+  localparam int LOW  = EXPECTED_EDGES - TOLERANCE;
+  localparam int HIGH = EXPECTED_EDGES + TOLERANCE;
+
   logic [WINDOW_BITS-1:0] window;
   logic [COUNT_BITS-1:0]  edges;
   logic [STABLE_BITS-1:0] stable;
   logic                   in_range;
 
-  assign in_range = edges >= COUNT_BITS'(EXPECTED_EDGES - TOLERANCE)
-                 && edges <= COUNT_BITS'(EXPECTED_EDGES + TOLERANCE);
+  // The count only ever steps by one from 0 or 1, so its window limits are
+  // kept as two flags set on equality, which avoids two carry chains.
+  logic low_reached;
+  logic high_passed;
+
+  assign in_range = low_reached && !high_passed;
 
   always_ff @(posedge ref_clk)
     if (ref_reset) begin
-      window  <= '0;
-      edges   <= '0;
-      stable  <= '0;
-      present <= 1'b0;
+      window      <= '0;
+      edges       <= '0;
+      low_reached <= LOW == 0;
+      high_passed <= 1'b0;
+      stable      <= '0;
+      present     <= 1'b0;
     end else begin
       window <= window + 1'b1;
       if (&window) begin
-        edges <= COUNT_BITS'(edge_seen);
+        edges       <= COUNT_BITS'(edge_seen);
+        low_reached <= LOW == 0 || (LOW == 1 && edge_seen);
+        high_passed <= HIGH == 0 && edge_seen;
         if (!in_range) begin
           stable  <= '0;
           present <= 1'b0;
         end else begin
-          if (stable != STABLE_BITS'(STABLE_WINDOWS))      stable  <= stable + 1'b1;
-          if (stable >= STABLE_BITS'(STABLE_WINDOWS - 1))  present <= 1'b1;
+          if (stable != STABLE_BITS'(STABLE_WINDOWS)) stable <= stable + 1'b1;
+          if (stable == STABLE_BITS'(STABLE_WINDOWS - 1) || stable == STABLE_BITS'(STABLE_WINDOWS))
+            present <= 1'b1;
         end
       end else if (edge_seen && !(&edges)) begin
         edges <= edges + 1'b1;
+        if (edges == COUNT_BITS'(LOW - 1)) low_reached <= 1'b1;
+        if (edges == COUNT_BITS'(HIGH))    high_passed <= 1'b1;
       end
     end
 

@@ -83,9 +83,11 @@ module control #(
   // Reference domain and power-up timer
   // ---------------------------------------------------------------------------
 
-  logic                     plls_unlocked;
-  logic [POWER_UP_BITS-1:0] power_up_count;
-  logic                     power_up_done;
+  localparam int HEARTBEAT_BITS = POWER_UP_BITS > 24 ? POWER_UP_BITS : 24;
+
+  logic                      plls_unlocked;
+  logic [HEARTBEAT_BITS-1:0] heartbeat;
+  logic                      power_up_done;
 
   assign plls_unlocked = !(sys_pll_locked && stripe_pll_locked);
 
@@ -105,15 +107,15 @@ module control #(
   );
 
   // The PHY and the sensor see their own reset pins low for the whole timer,
-  // about 10 ms at 25 MHz.
+  // about 10 ms at 25 MHz. The timer is the low end of the LED heartbeat,
+  // which starts from zero with it.
   always_ff @(posedge ref_clk)
-    if (ref_hold) begin
-      power_up_count <= '0;
-      power_up_done  <= 1'b0;
-    end else if (!power_up_done) begin
-      power_up_count <= power_up_count + 1'b1;
-      power_up_done  <= &power_up_count;
-    end
+    if (ref_hold) heartbeat <= '0;
+    else          heartbeat <= heartbeat + 1'b1;
+
+  always_ff @(posedge ref_clk)
+    if (ref_hold)            power_up_done <= 1'b0;
+    else if (!power_up_done) power_up_done <= &heartbeat[POWER_UP_BITS-1:0];
 
   // ---------------------------------------------------------------------------
   // Clock monitors
@@ -277,12 +279,6 @@ module control #(
   // ---------------------------------------------------------------------------
   // Sensor, PHY and indicator lines
   // ---------------------------------------------------------------------------
-
-  logic [23:0] heartbeat;
-
-  always_ff @(posedge ref_clk)
-    if (ref_hold) heartbeat <= '0;
-    else           heartbeat <= heartbeat + 24'd1;
 
   always_ff @(posedge ref_clk) begin
     phy_reset_n    <= power_up_done;

@@ -257,6 +257,28 @@ module tb_control;
     wait (!rx_left_reset);
     close_test("wrong frequency");
 
+    // ---- window limits, 112 to 144 divided edges, tested two edges inside and outside
+    left_loss_expected = 1;
+    left_half_ps = 4507;
+    #(4 * 10_240_000);
+    check(left_clock_present, "142 edges a window not counted as present");
+    left_half_ps = 5614;
+    #(4 * 10_240_000);
+    check(left_clock_present, "114 edges a window not counted as present");
+    left_half_ps = 5818;
+    #(4 * 10_240_000);
+    check(!left_clock_present, "110 edges a window counted as present");
+    left_half_ps = 5000;
+    wait (left_clock_present);
+    left_half_ps = 4384;
+    #(4 * 10_240_000);
+    check(!left_clock_present, "146 edges a window counted as present");
+    left_half_ps = 5000;
+    wait (left_clock_present);
+    left_loss_expected = 0;
+    wait (!rx_left_reset);
+    close_test("window limits");
+
     // ---- reset requests from the register file reset one domain each
     @(negedge sys_clk) stripe_reset_request = 1;
     #200_000;
