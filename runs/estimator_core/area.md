@@ -401,3 +401,8 @@ The separators of the first three rows are now planted by
 passes the testbench. It gave `separators: 3 caught, 0 missed` at b98f61c and
 `separators: 3 caught, 1 missed` with exit status 1 when the fourth row was
 added to a copy of the script.
+
+The top-level smoke case was run on a clean archive of d7522a3, which holds
+both the new core and the new walk, with
+`make -C tests/tb smoke BUILD=build/g2/tb JOBS=2 BUILD_JOBS=2`:
+`tb: 1 passed, 0 failed`. The rest of the top-level suite was not run.

@@ -261,3 +261,8 @@ STRIPE 1 to 6 were not counted, and no full-size run was made. The walk lints
 clean alone (`verilator --lint-only -Wall`) and compiles with `iverilog -g2012`,
 which notes for three lines of always_comb blocks that it will be sensitive to
 whole vectors.
+
+The top-level smoke case was run on a clean archive of d7522a3, which holds
+both the new core and the new walk, with
+`make -C tests/tb smoke BUILD=build/g2/tb JOBS=2 BUILD_JOBS=2`:
+`tb: 1 passed, 0 failed`. The rest of the top-level suite was not run.
