@@ -100,7 +100,9 @@ Rows and seams
 
 A row step is made when every fragment FIFO shows an EDGE or a FRAME_END at its
 head. It takes the lowest row among the EDGE heads of the running frame, and a
-stripe whose head shows a higher row counts as empty in that row. For each seam
+stripe whose head shows a higher row counts as empty in that row. The engine
+finds that row by reading the eight heads in turn, since they cannot change
+until it pops them. For each seam
 k between stripes k and k+1 the following pairs are joined when both ids are
 valid. Row r-1 takes part only when it is the row before r.
 
@@ -121,9 +123,13 @@ Pixels and measurement
 
 PIXEL messages are written into a 1024-entry pixel store as one linked list per
 stripe, with y kept modulo 512, and END hands the list to the fragment's slot.
-A blob is measured by walking its member circle. The streamer then reads every
+A blob whose pending count reaches zero waits in the ready queue of its frame.
+The two queues, one for each frame in flight, share a block RAM of 64 entries
+each. The head of the queue being measured is read ahead, and it is valid again
+three cycles after a blob is taken, after a frame step and after a push into an
+empty queue. A blob is measured by walking its member circle. The streamer then reads every
 member's list twice, at two cycles per pixel: once to form the moment record
-(four multipliers, exact sums in global coordinates) and once to send the pixels
+(six multipliers, exact sums in global coordinates) and once to send the pixels
 to the seam estimator after its start, the last one marked. The lists are then
 returned to the store's free list.
 
@@ -171,7 +177,7 @@ join of two blobs               6, and 3 per member of the joined blob
 COMPLETE with its beats         14
 END                             10
 MERGE                           16, and 6 when it joins two blobs
-row step                        14, and 8 per seam visited, 12 per pair
+row step                        23, and 8 per seam visited, 12 per pair
 measurement start               2, and 5 per member
 ==============================  ==========================================
 
@@ -197,10 +203,19 @@ sorted_frames                 out  32      markers written
 Each source has a stage of one record and one token. The stage keeps x, y,
 intensity, k and the frame's two low bits, and the frame number is restored on
 release. A round robin moves one staged word a cycle into the source's region
-of a 576-entry record buffer, or adds a token's counts into its frame's lane.
-Each source has a region of 64 entries, addressed by the source number above
-the region pointer, so no base is added on either access. Four lanes hold the
-counts of four frames in flight, indexed by the frame number's two low bits.
+of a 576-entry record buffer, or hands a token to the count update. Each source
+has a region of 64 entries, addressed by the source number above the region
+pointer, so no base is added on either access. Four lanes hold the counts of
+four frames in flight, indexed by the frame number's two low bits.
+
+The counts of a lane are three words in a block RAM: label and pixel ring, work
+queue and fragment table, and oversized blobs. A token's words are read, added
+to and written back one a cycle, five cycles in all, and no further token is
+granted until they are written, so tokens are taken at most one in eight
+cycles. The marker reads the same words two cycles
+before it sends them, and an update never starts while a marker is due or being
+written, so the two never share the read port. The frame number, flags and
+first lost row of each lane are kept in distributed RAM.
 
 The sort releases the oldest frame. It reads the head of each region in turn
 and sends it on when it belongs to that frame. A source is done with the frame
@@ -280,7 +295,7 @@ most fragments in one blob          6           8             16 members
 
 At twice the rated dose a row brings 1.2 fragments (COMPLETE and END), 0.74
 measurements and about one seam pair, which with the operation costs above is
-about 75 engine cycles of the 175 in a row time. The streamer spends four cycles
+about 84 engine cycles of the 175 in a row time. The streamer spends four cycles
 per pixel in each of its two passes, about 91,000 cycles of a frame's 180,000.
 The study does not count merged-away labels, which add slots only to blobs
 that join inside a stripe.
@@ -291,16 +306,16 @@ at once.
 Resources
 ---------
 
-The following table gives the out-of-context results at the 120 MHz target
-(run records ``runs/merge/timing.md`` for the merge unit and
-``runs/merge/area.md`` for the event sort). The event sort meets the target on
-both seeds run, and the merge unit on three of four.
+The following table gives the out-of-context results at the 120 MHz target,
+with the cells counted by the packer after a flat synthesis (run record
+``runs/merge/area.md``, fourth pass). Both units meet the target on both seeds
+run.
 
 ==============  ============  =====  ===  ===========  ==================================
 Unit            TRELLIS_COMB  FF     EBR  Multipliers  Fmax
 ==============  ============  =====  ===  ===========  ==================================
-merge_unit      5,684         2,143  5    4            119.7 to 123.8 MHz, 4 seeds
-event_sort      3,308         1,666  3    0            124.8 and 127.1 MHz
+merge_unit      4,883         2,000  6    6            125.5 and 124.5 MHz
+event_sort      2,595         1,639  4    0            125.3 and 129.0 MHz
 ==============  ============  =====  ===  ===========  ==================================
 
 Choices where the contract is silent

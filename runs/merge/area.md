@@ -294,3 +294,134 @@ ten cycles, no drop, and at nine cycles, drops counted) and one seam check
 - The event sort figures were taken before the disabled spacing check was added,
   and its packed count was taken again after it (3,308, unchanged). Placement
   was not run again.
+
+## Fourth pass: count and ready memories in block RAM, a sequential row scan
+
+Run on 2026-12-22 with Yosys 0.69, nextpnr-ecp5 0.11.1 and Verilator 5.046,
+from commit 18c8a1e (start). The packed counts come from a flat synthesis, as
+in `flow/ooc.sh`, and Fmax from `flow/ooc.sh` at 120 MHz with seeds 1 and 2 run
+side by side.
+
+```
+yosys -p "read_slang --top TOP FILES cells_bb.v; synth_ecp5 -nowidelut -top TOP -json TOP.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only --json TOP.json
+flow/ooc.sh TOP 120 build/g3/ooc/NAME_sN N FILES
+make -C tests/unit/merge run
+make -C tests/tb smoke
+```
+
+The whole image needs about 7,500 fewer TRELLIS_COMB to route, and the two
+units were asked for 1,500 of them without a change at their ports.
+
+### Event sort
+
+The token counts of the four lanes were two 80-bit copies in 40 DPR16X4, one
+per read port, with five saturating adders. They are now three 32-bit words
+per lane in one DP16KD. A granted token is held in its register, and its three
+words are read, added to and written back one a cycle with two adders. No
+other token is granted until the last word is written, which only delays the
+marker. The marker reads the words two cycles before it sends them. An update
+does not start while a marker is due or being written, and a marker does not
+start while an update runs, so the read port is never shared. A new planted fault (count_word_misread) reads the wrong
+word for marker word 5 and is caught.
+
+The per-source region count was removed. Full and occupied are set from the
+pointers when a push fills or a pop empties the region. The lane frame numbers,
+flags and lost rows moved into distributed RAM, which needs no reset because a
+lane is read only after its frame has started. The 18 per-source pointer
+incrementers became one per side. The first form compared the incremented
+pointer after the nine-way select and missed 120 MHz on both seeds (118.86 and
+117.76 MHz, from grant_source to region_full). Each pointer now keeps its value
+before the last step, so the flags compare the selected pointer with that value
+and no adder follows the select.
+
+### Merge unit
+
+The seam edge memories were read at two addresses each, so Yosys kept two
+copies. One address multiplexer per side, the current pair in SEAM_CURRENT and
+the previous one in SEAM_PREVIOUS, leaves one copy. The two 64-entry ready
+FIFOs share one DP16KD. The head of the measured parity is read ahead into the
+RAM's output registers, and it is held invalid for two cycles after a pop, a
+parity change, a queue reset or a push into an empty queue. A planted fault
+that drops the hold (ready_head_unsettled) is caught. In the moment unit I x x
+and I x y share one adder. The two sums swap places at each add, so the adder
+always takes the front one, and they are back in order after I x y. The
+cross-moment fault now stops the I x y product from reaching the adder and is
+still caught. The 12-bit high partial of each split product, two bits of the
+wide factor times the narrow one, was two conditional adds in LUTs and now
+comes from a multiplier of its own, two MULT18X18D more. Synthesized alone the
+moment unit went from 403 to 333 TRELLIS_COMB with this change.
+
+The lowest row was found by a tree of eight magnitude compares against the last
+row and seven more between the heads. The engine now reads the eight heads in
+turn through its own head view in a ROW_SCAN state before the row load. The
+heads cannot change meanwhile, because the barrier holds, no work head exists
+and only the engine pops. A row step takes nine cycles more, 23 instead of 14,
+which raises the engine load at twice the rated dose from about 75 to about 84
+of the 175 cycles in a row time. The scan also keeps a flag per stripe whose
+head shows the lowest row found so far, cleared when a lower row turns up, so
+the load needs no compare per stripe. This and the multiplier change were
+measured together (176 TRELLIS_COMB), and the moment unit alone accounts for 70
+of them.
+
+### Result
+
+The following table gives each step. TRELLIS_COMB and FF are from the packer.
+
+| Step | Unit | TRELLIS_COMB | FF | DPR16X4 | DP16KD | Fmax, seed 1 / 2 |
+|---|---|---|---|---|---|---|
+| start 18c8a1e | event_sort | 3,308 | 1,666 | 40 | 3 | 124.75 / 127.13 MHz (earlier run) |
+| counts in block RAM | event_sort | 2,939 | 1,778 | 0 | 4 | 126.60 MHz, seed 1 only |
+| region flags from the pointers (fb57896) | event_sort | 2,824 | 1,715 | 0 | 4 | 123.78 / 120.00 MHz |
+| lane memories in distributed RAM | event_sort | 2,729 | 1,531 | 12 | 4 | not run |
+| one incrementer per side, adder after the select | event_sort | 2,582 | 1,531 | 12 | 4 | 118.86 / 117.76 MHz, not kept |
+| one incrementer per side, last pointer values (252bfc9) | event_sort | 2,595 | 1,639 | 12 | 4 | 125.28 / 129.03 MHz |
+| start 18c8a1e | merge_unit | 5,591 | 2,131 | 229 | 5 | 121.74 / 123.23 MHz (earlier run) |
+| one read port per edge memory | merge_unit | 5,541 | 2,131 | 221 | 5 | not run |
+| ready queues in block RAM | merge_unit | 5,424 | 2,149 | 205 | 6 | not run |
+| one adder for I x x and I x y | merge_unit | 5,345 | 2,109 | 205 | 6 | not run |
+| sequential row scan, a compare per stripe for the load | merge_unit | 5,059 | 2,008 | 205 | 6 | 119.02 / 132.38 MHz |
+| row flags from the scan, high partials in multipliers (d139eb2) | merge_unit | 4,883 | 2,000 | 205 | 6 | 125.53 / 124.53 MHz |
+
+Together the two units gave up 1,421 TRELLIS_COMB (8,899 to 7,478), 713 in the
+sort and 708 in the merge unit, against an aim of 1,500. They use two more
+DP16KD, one each, and the merge unit two more MULT18X18D (6 and 0).
+
+```
+event_sort seed 1  7.98 ns, routing 5.67 ns, 31 steps
+    from release_frame_TRELLIS_FF_Q_2
+    to   token_data[0]_TRELLIS_FF_Q_35
+merge_unit seed 1  7.97 ns, routing 6.13 ns, 19 steps
+    from engine_state_TRELLIS_FF_Q_5
+    to   head_TRELLIS_FF_Q_38
+merge_unit seed 2  8.03 ns, routing 6.19 ns, 19 steps
+    from engine_state_TRELLIS_FF_Q_3
+    to   head_TRELLIS_FF_Q_26
+```
+
+`make -C tests/unit/merge run` on the final tree gave the following.
+
+```
+faults: 8 passed, 0 failed
+merge_sort: 4102 passed, 0 failed
+```
+
+A token now holds the count update for eight cycles from its grant to the next
+token's grant, so the nine tokens of a frame take up to 72 cycles, where one a
+cycle was possible before. Only the marker waits for them.
+
+### Not done or not checked
+
+- The aim of 1,500 TRELLIS_COMB is missed by 79 (1,421 saved).
+- The sixteen intake FIFOs with their head selects, the sort's record stage
+  and its token registers with their nine-way selects are unchanged, for the
+  reasons given in the earlier passes. Together they remain the largest blocks
+  of the two units.
+- The merge unit is no longer identical at its ports cycle for cycle. The ready
+  head is valid two cycles later after a pop, and a row step takes nine cycles
+  more. The record contents and counts are compared by the unit testbenches in
+  any order.
+- `make -C tests/tb smoke` passed on the committed RTL. The rest of the
+  top-level suite was not run.
+- Only seeds 1 and 2 were placed. Hold was read from the summary's count (0 on
+  every run). The whole image was not placed again.
