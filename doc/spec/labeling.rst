@@ -84,14 +84,19 @@ column. At the end of the run they are converted to global coordinates
 (ΣI·x = ΣI·c + 128·STRIPE·ΣI, ΣI·x² = ΣI·c·x + 128·STRIPE·ΣI·x, y = row) and added
 to the record of the run's label by one read-modify-write. Runs are separated by
 at least one background pixel, so the record memory sees at most one
-read-modify-write every two cycles. The first run of a label writes its record
-without using the word read.
+read-modify-write every two cycles. The run sums are cleared on that background
+pixel rather than loaded on a run's first pixel, so each sum is a plain adder.
+The first run of a label writes its record without using the word read.
 
 The read-modify-write is read at T1, loaded into an accumulator at T2, summed
 into the same accumulator at T3 and written at T4. Only the previous operation
 can be newer than the memory, and its result is still in the accumulator. The
 accumulator therefore skips its load at T2 when the previous operation was on
-the same label, and is cleared instead of loaded for a new label.
+the same label, and is cleared instead of loaded for a new label. One register
+holds the label of the newest operation, so one comparison makes that decision.
+In a merge the victim passes the accumulator one cycle before the survivor, and
+the write count does not change while the executor runs, so the wrap test of
+the older first pixel is made once on the accumulator and kept for the victim.
 
 A run or merge that takes N above 1024 sets oversized, which no later addition
 clears. Because an oversized blob is never measured, only its flag and its box
@@ -161,7 +166,10 @@ label release after a walk                2
 ========================================  ===============  ======================================
 
 Fragment messages leave through an 8-entry queue. An entry that sends one waits
-while that queue holds more than four messages. The record of a fragment passes
+while that queue holds more than four messages. The queue is a distributed
+memory of 16 words whose upper 8 are never written and read as zero. Its head is
+read from them while MOMENT beats are sent, so a beat and a message share the
+port register through an OR gate. The record of a fragment passes
 through the read-modify-write accumulator into the register that also holds a
 merge's victim record, and the moment serializer sends from that register. A
 COMPLETION of a fragment therefore waits in its latch cycle while the record of

@@ -393,3 +393,160 @@ addend multiplexer, adder). The fragment port's four-beat multiplexer, the
 message queue (8 x 42 in distributed memory) and the request, column and link
 queues were not changed, and no queue was moved to block memory. STRIPE 1 to
 6 were not synthesized, and no full-size run was made.
+
+# Fifth pass: labeler run sums, messages and table ports
+
+Run on 2026-12-22 with Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1,
+Verilator 5.046 and Icarus Verilog 13.0, from 18c8a1e (before) to c91fd98
+(after). Only the labeler changed. Every figure was taken in a copy of the
+tree that holds the other stripe files of 18c8a1e, because the walk and the
+estimator were being changed in the working tree at the same time. Outputs
+are under build/g1/. Units were counted with
+
+```
+yosys -q -p "read_slang --top stripe_labeler [-G STRIPE=7] rtl/pkg/readout_pkg.sv rtl/stripe/*.sv \
+  $(yosys-config --datdir)/ecp5/cells_bb.v; synth_ecp5 -nowidelut -top stripe_labeler \
+  -json stripe_labeler.json; tee -q -o stripe_labeler.stat stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only --json stripe_labeler.json
+```
+
+and the channel was placed and routed on seeds 1 and 2, side by side, with
+flow/ooc.sh at 120 MHz as in the first pass.
+
+## Cause
+
+Traced from each lookup table of the STRIPE 0 netlist to the flip-flops and
+memory ports it feeds (the estimate of the third pass, made with a script
+that is not part of the project), the labeler's 3,184 lookup-table sites went
+to the accumulator (920), the fragment port register (252), the label and
+member table ports (280), the message register (126), the run sums (141) and
+a long tail of counters and queues. The accumulator takes three lookup tables
+per sum bit (addend multiplexer, adder, load multiplexer), which this pass
+did not change. The other items had more sources or enables than their
+function needs:
+
+- Each run sum chose between its first pixel and the running sum, although
+  every run is followed by a background pixel.
+- The moment beat was selected by a shift of the whole record, and each bit of
+  the message half of the port register chose among five sources.
+- Each message field was loaded under the condition that sends it, so its
+  enable and multiplexer repeated the executor's decisions.
+- Label port A took the left EDGE root from survivor and the merge victim
+  from victim, and port B the other way round, so each port had both
+  registers as sources. The member port had both the victim and the
+  survivor besides the survivor's tail, which equals the survivor when the
+  two differ in address only.
+
+## Fix
+
+- The run sums are cleared on the background pixel after each run and add
+  every pixel, so each is a plain adder. The start fields of a run go down the
+  pipeline from the run registers, which hold until the next run starts.
+- The moment beats are an explicit four-way selection of the record. The
+  message queue is a distributed memory of 16 words whose upper 8 are never
+  written and read as zero, and its head is read from them while beats are
+  sent, so a beat and a message are joined by an OR.
+- The message register is loaded in every cycle by the state that can send
+  it. It is only read in the cycle after exec_message, so the enable is gone.
+- EDGE keeps its left root in victim and its right root in survivor, the
+  release target takes the victim root with victim, and a join addresses the
+  member table by the survivor's tail alone.
+- The merge age test of the victim is made on the accumulator one cycle
+  before the survivor's and registered (the write count holds while the
+  executor runs), the hold decision compares one newest-label register,
+  EDGE and FRAME_END drain entries share one register, the queue room is
+  not saturated (the work count never exceeds the depth), and the pass
+  counters are two bits wide.
+
+## Result
+
+The following table gives the labeler alone, packed.
+
+| STRIPE | State | TRELLIS_COMB | TRELLIS_FF | LUT4 | CCU2C | DPR16X4 | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| 0 | before | 3,552 | 2,866 | 2,494 | 345 | 27 | 15 | 5 |
+| 0 | after | 3,233 | 2,746 | 2,207 | 333 | 27 | 15 | 5 |
+| 7 | before | 3,710 | 2,906 | 2,484 | 417 | 27 | 15 | 5 |
+| 7 | after | 3,383 | 2,786 | 2,189 | 405 | 27 | 15 | 5 |
+
+The steps gave, at STRIPE 0: run sums, start fields and beat selection
+3,435 (c6899ee), message register, table ports, age test, drain entry and
+counters 3,264 (ea27e1e), hold comparison and queue room 3,251 (d69b904),
+zero entries of the message queue 3,227 (2df5ac0). The renamed hold flag of
+c91fd98 gave 3,233, which is within the synthesis noise of about 30 noted in
+the fourth pass. In the same trace the fragment port register went from 252
+lookup-table sites to 189, the message register from 126 to 63 and the two
+label table addresses from 135 to 127.
+
+The channel was placed and routed as follows.
+
+| STRIPE | State | TRELLIS_COMB | TRELLIS_FF | Fmax seed 1 (MHz) | Fmax seed 2 (MHz) |
+|---|---|---|---|---|---|
+| 0 | before | 6,467 | 5,247 | 114.68 | 124.98 |
+| 0 | 2df5ac0 | 6,123 | 5,127 | 124.80 | 124.30 |
+| 0 | after | 6,140 | 5,127 | 112.61 | 128.53 |
+| 7 | before | 6,638 | 5,287 | 121.14 | 121.55 |
+| 7 | after | 6,309 | 5,167 | 120.41 | 123.75 |
+
+```
+before STRIPE 0 seed 1: 8.72 ns, routing 4.09 ns, 7 steps, from labeler.label_ram.memory.0.0 to labeler.record_ram.memory.0.6
+after  STRIPE 0 seed 1: 8.88 ns, routing 4.25 ns, 7 steps, from labeler.label_ram.memory.0.0 to labeler.record_ram.memory.0.4
+after  STRIPE 0 seed 2: 7.78 ns, routing 3.15 ns, 7 steps, from labeler.label_ram.memory.0.0 to labeler.record_ram.memory.0.6
+after  STRIPE 7 seed 1: 8.31 ns, routing 3.77 ns, 39 steps, from labeler.shared_operand to labeler.t3_iyy
+after  STRIPE 7 seed 2: 8.08 ns, routing 4.73 ns, 61 steps, from correction.arrive2_d to correction.hit_sum
+```
+
+The channel is 327 TRELLIS_COMB smaller at STRIPE 0 and 329 at STRIPE 7,
+and 120 TRELLIS_FF smaller at both. Over eight channels that is about
+2,600 sites, an estimate from STRIPE 0 and 7 only. Each configuration meets
+120 MHz on at least one seed. STRIPE 0 seed 1 misses it as before, on the
+same path from the label table output through the record address
+multiplexer into the record memory, which this pass did not change. The
+before runs repeat the figures of the routability record for the same
+netlist, and 2df5ac0, which differs from c91fd98 only in the name of one
+signal, met 120 MHz on both seeds, so the miss is a placement outcome of this
+path rather than a longer path.
+
+## Checks
+
+After every step, `tests/unit/stripe/compare.sh` (in a copy that takes the
+reference from the repository) found the record, fragment and pixel ports
+identical cycle for cycle with the previous commit in both configurations
+(15,931 and 15,916 transfers), so no executor cycle cost, queue peak or
+window changed. At c91fd98 `make -C tests/unit/stripe run` gave 19 passed,
+0 failed, and `tests/unit/stripe/mutants.sh` caught 8 of 8. The mutants run
+at 2df5ac0 found that the accumulator_never_held row did not build, because
+its rewritten line held `||` and `|` separates the fields of a row. The hold
+flag was named in c91fd98 so that the row holds no `|`, and it then failed 1
+of its 3 cases.
+
+Three simulation checks were added outside synthesis. Each stops a
+simulation with `$fatal`, and each was seen to fire on a broken copy, not
+committed, with the stripe testbench at STRIPE 7:
+
+| Check | Broken copy | Case | Message |
+|---|---|---|---|
+| the registered victim age flag equals its comparison in every merge | flag inverted | members | merge addend age flag differs from its comparison |
+| the work count never exceeds the depth | room one entry larger | flood | work count 129 beyond the queue depth |
+| no merge is accepted while the row's room is taken | merge also accepted in that cycle | shapes | merge accepted while the row's room is taken |
+
+The labeler passes `verilator --lint-only -Wall`, Icarus Verilog 13
+(`-g2012`) and yosys read_slang.
+
+## Tried and dropped
+
+- The ring port A sources (pixel, join, link queue) cleared outside their
+  turn and ORed, with the link queue read from never-written entries. It
+  saved 2 TRELLIS_COMB and added 33 flip-flops, because the pixel registers
+  no longer merged with the run pipeline registers that hold the same bits.
+
+## Not done
+
+The accumulator still takes three lookup tables per sum bit, about 630 of the
+labeler's sites. An adder of half the width over two cycles needs a
+multiplexer on each operand, or registers that rotate, whose loads cost the
+same as the multiplexers saved. The global x conversion of a run (one
+constant multiplication and one addition for ΣI·x, and for ΣI·x²) costs about
+150 sites more at STRIPE 7 than at STRIPE 0 and was not changed. Whether a
+merge of the testbench meets a wrapped write count was not checked. STRIPE 1
+to 6 were not synthesized, and no full-size run was made.
