@@ -39,7 +39,7 @@ separated by a bit pair that stops the carry, and the pair is driven by the
 stage's busy flag instead of a constant, because Yosys splits an adder at every
 bit pair it can prove constant. A field is therefore exact only while its stage
 is busy, which includes every cycle in which it is used. The setup stage has
-nine chains, the pass stage two and the fit stage three, besides the two sums
+seven chains, the pass stage two and the fit stage three, besides the two sums
 of the box centre and the negation of the reach.
 
 A start is accepted whenever the setup stage is empty, which includes the time

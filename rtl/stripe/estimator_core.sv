@@ -161,9 +161,8 @@ module estimator_core (
   logic setup_idle;
   assign setup_idle = !setup_busy;
 
-  logic [41:0] record_chain;
-  logic [44:0] divide_chain;
-  logic [58:0] axis_chain, negate_chain;
+  logic [87:0] record_chain;
+  logic [118:0] axis_chain;
   logic [67:0] moment_chain;
   logic [55:0] corner_chain;
   logic [67:0] difference_chain;
@@ -177,25 +176,18 @@ module estimator_core (
   logic signed [17:0] next_sum_difference;
   logic [28:0] next_axis_a, next_axis_half_b, negated_a, negated_half_b;
 
-  assign record_chain = {1'b0, setup_y_max, setup_busy, 1'b0, setup_x_max, setup_busy, 3'b0, sum_x}
-                      - {1'b0, setup_y_min, 1'b0, 1'b0, setup_x_min, 1'b0, 3'b0, sum_y};
-  assign operand_difference = record_chain[17:0];
-  assign width_x            = record_chain[29:19];
-  assign width_y            = record_chain[41:31];
-
   assign corner_chain = {setup_sixy, setup_busy, setup_siyy, setup_busy, setup_sixx}
                       - {setup_product_1[17:0], 1'b0, setup_product_2[17:0], 1'b0, setup_product_1[17:0]};
   assign corner_xx = corner_chain[17:0];
   assign corner_yy = corner_chain[36:19];
   assign corner_xy = corner_chain[55:38];
 
-  assign axis_chain = {29'(setup_product_2), setup_busy, 29'(setup_product_1)} - {cross_term, 1'b0, square_difference};
-  assign next_axis_a      = axis_chain[28:0];
-  assign next_axis_half_b = axis_chain[58:30];
-
-  assign negate_chain   = {29'd0, setup_busy, 29'd0} - {axis_half_b, 1'b0, axis_a};
-  assign negated_a      = negate_chain[28:0];
-  assign negated_half_b = negate_chain[58:30];
+  assign axis_chain = {29'(setup_product_2), setup_busy, 29'(setup_product_1), setup_busy, 29'd0, setup_busy, 29'd0}
+                    - {cross_term, 1'b0, square_difference, 1'b0, axis_half_b, 1'b0, axis_a};
+  assign negated_a        = axis_chain[28:0];
+  assign negated_half_b   = axis_chain[58:30];
+  assign next_axis_a      = axis_chain[88:60];
+  assign next_axis_half_b = axis_chain[118:90];
 
   assign score_chain = {setup_idle, setup_si, setup_idle, setup_product_2[18:0]}
                      + {4'b0, setup_product_2[18:2], 1'b0, setup_product_1[18:0]};
@@ -363,7 +355,7 @@ module estimator_core (
   assign limit_step  = setup_step[4:3] == 2'b01 && setup_step[2:0] < 3'd6;
   assign divide_step = limit_step || (setup_step[4:3] == 2'b00 && setup_step[2:0] >= 3'd5);
   assign limit = limit_of(setup_step[2:0], setup_settings[95:0]);
-  assign limit_reached = setup_score_full || divide_chain[44];
+  assign limit_reached = setup_score_full || record_chain[87];
 
   // -- divider step
   // Sx < 8 S_I, so every remainder is below S_I < 2^11
@@ -371,10 +363,15 @@ module estimator_core (
   logic [12:0] divide_x_difference, divide_y_difference;
   assign trial_x             = {divide_x_rest, divide_x_bits[8]};
   assign trial_y             = {divide_y_rest, divide_y_bits[8]};
-  assign divide_chain = {setup_busy, setup_score, setup_busy, 1'b0, trial_y, setup_busy, 1'b0, trial_x}
-                      - {1'b0, limit, 1'b0, 2'b0, si_low, 1'b0, 2'b0, si_low};
-  assign divide_x_difference = divide_chain[12:0];
-  assign divide_y_difference = divide_chain[26:14];
+  assign record_chain = {setup_busy, setup_score, setup_busy, 1'b0, trial_y, setup_busy, 1'b0, trial_x, setup_busy,
+                         1'b0, setup_y_max, setup_busy, 1'b0, setup_x_max, setup_busy, 3'b0, sum_x}
+                      - {1'b0, limit, 1'b0, 2'b0, si_low, 1'b0, 2'b0, si_low, 1'b0,
+                         1'b0, setup_y_min, 1'b0, 1'b0, setup_x_min, 1'b0, 3'b0, sum_y};
+  assign operand_difference = record_chain[17:0];
+  assign width_x            = record_chain[29:19];
+  assign width_y            = record_chain[41:31];
+  assign divide_x_difference = record_chain[55:43];
+  assign divide_y_difference = record_chain[69:57];
 
   // fields fed by the corner chain are placed at the top, to keep its carry
   // out of their path
@@ -894,8 +891,9 @@ module estimator_core (
                     pass_sum_chain[70], pass_sum_chain[39], pass_sum_chain[14], fit_difference_chain[8],
                     fit_sum_chain[55], fit_sum_chain[11], fit_head_chain[11],
                     record_chain[30], record_chain[18], corner_chain[37], corner_chain[18],
-                    axis_chain[29], negate_chain[29], score_chain[19], wrap_chain[34],
-                    moment_chain[66:50], moment_chain[48:31], moment_chain[15], divide_chain[43:27], divide_chain[13],
+                    axis_chain[89], axis_chain[59], axis_chain[29], record_chain[86:70], record_chain[56],
+                    record_chain[42], score_chain[19], wrap_chain[34],
+                    moment_chain[66:50], moment_chain[48:31], moment_chain[15], 
                     difference_chain[49], difference_chain[30]};
 
 endmodule

@@ -307,7 +307,7 @@ core had 41 chains (164 = 41 x 4).
   addition or one subtraction of concatenated fields. A bit pair between two
   fields stops the carry: 0 + 0 in an addition, 1 - 0 in a subtraction, where
   the sum bit of the pair is the lower field's carry or no-borrow, so a compare
-  reads its result there. The setup stage has nine chains, the pass two and
+  reads its result there. The setup stage has seven chains, the pass two and
   the fit three.
 - Yosys (`opt_expr -fine` in `synth_ecp5`) splits an adder at every bit pair
   whose two bits it can prove constant, and a constant separator gave back the
@@ -342,18 +342,21 @@ from nextpnr, the rest from Yosys. Cycles per blob are unchanged at 27.3 and
 | setup chains (first order) | 1,083 | 377 | 1,576 | 1,963 | 28 | 116.06 / 120.57 |
 | pass and fit chains, counters, reordered | 1,034 | 388 | 1,577 | 1,896 | 18 | 139.08 / 133.44 |
 | reach and head chain, fit_idle register | 1,014 | 394 | 1,578 | 1,884 | 17 | 130.53 / 131.29 |
+| divider below record, negation below axis | 1,009 | 395 | 1,578 | 1,873 | 15 | 137.40 / 130.07 |
 
-DP16KD (2), MULT18X18D (7) and TRELLIS_DPR16X4 (2) did not change. The last
-step saves 163 TRELLIS_COMB per core, about 1,470 over nine cores. Its worst
-paths are
+DP16KD (2), MULT18X18D (7) and TRELLIS_DPR16X4 (2) did not change. The third
+step was committed as b98f61c. The last step places the divider and limit
+fields above the record fields, and the axis differences above the
+negations, in one chain each, and saves 174 TRELLIS_COMB per core against
+18c8a1e, about 1,570 over nine cores. Its worst paths are
 
 ```
-stripe_clk   130.53 MHz  target  120.00 MHz  PASS
-  from setup_product_1_TRELLIS_FF_Q_4
-  to   setup_operand_2a_TRELLIS_FF_Q_11
-stripe_clk   131.29 MHz  target  120.00 MHz  PASS
+stripe_clk   137.40 MHz  target  120.00 MHz  PASS
   from distance_TRELLIS_FF_Q
-  to   signed_reach_TRELLIS_FF_Q_3
+  to   signed_reach_TRELLIS_FF_Q_2
+stripe_clk   130.07 MHz  target  120.00 MHz  PASS
+  from distance_TRELLIS_FF_Q_3
+  to   signed_reach_TRELLIS_FF_Q_4
 ```
 
 The reach and head step saves 12 TRELLIS_COMB against the step before it for
@@ -391,16 +394,19 @@ The stripe channel testbench uses a stand-in for the core, so it does not
 check this change. The two box-centre sums and the negation of the reach stay
 chains of their own (three chains, 12 TRELLIS_COMB): merging the box sums
 would make record_data differ from the present core while record_valid is low,
-and the negation saved nothing. Further merges of the setup chains (record and
-divider, score and axis) would save 4 TRELLIS_COMB each but put 44 to 50 carry
-cells in one path, and were not tried. The merge unit and the full image were
+and the negation saved nothing. The score sums were not stacked below the wrap
+sums, because the products would then reach the operand registers through 47
+carry cells, and the path from the products to the operands was already the
+worst one at 7.66 ns in the third step. The merge unit and the full image were
 not synthesized again.
 
 The separators of the first three rows are now planted by
 `make -C tests/unit/estimator_core separators`, which fails when a planted core
 passes the testbench. It gave `separators: 3 caught, 0 missed` at b98f61c and
 `separators: 3 caught, 1 missed` with exit status 1 when the fourth row was
-added to a copy of the script.
+added to a copy of the script. The last step gave `25633 passed, 0 failed`,
+`25432 passed, 201 failed` on the planted fault, `separators: 3 caught,
+0 missed` and `merge_sort: 4102 passed, 0 failed` as above.
 
 The top-level smoke case was run on a clean archive of d7522a3, which holds
 both the new core and the new walk, with
