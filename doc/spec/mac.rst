@@ -342,16 +342,16 @@ Resources and timing
 The EBRs hold the receive FIFO, the data packet ring (two), the loss totals and
 the register read-back mirror. The following table gives the out-of-context
 figures of ``mac_core`` (all but the pad registers) at a 167 MHz target, from the
-run record runs/mac/ooc_timing.md.
+run record runs/shell/area.md.
 
 ===================  =================================================
 Figure               Value
 ===================  =================================================
-Comb cells           3,250 (estimate 3,000 LUTs)
-Flip-flops           4,140
+Comb cells           2,792 (estimate 3,000 LUTs)
+Flip-flops           3,989
 EBR                  5 (estimate 8)
-sys_clk              170.9 to 177.0 MHz on seeds 1 to 4
-rgmii_rx_clk         201.9 to 204.0 MHz on seeds 1 to 4
+sys_clk              184.3 and 182.1 MHz on seeds 1 and 2
+rgmii_rx_clk         204.6 and 196.4 MHz on seeds 1 and 2
 ===================  =================================================
 
 Verification

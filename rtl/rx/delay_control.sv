@@ -22,13 +22,20 @@ module delay_control (
   logic [2:0]  load_count;
   logic [6:0]  step;
   logic [7:0]  below;
+  logic [7:0]  reached;
 
   assign restart         = lane_delay != target;
   assign delay_direction = '0;
 
+  // The step count rises by one from 0, so it has reached a setting once it
+  // has been equal to it. An equality and a flag replace eight comparators.
   for (genvar l = 0; l < 8; l++) begin : lane
-    assign below[l] = step < target[7*l +: 7];
+    assign below[l] = !reached[l] && step != target[7*l +: 7];
   end
+
+  always_ff @(posedge clk)
+    if (reset || restart) reached <= '0;
+    else                  reached <= ~below;
 
   always_ff @(posedge clk)
     if (reset || restart) begin

@@ -71,9 +71,16 @@ module rx_lane
   logic       word_ready;
   logic [9:0] word_now;
   logic [6:0] next_index;
+  logic [6:0] index_plus_one;
 
   assign word_ready = offset <= 4'd3;
   assign word_now   = history[{4'd0, offset[1:0]} +: 10];
+
+  // The word count is incremented in LUTs, because a carry chain this short
+  // costs more cells than it saves once its load and wrap are added.
+  always_comb
+    for (int i = 0; i < 7; i++)
+      index_plus_one[i] = next_index[i] ^ (&(next_index | ~7'((1 << i) - 1)));
 
   // lock
   typedef enum logic [1:0] {SEARCH, VERIFY, LOCKED} lock_state_t;
@@ -107,7 +114,7 @@ module rx_lane
         word_valid <= 1'b1;
         word       <= word_now;
         word_index <= next_index;
-        next_index <= (next_index == 7'(ROW_WORDS - 1)) ? 7'd0 : next_index + 7'd1;
+        next_index <= (next_index == 7'(ROW_WORDS - 1)) ? 7'd0 : index_plus_one;
       end
 
       case (state)
