@@ -145,7 +145,7 @@ reset values are written with if statements. Every reply source except the loss
 totals is cleared in its own register through the flip-flop reset when it does
 not answer, and the reply is an OR of the five. The totals come from EBR
 through the read bypass LUT of loss_totals, and cleared there they failed at
-165.95 MHz:
+165.95 MHz on seed 1:
 
 ```
 posedge sys_clk -> posedge sys_clk:   6.03 ns, routing  1.58 ns, 5 steps
@@ -158,14 +158,15 @@ so they are masked in the final OR instead, which costs no LUT.
 The transmitter reads a table of the next position (14 bits, one for ARP and one
 for UDP) into a register, selects one byte of each group of eight field bytes
 in stage A and the group in stage B. A single 32-way select in stage B was
-smaller by 20 cells but had six LUT levels and failed at 165.51 MHz, and
-reading the table from the incremented position put the carry chain in front of
-it (157.46 MHz). Ring space is tested as two pointer equalities, because the
-ring never holds more than 4096 bytes, and the lengths share one adder in the
-first three preamble cycles. The clock monitors set a flag when the count
-equals each limit, the delay controls keep a reached flag per lane, and the
-lane word counter is incremented in LUTs. The loss totals keep a 4-bit
-position, which is enough because packets are closed at 2047 bytes.
+smaller by 18 cells but had six LUT levels and failed at 165.51 MHz on seed 1,
+and reading the table from the incremented position put the carry chain in
+front of it (157.46 MHz on seed 1). Ring space is tested as two pointer
+equalities, because the ring never holds more than 4096 bytes, and the lengths
+share one adder in the first three preamble cycles. The clock monitors set a
+flag when the count equals each limit, the delay controls keep a reached flag
+per lane, and the lane word counter is incremented in LUTs. The loss totals keep
+a 4-bit position, which is enough because packets are closed at 2047 bytes, and
+flag the last byte of a word one byte ahead to shorten the marker test.
 
 ### Result
 
