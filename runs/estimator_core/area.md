@@ -412,3 +412,11 @@ The top-level smoke case was run on a clean archive of d7522a3, which holds
 both the new core and the new walk, with
 `make -C tests/tb smoke BUILD=build/g2/tb JOBS=2 BUILD_JOBS=2`:
 `tb: 1 passed, 0 failed`. The rest of the top-level suite was not run.
+
+A further step computed the box centres x_min + x_max + 1 as two fields at the
+bottom of the score chain, each with a 1 + 1 pair below it for the carry-in,
+and carried them to the fit instead of x_max and y_max. It gave 1,868
+TRELLIS_COMB and 1,582 FF, passed the unit testbench, and a lost carry-in was
+caught (`21160 passed, 4473 failed`). It reached 124.86 / 127.00 MHz, worst on
+the unchanged path from distance to signed_reach, so the 5 TRELLIS_COMB were
+not worth the margin and the step was left out.
