@@ -531,7 +531,9 @@ committed, with the stripe testbench at STRIPE 7:
 | no merge is accepted while the row's room is taken | merge also accepted in that cycle | shapes | merge accepted while the row's room is taken |
 
 The labeler passes `verilator --lint-only -Wall`, Icarus Verilog 13
-(`-g2012`) and yosys read_slang.
+(`-g2012`) and yosys read_slang. The top-level smoke case,
+`make -C tests/tb smoke` on a clean export of 99757d9, passed (1 passed,
+0 failed, build and run 7 min 11 s).
 
 ## Tried and dropped
 
