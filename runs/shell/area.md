@@ -226,5 +226,8 @@ own small design, so it does not exercise these files.
 
 The row assembler (about 160 LUT-equivalents a side), the flash controller's
 bit-index arithmetic, the receive FIFO and the Gray decoders of the crossing
-library were not changed. The full top-level suite, the receiver pad probe and
+library were not changed. A frame parser change that counts the command bytes
+down to 8 instead of subtracting 8 first passed the MAC tests and its own
+mutant, and saved 14 cells in mac_core alone (2,778, 179.50 and 179.86 MHz),
+but the shell packed to 7,403 with it against 7,401 without, so it was left out. The full top-level suite, the receiver pad probe and
 the other seeds of the release flow were not run.
