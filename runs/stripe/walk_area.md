@@ -266,3 +266,9 @@ The top-level smoke case was run on a clean archive of d7522a3, which holds
 both the new core and the new walk, with
 `make -C tests/tb smoke BUILD=build/g2/tb JOBS=2 BUILD_JOBS=2`:
 `tb: 1 passed, 0 failed`. The rest of the top-level suite was not run.
+
+The channel of 48fa718, with the last estimator step, packs to 5,893
+TRELLIS_COMB and 5,129 TRELLIS_FF, and reached 127.63 and 128.63 MHz on seeds
+1 and 2 (`flow/ooc.sh stripe_channel 120`, STRIPE 0). Both worst paths are
+between labeler memories, for example
+`from labeler.label_ram.memory.0.0 to labeler.record_ram.memory.0.7`.
