@@ -102,9 +102,9 @@ A row step is made when every fragment FIFO shows an EDGE or a FRAME_END at its
 head. It takes the lowest row among the EDGE heads of the running frame, and a
 stripe whose head shows a higher row counts as empty in that row. The engine
 finds that row by reading the eight heads in turn, since they cannot change
-until it pops them. For each seam
-k between stripes k and k+1 the following pairs are joined when both ids are
-valid. Row r-1 takes part only when it is the row before r.
+until it pops them. For each seam k between stripes k and k+1 the following
+pairs are joined when both ids are valid. Row r-1 takes part only when it is the
+row before r.
 
 =====  ============================  ===============================
 Pair   Stripe k, column 127          Stripe k+1, column 0
@@ -126,12 +126,12 @@ stripe, with y kept modulo 512, and END hands the list to the fragment's slot.
 A blob whose pending count reaches zero waits in the ready queue of its frame.
 The two queues, one for each frame in flight, share a block RAM of 64 entries
 each. The head of the queue being measured is read ahead, and it is valid again
-three cycles after a blob is taken, after a frame step and after a push into an
-empty queue. A blob is measured by walking its member circle. The streamer then reads every
-member's list twice, at two cycles per pixel: once to form the moment record
-(six multipliers, exact sums in global coordinates) and once to send the pixels
-to the seam estimator after its start, the last one marked. The lists are then
-returned to the store's free list.
+three cycles after a blob is taken, after the frame-end token and after a push
+into an empty queue. A blob is measured by walking its member circle. The
+streamer then reads every member's list twice, at two cycles per pixel: once to
+form the moment record (six multipliers, exact sums in global coordinates) and
+once to send the pixels to the seam estimator after its start, the last one
+marked. The lists are then returned to the store's free list.
 
 A blob is not measured in the following cases, and the count named in the table
 is incremented.
@@ -211,11 +211,11 @@ four frames in flight, indexed by the frame number's two low bits.
 The counts of a lane are three words in a block RAM: label and pixel ring, work
 queue and fragment table, and oversized blobs. A token's words are read, added
 to and written back one a cycle, five cycles in all, and no further token is
-granted until they are written, so tokens are taken at most one in eight
-cycles. The marker reads the same words two cycles
-before it sends them, and an update never starts while a marker is due or being
-written, so the two never share the read port. The frame number, flags and
-first lost row of each lane are kept in distributed RAM.
+granted until they are written, so tokens are taken at most one in eight cycles.
+The marker reads the same words two cycles before it sends them, and an update
+never starts while a marker is due or being written, so the two never share the
+read port. The frame number, flags and first lost row of each lane are kept in
+distributed RAM.
 
 The sort releases the oldest frame. It reads the head of each region in turn
 and sends it on when it belongs to that frame. A source is done with the frame

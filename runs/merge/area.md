@@ -410,6 +410,26 @@ A token now holds the count update for eight cycles from its grant to the next
 token's grant, so the nine tokens of a frame take up to 72 cycles, where one a
 cycle was possible before. Only the marker waits for them.
 
+### Dropped variants
+
+Four further changes were measured after d139eb2 and not kept.
+
+| Variant | Unit | TRELLIS_COMB | Fmax, seed 1 / 2 | Reason |
+|---|---|---|---|---|
+| free-slot queue in a third DP16KD | merge_unit | 4,847 (-36) | 117.08 / 112.28 MHz | misses 120 MHz on both seeds |
+| electron sum saturated from its carry | event_sort | 2,584 (-11) | 113.24 / 121.52 MHz | seed 1 falls from 125.28 MHz |
+| pending and height compares decoded from bits | merge_unit | -1 | not run | no gain, Yosys already reduces them |
+| work test from the registered pick | merge_unit | 4,925 (+42) | not run | larger, stopped before placement |
+
+Both failing variants fail on paths they do not touch (a fragment FIFO read
+pointer into work_ready_q, the grant round robin into grant_token), which
+points to a changed placement rather than a longer path. This was not
+checked further. The free-slot queue reaches the pick
+two cycles after its read, which is safe only because a lookup reads the pick
+at least three cycles after the queue changes. A simulation check of that
+spacing was written with it and passed the unit testbench. Widened to four
+cycles it stopped the testbench, so the closest spacing there is exactly four.
+
 ### Not done or not checked
 
 - The aim of 1,500 TRELLIS_COMB is missed by 79 (1,421 saved).
@@ -421,7 +441,7 @@ cycle was possible before. Only the marker waits for them.
   head is valid two cycles later after a pop, and a row step takes nine cycles
   more. The record contents and counts are compared by the unit testbenches in
   any order.
-- `make -C tests/tb smoke` passed on the committed RTL. The rest of the
-  top-level suite was not run.
+- `make -C tests/tb smoke` passed on d139eb2 (pass smoke, 1 passed, 0
+  failed). The rest of the top-level suite was not run.
 - Only seeds 1 and 2 were placed. Hold was read from the summary's count (0 on
   every run). The whole image was not placed again.
