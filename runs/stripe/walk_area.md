@@ -205,18 +205,23 @@ TRELLIS_DPR16X4 (12) and FF (632) did not change.
 |---|---|---|---|---|---|---|---|---|---|
 | stripe_walk | 0 | 638 | 565 | 358 | 345 | 73 | 67 | 15 | 3 |
 | stripe_walk | 7 | 641 | 567 | 361 | 347 | 73 | 67 | 15 | 3 |
-| stripe_channel, with the estimator of b98f61c | 0 | 6,354 | 5,898 | 3,980 | 3,604 | 817 | 853 | | |
+| stripe_channel, labeler of c6899ee, estimator of fc43ce8 | 0 | 6,354 | 6,106 | | | | | | |
 
-The channel packs to 5,964 TRELLIS_COMB with the new estimator and the old
-walk, so the walk's share in the channel is 66, close to its own 73. The
-estimator's share is 390 against its own 163, and its chains went from 118 to
-92 in the channel netlist. The rest of the difference lies in the LUT mapping
-of the flattened channel (LUT4 3,980 to 3,610) and was not traced to a unit.
-Over eight channels the walk saves about 590 TRELLIS_COMB.
+The channel row keeps the labeler, correction and channel files of c6899ee on
+both sides. With the estimator of fc43ce8 and the old walk it packs to 6,161
+TRELLIS_COMB, so the estimator's share in the channel is 193 and the walk's
+55, against 174 and 73 counted alone. Over eight channels the walk saves
+about 440 to 590 TRELLIS_COMB.
+
+The channel of b98f61c used for the timing below also holds the labeler
+commits ea27e1e, d69b904 and 2df5ac0, so its count (5,898 with the new walk,
+5,964 with the old one) is not a before-and-after of this change. A first
+version of this record compared it with c6899ee and charged the labeler's
+saving to the estimator.
 
 The channel of b98f61c with the new walk was placed and routed on seeds 1 and
-2, side by side, with the command of the first section (STRIPE 0). Before the
-change the channel reached 114.68 and 124.98 MHz. The worst paths stay in the
+2, side by side, with the command of the first section (STRIPE 0). The channel
+of 18c8a1e reached 114.68 and 124.98 MHz. The worst paths stay in the
 labeler:
 
 ```
@@ -267,8 +272,9 @@ both the new core and the new walk, with
 `make -C tests/tb smoke BUILD=build/g2/tb JOBS=2 BUILD_JOBS=2`:
 `tb: 1 passed, 0 failed`. The rest of the top-level suite was not run.
 
-The channel of 48fa718, with the last estimator step, packs to 5,893
-TRELLIS_COMB and 5,129 TRELLIS_FF, and reached 127.63 and 128.63 MHz on seeds
+The channel of 48fa718, with the last estimator step and the labeler of
+c91fd98, packs to 5,893 TRELLIS_COMB and 5,129 TRELLIS_FF, and reached 127.63
+and 128.63 MHz on seeds
 1 and 2 (`flow/ooc.sh stripe_channel 120`, STRIPE 0). Both worst paths are
 between labeler memories, for example
 `from labeler.label_ram.memory.0.0 to labeler.record_ram.memory.0.7`.
