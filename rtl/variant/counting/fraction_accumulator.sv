@@ -281,15 +281,11 @@ module fraction_accumulator #(
   // next request fields
   logic        next_write;
   logic [20:0] next_address;
-  logic [35:0] next_data;
 
   always_comb begin
     next_write   = 1'b1;
-    next_data    = '0;
     next_address = {bank, head_address};
-    if (grant_write) begin
-      next_data = write_data;
-    end else if (grant_read) begin
+    if (grant_read) begin
       next_write   = 1'b0;
       next_address = {bank, lookup_address};
     end else if (grant_bank_clear) begin
@@ -334,14 +330,22 @@ module fraction_accumulator #(
     if (accepted) begin
       sram_request_write   <= next_write;
       sram_request_address <= next_address;
-      sram_request_data    <= next_data;
       request_sweep        <= grant_sweep_read;
     end
     if (reset) begin
       sram_request_write   <= 1'b1;
       sram_request_address <= '0;
-      sram_request_data    <= '0;
       request_sweep        <= 1'b0;
+    end
+  end
+
+  // Only a write carries data. The zero of every other request comes from the
+  // register's synchronous reset, so the write data reach it without a select.
+  always_ff @(posedge clk) begin
+    if (reset || (accepted && !grant_write)) begin
+      sram_request_data <= '0;
+    end else if (accepted) begin
+      sram_request_data <= write_data;
     end
   end
 

@@ -119,6 +119,7 @@ module fraction_packetizer
   logic [4:0]   unit_left;
   logic [31:0]  sequence_fraction;
   logic [31:0]  sequence_marker;
+  logic [31:0]  sequence_number;
   logic         start_marker;
   logic         start_fraction;
   logic         byte_taken;
@@ -131,6 +132,10 @@ module fraction_packetizer
   // use, so the link's ready only selects between prepared values.
   assign start_marker   = !busy && marker_pending;
   assign start_fraction = !busy && !marker_pending && fraction_ready;
+
+  // A pending marker decides the type of the next packet, so it also selects
+  // the sequence number that the header takes and one adder advances.
+  assign sequence_number = marker_pending ? sequence_marker : sequence_fraction;
   assign byte_taken     = packet_valid && packet_ready;
   assign unit_end       = byte_taken && at_unit_end;
   assign pair_pop       = unit_end && !sending_marker;
@@ -188,18 +193,18 @@ module fraction_packetizer
         sending_last    <= 1'b0;
         packet_length   <= 11'd16 + 11'd8 * 11'(MARKER_WORDS);
         marker_index    <= '0;
-        shift           <= {DATA_MAGIC, PACKET_MARKER, 8'd0, sequence_marker,
+        shift           <= {DATA_MAGIC, PACKET_MARKER, 8'd0, sequence_number,
                             marker_number, 32'd0};
-        sequence_marker <= sequence_marker + 1'b1;
+        sequence_marker <= sequence_number + 1'b1;
       end else if (start_fraction) begin
         busy              <= 1'b1;
         sending_marker    <= 1'b0;
         sending_last      <= packet_is_last;
         packet_length     <= fraction_length;
         shift             <= {DATA_MAGIC, PACKET_FRACTION, {7'd0, packet_is_last},
-                              sequence_fraction, fraction_number,
+                              sequence_number, fraction_number,
                               24'(fraction_offset), 8'd0};
-        sequence_fraction <= sequence_fraction + 1'b1;
+        sequence_fraction <= sequence_number + 1'b1;
         fraction_offset   <= fraction_offset + OFFSET_BITS'(packet_words);
       end
 
