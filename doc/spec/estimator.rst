@@ -30,17 +30,7 @@ The pass stage takes the projection terms ((x - x0) mod 8) ux and
 ((y - y0) mod 8) uy from a second block RAM, one port for each axis, addressed
 by the sector and the 3-bit offset. Its 1,024 entries of 13 bits are computed
 from the direction table when the core is elaborated. The read starts as the
-pixel is accepted, so the pass keeps its five stages. The offset t0 is taken
-from the x term in the first stage, so the second stage adds two terms.
-
-Sums of one stage that do not depend on each other share a carry chain, because
-the packer adds a feed-in and a feed-out cell to every chain. Fields are
-separated by a bit pair that stops the carry, and the pair is driven by the
-stage's busy flag instead of a constant, because Yosys splits an adder at every
-bit pair it can prove constant. A field is therefore exact only while its stage
-is busy, which includes every cycle in which it is used. The setup stage has
-seven chains, the pass stage two and the fit stage three, besides the two sums
-of the box centre and the negation of the reach.
+pixel is accepted, so the pass keeps its five stages.
 
 A start is accepted whenever the setup stage is empty, which includes the time
 in which the previous blob's pixels stream. A source that offers the next start

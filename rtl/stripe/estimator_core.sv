@@ -69,11 +69,6 @@ module estimator_core (
     bit_length_4 = value[3] ? 3'd4 : value[2] ? 3'd3 : value[1] ? 3'd2 : value[0] ? 3'd1 : 3'd0;
   endfunction
 
-  // counters below six bits are cheaper in LUTs than as a carry chain
-  function automatic logic [4:0] step_after(input logic [4:0] step);
-    step_after = step ^ {&step[3:0], &step[2:0], &step[1:0], step[0], 1'b1};
-  endfunction
-
   function automatic logic [4:0] bit_length(input logic [15:0] value);
     if (|value[15:8])
       bit_length = |value[15:12] ? 5'd12 + 5'(bit_length_4(value[15:12])) : 5'd8 + 5'(bit_length_4(value[11:8]));
@@ -143,6 +138,8 @@ module estimator_core (
   // -- mode
   logic [10:0] width_x, width_y;
   logic        compact, few_pixels;
+  assign width_x    = {1'b0, setup_x_max} - {1'b0, setup_x_min};
+  assign width_y    = {1'b0, setup_y_max} - {1'b0, setup_y_min};
   assign compact    = !setup_oversized && setup_si[19:11] == '0 && setup_si[10:0] != '0 &&
                       width_x[10:3] == '0 && width_y[10:3] == '0;
 
@@ -150,53 +147,14 @@ module estimator_core (
   assign unused_width = ^{width_x[2:0], width_y[2:0]};
   assign few_pixels = setup_n[10:4] == '0 && setup_n[3:0] < min_pixels;
 
-  // -- carry chains
-  // Independent sums share one carry chain, because the packer adds a feed-in
-  // and a feed-out cell to every chain. Between two fields of a subtraction a
-  // 1 - 0 pair stops the borrow, and its sum bit is the lower field's
-  // no-borrow. In an addition a 0 + 0 pair stops the carry, and its sum bit is
-  // the lower field's carry. The stopping bit is setup_busy or its inverse
-  // instead of a constant, because Yosys splits an adder at every bit pair it
-  // can prove constant. Every field is used only while setup_busy is high.
-  logic setup_idle;
-  assign setup_idle = !setup_busy;
-
-  logic [87:0] record_chain;
-  logic [118:0] axis_chain;
-  logic [67:0] moment_chain;
-  logic [55:0] corner_chain;
-  logic [67:0] difference_chain;
-  logic [40:0] score_chain;
-  logic [52:0] wrap_chain;
-
+  // -- multiplier operands, loaded one step ahead
   logic [14:0] next_sum_x, next_sum_y;
   logic [17:0] wrap_x, wrap_y, next_sum_xy;
-  logic [17:0] corner_xx, corner_yy, corner_xy;
-  logic [17:0] operand_difference, operand_sum;
-  logic signed [17:0] next_sum_difference;
-  logic [28:0] next_axis_a, next_axis_half_b, negated_a, negated_half_b;
-
-  assign corner_chain = {setup_sixy, setup_busy, setup_siyy, setup_busy, setup_sixx}
-                      - {setup_product_1[17:0], 1'b0, setup_product_2[17:0], 1'b0, setup_product_1[17:0]};
-  assign corner_xx = corner_chain[17:0];
-  assign corner_yy = corner_chain[36:19];
-  assign corner_xy = corner_chain[55:38];
-
-  assign axis_chain = {29'(setup_product_2), setup_busy, 29'(setup_product_1), setup_busy, 29'd0, setup_busy, 29'd0}
-                    - {cross_term, 1'b0, square_difference, 1'b0, axis_half_b, 1'b0, axis_a};
-  assign negated_a        = axis_chain[28:0];
-  assign negated_half_b   = axis_chain[58:30];
-  assign next_axis_a      = axis_chain[88:60];
-  assign next_axis_half_b = axis_chain[118:90];
-
-  assign score_chain = {setup_idle, setup_si, setup_idle, setup_product_2[18:0]}
-                     + {4'b0, setup_product_2[18:2], 1'b0, setup_product_1[18:0]};
-
-  assign wrap_chain = {setup_siy, setup_idle, setup_six, setup_idle, sum_x}
-                    + {18'(next_sum_y), 1'b0, 18'(next_sum_x), 1'b0, sum_y};
-  assign operand_sum = 18'(wrap_chain[15:0]);
-  assign wrap_x      = wrap_chain[33:16];
-  assign wrap_y      = wrap_chain[52:35];
+  assign next_sum_x  = setup_six[14:0] - setup_product_1[14:0];
+  assign next_sum_y  = setup_siy[14:0] - setup_product_2[14:0];
+  assign wrap_x      = setup_six + 18'(next_sum_x);
+  assign wrap_y      = setup_siy + 18'(next_sum_y);
+  assign next_sum_xy = setup_sixy - setup_product_1[17:0] - setup_product_2[17:0];
 
   logic [15:0] next_larger_scaled;
 
@@ -224,8 +182,8 @@ module estimator_core (
         setup_operand_2b <= 18'(sum_x);
       end
       5'd5: begin
-        setup_operand_1a <= operand_difference;
-        setup_operand_1b <= operand_sum;
+        setup_operand_1a <= 18'($signed({1'b0, sum_x}) - $signed({1'b0, sum_y}));
+        setup_operand_1b <= 18'(sum_x) + 18'(sum_y);
         setup_operand_2a <= 18'(sum_y);
         setup_operand_2b <= 18'(sum_x);
       end
@@ -278,14 +236,14 @@ module estimator_core (
 
   // centroid on the axis, |cx ux + cy uy| < 2^18
   logic signed [18:0] axis_dot;
-  assign axis_dot = score_chain[18:0];
+  assign axis_dot = setup_product_1[18:0] + setup_product_2[18:0];
 
   // -- axis fold and scale
   // |a| < 2^28 and |b| = 2 |half b| < 2^29, so the magnitudes are compared
   // and shifted as they stand and swapped only once they are 16 bits wide.
   logic [29:0] magnitude_difference;
   assign magnitude_b          = {magnitude_half_b, 1'b0};
-  assign magnitude_difference = difference_chain[29:0];
+  assign magnitude_difference = {1'b0, magnitude_b} - {2'b0, magnitude_a};
 
   // the larger of two values has the bit length of their union
   logic [12:0] fold_union;
@@ -303,17 +261,14 @@ module estimator_core (
   assign next_larger_scaled = b_greater ? scaled_b : scaled_a;
 
   // -- tangent tests, smaller x 2^16 >= product
-  // Each test is a borrow, taken from the sum bit of the separator above it.
-  logic test_1, test_2;
-  assign moment_chain = {setup_busy, setup_product_2[31:16], setup_product_2[15:0] != '0,
-                         setup_busy, setup_product_1[31:16], setup_product_1[15:0] != '0,
-                         setup_busy, setup_siy[14:0], setup_busy, setup_six[14:0]}
-                      - {1'b0, smaller_scaled, 1'b1, 1'b0, smaller_scaled, 1'b1,
-                         1'b0, setup_product_2[14:0], 1'b0, setup_product_1[14:0]};
-  assign next_sum_x = moment_chain[14:0];
-  assign next_sum_y = moment_chain[30:16];
-  assign test_1     = !moment_chain[49];
-  assign test_2     = !moment_chain[67];
+  // Each test is the borrow of an 18-bit subtraction, so its carry chain ends
+  // in a sum output and the packer adds no carry cell to bring it out.
+  logic [17:0] tangent_difference_1, tangent_difference_2;
+  logic        test_1, test_2;
+  assign tangent_difference_1 = {1'b0, setup_product_1[31:16], setup_product_1[15:0] != '0} - {1'b0, smaller_scaled, 1'b1};
+  assign tangent_difference_2 = {1'b0, setup_product_2[31:16], setup_product_2[15:0] != '0} - {1'b0, smaller_scaled, 1'b1};
+  assign test_1 = tangent_difference_1[17];
+  assign test_2 = tangent_difference_2[17];
 
   // passed tests form a prefix, because the tangents rise
   logic [2:0] tangent_count;
@@ -335,7 +290,7 @@ module estimator_core (
 
   // -- score against the six limits
   logic [20:0] score_sum;
-  assign score_sum = score_chain[40:20];
+  assign score_sum = 21'(setup_si) + 21'(setup_product_2[18:2]);
 
   // -- one limit per step from 8 to 13, a score past 16 bits saturates
   function automatic logic [15:0] limit_of(input logic [2:0] index, input logic [95:0] limits);
@@ -351,11 +306,8 @@ module estimator_core (
 
   logic [15:0] limit;
   logic        limit_reached;
-  logic        limit_step, divide_step;
-  assign limit_step  = setup_step[4:3] == 2'b01 && setup_step[2:0] < 3'd6;
-  assign divide_step = limit_step || (setup_step[4:3] == 2'b00 && setup_step[2:0] >= 3'd5);
   assign limit = limit_of(setup_step[2:0], setup_settings[95:0]);
-  assign limit_reached = setup_score_full || record_chain[87];
+  assign limit_reached = setup_score_full || setup_score >= limit;
 
   // -- divider step
   // Sx < 8 S_I, so every remainder is below S_I < 2^11
@@ -363,22 +315,8 @@ module estimator_core (
   logic [12:0] divide_x_difference, divide_y_difference;
   assign trial_x             = {divide_x_rest, divide_x_bits[8]};
   assign trial_y             = {divide_y_rest, divide_y_bits[8]};
-  assign record_chain = {setup_busy, setup_score, setup_busy, 1'b0, trial_y, setup_busy, 1'b0, trial_x, setup_busy,
-                         1'b0, setup_y_max, setup_busy, 1'b0, setup_x_max, setup_busy, 3'b0, sum_x}
-                      - {1'b0, limit, 1'b0, 2'b0, si_low, 1'b0, 2'b0, si_low, 1'b0,
-                         1'b0, setup_y_min, 1'b0, 1'b0, setup_x_min, 1'b0, 3'b0, sum_y};
-  assign operand_difference = record_chain[17:0];
-  assign width_x            = record_chain[29:19];
-  assign width_y            = record_chain[41:31];
-  assign divide_x_difference = record_chain[55:43];
-  assign divide_y_difference = record_chain[69:57];
-
-  // fields fed by the corner chain are placed at the top, to keep its carry
-  // out of their path
-  assign difference_chain = {corner_xy, setup_busy, corner_xx, setup_busy, 1'b0, magnitude_b}
-                          - {setup_product_2[17:0], 1'b0, corner_yy, 1'b0, 2'b0, magnitude_a};
-  assign next_sum_difference = difference_chain[48:31];
-  assign next_sum_xy         = difference_chain[67:50];
+  assign divide_x_difference = {1'b0, trial_x} - {2'b0, si_low};
+  assign divide_y_difference = {1'b0, trial_y} - {2'b0, si_low};
 
   always_ff @(posedge stripe_clk) begin
     if (stripe_reset) begin
@@ -391,7 +329,7 @@ module estimator_core (
       setup_busy <= 1'b0;
       setup_step <= '0;
     end else if (setup_busy && setup_step != 5'(SETUP_DONE)) begin
-      setup_step <= step_after(setup_step);
+      setup_step <= setup_step + 5'd1;
     end
   end
 
@@ -428,7 +366,7 @@ module estimator_core (
         divide_y_bits <= {sum_y[2:0], 6'd0};
       end
       5'd5: begin
-        sum_difference <= next_sum_difference;
+        sum_difference <= $signed((setup_sixx - setup_product_1[17:0]) - (setup_siyy - setup_product_2[17:0]));
         setup_k        <= 3'd1;
       end
       5'd7: begin
@@ -436,15 +374,15 @@ module estimator_core (
         cross_term        <= 29'(setup_product_2);
       end
       5'd8: begin
-        axis_a      <= next_axis_a;
-        axis_half_b <= next_axis_half_b;
+        axis_a      <= 29'(setup_product_1) - square_difference;
+        axis_half_b <= 29'(setup_product_2) - cross_term;
       end
 
       // fold 2 phi into the first octant, folded pair (b, -a) or (-b, a) is turned
       5'd9: begin
         setup_blur       <= setup_product_1[18:0];
-        magnitude_a      <= 28'(axis_a[28] ? negated_a : axis_a);
-        magnitude_half_b <= 28'(axis_half_b[28] ? negated_half_b : axis_half_b);
+        magnitude_a      <= 28'(axis_a[28] ? -axis_a : axis_a);
+        magnitude_half_b <= 28'(axis_half_b[28] ? -axis_half_b : axis_half_b);
         if (!axis_half_b[28]) begin
           fold_quadrant <= axis_a[28] ? 2'd1 : 2'd0;
           fold_turned <= axis_a[28];
@@ -472,10 +410,10 @@ module estimator_core (
       default: ;
     endcase
 
-    if (limit_step) setup_k <= setup_k + 3'(limit_reached);
+    if (setup_step >= 5'd8 && setup_step <= 5'd13) setup_k <= setup_k + 3'(limit_reached);
 
     // centroid, nine quotient bits from step 5 to step 13
-    if (divide_step) begin
+    if (setup_step >= 5'd5 && setup_step <= 5'd13) begin
       divide_x_bits <= divide_x_bits << 1;
       divide_y_bits <= divide_y_bits << 1;
       divide_x_rest <= divide_x_difference[12] ? trial_x[10:0] : divide_x_difference[10:0];
@@ -515,8 +453,7 @@ module estimator_core (
   logic         stage_1_valid, stage_2_valid, stage_3_valid, stage_4_valid, stage_5_valid;
   logic signed [12:0] stage_1_along_x, stage_1_along_y;
   logic [9:0]   stage_1_intensity, stage_2_intensity, stage_3_intensity;
-  logic signed [13:0] stage_2_shifted_x;
-  logic signed [12:0] stage_2_along_y;
+  logic signed [12:0] stage_2_along_x, stage_2_along_y;
   logic [3:0]   stage_3_bin;
   logic signed [6:0]  stage_3_moment, stage_4_moment;
   logic [3:0]   stage_4_bin;
@@ -583,29 +520,11 @@ module estimator_core (
         int'(DIRECTIONS[19 * ((address & 384) / 8 + ((address & 64) != 0 ? 15 - (address / 8 & 7) : address / 8 & 7)) +: 9]) :
         int'($signed(DIRECTIONS[19 * ((address & 384) / 8 + ((address & 64) != 0 ? 15 - (address / 8 & 7) : address / 8 & 7)) + 9 +: 10]))));
 
-  // -- carry chains, fields used only while pass_busy is high
-  logic        pass_idle;
-  logic [48:0] pass_difference_chain;
-  logic [81:0] pass_sum_chain;
-  logic [24:0] spread;
-  assign pass_idle = !pass_busy;
-
-  // The projection enters at the top, because the block RAM output leaves
-  // little time for a carry from below.
-  assign pass_difference_chain = {14'(stage_1_along_x), pass_busy, 1'b0, second, pass_busy, stage_4_total[7:0]}
-                               - {14'(pass_offset), 1'b0, 6'b0, pass_blur, 1'b0, pass_edge_level};
-  assign spread = pass_difference_chain[33:9];
-
-  assign pass_sum_chain = {pass_idle, 2'b0, bin_written[stage_3_bin] ? bin_sum[stage_3_bin] : 8'd0, pass_idle, third,
-                           pass_idle, second, pass_idle, stage_2_shifted_x}
-                        + {1'b0, stage_3_intensity, 1'b0, 30'(stage_5_cube), 1'b0, 24'(stage_5_square), 1'b0,
-                           14'(stage_2_along_y)};
-
   // -- projection and moment coordinate
   logic signed [13:0] along;
   logic signed [6:0]  along_bin;
   logic signed [8:0]  along_fine;
-  assign along      = pass_sum_chain[13:0];
+  assign along      = 14'(stage_2_along_x) + 14'(stage_2_along_y) - 14'(pass_offset);
   assign along_bin  = 7'(along >>> 7);
   assign along_fine = 9'(along >>> 5);
 
@@ -636,7 +555,7 @@ module estimator_core (
     stage_1_along_y   <= projection_table[{1'b1, pass_sector, 3'(pixel_y - pass_y_min)}];
     stage_1_intensity <= pixel_intensity;
 
-    stage_2_shifted_x <= pass_difference_chain[48:35];
+    stage_2_along_x   <= stage_1_along_x;
     stage_2_along_y   <= stage_1_along_y;
     stage_2_intensity <= stage_1_intensity;
 
@@ -657,10 +576,12 @@ module estimator_core (
 
   // -- accumulation
   assign pass_edge_level = pass_fit_settings[36:29];
-  assign bin_total       = pass_sum_chain[81:71];
+  assign bin_total       = 11'(bin_written[stage_3_bin] ? bin_sum[stage_3_bin] : 8'd0) + 11'(stage_3_intensity);
 
-  logic edge_reached;
-  assign edge_reached = stage_4_total[10:8] != '0 || pass_difference_chain[8];
+  logic [8:0] edge_difference;
+  logic       edge_reached;
+  assign edge_difference = {1'b0, stage_4_total[7:0]} - {1'b0, pass_edge_level};
+  assign edge_reached    = stage_4_total[10:8] != '0 || !edge_difference[8];
 
   // Bin sums are kept to 8 bits in distributed RAM. A sum that passes 255 has
   // already passed the 8-bit edge level, and its flag stays set.
@@ -678,8 +599,8 @@ module estimator_core (
       if (stage_3_valid) bin_written[stage_3_bin] <= 1'b1;
       if (stage_4_valid && edge_reached) bin_reached[stage_4_bin] <= 1'b1;
       if (stage_5_valid) begin
-        second <= pass_sum_chain[38:15];
-        third  <= pass_sum_chain[69:40];
+        second <= second + 24'(stage_5_square);
+        third  <= third + 30'(stage_5_cube);
       end
     end
   end
@@ -724,11 +645,6 @@ module estimator_core (
   logic signed [17:0] fit_operand_a, fit_operand_b;
   logic signed [35:0] fit_product;
 
-  logic        fit_idle;
-  logic [32:0] fit_difference_chain;
-  logic [68:0] fit_sum_chain;
-  logic [25:0] fit_head_chain;
-
   logic signed [7:0] bias;
   logic [4:0] edge_weight;
   assign bias        = $signed(fit_settings[23:16]);
@@ -737,6 +653,8 @@ module estimator_core (
   // -- multiplier operands, loaded one step ahead
   // The spread R = S2 - VARIANCE S_I is taken as the pass hands over, with
   // VARIANCE S_I from an idle setup multiplier, so GAIN R is the first product.
+  logic [24:0] spread;
+  assign spread = {1'b0, second} - {6'b0, pass_blur};
 
   always_ff @(posedge stripe_clk) begin
     if (pass_handover) begin
@@ -746,7 +664,7 @@ module estimator_core (
       case (fit_step)
         5'd9: begin
           fit_operand_a <= 18'(edge_weight);
-          fit_operand_b <= 18'($signed(fit_difference_chain[7:0]));
+          fit_operand_b <= 18'($signed({1'b0, entry_edge}) - $signed({2'b0, distance}));
         end
         5'd12: begin
           fit_operand_a <= 18'(signed_reach);
@@ -770,15 +688,15 @@ module estimator_core (
   logic [20:0] search_b_taken;
   logic [23:0] search_difference;
   logic        search_fits;
-  assign search_sum        = fit_sum_chain[33:12];
-  assign search_b_taken    = fit_sum_chain[54:34];
-  assign search_difference = fit_difference_chain[32:9];
+  assign search_sum        = 22'(search_b) + 22'(search_a);
+  assign search_difference = {1'b0, remaining} - 24'(search_sum);
   assign search_fits       = !search_difference[23];
+  assign search_b_taken    = (search_b >> 1) + search_a;
 
   // -- reach and record fields
   logic signed [10:0] reach_sum;
   logic [6:0]         reach;
-  assign reach_sum = fit_head_chain[10:0];
+  assign reach_sum = 11'(distance) + 11'(fit_product >>> 4) + 11'(bias);
   assign reach     = reach_sum[10] ? 7'd0 : reach_sum[9:7] != '0 ? 7'd127 : reach_sum[6:0];
 
   // head in quarter pixels, 4 min + 2 + floor((4 c + reach u / 16) / 64), x then y
@@ -788,20 +706,8 @@ module estimator_core (
   logic signed [13:0] head_next;
   assign head_centroid = fit_step[0] ? fit_centroid_y : fit_centroid_x;
   assign head_min      = fit_step[0] ? fit_y_min : fit_x_min;
-  assign head_offset   = fit_sum_chain[68:56];
-  assign head_next     = fit_head_chain[25:12];
-
-  // -- carry chains, fields used only while fit_busy is high
-  // fit_idle is kept as a register of its own, to keep a LUT out of the
-  // search path
-
-  assign fit_difference_chain = {1'b0, remaining, fit_busy, 1'b0, entry_edge}
-                              - {2'b0, search_sum, 1'b0, 2'b0, distance};
-  assign fit_sum_chain = {2'b0, head_centroid, 2'b0, fit_idle, search_b >> 1, fit_idle, search_b, fit_idle,
-                          11'(distance)}
-                       + {13'(fit_product >>> 4), 1'b0, search_a, 1'b0, search_a, 1'b0, 11'(bias)};
-  assign fit_head_chain = {2'b0, head_min, 2'b10, fit_idle, fit_sum_chain[10:0]}
-                        + {14'(head_offset >>> 6), 1'b0, 11'(fit_product >>> 4)};
+  assign head_offset   = $signed({2'b0, head_centroid, 2'b0}) + 13'(fit_product >>> 4);
+  assign head_next     = $signed({2'b0, head_min, 2'b10}) + 14'(head_offset >>> 6);
 
   // -- record position, clamped to 0 .. 4095
   logic [11:0] box_x, box_y, clamped_x, clamped_y;
@@ -816,22 +722,19 @@ module estimator_core (
   always_ff @(posedge stripe_clk) begin
     if (stripe_reset) begin
       fit_busy     <= 1'b0;
-      fit_idle     <= 1'b1;
       fit_step     <= '0;
       record_valid <= 1'b0;
     end else if (pass_handover) begin
       fit_busy <= 1'b1;
-      fit_idle <= 1'b0;
       fit_step <= 5'd1;
     end else if (record_valid && record_ready) begin
       fit_busy     <= 1'b0;
-      fit_idle     <= 1'b1;
       fit_step     <= '0;
       record_valid <= 1'b0;
     end else if (fit_busy && fit_step == 5'(FIT_DONE)) begin
       record_valid <= 1'b1;
     end else if (fit_busy) begin
-      fit_step <= step_after(fit_step);
+      fit_step <= fit_step + 5'd1;
     end
   end
 
@@ -887,13 +790,7 @@ module estimator_core (
   logic unused;
   assign unused = ^{estimator_settings[191:160], setup_settings[159:152], setup_settings[143:140],
                     setup_settings[135:133], fit_settings[36:29], fit_settings[15:0], spread[7:0],
-                    divide_x_difference[11], divide_y_difference[11], pass_difference_chain[34], pass_difference_chain[7:0],
-                    pass_sum_chain[70], pass_sum_chain[39], pass_sum_chain[14], fit_difference_chain[8],
-                    fit_sum_chain[55], fit_sum_chain[11], fit_head_chain[11],
-                    record_chain[30], record_chain[18], corner_chain[37], corner_chain[18],
-                    axis_chain[89], axis_chain[59], axis_chain[29], record_chain[86:70], record_chain[56],
-                    record_chain[42], score_chain[19], wrap_chain[34],
-                    moment_chain[66:50], moment_chain[48:31], moment_chain[15], 
-                    difference_chain[49], difference_chain[30]};
+                    tangent_difference_1[16:0], tangent_difference_2[16:0], edge_difference[7:0],
+                    divide_x_difference[11], divide_y_difference[11]};
 
 endmodule

@@ -96,31 +96,15 @@ module stripe_walk #(
   logic [4:0]  walk_count;
   logic        walk_pop;
 
-  // ===========================================================================
-  // Carry chains
-  // ===========================================================================
-
-  // Independent sums share one carry chain, because the packer adds a feed-in
-  // and a feed-out cell to every chain. A field that can carry out is closed by
-  // a 0 + 0 pair, made of reset and 0 because Yosys splits an adder at every bit
-  // pair it can prove constant, and every such field is cleared by reset. The
-  // loss counts stop below all ones and need no pair.
-  logic [63:0] count_chain;
-  logic [43:0] queue_chain;
-  logic [25:0] ring_chain;
-  logic [1:0]  label_add, oversized_add;
-  logic [3:0]  ring_add;
-  logic        record_start, record_taken;
-  logic [4:0]  walk_read_next, walk_write_next, walk_count_next;
-  logic [7:0]  outstanding_next;
-
   assign walk_full = walk_count == 5'd16;
 
   always_ff @(posedge clk) begin
-    if (walk_push) label_fifo[walk_write[3:0]] <= walk_entry[24:16];
-    walk_write <= walk_write_next;
-    walk_read  <= walk_read_next;
-    walk_count <= walk_count_next;
+    if (walk_push) begin
+      label_fifo[walk_write[3:0]] <= walk_entry[24:16];
+      walk_write <= walk_write + 5'd1;
+    end
+    if (walk_pop) walk_read <= walk_read + 5'd1;
+    walk_count <= walk_count + 5'(walk_push) - 5'(walk_pop);
     if (reset) begin
       walk_read  <= '0;
       walk_write <= '0;
@@ -247,18 +231,13 @@ module stripe_walk #(
 
   // one pixel of the ring in global coordinates
   logic [9:0]  held_x, held_y;
+  logic [8:0]  held_lag;
 
-  // The held row is y_max less its lag modulo 512, so its low bits are the
-  // ring's row and bit 9 flips when the row is above y_max modulo 512. The ring
-  // age above it is exact only in the two states that test it.
-  logic ring_check, row_above;
-  assign ring_check  = walk_state == WALK_FIRST || walk_state == WALK_NEXT;
-  assign ring_chain  = {ring_write_count, ring_check, y_max[8:0]} - {oldest, 1'b0, held[18:10]};
-  assign row_above   = ring_chain[9] ^ ring_check;
-  assign ring_age    = ring_chain[25:10];
+  assign ring_age    = ring_write_count - oldest;
   assign overwritten = |ring_age[15:10];
+  assign held_lag    = y_max[8:0] - held[18:10];
   assign held_x      = {STRIPE_BITS, held[25:19]};
-  assign held_y      = {y_max[9] ^ row_above, held[18:10]};
+  assign held_y      = y_max - 10'(held_lag);
 
   logic pixel_accept;
   logic held_end;
@@ -421,8 +400,6 @@ module stripe_walk #(
   // for that cycle. Every started blob gives one record.
   assign token_send             = walk_state == WALK_TOKEN && records_settled && !estimator_record_valid;
   assign estimator_record_ready = !token_send;
-  assign record_start           = estimator_start && estimator_start_ready;
-  assign record_taken           = estimator_record_valid && estimator_record_ready;
 
   // A token is never sent beside an estimator record, so the data takes the
   // token word in every cycle without one.
@@ -432,8 +409,10 @@ module stripe_walk #(
     else record_data <= {label_count[walk_parity], ring_count[walk_parity], 12'd0, marker_head,
                          queue_count[walk_parity], oversized_count[walk_parity]};
 
-    outstanding     <= outstanding_next;
-    records_settled <= outstanding == 8'(record_taken) && !record_start;
+    outstanding <= outstanding + 8'(estimator_start && estimator_start_ready)
+                   - 8'(estimator_record_valid && estimator_record_ready);
+    records_settled <= outstanding == 8'(estimator_record_valid && estimator_record_ready)
+                       && !(estimator_start && estimator_start_ready);
 
     if (token_send) walk_parity <= !walk_parity;
 
@@ -446,9 +425,11 @@ module stripe_walk #(
   end
 
   // -- loss counts per frame parity, saturating
-  logic [8:0] queue_sum [2];
-  assign queue_sum[0] = queue_chain[8:0];
-  assign queue_sum[1] = queue_chain[17:9];
+  function automatic logic [7:0] add8(input logic [7:0] count, input logic [6:0] amount);
+    logic [8:0] sum;
+    sum = 9'(count) + 9'(amount);
+    return sum[8] ? 8'hFF : sum[7:0];
+  endfunction
 
   // A frame's counts are cleared by the token itself, through the flip-flops'
   // synchronous reset. A loss of that parity in the token's cycle is dropped,
@@ -459,31 +440,23 @@ module stripe_walk #(
   assign clear[1] = token_send && walk_parity;
 
   // Every count stops at all ones by limiting its amount, so no multiplexer
-  // follows the adders and no count carries out of its field.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      logic ring_exec, ring_walk, ring_top;
-      label_add[p]     = pass_parity == 1'(p) && label_overflow && !(&label_count[p]);
-      oversized_add[p] = exec_parity == 1'(p) && oversized_blob && !(&oversized_count[p]);
-      ring_exec        = exec_parity == 1'(p) && exec_ring_overflow;
-      ring_walk        = walk_parity == 1'(p) && ring_overflow_walk;
-      ring_top         = &ring_count[p][11:1];
-      ring_add[2 * p +: 2] = ring_top ? {1'b0, !ring_count[p][0] && (ring_exec || ring_walk)}
-                                      : {ring_exec && ring_walk, ring_exec ^ ring_walk};
-    end
-  end
-
-  assign count_chain = {oversized_count[1], oversized_count[0], ring_count[1], ring_count[0],
-                        label_count[1], label_count[0]}
-                     + {7'b0, oversized_add[1], 7'b0, oversized_add[0], 10'b0, ring_add[3:2], 10'b0, ring_add[1:0],
-                        11'b0, label_add[1], 11'b0, label_add[0]};
-
+  // follows the adders.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      label_count[p]     <= count_chain[12 * p +: 12];
-      ring_count[p]      <= count_chain[24 + 12 * p +: 12];
-      oversized_count[p] <= count_chain[48 + 8 * p +: 8];
-      if (pass_parity == 1'(p)) queue_count[p] <= queue_sum[p][8] ? 8'hFF : queue_sum[p][7:0];
+      logic       label_add, oversized_add, ring_exec, ring_walk, ring_top;
+      logic [1:0] ring_add;
+      label_add     = pass_parity == 1'(p) && label_overflow && !(&label_count[p]);
+      oversized_add = exec_parity == 1'(p) && oversized_blob && !(&oversized_count[p]);
+      ring_exec     = exec_parity == 1'(p) && exec_ring_overflow;
+      ring_walk     = walk_parity == 1'(p) && ring_overflow_walk;
+      ring_top      = &ring_count[p][11:1];
+      ring_add      = ring_top ? {1'b0, !ring_count[p][0] && (ring_exec || ring_walk)}
+                               : {ring_exec && ring_walk, ring_exec ^ ring_walk};
+
+      label_count[p]     <= label_count[p] + 12'(label_add);
+      oversized_count[p] <= oversized_count[p] + 8'(oversized_add);
+      ring_count[p]      <= ring_count[p] + 12'(ring_add);
+      if (pass_parity == 1'(p)) queue_count[p] <= add8(queue_count[p], queue_overflow);
       if (reset || clear[p]) begin
         label_count[p]     <= '0;
         ring_count[p]      <= '0;
@@ -493,19 +466,7 @@ module stripe_walk #(
     end
   end
 
-  // -- queue pointers, record count and queue losses
-  assign queue_chain = {walk_read, reset, walk_count, reset, walk_write, reset, outstanding,
-                        reset, queue_count[1], reset, queue_count[0]}
-                     + {4'b0, walk_pop, 1'b0, {4{walk_pop && !walk_push}}, walk_push ^ walk_pop,
-                        1'b0, 4'b0, walk_push, 1'b0, {7{record_taken && !record_start}}, record_start ^ record_taken,
-                        2'b0, queue_overflow, 2'b0, queue_overflow};
-  assign outstanding_next = queue_chain[25:18];
-  assign walk_write_next  = queue_chain[31:27];
-  assign walk_count_next  = queue_chain[37:33];
-  assign walk_read_next   = queue_chain[43:39];
-
   logic unused;
-  assign unused = ^{record_q[271:262], record_q[40:0], ring_age[9:0], queue_chain[38], queue_chain[32],
-                    queue_chain[26], ring_chain[8:0]};
+  assign unused = ^{record_q[271:262], record_q[40:0], ring_age[9:0]};
 
 endmodule

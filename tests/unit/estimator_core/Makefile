@@ -11,7 +11,7 @@ SOURCES := $(abspath tb_estimator_core.cpp $(MODEL)/src/estimator.cpp $(MODEL)/s
              $(MODEL)/studies/chain.cpp)
 CFLAGS  := -std=c++17 -O2 -I$(abspath $(MODEL)/include) -I$(abspath $(MODEL)/studies)
 
-.PHONY: all run break separators clean
+.PHONY: all run break clean
 
 all: $(BUILD)/Vestimator_core
 
@@ -25,10 +25,6 @@ run: $(BUILD)/Vestimator_core
 # a planted fault, the run must fail
 break: $(BUILD)/Vestimator_core
 	! $(BUILD)/Vestimator_core --break
-
-# carry-chain separators broken one at a time, each must be caught
-separators:
-	./separators.sh $(BUILD)/separators
 
 clean:
 	rm -rf $(BUILD)
