@@ -420,3 +420,13 @@ TRELLIS_COMB and 1,582 FF, passed the unit testbench, and a lost carry-in was
 caught (`21160 passed, 4473 failed`). It reached 124.86 / 127.00 MHz, worst on
 the unchanged path from distance to signed_reach, so the 5 TRELLIS_COMB were
 not worth the margin and the step was left out.
+
+## Taken back
+
+The shared carry chains of this pass routed worse than the structure they
+replaced. The stripe channel with them, placed alone in a box of the image's
+density, did not converge in router2 where the channel of 18c8a1e did
+(runs/stripe/routability.md, section Area pass and the box bench). Commit
+4776978 therefore restores the estimator core and the walk of 18c8a1e, with
+the separator check that belonged to them. The figures above stay as the record
+of what the shared chains saved.

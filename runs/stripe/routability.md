@@ -210,3 +210,32 @@ preventing an observed error. A copy that clears the hold when the COMPLETE
 message leaves, instead of after the fourth beat, failed merge_wait and the
 edges and random cases. The wait is kept, because the margin depends on the
 executor's step timing, which no check ties to the serializer.
+
+## Area pass and the box bench
+
+The area pass of commits c6899ee to 7a0e8af cut the channel from 6,467 to 5,893
+TRELLIS_COMB. Its estimator core and walk put the independent sums of each
+stage into one carry chain, with separator bits between the fields, which saves
+the packer's feed-in and feed-out cells of every short chain. The channel was
+placed in the same box as above (37 40 88 59, 7,488 LUT sites, HeAP, router2,
+commands as above) on 2026-12-22, with the channel of 18c8a1e as the before
+case and two mixed channels to find the cause.
+
+| Channel | TRELLIS_COMB in the box | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| 18c8a1e | 6,467 (86.4%) | converged at 65 | converged at 127 | 118 overused at 246, stopped | converged at 70 |
+| 7a0e8af (new labeler, estimator and walk) | 5,893 (78.7%) | 1,687 overused at 81, stopped | 1,300 overused at 140, stopped | - | - |
+| new estimator and walk, old labeler | 6,210 (82.9%) | 1,525 overused at 35, stopped | 1,347 overused at 41, stopped | - | - |
+| new labeler, old estimator and walk (4776978) | 6,140 (82.0%) | 998 overused at 109, stopped | converged at 85 | converged at 76 | converged at 66 |
+
+Iterations are router2's. A converged run took 236 to 370 s in all.
+
+With the shared chains the channel used more wire in a less dense box (152,672
+wires at iteration 81 of seed 1, against 127,377 for 18c8a1e at its end) and
+its overuse stopped falling. The likely cause, not checked further, is that a
+chain is placed as one column of slices, so the
+fields of unrelated sums gather their sources and loads into one narrow strip.
+The estimator core and the walk were therefore taken back to their structure at
+18c8a1e in commit 4776978, which keeps the labeler's savings (6,467 to 6,140).
+With the old estimator and walk the new labeler converged on three of four
+seeds, as the channel of 18c8a1e did, so its changes are kept.

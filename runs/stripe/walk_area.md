@@ -278,3 +278,13 @@ and 128.63 MHz on seeds
 1 and 2 (`flow/ooc.sh stripe_channel 120`, STRIPE 0). Both worst paths are
 between labeler memories, for example
 `from labeler.label_ram.memory.0.0 to labeler.record_ram.memory.0.7`.
+
+## Taken back
+
+The shared carry chains of this pass routed worse than the structure they
+replaced. The stripe channel with them, placed alone in a box of the image's
+density, did not converge in router2 where the channel of 18c8a1e did
+(runs/stripe/routability.md, section Area pass and the box bench). Commit
+4776978 therefore restores the estimator core and the walk of 18c8a1e, with
+the separator check that belonged to them. The figures above stay as the record
+of what the shared chains saved.
