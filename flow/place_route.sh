@@ -8,21 +8,50 @@ variant=$1
 out=$2
 seed=${3:-1}
 top=${TOP:-camera_top}
+router=${ROUTER:-router1}
 run="$out/seed$seed"
 mkdir -p "$run"
 
-# -- place and route
 # ALLOW_FAIL=1 lets an exploratory run finish with failing timing; release runs never set it.
 extra=()
 if [ "${ALLOW_FAIL:-0}" = 1 ]; then extra+=(--timing-allow-fail); fi
+
+# FLOORPLAN=1 holds each stripe channel in its own box (flow/floorplan.py).
+place_extra=()
+if [ "${FLOORPLAN:-0}" = 1 ]; then place_extra+=(--pre-place flow/floorplan.py); fi
+
+# -- placement
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$out/$top.json" --lpf constraints/camera_top.lpf \
-  --placer "${PLACER:-static}" --seed "$seed" \
+  --placer "${PLACER:-static}" --seed "$seed" --no-route \
+  --write "$run/placed.json" --log "$run/place.log" --quiet \
+  "${place_extra[@]}" "${extra[@]}" ${NEXTPNR_ARGS:-}
+echo "place: $(( $(date +%s) - start )) s" | tee "$run/elapsed.txt"
+
+# -- routing
+# nextpnr takes its settings from the placed netlist when it resumes, so the
+# router and the timing waiver are set there rather than on the command line.
+python3 - "$run/placed.json" "$router" "${ALLOW_FAIL:-0}" <<'PY'
+import json, sys
+path, router, allow_fail = sys.argv[1:]
+design = json.load(open(path))
+for module in design["modules"].values():
+    if "settings" in module:
+        module["settings"]["router"] = router
+        module["settings"].pop("timing/allowFail", None)
+        if allow_fail == "1":
+            module["settings"]["timing/allowFail"] = "1".zfill(32)
+json.dump(design, open(path, "w"))
+PY
+start=$(date +%s)
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json "$run/placed.json" --lpf constraints/camera_top.lpf \
+  --no-pack --no-place --router "$router" \
   --report "$run/report.json" --detailed-timing-report \
   --write "$run/routed.json" --textcfg "$run/$top.config" \
-  --log "$run/nextpnr.log" --quiet "${extra[@]}" ${NEXTPNR_ARGS:-}
-echo "place_route: $(( $(date +%s) - start )) s" | tee "$run/elapsed.txt"
+  --log "$run/nextpnr.log" --quiet "${extra[@]}"
+echo "route: $(( $(date +%s) - start )) s" | tee -a "$run/elapsed.txt"
 
 # -- bitstream
 ecppack --compress "$run/$top.config" "$run/$top.bit"
