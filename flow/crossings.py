@@ -51,6 +51,10 @@ def period(event):
 
 def classify(cell, sources, fifo_storage_line, driver=""):
     source = sources.get(cell, "")
+    # nextpnr merges a lane's DELAYF and IDDRX2F into a new IOLOGIC cell named
+    # after the pad, which has no source line of its own
+    if re.fullmatch(r"(left|right)_sensor_lane\[\d\]\$tr_io\$IOL", cell):
+        source = "rtl/rx/rx_io.sv"
     if "rtl/rx/rx_io.sv" in source and "rtl/rx/rx_clock_start.sv" in sources.get(driver, ""):
         return GEARING_START
     match = re.search(r"rtl/common/(\w+\.sv):(\d+)", source)

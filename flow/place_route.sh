@@ -45,9 +45,9 @@ for module in design["modules"].values():
 json.dump(design, open(path, "w"))
 PY
 start=$(date +%s)
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+PLACE_LOG="$run/place.log" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$run/placed.json" --lpf constraints/camera_top.lpf \
-  --no-pack --no-place --router "$router" \
+  --no-pack --no-place --pre-route flow/route_clocks.py --router "$router" \
   --report "$run/report.json" --detailed-timing-report \
   --write "$run/routed.json" --textcfg "$run/$top.config" \
   --log "$run/nextpnr.log" --quiet "${extra[@]}"
