@@ -72,11 +72,12 @@ likely from paths between units that the placement spreads over the die and from
 detours at 88% of the LUT sites. nextpnr prints its critical paths only after
 routing, so the paths behind these estimates are not yet known.
 
-`runs/full/counting_placement.png` shows the locked-shell placement of seed 2
-by partition: the shell in blue along the left, right and top edges, the
-counting core in red below the SRAM pins at the top right, the eight stripe
-channels in green over most of the die and the merge unit, sort and sequencer
-in light green down the middle.
+The locked-shell placement of seed 2 put the shell along the left, right and
+top edges, the counting core below the SRAM pins at the top right, the eight
+stripe channels over most of the die and the merge unit, sort and sequencer
+down the middle. Its picture was replaced by that of the first routed image
+(runs/full/counting_routed.png), so the repository keeps one picture of the
+counting image.
 
 ## Routing
 
