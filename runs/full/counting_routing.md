@@ -173,5 +173,64 @@ fastest.
 ## Not checked
 
 No routed timing, hold report, routed clock-crossing check or bitstream came
-from these runs. The router1 run's queue went up and down by hundreds of arcs in
+from the runs above. The router1 run's queue went up and down by hundreds of arcs in
 its last hour, so its end could not be foreseen. The event image was not placed.
+
+## Second day: routed, and the area pass
+
+On 2026-12-22 router1 was started again on the floorplanned placement of
+cc5a4aa and routed it to the end in 9,795 s. That run has its own record
+(runs/full/counting_routed.md). Every routing run in this record, like that one,
+resumed from a written placement, where nextpnr timed the global clock nets at
+its default of 12 MHz. The routers therefore saw no timing weight in any of
+them, which matches the finding above that router2's course did not depend on
+it. `flow/route_clocks.py` now applies the clock targets in such runs.
+
+router2 with `--router2-alt-weights` on the cc5a4aa placements did not turn
+back at iteration 7 or 8 as the default weights did, but its overuse levelled
+off. Both runs were stopped.
+
+| Placement of cc5a4aa | Iteration 1 | 10 | 20 | 30 | 47 |
+|---|---|---|---|---|---|
+| floorplanned, seed 1 | 72,495 | 34,471 | 29,109 | 26,919 | 25,169 |
+| free, seed 1 | 73,058 | 34,702 | 28,384 | 28,476 at 23, stopped | - |
+
+Two more floorplanned placements (static placer, seeds 2 and 3) were still in
+their final strict legalisation after 62 minutes and were stopped.
+
+The area pass of this session (runs/stripe/area.md, runs/estimator_core/area.md,
+runs/merge/area.md, runs/counting/area.md, runs/shell/area.md) brought the
+image down as the following table gives, packed by nextpnr.
+
+| Commit | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| cc5a4aa | 74,411 (89.0%) | 57,081 | 187 | 115 |
+| 23233f2, most of the pass | 67,840 (81.1%) | 55,613 | 189 | 115 |
+| 7a0e8af, whole pass | 67,538 (80.7%) | 55,617 | 189 | 115 |
+| 4776978, estimator core and walk taken back | 69,533 (83.1%) | 55,599 | 189 | 115 |
+
+Fewer LUT sites did not by themselves make router2 converge. On the
+floorplanned placement of 23233f2 (static, seed 1, 1,410 s) router2 started
+from 109,796 overused wires at iteration 1, against 72,495 on cc5a4aa, and
+stood at 26,004 after iteration 9. On 7a0e8af router2 fell to 24,116 at
+iteration 10 and rose to 44,969 at iteration 18, and the alternative weights
+levelled off at 18,256 by iteration 51. The channel box study
+(runs/stripe/routability.md) found the cause in the shared carry chains of the
+estimator core and the walk, which 4776978 takes back. On 4776978 the static
+placer placed the floorplan in 1,214 s and the free plan in 1,224 s (placer
+estimates of stripe_clk 59.28 MHz and sys_clk 77.59 MHz on the floorplan).
+router2 reached 21,798 overused wires at iteration 9 on the floorplan and rose
+to 24,395 at iteration 13, and the free plan stood at 37,709 at iteration 6;
+both were stopped.
+
+The HeAP placer no longer places the image. At 23233f2 and at 4776978 it
+stopped in its first legalization on a flip-flop of an estimator core, also
+with `--placer-heap-cell-placement-timeout 200000`:
+
+```
+ERROR: Unable to find legal placement for cell 'pipeline.g_stripe[2].channel.estimator.search_a_TRELLIS_FF_Q_20' of type 'TRELLIS_FF' after 10001 attempts
+```
+
+The attempt count in the message did not follow the option, so the option may
+not reach this legalizer. The static placer was used for every placement.
+

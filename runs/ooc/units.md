@@ -77,3 +77,39 @@ seed 2 (159.67 and 164.66 MHz), on paths of the accumulator's lookup
 (lookup_valid to the request address, hit vector to lookup_valid) with about 80%
 of their delay in routing. The stripe channel is timed here at STRIPE 0 only;
 runs/stripe/timing.md has STRIPE 7 (123.43 / 127.00 MHz).
+
+## Rerun after the area pass of 2026-12-22
+
+The same script ran on 2026-12-22 from commit 4776978 in a clean worktree, with
+3 jobs side by side (`PARALLEL=3`), on a machine shared with other jobs.
+
+```
+unit               target  seed   achieved       comb  result
+receiver_core         133     1     154.92       1475  met
+receiver_core         133     2     158.98       1475  met
+stripe_sequencer      120     1     195.24        305  met
+stripe_sequencer      120     2     205.00        305  met
+stripe_channel        120     1     112.61       6140  missed
+stripe_channel        120     2     128.53       6140  met
+estimator_core        120     1     139.14       2047  met
+estimator_core        120     2     139.02       2047  met
+merge_unit            120     1     125.53       4883  met
+merge_unit            120     2     124.53       4883  met
+event_sort            120     1     125.28       2595  met
+event_sort            120     2     129.03       2595  met
+control               167     1     178.64       1187  met
+control               167     2     182.82       1187  met
+mac_core              167     1     184.26       2792  met
+mac_core              167     2     182.12       2792  met
+variant_core          167     1     175.13       3734  met
+variant_core          167     2     173.88       3734  met
+sram_accumulator      167     1     170.50       3737  met
+sram_accumulator      167     2     173.94       3737  met
+```
+
+Every unit meets its target on at least one seed, and every unit but the stripe
+channel on both. The counting core now meets 167 MHz on both seeds, alone and
+with the SRAM controller. The stripe channel misses on seed 1 (112.61 MHz) on
+the path from the label table output to the record memory address, the same
+path as at fa1ca0b (runs/stripe/routability.md). The estimator core is the
+structure of 18c8a1e, so its figures equal the previous run's.
