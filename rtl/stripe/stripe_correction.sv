@@ -114,8 +114,14 @@ module stripe_correction (
   logic [7:0]  hit_count, count_next;
   logic signed [17:0] hit_sum, sum_next;
   logic        row_done;
+  logic [11:0] hit_level_q;
 
-  assign hit        = $signed({arrive2_d[10], arrive2_d}) < $signed(hit_level);
+  // The setting comes from one register in the shell for all eight channels,
+  // so each channel takes its own copy a cycle later to keep that net off the
+  // compare and sum path.
+  always_ff @(posedge clk) hit_level_q <= hit_level;
+
+  assign hit        = $signed({arrive2_d[10], arrive2_d}) < $signed(hit_level_q);
   assign row_done   = arrive2_valid && arrive2_column == 7'd127;
   assign count_next = hit_count + 8'(hit);
   assign sum_next   = hit_sum + (hit ? 18'(arrive2_d) : 18'sd0);
