@@ -104,22 +104,73 @@ starts at 2.57 and 1.71 ns against 40 ns), and its self-test `2 passed,
 0 failed` on the same report.
 
 ecppack wrote a compressed bitstream of 1,942,351 bytes. It was not loaded
-into a device. The placement picture is runs/full/counting_routed.png, one pixel
-per tile coloured by partition (green the stripe channels, light green the rest
-of the pipeline, blue the shell, red the variant core, grey other cells).
+into a device. The picture runs/full/counting_routed.png is of the later run at 4776978
+(below).
+
+## Second routed run, commit 4776978
+
+The image after the area pass of 2026-12-22 packs into 69,533 TRELLIS_COMB
+(83.1%) and 55,599 TRELLIS_FF, with 189 DP16KD and 115 MULT18X18D
+(runs/full/counting_routing.md). It was placed in the same way (static placer,
+seed 1, `flow/floorplan.py`, 1,214 s) and routed by router1 from the written
+placement in 5,442 s, again without clock targets, because the run was started
+before `flow/route_clocks.py` existed. The following table gives its queue.
+
+| Routing time | Arcs remaining |
+|---|---|
+| 7 s | 314,206 |
+| 901 s | 104,751 |
+| 1,800 s | 68,775 |
+| 2,705 s | 48,963 |
+| 3,627 s | 36,914 |
+| 4,506 s | 25,061 |
+| 5,402 s | 1,882 |
+| 5,442 s | 0 |
+
+The following table compares the routed frequencies of the two runs.
+
+| Clock | Target | cc5a4aa | 4776978 | Result at 4776978 |
+|---|---|---|---|---|
+| stripe_clk | 90 MHz | 82.32 MHz | 82.05 MHz | missed |
+| sys_clk | 125 MHz | 95.04 MHz | 102.43 MHz | missed |
+| rx_left_clk | 100 MHz | 104.46 MHz | 129.65 MHz | met |
+| rx_right_clk | 100 MHz | 120.34 MHz | 112.51 MHz | met |
+| rgmii_rx_clk | 125 MHz | 158.45 MHz | 169.55 MHz | met |
+| ref_clk | 25 MHz | 180.93 MHz | 228.00 MHz | met |
+
+```
+posedge $glbnet$stripe_clk -> posedge $glbnet$stripe_clk:  12.19 ns, routing  9.38 ns, 35 steps
+    from pipeline.sort.release_frame_TRELLIS_FF_Q_1
+    to   pipeline.sort.stage_data[0]_TRELLIS_FF_Q_219
+posedge $glbnet$sys_clk -> posedge $glbnet$sys_clk:   9.76 ns, routing  8.29 ns, 15 steps
+    from pipeline.stripe_to_sys.read_data_TRELLIS_FF_Q_10
+    to   variant.accumulator.pair_increment[1]_TRELLIS_FF_Q_7
+```
+
+The stripe path now runs from the event sort's release frame through a
+comparison chain to the walk of channel 3 and back into the sort's stage
+enable, with nets of 3.30, 2.20 and 1.67 ns, so the sort's handshake with the
+channels crosses the die twice in one cycle. The sys path runs from the
+stripe-to-sys FIFO output straight into the accumulator's hit vector, with two
+nets of about 2.9 ns. The crossing check gave `crossings: 622 passed,
+0 failed` (gearing starts 4.53 and 1.45 ns against 40 ns) and its self-test
+`2 passed, 0 failed`. nextpnr reports no hold violation. ecppack wrote a
+compressed bitstream of 1,894,020 bytes, not loaded into a device. The picture
+runs/full/counting_routed.png shows this placement, one pixel per tile coloured
+by partition (green the stripe channels, light green the rest of the pipeline,
+blue the shell, red the variant core, grey other cells).
 
 ## Next run
 
-The run at commit 4776978 carries the area pass of this session (the image
-packs into 69,533 TRELLIS_COMB, 83.1%; runs/full/counting_routing.md) and is
-routed with the clock targets applied. The stripe-domain settings reach all
-eight channels from one register in the shell, so a register stage in each
-channel would take the first net of the stripe path above off the cycle. The
-register file's read-back path was restructured in the area pass and has not
-been routed since.
+Commit a220429 registers the hit level in each channel, which takes the first
+net of the stripe path of cc5a4aa off the cycle; it has not been placed. The
+next run needs a register between the event sort's release decision and the
+channels' walk handshake, and one between the stripe-to-sys FIFO output and the
+accumulator's lookup, and is routed with the clock targets applied, so that
+router1 weighs these paths.
 
 ## Not checked
 
-No other seed or placement of cc5a4aa was routed to the end, so the spread of
-these figures is unknown. Hold with real clock skew, the bitstream on a board
+No other seed or placement of either commit was routed to the end when this
+record was written, so the spread of these figures is unknown. Hold with real clock skew, the bitstream on a board
 and the netlist after routing in simulation were not checked.
