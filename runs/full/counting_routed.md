@@ -160,17 +160,40 @@ runs/full/counting_routed.png shows this placement, one pixel per tile coloured
 by partition (green the stripe channels, light green the rest of the pipeline,
 blue the shell, red the variant core, grey other cells).
 
+## Routed with the clock targets, commit 4776978
+
+Three more router1 runs on placements of 4776978 applied the placement's clock
+targets through `flow/route_clocks.py`, which is the flow of
+`make full SEED=1 FLOORPLAN=1 ALLOW_FAIL=1`: the same floorplanned placement of
+seed 1, and floorplanned placements of seeds 2 and 3 (1,294 and 1,308 s). The
+following table gives all four runs of that commit.
+
+| Run | Routing time | stripe_clk | sys_clk | rx_left_clk | rx_right_clk | rgmii_rx_clk | ref_clk |
+|---|---|---|---|---|---|---|---|
+| seed 1, no clock targets | 5,442 s | 82.05 | 102.43 | 129.65 | 112.51 | 169.55 | 228.00 |
+| seed 1, clock targets | 5,827 s | 83.22 | 102.27 | 130.82 | 114.19 | 164.61 | 231.75 |
+| seed 2, clock targets | 4,193 s | 79.40 | 108.06 | 123.29 | 124.81 | 161.50 | 225.58 |
+| seed 3, clock targets | 3,824 s | 73.09 | 101.09 | 114.74 | 114.61 | 160.33 | 240.38 |
+
+Frequencies are in MHz against targets of 90, 125, 100, 100, 125 and 25. The
+timing weight gained 1.2 MHz on stripe_clk and nothing on sys_clk, and the worst
+paths of every run are the two structures above (on seed 3 the stripe path is
+13.68 ns with 10.93 ns of routing, from the sort's release frame to its stage
+enable). All three gave `crossings: 622 passed, 0 failed`, no hold violation in
+the final analysis, and a bitstream.
+
 ## Next run
 
 Commit a220429 registers the hit level in each channel, which takes the first
 net of the stripe path of cc5a4aa off the cycle; it has not been placed. The
 next run needs a register between the event sort's release decision and the
 channels' walk handshake, and one between the stripe-to-sys FIFO output and the
-accumulator's lookup, and is routed with the clock targets applied, so that
-router1 weighs these paths.
+accumulator's lookup, because the clock targets alone did not move
+them.
 
 ## Not checked
 
-No other seed or placement of either commit was routed to the end when this
-record was written, so the spread of these figures is unknown. Hold with real clock skew, the bitstream on a board
+cc5a4aa was routed on one placement only. A router1 run without clock targets
+on the seed-2 placement of 4776978 was stopped with 20,709 arcs queued after
+4,423 s, once the run with targets had finished. Hold with real clock skew, the bitstream on a board
 and the netlist after routing in simulation were not checked.
