@@ -131,6 +131,7 @@ built, each with its reason.
 | 17 | Multiplier use is 115 of 156 (estimate 92); block RAM use is 189 of 208 (estimate 144) | The estimator core uses 7 multipliers and 2 EBR per instance to save LUTs, and the labeler, walk, correction, merge unit and sort moved tables and queues into EBR |
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 | 19 | The four copies of the SRAM bus-drive register, one per nine data pins, synthesize to one flip-flop, so the data pins' output enables share one net | Yosys merges the `(* keep *)` copies under read_slang because keep marks the wire, not the register (seen when sram_controller.sv was synthesized with sram_pads.sv). Copies that differ in stored polarity or power-up value stay apart; not changed |
+| 20 | nextpnr's HeAP placer no longer places the full image (commits 23233f2 and 4776978): its first legalization stops on a flip-flop of an estimator core | Not analysed; `--placer-heap-cell-placement-timeout` did not change the attempt count in the message. The static placer places every run (runs/full/counting_routing.md) |
 
 ## Layout
 
