@@ -1,10 +1,12 @@
-# Counting image: first routed run at full size
+# Counting image: routed runs at full size
 
 The counting image of commit cc5a4aa was routed at full size on the
 LFE5U-85F-8 CABGA381 for the first time, with nextpnr-ecp5 0.11.1 (router1)
-on 2026-12-21 and 2026-12-22. The RTL of cc5a4aa is the same as at 18c8a1e.
-Timing is not met. The image was routed without `--timing-allow-fail` being
-needed to finish, but the run set it, as every exploratory run does.
+on 2026-12-21 and 2026-12-22, and the image of commit 4776978 four times after
+it. The RTL of cc5a4aa is the same as at 18c8a1e. Timing is not met. Every run
+set `--timing-allow-fail`. The runs with clock targets needed it to finish,
+because nextpnr stops with an error when a clock fails; a release run never
+sets it.
 
 ## Flow
 
