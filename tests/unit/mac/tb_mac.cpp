@@ -920,13 +920,18 @@ static bool check_data_frame(const Frame& f, const Bytes& payload, bool& ok) {
     return same;
 }
 
-static bool test_data_packets(Bench& bench) {
-    bool ok = true;
-    Host host(bench);
+// data packets go to the host's address and port 45000
+static void set_data_destination(Host& host) {
     host.write(0x002C, HOST_IP);
     host.write(0x0030, uint32_t(HOST_MAC));
     host.write(0x0034, uint32_t(HOST_MAC >> 32));
     host.write(0x0038, 45000);
+}
+
+static bool test_data_packets(Bench& bench) {
+    bool ok = true;
+    Host host(bench);
+    set_data_destination(host);
     std::vector<Bytes> sent;
     for (int i = 0; i < 6; i++) {
         std::vector<uint64_t> words;
@@ -1198,10 +1203,7 @@ static bool test_length_limits(Bench& bench) {
 static bool test_short_payloads(Bench& bench) {
     bool ok = true;
     Host host(bench);
-    host.write(0x002C, HOST_IP);
-    host.write(0x0030, uint32_t(HOST_MAC));
-    host.write(0x0034, uint32_t(HOST_MAC >> 32));
-    host.write(0x0038, 45000);
+    set_data_destination(host);
     std::vector<Bytes> sent;
     for (size_t length = 15; length <= 20; length++) {
         Bytes payload(length);
@@ -1227,10 +1229,7 @@ static bool test_short_payloads(Bench& bench) {
 static bool test_ring_full(Bench& bench) {
     bool ok = true;
     Host host(bench);
-    host.write(0x002C, HOST_IP);
-    host.write(0x0030, uint32_t(HOST_MAC));
-    host.write(0x0034, uint32_t(HOST_MAC >> 32));
-    host.write(0x0038, 45000);
+    set_data_destination(host);
     std::vector<Bytes> sent;
     uint32_t seed = 0x1234567;
     for (int p = 0; p < 80; p++) {
