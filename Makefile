@@ -84,7 +84,7 @@ model:
 	$(MAKE) -C tests/unit/mac model BUILD=$(abspath $(BUILD))/unit/mac
 
 release:
-	flow/release.sh $(BUILD)/release
+	FLOORPLAN=$(FLOORPLAN) flow/release.sh $(BUILD)/release
 
 # -- flash images beside the golden image, from stand-in images unless
 #    GOLDEN_BIT, COUNTING_BIT and EVENT_BIT name bitstreams

@@ -42,6 +42,11 @@ if os.environ.get("SYS_FLOORPLAN", "1") != "0":
         ("mac",    (100, 38, 125, 66), ("shell.mac.",)),
         ("sort",   (46, 38, 80, 57), ("pipeline.sort.",)),
     ]
+# The sys boxes overlap the channel boxes. Their block RAMs and multipliers are
+# left free: the strict legaliser places cells one by one, and once the
+# channels have taken the block RAM sites inside a sys box, a sys block RAM
+# bound to that box has none left, and the legaliser never finished.
+LOGIC_ONLY = {"memory", "mac", "sort"}
 
 kinds = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")
 sites = {name: collections.Counter() for name, _, _ in regions}
@@ -125,6 +130,8 @@ movable = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
 cells = {name: collections.Counter() for name, _, _ in regions}
 for name, cell in ctx.cells:
     if region[name] is None or name in free or str(cell.type) not in movable:
+        continue
+    if region[name] in LOGIC_ONLY and str(cell.type) in ("DP16KD", "MULT18X18D"):
         continue
     ctx.constrainCellToRegion(name, region[name])
     cells[region[name]][str(cell.type)] += 1

@@ -14,6 +14,15 @@ if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
 fi
 git rev-parse HEAD > "$out/commit.txt"
 
+# Both images are placed around the committed shell placement, with the
+# floorplan the Makefile sets.
+shell_map=constraints/shell_placement.json
+floorplan=${FLOORPLAN:?release: FLOORPLAN is not set}
+if [ ! -f "$shell_map" ]; then
+  echo "release: no committed shell placement ($shell_map)" >&2
+  exit 1
+fi
+
 # -- tests, models and unit timing
 make test BUILD="$out/test"
 make model BUILD="$out/model"
@@ -29,11 +38,18 @@ for variant in counting event; do
     echo "release: the $variant variant is not built" >&2
     exit 1
   fi
-  make synth VARIANT="$variant" BUILD="$out"
+  flow/synth_joined.sh "$variant" "$out/$variant"
+  pids=()
   for seed in 1 2 3 4; do
-    flow/place_route.sh "$variant" "$out/$variant" "$seed" &
+    FLOORPLAN="$floorplan" SHELL_MAP="$shell_map" \
+      flow/place_route.sh "$variant" "$out/$variant" "$seed" > "$out/$variant.seed$seed.out" 2>&1 &
+    pids+=($!)
   done
-  wait
+  # a run that misses timing still writes its reports, which the checks below read
+  for pid in "${pids[@]}"; do wait "$pid" || true; done
+  for seed in 1 2 3 4; do
+    python3 flow/compare_shell_placement.py --map "$shell_map" "$out/$variant/seed$seed/routed.json"
+  done
   for seed in 1 2 3 4; do
     python3 flow/timing_report.py "$out/$variant/seed$seed/report.json" \
       "$out/$variant/seed$seed/nextpnr.log" --require-pass

@@ -115,7 +115,8 @@ table gives variant_status. Bits not listed are 0.
 Bit    Meaning
 =====  ==================================================================
 0      ring not empty: an entry is being written or has not had both of
-       its reads issued (words already in the packet buffer excluded)
+       its reads issued (words already in the packet buffer excluded),
+       as it was one sys_clk cycle earlier than the other bits
 1      64 or fewer ring entries free, so records are dropped
 2      marker held for want of nine free entries, so records are dropped
 5      read response out of step with SRAM_READ_LATENCY, held until reset

@@ -978,6 +978,40 @@ module merge_unit
     else
       work_ready_q <= fragment_pop == '0 && |head_work && engine_stripe == work_first;
 
+  // The head view is taken through three multiplexers in parallel, one for
+  // each source of engine_stripe, and the engine state picks among them at the
+  // register. The fragment FIFOs lie across the die, and the state decode that
+  // forms engine_stripe no longer comes before their long nets (the stripe_clk
+  // worst path of the routed event image of b6ac4f2, 12.19 ns). head_next
+  // equals fragment_head[engine_stripe] in every state.
+  logic [40:0] head_next;
+  logic        head_valid_next;
+  (* keep *) logic [41:0] view_pick;
+  (* keep *) logic [41:0] view_scan;
+  (* keep *) logic [41:0] view_work;
+
+  // each view an AND-OR of the eight heads, so synthesis does not share one
+  // shifter between them
+  always_comb begin
+    view_pick = '0;
+    view_scan = '0;
+    view_work = '0;
+    for (int s = 0; s < 8; s++) begin
+      view_pick |= work_pick == 3'(s)      ? {fragment_head_valid[s], fragment_head[s]} : '0;
+      view_scan |= scan_step[2:0] == 3'(s) ? {fragment_head_valid[s], fragment_head[s]} : '0;
+      view_work |= work_stripe == 3'(s)    ? {fragment_head_valid[s], fragment_head[s]} : '0;
+    end
+  end
+
+  always_comb begin
+    case (engine_state)
+      ENGINE_IDLE:     {head_valid_next, head_next} = view_pick;
+      ENGINE_ROW_SCAN,
+      ENGINE_ROW_LOAD: {head_valid_next, head_next} = view_scan;
+      default:         {head_valid_next, head_next} = view_work;
+    endcase
+  end
+
   always_ff @(posedge clk)
     if (reset) begin
       any_work      <= 1'b0;
@@ -990,8 +1024,8 @@ module merge_unit
     end else begin
       any_work  <= |head_work;
       work_pick <= work_first;
-      head          <= fragment_head[engine_stripe];
-      head_valid    <= fragment_head_valid[engine_stripe];
+      head          <= head_next;
+      head_valid    <= head_valid_next;
       head_stripe   <= engine_stripe;
       head_fresh    <= fragment_pop == '0;
       quiet         <= {quiet[1:0], barrier && fragment_pop == '0 && engine_state != ENGINE_ROW_DONE};

@@ -527,9 +527,15 @@ module variant_core
   localparam logic [5:0] REGISTER_MALFORMED     = 6'h0C;
   localparam logic [5:0] REGISTER_CONFIGURATION = 6'h0D;
 
+  // The ring-empty flag is registered: its compare of the two ring pointers
+  // lay before the long net to the register read data by the MAC (the sys_clk
+  // worst path of the routed event image of b6ac4f2, 8.79 ns). The status
+  // word therefore shows the ring as it was one sys_clk cycle before the read.
   logic ring_empty;
 
-  assign ring_empty = read_entry == write_entry && !generator_active;
+  always_ff @(posedge sys_clk)
+    if (sys_reset) ring_empty <= 1'b1;
+    else           ring_empty <= read_entry == write_entry && !generator_active;
 
   assign variant_status = {16'd1, 10'd0, response_error, 2'd0,
                            marker_held, ring_at_reserve, !ring_empty};
