@@ -59,10 +59,12 @@ pack: synth
 # -- implementation, outside continuous integration
 # The image is synthesized around the separately synthesized shell, and the
 # committed shell placement is applied when it exists (LOCK_SHELL=0 leaves the
-# shell free, to make a new map with `make shell-map RUN=...`). The floorplan is
-# off by default because its raised bottom boxes have been placed only without
-# the sys regions and never routed.
-FLOORPLAN  ?= 0
+# shell free, to make a new map with `make shell-map RUN=...`). The floorplan
+# holds the eight channels in their boxes; SYS_FLOORPLAN=1 adds the sys boxes,
+# with which no placement has legalised.
+FLOORPLAN  ?= 1
+SYS_FLOORPLAN ?= 0
+export SYS_FLOORPLAN
 LOCK_SHELL ?= 1
 SHELL_MAP  ?= $(if $(filter 1,$(LOCK_SHELL)),$(wildcard constraints/shell_placement.json))
 

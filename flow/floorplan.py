@@ -18,7 +18,10 @@
 # overlap the channel boxes, which the placer shares out.
 #
 # BOXES may replace the channel plan with "stripe x0 y0 x1 y1" entries
-# separated by commas, and SYS_FLOORPLAN=0 leaves the sys units free.
+# separated by commas. The sys boxes are used only with SYS_FLOORPLAN=1: the
+# static placer's global phase does not see regions, and its strict legaliser,
+# which must then pull every bound cell into its box, did not finish with them
+# on any seed tried.
 # FLOORPLAN_REGIONS names a file that receives every region for the picture.
 import collections
 import os
@@ -36,7 +39,7 @@ if os.environ.get("BOXES"):
 # region name, box, cell name prefixes
 regions = [(f"channel_{stripe}", box, (f"pipeline.g_stripe[{stripe}].channel.",))
            for stripe, box in sorted(boxes.items())]
-if os.environ.get("SYS_FLOORPLAN", "1") != "0":
+if os.environ.get("SYS_FLOORPLAN", "0") == "1":
     regions += [
         ("memory", (34, 1, 106, 22), ("variant.", "shell.sram.", "pipeline.record_stage.")),
         ("mac",    (100, 38, 125, 66), ("shell.mac.",)),
