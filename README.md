@@ -31,7 +31,7 @@ compiler, GNU make, Python 3 and docutils are installed by `.ci/run` when
 missing. `make model` installs `rumur` from Debian.
 
 The test command is `make test` (CI runs it as `make -k -j4 -O test` through
-`.ci/run`, 15 min 47 s on 15 cores at 474c4f3, beside three routing runs).
+`.ci/run`, 14 min 20 s on 15 cores at 4d51110, beside five routing runs).
 
 | Command | What it does |
 |---|---|
@@ -41,7 +41,7 @@ The test command is `make test` (CI runs it as `make -k -j4 -O test` through
 | `make shell-map RUN=dir NOTE=text` | the shell's cell-to-site map of a routed run, written to constraints/shell_placement.json |
 | `make flash-images` | flash image of each variant beside the golden image, with ecpmulti, and its read-back check |
 | `make ooc` | out-of-context timing of every unit on two seeds, with a summary table |
-| `make release` | every release result from a clean checkout: tests, models, unit timing, both images on four seeds, crossings, locked shell |
+| `make release` | every release result from a clean checkout: tests, models, unit timing, both images on four seeds around the committed shell map (it stops when none is committed), crossings, shell compare, locked shell |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
@@ -55,14 +55,14 @@ an empty HOME, at the commit named.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 474c4f3 |
-| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 474c4f3, runs/tb/event_image.md |
+| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 4d51110 |
+| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 4d51110, runs/tb/event_image.md |
 | Top-level testbench checks, each seen to fail on a corrupted reference | counting 9 of 9 plants, event 9 of 9 plants, field update 30 of 30 plants and 4 of 4 mutants | runs/tb/event_image.md, runs/tb/field_update.md |
 | Line coverage of the RTL by the top-level testbench (counting image) | 93.7% (1,768 of 1,886 lines, 29 cases) | runs/tb/top_level.md, commit 398e0da |
-| Unit testbenches, each seen to fail on planted faults | 30,879 checks passed, 0 failed, in 12 units | CI trial at 474c4f3 |
+| Unit testbenches, each seen to fail on planted faults | 30,879 checks passed, 0 failed, in 12 units | CI trial at 4d51110 |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
-| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 474c4f3, runs/faults/table_runs.md |
-| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 474c4f3 |
+| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 4d51110, runs/faults/table_runs.md |
+| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 4d51110 |
 | Murphi models of the fraction protocol and the read-modify-write pipeline | no error; 20.0 M states in 109 s and 6.85 M states in 281 s | runs/model/murphi_*.txt (pipeline run of 2026-12-22 with the intake register) |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons | runs/model/touching_evaluation.rst |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
@@ -78,8 +78,8 @@ an empty HOME, at the commit named.
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
 | Smoke case of the top-level testbench on the synthesized netlist (bench parameters) | passed every check; 1.100 ms in 4 min 7 s after a 9 min C++ build | runs/tb/netlist_smoke.md, commit f6461ca |
 | Locked-shell flow on the full counting image: shell synthesized alone and joined, placement exported and applied to a second placement, compare seen to fail | 14,447 shell cells, 0 differ with the static and the heap placer; self-test 2 differ | runs/full/counting_full_run.md, first placement at 3393af5, flow at b58d8e7 |
-| Both images fit the LFE5U-85F | counting 69,847 of 83,640 TRELLIS_COMB (83%), 57,088 FF; event 67,802 (81%), 55,707 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O | runs/full/closure_c7e2073.md, commit c7e2073 |
-| Routed clock-crossing check of the full image, seen to fail | 622 crossings passed, 0 failed on every routed run of cc5a4aa and 4776978; self-test 2 passed | runs/full/counting_routed.md |
+| Both images fit the LFE5U-85F, placed and routed | counting 69,847 of 83,640 TRELLIS_COMB (83%), 57,088 FF; event 67,802 (81%), 55,707 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; counting routed on seeds 1 and 3, event on seeds 1 and 3, every clock but stripe_clk and sys_clk met, no hold violation | runs/full/closure_b6ac4f2.md, commit b6ac4f2 |
+| Routed clock-crossing check of the full image, seen to fail | 684 crossings passed, 0 failed on both event runs and counting seed 3 of b6ac4f2 (counting seed 1: 2 failed, known issue 25); 622 passed on every routed run of cc5a4aa and 4776978; self-test 2 passed | runs/full/closure_b6ac4f2.md, runs/full/counting_routed.md |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` at commit 54e9bc1
@@ -104,21 +104,24 @@ The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 
 ### Not met
 
-Timing closure of the full images is not reached. The counting image of
-c7e2073 has every register stage that the routed runs of 4776978 asked for,
-and every unit meets its target a third above its clock out of context on
-both seeds (table above). At full size, placed without regions because no
-placement with regions legalises on the current netlist, the placer
-estimates 58.92 to 69.30 MHz for stripe_clk against 90, 67.93 to 68.37 MHz
-for sys_clk against 125, and 71.95 to 87.57 MHz for the receive clocks against
-100 on seeds 1 and 2 (runs/full/closure_c7e2073.md). router1 had not finished any of the three placements after about 2 h 15 min, when this landing was made. The best
-routed figures remain those of the floorplanned runs of 4776978: stripe_clk
-83.22 MHz and sys_clk 108.06 MHz (runs/full/counting_routed.md). The shell
-placement is therefore not locked, and no shell map is committed.
+Timing closure of the full images is not reached. At b6ac4f2, with the eight
+channels held in their boxes and the shell free, the counting image routed at
+88.04 and 82.86 MHz for stripe_clk against 90 and 97.99 and 96.07 MHz for
+sys_clk against 125 (seeds 1 and 3), and the event image at 82.01 and 80.18 MHz
+(stripe_clk) and 113.82 and 112.18 MHz (sys_clk); the receive, RGMII and
+reference clocks met on every run and nextpnr reported no hold violation
+(runs/full/closure_b6ac4f2.md). Routing is two thirds or more of each worst
+path. The two event paths are changed at 6328e94 (merge unit head view, event
+ring-empty flag), whose routed run had not finished at landing; the counting
+image's paths (receiver buffer into the sequencer, MAC into the packetizer,
+the merged hit level register) are not yet changed. No placement with the sys
+boxes legalised. The shell placement is not locked: no map is committed, and
+a map applied to a netlist other than the one it came from stopped the
+placer (known issue 8).
 
 The event image is built from the same source, tested at the top level
-against the model event for event, synthesized and packed in CI, and placed at
-full size (same record, estimates stripe_clk 62.15, sys_clk 74.31 MHz).
+against the model event for event, synthesized and packed in CI, and placed
+and routed at full size without a locked shell (figures above).
 At the rated dose of 0.0191 electrons per pixel it sends 72.01 MB/s of
 events, not the stated 80 MB/s, because the model and the RTL count 17,990
 events a frame for 20,028 electrons placed (runs/tb/sustained_event.md).
@@ -133,14 +136,14 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | Neither image meets its clocks at full size. Counting, c7e2073, placed without regions: placer estimates stripe_clk 58.92 to 69.30 MHz against 90, sys_clk 67.93 to 68.37 MHz against 125, rx_left_clk and rx_right_clk 71.95 to 87.57 MHz against 100 (seeds 1 and 2). router1 had not finished on either seed or on the event image after about 2 h 15 min. Best routed figures: stripe_clk 83.22 and sys_clk 108.06 MHz on the floorplanned placements of 4776978 | Three attempts so far: the floorplan with one box per channel (4776978), the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context), and the joined netlist with sys regions. From 5785bf4 to c7e2073 no placement with the channel boxes legalised until the bottom boxes were raised (row 21), and without regions the placer spreads every unit over the die. router1 takes one to three hours per run, and router2 does not converge (runs/full/closure_c7e2073.md, runs/full/counting_routed.md, runs/full/counting_routing.md) |
+| 1 | Neither image meets its clocks at full size. Best routed figures at b6ac4f2 (channel boxes, shell free): counting stripe_clk 88.04 MHz against 90 and sys_clk 97.99 MHz against 125 (seed 1; seed 3 82.86 and 96.07); event stripe_clk 82.01 and sys_clk 113.82 MHz (seed 1; seed 3 80.18 and 112.18). The best counting sys_clk remains 108.06 MHz at 4776978 | Four attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94 (merge unit head view, ring-empty flag), routed run not finished at landing. Routing is 66 to 85% of each worst path, with units spread at 81 to 83% of the LUT sites; the counting image routes in about 3 h 20 min against 50 min for the event image. Its paths (receiver buffer into the sequencer, MAC loss flag into the packetizer, the merged hit level register of row 26) are not yet changed (runs/full/closure_b6ac4f2.md) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
 | 4 | Out-of-context timing was run on seeds 1 and 2 only; the margins of the stripe channel (120.86 MHz) and the event sort (120.47 MHz) on seed 1 are under 1% | runs/ooc/units.md, commit 54e9bc1 |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |
-| 8 | The shell placement is not locked from a closed image, and no shell map is committed | No image meets its clocks (row 1). The flow is in place: `make shell-map` exports the map, `make full` applies a committed map and the routed compare reports the moved cells (runs/full/counting_full_run.md, 0 of 14,447 shell cells differ on the locked placement of 3393af5, not routed) |
+| 8 | The shell placement is not locked, and no shell map is committed | No image meets its clocks (row 1), and at b6ac4f2 a map worked only on the netlist it came from: the event image placed and routed with its own map (20,164 cells fixed; 0 of 14,052 shell cells moved; stripe_clk 80.31, sys_clk 110.72 MHz), but the counting image with the event image's map and the event image of 6328e94 with the map of b6ac4f2 stopped the placer (an assertion in nextpnr's refinement, or a legaliser that did not finish), and the counting image with its own map did not legalise on seeds 1, 3 and 4. The map also fixes the 6,112 non-shell cells that the packer put into shell slices (4,859 of the pipeline, 856 carry cells named by the packer, 376 of the variant), whose names differ between netlists. A map of the shell's own cells, with their packing partners matched by connection rather than by name, is not built (runs/full/closure_b6ac4f2.md) |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |
@@ -153,10 +156,12 @@ built, each with its reason.
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 | 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the flash images were built from small stand-in images, not the full-size bitstreams | No model of the configuration engine; no full-size bitstream meets timing (runs/tb/field_update.md) |
 | 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978 and 5785bf4): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100" | Not analysed; the static placer places every run without regions |
-| 21 | Placement with regions did not finish on the netlists from 5785bf4 to c7e2073, so `make full` runs without regions by default; the raised bottom boxes of flow/floorplan.py legalise but were not yet tried with the sys regions or routed | Every bottom channel box had exactly its 13 multiplier sites, and three DSP blocks straddle a cut. With the bottom boxes raised to reach a second multiplier row, the strict legaliser finished (runs/full/closure_c7e2073.md, runs/full/floorplan_legaliser.md) |
+| 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: at b6ac4f2 the channel boxes legalised on 5 of 6 placements (counting seed 2 not within 56 min) and the counting image of 6328e94, seed 1, did not within 47 min; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1). `make full` holds the channels only; `SYS_FLOORPLAN=1` adds the sys boxes (runs/full/closure_b6ac4f2.md, runs/full/floorplan_legaliser.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses, where the MAC's status table gives 1 | As built in register_file.sv for both images and noted at the window in the interface document; the MAC section's table does not yet give the exception |
 | 23 | Line coverage and the netlist smoke case were measured on the counting image only (93.7% at 398e0da; smoke at f6461ca), not since the event image and the field update were added | Not rerun in this landing |
-| 24 | `make release` has not been run, and no image has been routed on four seeds | The images do not meet their clocks (row 1); each routing run takes one to three hours |
+| 24 | `make release` has not been run, and no image has been routed on four seeds | The images do not meet their clocks (row 1) and no shell map is committed (row 8), which `make release` requires; a counting routing run takes about 3 h 20 min, and at b6ac4f2 one seed did not legalise and one was stopped |
+| 25 | The routed crossing check failed 2 endpoints on counting seed 1 of b6ac4f2: the left receiver's reset reaches the MAC's settings copy in 8.55 and 8.93 ns against one sys_clk period | The receiver sits at the left edge and the MAC at the right, and the shell was free; the other three routed runs passed (runs/full/closure_b6ac4f2.md). A locked shell must come from a run that passes it |
+| 26 | The registered hit levels of the eight channels (a220429) are merged into one register by synthesis, which then drives all channels: the stripe_clk worst path of counting seed 3 and of the event run with the shell map runs from channel 7's hit level into channel 3 (12.07 and 12.45 ns) | The eight registers hold the same value; keeping one per channel through synthesis is not yet done |
 
 ## Layout
 

@@ -42,12 +42,12 @@ routed figures were 41% (stripe_clk) and 32% (sys_clk) above the estimate.
 | event, 1 | 819 s | 62.15 | 74.31 | 81.95 | 87.75 | 141.28 | 142.88 |
 
 Without regions the placer spreads every unit over the die. The picture of
-counting seed 1 (counting_c7e2073_placed.png, from placed.json) shows the
+counting seed 1 (counting_c7e2073_placed.png, from placed.json, replaced by the pictures of the record of b6ac4f2) showed the
 channels (dark green) over most of the die, the rest of the pipeline (light
 green) in patches across the upper half and down the centre, the variant (red)
 in the top right corner by the SRAM pins, and the shell (blue) along the top
 and right edges. The event image
-(event_c7e2073_placed.png) looks the same. Against the floorplanned placement
+(event_c7e2073_placed.png) looked the same. Against the floorplanned placement
 of 4776978 (estimates stripe 59 and sys 77.6 MHz, routed 83.22 and 102.27 MHz)
 the sys estimate fell by 9 MHz, and the receive clocks, which met 100 MHz
 routed at 4776978, now miss in the estimate. Both receive domains lie in the

@@ -106,7 +106,7 @@ starts at 2.57 and 1.71 ns against 40 ns), and its self-test `2 passed,
 0 failed` on the same report.
 
 ecppack wrote a compressed bitstream of 1,942,351 bytes. It was not loaded
-into a device. The picture runs/full/counting_routed.png is of the later run at 4776978
+into a device. The picture of the later run at 4776978 (runs/full/counting_routed.png, removed at the record of b6ac4f2, which keeps one picture per image)
 (below).
 
 ## Second routed run, commit 4776978
@@ -158,7 +158,7 @@ nets of about 2.9 ns. The crossing check gave `crossings: 622 passed,
 0 failed` (gearing starts 4.53 and 1.45 ns against 40 ns) and its self-test
 `2 passed, 0 failed`. nextpnr reports no hold violation. ecppack wrote a
 compressed bitstream of 1,894,020 bytes, not loaded into a device. The picture
-runs/full/counting_routed.png shows this placement, one pixel per tile coloured
+runs/full/counting_routed.png (in the history before the record of b6ac4f2) showed this placement, one pixel per tile coloured
 by partition (green the stripe channels, light green the rest of the pipeline,
 blue the shell, red the variant core, grey other cells).
 
