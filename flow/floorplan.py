@@ -39,17 +39,18 @@ if os.environ.get("BOXES"):
 # region name, box, cell name prefixes
 regions = [(f"channel_{stripe}", box, (f"pipeline.g_stripe[{stripe}].channel.",))
            for stripe, box in sorted(boxes.items())]
+sys_regions = [
+    ("memory", (34, 1, 106, 22), ("variant.", "shell.sram.", "pipeline.record_stage.")),
+    ("mac",    (100, 38, 125, 66), ("shell.mac.",)),
+    ("sort",   (46, 38, 80, 57), ("pipeline.sort.",)),
+]
 if os.environ.get("SYS_FLOORPLAN", "0") == "1":
-    regions += [
-        ("memory", (34, 1, 106, 22), ("variant.", "shell.sram.", "pipeline.record_stage.")),
-        ("mac",    (100, 38, 125, 66), ("shell.mac.",)),
-        ("sort",   (46, 38, 80, 57), ("pipeline.sort.",)),
-    ]
-# The sys boxes overlap the channel boxes. Their block RAMs and multipliers are
-# left free: the strict legaliser places cells one by one, and once the
-# channels have taken the block RAM sites inside a sys box, a sys block RAM
-# bound to that box has none left, and the legaliser never finished.
-LOGIC_ONLY = {"memory", "mac", "sort"}
+    regions += sys_regions
+# The sys boxes overlap the channel boxes, and their block RAMs and multipliers
+# are left free, in case the channels took those sites inside a sys box before
+# the sys cells bound to it were placed. That did not make the sys boxes
+# legalise either.
+LOGIC_ONLY = {name for name, _, _ in sys_regions}
 
 kinds = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")
 sites = {name: collections.Counter() for name, _, _ in regions}

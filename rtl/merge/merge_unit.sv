@@ -981,7 +981,7 @@ module merge_unit
   // The head view is taken through three multiplexers in parallel, one for
   // each source of engine_stripe, and the engine state picks among them at the
   // register. The fragment FIFOs lie across the die, and the state decode that
-  // forms engine_stripe no longer comes before their long nets (the stripe_clk
+  // picks the stripe no longer comes before their long nets (the stripe_clk
   // worst path of the routed event image of b6ac4f2, 12.19 ns). head_next
   // equals fragment_head[engine_stripe] in every state.
   logic [40:0] head_next;
@@ -1003,12 +1003,27 @@ module merge_unit
     end
   end
 
+  // which register names the engine's stripe, decoded once for engine_stripe
+  // and for the head view
+  logic [1:0] stripe_source;
+  localparam logic [1:0] SOURCE_PICK = 2'd0;
+  localparam logic [1:0] SOURCE_SCAN = 2'd1;
+  localparam logic [1:0] SOURCE_WORK = 2'd2;
+
   always_comb begin
     case (engine_state)
-      ENGINE_IDLE:     {head_valid_next, head_next} = view_pick;
+      ENGINE_IDLE:     stripe_source = SOURCE_PICK;
       ENGINE_ROW_SCAN,
-      ENGINE_ROW_LOAD: {head_valid_next, head_next} = view_scan;
-      default:         {head_valid_next, head_next} = view_work;
+      ENGINE_ROW_LOAD: stripe_source = SOURCE_SCAN;
+      default:         stripe_source = SOURCE_WORK;
+    endcase
+  end
+
+  always_comb begin
+    case (stripe_source)
+      SOURCE_PICK: {head_valid_next, head_next} = view_pick;
+      SOURCE_SCAN: {head_valid_next, head_next} = view_scan;
+      default:     {head_valid_next, head_next} = view_work;
     endcase
   end
 
@@ -1317,11 +1332,10 @@ module merge_unit
                           && !(measure_ready && stream_idle) && barrier_ready;
 
   always_comb begin
-    case (engine_state)
-      ENGINE_IDLE:     engine_stripe = work_pick;
-      ENGINE_ROW_SCAN,
-      ENGINE_ROW_LOAD: engine_stripe = scan_step[2:0];
-      default:         engine_stripe = work_stripe;
+    case (stripe_source)
+      SOURCE_PICK: engine_stripe = work_pick;
+      SOURCE_SCAN: engine_stripe = scan_step[2:0];
+      default:     engine_stripe = work_stripe;
     endcase
   end
 
