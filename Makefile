@@ -50,8 +50,9 @@ faults:
 shell-demo:
 	flow/shell_lock_demo.sh $(BUILD)/shell_lock_demo
 
+# eight stripe channels, each with its own 12-bit hit level register
 synth:
-	flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
+	OWN_REGISTER_BITS=96 flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
 
 pack: synth
 	flow/pack.sh $(VARIANT) $(BUILD)/$(VARIANT)

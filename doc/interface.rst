@@ -66,13 +66,16 @@ following table gives one side's read port.
 ===========================  ======  =====  ==================================================
 Signal                       Dir     Width  Meaning
 ===========================  ======  =====  ==================================================
-row_available                out     1      at least one complete row slot is filled
-row_kind                     out     2      0 pixel row, 1 frame sync, 2 row with an error
-row_number                   out     10     row number of the head slot
+row_available                out     1      at least one complete row slot is filled; from
+                                            a flip-flop, one cycle after the slot is seen
+row_kind                     out     2      0 pixel row, 1 frame sync, 2 row with an error;
+                                            from a flip-flop
+row_number                   out     10     row number of the head slot; from a flip-flop
 row_read_column              in      7      column within the stripe
 row_read_pixels              out     40     pixels of the side's four stripes, one cycle
                                             after row_read_column
-row_release                  in      1      frees the head slot
+row_release                  in      1      frees the head slot; the next slot's head is
+                                            shown on the following cycle
 side_trained                 out     1      synchronized to stripe_clk
 ===========================  ======  =====  ==================================================
 

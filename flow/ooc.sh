@@ -16,8 +16,12 @@ shift 4
 mkdir -p "$out"
 
 # -- synthesis
+# A register whose output carries the own_register attribute is marked keep,
+# so synthesis does not merge copies that hold the same value (each stripe
+# channel's hit level copy).
 yosys -q -l "$out/synth.log" -p "
   read_slang --top $top $* $primitives
+  proc; setattr -set keep 1 a:own_register %ci1 c:* %i
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -q -o $out/utilization.txt stat
 "

@@ -14,9 +14,14 @@ mkdir -p "$out"
 : "${RTL:?RTL must list the sources}"
 
 # -- synthesis
+# A register whose output carries the own_register attribute is marked keep,
+# so synthesis does not merge copies that hold the same value (each stripe
+# channel's hit level copy).
 yosys -q -l "$out/synth.log" -p "
   read_slang --top $top -DVARIANT_$(echo "$variant" | tr a-z A-Z) ${SLANG_FLAGS:-} $RTL $primitives
+  proc; setattr -set keep 1 a:own_register %ci1 c:* %i
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  ${OWN_REGISTER_BITS:+select -assert-count $OWN_REGISTER_BITS a:own_register %ci1 t:TRELLIS_FF %i}
   tee -q -o $out/utilization.txt stat
 "
 

@@ -17,6 +17,9 @@ REST_RTL=${REST_RTL:-rtl/pkg/readout_pkg.sv rtl/sram/sram_config_pkg.sv $(find r
 primitives="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # -- shell, synthesized once out of context
+# A register whose output carries the own_register attribute is marked keep,
+# so synthesis does not merge copies that hold the same value (each stripe
+# channel's hit level copy).
 yosys -q -l "$out/shell_synth.log" -p "
   read_slang --top interface_shell $SHELL_RTL $primitives
   synth_ecp5 -nowidelut -top interface_shell -json $out/shell.json
@@ -36,7 +39,9 @@ done
 yosys -q -l "$out/rest_synth.log" -p "
   read_slang --top camera_top -DVARIANT_$(echo "$variant" | tr a-z A-Z) $REST_RTL $out/shell_stub.v $primitives
   $(for name in $parameters; do echo "setparam -unset $name t:interface_shell;"; done)
+  proc; setattr -set keep 1 a:own_register %ci1 c:* %i
   synth_ecp5 -nowidelut -top camera_top -json $out/rest.json
+  select -assert-count 96 a:own_register %ci1 t:TRELLIS_FF %i
 "
 
 # -- join without re-synthesis

@@ -116,26 +116,43 @@ module row_buffer
   // read side
   // After a reset the read side discards slots up to the first frame sync. The
   // stripes then never see the tail of a frame that began before the reset.
+  // The head of the buffer (available, kind and number) is registered from the
+  // next read slot, so the sequencer's decision starts at flip-flops; a slot
+  // that the write side has just committed shows one read cycle later.
   logic       slot_waiting;
   logic       frame_seen;
   logic [1:0] head_kind;
+  logic [3:0] read_slot_next;
+  logic       frame_seen_next;
+  logic       head_available;
+  logic [11:0] head_info;
 
   assign slot_waiting  = !read_held && !write_slot_hold && read_slot != write_slot_seen;
   assign head_kind     = slot_info[read_slot[2:0]][11:10];
-  assign row_available = slot_waiting && frame_seen;
-  assign row_kind      = head_kind;
-  assign row_number    = slot_info[read_slot[2:0]][9:0];
+  assign row_available = head_available && !read_held;
+  assign row_kind      = head_info[11:10];
+  assign row_number    = head_info[9:0];
 
-  always_ff @(posedge read_clk)
+  always_comb begin
+    read_slot_next  = read_slot;
+    frame_seen_next = frame_seen;
     if (read_held) begin
-      read_slot  <= '0;
-      frame_seen <= 1'b0;
+      read_slot_next  = '0;
+      frame_seen_next = 1'b0;
     end else if (slot_waiting && !frame_seen) begin
-      if (head_kind == KIND_FRAME) frame_seen <= 1'b1;
-      else                         read_slot  <= read_slot + 4'd1;
+      if (head_kind == KIND_FRAME) frame_seen_next = 1'b1;
+      else                         read_slot_next  = read_slot + 4'd1;
     end else if (row_available && row_release) begin
-      read_slot <= read_slot + 4'd1;
+      read_slot_next = read_slot + 4'd1;
     end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_slot      <= read_slot_next;
+    frame_seen     <= frame_seen_next;
+    head_available <= !write_slot_hold && frame_seen_next && read_slot_next != write_slot_seen;
+    head_info      <= slot_info[read_slot_next[2:0]];
+  end
 
   // pixel read
   logic [8:0]  read_address;

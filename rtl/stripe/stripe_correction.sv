@@ -114,7 +114,7 @@ module stripe_correction (
   logic [7:0]  hit_count, count_next;
   logic signed [17:0] hit_sum, sum_next;
   logic        row_done;
-  logic [11:0] hit_level_q;
+  (* own_register *) logic [11:0] hit_level_q;
 
   // The setting comes from one register in the shell for all eight channels,
   // so each channel takes its own copy a cycle later to keep that net off the

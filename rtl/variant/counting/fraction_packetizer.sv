@@ -159,11 +159,21 @@ module fraction_packetizer
     end
   end
 
+  // The flags are worked out for each case from registers, and the link's
+  // ready only picks one: a packet start loads a unit of 16 bytes and at
+  // least 16 bytes, so neither flag; a byte taken makes the unit end next
+  // when two bytes of a unit that is not the last are left (a reloaded unit
+  // holds 8 or 9); otherwise the flags hold.
   always_ff @(posedge clk) begin
     bytes_left       <= reset ? 11'd0 : bytes_left_next;
     unit_left        <= reset ? 5'd0 : unit_left_next;
-    at_unit_end      <= unit_left_next == 5'd1 && bytes_left_next != 11'd1;
-    at_last_byte     <= bytes_left_next == 11'd1;
+    if (reset || start_marker || start_fraction) begin
+      at_unit_end  <= 1'b0;
+      at_last_byte <= 1'b0;
+    end else if (byte_taken) begin
+      at_unit_end  <= !at_unit_end && unit_left == 5'd2 && bytes_left != 11'd2;
+      at_last_byte <= bytes_left == 11'd2;
+    end
     next_marker_word <= {marker_index, marker_word[35:16], 12'd0, marker_frame, marker_word[15:0]};
   end
 
