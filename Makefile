@@ -50,9 +50,11 @@ faults:
 shell-demo:
 	flow/shell_lock_demo.sh $(BUILD)/shell_lock_demo
 
-# eight stripe channels, each with its own 12-bit hit level register
+# own registers: each stripe channel's hit level (12 bits) and reset (104 in all),
+# and the register file's write data to the variant core (32) and to the flash
+# (29; the synthesized shell has no flip-flop for the other three bits)
 synth:
-	OWN_REGISTER_BITS=96 flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
+	OWN_REGISTER_BITS=165 flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
 
 pack: synth
 	flow/pack.sh $(VARIANT) $(BUILD)/$(VARIANT)

@@ -29,6 +29,8 @@ sys_reset                    in      1      synchronous, active high
 record_valid                 in      1      record or marker word from the stripe-to-sys FIFO,
                                             through a two-entry register stage
 record_data                  in      64
+record_marker                in      1      the word is a marker word (intensity field 0),
+                                            decoded before the register stage
 record_ready                 out     1
 sram_request_valid           out     1
 sram_request_ready           in      1      low while the controller is busy or in reset

@@ -4,28 +4,101 @@
 # Run by nextpnr-ecp5 --pre-place with SHELL_MAP naming the map. Cells are bound
 # after packing, because the packer splits carry cells and would give both
 # halves one site if the map were applied as BEL attributes before it.
-# Every cell with the shell prefix must be found. Cells without it were packed
-# with shell cells in the image the map comes from, so another image may lack
-# them, and their sites are then left to the placer.
+# Every cell with the shell prefix must be in the netlist and is bound to its
+# site. The cells without the prefix that the packer groups with a shell cell
+# (flow/shell_netlist.py) are found by their relation to the shell cell and
+# bound with it: to the map's site when the map has that relation, otherwise
+# to the flip-flop or LUT beside the shell cell in its slice, which must be
+# free. A group left partly fixed stops nextpnr's placers, so an unresolvable
+# partner is an error here.
 import json
 import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)) if "__file__" in globals() else "flow")
+from shell_netlist import find_partners, follow  # noqa: E402
+
+
+class PackedNetlist:
+    """The interface of shell_netlist.Netlist over nextpnr's packed netlist."""
+
+    def __init__(self, context):
+        self.context = context
+        self.cells = {}
+        for name, cell in context.cells:
+            self.cells[str(name)] = cell
+
+    def kind(self, name):
+        return str(self.cells[name].type)
+
+    def _net(self, name, port):
+        ports = self.cells[name].ports
+        return ports[port].net if port in ports else None
+
+    def driver_of(self, name, port):
+        net = self._net(name, port)
+        if net is None or net.driver.cell is None:
+            return None
+        return (str(net.driver.cell.name), str(net.driver.port))
+
+    def loads_of(self, name, port):
+        net = self._net(name, port)
+        if net is None:
+            return []
+        loads = []
+        for user in net.users:
+            loads.append((str(user.cell.name), str(user.port)))
+        return loads
+
+
+def neighbour_site(site, relation):
+    """The slice position beside a shell cell: K0 with FF0, K1 with FF1."""
+    tile, bel = site.rsplit(".", 1)
+    if relation == "flip-flop of" and bel in ("K0", "K1"):
+        return f"{tile}.FF{bel[1]}"
+    if relation == "LUT of" and bel in ("FF0", "FF1"):
+        return f"{tile}.K{bel[2]}"
+    return None
+
 
 document = json.load(open(os.environ["SHELL_MAP"]))
 placement = document["sites"]
 prefix = document["prefix"]
-present = set()
-for name, cell in ctx.cells:
-    present.add(name)
-missing = sorted(name for name in placement if name not in present)
-missing_shell = [name for name in missing if name.startswith(prefix)]
-if missing_shell:
-    raise RuntimeError(f"apply_shell_placement: {len(missing_shell)} shell cells of the map are not in the "
-                       f"netlist, the first {missing_shell[0]}")
-bound = 0
-for name, cell in ctx.cells:
-    site = placement.get(name)
-    if site is None:
+netlist = PackedNetlist(ctx)
+
+missing = sorted(name for name in placement if name not in netlist.cells)
+if missing:
+    raise RuntimeError(f"apply_shell_placement: {len(missing)} shell cells of the map are not in the "
+                       f"netlist, the first {missing[0]}")
+
+# partners by relation: the map's site where the map has the relation
+targets = dict(placement)
+by_relation = {(p["anchor"], p["relation"]): p["site"] for p in document.get("partners", [])}
+from_map = beside = 0
+for anchor, relation, partner in find_partners(netlist, prefix):
+    if partner in targets:
         continue
+    site = by_relation.get((anchor, relation))
+    if site is not None:
+        from_map += 1
+    else:
+        site = neighbour_site(placement[anchor], relation)
+        if site is None:
+            raise RuntimeError(f"apply_shell_placement: {partner} ({relation} {anchor}) has no site in the "
+                               f"map and none beside {placement[anchor]}")
+        beside += 1
+    targets[partner] = site
+
+# every target site once
+seen = {}
+for name, site in targets.items():
+    if site in seen:
+        raise RuntimeError(f"apply_shell_placement: {name} and {seen[site]} both map to {site}")
+    seen[site] = name
+
+bound = 0
+for name, site in sorted(targets.items()):
+    cell = netlist.cells[name]
     # The packer gives the edge-clock cells a BEL attribute from the pins, and
     # the placer binds them from it. They are checked and left to the placer,
     # because a second bind stops it.
@@ -35,8 +108,9 @@ for name, cell in ctx.cells:
             raise RuntimeError(f"apply_shell_placement: {name} packed at {packed}, map has {site}")
         bound += 1
         continue
+    if not ctx.checkBelAvail(site):
+        raise RuntimeError(f"apply_shell_placement: site {site} of {name} is taken")
     ctx.bindBel(site, cell, STRENGTH_USER)
     bound += 1
-if bound != len(placement) - len(missing):
-    raise RuntimeError(f"apply_shell_placement: {bound} of {len(placement) - len(missing)} cells bound")
-print(f"apply_shell_placement: {bound} cells fixed, {len(missing)} packed neighbours of the map absent")
+print(f"apply_shell_placement: {len(placement)} shell cells and {len(targets) - len(placement)} partners "
+      f"fixed ({from_map} from the map, {beside} beside their shell cell), {bound} bound")

@@ -8,15 +8,24 @@ Every placed cell whose name starts with PREFIX (default u_shell.) is written
 with its site, under "sites", beside the prefix, the generator and NOTE (the
 run the map comes from). Exits 2 when no such cell is placed.
 
-Cells that the packer joined to a shell cell are written too, although their
-names lack the prefix: every cell in a slice that holds a shell cell (a LUT
-packed with a shell flip-flop, the halves of a carry cell), every cell in a
-tile whose distributed RAM holds a shell cell and every carry cell
-on a shell carry chain (through the FCI/FCO nets). nextpnr's placers stop when
-part of such a group is fixed and the rest is free.
+The packer ties some cells without the prefix to shell cells, and nextpnr's
+placers stop when part of such a group is fixed and the rest is free. These
+partners are written under "partners", each by its relation to a shell cell
+rather than by its name, which differs between netlists:
+
+  flip-flop of  the flip-flop whose DI is the shell LUT's only load
+  LUT of        the LUT that drives the shell flip-flop's DI and nothing else
+  chain K       the carry cell K places along the carry chain from the shell
+                cell (negative towards the chain's start); the packer names
+                the cells it adds to a chain by a count
+
+A cell that only shares a slice with shell cells is not written: the placer
+fills the rest of a slice around the fixed cells.
 """
 import json
 import sys
+
+from shell_netlist import Netlist
 
 
 def main(argv):
@@ -24,56 +33,27 @@ def main(argv):
         print("usage: export_shell_placement.py ROUTED.json MAP.json [PREFIX] [NOTE]", file=sys.stderr)
         return 2
     prefix = argv[3] if len(argv) > 3 else "u_shell."
-    design = json.load(open(argv[1]))
-    cells = next(iter(design["modules"].values()))["cells"]
-    sites = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in cells.items()
-             if name.startswith(prefix) and "NEXTPNR_BEL" in cell.get("attributes", {})}
-    placed = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in cells.items()
+    netlist = Netlist(json.load(open(argv[1])))
+    placed = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in netlist.cells.items()
               if "NEXTPNR_BEL" in cell.get("attributes", {})}
-
-    # slice, distributed-RAM tile and carry neighbours of shell cells
-    ram_tiles = {site.split("/SLICE")[0] for site in placed.values() if site.endswith(".RAMW")}
-
-    def slice_of(site):
-        if "/SLICE" not in site:
-            return None
-        tile = site.split("/SLICE")[0]
-        return tile if tile in ram_tiles else site.split(".")[0]
-
-    by_slice = {}
-    for name, site in placed.items():
-        if slice_of(site):
-            by_slice.setdefault(slice_of(site), []).append(name)
-    driver, readers = {}, {}
-    for name, cell in cells.items():
-        connections = cell.get("connections", {})
-        if connections.get("FCO"):
-            driver[connections["FCO"][0]] = name
-        if connections.get("FCI"):
-            readers.setdefault(connections["FCI"][0], []).append(name)
-    chains = [[name for name in [driver.get(net)] + names if name] for net, names in readers.items()]
-
-    added = 0
-    changed = True
-    while changed:
-        changed = False
-        groups = [by_slice[slice_of(site)] for site in list(sites.values()) if slice_of(site)]
-        groups += [chain for chain in chains if any(name in sites for name in chain)]
-        for group in groups:
-            for name in group:
-                if name not in sites and name in placed:
-                    sites[name] = placed[name]
-                    added += 1
-                    changed = True
-
+    sites = {name: site for name, site in placed.items() if name.startswith(prefix)}
     if not sites:
         print(f"export_shell_placement: no placed cell starts with {prefix}", file=sys.stderr)
         return 2
+
+    partners = {}
+    for anchor, relation, partner in netlist.partners(prefix):
+        if partner not in placed:
+            print(f"export_shell_placement: partner {partner} of {anchor} is not placed", file=sys.stderr)
+            return 2
+        partners.setdefault(partner, {"anchor": anchor, "relation": relation, "site": placed[partner]})
+
     note = argv[4] if len(argv) > 4 else argv[1]
     document = {"generated_by": "flow/export_shell_placement.py", "source": note, "prefix": prefix,
-                "sites": dict(sorted(sites.items()))}
+                "sites": dict(sorted(sites.items())),
+                "partners": sorted(partners.values(), key=lambda p: (p["anchor"], p["relation"]))}
     json.dump(document, open(argv[2], "w"), indent=0)
-    print(f"export_shell_placement: {len(sites)} cells, {added} of them packed with shell cells without the prefix")
+    print(f"export_shell_placement: {len(sites)} shell cells, {len(partners)} partners by relation")
     return 0
 
 

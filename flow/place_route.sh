@@ -84,6 +84,16 @@ if [ "${ALLOW_FAIL:-0}" = 1 ]; then flags+=(--allow-fail-used); fi
 python3 flow/timing_report.py "$run/report.json" "$run/nextpnr.log" "${flags[@]}" > "$run/summary.txt"
 python3 flow/placement_png.py "$run/routed.json" "$run/placement.png" 4 "${regions[@]}"
 cat "$run/summary.txt"
+
+# -- the worst paths of the two fabric clocks, routed delays read back from nextpnr
+NET_DELAYS="$run/net_delays.tsv" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+  --json "$run/routed.json" --lpf constraints/camera_top.lpf --no-pack --no-place --no-route \
+  --run flow/net_delays.py --log "$run/net_delays.log" --quiet
+for clock in stripe_clk sys_clk; do
+  python3 flow/path_list.py "$run/routed.json" "$run/net_delays.tsv" "$clock" 40
+done > "$run/paths.txt"
+head -n 12 "$run/paths.txt"
+
 if [ "$route_status" != 0 ]; then
   echo "place_route: nextpnr ended with status $route_status (see $run/nextpnr.log)" >&2
   exit "$route_status"

@@ -15,8 +15,9 @@ mkdir -p "$out"
 
 # -- synthesis
 # A register whose output carries the own_register attribute is marked keep,
-# so synthesis does not merge copies that hold the same value (each stripe
-# channel's hit level copy).
+# so synthesis does not merge copies that hold the same value (the stripe
+# channels' copies of the hit level and the reset, the register file's write
+# data to the variant core and to the flash).
 yosys -q -l "$out/synth.log" -p "
   read_slang --top $top -DVARIANT_$(echo "$variant" | tr a-z A-Z) ${SLANG_FLAGS:-} $RTL $primitives
   proc; setattr -set keep 1 a:own_register %ci1 c:* %i

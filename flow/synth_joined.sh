@@ -18,11 +18,14 @@ primitives="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # -- shell, synthesized once out of context
 # A register whose output carries the own_register attribute is marked keep,
-# so synthesis does not merge copies that hold the same value (each stripe
-# channel's hit level copy).
+# so synthesis does not merge copies that hold the same value (the stripe
+# channels' copies of the hit level and the reset, the register file's write
+# data to the variant core and to the flash).
 yosys -q -l "$out/shell_synth.log" -p "
   read_slang --top interface_shell $SHELL_RTL $primitives
+  proc; setattr -set keep 1 a:own_register %ci1 c:* %i
   synth_ecp5 -nowidelut -top interface_shell -json $out/shell.json
+  select -assert-count 61 a:own_register %ci1 t:TRELLIS_FF %i
 "
 yosys -q -p "read_json $out/shell.json; blackbox interface_shell; select =interface_shell; write_verilog -blackboxes -selected $out/shell_stub.v"
 
@@ -41,7 +44,7 @@ yosys -q -l "$out/rest_synth.log" -p "
   $(for name in $parameters; do echo "setparam -unset $name t:interface_shell;"; done)
   proc; setattr -set keep 1 a:own_register %ci1 c:* %i
   synth_ecp5 -nowidelut -top camera_top -json $out/rest.json
-  select -assert-count 96 a:own_register %ci1 t:TRELLIS_FF %i
+  select -assert-count 104 a:own_register %ci1 t:TRELLIS_FF %i
 "
 
 # -- join without re-synthesis

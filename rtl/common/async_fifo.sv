@@ -66,31 +66,43 @@ module async_fifo #(
   logic [DEPTH_BITS:0] read_gray;
   logic [DEPTH_BITS:0] read_gray_meta;
   logic [DEPTH_BITS:0] read_gray_seen;
+  logic [DEPTH_BITS:0] read_binary_seen;
+  logic [DEPTH_BITS:0] write_gray_next;
+  logic [DEPTH_BITS:0] read_gray_full;
   logic                full;
   logic                write;
 
-  assign full = write_gray == {~read_gray_seen[DEPTH_BITS:DEPTH_BITS-1],
-                               read_gray_seen[DEPTH_BITS-2:0]};
-  assign write_ready = !write_hold && !full;
-  assign write       = write_valid && write_ready;
-  assign write_level = write_binary - to_binary(read_gray_seen);
+  // The full flag and the read pointer in binary are registered, so the writer
+  // sees flip-flops at write_ready and write_level. Both are worked out from
+  // the synchronized read pointer of the cycle before, which can only make
+  // the FIFO look fuller than it is: full holds one cycle longer after the
+  // reader frees a word, and the level follows the reader one cycle later.
+  assign write_gray_next = to_gray(write_binary + 1'b1);
+  assign read_gray_full  = {~read_gray_seen[DEPTH_BITS:DEPTH_BITS-1], read_gray_seen[DEPTH_BITS-2:0]};
+  assign write_ready     = !write_hold && !full;
+  assign write           = write_valid && write_ready;
+  assign write_level     = write_binary - read_binary_seen;
 
   always_ff @(posedge write_clk)
     if (write) memory[write_binary[DEPTH_BITS-1:0]] <= write_data;
 
   always_ff @(posedge write_clk or posedge write_hold)
     if (write_hold) begin
-      write_binary   <= '0;
-      write_gray     <= '0;
-      read_gray_meta <= '0;
-      read_gray_seen <= '0;
+      write_binary     <= '0;
+      write_gray       <= '0;
+      read_gray_meta   <= '0;
+      read_gray_seen   <= '0;
+      read_binary_seen <= '0;
+      full             <= 1'b0;
     end else begin
       if (write) begin
         write_binary <= write_binary + 1'b1;
-        write_gray   <= to_gray(write_binary + 1'b1);
+        write_gray   <= write_gray_next;
       end
-      read_gray_meta <= read_gray;
-      read_gray_seen <= read_gray_meta;
+      full             <= (write ? write_gray_next : write_gray) == read_gray_full;
+      read_gray_meta   <= read_gray;
+      read_gray_seen   <= read_gray_meta;
+      read_binary_seen <= to_binary(read_gray_seen);
     end
 
   // read side

@@ -255,6 +255,15 @@ module register_file #(
                             READ_HOT_PIXEL_STATUS} read_only_t;
   logic [7:0]  read_only_1;
 
+  // The write data to the variant core and to the flash controller are copies
+  // of data_1 kept as registers of their own, so each is placed by the unit
+  // it feeds rather than by the register file.
+  (* own_register *) logic [31:0] variant_write_data;
+  (* own_register *) logic [31:0] flash_write_data;
+
+  assign variant_register_write_data = variant_write_data;
+  assign flash_register_write_data   = flash_write_data;
+
   always_ff @(posedge clk)
     if (reset) begin
       read_1                 <= 1'b0;
@@ -304,9 +313,9 @@ module register_file #(
       receiver_1[word]  <= index == RECEIVER_COUNT + 7'(word);
     end
     variant_register_address    <= address_0[7:2];
-    variant_register_write_data <= data_0;
+    variant_write_data          <= data_0;
     flash_register_address      <= address_0[4:2];
-    flash_register_write_data   <= data_0;
+    flash_write_data            <= data_0;
     totals_index                <= address_0[7:2];
   end
 

@@ -238,11 +238,11 @@ module event_sort
       token_fragments <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
+        // An open stage takes every cycle's word, so its enable does not wait
+        // for the frame test; only the full flag records that it holds one.
         if (grant_select[s] && !grant_token) stage_full[s] <= 1'b0;
-        if (arrival_record[s] && arrival_near[s] && stage_open[s]) begin
-          stage_data[s] <= arrival_entry[s];
-          stage_full[s] <= 1'b1;
-        end
+        if (stage_open[s]) stage_data[s] <= arrival_entry[s];
+        if (arrival_record[s] && arrival_near[s] && stage_open[s]) stage_full[s] <= 1'b1;
         if (grant_valid && grant_token && grant_source == source_t'(s)) token_pending[s] <= 1'b0;
         if (arrival_token[s] && arrival_near[s]) begin
           token_pending[s] <= 1'b1;

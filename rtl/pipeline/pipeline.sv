@@ -2,7 +2,9 @@
 // pipeline.sv : pipeline partition between shell and variant core
 // =============================================================================
 
-module pipeline (
+module pipeline
+  import readout_pkg::RECORD_INTENSITY_MSB, readout_pkg::RECORD_INTENSITY_LSB;
+(
   input  logic         stripe_clk,
   input  logic         stripe_reset,
   input  logic         sys_clk,
@@ -41,6 +43,7 @@ module pipeline (
   // records to the variant core, sys_clk
   output logic         record_valid,
   output logic [63:0]  record_data,
+  output logic         record_marker,
   input  logic         record_ready,
 
   // status, stripe_clk registers in Gray code
@@ -256,17 +259,23 @@ module pipeline (
   );
 
   // The FIFO memory sits by the sort and the variant core by the SRAM pins, so
-  // the records cross the die through a register stage of their own.
+  // the records cross the die through a register stage of their own. The
+  // stage also carries the marker flag (intensity 0) worked out ahead of it,
+  // so the variant core's ready does not wait for the decode.
+  logic fifo_read_marker;
+
+  assign fifo_read_marker = fifo_read_data[RECORD_INTENSITY_MSB:RECORD_INTENSITY_LSB] == '0;
+
   register_slice #(
-    .WIDTH (64)
+    .WIDTH (65)
   ) record_stage (
     .clk       (sys_clk),
     .reset     (sys_reset),
     .in_valid  (fifo_read_valid),
-    .in_data   (fifo_read_data),
+    .in_data   ({fifo_read_marker, fifo_read_data}),
     .in_ready  (fifo_read_ready),
     .out_valid (record_valid),
-    .out_data  (record_data),
+    .out_data  ({record_marker, record_data}),
     .out_ready (record_ready)
   );
 

@@ -40,6 +40,21 @@ module stripe_channel #(
   output logic [47:0]  seam_pixel_data
 );
 
+  // The stripe reset reaches the channel through a register of its own, so the
+  // one reset flip-flop in the shell does not drive the logic of all eight
+  // channels across the die. The channel leaves reset one cycle after the
+  // sequencer and the merge unit, whose first words come many cycles later.
+  (* own_register *) logic channel_reset;
+
+  always_ff @(posedge stripe_clk) channel_reset <= stripe_reset;
+
+`ifndef SYNTHESIS
+  // The device starts with the copy at 0 for one cycle, under a reset that is
+  // held for many; a simulation that starts its flip-flops at random starts
+  // the copy in reset.
+  initial channel_reset = 1'b1;
+`endif
+
   // ===========================================================================
   // Correction
   // ===========================================================================
@@ -56,7 +71,7 @@ module stripe_channel #(
 
   stripe_correction correction (
     .clk               (stripe_clk),
-    .reset             (stripe_reset),
+    .reset             (channel_reset),
     .frame_start       (frame_start),
     .frame_number      (frame_number),
     .row_start         (row_start),
@@ -109,7 +124,7 @@ module stripe_channel #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) labeler (
     .clk                 (stripe_clk),
-    .reset               (stripe_reset),
+    .reset               (channel_reset),
     .request_valid       (request_valid),
     .request_frame_end   (request_frame_end),
     .request_row         (request_row),
@@ -165,7 +180,7 @@ module stripe_channel #(
 
   stripe_walk #(.STRIPE(STRIPE)) walk (
     .clk                       (stripe_clk),
-    .reset                     (stripe_reset),
+    .reset                     (channel_reset),
     .walk_push                 (walk_push),
     .walk_entry                (walk_entry),
     .walk_full                 (walk_full),
@@ -212,7 +227,7 @@ module stripe_channel #(
 
   estimator_core estimator (
     .stripe_clk         (stripe_clk),
-    .stripe_reset       (stripe_reset),
+    .stripe_reset       (channel_reset),
     .estimator_settings (estimator_settings),
     .start_valid        (estimator_start),
     .start_moments      (estimator_moments),

@@ -214,6 +214,7 @@ module camera_top
 
   logic         record_valid;
   logic [63:0]  record_data;
+  logic         record_marker;
   logic         record_ready;
   logic         sram_request_valid;
   logic         sram_request_ready;
@@ -368,6 +369,7 @@ module camera_top
     .hot_pixel_data        (hot_pixel_data),
     .record_valid          (record_valid),
     .record_data           (record_data),
+    .record_marker         (record_marker),
     .record_ready          (record_ready),
     .frame_count_gray      (frame_count_gray),
     .sorted_frames_gray    (sorted_frames_gray)
@@ -381,6 +383,7 @@ module camera_top
     .sys_reset                   (sys_reset),
     .record_valid                (record_valid),
     .record_data                 (record_data),
+    .record_marker               (record_marker),
     .record_ready                (record_ready),
     .sram_request_valid          (sram_request_valid),
     .sram_request_ready          (sram_request_ready),

@@ -14,6 +14,7 @@ module variant_core
   // records and marker words
   input  logic         record_valid,
   input  logic [63:0]  record_data,
+  input  logic         record_marker,
   output logic         record_ready,
 
   // SRAM controller
@@ -86,7 +87,7 @@ module variant_core
   logic        record_dropped;
   logic        word_malformed;
 
-  assign word_is_marker = record_data[RECORD_INTENSITY_MSB:RECORD_INTENSITY_LSB] == '0;
+  assign word_is_marker = record_marker;
   assign word_index     = record_data[63:60];
   assign word_x         = record_data[RECORD_X_MSB:RECORD_X_LSB+1];
   assign word_y         = record_data[RECORD_Y_MSB:RECORD_Y_LSB+1];
@@ -497,6 +498,8 @@ module variant_core
   end
 
   logic unused;
-  assign unused = ^variant_register_write_data[31:16];
+  // the intensity field of a record is read only through record_marker
+  assign unused = ^{variant_register_write_data[31:16],
+                    record_data[RECORD_INTENSITY_MSB:RECORD_INTENSITY_LSB]};
 
 endmodule

@@ -14,6 +14,7 @@ module variant_core
   // records and marker words
   input  logic         record_valid,
   input  logic [63:0]  record_data,
+  input  logic         record_marker,
   output logic         record_ready,
 
   // SRAM controller
@@ -101,7 +102,7 @@ module variant_core
   logic [3:0] word_index;
   logic [2:0] word_k;
 
-  assign incoming_marker = record_data[RECORD_INTENSITY_MSB:RECORD_INTENSITY_LSB] == '0;
+  assign incoming_marker = record_marker;
   assign word_index      = word[63:60];
   assign word_k          = word[RECORD_K_MSB:RECORD_K_LSB];
 
@@ -335,6 +336,14 @@ module variant_core
   logic entry_ready;
   logic release_entry;
 
+  // Both counts are summed ahead, so the link's ready, through word_popped,
+  // only selects one.
+  logic [9:0] reserved_plus;
+  logic [9:0] reserved_less;
+
+  assign reserved_plus = buffer_reserved + 10'(reserved);
+  assign reserved_less = reserved_plus - 10'd1;
+
   assign read_offer    = read_half || entry_ready;
   assign release_entry = read_grant && read_half;
 
@@ -361,7 +370,7 @@ module variant_core
         read_entry_after <= read_entry_after + 1'b1;
       end
       reserved        <= read_grant && !read_half;
-      buffer_reserved <= buffer_reserved + 10'(reserved) - 10'(word_popped);
+      buffer_reserved <= word_popped ? reserved_less : reserved_plus;
       entry_ready     <= (release_entry ? ring_differs_after : ring_differs)
                          && buffer_reserved < 10'(BUFFER_ROOM) && lengths_room;
     end

@@ -127,6 +127,7 @@ class Testbench {
     bool present = !stream_.empty() && !stream_.front().idle;
     d.record_valid = present;
     d.record_data = present ? stream_.front().word : (uint64_t(rng_()) << 32 | rng_());
+    d.record_marker = ((d.record_data >> 28) & 0xFFF) == 0;
 
     // controller ready, from a pattern or at random
     if (pattern_armed_ && present) { pattern_armed_ = false; pattern_running_ = true; }

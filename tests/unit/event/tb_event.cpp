@@ -108,6 +108,7 @@ class Testbench {
     bool present = !stream_.empty() && !stream_.front().idle;
     d.record_valid = present;
     d.record_data  = present ? stream_.front().word : (uint64_t(rng_()) << 32 | rng_());
+    d.record_marker = ((d.record_data >> 28) & 0xFFF) == 0;
 
     bool link_ready = link_stopped_ ? false : uniform() < link_probability_;
     d.packet_ready = link_ready;
