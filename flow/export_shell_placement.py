@@ -13,8 +13,8 @@ placers stop when part of such a group is fixed and the rest is free. These
 partners are written under "partners", each by its relation to a shell cell
 rather than by its name, which differs between netlists:
 
-  flip-flop of  the flip-flop whose DI is the shell LUT's only load
-  LUT of        the LUT that drives the shell flip-flop's DI and nothing else
+  flip-flop of  the one flip-flop whose DI the shell LUT drives
+  LUT of        the LUT that drives the shell flip-flop's DI and no other DI
   chain K       the carry cell K places along the carry chain from the shell
                 cell (negative towards the chain's start); the packer names
                 the cells it adds to a chain by a count

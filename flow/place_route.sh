@@ -94,7 +94,17 @@ for clock in stripe_clk sys_clk; do
 done > "$run/paths.txt"
 head -n 12 "$run/paths.txt"
 
+# -- routed crossing check; a failure ends the run with status 1 after the reports
+crossing_status=0
+python3 flow/crossings.py "$run/report.json" "$out/$top.json" > "$run/crossings.txt" || crossing_status=1
+tail -n 1 "$run/crossings.txt"
+
 if [ "$route_status" != 0 ]; then
   echo "place_route: nextpnr ended with status $route_status (see $run/nextpnr.log)" >&2
   exit "$route_status"
+fi
+if [ "$crossing_status" != 0 ]; then
+  echo "place_route: the routed crossing check failed (see $run/crossings.txt)" >&2
+  rm -f "$run/$top.bit"
+  exit 1
 fi

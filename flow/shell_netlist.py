@@ -5,9 +5,11 @@
 # apply_shell_placement.py (inside nextpnr, on its packed netlist), so that the
 # export and the apply find the same partners. The rules are those of the ECP5
 # packer as seen in the routed netlists of this design: a LUT whose output is
-# the DI of one flip-flop and drives nothing else shares a slice with it (all
-# 19,762 such pairs of the counting image of b6ac4f2, K0 with FF0 and K1 with
-# FF1), and a carry chain (FCO to FCI) is placed as one group.
+# the DI of exactly one flip-flop shares a slice with it, K0 with FF0 and K1
+# with FF1, whatever else the output drives (all 22,574 such pairs of the
+# counting image of b6ac4f2, 2,812 of them with other loads, among them the
+# packer's constant drivers), and a carry chain (FCO to FCI) is placed as one
+# group.
 
 
 class Netlist:
@@ -51,10 +53,9 @@ def flip_flop_of(netlist, lut):
     """The flip-flop paired with a LUT, or None."""
     if netlist.kind(lut) != "TRELLIS_COMB":
         return None
-    loads = netlist.loads_of(lut, "F")
-    if len(loads) == 1 and loads[0][1] == "DI" and netlist.kind(loads[0][0]) == "TRELLIS_FF":
-        return loads[0][0]
-    return None
+    flip_flops = [name for name, port in netlist.loads_of(lut, "F")
+                  if port == "DI" and netlist.kind(name) == "TRELLIS_FF"]
+    return flip_flops[0] if len(flip_flops) == 1 else None
 
 
 def lut_of(netlist, flip_flop):

@@ -27,6 +27,9 @@ yosys -q -l "$out/shell_synth.log" -p "
   synth_ecp5 -nowidelut -top interface_shell -json $out/shell.json
   select -assert-count 61 a:own_register %ci1 t:TRELLIS_FF %i
 "
+# no shell flip-flop is left with a constant on DI, which the packer would pair
+# with its constant driver differently in each image
+python3 flow/constant_data_to_m.py "$out/shell.json"
 yosys -q -p "read_json $out/shell.json; blackbox interface_shell; select =interface_shell; write_verilog -blackboxes -selected $out/shell_stub.v"
 
 # The locked netlist is built with the shell's default parameters. The stub
