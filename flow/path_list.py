@@ -14,10 +14,11 @@ Net delays are the routed delays that flow/net_delays.py writes from nextpnr
 (nextpnr's report lists only part of the nets). Cell
 delays follow the figures in nextpnr's own path reports for this device: LUT
 0.18 ns, carry in to carry out 0.06 ns, flip-flop clock to output 0.40 ns,
-LSR setup 0.29 ns. nextpnr's reports name no block RAM or multiplier delay,
-so these two are assumed here (block RAM clock to output 3.0 ns without its
-output register, multiplier input to output 2.8 ns) and the paths through
-them rank by that assumption. Paths between clocks are not listed.
+LSR setup 0.29 ns, block RAM clock to output 4.10 ns without its output
+register (the stripe channel's run memory, out of context at 97c5a80). No
+report of this design shows a multiplier's delay, so 2.8 ns from input to
+output is assumed, and paths through a multiplier rank by that assumption.
+Paths between clocks are not listed.
 Exits 2 when the clock has no endpoint, a net delay is missing or a line of
 the delay file does not parse.
 """
@@ -30,7 +31,7 @@ LUT = 0.18
 CARRY = 0.06
 CLK_TO_Q = 0.40
 LSR_SETUP = 0.29
-RAM_CLK_TO_OUT = 3.0
+RAM_CLK_TO_OUT = 4.10
 MULT = 2.8
 
 sys.setrecursionlimit(1000000)

@@ -12,6 +12,7 @@ module event_core #(
   // records
   input  logic         record_valid,
   input  logic [63:0]  record_data,
+  input  logic         record_marker,
   output logic         record_ready,
 
   // SRAM controller
@@ -50,6 +51,7 @@ module event_core #(
     .sys_reset                   (sys_reset),
     .record_valid                (record_valid),
     .record_data                 (record_data),
+    .record_marker               (record_marker),
     .record_ready                (record_ready),
     .sram_request_valid          (sram_request_valid),
     .sram_request_ready          (sram_request_ready),

@@ -11,6 +11,7 @@ module sram_accumulator
   // records
   input  logic         record_valid,
   input  logic [63:0]  record_data,
+  input  logic         record_marker,
   output logic         record_ready,
 
   // packets
@@ -60,6 +61,7 @@ module sram_accumulator
     .sys_reset                   (sys_reset),
     .record_valid                (record_valid),
     .record_data                 (record_data),
+    .record_marker               (record_marker),
     .record_ready                (record_ready),
     .sram_request_valid          (request_valid),
     .sram_request_ready          (request_ready),

@@ -1,5 +1,56 @@
 # Out-of-context timing of every unit
 
+## Run at 97c5a80, 2026-12-23
+
+`PARALLEL=2 flow/ooc_units.sh` ran from a copy of debd89b (RTL of 97c5a80) on a
+machine shared with nine full-size placement and routing runs. The RTL adds
+the registered row buffer head (receiver core), the channel's own reset and
+hit level registers (stripe channel), the registered FIFO full flag, the
+sort's stage load, the register file's own write data copies (MAC core), the
+counting packetizer's flags and the marker flag port of both variant cores.
+The wrappers flow/ooc/event_core.sv and flow/ooc/sram_accumulator.sv did not
+yet connect the new record_marker port in that run, which left the port
+undriven and let synthesis remove most of the two cores (1,209 and 581
+TRELLIS_COMB); both are connected in the commit that adds this record and were rerun
+alone with flow/ooc.sh on seeds 1 and 2, and those figures stand in the table.
+
+```
+unit               target  seed   achieved       comb  result
+receiver_core         133     1     153.99       1506  met
+receiver_core         133     2     160.15       1506  met
+stripe_sequencer      120     1     195.24        305  met
+stripe_sequencer      120     2     205.00        305  met
+stripe_channel        120     1     111.46       6136  missed
+stripe_channel        120     2     130.12       6136  met
+estimator_core        120     1     139.14       2047  met
+estimator_core        120     2     139.02       2047  met
+merge_unit            120     1     135.03       5425  met
+merge_unit            120     2     136.95       5425  met
+event_sort            120     1     122.10       2616  met
+event_sort            120     2     128.65       2616  met
+control               167     1     178.64       1187  met
+control               167     2     182.82       1187  met
+mac_core              167     1     181.46       2772  met
+mac_core              167     2     159.01       2772  missed
+variant_core          167     1     183.08       3692  met
+variant_core          167     2     180.64       3692  met
+event_core            167     1     185.87       1677  met
+event_core            167     2     183.28       1677  met
+sram_accumulator      167     1     181.09       3694  met
+sram_accumulator      167     2     179.89       3694  met
+```
+
+Two units miss on one seed each. The stripe channel's seed 1 path runs from
+the labeler's run memory (block RAM, 4.10 ns clock to output without its
+output register) through the label memory's address multiplexer, three LUT
+levels, into the label memory's address (8.97 ns, 1.80 ns of it one net
+between the two block RAMs 15 columns apart); it is the labeler's prefetch,
+unchanged since 54e9bc1, where seed 1 reached 120.86 MHz. The MAC core's seed
+2 path runs from the register bridge's access address through the register
+file's decode, seven LUT levels, into the LSR of known_0 (6.29 ns); the same
+path is at 7.05 to 7.59 ns in the routed counting image of b6ac4f2
+(flow/path_list.py). Neither is changed yet.
+
 ## Run at 54e9bc1, 2026-12-22
 
 The script ran from commit 54e9bc1 with 5 jobs side by side (`PARALLEL=5
