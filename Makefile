@@ -13,6 +13,8 @@ PACKAGE      := rtl/pkg/readout_pkg.sv
 RTL_SHARED   := $(filter-out $(PACKAGE),$(sort $(shell find rtl -name '*.sv' -not -path 'rtl/sim/*' -not -path 'rtl/variant/*')))
 RTL_VARIANT   = $(sort $(shell find rtl/variant/$(VARIANT) -name '*.sv'))
 RTL           = $(PACKAGE) $(RTL_SHARED) $(RTL_VARIANT)
+# the out-of-context wrappers of the two variant cores are linted beside the image
+OOC_RTL       = $(PACKAGE) $(RTL_SHARED)
 SIM_MODELS   := $(sort $(wildcard rtl/sim/ecp5/*.v))
 export RTL
 
@@ -29,7 +31,12 @@ lint:
 	@mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wall --top-module camera_top -Mdir $(BUILD)/lint \
 	  flow/lint.vlt $(RTL) $(shell yosys-config --datdir)/ecp5/cells_bb.v
-	@echo "lint: 1 passed, 0 failed"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module event_core -Mdir $(BUILD)/lint_event_core \
+	  flow/lint.vlt $(OOC_RTL) rtl/variant/event/*.sv flow/ooc/event_core.sv $(shell yosys-config --datdir)/ecp5/cells_bb.v
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sram_accumulator -Mdir $(BUILD)/lint_sram_accumulator \
+	  flow/lint.vlt $(filter-out rtl/sram/sram_pads.sv,$(OOC_RTL)) tests/unit/sram/ooc_pads.sv \
+	  rtl/variant/counting/*.sv flow/ooc/sram_accumulator.sv $(shell yosys-config --datdir)/ecp5/cells_bb.v
+	@echo "lint: 3 passed, 0 failed"
 
 docs:
 	python3 flow/check_docs.py

@@ -3,7 +3,10 @@
 // =============================================================================
 
 // Same ports as sram_pads with the I/O primitives left out, so the controller
-// logic can be placed and timed without package pins.
+// logic can be placed and timed without package pins. The file keeps the
+// module's name, and the pad registers it leaves out make two inputs unused.
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDSIGNAL */
 module sram_pads #(
   parameter int INPUT_DELAY = 0
 ) (
@@ -51,3 +54,5 @@ module sram_pads #(
   assign unused = ^INPUT_DELAY;
 
 endmodule
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on DECLFILENAME */
