@@ -139,11 +139,11 @@ built, each with its reason.
 | 1 | Neither image meets its clocks at full size. Best routed figures at b6ac4f2 (channel boxes, shell free): counting stripe_clk 88.04 MHz against 90 and sys_clk 97.99 MHz against 125 (seed 1; seed 3 82.86 and 96.07); event stripe_clk 82.01 and sys_clk 113.82 MHz (seed 1; seed 3 80.18 and 112.18). The best counting sys_clk remains 108.06 MHz at 4776978 | Four attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94 (merge unit head view, ring-empty flag), routed run not finished at landing. Routing is 66 to 85% of each worst path, with units spread at 81 to 83% of the LUT sites; the counting image routes in about 3 h 20 min against 50 min for the event image. Its paths (receiver buffer into the sequencer, MAC loss flag into the packetizer, the merged hit level register of row 26) are not yet changed (runs/full/closure_b6ac4f2.md) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
-| 4 | Out-of-context timing was run on seeds 1 and 2 only; the margins of the stripe channel (120.86 MHz) and the event sort (120.47 MHz) on seed 1 are under 1% | runs/ooc/units.md, commit 54e9bc1 |
+| 4 | Out-of-context timing misses on one seed each for two units at 97c5a80: the stripe channel on seed 1 (111.46 MHz against 120; seed 2 130.12) and the MAC core on seed 2 (159.01 MHz against 167; seed 1 181.46). Seeds 3 and 4 were not run | The channel's path runs from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer into the label memory, with the two block RAMs 15 columns apart on that seed (54e9bc1: 120.86 MHz); the MAC core's runs from the register bridge's address through the register file's decode, seven LUT levels, into known_0. Neither is changed yet (runs/ooc/units.md) |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |
-| 8 | The shell placement is not locked, and no shell map is committed | No image meets its clocks (row 1), and at b6ac4f2 a map worked only on the netlist it came from: the event image placed and routed with its own map (20,164 cells fixed; 0 of 14,052 shell cells moved; stripe_clk 80.31, sys_clk 110.72 MHz), but the counting image with the event image's map and the event image of 6328e94 with the map of b6ac4f2 stopped the placer (an assertion in nextpnr's refinement, or a legaliser that did not finish), and the counting image with its own map did not legalise on seeds 1, 3 and 4. The map also fixes the 6,112 non-shell cells that the packer put into shell slices (4,859 of the pipeline, 856 carry cells named by the packer, 376 of the variant), whose names differ between netlists. A map of the shell's own cells, with their packing partners matched by connection rather than by name, is not built (runs/full/closure_b6ac4f2.md) |
+| 8 | The shell placement is not locked, and no shell map is committed | No image meets its clocks (row 1). The map now holds the shell's cells by name and the cells that the packer groups with them by relation, and no shell flip-flop keeps a constant on DI (debd89b): a map from the event image placed the event image on another seed and the counting image with 0 of 14,140 shell cells moved, the counting image with the channels free; with the channel boxes the counting placement did not legalise (runs/full/shell_map_relations.md). Not yet run: routing with the map applied, and a map from a routed run that meets its clocks |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |
@@ -155,13 +155,12 @@ built, each with its reason.
 | 17 | Multiplier use is 115 of 156 (estimate 92); block RAM use is 189 of 208 (estimate 144) | The estimator core uses 7 multipliers and 2 EBR per instance to save LUTs, and the labeler, walk, correction, merge unit and sort moved tables and queues into EBR |
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 | 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the flash images were built from small stand-in images, not the full-size bitstreams | No model of the configuration engine; no full-size bitstream meets timing (runs/tb/field_update.md) |
-| 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978 and 5785bf4): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100" | Not analysed; the static placer places every run without regions |
+| 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978, 5785bf4 and 3caa0b8): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100"; at 3caa0b8 with the channel and sys boxes on a LUT of an estimator core after 10,001 attempts, with `--placer-heap-cell-placement-timeout` 200,000 and 100 alike | Not analysed further; the static placer places every run without the sys boxes |
 | 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: at b6ac4f2 the channel boxes legalised on 5 of 6 placements (counting seed 2 not within 56 min) and the counting image of 6328e94, seed 1, did not within 47 min; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1). `make full` holds the channels only; `SYS_FLOORPLAN=1` adds the sys boxes (runs/full/closure_b6ac4f2.md, runs/full/floorplan_legaliser.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses, where the MAC's status table gives 1 | As built in register_file.sv for both images and noted at the window in the interface document; the MAC section's table does not yet give the exception |
 | 23 | Line coverage and the netlist smoke case were measured on the counting image only (93.7% at 398e0da; smoke at f6461ca), not since the event image and the field update were added | Not rerun in this landing |
 | 24 | `make release` has not been run, and no image has been routed on four seeds | The images do not meet their clocks (row 1) and no shell map is committed (row 8), which `make release` requires; a counting routing run takes about 3 h 20 min, and at b6ac4f2 one seed did not legalise and one was stopped |
 | 25 | The routed crossing check failed 2 endpoints on counting seed 1 of b6ac4f2: the left receiver's reset reaches the MAC's settings copy in 8.55 and 8.93 ns against one sys_clk period | The receiver sits at the left edge and the MAC at the right, and the shell was free; the other three routed runs passed (runs/full/closure_b6ac4f2.md). A locked shell must come from a run that passes it |
-| 26 | The registered hit levels of the eight channels (a220429) are merged into one register by synthesis, which then drives all channels: the stripe_clk worst path of counting seed 3 and of the event run with the shell map runs from channel 7's hit level into channel 3 (12.07 and 12.45 ns) | The eight registers hold the same value; keeping one per channel through synthesis is not yet done |
 
 ## Layout
 

@@ -28,3 +28,24 @@ yet run on the full counting image, which does not fit the device
 (runs/full/counting_first_run.md). A first attempt also showed that nextpnr's
 static placer did not converge on this 49-cell design, so the demo uses the
 default placer.
+
+## Run at 28ff7d2, 2026-12-23: partners by relation
+
+The map now holds the shell's own cells by name and, separately, the cells
+without the shell prefix that the packer groups with a shell cell, each by its
+relation to that shell cell (flow/shell_netlist.py): the one flip-flop whose
+DI a shell LUT drives, the LUT that drives a shell flip-flop's DI, and the
+cells that the packer adds to a shell carry chain. `make shell-demo` printed:
+
+```
+export_shell_placement: 49 shell cells, 4 partners by relation
+apply_shell_placement: 49 shell cells and 4 partners fixed (4 from the map, 0 beside their shell cell), 53 bound
+compare_shell_placement: 49 shell cells, 0 differ
+compare_shell_placement: 49 shell cells, 49 differ
+compare_shell_placement: self-test with u_shell.a_LUT4_D and u_shell.a_LUT4_D_Z_CCU2C_S1$CCU2_COMB0 swapped, 2 differ
+compare_shell_placement: 49 shell cells, 0 differ
+compare_shell_placement: 49 shell cells, 49 differ
+shell_lock_demo: 5 passed, 0 failed
+```
+
+The full-size runs of the new map are in runs/full/shell_map_relations.md.
