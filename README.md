@@ -31,11 +31,11 @@ compiler, GNU make, Python 3 and docutils are installed by `.ci/run` when
 missing. `make model` installs `rumur` from Debian.
 
 The test command is `make test` (CI runs it as `make -k -j4 -O test` through
-`.ci/run`, 14 min 20 s on 15 cores at 4d51110, beside five routing runs).
+`.ci/run`, 18 min 2 s on 15 cores at 28ff7d2, beside seven routing runs).
 
 | Command | What it does |
 |---|---|
-| `make test` | lint of the whole RTL, document build, model unit tests, every unit testbench, the top-level testbench of both images against the model, the planted-fault table, the locked-shell flow on a small design, synthesis and pack of both images |
+| `make test` | lint of the whole RTL and of the out-of-context wrappers of the two variant cores, document build, model unit tests, every unit testbench, the top-level testbench of both images against the model, the planted-fault table, the locked-shell flow on a small design, synthesis and pack of both images |
 | `make model` | both Murphi protocol models and the register-replay model (about 4 minutes), outside CI |
 | `make full SEED=n` | full-size synthesis of one image around the separately synthesized shell, placement, routing from the written placement, shell compare against the committed map, bitstream, reports (clock summary, routed crossing check, the 40 worst endpoints of stripe_clk and sys_clk with their routed delays) and placement picture (`VARIANT=counting` or `event`; the eight channels are held in boxes by default, `FLOORPLAN=0` leaves them free and `SYS_FLOORPLAN=1` adds the sys boxes, with which no placement has legalised; `LOCK_SHELL=0` to leave the shell free; `ROUTER=router1` or `router2`; `ALLOW_FAIL=1` for an exploratory run) |
 | `make shell-map RUN=dir NOTE=text` | the shell's cell-to-site map of a routed run, written to constraints/shell_placement.json |
@@ -55,14 +55,14 @@ an empty HOME, at the commit named.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 4d51110 |
-| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 4d51110, runs/tb/event_image.md |
+| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 28ff7d2 |
+| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 28ff7d2, runs/tb/event_image.md |
 | Top-level testbench checks, each seen to fail on a corrupted reference | counting 9 of 9 plants, event 9 of 9 plants, field update 30 of 30 plants and 4 of 4 mutants | runs/tb/event_image.md, runs/tb/field_update.md |
 | Line coverage of the RTL by the top-level testbench (counting image) | 93.7% (1,768 of 1,886 lines, 29 cases) | runs/tb/top_level.md, commit 398e0da |
-| Unit testbenches, each seen to fail on planted faults | 30,879 checks passed, 0 failed, in 12 units | CI trial at 4d51110 |
+| Unit testbenches, each seen to fail on planted faults | 30,879 checks passed, 0 failed, in 12 units | CI trial at 28ff7d2 |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
-| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 4d51110, runs/faults/table_runs.md |
-| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 4d51110 |
+| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 28ff7d2, runs/faults/table_runs.md |
+| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 28ff7d2 |
 | Murphi models of the fraction protocol and the read-modify-write pipeline | no error; 20.0 M states in 109 s and 6.85 M states in 281 s | runs/model/murphi_*.txt (pipeline run of 2026-12-22 with the intake register) |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons | runs/model/touching_evaluation.rst |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
@@ -79,45 +79,50 @@ an empty HOME, at the commit named.
 | Smoke case of the top-level testbench on the synthesized netlist (bench parameters) | passed every check; 1.100 ms in 4 min 7 s after a 9 min C++ build | runs/tb/netlist_smoke.md, commit f6461ca |
 | Locked-shell flow on the full counting image: shell synthesized alone and joined, placement exported and applied to a second placement, compare seen to fail | 14,447 shell cells, 0 differ with the static and the heap placer; self-test 2 differ | runs/full/counting_full_run.md, first placement at 3393af5, flow at b58d8e7 |
 | Both images fit the LFE5U-85F, placed and routed | counting 69,847 of 83,640 TRELLIS_COMB (83%), 57,088 FF; event 67,802 (81%), 55,707 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; counting routed on seeds 1 and 3, event on seeds 1 and 3, every clock but stripe_clk and sys_clk met, no hold violation | runs/full/closure_b6ac4f2.md, commit b6ac4f2 |
+| Shell map applied across images at full size (placement only): shell cells by name, packer partners by relation | map from the event image's placement: the event image on another seed and the counting image (channels free) placed with 0 of 14,140 shell cells moved | runs/full/shell_map_relations.md, commit debd89b |
 | Routed clock-crossing check of the full image, seen to fail | 684 crossings passed, 0 failed on both event runs and counting seed 3 of b6ac4f2 (counting seed 1: 2 failed, known issue 25); 622 passed on every routed run of cc5a4aa and 4776978; self-test 2 passed | runs/full/closure_b6ac4f2.md, runs/full/counting_routed.md |
 
 The following table gives the out-of-context timing of each unit against a
-target a third faster than its clock, from `make ooc` at commit 54e9bc1
+target a third faster than its clock, from `make ooc` on the RTL of 97c5a80,
+the two variant-core wrappers rerun with their record_marker pin connected
 (runs/ooc/units.md).
 
 | Unit | Target | Achieved, seeds 1 and 2 | Result |
 |---|---|---|---|
-| receiver core (rx clock) | 133 MHz | 154.92, 158.98 MHz | met |
+| receiver core (rx clock) | 133 MHz | 153.99, 160.15 MHz | met |
 | stripe sequencer | 120 MHz | 195.24, 205.00 MHz | met |
-| stripe channel, STRIPE 0 | 120 MHz | 120.86, 124.89 MHz | met |
+| stripe channel, STRIPE 0 | 120 MHz | **111.46**, 130.12 MHz | missed on seed 1 (known issue 4) |
 | estimator core | 120 MHz | 139.14, 139.02 MHz | met |
-| merge unit | 120 MHz | 125.53, 124.53 MHz | met |
-| event sort | 120 MHz | 120.47, 122.43 MHz | met |
+| merge unit | 120 MHz | 135.03, 136.95 MHz | met |
+| event sort | 120 MHz | 122.10, 128.65 MHz | met |
 | control | 167 MHz | 178.64, 182.82 MHz | met |
-| MAC core | 167 MHz | 183.35, 181.62 MHz | met |
-| counting core | 167 MHz | 176.65, 171.73 MHz | met |
-| event core | 167 MHz | 181.65, 181.49 MHz | met |
-| SRAM controller with counting core | 167 MHz | 171.41, 172.47 MHz | met |
+| MAC core | 167 MHz | 181.46, **159.01** MHz | missed on seed 2 (known issue 4) |
+| counting core | 167 MHz | 183.08, 180.64 MHz | met |
+| event core | 167 MHz | 185.87, 183.28 MHz | met |
+| SRAM controller with counting core | 167 MHz | 181.09, 179.89 MHz | met |
 
 The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 (runs/stripe/timing.md).
 
 ### Not met
 
-Timing closure of the full images is not reached. At b6ac4f2, with the eight
-channels held in their boxes and the shell free, the counting image routed at
-88.04 and 82.86 MHz for stripe_clk against 90 and 97.99 and 96.07 MHz for
-sys_clk against 125 (seeds 1 and 3), and the event image at 82.01 and 80.18 MHz
+Timing closure of the full images is not reached. The best routed figures
+remain those of b6ac4f2, with the eight channels held in their boxes and the
+shell free: counting stripe_clk 88.04 and 82.86 MHz against 90 and sys_clk
+97.99 and 96.07 MHz against 125 (seeds 1 and 3), event 82.01 and 80.18 MHz
 (stripe_clk) and 113.82 and 112.18 MHz (sys_clk); the receive, RGMII and
 reference clocks met on every run and nextpnr reported no hold violation
-(runs/full/closure_b6ac4f2.md). Routing is two thirds or more of each worst
-path. The two event paths are changed at 6328e94 (merge unit head view, event
-ring-empty flag), whose routed run had not finished at landing; the counting
-image's paths (receiver buffer into the sequencer, MAC into the packetizer,
-the merged hit level register) are not yet changed. No placement with the sys
-boxes legalised. The shell placement is not locked: no map is committed, and
-a map applied to a netlist other than the one it came from stopped the
-placer (known issue 8).
+(runs/full/closure_b6ac4f2.md). The worst paths of those runs, read in full
+with flow/path_list.py, were changed at 3caa0b8 and 97c5a80 (receiver buffer
+into the sequencer, MAC into the packetizers, per-channel hit level and reset
+registers, the marker flag ahead of the record stage, the FIFO's full flag,
+the sort's stage loads). None of the seven routing runs of 97c5a80 had
+finished at landing, after about 3 h 50 min (runs/full/closure_97c5a80.md).
+The counting image's placement with the channel boxes legalised on 1 of 4
+seeds at 97c5a80; with the channels free on 4 of 4. No placement with the sys
+boxes legalised. The shell placement is not locked: no map is committed, but
+a map from the event image now places the counting image with 0 of 14,140
+shell cells moved (known issue 8).
 
 The event image is built from the same source, tested at the top level
 against the model event for event, synthesized and packed in CI, and placed
@@ -136,7 +141,7 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | Neither image meets its clocks at full size. Best routed figures at b6ac4f2 (channel boxes, shell free): counting stripe_clk 88.04 MHz against 90 and sys_clk 97.99 MHz against 125 (seed 1; seed 3 82.86 and 96.07); event stripe_clk 82.01 and sys_clk 113.82 MHz (seed 1; seed 3 80.18 and 112.18). The best counting sys_clk remains 108.06 MHz at 4776978 | Four attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94 (merge unit head view, ring-empty flag), routed run not finished at landing. Routing is 66 to 85% of each worst path, with units spread at 81 to 83% of the LUT sites; the counting image routes in about 3 h 20 min against 50 min for the event image. Its paths (receiver buffer into the sequencer, MAC loss flag into the packetizer, the merged hit level register of row 26) are not yet changed (runs/full/closure_b6ac4f2.md) |
+| 1 | Neither image meets its clocks at full size. Best routed figures at b6ac4f2 (channel boxes, shell free): counting stripe_clk 88.04 MHz against 90 and sys_clk 97.99 MHz against 125 (seed 1; seed 3 82.86 and 96.07); event stripe_clk 82.01 and sys_clk 113.82 MHz (seed 1; seed 3 80.18 and 112.18). The best counting sys_clk remains 108.06 MHz at 4776978 | Five attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run of b6ac4f2 read in full and changed at 3caa0b8 and 97c5a80, whose seven routing runs had not finished after about 3 h 50 min at landing (runs/full/closure_97c5a80.md). Routing is 66 to 85% of each worst path at b6ac4f2, with units spread at 81 to 83% of the LUT sites. Not yet changed: the MAC register file's address decode, the merge unit's idle choice into the fragment FIFOs, sys_reset into the variant cores |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
 | 4 | Out-of-context timing misses on one seed each for two units at 97c5a80: the stripe channel on seed 1 (111.46 MHz against 120; seed 2 130.12) and the MAC core on seed 2 (159.01 MHz against 167; seed 1 181.46). Seeds 3 and 4 were not run | The channel's path runs from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer into the label memory, with the two block RAMs 15 columns apart on that seed (54e9bc1: 120.86 MHz); the MAC core's runs from the register bridge's address through the register file's decode, seven LUT levels, into known_0. Neither is changed yet (runs/ooc/units.md) |
@@ -156,10 +161,10 @@ built, each with its reason.
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 | 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the flash images were built from small stand-in images, not the full-size bitstreams | No model of the configuration engine; no full-size bitstream meets timing (runs/tb/field_update.md) |
 | 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978, 5785bf4 and 3caa0b8): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100"; at 3caa0b8 with the channel and sys boxes on a LUT of an estimator core after 10,001 attempts, with `--placer-heap-cell-placement-timeout` 200,000 and 100 alike | Not analysed further; the static placer places every run without the sys boxes |
-| 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: at b6ac4f2 the channel boxes legalised on 5 of 6 placements (counting seed 2 not within 56 min) and the counting image of 6328e94, seed 1, did not within 47 min; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1). `make full` holds the channels only; `SYS_FLOORPLAN=1` adds the sys boxes (runs/full/closure_b6ac4f2.md, runs/full/floorplan_legaliser.md) |
+| 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: the counting image's channel boxes legalised on 1 of 4 seeds at 97c5a80 (3 of 4 at b6ac4f2; seeds 1, 3 and 4 not within about 55 min), the event image's on 2 of 2; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. `make full` holds the channels only; `SYS_FLOORPLAN=1` adds the sys boxes, `FLOORPLAN=0` frees the channels, which placed the counting image on 4 of 4 seeds (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/floorplan_legaliser.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses, where the MAC's status table gives 1 | As built in register_file.sv for both images and noted at the window in the interface document; the MAC section's table does not yet give the exception |
 | 23 | Line coverage and the netlist smoke case were measured on the counting image only (93.7% at 398e0da; smoke at f6461ca), not since the event image and the field update were added | Not rerun in this landing |
-| 24 | `make release` has not been run, and no image has been routed on four seeds | The images do not meet their clocks (row 1) and no shell map is committed (row 8), which `make release` requires; a counting routing run takes about 3 h 20 min, and at b6ac4f2 one seed did not legalise and one was stopped |
+| 24 | `make release` has not been run, and no image has been routed on four seeds | The images do not meet their clocks (row 1) and no shell map is committed (row 8), which `make release` requires; counting routing runs take 3 h 20 min or more, and at 97c5a80 none of seven finished before landing |
 | 25 | The routed crossing check failed 2 endpoints on counting seed 1 of b6ac4f2: the left receiver's reset reaches the MAC's settings copy in 8.55 and 8.93 ns against one sys_clk period | The receiver sits at the left edge and the MAC at the right, and the shell was free; the other three routed runs passed (runs/full/closure_b6ac4f2.md). A locked shell must come from a run that passes it |
 
 ## Layout
