@@ -78,9 +78,9 @@ an empty HOME, at the commit named.
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
 | Smoke case of the top-level testbench on the synthesized netlist (bench parameters) | passed every check; 1.100 ms in 4 min 7 s after a 9 min C++ build | runs/tb/netlist_smoke.md, commit f6461ca |
 | Locked-shell flow on the full counting image: shell synthesized alone and joined, placement exported and applied to a second placement, compare seen to fail | 14,447 shell cells, 0 differ with the static and the heap placer; self-test 2 differ | runs/full/counting_full_run.md, first placement at 3393af5, flow at b58d8e7 |
-| Both images fit the LFE5U-85F, placed and routed | counting 69,847 of 83,640 TRELLIS_COMB (83%), 57,088 FF; event 67,802 (81%), 55,707 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; counting routed on seeds 1 and 3, event on seeds 1 and 3, every clock but stripe_clk and sys_clk met, no hold violation | runs/full/closure_b6ac4f2.md, commit b6ac4f2 |
+| Both images fit the LFE5U-85F, placed and routed | counting 69,847 of 83,640 TRELLIS_COMB (83%), 57,088 FF; event 67,802 (81%), 55,707 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; counting routed on seeds 1 and 3, event on seeds 1 and 3, every clock but stripe_clk and sys_clk met, no hold violation; event image of 97c5a80 (68,395 TRELLIS_COMB, 81.8%) routed on seed 1 with every clock but sys_clk met | runs/full/closure_b6ac4f2.md, commit b6ac4f2; runs/full/closure_97c5a80.md |
 | Shell map applied across images at full size (placement only): shell cells by name, packer partners by relation | map from the event image's placement: the event image on another seed and the counting image (channels free) placed with 0 of 14,140 shell cells moved | runs/full/shell_map_relations.md, commit debd89b |
-| Routed clock-crossing check of the full image, seen to fail | 684 crossings passed, 0 failed on both event runs and counting seed 3 of b6ac4f2 (counting seed 1: 2 failed, known issue 25); 622 passed on every routed run of cc5a4aa and 4776978; self-test 2 passed | runs/full/closure_b6ac4f2.md, runs/full/counting_routed.md |
+| Routed clock-crossing check of the full image, seen to fail | 684 crossings passed, 0 failed on the event run of 97c5a80, both event runs and counting seed 3 of b6ac4f2 (counting seed 1: 2 failed, known issue 25); 622 passed on every routed run of cc5a4aa and 4776978; self-test 2 passed | runs/full/closure_b6ac4f2.md, runs/full/counting_routed.md |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` on the RTL of 97c5a80,
@@ -116,8 +116,12 @@ reference clocks met on every run and nextpnr reported no hold violation
 with flow/path_list.py, were changed at 3caa0b8 and 97c5a80 (receiver buffer
 into the sequencer, MAC into the packetizers, per-channel hit level and reset
 registers, the marker flag ahead of the record stage, the FIFO's full flag,
-the sort's stage loads). None of the seven routing runs of 97c5a80 had
-finished at landing, after about 3 h 50 min (runs/full/closure_97c5a80.md).
+the sort's stage loads). At 97c5a80 the event image, seed 1, routed with
+stripe_clk at 94.06 MHz, met for the first time, and sys_clk at 113.62 MHz
+against 125, every other clock met, no hold violation, crossing check 684
+passed; the other six routing runs (the counting image on five placements,
+the event image on seed 3) had not finished at landing
+(runs/full/closure_97c5a80.md).
 The counting image's placement with the channel boxes legalised on 1 of 4
 seeds at 97c5a80; with the channels free on 4 of 4. No placement with the sys
 boxes legalised. The shell placement is not locked: no map is committed, but
@@ -141,7 +145,7 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | Neither image meets its clocks at full size. Best routed figures at b6ac4f2 (channel boxes, shell free): counting stripe_clk 88.04 MHz against 90 and sys_clk 97.99 MHz against 125 (seed 1; seed 3 82.86 and 96.07); event stripe_clk 82.01 and sys_clk 113.82 MHz (seed 1; seed 3 80.18 and 112.18). The best counting sys_clk remains 108.06 MHz at 4776978 | Five attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run of b6ac4f2 read in full and changed at 3caa0b8 and 97c5a80, whose seven routing runs had not finished after about 3 h 50 min at landing (runs/full/closure_97c5a80.md). Routing is 66 to 85% of each worst path at b6ac4f2, with units spread at 81 to 83% of the LUT sites. Not yet changed: the MAC register file's address decode, the merge unit's idle choice into the fragment FIFOs, sys_reset into the variant cores |
+| 1 | Neither image meets its clocks at full size. Event image at 97c5a80, seed 1 (channel boxes, shell free): stripe_clk 94.06 MHz, met, and sys_clk 113.62 MHz against 125 (worst: the flash controller's state decode, the MAC's loss job flag through the event packetizer). Counting image, best at b6ac4f2: stripe_clk 88.04 MHz against 90 and sys_clk 97.99 MHz against 125 (seed 1; seed 3 82.86 and 96.07). The best counting sys_clk remains 108.06 MHz at 4776978 | Five attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run of b6ac4f2 read in full and changed at 3caa0b8 and 97c5a80, of which the event image's seed 1 routed and six runs had not finished at landing (runs/full/closure_97c5a80.md). Routing is 66 to 85% of each worst path at b6ac4f2, with units spread at 81 to 83% of the LUT sites. Not yet changed: the channels' merged arrive2_column registers (event stripe_clk worst path, 10.64 ns), the flash controller's state decode, the MAC register file's address decode, the merge unit's idle choice into the fragment FIFOs, sys_reset into the variant cores |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
 | 4 | Out-of-context timing misses on one seed each for two units at 97c5a80: the stripe channel on seed 1 (111.46 MHz against 120; seed 2 130.12) and the MAC core on seed 2 (159.01 MHz against 167; seed 1 181.46). Seeds 3 and 4 were not run | The channel's path runs from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer into the label memory, with the two block RAMs 15 columns apart on that seed (54e9bc1: 120.86 MHz); the MAC core's runs from the register bridge's address through the register file's decode, seven LUT levels, into known_0. Neither is changed yet (runs/ooc/units.md) |

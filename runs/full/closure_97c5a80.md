@@ -56,32 +56,59 @@ rows 30 to 47 (known issue 21).
 
 ## Routing
 
-No run of 97c5a80 finished routing before this record was written, about
-3 h 50 min after the placements (stopped at landing; the counts are
-router1's remaining arcs at 04:40 on 2026-12-23):
+The event image of 97c5a80, seed 1 (channel boxes), finished routing in
+14,680 s, 15 min before landing; the other six runs had not finished and
+were stopped at landing (router1's remaining arcs at 04:40 on 2026-12-23).
 
-| Image, floorplan, seed | Routing time | Arcs left | Course |
-|---|---|---|---|
-| event, channel boxes, 1 | 14,455 s | 1,554 | below 1,000 at 13,880 s, then back above 1,500 |
-| event, channel boxes, 3 | 12,927 s | 236,137 | about 1,000 iterations per 400 s from 2,000 s on |
-| counting, channel boxes, 2 | 13,449 s | 60,212 | |
-| counting, channels free, 1 | 11,556 s | 73,624 | |
-| counting, channels free, 2 | 9,650 s | 25,761 | |
-| counting, channels free, 3 | 11,836 s | 27,410 | |
-| counting, channels free, 4 | 9,511 s | 122,959 | |
+| Image, floorplan, seed | Routing time | stripe_clk (90) | sys_clk (125) | rx left / right (100) | RGMII rx (125) | reference (25) | Crossings |
+|---|---|---|---|---|---|---|---|
+| event, channel boxes, 1 | 14,680 s | **94.06, met** | **113.62** | 126.04 / 130.77 | 170.33 | 164.07 | 684 passed, 0 failed |
+
+No hold violation in the final analysis; 68,395 TRELLIS_COMB (81.8%), 55,898
+TRELLIS_FF, 189 EBR, 115 multipliers. It is the first routed image whose
+stripe_clk meets its target (b6ac4f2: 82.01 and 80.18 MHz). Placement picture:
+runs/full/event_97c5a80_routed.png. Worst endpoints (paths.txt of the run):
+
+```
+path_list: $glbnet$stripe_clk, 109023 endpoints, worst 10.64 ns
+   10.64 ns   5 LUT  pipeline.g_stripe[7].channel.correction.arrive2_column  ->  pipeline.g_stripe[1].channel.correction.dividend.CE
+   10.28 ns   8 LUT  pipeline.merge.g_input[4].pixel_fifo.read_valid  ->  pipeline.merge.pick_stripe.DI
+path_list: $glbnet$sys_clk, 13089 endpoints, worst 8.81 ns
+    8.81 ns   6 LUT  shell.control.flash.state  ->  shell.control.flash.state.CE
+    8.58 ns   8 LUT  shell.mac.core.loss.job_active  ->  variant.packetizer.at_unit_end.DI
+    8.24 ns   5 LUT  shell.mac.core.loss.job_active  ->  variant.buffer_reserved.DI
+    8.05 ns   1 LUT  shell.sys_reset  ->  shell.mac.core.registers.lane_delays[0].CE
+    7.76 ns   9 LUT  shell.control.table_of_frames.count_sync.gray_stable  ->  shell.control.table_of_frames.count_sync.destination_count.DI
+```
+
+The stripe_clk worst path is a merged register again: channel 7's
+arrive2_column drives the correction of channels 0, 1, 3 and 7 (synthesis
+merged equal registers of the eight channels). The sys_clk paths are the flash
+controller's state decode, the MAC's loss job flag through the event
+packetizer (8 LUT levels) and the frame table's Gray count.
+
+| Image, floorplan, seed | Routing time at 04:40 | Arcs left |
+|---|---|---|
+| event, channel boxes, 3 | 12,927 s | 236,137 |
+| counting, channel boxes, 2 | 13,449 s | 60,212 |
+| counting, channels free, 1 | 11,556 s | 73,624 |
+| counting, channels free, 2 | 9,650 s | 25,761 |
+| counting, channels free, 3 | 11,836 s | 27,410 |
+| counting, channels free, 4 | 9,511 s | 122,959 |
 
 At b6ac4f2 the counting image routed in 11,894 to 12,202 s and the event image
 in 2,916 to 8,422 s, with four to six runs side by side; these ran seven to
 eleven at a time. Whether the slower routing comes from the sharing of the
 machine or from the netlist was not measured. The event image of 3caa0b8,
 seed 1, was stopped after about 1 h 25 min of routing with 83,571 arcs left, and seed 3 soon after its placement,
-to free the machine for 97c5a80. No clock figure of a routed image at 3caa0b8
-or 97c5a80 exists; the b6ac4f2 figures stand (runs/full/closure_b6ac4f2.md).
+to free the machine for 97c5a80. No counting image of 3caa0b8 or 97c5a80 was
+routed; its b6ac4f2 figures stand (runs/full/closure_b6ac4f2.md).
 
 ## Next
 
-Route the placements of 97c5a80 again with fewer runs at a time and read
-their paths (place_route now writes paths.txt and the crossing check); the
-paths not yet changed are the MAC register file's address decode, the merge
+Route the counting placements of 97c5a80 again with fewer runs at a time and
+read their paths (place_route now writes paths.txt and the crossing check);
+keep the channels' arrive2_column registers apart; the paths not yet changed
+are the MAC register file's address decode, the merge
 unit's idle choice from timer_expired_q into the fragment FIFOs (event image,
 11.54 ns at b6ac4f2) and sys_reset into the variant cores.
