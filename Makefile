@@ -15,6 +15,7 @@ RTL_VARIANT   = $(sort $(shell find rtl/variant/$(VARIANT) -name '*.sv'))
 RTL           = $(PACKAGE) $(RTL_SHARED) $(RTL_VARIANT)
 # the out-of-context wrappers of the two variant cores are linted beside the image
 OOC_RTL       = $(PACKAGE) $(RTL_SHARED)
+ECP5_BB       = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SIM_MODELS   := $(sort $(wildcard rtl/sim/ecp5/*.v))
 export RTL
 
@@ -30,12 +31,12 @@ test: lint docs model-test unit-test tb faults shell-demo synth pack
 lint:
 	@mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wall --top-module camera_top -Mdir $(BUILD)/lint \
-	  flow/lint.vlt $(RTL) $(shell yosys-config --datdir)/ecp5/cells_bb.v
+	  flow/lint.vlt $(RTL) $(ECP5_BB)
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module event_core -Mdir $(BUILD)/lint_event_core \
-	  flow/lint.vlt $(OOC_RTL) rtl/variant/event/*.sv flow/ooc/event_core.sv $(shell yosys-config --datdir)/ecp5/cells_bb.v
+	  flow/lint.vlt $(OOC_RTL) rtl/variant/event/*.sv flow/ooc/event_core.sv $(ECP5_BB)
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sram_accumulator -Mdir $(BUILD)/lint_sram_accumulator \
 	  flow/lint.vlt $(filter-out rtl/sram/sram_pads.sv,$(OOC_RTL)) tests/unit/sram/ooc_pads.sv \
-	  rtl/variant/counting/*.sv flow/ooc/sram_accumulator.sv $(shell yosys-config --datdir)/ecp5/cells_bb.v
+	  rtl/variant/counting/*.sv flow/ooc/sram_accumulator.sv $(ECP5_BB)
 	@echo "lint: 3 passed, 0 failed"
 
 docs:
