@@ -58,11 +58,12 @@ faults:
 shell-demo:
 	flow/shell_lock_demo.sh $(BUILD)/shell_lock_demo
 
-# own registers: each stripe channel's hit level (12 bits) and reset (104 in all),
-# and the register file's write data to the variant core (32) and to the flash
-# (29; the synthesized shell has no flip-flop for the other three bits)
+# own registers: each stripe channel's hit level (12 bits), threshold (12),
+# reset and first and last column flags (216 in all), the register file's write
+# data to the variant core (32) and to the flash (32), and the four last stages
+# of sys_reset
 synth:
-	OWN_REGISTER_BITS=165 flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
+	OWN_REGISTER_BITS=284 flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
 
 pack: synth
 	flow/pack.sh $(VARIANT) $(BUILD)/$(VARIANT)

@@ -27,6 +27,7 @@ CLOCKS = [
 # (S) or destination (D) period, or of the shorter of the two (M).
 LIBRARY = {
     "reset_sync.sv": (("M", 1.0), "reset synchronizer"),
+    "reset_sync_copies.sv": (("M", 1.0), "reset synchronizer"),
     "gray_sync.sv":  (("S", 1.0), "Gray count"),
     "pulse_sync.sv": (("D", 1.0), "toggle handshake"),
     "bus_sync.sv":   (("D", 2.0), "handshake word"),

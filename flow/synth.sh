@@ -16,13 +16,16 @@ mkdir -p "$out"
 # -- synthesis
 # A register whose output carries the own_register attribute is marked keep,
 # so synthesis does not merge copies that hold the same value (the stripe
-# channels' copies of the hit level and the reset, the register file's write
-# data to the variant core and to the flash).
+# channels' copies of the hit level, the threshold, the reset and the row's
+# first and last column flags, the register file's write data to the variant
+# core and to the flash, the last stages of the sys_clk reset). The flip-flop
+# takes the attribute too, and is counted by it, since its output net may keep
+# the name of a port instead.
 yosys -q -l "$out/synth.log" -p "
   read_slang --top $top -DVARIANT_$(echo "$variant" | tr a-z A-Z) ${SLANG_FLAGS:-} $RTL $primitives
-  proc; setattr -set keep 1 a:own_register %ci1 c:* %i
+  proc; setattr -set keep 1 -set own_register 1 a:own_register %ci1 c:* %i
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
-  ${OWN_REGISTER_BITS:+select -assert-count $OWN_REGISTER_BITS a:own_register %ci1 t:TRELLIS_FF %i}
+  ${OWN_REGISTER_BITS:+select -assert-count $OWN_REGISTER_BITS t:TRELLIS_FF a:own_register %i}
   tee -q -o $out/utilization.txt stat
 "
 

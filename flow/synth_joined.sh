@@ -19,13 +19,16 @@ primitives="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # -- shell, synthesized once out of context
 # A register whose output carries the own_register attribute is marked keep,
 # so synthesis does not merge copies that hold the same value (the stripe
-# channels' copies of the hit level and the reset, the register file's write
-# data to the variant core and to the flash).
+# channels' copies of the hit level, the threshold, the reset and the row's
+# first and last column flags, the register file's write data to the variant
+# core and to the flash, the last stages of the sys_clk reset). The flip-flop
+# takes the attribute too, and is counted by it, since its output net may keep
+# the name of a port instead.
 yosys -q -l "$out/shell_synth.log" -p "
   read_slang --top interface_shell $SHELL_RTL $primitives
-  proc; setattr -set keep 1 a:own_register %ci1 c:* %i
+  proc; setattr -set keep 1 -set own_register 1 a:own_register %ci1 c:* %i
   synth_ecp5 -nowidelut -top interface_shell -json $out/shell.json
-  select -assert-count 61 a:own_register %ci1 t:TRELLIS_FF %i
+  select -assert-count 68 t:TRELLIS_FF a:own_register %i
 "
 # no shell flip-flop is left with a constant on DI, which the packer would pair
 # with its constant driver differently in each image
@@ -45,9 +48,9 @@ done
 yosys -q -l "$out/rest_synth.log" -p "
   read_slang --top camera_top -DVARIANT_$(echo "$variant" | tr a-z A-Z) $REST_RTL $out/shell_stub.v $primitives
   $(for name in $parameters; do echo "setparam -unset $name t:interface_shell;"; done)
-  proc; setattr -set keep 1 a:own_register %ci1 c:* %i
+  proc; setattr -set keep 1 -set own_register 1 a:own_register %ci1 c:* %i
   synth_ecp5 -nowidelut -top camera_top -json $out/rest.json
-  select -assert-count 104 a:own_register %ci1 t:TRELLIS_FF %i
+  select -assert-count 216 t:TRELLIS_FF a:own_register %i
 "
 
 # -- join without re-synthesis

@@ -21,6 +21,8 @@ module control #(
   // domain resets
   output logic         ref_reset,
   output logic         sys_reset,
+  output logic         sys_reset_mac,
+  output logic         sys_reset_sram,
   output logic         stripe_reset,
   output logic         rx_left_reset,
   output logic         rx_right_reset,
@@ -175,10 +177,17 @@ module control #(
   assign right_reset_hold  = sys_reset_request || !right_clock_present || right_reset_request;
   assign rgmii_reset_hold  = sys_reset_request || !rgmii_clock_present;
 
-  reset_sync sys_reset_sync (
+  // sys_reset reaches about 1,600 flip-flops across the die, so its last
+  // stage is repeated for the pipeline and variant core (sys_reset), the MAC,
+  // the SRAM controller and this unit; all four release on the same edge.
+  logic sys_reset_local;
+
+  reset_sync_copies #(
+    .COPIES (4)
+  ) sys_reset_sync (
     .clk       (sys_clk),
     .reset_in  (sys_reset_request),
-    .reset_out (sys_reset)
+    .reset_out ({sys_reset_local, sys_reset_sram, sys_reset_mac, sys_reset})
   );
 
   reset_sync stripe_reset_sync (
@@ -214,12 +223,12 @@ module control #(
   logic [15:0] scan_lines;
 
   always_ff @(posedge sys_clk)
-    if (sys_reset) timestamp <= '0;
+    if (sys_reset_local) timestamp <= '0;
     else           timestamp <= timestamp + 48'd1;
 
   scan_sync scan (
     .sys_clk       (sys_clk),
-    .sys_reset     (sys_reset),
+    .sys_reset     (sys_reset_local),
     .scan_pixel    (scan_pixel),
     .scan_line     (scan_line),
     .scan_frame    (scan_frame),
@@ -229,7 +238,7 @@ module control #(
 
   frame_table table_of_frames (
     .sys_clk               (sys_clk),
-    .sys_reset             (sys_reset),
+    .sys_reset             (sys_reset_local),
     .stripe_clk            (stripe_clk),
     .stripe_reset          (stripe_reset),
     .frame_count_gray      (frame_count_gray),
@@ -249,14 +258,14 @@ module control #(
 
   sync_2ff protection_sync (
     .clk      (sys_clk),
-    .reset    (sys_reset),
+    .reset    (sys_reset_local),
     .data_in  (sensor_protection),
     .data_out (protection)
   );
 
   flash_controller flash (
     .sys_clk             (sys_clk),
-    .sys_reset           (sys_reset),
+    .sys_reset           (sys_reset_local),
     .register_write      (flash_register_write),
     .register_read       (flash_register_read),
     .register_address    (flash_register_address),
@@ -288,7 +297,7 @@ module control #(
   end
 
   always_ff @(posedge sys_clk)
-    if (sys_reset) sensor_trigger <= 1'b0;
+    if (sys_reset_local) sensor_trigger <= 1'b0;
     else           sensor_trigger <= acquire;
 
 endmodule

@@ -63,13 +63,11 @@ module flash_controller #(
   logic [7:0] opcode;
   logic       with_address;
   logic [8:0] byte_count;
-  logic       read_data;
   logic       sensor_bus;
 
   assign opcode       = register_write_data[7:0];
   assign with_address = register_write_data[8];
   assign byte_count   = register_write_data[17:9];
-  assign read_data    = register_write_data[18];
   assign sensor_bus   = register_write_data[19];
 
   // flash protection
@@ -94,6 +92,23 @@ module flash_controller #(
 
   assign start = register_write && register_address == COMMAND
               && register_write_data[31] && !busy;
+
+  // The engine starts a cycle after the command write, from the command and
+  // refusal registered with it, so the opcode checks and the address compare
+  // stay off the state register's enable. busy is set from that cycle on, and
+  // a register access never follows another within two cycles (register
+  // bridge), so no write can slip in between.
+  logic start_q;
+  logic refuse_q;
+
+  always_ff @(posedge sys_clk)
+    if (sys_reset) begin
+      start_q  <= 1'b0;
+      refuse_q <= 1'b0;
+    end else begin
+      start_q  <= start;
+      refuse_q <= refuse;
+    end
 
   always_ff @(posedge sys_clk)
     if (sys_reset) begin
@@ -211,7 +226,7 @@ module flash_controller #(
 
   assign half_period     = target_sensor ? 4'(SENSOR_HALF_PERIOD - 1) : 4'(FLASH_HALF_PERIOD - 1);
   assign end_of_half     = phase == half_period;
-  assign busy            = state != IDLE;
+  assign busy            = state != IDLE || start_q;
   assign next_index      = bit_index + 12'd1;
   assign data_index      = 11'(bit_index - 12'(header_length));
   assign next_data_index = 11'(next_index - 12'(header_length));
@@ -268,15 +283,15 @@ module flash_controller #(
       case (state)
         IDLE: begin
           phase <= '0;
-          if (start && !refuse) begin
+          if (start_q && !refuse_q) begin
             state         <= SELECT;
-            target_sensor <= sensor_bus;
-            reading       <= read_data;
-            header        <= {opcode, address};
-            header_length <= with_address ? 6'd32 : 6'd8;
-            total_bits    <= (with_address ? 12'd32 : 12'd8) + {byte_count, 3'b000};
+            target_sensor <= command[19];
+            reading       <= command[18];
+            header        <= {command[7:0], address};
+            header_length <= command[8] ? 6'd32 : 6'd8;
+            total_bits    <= (command[8] ? 12'd32 : 12'd8) + {command[17:9], 3'b000};
             bit_index     <= '0;
-            mosi          <= opcode[7];
+            mosi          <= command[7];
             received      <= '0;
           end
         end

@@ -24,20 +24,38 @@ module frame_table (
 
   // frame counter crossing
   logic        count_hold;
+  logic [31:0] count_gray;
   logic [31:0] count_seen;
 
   gray_sync #(
     .WIDTH       (32),
-    .SOURCE_GRAY (1'b1)
+    .SOURCE_GRAY (1'b1),
+    .DECODE      (1'b0)
   ) count_sync (
     .source_clk        (stripe_clk),
     .source_reset      (stripe_reset),
     .source_count      (frame_count_gray),
     .destination_clk   (sys_clk),
     .destination_reset (sys_reset),
-    .destination_count (count_seen),
+    .destination_count (count_gray),
     .destination_hold  (count_hold)
   );
+
+  // The 32-bit Gray count is decoded over two cycles: each half's suffix
+  // parities are registered, and the low half then takes the high half's
+  // parity. Bit i of the binary count is the parity of Gray bits 31 to i.
+  // The count is zero while held, so the stage holds zeros when the hold
+  // ends and no advance is seen from it.
+  logic [15:0] low_suffix;
+  logic [15:0] high_suffix;
+
+  always_ff @(posedge sys_clk)
+    for (int i = 0; i < 16; i++) begin
+      low_suffix[i]  <= ^(count_gray[15:0]  >> i);
+      high_suffix[i] <= ^(count_gray[31:16] >> i);
+    end
+
+  assign count_seen = {high_suffix, low_suffix ^ {16{high_suffix[0]}}};
 
   // advance detect
   // A count of c means frame c-1 has just started, so its entry is written.

@@ -128,6 +128,8 @@ module interface_shell #(
   logic        rx_left_reset;
   logic        rx_right_reset;
   logic        rgmii_rx_reset;
+  logic        sys_reset_mac;
+  logic        sys_reset_sram;
   logic        stripe_reset_request;
   logic        left_reset_request;
   logic        right_reset_request;
@@ -156,6 +158,8 @@ module interface_shell #(
     .rgmii_rx_clk              (rgmii_rx_clk),
     .ref_reset                 (ref_reset),
     .sys_reset                 (sys_reset),
+    .sys_reset_mac             (sys_reset_mac),
+    .sys_reset_sram            (sys_reset_sram),
     .stripe_reset              (stripe_reset),
     .rx_left_reset             (rx_left_reset),
     .rx_right_reset            (rx_right_reset),
@@ -271,7 +275,7 @@ module interface_shell #(
 
   sram_controller sram (
     .sys_clk              (sys_clk),
-    .sys_reset            (sys_reset),
+    .sys_reset            (sys_reset_sram),
     .request_valid        (sram_request_valid),
     .request_ready        (sram_request_ready),
     .request_write        (sram_request_write),
@@ -303,7 +307,7 @@ module interface_shell #(
     .BUILD_VERSION (BUILD_VERSION)
   ) mac (
     .sys_clk                     (sys_clk),
-    .sys_reset                   (sys_reset),
+    .sys_reset                   (sys_reset_mac),
     .rgmii_rx_clk                (rgmii_rx_clk),
     .rgmii_rx_reset              (rgmii_rx_reset),
     .stripe_clk                  (stripe_clk),

@@ -116,13 +116,25 @@ module stripe_correction (
   logic        row_done;
   (* own_register *) logic [11:0] hit_level_q;
 
+  // The column registers are equal in all eight channels and synthesis
+  // shares them, so the row's first and last column are flagged in each
+  // channel's own register, which keeps one channel's column net off the
+  // others' row-end enables.
+  (* own_register *) logic arrive1_first;
+  (* own_register *) logic arrive2_last;
+
+  always_ff @(posedge clk) begin
+    arrive1_first <= arrive0_column == 7'd0;
+    arrive2_last  <= arrive1_column == 7'd127;
+  end
+
   // The setting comes from one register in the shell for all eight channels,
   // so each channel takes its own copy a cycle later to keep that net off the
   // compare and sum path.
   always_ff @(posedge clk) hit_level_q <= hit_level;
 
   assign hit        = $signed({arrive2_d[10], arrive2_d}) < $signed(hit_level_q);
-  assign row_done   = arrive2_valid && arrive2_column == 7'd127;
+  assign row_done   = arrive2_valid && arrive2_last;
   assign count_next = hit_count + 8'(hit);
   assign sum_next   = hit_sum + (hit ? 18'(arrive2_d) : 18'sd0);
 
@@ -131,7 +143,7 @@ module stripe_correction (
   // whose sums have already left through count_next and sum_next, or part of
   // a row that never finishes.
   always_ff @(posedge clk) begin
-    if (arrive1_valid && arrive1_column == 7'd0) begin
+    if (arrive1_valid && arrive1_first) begin
       hit_count <= '0;
       hit_sum   <= '0;
     end else if (arrive2_valid) begin
@@ -268,7 +280,8 @@ module stripe_correction (
   // -- correction and threshold
   logic signed [10:0] output_d;
   logic signed [11:0] corrected;
-  logic [11:0]        threshold_floor;
+  // Each channel keeps its own copy of the threshold, as of the hit level.
+  (* own_register *) logic [11:0] threshold_floor;
   logic               corrected_valid;
 
   assign output_d = $signed(delay_q);

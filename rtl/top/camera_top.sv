@@ -228,6 +228,11 @@ module camera_top
   logic         packet_last;
   logic [10:0]  packet_length;
   logic         packet_ready;
+  logic         core_packet_valid;
+  logic [7:0]   core_packet_data;
+  logic         core_packet_last;
+  logic [10:0]  core_packet_length;
+  logic         core_packet_ready;
   logic [11:0]  frame_table_frame;
   logic [47:0]  frame_table_timestamp;
   logic [15:0]  frame_table_scan;
@@ -392,11 +397,11 @@ module camera_top
     .sram_request_data           (sram_request_data),
     .sram_response_valid         (sram_response_valid),
     .sram_response_data          (sram_response_data),
-    .packet_valid                (packet_valid),
-    .packet_data                 (packet_data),
-    .packet_last                 (packet_last),
-    .packet_length               (packet_length),
-    .packet_ready                (packet_ready),
+    .packet_valid                (core_packet_valid),
+    .packet_data                 (core_packet_data),
+    .packet_last                 (core_packet_last),
+    .packet_length               (core_packet_length),
+    .packet_ready                (core_packet_ready),
     .frame_table_frame           (frame_table_frame),
     .frame_table_timestamp       (frame_table_timestamp),
     .frame_table_scan            (frame_table_scan),
@@ -406,6 +411,24 @@ module camera_top
     .variant_register_write_data (variant_register_write_data),
     .variant_register_read_data  (variant_register_read_data),
     .variant_status              (variant_status)
+  );
+
+  // The packet port passes a register stage between the variant core and
+  // the MAC, so the MAC's ready (space in its ring, held while it updates the
+  // loss totals) reaches the core's packetizer from a flip-flop near it, and
+  // the core's byte reaches the MAC's ring from one near the MAC. The stage
+  // keeps the valid-ready rules of the port and passes a byte a cycle.
+  register_slice #(
+    .WIDTH (20)
+  ) packet_slice (
+    .clk       (sys_clk),
+    .reset     (sys_reset),
+    .in_valid  (core_packet_valid),
+    .in_data   ({core_packet_last, core_packet_length, core_packet_data}),
+    .in_ready  (core_packet_ready),
+    .out_valid (packet_valid),
+    .out_data  ({packet_last, packet_length, packet_data}),
+    .out_ready (packet_ready)
   );
 
 endmodule

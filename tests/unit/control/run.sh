@@ -56,6 +56,7 @@ plant golden_writable     flash_controller.sv '!(with_address \&\& in_primary)' 
 plant frame_pixel_counted scan_sync.sv        'end else if (rising\[2\]) begin' 'end else if (rising[2] \&\& !rising[0]) begin'
 plant store_mid_word      flash_controller.sv "data_index\\[4:0\\] == 5'd31" "data_index[4:0] == 5'd15"
 plant window_high_open    clock_monitor.sv    "if (edges == COUNT_BITS'(HIGH))    high_passed" "if (1'b0) high_passed"
+plant reset_copy_missing  control.sv          '\.COPIES (4)' '.COPIES (3)'
 plant window_low_late     clock_monitor.sv    "edges == COUNT_BITS'(LOW - 1)" "edges == COUNT_BITS'(LOW + 3)"
 
 echo "control: $passed passed, $failed failed"

@@ -48,6 +48,7 @@ module tb_control;
   // ---------------------------------------------------------------------------
 
   logic        ref_reset, sys_reset, stripe_reset, rx_left_reset, rx_right_reset, rgmii_rx_reset;
+  logic        sys_reset_mac, sys_reset_sram;
   logic        stripe_reset_request = 0, left_reset_request = 0, right_reset_request = 0, acquire = 0;
   logic        left_clock_present, right_clock_present, rgmii_clock_present;
   logic [31:0] frame_count_gray = 0, frame_count;
@@ -140,6 +141,13 @@ module tb_control;
     if (!left_loss_expected && !ref_reset && $time > 0) check(0, "left clock declared lost while running");
   always @(negedge right_clock_present)
     if (!ref_reset && $time > 0) check(0, "right clock declared lost while running");
+
+  // the copies of sys_reset for the MAC and the SRAM controller, and the one
+  // the control unit keeps, assert and release with sys_reset
+  always @(negedge sys_clk)
+    if ($time > 0 && (sys_reset_mac !== sys_reset || sys_reset_sram !== sys_reset ||
+                      dut.sys_reset_local !== sys_reset))
+      check(0, "a copy of sys_reset differs from sys_reset");
 
   // the engine's buffer copy has no collision bypass, so no write may hit the
   // word it reads while it shifts
