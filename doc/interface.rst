@@ -46,9 +46,9 @@ packet_last                  out     1
 packet_length                out     11     payload bytes, stable from the first byte to
                                             the last; it must equal the bytes up to
                                             packet_last, which ends the packet
-packet_ready                 in      1      from a flip-flop: the port passes a two-entry
-                                            register stage at the top level on its way
-                                            to the MAC
+packet_ready                 in      1      from a two-entry register stage before the
+                                            MAC, and may be high during sys_reset, when
+                                            packet_valid must be low
 frame_table_frame            out     12     frame number, low 12 bits
 frame_table_timestamp        in      48     one cycle after frame_table_frame
 frame_table_scan             in      16     one cycle after frame_table_frame

@@ -21,8 +21,7 @@ mkdir -p "$out"
 # channels' copies of the hit level, the threshold, the reset and the row's
 # first and last column flags, the register file's write data to the variant
 # core and to the flash, the last stages of the sys_clk reset). The flip-flop
-# takes the attribute too, and is counted by it, since its output net may keep
-# the name of a port instead.
+# takes the attribute too.
 yosys -q -l "$out/synth.log" -p "
   read_slang --top $top $* $primitives
   proc; setattr -set keep 1 -set own_register 1 a:own_register %ci1 c:* %i

@@ -144,13 +144,13 @@ at once without a clock, and each side is released by its own clock, so ready
 and valid are low on both sides from the assertion until each side's release.
 The SRAM controller holds sram_request_ready low during sys_reset.
 
-The sys_clk reset reaches about 1,600 flip-flops, so the last stage of its
-synchronizer is repeated four times (``reset_sync_copies``): one copy for the
-pipeline and the variant core, one for the MAC, one for the SRAM controller
-and one for the control unit. The copies are set together without a clock and
-released on the same edge, three sys_clk cycles after the request ends, as
-one synchronizer of three stages would be; the control unit's testbench checks
-that they never differ.
+The sys_clk reset has about 1,560 loads, so the last stage of its
+synchronizer is repeated four times (``reset_sync_copies``), one copy each for
+the pipeline and variant core, the MAC, the SRAM controller and the control
+unit. The copies are set together without a clock and released on the same
+edge, three sys_clk cycles after the request ends, as one synchronizer of
+three stages would be. The control unit's testbench checks that they never
+differ. In the crossing table below they count as reset synchronizers.
 
 Crossings
 ---------

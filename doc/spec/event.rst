@@ -95,8 +95,8 @@ Address  Name                  Acc   Content
                                      at the reserve or behind a held marker)
 0x0420   RECORDS               RO    records written into the ring
 0x0424   ELECTRONS             RO    events written into the ring (sum of k)
-0x042C   MARKERS               RO    markers sent, counted when the MAC takes the last
-                                     byte of the packet that marker word 8 closes
+0x042C   MARKERS               RO    markers sent, counted when the core hands on the
+                                     last byte of the packet that marker word 8 closes
 0x0430   MALFORMED             RO    words ignored (k = 0, marker index above 8)
 0x0434   CONFIGURATION         RO    [11:0] FRACTION_LINES, [15:12] SRAM_READ_LATENCY,
                                      [23:16] log2 of the ring entries, 0x00146800 in

@@ -2,10 +2,10 @@
 // reset_sync_copies.sv : reset synchronizer with several equal last stages
 // =============================================================================
 
-// The last stage is repeated once per group of loads, so each copy drives a
-// net of its own across fewer loads. Every copy asserts with reset_in and
-// releases on the same clock edge as the others, the edge on which a
-// reset_sync of the same STAGES would release. STAGES is 3 or more.
+// Each group of loads gets its own last stage, and every copy must release
+// on the edge of a reset_sync of the same STAGES (3 or more), so all copies
+// take the same chain stage.
+
 module reset_sync_copies #(
   parameter int STAGES = 3,
   parameter int COPIES = 2

@@ -94,10 +94,10 @@ module flash_controller #(
               && register_write_data[31] && !busy;
 
   // The engine starts a cycle after the command write, from the command and
-  // refusal registered with it, so the opcode checks and the address compare
-  // stay off the state register's enable. busy is set from that cycle on, and
-  // a register access never follows another within two cycles (register
-  // bridge), so no write can slip in between.
+  // the refusal registered with it, so the opcode checks and the address
+  // compare stay off the state register's enable. busy includes that cycle,
+  // which keeps COMMAND and ADDRESS from being written again before the
+  // engine has taken them.
   logic start_q;
   logic refuse_q;
 

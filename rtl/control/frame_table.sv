@@ -41,10 +41,10 @@ module frame_table (
     .destination_hold  (count_hold)
   );
 
-  // The 32-bit Gray count is decoded over two cycles: each half's suffix
-  // parities are registered, and the low half then takes the high half's
-  // parity. Bit i of the binary count is the parity of Gray bits 31 to i.
-  // The count is zero while held, so the stage holds zeros when the hold
+  // Bit i of the binary count is the parity of Gray bits 31 to i. Each
+  // half's suffix parities are registered, and the low half takes the high
+  // half's parity after the register, one cycle later than a direct decode.
+  // The count is zero while held, so the register holds zeros when the hold
   // ends and no advance is seen from it.
   logic [15:0] low_suffix;
   logic [15:0] high_suffix;

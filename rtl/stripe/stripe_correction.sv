@@ -280,7 +280,7 @@ module stripe_correction (
   // -- correction and threshold
   logic signed [10:0] output_d;
   logic signed [11:0] corrected;
-  // Each channel keeps its own copy of the threshold, as of the hit level.
+  // Each channel keeps its own copy of the threshold, like the hit level.
   (* own_register *) logic [11:0] threshold_floor;
   logic               corrected_valid;
 

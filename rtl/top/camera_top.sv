@@ -413,11 +413,9 @@ module camera_top
     .variant_status              (variant_status)
   );
 
-  // The packet port passes a register stage between the variant core and
-  // the MAC, so the MAC's ready (space in its ring, held while it updates the
-  // loss totals) reaches the core's packetizer from a flip-flop near it, and
-  // the core's byte reaches the MAC's ring from one near the MAC. The stage
-  // keeps the valid-ready rules of the port and passes a byte a cycle.
+  // packet port register stage
+  // The core's ready comes from the stage's flip-flop and is not gated by
+  // sys_reset, because the core holds packet_valid low in reset.
   register_slice #(
     .WIDTH (20)
   ) packet_slice (

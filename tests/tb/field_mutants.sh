@@ -41,8 +41,8 @@ mutant any_key            control/flash_controller.sv 'if (register_write_data =
   field_reconfigure
 mutant sensor_refused     control/flash_controller.sv '(!sensor_bus \&\& !allowed_read \&\& !allowed_modify)' \
   '(!allowed_read \&\& !allowed_modify)' field_sensor_bus
-mutant address_low_byte   control/flash_controller.sv 'header        <= {opcode, address};' \
-  "header        <= {opcode, address[23:8], 8'h00};" field_primary_update
+mutant address_low_byte   control/flash_controller.sv 'header        <= {command\[7:0\], address};' \
+  "header        <= {command[7:0], address[23:8], 8'h00};" field_primary_update
 
 echo "field mutants: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]

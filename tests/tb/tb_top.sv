@@ -231,9 +231,22 @@ module tb_top
   assign stripe_clk   = camera.stripe_clk;
   assign stripe_reset = camera.stripe_reset;
 
-  // force the sys reset synchronizer, which no device pin reaches alone
-  always @(posedge force_sys_reset) force camera.shell.control.sys_reset_sync.chain = '1;
-  always @(negedge force_sys_reset) release camera.shell.control.sys_reset_sync.chain;
+  // force the sys reset synchronizer and its last-stage copies, which no
+  // device pin reaches alone, so the reset asserts between clock edges
+  always @(posedge force_sys_reset) begin
+    force camera.shell.control.sys_reset_sync.chain = '1;
+    force camera.shell.control.sys_reset_sync.copy[0].last = 1'b1;
+    force camera.shell.control.sys_reset_sync.copy[1].last = 1'b1;
+    force camera.shell.control.sys_reset_sync.copy[2].last = 1'b1;
+    force camera.shell.control.sys_reset_sync.copy[3].last = 1'b1;
+  end
+  always @(negedge force_sys_reset) begin
+    release camera.shell.control.sys_reset_sync.chain;
+    release camera.shell.control.sys_reset_sync.copy[0].last;
+    release camera.shell.control.sys_reset_sync.copy[1].last;
+    release camera.shell.control.sys_reset_sync.copy[2].last;
+    release camera.shell.control.sys_reset_sync.copy[3].last;
+  end
 
   int errors = 0;
   int first_accesses = 0;
@@ -257,11 +270,17 @@ module tb_top
     reset_seen <= sys_reset;
   end
 
-  // -- packet port
+  // -- packet port, on both sides of the register stage
   always @(posedge sys_clk)
     if (sys_reset && camera.packet_valid && camera.packet_ready) begin
       errors++;
       $display("monitor: packet byte taken during sys_reset at %0t", $time);
+    end
+
+  always @(posedge sys_clk)
+    if (sys_reset && camera.core_packet_valid && camera.core_packet_ready) begin
+      errors++;
+      $display("monitor: packet byte taken from the variant core during sys_reset at %0t", $time);
     end
 
   // -- SRAM request port
