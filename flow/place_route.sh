@@ -40,6 +40,13 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   "${place_extra[@]}" "${extra[@]}" ${NEXTPNR_ARGS:-}
 echo "place: $(( $(date +%s) - start )) s" | tee "$run/elapsed.txt"
 
+# nextpnr can log a failed validity check after placement and still exit 0
+if grep -q '^ERROR:' "$run/place.log"; then
+  grep '^ERROR:' "$run/place.log" >&2
+  echo "place_route: placement failed (see $run/place.log)" >&2
+  exit 1
+fi
+
 # -- routing
 # nextpnr takes its settings from the placed netlist when it resumes, so the
 # router and the timing waiver are set there rather than on the command line.
