@@ -78,6 +78,7 @@ an empty HOME, at the commit named.
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
 | Smoke case of the top-level testbench on the synthesized netlist (bench parameters) | passed every check; 1.100 ms in 4 min 7 s after a 9 min C++ build | runs/tb/netlist_smoke.md, commit f6461ca |
 | Locked-shell flow on the full counting image: shell synthesized alone and joined, placement exported and applied to a second placement, compare seen to fail | 14,447 shell cells, 0 differ with the static and the heap placer; self-test 2 differ | runs/full/counting_full_run.md, first placement at 3393af5, flow at b58d8e7 |
+| Event image meets every clock at full size, without `--timing-allow-fail` (seed 1, channel boxes, shell free) | stripe_clk 96.39 MHz (90), sys_clk 126.06 MHz (125), rx 108.66 and 122.44 MHz (100), RGMII receive 156.72 MHz (125), reference 217.06 MHz (25); no hold violation; crossings 687 passed, 0 failed; bitstream written; one seed only (known issue 1) | runs/full/closure_cd13f53.md, commit cd13f53 |
 | Both images fit the LFE5U-85F, placed and routed | counting 69,847 of 83,640 TRELLIS_COMB (83%), 57,088 FF; event 67,802 (81%), 55,707 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; counting routed on seeds 1 and 3, event on seeds 1 and 3, every clock but stripe_clk and sys_clk met, no hold violation; event image of 97c5a80 (68,395 TRELLIS_COMB, 81.8%) routed on seed 1 with every clock but sys_clk met | runs/full/closure_b6ac4f2.md, commit b6ac4f2; runs/full/closure_97c5a80.md |
 | Shell map applied across images at full size (placement only): shell cells by name, packer partners by relation | map from the event image's placement: the event image on another seed and the counting image (channels free) placed with 0 of 14,140 shell cells moved | runs/full/shell_map_relations.md, commit debd89b |
 | Routed clock-crossing check of the full image, seen to fail | 684 crossings passed, 0 failed on the event run of 97c5a80, both event runs and counting seed 3 of b6ac4f2 (counting seed 1: 2 failed, known issue 25); 622 passed on every routed run of cc5a4aa and 4776978; self-test 2 passed | runs/full/closure_b6ac4f2.md, runs/full/counting_routed.md |
@@ -107,31 +108,32 @@ The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 
 ### Not met
 
-Timing closure of the full images is not reached. The best routed figures
-remain those of b6ac4f2, with the eight channels held in their boxes and the
-shell free: counting stripe_clk 88.04 and 82.86 MHz against 90 and sys_clk
-97.99 and 96.07 MHz against 125 (seeds 1 and 3), event 82.01 and 80.18 MHz
-(stripe_clk) and 113.82 and 112.18 MHz (sys_clk); the receive, RGMII and
-reference clocks met on every run and nextpnr reported no hold violation
-(runs/full/closure_b6ac4f2.md). The worst paths of those runs, read in full
-with flow/path_list.py, were changed at 3caa0b8 and 97c5a80 (receiver buffer
-into the sequencer, MAC into the packetizers, per-channel hit level and reset
-registers, the marker flag ahead of the record stage, the FIFO's full flag,
-the sort's stage loads). At 97c5a80 the event image, seed 1, routed with
-stripe_clk at 94.06 MHz, met for the first time, and sys_clk at 113.62 MHz
-against 125, every other clock met, no hold violation, crossing check 684
-passed; the other six routing runs (the counting image on five placements,
-the event image on seed 3) had not finished at landing
-(runs/full/closure_97c5a80.md).
+The counting image does not meet its clocks at full size. Its best routed
+figures remain those of b6ac4f2, with the eight channels held in their boxes
+and the shell free: stripe_clk 88.04 and 82.86 MHz against 90 and sys_clk
+97.99 and 96.07 MHz against 125 (seeds 1 and 3); the receive, RGMII and
+reference clocks met and nextpnr reported no hold violation
+(runs/full/closure_b6ac4f2.md). The worst paths of the routed runs were
+changed at their cause at 3caa0b8, 97c5a80 and cd13f53 (the last: the
+channels' shared column and threshold registers, the flash controller's start
+decode, a register stage on the packet port, four copies of the sys reset's
+last stage, the frame count's Gray decode). At cd13f53 the event image, seed
+1, met every clock (stripe_clk 96.39, sys_clk 126.06 MHz) with no hold
+violation and 687 crossings passed; no counting run of cd13f53 had finished
+routing at the time of this figure (runs/full/closure_cd13f53.md).
+
 The counting image's placement with the channel boxes legalised on 1 of 4
-seeds at 97c5a80; with the channels free on 4 of 4. No placement with the sys
-boxes legalised. The shell placement is not locked: no map is committed, but
-a map from the event image now places the counting image with 0 of 14,140
-shell cells moved (known issue 8).
+seeds at 97c5a80 and on none of 1 at cd13f53; with the channels free on every
+seed tried. No placement with the sys boxes legalised. The shell placement is
+not locked (known issue 8): a map from the counting image's placement of
+cd13f53 placed the counting image on two other seeds and the event image
+(channels free) with 0 of 14,182 shell cells moved, but the map from the
+event image gave an invalid counting placement.
 
 The event image is built from the same source, tested at the top level
 against the model event for event, synthesized and packed in CI, and placed
-and routed at full size without a locked shell (figures above).
+and routed at full size without a locked shell (figures above), on one seed
+at cd13f53 meeting every clock.
 At the rated dose of 0.0191 electrons per pixel it sends 72.01 MB/s of
 events, not the stated 80 MB/s, because the model and the RTL count 17,990
 events a frame for 20,028 electrons placed (runs/tb/sustained_event.md).
@@ -146,14 +148,14 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | Neither image meets its clocks at full size. Event image at 97c5a80, seed 1 (channel boxes, shell free): stripe_clk 94.06 MHz, met, and sys_clk 113.62 MHz against 125 (worst: the flash controller's state decode, the MAC's loss job flag through the event packetizer). Counting image, best at b6ac4f2: stripe_clk 88.04 MHz against 90 and sys_clk 97.99 MHz against 125 (seed 1; seed 3 82.86 and 96.07). The best counting sys_clk remains 108.06 MHz at 4776978 | Five attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run of b6ac4f2 read in full and changed at 3caa0b8 and 97c5a80, of which the event image's seed 1 routed and six runs had not finished at landing (runs/full/closure_97c5a80.md). Routing is 66 to 85% of each worst path at b6ac4f2, with units spread at 81 to 83% of the LUT sites. Not yet changed: the channels' merged arrive2_column registers (event stripe_clk worst path, 10.64 ns), the flash controller's state decode, the MAC register file's address decode, the merge unit's idle choice into the fragment FIFOs, sys_reset into the variant cores |
+| 1 | The counting image does not meet its clocks at full size; its best figures remain stripe_clk 88.04 MHz against 90 and sys_clk 97.99 MHz against 125 (b6ac4f2, seed 1; seed 3 82.86 and 96.07), the best counting sys_clk 108.06 MHz at 4776978. The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). No counting run of 3caa0b8, 97c5a80 or cd13f53 had finished routing when these figures were written: counting routing takes 2.5 to 4 h, and at 97c5a80 seven to eleven runs side by side made router1 about 2.5 times slower. Not yet changed: the MAC register file's address decode (event sys_clk worst path, 7.94 ns), the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
 | 4 | Out-of-context timing misses on one seed for the MAC core at 97c5a80 (159.01 MHz against 167 on seed 2; seed 1 181.46). The stripe channel, which missed on seed 1 at 97c5a80 (111.46 MHz), met on both seeds at cd13f53 (121.92 and 124.61 MHz) without a change to its missed path. Seeds 3 and 4 were not run | The MAC core's path runs from the register bridge's address through the register file's decode, seven LUT levels, into known_0 (7.25 ns in the routed event image of 97c5a80), not changed yet. The channel's seed 1 path at 97c5a80 ran from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer, with the two block RAMs 15 columns apart; that path is unchanged and may come back on another seed (runs/ooc/units.md) |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |
-| 8 | The shell placement is not locked, and no shell map is committed | No image meets its clocks (row 1). The map now holds the shell's cells by name and the cells that the packer groups with them by relation, and no shell flip-flop keeps a constant on DI (debd89b): a map from the event image placed the event image on another seed and the counting image with 0 of 14,140 shell cells moved, the counting image with the channels free; with the channel boxes the counting placement did not legalise (runs/full/shell_map_relations.md). Not yet run: routing with the map applied, and a map from a routed run that meets its clocks |
+| 8 | The shell placement is not locked, and no shell map is committed | No counting run meets its clocks (row 1). At cd13f53 the map from the counting image's placement (seed 2, channels free) placed the counting image on seeds 1 and 3 and the event image (seed 3, channels free) with 0 of 14,182 shell cells moved; with the event image's channel boxes it did not legalise in 43 min. The map from the event image's placement (seed 1, which meets every clock) gave counting placements that nextpnr's post-placement validity check rejected at one slice on both seeds: 144 of the map's 368 partners are core flip-flops driven by a shell LUT, and there the counting image's partner has a clock enable that the fixed shell flip-flop in the same slice does not share (runs/full/closure_cd13f53.md). Registering the shell outputs that leave through a LUT would make maps independent of the image; not done. No routed run with a map applied has finished |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |
@@ -166,10 +168,10 @@ built, each with its reason.
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 | 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the flash images were built from small stand-in images, not the full-size bitstreams | No model of the configuration engine; no full-size bitstream meets timing (runs/tb/field_update.md) |
 | 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978, 5785bf4 and 3caa0b8): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100"; at 3caa0b8 with the channel and sys boxes on a LUT of an estimator core after 10,001 attempts, with `--placer-heap-cell-placement-timeout` 200,000 and 100 alike | Not analysed further; the static placer places every run without the sys boxes |
-| 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: the counting image's channel boxes legalised on 1 of 4 seeds at 97c5a80 (3 of 4 at b6ac4f2; seeds 1, 3 and 4 not within about 55 min), the event image's on 2 of 2; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. `make full` holds the channels only; `SYS_FLOORPLAN=1` adds the sys boxes, `FLOORPLAN=0` frees the channels, which placed the counting image on 4 of 4 seeds (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/floorplan_legaliser.md) |
+| 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: the counting image's channel boxes legalised on 1 of 4 seeds at 97c5a80 and on 0 of 1 at cd13f53 (seed 2 not within 37 min; 3 of 4 at b6ac4f2), the event image's on every seed tried; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. `make full` holds the channels only; `SYS_FLOORPLAN=1` adds the sys boxes, `FLOORPLAN=0` frees the channels, which placed the counting image on every seed tried (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses, where the MAC's status table gives 1 | As built in register_file.sv for both images and noted at the window in the interface document; the MAC section's table does not yet give the exception |
 | 23 | Line coverage and the netlist smoke case were measured on the counting image only (93.7% at 398e0da; smoke at f6461ca), not since the event image and the field update were added | Not rerun in this landing |
-| 24 | `make release` has not been run, and no image has been routed on four seeds | The images do not meet their clocks (row 1) and no shell map is committed (row 8), which `make release` requires; counting routing runs take 3 h 20 min or more, and at 97c5a80 none of seven finished before landing |
+| 24 | `make release` has not been run, and no image has been routed on four seeds | No counting run meets its clocks (row 1) and no shell map is committed (row 8), which `make release` requires; counting routing takes 2.5 h or more, and at cd13f53 the counting runs had not finished before landing |
 | 25 | The routed crossing check failed 2 endpoints on counting seed 1 of b6ac4f2: the left receiver's reset reaches the MAC's settings copy in 8.55 and 8.93 ns against one sys_clk period | The receiver sits at the left edge and the MAC at the right, and the shell was free; the other three routed runs passed (runs/full/closure_b6ac4f2.md). A locked shell must come from a run that passes it |
 
 ## Layout

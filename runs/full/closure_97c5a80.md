@@ -67,7 +67,7 @@ were stopped at landing (router1's remaining arcs at 04:40 on 2026-12-23).
 No hold violation in the final analysis; 68,395 TRELLIS_COMB (81.8%), 55,898
 TRELLIS_FF, 189 EBR, 115 multipliers. It is the first routed image whose
 stripe_clk meets its target (b6ac4f2: 82.01 and 80.18 MHz). Placement picture:
-runs/full/event_97c5a80_routed.png. Worst endpoints (paths.txt of the run):
+runs/full/event_97c5a80_routed.png (replaced by runs/full/event_cd13f53_routed.png). Worst endpoints (paths.txt of the run):
 
 ```
 path_list: $glbnet$stripe_clk, 109023 endpoints, worst 10.64 ns

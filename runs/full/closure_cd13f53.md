@@ -1,0 +1,131 @@
+# Full-size runs at cd13f53
+
+Runs of 2026-12-23 with Yosys 0.69 (`read_slang`) and nextpnr-ecp5 0.11.1,
+static placer, router1, without `--timing-allow-fail`, by
+flow/synth_joined.sh and flow/place_route.sh (`make full` steps), shell free
+unless a map is named. The inputs were a copy of the tree at cd13f53. Commit
+11b0215 changes the shell's RTL in comments only, line for line, and the
+rest in a comment of camera_top.sv and testbench files.
+
+## What changed since 97c5a80, and why
+
+The routed event image of 97c5a80, seed 1 (runs/full/closure_97c5a80.md),
+met stripe_clk and missed sys_clk at 113.62 MHz. Its paths.txt gives the
+worst endpoints, and each of the following was changed at its cause.
+
+| Path at 97c5a80 (event, seed 1) | ns | Change |
+|---|---|---|
+| channel 7's arrive2_column into the correction enables of channels 0, 1, 3, 4, 6 and 7 (synthesis shared the column registers of the eight channels) | 10.64 | row's first and last column flagged in an own register of each channel; the threshold kept per channel the same way (it had also been shared) |
+| flash controller state through the start decode (opcode checks, primary-region compare) into its own enable | 8.81 | engine started a cycle after the command write, from start and refusal registered with it; busy covers that cycle |
+| MAC loss job flag through packet_ready into the event packetizer, 8 LUT levels | 8.58 | two-entry register stage on the packet port between the variant core and the MAC, in camera_top |
+| sys_reset (1,559 loads across the die) into the register file's lane delays | 8.05 | last stage of the sys reset synchronizer repeated for the pipeline and variant core, the MAC, the SRAM controller and the control unit (reset_sync_copies), all released on one edge |
+| frame table's Gray count decode, 9 LUT levels | 7.76 | suffix parities of each half registered, one cycle more latency on a status count |
+
+The own_register attribute is now also put on the flip-flops, which are
+counted by it: a copy's output net can take the name of a port (three of the
+four reset copies, three bits of the flash write data), which the count by
+net name had missed. The synthesis asserts 68 such flip-flops in the shell,
+216 in the rest and 284 in the whole image.
+
+A review of the change found five defects, mended in 11b0215: the field
+mutant of the flash header no longer found its pattern, the bench forced the
+sys reset on its chain only (its copies then asserted on the next edge), the
+MARKERS count is now taken when the core hands the byte on (Specification,
+Event image), the core side of the packet stage had no bench monitor, and
+the copy check's planted fault did not reach reset_sync_copies. The new
+monitor was seen to fail on a mutant (event packetizer valid not gated by
+reset, case event_sys_reset_mid_burst: "packet byte taken from the variant
+core during sys_reset"); the copy check fails on a copy released an edge
+early (control bench, 1 test failed).
+
+Out of context at cd13f53 (flow/ooc.sh, seeds 1 and 2): stripe channel 121.92
+and 124.61 MHz against 120 (97c5a80: 111.46 and 130.12), control 195.69 and
+195.50 MHz against 167.
+
+## Placement
+
+| Image, floorplan, shell | Seeds | Placement |
+|---|---|---|
+| event, channel boxes, shell free | 1 | 1,066 s |
+| counting, channels free (`FLOORPLAN=0`), shell free | 1, 2, 3 | 1,257, 1,098 and about 1,200 s (seeds 1 and 3 stopped in routing, below) |
+| counting, channel boxes, shell free | 2 | not legalised after 37 min, stopped |
+| counting, channels free, event map | 1, 3 | 1,088 and 1,020 s, then nextpnr's post-placement validity check failed at X58/Y3 on both seeds |
+| event, channel boxes, event map | 3 | stopped while legalising, to free the machine |
+| counting, channels free, counting map | 1, 3 | 1,252 and 1,167 s, 14,182 shell cells, 0 differ |
+| event, channel boxes, counting map | 3 | not legalised after 43 min, stopped |
+| event, channels free, counting map | 3 | 961 s, 14,182 shell cells, 0 differ |
+
+The maps were written by flow/export_shell_placement.py from the placed
+netlists of event seed 1 and counting seed 2 (both 14,182 shell cells and 368
+partners by relation); routing does not move a placed cell, so a placement's
+map is its routed run's map.
+
+The event map failed in the counting image at one slice. There the shell's
+frame-table LUT (frame_table_timestamp bit 11) and a shell flip-flop without
+clock enable (table_of_frames.write_value bit 32) share slice X58/Y3/SLICEC
+with the flip-flop that the LUT drives. In the event image that flip-flop is
+lookup_timestamp, without enable; in the counting image it is
+marker_timestamp, with an enable, and the two flip-flops of a slice share one
+enable, so the slice is invalid. The placer does not check a free cell against
+a fixed cell's control set, and nextpnr logged the failure and exited 0, after
+which place_route.sh went on to routing (it now stops on an error in the
+placement log, 1b3090e). Of the 368 partners, 144 are core flip-flops driven by a shell LUT (the rest
+are carry-chain cells), and each of them can differ in control set between
+the images. A map is therefore safe only for the image it came from until the
+shell's outputs that leave through a LUT are registered in the shell.
+
+## Routing
+
+Routing ran three to five runs side by side, against seven to eleven at
+97c5a80. router1 then went through 250 to 400 iterations a second early in
+each run, against about 100 at 97c5a80 on the same kind of placement, so the
+slower routing of the earlier runs came mostly from the sharing of the
+machine (memory bandwidth) rather than from the netlists. Near the end of a
+run, batches of 1,000 iterations took up to 300 s whatever the load.
+
+### Event image, seed 1, channel boxes, shell free
+
+Placed in 1,066 s and routed in 9,249 s, nextpnr ended with status 0 without
+`--timing-allow-fail` and the bitstream was written. Every clock is met and
+the final analysis reports no hold violation; it is the first image of the
+project that meets all its clocks.
+
+| Clock | Target | Achieved |
+|---|---|---|
+| stripe_clk | 90 MHz | 96.39 MHz |
+| sys_clk | 125 MHz | 126.06 MHz |
+| rx_left_clk | 100 MHz | 108.66 MHz |
+| rx_right_clk | 100 MHz | 122.44 MHz |
+| RGMII receive clock | 125 MHz | 156.72 MHz |
+| reference clock | 25 MHz | 217.06 MHz |
+
+68,458 TRELLIS_COMB (81.8%), 56,074 TRELLIS_FF, 189 of 208 EBR, 115 of 156
+multipliers, 119 I/O. Routed crossing check: 687 passed, 0 failed. Placement
+picture: runs/full/event_cd13f53_routed.png. Worst endpoints (paths.txt):
+
+```
+path_list: $glbnet$stripe_clk, 109111 endpoints, worst 10.38 ns
+   10.38 ns  10 LUT  pipeline.merge.pick_stripe  ->  pipeline.merge.g_input[2].pixel_fifo.read_valid.DI
+   10.06 ns   9 LUT  pipeline.merge.pick_stripe  ->  pipeline.merge.g_input[2].pixel_fifo.read_more.CE
+   10.01 ns   1 LUT  pipeline.g_stripe[4].channel.labeler.operand_p1  ->  pipeline.g_stripe[4].channel.labeler.product_low.M
+    9.67 ns  11 LUT  shell.left_receiver.core.buffer.head_info  ->  pipeline.sequencer.column.CE
+path_list: $glbnet$sys_clk, 13206 endpoints, worst 7.94 ns
+    7.94 ns   9 LUT  shell.mac.core.bridge.access_address  ->  shell.mac.core.registers.known_0.LSR
+    7.57 ns   6 LUT  shell.sys_reset  ->  variant.lookup_match.DI
+    7.49 ns   1 LUT  shell.control.sys_reset_sync.copy[1].last  ->  shell.mac.core.registers.lane_delays[0].CE
+    7.49 ns   7 LUT  variant.lookup_match  ->  variant.generator_word.DI
+```
+
+The sys_clk margin is 0.06 ns. Its worst path is the MAC register file's
+address decode, the path that misses out of context on seed 2 (known issue
+4). The MAC's reset copy still reaches the lane-delay enables in 7.49 ns with
+one LUT, so the MAC's copy drives a net across the MAC that is still long.
+The stripe_clk worst path is the merge unit's input pick into the fragment
+FIFOs' read flags, ten LUT levels.
+
+## Next
+
+Route the counting image with the counting map applied to the end and read
+its paths; register the shell's outputs that leave through a LUT, so one map
+serves both images; change the MAC register file's address decode and the
+merge unit's input pick; route the event image on a second seed.
