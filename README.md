@@ -78,10 +78,11 @@ an empty HOME, at the commit named.
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
 | Smoke case of the top-level testbench on the synthesized netlist (bench parameters) | passed every check; 1.100 ms in 4 min 7 s after a 9 min C++ build | runs/tb/netlist_smoke.md, commit f6461ca |
 | Locked-shell flow on the full counting image: shell synthesized alone and joined, placement exported and applied to a second placement, compare seen to fail | 14,447 shell cells, 0 differ with the static and the heap placer; self-test 2 differ | runs/full/counting_full_run.md, first placement at 3393af5, flow at b58d8e7 |
+| Counting image stripe_clk at full size (seed 2, channels free, shell free) | 90.20 MHz against 90, with sys_clk at 116.31 MHz (not met); no hold violation; crossings 687 passed | runs/full/closure_cd13f53.md, commit cd13f53 |
 | Event image meets every clock at full size, without `--timing-allow-fail` (seed 1, channel boxes, shell free) | stripe_clk 96.39 MHz (90), sys_clk 126.06 MHz (125), rx 108.66 and 122.44 MHz (100), RGMII receive 156.72 MHz (125), reference 217.06 MHz (25); no hold violation; crossings 687 passed, 0 failed; bitstream written; one seed only (known issue 1) | runs/full/closure_cd13f53.md, commit cd13f53 |
-| Both images fit the LFE5U-85F, placed and routed | counting 69,847 of 83,640 TRELLIS_COMB (83%), 57,088 FF; event 67,802 (81%), 55,707 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; counting routed on seeds 1 and 3, event on seeds 1 and 3, every clock but stripe_clk and sys_clk met, no hold violation; event image of 97c5a80 (68,395 TRELLIS_COMB, 81.8%) routed on seed 1 with every clock but sys_clk met | runs/full/closure_b6ac4f2.md, commit b6ac4f2; runs/full/closure_97c5a80.md |
+| Both images fit the LFE5U-85F, placed and routed | at cd13f53: counting 70,392 of 83,640 TRELLIS_COMB (84.2%), 57,436 FF; event 68,458 (81.8%), 56,074 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; counting seed 2 (channels free) and event seed 1 (channel boxes) routed, no hold violation; earlier figures of b6ac4f2 and 97c5a80 in their records | runs/full/closure_cd13f53.md, runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md |
 | Shell map applied across images at full size (placement only): shell cells by name, packer partners by relation | map from the event image's placement: the event image on another seed and the counting image (channels free) placed with 0 of 14,140 shell cells moved | runs/full/shell_map_relations.md, commit debd89b |
-| Routed clock-crossing check of the full image, seen to fail | 684 crossings passed, 0 failed on the event run of 97c5a80, both event runs and counting seed 3 of b6ac4f2 (counting seed 1: 2 failed, known issue 25); 622 passed on every routed run of cc5a4aa and 4776978; self-test 2 passed | runs/full/closure_b6ac4f2.md, runs/full/counting_routed.md |
+| Routed clock-crossing check of the full image, seen to fail | 687 crossings passed, 0 failed on both routed runs of cd13f53; 684 on the event run of 97c5a80, both event runs and counting seed 3 of b6ac4f2 (counting seed 1: 2 failed, known issue 25); 622 passed on every routed run of cc5a4aa and 4776978; self-test 2 passed | runs/full/closure_cd13f53.md, runs/full/closure_b6ac4f2.md, runs/full/counting_routed.md |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` on the RTL of 97c5a80,
@@ -108,19 +109,19 @@ The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 
 ### Not met
 
-The counting image does not meet its clocks at full size. Its best routed
-figures remain those of b6ac4f2, with the eight channels held in their boxes
-and the shell free: stripe_clk 88.04 and 82.86 MHz against 90 and sys_clk
-97.99 and 96.07 MHz against 125 (seeds 1 and 3); the receive, RGMII and
-reference clocks met and nextpnr reported no hold violation
-(runs/full/closure_b6ac4f2.md). The worst paths of the routed runs were
+The counting image does not meet sys_clk at full size. Its best routed run
+is seed 2 of cd13f53, with the channels free and the shell free: stripe_clk
+90.20 MHz against 90, met for the first time, and sys_clk 116.31 MHz against
+125; the receive, RGMII and reference clocks met, no hold violation, 687
+crossings passed (runs/full/closure_cd13f53.md). Its sys_clk worst paths start
+in the MAC register file's decoded index (8.60 and 8.15 ns). b6ac4f2 reached
+88.04 and 97.99 MHz (runs/full/closure_b6ac4f2.md). The worst paths of the routed runs were
 changed at their cause at 3caa0b8, 97c5a80 and cd13f53 (the last: the
 channels' shared column and threshold registers, the flash controller's start
 decode, a register stage on the packet port, four copies of the sys reset's
 last stage, the frame count's Gray decode). At cd13f53 the event image, seed
 1, met every clock (stripe_clk 96.39, sys_clk 126.06 MHz) with no hold
-violation and 687 crossings passed; no counting run of cd13f53 had finished
-routing at the time of this figure (runs/full/closure_cd13f53.md).
+violation and 687 crossings passed (runs/full/closure_cd13f53.md).
 
 The counting image's placement with the channel boxes legalised on 1 of 4
 seeds at 97c5a80 and on none of 1 at cd13f53; with the channels free on every
@@ -148,14 +149,14 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image does not meet its clocks at full size; its best figures remain stripe_clk 88.04 MHz against 90 and sys_clk 97.99 MHz against 125 (b6ac4f2, seed 1; seed 3 82.86 and 96.07), the best counting sys_clk 108.06 MHz at 4776978. The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). No counting run of 3caa0b8, 97c5a80 or cd13f53 had finished routing when these figures were written: counting routing takes 2.5 to 4 h, and at 97c5a80 seven to eleven runs side by side made router1 about 2.5 times slower. Not yet changed: the MAC register file's address decode (event sys_clk worst path, 7.94 ns), the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT) |
+| 1 | The counting image does not meet sys_clk at full size: best 116.31 MHz against 125 (cd13f53, seed 2, channels free, stripe_clk 90.20 MHz met), one routed seed of that commit (b6ac4f2: 97.99 MHz, stripe_clk 88.04). The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). Of the counting runs of cd13f53, seed 2 finished routing (10,796 s); seeds 1 and 3 with the counting map had not at landing, and at 97c5a80 seven to eleven runs side by side had made router1 about 2.5 times slower. Not yet changed: the MAC register file's decode into the local registers' enables (counting sys_clk worst paths, 8.60 and 8.15 ns) and its address decode (event sys_clk worst path, 7.94 ns), the stripe reset's single net (counting stripe_clk worst path, 11.09 ns), the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
 | 4 | Out-of-context timing misses on one seed for the MAC core at 97c5a80 (159.01 MHz against 167 on seed 2; seed 1 181.46). The stripe channel, which missed on seed 1 at 97c5a80 (111.46 MHz), met on both seeds at cd13f53 (121.92 and 124.61 MHz) without a change to its missed path. Seeds 3 and 4 were not run | The MAC core's path runs from the register bridge's address through the register file's decode, seven LUT levels, into known_0 (7.25 ns in the routed event image of 97c5a80), not changed yet. The channel's seed 1 path at 97c5a80 ran from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer, with the two block RAMs 15 columns apart; that path is unchanged and may come back on another seed (runs/ooc/units.md) |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |
-| 8 | The shell placement is not locked, and no shell map is committed | No counting run meets its clocks (row 1). At cd13f53 the map from the counting image's placement (seed 2, channels free) placed the counting image on seeds 1 and 3 and the event image (seed 3, channels free) with 0 of 14,182 shell cells moved; with the event image's channel boxes it did not legalise in 43 min. The map from the event image's placement (seed 1, which meets every clock) gave counting placements that nextpnr's post-placement validity check rejected at one slice on both seeds: 144 of the map's 368 partners are core flip-flops driven by a shell LUT, and there the counting image's partner has a clock enable that the fixed shell flip-flop in the same slice does not share (runs/full/closure_cd13f53.md). Registering the shell outputs that leave through a LUT would make maps independent of the image; not done. No routed run with a map applied has finished |
+| 8 | The shell placement is not locked, and no shell map is committed | No counting run meets its clocks (row 1), and the sys_clk worst paths of both images lie in the shell's register file, which has to change before the shell is locked. At cd13f53 the map from the counting image's placement (seed 2, channels free) placed the counting image on seeds 1 and 3 and the event image (seed 3, channels free) with 0 of 14,182 shell cells moved; with the event image's channel boxes it did not legalise in 43 min. The map from the event image's placement (seed 1, which meets every clock) gave counting placements that nextpnr's post-placement validity check rejected at one slice on both seeds: 144 of the map's 368 partners are core flip-flops driven by a shell LUT, and there the counting image's partner has a clock enable that the fixed shell flip-flop in the same slice does not share (runs/full/closure_cd13f53.md). Registering the shell outputs that leave through a LUT would make maps independent of the image; not done. No routed run with a map applied has finished |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |

@@ -168,7 +168,7 @@ delay for every image, so the shell map must come from a run that passes it.
 
 ### Placement pictures
 
-runs/full/counting_b6ac4f2_routed.png and runs/full/event_b6ac4f2_routed.png (the event picture was replaced by runs/full/event_97c5a80_routed.png)
+runs/full/counting_b6ac4f2_routed.png (replaced by runs/full/counting_cd13f53_routed.png) and runs/full/event_b6ac4f2_routed.png (the event picture was replaced by runs/full/event_97c5a80_routed.png)
 (from routed.json, one pixel per tile: dark green the channels, light green
 the rest of the pipeline, blue the shell, red the variant core, grey other
 cells; the black frames are the channel boxes). The channels fill their boxes.

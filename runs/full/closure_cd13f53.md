@@ -123,9 +123,56 @@ one LUT, so the MAC's copy drives a net across the MAC that is still long.
 The stripe_clk worst path is the merge unit's input pick into the fragment
 FIFOs' read flags, ten LUT levels.
 
+### Counting image, seed 2, channels free, shell free
+
+Placed in 1,098 s and routed in 10,796 s. stripe_clk meets its target for
+the first time in the counting image, and sys_clk reaches 116.31 MHz, the
+best counting figure so far (b6ac4f2: 97.99; 4776978: 108.06), against 125.
+nextpnr ended with status 1 on the sys_clk miss, so no bitstream was written.
+
+| Clock | Target | Achieved |
+|---|---|---|
+| stripe_clk | 90 MHz | 90.20 MHz |
+| sys_clk | 125 MHz | **116.31 MHz** |
+| rx_left_clk | 100 MHz | 112.18 MHz |
+| rx_right_clk | 100 MHz | 120.13 MHz |
+| RGMII receive clock | 125 MHz | 148.68 MHz |
+| reference clock | 25 MHz | 214.27 MHz |
+
+No hold violation; 70,392 TRELLIS_COMB (84.2%), 57,436 TRELLIS_FF, 189 EBR,
+115 multipliers, 119 I/O. Routed crossing check: 687 passed, 0 failed.
+Placement picture: runs/full/counting_cd13f53_routed.png. Worst endpoints:
+
+```
+path_list: $glbnet$sys_clk, 15946 endpoints, worst 8.60 ns
+    8.60 ns   4 LUT  shell.mac.core.registers.index_1  ->  shell.mac.core.registers.lane_invert.CE
+    8.15 ns   4 LUT  shell.mac.core.registers.index_1  ->  shell.mac.core.registers.threshold.CE
+    8.05 ns   5 LUT  variant.accumulator.capture_vector  ->  variant.accumulator.head_writing.DI
+    7.84 ns   1 LUT  shell.mac.core.settings.stripe_copy.crossing.handshake.toggle  ->  shell.mac.core.settings.stripe_copy.crossing.held.CE
+    7.58 ns   7 LUT  shell.control.sys_reset_sync.copy[2].last  ->  variant.accumulator.entry_count.DI
+path_list: $glbnet$stripe_clk, 109111 endpoints, worst 11.09 ns
+   11.09 ns   4 LUT  shell.stripe_reset  ->  pipeline.merge.ready_head_valid.DI
+   10.90 ns  10 LUT  pipeline.g_stripe[4].channel.estimator.setup_step  ->  pipeline.g_stripe[4].channel.estimator.setup_operand_1b.DI
+```
+
+Both sys_clk paths above 8 ns start in the MAC register file: the decoded
+register index of stage 1 enables the local registers (lane_invert,
+threshold) through four LUT levels, across the MAC and the die's right half.
+Next come the counting accumulator's capture vector into its head-write flag
+and the SRAM controller's reset copy, through the controller's request-ready
+logic, into the accumulator. stripe_clk meets by 0.02 ns; its worst path is
+stripe_reset into the merge unit, where the stripe reset has one net for the
+whole pipeline as sys_reset had before.
+
+The shell map of this placement (the counting map above) was not committed:
+the limiting sys_clk path of both images lies in the shell's register file,
+which has to change before the shell is locked.
+
 ## Next
 
-Route the counting image with the counting map applied to the end and read
-its paths; register the shell's outputs that leave through a LUT, so one map
-serves both images; change the MAC register file's address decode and the
-merge unit's input pick; route the event image on a second seed.
+Change the MAC register file's decode into its local registers' enables (both
+images' sys_clk worst paths) and repeat the stripe reset's last stage as was
+done for sys_reset; register the shell's outputs that leave through a LUT, so
+one map serves both images; then route the counting image on four seeds,
+export the map of a run that meets every clock, and route both images with
+it applied.
