@@ -249,6 +249,8 @@ module register_file #(
   logic        table_1;
   logic        local_write_1;
   logic [15:0] lane_1;
+  logic        local_write_0;
+  logic [12:0] word_write_1;
 
   typedef enum logic [2:0] {READ_ID, READ_VERSION, READ_VARIANT, READ_STATUS,
                             READ_FRAME_COUNT, READ_LANE_LOCKED, READ_OFFSET_STATUS,
@@ -277,12 +279,40 @@ module register_file #(
     end else begin
       read_1                 <= read_0;
       write_1                <= write_0;
-      local_write_1          <= write_0 && region == LOCAL && writable_0;
+      local_write_1          <= local_write_0;
       variant_register_read  <= read_0  && region == VARIANT;
       variant_register_write <= write_0 && region == VARIANT;
       flash_register_read    <= read_0  && region == FLASH;
       flash_register_write   <= write_0 && region == FLASH;
       totals_read            <= read_0  && region == TOTALS;
+    end
+
+  // Each local register's write is decoded into a flip-flop of its own, so its
+  // enable is one LUT from that flip-flop, which is placed by the register.
+  typedef enum logic [3:0] {WORD_CONTROL, WORD_LOCAL_MAC_LOW, WORD_LOCAL_MAC_HIGH, WORD_LOCAL_IP,
+                            WORD_HOST_IP, WORD_HOST_MAC_LOW, WORD_HOST_MAC_HIGH, WORD_HOST_PORT,
+                            WORD_THRESHOLD, WORD_HIT_LEVEL, WORD_LANE_INVERT, WORD_OFFSET_ADDRESS,
+                            WORD_HOT_PIXEL_ADDR} local_word_t;
+
+  assign local_write_0 = write_0 && region == LOCAL && writable_0;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      word_write_1 <= '0;
+    end else begin
+      word_write_1[WORD_CONTROL]        <= local_write_0 && index == CONTROL;
+      word_write_1[WORD_LOCAL_MAC_LOW]  <= local_write_0 && index == LOCAL_MAC_LOW;
+      word_write_1[WORD_LOCAL_MAC_HIGH] <= local_write_0 && index == LOCAL_MAC_HIGH;
+      word_write_1[WORD_LOCAL_IP]       <= local_write_0 && index == LOCAL_IP;
+      word_write_1[WORD_HOST_IP]        <= local_write_0 && index == HOST_IP;
+      word_write_1[WORD_HOST_MAC_LOW]   <= local_write_0 && index == HOST_MAC_LOW;
+      word_write_1[WORD_HOST_MAC_HIGH]  <= local_write_0 && index == HOST_MAC_HIGH;
+      word_write_1[WORD_HOST_PORT]      <= local_write_0 && index == HOST_PORT;
+      word_write_1[WORD_THRESHOLD]      <= local_write_0 && index == THRESHOLD;
+      word_write_1[WORD_HIT_LEVEL]      <= local_write_0 && index == HIT_LEVEL;
+      word_write_1[WORD_LANE_INVERT]    <= local_write_0 && index == LANE_INVERT;
+      word_write_1[WORD_OFFSET_ADDRESS] <= local_write_0 && index == OFFSET_ADDRESS;
+      word_write_1[WORD_HOT_PIXEL_ADDR] <= local_write_0 && index == HOT_PIXEL_ADDR;
     end
 
   always_ff @(posedge clk) begin
@@ -299,7 +329,7 @@ module register_file #(
     right_1    <= index == LANE_INVERT || index[6:3] == LANE_DELAY[6:3] + 4'd1;
     table_1    <= index == OFFSET_DATA || index == HOT_PIXEL_DATA;
     for (int lane = 0; lane < 16; lane++)
-      lane_1[lane] <= index == LANE_DELAY + 7'(lane);
+      lane_1[lane] <= local_write_0 && index == LANE_DELAY + 7'(lane);
     read_only_1[READ_ID]               <= index == ID;
     read_only_1[READ_VERSION]          <= index == VERSION;
     read_only_1[READ_VARIANT]          <= index == VARIANT_KIND;
@@ -309,7 +339,7 @@ module register_file #(
     read_only_1[READ_OFFSET_STATUS]    <= index == OFFSET_STATUS;
     read_only_1[READ_HOT_PIXEL_STATUS] <= index == HOT_PIXEL_STATUS;
     for (int word = 0; word < 6; word++) begin
-      estimator_1[word] <= index == ESTIMATOR + 7'(word);
+      estimator_1[word] <= local_write_0 && index == ESTIMATOR + 7'(word);
       receiver_1[word]  <= index == RECEIVER_COUNT + 7'(word);
     end
     variant_register_address    <= address_0[7:2];
@@ -357,23 +387,20 @@ module register_file #(
       offset_column      <= '0;
       hot_pixel_address  <= '0;
       for (int lane = 0; lane < 16; lane++) lane_delays[lane] <= '0;
-    end else if (local_write) begin
-      case (index_1)
-        CONTROL:        control           <= data_1[3:0];
-        LOCAL_MAC_LOW:  local_mac[31:0]   <= data_1;
-        LOCAL_MAC_HIGH: local_mac[47:32]  <= data_1[15:0];
-        LOCAL_IP:       local_ip          <= data_1;
-        HOST_IP:        host_ip           <= data_1;
-        HOST_MAC_LOW:   host_mac[31:0]    <= data_1;
-        HOST_MAC_HIGH:  host_mac[47:32]   <= data_1[15:0];
-        HOST_PORT:      host_port         <= data_1[15:0];
-        THRESHOLD:      threshold         <= data_1[11:0];
-        HIT_LEVEL:      hit_level         <= data_1[11:0];
-        LANE_INVERT:    lane_invert       <= data_1[15:0];
-        OFFSET_ADDRESS: offset_column     <= data_1[9:0];
-        HOT_PIXEL_ADDR: hot_pixel_address <= data_1[10:0];
-        default: ;
-      endcase
+    end else begin
+      if (word_write_1[WORD_CONTROL])        control           <= data_1[3:0];
+      if (word_write_1[WORD_LOCAL_MAC_LOW])  local_mac[31:0]   <= data_1;
+      if (word_write_1[WORD_LOCAL_MAC_HIGH]) local_mac[47:32]  <= data_1[15:0];
+      if (word_write_1[WORD_LOCAL_IP])       local_ip          <= data_1;
+      if (word_write_1[WORD_HOST_IP])        host_ip           <= data_1;
+      if (word_write_1[WORD_HOST_MAC_LOW])   host_mac[31:0]    <= data_1;
+      if (word_write_1[WORD_HOST_MAC_HIGH])  host_mac[47:32]   <= data_1[15:0];
+      if (word_write_1[WORD_HOST_PORT])      host_port         <= data_1[15:0];
+      if (word_write_1[WORD_THRESHOLD])      threshold         <= data_1[11:0];
+      if (word_write_1[WORD_HIT_LEVEL])      hit_level         <= data_1[11:0];
+      if (word_write_1[WORD_LANE_INVERT])    lane_invert       <= data_1[15:0];
+      if (word_write_1[WORD_OFFSET_ADDRESS]) offset_column     <= data_1[9:0];
+      if (word_write_1[WORD_HOT_PIXEL_ADDR]) hot_pixel_address <= data_1[10:0];
       for (int word = 0; word < 6; word++)
         if (estimator_1[word]) estimator_settings[32*word +: 32] <= data_1;
       for (int lane = 0; lane < 16; lane++)
