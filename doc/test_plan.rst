@@ -741,7 +741,7 @@ record or commit that made it.
 =============================  =======================================  ==============================
 Item                           Result                                   Source
 =============================  =======================================  ==============================
-counting image, cases          33 passed, 0 failed                      CI trial at 11b0215
+counting image, cases          33 passed, 0 failed                      CI trial at 08fe4ee
 counting image, plants         9 of 9 planted reference faults caught   ``make faults`` at commit
                                                                         4b679cb
 field update, plants           30 of 30 plants and 4 of 4 mutants       ``runs/tb/field_update.md``
@@ -749,9 +749,9 @@ field update, plants           30 of 30 plants and 4 of 4 mutants       ``runs/t
 line coverage of ``rtl/``      93.7 % over the 29 counting cases        ``runs/tb/top_level.md``,
                                                                         commit 398e0da
 smoke case on a netlist        passed on the counting image             ``runs/tb/netlist_smoke.md``
-event image, cases             12 passed, 0 failed                      CI trial at 11b0215
+event image, cases             12 passed, 0 failed                      CI trial at 08fe4ee
 event image, plants            9 of 9 planted reference faults caught   ``runs/tb/event_image.md``
-event core, unit tests         40 passed, 0 failed (tests at three      CI trial at 11b0215
+event core, unit tests         40 passed, 0 failed (tests at three      CI trial at 08fe4ee
                                latencies), and the five CI faults
                                caught
 event core, planted faults     17 of 17 caught, 4 of them by the        ``make faults`` in

@@ -168,11 +168,34 @@ The shell map of this placement (the counting map above) was not committed:
 the limiting sys_clk path of both images lies in the shell's register file,
 which has to change before the shell is locked.
 
+### Runs not finished at landing
+
+| Image, floorplan, shell, seed | Routing time at 09:55 | Arcs left |
+|---|---|---|
+| counting, channels free, counting map, 1 | 5,478 s | 201,362 |
+| counting, channels free, counting map, 3 | 5,156 s | 213,560 |
+| event, channels free, counting map, 3 | 2,037 s | 173,728 |
+| counting, channels free, shell free, 1 and 3 | stopped after about 60 and 20 min, to make room for the map runs | |
+| counting 97c5a80, channels free, 2 (placement of the earlier record) | stopped after 5,400 s with 50,265 left | |
+
+No routed run with a shell map applied has finished.
+
+## Register file change after these runs
+
+Commit 08fe4ee decodes each local register's write into a flip-flop of its
+own in the register file's stage 1, so a register's enable is one LUT from
+its strobe instead of four from the shared index (the counting image's
+sys_clk worst paths above). The MAC core out of context then reached 171.91
+and 169.98 MHz against 167 on seeds 1 and 2 (97c5a80: 181.46 and 159.01),
+the MAC unit testbench passed 21 of 21 and the CI trial at 08fe4ee passed
+31,004 checks, 0 failed, in 983 s. It has not been placed or routed at full
+size, so the figures above are those of cd13f53.
+
 ## Next
 
-Change the MAC register file's decode into its local registers' enables (both
-images' sys_clk worst paths) and repeat the stripe reset's last stage as was
-done for sys_reset; register the shell's outputs that leave through a LUT, so
+Route 08fe4ee on both images; change the register file's address decode into
+known_0 (the event image's sys_clk worst path) and repeat the stripe reset's
+last stage as was done for sys_reset; register the shell's outputs that leave through a LUT, so
 one map serves both images; then route the counting image on four seeds,
 export the map of a run that meets every clock, and route both images with
 it applied.
