@@ -27,7 +27,8 @@ four reset copies, three bits of the flash write data), which the count by
 net name had missed. The synthesis asserts 68 such flip-flops in the shell,
 216 in the rest and 284 in the whole image.
 
-A review of the change found five defects, mended in 11b0215: the field
+A reading of the diff against the specification and the benches found five
+defects, mended in 11b0215: the field
 mutant of the flash header no longer found its pattern, the bench forced the
 sys reset on its chain only (its copies then asserted on the next edge), the
 MARKERS count is now taken when the core hands the byte on (Specification,
