@@ -177,9 +177,9 @@ module control #(
   assign right_reset_hold  = sys_reset_request || !right_clock_present || right_reset_request;
   assign rgmii_reset_hold  = sys_reset_request || !rgmii_clock_present;
 
-  // sys_reset reaches about 1,600 flip-flops across the die, so its last
-  // stage is repeated for the pipeline and variant core (sys_reset), the MAC,
-  // the SRAM controller and this unit; all four release on the same edge.
+  // sys_reset has about 1,560 loads across the die, so its last stage is
+  // repeated for the pipeline and variant core (sys_reset), the MAC, the
+  // SRAM controller and this unit. All four release on the same edge.
   logic sys_reset_local;
 
   reset_sync_copies #(
