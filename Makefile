@@ -60,10 +60,10 @@ shell-demo:
 
 # own registers: each stripe channel's hit level (12 bits), threshold (12),
 # reset and first and last column flags (216 in all), the register file's write
-# data to the variant core (32) and to the flash (32), and the four copies of
-# the last stage of sys_reset
+# data to the variant core (32) and to the flash (32), the four copies of the
+# last stage of sys_reset and the twelve of stripe_reset
 synth:
-	OWN_REGISTER_BITS=284 flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
+	OWN_REGISTER_BITS=296 flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
 
 pack: synth
 	flow/pack.sh $(VARIANT) $(BUILD)/$(VARIANT)

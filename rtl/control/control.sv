@@ -24,6 +24,9 @@ module control #(
   output logic         sys_reset_mac,
   output logic         sys_reset_sram,
   output logic         stripe_reset,
+  output logic [7:0]   stripe_reset_channel,
+  output logic         stripe_reset_merge,
+  output logic         stripe_reset_shell,
   output logic         rx_left_reset,
   output logic         rx_right_reset,
   output logic         rgmii_rx_reset,
@@ -190,10 +193,21 @@ module control #(
     .reset_out ({sys_reset_local, sys_reset_sram, sys_reset_mac, sys_reset})
   );
 
-  reset_sync stripe_reset_sync (
+  // stripe_reset reaches every stage of the stripe pipeline, so its last
+  // stage is repeated in the same way: one copy for each stripe channel
+  // (stripe_reset_channel), one for the merge unit and the seam estimator
+  // (stripe_reset_merge), one for the rest of the pipeline (stripe_reset),
+  // one for the shell's receivers and MAC (stripe_reset_shell) and one for
+  // this unit. All twelve release on the same edge.
+  logic stripe_reset_local;
+
+  reset_sync_copies #(
+    .COPIES (12)
+  ) stripe_reset_sync (
     .clk       (stripe_clk),
     .reset_in  (stripe_reset_hold),
-    .reset_out (stripe_reset)
+    .reset_out ({stripe_reset_local, stripe_reset_shell, stripe_reset_merge,
+                  stripe_reset_channel, stripe_reset})
   );
 
   reset_sync left_reset_sync (
@@ -240,7 +254,7 @@ module control #(
     .sys_clk               (sys_clk),
     .sys_reset             (sys_reset_local),
     .stripe_clk            (stripe_clk),
-    .stripe_reset          (stripe_reset),
+    .stripe_reset          (stripe_reset_local),
     .frame_count_gray      (frame_count_gray),
     .frame_count           (frame_count),
     .timestamp             (timestamp),

@@ -159,49 +159,59 @@ module register_file #(
   logic        mirrored_0;
   logic [31:0] mask_0;
 
-  // ESTIMATOR is 0x12 to 0x17 and the receiver counts 0x18 to 0x1D
-  logic       access_estimator;
-  logic       access_receiver;
-
-  assign access_index     = access_address[8:2];
-  assign access_estimator = access_index[6:3] == 4'b0010 && access_index[2:1] != 2'b00;
-  assign access_receiver  = access_index[6:3] == 4'b0011 && access_index[2:1] != 2'b11;
-
   // kind of each local register and the bits it keeps
-  always_comb begin
-    known    = 1'b1;
-    writable = 1'b1;
-    mirrored = 1'b1;
-    mask     = '1;
-    case (access_index)
+  // The kind is a constant function of the 7-bit index, kept as a table of
+  // 128 entries and read by the index, so that synthesis builds each bit as
+  // one function of seven inputs instead of the case statement's priority
+  // chain (nine LUT levels from the bridge's address into known_0 in the event
+  // image of cd13f53). ESTIMATOR is 0x12 to 0x17 and the receiver counts 0x18
+  // to 0x1D.
+  function automatic logic [34:0] kind_of(input logic [6:0] word);
+    logic        word_known, word_writable, word_mirrored;
+    logic [31:0] word_mask;
+    word_known    = 1'b1;
+    word_writable = 1'b1;
+    word_mirrored = 1'b1;
+    word_mask     = '1;
+    case (word)
       ID, VERSION, VARIANT_KIND, STATUS, FRAME_COUNT, LANE_LOCKED,
       OFFSET_STATUS, HOT_PIXEL_STATUS: begin
-        writable = 1'b0;
-        mirrored = 1'b0;
+        word_writable = 1'b0;
+        word_mirrored = 1'b0;
       end
       OFFSET_DATA, HOT_PIXEL_DATA, HOT_PIXEL_SPARE:
-        mirrored = 1'b0;
+        word_mirrored = 1'b0;
       SCRATCH, LOCAL_MAC_LOW, LOCAL_IP, HOST_IP, HOST_MAC_LOW: ;
-      CONTROL:                                      mask = 32'h0000_000F;
+      CONTROL:                                      word_mask = 32'h0000_000F;
       LOCAL_MAC_HIGH, HOST_MAC_HIGH, HOST_PORT,
-      LANE_INVERT:                                  mask = 32'h0000_FFFF;
-      THRESHOLD, HIT_LEVEL:                         mask = 32'h0000_0FFF;
-      OFFSET_ADDRESS:                               mask = 32'h0000_03FF;
-      HOT_PIXEL_ADDR:                               mask = 32'h0000_07FF;
+      LANE_INVERT:                                  word_mask = 32'h0000_FFFF;
+      THRESHOLD, HIT_LEVEL:                         word_mask = 32'h0000_0FFF;
+      OFFSET_ADDRESS:                               word_mask = 32'h0000_03FF;
+      HOT_PIXEL_ADDR:                               word_mask = 32'h0000_07FF;
       default:
-        if (access_index[6:4] == LANE_DELAY[6:4]) begin
-          mask = 32'h0000_007F;
-        end else if (access_estimator) begin
-        end else if (access_receiver) begin
-          writable = 1'b0;
-          mirrored = 1'b0;
+        if (word[6:4] == LANE_DELAY[6:4]) begin
+          word_mask = 32'h0000_007F;
+        end else if (word[6:3] == 4'b0010 && word[2:1] != 2'b00) begin
+        end else if (word[6:3] == 4'b0011 && word[2:1] != 2'b11) begin
+          word_writable = 1'b0;
+          word_mirrored = 1'b0;
         end else begin
-          known    = 1'b0;
-          writable = 1'b0;
-          mirrored = 1'b0;
+          word_known    = 1'b0;
+          word_writable = 1'b0;
+          word_mirrored = 1'b0;
         end
     endcase
+    return {word_known, word_writable, word_mirrored, word_mask};
+  endfunction
+
+  logic [34:0] kind_table [128];
+
+  for (genvar word = 0; word < 128; word++) begin : kind_entry
+    assign kind_table[word] = kind_of(7'(word));
   end
+
+  assign access_index = access_address[8:2];
+  assign {known, writable, mirrored, mask} = kind_table[access_index];
 
   always_ff @(posedge clk) begin
     address_0  <= access_address;

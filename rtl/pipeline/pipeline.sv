@@ -7,6 +7,8 @@ module pipeline
 (
   input  logic         stripe_clk,
   input  logic         stripe_reset,
+  input  logic [7:0]   stripe_reset_channel,   // one copy per stripe channel
+  input  logic         stripe_reset_merge,     // merge unit and seam estimator
   input  logic         sys_clk,
   input  logic         sys_reset,
 
@@ -116,7 +118,7 @@ module pipeline
       .STRIPE (s)
     ) channel (
       .stripe_clk         (stripe_clk),
-      .stripe_reset       (stripe_reset),
+      .stripe_reset       (stripe_reset_channel[s]),
       .frame_start        (frame_start),
       .frame_number       (frame_number[11:0]),
       .row_start          (row_start),
@@ -161,7 +163,7 @@ module pipeline
 
   merge_unit merge (
     .clk                       (stripe_clk),
-    .reset                     (stripe_reset),
+    .reset                     (stripe_reset_merge),
     .frame_start               (frame_start),
     .frame_number              (frame_number[11:0]),
     .fragment_valid            (fragment_valid),
@@ -188,7 +190,7 @@ module pipeline
 
   estimator_core seam_estimator (
     .stripe_clk         (stripe_clk),
-    .stripe_reset       (stripe_reset),
+    .stripe_reset       (stripe_reset_merge),
     .estimator_settings (estimator_settings),
     .start_valid        (seam_start),
     .start_moments      (seam_moments),

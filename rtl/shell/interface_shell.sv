@@ -17,6 +17,8 @@ module interface_shell #(
   // domain resets for the other partitions
   output logic         sys_reset,
   output logic         stripe_reset,
+  output logic [7:0]   stripe_reset_channel,
+  output logic         stripe_reset_merge,
 
   // sensor pads, LVDS positive pins
   input  logic         left_sensor_clock,
@@ -131,6 +133,7 @@ module interface_shell #(
   logic        sys_reset_mac;
   logic        sys_reset_sram;
   logic        stripe_reset_request;
+  logic        stripe_reset_shell;
   logic        left_reset_request;
   logic        right_reset_request;
   logic        acquire;
@@ -161,6 +164,9 @@ module interface_shell #(
     .sys_reset_mac             (sys_reset_mac),
     .sys_reset_sram            (sys_reset_sram),
     .stripe_reset              (stripe_reset),
+    .stripe_reset_channel      (stripe_reset_channel),
+    .stripe_reset_merge        (stripe_reset_merge),
+    .stripe_reset_shell        (stripe_reset_shell),
     .rx_left_reset             (rx_left_reset),
     .rx_right_reset            (rx_right_reset),
     .rgmii_rx_reset            (rgmii_rx_reset),
@@ -234,7 +240,7 @@ module interface_shell #(
     .row_overflow_count  (left_row_overflow_count),
     .training_loss_count (left_training_loss_count),
     .stripe_clk          (stripe_clk),
-    .stripe_reset        (stripe_reset),
+    .stripe_reset        (stripe_reset_shell),
     .row_available       (left_row_available),
     .row_kind            (left_row_kind),
     .row_number          (left_row_number),
@@ -259,7 +265,7 @@ module interface_shell #(
     .row_overflow_count  (right_row_overflow_count),
     .training_loss_count (right_training_loss_count),
     .stripe_clk          (stripe_clk),
-    .stripe_reset        (stripe_reset),
+    .stripe_reset        (stripe_reset_shell),
     .row_available       (right_row_available),
     .row_kind            (right_row_kind),
     .row_number          (right_row_number),
@@ -311,7 +317,7 @@ module interface_shell #(
     .rgmii_rx_clk                (rgmii_rx_clk),
     .rgmii_rx_reset              (rgmii_rx_reset),
     .stripe_clk                  (stripe_clk),
-    .stripe_reset                (stripe_reset),
+    .stripe_reset                (stripe_reset_shell),
     .rx_left_clk                 (rx_left_clk),
     .rx_left_reset               (rx_left_reset),
     .rx_right_clk                (rx_right_clk),

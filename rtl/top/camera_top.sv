@@ -184,6 +184,8 @@ module camera_top
 
   logic         sys_reset;
   logic         stripe_reset;
+  logic [7:0]   stripe_reset_channel;
+  logic         stripe_reset_merge;
 
   logic         left_row_available;
   logic [1:0]   left_row_kind;
@@ -258,6 +260,8 @@ module camera_top
     .stripe_pll_locked           (stripe_pll_locked),
     .sys_reset                   (sys_reset),
     .stripe_reset                (stripe_reset),
+    .stripe_reset_channel        (stripe_reset_channel),
+    .stripe_reset_merge          (stripe_reset_merge),
     .left_sensor_clock           (left_sensor_clock),
     .left_sensor_lane            (left_sensor_lane),
     .right_sensor_clock          (right_sensor_clock),
@@ -346,6 +350,8 @@ module camera_top
   pipeline pipeline (
     .stripe_clk            (stripe_clk),
     .stripe_reset          (stripe_reset),
+    .stripe_reset_channel  (stripe_reset_channel),
+    .stripe_reset_merge    (stripe_reset_merge),
     .sys_clk               (sys_clk),
     .sys_reset             (sys_reset),
     .left_row_available    (left_row_available),

@@ -500,15 +500,31 @@ module fraction_accumulator #(
   // Both candidates for the next head are evaluated without the retire, which
   // then only selects between them. The retire carries the controller's ready,
   // so it is kept to the last gate.
+  // A response is captured only into a live entry whose data flag is clear
+  // (the flag is cleared at allocation and set by the one capture of the
+  // entry's read), so the data flag already keeps a capturing entry from
+  // being settled, and the capture vector is left out of this path. The
+  // assertion below checks that rule.
   logic [TABLE_DEPTH-1:0] settled;
   logic                   head_stays_ready;
   logic                   head_advances_ready;
 
   always_comb begin
     for (int i = 0; i < TABLE_DEPTH; i++) begin
-      settled[i] = entry_live[i] && entry_data_valid[i] && !capture_vector[i] && !merge_vector[i];
+      settled[i] = entry_live[i] && entry_data_valid[i] && !merge_vector[i];
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      if (!reset && capture_vector[i] && !entry_live[i])
+        $error("a response is captured into free entry %0d", i);
+      if (!reset && capture_vector[i] && entry_live[i] && entry_data_valid[i])
+        $error("a response is captured into entry %0d, whose data is already valid", i);
+    end
+  end
+`endif
 
   assign head_stays_ready    = |(settled & head);
   assign head_advances_ready = |(settled & rotate(head));

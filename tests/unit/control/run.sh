@@ -60,6 +60,8 @@ plant store_mid_word      flash_controller.sv "data_index\\[4:0\\] == 5'd31" "da
 plant window_high_open    clock_monitor.sv    "if (edges == COUNT_BITS'(HIGH))    high_passed" "if (1'b0) high_passed"
 plant reset_copy_early    common/reset_sync_copies.sv 'last <= chain\[STAGES-2\];' \
   'last <= i == 0 ? chain[STAGES-3] : chain[STAGES-2];'
+plant stripe_copy_early   common/reset_sync_copies.sv 'last <= chain\[STAGES-2\];' \
+  'last <= (COPIES > 4 \&\& i == 5) ? chain[STAGES-3] : chain[STAGES-2];'
 plant window_low_late     clock_monitor.sv    "edges == COUNT_BITS'(LOW - 1)" "edges == COUNT_BITS'(LOW + 3)"
 
 echo "control: $passed passed, $failed failed"

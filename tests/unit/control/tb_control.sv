@@ -49,6 +49,8 @@ module tb_control;
 
   logic        ref_reset, sys_reset, stripe_reset, rx_left_reset, rx_right_reset, rgmii_rx_reset;
   logic        sys_reset_mac, sys_reset_sram;
+  logic [7:0]  stripe_reset_channel;
+  logic        stripe_reset_merge, stripe_reset_shell;
   logic        stripe_reset_request = 0, left_reset_request = 0, right_reset_request = 0, acquire = 0;
   logic        left_clock_present, right_clock_present, rgmii_clock_present;
   logic [31:0] frame_count_gray = 0, frame_count;
@@ -148,6 +150,14 @@ module tb_control;
     if ($time > 0 && (sys_reset_mac !== sys_reset || sys_reset_sram !== sys_reset ||
                       dut.sys_reset_local !== sys_reset))
       check(0, "a copy of sys_reset differs from sys_reset");
+
+  // the copies of stripe_reset for the channels, the merge unit, the shell
+  // and this unit assert and release with stripe_reset
+  always @(negedge stripe_clk)
+    if ($time > 0 && (stripe_reset_channel !== {8{stripe_reset}} ||
+                      stripe_reset_merge !== stripe_reset || stripe_reset_shell !== stripe_reset ||
+                      dut.stripe_reset_local !== stripe_reset))
+      check(0, "a copy of stripe_reset differs from stripe_reset");
 
   // the engine's buffer copy has no collision bypass, so no write may hit the
   // word it reads while it shifts
