@@ -37,7 +37,7 @@ The test command is `make test` (CI runs it as `make -k -j4 -O test` through
 |---|---|
 | `make test` | lint of the whole RTL and of the out-of-context wrappers of the two variant cores, document build, model unit tests, every unit testbench, the top-level testbench of both images against the model, the planted-fault table, the locked-shell flow on a small design, synthesis and pack of both images |
 | `make model` | both Murphi protocol models and the register-replay model (about 4 minutes), outside CI |
-| `make full SEED=n` | full-size synthesis of one image around the separately synthesized shell, placement, routing from the written placement, shell compare against the committed map, bitstream, reports (clock summary, routed crossing check, the 40 worst endpoints of stripe_clk and sys_clk with their routed delays) and placement picture (`VARIANT=counting` or `event`; the eight channels are held in boxes by default, `FLOORPLAN=0` leaves them free and `SYS_FLOORPLAN=1` adds the sys boxes, with which no placement has legalised; `LOCK_SHELL=0` to leave the shell free; `ROUTER=router1` or `router2`; `ALLOW_FAIL=1` for an exploratory run) |
+| `make full SEED=n` | full-size synthesis of one image around the separately synthesized shell, placement, routing from the written placement, shell compare against the committed map, bitstream, reports (clock summary, routed crossing check, the 40 worst endpoints of stripe_clk and sys_clk with their routed delays) and placement picture (`VARIANT=counting` or `event`; the eight channels are placed free by default, `FLOORPLAN=1` holds them in boxes and `SYS_FLOORPLAN=1` adds the sys boxes, with which no placement has legalised; `LOCK_SHELL=0` to leave the shell free; `ROUTER=router1` or `router2`; `ALLOW_FAIL=1` for an exploratory run) |
 | `make shell-map RUN=dir NOTE=text` | the shell's cell-to-site map of a routed run, written to constraints/shell_placement.json |
 | `make flash-images` | flash image of each variant beside the golden image, with ecpmulti, and its read-back check |
 | `make ooc` | out-of-context timing of every unit on two seeds, with a summary table |
@@ -170,7 +170,7 @@ built, each with its reason.
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 | 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the flash images were built from small stand-in images, not the full-size bitstreams | No model of the configuration engine; no full-size bitstream meets timing (runs/tb/field_update.md) |
 | 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978, 5785bf4 and 3caa0b8): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100"; at 3caa0b8 with the channel and sys boxes on a LUT of an estimator core after 10,001 attempts, with `--placer-heap-cell-placement-timeout` 200,000 and 100 alike | Not analysed further; the static placer places every run without the sys boxes |
-| 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: the counting image's channel boxes legalised on 1 of 4 seeds at 97c5a80 and on 0 of 1 at cd13f53 (seed 2 not within 37 min; 3 of 4 at b6ac4f2), the event image's on every seed tried; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. `make full` holds the channels only; `SYS_FLOORPLAN=1` adds the sys boxes, `FLOORPLAN=0` frees the channels, which placed the counting image on every seed tried (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md) |
+| 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: the counting image's channel boxes legalised on 1 of 4 seeds at 97c5a80 and on 0 of 1 at cd13f53 (seed 2 not within 37 min; 3 of 4 at b6ac4f2), the event image's on every seed tried; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. `make full` leaves the channels free, which placed the counting image on every seed tried; `FLOORPLAN=1` holds them in boxes and `SYS_FLOORPLAN=1` adds the sys boxes (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses, where the MAC's status table gives 1 | As built in register_file.sv for both images and noted at the window in the interface document; the MAC section's table does not yet give the exception |
 | 23 | Line coverage and the netlist smoke case were measured on the counting image only (93.7% at 398e0da; smoke at f6461ca), not since the event image and the field update were added | Not rerun in this landing |
 | 24 | `make release` has not been run, and no image has been routed on four seeds | No counting run meets its clocks (row 1) and no shell map is committed (row 8), which `make release` requires; counting routing takes 2.5 h or more, and at cd13f53 the counting runs had not finished before landing |
