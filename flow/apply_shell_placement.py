@@ -112,5 +112,55 @@ for name, site in sorted(targets.items()):
         raise RuntimeError(f"apply_shell_placement: site {site} of {name} is taken")
     ctx.bindBel(site, cell, STRENGTH_USER)
     bound += 1
+# The packer pairs a LUT with one of the flip-flops it drives, through the
+# flip-flop's direct input DI, and which one it picks depends on the order of
+# the whole netlist, so it can differ between the images even for two shell
+# cells. A flip-flop fixed away from the LUT whose DI drives it could never be
+# routed, so it takes the net on its fabric input M instead, and a flip-flop
+# fixed beside that LUT, taking the same net on M, takes it on DI. SD selects
+# the input (1: DI, 0: M), as the packer sets it.
+def data_port(cell):
+    for port in ("DI", "M"):
+        if port in cell.ports and cell.ports[port].net is not None:
+            return port, cell.ports[port].net
+    return None, None
+
+
+def move_data(name, cell, net, to_port):
+    ctx.disconnectPort(name, "M" if to_port == "DI" else "DI")
+    if to_port not in cell.ports:
+        cell.addInput(to_port)
+    ctx.connectPort(str(net.name), name, to_port)
+    cell.setParam("SD", "1" if to_port == "DI" else "0")
+
+
+def paired_flip_flop(lut_site):
+    tile, bel = lut_site.rsplit(".", 1)
+    return f"{tile}.FF{bel[1]}" if bel in ("K0", "K1") else None
+
+
+repaired = 0
+for name, site in sorted(targets.items()):
+    cell = netlist.cells[name]
+    if str(cell.type) != "TRELLIS_FF":
+        continue
+    port, net = data_port(cell)
+    if port != "DI" or net.driver.cell is None or str(net.driver.cell.type) != "TRELLIS_COMB":
+        continue
+    lut = str(net.driver.cell.name)
+    lut_site = targets.get(lut, str(net.driver.cell.bel) if net.driver.cell.bel is not None else None)
+    if lut_site is None or paired_flip_flop(lut_site) == site:
+        continue
+    move_data(name, cell, net, "M")
+    repaired += 1
+    beside_name = seen.get(paired_flip_flop(lut_site))
+    if beside_name is not None:
+        beside_cell = netlist.cells[beside_name]
+        beside_port, beside_net = data_port(beside_cell)
+        if beside_port == "M" and str(beside_net.name) == str(net.name):
+            move_data(beside_name, beside_cell, net, "DI")
+            repaired += 1
+
+print(f"apply_shell_placement: {repaired} flip-flop data inputs moved between DI and M")
 print(f"apply_shell_placement: {len(placement)} shell cells and {len(targets) - len(placement)} partners "
       f"fixed ({from_map} from the map, {beside} beside their shell cell), {bound} bound")

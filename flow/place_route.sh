@@ -47,6 +47,10 @@ if grep -q '^ERROR:' "$run/place.log"; then
   exit 1
 fi
 
+# a flip-flop fed on DI away from its LUT cannot be routed, which nextpnr's
+# router reports only after hours (a fixed shell map once caused it)
+python3 flow/check_lut_pairs.py "$run/placed.json" | tail -n 4
+
 # -- routing
 # nextpnr takes its settings from the placed netlist when it resumes, so the
 # router and the timing waiver are set there rather than on the command line.
