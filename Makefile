@@ -72,8 +72,9 @@ pack: synth
 # The image is synthesized around the separately synthesized shell, and the
 # committed shell placement is applied when it exists (LOCK_SHELL=0 leaves the
 # shell free, to make a new map with `make shell-map RUN=...`). The channels
-# are placed free: with the shell map applied the channel boxes did not
-# legalise, and without it the counting image's boxes legalised on few seeds.
+# are placed free: with a shell map applied, the event image's channel boxes
+# had not legalised after 43 min on the one seed tried, and without one the
+# counting image's boxes legalised on few seeds.
 # FLOORPLAN=1 holds the eight channels in their boxes; SYS_FLOORPLAN=1 adds the
 # sys boxes, with which no placement has legalised.
 FLOORPLAN  ?= 0

@@ -106,6 +106,19 @@ hot_pixel_data               out     18     valid with hot_pixel_write
 frame_count_gray             in      32     frames started, Gray code, from a register
 ===========================  ======  =====  ==================================================
 
+The shell's control unit gives the stripe_clk reset to the pipeline as ten
+copies of the synchronizer's last stage, all asserted and released together
+(specification, section Clocks and resets).
+
+===========================  ======  =====  ==================================================
+Signal                       Dir     Width  Meaning
+===========================  ======  =====  ==================================================
+stripe_reset                 out     1      sequencer, event sort, stripe-to-sys FIFO write
+                                            side and the pipeline's frame count
+stripe_reset_channel         out     8      bit n for stripe channel n
+stripe_reset_merge           out     1      merge unit and seam estimator
+===========================  ======  =====  ==================================================
+
 Register map
 ============
 

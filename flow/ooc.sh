@@ -20,8 +20,8 @@ mkdir -p "$out"
 # so synthesis does not merge copies that hold the same value (the stripe
 # channels' copies of the hit level, the threshold, the reset and the row's
 # first and last column flags, the register file's write data to the variant
-# core and to the flash, the last stages of the sys_clk and stripe_clk resets). The flip-flop
-# takes the attribute too.
+# core and to the flash, the last stages of the sys_clk and stripe_clk
+# resets). The flip-flop takes the attribute too.
 yosys -q -l "$out/synth.log" -p "
   read_slang --top $top $* $primitives
   proc; setattr -set keep 1 -set own_register 1 a:own_register %ci1 c:* %i

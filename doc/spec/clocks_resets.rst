@@ -149,13 +149,15 @@ synchronizer is repeated four times (``reset_sync_copies``), one copy each for
 the pipeline and variant core, the MAC, the SRAM controller and the control
 unit. The copies are set together without a clock and released on the same
 edge, three sys_clk cycles after the request ends, as one synchronizer of
-three stages would be. The stripe_clk reset reaches every stage of the
-stripe pipeline, so its last stage is repeated twelve times in the same way:
-one copy for each of the eight stripe channels (``stripe_reset_channel``), one
-for the merge unit and the seam estimator (``stripe_reset_merge``), one for
-the rest of the pipeline (``stripe_reset``), one for the receivers' row
-buffers and the MAC's settings crossing, and one for the control unit. The
-control unit's testbench checks that the copies of each reset never differ.
+three stages would be. The last stage of the stripe_clk reset is repeated
+twelve times in the same way: one copy for each of the eight stripe channels
+(``stripe_reset_channel``), one for the merge unit and the seam estimator
+(``stripe_reset_merge``), one for the rest of the pipeline (``stripe_reset``),
+one for the receivers' row buffers and the MAC's settings crossing, and one
+for the control unit. Each stripe channel passes its copy through one more
+register of its own, so the channels leave reset one stripe_clk cycle after
+the sequencer, the merge unit and the event sort. The control unit's
+testbench checks that the copies of each reset never differ.
 In the crossing table below they count as reset synchronizers.
 
 Crossings

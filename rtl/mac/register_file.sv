@@ -161,11 +161,9 @@ module register_file #(
 
   // kind of each local register and the bits it keeps
   // The kind is a constant function of the 7-bit index, kept as a table of
-  // 128 entries and read by the index, so that synthesis builds each bit as
-  // one function of seven inputs instead of the case statement's priority
-  // chain (nine LUT levels from the bridge's address into known_0 in the event
-  // image of cd13f53). ESTIMATOR is 0x12 to 0x17 and the receiver counts 0x18
-  // to 0x1D.
+  // 128 entries and read by the index, which synthesis builds in fewer LUT
+  // levels than the case statement with its ranges in the default branch.
+  // ESTIMATOR is 0x12 to 0x17 and the receiver counts 0x18 to 0x1D.
   function automatic logic [34:0] kind_of(input logic [6:0] word);
     logic        word_known, word_writable, word_mirrored;
     logic [31:0] word_mask;

@@ -40,9 +40,9 @@ module stripe_channel #(
   output logic [47:0]  seam_pixel_data
 );
 
-  // The stripe reset reaches the channel through a register of its own, so the
-  // one reset flip-flop in the shell does not drive the logic of all eight
-  // channels across the die. The channel leaves reset one cycle after the
+  // The channel's copy of the stripe reset from the shell ends at a register
+  // of the channel's own, so the reset net that reaches the channel's logic
+  // starts inside the channel. The channel leaves reset one cycle after the
   // sequencer and the merge unit, whose first words come many cycles later.
   (* own_register *) logic channel_reset;
 

@@ -51,6 +51,8 @@ mutants:
 	    { echo "mutant $$index ($$file): does not build"; survivors=$$((survivors + 1)); continue; }; \
 	  timeout 600 $$dir/obj/Vvariant_core $(CASES) > $$dir/run.log 2>&1; \
 	  result=$$(tail -n 1 $$dir/run.log); \
+	  if grep -q 'Assertion failed' $$dir/run.log; then \
+	    echo "mutant $$index ($$file): caught by an assertion, $$(grep -m 1 'Assertion failed' $$dir/run.log)"; continue; fi; \
 	  case "$$result" in \
 	    *" 0 failed") echo "mutant $$index ($$file): survived, $$result"; survivors=$$((survivors + 1));; \
 	    *" failed") echo "mutant $$index ($$file): caught, $$result, $$(grep -c '^FAIL' $$dir/run.log) tests: $$(grep '^FAIL' $$dir/run.log | sed 's/^FAIL L=[0-9]* //' | paste -sd' ')";; \
