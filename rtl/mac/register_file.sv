@@ -160,9 +160,9 @@ module register_file #(
   logic [31:0] mask_0;
 
   // kind of each local register and the bits it keeps
-  // The kind is a constant function of the 7-bit index, kept as a table of
-  // 128 entries and read by the index, which synthesis builds in fewer LUT
-  // levels than the case statement with its ranges in the default branch.
+  // The kind is a constant function of the 7-bit index, read from constant
+  // tables by the index, which synthesis builds in fewer LUT levels than the
+  // case statement with its ranges in the default branch.
   // ESTIMATOR is 0x12 to 0x17 and the receiver counts 0x18 to 0x1D.
   function automatic logic [34:0] kind_of(input logic [6:0] word);
     logic        word_known, word_writable, word_mirrored;
@@ -202,14 +202,27 @@ module register_file #(
     return {word_known, word_writable, word_mirrored, word_mask};
   endfunction
 
-  logic [34:0] kind_table [128];
+  // Each bit of the kind is a 128-bit constant indexed by the word, a shift
+  // that synthesis builds in LUTs; an array of 128 kinds read by the word
+  // became a ROM in a block RAM.
+  logic [34:0][127:0] kind_columns;
+  logic [34:0]        kind_bits;
 
   for (genvar word = 0; word < 128; word++) begin : kind_entry
-    assign kind_table[word] = kind_of(7'(word));
+    logic [34:0] kind;
+
+    assign kind = kind_of(7'(word));
+    for (genvar position = 0; position < 35; position++) begin : kind_entry_bit
+      assign kind_columns[position][word] = kind[position];
+    end
+  end
+
+  for (genvar position = 0; position < 35; position++) begin : kind_bit
+    assign kind_bits[position] = kind_columns[position][access_index];
   end
 
   assign access_index = access_address[8:2];
-  assign {known, writable, mirrored, mask} = kind_table[access_index];
+  assign {known, writable, mirrored, mask} = kind_bits;
 
   always_ff @(posedge clk) begin
     address_0  <= access_address;
