@@ -124,6 +124,12 @@ last stage, the frame count's Gray decode). At cd13f53 the event image, seed
 1, met every clock (stripe_clk 96.39, sys_clk 126.06 MHz) with no hold
 violation and 687 crossings passed (runs/full/closure_cd13f53.md).
 
+The worst paths of cd13f53's counting run and event run were changed at
+08fe4ee, 5de2dae and 72c9496. Five runs of 5de2dae were placed, two with the
+shell free and three with the counting map, and none had finished routing
+at landing (runs/full/closure_5de2dae.md), so no clock figure of those
+commits exists.
+
 The counting image's placement with the channel boxes legalised on 1 of 4
 seeds at 97c5a80 and on none of 1 at cd13f53; with the channels free on every
 seed tried. No placement with the sys boxes legalised. The shell placement is
@@ -150,14 +156,14 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image does not meet sys_clk at full size: best 116.31 MHz against 125 (cd13f53, seed 2, channels free, stripe_clk 90.20 MHz met), one routed seed of that commit (b6ac4f2: 97.99 MHz, stripe_clk 88.04). The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). Of the counting runs of cd13f53, seed 2 finished routing (10,796 s); seeds 1 and 3 with the counting map had not at landing, and at 97c5a80 seven to eleven runs side by side had made router1 about 2.5 times slower. Changed at 08fe4ee and not yet placed or routed: the MAC register file's decode into the local registers' enables (counting sys_clk worst paths, 8.60 and 8.15 ns). Not yet changed: the register file's address decode (event sys_clk worst path, 7.94 ns), the stripe reset's single net (counting stripe_clk worst path, 11.09 ns), the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT) |
+| 1 | The counting image does not meet sys_clk at full size: best 116.31 MHz against 125 (cd13f53, seed 2, channels free, stripe_clk 90.20 MHz met), one routed seed of that commit (b6ac4f2: 97.99 MHz, stripe_clk 88.04). The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). Of the counting runs of cd13f53, seed 2 finished routing (10,796 s); seeds 1 and 3 with the counting map had not at landing, and at 97c5a80 seven to eleven runs side by side had made router1 about 2.5 times slower. Changed at 08fe4ee and 5de2dae: the MAC register file's decode into the local registers' enables (counting sys_clk worst paths, 8.60 and 8.15 ns), the stripe reset's single net (twelve last-stage copies; counting stripe_clk worst path, 11.09 ns), the accumulator's capture vector in the write readiness (8.05 ns), the register file's address decode into known_0 (event sys_clk worst path, 7.94 ns; kept in LUTs at 72c9496). Five runs of 5de2dae were placed (counting seeds 2 and 4 with the shell free, seeds 1 and 3 and the event image with the map) and had not finished routing at landing, after 9,000 to 12,700 s (runs/full/closure_5de2dae.md). Not yet changed: the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
-| 4 | Out-of-context timing is run on seeds 1 and 2 only, and units missed on one seed at 97c5a80 without their missed path being changed: the stripe channel (111.46 MHz on seed 1, met on both seeds at cd13f53 with 121.92 and 124.61) | The channel's seed 1 path at 97c5a80 ran from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer, with the two block RAMs 15 columns apart; it may come back on another seed. The MAC core, which missed on seed 2 at 97c5a80 (159.01 MHz), met on both seeds at 08fe4ee (171.91 and 169.98 MHz) after the register file's write decode changed; its address decode into known_0 is unchanged (runs/ooc/units.md, runs/full/closure_cd13f53.md) |
+| 4 | Out-of-context timing is run on seeds 1 and 2 only, and units missed on one seed at 97c5a80 without their missed path being changed: the stripe channel (111.46 MHz on seed 1, met on both seeds at cd13f53 with 121.92 and 124.61) | The channel's seed 1 path at 97c5a80 ran from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer, with the two block RAMs 15 columns apart; it may come back on another seed. The MAC core, which missed on seed 2 at 97c5a80 (159.01 MHz), met on both seeds at 08fe4ee (171.91 and 169.98 MHz) after the register file's write decode changed; its address decode into known_0 changed at 5de2dae and 72c9496 and was not timed out of context since (runs/ooc/units.md, runs/full/closure_cd13f53.md) |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |
-| 8 | The shell placement is not locked, and no shell map is committed | No counting run meets its clocks (row 1), and the sys_clk worst paths of both images lie in the shell's register file, which has to change before the shell is locked. At cd13f53 the map from the counting image's placement (seed 2, channels free) placed the counting image on seeds 1 and 3 and the event image (seed 3, channels free) with 0 of 14,182 shell cells moved; with the event image's channel boxes it did not legalise in 43 min. The map from the event image's placement (seed 1, which meets every clock) gave counting placements that nextpnr's post-placement validity check rejected at one slice on both seeds: 144 of the map's 368 partners are core flip-flops driven by a shell LUT, and there the counting image's partner has a clock enable that the fixed shell flip-flop in the same slice does not share (runs/full/closure_cd13f53.md). Registering the shell outputs that leave through a LUT would make maps independent of the image; not done. No routed run with a map applied has finished |
+| 8 | The shell placement is not locked, and no shell map is committed | No counting run meets its clocks (row 1), and the sys_clk worst paths of both images lie in the shell's register file, which has to change before the shell is locked. At cd13f53 the map from the counting image's placement (seed 2, channels free) placed the counting image on seeds 1 and 3 and the event image (seed 3, channels free) with 0 of 14,182 shell cells moved; with the event image's channel boxes it did not legalise in 43 min. The map from the event image's placement (seed 1, which meets every clock) gave counting placements that nextpnr's post-placement validity check rejected at one slice on both seeds: 144 of the map's 368 partners are core flip-flops driven by a shell LUT, and there the counting image's partner has a clock enable that the fixed shell flip-flop in the same slice does not share (runs/full/closure_cd13f53.md). Registering the shell outputs that leave through a LUT would make maps independent of the image; not done. At 5de2dae the map from the counting image's placement (seed 2, shell free) placed the counting image on seeds 1 and 3 and the event image on seed 1, all with the channels free, with 0 of 14,180 shell cells moved; the first event run then failed in router1 on a shell flip-flop whose direct input DI the map had fixed away from its LUT (the packer pairs a LUT with one of its flip-flops by the order of the whole netlist, so the pair differs between images). flow/apply_shell_placement.py now moves such a flip-flop's data to its M input (5ee8fdb) and flow/check_lut_pairs.py stops a run that has one; the bitstream's setting of the moved inputs was not checked. No routed run with a map applied has finished (runs/full/closure_5de2dae.md) |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |
@@ -170,7 +176,7 @@ built, each with its reason.
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 | 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the flash images were built from small stand-in images, not the full-size bitstreams | No model of the configuration engine; no full-size bitstream meets timing (runs/tb/field_update.md) |
 | 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978, 5785bf4 and 3caa0b8): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100"; at 3caa0b8 with the channel and sys boxes on a LUT of an estimator core after 10,001 attempts, with `--placer-heap-cell-placement-timeout` 200,000 and 100 alike | Not analysed further; the static placer places every run without the sys boxes |
-| 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: the counting image's channel boxes legalised on 1 of 4 seeds at 97c5a80 and on 0 of 1 at cd13f53 (seed 2 not within 37 min; 3 of 4 at b6ac4f2), the event image's on every seed tried; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. `make full` leaves the channels free, which placed the counting image on every seed tried; `FLOORPLAN=1` holds them in boxes and `SYS_FLOORPLAN=1` adds the sys boxes (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md) |
+| 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: the counting image's channel boxes legalised on 1 of 4 seeds at 97c5a80 and on 0 of 1 at cd13f53 (seed 2 not within 37 min; 3 of 4 at b6ac4f2), the event image's on every seed tried; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. `make full` and `make release` leave the channels free, which placed the counting image on every seed tried, so the floorplan's channel bands are not applied in a release; `FLOORPLAN=1` holds them in boxes and `SYS_FLOORPLAN=1` adds the sys boxes (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses, where the MAC's status table gives 1 | As built in register_file.sv for both images and noted at the window in the interface document; the MAC section's table does not yet give the exception |
 | 23 | Line coverage and the netlist smoke case were measured on the counting image only (93.7% at 398e0da; smoke at f6461ca), not since the event image and the field update were added | Not rerun in this landing |
 | 24 | `make release` has not been run, and no image has been routed on four seeds | No counting run meets its clocks (row 1) and no shell map is committed (row 8), which `make release` requires; counting routing takes 2.5 h or more, and at cd13f53 the counting runs had not finished before landing |
