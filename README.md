@@ -31,7 +31,7 @@ compiler, GNU make, Python 3 and docutils are installed by `.ci/run` when
 missing. `make model` installs `rumur` from Debian.
 
 The test command is `make test` (CI runs it as `make -k -j4 -O test` through
-`.ci/run`, 16 min 23 s on 15 cores at 08fe4ee, beside three routing runs and two out-of-context runs).
+`.ci/run`, 20 min 50 s on 15 cores at 9ae506a, beside five routing runs and two out-of-context runs).
 
 | Command | What it does |
 |---|---|
@@ -55,14 +55,14 @@ an empty HOME, at the commit named.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 08fe4ee |
-| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 08fe4ee, runs/tb/event_image.md |
+| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 9ae506a |
+| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 9ae506a, runs/tb/event_image.md |
 | Top-level testbench checks, each seen to fail on a corrupted reference | counting 9 of 9 plants, event 9 of 9 plants, field update 30 of 30 plants and 4 of 4 mutants | runs/tb/event_image.md, runs/tb/field_update.md |
 | Line coverage of the RTL by the top-level testbench (counting image) | 93.7% (1,768 of 1,886 lines, 29 cases) | runs/tb/top_level.md, commit 398e0da |
-| Unit testbenches, each seen to fail on planted faults | 30,880 checks passed, 0 failed, in 12 units | CI trial at 08fe4ee |
+| Unit testbenches, each seen to fail on planted faults | 30,881 checks passed, 0 failed, in 12 units | CI trial at 9ae506a |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
-| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 08fe4ee, runs/faults/table_runs.md |
-| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 08fe4ee |
+| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 9ae506a, runs/faults/table_runs.md |
+| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 9ae506a |
 | Murphi models of the fraction protocol and the read-modify-write pipeline | no error; 20.0 M states in 109 s and 6.85 M states in 281 s | runs/model/murphi_*.txt (pipeline run of 2026-12-22 with the intake register) |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons | runs/model/touching_evaluation.rst |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
@@ -88,8 +88,8 @@ The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` on the RTL of 97c5a80,
 the two variant-core wrappers rerun with their record_marker pin connected
 (runs/ooc/units.md), the stripe channel and control unit rerun on the RTL of
-cd13f53 and the MAC core on that of 08fe4ee (flow/ooc.sh,
-runs/full/closure_cd13f53.md).
+cd13f53 and the MAC core on that of 72c9496 (flow/ooc.sh,
+runs/full/closure_cd13f53.md, runs/full/closure_5de2dae.md).
 
 | Unit | Target | Achieved, seeds 1 and 2 | Result |
 |---|---|---|---|
@@ -100,7 +100,7 @@ runs/full/closure_cd13f53.md).
 | merge unit | 120 MHz | 135.03, 136.95 MHz | met |
 | event sort | 120 MHz | 122.10, 128.65 MHz | met |
 | control | 167 MHz | 195.69, 195.50 MHz (cd13f53) | met |
-| MAC core | 167 MHz | 171.91, 169.98 MHz (08fe4ee) | met (97c5a80: 159.01 on seed 2) |
+| MAC core | 167 MHz | 161.58, 171.38 MHz (72c9496) | missed on seed 1 (08fe4ee: 171.91, 169.98, met) |
 | counting core | 167 MHz | 183.08, 180.64 MHz | met |
 | event core | 167 MHz | 185.87, 183.28 MHz | met |
 | SRAM controller with counting core | 167 MHz | 181.09, 179.89 MHz | met |
@@ -159,7 +159,7 @@ built, each with its reason.
 | 1 | The counting image does not meet sys_clk at full size: best 116.31 MHz against 125 (cd13f53, seed 2, channels free, stripe_clk 90.20 MHz met), one routed seed of that commit (b6ac4f2: 97.99 MHz, stripe_clk 88.04). The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). Of the counting runs of cd13f53, seed 2 finished routing (10,796 s); seeds 1 and 3 with the counting map had not at landing, and at 97c5a80 seven to eleven runs side by side had made router1 about 2.5 times slower. Changed at 08fe4ee and 5de2dae: the MAC register file's decode into the local registers' enables (counting sys_clk worst paths, 8.60 and 8.15 ns), the stripe reset's single net (twelve last-stage copies; counting stripe_clk worst path, 11.09 ns), the accumulator's capture vector in the write readiness (8.05 ns), the register file's address decode into known_0 (event sys_clk worst path, 7.94 ns; kept in LUTs at 72c9496). Five runs of 5de2dae were placed (counting seeds 2 and 4 with the shell free, seeds 1 and 3 and the event image with the map) and had not finished routing at landing, after 9,000 to 12,700 s (runs/full/closure_5de2dae.md). Not yet changed: the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
-| 4 | Out-of-context timing is run on seeds 1 and 2 only, and units missed on one seed at 97c5a80 without their missed path being changed: the stripe channel (111.46 MHz on seed 1, met on both seeds at cd13f53 with 121.92 and 124.61) | The channel's seed 1 path at 97c5a80 ran from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer, with the two block RAMs 15 columns apart; it may come back on another seed. The MAC core, which missed on seed 2 at 97c5a80 (159.01 MHz), met on both seeds at 08fe4ee (171.91 and 169.98 MHz) after the register file's write decode changed; its address decode into known_0 changed at 5de2dae and 72c9496 and was not timed out of context since (runs/ooc/units.md, runs/full/closure_cd13f53.md) |
+| 4 | Out-of-context timing is run on seeds 1 and 2 only, and units missed on one seed without their missed path being changed: the stripe channel at 97c5a80 (111.46 MHz on seed 1, met on both seeds at cd13f53 with 121.92 and 124.61), the MAC core at 72c9496 (161.58 MHz on seed 1) | The channel's seed 1 path at 97c5a80 ran from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer, with the two block RAMs 15 columns apart; it may come back on another seed. The MAC core, which missed on seed 2 at 97c5a80 (159.01 MHz), met on both seeds at 08fe4ee (171.91 and 169.98 MHz) after the register file's write decode changed; after its address decode into known_0 changed at 72c9496 it missed on seed 1 (161.58 MHz; seed 2 171.38), on the register bridge's repeated-command check from the parser's command register, 8 LUT levels and 6.19 ns, a path outside the changed decode (runs/ooc/units.md, runs/full/closure_cd13f53.md, runs/full/closure_5de2dae.md) |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |

@@ -106,3 +106,15 @@ Route 72c9496 (or later) from the start of a session: the counting image with
 the shell free on one seed, export its map as soon as it is placed, then the
 counting image on three more seeds and the event image with the map; read
 check_lut_pairs.py's line in each run's output.
+
+## Out of context and CI at the landing commits
+
+MAC core at 72c9496 (flow/ooc.sh, target 167 MHz): seed 1 161.58 MHz,
+missed, seed 2 171.38 MHz. Seed 1's worst sys_clk path runs from the
+parser's command register through the register bridge's repeated-command
+check into bridge.repeated, 8 LUT levels and 6.19 ns (4.53 ns of routing);
+the register file's kind decode is not on it. At 08fe4ee the MAC core met on
+both seeds (171.91, 169.98 MHz).
+
+CI trial at 9ae506a (`.ci/run` on a clean clone, empty HOME): 31,005 passed,
+0 failed, 1,250 s, beside the five routing runs and the two MAC runs above.
