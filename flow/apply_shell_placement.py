@@ -134,11 +134,6 @@ def move_data(name, cell, net, to_port):
     cell.setParam("SD", "1" if to_port == "DI" else "0")
 
 
-def paired_flip_flop(lut_site):
-    tile, bel = lut_site.rsplit(".", 1)
-    return f"{tile}.FF{bel[1]}" if bel in ("K0", "K1") else None
-
-
 repaired = 0
 for name, site in sorted(targets.items()):
     cell = netlist.cells[name]
@@ -149,11 +144,12 @@ for name, site in sorted(targets.items()):
         continue
     lut = str(net.driver.cell.name)
     lut_site = targets.get(lut, str(net.driver.cell.bel) if net.driver.cell.bel is not None else None)
-    if lut_site is None or paired_flip_flop(lut_site) == site:
+    beside_site = neighbour_site(lut_site, "flip-flop of") if lut_site is not None else None
+    if lut_site is None or beside_site == site:
         continue
     move_data(name, cell, net, "M")
     repaired += 1
-    beside_name = seen.get(paired_flip_flop(lut_site))
+    beside_name = seen.get(beside_site)
     if beside_name is not None:
         beside_cell = netlist.cells[beside_name]
         beside_port, beside_net = data_port(beside_cell)

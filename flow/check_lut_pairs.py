@@ -37,7 +37,7 @@ def main(argv):
             for port in ("F", "OFX"):
                 bits = cell["connections"].get(port)
                 if bits:
-                    lut_of[bits[0]] = (name, port)
+                    lut_of[bits[0]] = name
 
     checked = 0
     apart = []
@@ -46,7 +46,7 @@ def main(argv):
             bits = cell["connections"].get("DI") if cell["type"] == "TRELLIS_FF" else None
             if not bits or bits[0] not in lut_of:
                 continue
-            lut, _ = lut_of[bits[0]]
+            lut = lut_of[bits[0]]
             checked += 1
             ff_tile, ff_bel = site(name)
             lut_tile, lut_bel = site(lut)
