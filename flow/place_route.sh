@@ -84,6 +84,11 @@ if [ -n "${SHELL_MAP:-}" ]; then
   python3 flow/compare_shell_placement.py --map "$SHELL_MAP" "$run/routed.json" | tee "$run/shell_compare.txt"
 fi
 
+# -- each flip-flop's data select (SD) in the configuration against its data port,
+#    which the shell map can move from DI to M
+ff_status=0
+python3 flow/check_ff_inputs.py "$run/routed.json" "$run/$top.config" | tail -n 4 || ff_status=1
+
 # -- bitstream, only from a run that met timing or was allowed to fail
 if [ "$route_status" = 0 ]; then
   ecppack --compress "$run/$top.config" "$run/$top.bit"
@@ -113,6 +118,11 @@ tail -n 1 "$run/crossings.txt"
 if [ "$route_status" != 0 ]; then
   echo "place_route: nextpnr ended with status $route_status (see $run/nextpnr.log)" >&2
   exit "$route_status"
+fi
+if [ "$ff_status" != 0 ]; then
+  echo "place_route: a flip-flop's data select differs from its input (see check_ff_inputs above)" >&2
+  rm -f "$run/$top.bit"
+  exit 1
 fi
 if [ "$crossing_status" != 0 ]; then
   echo "place_route: the routed crossing check failed (see $run/crossings.txt)" >&2
