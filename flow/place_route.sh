@@ -95,9 +95,13 @@ if [ "$route_status" = 0 ]; then
 fi
 
 # -- reports
-flags=()
-if [ "${ALLOW_FAIL:-0}" = 1 ]; then flags+=(--allow-fail-used); fi
-python3 flow/timing_report.py "$run/report.json" "$run/nextpnr.log" "${flags[@]}" > "$run/summary.txt"
+# without the waiver the summary also fails on a hold violation, which does not
+# change nextpnr's status
+flags=(--require-pass)
+if [ "${ALLOW_FAIL:-0}" = 1 ]; then flags=(--allow-fail-used); fi
+timing_status=0
+python3 flow/timing_report.py "$run/report.json" "$run/nextpnr.log" "${flags[@]}" > "$run/summary.txt" \
+  || timing_status=$?
 python3 flow/placement_png.py "$run/routed.json" "$run/placement.png" 4 "${regions[@]}"
 cat "$run/summary.txt"
 
@@ -118,6 +122,11 @@ tail -n 1 "$run/crossings.txt"
 if [ "$route_status" != 0 ]; then
   echo "place_route: nextpnr ended with status $route_status (see $run/nextpnr.log)" >&2
   exit "$route_status"
+fi
+if [ "$timing_status" != 0 ]; then
+  echo "place_route: the timing summary failed with status $timing_status (see $run/summary.txt)" >&2
+  rm -f "$run/$top.bit"
+  exit 1
 fi
 if [ "$ff_status" != 0 ]; then
   echo "place_route: a flip-flop's data select differs from its input (see check_ff_inputs above)" >&2

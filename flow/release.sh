@@ -45,16 +45,20 @@ for variant in counting event; do
       flow/place_route.sh "$variant" "$out/$variant" "$seed" > "$out/$variant.seed$seed.out" 2>&1 &
     pids+=($!)
   done
-  # a run that misses timing still writes its reports, which the checks below read
-  for pid in "${pids[@]}"; do wait "$pid" || true; done
-  for seed in 1 2 3 4; do
-    python3 flow/compare_shell_placement.py --map "$shell_map" "$out/$variant/seed$seed/routed.json"
+  # place_route.sh ends with status 0 only when nextpnr met every clock without
+  # a waiver, the shell compare found no cell moved, every flip-flop's data
+  # select matches its input and the routed crossing check passed
+  failed=0
+  for index in 0 1 2 3; do
+    seed=$((index + 1))
+    if wait "${pids[$index]}"; then
+      echo "release: $variant seed $seed passed"
+    else
+      echo "release: $variant seed $seed failed (see $out/$variant.seed$seed.out)" >&2
+      failed=1
+    fi
   done
-  for seed in 1 2 3 4; do
-    python3 flow/timing_report.py "$out/$variant/seed$seed/report.json" \
-      "$out/$variant/seed$seed/nextpnr.log" --require-pass
-    python3 flow/crossings.py "$out/$variant/seed$seed/report.json" "$out/$variant/camera_top.json"
-  done
+  test "$failed" = 0
 done
 
 # -- locked shell across the two images
