@@ -25,7 +25,9 @@ list, which is the same in both images. Every signal is in sys_clk.
 Signal                       Dir     Width  Meaning
 ===========================  ======  =====  ==================================================
 sys_clk                      in      1
-sys_reset                    in      1      synchronous, active high
+sys_reset                    in      1      synchronous, active high; the shell's copy
+                                            through one register of the image, so one
+                                            cycle after the shell's
 record_valid                 in      1      record or marker word from the stripe-to-sys FIFO,
                                             through a two-entry register stage
 record_data                  in      64
@@ -33,7 +35,10 @@ record_marker                in      1      the word is a marker word (intensity
                                             decoded before the register stage
 record_ready                 out     1
 sram_request_valid           out     1
-sram_request_ready           in      1      low while the controller is busy or in reset
+sram_request_ready           in      1      low while the controller is busy or in reset;
+                                            the image's copy of the controller's rule
+                                            (section Memory interface of the
+                                            specification)
 sram_request_write           out     1
 sram_request_address         out     21
 sram_request_data            out     36
@@ -46,9 +51,10 @@ packet_last                  out     1
 packet_length                out     11     payload bytes, stable from the first byte to
                                             the last; it must equal the bytes up to
                                             packet_last, which ends the packet
-packet_ready                 in      1      from a two-entry register stage before the
-                                            MAC, and may be high during sys_reset, when
-                                            packet_valid must be low
+packet_ready                 in      1      from the first of two two-entry register
+                                            stages before the MAC, and may be high
+                                            during sys_reset, when packet_valid must be
+                                            low
 frame_table_frame            out     12     frame number, low 12 bits
 frame_table_timestamp        in      48     one cycle after frame_table_frame
 frame_table_scan             in      16     one cycle after frame_table_frame

@@ -152,11 +152,14 @@ IPv4 and UDP                           header checksum, DF, TTL 64, identificati
 packet sequence                        per packet type from 0 after every sys reset
 SRAM read latency and data             every accepted read answers exactly SRAM_READ_LATENCY
                                        cycles later with the data of every earlier write
-SRAM port in reset                     ready low during sys_reset, high in the first cycle after
+SRAM port in reset                     ready low during sys_reset, high in the first cycle after;
+                                       the variant core's copy of ready high in the core's first
+                                       cycle after its reset, one cycle later
 SRAM bus                               static controls in their operating state, write data
                                        driven when taken, no contention
-ports in reset                         no record or packet byte taken in sys_reset, no row
-                                       released or offset written in stripe_reset
+ports in reset                         no record or packet byte taken in sys_reset (from the
+                                       variant core: in the core's reset), no row released or
+                                       offset written in stripe_reset
 =====================================  ==========================================================
 
 The event image is checked by the following rules instead of the marker and
@@ -238,7 +241,8 @@ require_multiple, require_held  the case fails unless a record with k above 1 ca
 require_fractions N             the case fails unless N fractions were sent after the last
                                 sys reset
 require_first_access            the case fails unless the variant core presents an SRAM
-                                request in the first cycle after every sys reset
+                                request in its first cycle after every sys reset, one cycle
+                                after the controller's
 allow_drops, require_drops      event records may be dropped at the ring reserve, or at least
                                 one must be
 ==============================  ==============================================================

@@ -149,7 +149,12 @@ synchronizer is repeated four times (``reset_sync_copies``), one copy each for
 the pipeline and variant core, the MAC, the SRAM controller and the control
 unit. The copies are set together without a clock and released on the same
 edge, three sys_clk cycles after the request ends, as one synchronizer of
-three stages would be. The last stage of the stripe_clk reset is repeated
+three stages would be. The variant core and the packet port's register
+stages take the first copy through one more register of the image
+(``camera_top``), because the shell's flip-flops keep the places of the shell
+placement in every image, so the variant core leaves reset one sys_clk cycle
+after the shell. The core holds its SRAM requests and packets low in reset,
+so the shell sees nothing of that cycle. The last stage of the stripe_clk reset is repeated
 twelve times in the same way: one copy for each of the eight stripe channels
 (``stripe_reset_channel``), one for the merge unit and the seam estimator
 (``stripe_reset_merge``), one for the rest of the pipeline (``stripe_reset``),

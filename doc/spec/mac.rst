@@ -154,7 +154,10 @@ Register bridge
 
 The bridge keeps the session, sequence number and reply of the last command it
 executed, and a flag that is cleared by sys_reset. It handles one command at a
-time in the following order.
+time in the following order. It takes the checks from compares of the held
+command's fields that are registered in the cycle it sees the command, and
+decides on them in the next cycle, one cycle later than a compare in a
+single cycle would.
 
 1. A command whose UDP payload is not 20 bytes, whose magic is not 0xBD5C or whose
    op is not 1 or 2 is malformed. It is answered with magic 0xBD5C, op + 0x80,

@@ -42,6 +42,17 @@ writes reaches only two thirds of the cycle rate. The variant core should issue
 its reads and writes in runs. sram_request_ready depends combinationally on
 sram_request_write, so the variant core must not derive the request from ready.
 
+The controller's flip-flops keep the places of the shell placement in every
+image, so the variant core does not take sram_request_ready from the shell:
+``camera_top`` keeps the same rule from the image's flip-flops (the previous
+accepted request and its direction, cleared by the variant core's reset) and
+gives that ready to the core. The two agree whenever the core requests
+outside reset, which the simulation asserts in every top-level case: the
+controller leaves reset one cycle before the core, in which the core requests
+nothing. When sys_reset is asserted while the core requests, the request in
+the cycle before the core's reset follows is accepted by the core's ready and
+dropped by the controller's; the core's reset then abandons it.
+
 SRAM_READ_LATENCY is defined in ``rtl/sram/sram_config_pkg.sv`` and passed to
 the variant core as a parameter by camera_top.
 

@@ -54,12 +54,33 @@ module register_bridge (
   logic [31:0] stored_session;
   logic [31:0] stored_sequence;
 
-  // command sequence
-  typedef enum logic [1:0] {IDLE, CHECK, WAIT, REPLY} state_t;
+  // command sequence: COMPARE takes the checks of the held command from the
+  // field compares registered below, CHECK acts on them
+  typedef enum logic [2:0] {IDLE, COMPARE, CHECK, WAIT, REPLY} state_t;
   state_t state;
   logic   malformed;
   logic   repeated;
   logic   address_ok;
+
+  // The parser holds the command from command_valid until command_done, and
+  // the stored session and sequence change only in CHECK, so compares
+  // registered in IDLE's cycle are those of the command when COMPARE reads
+  // them. Each is a 16-bit compare, so the 64-bit replay check is two short
+  // stages instead of one long path into repeated.
+  logic [3:0] field_equal;
+  logic       magic_ok;
+  logic       operation_ok;
+  logic       address_high_zero;
+
+  always_ff @(posedge clk) begin
+    field_equal[0]    <= session[15:0]          == stored_session[15:0];
+    field_equal[1]    <= session[31:16]         == stored_session[31:16];
+    field_equal[2]    <= sequence_number[15:0]  == stored_sequence[15:0];
+    field_equal[3]    <= sequence_number[31:16] == stored_sequence[31:16];
+    magic_ok          <= magic == REGISTER_MAGIC;
+    operation_ok      <= operation == 8'd1 || operation == 8'd2;
+    address_high_zero <= address[31:16] == 16'd0;
+  end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -77,14 +98,15 @@ module register_bridge (
 
       case (state)
         IDLE:
-          if (command_valid && !command_done) begin
-            malformed  <= !command_length_ok || magic != REGISTER_MAGIC ||
-                          (operation != 8'd1 && operation != 8'd2);
-            repeated   <= stored_valid && session == stored_session &&
-                          sequence_number == stored_sequence;
-            address_ok <= address[31:16] == 16'd0 && address[1:0] == 2'd0;
-            state      <= CHECK;
-          end
+          if (command_valid && !command_done)
+            state <= COMPARE;
+
+        COMPARE: begin
+          malformed  <= !command_length_ok || !magic_ok || !operation_ok;
+          repeated   <= stored_valid && &field_equal;
+          address_ok <= address_high_zero && address[1:0] == 2'd0;
+          state      <= CHECK;
+        end
 
         CHECK:
           if (malformed) begin
@@ -130,6 +152,8 @@ module register_bridge (
             command_done <= 1'b1;
             state        <= IDLE;
           end
+
+        default: state <= IDLE;
       endcase
     end
 

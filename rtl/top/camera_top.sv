@@ -245,6 +245,9 @@ module camera_top
   logic [31:0]  variant_register_read_data;
   logic [31:0]  variant_status;
 
+  logic         variant_reset;
+  logic         core_sram_request_ready;
+
   logic unused_top;
   assign unused_top = ^{phy_interrupt_n, sorted_frames_gray, sys_pll_unused, stripe_pll_unused};
 
@@ -347,6 +350,60 @@ module camera_top
     .variant_status              (variant_status)
   );
 
+  // ---------------------------------------------------------------------------
+  // Image-side sys reset and SRAM request readiness
+  // ---------------------------------------------------------------------------
+  // The shell's flip-flops keep the places of the shell placement in every
+  // image, so a shell net that fans out into the variant core crosses from
+  // wherever the shell was placed. The variant core's reset therefore ends
+  // at a register of the image's own, and the core leaves reset one cycle
+  // after the shell; the core holds its requests and packets low in reset,
+  // so the shell sees nothing of that cycle.
+  (* own_register *) logic variant_reset_q;
+
+  always_ff @(posedge sys_clk) variant_reset_q <= sys_reset;
+  assign variant_reset = variant_reset_q;
+
+`ifndef SYNTHESIS
+  // The device starts with the copy at 0 for one cycle, under a reset that is
+  // held for many; a simulation that starts its flip-flops at random starts
+  // the copy in reset.
+  initial variant_reset_q = 1'b1;
+`endif
+
+  // The SRAM controller's ready is low in reset and in the turnaround cycle
+  // after an accepted request whose direction the next one changes, which
+  // depends on the core's own request_write. The same rule is kept here from
+  // the image's flip-flops, so the core's request logic does not wait on a
+  // round trip through the shell. Both sides see the same accepted requests
+  // from the same state: the controller leaves reset first and the core
+  // requests nothing until a cycle later. When the shell enters reset, a
+  // request in the cycle before the core follows it is dropped by the
+  // controller and abandoned by the core's reset. The simulation checks that
+  // the two readies agree whenever the core requests outside reset.
+  logic core_previous_valid;
+  logic core_previous_write;
+
+  assign core_sram_request_ready = !variant_reset &&
+                                   !(core_previous_valid && sram_request_write != core_previous_write);
+
+  always_ff @(posedge sys_clk)
+    if (variant_reset) begin
+      core_previous_valid <= 1'b0;
+      core_previous_write <= 1'b0;
+    end else begin
+      core_previous_valid <= sram_request_valid && core_sram_request_ready;
+      if (sram_request_valid && core_sram_request_ready) core_previous_write <= sram_request_write;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge sys_clk)
+    if (!sys_reset && !variant_reset && sram_request_valid &&
+        core_sram_request_ready != sram_request_ready)
+      $error("SRAM request readiness differs between the image (%0b) and the controller (%0b)",
+             core_sram_request_ready, sram_request_ready);
+`endif
+
   pipeline pipeline (
     .stripe_clk            (stripe_clk),
     .stripe_reset          (stripe_reset),
@@ -391,13 +448,13 @@ module camera_top
     .FRACTION_LINES    (FRACTION_LINES)
   ) variant (
     .sys_clk                     (sys_clk),
-    .sys_reset                   (sys_reset),
+    .sys_reset                   (variant_reset),
     .record_valid                (record_valid),
     .record_data                 (record_data),
     .record_marker               (record_marker),
     .record_ready                (record_ready),
     .sram_request_valid          (sram_request_valid),
-    .sram_request_ready          (sram_request_ready),
+    .sram_request_ready          (core_sram_request_ready),
     .sram_request_write          (sram_request_write),
     .sram_request_address        (sram_request_address),
     .sram_request_data           (sram_request_data),
@@ -419,17 +476,36 @@ module camera_top
     .variant_status              (variant_status)
   );
 
-  // packet port register stage
-  // The core's ready comes from the stage's flip-flop and is not gated by
-  // sys_reset, because the core holds packet_valid low in reset.
+  // packet port register stages
+  // Two stages in a row, so one can sit by the variant core and one by the
+  // MAC, whose place the shell placement fixes: the core's ready and the
+  // MAC's valid each come from a flip-flop near them. The core's ready is not
+  // gated by reset, because the core holds packet_valid low in reset.
+  logic         middle_packet_valid;
+  logic [19:0]  middle_packet_word;
+  logic         middle_packet_ready;
+
+  register_slice #(
+    .WIDTH (20)
+  ) packet_slice_core (
+    .clk       (sys_clk),
+    .reset     (variant_reset),
+    .in_valid  (core_packet_valid),
+    .in_data   ({core_packet_last, core_packet_length, core_packet_data}),
+    .in_ready  (core_packet_ready),
+    .out_valid (middle_packet_valid),
+    .out_data  (middle_packet_word),
+    .out_ready (middle_packet_ready)
+  );
+
   register_slice #(
     .WIDTH (20)
   ) packet_slice (
     .clk       (sys_clk),
-    .reset     (sys_reset),
-    .in_valid  (core_packet_valid),
-    .in_data   ({core_packet_last, core_packet_length, core_packet_data}),
-    .in_ready  (core_packet_ready),
+    .reset     (variant_reset),
+    .in_valid  (middle_packet_valid),
+    .in_data   (middle_packet_word),
+    .in_ready  (middle_packet_ready),
     .out_valid (packet_valid),
     .out_data  ({packet_last, packet_length, packet_data}),
     .out_ready (packet_ready)

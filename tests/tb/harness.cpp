@@ -1670,10 +1670,10 @@ int main(int argc, char** argv) {
 #endif
         int monitors = sim.top->monitor_errors + sim.top->sram_errors;
         report.note(std::to_string(sim.top->first_cycle_accesses) +
-                    " SRAM requests presented in the first cycle after a sys reset, " +
+                    " SRAM requests presented in the variant core's first cycle after a sys reset, " +
                     std::to_string(sys_reset_times.size()) + " sys resets");
         if (run.requires_first_access() && sim.top->first_cycle_accesses < int(sys_reset_times.size()))
-            report.fail("a sys reset was not followed by an SRAM request in its first cycle");
+            report.fail("a sys reset was not followed by an SRAM request in the variant core's first cycle");
         if (monitors) report.fail(std::to_string(monitors) + " monitor errors in the device ports and SRAM");
         std::printf("case %s: %s (%.3f ms simulated)\n", spec.name.c_str(), report.failures() ? "FAIL" : "pass",
                     double(sim.now) / double(MS));

@@ -277,10 +277,13 @@ module tb_top
       $display("monitor: packet byte taken during sys_reset at %0t", $time);
     end
 
+  // The variant core and the first stage take the image's copy of the reset,
+  // one cycle after the shell's (the Interface document, Shell to variant
+  // core).
   always @(posedge sys_clk)
-    if (sys_reset && camera.core_packet_valid && camera.core_packet_ready) begin
+    if (camera.variant_reset && camera.core_packet_valid && camera.core_packet_ready) begin
       errors++;
-      $display("monitor: packet byte taken from the variant core during sys_reset at %0t", $time);
+      $display("monitor: packet byte taken from the variant core during its sys_reset at %0t", $time);
     end
 
   // -- SRAM request port
@@ -292,6 +295,7 @@ module tb_top
   logic [35:0] read_expect  [$];
   int          read_address [$];
   logic        reset_before = 1'b1;
+  logic        core_reset_before = 1'b1;
 
   always @(posedge sys_clk) begin
     cycle++;
@@ -305,10 +309,16 @@ module tb_top
       read_expect.delete();
       read_address.delete();
     end else begin
-      if (reset_before) begin
-        if (!camera.sram_request_ready) begin
+      if (reset_before && !camera.sram_request_ready) begin
+        errors++;
+        $display("monitor: sram_request_ready low in the first cycle after sys_reset at %0t", $time);
+      end
+      // the variant core leaves reset one cycle after the controller
+      if (core_reset_before && !camera.variant_reset) begin
+        if (!camera.core_sram_request_ready) begin
           errors++;
-          $display("monitor: sram_request_ready low in the first cycle after sys_reset at %0t", $time);
+          $display("monitor: the core's sram_request_ready low in its first cycle after reset at %0t",
+                   $time);
         end
         if (camera.sram_request_valid) first_accesses++;
       end
@@ -350,7 +360,8 @@ module tb_top
       end
     end
 
-    reset_before = sys_reset;
+    reset_before      = sys_reset;
+    core_reset_before = camera.variant_reset;
   end
 
   // -- stripe settings
