@@ -23,6 +23,10 @@
 # which must then pull every bound cell into its box, did not finish with them
 # on any seed tried.
 # FLOORPLAN_REGIONS names a file that receives every region for the picture.
+# FLOORPLAN_KINDS, a list of cell types separated by spaces, holds only those
+# cells of the channels in their boxes (MULT18X18D DP16KD: each channel's
+# multipliers and block RAMs stay by the channel's box, and its logic is free
+# to follow them); unset, every movable cell is held.
 import collections
 import os
 
@@ -131,6 +135,12 @@ while changed:
 
 # I/O cells, their IOLOGIC and the clock buffers stay on their own sites
 movable = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+if os.environ.get("FLOORPLAN_KINDS"):
+    held = set(os.environ["FLOORPLAN_KINDS"].split())
+    if not held <= movable:
+        raise RuntimeError(f"floorplan: FLOORPLAN_KINDS names {sorted(held - movable)}, "
+                           f"not one of {sorted(movable)}")
+    movable = held
 cells = {name: collections.Counter() for name, _, _ in regions}
 for name, cell in ctx.cells:
     if region[name] is None or name in free or str(cell.type) not in movable:
