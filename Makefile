@@ -76,11 +76,14 @@ pack: synth
 # are placed free: with a shell map applied, the event image's channel boxes
 # had not legalised after 43 min on the one seed tried, and without one the
 # counting image's boxes legalised on few seeds.
-# FLOORPLAN=1 holds the eight channels in their boxes; SYS_FLOORPLAN=1 adds the
+# FLOORPLAN=1 holds the eight channels in their boxes (FLOORPLAN_KINDS="MULT18X18D
+# DP16KD" only their multipliers and block RAMs); SYS_FLOORPLAN=1 adds the
 # sys boxes, with which no placement has legalised.
 FLOORPLAN  ?= 0
 SYS_FLOORPLAN ?= 0
 export SYS_FLOORPLAN
+FLOORPLAN_KINDS ?=
+export FLOORPLAN_KINDS
 LOCK_SHELL ?= 1
 SHELL_MAP  ?= $(if $(filter 1,$(LOCK_SHELL)),$(wildcard constraints/shell_placement.json))
 

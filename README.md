@@ -37,7 +37,7 @@ The test command is `make test` (CI runs it as `make -k -j4 -O test` through
 |---|---|
 | `make test` | lint of the whole RTL and of the out-of-context wrappers of the two variant cores, document build, model unit tests, every unit testbench, the top-level testbench of both images against the model, the planted-fault table, the locked-shell flow on a small design, synthesis and pack of both images |
 | `make model` | both Murphi protocol models and the register-replay model (about 4 minutes), outside CI |
-| `make full SEED=n` | full-size synthesis of one image around the separately synthesized shell, placement, routing from the written placement, shell compare against the committed map, bitstream, reports (clock summary, routed crossing check, the 40 worst endpoints of stripe_clk and sys_clk with their routed delays) and placement picture (`VARIANT=counting` or `event`; the eight channels are placed free by default, `FLOORPLAN=1` holds them in boxes and `SYS_FLOORPLAN=1` adds the sys boxes, with which no placement has legalised; `LOCK_SHELL=0` to leave the shell free; `ROUTER=router1` or `router2`; `ALLOW_FAIL=1` for an exploratory run) |
+| `make full SEED=n` | full-size synthesis of one image around the separately synthesized shell, placement, routing from the written placement, shell compare against the committed map, bitstream, reports (clock summary, routed crossing check, the 40 worst endpoints of stripe_clk and sys_clk with their routed delays) and placement picture (`VARIANT=counting` or `event`; the eight channels are placed free by default, `FLOORPLAN=1` holds them in boxes, with `FLOORPLAN_KINDS="MULT18X18D DP16KD"` only their multipliers and block RAMs, and `SYS_FLOORPLAN=1` adds the sys boxes, with which no placement has legalised; `LOCK_SHELL=0` to leave the shell free; `ROUTER=router1` or `router2`; `ALLOW_FAIL=1` for an exploratory run) |
 | `make shell-map RUN=dir NOTE=text` | the shell's cell-to-site map of a routed run, written to constraints/shell_placement.json |
 | `make flash-images` | flash image of each variant beside the golden image, with ecpmulti, and its read-back check |
 | `make ooc` | out-of-context timing of every unit on two seeds, with a summary table |
@@ -83,13 +83,15 @@ an empty HOME, at the commit named.
 | Both images fit the LFE5U-85F, placed and routed | at cd13f53: counting 70,392 of 83,640 TRELLIS_COMB (84.2%), 57,436 FF; event 68,458 (81.8%), 56,074 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; counting seed 2 (channels free) and event seed 1 (channel boxes) routed, no hold violation; earlier figures of b6ac4f2 and 97c5a80 in their records | runs/full/closure_cd13f53.md, runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md |
 | Shell map applied across images at full size (placement only): shell cells by name, packer partners by relation | map from the event image's placement: the event image on another seed and the counting image (channels free) placed with 0 of 14,140 shell cells moved | runs/full/shell_map_relations.md, commit debd89b |
 | Routed clock-crossing check of the full image, seen to fail | 687 crossings passed, 0 failed on both routed runs of cd13f53; 684 on the event run of 97c5a80, both event runs and counting seed 3 of b6ac4f2 (counting seed 1: 2 failed, known issue 25); 622 passed on every routed run of cc5a4aa and 4776978; self-test 2 passed | runs/full/closure_cd13f53.md, runs/full/closure_b6ac4f2.md, runs/full/counting_routed.md |
+| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 57,463 of 57,463 on each counting run of e942ade with the shell map, 56,101 of 56,101 on the event run, whose two inputs the map moved from DI to M; one flipped SD gives status 1 | runs/full/closure_e942ade.md, flow/check_ff_inputs.py (f56b275) |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` on the RTL of 97c5a80,
 the two variant-core wrappers rerun with their record_marker pin connected
 (runs/ooc/units.md), the stripe channel and control unit rerun on the RTL of
-cd13f53 and the MAC core on that of 72c9496 (flow/ooc.sh,
-runs/full/closure_cd13f53.md, runs/full/closure_5de2dae.md).
+cd13f53 and the MAC core on that of f302668 (flow/ooc.sh,
+runs/full/closure_cd13f53.md, runs/full/closure_5de2dae.md,
+runs/full/closure_e942ade.md).
 
 | Unit | Target | Achieved, seeds 1 and 2 | Result |
 |---|---|---|---|
@@ -100,7 +102,7 @@ runs/full/closure_cd13f53.md, runs/full/closure_5de2dae.md).
 | merge unit | 120 MHz | 135.03, 136.95 MHz | met |
 | event sort | 120 MHz | 122.10, 128.65 MHz | met |
 | control | 167 MHz | 195.69, 195.50 MHz (cd13f53) | met |
-| MAC core | 167 MHz | 161.58, 171.38 MHz (72c9496) | missed on seed 1 (08fe4ee: 171.91, 169.98, met) |
+| MAC core | 167 MHz | 172.74, 165.62 MHz (RTL of f302668) | missed on seed 2, on rgmii_rx_clk (sys_clk 177.15); 72c9496: 161.58, 171.38; 08fe4ee: 171.91, 169.98, met |
 | counting core | 167 MHz | 183.08, 180.64 MHz | met |
 | event core | 167 MHz | 185.87, 183.28 MHz | met |
 | SRAM controller with counting core | 167 MHz | 181.09, 179.89 MHz | met |
@@ -130,6 +132,23 @@ shell free and three with the counting map, and none had finished routing
 at landing (runs/full/closure_5de2dae.md), so no clock figure of those
 commits exists.
 
+At e942ade four runs with the counting map of seed 2 routed (counting seeds
+1, 3 and 4, event seed 1): sys_clk 99.78 to 108.54 MHz and stripe_clk 83.83
+to 95.79 MHz, no hold violation, 709 crossings passed
+(runs/full/closure_e942ade.md). With the shell fixed, the SRAM controller's
+reset copy through its ready into the variant core (9.22 to 10.03 ns) and the
+packet stage into the packetizer (9.03 ns) crossed from the shell's place;
+stripe_clk missed where a labeler multiplier sat across the die from its
+channel. f302668 gives the variant core an image-side reset register and an
+image-side copy of the SRAM ready, adds a packet stage and splits the bridge's
+replay compare; 4e2c108 can hold only a channel's multipliers and block RAMs
+in its box. Of the seven runs of f302668 one finished routing before landing:
+seed 5 with the map and the multipliers and block RAMs in boxes met
+stripe_clk at 98.89 MHz, the best counting figure so far, and missed sys_clk
+at 94.89 and rx_left_clk at 91.55 MHz on paths inside the shell that the map
+source's placement had spread across the die (10.55 ns in the MAC's register
+file; runs/full/closure_f302668.md).
+
 The counting image's placement with the channel boxes legalised on 1 of 4
 seeds at 97c5a80 and on none of 1 at cd13f53; with the channels free on every
 seed tried. No placement with the sys boxes legalised. The shell placement is
@@ -156,14 +175,14 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image does not meet sys_clk at full size: best 116.31 MHz against 125 (cd13f53, seed 2, channels free, stripe_clk 90.20 MHz met), one routed seed of that commit (b6ac4f2: 97.99 MHz, stripe_clk 88.04). The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). Of the counting runs of cd13f53, seed 2 finished routing (10,796 s); seeds 1 and 3 with the counting map had not at landing, and at 97c5a80 seven to eleven runs side by side had made router1 about 2.5 times slower. Changed at 08fe4ee and 5de2dae: the MAC register file's decode into the local registers' enables (counting sys_clk worst paths, 8.60 and 8.15 ns), the stripe reset's single net (twelve last-stage copies; counting stripe_clk worst path, 11.09 ns), the accumulator's capture vector in the write readiness (8.05 ns), the register file's address decode into known_0 (event sys_clk worst path, 7.94 ns; kept in LUTs at 72c9496). Five runs of 5de2dae were placed (counting seeds 2 and 4 with the shell free, seeds 1 and 3 and the event image with the map) and had not finished routing at landing, after 9,000 to 12,700 s (runs/full/closure_5de2dae.md). Not yet changed: the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT) |
+| 1 | The counting image does not meet sys_clk at full size: best 116.31 MHz against 125 (cd13f53, seed 2, channels free, shell free, stripe_clk 90.20 MHz met), one routed seed of that commit (b6ac4f2: 97.99 MHz, stripe_clk 88.04). With a shell map applied no run meets sys_clk: 99.78 to 103.00 MHz on three seeds at e942ade, 94.89 MHz at f302668 (seed 5, stripe_clk 98.89 met). The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). Of the counting runs of cd13f53, seed 2 finished routing (10,796 s); seeds 1 and 3 with the counting map had not at landing, and at 97c5a80 seven to eleven runs side by side had made router1 about 2.5 times slower. Changed at 08fe4ee and 5de2dae: the MAC register file's decode into the local registers' enables (counting sys_clk worst paths, 8.60 and 8.15 ns), the stripe reset's single net (twelve last-stage copies; counting stripe_clk worst path, 11.09 ns), the accumulator's capture vector in the write readiness (8.05 ns), the register file's address decode into known_0 (event sys_clk worst path, 7.94 ns; kept in LUTs at 72c9496). Five runs of 5de2dae were placed (counting seeds 2 and 4 with the shell free, seeds 1 and 3 and the event image with the map) and had not finished routing at landing, after 9,000 to 12,700 s (runs/full/closure_5de2dae.md). Not yet changed: the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT). At e942ade (runs/full/closure_e942ade.md) the runs with the map missed on the SRAM controller's reset through its ready into the variant core and on the packet stage, both changed at f302668, and stripe_clk on labeler multipliers placed far from their channel, held by their channel's box at 4e2c108 (seed 5 at f302668: stripe_clk met). At f302668 the map source's shell-free placement spread the MAC's register file and settings crossing over the die, and every run with that map inherits 9.4 to 10.6 ns sys_clk paths and a 10.92 ns receiver reset into a synchronizer's asynchronous input (runs/full/closure_f302668.md); a map source must be chosen by its shell's timing or placed with the shell's units held together. Routing took 2,700 to 7,400 s a run with five to seven side by side, so only one round of runs fits in a session |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
-| 4 | Out-of-context timing is run on seeds 1 and 2 only, and units missed on one seed without their missed path being changed: the stripe channel at 97c5a80 (111.46 MHz on seed 1, met on both seeds at cd13f53 with 121.92 and 124.61), the MAC core at 72c9496 (161.58 MHz on seed 1) | The channel's seed 1 path at 97c5a80 ran from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer, with the two block RAMs 15 columns apart; it may come back on another seed. The MAC core, which missed on seed 2 at 97c5a80 (159.01 MHz), met on both seeds at 08fe4ee (171.91 and 169.98 MHz) after the register file's write decode changed; after its address decode into known_0 changed at 72c9496 it missed on seed 1 (161.58 MHz; seed 2 171.38), on the register bridge's repeated-command check from the parser's command register, 8 LUT levels and 6.19 ns, a path outside the changed decode (runs/ooc/units.md, runs/full/closure_cd13f53.md, runs/full/closure_5de2dae.md) |
+| 4 | Out-of-context timing is run on seeds 1 and 2 only, and units missed on one seed without their missed path being changed: the stripe channel at 97c5a80 (111.46 MHz on seed 1, met on both seeds at cd13f53 with 121.92 and 124.61), the MAC core at f302668 (rgmii_rx_clk 165.62 MHz on seed 2) | The channel's seed 1 path at 97c5a80 ran from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer, with the two block RAMs 15 columns apart; it may come back on another seed. The MAC core, which missed on seed 2 at 97c5a80 (159.01 MHz), met on both seeds at 08fe4ee (171.91 and 169.98 MHz) after the register file's write decode changed; after its address decode into known_0 changed at 72c9496 it missed on seed 1 (161.58 MHz; seed 2 171.38), on the register bridge's repeated-command check from the parser's command register, 8 LUT levels and 6.19 ns, a path outside the changed decode. f302668 splits that check into registered 16-bit compares: sys_clk 172.74 and 177.15 MHz; on seed 2 rgmii_rx_clk reached 165.62 MHz on the receive FIFO's full flag (write pointer increment, Gray code and compare, 6.04 ns against 5.99), a path the change does not touch and not changed (runs/ooc/units.md, runs/full/closure_cd13f53.md, runs/full/closure_5de2dae.md, runs/full/closure_e942ade.md) |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |
-| 8 | The shell placement is not locked, and no shell map is committed | No counting run meets its clocks (row 1), and the sys_clk worst paths of both images lie in the shell's register file, which has to change before the shell is locked. At cd13f53 the map from the counting image's placement (seed 2, channels free) placed the counting image on seeds 1 and 3 and the event image (seed 3, channels free) with 0 of 14,182 shell cells moved; with the event image's channel boxes it did not legalise in 43 min. The map from the event image's placement (seed 1, which meets every clock) gave counting placements that nextpnr's post-placement validity check rejected at one slice on both seeds: 144 of the map's 368 partners are core flip-flops driven by a shell LUT, and there the counting image's partner has a clock enable that the fixed shell flip-flop in the same slice does not share (runs/full/closure_cd13f53.md). Registering the shell outputs that leave through a LUT would make maps independent of the image; not done. At 5de2dae the map from the counting image's placement (seed 2, shell free) placed the counting image on seeds 1 and 3 and the event image on seed 1, all with the channels free, with 0 of 14,180 shell cells moved; the first event run then failed in router1 on a shell flip-flop whose direct input DI the map had fixed away from its LUT (the packer pairs a LUT with one of its flip-flops by the order of the whole netlist, so the pair differs between images). flow/apply_shell_placement.py now moves such a flip-flop's data to its M input (5ee8fdb) and flow/check_lut_pairs.py stops a run that has one; the bitstream's setting of the moved inputs was not checked. No routed run with a map applied has finished (runs/full/closure_5de2dae.md) |
+| 8 | The shell placement is not locked, and no shell map is committed | No counting run meets its clocks (row 1), with the shell free or with a map applied. At cd13f53 the map from the counting image's placement (seed 2, channels free) placed the counting image on seeds 1 and 3 and the event image (seed 3, channels free) with 0 of 14,182 shell cells moved; with the event image's channel boxes it did not legalise in 43 min. The map from the event image's placement (seed 1, which meets every clock) gave counting placements that nextpnr's post-placement validity check rejected at one slice on both seeds: 144 of the map's 368 partners are core flip-flops driven by a shell LUT, and there the counting image's partner has a clock enable that the fixed shell flip-flop in the same slice does not share (runs/full/closure_cd13f53.md). Registering the shell outputs that leave through a LUT would make maps independent of the image; not done. At 5de2dae the map from the counting image's placement (seed 2, shell free) placed the counting image on seeds 1 and 3 and the event image on seed 1, all with the channels free, with 0 of 14,180 shell cells moved; the first event run then failed in router1 on a shell flip-flop whose direct input DI the map had fixed away from its LUT (the packer pairs a LUT with one of its flip-flops by the order of the whole netlist, so the pair differs between images). flow/apply_shell_placement.py now moves such a flip-flop's data to its M input (5ee8fdb) and flow/check_lut_pairs.py stops a run that has one. At e942ade the counting map routed in the event image with 2 inputs moved, and flow/check_ff_inputs.py (f56b275, run by place_route.sh after routing) found every flip-flop's SD in the configuration equal to its data port (56,101 of 56,101) (runs/full/closure_e942ade.md). Routed runs with the map applied: see row 1 |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |
@@ -179,7 +198,7 @@ built, each with its reason.
 | 21 | The sys boxes of the floorplan never legalise, and the channel boxes do not on every seed: the counting image's channel boxes legalised on 1 of 4 seeds at 97c5a80 and on 0 of 1 at cd13f53 (seed 2 not within 37 min; 3 of 4 at b6ac4f2), the event image's on every seed tried; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. `make full` and `make release` leave the channels free, which placed the counting image on every seed tried, so the floorplan's channel bands are not applied in a release; `FLOORPLAN=1` holds them in boxes and `SYS_FLOORPLAN=1` adds the sys boxes (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses, where the MAC's status table gives 1 | As built in register_file.sv for both images and noted at the window in the interface document; the MAC section's table does not yet give the exception |
 | 23 | Line coverage and the netlist smoke case were measured on the counting image only (93.7% at 398e0da; smoke at f6461ca), not since the event image and the field update were added | Not rerun in this landing |
-| 24 | `make release` has not been run, and no image has been routed on four seeds | No counting run meets its clocks (row 1) and no shell map is committed (row 8), which `make release` requires; counting routing takes 2.5 h or more, and at cd13f53 the counting runs had not finished before landing |
+| 24 | `make release` has not been run, and no image has been routed on four seeds | No counting run meets its clocks (row 1) and no shell map is committed (row 8), which `make release` requires; a counting run routes in 45 min to over 2 h beside others (three counting seeds of e942ade with the map routed in 2,694 to 6,763 s; at f302668 one of six counting runs finished before landing) |
 | 25 | The routed crossing check failed 2 endpoints on counting seed 1 of b6ac4f2: the left receiver's reset reaches the MAC's settings copy in 8.55 and 8.93 ns against one sys_clk period | The receiver sits at the left edge and the MAC at the right, and the shell was free; the other three routed runs passed (runs/full/closure_b6ac4f2.md). A locked shell must come from a run that passes it |
 
 ## Layout
