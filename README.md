@@ -142,12 +142,14 @@ stripe_clk missed where a labeler multiplier sat across the die from its
 channel. f302668 gives the variant core an image-side reset register and an
 image-side copy of the SRAM ready, adds a packet stage and splits the bridge's
 replay compare; 4e2c108 can hold only a channel's multipliers and block RAMs
-in its box. Of the seven runs of f302668 one finished routing before landing:
-seed 5 with the map and the multipliers and block RAMs in boxes met
+in its box. Of the seven runs of f302668 two finished routing before landing:
+counting seed 5 with the map and the multipliers and block RAMs in boxes met
 stripe_clk at 98.89 MHz, the best counting figure so far, and missed sys_clk
 at 94.89 and rx_left_clk at 91.55 MHz on paths inside the shell that the map
 source's placement had spread across the die (10.55 ns in the MAC's register
-file; runs/full/closure_f302668.md).
+file); the event image with the same map missed sys_clk at 98.63, rx_left_clk
+at 92.89 and stripe_clk at 89.95 MHz, its sys_clk worst paths all inside the
+shell (runs/full/closure_f302668.md).
 
 The counting image's placement with the channel boxes legalised on 1 of 4
 seeds at 97c5a80 and on none of 1 at cd13f53; with the channels free on every
@@ -175,7 +177,7 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image does not meet sys_clk at full size: best 116.31 MHz against 125 (cd13f53, seed 2, channels free, shell free, stripe_clk 90.20 MHz met), one routed seed of that commit (b6ac4f2: 97.99 MHz, stripe_clk 88.04). With a shell map applied no run meets sys_clk: 99.78 to 103.00 MHz on three seeds at e942ade, 94.89 MHz at f302668 (seed 5, stripe_clk 98.89 met). The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). Of the counting runs of cd13f53, seed 2 finished routing (10,796 s); seeds 1 and 3 with the counting map had not at landing, and at 97c5a80 seven to eleven runs side by side had made router1 about 2.5 times slower. Changed at 08fe4ee and 5de2dae: the MAC register file's decode into the local registers' enables (counting sys_clk worst paths, 8.60 and 8.15 ns), the stripe reset's single net (twelve last-stage copies; counting stripe_clk worst path, 11.09 ns), the accumulator's capture vector in the write readiness (8.05 ns), the register file's address decode into known_0 (event sys_clk worst path, 7.94 ns; kept in LUTs at 72c9496). Five runs of 5de2dae were placed (counting seeds 2 and 4 with the shell free, seeds 1 and 3 and the event image with the map) and had not finished routing at landing, after 9,000 to 12,700 s (runs/full/closure_5de2dae.md). Not yet changed: the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT). At e942ade (runs/full/closure_e942ade.md) the runs with the map missed on the SRAM controller's reset through its ready into the variant core and on the packet stage, both changed at f302668, and stripe_clk on labeler multipliers placed far from their channel, held by their channel's box at 4e2c108 (seed 5 at f302668: stripe_clk met). At f302668 the map source's shell-free placement spread the MAC's register file and settings crossing over the die, and every run with that map inherits 9.4 to 10.6 ns sys_clk paths and a 10.92 ns receiver reset into a synchronizer's asynchronous input (runs/full/closure_f302668.md); a map source must be chosen by its shell's timing or placed with the shell's units held together. Routing took 2,700 to 7,400 s a run with five to seven side by side, so only one round of runs fits in a session |
+| 1 | The counting image does not meet sys_clk at full size: best 116.31 MHz against 125 (cd13f53, seed 2, channels free, shell free, stripe_clk 90.20 MHz met), one routed seed of that commit (b6ac4f2: 97.99 MHz, stripe_clk 88.04). With a shell map applied no run meets sys_clk: 99.78 to 103.00 MHz on three seeds at e942ade, 94.89 MHz at f302668 (seed 5, stripe_clk 98.89 met). The event image with a map: 108.54 MHz at e942ade, 98.63 at f302668. The event image meets every clock on one seed at cd13f53 (seed 1: stripe_clk 96.39, sys_clk 126.06 MHz, 0.06 ns of margin) and has not been routed on a second seed of that commit | Six attempts: the floorplan with one box per channel (4776978); the register stages of 5785bf4, bc64de6, fba205c and a071355 (every unit a third fast out of context); the joined netlist with sys regions (none legalised); the raised channel boxes with the event paths changed at 6328e94; the worst paths of every routed run changed at 3caa0b8 and 97c5a80; the event run's worst paths changed at cd13f53, with which the event image closed (runs/full/closure_cd13f53.md). Of the counting runs of cd13f53, seed 2 finished routing (10,796 s); seeds 1 and 3 with the counting map had not at landing, and at 97c5a80 seven to eleven runs side by side had made router1 about 2.5 times slower. Changed at 08fe4ee and 5de2dae: the MAC register file's decode into the local registers' enables (counting sys_clk worst paths, 8.60 and 8.15 ns), the stripe reset's single net (twelve last-stage copies; counting stripe_clk worst path, 11.09 ns), the accumulator's capture vector in the write readiness (8.05 ns), the register file's address decode into known_0 (event sys_clk worst path, 7.94 ns; kept in LUTs at 72c9496). Five runs of 5de2dae were placed (counting seeds 2 and 4 with the shell free, seeds 1 and 3 and the event image with the map) and had not finished routing at landing, after 9,000 to 12,700 s (runs/full/closure_5de2dae.md). Not yet changed: the merge unit's input pick into the fragment FIFO flags (event stripe_clk worst path, 10.38 ns), the MAC's reset copy across the MAC (7.49 ns with one LUT). At e942ade (runs/full/closure_e942ade.md) the runs with the map missed on the SRAM controller's reset through its ready into the variant core and on the packet stage, both changed at f302668, and stripe_clk on labeler multipliers placed far from their channel, held by their channel's box at 4e2c108 (seed 5 at f302668: stripe_clk met). At f302668 the map source's shell-free placement spread the MAC's register file and settings crossing over the die, and every run with that map inherits 9.4 to 10.6 ns sys_clk paths and a 10.92 ns receiver reset into a synchronizer's asynchronous input (runs/full/closure_f302668.md); a map source must be chosen by its shell's timing or placed with the shell's units held together. Routing took 2,700 to 7,400 s a run with five to seven side by side, so only one round of runs fits in a session |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
 | 4 | Out-of-context timing is run on seeds 1 and 2 only, and units missed on one seed without their missed path being changed: the stripe channel at 97c5a80 (111.46 MHz on seed 1, met on both seeds at cd13f53 with 121.92 and 124.61), the MAC core at f302668 (rgmii_rx_clk 165.62 MHz on seed 2) | The channel's seed 1 path at 97c5a80 ran from the labeler's run memory (4.10 ns clock to output without the block RAM's output register) through the label memory's address multiplexer, with the two block RAMs 15 columns apart; it may come back on another seed. The MAC core, which missed on seed 2 at 97c5a80 (159.01 MHz), met on both seeds at 08fe4ee (171.91 and 169.98 MHz) after the register file's write decode changed; after its address decode into known_0 changed at 72c9496 it missed on seed 1 (161.58 MHz; seed 2 171.38), on the register bridge's repeated-command check from the parser's command register, 8 LUT levels and 6.19 ns, a path outside the changed decode. f302668 splits that check into registered 16-bit compares: sys_clk 172.74 and 177.15 MHz; on seed 2 rgmii_rx_clk reached 165.62 MHz on the receive FIFO's full flag (write pointer increment, Gray code and compare, 6.04 ns against 5.99), a path the change does not touch and not changed (runs/ooc/units.md, runs/full/closure_cd13f53.md, runs/full/closure_5de2dae.md, runs/full/closure_e942ade.md) |

@@ -42,17 +42,20 @@ it had finished in 2,694 s.
 | Run | Routing | stripe_clk (90) | sys_clk (125) | rx left / right (100) | RGMII rx (125) | reference (25) |
 |---|---|---|---|---|---|---|
 | counting, multipliers and block RAMs in boxes, map, seed 5 | 7,348 s | 98.89 | **94.89** | **91.55** / 104.32 | 163.51 | 241.55 |
+| event, channels free, map, seed 1 | 8,440 s | **89.95** | **98.63** | **92.89** / 102.72 | 161.89 | 236.02 |
 
-MHz; bold is a miss; nextpnr ended with status 1. No hold violation; routed
-crossing check 709 passed, 0 failed; shell compare 14,157 shell cells, 0
-differ; check_ff_inputs 57,516 of 57,516. 70,419 TRELLIS_COMB (84.2%), 57,516
-TRELLIS_FF, 189 EBR, 115 multipliers.
+MHz; bold is a miss; nextpnr ended with status 1 on both. No hold violation;
+routed crossing check 709 passed, 0 failed; shell compare 14,157 shell cells,
+0 differ; check_ff_inputs 57,516 of 57,516 (counting) and 56,148 of 56,148
+(event, with its two moved inputs). Counting: 70,419 TRELLIS_COMB (84.2%),
+57,516 TRELLIS_FF; event: 68,400 (81.8%), 56,148 FF; each 189 EBR, 115
+multipliers.
 
 The other runs did not finish before landing and were stopped: the shell-free
 seed 2 after 2,240 s of routing (so the map source has no timing figure),
 seed 6 after 3,084 s with 106,315 arcs left (its last 1,000 iterations took
 898 s), seed 3 after 5,197 s with 71,819 left, seed 1 after 7,352 s with
-62,808 left, and seeds 4 and the event image as given under Landing.
+62,808 left, and seed 4 at landing, after about 9,000 s with 22,563 left.
 
 ## Worst paths of seed 5
 
@@ -81,6 +84,14 @@ receiver reset's assertion into a reset synchronizer's asynchronous input
 release goes through the synchronizer. The packet stage by the core
 (packet_slice_core) still reaches the packetizer through 5 LUT in 9.79 ns.
 
+The event run with the same map misses sys_clk on the same shell paths
+(10.15 ns into table_value, 9.75 ns on the left copy's dirty flag, 9.21 ns on
+the register file's address into lane_1) and rx_left_clk on the same reset;
+no path from the SRAM controller's reset into the variant core is among its
+worst, where at e942ade it was the worst (9.22 ns). Its stripe_clk, with the
+channels free, misses by 0.05 ns on an estimator's setup step (10.59 ns, 11
+LUT).
+
 So a map taken from a shell-free placement carries that placement's shell
 paths into every image, and at this commit the source's shell was worse than
 at e942ade (e942ade seed 2 map: shell paths 7.84 to 8.09 ns). The map source
@@ -90,3 +101,11 @@ together (the MAC near its pins) when the source is placed.
 Placement picture of seed 5, with the channel boxes that held the
 multipliers and block RAMs: runs/full/counting_f302668_routed.png (it replaces
 the picture of cd13f53).
+
+## Next
+
+Place the map source with the shell's units held together (the MAC and its
+settings crossing by the PHY pins) or take it from a routed shell-free run
+whose shell paths meet sys_clk, and place the map runs with the channels'
+multipliers and block RAMs in boxes, which met stripe_clk here. Fewer runs
+side by side: at seven, router1 was about 1.6 times slower than at five.
