@@ -31,7 +31,7 @@ compiler, GNU make, Python 3 and docutils are installed by `.ci/run` when
 missing. `make model` installs `rumur` from Debian.
 
 The test command is `make test` (CI runs it as `make -k -j4 -O test` through
-`.ci/run`, 20 min 50 s on 15 cores at 9ae506a, beside five routing runs and two out-of-context runs).
+`.ci/run`, 21 min 3 s on 15 cores at 4e2c108, beside four to six routing runs).
 
 | Command | What it does |
 |---|---|
@@ -55,14 +55,14 @@ an empty HOME, at the commit named.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 9ae506a |
-| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 9ae506a, runs/tb/event_image.md |
+| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 4e2c108 |
+| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 4e2c108, runs/tb/event_image.md |
 | Top-level testbench checks, each seen to fail on a corrupted reference | counting 9 of 9 plants, event 9 of 9 plants, field update 30 of 30 plants and 4 of 4 mutants | runs/tb/event_image.md, runs/tb/field_update.md |
 | Line coverage of the RTL by the top-level testbench (counting image) | 93.7% (1,768 of 1,886 lines, 29 cases) | runs/tb/top_level.md, commit 398e0da |
-| Unit testbenches, each seen to fail on planted faults | 30,881 checks passed, 0 failed, in 12 units | CI trial at 9ae506a |
+| Unit testbenches, each seen to fail on planted faults | 30,881 checks passed, 0 failed, in 12 units | CI trial at 4e2c108 |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
-| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 9ae506a, runs/faults/table_runs.md |
-| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 9ae506a |
+| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 4e2c108, runs/faults/table_runs.md |
+| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 4e2c108 |
 | Murphi models of the fraction protocol and the read-modify-write pipeline | no error; 20.0 M states in 109 s and 6.85 M states in 281 s | runs/model/murphi_*.txt (pipeline run of 2026-12-22 with the intake register) |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons | runs/model/touching_evaluation.rst |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
