@@ -81,6 +81,8 @@ pack: synth
 # sys boxes, with which no placement has legalised.
 FLOORPLAN  ?= 0
 SYS_FLOORPLAN ?= 0
+SHELL_FLOORPLAN ?= 0
+export SHELL_FLOORPLAN
 export SYS_FLOORPLAN
 FLOORPLAN_KINDS ?=
 export FLOORPLAN_KINDS

@@ -50,6 +50,17 @@ sys_regions = [
 ]
 if os.environ.get("SYS_FLOORPLAN", "0") == "1":
     regions += sys_regions
+# SHELL_FLOORPLAN=1 holds only the MAC's block RAMs (receive FIFO, transmit
+# ring, register mirror, loss totals) in the box by the PHY pins (x 126, rows
+# 47 to 56), so the register file and the settings crossing's sys side follow
+# them there instead of spreading over the die, as they did in the shell-free
+# placements that shell maps were taken from.
+KINDS_OF = {}
+if os.environ.get("SHELL_FLOORPLAN", "0") == "1":
+    if os.environ.get("SYS_FLOORPLAN", "0") == "1":
+        raise RuntimeError("floorplan: SHELL_FLOORPLAN and SYS_FLOORPLAN both bind the MAC")
+    regions.append(("mac_memory", (100, 38, 125, 66), ("shell.mac.",)))
+    KINDS_OF["mac_memory"] = {"DP16KD"}
 # The sys boxes overlap the channel boxes, and their block RAMs and multipliers
 # are left free, in case the channels took those sites inside a sys box before
 # the sys cells bound to it were placed. That did not make the sys boxes
@@ -146,6 +157,8 @@ for name, cell in ctx.cells:
     if region[name] is None or name in free or str(cell.type) not in movable:
         continue
     if region[name] in LOGIC_ONLY and str(cell.type) in ("DP16KD", "MULT18X18D"):
+        continue
+    if region[name] in KINDS_OF and str(cell.type) not in KINDS_OF[region[name]]:
         continue
     ctx.constrainCellToRegion(name, region[name])
     cells[region[name]][str(cell.type)] += 1

@@ -68,6 +68,7 @@ module async_fifo #(
   logic [DEPTH_BITS:0] read_gray_seen;
   logic [DEPTH_BITS:0] read_binary_seen;
   logic [DEPTH_BITS:0] write_gray_next;
+  logic [DEPTH_BITS:0] write_gray_after;
   logic [DEPTH_BITS:0] read_gray_full;
   logic                full;
   logic                write;
@@ -77,7 +78,10 @@ module async_fifo #(
   // the synchronized read pointer of the cycle before, which can only make
   // the FIFO look fuller than it is: full holds one cycle longer after the
   // reader frees a word, and the level follows the reader one cycle later.
-  assign write_gray_next = to_gray(write_binary + 1'b1);
+  // The pointer's next Gray code is a register too (write_gray_after, the
+  // Gray code of write_binary + 1), so the full compare starts from
+  // flip-flops and not from the pointer's increment.
+  assign write_gray_next = write_gray_after;
   assign read_gray_full  = {~read_gray_seen[DEPTH_BITS:DEPTH_BITS-1], read_gray_seen[DEPTH_BITS-2:0]};
   assign write_ready     = !write_hold && !full;
   assign write           = write_valid && write_ready;
@@ -90,14 +94,16 @@ module async_fifo #(
     if (write_hold) begin
       write_binary     <= '0;
       write_gray       <= '0;
+      write_gray_after <= (DEPTH_BITS+1)'(1);
       read_gray_meta   <= '0;
       read_gray_seen   <= '0;
       read_binary_seen <= '0;
       full             <= 1'b0;
     end else begin
       if (write) begin
-        write_binary <= write_binary + 1'b1;
-        write_gray   <= write_gray_next;
+        write_binary     <= write_binary + 1'b1;
+        write_gray       <= write_gray_next;
+        write_gray_after <= to_gray(write_binary + (DEPTH_BITS+1)'(2));
       end
       full             <= (write ? write_gray_next : write_gray) == read_gray_full;
       read_gray_meta   <= read_gray;

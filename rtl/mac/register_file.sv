@@ -445,8 +445,12 @@ module register_file #(
     if (reset) table_start <= 1'b0;
     else       table_start <= table_write && table_ready;
 
+  // The request's fields are taken on every table write, accepted or not:
+  // the crossing holds its own copy from the start it accepts, so a refused
+  // write leaves nothing behind, and the fields' 30 enables do not wait for
+  // the crossing's ready (stripe_in_reset, request_ready, outstanding).
   always_ff @(posedge clk)
-    if (table_write && table_ready) begin
+    if (table_write) begin
       table_hot_pixel <= index_1 == HOT_PIXEL_DATA;
       table_address   <= index_1 == HOT_PIXEL_DATA ? hot_pixel_address : {1'b0, offset_column};
       table_value     <= index_1 == HOT_PIXEL_DATA ? data_1[17:0] : {8'd0, data_1[9:0]};

@@ -203,17 +203,12 @@ module fraction_packetizer
         sending_last    <= 1'b0;
         packet_length   <= 11'd16 + 11'd8 * 11'(MARKER_WORDS);
         marker_index    <= '0;
-        shift           <= {DATA_MAGIC, PACKET_MARKER, 8'd0, sequence_number,
-                            marker_number, 32'd0};
         sequence_marker <= sequence_number + 1'b1;
       end else if (start_fraction) begin
         busy              <= 1'b1;
         sending_marker    <= 1'b0;
         sending_last      <= packet_is_last;
         packet_length     <= fraction_length;
-        shift             <= {DATA_MAGIC, PACKET_FRACTION, {7'd0, packet_is_last},
-                              sequence_number, fraction_number,
-                              24'(fraction_offset), 8'd0};
         sequence_fraction <= sequence_number + 1'b1;
         fraction_offset   <= fraction_offset + OFFSET_BITS'(packet_words);
       end
@@ -224,17 +219,32 @@ module fraction_packetizer
           busy <= 1'b0;
           if (!sending_marker && sending_last) fraction_active <= 1'b0;
         end
-        if (unit_end && sending_marker) begin
-          shift        <= {next_marker_word, 64'd0};
-          marker_index <= marker_index + 1'b1;
-        end else if (unit_end) begin
-          shift <= {head_pair, 56'd0};
-        end else begin
-          shift <= shift << 8;
-        end
+        if (unit_end && sending_marker) marker_index <= marker_index + 1'b1;
       end
     end
   end
+
+  // The shift register takes its next value from a two-way select worked
+  // out from registers (the next unit or the next byte while busy, the
+  // header of the packet that starts otherwise), so the link's ready reaches
+  // its 128 flip-flops only through their enable. A start needs !busy and a
+  // byte taken needs busy, so the two never meet in one cycle.
+  logic [127:0] shift_taken;
+  logic [127:0] shift_header;
+  logic         shift_load;
+
+  assign shift_taken  = !at_unit_end    ? shift << 8
+                      : sending_marker  ? {next_marker_word, 64'd0}
+                      :                   {head_pair, 56'd0};
+  assign shift_header = marker_pending  ? {DATA_MAGIC, PACKET_MARKER, 8'd0, sequence_number,
+                                           marker_number, 32'd0}
+                      :                   {DATA_MAGIC, PACKET_FRACTION, {7'd0, packet_is_last},
+                                           sequence_number, fraction_number,
+                                           24'(fraction_offset), 8'd0};
+  assign shift_load   = !reset && (byte_taken || start_marker || start_fraction);
+
+  always_ff @(posedge clk)
+    if (shift_load) shift <= busy ? shift_taken : shift_header;
 
   assign packet_valid  = busy && !reset;
   assign packet_data   = shift[127:120];

@@ -30,6 +30,7 @@ plant() {
 # -- faults
 plant fifo_one_sided_reset  async_fifo.sv 'assign unit_reset = write_reset | read_reset' 'assign unit_reset = write_reset'
 plant fifo_full_compare     async_fifo.sv '{~read_gray_seen\[DEPTH_BITS:DEPTH_BITS-1\]' '{read_gray_seen[DEPTH_BITS:DEPTH_BITS-1]'
+plant fifo_next_gray_reset  async_fifo.sv "write_gray_after <= (DEPTH_BITS+1)'(1);" "write_gray_after <= '0;"
 plant gray_binary_crossing  gray_sync.sv  'source_count ^ (source_count >> 1)' 'source_count'
 plant pulse_level_output    pulse_sync.sv 'toggle_seen\[2\] ^ toggle_seen\[1\]' 'toggle_seen[1]'
 

@@ -87,16 +87,21 @@ module tb_crossings;
   int          a_words = 0, b_words = 0;
   int          a_write_rate = 70, a_read_rate = 90, b_write_rate = 90, b_read_rate = 40;
   logic        a_hold_last = 1, b_hold_last = 1;
+  // one word alone: the writer offers exactly one word and stops
+  logic        a_one_word = 0, b_one_word = 0;
+  logic        a_one_written = 0, b_one_written = 0;
 
   assign a_write_data = {a_epoch, a_sequence};
   assign b_write_data = {b_epoch, b_sequence};
 
   always @(posedge fast_clk) begin
-    a_write_valid <= ($urandom(a_seed) % 100) < a_write_rate;
+    a_write_valid <= a_one_word ? !a_one_written && !(a_write_valid && a_write_ready)
+                                : ($urandom(a_seed) % 100) < a_write_rate;
     b_read_ready  <= ($urandom(b_seed) % 100) < b_read_rate;
   end
   always @(posedge slow_clk) begin
-    b_write_valid <= ($urandom(b_seed) % 100) < b_write_rate;
+    b_write_valid <= b_one_word ? !b_one_written && !(b_write_valid && b_write_ready)
+                                : ($urandom(b_seed) % 100) < b_write_rate;
     a_read_ready  <= ($urandom(a_seed) % 100) < a_read_rate;
   end
 
@@ -111,6 +116,7 @@ module tb_crossings;
       a_sequence <= 0;
     end else if (a_write_valid && a_write_ready) begin
       a_sequence <= a_sequence + 1;
+      if (a_one_word) a_one_written <= 1;
     end
   end
 
@@ -144,6 +150,7 @@ module tb_crossings;
       b_sequence <= 0;
     end else if (b_write_valid && b_write_ready) begin
       b_sequence <= b_sequence + 1;
+      if (b_one_word) b_one_written <= 1;
     end
   end
 
@@ -314,6 +321,28 @@ module tb_crossings;
     a_write_rate = 5; a_read_rate = 100; b_write_rate = 10; b_read_rate = 100;
     run_for(20000);
     close_test("full and empty");
+
+    // one word into an empty FIFO reaches the reader on its own, without a
+    // second write behind it, also as the first word after a reset: the
+    // writers stop, both domains are reset and released, each writer offers
+    // one word, and it must be read within about 60 slow clock periods
+    a_write_rate = 0; b_write_rate = 0; a_read_rate = 100; b_read_rate = 100;
+    run_for(2000);
+    slow_request = 1; fast_request = 1;
+    run_for(500);
+    slow_request = 0; fast_request = 0;
+    run_for(5000);
+    begin
+      int a_before, b_before;
+      a_before = a_words; b_before = b_words;
+      check(!a_read_valid && !b_read_valid, "FIFOs not drained before the single word");
+      a_one_word = 1; b_one_word = 1;
+      run_for(2500);
+      check(a_one_written && b_one_written, "single word not written");
+      check(a_words == a_before + 1, $sformatf("A single word: %0d words read, expected 1", a_words - a_before));
+      check(b_words == b_before + 1, $sformatf("B single word: %0d words read, expected 1", b_words - b_before));
+    end
+    close_test("single word");
 
     $display("words A %0d, B %0d, pulses %0d, count %0d", a_words, b_words, pulses_seen, count_destination);
     $display("crossings: %0d passed, %0d failed", passed, failed);
