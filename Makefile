@@ -72,19 +72,20 @@ pack: synth
 # -- implementation, outside continuous integration
 # The image is synthesized around the separately synthesized shell, and the
 # committed shell placement is applied when it exists (LOCK_SHELL=0 leaves the
-# shell free, to make a new map with `make shell-map RUN=...`). The channels
-# are placed free: with a shell map applied, the event image's channel boxes
-# had not legalised after 43 min on the one seed tried, and without one the
-# counting image's boxes legalised on few seeds.
-# FLOORPLAN=1 holds the eight channels in their boxes (FLOORPLAN_KINDS="MULT18X18D
-# DP16KD" only their multipliers and block RAMs); SYS_FLOORPLAN=1 adds the
-# sys boxes, with which no placement has legalised.
-FLOORPLAN  ?= 0
+# shell free, to make a new map with `make shell-map RUN=...`). Each channel's
+# multipliers and block RAMs are held in the channel's box and its logic is
+# free (FLOORPLAN=1 FLOORPLAN_KINDS="MULT18X18D DP16KD"), which legalised on
+# every seed tried since 4e2c108; with every cell of a channel held
+# (FLOORPLAN_KINDS empty) the boxes legalised on few seeds, and FLOORPLAN=0
+# leaves the channels free. SYS_FLOORPLAN=1 adds the sys boxes, with which no
+# placement has legalised; SHELL_FLOORPLAN=1 holds the MAC's block RAMs by the
+# PHY pins, for a placement that a new shell map is taken from.
+FLOORPLAN  ?= 1
 SYS_FLOORPLAN ?= 0
 SHELL_FLOORPLAN ?= 0
 export SHELL_FLOORPLAN
 export SYS_FLOORPLAN
-FLOORPLAN_KINDS ?=
+FLOORPLAN_KINDS ?= MULT18X18D DP16KD
 export FLOORPLAN_KINDS
 LOCK_SHELL ?= 1
 SHELL_MAP  ?= $(if $(filter 1,$(LOCK_SHELL)),$(wildcard constraints/shell_placement.json))

@@ -226,9 +226,13 @@ module fraction_packetizer
 
   // The shift register takes its next value from a two-way select worked
   // out from registers (the next unit or the next byte while busy, the
-  // header of the packet that starts otherwise), so the link's ready reaches
-  // its 128 flip-flops only through their enable. A start needs !busy and a
-  // byte taken needs busy, so the two never meet in one cycle.
+  // header of the packet that starts otherwise). Its enable is one function
+  // of four flip-flops (busy, the link's ready, marker_pending,
+  // fraction_ready): while busy it is a byte taken, otherwise a packet start.
+  // It is not gated by reset, which clears busy: whatever the register takes
+  // in reset is replaced by the header of the next packet before a byte of
+  // it is offered. Synthesis may still derive a synchronous reset for the
+  // bits that load zeros, one LUT behind this enable.
   logic [127:0] shift_taken;
   logic [127:0] shift_header;
   logic         shift_load;
@@ -241,7 +245,7 @@ module fraction_packetizer
                       :                   {DATA_MAGIC, PACKET_FRACTION, {7'd0, packet_is_last},
                                            sequence_number, fraction_number,
                                            24'(fraction_offset), 8'd0};
-  assign shift_load   = !reset && (byte_taken || start_marker || start_fraction);
+  assign shift_load   = busy ? packet_ready : marker_pending || fraction_ready;
 
   always_ff @(posedge clk)
     if (shift_load) shift <= busy ? shift_taken : shift_header;
