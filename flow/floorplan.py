@@ -61,6 +61,16 @@ if os.environ.get("SHELL_FLOORPLAN", "0") == "1":
         raise RuntimeError("floorplan: SHELL_FLOORPLAN and SYS_FLOORPLAN both bind the MAC")
     regions.append(("mac_memory", (100, 38, 125, 66), ("shell.mac.",)))
     KINDS_OF["mac_memory"] = {"DP16KD"}
+# MERGE_FLOORPLAN=1 holds the multipliers of the merge unit's moments and of
+# the seam estimator (11) in a box under the merge logic, which the placer
+# puts about the die's centre column in its lower half. Left free they went
+# to the sites the channel boxes left, up to 50 columns away (027971a, seeds 4
+# and 5 with the map: stripe_clk 82.19 and 87.21 MHz on a moment register into
+# its multiplier's output register, 11.91 and 11.21 ns with no LUT).
+if os.environ.get("MERGE_FLOORPLAN", "0") == "1":
+    regions.append(("merge_multipliers", (40, 50, 86, 93),
+                    ("pipeline.merge.", "pipeline.seam_estimator.")))
+    KINDS_OF["merge_multipliers"] = {"MULT18X18D"}
 # The sys boxes overlap the channel boxes, and their block RAMs and multipliers
 # are left free, in case the channels took those sites inside a sys box before
 # the sys cells bound to it were placed. That did not make the sys boxes
