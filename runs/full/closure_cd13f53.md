@@ -142,7 +142,7 @@ nextpnr ended with status 1 on the sys_clk miss, so no bitstream was written.
 
 No hold violation; 70,392 TRELLIS_COMB (84.2%), 57,436 TRELLIS_FF, 189 EBR,
 115 multipliers, 119 I/O. Routed crossing check: 687 passed, 0 failed.
-Placement picture: runs/full/counting_cd13f53_routed.png (replaced by runs/full/counting_f302668_routed.png). Worst endpoints:
+Placement picture: runs/full/counting_cd13f53_routed.png (replaced by runs/full/counting_f302668_routed.png, itself replaced by runs/full/counting_e393b63_routed.png). Worst endpoints:
 
 ```
 path_list: $glbnet$sys_clk, 15946 endpoints, worst 8.60 ns

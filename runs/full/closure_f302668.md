@@ -99,8 +99,9 @@ has to be chosen by the timing of its shell, or the shell's units held
 together (the MAC near its pins) when the source is placed.
 
 Placement picture of seed 5, with the channel boxes that held the
-multipliers and block RAMs: runs/full/counting_f302668_routed.png (it replaces
-the picture of cd13f53).
+multipliers and block RAMs: runs/full/counting_f302668_routed.png (it replaced
+the picture of cd13f53, and was replaced in turn by
+runs/full/counting_e393b63_routed.png).
 
 ## Next
 

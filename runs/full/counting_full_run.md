@@ -76,7 +76,7 @@ The locked-shell placement of seed 2 put the shell along the left, right and
 top edges, the counting core below the SRAM pins at the top right, the eight
 stripe channels over most of the die and the merge unit, sort and sequencer
 down the middle. Its picture was replaced by that of the first routed image
-(runs/full/counting_routed.png until the record of b6ac4f2, later runs/full/counting_b6ac4f2_routed.png, then runs/full/counting_cd13f53_routed.png, now runs/full/counting_f302668_routed.png), so the repository keeps one picture of the
+(runs/full/counting_routed.png until the record of b6ac4f2, later runs/full/counting_b6ac4f2_routed.png, then runs/full/counting_cd13f53_routed.png, then runs/full/counting_f302668_routed.png, now runs/full/counting_e393b63_routed.png), so the repository keeps one picture of the
 counting image.
 
 ## Routing
