@@ -167,7 +167,7 @@ built, each with its reason.
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |
-| 8 | The shell map is taken from one placement, chosen by estimated delays before routing, and locks the shell's own paths for both images: with it the register file's address decode into word_write_1 (5 LUT) routed at 7.21 to 8.42 ns (over the sys_clk period on 027971a seed 1, where it was not the worst path), and the transmitter's position into pick_now (9 LUT) at up to 7.83 ns | The map (constraints/shell_placement.json, 14,175 shell cells, 372 partners by relation) comes from the placement of e393b63 seed 6, which then met every clock routed; seeds 2 and 3, placed with the MAC's block RAMs by the PHY pins, had longer estimated shell paths (runs/full/closure_027971a.md). The event image takes it with 2 flip-flop data inputs moved from DI to M, checked in the routed configuration. A shell change needs a new map from a new shell-free placement |
+| 8 | The shell map is taken from one placement, chosen by estimated delays before routing, and locks the shell's own paths for both images: with it the register file's address decode into word_write_1 (5 LUT) routed at 7.21 to 8.42 ns (over the sys_clk period on 027971a seeds 1 and 2, where it was not the worst path), and the transmitter's position into pick_now (9 LUT) at up to 7.83 ns | The map (constraints/shell_placement.json, 14,175 shell cells, 372 partners by relation) comes from the placement of e393b63 seed 6, which then met every clock routed; seeds 2 and 3, placed with the MAC's block RAMs by the PHY pins, had longer estimated shell paths (runs/full/closure_027971a.md). The event image takes it with 2 flip-flop data inputs moved from DI to M, checked in the routed configuration. A shell change needs a new map from a new shell-free placement |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |

@@ -39,9 +39,11 @@ flow/path_list.py), and seed 6 had the lowest on paths inside the shell:
 The map was written by flow/export_shell_placement.py from the placed netlist
 of seed 6 (14,175 shell cells, 372 partners by relation) and committed at
 027971a. Routed, seed 6 met every clock (below), so the shell is locked from
-a run that meets every clock. The estimates ran about a third above the
-routed delays: the packet stage into the packetizer, 10.52 ns estimated, was
-7.27 ns routed on seed 6.
+a run that meets every clock. The estimates were well above the routed
+delays: the packet stage into the packetizer, 10.52 ns estimated, was 7.27 ns
+routed on seed 6, so they served to rank the placements, not to predict a
+figure. To repeat the source run at e393b63: `make full SEED=6 LOCK_SHELL=0
+FLOORPLAN=1 FLOORPLAN_KINDS="MULT18X18D DP16KD"`.
 
 ## Placement
 
@@ -86,7 +88,7 @@ feeds their DI (22,704 to 22,709 in the counting runs, 22,018 in the event run).
 
 MHz; bold is a miss. No run has a hold violation. Every routed run passed the
 crossing check (709 passed, 0 failed) and the flip-flop data select check
-(57,534 of 57,534 in the counting runs, 56,166 of 56,166 in the event run);
+(57,534 of 57,534 in the counting runs, 56,166 of 56,166 in the event runs);
 every run with the map reports 14,175 shell cells, 0 differ. Up to seven
 runs went side by side, and the runs placed later routed in up to 9,390 s. Counting: 70,377
 TRELLIS_COMB (84.1%) at e393b63 and 70,390 at 027971a, 57,534 TRELLIS_FF;
@@ -97,10 +99,11 @@ runs of seeds 6 and 2.
 
 ## Worst paths
 
-With the map of seed 6 the shell's own sys_clk paths are 7.21 to 7.83 ns in
-every run but counting seed 1, where the register file's address decode into
-word_write_1 routed to 8.42 ns (5 LUT; 7.21 ns on seed 6 with the same
-placement of those cells). The f302668 map had carried 9.4 to 10.6 ns into
+With the map of seed 6 the worst sys_clk path inside the shell is 7.20 to
+7.83 ns in every run with the map but counting 027971a seeds 1 and 2, where
+the register file's address decode into word_write_1 routed to 8.42 and
+8.02 ns (5 LUT; 7.21 ns on the map source with the same placement of those
+cells; path_list.py figures). The f302668 map had carried 9.4 to 10.6 ns into
 every image. The misses are in the images:
 
 ```
@@ -120,10 +123,12 @@ counting e393b63 seed 2  stripe_clk 11.14 ns  4 LUT  settings copy's destination
                           sys_clk     8.62 ns  6 LUT  shell.control.flash.data_index_ahead -> shell.control.flash.next_bit_register
 ```
 
-(nextpnr's report; path_list.py gives the same endpoints.) The sweep start
-path reaches the accumulator's clear pointer through its bank-clear and sweep
-grants; on seeds 4, 5 and 6 it is 7.59 to 7.83 ns, on seed 1 the core was
-placed wider. The merge unit's four moment multipliers and the seam
+(Delays of nextpnr's report for 027971a seeds 1, 4 and 5, event seed 1 and
+e393b63 seed 2; the other rows from flow/path_list.py, which adds its own
+cell delays to the routed net delays and gives the same endpoints.) The sweep
+start path reaches the accumulator's clear pointer through its bank-clear and
+sweep grants: 7.59 ns on the map source, 7.83 ns on 027971a seed 4, 8.20 ns
+on seed 2 and 10.22 ns on seed 1, where the core was placed wider. The merge unit's four moment multipliers and the seam
 estimator's seven were placed on the multiplier sites the channel boxes left,
 from x 36 to x 115 while the merge logic sits about x 63, y 59 (seed 5).
 6af9c97 holds them under the merge logic (`MERGE_FLOORPLAN=1`, 11 of the box's
@@ -135,8 +140,8 @@ sys_clk moved the other way on those seeds (127.73 to 119.86, 135.74 to
 121.88 MHz): the accumulator's intake (request_held, the image's copy of the
 SRAM ready's previous write) into its entry_live enables, 5 LUT, 8.2 to 8.4
 ns, and on seed 1 the sweep buffer's stored flag into its read pointer. Every
-sys_clk miss of these eleven runs is in the variant core or the packet stage,
-none inside the shell.
+sys_clk miss of the ten runs with the map is in the variant core or the
+packet stage, none inside the shell.
 
 ## Summary
 
