@@ -80,15 +80,13 @@ pack: synth
 # leaves the channels free. SYS_FLOORPLAN=1 adds the sys boxes, with which no
 # placement has legalised; SHELL_FLOORPLAN=1 holds the MAC's block RAMs by the
 # PHY pins, for a placement that a new shell map is taken from.
-# MERGE_FLOORPLAN=1 (default since 6af9c97's runs) holds the merge unit's and
-# the seam estimator's multipliers under the merge logic.
+# MERGE_FLOORPLAN=1, the default, holds the merge unit's and the seam
+# estimator's multipliers under the merge logic, as in the runs of 6af9c97.
 FLOORPLAN  ?= 1
 SYS_FLOORPLAN ?= 0
 SHELL_FLOORPLAN ?= 0
-export SHELL_FLOORPLAN
 MERGE_FLOORPLAN ?= 1
-export MERGE_FLOORPLAN
-export SYS_FLOORPLAN
+export SYS_FLOORPLAN SHELL_FLOORPLAN MERGE_FLOORPLAN
 FLOORPLAN_KINDS ?= MULT18X18D DP16KD
 export FLOORPLAN_KINDS
 LOCK_SHELL ?= 1
