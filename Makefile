@@ -61,10 +61,10 @@ shell-demo:
 # own registers: each stripe channel's hit level (12 bits), threshold (12),
 # reset and first and last column flags (216 in all), the register file's write
 # data to the variant core (32) and to the flash (32), the four copies of the
-# last stage of sys_reset, the twelve of stripe_reset and the image's register
-# of the variant core's reset
+# last stage of sys_reset, the twelve of stripe_reset, the image's register
+# of the variant core's reset and the copy of the packet port's ready
 synth:
-	OWN_REGISTER_BITS=297 flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
+	OWN_REGISTER_BITS=298 flow/synth.sh $(VARIANT) $(BUILD)/$(VARIANT)
 
 pack: synth
 	flow/pack.sh $(VARIANT) $(BUILD)/$(VARIANT)

@@ -50,7 +50,7 @@ yosys -q -l "$out/rest_synth.log" -p "
   $(for name in $parameters; do echo "setparam -unset $name t:interface_shell;"; done)
   proc; setattr -set keep 1 -set own_register 1 a:own_register %ci1 c:* %i
   synth_ecp5 -nowidelut -top camera_top -json $out/rest.json
-  select -assert-count 217 t:TRELLIS_FF a:own_register %i
+  select -assert-count 218 t:TRELLIS_FF a:own_register %i
 "
 
 # -- join without re-synthesis

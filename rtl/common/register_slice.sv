@@ -3,7 +3,8 @@
 // =============================================================================
 
 module register_slice #(
-  parameter int WIDTH = 64
+  parameter int WIDTH      = 64,
+  parameter bit READY_COPY = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -23,8 +24,7 @@ module register_slice #(
   logic [WIDTH-1:0] spare_data;
   logic             advance;
 
-  assign in_ready = !spare_valid;
-  assign advance  = out_ready || !out_valid;
+  assign advance = out_ready || !out_valid;
 
   always_ff @(posedge clk) begin
     if (advance) out_data <= spare_valid ? spare_data : in_data;
@@ -41,5 +41,27 @@ module register_slice #(
     end else if (in_valid && !spare_valid) begin
       spare_valid <= 1'b1;
     end
+
+  // in_ready from a copy
+  // A ready with many loads in the sender comes from a second flip-flop that
+  // follows the spare flag, which the placer can put by those loads while
+  // the flag stays by the stage.
+  if (READY_COPY) begin : ready_copy
+    (* own_register *) logic spare_copy;
+
+    always_ff @(posedge clk)
+      if (reset)                              spare_copy <= 1'b0;
+      else if (advance)                       spare_copy <= 1'b0;
+      else if (in_valid && !spare_copy)       spare_copy <= 1'b1;
+
+    assign in_ready = !spare_copy;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!reset && spare_copy != spare_valid) $error("register_slice: the ready copy differs from the spare flag");
+`endif
+  end else begin : ready_direct
+    assign in_ready = !spare_valid;
+  end
 
 endmodule

@@ -218,6 +218,10 @@ module camera_top
   logic [63:0]  record_data;
   logic         record_marker;
   logic         record_ready;
+  logic         core_record_valid;
+  logic [63:0]  core_record_data;
+  logic         core_record_marker;
+  logic         core_record_ready;
   logic         sram_request_valid;
   logic         sram_request_ready;
   logic         sram_request_write;
@@ -373,9 +377,10 @@ module camera_top
 
   // The SRAM controller's ready is low in reset and in the turnaround cycle
   // after an accepted request whose direction the next one changes, which
-  // depends on the core's own request_write. The same rule is kept here from
-  // the image's flip-flops, so the core's request logic does not wait on a
-  // round trip through the shell. Both sides see the same accepted requests
+  // depends on the core's own request_write. The turnaround rule is kept here
+  // from the image's flip-flops, so the core's request logic does not wait on
+  // a round trip through the shell. The reset is left out, because the core
+  // requests nothing in reset and resets every register a grant loads. Both sides see the same accepted requests
   // from the same state: the controller leaves reset first and the core
   // requests nothing until a cycle later. When the shell enters reset, a
   // request in the cycle before the core follows it is dropped by the
@@ -384,8 +389,7 @@ module camera_top
   logic core_previous_valid;
   logic core_previous_write;
 
-  assign core_sram_request_ready = !variant_reset &&
-                                   !(core_previous_valid && sram_request_write != core_previous_write);
+  assign core_sram_request_ready = !(core_previous_valid && sram_request_write != core_previous_write);
 
   always_ff @(posedge sys_clk)
     if (variant_reset) begin
@@ -443,16 +447,33 @@ module camera_top
     .sorted_frames_gray    (sorted_frames_gray)
   );
 
+  // record port register stage
+  // The pipeline's own stage sits by the stripe-to-sys FIFO, so a second one
+  // by the variant core ends the core's ready, which depends on the word it
+  // is offered, at a flip-flop near the core.
+  register_slice #(
+    .WIDTH (65)
+  ) record_slice_core (
+    .clk       (sys_clk),
+    .reset     (variant_reset),
+    .in_valid  (record_valid),
+    .in_data   ({record_marker, record_data}),
+    .in_ready  (record_ready),
+    .out_valid (core_record_valid),
+    .out_data  ({core_record_marker, core_record_data}),
+    .out_ready (core_record_ready)
+  );
+
   variant_core #(
     .SRAM_READ_LATENCY (SRAM_READ_LATENCY),
     .FRACTION_LINES    (FRACTION_LINES)
   ) variant (
     .sys_clk                     (sys_clk),
     .sys_reset                   (variant_reset),
-    .record_valid                (record_valid),
-    .record_data                 (record_data),
-    .record_marker               (record_marker),
-    .record_ready                (record_ready),
+    .record_valid                (core_record_valid),
+    .record_data                 (core_record_data),
+    .record_marker               (core_record_marker),
+    .record_ready                (core_record_ready),
     .sram_request_valid          (sram_request_valid),
     .sram_request_ready          (core_sram_request_ready),
     .sram_request_write          (sram_request_write),
@@ -480,13 +501,16 @@ module camera_top
   // Two stages in a row, so one can sit by the variant core and one by the
   // MAC, whose place the shell placement fixes: the core's ready and the
   // MAC's valid each come from a flip-flop near them. The core's ready is not
-  // gated by reset, because the core holds packet_valid low in reset.
+  // gated by reset, because the core holds packet_valid low in reset, and it
+  // comes from a copy of the first stage's spare flag, which the placer can
+  // put by the packetizer's many loads of it.
   logic         middle_packet_valid;
   logic [19:0]  middle_packet_word;
   logic         middle_packet_ready;
 
   register_slice #(
-    .WIDTH (20)
+    .WIDTH      (20),
+    .READY_COPY (1'b1)
   ) packet_slice_core (
     .clk       (sys_clk),
     .reset     (variant_reset),

@@ -142,7 +142,7 @@ module fraction_accumulator #(
   logic [POINTER_BITS-1:0] head_index;
   logic [POINTER_BITS-1:0] tail_index;
   logic [TABLE_DEPTH-1:0]  data_pointer;
-  logic [POINTER_BITS:0]   entry_count;
+  logic [POINTER_BITS-1:0] entries_used;
 
   // Addresses are compared at intake and the hit vector is registered. Only the
   // lookup itself allocates, so while it waits only retirement changes the
@@ -151,7 +151,6 @@ module fraction_accumulator #(
   logic [TABLE_DEPTH-1:0] intake_hits;
   logic [TABLE_DEPTH-1:0] hit_vector;
   logic [TABLE_DEPTH-1:0] hit_vector_next;
-  logic [POINTER_BITS:0]  count_next;
   logic                   hit;
   logic                   table_full;
   logic                   head_writing;
@@ -174,7 +173,6 @@ module fraction_accumulator #(
   // An empty lookup takes the intake compare even when no record is loaded, to
   // keep the intake decode out of this path.
   assign hit_vector_next = (lookup_valid ? hit_vector : intake_hits) & ~retire_vector;
-  assign count_next      = entry_count + (POINTER_BITS+1)'(allocate) - (POINTER_BITS+1)'(retire);
 
   always_ff @(posedge clk) begin
     hit_vector <= hit_vector_next;
@@ -185,9 +183,12 @@ module fraction_accumulator #(
   // table full flag
   // A grant either allocates or retires, never both, so the flag is set only
   // by an allocation into the last free entry and cleared by any retirement.
+  // The entries in use are the pointers' distance, which with the flag tells
+  // a full table from an empty one, so no count waits on the grant.
   logic last_free;
 
-  assign last_free = entry_count == (POINTER_BITS+1)'(TABLE_DEPTH - 1);
+  assign entries_used = tail_index - head_index;
+  assign last_free    = entries_used == POINTER_BITS'(TABLE_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (reset)         table_full <= 1'b0;
@@ -196,9 +197,16 @@ module fraction_accumulator #(
   end
 
 `ifndef SYNTHESIS
+  // reference count of live entries
+  logic [POINTER_BITS:0] entry_count;
+
   always_ff @(posedge clk) begin
+    if (reset) entry_count <= '0;
+    else       entry_count <= entry_count + (POINTER_BITS+1)'(allocate) - (POINTER_BITS+1)'(retire);
     if (!reset && table_full != (entry_count == (POINTER_BITS+1)'(TABLE_DEPTH)))
       $error("table_full differs from the entry count");
+    if (!reset && !table_full && (POINTER_BITS+1)'(entries_used) != entry_count)
+      $error("the pointer distance differs from the entry count");
   end
 `endif
 
@@ -385,8 +393,10 @@ module fraction_accumulator #(
   logic request_increment;
   logic handed_over;
 
+  // Every register that takes a grant is reset with priority, so the reset is
+  // left out of the acceptance, which then fits one LUT with the ready's terms.
   assign handed_over = request_held && sram_request_ready;
-  assign accepted    = !reset && (!request_held || sram_request_ready);
+  assign accepted    = !request_held || sram_request_ready;
 
   // The register leaves reset holding the first write of the bank clear, so
   // the SRAM port is used in the first cycle after a sys reset ends.
@@ -556,7 +566,6 @@ module fraction_accumulator #(
       head_index   <= '0;
       tail_index   <= '0;
       data_pointer <= TABLE_DEPTH'(1);
-      entry_count  <= '0;
     end else begin
       for (int i = 0; i < TABLE_DEPTH; i++) begin
         if (capture_vector[i]) begin
@@ -580,7 +589,6 @@ module fraction_accumulator #(
       if (allocate)           tail         <= rotate(tail);
       if (retire)             head_index   <= head_index + 1'b1;
       if (allocate)           tail_index   <= tail_index + 1'b1;
-      entry_count <= count_next;
     end
   end
 
@@ -636,7 +644,8 @@ module fraction_accumulator #(
 
   // Only a table write waiting in the request register holds the frame end. A
   // sweep request there must not, or a running sweep could hold it for good.
-  assign idle      = !intake_valid && !lookup_valid && entry_count == '0 && !request_increment
+  assign idle      = !intake_valid && !lookup_valid && !table_full && entries_used == '0
+                     && !request_increment
                      && !retired_valid && !retired_loss_valid
                      && !loss_valid && !merged_now && merge_sum_held == '0
                      && loss_extra == '0;

@@ -118,6 +118,8 @@ module variant_core
   logic        coalesced;
   logic        clear_busy;
   logic        sweep_start;
+  logic        sweep_go;
+  logic        sweep_go_bank;
   logic        sweep_reading;
   logic        sweep_word_valid;
   logic [35:0] sweep_word;
@@ -143,8 +145,8 @@ module variant_core
     .lost                 (lost),
     .coalesced            (coalesced),
     .clear_busy           (clear_busy),
-    .sweep_start          (sweep_start),
-    .sweep_bank           (bank),
+    .sweep_start          (sweep_go),
+    .sweep_bank           (sweep_go_bank),
     .sweep_busy           (sweep_reading),
     .sweep_word_valid     (sweep_word_valid),
     .sweep_word           (sweep_word),
@@ -362,6 +364,15 @@ module variant_core
     end
   end
 
+  // The sweep starts in the accumulator and the packetizer a cycle after the
+  // frame end that decides it, from registers, because both sit far from the
+  // fraction control. The bank to sweep is the one before the swap.
+  always_ff @(posedge sys_clk) begin
+    if (sys_reset) sweep_go <= 1'b0;
+    else           sweep_go <= sweep_start;
+    if (sweep_start) sweep_go_bank <= bank;
+  end
+
   // The last packet can leave before the last clear write is accepted, so the
   // two are tracked apart and the sweep ends when both are done.
   always_ff @(posedge sys_clk) begin
@@ -381,8 +392,8 @@ module variant_core
   ) packetizer (
     .clk              (sys_clk),
     .reset            (sys_reset),
-    .sweep_start      (sweep_start),
-    .sweep_fraction   (sweep_number),
+    .sweep_start      (sweep_go),
+    .sweep_fraction   (sweep_fraction),
     .sweep_word_valid (sweep_word_valid),
     .sweep_word       (sweep_word),
     .sweep_release    (sweep_release),
