@@ -82,11 +82,14 @@ pack: synth
 # PHY pins, for a placement that a new shell map is taken from.
 # MERGE_FLOORPLAN=1, the default, holds the merge unit's and the seam
 # estimator's multipliers under the merge logic, as in the runs of 6af9c97.
+# VARIANT_FLOORPLAN=1, the default, holds the variant core's two block RAMs in
+# the block RAM row by the SRAM pins, right of centre.
 FLOORPLAN  ?= 1
 SYS_FLOORPLAN ?= 0
 SHELL_FLOORPLAN ?= 0
 MERGE_FLOORPLAN ?= 1
-export SYS_FLOORPLAN SHELL_FLOORPLAN MERGE_FLOORPLAN
+VARIANT_FLOORPLAN ?= 1
+export SYS_FLOORPLAN SHELL_FLOORPLAN MERGE_FLOORPLAN VARIANT_FLOORPLAN
 FLOORPLAN_KINDS ?= MULT18X18D DP16KD
 export FLOORPLAN_KINDS
 LOCK_SHELL ?= 1

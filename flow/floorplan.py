@@ -71,6 +71,17 @@ if os.environ.get("MERGE_FLOORPLAN", "0") == "1":
     regions.append(("merge_multipliers", (40, 50, 86, 93),
                     ("pipeline.merge.", "pipeline.seam_estimator.")))
     KINDS_OF["merge_multipliers"] = {"MULT18X18D"}
+# VARIANT_FLOORPLAN=1 holds the variant core's block RAMs (the packetizer's
+# buffer, two blocks in either image) in the block RAM row nearest the SRAM
+# pins, right of centre, by the packetizer logic. Left free they went to any
+# site the channel boxes left, up to row 70 (6af9c97 seed 1 with the map:
+# 8.69 ns from the buffer's fill count to its read pointer, 7.75 ns of it
+# wire, the worst sys_clk path of the run).
+if os.environ.get("VARIANT_FLOORPLAN", "0") == "1":
+    if os.environ.get("SYS_FLOORPLAN", "0") == "1":
+        raise RuntimeError("floorplan: VARIANT_FLOORPLAN and SYS_FLOORPLAN both bind the variant core")
+    regions.append(("variant_memory", (80, 20, 124, 24), ("variant.",)))
+    KINDS_OF["variant_memory"] = {"DP16KD"}
 # The sys boxes overlap the channel boxes, and their block RAMs and multipliers
 # are left free, in case the channels took those sites inside a sys box before
 # the sys cells bound to it were placed. That did not make the sys boxes
