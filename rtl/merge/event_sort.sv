@@ -81,19 +81,42 @@ module event_sort
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
-  // first request at or above the turn, else the first request
-  function automatic logic [4:0] round_robin(input logic [SOURCES-1:0] request, input source_t turn);
+  // one-hot round robin, the turn held as a mask of the sources at or above it
+  typedef struct packed {
+    logic [SOURCES-1:0] pick;
+    logic [SOURCES-1:0] turn;
+  } arbiter_t;
+
+  // The pick and the next mask are ORs of the request bits below and above
+  // each source, so no source number is decoded or incremented in the loop.
+  function automatic arbiter_t arbitrate(input logic [SOURCES-1:0] request, input logic [SOURCES-1:0] turn);
     logic [SOURCES-1:0] upper;
-    logic [4:0]         pick;
-    for (int i = 0; i < SOURCES; i++) upper[i] = request[i] && source_t'(i) >= turn;
-    pick = '0;
-    for (int i = SOURCES - 1; i >= 0; i--) if (request[i]) pick = {1'b1, source_t'(i)};
-    for (int i = SOURCES - 1; i >= 0; i--) if (upper[i]) pick = {1'b1, source_t'(i)};
-    return pick;
+    logic [SOURCES-1:0] pick;
+    logic [SOURCES-1:0] next_turn;
+    arbiter_t           result;
+    upper = request & turn;
+    for (int i = 0; i < SOURCES; i++) begin
+      logic [SOURCES-1:0] below;
+      logic [SOURCES-1:0] from;
+      below          = SOURCES'((1 << i) - 1);
+      from           = ~below & ~(SOURCES'(1) << (SOURCES - 1));
+      pick[i]      = (upper[i] && !(|(upper & below)))
+                     || (request[i] && !turn[i] && !(|upper) && !(|(request & below)));
+      next_turn[i] = |(upper & below)
+                     || (!(|(upper & from))
+                         && (upper[SOURCES-1] || |(request & below)
+                             || (!(|(request & from)) && (request[SOURCES-1] || turn[i]))));
+    end
+    result.pick = pick;
+    result.turn = next_turn;
+    return result;
   endfunction
 
-  function automatic source_t next_source(input source_t source);
-    return source == source_t'(SOURCES - 1) ? 4'd0 : source + 4'd1;
+  function automatic source_t source_of(input logic [SOURCES-1:0] select);
+    source_t source;
+    source = '0;
+    for (int s = 0; s < SOURCES; s++) source = source | (select[s] ? source_t'(s) : '0);
+    return source;
   endfunction
 
   // ===========================================================================
@@ -128,8 +151,14 @@ module event_sort
   assign {release_flags, release_lost_row} = lane_end_memory[release_lane];
 
   // The release frame is registered, since it changes only at a frame start or
-  // at the end of a marker.
-  always_ff @(posedge clk) release_frame <= release_number[11:0];
+  // at the end of a marker. The block after it is kept beside it, so a word is
+  // placed in the window by two equalities instead of a subtraction.
+  logic [9:0] release_block_next;
+
+  always_ff @(posedge clk) begin
+    release_frame      <= release_number[11:0];
+    release_block_next <= release_number[11:2] + 10'd1;
+  end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -181,6 +210,8 @@ module event_sort
   logic [SOURCES-1:0] stage_open;
   logic [SOURCES-1:0] token_pending;
   logic [41:0]        token_data [SOURCES];
+  logic [41:0]        token_word [SOURCES];
+  logic [SOURCES-1:0] token_load;
   logic [15:0]        token_fragments;
   logic [SOURCES-1:0] arrival_record;
   logic [SOURCES-1:0] arrival_token;
@@ -209,11 +240,10 @@ module event_sort
 
   // grant, decided from registers and carried out on the next cycle
   logic               token_free;
-  logic               grant_valid;
-  source_t            grant_source;
-  logic               grant_token;
   logic [SOURCES-1:0] grant_select;
-  source_t            grant_turn;
+  logic [SOURCES-1:0] grant_stage;
+  logic [SOURCES-1:0] grant_token;
+  logic [SOURCES-1:0] grant_turn;
 
   // a word more than three frames ahead of the release, or behind it, has no lane
   logic [SOURCES-1:0] arrival_near;
@@ -221,13 +251,16 @@ module event_sort
 
   always_comb
     for (int s = 0; s < SOURCES; s++) begin
+      logic [11:0] frame;
+      frame             = source_data_q[64*s + RECORD_FRAME_LSB +: 12];
       arrival_token[s]  = source_valid_q[s] && source_data_q[64*s + RECORD_INTENSITY_LSB +: 12] == 12'd0;
       arrival_record[s] = source_valid_q[s] && !arrival_token[s];
       arrival_near[s]   = release_valid
-                          && 12'(source_data_q[64*s + RECORD_FRAME_LSB +: 12] - release_frame) < 12'd4;
+                          && ((frame[11:2] == release_frame[11:2] && frame[1:0] >= release_frame[1:0])
+                              || (frame[11:2] == release_block_next && frame[1:0] < release_frame[1:0]));
       arrival_entry[s]  = {source_data_q[64*s + 28 +: 36], source_data_q[64*s +: 3],
                            source_data_q[64*s + RECORD_FRAME_LSB +: 2]};
-      stage_open[s]     = !stage_full[s] || (grant_select[s] && !grant_token);
+      stage_open[s]     = !stage_full[s] || grant_stage[s];
       stage_drop[s]     = !reset && arrival_record[s] && (!stage_open[s] || !arrival_near[s]);
     end
 
@@ -240,48 +273,65 @@ module event_sort
       for (int s = 0; s < SOURCES; s++) begin
         // An open stage takes every cycle's word, so its enable does not wait
         // for the frame test; only the full flag records that it holds one.
-        if (grant_select[s] && !grant_token) stage_full[s] <= 1'b0;
+        if (grant_stage[s]) stage_full[s] <= 1'b0;
         if (stage_open[s]) stage_data[s] <= arrival_entry[s];
         if (arrival_record[s] && arrival_near[s] && stage_open[s]) stage_full[s] <= 1'b1;
-        if (grant_valid && grant_token && grant_source == source_t'(s)) token_pending[s] <= 1'b0;
-        if (arrival_token[s] && arrival_near[s]) begin
-          token_pending[s] <= 1'b1;
-          token_data[s]    <= {source_data_q[64*s + 40 +: 24], source_data_q[64*s +: 16],
-                               source_data_q[64*s + RECORD_FRAME_LSB +: 2]};
-        end
+        if (grant_token[s]) token_pending[s] <= 1'b0;
+        if (arrival_token[s] && arrival_near[s]) token_pending[s] <= 1'b1;
       end
       if (arrival_token[SOURCES-1]) token_fragments <= seam_fragment_overflows_q;
     end
 
+  // token words, stored a cycle after arrival
+  // The frame test and the 42-bit enable sat on one path, so the word and its
+  // load bit are registered first. The token register is loaded again a cycle
+  // after a grant that met a load of the same source (token_fix).
+  always_ff @(posedge clk) begin
+    token_load <= reset ? '0 : arrival_token & arrival_near;
+    for (int s = 0; s < SOURCES; s++) begin
+      token_word[s] <= {source_data_q[64*s + 40 +: 24], source_data_q[64*s +: 16],
+                        source_data_q[64*s + RECORD_FRAME_LSB +: 2]};
+      if (token_load[s]) token_data[s] <= token_word[s];
+    end
+  end
+
   // A source granted in the last cycle still shows its stage full, so it is
-  // never granted again at once. grant_select marks the granted source.
+  // never granted again at once. grant_select marks the granted source, split
+  // into grant_stage for a record and grant_token for a token. The grant is
+  // worked out with and without the pending tokens, and token_free, which
+  // follows a token grant by one cycle, picks one of the two at the end.
   always_ff @(posedge clk)
     if (reset) begin
-      grant_valid  <= 1'b0;
-      grant_source <= '0;
-      grant_token  <= 1'b0;
       grant_select <= '0;
-      grant_turn   <= '0;
+      grant_stage  <= '0;
+      grant_token  <= '0;
+      grant_turn   <= '1;
     end else begin
-      logic [SOURCES-1:0] want;
-      logic [SOURCES-1:0] want_token;
-      logic [4:0]         pick;
-      for (int s = 0; s < SOURCES; s++) begin
-        want_token[s] = token_pending[s] && !stage_full[s] && !grant_select[s];
-        want[s]       = (stage_full[s] || (token_pending[s] && token_free)) && !grant_select[s];
+      arbiter_t with_tokens;
+      arbiter_t records_only;
+      with_tokens  = arbitrate((stage_full | token_pending) & ~grant_select, grant_turn);
+      records_only = arbitrate(stage_full & ~grant_select, grant_turn);
+      if (token_free) begin
+        grant_select <= with_tokens.pick;
+        grant_stage  <= with_tokens.pick & stage_full;
+        grant_token  <= with_tokens.pick & ~stage_full;
+        grant_turn   <= with_tokens.turn;
+      end else begin
+        grant_select <= records_only.pick;
+        grant_stage  <= records_only.pick;
+        grant_token  <= '0;
+        grant_turn   <= records_only.turn;
       end
-      pick         = round_robin(want, grant_turn);
-      grant_valid  <= pick[4];
-      grant_source <= pick[3:0];
-      grant_token  <= want_token[pick[3:0]];
-      for (int s = 0; s < SOURCES; s++) grant_select[s] <= pick[4] && pick[3:0] == source_t'(s);
-      if (pick[4]) grant_turn <= next_source(pick[3:0]);
     end
 
   // ===========================================================================
   // Record buffer, one region per source
   // ===========================================================================
 
+  // A region is read only while it holds a record, and a write at the read
+  // address would find the region full, so a read and a write never meet. The
+  // memory is built without collision logic.
+  (* no_rw_check *)
   entry_t        buffer_memory [SOURCES * REGION];
   logic          buffer_write;
   logic [9:0]    buffer_write_address;
@@ -305,35 +355,40 @@ module event_sort
   logic [SOURCES-1:0] region_full;
   logic [SOURCES-1:0] occupied;
 
-  entry_t        grant_record;
-  logic          region_accept;
-  logic          region_drop;
-  logic          read_pop;
-  source_t       read_source;
+  entry_t             grant_record;
+  region_index_t      grant_pointer;
+  logic [SOURCES-1:0] push;
+  logic [SOURCES-1:0] pop;
+  logic               region_drop;
+  logic               read_pop;
+  logic [SOURCES-1:0] read_select;
 
   // one-hot select of the granted stage, an AND-OR instead of a 9-way mux
   always_comb begin
-    grant_record = '0;
-    for (int s = 0; s < SOURCES; s++)
-      grant_record = grant_record | (grant_select[s] ? stage_data[s] : '0);
+    grant_record  = '0;
+    grant_pointer = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      grant_record  = grant_record | (grant_stage[s] ? stage_data[s] : '0);
+      grant_pointer = grant_pointer | (grant_stage[s] ? write_pointer[s] : '0);
+    end
   end
 
-  assign region_accept = grant_valid && !grant_token && !region_full[grant_source];
-  assign region_drop   = grant_valid && !grant_token && !region_accept;
+  // push and pop per region, each from its own grant or release bit
+  always_comb
+    for (int s = 0; s < SOURCES; s++) begin
+      push[s] = grant_stage[s] && !region_full[s];
+      pop[s]  = read_pop && read_select[s];
+    end
 
-  assign buffer_write         = region_accept;
-  assign buffer_write_address = {grant_source, write_pointer[grant_source]};
+  assign region_drop = |(grant_stage & region_full);
+
+  assign buffer_write         = |push;
+  assign buffer_write_address = {source_of(grant_stage), grant_pointer};
   assign buffer_write_data    = grant_record;
 
-  // One push and one pop a cycle, so each side has one incrementer. Each
-  // pointer keeps its value before the last step, which is the pointer minus
-  // one, so the flags need an equality and no adder after the select.
-  region_index_t write_pointer_next;
-  region_index_t read_pointer_next;
-
-  assign write_pointer_next = write_pointer[grant_source] + 1'b1;
-  assign read_pointer_next  = read_pointer[read_source] + 1'b1;
-
+  // Each pointer keeps its value before the last step, which is the pointer
+  // minus one, so the flags need an equality and no adder. Every region steps
+  // its own pointers, so no pointer passes through a source select.
   always_ff @(posedge clk)
     if (reset) begin
       region_full <= '0;
@@ -346,25 +401,21 @@ module event_sort
       end
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        logic push;
-        logic pop;
-        push = region_accept && grant_source == source_t'(s);
-        pop  = read_pop && read_source == source_t'(s);
-        if (push) begin
-          write_pointer[s]      <= write_pointer_next;
+        if (push[s]) begin
+          write_pointer[s]      <= write_pointer[s] + 1'b1;
           write_pointer_last[s] <= write_pointer[s];
         end
-        if (pop) begin
-          read_pointer[s]      <= read_pointer_next;
+        if (pop[s]) begin
+          read_pointer[s]      <= read_pointer[s] + 1'b1;
           read_pointer_last[s] <= read_pointer[s];
         end
         // flags from the pointers, which meet when a push fills or a pop empties
-        if (push && !pop) begin
-          region_full[s]  <= write_pointer[grant_source] == read_pointer_last[s];
-          occupied[s]     <= 1'b1;
-        end else if (pop && !push) begin
-          region_full[s]  <= 1'b0;
-          occupied[s]     <= read_pointer[read_source] != write_pointer_last[s];
+        if (push[s] && !pop[s]) begin
+          region_full[s] <= write_pointer[s] == read_pointer_last[s];
+          occupied[s]    <= 1'b1;
+        end else if (pop[s] && !push[s]) begin
+          region_full[s] <= 1'b0;
+          occupied[s]    <= read_pointer[s] != write_pointer_last[s];
         end
       end
     end
@@ -396,8 +447,24 @@ module event_sort
   logic        token_full;
   source_t     token_source;
   logic [15:0] token_fragment_count;
+  logic [SOURCES-1:0] token_select;
+  logic               token_fix;
+  logic [41:0]        token_granted;
 
-  assign token_free = !token_full && !(grant_valid && grant_token);
+  // The fix is never in a cycle with a grant, since a token grant blocks the next.
+  always_comb begin
+    token_granted = '0;
+    for (int s = 0; s < SOURCES; s++)
+      token_granted = token_granted
+                      | (grant_token[s] || (token_fix && token_select[s]) ? token_data[s] : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    token_select <= grant_token;
+    token_fix    <= reset ? 1'b0 : |(grant_token & token_load);
+  end
+
+  assign token_free = !token_full && !(|grant_token);
 
   // count words per lane {label, ring}, {work, fragment}, {0, oversized}
   // The words are read and written back one at a time through a block RAM.
@@ -433,11 +500,11 @@ module event_sort
       token_source         <= '0;
       token_fragment_count <= '0;
     end else begin
-      if (grant_valid && grant_token) begin
+      if (|grant_token || token_fix) token <= token_granted;
+      if (|grant_token) begin
         token_full           <= 1'b1;
-        token                <= token_data[grant_source];
-        token_source         <= grant_source;
-        token_fragment_count <= grant_source == source_t'(SOURCES - 1) ? token_fragments : 16'd0;
+        token_source         <= source_of(grant_token);
+        token_fragment_count <= grant_token[SOURCES-1] ? token_fragments : 16'd0;
       end else if (count_last) begin
         token_full <= 1'b0;
       end
@@ -562,8 +629,9 @@ module event_sort
 
   logic [SOURCES-1:0] blocked;
   logic               all_done;
-  source_t            release_turn;
-  logic [4:0]         release_pick;
+  logic [SOURCES-1:0] release_turn;
+  arbiter_t           release_pick;
+  region_index_t      read_pointer_selected;
   logic [25:0]        electrons;
   logic [15:0]        multiple_blobs;
   logic [15:0]        fifo_overflows;
@@ -588,10 +656,16 @@ module event_sort
       all_done <= &done && release_state != RELEASE_MARKER;
     end
 
-  assign release_pick        = round_robin(occupied & ~blocked, release_turn);
+  assign release_pick        = arbitrate(occupied & ~blocked, release_turn);
   assign marker_start        = release_state == RELEASE_IDLE && release_valid && lane_valid[release_lane]
                                && all_done && lane_ended[release_lane] && marker_room && !count_running;
-  assign buffer_read_address = {read_source, read_pointer[read_source]};
+  assign buffer_read_address = {source_of(read_select), read_pointer_selected};
+
+  always_comb begin
+    read_pointer_selected = '0;
+    for (int s = 0; s < SOURCES; s++)
+      read_pointer_selected = read_pointer_selected | (read_select[s] ? read_pointer[s] : '0);
+  end
 
   // marker words {index, payload[35:16], 12'b0, frame, payload[15:0]}
   logic [35:0] payload;
@@ -628,8 +702,8 @@ module event_sort
     if (reset) begin
       release_state  <= RELEASE_IDLE;
       blocked        <= '0;
-      release_turn   <= '0;
-      read_source    <= '0;
+      release_turn   <= '1;
+      read_select    <= SOURCES'(1);
       marker_word    <= '0;
       electrons      <= '0;
       multiple_blobs <= '0;
@@ -646,9 +720,9 @@ module event_sort
                 marker_word   <= '0;
                 release_state <= RELEASE_MARKER;
               end
-            end else if (release_pick[4]) begin
-              read_source   <= release_pick[3:0];
-              release_turn  <= next_source(release_pick[3:0]);
+            end else if (|release_pick.pick) begin
+              read_select   <= release_pick.pick;
+              release_turn  <= release_pick.turn;
               release_state <= RELEASE_READ;
             end
           end
@@ -660,7 +734,7 @@ module event_sort
           release_state <= RELEASE_CHECK;
 
         RELEASE_CHECK: begin
-          if (!release_match) blocked[read_source] <= 1'b1;
+          if (!release_match) blocked <= blocked | read_select;
           if (release_record) begin
             electrons      <= electrons + 26'(buffer_q.k) < electrons ? '1 : electrons + 26'(buffer_q.k);
             multiple_blobs <= add16(multiple_blobs, 16'(buffer_q.k > 3'd1));
