@@ -213,6 +213,24 @@ has a region of 64 entries, addressed by the source number above the region
 pointer, so no base is added on either access. Four lanes hold the counts of
 four frames in flight, indexed by the frame number's two low bits.
 
+The round robin holds its grant one-hot and its turn as a mask of the sources
+at or above it, so no source number is decoded or incremented between grants.
+The grant is worked out twice, with and without the pending tokens, and the
+token-free flag selects one of the two at the end, because that flag follows a
+token grant by one cycle. Each region steps its own write and read pointers, so
+its full and occupied flags are set from its own registers. A record's frame is
+placed in the window of four frames by two equalities, against the upper ten
+bits of the release frame and against that value plus one, both registered
+with the release frame.
+
+A token word is stored one cycle after it arrives, so that the frame test
+drives one load bit per source and not the word's 42 enables. A grant of the
+same source in that cycle reads the older word, and the token register is
+loaded again on the next cycle, before the count update reads it. The record
+buffer is read only at a region that holds a record and is written there only
+while the region is not full, so a read and a write never meet at one address
+and the memory is built without collision logic.
+
 The counts of a lane are three words in a block RAM: label and pixel ring, work
 queue and fragment table, and oversized blobs. A token's words are read, added
 to and written back one a cycle, five cycles in all, and no further token is
