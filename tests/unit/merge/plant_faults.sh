@@ -52,6 +52,9 @@ plant last_pixel_late       merge_unit.sv "stream_index + 5'd1 == member_count" 
 plant stale_shadow_kept     merge_unit.sv "= !map_slot_used;" "= 1'b0;" merge_unit tb_merge.cpp
 plant ready_head_unsettled  merge_unit.sv "ready_nonempty && !ready_settle" "ready_nonempty" merge_unit tb_merge.cpp
 plant count_word_misread    event_sort.sv "4'd3:    marker_field = 2'd1" "4'd3:    marker_field = 2'd2" event_sort tb_sort.cpp
+plant token_free_ignored    event_sort.sv "if (token_free) begin" "if (!token_full) begin" event_sort tb_sort.cpp
+plant region_full_ignored   event_sort.sv 'push\[s\] = grant_stage\[s\] \&\& !region_full\[s\];' 'push[s] = grant_stage[s];' \
+      event_sort tb_sort.cpp
 
 echo "faults: $caught passed, $missed failed"
 [ "$missed" -eq 0 ]

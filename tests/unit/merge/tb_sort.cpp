@@ -63,6 +63,7 @@ struct Options {
     int spacing = 0;          // every source's records exactly this far apart, all in step
     long stall_from = -1;     // stripe-to-sys FIFO not drained in this window
     long stall_to = -1;
+    bool region_full = false;  // the stall is long enough to fill the regions
     int frame_cycles = 3000;
 };
 
@@ -237,6 +238,7 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
     if (close) check(total_sort > 0, name + " close records dropped and counted");
     if (options.stall_from < 0) check(total_fifo == 0, name + " no FIFO drop", std::to_string(total_fifo));
     else check(total_fifo > 0, name + " stall drops counted");
+    if (options.region_full) check(total_sort > 0, name + " full regions dropped and counted");
     dut->final();
 }
 
@@ -291,6 +293,14 @@ int main(int argc, char** argv) {
     stall.stall_from = 500;
     stall.stall_to = 5000;
     run_case("marker_reserve", {frame(30, 40, random), frame(31, 40, random), frame(32, 40, random)}, stall, 5);
+
+    // a longer stall holds the first marker while the next two frames arrive, so
+    // their regions fill and the surplus is dropped and counted
+    Options fill = plain;
+    fill.stall_from = 500;
+    fill.stall_to = 9000;
+    fill.region_full = true;
+    run_case("region_full", {frame(60, 90, random), frame(61, 90, random), frame(62, 90, random)}, fill, 8);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
