@@ -226,10 +226,7 @@ with the release frame.
 A token word is stored one cycle after it arrives, so that the frame test
 drives one load bit per source and not the word's 42 enables. A grant of the
 same source in that cycle reads the older word, and the token register is
-loaded again on the next cycle, before the count update reads it. The record
-buffer is read only at a region that holds a record and is written there only
-while the region is not full, so a read and a write never meet at one address
-and the memory is built without collision logic.
+loaded again on the next cycle, before the count update reads it.
 
 The counts of a lane are three words in a block RAM: label and pixel ring, work
 queue and fragment table, and oversized blobs. A token's words are read, added

@@ -328,10 +328,6 @@ module event_sort
   // Record buffer, one region per source
   // ===========================================================================
 
-  // A region is read only while it holds a record, and a write at the read
-  // address would find the region full, so a read and a write never meet. The
-  // memory is built without collision logic.
-  (* no_rw_check *)
   entry_t        buffer_memory [SOURCES * REGION];
   logic          buffer_write;
   logic [9:0]    buffer_write_address;
