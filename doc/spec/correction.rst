@@ -37,7 +37,7 @@ Timing
 
 A row's pixels arrive in a burst of 128 cycles. Each is offset-corrected on
 arrival, added to n and S when it is not a hit, and written into the delay. The
-common mode is ready 24 cycles after the last pixel of the burst, and the row's
+common mode is ready 25 cycles after the last pixel of the burst, and the row's
 pass is then requested. When the labeler takes the request, the delay is read, c
 is formed and the foreground decision goes to the labeler at one column per
 cycle, 6 cycles after the request is taken. A row is therefore corrected and

@@ -109,48 +109,63 @@ module stripe_correction (
     end
   end
 
-  // -- common-mode sums
-  logic        hit;
-  logic [7:0]  hit_count, count_next;
-  logic signed [17:0] hit_sum, sum_next;
-  logic        row_done;
+  // -- hit flag
+  // The compare with the hit level and the sum are each a carry chain, so the
+  // flag is registered between them and the sums run a stage behind the delay
+  // write.
+  logic               arrive3_valid, arrive3_hit, arrive3_bank;
+  logic signed [10:0] arrive3_d;
+  logic [9:0]         arrive3_row;
   (* own_register *) logic [11:0] hit_level_q;
 
   // The column registers are equal in all eight channels and synthesis
   // shares them, so the row's first and last column are flagged in each
   // channel's own register, which keeps one channel's column net off the
   // others' row-end enables.
-  (* own_register *) logic arrive1_first;
+  (* own_register *) logic arrive2_first;
   (* own_register *) logic arrive2_last;
-
-  always_ff @(posedge clk) begin
-    arrive1_first <= arrive0_column == 7'd0;
-    arrive2_last  <= arrive1_column == 7'd127;
-  end
+  logic                    arrive3_last;
 
   // The setting comes from one register in the shell for all eight channels,
   // so each channel takes its own copy a cycle later to keep that net off the
-  // compare and sum path.
+  // compare path.
   always_ff @(posedge clk) hit_level_q <= hit_level;
 
-  assign hit        = $signed({arrive2_d[10], arrive2_d}) < $signed(hit_level_q);
-  assign row_done   = arrive2_valid && arrive2_last;
-  assign count_next = hit_count + 8'(hit);
-  assign sum_next   = hit_sum + (hit ? 18'(arrive2_d) : 18'sd0);
+  always_ff @(posedge clk) begin
+    arrive2_first <= arrive1_column == 7'd0;
+    arrive2_last  <= arrive1_column == 7'd127;
+    arrive3_last  <= arrive2_last;
+    arrive3_valid <= arrive2_valid;
+    arrive3_hit   <= $signed({arrive2_d[10], arrive2_d}) < $signed(hit_level_q);
+    arrive3_d     <= arrive2_d;
+    arrive3_bank  <= arrive_bank;
+    arrive3_row   <= arrive_row;
+    if (reset) arrive3_valid <= 1'b0;
+  end
+
+  // -- common-mode sums
+  logic [7:0]         hit_count, count_next;
+  logic signed [17:0] hit_sum, sum_next;
+  logic               bank_done, row_done;
+
+  assign bank_done  = arrive2_valid && arrive2_last;
+  assign row_done   = arrive3_valid && arrive3_last;
+  assign count_next = hit_count + 8'(arrive3_hit);
+  assign sum_next   = hit_sum + (arrive3_hit ? 18'(arrive3_d) : 18'sd0);
 
   // The sums are cleared through the flip-flops' reset while column 0 is one
   // stage ahead. What this drops is either the last column of a finished row,
   // whose sums have already left through count_next and sum_next, or part of
   // a row that never finishes.
   always_ff @(posedge clk) begin
-    if (arrive1_valid && arrive1_first) begin
+    if (arrive2_valid && arrive2_first) begin
       hit_count <= '0;
       hit_sum   <= '0;
-    end else if (arrive2_valid) begin
+    end else if (arrive3_valid) begin
       hit_count <= count_next;
       hit_sum   <= sum_next;
     end
-    if (row_done) arrive_bank <= !arrive_bank;
+    if (bank_done) arrive_bank <= !arrive_bank;
     if (reset) arrive_bank <= 1'b0;
   end
 
@@ -185,8 +200,8 @@ module stripe_correction (
           remainder  <= '0;
           quotient   <= 17'd1;
           mode_sum   <= sum_next;
-          mode_row   <= arrive_row;
-          mode_bank  <= arrive_bank;
+          mode_row   <= arrive3_row;
+          mode_bank  <= arrive3_bank;
           mode_state <= MODE_DIVIDE;
         end
 
@@ -225,7 +240,7 @@ module stripe_correction (
   logic row_in_flight;
 
   assign row_in_flight = pixel_valid || arrive0_valid || arrive1_valid || arrive2_valid
-                         || mode_state != MODE_IDLE;
+                         || arrive3_valid || mode_state != MODE_IDLE;
 
   always_ff @(posedge clk) begin
     request_valid     <= 1'b0;
