@@ -65,23 +65,13 @@ module estimator_core (
     10'sd252, 9'd44, 10'sd254, 9'd31, 10'sd255, 9'd19, 10'sd256, 9'd6
   };
 
-  function automatic logic [2:0] bit_length_4(input logic [3:0] value);
-    bit_length_4 = value[3] ? 3'd4 : value[2] ? 3'd3 : value[1] ? 3'd2 : value[0] ? 3'd1 : 3'd0;
-  endfunction
-
-  function automatic logic [4:0] bit_length(input logic [15:0] value);
-    if (|value[15:8])
-      bit_length = |value[15:12] ? 5'd12 + 5'(bit_length_4(value[15:12])) : 5'd8 + 5'(bit_length_4(value[11:8]));
-    else
-      bit_length = |value[7:4] ? 5'd4 + 5'(bit_length_4(value[7:4])) : 5'(bit_length_4(value[3:0]));
-  endfunction
-
   // ===========================================================================
   // Setup: mode, multiplicity, axis and centroid
   // ===========================================================================
 
   logic         setup_busy;
-  logic [4:0]   setup_step;
+  logic [SETUP_DONE:1] setup_phase;
+  logic         setup_dividing, setup_limiting;
   logic [10:0]  setup_n;
   logic [9:0]   setup_x_min, setup_x_max, setup_y_min, setup_y_max;
   logic [19:0]  setup_si;
@@ -123,7 +113,7 @@ module estimator_core (
   logic         setup_handover;
 
   assign start_ready    = !setup_busy && !stripe_reset;
-  assign setup_handover = setup_busy && setup_step == 5'(SETUP_DONE) && !pass_busy;
+  assign setup_handover = setup_phase[SETUP_DONE] && !pass_busy;
 
   logic [10:0] si_low;
   assign si_low = setup_si[10:0];
@@ -137,11 +127,12 @@ module estimator_core (
 
   // -- mode
   logic [10:0] width_x, width_y;
-  logic        compact, few_pixels;
+  logic        narrow, light, few_pixels;
+  logic        mode_narrow, mode_light, mode_few;
   assign width_x    = {1'b0, setup_x_max} - {1'b0, setup_x_min};
   assign width_y    = {1'b0, setup_y_max} - {1'b0, setup_y_min};
-  assign compact    = !setup_oversized && setup_si[19:11] == '0 && setup_si[10:0] != '0 &&
-                      width_x[10:3] == '0 && width_y[10:3] == '0;
+  assign narrow     = width_x[10:3] == '0 && width_y[10:3] == '0;
+  assign light      = !setup_oversized && setup_si[19:11] == '0 && setup_si[10:0] != '0;
 
   logic unused_width;
   assign unused_width = ^{width_x[2:0], width_y[2:0]};
@@ -159,74 +150,68 @@ module estimator_core (
   logic [15:0] next_larger_scaled;
 
   // Operands are loaded from the captured record a step after the start, and
-  // each product is arranged so that an operand repeats where it can.
+  // each product is arranged so that an operand repeats where it can. Each
+  // operand is an AND-OR of its sources under the one-hot step.
+  logic [17:0] operand_1a_next, operand_1b_next, operand_2a_next, operand_2b_next;
+  logic        operand_1a_load, operand_1b_load, operand_2a_load, operand_2b_load;
+
+  function automatic logic [17:0] when(input logic select, input logic [17:0] value);
+    when = {18{select}} & value;
+  endfunction
+
+  // The terms taken from registers are ORed on nets of their own, which are
+  // kept so that synthesis joins the sums, the larger scaled magnitude and
+  // the direction table's output (no output register) only at the last
+  // levels, instead of at the far end of one long OR chain.
+  (* keep *) logic [17:0] early_1a, early_1b, early_2a, early_2b;
+  (* keep *) logic [17:0] larger_term;
+
+  assign early_1a = when(setup_phase[1],  18'(setup_x_min))
+                  | when(setup_phase[6],  sum_difference)
+                  | when(setup_phase[7],  18'(variance))
+                  | when(setup_phase[11], 18'(magnitude_a[27:15]))
+                  | when(setup_phase[12], 18'(magnitude_a[14:0]))
+                  | when(setup_phase[21], 18'(centroid_x));
+  assign early_1b = when(setup_phase[1] || setup_phase[6], 18'(si_low))
+                  | when(setup_phase[4],  setup_siy)
+                  | when(setup_phase[11], 18'(scale_factor))
+                  | when(setup_phase[14], TANGENT_1)
+                  | when(setup_phase[15], TANGENT_3)
+                  | when(setup_phase[16], TANGENT_5)
+                  | when(setup_phase[17], TANGENT_7);
+  assign early_2a = when(setup_phase[1] || setup_phase[3], 18'(setup_y_min))
+                  | when(setup_phase[2],  18'(count_weight))
+                  | when(setup_phase[5],  18'(sum_y))
+                  | when(setup_phase[11], 18'(magnitude_b[28:15]))
+                  | when(setup_phase[12], 18'(magnitude_b[14:0]))
+                  | when(setup_phase[21], 18'(centroid_y));
+  assign early_2b = when(setup_phase[1] || setup_phase[6], 18'(si_low))
+                  | when(setup_phase[2],  18'(setup_n))
+                  | when(setup_phase[4] || setup_phase[5], 18'(sum_x))
+                  | when(setup_phase[11], 18'(scale_factor))
+                  | when(setup_phase[14], TANGENT_2)
+                  | when(setup_phase[15], TANGENT_4)
+                  | when(setup_phase[16], TANGENT_6);
+
+  assign larger_term = when(setup_phase[14], 18'(next_larger_scaled));
+
+  assign operand_1a_next = early_1a | larger_term
+                         | when(setup_phase[5], 18'($signed({1'b0, sum_x}) - $signed({1'b0, sum_y})));
+  assign operand_1b_next = early_1b | when(setup_phase[5], 18'(sum_x) + 18'(sum_y))
+                         | when(setup_phase[3], wrap_x) | when(setup_phase[21], 18'(direction_x));
+  assign operand_2a_next = early_2a | larger_term | when(setup_phase[6], next_sum_xy);
+  assign operand_2b_next = early_2b | when(setup_phase[3], wrap_y) | when(setup_phase[21], 18'(direction_y));
+
+  assign operand_1a_load = |{setup_phase[1], setup_phase[7:5], setup_phase[12:11], setup_phase[14], setup_phase[21]};
+  assign operand_1b_load = |{setup_phase[1], setup_phase[6:3], setup_phase[11], setup_phase[17:14], setup_phase[21]};
+  assign operand_2a_load = |{setup_phase[3:1], setup_phase[6:5], setup_phase[12:11], setup_phase[14], setup_phase[21]};
+  assign operand_2b_load = |{setup_phase[6:1], setup_phase[11], setup_phase[16:14], setup_phase[21]};
+
   always_ff @(posedge stripe_clk) begin
-    case (setup_step)
-      5'd1: begin
-        setup_operand_1a <= 18'(setup_x_min);
-        setup_operand_1b <= 18'(si_low);
-        setup_operand_2a <= 18'(setup_y_min);
-        setup_operand_2b <= 18'(si_low);
-      end
-      5'd2: begin
-        setup_operand_2a <= 18'(count_weight);
-        setup_operand_2b <= 18'(setup_n);
-      end
-      5'd3: begin
-        setup_operand_1b <= wrap_x;
-        setup_operand_2a <= 18'(setup_y_min);
-        setup_operand_2b <= wrap_y;
-      end
-      5'd4: begin
-        setup_operand_1b <= setup_siy;
-        setup_operand_2b <= 18'(sum_x);
-      end
-      5'd5: begin
-        setup_operand_1a <= 18'($signed({1'b0, sum_x}) - $signed({1'b0, sum_y}));
-        setup_operand_1b <= 18'(sum_x) + 18'(sum_y);
-        setup_operand_2a <= 18'(sum_y);
-        setup_operand_2b <= 18'(sum_x);
-      end
-      5'd6: begin
-        setup_operand_1a <= sum_difference;
-        setup_operand_1b <= 18'(si_low);
-        setup_operand_2a <= next_sum_xy;
-        setup_operand_2b <= 18'(si_low);
-      end
-      5'd7: setup_operand_1a <= 18'(variance);
-      5'd11: begin
-        setup_operand_1a <= 18'(magnitude_a[27:15]);
-        setup_operand_1b <= 18'(scale_factor);
-        setup_operand_2a <= 18'(magnitude_b[28:15]);
-        setup_operand_2b <= 18'(scale_factor);
-      end
-      5'd12: begin
-        setup_operand_1a <= 18'(magnitude_a[14:0]);
-        setup_operand_2a <= 18'(magnitude_b[14:0]);
-      end
-      5'd14: begin
-        setup_operand_1a <= 18'(next_larger_scaled);
-        setup_operand_1b <= TANGENT_1;
-        setup_operand_2a <= 18'(next_larger_scaled);
-        setup_operand_2b <= TANGENT_2;
-      end
-      5'd15: begin
-        setup_operand_1b <= TANGENT_3;
-        setup_operand_2b <= TANGENT_4;
-      end
-      5'd16: begin
-        setup_operand_1b <= TANGENT_5;
-        setup_operand_2b <= TANGENT_6;
-      end
-      5'd17: setup_operand_1b <= TANGENT_7;
-      5'd21: begin
-        setup_operand_1a <= 18'(centroid_x);
-        setup_operand_1b <= 18'(direction_x);
-        setup_operand_2a <= 18'(centroid_y);
-        setup_operand_2b <= 18'(direction_y);
-      end
-      default: ;
-    endcase
+    if (operand_1a_load) setup_operand_1a <= operand_1a_next;
+    if (operand_1b_load) setup_operand_1b <= operand_1b_next;
+    if (operand_2a_load) setup_operand_2a <= operand_2a_next;
+    if (operand_2b_load) setup_operand_2b <= operand_2b_next;
   end
 
   always_ff @(posedge stripe_clk) begin
@@ -245,17 +230,26 @@ module estimator_core (
   assign magnitude_b          = {magnitude_half_b, 1'b0};
   assign magnitude_difference = {1'b0, magnitude_b} - {2'b0, magnitude_a};
 
-  // the larger of two values has the bit length of their union
+  // The larger of two values has the bit length of their union, which is
+  // registered with the magnitudes. The factor 2^(13 - s) is kept rather
+  // than s, so it is a one-hot of the union's leading bit and needs no shifter.
+  logic [27:0] magnitude_a_next, magnitude_half_b_next;
   logic [12:0] fold_union;
-  logic [4:0]  scale_shift;
-  assign fold_union = {1'b0, magnitude_a[27:16]} | magnitude_b[28:16];
+  logic [13:0] scale_next;
+  assign magnitude_a_next      = 28'(axis_a[28] ? -axis_a : axis_a);
+  assign magnitude_half_b_next = 28'(axis_half_b[28] ? -axis_half_b : axis_half_b);
+
+  always_comb begin
+    scale_next[13] = fold_union == '0;
+    for (int index = 0; index <= 12; index++)
+      scale_next[12 - index] = fold_union[index] && (fold_union >> (index + 1)) == '0;
+  end
 
   // The shift right by s is done on the setup multipliers as two products
   // with 2^(13 - s), of the high and low parts split at bit 15. The high
   // product times 4 has 15 - s low zeros and the low part shifted by s fits
   // in them, so the two are joined by an OR.
   logic [15:0] scaled_a, scaled_b;
-  assign scale_factor       = 14'd8192 >> scale_shift;
   assign scaled_a           = {scaled_a_high, 2'b00} | setup_product_1[28:13];
   assign scaled_b           = {scaled_b_high, 2'b00} | setup_product_2[28:13];
   assign next_larger_scaled = b_greater ? scaled_b : scaled_a;
@@ -293,21 +287,18 @@ module estimator_core (
   assign score_sum = 21'(setup_si) + 21'(setup_product_2[18:2]);
 
   // -- one limit per step from 8 to 13, a score past 16 bits saturates
-  function automatic logic [15:0] limit_of(input logic [2:0] index, input logic [95:0] limits);
-    case (index)
-      3'd0:    limit_of = limits[15:0];
-      3'd1:    limit_of = limits[31:16];
-      3'd2:    limit_of = limits[47:32];
-      3'd3:    limit_of = limits[63:48];
-      3'd4:    limit_of = limits[79:64];
-      default: limit_of = limits[95:80];
-    endcase
-  endfunction
-
+  // The limit of each step is selected a step ahead.
   logic [15:0] limit;
   logic        limit_reached;
-  assign limit = limit_of(setup_step[2:0], setup_settings[95:0]);
   assign limit_reached = setup_score_full || setup_score >= limit;
+
+  always_ff @(posedge stripe_clk)
+    limit <= {16{setup_phase[7]}}  & setup_settings[15:0]
+           | {16{setup_phase[8]}}  & setup_settings[31:16]
+           | {16{setup_phase[9]}}  & setup_settings[47:32]
+           | {16{setup_phase[10]}} & setup_settings[63:48]
+           | {16{setup_phase[11]}} & setup_settings[79:64]
+           | {16{setup_phase[12]}} & setup_settings[95:80];
 
   // -- divider step
   // Sx < 8 S_I, so every remainder is below S_I < 2^11
@@ -318,19 +309,35 @@ module estimator_core (
   assign divide_x_difference = {1'b0, trial_x} - {2'b0, si_low};
   assign divide_y_difference = {1'b0, trial_y} - {2'b0, si_low};
 
+  // -- step sequence, one-hot
+  // Step 1 follows a start and every step the one before, up to the last,
+  // which is held until the pass takes the blob.
   always_ff @(posedge stripe_clk) begin
+    setup_phase[1]                <= start_valid && start_ready;
+    setup_phase[SETUP_DONE - 1:2] <= setup_phase[SETUP_DONE - 2:1];
+    setup_phase[SETUP_DONE]       <= setup_phase[SETUP_DONE - 1] || (setup_phase[SETUP_DONE] && pass_busy);
+
+    if (start_valid && start_ready) setup_busy <= 1'b1;
+    else if (setup_handover)        setup_busy <= 1'b0;
+
     if (stripe_reset) begin
-      setup_busy <= 1'b0;
-      setup_step <= '0;
-    end else if (start_valid && start_ready) begin
-      setup_busy <= 1'b1;
-      setup_step <= 5'd1;
-    end else if (setup_handover) begin
-      setup_busy <= 1'b0;
-      setup_step <= '0;
-    end else if (setup_busy && setup_step != 5'(SETUP_DONE)) begin
-      setup_step <= setup_step + 5'd1;
+      setup_busy  <= 1'b0;
+      setup_phase <= '0;
     end
+  end
+
+  // steps 5 to 13 and 8 to 13
+  always_ff @(posedge stripe_clk) begin
+    setup_dividing <= !stripe_reset && |setup_phase[12:4];
+    setup_limiting <= !stripe_reset && |setup_phase[12:7];
+  end
+
+  // The mode terms are taken from the captured record on every cycle and
+  // settle in step 1, so the mode is decided in step 2.
+  always_ff @(posedge stripe_clk) begin
+    mode_narrow <= narrow;
+    mode_light  <= light;
+    mode_few    <= few_pixels;
   end
 
   always_ff @(posedge stripe_clk) begin
@@ -351,69 +358,79 @@ module estimator_core (
       setup_settings  <= estimator_settings[159:0];
     end
 
-    case (setup_step)
-      5'd1: setup_mode <= !compact ? MODE_BOX : few_pixels ? MODE_CENTROID : MODE_PROFILE;
-      5'd3: begin
-        sum_x <= next_sum_x;
-        sum_y <= next_sum_y;
-      end
-      5'd4: begin
-        setup_score      <= score_sum[15:0];
-        setup_score_full <= score_sum[20:16] != '0;
-        divide_x_rest <= 11'(sum_x[14:3]);
-        divide_y_rest <= 11'(sum_y[14:3]);
-        divide_x_bits <= {sum_x[2:0], 6'd0};
-        divide_y_bits <= {sum_y[2:0], 6'd0};
-      end
-      5'd5: begin
-        sum_difference <= $signed((setup_sixx - setup_product_1[17:0]) - (setup_siyy - setup_product_2[17:0]));
-        setup_k        <= 3'd1;
-      end
-      5'd7: begin
-        square_difference <= 29'(setup_product_1);
-        cross_term        <= 29'(setup_product_2);
-      end
-      5'd8: begin
-        axis_a      <= 29'(setup_product_1) - square_difference;
-        axis_half_b <= 29'(setup_product_2) - cross_term;
-      end
+    if (setup_phase[2]) setup_mode <= !(mode_narrow && mode_light) ? MODE_BOX : mode_few ? MODE_CENTROID : MODE_PROFILE;
 
-      // fold 2 phi into the first octant, folded pair (b, -a) or (-b, a) is turned
-      5'd9: begin
-        setup_blur       <= setup_product_1[18:0];
-        magnitude_a      <= 28'(axis_a[28] ? -axis_a : axis_a);
-        magnitude_half_b <= 28'(axis_half_b[28] ? -axis_half_b : axis_half_b);
-        if (!axis_half_b[28]) begin
-          fold_quadrant <= axis_a[28] ? 2'd1 : 2'd0;
-          fold_turned <= axis_a[28];
-        end else begin
-          fold_quadrant <= axis_a[28] || axis_a == '0 ? 2'd2 : 2'd3;
-          fold_turned <= !(axis_a[28] || axis_a == '0);
-        end
-      end
-      5'd10: begin
-        scale_shift <= bit_length({3'b0, fold_union});
-        b_greater   <= !magnitude_difference[29] && magnitude_difference != '0;
-        a_greater   <= magnitude_difference[29];
-      end
-      5'd11: mirror <= fold_turned ? a_greater : b_greater;
-      5'd13: begin
-        scaled_a_high <= setup_product_1[13:0];
-        scaled_b_high <= setup_product_2[13:0];
-      end
-      5'd14: smaller_scaled <= b_greater ? scaled_a : scaled_b;
-      5'd16: tangent_passed[2:1] <= {test_2, test_1};
-      5'd17: tangent_passed[4:3] <= {test_2, test_1};
-      5'd18: tangent_passed[6:5] <= {test_2, test_1};
-      5'd19: tangent_passed[7] <= test_1;
-      5'd20: {direction_x, direction_y} <= direction_table[sector];
-      default: ;
-    endcase
+    if (setup_phase[3]) begin
+      sum_x <= next_sum_x;
+      sum_y <= next_sum_y;
+    end
 
-    if (setup_step >= 5'd8 && setup_step <= 5'd13) setup_k <= setup_k + 3'(limit_reached);
+    if (setup_phase[4]) begin
+      setup_score      <= score_sum[15:0];
+      setup_score_full <= score_sum[20:16] != '0;
+      divide_x_rest    <= 11'(sum_x[14:3]);
+      divide_y_rest    <= 11'(sum_y[14:3]);
+      divide_x_bits    <= {sum_x[2:0], 6'd0};
+      divide_y_bits    <= {sum_y[2:0], 6'd0};
+    end
+
+    if (setup_phase[5]) begin
+      sum_difference <= $signed((setup_sixx - setup_product_1[17:0]) - (setup_siyy - setup_product_2[17:0]));
+      setup_k        <= 3'd1;
+    end
+
+    if (setup_phase[7]) begin
+      square_difference <= 29'(setup_product_1);
+      cross_term        <= 29'(setup_product_2);
+    end
+
+    if (setup_phase[8]) begin
+      axis_a      <= 29'(setup_product_1) - square_difference;
+      axis_half_b <= 29'(setup_product_2) - cross_term;
+    end
+
+    // fold 2 phi into the first octant, folded pair (b, -a) or (-b, a) is turned
+    if (setup_phase[9]) begin
+      setup_blur       <= setup_product_1[18:0];
+      magnitude_a      <= magnitude_a_next;
+      magnitude_half_b <= magnitude_half_b_next;
+      fold_union       <= {1'b0, magnitude_a_next[27:16]} | magnitude_half_b_next[27:15];
+      if (!axis_half_b[28]) begin
+        fold_quadrant <= axis_a[28] ? 2'd1 : 2'd0;
+        fold_turned   <= axis_a[28];
+      end else begin
+        fold_quadrant <= axis_a[28] || axis_a == '0 ? 2'd2 : 2'd3;
+        fold_turned   <= !(axis_a[28] || axis_a == '0);
+      end
+    end
+
+    if (setup_phase[10]) begin
+      scale_factor <= scale_next;
+      b_greater    <= !magnitude_difference[29] && magnitude_difference != '0;
+      a_greater    <= magnitude_difference[29];
+    end
+
+    if (setup_phase[11]) mirror <= fold_turned ? a_greater : b_greater;
+
+    if (setup_phase[13]) begin
+      scaled_a_high <= setup_product_1[13:0];
+      scaled_b_high <= setup_product_2[13:0];
+    end
+
+    if (setup_phase[14]) smaller_scaled <= b_greater ? scaled_a : scaled_b;
+
+    // tangent tests
+    if (setup_phase[16]) tangent_passed[2:1] <= {test_2, test_1};
+    if (setup_phase[17]) tangent_passed[4:3] <= {test_2, test_1};
+    if (setup_phase[18]) tangent_passed[6:5] <= {test_2, test_1};
+    if (setup_phase[19]) tangent_passed[7]   <= test_1;
+
+    if (setup_phase[20]) {direction_x, direction_y} <= direction_table[sector];
+
+    if (setup_limiting) setup_k <= setup_k + 3'(limit_reached);
 
     // centroid, nine quotient bits from step 5 to step 13
-    if (setup_step >= 5'd5 && setup_step <= 5'd13) begin
+    if (setup_dividing) begin
       divide_x_bits <= divide_x_bits << 1;
       divide_y_bits <= divide_y_bits << 1;
       divide_x_rest <= divide_x_difference[12] ? trial_x[10:0] : divide_x_difference[10:0];
