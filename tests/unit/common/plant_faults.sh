@@ -33,6 +33,11 @@ plant fifo_full_compare     async_fifo.sv '{~read_gray_seen\[DEPTH_BITS:DEPTH_BI
 plant fifo_next_gray_reset  async_fifo.sv "write_gray_after <= (DEPTH_BITS+1)'(1);" "write_gray_after <= '0;"
 plant gray_binary_crossing  gray_sync.sv  'source_count ^ (source_count >> 1)' 'source_count'
 plant pulse_level_output    pulse_sync.sv 'toggle_seen\[2\] ^ toggle_seen\[1\]' 'toggle_seen[1]'
+plant slice_copy_kept        register_slice.sv 'else if (advance) *spare_copy <= 1.b0;' 'else if (advance) spare_copy <= spare_copy;'
+plant slice_copy_never_set   register_slice.sv "spare_copy <= 1'b1;" "spare_copy <= 1'b0;"
+plant slice_spare_skipped    register_slice.sv 'out_data <= spare_valid ? spare_data : in_data' 'out_data <= in_data'
+plant slice_ready_bubble     register_slice.sv 'assign in_ready = !spare_' 'assign in_ready = !out_valid \&\& !spare_'
+plant slice_ready_from_input register_slice.sv 'assign in_ready = !spare_' 'assign in_ready = (in_valid || out_ready) \&\& !spare_'
 
 echo "faults: $caught passed, $missed failed"
 [ "$missed" -eq 0 ]

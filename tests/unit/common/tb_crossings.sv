@@ -258,6 +258,129 @@ module tb_crossings;
     end
 
   // ---------------------------------------------------------------------------
+  // Register slice, ready copy against direct ready
+  // ---------------------------------------------------------------------------
+
+  localparam int SLICE_WIDTH = 20;
+
+  int unsigned            slice_seed = 37;
+  int                     slice_offer_rate = 0, slice_take_rate = 0;
+  int                     slice_reset_rate = 0;
+  int                     slice_reset_left = 0;
+  logic                   slice_reset_request = 1;
+  logic                   slice_reset;
+  logic                   slice_offer = 0, slice_take = 0;
+  logic                   slice_flip_valid = 0, slice_flip_ready = 0;
+  logic                   slice_in_valid, slice_out_ready;
+  logic [SLICE_WIDTH-1:0] slice_in_data;
+  logic [3:0]             slice_epoch = 0;
+  logic [15:0]            slice_sequence = 0;
+
+  logic                   copy_in_ready, copy_out_valid;
+  logic [SLICE_WIDTH-1:0] copy_out_data;
+  logic                   direct_in_ready, direct_out_valid;
+  logic [SLICE_WIDTH-1:0] direct_out_data;
+
+  assign slice_reset     = slice_reset_request || slice_reset_left > 0;
+  assign slice_in_valid  = slice_offer ^ slice_flip_valid;
+  assign slice_out_ready = slice_take ^ slice_flip_ready;
+  assign slice_in_data   = {slice_epoch, slice_sequence};
+
+  register_slice #(.WIDTH(SLICE_WIDTH), .READY_COPY(1'b1)) slice_copy (
+    .clk(fast_clk), .reset(slice_reset),
+    .in_valid(slice_in_valid), .in_data(slice_in_data), .in_ready(copy_in_ready),
+    .out_valid(copy_out_valid), .out_data(copy_out_data), .out_ready(slice_out_ready));
+
+  register_slice #(.WIDTH(SLICE_WIDTH), .READY_COPY(1'b0)) slice_direct (
+    .clk(fast_clk), .reset(slice_reset),
+    .in_valid(slice_in_valid), .in_data(slice_in_data), .in_ready(direct_in_ready),
+    .out_valid(direct_out_valid), .out_data(direct_out_data), .out_ready(slice_out_ready));
+
+  // sender and resets
+  // The sender follows the copy instance's in_ready. The direct instance sees
+  // the same inputs and must match it at every port.
+  always @(posedge fast_clk) begin
+    slice_offer <= ($urandom(slice_seed) % 100) < slice_offer_rate;
+    slice_take  <= ($urandom(slice_seed) % 100) < slice_take_rate;
+    if (slice_reset_left > 0) slice_reset_left <= slice_reset_left - 1;
+    else if (slice_reset_rate > 0 && $urandom(slice_seed) % slice_reset_rate == 0)
+      slice_reset_left <= 1 + $urandom(slice_seed) % 3;
+
+    if (slice_reset) begin
+      slice_epoch    <= slice_epoch + 1;
+      slice_sequence <= 0;
+    end else if (slice_in_valid && copy_in_ready) begin
+      slice_sequence <= slice_sequence + 1;
+    end
+  end
+
+  // scoreboard
+  logic [SLICE_WIDTH-1:0] slice_queue[$];
+  int                     slice_words_in = 0, slice_words_out = 0;
+  int                     slice_resets = 0;
+  logic                   slice_reset_last = 1;
+
+  always @(posedge fast_clk) begin
+    slice_reset_last <= slice_reset;
+    if (slice_reset) begin
+      if (!slice_reset_last) slice_resets++;
+      slice_queue.delete();
+    end else begin
+      check(copy_in_ready === direct_in_ready && copy_out_valid === direct_out_valid &&
+            copy_out_data === direct_out_data,
+            $sformatf("slice copy %b %b %h, direct %b %b %h", copy_in_ready, copy_out_valid,
+                      copy_out_data, direct_in_ready, direct_out_valid, direct_out_data));
+      if (copy_out_valid && slice_out_ready) begin
+        if (slice_queue.size() == 0)
+          check(0, $sformatf("slice word %h out with none offered", copy_out_data));
+        else begin
+          check(copy_out_data === slice_queue[0],
+                $sformatf("slice word %h, expected %h", copy_out_data, slice_queue[0]));
+          void'(slice_queue.pop_front());
+        end
+        slice_words_out++;
+      end
+      if (slice_in_valid && copy_in_ready) begin
+        slice_queue.push_back(slice_in_data);
+        slice_words_in++;
+      end
+    end
+  end
+
+  // in_ready against in_valid and out_ready
+  // Both inputs are flipped for a moment in the low phase of the clock, one
+  // at a time and together. in_ready must not move, as it comes from
+  // flip-flops only. The probe runs from the release of the first slice reset
+  // to keep its errors out of the other cases.
+  logic slice_copy_seen, slice_direct_seen;
+
+  task automatic probe_ready(input string inputs);
+    #0.4;
+    check(copy_in_ready === slice_copy_seen && direct_in_ready === slice_direct_seen,
+          $sformatf("slice in_ready moved with %s", inputs));
+  endtask
+
+  always @(negedge fast_clk) if (!slice_reset_request) begin
+    slice_copy_seen   = copy_in_ready;
+    slice_direct_seen = direct_in_ready;
+    slice_flip_valid  = 1;
+    probe_ready("in_valid");
+    slice_flip_ready  = 1;
+    probe_ready("in_valid and out_ready");
+    slice_flip_valid  = 0;
+    probe_ready("out_ready");
+    slice_flip_ready  = 0;
+  end
+
+  // throughput with out_ready held high
+  logic slice_stream = 0;
+
+  always @(posedge fast_clk)
+    if (slice_stream && !slice_reset)
+      check(slice_in_valid && copy_in_ready && copy_out_valid && slice_out_ready,
+            $sformatf("slice bubble, in_ready %b out_valid %b", copy_in_ready, copy_out_valid));
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -344,7 +467,49 @@ module tb_crossings;
     end
     close_test("single word");
 
-    $display("words A %0d, B %0d, pulses %0d, count %0d", a_words, b_words, pulses_seen, count_destination);
+    // register slice, random traffic with resets
+    @(posedge fast_clk); #1 slice_reset_request = 0;
+    slice_reset_rate = 300;
+    slice_offer_rate = 60; slice_take_rate = 60;
+    repeat (3000) @(posedge fast_clk);
+    slice_offer_rate = 90; slice_take_rate = 30;
+    repeat (1500) @(posedge fast_clk);
+    slice_offer_rate = 30; slice_take_rate = 90;
+    repeat (1500) @(posedge fast_clk);
+
+    // drain
+    slice_reset_rate = 0;
+    slice_offer_rate = 0; slice_take_rate = 100;
+    repeat (10) @(posedge fast_clk);
+    #1 check(slice_queue.size() == 0 && !copy_out_valid,
+             $sformatf("slice kept %0d words after draining", slice_queue.size()));
+    check(slice_words_out > 1500 && slice_resets > 10,
+          $sformatf("slice moved %0d words through %0d resets", slice_words_out, slice_resets));
+    close_test("slice traffic");
+
+    // one word a cycle, from a full stage
+    slice_offer_rate = 100; slice_take_rate = 0;
+    repeat (10) @(posedge fast_clk);
+    slice_take_rate = 100;
+    repeat (3) @(posedge fast_clk);
+    #1 slice_stream = 1;
+    begin
+      int in_before, out_before;
+      in_before  = slice_words_in;
+      out_before = slice_words_out;
+      repeat (500) @(posedge fast_clk);
+      #1 slice_stream = 0;
+      check(slice_words_in - in_before == 500 && slice_words_out - out_before == 500,
+            $sformatf("slice passed %0d in, %0d out in 500 cycles", slice_words_in - in_before,
+                      slice_words_out - out_before));
+    end
+    slice_offer_rate = 0;
+    repeat (10) @(posedge fast_clk);
+    #1 check(slice_queue.size() == 0, $sformatf("slice kept %0d words after the stream", slice_queue.size()));
+    close_test("slice throughput");
+
+    $display("words A %0d, B %0d, pulses %0d, count %0d, slice %0d in %0d resets", a_words, b_words,
+             pulses_seen, count_destination, slice_words_out, slice_resets);
     $display("crossings: %0d passed, %0d failed", passed, failed);
     $finish;
   end
