@@ -77,7 +77,8 @@ following table gives one side's read port.
 Signal                       Dir     Width  Meaning
 ===========================  ======  =====  ==================================================
 row_available                out     1      at least one complete row slot is filled; from
-                                            a flip-flop, one cycle after the slot is seen
+                                            a flip-flop, one cycle after the slot is seen,
+                                            and gated by the buffer's hold
 row_kind                     out     2      0 pixel row, 1 frame sync, 2 row with an error;
                                             from a flip-flop
 row_number                   out     10     row number of the head slot; from a flip-flop
@@ -86,7 +87,8 @@ row_read_pixels              out     40     pixels of the side's four stripes, o
                                             after row_read_column
 row_release                  in      1      frees the head slot; the next slot's head is
                                             shown on the following cycle
-side_trained                 out     1      synchronized to stripe_clk
+side_trained                 out     1      synchronized to stripe_clk, gated by the
+                                            buffer's hold
 ===========================  ======  =====  ==================================================
 
 The shell also sends the stripe settings to the pipeline and takes back its

@@ -211,6 +211,13 @@ waits until both heads hold a slot. Two pixel rows with the same row number are
 sent as one burst to all eight stripes, and both slots are freed after the
 burst. Two frame syncs end the frame with no flags and start the next one.
 
+The sequencer registers the heads of both sides (row_available, row_kind,
+row_number and side_trained) and decides from these copies, one cycle after the
+buffers show them. After a release it waits two cycles, one for the buffer to
+show its next head and one for the copy to take it. A buffer hold lasts at least
+three cycles, so a release decided from a copy taken just before the hold falls
+inside it and is ignored.
+
 Any other pair of heads, or a side that stops or drops out of training, ends
 the frame as partial. The following table gives the faults and the side that is
 flagged missing for each.
@@ -314,8 +321,8 @@ Event                                       Timing
 row_start to the first pixel_valid          3 cycles
 burst                                       128 consecutive cycles, columns 0 to 127
 row_start to the next row_start             at least 175 cycles
-frame_start to the first row_start          at least 2 cycles
-last pixel_valid to frame_end               at least 3 cycles
+frame_start to the first row_start          at least 3 cycles
+last pixel_valid to frame_end               at least 4 cycles
 frame_end of a dropped frame                1 cycle after its frame_start
 ==========================================  ==========================================
 

@@ -52,6 +52,51 @@ module stripe_sequencer
   localparam logic [1:0] KIND_PIXEL = 2'd0;
   localparam logic [1:0] KIND_FRAME = 2'd1;
 
+  // sampled heads
+  // The buffer gates row_available and side_trained with its hold after its
+  // last register, so every decision is taken from these copies. A release
+  // reaches the copies two edges later, which SETTLE and SAMPLE cover. A hold
+  // lasts at least three cycles, so a release decided from a copy taken just
+  // before it falls inside the hold and is ignored there.
+  logic       left_head_available;
+  logic       left_head_trained;
+  logic       left_head_pixel;
+  logic       left_head_frame;
+  logic [9:0] left_head_number;
+  logic       right_head_available;
+  logic       right_head_trained;
+  logic       right_head_pixel;
+  logic       right_head_frame;
+  logic [9:0] right_head_number;
+  logic       numbers_equal;
+  logic       left_number_higher;
+
+  always_ff @(posedge stripe_clk)
+    if (stripe_reset) begin
+      left_head_available  <= 1'b0;
+      left_head_trained    <= 1'b0;
+      right_head_available <= 1'b0;
+      right_head_trained   <= 1'b0;
+    end else begin
+      left_head_available  <= left_row_available;
+      left_head_trained    <= left_side_trained;
+      right_head_available <= right_row_available;
+      right_head_trained   <= right_side_trained;
+    end
+
+  // The equality is a reduction and the order a less-than, so synthesis gives
+  // the order its own carry chain instead of taking the equality from its sum.
+  always_ff @(posedge stripe_clk) begin
+    left_head_pixel    <= left_row_kind == KIND_PIXEL;
+    left_head_frame    <= left_row_kind == KIND_FRAME;
+    left_head_number   <= left_row_number;
+    right_head_pixel   <= right_row_kind == KIND_PIXEL;
+    right_head_frame   <= right_row_kind == KIND_FRAME;
+    right_head_number  <= right_row_number;
+    numbers_equal      <= ~|(left_row_number ^ right_row_number);
+    left_number_higher <= right_row_number < left_row_number;
+  end
+
   // heads
   logic left_pixel;
   logic left_frame;
@@ -60,19 +105,19 @@ module stripe_sequencer
   logic right_frame;
   logic right_bad;
 
-  assign left_pixel  = left_row_available  && left_row_kind  == KIND_PIXEL;
-  assign left_frame  = left_row_available  && left_row_kind  == KIND_FRAME;
-  assign left_bad    = left_row_available  && !left_pixel  && !left_frame;
-  assign right_pixel = right_row_available && right_row_kind == KIND_PIXEL;
-  assign right_frame = right_row_available && right_row_kind == KIND_FRAME;
-  assign right_bad   = right_row_available && !right_pixel && !right_frame;
+  assign left_pixel  = left_head_available  && left_head_pixel;
+  assign left_frame  = left_head_available  && left_head_frame;
+  assign left_bad    = left_head_available  && !left_head_pixel  && !left_head_frame;
+  assign right_pixel = right_head_available && right_head_pixel;
+  assign right_frame = right_head_available && right_head_frame;
+  assign right_bad   = right_head_available && !right_head_pixel && !right_head_frame;
 
   // paired frame syncs
   logic left_ready;
   logic right_ready;
 
-  assign left_ready  = left_frame  && left_side_trained;
-  assign right_ready = right_frame && right_side_trained;
+  assign left_ready  = left_frame  && left_head_trained;
+  assign right_ready = right_frame && right_head_trained;
 
   // fault classification
   // A side that cannot deliver the next row of the frame is the missing one.
@@ -80,24 +125,24 @@ module stripe_sequencer
   // frame sync, or the higher row number) has lost the rows in between.
   logic       in_frame;
   logic       any_row;
-  logic [9:0] last_row;
+  logic [9:0] next_row;
   logic [1:0] missing;
   logic [9:0] lost_row;
   logic       rows_match;
 
-  assign rows_match = left_pixel && right_pixel && left_row_number == right_row_number;
+  assign rows_match = left_pixel && right_pixel && numbers_equal;
 
   always_comb begin
     missing = 2'b00;
-    if (!left_side_trained || !right_side_trained)
-      missing = {!right_side_trained, !left_side_trained};
-    else if (left_row_available != right_row_available)
-      missing = {!right_row_available, !left_row_available};
+    if (!left_head_trained || !right_head_trained)
+      missing = {!right_head_trained, !left_head_trained};
+    else if (left_head_available != right_head_available)
+      missing = {!right_head_available, !left_head_available};
     else if (left_bad || right_bad)
       missing = {right_bad, left_bad};
     else if (left_frame || right_frame)
       missing = {right_frame, left_frame};
-    else if (left_row_number > right_row_number)
+    else if (left_number_higher)
       missing = 2'b01;
     else
       missing = 2'b10;
@@ -105,19 +150,19 @@ module stripe_sequencer
 
   always_comb begin
     if (left_pixel && right_pixel)
-      lost_row = (left_row_number < right_row_number) ? left_row_number : right_row_number;
+      lost_row = left_number_higher ? right_head_number : left_head_number;
     else if (left_pixel)
-      lost_row = left_row_number;
+      lost_row = left_head_number;
     else if (right_pixel)
-      lost_row = right_row_number;
+      lost_row = right_head_number;
     else if (any_row)
-      lost_row = last_row + 10'd1;
+      lost_row = next_row;
     else
       lost_row = 10'd0;
   end
 
   // control
-  typedef enum logic [2:0] {DECIDE, SETTLE, OPEN, DROP_OPEN, DROP_CLOSE, BURST, DRAIN} state_t;
+  typedef enum logic [2:0] {DECIDE, SETTLE, SAMPLE, OPEN, DROP_OPEN, DROP_CLOSE, BURST, DRAIN} state_t;
 
   state_t      state;
   logic [8:0]  wait_count;
@@ -132,10 +177,10 @@ module stripe_sequencer
   logic        spacing_met;
   logic        sides_down;
 
-  assign sides_down  = !left_side_trained || !right_side_trained;
+  assign sides_down  = !left_head_trained || !right_head_trained;
   assign window_over = wait_count >= 9'(WINDOW);
   assign spacing_met = since_row >= 8'(ROW_SPACING_CYCLES - 1);
-  assign waiting     = in_frame ? (left_row_available != right_row_available)
+  assign waiting     = in_frame ? (left_head_available != right_head_available)
                                 : (left_ready != right_ready);
 
   always_ff @(posedge stripe_clk)
@@ -143,7 +188,7 @@ module stripe_sequencer
       state             <= DECIDE;
       in_frame          <= 1'b0;
       any_row           <= 1'b0;
-      last_row          <= '0;
+      next_row          <= '0;
       wait_count        <= '0;
       since_row         <= '1;
       column            <= '0;
@@ -175,7 +220,7 @@ module stripe_sequencer
 
       if (since_row != 8'hFF) since_row <= since_row + 8'd1;
 
-      if (state == DECIDE || state == SETTLE) begin
+      if (state == DECIDE || state == SETTLE || state == SAMPLE) begin
         if (!waiting)                    wait_count <= '0;
         else if (wait_count != 9'h1FF)   wait_count <= wait_count + 9'd1;
       end
@@ -190,7 +235,7 @@ module stripe_sequencer
       case (state)
         DECIDE:
           if (in_frame) begin
-            if (sides_down || (left_row_available && right_row_available && !rows_match &&
+            if (sides_down || (left_head_available && right_head_available && !rows_match &&
                                !(left_frame && right_frame)) ||
                 (waiting && window_over && !left_frame && !right_frame)) begin
               frame_end      <= 1'b1;
@@ -224,8 +269,8 @@ module stripe_sequencer
               state          <= SETTLE;
             end else if (rows_match && spacing_met) begin
               row_start    <= 1'b1;
-              row_number   <= left_row_number;
-              last_row     <= left_row_number;
+              row_number   <= left_head_number;
+              next_row     <= left_head_number + 10'd1;
               any_row      <= 1'b1;
               since_row    <= '0;
               column       <= '0;
@@ -239,10 +284,10 @@ module stripe_sequencer
               right_row_release <= 1'b1;
               if (acquire) state <= OPEN;
               else         state <= SETTLE;
-            end else if ((left_row_available && !left_ready) ||
-                         (right_row_available && !right_ready)) begin
-              left_row_release  <= left_row_available && !left_ready;
-              right_row_release <= right_row_available && !right_ready;
+            end else if ((left_head_available && !left_ready) ||
+                         (right_head_available && !right_ready)) begin
+              left_row_release  <= left_head_available && !left_ready;
+              right_row_release <= right_head_available && !right_ready;
               state             <= SETTLE;
             end else if (waiting && window_over) begin
               left_row_release  <= left_ready;
@@ -255,6 +300,9 @@ module stripe_sequencer
           end
 
         SETTLE:
+          state <= SAMPLE;
+
+        SAMPLE:
           state <= DECIDE;
 
         OPEN: begin
@@ -300,8 +348,6 @@ module stripe_sequencer
             state             <= SETTLE;
           end
         end
-
-        default: state <= DECIDE;
       endcase
     end
 

@@ -14,7 +14,7 @@ faults=(
   "rtl/rx/row_buffer.sv|basic|s/read_high ? read_word\[i\]\[19:10\] : read_word\[i\]\[9:0\]/read_high ? read_word[i][9:0] : read_word[i][19:10]/"
   "rtl/rx/delay_control.sv|basic|s/assign delay_direction = '0;/assign delay_direction = '1;/"
   "rtl/pipeline/stripe_sequencer.sv|stagger|s/assign window_over = wait_count >= 9'(WINDOW);/assign window_over = wait_count >= 9'(WINDOW) \&\& in_frame;/"
-  "rtl/pipeline/stripe_sequencer.sv|stop|s/missing = {!right_row_available, !left_row_available};/missing = {!left_row_available, !right_row_available};/"
+  "rtl/pipeline/stripe_sequencer.sv|stop|s/missing = {!right_head_available, !left_head_available};/missing = {!left_head_available, !right_head_available};/"
   "rtl/pipeline/stripe_sequencer.sv|basic|s/pixel_value <= {right_row_read_pixels, left_row_read_pixels};/pixel_value <= {right_row_read_pixels, 10'bx, left_row_read_pixels[29:0]};/"
   "rtl/pipeline/stripe_sequencer.sv|acquire|s/if (acquire) begin/if (1'b1) begin/"
   "rtl/pipeline/stripe_sequencer.sv|acquire|s/if (acquire) state <= OPEN;/if (1'b1) state <= OPEN;/"
