@@ -4,7 +4,7 @@
 
 ROOT      := ../../..
 BUILD     ?= $(ROOT)/build/rx/unit
-SCENARIOS := basic delay errors stop stagger resets acquire
+SCENARIOS := basic delay errors stop stagger resets acquire backlog
 
 SOURCES := tb_rx.sv \
            $(ROOT)/rtl/pkg/readout_pkg.sv \

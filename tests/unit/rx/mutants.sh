@@ -19,6 +19,7 @@ faults=(
   "rtl/pipeline/stripe_sequencer.sv|acquire|s/if (acquire) begin/if (1'b1) begin/"
   "rtl/pipeline/stripe_sequencer.sv|acquire|s/if (acquire) state <= OPEN;/if (1'b1) state <= OPEN;/"
   "rtl/pipeline/stripe_sequencer.sv|acquire|s/if (acquire) state <= DROP_OPEN;/if (1'b1) state <= DROP_OPEN;/"
+  "rtl/pipeline/stripe_sequencer.sv|backlog|s/state <= SAMPLE;/state <= DECIDE;/"
   "rtl/rx/rx_lane.sv|basic|s/(next_index | ~7'((1 << i) - 1))/(next_index \& 7'((1 << i) - 1))/"
   "rtl/rx/delay_control.sv|delay|s/else                  reached <= ~below;/else                  reached <= '0;/"
 )

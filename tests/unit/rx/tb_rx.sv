@@ -21,9 +21,12 @@ module tb_rx;
   always #20000 ref_clk = ~ref_clk;
 
   // 90 MHz, 11111 ps, alternating half periods
+  int stripe_high_ps = 5556;
+  int stripe_low_ps  = 5555;
+
   initial forever begin
-    #5555 stripe_clk = 1'b1;
-    #5556 stripe_clk = 1'b0;
+    #(stripe_low_ps)  stripe_clk = 1'b1;
+    #(stripe_high_ps) stripe_clk = 1'b0;
   end
 
   // ===========================================================================
@@ -302,6 +305,8 @@ module tb_rx;
   int  pairing_errors  = 0;
   int  spacing_errors  = 0;
   int  protocol_errors = 0;
+  int  gap_errors      = 0;
+  int  back_to_back    = 0;
   int  unknown_errors  = 0;
   int  idle_starts     = 0;
 
@@ -321,6 +326,8 @@ module tb_rx;
   int  expected_column;
   int  bursts          = 0;
   bit  reset_seen      = 1'b0;
+  longint frame_start_cycle = 0;
+  longint last_pixel_cycle  = 0;
 
   always @(posedge stripe_clk) begin
     cycle++;
@@ -348,6 +355,7 @@ module tb_rx;
         if (frame_open) protocol_errors++;
         if (frame_number != next_number || frame_count != next_number + 1) protocol_errors++;
         next_number   = frame_number + 1;
+        frame_start_cycle = cycle;
         frame_open    = 1'b1;
         open_number   = frame_number;
         open_sensor   = -1;
@@ -359,6 +367,8 @@ module tb_rx;
       if (row_start) begin
         if (!frame_open) protocol_errors++;
         if (cycle - last_row_start < 175) spacing_errors++;
+        if (cycle - last_row_start == 175) back_to_back++;
+        if (frame_open && open_rows == 0 && cycle - frame_start_cycle < 3) gap_errors++;
         last_row_start  = cycle;
         expected_column = 0;
         row_sensor      = -1;
@@ -369,6 +379,8 @@ module tb_rx;
 
       if (pixel_valid) begin
         if (pixel_column != expected_column) protocol_errors++;
+        if (pixel_column == 0 && cycle - last_row_start != 3) gap_errors++;
+        last_pixel_cycle = cycle;
         expected_column = pixel_column + 1;
         for (int s = 0; s < 8; s++) begin
           int value;
@@ -389,6 +401,7 @@ module tb_rx;
 
       if (frame_end) begin
         if (!frame_open) protocol_errors++;
+        if (frame_open && open_rows > 0 && cycle - last_pixel_cycle < 4) gap_errors++;
         frame_open = 1'b0;
         closed_number[frames_closed]  = open_number;
         closed_sensor[frames_closed]  = open_sensor;
@@ -460,6 +473,7 @@ module tb_rx;
     check(pairing_errors == 0,  "left and right rows come from one sensor frame");
     check(spacing_errors == 0,  "row_start pulses at least 175 cycles apart");
     check(protocol_errors == 0, "stripe bus order and frame numbering");
+    check(gap_errors == 0,      "stripe bus gaps around rows and frames");
     check(unknown_errors == 0,  "no unknown value on the stripe bus or the heads");
     check(!($isunknown(trained) || $isunknown(lane_locked) || $isunknown(row_error_count) ||
             $isunknown(row_overflow_count) || $isunknown(training_loss_count) ||
@@ -821,6 +835,63 @@ module tb_rx;
     basic_checks();
   endtask
 
+  // The stripe clock runs at 75 MHz for three frames, slower than the rows
+  // arrive, so the row buffers fill. Back at 90 MHz the sequencer drains them
+  // with the next head waiting at every release. A row error on the last row
+  // of a frame makes the sequencer discard slots while the frame sync behind
+  // them is already buffered, and acquire is low for one frame of the drain.
+  task automatic scenario_backlog;
+    bit ok;
+    int k;
+    int f;
+    int first;
+    int index;
+    int complete;
+    default_sides();
+    start_all();
+    release_rx(0);
+    release_rx(1);
+    wait_trained(0, 40, ok);
+    wait_trained(1, 40, ok);
+    wait_rows(2 * (frame_length + 1));
+
+    // fill
+    stripe_low_ps  = 6667;
+    stripe_high_ps = 6666;
+    wait_rows(3 * (frame_length + 1));
+    stripe_low_ps  = 5555;
+    stripe_high_ps = 5556;
+    first = frames_closed;
+
+    // row error at the end of a frame
+    k = row_after(side_row[0] + 2, frame_length - 1);
+    f = sched_frame[k];
+    inject(0, 3, k, 5, 10'h004);
+    wait_row(0, k + 2 * (frame_length + 1));
+    check(back_to_back >= 20,
+          $sformatf("rows start back to back from the filled buffers (%0d)", back_to_back));
+    index = -1;
+    for (int i = first; i < frames_closed; i++) if (closed_sensor[i] == f) index = i;
+    check(index >= 0 && closed_flags[index] == 4'b0110 && closed_lost[index] == sched_row[k],
+          "row error in a full buffer: partial, left missing, first lost row");
+    check(index >= 0 && index + 1 < frames_closed && closed_sensor[index + 1] == f + 1 &&
+          frame_complete(index + 1), "row error in a full buffer: next frame complete");
+
+    // discard
+    @(posedge stripe_clk);
+    acquire <= 1'b0;
+    wait_rows(frame_length + 1);
+    @(posedge stripe_clk);
+    acquire <= 1'b1;
+    wait_rows(4 * (frame_length + 1));
+
+    ok = frames_closed >= first + 6;
+    for (int i = first; i < frames_closed; i++) if (i != index && !frame_complete(i)) ok = 1'b0;
+    count_complete(first, complete);
+    check(ok, $sformatf("every other frame complete through the drain (%0d)", complete));
+    basic_checks();
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -834,6 +905,7 @@ module tb_rx;
     else if (scenario == "stagger") scenario_stagger();
     else if (scenario == "resets")  scenario_resets();
     else if (scenario == "acquire") scenario_acquire();
+    else if (scenario == "backlog") scenario_backlog();
     else                            check(1'b0, {"known scenario ", scenario});
     $display("rx %s: %0d passed, %0d failed", scenario, passed, failed);
     $finish;
