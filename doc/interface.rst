@@ -41,7 +41,7 @@ sram_request_ready           in      1      low while the controller is busy or 
                                             specification)
 sram_request_write           out     1
 sram_request_address         out     21
-sram_request_data            out     36
+sram_request_data            out     36     write data, ignored with a read
 sram_response_valid          in      1      read data, SRAM_READ_LATENCY cycles after the
                                             read was accepted, in request order
 sram_response_data           in      36

@@ -96,15 +96,19 @@ module variant_core
 
   // word decode, registered with the word
   logic       incoming_marker;
-  logic       word_is_marker;
+  logic       incoming_malformed;
+  logic       word_marker;
+  logic       word_record;
   logic       word_malformed;
   logic       word_last;
   logic [3:0] word_index;
   logic [2:0] word_k;
 
-  assign incoming_marker = record_marker;
-  assign word_index      = word[63:60];
-  assign word_k          = word[RECORD_K_MSB:RECORD_K_LSB];
+  assign incoming_marker    = record_marker;
+  assign incoming_malformed = incoming_marker ? record_data[63:60] >= 4'(MARKER_WORDS)
+                                              : record_data[RECORD_K_MSB:RECORD_K_LSB] == '0;
+  assign word_index         = word[63:60];
+  assign word_k             = word[RECORD_K_MSB:RECORD_K_LSB];
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
@@ -119,9 +123,9 @@ module variant_core
 
   always_ff @(posedge sys_clk) begin
     if (take) begin
-      word_is_marker <= incoming_marker;
-      word_malformed <= incoming_marker ? record_data[63:60] >= 4'(MARKER_WORDS)
-                                        : record_data[RECORD_K_MSB:RECORD_K_LSB] == '0;
+      word_marker    <= incoming_marker && !incoming_malformed;
+      word_record    <= !incoming_marker && !incoming_malformed;
+      word_malformed <= incoming_malformed;
       word_last      <= incoming_marker && record_data[63:60] == 4'(MARKER_WORDS - 1);
     end
   end
@@ -157,6 +161,7 @@ module variant_core
   logic                marker_held;
   logic                accept_record;
   logic                marker_start;
+  logic                spare_valid;
   logic [ENTRY_BITS:0] allocated;
   logic [ENTRY_BITS:0] allocated_record;
   logic [ENTRY_BITS:0] allocated_marker;
@@ -196,9 +201,8 @@ module variant_core
   assign marker_held = marker_state == MARKER_PENDING && !marker_fits;
 
   assign take_malformed   = lookup_ready && word_malformed;
-  assign take_marker_word = lookup_ready && word_is_marker && !word_malformed
-                            && marker_state == MARKER_COLLECTING;
-  assign record_word      = lookup_ready && !word_is_marker && !word_malformed;
+  assign take_marker_word = lookup_ready && word_marker && marker_state == MARKER_COLLECTING;
+  assign record_word      = lookup_ready && word_record;
 
   // Records behind a held marker are dropped. Behind a marker that fits they
   // wait until it is written, which keeps the ring in stream order.
@@ -261,6 +265,10 @@ module variant_core
   logic [63:0]         generator_word;
   logic [ENTRY_BITS:0] write_entry;
   logic                write_grant;
+  logic                write_second;
+  logic                generator_load;
+  logic                generator_record;
+  logic                marker_advance;
   logic [3:0]          marker_read_index;
   logic [35:0]         marker_payload;
   logic [63:0]         marker_next;
@@ -276,6 +284,24 @@ module variant_core
                     marker_payload[15:0]};
   end
 
+  // The second half of an entry is always granted once the slice is free
+  // (see the request grants), so it is decoded from the spare flag alone and
+  // the run state stays out of the generator's enables.
+  assign write_second   = generator_half && !spare_valid;
+  assign marker_advance = write_second && generator_marker;
+  assign marker_written = marker_advance && generator_left == 4'd1;
+
+  // While the generator is idle its word, count and kind follow the entry
+  // that would start now, so a start only sets generator_active. This keeps
+  // the accept decision off the enables of the 64-bit word.
+  assign generator_load   = !generator_active || marker_advance;
+  assign generator_record = !generator_active && marker_state == MARKER_COLLECTING;
+
+  always_ff @(posedge sys_clk) begin
+    if (generator_load)
+      generator_word <= generator_record ? {word[63:16], lookup_scan} : marker_next;
+  end
+
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
       generator_active  <= 1'b0;
@@ -285,36 +311,24 @@ module variant_core
       marker_read_index <= '0;
       write_entry       <= '0;
     end else begin
-      if (accept_record) begin
-        generator_active  <= 1'b1;
-        generator_marker  <= 1'b0;
-        generator_left    <= {1'b0, word_k};
-        generator_word    <= {word[63:16], lookup_scan};
-      end else if (marker_start) begin
-        generator_active  <= 1'b1;
-        generator_marker  <= 1'b1;
-        generator_left    <= 4'(MARKER_WORDS);
-        generator_word    <= marker_next;
-        marker_read_index <= 4'd1;
+      if (!generator_active) begin
+        generator_active  <= accept_record || marker_start;
+        generator_marker  <= !generator_record;
+        generator_left    <= generator_record ? {1'b0, word_k} : 4'(MARKER_WORDS);
+        marker_read_index <= {3'd0, marker_start};
       end
 
-      if (write_grant) begin
-        generator_half <= !generator_half;
-        if (generator_half) begin
-          write_entry    <= write_entry + 1'b1;
-          generator_left <= generator_left - 1'b1;
-          if (generator_left == 4'd1) generator_active <= 1'b0;
-          if (generator_marker) begin
-            generator_word    <= marker_next;
-            marker_read_index <= generator_left == 4'd1 ? 4'd0 : marker_read_index + 1'b1;
-          end
-        end
+      if (write_grant) generator_half <= !generator_half;
+
+      if (write_second) begin
+        write_entry    <= write_entry + 1'b1;
+        generator_left <= generator_left - 1'b1;
+        if (generator_left == 4'd1) generator_active <= 1'b0;
       end
+      if (marker_advance)
+        marker_read_index <= generator_left == 4'd1 ? 4'd0 : marker_read_index + 1'b1;
     end
   end
-
-  assign marker_written = write_grant && generator_half && generator_marker
-                          && generator_left == 4'd1;
 
   // ===========================================================================
   // Ring reads
@@ -345,7 +359,7 @@ module variant_core
   assign reserved_less = reserved_plus - 10'd1;
 
   assign read_offer    = read_half || entry_ready;
-  assign release_entry = read_grant && read_half;
+  assign release_entry = read_half && !spare_valid;
 
   // Both outcomes of this cycle's read are compared ahead, so the ring test
   // is exact for reads. A write committed in this cycle is seen a cycle later.
@@ -385,38 +399,44 @@ module variant_core
   logic        last_write;
   logic [4:0]  run_count;
   logic        run_open;
+  logic        run_open_next;
+  logic        write_preferred;
   logic        pick_write;
-  logic        pick_read;
   logic        request_load;
   logic        request_new;
   logic [57:0] request_next;
 
-  assign pick_write   = generator_active
-                        && (last_write ? (!read_offer || generator_half || run_open)
-                                       : !(read_offer && (read_half || run_open)));
-  assign pick_read    = read_offer && !pick_write;
+  // A first half is always followed by its second half, so a set
+  // generator_half implies last_write and a set read_half implies a read run.
+  // The choice then needs only those two flags and write_preferred, the run
+  // state (open write run or closed read run) registered with the run.
+  assign pick_write   = generator_half
+                        || (generator_active && !read_half && (!entry_ready || write_preferred));
+  assign request_load = !spare_valid;
+  assign request_new  = request_load && (generator_active || read_offer);
   assign write_grant  = request_load && pick_write;
-  assign read_grant   = request_load && pick_read;
-  assign request_new  = write_grant || read_grant;
-  assign request_next = pick_write
-                        ? {1'b1, 21'({write_entry[ENTRY_BITS-1:0], generator_half}),
-                           4'd0, generator_half ? generator_word[31:0] : generator_word[63:32]}
-                        : {1'b0, 21'({read_entry[ENTRY_BITS-1:0], read_half}), 36'd0};
+  assign read_grant   = request_load && read_offer && !pick_write;
+  // A read carries the generator's data too, which the controller ignores,
+  // so the choice selects only the direction and the address.
+  assign request_next = {pick_write,
+                         pick_write ? 21'({write_entry[ENTRY_BITS-1:0], generator_half})
+                                    : 21'({read_entry[ENTRY_BITS-1:0], read_half}),
+                         4'd0, generator_half ? generator_word[31:0] : generator_word[63:32]};
+
+  assign run_open_next = pick_write != last_write || (run_open && run_count != 5'(RUN_LIMIT - 1));
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
-      last_write <= 1'b0;
-      run_count  <= '0;
-      run_open   <= 1'b1;
+      last_write      <= 1'b0;
+      run_count       <= '0;
+      run_open        <= 1'b1;
+      write_preferred <= 1'b0;
     end else if (request_new) begin
-      last_write <= pick_write;
-      if (pick_write != last_write) begin
-        run_count <= 5'd1;
-        run_open  <= 1'b1;
-      end else if (run_open) begin
-        run_count <= run_count + 1'b1;
-        run_open  <= run_count + 1'b1 != 5'(RUN_LIMIT);
-      end
+      last_write      <= pick_write;
+      run_open        <= run_open_next;
+      write_preferred <= pick_write == run_open_next;
+      if (pick_write != last_write) run_count <= 5'd1;
+      else if (run_open)            run_count <= run_count + 1'b1;
     end
   end
 
@@ -424,12 +444,11 @@ module variant_core
   // The controller's ready depends on the direction of the request it is
   // offered, so it only moves this two-entry slice. A request offered in a
   // stalled cycle waits in the spare register, and the grants above see only
-  // whether the spare is free.
+  // whether the spare is free. The spare register takes every request while
+  // it is free, so its enable does not wait for the grants.
   logic        request_advance;
-  logic        spare_valid;
   logic [57:0] spare_request;
 
-  assign request_load    = !spare_valid;
   assign request_advance = !sram_request_valid || sram_request_ready;
 
   always_ff @(posedge sys_clk) begin
@@ -451,7 +470,7 @@ module variant_core
       {sram_request_write, sram_request_address, sram_request_data}
         <= spare_valid ? spare_request : request_next;
     end
-    if (!request_advance && request_new) spare_request <= request_next;
+    if (!spare_valid) spare_request <= request_next;
   end
 
   // response check
@@ -575,6 +594,12 @@ module variant_core
   always @(posedge sys_clk) begin
     if (!sys_reset && ring_used > (ENTRY_BITS+1)'(RING_ENTRIES))
       $fatal(1, "variant_core: ring filled past its %0d entries", RING_ENTRIES);
+    if (!sys_reset && generator_half && !(last_write && generator_active))
+      $fatal(1, "variant_core: second write half outside a write run");
+    if (!sys_reset && read_half && last_write)
+      $fatal(1, "variant_core: second read half outside a read run");
+    if (!sys_reset && write_preferred != (last_write == run_open))
+      $fatal(1, "variant_core: write_preferred out of step with the run");
   end
 `endif
 
