@@ -58,6 +58,17 @@ of 8 bytes are 84.6 MB/s on the wire with 1440-byte payloads, 68% of the link. T
 link carries at most about 14.8 M events/s, so a burst above that rate fills the
 ring, at 20 M events/s in about 0.2 s.
 
+Packet output
+-------------
+
+The packet port is driven from a two-entry output stage, so packet_valid,
+packet_data and packet_last come from flip-flops and packet_ready moves only
+that stage. The serializer behind it sees only whether the stage's spare
+register is free. A packet starts once the last byte of the one before has
+left the stage, which keeps packet_length stable from the first byte of a
+packet to its last. This adds one sys_clk cycle per packet, far less than the
+preamble, headers and gap that the MAC adds to each packet on the wire.
+
 Scan position and timestamp
 ---------------------------
 
@@ -95,8 +106,9 @@ Address  Name                  Acc   Content
                                      at the reserve or behind a held marker)
 0x0420   RECORDS               RO    records written into the ring
 0x0424   ELECTRONS             RO    events written into the ring (sum of k)
-0x042C   MARKERS               RO    markers sent, counted when the core hands on the
-                                     last byte of the packet that marker word 8 closes
+0x042C   MARKERS               RO    markers sent, counted when the last byte of the
+                                     packet that marker word 8 closes enters the
+                                     output stage
 0x0430   MALFORMED             RO    words ignored (k = 0, marker index above 8)
 0x0434   CONFIGURATION         RO    [11:0] FRACTION_LINES, [15:12] SRAM_READ_LATENCY,
                                      [23:16] log2 of the ring entries, 0x00146800 in

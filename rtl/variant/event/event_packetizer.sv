@@ -155,32 +155,37 @@ module event_packetizer
   logic         unit_end;
   logic         at_unit_end;
   logic         at_last_byte;
+  logic         output_valid;
+  logic         output_free;
+  logic         spare_valid;
+  logic [7:0]   spare_data;
+  logic         spare_last;
 
-  assign start       = !busy && length_ready;
-  assign byte_taken  = packet_valid && packet_ready;
+  // The next packet starts once the output stage has handed on the last one,
+  // because packet_length belongs to the bytes the port shows.
+  assign start       = !busy && length_ready && !output_valid && !spare_valid;
+  assign byte_taken  = busy && !spare_valid;
   assign unit_end    = byte_taken && at_unit_end;
   assign word_popped = unit_end;
 
-  logic [10:0] bytes_left_next;
-  logic [4:0]  unit_left_next;
-
-  always_comb begin
-    bytes_left_next = bytes_left;
-    unit_left_next  = unit_left;
-    if (start) begin
-      bytes_left_next = start_bytes;
-      unit_left_next  = 5'd16;
-    end else if (byte_taken) begin
-      bytes_left_next = bytes_left - 1'b1;
-      unit_left_next  = at_unit_end ? 5'd8 : unit_left - 1'b1;
-    end
-  end
-
+  // Flags of the byte after the one taken, from the counts before the take.
   always_ff @(posedge clk) begin
-    bytes_left   <= reset ? 11'd0 : bytes_left_next;
-    unit_left    <= reset ? 5'd0 : unit_left_next;
-    at_unit_end  <= unit_left_next == 5'd1 && bytes_left_next != 11'd1;
-    at_last_byte <= bytes_left_next == 11'd1;
+    if (reset) begin
+      bytes_left   <= '0;
+      unit_left    <= '0;
+      at_unit_end  <= 1'b0;
+      at_last_byte <= 1'b0;
+    end else if (start) begin
+      bytes_left   <= start_bytes;
+      unit_left    <= 5'd16;
+      at_unit_end  <= 1'b0;
+      at_last_byte <= 1'b0;
+    end else if (byte_taken) begin
+      bytes_left   <= bytes_left - 1'b1;
+      unit_left    <= at_unit_end ? 5'd8 : unit_left - 1'b1;
+      at_unit_end  <= !at_unit_end && unit_left == 5'd2 && bytes_left != 11'd2;
+      at_last_byte <= bytes_left == 11'd2;
+    end
   end
 
   // The next packet's size is taken from the queue ahead of its start.
@@ -211,30 +216,61 @@ module event_packetizer
       sequence_number <= '0;
       words_sent      <= '0;
     end else begin
-      // header first
       if (start) begin
         busy            <= 1'b1;
         closing_marker  <= length_marker;
         packet_length   <= start_bytes;
-        shift           <= {DATA_MAGIC, PACKET_EVENT, 8'd0, sequence_number, words_sent,
-                            8'd0, start_words, 16'd0};
         sequence_number <= sequence_number + 1'b1;
         words_sent      <= words_sent + 32'(start_words);
       end
-
-      // next word loaded with the last byte of the previous unit
-      if (byte_taken) begin
-        if (at_last_byte) busy <= 1'b0;
-        if (unit_end) shift <= {head_word, 64'd0};
-        else          shift <= shift << 8;
-      end
+      if (byte_taken && at_last_byte) busy <= 1'b0;
     end
   end
 
-  assign packet_valid = busy && !reset;
-  assign packet_data  = shift[127:120];
-  assign packet_last  = at_last_byte;
-  assign marker_sent  = byte_taken && at_last_byte && closing_marker;
+  // header first, next word loaded with the last byte of the previous unit
+  always_ff @(posedge clk) begin
+    if (start)
+      shift <= {DATA_MAGIC, PACKET_EVENT, 8'd0, sequence_number, words_sent,
+                8'd0, start_words, 16'd0};
+    else if (byte_taken)
+      shift <= at_unit_end ? {head_word, 64'd0} : shift << 8;
+  end
+
+  assign marker_sent = byte_taken && at_last_byte && closing_marker;
+
+  // ===========================================================================
+  // Output stage
+  // ===========================================================================
+
+  // packet_ready only moves this stage, and the serializer sees whether the
+  // spare byte register is free, so the ready reaches a dozen flip-flops
+  // through one LUT.
+  assign output_free = packet_ready || !output_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+    end else if (output_free) begin
+      output_valid <= spare_valid || busy;
+      spare_valid  <= 1'b0;
+    end else if (byte_taken) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      packet_data <= spare_valid ? spare_data : shift[127:120];
+      packet_last <= spare_valid ? spare_last : at_last_byte;
+    end
+    if (!spare_valid) begin
+      spare_data <= shift[127:120];
+      spare_last <= at_last_byte;
+    end
+  end
+
+  assign packet_valid = output_valid && !reset;
 
   logic unused;
   assign unused = ^response_data[35:32];
