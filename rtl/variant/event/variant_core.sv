@@ -398,6 +398,7 @@ module variant_core
   // way after RUN_LIMIT requests, never inside an entry.
   logic        last_write;
   logic [4:0]  run_count;
+  logic        run_full;
   logic        run_open;
   logic        run_open_next;
   logic        write_preferred;
@@ -416,6 +417,7 @@ module variant_core
   assign request_new  = request_load && (generator_active || read_offer);
   assign write_grant  = request_load && pick_write;
   assign read_grant   = request_load && read_offer && !pick_write;
+
   // A read carries the generator's data too, which the controller ignores,
   // so the choice selects only the direction and the address.
   assign request_next = {pick_write,
@@ -423,20 +425,27 @@ module variant_core
                                     : 21'({read_entry[ENTRY_BITS-1:0], read_half}),
                          4'd0, generator_half ? generator_word[31:0] : generator_word[63:32]};
 
-  assign run_open_next = pick_write != last_write || (run_open && run_count != 5'(RUN_LIMIT - 1));
+  // run_full marks a run that reaches RUN_LIMIT with its next request
+  assign run_open_next = pick_write != last_write || (run_open && !run_full);
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin
       last_write      <= 1'b0;
       run_count       <= '0;
+      run_full        <= 1'b0;
       run_open        <= 1'b1;
       write_preferred <= 1'b0;
     end else if (request_new) begin
       last_write      <= pick_write;
       run_open        <= run_open_next;
       write_preferred <= pick_write == run_open_next;
-      if (pick_write != last_write) run_count <= 5'd1;
-      else if (run_open)            run_count <= run_count + 1'b1;
+      if (pick_write != last_write) begin
+        run_count <= 5'd1;
+        run_full  <= 5'd1 == 5'(RUN_LIMIT - 1);
+      end else if (run_open) begin
+        run_count <= run_count + 1'b1;
+        run_full  <= run_count == 5'(RUN_LIMIT - 2);
+      end
     end
   end
 
@@ -600,6 +609,8 @@ module variant_core
       $fatal(1, "variant_core: second read half outside a read run");
     if (!sys_reset && write_preferred != (last_write == run_open))
       $fatal(1, "variant_core: write_preferred out of step with the run");
+    if (!sys_reset && run_full != (run_count == 5'(RUN_LIMIT - 1)))
+      $fatal(1, "variant_core: run_full out of step with run_count");
   end
 `endif
 
