@@ -734,7 +734,7 @@ sys_reset_in_ring           sys reset at six points of a burst with events in th
 
 ``make run`` in ``tests/unit/event`` also plants the six faults of
 ``faults.txt`` marked for continuous integration in copies of the core, and
-``make faults`` plants all twenty-two. Each must make the testbench fail.
+``make faults`` plants all twenty-three. Each must make the testbench fail.
 
 Results
 =======
@@ -754,14 +754,14 @@ line coverage of ``rtl/``      93.7 % over the 29 counting cases        ``runs/t
                                                                         commit 398e0da
 smoke case on a netlist        passed on the counting image             ``runs/tb/netlist_smoke.md``
 event image, cases             12 passed, 0 failed                      ``make run VARIANT=event`` in
-                                                                        ``tests/tb`` at commit ebe76f0
+                                                                        ``tests/tb`` at commit aa27b5b
 event image, plants            9 of 9 planted reference faults caught   ``runs/tb/event_image.md``
 event core, unit tests         40 passed, 0 failed (tests at three      ``make run`` in
                                latencies), and the six CI faults        ``tests/unit/event`` at
-                               caught                                   commit ebe76f0
-event core, planted faults     22 of 22 caught, 6 of them by the        ``make faults`` in
+                               caught                                   commit aa27b5b
+event core, planted faults     23 of 23 caught, 7 of them by the        ``make faults`` in
                                core's own simulation checks only        ``tests/unit/event`` at
-                                                                        commit ebe76f0
+                                                                        commit aa27b5b
 counting image, full size      120 frames at 500.28 frames/s, 20.01     ``runs/tb/sustained_counting.md``
                                fractions/s, no loss
 event image, full size         72.01 MB/s of events at the rated        ``runs/tb/sustained_event.md``
