@@ -208,3 +208,56 @@ with the SRAM controller. The stripe channel misses on seed 1 (112.61 MHz) on
 the path from the label table output to the record memory address, the same
 path as at fa1ca0b (runs/stripe/routability.md). The estimator core is the
 structure of 18c8a1e, so its figures equal the previous run's.
+
+## Units changed at 43b3958, 2026-12-24
+
+`flow/ooc.sh` ran each unit whose RTL changed on seeds 1 and 2, from the
+commits that changed it (the unit's RTL is the same at 43b3958), on a machine
+shared with three to eleven full-size placement and routing runs. The stripe
+channel also ran on seed 3. The other units keep their figures above.
+
+```
+unit               target  seed   achieved       comb  result   RTL of
+stripe_sequencer      120     1     208.77        315  met      dc418e0
+stripe_sequencer      120     2     195.89        315  met      dc418e0
+stripe_channel        120     1     115.94       6078  missed   38d19cf
+stripe_channel        120     2     125.22       6078  met      38d19cf
+stripe_channel        120     3     134.75       6078  met      38d19cf
+estimator_core        120     1     149.86       1985  met      38d19cf
+estimator_core        120     2     146.31       1985  met      38d19cf
+event_sort            120     1     171.61       2802  met      6a6e5ba
+event_sort            120     2     163.72       2802  met      6a6e5ba
+variant_core          167     1     180.05       3682  met      ff42d2a
+variant_core          167     2     182.72       3682  met      ff42d2a
+event_core            167     1     177.15       1616  met      aa27b5b
+event_core            167     2     184.57       1616  met      aa27b5b
+sram_accumulator      167     1     177.71       3673  met      ff42d2a
+sram_accumulator      167     2     175.13       3673  met      ff42d2a
+```
+
+The worst path of each run:
+
+| Unit, seed | Path | Delay |
+|---|---|---|
+| stripe sequencer, 1 | wait_count to first_lost_row | 4.79 ns |
+| stripe sequencer, 2 | wait_count to row_number | 5.11 ns |
+| stripe channel, 1 | labeler run_ram output to label_ram address | 8.63 ns |
+| stripe channel, 2 | labeler run_ram output to label_ram address | 7.99 ns |
+| stripe channel, 3 | labeler label_ram output to record_ram | 7.42 ns |
+| estimator core, 1 and 2 | fit_product to signed_reach | 6.67 and 6.84 ns |
+| event sort, 1 | release_frame to token_load | 5.83 ns |
+| event sort, 2 | token to count_memory write data | 6.11 ns |
+| counting core, 1 | marker_state to added_now | 5.55 ns |
+| counting core, 2 | accumulator intake_lane to pair_sum | 5.47 ns |
+| event core, 1 and 2 | packetizer block RAM to head_word | 5.65 and 5.42 ns |
+| SRAM controller with counting core, 1 | accumulator intake_address to hit_vector | 5.63 ns |
+| SRAM controller with counting core, 2 | packetizer buffer block RAM to head_data | 5.71 ns |
+
+Before these changes the stripe channel's worst path on seeds 2 and 3 was
+the correction's hit compare into its sums (8.03 and 8.19 ns); with that
+stage registered, the labeler's block RAM paths lead. On seed 1 the run
+memory's output into the label memory's address, which missed at 97c5a80 and
+is unchanged since, misses again (115.94 MHz, was 121.92 at cd13f53). In the
+full device the same path routed at 9.03 ns on 6af9c97 seed 4 and stayed out
+of the forty worst stripe_clk paths of the other runs of 6af9c97, against the
+11.11 ns period.
