@@ -22,7 +22,7 @@ mutants=(
   "slot_end_early|stripe_labeler.sv|            column == {1'b0, last}};|            column + 8'd1 == {1'b0, last}};|shapes"
   "join_lane_two_kept|stripe_labeler.sv|      ring_bytes       = 4'b1100;|      ring_bytes       = 4'b1000;|members queued_merge"
   "roots_never_equal|stripe_labeler.sv|  assign merge_same          = victim == survivor;|  assign merge_same          = 1'b0;|shapes members queued_merge"
-  "victim_always_single|stripe_labeler.sv|  assign victim_single       = &tail_match;|  assign victim_single       = 1'b1;|shapes members queued_merge"
+  "victim_always_single|stripe_labeler.sv|  assign victim_single       = &tail_match;|  assign victim_single       = 1'b1;|shapes members queued_merge walked_members"
   "candidate_not_selected|stripe_labeler.sv|      candidate_select = !merge_accept;|      candidate_select = 1'b0;|shapes queued_merge"
   "upper_product_dropped|stripe_labeler.sv|  assign shared_product = 37'(product_low) + {product_high, 18'd0};|  assign shared_product = 37'(product_low);|shapes random"
 )

@@ -931,6 +931,39 @@ int main(int argc, char** argv) {
                       },
                       result);
 
+    // -- a victim B with its member C merged into A while the blob's last
+    //    rows carry only C. A backlog of single pixels holds MERGE(C, B) and
+    //    MERGE(B, A) past the pass below those rows, so the blob is closed by
+    //    COMPLETION(C), which reaches A only through the parent that the
+    //    member walk wrote into C. The third victim has three labels.
+    if (want("walked_members"))
+        test_canvases("walked members: blob closed by a member label", 23, 48, 2,
+                      [](Canvas& c, int f, std::mt19937&) {
+                          for (int rep = 0; rep < 3; ++rep) {
+                              int r = 6 + rep * 14 + f;
+                              int tail = rep == 1 ? 2 : 1;
+                              for (int x = 46; x < COLUMNS - 1; x += 3) c.set(r - 5, x, 200);
+                              for (int x = 46; x < COLUMNS - 1; x += 2) c.set(r - 3, x, 200);
+
+                              // A, B and the victim's members in row r-1
+                              c.set(r - 1, 10, 350);
+                              c.set(r - 1, 20, 350);
+                              for (int x = 30; x <= 32; ++x) c.set(r - 1, x, 350);
+                              if (rep == 2) c.set(r - 1, 25, 350);
+
+                              // row r: members merged into B, the last one continued
+                              c.set(r, 10, 350);
+                              for (int x = 19; x <= 30; ++x) c.set(r, x, 350);
+                              for (int x = 33; x <= 35; ++x) c.set(r, x, 350);
+
+                              // row r+1: MERGE(B, A), then the member's tail alone
+                              for (int x = 10; x <= 20; ++x) c.set(r + 1, x, 350);
+                              c.set(r + 1, 34, 350);
+                              for (int k = 1; k <= tail; ++k) c.set(r + 1 + k, 35, 350);
+                          }
+                      },
+                      result);
+
     // -- a merge queued right behind a fragment's COMPLETION, so its join
     //    waits while the MOMENT beats are sent. Only a victim of one label
     //    waits, because the member walk of a larger victim ends a cycle after
