@@ -375,5 +375,9 @@ flood                                  noise at threshold 1, then two normal fra
 reset                                  stripe reset in mid-row, offset write right after it
 merge wait                             a one-label merge queued right behind a fragment's
                                        COMPLETION, so that its join waits for the MOMENT beats
+walked members                         a victim that already holds a member merged while a
+                                       backlog of single pixels holds both merges past the
+                                       pass below, so that the member's later completion
+                                       finds the survivor only through the rewritten parent
 =====================================  ===========================================================
 
