@@ -55,6 +55,7 @@ plant count_word_misread    event_sort.sv "4'd3:    marker_field = 2'd1" "4'd3: 
 plant token_free_ignored    event_sort.sv "if (token_free) begin" "if (!token_full) begin" event_sort tb_sort.cpp
 plant region_full_ignored   event_sort.sv 'push\[s\] = grant_stage\[s\] \&\& !region_full\[s\];' 'push[s] = grant_stage[s];' \
       event_sort tb_sort.cpp
+plant token_fix_dropped     event_sort.sv '|(grant_token \& token_load)' "1'b0" event_sort tb_sort.cpp
 
 echo "faults: $caught passed, $missed failed"
 [ "$missed" -eq 0 ]

@@ -65,6 +65,26 @@ struct Options {
     long stall_to = -1;
     bool region_full = false;  // the stall is long enough to fill the regions
     int frame_cycles = 3000;
+    int token_cycle = -1;      // every token this many cycles after the frame start
+    int repeat_source = -1;    // this source sends a second token with other counts
+    int repeat_offset = 0;     // cycles from its first token to the second
+};
+
+struct Counts {
+    uint64_t label = 0, ring = 0, work = 0, oversized = 0, fragments = 0;
+
+    void add(const Counts& other, int sign = 1) {
+        label += sign * other.label;
+        ring += sign * other.ring;
+        work += sign * other.work;
+        oversized += sign * other.oversized;
+        fragments += sign * other.fragments;
+    }
+
+    bool operator==(const Counts& other) const {
+        return label == other.label && ring == other.ring && work == other.work && oversized == other.oversized &&
+               fragments == other.fragments;
+    }
 };
 
 struct Expected {
@@ -72,11 +92,14 @@ struct Expected {
     int flags, lost_row;
     std::multiset<uint64_t> records;
     uint64_t electrons = 0, multiple = 0;
-    uint64_t label = 0, ring = 0, work = 0, oversized = 0, fragments = 0;
+    Counts counts;    // every token added
+    Counts replaced;  // the repeated source's first token replaced by its second
+    bool repeat = false;
 };
 
-void run_case(const std::string& name, const std::vector<FrameSpec>& frames, const Options& options,
-              uint32_t seed) {
+// Returns the frames whose marker shows the repeated token replacing the first.
+int run_case(const std::string& name, const std::vector<FrameSpec>& frames, const Options& options,
+             uint32_t seed) {
     std::mt19937 random(seed);
     auto dut = std::make_unique<Vevent_sort>();
     std::vector<std::deque<Event>> sources(kSources);
@@ -91,6 +114,7 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
         long end = spec.dropped ? start + 2 : start + options.frame_cycles;
         bus.push_back({start, int(f)});
         bus.push_back({end, -int(f) - 1});
+        Counts replaced_first;
         for (int s = 0; s < kSources; ++s) {
             long lag = s == kSources - 1 ? options.seam_lag : 0;
             long when = start + 10 + lag;
@@ -110,14 +134,29 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
             }
             int label = random() % 5, ring = random() % 5, work = random() % 3, over = random() % 2;
             int fragments = s == kSources - 1 ? int(random() % 7) : 0;
-            long when_token = std::max(when + 2, end + 60 + lag + long(random() % 40));
+
+            // The repeated source's first token is never empty, so a marker that
+            // adds both tokens differs from one that keeps only the second.
+            if (s == options.repeat_source) label = 1 + label % 4;
+            long when_token = options.token_cycle >= 0 ? std::max(when + 2, start + options.token_cycle)
+                                                       : std::max(when + 2, end + 60 + lag + long(random() % 40));
+            Counts first{uint64_t(label), uint64_t(ring), uint64_t(work), uint64_t(over), uint64_t(fragments)};
             sources[s].push_back({when_token, token(spec.number, label, ring, work, over), uint16_t(fragments)});
-            e.label += label;
-            e.ring += ring;
-            e.work += work;
-            e.oversized += over;
-            e.fragments += fragments;
+            e.counts.add(first);
+            if (s == options.repeat_source) {
+                Counts second{first.label + 3, first.ring + 5, first.work + 2, first.oversized + 1,
+                              s == kSources - 1 ? first.fragments + 4 : 0};
+                sources[s].push_back({when_token + options.repeat_offset,
+                                      token(spec.number, int(second.label), int(second.ring), int(second.work),
+                                            int(second.oversized)),
+                                      uint16_t(second.fragments)});
+                e.counts.add(second);
+                replaced_first = first;
+                e.repeat = true;
+            }
         }
+        e.replaced = e.counts;
+        e.replaced.add(replaced_first, -1);
         expected.push_back(e);
         t = end + 200;
     }
@@ -181,6 +220,7 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
     // the stream: records of a frame, then its nine marker words
     size_t i = 0;
     uint64_t total_sort = 0, total_fifo = 0;
+    int replacements = 0;
     for (const auto& e : expected) {
         std::multiset<uint64_t> got;
         while (i < out.size() && ((out[i] >> 28) & 0xFFF) != 0) {
@@ -192,7 +232,7 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
         }
         bool whole = i + 9 <= out.size();
         check(whole, name + " marker present", "frame " + std::to_string(e.number));
-        if (!whole) return;
+        if (!whole) return replacements;
         uint64_t payload[9];
         bool indices = true;
         for (int w = 0; w < 9; ++w) {
@@ -209,11 +249,18 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
         total_fifo += fifo_drops;
         check((payload[0] >> 4) == e.number && (payload[0] & 15) == uint64_t(e.flags), name + " marker frame and flags");
         check((payload[3] >> 26) == uint64_t(e.lost_row), name + " first lost row");
-        check(((payload[4] >> 20) & 0xFFFF) == e.label && ((payload[4] >> 4) & 0xFFFF) == e.ring,
-              name + " label and ring counts");
-        check(((payload[5] >> 20) & 0xFFFF) == e.work && ((payload[5] >> 4) & 0xFFFF) == e.fragments,
-              name + " work queue and fragment counts");
-        check(((payload[7] >> 4) & 0xFFFF) == e.oversized, name + " oversized count");
+
+        // A second token that finds the first still waiting replaces it, and one
+        // that comes after the first was granted is added to it. The older token
+        // alone is never a correct reading.
+        Counts seen{(payload[4] >> 20) & 0xFFFF, (payload[4] >> 4) & 0xFFFF, (payload[5] >> 20) & 0xFFFF,
+                    (payload[7] >> 4) & 0xFFFF, (payload[5] >> 4) & 0xFFFF};
+        bool replaced = e.repeat && seen == e.replaced;
+        if (replaced) ++replacements;
+        const Counts& want = replaced ? e.replaced : e.counts;
+        check(seen.label == want.label && seen.ring == want.ring, name + " label and ring counts");
+        check(seen.work == want.work && seen.fragments == want.fragments, name + " work queue and fragment counts");
+        check(seen.oversized == want.oversized, name + " oversized count");
         check(payload[1] == 0 && payload[2] == 0 && payload[8] == 0, name + " variant words left zero");
         // every record is released or counted, never both
         bool subset = std::includes(e.records.begin(), e.records.end(), got.begin(), got.end());
@@ -240,6 +287,7 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
     else check(total_fifo > 0, name + " stall drops counted");
     if (options.region_full) check(total_sort > 0, name + " full regions dropped and counted");
     dut->final();
+    return replacements;
 }
 
 FrameSpec frame(uint32_t number, int per_source, std::mt19937& random) {
@@ -301,6 +349,32 @@ int main(int argc, char** argv) {
     fill.stall_to = 9000;
     fill.region_full = true;
     run_case("region_full", {frame(60, 90, random), frame(61, 90, random), frame(62, 90, random)}, fill, 8);
+
+    // Every source sends its token in the same cycle and one source sends a
+    // second token a growing number of cycles later. The second replaces the
+    // first while the first still waits for its grant and is added after it,
+    // and the grant of the first does not depend on when the second comes. The
+    // last offset that replaces is therefore the one whose word is stored in
+    // the cycle the first token is granted, where the token is loaded again.
+    for (int source : {4, kSources - 1}) {
+        Options repeat = plain;
+        repeat.spacing = kRecordSpacing;
+        repeat.frame_cycles = 1000;
+        repeat.token_cycle = 400;
+        repeat.repeat_source = source;
+        std::string name = "token_repeat_" + std::to_string(source);
+        std::vector<int> replaced;
+        for (int offset = 1; offset <= 90; ++offset) {
+            std::mt19937 frame_random(9);
+            repeat.repeat_offset = offset;
+            replaced.push_back(run_case(name, {frame(70, 8, frame_random)}, repeat, 9));
+        }
+        size_t last = std::find(replaced.begin(), replaced.end(), 0) - replaced.begin();
+        bool step = last > 0 && last < replaced.size() &&
+                    std::all_of(replaced.begin() + last, replaced.end(), [](int r) { return r == 0; });
+        check(step, name + " second token replaces the waiting first, then follows it");
+        if (step) std::printf("%s: grant meets the store of the second token at offset %zu\n", name.c_str(), last);
+    }
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
