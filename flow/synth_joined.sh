@@ -56,5 +56,8 @@ yosys -q -l "$out/rest_synth.log" -p "
 # -- join without re-synthesis
 python3 flow/join_netlists.py "$out/joined_hier.json" "$out/rest.json" "$out/shell.json"
 yosys -q -p "read_json $out/joined_hier.json; hierarchy -top camera_top; flatten; write_json $out/camera_top.json; tee -q -o $out/utilization.txt stat"
+# image flip-flops with a constant D get it from a LUT of their own (the count
+# above is before these LUTs)
+python3 flow/local_constants.py "$out/camera_top.json"
 sha256sum "$out/shell.json" > "$out/shell.sha256"
 grep -E 'LUT4|TRELLIS_FF|DP16KD|MULT18X18D|Number of cells' "$out/utilization.txt" | tail -n 8
