@@ -37,7 +37,7 @@ The test command is `make test` (CI runs it as `make -k -j4 -O test` through
 |---|---|
 | `make test` | lint of the whole RTL and of the out-of-context wrappers of the two variant cores, document build, model unit tests, every unit testbench, the top-level testbench of both images against the model, the planted-fault table, the locked-shell flow on a small design, synthesis and pack of both images |
 | `make model` | both Murphi protocol models and the register-replay model (about 4 minutes), outside CI |
-| `make full SEED=n` | full-size synthesis of one image around the separately synthesized shell, placement, routing from the written placement, shell compare against the committed map, bitstream, reports (clock summary, routed crossing check, the 40 worst endpoints of stripe_clk and sys_clk with their routed delays) and placement picture (`VARIANT=counting` or `event`; by default each channel's multipliers and block RAMs are held in its box (`FLOORPLAN=1 FLOORPLAN_KINDS="MULT18X18D DP16KD"`) and the merge unit's multipliers under the merge logic (`MERGE_FLOORPLAN=1`); `FLOORPLAN_KINDS=` holds every cell of a channel, `FLOORPLAN=0` none; `SYS_FLOORPLAN=1` adds the sys boxes, with which no placement has legalised; `SHELL_FLOORPLAN=1` the MAC's block RAMs by the PHY pins; `LOCK_SHELL=0` to leave the shell free; `ROUTER=router1` or `router2`; `ALLOW_FAIL=1` for an exploratory run) |
+| `make full SEED=n` | full-size synthesis of one image around the separately synthesized shell, placement, routing from the written placement, shell compare against the committed map, bitstream, reports (clock summary, routed crossing check, the 40 worst endpoints of stripe_clk and sys_clk with their routed delays) and placement picture (`VARIANT=counting` or `event`; by default each channel's multipliers and block RAMs are held in its box (`FLOORPLAN=1 FLOORPLAN_KINDS="MULT18X18D DP16KD"`) and the merge unit's multipliers under the merge logic (`MERGE_FLOORPLAN=1`) and the variant core's block RAMs in the row by the SRAM pins (`VARIANT_FLOORPLAN=1`), and image flip-flops with a constant D take it from a LUT of their own (flow/local_constants.py); `FLOORPLAN_KINDS=` holds every cell of a channel, `FLOORPLAN=0` none; `SYS_FLOORPLAN=1` adds the sys boxes, with which no placement has legalised; `SHELL_FLOORPLAN=1` the MAC's block RAMs by the PHY pins; `LOCK_SHELL=0` to leave the shell free; `ROUTER=router1` or `router2`; `ALLOW_FAIL=1` for an exploratory run) |
 | `make shell-map RUN=dir NOTE=text` | the shell's cell-to-site map of a routed run, written to constraints/shell_placement.json |
 | `make flash-images` | flash image of each variant beside the golden image, with ecpmulti, and its read-back check |
 | `make ooc` | out-of-context timing of every unit on two seeds, with a summary table |
@@ -55,14 +55,14 @@ an empty HOME, at the commit named.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 027971a |
-| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 027971a, runs/tb/event_image.md |
+| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 43b3958 |
+| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 43b3958, runs/tb/event_image.md |
 | Top-level testbench checks, each seen to fail on a corrupted reference | counting 9 of 9 plants, event 9 of 9 plants, field update 30 of 30 plants and 4 of 4 mutants | runs/tb/event_image.md, runs/tb/field_update.md |
 | Line coverage of the RTL by the top-level testbench (counting image) | 93.7% (1,768 of 1,886 lines, 29 cases) | runs/tb/top_level.md, commit 398e0da |
-| Unit testbenches, each seen to fail on planted faults | 30,882 checks passed, 0 failed, in 12 units | CI trial at 027971a |
+| Unit testbenches, each seen to fail on planted faults | 31,639 checks passed, 0 failed, in 11 units | CI trial at 43b3958 |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
-| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 027971a, runs/faults/table_runs.md |
-| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 027971a |
+| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 43b3958, runs/faults/table_runs.md |
+| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 43b3958 |
 | Murphi models of the fraction protocol and the read-modify-write pipeline | no error; 20.0 M states in 109 s and 6.85 M states in 281 s | runs/model/murphi_*.txt (pipeline run of 2026-12-22 with the intake register) |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons | runs/model/touching_evaluation.rst |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
@@ -78,64 +78,50 @@ an empty HOME, at the commit named.
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
 | Smoke case of the top-level testbench on the synthesized netlist (bench parameters) | passed every check; 1.100 ms in 4 min 7 s after a 9 min C++ build | runs/tb/netlist_smoke.md, commit f6461ca |
 | Locked-shell flow on the full counting image: shell synthesized alone and joined, placement exported and applied to a second placement, compare seen to fail | 14,447 shell cells, 0 differ with the static and the heap placer; self-test 2 differ | runs/full/counting_full_run.md, first placement at 3393af5, flow at b58d8e7 |
-| Counting image meets every clock at full size, without `--timing-allow-fail` (seed 6, each channel's multipliers and block RAMs in its box, shell free; the source of the committed shell map) | stripe_clk 92.78 MHz (90), sys_clk 131.80 MHz (125), rx 127.81 and 126.41 MHz (100), RGMII receive 170.62 MHz (125), reference 166.28 MHz (25); no hold violation; crossings 709 passed, 0 failed; bitstream written; one seed (known issue 1) | runs/full/closure_027971a.md, commit e393b63 |
-| Event image meets every clock at full size, without `--timing-allow-fail` (seed 1, channel boxes, shell free) | stripe_clk 96.39 MHz (90), sys_clk 126.06 MHz (125), rx 108.66 and 122.44 MHz (100), RGMII receive 156.72 MHz (125), reference 217.06 MHz (25); no hold violation; crossings 687 passed, 0 failed; bitstream written; one seed only (known issue 1) | runs/full/closure_cd13f53.md, commit cd13f53 |
-| Both images fit the LFE5U-85F, placed and routed | counting 70,390 of 83,640 TRELLIS_COMB (84.2%) at 027971a, 57,534 FF; event 68,353 (81.7%), 56,166 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; no hold violation in any routed run of e393b63, 027971a and 6af9c97; earlier figures in the records of cd13f53, b6ac4f2 and 97c5a80 | runs/full/closure_027971a.md, runs/full/closure_cd13f53.md |
-| Shell placement locked: the committed map (constraints/shell_placement.json, from the placement of the counting run above) applied at full size, shell compare after routing | 14,175 shell cells, 0 differ, in every routed run with the map: counting seeds 1, 2, 4, 5 and 6 at 027971a and 1, 4 and 5 at 6af9c97 (same netlist), event seed 1 at e393b63 and seed 2 at 6af9c97 (the event and shell netlists of 027971a) | runs/full/closure_027971a.md, commit 027971a |
-| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of e393b63, 027971a and 6af9c97 (twelve); 687 on both routed runs of cd13f53; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy, 8.55 and 8.93 ns), a shell placement the committed map does not share; self-test 2 passed | runs/full/closure_027971a.md, runs/full/closure_cd13f53.md, runs/full/closure_b6ac4f2.md |
-| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 57,534 of 57,534 on every counting run of e393b63, 027971a and 6af9c97, 56,166 of 56,166 on both event runs with the map, whose two inputs the map moved from DI to M; one flipped SD gives status 1 | runs/full/closure_027971a.md, flow/check_ff_inputs.py (f56b275) |
+| Counting image meets every clock at full size with the committed shell map, without `--timing-allow-fail`, 0 of 14,175 shell cells moved (defaults of `make full`) | committed seed 1: stripe_clk 92.20 MHz (90), sys_clk 136.33 MHz (125), rx 127.26 and 129.37 MHz (100), RGMII receive 170.65 MHz (125), reference 166.28 MHz (25); seed 3: 99.16 and 129.94 MHz; seed 6: 96.57 and 126.73 MHz; no hold violation; 709 crossings passed, 0 failed; bitstreams written. Seeds 4 and 5 missed (known issue 1) | runs/full/closure_60157c3.md, commit 60157c3 |
+| Event image meets every clock at full size with the committed shell map, without `--timing-allow-fail`, 0 shell cells moved | seed 1: stripe_clk 94.36, sys_clk 133.05 MHz; seed 2: 94.15, 137.17 MHz; rx, RGMII and reference met; no hold violation; 709 crossings passed, 0 failed; bitstreams written | runs/full/closure_60157c3.md, commit 60157c3 |
+| Both images fit the LFE5U-85F, placed and routed | counting 70,147 of 83,640 TRELLIS_COMB (83.9%), 58,783 FF; event 68,171 (81.5%), 57,476 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; no hold violation in any routed run of 60157c3; earlier figures in the records of 027971a, cd13f53, b6ac4f2 and 97c5a80 | runs/full/closure_60157c3.md |
+| Shell placement locked: the committed map (constraints/shell_placement.json, from the placement of e393b63 seed 6) applied at full size, shell compare after routing | 14,175 shell cells, 0 differ, in every routed run with the map: counting seeds 1, 3, 4, 5 and 6 and event seeds 1 and 2 at 60157c3, counting seed 1 at ec25b5e, and the runs of 027971a and 6af9c97 | runs/full/closure_60157c3.md, runs/full/closure_027971a.md |
+| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of 60157c3 (seven), ec25b5e, e393b63, 027971a and 6af9c97; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy, 8.55 and 8.93 ns), a shell placement the committed map does not share; self-test 2 passed | runs/full/closure_60157c3.md, runs/full/closure_027971a.md, runs/full/closure_b6ac4f2.md |
+| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 58,783 of 58,783 on every counting run of 60157c3, 57,476 of 57,476 on both event runs, whose two inputs the map moved from DI to M; one flipped SD gives status 1 | runs/full/closure_60157c3.md, flow/check_ff_inputs.py (f56b275) |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` on the RTL of 97c5a80,
 the two variant-core wrappers rerun with their record_marker pin connected
-(runs/ooc/units.md), the stripe channel and control unit rerun on the RTL of
-cd13f53 (flow/ooc.sh,
-runs/full/closure_cd13f53.md, runs/full/closure_5de2dae.md,
-runs/full/closure_e942ade.md), and the MAC core on that of e393b63 and the
-counting core with and without the SRAM controller on that of 027971a
-(runs/full/closure_027971a.md).
+(runs/ooc/units.md), the control unit rerun on the RTL of cd13f53 (flow/ooc.sh,
+runs/full/closure_cd13f53.md), the MAC core on that of e393b63
+(runs/full/closure_027971a.md), and every unit changed since, rerun with
+flow/ooc.sh on the RTL of 43b3958 (runs/ooc/units.md).
 
 | Unit | Target | Achieved, seeds 1 and 2 | Result |
 |---|---|---|---|
 | receiver core (rx clock) | 133 MHz | 153.99, 160.15 MHz | met |
-| stripe sequencer | 120 MHz | 195.24, 205.00 MHz | met |
-| stripe channel, STRIPE 0 | 120 MHz | 121.92, 124.61 MHz (cd13f53) | met (97c5a80: 111.46 on seed 1) |
-| estimator core | 120 MHz | 139.14, 139.02 MHz | met |
+| stripe sequencer | 120 MHz | 208.77, 195.89 MHz (43b3958) | met |
+| stripe channel, STRIPE 0 | 120 MHz | 115.94, 125.22 MHz (43b3958; seed 3 134.75) | missed on seed 1, on the labeler's run memory into the label memory's address, unchanged since 97c5a80 (111.46 there, 121.92 at cd13f53); known issue 4 |
+| estimator core | 120 MHz | 149.86, 146.31 MHz (43b3958) | met |
 | merge unit | 120 MHz | 135.03, 136.95 MHz | met |
-| event sort | 120 MHz | 122.10, 128.65 MHz | met |
+| event sort | 120 MHz | 171.61, 163.72 MHz (43b3958) | met |
 | control | 167 MHz | 195.69, 195.50 MHz (cd13f53) | met |
 | MAC core | 167 MHz | 173.91, 175.25 MHz (RTL of e393b63; rgmii_rx_clk 189.75, 177.62) | met (f302668: 172.74, 165.62 on rgmii_rx_clk, the receive FIFO's full flag, changed at e393b63) |
-| counting core | 167 MHz | 172.50, 175.75 MHz (RTL of 027971a) | met |
-| event core | 167 MHz | 185.87, 183.28 MHz | met |
-| SRAM controller with counting core | 167 MHz | 176.09, 179.12 MHz (RTL of 027971a) | met |
+| counting core | 167 MHz | 180.05, 182.72 MHz (43b3958) | met |
+| event core | 167 MHz | 177.15, 184.57 MHz (43b3958) | met |
+| SRAM controller with counting core | 167 MHz | 177.71, 175.13 MHz (43b3958) | met |
 
 The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 (runs/stripe/timing.md).
 
 ### Not met
 
-The counting image meets every clock on one routed run, not yet with the
-committed shell map applied. At e393b63, seed 6, with each channel's
-multipliers and block RAMs in its box and the shell free, it met stripe_clk at
-92.78 MHz and sys_clk at 131.80 MHz with no hold violation and 709 crossings
-passed; the committed map (constraints/shell_placement.json, 027971a) is that
-run's placement of the shell. With the map applied, eight counting runs on
-five seeds routed with 0 of 14,175 shell cells moved: sys_clk 115.15 to 135.74 MHz (met on two
-runs), stripe_clk 82.19 to 99.21 MHz (met on four), never both in one run; the
-nearest are 027971a seed 2 (stripe_clk 90.31 met, sys_clk 122.04) and seed 6
-(88.94, 122.77). Each clock
-is met on some seed with the map, but no seed meets both (known issue 1). In
-these runs the shell's own sys_clk paths stay at 7.2 to 8.4 ns, and the
-misses are image paths: the sweep start into the accumulator's clear pointer
-(6 LUT, 7.6 to 10.2 ns by placement) and the packet stage into the
-packetizer on sys_clk; on stripe_clk the merge unit's moment multipliers,
-placed up to 50 columns from the merge logic (11.2 to 12.2 ns without a
-LUT), for which 6af9c97 adds a box, the right receiver's buffer flag into the
-sequencer (9 to 10 LUT) and labeler paths (runs/full/closure_027971a.md).
-The event image with the map met stripe_clk (92.53 and 100.07 MHz) and
-missed sys_clk (122.03 and 115.66 MHz) on the event core's read half into its
-generator word (8 LUT); it met every clock without a map on one seed at
-cd13f53.
+The counting image meets every clock with the committed shell map on the
+committed seed 1 and on seeds 3 and 6 of 60157c3, and misses on seeds 4
+(sys_clk 117.84 MHz) and 5 (stripe_clk 86.81, sys_clk 94.43 MHz); seed 2 was
+stopped unrouted to land (runs/full/closure_60157c3.md). The misses are wire
+between cells placed apart (the accumulator's loss pipeline on seed 4, the
+core's intake counters on seed 5), not logic depth. The closing change was in
+the flow: image flip-flops whose D is a constant had been pulled away from
+their loads by the placer through the design's one constant net, and now take
+the constant from a LUT of their own (flow/local_constants.py); with the same
+RTL and seed 1 the counting sys_clk went from 102.50 to 136.33 MHz.
 
 Earlier rounds: the best counting sys_clk before e393b63 was 116.31 MHz
 (cd13f53, shell free); maps taken from shell-free placements chosen without
@@ -160,14 +146,14 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image meets every clock on one routed run only (e393b63, seed 6, shell free: stripe_clk 92.78, sys_clk 131.80 MHz), the run the committed shell map comes from; with the map applied no counting run meets both fabric clocks: eight runs at 027971a and 6af9c97 reached sys_clk 115.15 to 135.74 MHz (met on seeds 4 and 5 of 027971a) and stripe_clk 82.19 to 99.21 MHz (met on four runs), the nearest 027971a seed 2 (90.31 / 122.04) and seed 6 (88.94 / 122.77). The event image with the map: sys_clk 122.03 and 115.66 MHz (stripe_clk 92.53 and 100.07 met); it met every clock without a map on one seed at cd13f53 | With the map every sys_clk miss is in the variant core or the packet stage, none in the shell: the sweep start into the accumulator's clear pointer (6 LUT, 7.59 to 10.22 ns by placement), the accumulator's intake flags into entry_live (5 LUT, 8.2 to 8.4 ns), the packet stage's spare flag into its own enable and the packetizer (up to 8.15 ns), the sweep buffer's stored flag (8.69 ns); in the event image the core's read half into its generator word (8 LUT, 8.20 and 8.65 ns). stripe_clk: the merge unit's moment multipliers placed far from the merge logic (11.2 to 12.2 ns, held by a box at 6af9c97, after which no such path is among the worst), the right receiver's buffer flag into the sequencer (7 to 10 LUT, about 10.3 ns), the merge input pick and the sort's grants (9 to 10 LUT) (runs/full/closure_027971a.md). Earlier attempts, each at the cause of the routed runs' worst paths: the channel boxes (4776978); register stages of 5785bf4, bc64de6, fba205c, a071355; sys regions (never legalised); 6328e94, 3caa0b8, 97c5a80, cd13f53 (event image closed), 08fe4ee, 5de2dae, 72c9496, f302668; multipliers and block RAMs only in the channel boxes (4e2c108); the shell map chosen by its shell's estimated timing (027971a); the records of each commit in runs/full. Routing takes 3,800 to 9,400 s a run with six or seven side by side, so about two rounds fit in a session |
+| 1 | The counting image meets every clock with the committed map on three of the five routed seeds of 60157c3 (1, 3, 6), not on seeds 4 (sys_clk 117.84 MHz) and 5 (stripe_clk 86.81, sys_clk 94.43 MHz); seed 2 was not routed to the end | Wire between cells placed apart, not logic depth: on seed 4 the accumulator's loss pipeline (retired_excess into loss_low, 2 LUT, 8.20 ns), on seed 5 the record stage's marker flag into the core's intake counters (5 LUT, 10.60 ns) and a correction divider's quotient into its multiplier (no LUT, 11.26 ns). The closing runs needed RTL at the cause of the worst paths (ff42d2a and the merges up to 43b3958), the variant block RAM box (e6a6759) and the constant-D flip-flops on LUTs of their own (60157c3) (runs/full/closure_60157c3.md) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
-| 4 | Out-of-context timing is run on seeds 1 and 2 only, and only the units whose RTL changed were rerun at later commits: the stripe channel and control at cd13f53, the MAC core at e393b63, the counting core with and without the SRAM controller at 027971a; the others are figures of 97c5a80 | The stripe channel missed on seed 1 at 97c5a80 (111.46 MHz, the run memory's output through the label memory's address multiplexer) and met on both seeds at cd13f53 (121.92 and 124.61). The MAC core missed rgmii_rx_clk on seed 2 at f302668 (165.62 MHz, the receive FIFO's full flag) and met on both seeds at e393b63 after the FIFO's next Gray pointer became a register (runs/full/closure_027971a.md); the stripe-to-sys FIFO of the pipeline uses the same FIFO and is not an out-of-context unit |
+| 4 | Out-of-context timing is run on seeds 1 and 2 only (the stripe channel also on 3), and only the units whose RTL changed were rerun at later commits: every unit changed up to 43b3958, control at cd13f53, the MAC core at e393b63; the receiver core and the merge unit are figures of 97c5a80. The stripe channel misses its 120 MHz on seed 1 at 43b3958 (115.94 MHz; 125.22 and 134.75 on seeds 2 and 3) | The miss is the labeler's run memory output into the label memory's address multiplexer (8.63 ns), the path that missed at 97c5a80 (111.46 MHz) and met at cd13f53 (121.92), unchanged since; in the full device it routed at 9.03 ns at most against 11.11 ns (runs/ooc/units.md). The stripe-to-sys FIFO of the pipeline is not an out-of-context unit |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |
-| 8 | The shell map is taken from one placement, chosen by estimated delays before routing, and locks the shell's own paths for both images: with it the register file's address decode into word_write_1 (5 LUT) routed at 7.21 to 8.42 ns (over the sys_clk period on 027971a seeds 1 and 2, where it was not the worst path), and the transmitter's position into pick_now (9 LUT) at up to 7.83 ns | The map (constraints/shell_placement.json, 14,175 shell cells, 372 partners by relation) comes from the placement of e393b63 seed 6, which then met every clock routed; seeds 2 and 3, placed with the MAC's block RAMs by the PHY pins, had longer estimated shell paths (runs/full/closure_027971a.md). The event image takes it with 2 flip-flop data inputs moved from DI to M, checked in the routed configuration. A shell change needs a new map from a new shell-free placement |
+| 8 | The shell map is taken from one placement, chosen by estimated delays before routing, and locks the shell's own paths for both images: with it the register file's address decode into word_write_1 (5 LUT) routed at 7.21 to 8.42 ns (over the sys_clk period on 027971a seeds 1 and 2, where it was not the worst path), and the transmitter's position into pick_now (9 LUT) at up to 7.83 ns | The map (constraints/shell_placement.json, 14,175 shell cells, 372 partners by relation) comes from the placement of e393b63 seed 6, which then met every clock routed; seeds 2 and 3, placed with the MAC's block RAMs by the PHY pins, had longer estimated shell paths (runs/full/closure_027971a.md). The event image takes it with 2 flip-flop data inputs moved from DI to M, checked in the routed configuration. A shell change needs a new map from a new shell-free placement. The shell's 70 flip-flops with a constant D still take it on M from the design's constant net, so the map holds them where that net pulled them in its source placement (flow/local_constants.py leaves the shell alone); at 60157c3 the shell's own sys_clk paths routed at 7.1 to 8.1 ns (address decode into word_write_1, 8.07 ns on seed 5, over the period there) |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |
@@ -180,10 +166,10 @@ built, each with its reason.
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 | 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the flash images were built from small stand-in images, not the full-size bitstreams | No model of the configuration engine; no full-size bitstream meets timing (runs/tb/field_update.md) |
 | 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978, 5785bf4 and 3caa0b8): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100"; at 3caa0b8 with the channel and sys boxes on a LUT of an estimator core after 10,001 attempts, with `--placer-heap-cell-placement-timeout` 200,000 and 100 alike | Not analysed further; the static placer places every run without the sys boxes |
-| 21 | The sys boxes of the floorplan never legalise, and the channel boxes with every cell held legalise on few seeds: 1 of 4 at 97c5a80, 0 of 1 at cd13f53, 3 of 4 at b6ac4f2; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. Holding only each channel's multipliers and block RAMs (`FLOORPLAN_KINDS="MULT18X18D DP16KD"`, the default of `make full` since 027971a) legalised on every placement tried since f302668 (15 placements, with the MAC block RAM box and the merge multiplier box too) (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md, runs/full/closure_027971a.md) |
+| 21 | The sys boxes of the floorplan never legalise, and the channel boxes with every cell held legalise on few seeds: 1 of 4 at 97c5a80, 0 of 1 at cd13f53, 3 of 4 at b6ac4f2; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. Holding only each channel's multipliers and block RAMs (`FLOORPLAN_KINDS="MULT18X18D DP16KD"`, the default of `make full` since 027971a) legalised on every placement tried since f302668 (23 placements, with the MAC block RAM box, the merge multiplier box and the variant block RAM box too) (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md, runs/full/closure_027971a.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses, where the MAC's status table gives 1 | As built in register_file.sv for both images and noted at the window in the interface document; the MAC section's table does not yet give the exception |
 | 23 | Line coverage and the netlist smoke case were measured on the counting image only (93.7% at 398e0da; smoke at f6461ca), not since the event image and the field update were added | Not rerun in this landing |
-| 24 | `make release` has not been run | It places and routes both images on four seeds with the committed map and stops at the first image that misses a clock; no counting run with the map meets every clock (row 1). The counting image has been routed with the map on seeds 1, 2, 4, 5 and 6 at 027971a and on 1, 4, 5 at 6af9c97, each run taking 4,300 to 9,400 s beside five or six others |
+| 24 | `make release` has not been run | It places and routes both images on four seeds with the committed map and stops at the first image that misses a clock; the counting image misses on two of the five seeds routed at 60157c3 (row 1), and each run takes 6,000 to 10,000 s beside seven others |
 
 ## Layout
 

@@ -168,5 +168,5 @@ path with this map, the register file's address decode into word_write_1
 (5 LUT), routed at 7.21 to 8.42 ns.
 
 Placement picture of the map source, seed 6 (the channel boxes that held the
-multipliers and block RAMs): runs/full/counting_e393b63_routed.png. It
+multipliers and block RAMs): runs/full/counting_e393b63_routed.png (replaced by runs/full/counting_60157c3_routed.png). It
 replaces the picture of f302668 seed 5.

@@ -102,7 +102,7 @@ project that meets all its clocks.
 
 68,458 TRELLIS_COMB (81.8%), 56,074 TRELLIS_FF, 189 of 208 EBR, 115 of 156
 multipliers, 119 I/O. Routed crossing check: 687 passed, 0 failed. Placement
-picture: runs/full/event_cd13f53_routed.png. Worst endpoints (paths.txt):
+picture: runs/full/event_cd13f53_routed.png (replaced by runs/full/event_60157c3_routed.png). Worst endpoints (paths.txt):
 
 ```
 path_list: $glbnet$stripe_clk, 109111 endpoints, worst 10.38 ns
