@@ -63,7 +63,7 @@ image; check_lut_pairs.py found 0 flip-flops apart from the LUT on their DI.
 | counting, 60157c3, 6 | 909 s | 10,148 s | 721,059 |
 | event, 60157c3, 1 | 928 s | 7,088 s | 687,488 |
 | event, 60157c3, 2 | 981 s | 5,977 s | 687,483 |
-| counting, ec25b5e, 1 | 1,036 s | 9,470 s | |
+| counting, ec25b5e, 1 | 1,036 s | 9,470 s | 713,836 |
 
 Seed 2 was stopped with 41,956 arcs left, to land within the session; it has
 no result. Eight or nine runs were routed side by side.
