@@ -112,8 +112,15 @@ model:
 	$(MAKE) -C murphi model BUILD=$(abspath $(BUILD))/murphi
 	$(MAKE) -C tests/unit/mac model BUILD=$(abspath $(BUILD))/unit/mac
 
+# The release routes each image on the committed seed (first) and three others,
+# fixed here before the run, and checks that both images' shell netlist is the
+# one the committed map was taken from.
+RELEASE_SEEDS := 1 2 3 4
+SHELL_SHA256  := 152d67773893d043ed42d88591d7f7b0b1c16fac12e8d4b69172868865d90f93
+
 release:
-	FLOORPLAN=$(FLOORPLAN) flow/release.sh $(BUILD)/release
+	FLOORPLAN=$(FLOORPLAN) RELEASE_SEEDS="$(RELEASE_SEEDS)" SHELL_SHA256=$(SHELL_SHA256) \
+	  flow/release.sh $(BUILD)/release
 
 # -- flash images beside the golden image, from stand-in images unless
 #    GOLDEN_BIT, COUNTING_BIT and EVENT_BIT name bitstreams

@@ -198,7 +198,13 @@ def main():
     jobs.update(bodies)
     configs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        futures = {name: pool.submit(unpack, bits, args.work) for name, bits in jobs.items()}
+        # equal contents are unpacked once (the golden image may be the primary)
+        by_content, futures = {}, {}
+        for name, bits in jobs.items():
+            digest = hashlib.sha256(bits).hexdigest()
+            if digest not in by_content:
+                by_content[digest] = pool.submit(unpack, bits, args.work)
+            futures[name] = by_content[digest]
         for name, future in futures.items():
             try:
                 configs[name] = future.result()

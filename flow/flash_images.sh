@@ -60,10 +60,12 @@ else
 fi
 
 # -- the check seen to fail on wrong addresses
-# plant NAME: the check must run to its result line and fail on $out/plant_NAME.bin
+# plant NAME: the check must run to its result line and fail on $out/plant_NAME.bin.
+# The plants take the event image as primary, which differs from the golden
+# image even where the golden image is the counting image itself.
 plant() {
   local name=$1
-  python3 flow/flash_check.py "$out/plant_$name.bin" --primary "$counting" --golden "$golden" \
+  python3 flow/flash_check.py "$out/plant_$name.bin" --primary "$event" --golden "$golden" \
     --work "$out/unpack" > "$out/plant_$name.log" 2>&1 || true
   if grep -Eq '^flash_check: [0-9]+ passed, [1-9][0-9]* failed' "$out/plant_$name.log"; then
     passed=$((passed + 1)); echo "pass  plant $name caught: $(grep -m 1 '^FAIL' "$out/plant_$name.log")"
@@ -72,15 +74,15 @@ plant() {
   fi
 }
 
-assemble "$out/plant_golden_address.bin" "$counting" "$golden" 0x500000 0x800000
+assemble "$out/plant_golden_address.bin" "$event" "$golden" 0x500000 0x800000
 plant golden_address
-assemble "$out/plant_copy_address.bin" "$counting" "$golden" 0x400000 0x900000
+assemble "$out/plant_copy_address.bin" "$event" "$golden" 0x400000 0x900000
 plant copy_address
-assemble "$out/plant_swapped.bin" "$golden" "$counting" 0x400000 0x800000
+assemble "$out/plant_swapped.bin" "$golden" "$event" 0x400000 0x800000
 plant swapped
 
 # jump address byte 0x40 turned into 0x41
-cp "$out/flash_counting.bin" "$out/plant_jump_address.bin"
+cp "$out/flash_event.bin" "$out/plant_jump_address.bin"
 offset=$(python3 -c "import sys; d = open(sys.argv[1], 'rb').read(); print(d.rindex(b'\x7e\x00\x00\x00\x03\x40') + 5)" \
   "$out/plant_jump_address.bin")
 printf '\x41' | dd of="$out/plant_jump_address.bin" bs=1 seek="$offset" conv=notrunc status=none

@@ -11,10 +11,12 @@ mkdir -p "$out"
 cd "$root"
 
 # A netlist keeps no parameters, so it is built with the bench's reduced power-up
-# timer, clock window count and fraction height (tests/tb/tb_top.sv and its Makefile).
+# timer, clock window count and fraction height (tests/tb/tb_top.sv and its
+# Makefile; the event build's height sizes its ring).
 power_up_bits=${POWER_UP_BITS:-8}
 stable_windows=${STABLE_WINDOWS:-4}
 fraction_lines=${FRACTION_LINES:-32}
+if [ "$variant" = event ]; then fraction_lines=${FRACTION_LINES:-4}; fi
 
 packages="rtl/pkg/readout_pkg.sv rtl/sram/sram_config_pkg.sv"
 rtl="$packages $(find rtl -name '*.sv' -not -path 'rtl/sim/*' -not -path 'rtl/variant/*' \

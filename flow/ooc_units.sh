@@ -67,3 +67,6 @@ PY
     done
   done
 } | tee "$out/summary.txt"
+
+# -- a run without a report fails the summary; a missed target is a result
+! grep -q 'no report' "$out/summary.txt"

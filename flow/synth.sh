@@ -29,5 +29,11 @@ yosys -q -l "$out/synth.log" -p "
   tee -q -o $out/utilization.txt stat
 "
 
+# -- image flip-flops with a constant D take it from a LUT of their own, as in
+#    the full flow (flow/synth_joined.sh)
+if [ "$top" = camera_top ]; then
+  python3 flow/local_constants.py "$out/$top.json"
+fi
+
 # -- summary
 grep -E 'LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18X18D|TRELLIS_IO|Number of cells' "$out/utilization.txt" | tail -n 12

@@ -80,12 +80,23 @@ SMOKE_CASE    := $(ROOT)/tests/cases/$(if $(filter event,$(VARIANT)),event_smoke
 # yosys installs, with simcells.v for the tristate buffers. The ECP5 cells_sim.v
 # declares DP16KD as a black box, so the two files it includes are read instead
 # and DP16KD comes from rtl/sim/ecp5.
+# The I/O buffer model tests its T input against z, which makes Verilator take
+# T for a tristate net and refuse it where a flip-flop drives it (the SRAM
+# data pins' release registers), so the build uses a copy of the cell models
+# in which T is read as it is. An unconnected T reads 0 in Verilator, as the
+# model's pull-down would give.
 CELL_DIR      := $(shell yosys-config --datdir)/ecp5
-CELLS         := $(CELL_DIR)/common_sim.vh $(CELL_DIR)/ccu2c_sim.vh $(shell yosys-config --datdir)/simcells.v
+CELL_COPY     := $(BUILD)/cells/common_sim.vh
+CELLS         := $(CELL_COPY) $(CELL_DIR)/ccu2c_sim.vh $(shell yosys-config --datdir)/simcells.v
 SMOKE_SOURCES = $(if $(NETLIST),$(PACKAGES) $(abspath $(NETLIST)) $(CELLS) -I$(CELL_DIR) +define+TB_NETLIST,$(RTL))
 SMOKE_BUILD   = $(BUILD)/smoke$(if $(NETLIST),_netlist)
 
-smoke: $(LIBRARY)
+$(CELL_COPY): $(CELL_DIR)/common_sim.vh
+	mkdir -p $(dir $@)
+	sed 's/if (T === 1.bz) T_pd = 1.b0; else T_pd = T;/T_pd = T;/' $< > $@
+	grep -q '^\s*always @(\*) T_pd = T;' $@
+
+smoke: $(LIBRARY) $(if $(NETLIST),$(CELL_COPY))
 	mkdir -p $(SMOKE_BUILD)/obj
 	verilator $(VFLAGS) $(if $(NETLIST),-CFLAGS -DTB_NETLIST) -Mdir $(SMOKE_BUILD)/obj $(SMOKE_SOURCES) \
 	  $(MODELS) $(BENCH_SV) $(BENCH_CC) -o Vtb_top

@@ -41,7 +41,7 @@ The test command is `make test` (CI runs it as `make -k -j4 -O test` through
 | `make shell-map RUN=dir NOTE=text` | the shell's cell-to-site map of a routed run, written to constraints/shell_placement.json |
 | `make flash-images` | flash image of each variant beside the golden image, with ecpmulti, and its read-back check |
 | `make ooc` | out-of-context timing of every unit on two seeds, with a summary table |
-| `make release` | every release result from a clean checkout: tests, models, unit timing, both images on four seeds around the committed shell map, crossings, shell compare, locked shell |
+| `make release` | every release result from a clean checkout: both images routed side by side around the committed shell map on the committed seed and three others fixed in the Makefile (`RELEASE_SEEDS`), judged by the release rule (flow/release_runs.py: each image meets every clock, hold too, on the committed seed and on at least one other, with 0 shell cells moved); beside the routing, CI's test command, the models, unit timing, the four-state run and the netlist smoke case of both images, line coverage of both images and of their union, the sustained runs; then flash images from the routed bitstreams |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
