@@ -23,6 +23,7 @@ Direct-Electron Camera Readout FPGA: Specification
 .. include:: spec/memory_interface.rst
 .. include:: spec/clocks_resets.rst
 .. include:: spec/pins.rst
+.. include:: spec/floorplan.rst
 .. include:: spec/losses.rst
 .. include:: spec/field_update.rst
 .. include:: spec/protocol_models.rst

@@ -42,7 +42,13 @@ def load(path):
     module = modules[tops[0]]
     if not module.get("cells"):
         raise Unparsed(f"{path}: top module has no cells")
-    return module["cells"], module.get("ports", {})
+    ports = dict(module.get("ports", {}))
+    # nextpnr writes its netlist without the top module's ports, whose nets
+    # keep the port names there
+    if not ports:
+        ports = {name: net for name, net in module.get("netnames", {}).items()
+                 if "." not in name.split("[")[0] and not name.startswith("$")}
+    return module["cells"], ports
 
 
 def pin_names(cells, ports):

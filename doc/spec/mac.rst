@@ -180,6 +180,12 @@ Status  Cause
 3       malformed command, not stored
 ======  ===================================================================================
 
+The variant's register window (0x0400 to 0x04FC) is the exception. The bridge
+passes every access in it to the variant core and replies status 0, also to a
+write of a word the core keeps read-only and to a word the core does not list,
+because the core returns no status. A host that needs to know whether a write
+to the window took effect reads the word back.
+
 Two host commands with one session and one sequence number are treated as one.
 If the first was the last command executed, the second is not executed and gets
 the first one's stored reply, whose op, address and data then differ from the
