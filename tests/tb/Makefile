@@ -215,7 +215,7 @@ SUSTAINED_LINES ?= 2048
 SUSTAINED_BUILD ?= $(BUILD)/sustained_$(VARIANT)
 SUSTAINED_CASE  ?= $(ROOT)/tests/cases/sustained_$(VARIANT).case
 SUSTAINED_ARGS  ?=
-SUSTAINED_CC    := $(abspath sustained.cpp bench.cpp)
+SUSTAINED_CC    := $(abspath sustained.cpp bench.cpp field_update.cpp)
 
 SUSTAINED_VFLAGS := --cc --exe --timing -O2 --timescale 1ps/1ps --top-module tb_top \
                     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
