@@ -21,12 +21,29 @@ public:
         : std::runtime_error(source + ":" + std::to_string(line) + ": " + message) {}
 };
 
+// noiseless signal of one placed electron in one pixel, before the clip to the rows
+struct PlacedDeposit {
+    int    x;
+    int    y;
+    double signal;
+};
+
+// electron placed by an electron, electrons, dose, track or tracks line
+struct PlacedElectron {
+    double x      = 0;
+    double y      = 0;
+    double energy = 0;
+    bool   track  = false;
+    std::vector<PlacedDeposit> deposits;
+};
+
 // one frame of a case with the settings in force when it was read
 struct CaseFrame {
     SensorFrame      frame;
     PipelineSettings settings;
     uint64_t         timestamp = 0;
     uint16_t         scan      = 0;
+    std::vector<PlacedElectron> electrons;  // in the order they were placed
 };
 
 struct Case {

@@ -54,6 +54,7 @@ struct FrameDraft {
     uint64_t              seed = 0;
     std::vector<Signal>   signals;
     std::vector<Signal>   overrides;
+    std::vector<PlacedElectron> electrons;
     int                   random_electrons = 0;
     int                   random_tracks    = 0;
     std::vector<std::pair<double, double>> tracks;
@@ -111,10 +112,21 @@ struct Parser {
     void add_electron(double x, double y, double energy) {
         int cx = int(std::floor(x - 0.5)), cy = int(std::floor(y - 0.5));
         double wx = x - 0.5 - cx, wy = y - 0.5 - cy;
+        size_t first = draft->signals.size();
         draft->signals.push_back({cx, cy, energy * (1 - wx) * (1 - wy)});
         draft->signals.push_back({cx + 1, cy, energy * wx * (1 - wy)});
         draft->signals.push_back({cx, cy + 1, energy * (1 - wx) * wy});
         draft->signals.push_back({cx + 1, cy + 1, energy * wx * wy});
+
+        PlacedElectron placed;
+        placed.x = x;
+        placed.y = y;
+        placed.energy = energy;
+        for (size_t i = first; i < draft->signals.size(); ++i) {
+            const Signal& signal = draft->signals[i];
+            placed.deposits.push_back({signal.x, signal.y, signal.value});
+        }
+        draft->electrons.push_back(std::move(placed));
     }
 };
 
@@ -334,6 +346,15 @@ void Parser::end_frame() {
         double y = first + double(rows) * track_random.uniform();
         tracks.push_back(generate_track(track_random, x, y, TrackParameters{}));
     }
+    for (const auto& track : tracks) {
+        PlacedElectron placed;
+        placed.x = track.entry_x;
+        placed.y = track.entry_y;
+        placed.energy = track.energy;
+        placed.track = true;
+        for (const auto& deposit : track.deposits) placed.deposits.push_back({deposit.x, deposit.y, deposit.signal});
+        draft->electrons.push_back(std::move(placed));
+    }
 
     if (sensor == SensorKind::tracks) {
         Track extra;
@@ -360,6 +381,7 @@ void Parser::end_frame() {
             sensor_frame.rows[pixel.y - first].pixels[pixel.x] = uint16_t(pixel.value);
 
     frame.settings = settings;
+    frame.electrons = std::move(draft->electrons);
     result.frames.push_back(std::move(frame));
     draft.reset();
 }

@@ -1,6 +1,7 @@
 // =============================================================================
 // test_case_file.cpp : case file parsing and expected output
 // =============================================================================
+#include <cmath>
 #include <sstream>
 #include <string>
 
@@ -99,6 +100,51 @@ TEST(case_random_content_repeats) {
             above += row.pixels[c] > a.frames[0].settings.correction.offsets[c] + 40 ? 1 : 0;
     CHECK(above > 100);
 }
+
+TEST(case_placed_electrons) {
+    Case test_case = parse(
+        "frame 4 rows 10 20\n"
+        "  electron 30.5 15.5 100\n"
+        "  electrons 50\n"
+        "end\n");
+    const CaseFrame& frame = test_case.frames[0];
+    CHECK_EQ(frame.electrons.size(), 51u);
+    CHECK_EQ(frame.electrons[0].deposits.size(), 4u);
+    CHECK(frame.electrons[0].energy == 100.0);
+    CHECK(!frame.electrons[0].track);
+
+    // the deposits rebuild every raw pixel of a frame without noise
+    std::vector<double> value(20 * SENSOR_COLUMNS, 100.0);
+    for (const auto& electron : frame.electrons)
+        for (const auto& deposit : electron.deposits)
+            if (deposit.x >= 0 && deposit.x < SENSOR_COLUMNS && deposit.y >= 10 && deposit.y < 30)
+                value[(deposit.y - 10) * SENSOR_COLUMNS + deposit.x] += deposit.signal;
+    int differing = 0;
+    for (int r = 0; r < 20; ++r)
+        for (int c = 0; c < SENSOR_COLUMNS; ++c)
+            differing += frame.frame.rows[r].pixels[c] != std::lround(value[r * SENSOR_COLUMNS + c]);
+    CHECK_EQ(differing, 0);
+}
+
+#ifdef READOUT_WITH_TRACKS
+TEST(case_placed_tracks) {
+    Case test_case = parse(
+        "sensor tracks\n"
+        "frame 2 rows 0 64\n"
+        "  track 100.25 20.5\n"
+        "  tracks 5\n"
+        "end\n");
+    const CaseFrame& frame = test_case.frames[0];
+    CHECK_EQ(frame.electrons.size(), 6u);
+    CHECK(frame.electrons[0].track);
+    CHECK(frame.electrons[0].x == 100.25);
+    for (const auto& electron : frame.electrons) {
+        double sum = 0;
+        for (const auto& deposit : electron.deposits) sum += deposit.signal;
+        CHECK(std::fabs(sum - electron.energy) < 1e-3 * electron.energy);
+    }
+}
+#endif
 
 TEST(case_errors_name_their_line) {
     CHECK(error_of("threshold 5000\n").find("inline:1:") == 0);

@@ -56,6 +56,11 @@ marker together with the frame table's timestamp and scan position, and returns
 the marker as sent (words 1, 2 and 8 filled), its packet and, when the frame
 ends a fraction, the fraction's words and packets.
 
+`parse_case` keeps the electrons that a frame's `electron`, `electrons`, `dose`,
+`track` and `tracks` lines place in `CaseFrame::electrons`, each with its entry
+point, energy and noiseless signal per pixel. Signals off the frame's rows are
+kept as well, so a study can tell which of them the sensor saw.
+
 ## 3 Case files
 
 A case file is plain text, one directive per line, `#` starts a comment.
