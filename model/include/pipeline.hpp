@@ -21,6 +21,11 @@ struct CorrectionSettings {
     uint16_t threshold = DEFAULT_THRESHOLD;  // THRESHOLD[11:0], unsigned
     uint16_t hit_level = DEFAULT_HIT_LEVEL;  // HIT_LEVEL[11:0], two's complement
     std::array<uint16_t, SENSOR_COLUMNS> offsets{};  // 10 bits per column
+
+    // The RTL rounds the common mode to nearest. The estimator's count limits
+    // were tuned on a common mode rounded down, which this switch gives. Off
+    // by default, so the model stays equal to the RTL.
+    bool round_down_common_mode = false;
 };
 
 // HIT_LEVEL as a signed value
@@ -35,7 +40,7 @@ struct StripeCommonMode {
     int     value = 0;  // cm
 };
 
-StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_level);
+StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_level, bool round_down = false);
 
 // corrected value c of every column, and the foreground intensity (0 elsewhere)
 struct CorrectedRow {

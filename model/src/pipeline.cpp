@@ -23,7 +23,7 @@ uint32_t common_mode_reciprocal(int n) {
     return uint32_t((65536 + n / 2) / n);
 }
 
-StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_level) {
+StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_level, bool round_down) {
     StripeCommonMode mode;
     int level = hit_level_value(hit_level);
     for (int i = 0; i < STRIPE_COLUMNS; ++i)
@@ -34,7 +34,7 @@ StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_le
 
     // floor shift of a signed product, as the RTL's arithmetic shift
     if (mode.count > 0) {
-        int64_t product = mode.sum * int64_t(common_mode_reciprocal(mode.count)) + 32768;
+        int64_t product = mode.sum * int64_t(common_mode_reciprocal(mode.count)) + (round_down ? 0 : 32768);
         mode.value = int(product >= 0 ? product >> 16 : -((-product + 65535) >> 16));
     }
     return mode;
@@ -52,7 +52,7 @@ CorrectedRow correct_row(const SensorRow& row, const CorrectionSettings& setting
     int threshold = std::max(int(settings.threshold & 0xFFF), 1);
     for (int s = 0; s < STRIPES; ++s) {
         const int* d = offset_corrected.data() + s * STRIPE_COLUMNS;
-        out.common_mode[s] = stripe_common_mode(d, settings.hit_level);
+        out.common_mode[s] = stripe_common_mode(d, settings.hit_level, settings.round_down_common_mode);
 
         for (int i = 0; i < STRIPE_COLUMNS; ++i) {
             int column = s * STRIPE_COLUMNS + i;

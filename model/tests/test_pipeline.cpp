@@ -81,6 +81,22 @@ TEST(correction_common_mode) {
     CHECK_EQ(out.common_mode[7].value, 3);
 }
 
+TEST(correction_round_down_switch) {
+    // stripe 0 as above: 378 * 520 / 65536 = 2.999, 3 by default and 2 rounded down
+    SensorRow row = flat_row(10, 103);
+    row.pixels[5] = 300;
+    row.pixels[6] = 150;
+    CorrectionSettings settings = calibrated(100);
+    CHECK(!settings.round_down_common_mode);
+    CHECK_EQ(correct_row(row, settings).common_mode[0].value, 3);
+
+    settings.round_down_common_mode = true;
+    CorrectedRow out = correct_row(row, settings);
+    CHECK_EQ(out.common_mode[0].value, 2);
+    CHECK_EQ(out.value[5], 198);
+    CHECK_EQ(out.intensity[6], 48);
+}
+
 TEST(correction_negative_floor_and_clamp) {
     // stripe 2: d = -996 on 127 columns, one column at 1019 with offset 0
     CorrectionSettings settings = calibrated(0);
