@@ -12,9 +12,13 @@ DATE     := $(shell date -u +%Y-%m-%d)
 MODEL   := ../src/tracks.cpp ../src/estimator.cpp chain.cpp
 HEADERS := ../include/tracks.hpp ../include/estimator.hpp chain.hpp
 PROGRAMS := $(BUILD)/track_check $(BUILD)/tune $(BUILD)/accuracy $(BUILD)/touching $(BUILD)/accuracy_bounds \
-            $(BUILD)/posterior
+            $(BUILD)/posterior $(BUILD)/accounting
 
-.PHONY: all check tune bounds posterior reports clean
+# -- the accounting study runs the whole model, as the long-run bench does
+LIBRARY_SOURCES := $(sort $(wildcard ../src/*.cpp))
+LIBRARY_DEFINES := -DREADOUT_WITH_ESTIMATOR=1 -DREADOUT_WITH_TRACKS=1
+
+.PHONY: all check tune bounds posterior reports accounting clean
 
 all: $(PROGRAMS)
 
@@ -24,6 +28,10 @@ check: $(BUILD)/track_check
 $(BUILD)/track_check: track_check.cpp ../src/tracks.cpp ../include/tracks.hpp
 	@mkdir -p $(BUILD)
 	$(CXX) $(CXXFLAGS) $(CPPFLAGS) $< ../src/tracks.cpp -o $@
+
+$(BUILD)/accounting: accounting.cpp $(LIBRARY_SOURCES) $(wildcard ../include/*.hpp)
+	@mkdir -p $(BUILD)
+	$(CXX) $(CXXFLAGS) $(CPPFLAGS) $(LIBRARY_DEFINES) $< $(LIBRARY_SOURCES) -o $@
 
 $(BUILD)/%: %.cpp $(MODEL) $(HEADERS)
 	@mkdir -p $(BUILD)
