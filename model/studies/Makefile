@@ -63,5 +63,33 @@ reports: $(BUILD)/accuracy $(BUILD)/touching $(BUILD)/posterior
 	$(BUILD)/posterior evaluate 1000000 1099999 $(RUNS)/accuracy_attempt3_table.txt 2 $(DATE) \
 	    > $(RUNS)/accuracy_attempt3_evaluation.txt
 
+# -- electron accounting at the rated dose, 100 frames a run on 2 cores (about 12 minutes)
+ACCOUNTING_CASE := ../../tests/cases/sustained_event.case
+ACCOUNTING_RUNS := \
+    "case $(ACCOUNTING_CASE) 0 100" \
+    "case $(ACCOUNTING_CASE) 0 100 --common-mode signal-free" \
+    "case $(ACCOUNTING_CASE) 0 100 --threshold 15" \
+    "case $(ACCOUNTING_CASE) 0 100 --round-down-common-mode on" \
+    "case $(ACCOUNTING_CASE) 0 100 --k true" \
+    "flood 1000000 100" \
+    "flood 1000000 100 --common-mode signal-free" \
+    "flood 1000000 100 --round-down-common-mode on" \
+    "flood 1000000 100 --threshold 15 --hit-level 15" \
+    "flood 1000000 100 --threshold 15 --hit-level 15 --common-mode signal-free" \
+    "flood 1000000 100 --threshold 15 --hit-level 15 --common-mode neighbours-rows" \
+    "flood 1000000 100 --threshold 15 --hit-level 15 --round-down-common-mode on" \
+    "flood 1000000 100 --k true" \
+    "flood 1000000 20" \
+    "flood 1000000 20 --threshold 15 --hit-level 15" \
+    "flood 1000000 20 --threshold 15 --hit-level 15 --round-down-common-mode on"
+
+accounting: $(BUILD)/accounting
+	@mkdir -p $(RUNS)
+	@rm -f $(RUNS)/electron_accounting.txt
+	@for run in $(ACCOUNTING_RUNS); do \
+	    $(BUILD)/accounting $$run --jobs 2 >> $(RUNS)/electron_accounting.txt || exit 1; \
+	    echo >> $(RUNS)/electron_accounting.txt; \
+	done
+
 clean:
 	rm -rf $(BUILD)
