@@ -126,9 +126,16 @@ The following table gives the findings of the first review.
      - major
      - Read data captured by sys_clk in I/O registers behind an input delay, with
        the read latency of the interface budget.
-     - SRAM interface timing budget; routed report of the capture path;
-       testbench case ``sram_read_latency``.
-     - open
+     - SRAM budget (Specification, Memory interface): read capture setup and
+       hold slack 1.1 ns each at 68 DELAYG taps, turnaround margins 0.5 and
+       3.5 ns, on assumed board, SRAM and tap figures. Routed images of
+       release 1.0: every SRAM pin's output, enable and input register in its
+       I/O cell, every data input at 68 taps (``flow/io_registers.py
+       --require-iologic``, runs/release/1.0.md); testbench case
+       ``sram_read_latency``. nextpnr times no path from or to a pin and no
+       clock insertion delay, so the pad-to-register paths rest on the budget
+       alone.
+     - run
    * - 11
      - Sampling a 100 MHz clock with 25 MHz sees the same phase each time, so a
        healthy sensor clock looked lost.
@@ -192,6 +199,9 @@ The following table gives its findings as they stand for this design.
        form a common pipeline partition outside it. Register addresses for the
        hot-pixel list are reserved in the shell now.
      - Locked-shell flow run (runs/); register map (Interface, Register map).
+       Release 1.0 closes both images on the locked shell with 0 of 14,175
+       shell cells moved (runs/release/1.0.md); the hot-pixel list is not yet
+       built, so the finding stays open until it closes on the same shell.
      - open
    * - 17
      - A merge still queued behind a backlog let a growing blob look finished

@@ -639,7 +639,7 @@ field update cases                4 passed, 0 failed (33 of 33 cases in all)
 planted faults                    30 of 30 caught
 mutants of the flash controller   4 of 4 caught
 flash images of the stand-ins     2 of 2 checks passed, 4 of 4 wrong images caught
-flash images of full-size images  not run
+flash images of full-size images  release 1.0: 7 passed, 4 of 4 wrong images caught
 fallback to the golden image      not simulated
 ================================  ==================================================
 
@@ -740,34 +740,31 @@ Results
 =======
 
 The following table summarizes the last runs of both images, each with the
-record or commit that made it.
+record or commit that made it. The release 1.0 figures are from
+``runs/release/1.0.md``.
 
-=============================  =======================================  ==============================
-Item                           Result                                   Source
-=============================  =======================================  ==============================
-counting image, cases          33 passed, 0 failed                      CI trial at 08fe4ee
-counting image, plants         9 of 9 planted reference faults caught   ``make faults`` at commit
-                                                                        4b679cb
-field update, plants           30 of 30 plants and 4 of 4 mutants       ``runs/tb/field_update.md``
-                               caught
-line coverage of ``rtl/``      93.7 % over the 29 counting cases        ``runs/tb/top_level.md``,
-                                                                        commit 398e0da
-smoke case on a netlist        passed on the counting image             ``runs/tb/netlist_smoke.md``
-event image, cases             12 passed, 0 failed                      ``make run VARIANT=event`` in
-                                                                        ``tests/tb`` at commit aa27b5b
-event image, plants            9 of 9 planted reference faults caught   ``runs/tb/event_image.md``
-event core, unit tests         40 passed, 0 failed (tests at three      ``make run`` in
-                               latencies), and the six CI faults        ``tests/unit/event`` at
-                               caught                                   commit aa27b5b
-event core, planted faults     23 of 23 caught, 7 of them by the        ``make faults`` in
-                               core's own simulation checks only        ``tests/unit/event`` at
-                                                                        commit aa27b5b
-counting image, full size      120 frames at 500.28 frames/s, 20.01     ``runs/tb/sustained_counting.md``
+=============================  ============================================  ============================
+Item                           Result                                        Source
+=============================  ============================================  ============================
+counting image, cases          33 passed, 0 failed                           release 1.0 (7a41c34)
+event image, cases             12 passed, 0 failed                           release 1.0
+counting image, plants         9 of 9 planted reference faults caught        ``make faults`` at commit
+                                                                             4b679cb
+event image, plants            9 of 9 planted reference faults caught        ``runs/tb/event_image.md``
+field update, plants           30 of 30 plants and 4 of 4 mutants caught     ``runs/tb/field_update.md``
+line coverage of ``rtl/``      95.6 % counting, 94.0 % event, 95.5 % both    release 1.0
+smoke case on a netlist        passed on the counting and the event netlist  release 1.0
+four-state run                 24 outputs known in both images, clocks       release 1.0
+                               running and stopped; 2 of 2 plants caught in
+                               each
+unit testbenches               48,215 checks passed, 0 failed                release 1.0
+counting image, full size      120 frames at 500.28 frames/s, 20.01          release 1.0
                                fractions/s, no loss
-event image, full size         72.01 MB/s of events at the rated        ``runs/tb/sustained_event.md``
-                               dose, against 80 (a miss); 80.38 MB/s
-                               at 0.0216 electrons per pixel, no loss
-=============================  =======================================  ==============================
+event image, full size         72.01 MB/s of events at the rated dose,       release 1.0
+                               against 80 (a miss); 80.38 MB/s at 0.0216
+                               electrons per pixel, no loss
+flash images of the release    7 passed, 0 failed, 4 of 4 wrong images       release 1.0
+                               caught
+=============================  ============================================  ============================
 
-The event image's line coverage, its smoke case on a netlist and its ring at
-the image's size are given in ``runs/tb/event_image.md`` where they were run.
+The event image's ring at the image's size is given in ``runs/tb/event_image.md``.

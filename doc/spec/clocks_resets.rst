@@ -27,6 +27,21 @@ rx_right_clk  right forwarded clock  as the left side
 rgmii_rx_clk  PHY, PCLKT3_0          used directly, 125 MHz
 ============  =====================  ===================================================
 
+The routed images of release 1.0 use the same clock resources. The following
+table gives them, from nextpnr's utilization report of both images.
+
+===========  ====  ===================================================================
+Resource     Used  Use
+===========  ====  ===================================================================
+EHXPLLL      2     PLL A (sys_clk) and PLL B (stripe_clk)
+DCCA         6     global buffers of the six domains
+ECLKSYNCB    2     edge clocks of the two sensor sides
+CLKDIVF      2     rx_left_clk and rx_right_clk, edge clock divided by 2
+IOLOGIC      32    I/O registers and gearing of the left and right edges (sensor, RGMII,
+                   SRAM pins of bank 7)
+SIOLOGIC     55    I/O registers of the top and bottom edges (SRAM pins of banks 0 and 1)
+===========  ====  ===================================================================
+
 Both PLLs feed back from CLKOP at zero phase. The RGMII transmit clock and the
 forwarded SRAM clock leave through ODDRX1F cells clocked by sys_clk, so they
 are not separate domains.

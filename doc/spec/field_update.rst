@@ -34,8 +34,14 @@ Image packing
 -------------
 
 Both images are packed from nextpnr's configuration output with ecppack, and
-ecpmulti assembles the flash contents. The golden image is built once from a
-released counting or event image and kept with the release.
+ecpmulti assembles the flash contents. The golden image is the counting image
+of release 1.0 (commit 7a41c34, seed 1, SHA-256 3ac72b9f...3b92d8), and it is
+kept unchanged in later releases, since it is written once at the factory.
+Either image would serve, because both carry the same shell, which is all a
+recovery needs (host link, register bus and flash controller). The counting
+image is taken because it is the default variant of the build. At release 1.0
+the counting flash image therefore holds the same bitstream as primary and
+golden image.
 
 ::
 

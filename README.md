@@ -31,7 +31,7 @@ compiler, GNU make, Python 3 and docutils are installed by `.ci/run` when
 missing. `make model` installs `rumur` from Debian.
 
 The test command is `make test` (CI runs it as `make -k -j4 -O test` through
-`.ci/run`, 16 min 45 s on 15 cores at 027971a, beside six routing runs).
+`.ci/run`, 18 min 2 s on 15 cores in the release run of 7a41c34, beside eight routing runs).
 
 | Command | What it does |
 |---|---|
@@ -45,6 +45,37 @@ The test command is `make test` (CI runs it as `make -k -j4 -O test` through
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
+## Release 1.0
+
+Release 1.0 is commit 7a41c34, made by `make release` from a fresh clone with
+an empty build folder and an empty HOME (runs/release/1.0.md). Both images
+pass the release rule: each meets every clock, hold too, without
+`--timing-allow-fail`, on its committed seed 1 and on other seeds, around the
+committed shell map with 0 of 14,175 shell cells moved and 709 crossings
+passed in every routed run.
+
+| Image | Committed seed 1: stripe_clk (90), sys_clk (125) MHz | Other seeds | Bitstream of seed 1, SHA-256 |
+|---|---|---|---|
+| counting | 92.04, 127.88 | seed 3 met (98.84, 129.57); seed 4 missed sys_clk (119.70); seed 2 stopped unrouted after 7,290 s | 3ac72b9f...3b92d8 |
+| event | 94.36, 137.04 | seeds 2, 3 and 4 met (96.22, 136.00; 104.09, 131.89; 102.19, 134.03) | 057bd022...80c122 |
+
+The release does not meet three targets: head accuracy (58.60% within half a
+pixel against 90%, after three attempts, known issue 2), the event rate at
+the rated dose (72.01 MB/s against 80 in the sustained case, whose point
+electrons merge in touching pairs, known issue 7) and the stripe channel's
+out-of-context target on seed 1 (115.94 against 120 MHz, known issue 4). Two
+of the counting image's four seeds did not meet their clocks (known issue 1).
+`make release` ends with status 1 on the event rate.
+
+The count efficiency of the design is 0.965 events per placed electron on the
+track model at the register reset values (THRESHOLD and HIT_LEVEL 20), over
+100 full frames at the rated dose, and 0.992 with both at 15 and the common
+mode rounded down, the setting on which the estimator's count limits were
+tuned (runs/model/electron_accounting.md). Nearly every electron not counted
+sits in a blob of touching tracks whose k was estimated too low; fewer than
+0.02% fall below the threshold, and none are lost at stripe edges or to
+overflow.
+
 ## Status
 
 Figures come from the commits and runs named with them. Every run record is
@@ -55,89 +86,76 @@ an empty HOME, at the commit named.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | CI trial at 43b3958 |
-| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | CI trial at 43b3958, runs/tb/event_image.md |
+| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | release 1.0 (7a41c34) |
+| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | release 1.0, runs/tb/event_image.md |
 | Top-level testbench checks, each seen to fail on a corrupted reference | counting 9 of 9 plants, event 9 of 9 plants, field update 30 of 30 plants and 4 of 4 mutants | runs/tb/event_image.md, runs/tb/field_update.md |
-| Line coverage of the RTL by the top-level testbench (counting image) | 93.7% (1,768 of 1,886 lines, 29 cases) | runs/tb/top_level.md, commit 398e0da |
-| Unit testbenches, each seen to fail on planted faults | 31,639 checks passed, 0 failed, in 11 units | CI trial at 43b3958 |
+| Line coverage of the RTL by the top-level testbenches | counting 95.6% (1,997 of 2,089 lines), event 94.0% (1,877 of 1,997), both 95.5% (2,133 of 2,233); uncovered lines listed by file | runs/release/1.0.md |
+| Unit testbenches, each seen to fail on planted faults | 48,215 checks passed, 0 failed, in 12 units (the release rule's 12 cases among them) | release 1.0 |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
-| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | CI trial at 43b3958, runs/faults/table_runs.md |
-| Bit-exact model unit tests | 63 passed, 0 failed | CI trial at 43b3958 |
-| Murphi models of the fraction protocol and the read-modify-write pipeline | no error; 20.0 M states in 109 s and 6.85 M states in 281 s | runs/model/murphi_*.txt (pipeline run of 2026-12-22 with the intake register) |
-| Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons | runs/model/touching_evaluation.rst |
+| Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | release 1.0, runs/faults/table_runs.md |
+| Bit-exact model unit tests | 63 passed, 0 failed at 7a41c34; 66 with the accounting study's tests | release 1.0; `make -C model test` at 1cb22c4 |
+| Murphi models of the fraction protocol and the read-modify-write pipeline; register replay model (`make model`) | no error; 20,023,800 states in 82 s and 6,851,752 states in 181 s; register replay in order passes, the two expected counterexamples found | release 1.0 |
+| Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons (threshold and hit level 15, common mode rounded down) | runs/model/touching_evaluation.rst, runs/model/electron_accounting.md |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
-| Counting image at full size and the rated dose, Verilator, 120 frames | 500.28 frames/s, 20.01 fractions/s, each fraction sent in 40.50 to 40.52 ms while the next accumulates, 13,108 fraction packets equal to the model, no loss | runs/tb/sustained_counting.md, commit 9faf38a |
-| Event link capacity at full size, Verilator, 24 frames at 0.0216 electrons per pixel | 80.38 MB/s of events (85.01 MB/s on the wire), every event and packet equal to the model, no loss | runs/tb/sustained_event.md, commit ea70183 |
+| Counting image at full size and the rated dose, Verilator, 120 frames | 500.28 frames/s, 20.01 fractions/s, each fraction sent in 40.50 to 40.52 ms while the next accumulates, 13,108 fraction packets equal to the model, no loss | release 1.0, runs/tb/sustained_counting.md |
+| Event link capacity at full size, Verilator, 24 frames at 0.0216 electrons per pixel | 80.38 MB/s of events (85.01 MB/s on the wire), every event and packet equal to the model, no loss | release 1.0 |
 | Event ring at the image's size (2^20 entries) outside CI | case event_full_size_ring, 279 ms simulated | runs/tb/event_image.md |
-| Field update at the top level: primary region programmed through the register bus, golden region refused, sensor-bus transfer, PROGRAMN with RECONFIGURE | 4 cases passed; flash images of both variants beside the golden image built with ecpmulti and read back, 7 passed, 0 failed, 4 of 4 wrong images caught (stand-in images) | runs/tb/field_update.md |
-| Four-state run of the top level in Icarus, sensor clocks running and stopped | 24 control outputs known in 50,000 samples after reset; both planted faults caught | runs/tb/four_state.md |
+| Field update at the top level: primary region programmed through the register bus, golden region refused, sensor-bus transfer, PROGRAMN with RECONFIGURE | 4 cases passed | runs/tb/field_update.md |
+| Flash images of both variants beside the golden image, built with ecpmulti from the release bitstreams (the counting image of release 1.0 is the golden image) | 7 passed, 0 failed; 4 of 4 wrong images caught | release 1.0 |
+| Four-state run of the top level in Icarus, both images, sensor clocks running and stopped | 24 control outputs known in 50,000 samples after reset; both planted faults caught in each image | release 1.0 |
+| Smoke case of the top-level testbench on the synthesized netlist of both images (bench parameters, flow/local_constants.py applied) | passed, counting 1.101 ms and event 0.320 ms simulated | release 1.0 |
 | Clock constraints against the specified domain table | 6 domains and 2 forwarded sensor clocks equal, in CI (pack stage) | flow/clock_check.py |
 | Synthesis and pack of both images from one source | in CI | `make synth pack`, `make synth pack VARIANT=event` |
 | Pin and bank plan checked against the package database | 137 pins, 880 checks | tests/unit/pins |
-| Timing budgets of the SRAM, RGMII and sensor interfaces, assumed figures marked | SRAM turnaround margins 0.5 and 3.5 ns; RGMII receive delay 108 taps from the budget (worst slack 0.18 ns); RGMII transmit 0.35 ns each side with the PHY's transmit delay on; 132 of 132 SRAM pin paths with their register in the I/O cell | Specification, sections Clocks and resets (Interface timing) and Memory interface; commits 5a69ff3, f1fe6ca, 18334a2 |
+| Every SRAM and RGMII pin path with its register in the I/O cell, routed images | 80 pins, 143 paths in IOLOGIC, 0 from fabric registers, SRAM inputs at 68 DELAYG taps, counting and event seed 1 | runs/release/1.0.md |
+| Timing budgets of the SRAM, RGMII and sensor interfaces, assumed figures marked | SRAM read capture slack 1.1 ns each side, turnaround margins 0.5 and 3.5 ns; RGMII receive delay 108 taps from the budget (worst slack 0.18 ns); RGMII transmit 0.35 ns each side with the PHY's transmit delay on | Specification, sections Clocks and resets (Interface timing) and Memory interface; commits 5a69ff3, f1fe6ca, 18334a2 |
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
-| Smoke case of the top-level testbench on the synthesized netlist (bench parameters) | passed every check; 1.100 ms in 4 min 7 s after a 9 min C++ build | runs/tb/netlist_smoke.md, commit f6461ca |
-| Locked-shell flow on the full counting image: shell synthesized alone and joined, placement exported and applied to a second placement, compare seen to fail | 14,447 shell cells, 0 differ with the static and the heap placer; self-test 2 differ | runs/full/counting_full_run.md, first placement at 3393af5, flow at b58d8e7 |
-| Counting image meets every clock at full size with the committed shell map, without `--timing-allow-fail`, 0 of 14,175 shell cells moved (defaults of `make full`) | committed seed 1: stripe_clk 92.20 MHz (90), sys_clk 136.33 MHz (125), rx 127.26 and 129.37 MHz (100), RGMII receive 170.65 MHz (125), reference 166.28 MHz (25); seed 3: 99.16 and 129.94 MHz; seed 6: 96.57 and 126.73 MHz; no hold violation; 709 crossings passed, 0 failed; bitstreams written. Seeds 4 and 5 missed (known issue 1) | runs/full/closure_60157c3.md, commit 60157c3 |
-| Event image meets every clock at full size with the committed shell map, without `--timing-allow-fail`, 0 shell cells moved | seed 1: stripe_clk 94.36, sys_clk 133.05 MHz; seed 2: 94.15, 137.17 MHz; rx, RGMII and reference met; no hold violation; 709 crossings passed, 0 failed; bitstreams written | runs/full/closure_60157c3.md, commit 60157c3 |
-| Both images fit the LFE5U-85F, placed and routed | counting 70,147 of 83,640 TRELLIS_COMB (83.9%), 58,783 FF; event 68,171 (81.5%), 57,476 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O; no hold violation in any routed run of 60157c3; earlier figures in the records of 027971a, cd13f53, b6ac4f2 and 97c5a80 | runs/full/closure_60157c3.md |
-| Shell placement locked: the committed map (constraints/shell_placement.json, from the placement of e393b63 seed 6) applied at full size, shell compare after routing | 14,175 shell cells, 0 differ, in every routed run with the map: counting seeds 1, 3, 4, 5 and 6 and event seeds 1 and 2 at 60157c3, counting seed 1 at ec25b5e, and the runs of 027971a and 6af9c97 | runs/full/closure_60157c3.md, runs/full/closure_027971a.md |
-| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of 60157c3 (seven), ec25b5e, e393b63, 027971a and 6af9c97; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy, 8.55 and 8.93 ns), a shell placement the committed map does not share; self-test 2 passed | runs/full/closure_60157c3.md, runs/full/closure_027971a.md, runs/full/closure_b6ac4f2.md |
-| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 58,783 of 58,783 on every counting run of 60157c3, 57,476 of 57,476 on both event runs, whose two inputs the map moved from DI to M; one flipped SD gives status 1 | runs/full/closure_60157c3.md, flow/check_ff_inputs.py (f56b275) |
+| Both images meet every clock at full size with the committed shell map, without `--timing-allow-fail`, on the committed seed and at least one other | counting seeds 1 and 3, event seeds 1 to 4 (table above); no hold violation in any routed run | runs/release/1.0.md |
+| Both images fit the LFE5U-85F, placed and routed | counting 70,147 of 83,640 TRELLIS_COMB (83.9%), 58,783 FF; event 68,171 (81.5%), 57,476 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O cells | runs/release/1.0.md |
+| Shell placement locked: the committed map (constraints/shell_placement.json, from the placement of e393b63 seed 6) applied at full size, shell compare after routing; both shell netlists equal to the map's source (SHA-256 152d6777...5d90f93) | 14,175 shell cells, 0 differ, in every routed run of the release and of 60157c3, ec25b5e, 027971a and 6af9c97 | runs/release/1.0.md, runs/full/closure_60157c3.md |
+| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of the release; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy), a shell placement the committed map does not share; self-test 2 passed | runs/release/1.0.md, runs/full/closure_b6ac4f2.md |
+| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 58,783 of 58,783 on every routed counting run of the release, 57,476 of 57,476 on every event run; one flipped SD gives status 1 | runs/release/1.0.md, flow/check_ff_inputs.py (f56b275) |
+| Release rule, seen to fail | passes on the release's eight runs; fails on seven wrong tables (committed seed missed, hold, status, unread field, no other seed met, shell cells moved, three runs) and on a round with no runs | tests/unit/release, runs/release/1.0.md |
 
 The following table gives the out-of-context timing of each unit against a
-target a third faster than its clock, from `make ooc` on the RTL of 97c5a80,
-the two variant-core wrappers rerun with their record_marker pin connected
-(runs/ooc/units.md), the control unit rerun on the RTL of cd13f53 (flow/ooc.sh,
-runs/full/closure_cd13f53.md), the MAC core on that of e393b63
-(runs/full/closure_027971a.md), and every unit changed since, rerun with
-flow/ooc.sh on the RTL of 43b3958 (runs/ooc/units.md).
+target a third faster than its clock, from `make ooc` in the release run at
+7a41c34 (runs/release/1.0.md).
 
 | Unit | Target | Achieved, seeds 1 and 2 | Result |
 |---|---|---|---|
 | receiver core (rx clock) | 133 MHz | 153.99, 160.15 MHz | met |
-| stripe sequencer | 120 MHz | 208.77, 195.89 MHz (43b3958) | met |
-| stripe channel, STRIPE 0 | 120 MHz | 115.94, 125.22 MHz (43b3958; seed 3 134.75) | missed on seed 1, on the labeler's run memory into the label memory's address, unchanged since 97c5a80 (111.46 there, 121.92 at cd13f53); known issue 4 |
-| estimator core | 120 MHz | 149.86, 146.31 MHz (43b3958) | met |
+| stripe sequencer | 120 MHz | 208.77, 195.89 MHz | met |
+| stripe channel, STRIPE 0 | 120 MHz | 115.94, 125.22 MHz | missed on seed 1, on the labeler's run memory into the label memory's address; known issue 4 |
+| estimator core | 120 MHz | 149.86, 146.31 MHz | met |
 | merge unit | 120 MHz | 135.03, 136.95 MHz | met |
-| event sort | 120 MHz | 171.61, 163.72 MHz (43b3958) | met |
-| control | 167 MHz | 195.69, 195.50 MHz (cd13f53) | met |
-| MAC core | 167 MHz | 173.91, 175.25 MHz (RTL of e393b63; rgmii_rx_clk 189.75, 177.62) | met (f302668: 172.74, 165.62 on rgmii_rx_clk, the receive FIFO's full flag, changed at e393b63) |
-| counting core | 167 MHz | 180.05, 182.72 MHz (43b3958) | met |
-| event core | 167 MHz | 177.15, 184.57 MHz (43b3958) | met |
-| SRAM controller with counting core | 167 MHz | 177.71, 175.13 MHz (43b3958) | met |
+| event sort | 120 MHz | 161.68, 157.73 MHz | met |
+| control | 167 MHz | 194.36, 185.49 MHz | met |
+| MAC core | 167 MHz | 173.91, 175.25 MHz | met |
+| counting core | 167 MHz | 180.05, 182.72 MHz | met |
+| event core | 167 MHz | 177.15, 184.57 MHz | met |
+| SRAM controller with counting core | 167 MHz | 177.71, 175.13 MHz | met |
 
 The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 (runs/stripe/timing.md).
 
 ### Not met
 
-The counting image meets every clock with the committed shell map on the
-committed seed 1 and on seeds 3 and 6 of 60157c3, and misses on seeds 4
-(sys_clk 117.84 MHz) and 5 (stripe_clk 86.81, sys_clk 94.43 MHz); seed 2 was
-stopped unrouted to land (runs/full/closure_60157c3.md). The misses are wire
-between cells placed apart (the accumulator's loss pipeline on seed 4, the
-core's intake counters on seed 5), not logic depth. The closing change was in
-the flow: image flip-flops whose D is a constant had been pulled away from
-their loads by the placer through the design's one constant net, and now take
-the constant from a LUT of their own (flow/local_constants.py); with the same
-RTL and seed 1 the counting sys_clk went from 102.50 to 136.33 MHz.
+Release 1.0 meets every clock of both images on the committed seed and on at
+least one other. The counting image missed sys_clk on seed 4 (119.70 MHz, the
+accumulator's loss pipeline, 2 LUT, 8.35 ns of which 6.83 ns routing), and its
+seed 2 did not finish routing (stopped after 7,290 s with 46,607 arcs still on
+congested wires, as at 60157c3). The routing of a placed netlist does not
+repeat from one run to the next: the placements of the release are those of
+60157c3 byte for byte, but the routed figures differ (counting seed 1 sys_clk
+136.33 MHz then, 127.88 now), and the cause was not found (runs/release/1.0.md).
 
-Earlier rounds: the best counting sys_clk before e393b63 was 116.31 MHz
-(cd13f53, shell free); maps taken from shell-free placements chosen without
-regard to their shell's timing carried 9.4 to 10.6 ns shell paths into every
-image (runs/full/closure_e942ade.md, runs/full/closure_f302668.md).
+The event image sends 72.01 MB/s of events in the sustained case at the rated
+dose, not the stated 80 MB/s (known issue 7). Head accuracy is 58.60% in the
+image and 60.78% with the third attempt's reach table, against 90% (known
+issue 2).
 
-The event image is built from the same source, tested at the top level
-against the model event for event, synthesized and packed in CI, and placed
-and routed at full size, with the committed shell map on two seeds (above)
-and without one on one seed at cd13f53 meeting every clock.
-At the rated dose of 0.0191 electrons per pixel it sends 72.01 MB/s of
-events, not the stated 80 MB/s, because the model and the RTL count 17,990
-events a frame for 20,028 electrons placed (runs/tb/sustained_event.md).
-
-Head accuracy is 58.60% in the image and 60.78% with the third attempt's
-reach table, against 90%.
+The hot-pixel list of the requirements' later change is not built (known
+issue 25).
 
 ## Known issues
 
@@ -146,13 +164,13 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image meets every clock with the committed map on three of the five routed seeds of 60157c3 (1, 3, 6), not on seeds 4 (sys_clk 117.84 MHz) and 5 (stripe_clk 86.81, sys_clk 94.43 MHz); seed 2 was not routed to the end | Wire between cells placed apart, not logic depth: on seed 4 the accumulator's loss pipeline (retired_excess into loss_low, 2 LUT, 8.20 ns), on seed 5 the record stage's marker flag into the core's intake counters (5 LUT, 10.60 ns) and a correction divider's quotient into its multiplier (no LUT, 11.26 ns). The closing runs needed RTL at the cause of the worst paths (ff42d2a and the merges up to 43b3958), the variant block RAM box (e6a6759) and the constant-D flip-flops on LUTs of their own (60157c3) (runs/full/closure_60157c3.md) |
+| 1 | The counting image meets every clock on two of the four seeds of release 1.0 (committed seed 1 and seed 3): seed 4 missed sys_clk (119.70 MHz) and seed 2 did not finish routing; at 60157c3 it met on three of five routed seeds (1, 3, 6) | Wire between cells placed apart, not logic depth: on seed 4 the accumulator's loss pipeline (retired_excess into loss_low, 2 LUT, 8.35 ns in the release, 8.20 ns at 60157c3); seed 2's placement leaves the router with about 47,000 arcs on congested wires after two hours, at 60157c3 too; at 60157c3 seed 5 missed on the record stage's marker flag into the core's intake counters (10.60 ns) and a correction divider's quotient into its multiplier (11.26 ns). The routing of one placement does not repeat from run to run (runs/release/1.0.md, runs/full/closure_60157c3.md) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
-| 4 | Out-of-context timing is run on seeds 1 and 2 only (the stripe channel also on 3), and only the units whose RTL changed were rerun at later commits: every unit changed up to 43b3958, control at cd13f53, the MAC core at e393b63; the receiver core and the merge unit are figures of 97c5a80. The stripe channel misses its 120 MHz on seed 1 at 43b3958 (115.94 MHz; 125.22 and 134.75 on seeds 2 and 3) | The miss is the labeler's run memory output into the label memory's address multiplexer (8.63 ns), the path that missed at 97c5a80 (111.46 MHz) and met at cd13f53 (121.92), unchanged since; in the full device it routed at 9.03 ns at most against 11.11 ns (runs/ooc/units.md). The stripe-to-sys FIFO of the pipeline is not an out-of-context unit |
+| 4 | The stripe channel misses its 120 MHz out of context on seed 1 (115.94 MHz in the release run, 125.22 on seed 2); out-of-context timing is run on seeds 1 and 2 only | The miss is the labeler's run memory output into the label memory's address multiplexer (8.63 ns), the path that missed at 97c5a80 (111.46 MHz) and met at cd13f53 (121.92), unchanged since; in the full device it routed at 9.03 ns at most against 11.11 ns (runs/ooc/units.md, runs/release/1.0.md). The stripe-to-sys FIFO of the pipeline is not an out-of-context unit |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
-| 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss | The model and the RTL agree record for record and count 17,990 events a frame for 20,028 electrons placed (10.2% fewer). The run does not tell multiplicity underestimates of touching clusters apart from electrons below the threshold. At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss (runs/tb/sustained_event.md, commit ea70183) |
+| 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss (release 1.0) | The case places 20,028 point electrons a frame and the model and the RTL agree on 17,990 events. The electron accounting over 100 frames (runs/model/electron_accounting.md) gives every placed electron one outcome: the case's point electrons are weaker than tracks, so 64% of touching pairs read as one electron (0.067 of the 0.102 shortfall); on the track model the design counts 0.965 events per electron at the register reset values, because the estimator's count limits were tuned at THRESHOLD and HIT_LEVEL 15 with the common mode rounded down, while the registers reset to 20 and the RTL rounds to nearest. With both undone the track model gives 0.9919, 79.4 MB/s of events. The rounding is an image change planned with the next change of the stripe channels (model switch round_down_common_mode, off by default); the reset values are shell parameters, so until the shell changes the host writes 15 to both registers (Specification, Dose). At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss |
 | 8 | The shell map is taken from one placement, chosen by estimated delays before routing, and locks the shell's own paths for both images: with it the register file's address decode into word_write_1 (5 LUT) routed at 7.21 to 8.42 ns (over the sys_clk period on 027971a seeds 1 and 2, where it was not the worst path), and the transmitter's position into pick_now (9 LUT) at up to 7.83 ns | The map (constraints/shell_placement.json, 14,175 shell cells, 372 partners by relation) comes from the placement of e393b63 seed 6, which then met every clock routed; seeds 2 and 3, placed with the MAC's block RAMs by the PHY pins, had longer estimated shell paths (runs/full/closure_027971a.md). The event image takes it with 2 flip-flop data inputs moved from DI to M, checked in the routed configuration. A shell change needs a new map from a new shell-free placement. The shell's 70 flip-flops with a constant D still take it on M from the design's constant net, so the map holds them where that net pulled them in its source placement (flow/local_constants.py leaves the shell alone); at 60157c3 the shell's own sys_clk paths routed at 7.1 to 8.1 ns (address decode into word_write_1, 8.07 ns on seed 5, over the period there) |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
@@ -164,12 +182,13 @@ built, each with its reason.
 | 16 | No planted fault of the fault table is checked by the top-level testbench; 4 of the event core's 17 planted faults are caught only by the core's own ring check, not by the bench | The table's rows are caught by unit tests, pins and lint; the bench's own checks are each seen to fail by `make -C tests/tb faults` |
 | 17 | Multiplier use is 115 of 156 (estimate 92); block RAM use is 189 of 208 (estimate 144) | The estimator core uses 7 multipliers and 2 EBR per instance to save LUTs, and the labeler, walk, correction, merge unit and sort moved tables and queues into EBR |
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
-| 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the flash images were built from small stand-in images, not the full-size bitstreams | No model of the configuration engine; no full-size bitstream meets timing (runs/tb/field_update.md) |
+| 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the bitstreams were not loaded into a device | No model of the configuration engine (runs/tb/field_update.md). The flash images of release 1.0 are built from the release bitstreams (runs/release/1.0.md) |
 | 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978, 5785bf4 and 3caa0b8): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100"; at 3caa0b8 with the channel and sys boxes on a LUT of an estimator core after 10,001 attempts, with `--placer-heap-cell-placement-timeout` 200,000 and 100 alike | Not analysed further; the static placer places every run without the sys boxes |
 | 21 | The sys boxes of the floorplan never legalise, and the channel boxes with every cell held legalise on few seeds: 1 of 4 at 97c5a80, 0 of 1 at cd13f53, 3 of 4 at b6ac4f2; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. Holding only each channel's multipliers and block RAMs (`FLOORPLAN_KINDS="MULT18X18D DP16KD"`, the default of `make full` since 027971a) legalised on every placement tried since f302668 (33 placements, with the MAC block RAM box, the merge multiplier box and the variant block RAM box too) (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md, runs/full/closure_027971a.md) |
-| 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses, where the MAC's status table gives 1 | As built in register_file.sv for both images and noted at the window in the interface document; the MAC section's table does not yet give the exception |
-| 23 | Line coverage and the netlist smoke case were measured on the counting image only (93.7% at 398e0da; smoke at f6461ca), not since the event image and the field update were added | Not rerun in this landing |
-| 24 | `make release` has not been run | It places and routes both images on four seeds with the committed map and stops at the first image that misses a clock; the counting image misses on two of the five seeds routed at 60157c3 (row 1), and each run takes 6,000 to 10,000 s beside seven others |
+| 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses | As specified (Specification, MAC, and the interface document): the variant core returns no status, so a host reads a window word back to see whether a write took effect |
+| 23 | Routing does not repeat: the placements of release 1.0 equal those of 60157c3 byte for byte, but router1 gave other routings and figures (counting seed 1 sys_clk 136.33 then, 127.88 now) | Cause not found; the public nextpnr source hashes router1's arc key on a heap address, but the out-of-context runs repeated exactly. A seed fixes the placement only, so a routed figure is one sample (runs/release/1.0.md) |
+| 24 | `make release` ends with status 1 | The event image's sustained run at the rated dose misses its rate (row 7); every other step of release 1.0 passed (runs/release/1.0.md) |
+| 25 | The hot-pixel list of up to 256 pixels per stripe is not built | The design is specified and under review; the correction's logic target (a tenth more) and the closure on the unchanged shell are not yet shown. Review finding 16 stays open |
 
 ## Layout
 
