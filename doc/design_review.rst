@@ -244,3 +244,138 @@ The following table gives its findings as they stand for this design.
        command is a repeat only if both session and sequence number match.
      - MAC unit test ``new_session_reuses_sequence``.
      - passes
+
+Findings of the hot-pixel list review
+=====================================
+
+The hot-pixel list (document Hot-Pixel List, the design for the next release)
+was reviewed before any of its RTL was written. The review read
+the specification of the correction, records, merge and sort, sensor link and
+register bridge, the RTL of the stripe correction, channel, pipeline and
+sequencer, the shell's settings crossing, register file, register bridge, frame
+parser and transmitter, and the model's correction, and worked each case through
+the design cycle by cycle. The following cases passed without a fault: an empty
+list, 256 entries at random, 128 entries in one row of one stripe plus 128
+elsewhere, 256 entries in one column, listed pixels at columns 0 and 127 beside a
+seam, listed pixels in the first and last rows of a frame of rows 0 to 1023, a
+track crossing a listed pixel (split as specified, as in the model), a listed
+pixel hot in every frame, the lists rewritten while acquiring, a table write
+while the stripe domain is in reset, offset and list writes during a burst, a
+commit in the cycle of frame_start, a lost command and a retried one, and frames
+back to back. The EBR count and the port use of the tables EBR hold in every
+cycle of a row. Port B reads an offset in each of the 128 burst cycles and takes
+at most two writes in the 47 or more cycles after them, and port A reads only on
+a match and once after frame_start. The queue depth holds too. Table writes are
+at least 145 sys_clk cycles (1.16 us, 104 stripe_clk cycles) apart, not 65,
+because the frame parser holds the receive FIFO until the reply's FCS has been
+sent, so at most two writes wait for one burst. Writes kept on port A and held
+there with the shell's status left busy cannot be built on the unchanged shell,
+because its crossing acknowledges a write as it arrives, and they would add a
+ten-bit address multiplexer to every unit. The following table gives the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 21
+     - The present correction unit takes 270 COMB (out-of-context run, seed 1),
+       so a tenth more allows 27 COMB a unit and 216 for the eight. The design's
+       own estimate is 30 a unit (11.1 %). The table queue, list state and
+       write-bus merge in the pipeline exist only for the list and add 120 COMB
+       and 8 TRELLIS_DPR16X4 (48 LUT sites, four RAM and two RAMW LUTs each).
+       The event sort's half bit per lane and the list_open carry through the
+       labeler and walk are not in the estimate (about 40 COMB). The list costs
+       about 400 to 450 COMB, 19 to 21 % of the 2,160 COMB of the eight units.
+     - major
+     - All logic that serves the list is counted against the 216 COMB. The queue
+       becomes a two-entry register hold loaded straight from the shell's
+       request, whose offset and hot-pixel fields are slices of one 30-bit
+       register, so no merge multiplexer is needed (about 50 COMB, no
+       distributed RAM). The total is then about 330 COMB (15 %). Unless the
+       final RTL comes within 216, its figure and cause go into the known
+       issues.
+     - Out-of-context runs of stripe_correction, stripe_channel, event_sort and
+       pipeline on seeds 1 and 2, before and after the list (run record).
+     - planned
+   * - 22
+     - A commit is issued ten cycles before the frame_start of frame 7. The
+       walk of frame 7 reads word 0 of the new half in the cycle after
+       frame_start, but the event sort registers frame_start and list_half
+       together and takes list_half in the frame_start cycle, before it toggles.
+       Marker 7 reports the old half and marker 8 the new one, so the host takes
+       frame 8 as the first frame with the new lists.
+     - major
+     - The sort takes list_half one cycle after frame_start, the value the walk
+       uses, and keeps it with the frame number in each of its four lanes.
+     - Testbench case ``hot_pixel_commit_marker`` (commit one and ten cycles
+       before a frame_start, every marker's half bit compared with the half the
+       model walked); sort unit case ``list_half_lane``.
+     - planned
+   * - 23
+     - Stripe 0's list holds (row 10, column 5) and (row 510, column 7), and a
+       frame brings rows 500 to 529, as frame 3 of the testbench case
+       ``high_rows_column_127`` does. The head (row 10) never matches, so the
+       walk stops there, the hot pixel at row 510 is foreground and counts, and
+       list_open is set in a frame that is neither dropped nor partial, which the
+       host's step 4 reads as an unsorted list. A frame of rows 0 to 15 with
+       entries above row 15 sets list_open in every frame in the same way.
+     - major
+     - A list must hold only rows that every frame brings, stated as a fifth
+       limit in the interface, and step 4 says that list_open in a whole frame
+       also means an entry in a row the frame did not bring. Testbench lists are
+       made for each case's rows. Skipping passed entries in hardware needs a
+       magnitude compare in the one-cycle loop (about 10 COMB a unit), which the
+       logic allowance does not leave room for.
+     - Testbench case ``hot_pixel_short_frame`` (rows 500 to 529 with a list
+       for them, then with an entry in row 10 and list_open checked).
+     - planned
+   * - 24
+     - A list word reaches the pipeline's queue during a burst, and the stripe
+       domain enters reset two cycles later, before the acknowledge reaches
+       sys_clk. The shell reports status 3, which its specification (Gigabit MAC
+       and register bridge, Settings crossing) says is never applied after the
+       reset, but the queue keeps the word and writes it after the reset.
+     - minor
+     - The settings crossing's text and the interface say that a write cancelled
+       by a reset may still be applied after it. The host's repeat is harmless,
+       because the queue applies writes in order and each write is idempotent.
+     - Testbench case ``hot_pixel_reset_queued_write`` (stripe reset in each of
+       the cycles around the arrival of a list word, the word applied once or
+       not at all, and in order).
+     - planned
+   * - 25
+     - The stripe reset ends just before a sys_clk edge. STATUS takes
+       stripe_in_reset from the synchronizer of the setting copy, and the table
+       crossing is held by a synchronizer of its own, so the first can release a
+       cycle before the second. A table write in that first cycle is refused
+       with status 2, where the interface says it is accepted and applied.
+     - minor
+     - The interface row says that a write in the first sys_clk cycle after
+       the release may be refused with status 2, and is then never applied, and
+       that writes are accepted from the second cycle on.
+     - Testbench case ``table_write_after_stripe_reset`` (writes in the first
+       and second cycle after release, with each synchronizer releasing first).
+     - planned
+   * - 26
+     - Load A is written into half 0 and committed, and half 0 becomes active at
+       frame 20, so half 1 holds the list of two loads earlier. A delayed copy
+       of A's write to stripe 2 entry 5 arrives (a repeat case of the register
+       bridge) and sets written, and a delayed copy of A's commit then sets
+       pending. At frame 22 the old list with one entry of A becomes active,
+       where the design says that the replay cases cannot swap an old list back.
+     - minor
+     - The claim is withdrawn. The host follows the bridge's rule of one command
+       at a time on a link that does not reorder, and treats a half bit that
+       toggles without a commit of its own as a fault. A commit that carries
+       the number of list words written since the swap in bits 15:0 would
+       refuse such a swap, at about 15 COMB in the pipeline.
+     - Testbench case ``hot_pixel_delayed_copies`` (delayed copies of a list
+       word and a commit after the swap, marker half bits checked).
+     - planned

@@ -6,7 +6,8 @@ import sys
 
 import docutils.core
 
-DOCUMENTS = ["doc/specification.rst", "doc/interface.rst", "doc/design_review.rst"]
+DOCUMENTS = ["doc/specification.rst", "doc/interface.rst", "doc/design_review.rst", "doc/test_plan.rst",
+             "doc/hot_pixel_list.rst"]
 
 passed = failed = 0
 for path in DOCUMENTS:
