@@ -295,12 +295,16 @@ findings.
        about 400 to 450 COMB, 19 to 21 % of the 2,160 COMB of the eight units.
      - major
      - All logic that serves the list is counted against the 216 COMB. The queue
-       becomes a two-entry register hold loaded straight from the shell's
-       request, whose offset and hot-pixel fields are slices of one 30-bit
-       register, so no merge multiplexer is needed (about 50 COMB, no
-       distributed RAM). The total is then about 330 COMB (15 %). Unless the
-       final RTL comes within 216, its figure and cause go into the known
-       issues.
+       is now a hold of two registers loaded in turn from the shell's request
+       register, whose offset and hot-pixel fields are slices of one 30-bit
+       register, so no merge multiplexer or distributed RAM is needed. The walk
+       address steps as a 256-state shift register instead of a binary
+       counter, and list_open goes from each unit straight to the sort as one
+       marker bit for all stripes, so nothing passes through the labeler or
+       walk. A trial synthesis measured 21 COMB a unit, 27 in the pipeline and
+       7 in the sort, 202 in all, 14 under the allowance (Hot-Pixel List,
+       section Cost). Unless the final RTL comes within 216, its figure and
+       cause go into the known issues.
      - Out-of-context runs of stripe_correction, stripe_channel, event_sort and
        pipeline on seeds 1 and 2, before and after the list (run record).
      - planned
@@ -312,8 +316,10 @@ findings.
        Marker 7 reports the old half and marker 8 the new one, so the host takes
        frame 8 as the first frame with the new lists.
      - major
-     - The sort takes list_half one cycle after frame_start, the value the walk
-       uses, and keeps it with the frame number in each of its four lanes.
+     - The sort takes list_half when it registers frame_end and keeps it in a
+       spare bit of its lane end memory. list_half changes only at a
+       frame_start, so at frame_end it is the half that the walk used for the
+       whole frame.
      - Testbench case ``hot_pixel_commit_marker`` (commit one and ten cycles
        before a frame_start, every marker's half bit compared with the half the
        model walked); sort unit case ``list_half_lane``.
@@ -327,10 +333,10 @@ findings.
        host's step 4 reads as an unsorted list. A frame of rows 0 to 15 with
        entries above row 15 sets list_open in every frame in the same way.
      - major
-     - A list must hold only rows that every frame brings, stated as a fifth
-       limit in the interface, and step 4 says that list_open in a whole frame
-       also means an entry in a row the frame did not bring. Testbench lists are
-       made for each case's rows. Skipping passed entries in hardware needs a
+     - A list must hold only rows that every frame brings, stated as a limit in
+       the interface, and the host's check step says that the marker's list bit
+       in a whole frame also means an entry in a row the frame did not bring.
+       Testbench lists are made for each case's rows. Skipping passed entries in hardware needs a
        magnitude compare in the one-cycle loop (about 10 COMB a unit), which the
        logic allowance does not leave room for.
      - Testbench case ``hot_pixel_short_frame`` (rows 500 to 529 with a list
@@ -343,9 +349,11 @@ findings.
        and register bridge, Settings crossing) says is never applied after the
        reset, but the queue keeps the word and writes it after the reset.
      - minor
-     - The settings crossing's text and the interface say that a write cancelled
-       by a reset may still be applied after it. The host's repeat is harmless,
-       because the queue applies writes in order and each write is idempotent.
+     - The interface of the hot-pixel list says that a write cancelled by a
+       reset may still be applied after it, and the settings crossing's text
+       takes the same sentence when the list is built. The host's repeat is
+       harmless, because the hold applies writes in order and each write is
+       idempotent.
      - Testbench case ``hot_pixel_reset_queued_write`` (stripe reset in each of
        the cycles around the arrival of a list word, the word applied once or
        not at all, and in order).
@@ -371,11 +379,12 @@ findings.
        pending. At frame 22 the old list with one entry of A becomes active,
        where the design says that the replay cases cannot swap an old list back.
      - minor
-     - The claim is withdrawn. The host follows the bridge's rule of one command
-       at a time on a link that does not reorder, and treats a half bit that
-       toggles without a commit of its own as a fault. A commit that carries
-       the number of list words written since the swap in bits 15:0 would
-       refuse such a swap, at about 15 COMB in the pipeline.
+     - A commit names in bit 0 the half it makes active, and a commit naming
+       the active half has no effect, so a delayed copy of a commit whose swap
+       has happened cannot swap back. The written flag is dropped. A copy
+       delayed over two swaps is excluded by the bridge's rule of one command
+       at a time on a link that does not reorder, stated as a limit in the
+       interface.
      - Testbench case ``hot_pixel_delayed_copies`` (delayed copies of a list
        word and a commit after the swap, marker half bits checked).
      - planned
