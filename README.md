@@ -189,7 +189,7 @@ built, each with its reason.
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses | As specified (Specification, MAC, and the interface document): the variant core returns no status, so a host reads a window word back to see whether a write took effect |
 | 23 | Routing does not repeat: the placements of release 1.0 equal those of 60157c3 byte for byte, but router1 gave other routings and figures (counting seed 1 sys_clk 136.33 then, 127.88 now) | Cause not found; the public nextpnr source hashes router1's arc key on a heap address, but the out-of-context runs repeated exactly. A seed fixes the placement only, so a routed figure is one sample (runs/release/1.0.md) |
 | 24 | `make release` ends with status 1 | The event image's sustained run at the rated dose misses its rate (row 7); every other step of release 1.0 passed (runs/release/1.0.md) |
-| 25 | The hot-pixel list of up to 256 pixels per stripe is not built | The design is written (doc/hot_pixel_list.rst: a raster-order list in the offset block RAM walked with one compare a cycle, which keeps up with 128 listed pixels in one row, two list halves swapped at a frame start) and reviewed before any RTL: six findings (design review 21 to 26), among them the logic budget, missed by its estimate of about 330 to 450 TRELLIS_COMB for the eight correction units against a tenth (216), once the logic it needs in the pipeline is counted, and the frame marker's list half one frame late. The findings are to be fixed in the design before the RTL; review finding 16 stays open until the list closes on the unchanged shell |
+| 25 | The hot-pixel list of up to 256 pixels per stripe is not built | The design is written (doc/hot_pixel_list.rst: a raster-order list in the offset block RAM walked with one compare a cycle, which keeps up with 128 listed pixels in one row, two list halves swapped at a frame start) and was reviewed before any RTL (design review findings 21 to 26); the design was then revised against each finding. A trial synthesis of sketches of the added logic, not the RTL, gives 202 TRELLIS_COMB for the eight correction units and their share in the pipeline, against the tenth's 216 (the sort's part is within mapping noise of 3 over). No RTL, model or tests of the list yet; review finding 16 stays open until the list closes on the unchanged shell |
 
 ## Layout
 
