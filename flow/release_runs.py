@@ -101,16 +101,18 @@ def collect(argv):
 
 def met(row):
     """Reasons a run is not met, empty when it is."""
-    reasons = [f"{column} unknown" for column in COLUMNS if row.get(column, "-") in ("-", "", None)]
-    if reasons:
-        return reasons
-    if row["status"] != "0":
+    unknown = {column for column in COLUMNS if row.get(column, "-") in ("-", "", None)}
+    reasons = [f"{column} unknown" for column in COLUMNS if column in unknown]
+    if "status" not in unknown and row["status"] != "0":
         reasons.append(f"flow status {row['status']}")
-    failing = [clock.split("=")[0] for clock in row["clocks"].split(",") if not clock.endswith("/PASS")]
-    if failing:
-        reasons.append("missed " + " ".join(failing))
+    if "clocks" not in unknown:
+        failing = [clock.split("=")[0] for clock in row["clocks"].split(",") if not clock.endswith("/PASS")]
+        if failing:
+            reasons.append("missed " + " ".join(failing))
     for column, text in (("hold", "hold violations"), ("shell_moved", "shell cells moved"),
                          ("crossings_failed", "crossings failed"), ("ff_differ", "data selects differ")):
+        if column in unknown:
+            continue
         if not row[column].isdigit():
             reasons.append(f"{column} unreadable")
         elif int(row[column]) != 0:

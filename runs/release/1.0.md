@@ -86,8 +86,11 @@ The release rule's output (flow/release_runs.py decide):
     event seed 4 (other): met
     release rule: pass
 
-The rule lists only the unknown fields of a run that has any, so seed 4's line
-names the missing bitstream and not the sys_clk miss that caused it.
+At 7a41c34 the rule listed only the unknown fields of a run that had any, so
+seed 4's line names the missing bitstream and not the sys_clk miss that caused
+it. The rule now gives every reason, and on this run's table it reads
+"counting seed 4 (other): not met, bitstream_sha256 unknown; flow status 1;
+missed sys_clk"; its decision is unchanged.
 
 Counting seed 4 missed on the accumulator's loss pipeline, the path it missed
 on at 60157c3 (retired_excess into loss_low, 2 LUT, 8.35 ns, 6.83 ns of it
