@@ -39,8 +39,8 @@ merge multipliers  40, 50 to 86, 93    MULT18X18D           merge unit's moments
 variant memory     80, 20 to 124, 24   DP16KD               variant core's packet buffer (2 block RAMs)
 =================  ==================  ===================  ============================================
 
-Each box was added against a routed path that ran the full width of the die.
-Left free, the merge multipliers went to whatever sites the channel boxes left,
+The merge and variant boxes were each added against a routed path that
+crossed much of the die. Left free, the merge multipliers went to whatever sites the channel boxes left,
 up to 50 columns from the merge logic, and a moment register into its
 multiplier took 11.2 to 11.9 ns of wire in stripe_clk. The variant core's block
 RAMs went as far as row 70, and the packet buffer's fill count into its read

@@ -73,8 +73,8 @@ track model at the register reset values (THRESHOLD and HIT_LEVEL 20), over
 100 full frames at the rated dose, and 0.992 with both at 15 and the common
 mode rounded down, the setting on which the estimator's count limits were
 tuned (runs/model/electron_accounting.md). Nearly every electron not counted
-sits in a blob of touching tracks whose k was estimated too low; fewer than
-0.02% fall below the threshold, and none are lost at stripe edges or to
+sits in a blob of touching tracks whose k was estimated too low; 0.02% fall
+below the threshold, and none are lost at stripe edges or to
 overflow.
 
 ## Status
