@@ -32,7 +32,8 @@ unrouted; the rule allows both.
 The first attempt, at b92c20e, was stopped after 31 minutes: the sustained
 runs' bench did not link, because the field update bench's DPI functions
 (tests/tb/field_update.cpp) had not been added to it. 7a41c34 adds that file to
-the sustained build and changes nothing else.
+the sustained build. The only other changes since b92c20e are documents and
+flow/io_registers.py, a report tool that the release run does not call.
 
 ## 1 Routing runs
 
@@ -96,7 +97,8 @@ Counting seed 4 missed on the accumulator's loss pipeline, the path it missed
 on at 60157c3 (retired_excess into loss_low, 2 LUT, 8.35 ns, 6.83 ns of it
 routing). Counting seed 2 was stopped at 14:51:55 after 7,290 s of routing,
 when the other seven runs had ended, because the router still had 46,607
-arcs on congested wires and was clearing about 5,700 an hour. At 60157c3 the
+arcs on congested wires and was clearing about 17,000 an hour (60,846 at
+4,254 s), so it would have needed close to three more hours. At 60157c3 the
 same placement was stopped at 11,037 s. The worst paths of the committed seeds
 were the labeler's in stripe_clk (counting 10.59 ns, complete_oldest into
 walk_entry's enable, 6 LUT; event 10.54 ns, head_read into sweep_index, 8 LUT)
