@@ -182,6 +182,10 @@ struct FrameMarker {
     uint16_t scan          = 0;
     uint16_t first_lost_row = 0;
 
+    // word 6 bits 0 and 1, set only with the hot-pixel list switched on
+    bool list_half = false;
+    bool list_open = false;
+
     // counters, saturated when packed
     uint64_t electrons           = 0;
     uint64_t label_overflows     = 0;

@@ -26,6 +26,56 @@ struct CorrectionSettings {
     // were tuned on a common mode rounded down, which this switch gives. Off
     // by default, so the model stays equal to the RTL.
     bool round_down_common_mode = false;
+
+    // The hot-pixel list is not yet in the RTL. Off by default, so the
+    // correction and the markers stay equal to it.
+    bool hot_pixel_list = false;
+};
+
+// =============================================================================
+// Hot-pixel list
+// =============================================================================
+
+constexpr int      HOT_PIXEL_WORDS = 256;
+constexpr uint32_t HOT_PIXEL_END   = 0;
+
+// word a(n) of entry n, the walk's shift-register order
+uint8_t hot_pixel_word(int entry);
+
+// list words in the layout of HOT_PIXEL_DATA, column within the stripe
+uint32_t hot_pixel_entry(int row, int column);
+uint32_t hot_pixel_commit(int half);
+
+// HOT_PIXEL_ADDRESS of a stripe's word
+uint32_t hot_pixel_address(int stripe, int word);
+
+// Both halves of every stripe's list with list_half and pending. A reset
+// changes none of it.
+struct HotPixelTables {
+    std::array<std::array<std::array<uint32_t, HOT_PIXEL_WORDS>, STRIPES>, 2> words{};  // [half][stripe][word]
+    int  list_half = 0;
+    bool pending   = false;
+
+    // table write as the hold issues it
+    void write(uint32_t address, uint32_t data);
+
+    // swap when a commit is pending
+    void frame_start();
+
+    // entry n of a stripe's active list
+    uint32_t active_entry(int stripe, int entry) const;
+};
+
+// walk of one frame over the active half, p = 256 once entry 255 has matched
+struct HotPixelWalk {
+    const HotPixelTables*    tables = nullptr;
+    std::array<int, STRIPES> position{};
+
+    // next pixel the stripe takes, p steps on a match
+    bool take(int stripe, int row, int column);
+
+    // OR of the stripes' list_open at frame_end
+    bool open() const;
 };
 
 // HIT_LEVEL as a signed value
@@ -40,7 +90,9 @@ struct StripeCommonMode {
     int     value = 0;  // cm
 };
 
-StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_level, bool round_down = false);
+// a listed pixel adds nothing to n or S
+StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_level, bool round_down = false,
+                                    const bool* listed = nullptr);
 
 // corrected value c of every column, and the foreground intensity (0 elsewhere)
 struct CorrectedRow {
@@ -50,8 +102,12 @@ struct CorrectedRow {
     std::array<StripeCommonMode, STRIPES> common_mode{};
 };
 
-CorrectedRow              correct_row(const SensorRow& row, const CorrectionSettings& settings);
-std::vector<CorrectedRow> correct_frame(const SensorFrame& frame, const CorrectionSettings& settings);
+// The walk is used only with settings.hot_pixel_list set. A listed pixel keeps
+// its c and gets intensity 0.
+CorrectedRow              correct_row(const SensorRow& row, const CorrectionSettings& settings,
+                                      HotPixelWalk* walk = nullptr);
+std::vector<CorrectedRow> correct_frame(const SensorFrame& frame, const CorrectionSettings& settings,
+                                        HotPixelWalk* walk = nullptr);
 
 // =============================================================================
 // Labeling and moments
@@ -95,6 +151,13 @@ bool estimator_linked();
 // Records and marker of one frame. A dropped frame gives no records. A blob of
 // more than 1024 pixels or 512 rows gives no record and is counted in word 7.
 FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& settings);
+
+// The same with the hot-pixel list when settings.correction.hot_pixel_list is
+// set: the swap at frame_start, the walk, and list_half and list_open in the
+// marker. A dropped frame takes no pixel. With the switch clear the tables are
+// left alone and the result is that of process_frame above.
+FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& settings,
+                          HotPixelTables& tables);
 
 // marker of a frame from its records, without the estimator
 FrameMarker frame_marker(const SensorFrame& frame, const std::vector<ElectronRecord>& records,

@@ -23,11 +23,12 @@ uint32_t common_mode_reciprocal(int n) {
     return uint32_t((65536 + n / 2) / n);
 }
 
-StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_level, bool round_down) {
+StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_level, bool round_down,
+                                    const bool* listed) {
     StripeCommonMode mode;
     int level = hit_level_value(hit_level);
     for (int i = 0; i < STRIPE_COLUMNS; ++i)
-        if (offset_corrected[i] < level) {
+        if (offset_corrected[i] < level && !(listed && listed[i])) {
             ++mode.count;
             mode.sum += offset_corrected[i];
         }
@@ -40,7 +41,7 @@ StripeCommonMode stripe_common_mode(const int* offset_corrected, uint16_t hit_le
     return mode;
 }
 
-CorrectedRow correct_row(const SensorRow& row, const CorrectionSettings& settings) {
+CorrectedRow correct_row(const SensorRow& row, const CorrectionSettings& settings, HotPixelWalk* walk) {
     if (row.pixels.size() != size_t(SENSOR_COLUMNS)) throw std::invalid_argument("row width");
     CorrectedRow out;
     out.number = row.number;
@@ -49,26 +50,104 @@ CorrectedRow correct_row(const SensorRow& row, const CorrectionSettings& setting
     for (int c = 0; c < SENSOR_COLUMNS; ++c)
         offset_corrected[c] = int(row.pixels[c] & 0x3FF) - int(settings.offsets[c] & 0x3FF);
 
+    // listed flags in arrival order, column 0 to 127 of each stripe
+    std::array<bool, SENSOR_COLUMNS> listed{};
+    if (settings.hot_pixel_list && walk)
+        for (int c = 0; c < SENSOR_COLUMNS; ++c)
+            listed[c] = walk->take(c / STRIPE_COLUMNS, row.number, c % STRIPE_COLUMNS);
+
     int threshold = std::max(int(settings.threshold & 0xFFF), 1);
     for (int s = 0; s < STRIPES; ++s) {
         const int* d = offset_corrected.data() + s * STRIPE_COLUMNS;
-        out.common_mode[s] = stripe_common_mode(d, settings.hit_level, settings.round_down_common_mode);
+        const bool* stripe_listed = listed.data() + s * STRIPE_COLUMNS;
+        out.common_mode[s] = stripe_common_mode(d, settings.hit_level, settings.round_down_common_mode,
+                                                stripe_listed);
 
         for (int i = 0; i < STRIPE_COLUMNS; ++i) {
             int column = s * STRIPE_COLUMNS + i;
             int corrected = d[i] - out.common_mode[s].value;
             out.value[column] = corrected;
-            out.intensity[column] = corrected >= threshold ? uint16_t(std::min(corrected, 1023)) : 0;
+            bool foreground = corrected >= threshold && !stripe_listed[i];
+            out.intensity[column] = foreground ? uint16_t(std::min(corrected, 1023)) : 0;
         }
     }
     return out;
 }
 
-std::vector<CorrectedRow> correct_frame(const SensorFrame& frame, const CorrectionSettings& settings) {
+std::vector<CorrectedRow> correct_frame(const SensorFrame& frame, const CorrectionSettings& settings,
+                                        HotPixelWalk* walk) {
     std::vector<CorrectedRow> rows;
     rows.reserve(frame.rows.size());
-    for (const auto& row : frame.rows) rows.push_back(correct_row(row, settings));
+    for (const auto& row : frame.rows) rows.push_back(correct_row(row, settings, walk));
     return rows;
+}
+
+// =============================================================================
+// Hot-pixel list
+// =============================================================================
+
+uint8_t hot_pixel_word(int entry) {
+    if (entry < 0 || entry >= HOT_PIXEL_WORDS) throw std::out_of_range("hot-pixel entry");
+    unsigned address = 0;
+    for (int n = 0; n < entry; ++n) {
+        unsigned feedback = ((address >> 7) ^ (address >> 5) ^ (address >> 4) ^ (address >> 3)) & 1;
+        if ((address & 0x7F) == 0) feedback ^= 1;
+        address = ((address << 1) | feedback) & 0xFF;
+    }
+    return uint8_t(address);
+}
+
+uint32_t hot_pixel_entry(int row, int column) {
+    if (row < 0 || row >= SENSOR_ROWS || column < 0 || column >= STRIPE_COLUMNS)
+        throw std::out_of_range("hot-pixel entry");
+    return (1u << 17) | uint32_t(row) << 7 | uint32_t(column);
+}
+
+uint32_t hot_pixel_commit(int half) { return (1u << 16) | uint32_t(half & 1); }
+
+uint32_t hot_pixel_address(int stripe, int word) {
+    return uint32_t(stripe & 7) << 8 | uint32_t(word & 0xFF);
+}
+
+void HotPixelTables::write(uint32_t address, uint32_t data) {
+    data &= 0x3FFFF;
+
+    // commit, only when it names the shadow half
+    if ((data >> 16) == 1) {
+        if (int(data & 1) != list_half) pending = true;
+        return;
+    }
+
+    // entry or end word into the shadow half
+    words[1 - list_half][(address >> 8) & 7][address & 0xFF] = data;
+    pending = false;
+}
+
+void HotPixelTables::frame_start() {
+    if (!pending) return;
+    list_half ^= 1;
+    pending = false;
+}
+
+uint32_t HotPixelTables::active_entry(int stripe, int entry) const {
+    return words[list_half][stripe][hot_pixel_word(entry)];
+}
+
+bool HotPixelWalk::take(int stripe, int row, int column) {
+    int& p = position[stripe];
+    if (p > HOT_PIXEL_WORDS - 1) return false;
+    uint32_t head = tables->active_entry(stripe, p);
+    uint32_t key = uint32_t(row) * STRIPE_COLUMNS + uint32_t(column);
+    if (!(head >> 17 & 1) || (head & 0x1FFFF) != key) return false;
+    ++p;
+    return true;
+}
+
+bool HotPixelWalk::open() const {
+    bool open = false;
+    for (int s = 0; s < STRIPES; ++s)
+        if (position[s] <= HOT_PIXEL_WORDS - 1) open |= bool(tables->active_entry(s, position[s]) >> 17 & 1);
+    return open;
 }
 
 // =============================================================================
@@ -201,12 +280,14 @@ FrameMarker frame_marker(const SensorFrame& frame, const std::vector<ElectronRec
     return marker;
 }
 
-FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& settings) {
+namespace {
+
+FrameResult frame_result(const SensorFrame& frame, const PipelineSettings& settings, HotPixelWalk* walk) {
     FrameResult result;
     uint64_t oversized = 0;
 
     if (!frame.status.dropped) {
-        result.blobs = label_frame(correct_frame(frame, settings.correction));
+        result.blobs = label_frame(correct_frame(frame, settings.correction, walk));
         for (const auto& blob : result.blobs) {
             if (blob.moments.oversized || blob.tall) {
                 ++oversized;
@@ -229,6 +310,27 @@ FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& sett
 
     sort_records(result.records);
     result.marker = frame_marker(frame, result.records, oversized);
+    return result;
+}
+
+}  // namespace
+
+FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& settings) {
+    return frame_result(frame, settings, nullptr);
+}
+
+FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& settings,
+                          HotPixelTables& tables) {
+    if (!settings.correction.hot_pixel_list) return frame_result(frame, settings, nullptr);
+
+    tables.frame_start();
+    HotPixelWalk walk;
+    walk.tables = &tables;
+    FrameResult result = frame_result(frame, settings, &walk);
+
+    // half and flag as the sort takes them with frame_end
+    result.marker.list_half = tables.list_half != 0;
+    result.marker.list_open = walk.open();
     return result;
 }
 
