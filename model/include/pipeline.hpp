@@ -40,6 +40,7 @@ constexpr int      HOT_PIXEL_WORDS = 256;
 constexpr uint32_t HOT_PIXEL_END   = 0;
 
 // word a(n) of entry n, the walk's shift-register order
+uint8_t hot_pixel_next_word(uint8_t address);
 uint8_t hot_pixel_word(int entry);
 
 // list words in the layout of HOT_PIXEL_DATA, column within the stripe

@@ -86,15 +86,17 @@ std::vector<CorrectedRow> correct_frame(const SensorFrame& frame, const Correcti
 // Hot-pixel list
 // =============================================================================
 
+uint8_t hot_pixel_next_word(uint8_t address) {
+    unsigned feedback = ((address >> 7) ^ (address >> 5) ^ (address >> 4) ^ (address >> 3)) & 1;
+    if ((address & 0x7F) == 0) feedback ^= 1;
+    return uint8_t((unsigned(address) << 1 | feedback) & 0xFF);
+}
+
 uint8_t hot_pixel_word(int entry) {
     if (entry < 0 || entry >= HOT_PIXEL_WORDS) throw std::out_of_range("hot-pixel entry");
-    unsigned address = 0;
-    for (int n = 0; n < entry; ++n) {
-        unsigned feedback = ((address >> 7) ^ (address >> 5) ^ (address >> 4) ^ (address >> 3)) & 1;
-        if ((address & 0x7F) == 0) feedback ^= 1;
-        address = ((address << 1) | feedback) & 0xFF;
-    }
-    return uint8_t(address);
+    uint8_t address = 0;
+    for (int n = 0; n < entry; ++n) address = hot_pixel_next_word(address);
+    return address;
 }
 
 uint32_t hot_pixel_entry(int row, int column) {

@@ -162,6 +162,7 @@ TEST(hot_pixel_word_order) {
     const int first[] = {0x00, 0x01, 0x02, 0x04, 0x08, 0x11, 0x23, 0x47, 0x8E, 0x1C};
     for (int n = 0; n < 10; ++n) CHECK_EQ(hot_pixel_word(n), first[n]);
     CHECK_EQ(hot_pixel_word(255), 0x80);
+    CHECK_EQ(hot_pixel_next_word(0x80), 0x00);
 
     std::set<int> words;
     for (int n = 0; n < HOT_PIXEL_WORDS; ++n) words.insert(hot_pixel_word(n));
