@@ -136,7 +136,20 @@ counting section of the specification gives a rule, the model follows it.
 | IPv4 header | DF set, TTL 64, UDP checksum 0, padded to 60 bytes, identification given by the caller (the MAC counts frames from 0) |
 | Idle lanes | 0101 pattern before skewed lanes and after the last row |
 
-## 6 What the model does not cover
+## 6 Hot-pixel list
+
+The hot-pixel list of doc/hot_pixel_list.rst is modelled but not yet built in
+the RTL, so it is switched off by default (`CorrectionSettings::hot_pixel_list`).
+With the switch clear the records and markers are those of the RTL. With it set,
+`process_frame(frame, settings, tables)` swaps the halves of `HotPixelTables` at
+the frame start when a commit is pending, walks the active lists, leaves listed
+pixels out of the common mode and the foreground, and fills marker word 6 bits 0
+(list half) and 1 (a list not finished). `HotPixelTables::write` takes the
+HOT_PIXEL_ADDRESS and HOT_PIXEL_DATA of one table write, entry n at word
+`hot_pixel_word(n)`. Table writes are applied between frames, and case files have
+no directive for the list yet.
+
+## 7 What the model does not cover
 
 Losses that depend on timing inside the FPGA (label, pixel ring, work queue,
 fragment, sort and FIFO overflows, held swaps, records during the bank clear)
