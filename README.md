@@ -94,7 +94,7 @@ an empty HOME, at the commit named.
 | Unit testbenches, each seen to fail on planted faults | 48,215 checks passed, 0 failed, in 12 units (the release rule's 12 cases among them) | release 1.0 |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
 | Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | release 1.0, runs/faults/table_runs.md |
-| Bit-exact model unit tests | 63 passed, 0 failed at 7a41c34; 66 with the accounting study's tests | release 1.0; `make -C model test` at 1cb22c4 |
+| Bit-exact model unit tests | 63 passed, 0 failed at 7a41c34; 79 with the accounting study's and the hot-pixel list's tests | release 1.0; `make -C model test` after the merge of the hot-pixel model |
 | Murphi models of the fraction protocol and the read-modify-write pipeline; register replay model (`make model`) | no error; 20,023,800 states in 82 s and 6,851,752 states in 181 s; register replay in order passes, the two expected counterexamples found | release 1.0 |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons (threshold and hit level 15, common mode rounded down) | runs/model/touching_evaluation.rst, runs/model/electron_accounting.md |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
@@ -189,7 +189,7 @@ built, each with its reason.
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses | As specified (Specification, MAC, and the interface document): the variant core returns no status, so a host reads a window word back to see whether a write took effect |
 | 23 | Routing does not repeat: the placements of release 1.0 equal those of 60157c3 byte for byte, but router1 gave other routings and figures (counting seed 1 sys_clk 136.33 then, 127.88 now) | Cause not found; the public nextpnr source hashes router1's arc key on a heap address, but the out-of-context runs repeated exactly. A seed fixes the placement only, so a routed figure is one sample (runs/release/1.0.md) |
 | 24 | `make release` ends with status 1 | The event image's sustained run at the rated dose misses its rate (row 7); every other step of release 1.0 passed (runs/release/1.0.md) |
-| 25 | The hot-pixel list of up to 256 pixels per stripe is not built | The design is written (doc/hot_pixel_list.rst: a raster-order list in the offset block RAM walked with one compare a cycle, which keeps up with 128 listed pixels in one row, two list halves swapped at a frame start) and was reviewed before any RTL (design review findings 21 to 26); the design was then revised against each finding. A trial synthesis of sketches of the added logic, not the RTL, gives 202 TRELLIS_COMB for the eight correction units and their share in the pipeline, against the tenth's 216 (the sort's part is within mapping noise of 3 over). No RTL, model or tests of the list yet; review finding 16 stays open until the list closes on the unchanged shell |
+| 25 | The hot-pixel list of up to 256 pixels per stripe is not built | The design is written (doc/hot_pixel_list.rst: a raster-order list in the offset block RAM walked with one compare a cycle, which keeps up with 128 listed pixels in one row, two list halves swapped at a frame start) and was reviewed before any RTL (design review findings 21 to 26); the design was then revised against each finding. A trial synthesis of sketches of the added logic, not the RTL, gives 202 TRELLIS_COMB for the eight correction units and their share in the pipeline, against the tenth's 216 (the sort's part is within mapping noise of 3 over). The model has the list behind a switch that is off (13 model tests from the design, 14 planted faults caught); no RTL or testbench cases of the list yet; review finding 16 stays open until the list closes on the unchanged shell |
 
 ## Layout
 
