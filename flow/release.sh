@@ -137,7 +137,6 @@ for variant in "${images[@]}"; do
     echo "shell netlist of $variant: $actual, the map's source"
   else
     echo "shell netlist of $variant: ${actual:-missing}, not the map's source $shell_sha256"
-    shell_status=1
   fi
 done | tee "$out/shell_netlist.txt"
 grep -q 'not the map' "$out/shell_netlist.txt" && shell_status=1

@@ -37,6 +37,13 @@ struct PlacedElectron {
     std::vector<PlacedDeposit> deposits;
 };
 
+#ifdef READOUT_WITH_TRACKS
+struct Track;
+
+// the placed electron of a track of the track model
+PlacedElectron placed_track(const Track& track);
+#endif
+
 // one frame of a case with the settings in force when it was read
 struct CaseFrame {
     SensorFrame      frame;

@@ -346,15 +346,7 @@ void Parser::end_frame() {
         double y = first + double(rows) * track_random.uniform();
         tracks.push_back(generate_track(track_random, x, y, TrackParameters{}));
     }
-    for (const auto& track : tracks) {
-        PlacedElectron placed;
-        placed.x = track.entry_x;
-        placed.y = track.entry_y;
-        placed.energy = track.energy;
-        placed.track = true;
-        for (const auto& deposit : track.deposits) placed.deposits.push_back({deposit.x, deposit.y, deposit.signal});
-        draft->electrons.push_back(std::move(placed));
-    }
+    for (const auto& track : tracks) draft->electrons.push_back(placed_track(track));
 
     if (sensor == SensorKind::tracks) {
         Track extra;
@@ -491,4 +483,17 @@ void write_raw(const Case& test_case, std::ostream& out) {
     }
 }
 
+#ifdef READOUT_WITH_TRACKS
+PlacedElectron placed_track(const Track& track) {
+    PlacedElectron placed;
+    placed.x = track.entry_x;
+    placed.y = track.entry_y;
+    placed.energy = track.energy;
+    placed.track = true;
+    for (const auto& deposit : track.deposits) placed.deposits.push_back({deposit.x, deposit.y, deposit.signal});
+    return placed;
+}
+#endif
+
 }  // namespace readout
+

@@ -200,15 +200,7 @@ CaseFrame flood_case_frame(uint64_t seed) {
     frame.settings = default_pipeline_settings();
     for (int c = 0; c < SENSOR_COLUMNS; ++c)
         frame.settings.correction.offsets[c] = uint16_t(std::clamp<long>(std::lround(pedestal[c]), 0, 1023));
-    for (const auto& track : flood.tracks) {
-        PlacedElectron electron;
-        electron.x = track.entry_x;
-        electron.y = track.entry_y;
-        electron.energy = track.energy;
-        electron.track = true;
-        for (const auto& deposit : track.deposits) electron.deposits.push_back({deposit.x, deposit.y, deposit.signal});
-        frame.electrons.push_back(std::move(electron));
-    }
+    for (const auto& track : flood.tracks) frame.electrons.push_back(placed_track(track));
     return frame;
 }
 
