@@ -330,9 +330,10 @@ FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& sett
     walk.tables = &tables;
     FrameResult result = frame_result(frame, settings, &walk);
 
-    // half and flag as the sort takes them with frame_end
+    // half and flag as the sort takes them with frame_end, the flag 0 in a
+    // dropped frame, which brings no pixel
     result.marker.list_half = tables.list_half != 0;
-    result.marker.list_open = walk.open();
+    result.marker.list_open = !frame.status.dropped && walk.open();
     return result;
 }
 

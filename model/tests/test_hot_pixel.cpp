@@ -100,7 +100,7 @@ int listed_mismatches(const SensorFrame& frame, const std::vector<CorrectedRow>&
                 }
             }
             const StripeCommonMode& mode = rows[r].common_mode[size_t(s)];
-            StripeCommonMode expected = stripe_common_mode(d, DEFAULT_HIT_LEVEL, false, mask);
+            StripeCommonMode expected = stripe_common_mode(d, DEFAULT_HIT_LEVEL, true, mask);
             if (mode.count != count || mode.sum != sum || mode.value != expected.value) ++mismatches;
 
             for (int i = 0; i < STRIPE_COLUMNS; ++i) {
@@ -475,10 +475,12 @@ TEST(hot_pixel_out_of_order) {
     CHECK_EQ(listed_mismatches(high, short_frame.rows, {full.begin(), full.end() - 16}), 0);
     CHECK(short_frame.result.marker.list_open);
 
-    // a dropped frame takes no pixel, so a list that is not empty stays open
+    // a dropped frame takes no pixel and reports no open list, the next
+    // frame walks the same list again
     SensorFrame dropped = dark_frame(10, 0, 0);
     dropped.status.dropped = true;
-    CHECK(run(dropped, settings(true), tables).result.marker.list_open);
+    CHECK(!run(dropped, settings(true), tables).result.marker.list_open);
+    CHECK(run(high, settings(true), tables).result.marker.list_open);
     end_all(tables);
     commit(tables);
     CHECK(!run(dropped, settings(true), tables).result.marker.list_open);

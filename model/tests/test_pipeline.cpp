@@ -64,15 +64,15 @@ TEST(correction_common_mode) {
 
     CHECK_EQ(out.common_mode[0].count, 126);
     CHECK_EQ(out.common_mode[0].sum, 378);
-    CHECK_EQ(out.common_mode[0].value, 3);  // (378 * 520 + 32768) >> 16
-    CHECK_EQ(out.value[5], 197);
-    CHECK_EQ(out.intensity[5], 197);
-    CHECK_EQ(out.intensity[6], 47);
+    CHECK_EQ(out.common_mode[0].value, 2);  // (378 * 520) >> 16
+    CHECK_EQ(out.value[5], 198);
+    CHECK_EQ(out.intensity[5], 198);
+    CHECK_EQ(out.intensity[6], 48);
     CHECK_EQ(out.intensity[7], 0);
 
     CHECK_EQ(out.common_mode[1].count, 127);
     CHECK_EQ(out.common_mode[1].sum, -635);
-    CHECK_EQ(out.common_mode[1].value, -5);  // floor(-294892 / 65536 + ...)
+    CHECK_EQ(out.common_mode[1].value, -5);  // floor(-635 * 516 / 65536)
     CHECK_EQ(out.value[200], 305);
     CHECK_EQ(out.value[129], 0);
 
@@ -82,15 +82,17 @@ TEST(correction_common_mode) {
 }
 
 TEST(correction_round_down_switch) {
-    // stripe 0 as above: 378 * 520 / 65536 = 2.999, 3 by default and 2 rounded down
+    // stripe 0 as above: 378 * 520 / 65536 = 2.999, 2 rounded down by default
+    // and 3 rounded to nearest
     SensorRow row = flat_row(10, 103);
     row.pixels[5] = 300;
     row.pixels[6] = 150;
     CorrectionSettings settings = calibrated(100);
-    CHECK(!settings.round_down_common_mode);
+    settings.round_down_common_mode = false;
     CHECK_EQ(correct_row(row, settings).common_mode[0].value, 3);
 
-    settings.round_down_common_mode = true;
+    settings = calibrated(100);
+    CHECK(settings.round_down_common_mode);
     CorrectedRow out = correct_row(row, settings);
     CHECK_EQ(out.common_mode[0].value, 2);
     CHECK_EQ(out.value[5], 198);

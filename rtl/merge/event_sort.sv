@@ -17,6 +17,8 @@ module event_sort
   input  logic                     frame_end,
   input  logic [3:0]               frame_flags,
   input  logic [9:0]               first_lost_row,
+  input  logic                     list_half,
+  input  logic                     list_open,
 
   // record ports, source 8 is the seam estimator
   input  logic [8:0]               source_valid,
@@ -49,6 +51,8 @@ module event_sort
   logic         frame_end_q;
   logic [3:0]   frame_flags_q;
   logic [9:0]   first_lost_row_q;
+  logic         list_half_q;
+  logic         list_open_q;
   logic [8:0]   source_valid_q;
   logic [575:0] source_data_q;
   logic [15:0]  seam_fragment_overflows_q;
@@ -57,6 +61,8 @@ module event_sort
     frame_number_q            <= frame_number;
     frame_flags_q             <= frame_flags;
     first_lost_row_q          <= first_lost_row;
+    list_half_q               <= list_half;
+    list_open_q               <= list_open;
     source_data_q             <= source_data;
     seam_fragment_overflows_q <= seam_fragment_overflows;
   end
@@ -137,18 +143,24 @@ module event_sort
   (* ram_style = "distributed" *)
   logic [31:0] lane_number [4];
   (* ram_style = "distributed" *)
-  logic [13:0] lane_end_memory [4];
+  logic [15:0] lane_end_memory [4];
   logic [31:0] release_number;
   logic [3:0]  release_flags;
   logic [9:0]  release_lost_row;
+  logic        release_list_half;
+  logic        release_list_open;
 
   always_ff @(posedge clk) begin
     if (frame_start_q) lane_number[frame_number_q[1:0]] <= frame_number_q;
-    if (frame_end_q) lane_end_memory[start_lane] <= {frame_flags_q, first_lost_row_q};
+    if (frame_end_q)
+      lane_end_memory[start_lane] <= {list_open_q && !frame_flags_q[FLAG_DROPPED], list_half_q,
+                                      frame_flags_q, first_lost_row_q};
   end
 
-  assign release_number                    = lane_number[release_lane];
-  assign {release_flags, release_lost_row} = lane_end_memory[release_lane];
+  // A dropped frame brings no pixel, so its list bit is 0 rather than the
+  // walk's state at a frame_end one cycle after its frame_start.
+  assign release_number = lane_number[release_lane];
+  assign {release_list_open, release_list_half, release_flags, release_lost_row} = lane_end_memory[release_lane];
 
   // The release frame is registered, since it changes only at a frame start or
   // at the end of a marker. The block after it is kept beside it, so a word is
@@ -673,7 +685,7 @@ module event_sort
       4'd3: payload = {release_lost_row, electrons};
       4'd4: payload = {count_q, 4'd0};
       4'd5: payload = {count_q, 4'd0};
-      4'd6: payload = {lane_sort[release_lane], fifo_overflows, 4'd0};
+      4'd6: payload = {lane_sort[release_lane], fifo_overflows, 2'd0, release_list_open, release_list_half};
       4'd7: payload = {multiple_blobs, count_q[15:0], 4'd0};
       default: payload = '0;
     endcase

@@ -103,9 +103,95 @@ module pipeline
   );
 
   // ===========================================================================
+  // Table hold and list state
+  // ===========================================================================
+
+  // The shell does not wait for the stripe domain, and port B of the tables
+  // is busy for a whole burst, so a table write waits here for the first cycle
+  // without a pixel or a frame_start. Register commands arrive far enough apart
+  // that two entries are enough. The shell's request register carries the
+  // address and data of both kinds in the same bits, so the hot-pixel ports
+  // serve the offset writes too. Nothing here is reset: a write the shell has
+  // reported done must still be applied after a stripe reset.
+  logic        hold_load;
+  logic        hold_move;
+  logic        hold_issue;
+  logic        hold_commit;
+  logic        late_full, early_full;
+  logic        late_hot, early_hot;
+  logic [2:0]  late_stripe, early_stripe;
+  logic [7:0]  late_word, early_word;
+  logic [17:0] late_data, early_data;
+  logic        list_half;
+  logic        list_pending;
+  logic [9:0]  column_address;
+  logic        table_write;
+
+`ifndef SYNTHESIS
+  initial begin
+    late_full    = 1'b0;
+    early_full   = 1'b0;
+    list_half    = 1'b0;
+    list_pending = 1'b0;
+  end
+`endif
+
+  assign hold_load   = offset_write || hot_pixel_write;
+  assign hold_move   = late_full && (!early_full || hold_issue);
+  assign hold_issue  = early_full && !pixel_valid && !frame_start;
+  assign hold_commit = early_hot && early_data[17:16] == 2'b01;
+  assign table_write = hold_issue && !hold_commit;
+
+  always_ff @(posedge stripe_clk) begin
+    if (hold_load) begin
+      late_hot    <= hot_pixel_write;
+      late_stripe <= hot_pixel_write ? hot_pixel_address[10:8] : hot_pixel_address[9:7];
+      late_word   <= {hot_pixel_write && hot_pixel_address[7], hot_pixel_address[6:0]};
+      late_data   <= hot_pixel_data;
+    end
+    if (hold_move) begin
+      early_hot    <= late_hot;
+      early_stripe <= late_stripe;
+      early_word   <= late_word;
+      early_data   <= late_data;
+    end
+
+    if (hold_load)      late_full <= 1'b1;
+    else if (hold_move) late_full <= 1'b0;
+    if (hold_move)       early_full <= 1'b1;
+    else if (hold_issue) early_full <= 1'b0;
+  end
+
+  // A commit that names the shadow half swaps at the next frame start, and a
+  // list word written after it withdraws it.
+  always_ff @(posedge stripe_clk)
+    if (frame_start && list_pending) begin
+      list_half    <= !list_half;
+      list_pending <= 1'b0;
+    end else if (hold_issue && early_hot) begin
+      if (!hold_commit)                        list_pending <= 1'b0;
+      else if (early_data[0] != list_half)     list_pending <= 1'b1;
+    end
+
+  // column wires of the stripe bus, the tables word in an issue cycle
+  assign column_address = !hold_issue ? {3'b000, pixel_column}
+                        : early_hot   ? {1'b1, !list_half, early_word}
+                        :               {3'b000, early_word[6:0]};
+
+`ifndef SYNTHESIS
+  always @(posedge stripe_clk) begin
+    if (hold_load && late_full && !hold_move)
+      $fatal(1, "pipeline: table write arrived with the table hold full");
+    if (offset_write && (offset_column != hot_pixel_address[9:0] || offset_value != hot_pixel_data[9:0]))
+      $fatal(1, "pipeline: offset write not on the hot-pixel request bits");
+  end
+`endif
+
+  // ===========================================================================
   // Stripe channels
   // ===========================================================================
 
+  logic [7:0]   list_open;
   logic [8:0]   record_port_valid;
   logic [575:0] record_port_data;
   logic [7:0]   fragment_valid;
@@ -124,15 +210,17 @@ module pipeline
       .row_start          (row_start),
       .row_number         (row_number),
       .pixel_valid        (pixel_valid),
-      .pixel_column       (pixel_column),
+      .column_address     (column_address),
       .pixel_value        (pixel_value[10*s +: 10]),
       .frame_end          (frame_end),
       .threshold          (threshold),
       .hit_level          (hit_level),
       .estimator_settings (estimator_settings),
-      .offset_write       (offset_write),
-      .offset_column      (offset_column),
-      .offset_value       (offset_value),
+      .table_write        (table_write),
+      .table_stripe       (early_stripe),
+      .table_data         (early_data),
+      .list_half          (list_half),
+      .list_open          (list_open[s]),
       .record_valid       (record_port_valid[s]),
       .record_data        (record_port_data[64*s +: 64]),
       .fragment_valid     (fragment_valid[s]),
@@ -232,6 +320,8 @@ module pipeline
     .frame_end               (frame_end),
     .frame_flags             (frame_flags),
     .first_lost_row          (first_lost_row),
+    .list_half               (list_half),
+    .list_open               (|list_open),
     .source_valid            (record_port_valid),
     .source_data             (record_port_data),
     .seam_fragment_overflows (seam_fragment_overflows),
@@ -296,9 +386,7 @@ module pipeline
       sorted_frames_gray <= sorted_frames ^ (sorted_frames >> 1);
     end
 
-  // The hot-pixel table write reaches the pipeline now, so the locked shell
-  // needs no change when the correction units take the list.
   logic unused;
-  assign unused = ^{fifo_read_level, hot_pixel_write, hot_pixel_address, hot_pixel_data};
+  assign unused = ^{fifo_read_level, offset_column, offset_value};
 
 endmodule

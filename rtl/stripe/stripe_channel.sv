@@ -15,7 +15,7 @@ module stripe_channel #(
   input  logic         row_start,
   input  logic [9:0]   row_number,
   input  logic         pixel_valid,
-  input  logic [6:0]   pixel_column,
+  input  logic [9:0]   column_address,
   input  logic [9:0]   pixel_value,
   input  logic         frame_end,
 
@@ -23,9 +23,11 @@ module stripe_channel #(
   input  logic [11:0]  threshold,
   input  logic [11:0]  hit_level,
   input  logic [191:0] estimator_settings,
-  input  logic         offset_write,
-  input  logic [9:0]   offset_column,
-  input  logic [9:0]   offset_value,
+  input  logic         table_write,
+  input  logic [2:0]   table_stripe,
+  input  logic [17:0]  table_data,
+  input  logic         list_half,
+  output logic         list_open,
 
   // record port
   output logic         record_valid,
@@ -65,9 +67,9 @@ module stripe_channel #(
   logic        stream_start, stream_bank;
   logic        stream_valid, stream_foreground;
   logic [9:0]  stream_intensity;
-  logic        offset_here;
+  logic        table_here;
 
-  assign offset_here = offset_write && offset_column[9:7] == 3'(STRIPE);
+  assign table_here = table_write && table_stripe == 3'(STRIPE);
 
   stripe_correction correction (
     .clk               (stripe_clk),
@@ -77,14 +79,15 @@ module stripe_channel #(
     .row_start         (row_start),
     .row_number        (row_number),
     .pixel_valid       (pixel_valid),
-    .pixel_column      (pixel_column),
+    .column_address    (column_address),
     .pixel_value       (pixel_value),
     .frame_end         (frame_end),
     .threshold         (threshold),
     .hit_level         (hit_level),
-    .offset_write      (offset_here),
-    .offset_column     (offset_column[6:0]),
-    .offset_value      (offset_value),
+    .table_write       (table_here),
+    .table_data        (table_data),
+    .list_half         (list_half),
+    .list_open         (list_open),
     .request_valid     (request_valid),
     .request_frame_end (request_frame_end),
     .request_row       (request_row),

@@ -12,16 +12,17 @@ module stripe_correction (
   input  logic        row_start,
   input  logic [9:0]  row_number,
   input  logic        pixel_valid,
-  input  logic [6:0]  pixel_column,
+  input  logic [9:0]  column_address,
   input  logic [9:0]  pixel_value,
   input  logic        frame_end,
 
   // settings
   input  logic [11:0] threshold,
   input  logic [11:0] hit_level,
-  input  logic        offset_write,
-  input  logic [6:0]  offset_column,
-  input  logic [9:0]  offset_value,
+  input  logic        table_write,
+  input  logic [17:0] table_data,
+  input  logic        list_half,
+  output logic        list_open,
 
   // pass requests, in arrival order
   output logic        request_valid,
@@ -41,25 +42,36 @@ module stripe_correction (
   localparam int STREAM_LATENCY = 5;
 
   // ===========================================================================
-  // Offsets and row delay
+  // Tables and row delay
   // ===========================================================================
 
-  // Each memory has its own read and write port, so neither the arrival nor
-  // the pass waits for the other and no read-ahead buffer is needed.
+  // The tables hold the offsets in words 0 to 127 and the two list halves in
+  // words 512 to 1023. Port B reads an arriving pixel's offset and takes the
+  // table writes, which the pipeline issues only between pixels. Port A is the
+  // hot-pixel walk's. Neither port is gated by the reset, so a write the shell
+  // has reported done is never lost.
   (* ram_style = "block", no_rw_check *)
-  logic [9:0]  offset_memory [128];
+  logic [17:0] table_memory [1024];
   (* ram_style = "block", no_rw_check *)
-  logic [10:0] delay_memory [256];
+  logic [11:0] delay_memory [256];
 
-  logic [9:0]  offset_q;
-  logic [10:0] delay_q;
+  logic [17:0] table_q;
+  logic [17:0] head;
+  logic [11:0] delay_q;
   logic [7:0]  delay_read_address;
+
+`ifndef SYNTHESIS
+  // The device configures every block memory to zero, so every list starts
+  // empty. A simulation that starts its memories at random is given the same.
+  initial for (int i = 0; i < 1024; i++) table_memory[i] = '0;
+`endif
 
   // ===========================================================================
   // Arrival
   // ===========================================================================
 
   logic        arrive0_valid, arrive1_valid, arrive2_valid;
+  logic        arrive1_listed, arrive2_listed;
   logic [6:0]  arrive0_column, arrive1_column, arrive2_column;
   logic [9:0]  arrive0_raw, arrive1_raw;
   logic [9:0]  offset_word;
@@ -78,25 +90,84 @@ module stripe_correction (
   end
 
   always_ff @(posedge clk) begin
-    if (offset_write && !reset) offset_memory[offset_column] <= offset_value;
-    offset_q <= offset_memory[pixel_column];
+    if (table_write) table_memory[column_address] <= table_data;
+    table_q <= table_memory[column_address];
+  end
 
-    if (arrive2_valid) delay_memory[{arrive_bank, arrive2_column}] <= arrive2_d;
+  always_ff @(posedge clk) begin
+    if (arrive2_valid) delay_memory[{arrive_bank, arrive2_column}] <= {arrive2_listed, arrive2_d};
     delay_q <= delay_memory[delay_read_address];
+  end
+
+  // ===========================================================================
+  // Hot-pixel walk
+  // ===========================================================================
+
+  // The head entry waits at port A's output, and the walk address is the word
+  // of the entry after it, stepped in shift-register order so that no adder
+  // sits in the loop from the memory output through the compare to its enable.
+  logic       walk_start, walk_begin;
+  logic       walk_read;
+  logic [7:0] walk_address;
+  logic       walk_passed;
+  (* own_register *) logic walk_half;
+  logic       walk_feedback;
+
+  assign walk_feedback = ^{walk_address[7], walk_address[5], walk_address[4], walk_address[3]}
+                         ^ (walk_address[6:0] == 7'd0);
+
+  always_ff @(posedge clk)
+    if (walk_read) head <= table_memory[{1'b1, walk_half, walk_address}];
+
+  // key compare, two bits a LUT
+  (* keep *) logic [8:0] key_pair_equal;
+  (* keep *) logic [1:0] key_quad_equal;
+  logic [17:0] key;
+  logic        listed;
+
+  assign key = {1'b1, arrive_row, arrive0_column};
+
+  for (genvar i = 0; i < 9; i++) begin : g_key_pair
+    assign key_pair_equal[i] = head[2*i +: 2] == key[2*i +: 2];
+  end
+
+  assign key_quad_equal[0] = &key_pair_equal[3:0];
+  assign key_quad_equal[1] = &key_pair_equal[7:4];
+  assign listed            = arrive0_valid && key_pair_equal[8] && &key_quad_equal;
+  assign walk_read         = walk_begin || listed;
+
+  // The first entry is read two cycles after frame_start, once the local copy
+  // of the active half has taken the swap made at that frame_start.
+  always_ff @(posedge clk) begin
+    walk_half  <= list_half;
+    walk_start <= frame_start;
+    walk_begin <= walk_start;
+
+    if (frame_start) begin
+      walk_address <= '0;
+      walk_passed  <= 1'b0;
+    end else if (walk_read) begin
+      walk_address <= {walk_address[6:0], walk_feedback};
+      if (listed && walk_address == 8'd0) walk_passed <= 1'b1;
+    end
+
+    list_open <= head[17] && !walk_passed;
   end
 
   // the block-memory output is registered before the subtraction
   always_ff @(posedge clk) begin
     arrive0_valid  <= pixel_valid && in_frame;
-    arrive0_column <= pixel_column;
+    arrive0_column <= column_address[6:0];
     arrive0_raw    <= pixel_value;
     arrive1_valid  <= arrive0_valid;
     arrive1_column <= arrive0_column;
     arrive1_raw    <= arrive0_raw;
-    offset_word    <= offset_q;
+    arrive1_listed <= listed;
+    offset_word    <= table_q[9:0];
 
     arrive2_valid  <= arrive1_valid;
     arrive2_column <= arrive1_column;
+    arrive2_listed <= arrive1_listed;
     arrive2_d      <= $signed({1'b0, arrive1_raw}) - $signed({1'b0, offset_word});
 
     if (row_start) arrive_row <= row_number;
@@ -136,7 +207,7 @@ module stripe_correction (
     arrive2_last  <= arrive1_column == 7'd127;
     arrive3_last  <= arrive2_last;
     arrive3_valid <= arrive2_valid;
-    arrive3_hit   <= $signed({arrive2_d[10], arrive2_d}) < $signed(hit_level_q);
+    arrive3_hit   <= $signed({arrive2_d[10], arrive2_d}) < $signed(hit_level_q) && !arrive2_listed;
     arrive3_d     <= arrive2_d;
     arrive3_bank  <= arrive_bank;
     arrive3_row   <= arrive_row;
@@ -226,7 +297,7 @@ module stripe_correction (
 
       MODE_ROUND: begin
         if (divisor == 8'd0) common_mode[mode_bank] <= 12'sd0;
-        else                 common_mode[mode_bank] <= 12'((product + 36'sd32768) >>> 16);
+        else                 common_mode[mode_bank] <= 12'(product >>> 16);
         mode_state <= MODE_DONE;
       end
 
@@ -294,21 +365,26 @@ module stripe_correction (
 
   // -- correction and threshold
   logic signed [10:0] output_d;
+  logic               output_listed;
   logic signed [11:0] corrected;
+  logic               corrected_listed;
   // Each channel keeps its own copy of the threshold, like the hit level.
   (* own_register *) logic [11:0] threshold_floor;
   logic               corrected_valid;
 
-  assign output_d = $signed(delay_q);
+  assign output_d      = $signed(delay_q[10:0]);
+  assign output_listed = delay_q[11];
 
   always_ff @(posedge clk) begin
     threshold_floor <= threshold == 12'd0 ? 12'd1 : threshold;
 
-    corrected_valid <= output_active;
-    corrected       <= 12'(output_d) - common_mode[stream_read_bank];
+    corrected_valid  <= output_active;
+    corrected_listed <= output_listed;
+    corrected        <= 12'(output_d) - common_mode[stream_read_bank];
 
     stream_valid      <= corrected_valid;
-    stream_foreground <= corrected_valid && $signed({corrected[11], corrected}) >= $signed({1'b0, threshold_floor});
+    stream_foreground <= corrected_valid && !corrected_listed
+                         && $signed({corrected[11], corrected}) >= $signed({1'b0, threshold_floor});
     stream_intensity  <= corrected > 12'sd1023 ? 10'd1023 : corrected[9:0];
 
     if (reset) begin
@@ -318,6 +394,6 @@ module stripe_correction (
   end
 
   logic unused;
-  assign unused = difference[8];
+  assign unused = ^{difference[8], table_q[17:10], column_address[9:7]};
 
 endmodule

@@ -113,7 +113,7 @@ std::array<int, COLUMNS> correct_row(const Row& row, const Settings& settings) {
     int64_t common = 0;
     if (n > 0) {
         int64_t reciprocal = (65536 + n / 2) / n;
-        common = (sum * reciprocal + 32768) >> 16;
+        common = (sum * reciprocal) >> 16;
     }
     int threshold = std::max(settings.threshold & 0xFFF, 1);
     for (int c = 0; c < COLUMNS; ++c) {
@@ -275,7 +275,8 @@ public:
         top_->row_start = 0;
         top_->pixel_valid = 0;
         top_->frame_end = 0;
-        top_->offset_write = 0;
+        top_->table_write = 0;
+        top_->list_half = 0;
     }
 
     void apply_settings(const Settings& settings) {
@@ -286,22 +287,25 @@ public:
         for (int c = 0; c < COLUMNS; ++c) write_offset(c, settings.offsets[c]);
     }
 
+    // offsets go through the tables port, word c of the column
     void write_offset(int column, int value) {
-        top_->offset_write = 1;
-        top_->offset_column = STRIPE * COLUMNS + column;
-        top_->offset_value = value & 0x3FF;
+        top_->table_write = 1;
+        top_->table_stripe = STRIPE;
+        top_->column_address = column;
+        top_->table_data = value & 0x3FF;
         tick();
-        top_->offset_write = 0;
+        top_->table_write = 0;
         tick();
     }
 
     // a write for another stripe must be ignored
     void write_foreign_offset(int column, int value) {
-        top_->offset_write = 1;
-        top_->offset_column = ((STRIPE + 1) % 8) * COLUMNS + column;
-        top_->offset_value = value & 0x3FF;
+        top_->table_write = 1;
+        top_->table_stripe = (STRIPE + 1) % 8;
+        top_->column_address = column;
+        top_->table_data = value & 0x3FF;
         tick();
-        top_->offset_write = 0;
+        top_->table_write = 0;
     }
 
     void drive_frame(const Frame& frame) {
@@ -317,7 +321,7 @@ public:
             top_->row_start = 0;
             for (int c = 0; c < COLUMNS; ++c) {
                 top_->pixel_valid = 1;
-                top_->pixel_column = c;
+                top_->column_address = c;
                 top_->pixel_value = row.raw[c] & 0x3FF;
                 tick();
             }
@@ -1041,7 +1045,7 @@ int main(int argc, char** argv) {
         Bench bench(15);
         std::vector<Frame> frames;
         std::vector<Settings> all;
-        const std::array<int, 4> thresholds = {0, 5, 60, 2000};
+        const std::array<int, 4> thresholds = {0, 6, 60, 2000};
         const std::array<int, 4> hit_levels = {40, -30 & 0xFFF, 2047, 0x800};
         const std::array<int, 4> pedestals  = {0, -60, 0, 0};
         const std::array<int, 4> noises     = {0, 4, 4, 60};
@@ -1183,7 +1187,7 @@ int main(int argc, char** argv) {
             bench.top().row_start = 0;
             for (int c = 0; c < COLUMNS; ++c) {
                 bench.top().pixel_valid = 1;
-                bench.top().pixel_column = c;
+                bench.top().column_address = c;
                 bench.top().pixel_value = cut.rows[r].raw[c];
                 bench.tick();
                 if (r == 11 && c == 60) break;
@@ -1203,7 +1207,7 @@ int main(int argc, char** argv) {
             bench.top().row_start = 0;
             for (int c = 0; c < COLUMNS; ++c) {
                 bench.top().pixel_valid = 1;
-                bench.top().pixel_column = c;
+                bench.top().column_address = c;
                 bench.top().pixel_value = 900;
                 bench.tick();
             }
