@@ -139,9 +139,10 @@ rx_right      stripe side, and the stripe sequencer ignores them until their fir
               again at the release.
 stripe        The pipeline and the frame counter restart. The stripe-to-sys FIFO is
               reset as a unit, so records in it are lost, and the sys copy of the
-              frame count reads 0 until the counter runs again. An offset-table write
-              in flight is cancelled and reported as such. Threshold, hit level and
-              estimator settings are copied again.
+              frame count reads 0 until the counter runs again. A table write in
+              flight is reported cancelled, and is still applied if it had reached
+              the table hold. Offsets, hot-pixel lists and the hold keep their
+              contents. Threshold, hit level and estimator settings are copied again.
 sys           The register file returns to its defaults, the timestamp restarts at 0,
               the frame table is emptied and the variant core starts over (the
               counting core clears both banks). Reads already accepted by the SRAM
@@ -202,7 +203,7 @@ stripe                 sys          frame counter (frame table and      gray_syn
 rgmii_rx               sys          received frames                     async_fifo        one source period, 8 ns
 sys                    stripe, rx   settings                            bus_sync          two destination
                                                                                           periods
-sys                    stripe       offset-table writes                 bus_sync and      two destination
+sys                    stripe       offset and hot-pixel table writes   bus_sync and      two destination
                                                                         pulse_sync        periods
 stripe, rx             sys          status and counters                 sync_2ff,         one destination
                                                                         gray_sync         period, 8 ns

@@ -212,25 +212,28 @@ At the rated dose about a quarter of the blobs hold more than one electron, so
 the count of a frame is the sum of the estimator's multiplicity k. The count
 limits of the ESTIMATOR reset values were tuned with THRESHOLD and HIT_LEVEL at
 15 and a common mode rounded down, as in the studies' chain of section `Track
-model`_. The registers reset to 20 and the correction rounds the common mode to
-nearest, so blob scores are lower than the tuning saw and touching blobs read
-too low a k more often. The following table gives the sum of k per placed
-electron on 100 flood frames of the track model (seeds 1,000,000 to 1,000,099),
-from the run recorded in ``runs/model/electron_accounting.md``.
+model`_. The correction therefore rounds the common mode down (section
+`Correction`_). The registers reset to 20, so blob scores are lower than the
+tuning saw and touching blobs read too low a k more often. The following table
+gives the sum of k per placed electron on 100 flood frames of the track model
+(seeds 1,000,000 to 1,000,099), from the electron accounting run (record
+Electron accounting at the rated dose, sections 3 and 4).
 
-=============================================  ====================
-Settings                                       Events per electron
-=============================================  ====================
-THRESHOLD and HIT_LEVEL 20 (reset)             0.9650
-THRESHOLD and HIT_LEVEL 15                     0.9870
-15, common mode (S · R[n]) >>> 16              0.9919
-k equal to the true electron count             0.9998
-=============================================  ====================
+===================================================  ====================
+Settings                                             Events per electron
+===================================================  ====================
+THRESHOLD and HIT_LEVEL 20 (reset), cm to nearest    0.9650
+20 (reset), cm rounded down                          0.9689
+15, cm to nearest                                    0.9870
+15, cm rounded down                                  0.9919
+k equal to the true electron count                   0.9998
+===================================================  ====================
 
-The host should write 15 to THRESHOLD and HIT_LEVEL. A common mode without the
-rounding constant would recover a further 0.5%, and the remaining 0.8% is the
-spread of k for touching tracks. Overflows, stripe edges and electrons whose
-deposit stays below the threshold cost less than 0.03% of the electrons. The
-point electrons of the plain sensor in the test cases are smaller than tracks,
-and at the rated dose they count 0.898 events per electron with the same
-limits.
+The host should write 15 to THRESHOLD and HIT_LEVEL, because the reset values
+are parameters of the locked shell. Rounding the common mode down recovers 0.4%
+at the reset values and 0.5% at 15, and the remaining 0.8% is the spread of k
+for touching tracks. Overflows, stripe edges and electrons whose deposit stays
+below the threshold cost less than 0.03% of the electrons. The point electrons
+of the plain sensor in the test cases are smaller than tracks, and at the rated
+dose they count 0.898 events per electron with the same limits, and 0.899 with
+the common mode rounded down.

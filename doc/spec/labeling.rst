@@ -324,8 +324,8 @@ correction, the labeler and the list walk. The tables keep their contents but
 are not read again before they are written, because labels are taken from the
 never-used ones first after a reset. A frame cut by the reset sends neither its
 remaining records nor its frame-end token, and the channel takes the stripe bus
-again from its next frame_start. A transfer during the reset (a pixel or an
-offset write) is ignored.
+again from its next frame_start. A pixel during the reset is ignored, but a
+table write is applied (section `Table writes`_).
 
 Resources
 ---------

@@ -242,8 +242,9 @@ Address        Name               Acc   Content
 0x006C-0x0074  RIGHT counts       RO    the same for the right receiver
 0x0104         OFFSET_DATA        WO    [9:0] offset, reads 0
 0x0108         OFFSET_STATUS      RO    [1:0] 0 idle, 1 busy, 2 done, 3 cancelled
-0x0110         HOT_PIXEL_ADDRESS  RW    [10:8] stripe, [7:0] entry
-0x0114         HOT_PIXEL_DATA     WO    [17:0] entry in the correction unit's layout, a
+0x0110         HOT_PIXEL_ADDRESS  RW    [10:8] stripe, [7:0] word of the list, a(n) for
+                                        entry n
+0x0114         HOT_PIXEL_DATA     WO    [17:0] list word (section `List format`_), a
                                         write starts the table write, reads 0
 0x0118         HOT_PIXEL_STATUS   RO    [1:0] as OFFSET_STATUS
 0x011C         reserved           RW    reads 0, writes ignored with status 0
@@ -307,25 +308,33 @@ Offset and hot-pixel table writes go through one request channel, a
 ``bus_sync`` whose toggle is the request tag. A write to OFFSET_DATA or
 HOT_PIXEL_DATA starts a request when the stripe domain is out of reset and no
 request is outstanding, and replies status 0. Its status reads 2 once the stripe
-domain has applied it. Otherwise the write replies status 2, is never applied and
-leaves the status unchanged. The following table gives what happens to an
-outstanding request.
+domain has taken it into the pipeline's table hold, which applies it within
+1.5 us (section `Table writes`_). Otherwise the write replies status 2, is never
+applied and leaves the status unchanged. The following table gives what happens
+to an outstanding request.
 
 ===========================================  ======================================================
 Event                                        Outcome
 ===========================================  ======================================================
 acknowledged by the stripe domain            status 2 (done)
 stripe domain enters reset                   status 3. The toggle is cleared on both sides, so the
-                                             request is never applied after the reset.
+                                             crossing never delivers the request after the
+                                             reset. A request that reached the table hold
+                                             before the reset is applied after it.
 no acknowledge within 4096 sys_clk cycles    status 3 at once. The channel stays busy until the
 (32.8 us)                                    stripe domain acknowledges or is reset.
 ===========================================  ======================================================
 
-A request caught by a stripe reset may have been applied in the cycles before the
-reset, so status 3 means that the write must be repeated. The time-out covers a
-stripe clock that stops. Because a stopped clock holds its domain in reset until
-it has returned, a timed-out request is cleared by that reset and not applied
-late.
+A request caught by a stripe reset may have been applied in the cycles before
+the reset, or may be applied from the table hold after it, so status 3 means
+that the write must be repeated. The repeat is harmless, because the hold
+applies writes in order and each write is idempotent. STATUS and the table
+crossing leave reset through synchronizers of their own, so a table write in the
+first sys_clk cycle after the release of a stripe reset may be refused with
+status 2 and is then never applied. Writes from the second cycle on are
+accepted. The time-out covers a stripe clock that stops. Because a stopped clock
+holds its domain in reset until it has returned, a timed-out request is cleared
+by that reset and not applied late.
 
 Resets
 ------

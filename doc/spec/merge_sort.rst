@@ -194,6 +194,8 @@ clk, reset                    in   1       stripe_clk, stripe_reset
 frame_start, frame_number     in   1, 32   stripe bus
 frame_end, frame_flags        in   1, 4    stripe bus, the marker's flags
 first_lost_row                in   10      stripe bus, valid with frame_end
+list_half, list_open          in   1, 1    active list half and the OR of the eight
+                                           channels' list_open, taken with frame_end
 source_valid, source_data     in   9, 576  record ports, source s in bits 64s+63:64s
 seam_fragment_overflows       in   16      valid with source 8's frame-end token
 fifo_write_*                  out          stripe-to-sys FIFO write side and its level
@@ -234,8 +236,10 @@ to and written back one a cycle, five cycles in all, and no further token is
 granted until they are written, so tokens are taken at most one in eight cycles.
 The marker reads the same words two cycles before it sends them, and an update
 never starts while a marker is due or being written, so the two never share the
-read port. The frame number, flags and first lost row of each lane are kept in
-distributed RAM.
+read port. The frame number, flags, first lost row and the two list bits of
+each lane are kept in distributed RAM. The list bits take two spare bits of
+that memory, and list_half and list_open are registered at the inputs like
+frame_end.
 
 The sort releases the oldest frame. It reads the head of each region in turn
 and sends it on when it belongs to that frame. A source is done with the frame
@@ -255,6 +259,7 @@ Word   Count                               Source
 5      fragment table overflows            seam_fragment_overflows
 6      sort buffer overflows               stage or region full, frame out of reach
 6      stripe-to-sys FIFO overflows        records dropped at the marker reserve
+6      list half, list not finished        list_half and list_open at frame_end
 7      blobs with k > 1                    released records
 7      oversized blobs                     sum of the nine tokens
 =====  ==================================  ==========================================

@@ -36,8 +36,8 @@ Variant core       fraction accumulator (counting) or event framer (event)      
 =================  ===============================================================  ==========
 
 The partitions meet at fixed port lists, given in the interface document. The
-register map reserves table-write addresses for the hot-pixel list now, so that
-the shell is unchanged when the list is added.
+shell's register map and table-write ports already carry the hot-pixel list, so
+the list lies wholly in the pipeline partition and leaves the shell unchanged.
 
 Clock domains
 -------------

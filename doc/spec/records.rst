@@ -60,7 +60,8 @@ Word  Payload (bits 35:0)
 3     [35:26] first lost row, [25:0] electrons in the frame (sum of k)
 4     [35:20] label overflows, [19:4] pixel ring overflows, [3:0] zero
 5     [35:20] work queue overflows, [19:4] fragment table overflows, [3:0] zero
-6     [35:20] sort buffer overflows, [19:4] stripe-to-sys FIFO overflows, [3:0] zero
+6     [35:20] sort buffer overflows, [19:4] stripe-to-sys FIFO overflows, [3:2]
+      zero, [1] a hot-pixel list not finished, [0] hot-pixel list half used
 7     [35:20] blobs with k > 1, [19:4] oversized blobs, [3:0] zero
 8     [35:20] variant drops, [19:4] variant saturations, [3:0] zero
 ====  ==============================================================================
@@ -68,6 +69,10 @@ Word  Payload (bits 35:0)
 The pipeline fills words 0 and 3 to 7 and leaves the timestamp, scan position and
 word 8 at zero. The variant core fills the timestamp and scan position from the
 frame table and its own counts into word 8 before the marker leaves the FPGA.
+
+Bit 0 of word 6 is the half of the hot-pixel lists that the frame's walk used,
+and bit 1 is set when the walk of at least one stripe stopped before the end of
+its list (section `Hot-pixel list`_).
 
 A dropped frame carries no records. A partial frame carries the records of blobs
 that were released before the fault and none after it, and word 3 gives the
@@ -112,7 +117,9 @@ frame_number         32       number of the frame, valid with frame_start
 row_start            1        pulse at least one cycle before a row's burst
 row_number           10       sensor row, valid from row_start to the burst's end
 pixel_valid          1        asserted for the 128 cycles of a burst
-pixel_column         7        column within the stripe, 0 to 127 in order
+column_address       10       column within the stripe in bits 6:0 (0 to 127 in
+                              order, bits 9:7 zero) while pixel_valid is asserted,
+                              the tables word of a table write otherwise
 pixel_value          8 x 10   raw pixel of each stripe
 frame_end            1        pulse after the last row of a frame
 frame_flags          4        marker flags of the frame, valid with frame_end
@@ -121,6 +128,19 @@ first_lost_row       10       valid with frame_end
 
 Successive row_start pulses are at least 175 cycles apart, so every burst is
 followed by at least 47 idle cycles.
+
+The pipeline's table hold shares the column wires with the sequencer and adds
+the signals of the following table to the bus (section `Table writes`_).
+
+===================  =======  ====================================================
+Signal               Width    Meaning
+===================  =======  ====================================================
+table_write          1        table write, never with pixel_valid or frame_start
+table_stripe         3        stripe of the table write
+table_data           18       tables word data, valid with table_write
+list_half            1        active half of the hot-pixel lists, toggles only
+                              at a frame_start
+===================  =======  ====================================================
 
 Record port
 ~~~~~~~~~~~
