@@ -109,7 +109,7 @@ offset_write                 out     1      one-cycle pulse of an offset table w
 offset_column                out     10     valid with offset_write
 offset_value                 out     10     valid with offset_write
 hot_pixel_write              out     1      one-cycle pulse of a hot-pixel table write
-hot_pixel_address            out     11     [10:8] stripe, [7:0] entry
+hot_pixel_address            out     11     [10:8] stripe, [7:0] word of the list
 hot_pixel_data               out     18     valid with hot_pixel_write
 frame_count_gray             in      32     frames started, Gray code, from a register
 ===========================  ======  =====  ==================================================
@@ -172,14 +172,144 @@ Address        Name                 Acc   Content
 0x0100         OFFSET_ADDRESS       RW    [9:0] column
 0x0104         OFFSET_DATA          WO    [9:0] offset, a write starts the table write
 0x0108         OFFSET_STATUS        RO    [1:0] 0 idle, 1 busy, 2 done, 3 cancelled
-0x0110-0x011C  HOT_PIXEL            RW    hot-pixel table write (address, data, status),
-                                          reserved for the hot-pixel list
+0x0110         HOT_PIXEL_ADDRESS    RW    [10:8] stripe, [7:0] word of the list, a(n) for
+                                          entry n
+0x0114         HOT_PIXEL_DATA       WO    [17:0] list word, a write starts the table
+                                          write, reads 0
+0x0118         HOT_PIXEL_STATUS     RO    [1:0] 0 idle, 1 busy, 2 done, 3 cancelled
+0x011C         reserved             RW    reads 0, writes ignored with status 0
 0x0200-0x02FC  LOSS_TOTALS          RO    totals of the loss counters since reset
 0x0400-0x04FC  VARIANT_WINDOW       RW    decoded by the variant core (sections Counting
                                           variant and Event variant of the specification),
                                           every access replies status 0
 0x0800-0x081C  FLASH                RW    flash controller
 =============  ===================  ====  ======================================================
+
+Hot-pixel list
+==============
+
+Each stripe has a list of up to 256 hot pixels, kept in raster order. A listed
+pixel is never foreground and is left out of the row common mode, so it never
+counts an electron however high it reads (specification, section Hot-pixel
+list). The host writes new lists into the shadow halves of all eight stripes
+and then commits them, and they are used from the next frame start on.
+
+List words
+----------
+
+HOT_PIXEL_DATA takes three kinds of word, in the layout of the specification
+(section List format). The following table gives them.
+
+=============  =================================================================
+DATA[17:16]    Word
+=============  =================================================================
+1x             pixel entry, row in [16:7] and column within the stripe in [6:0],
+               written at the word of the stripe's shadow list
+00             end word, written at the word, the list ends there
+01             commit, [0] the half to make active, the address is ignored and
+               nothing is written
+=============  =================================================================
+
+Entry n of a list goes to word a(n), where a(0) is 0 and a(n + 1) is a(n)
+shifted left by one bit, with bit 0 set to the XOR of bits 7, 5, 4 and 3 of
+a(n), inverted when bits 6:0 of a(n) are all 0 (specification, section List
+format).
+
+Every frame marker reports the lists in word 6. The following table gives the
+two bits.
+
+==========  ======================================================================
+Word 6 bit  Meaning
+==========  ======================================================================
+0           the half of the lists that the frame used, 0 after configuration
+1           the walk of at least one stripe stopped before the end of its list
+==========  ======================================================================
+
+Loading the lists
+-----------------
+
+A new set of lists is loaded in five steps.
+
+1. Read the active half h from the last frame marker (word 6 bit 0). It is 0
+   after configuration.
+2. For every stripe, write its entries in strictly increasing order of
+   128 · row + column, entry n at word a(n), and an end word after the last one
+   unless the list has 256 entries. A stripe with no hot pixel gets an end word
+   at word 0. Every stripe is written, because the shadow half still holds the
+   list of two loads earlier.
+3. Write a commit word with bit 0 set to 1 − h.
+4. Wait until a frame marker shows half 1 − h. The new lists are used from that
+   frame on. Markers before it used the old lists, and no frame uses a mixture.
+5. Check marker word 6 bit 1 of the frames that are neither dropped nor
+   partial. A set bit means that one of the lists is not in strictly increasing
+   order, repeats an entry or holds a row that the frame did not bring. That
+   list was applied only up to the entry before the fault, in every frame, and
+   must be corrected and loaded again.
+
+Write outcomes
+--------------
+
+The following table gives what the host sees while a write is on its way. The
+status values are those of OFFSET_STATUS.
+
+===========================================  ===================================================
+Case                                         What the host sees
+===========================================  ===================================================
+write accepted                               reply status 0, HOT_PIXEL_STATUS 1 for the few
+                                             cycles of the crossing, then 2
+HOT_PIXEL_STATUS 2                           the stripe domain holds the write. A list word
+                                             is in the shadow half within 1.5 us and before
+                                             any later write. A commit naming the shadow
+                                             half swaps the lists at the first frame start
+                                             after that, or never if a list word follows it
+                                             first. A commit naming the active half has no
+                                             effect
+write while the previous table write is      reply status 2, the write is not made, the
+outstanding                                  outstanding one is unaffected
+write while the stripe domain is in reset    reply status 2, HOT_PIXEL_STATUS unchanged, the
+                                             write is never applied
+stripe domain enters reset while a write     HOT_PIXEL_STATUS 3. The write may have reached
+is outstanding                               the hold before the reset and is then applied
+                                             after it. The host repeats it, which is harmless
+                                             because writes are applied in order and each is
+                                             idempotent
+write in the first sys_clk cycle after the   may be refused with reply status 2 and is then
+reset's release                              never applied, because STATUS and the table
+                                             crossing leave reset through synchronizers of
+                                             their own
+write from the second sys_clk cycle after    accepted and applied like any other
+the reset's release
+write acknowledged before a reset            applied, the hold and the lists keep their
+                                             contents and the pending commit through a reset
+acquisition stopped (CONTROL[0] clear)       a commit waits for the first frame started
+                                             after acquisition is set again
+===========================================  ===================================================
+
+Limits
+------
+
+The shell's ports and registers and the logic budget set seven limits on the
+list, which the design keeps rather than change the shell.
+
+- HOT_PIXEL_DATA has 18 bits and a pixel's key takes 17, so bit 17 alone marks
+  an entry, and the end word and the commit share the codes left by bit 16.
+- HOT_PIXEL_ADDRESS gives eight word bits, exactly 256 words per stripe, so a
+  full list has no end word and ends after entry 255.
+- HOT_PIXEL_STATUS tells only that the stripe domain has taken a write. Whether
+  a commit has taken effect, and whether a list was not finished, is seen only
+  in the frame markers, with one bit for all stripes, and the loss totals do not
+  count it.
+- The shell does not wait for the pipeline, so the pipeline holds up to two
+  writes. The hold's depth rests on the register commands being at least 145
+  sys_clk cycles apart, which the frame parser ensures.
+- A list must hold only rows that every frame brings. An entry in a row that a
+  frame lacks stops that list's walk for the frame.
+- A write cancelled by a stripe reset (status 3) may still be applied after the
+  reset, and a write in the first sys_clk cycle after the reset may be refused.
+- A commit is checked only against the active half. A delayed copy of a commit
+  that arrives after two later swaps would make the lists of two loads earlier
+  active again. The host link's rule of one command at a time on a link that
+  does not reorder excludes it.
 
 Requests that meet
 ==================
@@ -221,6 +351,16 @@ the specification that defines it.
    * - A table write while the previous one is outstanding
      - Refused with status 2, the outstanding write is unaffected.
      - Gigabit MAC and register bridge
+   * - A table write during a row's burst
+     - The write waits in the pipeline's table hold and is applied in the idle
+       cycles after the burst. At most two writes are held at once, and they
+       are applied in the order written.
+     - Correction (Table writes)
+   * - A hot-pixel commit and a frame start
+     - The lists swap at the first frame start after the commit leaves the
+       hold, never within a frame. A list word issued between the commit and
+       that frame start cancels the swap.
+     - Correction (List updates)
    * - Two host commands with one session and sequence number
      - The second is a repeat: the stored reply of the first is sent again and
        the command is not executed. The same sequence number with another
