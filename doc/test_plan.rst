@@ -736,6 +736,98 @@ sys_reset_in_ring           sys reset at six points of a burst with events in th
 ``faults.txt`` marked for continuous integration in copies of the core, and
 ``make faults`` plants all twenty-three. Each must make the testbench fail.
 
+Hot-pixel list tests
+====================
+
+The tests of the hot-pixel list and of the common mode rounded down are being
+written together with the list's RTL. This section gives them as planned, and
+no result of them is recorded yet. Every test compares the design with the
+bit-exact model, whose hot-pixel list and rounded-down common mode follow the
+specification (section Correction). Each new check must be seen to fail once
+on a planted fault before it is relied on.
+
+Correction unit testbench
+-------------------------
+
+``tests/unit/correction`` holds a Verilator C++ testbench around
+``stripe_correction``. It drives the stripe bus and the table-write inputs
+cycle by cycle, including table writes in the free cycles next to a burst and
+to a frame_start, and compares every value the unit streams to the labeler,
+every pass request and list_open at every frame_end with the model's
+correction and hot-pixel walk. ``make run`` in ``tests/unit/correction`` runs
+it, last line ``correction: N passed, N failed``. ``make faults`` plants faults
+in copies of the unit and fails unless each one makes the testbench fail.
+
+The unit testbench and the top-level cases take the situations of the
+following table from the design of the list (Hot-Pixel List, section List
+verification), each with the outcome that the model must agree with.
+
+========================================================  ==============================================
+Situation                                                 Outcome
+========================================================  ==============================================
+empty list                                                no pixel listed, list bit clear
+256 entries at random                                     every entry listed once, list bit clear
+128 entries in one row of one stripe plus 128 elsewhere   every entry listed, the row's burst takes one
+                                                          port A read a cycle
+256 entries in one column                                 every entry listed
+listed pixels at columns 0 and 127 beside a seam          the pixels are background on both sides of the
+                                                          seam
+listed pixels in the first and last rows of a frame       listed, list bit clear
+a track crossing a listed pixel                           the blob is measured without the pixel, a track
+                                                          one pixel wide is split
+a listed pixel hot in every frame                         no electron counted from it
+an unsorted list and a repeated entry                     the marker's list bit set, the rest of the list
+                                                          ignored
+a list of 256 entries with no end word                    entry 255 at word 0x80, the list bit clear
+lists rewritten and committed while acquiring             applied from one frame start, the half bit
+                                                          toggling in that frame's own marker
+a write between a commit and its swap                     no swap until the next commit
+a repeated commit and a commit naming the active half     no effect
+delayed copies of a list word and a commit after the      no swap back to the old lists
+swap
+a frame of rows 500 to 529 with a list for those rows,    listed as written, then the walk stopped at
+then with an entry in row 10                              row 10 and the list bit set
+a table write while the stripe domain is in reset         reply status 2, never applied
+a stripe reset in each cycle around the arrival of a      the word applied once or not at all, and in
+list word                                                 order
+writes in the first and second sys_clk cycle after the    the first may be refused and is then never
+reset's release                                           applied, the second is applied
+table writes back to back during a burst                  held and applied after the burst
+========================================================  ==============================================
+
+Top-level cases
+---------------
+
+The top-level cases of the list are ``tests/cases/hot_pixel_*.txt`` on the
+counting image and ``tests/cases/event_hot_pixel_*.txt`` on the event image.
+They write the lists through HOT_PIXEL_ADDRESS and HOT_PIXEL_DATA, follow the
+host's loading steps of the interface document (section Hot-pixel list), and
+compare every marker's word 6 bits with the half and the list state that the
+model walked. The event cases check that a listed pixel produces no event and
+that word 6 reaches the host in the event stream. The lists of a case hold
+only rows that its frames bring, except where a case tests the opposite. The
+following table gives the cases that the design and its review name.
+
+====================================  ==========================================================  =========================
+Case                                  Checks                                                      Source
+====================================  ==========================================================  =========================
+hot_pixel_commit_marker               commits one and ten cycles before a frame_start, every      Hot-pixel list, review 22
+                                      marker's half bit equal to the half the model walked
+hot_pixel_short_frame                 rows 500 to 529 with a list for those rows, then with an    List errors, review 23
+                                      entry in row 10 and the list bit checked
+hot_pixel_reset_queued_write          stripe reset in each cycle around the arrival of a list     Table writes, review 24
+                                      word, the word applied once or not at all, and in order
+table_write_after_stripe_reset        writes in the first and second sys_clk cycle after the      Settings crossing,
+                                      release, with each synchronizer releasing first             review 25
+hot_pixel_delayed_copies              delayed copies of a list word and a commit after the        List updates, review 26
+                                      swap, marker half bits checked
+====================================  ==========================================================  =========================
+
+The other situations of the table above are spread over further
+``hot_pixel_`` and ``event_hot_pixel_`` cases. The event sort's unit
+testbench in ``tests/unit/merge`` takes the case ``list_half_lane``, which
+keeps the half and the list bit per lane with four frames in flight.
+
 Results
 =======
 
@@ -765,6 +857,8 @@ event image, full size         72.01 MB/s of events at the rated dose,       rel
                                electrons per pixel, no loss
 flash images of the release    7 passed, 0 failed, 4 of 4 wrong images       release 1.0
                                caught
+hot-pixel list tests           being written, no result yet                  section `Hot-pixel list
+                                                                             tests`_
 =============================  ============================================  ============================
 
 The event image's ring at the image's size is given in ``runs/tb/event_image.md``.
