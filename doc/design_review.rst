@@ -200,8 +200,8 @@ The following table gives its findings as they stand for this design.
        hot-pixel list are reserved in the shell now.
      - Locked-shell flow run (runs/); register map (Interface, Register map).
        Release 1.0 closes both images on the locked shell with 0 of 14,175
-       shell cells moved (runs/release/1.0.md); the hot-pixel list is not yet
-       built, so the finding stays open until it closes on the same shell.
+       shell cells moved (runs/release/1.0.md); the finding stays open until
+       both images with the hot-pixel list close on the same shell.
      - open
    * - 17
      - A merge still queued behind a backlog let a growing blob look finished
@@ -351,9 +351,9 @@ findings.
      - minor
      - The interface of the hot-pixel list says that a write cancelled by a
        reset may still be applied after it, and the settings crossing's text
-       takes the same sentence when the list is built. The host's repeat is
-       harmless, because the hold applies writes in order and each write is
-       idempotent.
+       takes the same sentence (specification, Gigabit MAC and register bridge,
+       Settings crossing). The host's repeat is harmless, because the hold
+       applies writes in order and each write is idempotent.
      - Testbench case ``hot_pixel_reset_queued_write`` (stripe reset in each of
        the cycles around the arrival of a list word, the word applied once or
        not at all, and in order).

@@ -2,16 +2,20 @@
 Direct-Electron Camera Readout FPGA: Hot-Pixel List
 =====================================================
 
-This document is the design of the hot-pixel list of up to 256 pixels per
-stripe that the requirements add to the correction units. It is not built in
-release 1.0, whose correction, register map and frame markers are those of the
-specification and the interface document. This version answers findings 21 to
-26 of the design review. The marker takes the half that the walk used, a commit
-names the half it makes active, the table queue is a hold of two registers, and
-the short-frame, reset and retry cases are stated as limits in the host
-interface. A trial synthesis of the added logic comes within the logic budget
-(section Cost). The sections below will replace the Correction section's memory
-paragraph and the HOT_PIXEL rows of the register map once the RTL is written.
+This document is the design of the hot-pixel list of up to 256 pixels per stripe
+that the requirements add to the correction units. The list is built as
+described here, and the same change of the correction unit rounds the common
+mode down. The sections below have been carried into the hand-off documents. The
+specification's section Correction holds Memory, Table writes and Hot-pixel
+list, and its section Frame marker gives marker word 6. The registers, the
+host's loading steps and the limits are in the interface document (sections
+Register map and Hot-pixel list), and the tests are in the test plan (section
+Hot-pixel list tests). This document stays as the record of the design and of
+its answers to findings 21 to 26 of the design review. The marker takes the half
+that the walk used, a commit names the half it makes active, the table queue is
+a hold of two registers, and the short-frame, reset and retry cases are stated
+as limits in the host interface. A trial synthesis of the added logic comes
+within the logic budget (section Cost).
 
 Memory
 ------
