@@ -182,12 +182,13 @@ Hot-pixel walk
 
 The walk keeps the index p of its head entry as the word address a(p + 1) of
 the entry after it, and the head itself is held at port A's output, so no other
-buffer is needed. In the cycle after frame_start, port A reads word a(0) of the
-active half. From then on, each pixel that the unit takes is compared with the
-head in the cycle after its arrival. When they match, the pixel is listed, port
-A reads the next entry in the same cycle and the address steps, so the next
-pixel meets the next entry. The following table gives the cycles of one pixel,
-counted from its pixel_valid cycle.
+buffer is needed. Two cycles after frame_start, port A reads word a(0) of the
+active half, named by a copy of list_half that the unit takes one cycle after
+the frame_start at which it may toggle. From then on, each pixel that the unit
+takes is compared with the head in the cycle after its arrival. When they
+match, the pixel is listed, port A reads the next entry in the same cycle and
+the address steps, so the next pixel meets the next entry. The following table
+gives the cycles of one pixel, counted from its pixel_valid cycle.
 
 =====  ====================================================================
 Cycle  Step
@@ -303,6 +304,10 @@ a frame_start, and frame_start follows frame_end by at least one cycle, so at
 the frame's frame_end it names the half that the walk used for the whole frame.
 A frame whose walk read the new half therefore reports the new half in its own
 marker.
+
+A dropped frame brings no pixel, and its frame_end follows its frame_start by
+one cycle, before the walk has read its first entry. Its bit 1 is therefore
+0, and bit 0 names the half active from its frame_start.
 
 List errors
 ~~~~~~~~~~~
