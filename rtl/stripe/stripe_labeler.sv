@@ -557,8 +557,16 @@ module stripe_labeler #(
   logic        a_same, b_same, a_seen, b_seen;
   logic        a_in, b_in, a_end, b_end;
 
-  assign run_read_address    = {!current_bank, prefetch_index[5:0]};
-  assign prefetch_read_entry = run_q;
+  // The run list is read one cycle ahead, from the next index and bank, and
+  // its output is registered, so label port A takes its address from a
+  // register and not from the run list's block-memory output.
+  logic [6:0] prefetch_index_next;
+  logic       current_bank_next;
+
+  assign prefetch_index_next = phase != PHASE_PRE && phase != PHASE_PASS ? 7'd0
+                               : prefetch_issue ? prefetch_index + 7'd1 : prefetch_index;
+  assign current_bank_next   = current_bank ^ pass_finish;
+  assign run_read_address    = {!current_bank_next, prefetch_index_next[5:0]};
   assign prefetch_flight = 3'(prefetch_stage0) + 3'(prefetch_stage1);
   assign fifo_head_next  = prefetch_stage1 && prefetch_count == 3'(prefetch_pop)
                            ? {prefetch_span1, label_a_q[8:0]} : prefetch_fifo[prefetch_read + 2'd1];
@@ -571,9 +579,9 @@ module stripe_labeler #(
   always_ff @(posedge clk) begin
     prefetch_stage0     <= prefetch_issue;
     prefetch_stage1     <= prefetch_stage0;
+    prefetch_read_entry <= run_q;
     prefetch_span1      <= prefetch_read_entry[22:9];
-    if (prefetch_issue) prefetch_index <= prefetch_index + 7'd1;
-    if (phase != PHASE_PRE && phase != PHASE_PASS) prefetch_index <= '0;
+    prefetch_index      <= prefetch_index_next;
 
     if (prefetch_stage1) begin
       prefetch_fifo[prefetch_write] <= {prefetch_span1, label_a_q[8:0]};
@@ -1861,9 +1869,9 @@ module stripe_labeler #(
 
   logic [8:0] label_a_address_other, label_b_address_other, member_a_address_other, member_b_address_other;
 
-  // The run list output addresses label port A in a pass. It is selected
-  // beside the label output, not below the executor's cases, so each
-  // block-memory output passes at most two lookup tables.
+  // The registered run list entry addresses label port A in a pass. It is
+  // selected beside the label output, not below the executor's cases, so the
+  // label output passes at most two lookup tables.
   assign label_a_address     = address_from_q ? label_a_q[8:0]
                                : !exec_enable ? prefetch_read_entry[8:0] : label_a_address_other;
 
