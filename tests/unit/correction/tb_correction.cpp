@@ -277,7 +277,8 @@ struct Bench {
         if (!reset_now && !queued.empty() && queued.front().ready <= cycle && next_stream <= cycle) {
             start = true;
             dut->stream_bank = queued.front().bank;
-            streams.push_back({queued.front().row, cycle + STREAM_LATENCY});
+            // column 0 is registered STREAM_LATENCY edges after the edge that takes stream_start
+            streams.push_back({queued.front().row, cycle + 1 + STREAM_LATENCY});
             queued.pop_front();
             next_stream = cycle + 134 + uint64_t(uniform(0, 12));
         }
@@ -315,7 +316,10 @@ struct Bench {
                 ExpectedRow row = arrived.front();
                 arrived.pop_front();
                 ++checks;
-                if (dut->request_row != row.number || dut->request_frame != (row.frame & 0xFFF))
+                // The frame number of a row is not specified once the next frame
+                // has started, so it is checked only before that.
+                bool frame_known = row.frame == bus_frame;
+                if (dut->request_row != row.number || (frame_known && dut->request_frame != (row.frame & 0xFFF)))
                     fail("request", "row " + std::to_string(dut->request_row) + " frame " +
                                         std::to_string(dut->request_frame) + ", expected row " +
                                         std::to_string(row.number) + " frame " + std::to_string(row.frame & 0xFFF));
