@@ -17,7 +17,8 @@ VFLAGS := --cc --exe --build -j $(BUILD_JOBS) -Wall -Wno-fatal -Wno-UNUSEDPARAM 
 
 .PHONY: run build faults clean
 
-run: $(BUILD)/obj/Vstripe_correction
+# Planted faults run first, so the last line is the testbench result.
+run: faults $(BUILD)/obj/Vstripe_correction
 	@$(BUILD)/obj/Vstripe_correction +seed=$(SEED) $(TESTS) > $(BUILD)/tb.log 2>&1; status=$$?; \
 	cat $(BUILD)/tb.log; \
 	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/tb.log | tail -n 1); \
