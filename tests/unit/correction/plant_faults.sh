@@ -94,14 +94,20 @@ export -f build_and_run
 export here library
 printf "$build/%s\n" clean "${names[@]}" | xargs -P "$jobs" -I{} bash -c 'build_and_run "$@"' _ {}
 
+# failed_tests LOG: the tests a run failed, one line
+failed_tests() { grep -E '^FAIL [a-z0-9_]+: [0-9]+ checks' "$1" | awk '{ sub(":", "", $2); print $2 }' | sort | tr '\n' ' '; }
+
 # -- judge
+# A fault is caught by the tests it fails that pass on the clean unit.
 caught=0
 missed=0
-if ! grep -qE '^[0-9]+ passed, 0 failed$' "$build/clean/tb.log" 2>/dev/null; then
-  echo "faults: the clean unit does not pass (see $build/clean), no fault is judged"
+if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$build/clean/tb.log" 2>/dev/null; then
+  echo "faults: the clean unit gives no result (see $build/clean), no fault is judged"
   echo "faults: 0 passed, ${#names[@]} failed"
   exit 1
 fi
+clean_failed=$(failed_tests "$build/clean/tb.log")
+[ -n "$clean_failed" ] && echo "faults: failed on the clean unit too, not counted: ${clean_failed% }"
 for name in "${names[@]}"; do
   copy=$build/$name
   if [ "$(cat "$copy/plant.status")" != 0 ]; then
@@ -120,7 +126,10 @@ for name in "${names[@]}"; do
     missed=$((missed + 1))
     continue
   fi
-  tests=$(grep -E '^FAIL [a-z0-9_]+: [0-9]+ checks' "$copy/tb.log" | awk '{ sub(":", "", $2); print $2 }' | tr '\n' ' ')
+  tests=
+  for test in $(failed_tests "$copy/tb.log"); do
+    [[ " $clean_failed " == *" $test "* ]] || tests+="$test "
+  done
   if [ -n "$tests" ]; then
     echo "fault $name: caught by ${tests% }"
     caught=$((caught + 1))

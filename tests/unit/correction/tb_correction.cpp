@@ -4,6 +4,7 @@
 
 #include <algorithm>
 #include <array>
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -169,7 +170,8 @@ struct Bench {
     std::deque<Queued>      queued;
     std::deque<Stream>      streams;
     uint64_t                next_stream = 0;
-    int                     frame_ends_expected = 0;
+    std::deque<std::pair<int, uint64_t>> frame_ends;  // frame and cycle of each frame_end not yet requested
+    std::vector<std::string> shared_requests;
 
     // results
     long checks = 0;
@@ -308,7 +310,13 @@ struct Bench {
                 ++checks;
                 if (!arrived.empty())
                     fail("request", "frame end requested before row " + std::to_string(arrived.front().number));
-                if (frame_ends_expected > 0) --frame_ends_expected;
+                if (frame_ends.size() > 1)
+                    shared_requests.push_back("request in cycle " + std::to_string(cycle) + " with the frame ends of frames " +
+                                              std::to_string(frame_ends[0].first) + " (cycle " +
+                                              std::to_string(frame_ends[0].second) + ") and " +
+                                              std::to_string(frame_ends[1].first) + " (cycle " +
+                                              std::to_string(frame_ends[1].second) + ") pending");
+                if (!frame_ends.empty()) frame_ends.pop_front();
                 else if (!after_reset) fail("request", "frame end without a frame");
             } else if (arrived.empty()) {
                 fail("request", "row " + std::to_string(dut->request_row) + " requested, none expected");
@@ -413,8 +421,13 @@ struct Bench {
         queued.clear();
         streams.clear();
         idle(40);
-        if (frame_ends_expected != 0) fail("request", "frame end never requested");
-        frame_ends_expected = 0;
+        if (!frame_ends.empty()) {
+            std::string detail = std::to_string(frame_ends.size()) + " frame end(s) never requested";
+            if (!shared_requests.empty()) detail += ", the first " + shared_requests.front();
+            fail("request", detail);
+        }
+        frame_ends.clear();
+        shared_requests.clear();
     }
 
     // -- one frame as the stripe sequencer sends it
@@ -437,7 +450,8 @@ struct Bench {
         walk.tables = &tables;
         taking = true;
 
-        int before = 3 + uniform(0, 4);
+        // a frame without rows counts frame_end_delay from frame_start
+        int before = plan.rows.empty() ? 1 : 3 + uniform(0, 4);
         for (int i = 1; i < before; ++i) {
             if (plan.idle) plan.idle(-1, i);
             tick(Bus{});
@@ -510,7 +524,7 @@ struct Bench {
             if (plan.idle) plan.idle(int(plan.rows.size()) - 1, i);
             tick(Bus{});
         }
-        if (taking) ++frame_ends_expected;
+        if (taking) frame_ends.push_back({frame_number, cycle});
         Bus end;
         end.frame_end = true;
         tick(end);
@@ -529,7 +543,7 @@ struct Bench {
         arrived.clear();
         queued.clear();
         streams.clear();
-        frame_ends_expected = 0;
+        frame_ends.clear();
     }
     void release() {
         reset_now = false;
@@ -854,7 +868,9 @@ bool test_writes_in_frame(uint32_t seed) {
         plan.idle = [&](int row, int gap) {
             (void)row;
             bool edge = gap == 0 || gap == 1 || gap == 1000 || gap == 1002;
-            if (edge || b.uniform(0, 15) == 0) b.offset(b.uniform(0, COLUMNS - 1), b.uniform(40, 400));
+            // column 0 in the cycle before its pixel, column 127 in the cycle after
+            int column = gap == 1002 ? 0 : gap == 0 ? COLUMNS - 1 : b.uniform(0, COLUMNS - 1);
+            if (edge || b.uniform(0, 15) == 0) b.offset(column, b.uniform(40, 400));
             if ((edge || b.uniform(0, 20) == 0) && shadow_next < shadow.size()) {
                 b.list_word(1 - b.list_half, readout::hot_pixel_word(int(shadow_next)), entry_of(shadow[shadow_next]));
                 ++shadow_next;
@@ -928,6 +944,43 @@ bool test_short_frame(uint32_t seed) {
     return b.finish();
 }
 
+// Negative hit levels, down to one that leaves no pixel in the common mode,
+// and thresholds of 0 and above every corrected value.
+bool test_levels(uint32_t seed) {
+    Bench b("levels", seed);
+    random_offsets(b);
+    std::vector<int> rows = row_range(b.uniform(0, 994), 30);
+    std::vector<uint32_t> keys = random_keys(b.random, rows, 40);
+    b.list(0, entries(keys));
+    b.scene.hot_keys.insert(keys.begin(), keys.end());
+    const int levels[][2] = {{10, -5}, {0, -20}, {5, -2048}, {2047, 20}, {4095, 2047}, {1, 0}};
+    for (const auto& level : levels) {
+        b.set_levels(level[0], level[1]);
+        b.frame(plan_of(rows, b, 0));
+    }
+    return b.finish();
+}
+
+// A frame whose frame_end follows its frame_start by three cycles with no
+// row, as the sequencer sends it when both sides bring the next frame sync at
+// once, after a frame whose list was finished.
+bool test_frame_without_rows(uint32_t seed) {
+    Bench b("frame_without_rows", seed);
+    random_offsets(b);
+    std::vector<int> rows = row_range(b.uniform(0, 984), 40);
+    std::vector<uint32_t> keys = random_keys(b.random, rows, 30);
+    b.list(0, entries(keys));
+    b.scene.hot_keys.insert(keys.begin(), keys.end());
+    for (int delay : {3, 4, 6}) {
+        b.frame(plan_of(rows, b, 0));
+        FramePlan plan = plan_of({}, b, 1);
+        plan.frame_end_delay = delay;
+        b.frame(plan);
+    }
+    b.frame(plan_of(rows, b, 0));
+    return b.finish();
+}
+
 struct Test {
     const char* name;
     bool (*run)(uint32_t);
@@ -948,6 +1001,8 @@ const Test TESTS[] = {
     {"writes_in_frame", test_writes_in_frame},
     {"reset_in_frame", test_reset_in_frame},
     {"short_frame", test_short_frame},
+    {"levels", test_levels},
+    {"frame_without_rows", test_frame_without_rows},
 };
 
 }  // namespace
