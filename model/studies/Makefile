@@ -66,22 +66,22 @@ reports: $(BUILD)/accuracy $(BUILD)/touching $(BUILD)/posterior
 # -- electron accounting at the rated dose, 100 frames a run on 2 cores (about 12 minutes)
 ACCOUNTING_CASE := ../../tests/cases/sustained_event.case
 ACCOUNTING_RUNS := \
+    "case $(ACCOUNTING_CASE) 0 100 --round-down-common-mode off" \
+    "case $(ACCOUNTING_CASE) 0 100 --round-down-common-mode off --common-mode signal-free" \
+    "case $(ACCOUNTING_CASE) 0 100 --round-down-common-mode off --threshold 15" \
     "case $(ACCOUNTING_CASE) 0 100" \
-    "case $(ACCOUNTING_CASE) 0 100 --common-mode signal-free" \
-    "case $(ACCOUNTING_CASE) 0 100 --threshold 15" \
-    "case $(ACCOUNTING_CASE) 0 100 --round-down-common-mode on" \
-    "case $(ACCOUNTING_CASE) 0 100 --k true" \
+    "case $(ACCOUNTING_CASE) 0 100 --round-down-common-mode off --k true" \
+    "flood 1000000 100 --round-down-common-mode off" \
+    "flood 1000000 100 --round-down-common-mode off --common-mode signal-free" \
     "flood 1000000 100" \
-    "flood 1000000 100 --common-mode signal-free" \
-    "flood 1000000 100 --round-down-common-mode on" \
+    "flood 1000000 100 --round-down-common-mode off --threshold 15 --hit-level 15" \
+    "flood 1000000 100 --round-down-common-mode off --threshold 15 --hit-level 15 --common-mode signal-free" \
+    "flood 1000000 100 --round-down-common-mode off --threshold 15 --hit-level 15 --common-mode neighbours-rows" \
     "flood 1000000 100 --threshold 15 --hit-level 15" \
-    "flood 1000000 100 --threshold 15 --hit-level 15 --common-mode signal-free" \
-    "flood 1000000 100 --threshold 15 --hit-level 15 --common-mode neighbours-rows" \
-    "flood 1000000 100 --threshold 15 --hit-level 15 --round-down-common-mode on" \
-    "flood 1000000 100 --k true" \
-    "flood 1000000 20" \
-    "flood 1000000 20 --threshold 15 --hit-level 15" \
-    "flood 1000000 20 --threshold 15 --hit-level 15 --round-down-common-mode on"
+    "flood 1000000 100 --round-down-common-mode off --k true" \
+    "flood 1000000 20 --round-down-common-mode off" \
+    "flood 1000000 20 --round-down-common-mode off --threshold 15 --hit-level 15" \
+    "flood 1000000 20 --threshold 15 --hit-level 15"
 
 accounting: $(BUILD)/accounting
 	@mkdir -p $(RUNS)

@@ -73,7 +73,7 @@ struct Options {
     int          hit_level  = 1 << 16;
     CommonMode   common     = CM_DESIGN;
     Multiplicity multiplicity = K_DESIGN;
-    bool         round_down = false;
+    bool         round_down = CorrectionSettings{}.round_down_common_mode;
     int          jobs       = 1;
     std::string  plant;
 };
