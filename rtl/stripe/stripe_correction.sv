@@ -106,18 +106,17 @@ module stripe_correction (
   // The head entry waits at port A's output, and the walk address is the word
   // of the entry after it, stepped in shift-register order so that no adder
   // sits in the loop from the memory output through the compare to its enable.
-  logic       walk_start, walk_begin;
+  logic       walk_start;
   logic       walk_read;
   logic [7:0] walk_address;
   logic       walk_passed;
-  (* own_register *) logic walk_half;
   logic       walk_feedback;
 
   assign walk_feedback = ^{walk_address[7], walk_address[5], walk_address[4], walk_address[3]}
                          ^ (walk_address[6:0] == 7'd0);
 
   always_ff @(posedge clk)
-    if (walk_read) head <= table_memory[{1'b1, walk_half, walk_address}];
+    if (walk_read) head <= table_memory[{1'b1, list_half, walk_address}];
 
   // key compare, two bits a LUT
   (* keep *) logic [8:0] key_pair_equal;
@@ -134,14 +133,13 @@ module stripe_correction (
   assign key_quad_equal[0] = &key_pair_equal[3:0];
   assign key_quad_equal[1] = &key_pair_equal[7:4];
   assign listed            = arrive0_valid && key_pair_equal[8] && &key_quad_equal;
-  assign walk_read         = walk_begin || listed;
+  assign walk_read         = walk_start || listed;
 
-  // The first entry is read two cycles after frame_start, once the local copy
-  // of the active half has taken the swap made at that frame_start.
+  // The first entry is read in the cycle after frame_start, with the half that
+  // a swap at that frame_start has just made active, so list_open is settled
+  // by a frame_end that comes three cycles after a frame_start with no row.
   always_ff @(posedge clk) begin
-    walk_half  <= list_half;
     walk_start <= frame_start;
-    walk_begin <= walk_start;
 
     if (frame_start) begin
       walk_address <= '0;
@@ -307,11 +305,13 @@ module stripe_correction (
   end
 
   // -- requests: a row when its common mode is stored, a frame end after it
-  logic frame_end_pending;
-  logic row_in_flight;
+  logic [1:0] frame_end_count;
+  logic       frame_end_take;
+  logic       row_in_flight;
 
-  assign row_in_flight = pixel_valid || arrive0_valid || arrive1_valid || arrive2_valid
-                         || arrive3_valid || mode_state != MODE_IDLE;
+  assign row_in_flight  = pixel_valid || arrive0_valid || arrive1_valid || arrive2_valid
+                          || arrive3_valid || mode_state != MODE_IDLE;
+  assign frame_end_take = frame_end_count != 2'd0 && !row_in_flight && mode_state != MODE_DONE;
 
   always_ff @(posedge clk) begin
     request_valid     <= 1'b0;
@@ -321,18 +321,20 @@ module stripe_correction (
       request_row   <= mode_row;
       request_bank  <= mode_bank;
       request_frame <= current_frame;
-    end else if (frame_end_pending && !row_in_flight) begin
+    end else if (frame_end_take) begin
       request_valid     <= 1'b1;
       request_frame_end <= 1'b1;
       request_frame     <= current_frame;
     end
 
-    if (frame_end && in_frame) frame_end_pending <= 1'b1;
-    else if (!row_in_flight && mode_state != MODE_DONE) frame_end_pending <= 1'b0;
+    // A frame with no row can end while the last row of the frame before is
+    // still in the common mode, so the frame ends are counted.
+    if (frame_end && in_frame && !frame_end_take)      frame_end_count <= frame_end_count + 2'd1;
+    else if (frame_end_take && !(frame_end && in_frame)) frame_end_count <= frame_end_count - 2'd1;
 
     if (reset) begin
-      request_valid     <= 1'b0;
-      frame_end_pending <= 1'b0;
+      request_valid   <= 1'b0;
+      frame_end_count <= '0;
     end
   end
 

@@ -27,8 +27,8 @@ faults=(
     'stream_foreground <= corrected_valid && !corrected_listed'
     'stream_foreground <= corrected_valid'
   wrong_half_read
-    'head <= table_memory[{1'"'"'b1, walk_half, walk_address}];'
-    'head <= table_memory[{1'"'"'b1, !walk_half, walk_address}];'
+    'head <= table_memory[{1'"'"'b1, list_half, walk_address}];'
+    'head <= table_memory[{1'"'"'b1, !list_half, walk_address}];'
   list_open_inverted
     'list_open <= head[17] && !walk_passed;'
     'list_open <= !(head[17] && !walk_passed);'
@@ -42,7 +42,7 @@ faults=(
     'assign listed            = arrive0_valid && key_pair_equal[8] && &key_quad_equal;'
     'assign listed            = arrive0_valid && head[16] == key[16] && &key_quad_equal;'
   first_entry_not_read
-    'assign walk_read         = walk_begin || listed;'
+    'assign walk_read         = walk_start || listed;'
     'assign walk_read         = listed;'
   walk_not_restarted
     'walk_address <= '"'"'0;'
@@ -51,8 +51,8 @@ faults=(
     'if (listed && walk_address == 8'"'"'d0) walk_passed <= 1'"'"'b1;'
     'if (listed && walk_address == 8'"'"'d0) walk_passed <= 1'"'"'b0;'
   head_before_swap
-    'walk_begin <= walk_start;'
-    'walk_begin <= frame_start;'
+    'assign walk_read         = walk_start || listed;'
+    'assign walk_read         = frame_start || listed;'
   table_write_in_reset
     'if (table_write) table_memory[column_address] <= table_data;'
     'if (table_write && !reset) table_memory[column_address] <= table_data;'
