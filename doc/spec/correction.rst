@@ -182,13 +182,13 @@ Hot-pixel walk
 
 The walk keeps the index p of its head entry as the word address a(p + 1) of
 the entry after it, and the head itself is held at port A's output, so no other
-buffer is needed. Two cycles after frame_start, port A reads word a(0) of the
-active half, named by a copy of list_half that the unit takes one cycle after
-the frame_start at which it may toggle. From then on, each pixel that the unit
-takes is compared with the head in the cycle after its arrival. When they
-match, the pixel is listed, port A reads the next entry in the same cycle and
-the address steps, so the next pixel meets the next entry. The following table
-gives the cycles of one pixel, counted from its pixel_valid cycle.
+buffer is needed. In the cycle after frame_start, port A reads word a(0) of the
+active half, which a swap at that frame_start has already made active. From
+then on, each pixel that the unit takes is compared with the head in the cycle
+after its arrival. When they match, the pixel is listed, port A reads the next
+entry in the same cycle and the address steps, so the next pixel meets the next
+entry. The following table gives the cycles of one pixel, counted from its
+pixel_valid cycle.
 
 =====  ====================================================================
 Cycle  Step
@@ -307,7 +307,9 @@ marker.
 
 A dropped frame brings no pixel, and its frame_end follows its frame_start by
 one cycle, before the walk has read its first entry. Its bit 1 is therefore
-0, and bit 0 names the half active from its frame_start.
+0, and bit 0 names the half active from its frame_start. A frame with no row
+ends at least three cycles after its frame_start, when list_open already holds
+the first entry's bit 17.
 
 List errors
 ~~~~~~~~~~~
