@@ -20,6 +20,7 @@ units=(
   "receiver_core    133 $rtl"
   "stripe_sequencer 120 $rtl"
   "stripe_channel   120 $rtl"
+  "stripe_correction 120 $rtl"
   "estimator_core   120 $rtl"
   "merge_unit       120 $rtl"
   "event_sort       120 $rtl"
