@@ -142,9 +142,12 @@ module pipeline
   assign hold_commit = early_hot && early_data[17:16] == 2'b01;
   assign table_write = hold_issue && !hold_commit;
 
+  // The kind is taken from offset_write, so the shell's hot_pixel_write LUT
+  // is the data input of no image flip-flop alone. The packer would put the
+  // two in one slice, whose flip-flop site the shell map gives to a shell cell.
   always_ff @(posedge stripe_clk) begin
     if (hold_load) begin
-      late_hot    <= hot_pixel_write;
+      late_hot    <= !offset_write;
       late_stripe <= hot_pixel_write ? hot_pixel_address[10:8] : hot_pixel_address[9:7];
       late_word   <= {hot_pixel_write && hot_pixel_address[7], hot_pixel_address[6:0]};
       late_data   <= hot_pixel_data;
