@@ -30,6 +30,11 @@ frames keep the electrons they place for this purpose (`CaseFrame::electrons`,
 Every figure below was made at commit 6f3b1c6 on 2026-12-24 with 2 threads.
 `make accounting` in `model/studies` runs the sixteen runs and writes their
 full reports to `electron_accounting.txt` beside this file (about 10 minutes).
+Since the fix of section 4 the model rounds the common mode down by default,
+and the runs without the fix name `--round-down-common-mode off`. The sixteen
+runs were repeated so at commit f21b576 from a fresh clone (the reports in
+`electron_accounting.txt` are those), and every figure equals that of 6f3b1c6;
+only the command lines differ.
 
 ```
 make -C model/studies accounting BUILD=$PWD/build/studies
@@ -39,7 +44,8 @@ accounting flood 1000000 20 [switches] --jobs 2                                 
 ```
 
 The switches are register values (`--threshold`, `--hit-level`), the model's
-switch `--round-down-common-mode on`, and two side computations:
+switch `--round-down-common-mode on|off` (on by default since f21b576), and two
+side computations:
 `--common-mode signal-free` forms each stripe row's common mode only from
 pixels that hold no true signal, and `--k true` replaces k by m. Every run
 ended with its checks passed, for example:
@@ -159,8 +165,8 @@ The fix makes the design's chain the one the count limits were tuned on.
    becomes cm = (S · R[n]) >>> 16, the 36-bit product shifted without the
    rounding constant, so `12'(product >>> 16)` replaces
    `12'((product + 36'sd32768) >>> 16)`. The model gives it with
-   `CorrectionSettings::round_down_common_mode` (4cffbd3, off by default, so
-   the model stays equal to the present RTL). It removes the rounding adder.
+   `CorrectionSettings::round_down_common_mode` (4cffbd3, on by default since
+   the RTL took the change at 043ca37). It removes the rounding adder.
 2. Register reset values: THRESHOLD and HIT_LEVEL reset to 15 (12'h00F). They
    are the parameters DEFAULT_THRESHOLD and DEFAULT_HIT_LEVEL of `mac_core` and
    `register_file`, which lie in the locked shell, so until the shell is
