@@ -53,8 +53,23 @@ struct CaseFrame {
     std::vector<PlacedElectron> electrons;  // in the order they were placed
 };
 
+// HOT_PIXEL_DATA write of a case: before case frame `frame`, inside it once
+// row `row` has been sent, while the stripe domain is held in reset (never
+// applied), or in sys_clk cycle `cycle` after the release of a stripe reset
+struct HotPixelWrite {
+    enum class When { before, row, reset, release };
+    When     when    = When::before;
+    int      frame   = 0;
+    int      row     = 0;
+    int      cycle   = 0;
+    uint32_t address = 0;  // HOT_PIXEL_ADDRESS
+    uint32_t data    = 0;  // HOT_PIXEL_DATA
+    int      line    = 0;
+};
+
 struct Case {
     std::vector<CaseFrame> frames;
+    std::vector<HotPixelWrite> hot_pixel_writes;  // in case order
     bool                   counting = false;
     CountingSettings       counting_settings;
     bool                   event = false;

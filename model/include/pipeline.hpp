@@ -22,14 +22,12 @@ struct CorrectionSettings {
     uint16_t hit_level = DEFAULT_HIT_LEVEL;  // HIT_LEVEL[11:0], two's complement
     std::array<uint16_t, SENSOR_COLUMNS> offsets{};  // 10 bits per column
 
-    // The RTL rounds the common mode to nearest. The estimator's count limits
-    // were tuned on a common mode rounded down, which this switch gives. Off
-    // by default, so the model stays equal to the RTL.
-    bool round_down_common_mode = false;
+    // The common mode is rounded down, as the estimator's count limits were
+    // tuned on it. Clear gives the round to nearest of release 1.0.
+    bool round_down_common_mode = true;
 
-    // The hot-pixel list is not yet in the RTL. Off by default, so the
-    // correction and the markers stay equal to it.
-    bool hot_pixel_list = false;
+    // Clear gives the correction and markers of release 1.0, without the list.
+    bool hot_pixel_list = true;
 };
 
 // =============================================================================

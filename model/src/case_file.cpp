@@ -4,6 +4,7 @@
 #include "case_file.hpp"
 
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <fstream>
 #include <iomanip>
@@ -69,6 +70,16 @@ struct Parser {
     PlainSensor plain;
     std::unique_ptr<FrameDraft> draft;
 
+    // hot-pixel writes: timing of the next lines, the lists being built and
+    // the tables as written, which give a commit its default half
+    HotPixelWrite::When          hot_when    = HotPixelWrite::When::before;
+    bool                         hot_row_set = false;
+    int                          hot_row     = 0;
+    int                          hot_cycle   = 0;
+    std::array<int, STRIPES>     hot_count{};
+    std::array<int64_t, STRIPES> hot_last{};
+    HotPixelTables               hot_tables;
+
     [[noreturn]] void error(const std::string& message) const {
         throw CaseError(source, line_number, message);
     }
@@ -104,6 +115,9 @@ struct Parser {
     }
 
     void global(const std::vector<std::string>& w);
+    void hot_pixel_line(const std::vector<std::string>& w);
+    void hot_pixel_write(uint32_t address, uint32_t data);
+    void hot_pixel_append(int stripe, int row, int column);
     void frame_line(const std::vector<std::string>& w);
     void begin_frame(const std::vector<std::string>& w);
     void end_frame();
@@ -211,6 +225,120 @@ void Parser::global(const std::vector<std::string>& w) {
         if (w.size() % 2 == 0) error("counting takes name and value pairs");
     } else if (key == "frame") {
         begin_frame(w);
+    } else if (key.compare(0, 9, "hot_pixel") == 0) {
+        hot_pixel_line(w);
+    } else {
+        error("unknown line " + key);
+    }
+}
+
+// =============================================================================
+// Hot-pixel lines
+// =============================================================================
+
+void Parser::hot_pixel_write(uint32_t address, uint32_t data) {
+    if (draft && !hot_row_set) error("a hot-pixel write inside a frame needs hot_pixel_at row ROW first");
+    HotPixelWrite write;
+    write.when    = hot_when;
+    write.frame   = int(result.frames.size());
+    write.row     = hot_row;
+    write.cycle   = hot_cycle;
+    write.address = address;
+    write.data    = data & 0x3FFFF;
+    write.line    = line_number;
+    result.hot_pixel_writes.push_back(write);
+
+    // a write refused in reset is never applied
+    if (hot_when != HotPixelWrite::When::reset) hot_tables.write(address, data);
+}
+
+void Parser::hot_pixel_append(int stripe, int row, int column) {
+    int64_t key = int64_t(row) * STRIPE_COLUMNS + column;
+    int& count = hot_count[size_t(stripe)];
+    if (count >= HOT_PIXEL_WORDS) error("more than 256 entries in the list of a stripe");
+    if (count > 0 && key <= hot_last[size_t(stripe)])
+        error("hot-pixel entries not in strictly increasing raster order (hot_pixel_word writes any word)");
+    hot_pixel_write(hot_pixel_address(stripe, hot_pixel_word(count)), hot_pixel_entry(row, column));
+    ++count;
+    hot_last[size_t(stripe)] = key;
+}
+
+void Parser::hot_pixel_line(const std::vector<std::string>& w) {
+    const std::string& key = w[0];
+    if (key == "hot_pixel_at") {
+        expect(w, 2, 3);
+        if (w[1] == "row") {
+            expect(w, 3, 3);
+            if (!draft) error("hot_pixel_at row is for a frame block");
+            hot_when    = HotPixelWrite::When::row;
+            hot_row     = int(integer(w[2], 0, SENSOR_ROWS - 1));
+            hot_row_set = true;
+        } else if (draft) {
+            error("inside a frame hot-pixel writes are timed by hot_pixel_at row ROW");
+        } else if (w[1] == "before") {
+            expect(w, 2, 2);
+            hot_when = HotPixelWrite::When::before;
+        } else if (w[1] == "reset") {
+            expect(w, 2, 2);
+            hot_when = HotPixelWrite::When::reset;
+        } else if (w[1] == "release") {
+            expect(w, 3, 3);
+            hot_when  = HotPixelWrite::When::release;
+            hot_cycle = int(integer(w[2], 1, 16));
+        } else {
+            error("hot_pixel_at is before, reset, release CYCLE or row ROW");
+        }
+    } else if (key == "hot_pixel") {
+        if (w.size() < 4 || w.size() % 2 != 0) error("hot_pixel takes a stripe and row, column pairs");
+        int stripe = int(integer(w[1], 0, STRIPES - 1));
+        for (size_t i = 2; i < w.size(); i += 2)
+            hot_pixel_append(stripe, int(integer(w[i], 0, SENSOR_ROWS - 1)),
+                             int(integer(w[i + 1], 0, STRIPE_COLUMNS - 1)));
+    } else if (key == "hot_pixel_block") {
+        expect(w, 6, 6);
+        int stripe = int(integer(w[1], 0, STRIPES - 1));
+        int row = int(integer(w[2], 0, SENSOR_ROWS - 1)), column = int(integer(w[3], 0, STRIPE_COLUMNS - 1));
+        int rows = int(integer(w[4], 1, SENSOR_ROWS - row)), columns = int(integer(w[5], 1, STRIPE_COLUMNS - column));
+        for (int r = row; r < row + rows; ++r)
+            for (int c = column; c < column + columns; ++c) hot_pixel_append(stripe, r, c);
+    } else if (key == "hot_pixel_random") {
+        expect(w, 6, 6);
+        int stripe = int(integer(w[1], 0, STRIPES - 1));
+        int count = int(integer(w[2], 0, HOT_PIXEL_WORDS));
+        int first = int(integer(w[3], 0, SENSOR_ROWS - 1));
+        int rows = int(integer(w[4], 1, SENSOR_ROWS - first));
+        if (count > rows * STRIPE_COLUMNS) error("more entries than pixels in the rows");
+        Random64 random(uint64_t(integer(w[5], 0, 0x7FFFFFFFFFFFFFFFll)) ^ 0x407B1CE5ull);
+        std::vector<int> keys;
+        while (int(keys.size()) < count) {
+            int drawn = int(random.below(uint64_t(rows) * STRIPE_COLUMNS)) + first * STRIPE_COLUMNS;
+            if (std::find(keys.begin(), keys.end(), drawn) == keys.end()) keys.push_back(drawn);
+        }
+        std::sort(keys.begin(), keys.end());
+        for (int k : keys) hot_pixel_append(stripe, k / STRIPE_COLUMNS, k % STRIPE_COLUMNS);
+    } else if (key == "hot_pixel_word") {
+        expect(w, 4, 4);
+        int stripe = int(integer(w[1], 0, STRIPES - 1));
+        int word = int(integer(w[2], 0, HOT_PIXEL_WORDS - 1));
+        uint32_t data = uint32_t(integer(w[3], 0, 0x3FFFF));
+        if ((data >> 16) == 1) error("a commit is written with hot_pixel_commit");
+        hot_pixel_write(hot_pixel_address(stripe, word), data);
+    } else if (key == "hot_pixel_end") {
+        std::vector<int> stripes;
+        for (size_t i = 1; i < w.size(); ++i) stripes.push_back(int(integer(w[i], 0, STRIPES - 1)));
+        if (stripes.empty())
+            for (int stripe = 0; stripe < STRIPES; ++stripe) stripes.push_back(stripe);
+        for (int stripe : stripes) {
+            int& count = hot_count[size_t(stripe)];
+            if (count < HOT_PIXEL_WORDS)
+                hot_pixel_write(hot_pixel_address(stripe, hot_pixel_word(count)), HOT_PIXEL_END);
+            count = 0;
+        }
+    } else if (key == "hot_pixel_commit") {
+        expect(w, 1, 2);
+        int half = w.size() == 2 ? int(integer(w[1], 0, 1)) : 1 - hot_tables.list_half;
+        hot_pixel_write(0, hot_pixel_commit(half));
+        hot_count.fill(0);
     } else {
         error("unknown line " + key);
     }
@@ -240,6 +368,9 @@ void Parser::begin_frame(const std::vector<std::string>& w) {
         }
     }
     for (int r = 0; r < count; ++r) frame.frame.rows.push_back(blank_row(uint16_t(first + r), 0));
+
+    hot_tables.frame_start();
+    hot_row_set = false;
 }
 
 void Parser::frame_line(const std::vector<std::string>& w) {
@@ -248,6 +379,8 @@ void Parser::frame_line(const std::vector<std::string>& w) {
     if (key == "end") {
         expect(w, 1, 1);
         end_frame();
+    } else if (key.compare(0, 9, "hot_pixel") == 0) {
+        hot_pixel_line(w);
     } else if (key == "blob") {
         expect(w, 4, 6);
         int x = int(integer(w[1], 0, 1023)), y = int(integer(w[2], 0, 1023));
@@ -376,6 +509,7 @@ void Parser::end_frame() {
     frame.electrons = std::move(draft->electrons);
     result.frames.push_back(std::move(frame));
     draft.reset();
+    hot_when = HotPixelWrite::When::before;
 }
 
 }  // namespace
@@ -428,10 +562,20 @@ void write_expected(const Case& test_case, std::ostream& out) {
     std::unique_ptr<CountingVariant> counting;
     if (test_case.counting) counting = std::make_unique<CountingVariant>(test_case.counting_settings);
     EventVariant events;
+    HotPixelTables tables;
+    auto apply = [&](size_t frame, bool inside) {
+        for (const auto& write : test_case.hot_pixel_writes)
+            if (write.frame == int(frame) && (write.when == HotPixelWrite::When::row) == inside &&
+                write.when != HotPixelWrite::When::reset)
+                tables.write(write.address, write.data);
+    };
 
-    for (const auto& case_frame : test_case.frames) {
+    for (size_t index = 0; index < test_case.frames.size(); ++index) {
+        const CaseFrame& case_frame = test_case.frames[index];
         const SensorFrame& frame = case_frame.frame;
-        FrameResult result = process_frame(frame, case_frame.settings);
+        apply(index, false);
+        FrameResult result = process_frame(frame, case_frame.settings, tables);
+        apply(index, true);
 
         out << "frame " << frame.number << " rows " << frame.rows.size() << " blobs "
             << result.blobs.size() << " records " << result.records.size() << "\n";

@@ -2,6 +2,7 @@
 // test_case_file.cpp : case file parsing and expected output
 // =============================================================================
 #include <cmath>
+#include <cstdio>
 #include <sstream>
 #include <string>
 
@@ -199,4 +200,109 @@ TEST(case_expected_output) {
     write_raw(test_case, raw);
     CHECK_EQ(count_lines(raw.str(), "row "), 16);
     CHECK_EQ(count_lines(raw.str(), "raw_frame 8 rows 8"), 1);
+}
+
+TEST(case_hot_pixel_lines) {
+    Case test_case = parse(
+        "hot_pixel 2 5 3 5 7\n"
+        "hot_pixel_block 0 10 126 2 2\n"
+        "hot_pixel_end 2 0\n"
+        "hot_pixel_commit\n"
+        "frame 0 rows 0 16\n"
+        "  hot_pixel_at row 4\n"
+        "  hot_pixel_word 1 0x8E 0x3FFFF\n"
+        "  hot_pixel_commit 0\n"
+        "end\n"
+        "hot_pixel_at reset\n"
+        "hot_pixel 3 1 1\n"
+        "hot_pixel_at release 2\n"
+        "hot_pixel_end 3\n"
+        "frame 1 rows 0 16\n"
+        "end\n");
+    const auto& writes = test_case.hot_pixel_writes;
+    CHECK_EQ(writes.size(), 13u);
+
+    // entries at a(0), a(1), then the end word at a(2)
+    CHECK_EQ(writes[0].address, 0x200u);
+    CHECK_EQ(writes[0].data, (1u << 17) | 5u << 7 | 3u);
+    CHECK_EQ(writes[1].address, 0x201u);
+    CHECK_EQ(writes[5].address, 0x004u);
+    CHECK_EQ(writes[5].data, (1u << 17) | 11u << 7 | 127u);
+    CHECK_EQ(writes[6].address, 0x202u);
+    CHECK_EQ(writes[6].data, 0u);
+    CHECK_EQ(writes[7].address, 0x008u);
+    CHECK_EQ(writes[8].data, 0x10001u);
+    CHECK(writes[8].when == HotPixelWrite::When::before);
+    CHECK_EQ(writes[8].frame, 0);
+
+    // inside frame 0 after row 4, a raw word and a commit of the active half
+    CHECK(writes[9].when == HotPixelWrite::When::row);
+    CHECK_EQ(writes[9].frame, 0);
+    CHECK_EQ(writes[9].row, 4);
+    CHECK_EQ(writes[9].address, 0x18Eu);
+    CHECK_EQ(writes[10].data, 0x10000u);
+
+    // in reset and after the release, before frame 1
+    CHECK(writes[11].when == HotPixelWrite::When::reset);
+    CHECK_EQ(writes[11].frame, 1);
+    CHECK(writes[12].when == HotPixelWrite::When::release);
+    CHECK_EQ(writes[12].cycle, 2);
+    CHECK_EQ(writes[12].address, 0x301u);  // after the refused entry 0
+
+    // a list of 256 entries gets no end word
+    Case full = parse(
+        "hot_pixel_block 4 0 0 2 128\n"
+        "hot_pixel_end\n"
+        "frame 0 rows 0 2\n"
+        "end\n");
+    CHECK_EQ(full.hot_pixel_writes.size(), 256u + 7u);
+    CHECK_EQ(full.hot_pixel_writes[255].address, 0x480u);
+
+    Case drawn = parse("hot_pixel_random 5 256 0 16 9\nframe 0 rows 0 16\nend\n");
+    CHECK_EQ(drawn.hot_pixel_writes.size(), 256u);
+    bool rising = true;
+    for (size_t n = 1; n < 256; ++n)
+        rising &= (drawn.hot_pixel_writes[n].data & 0x1FFFF) > (drawn.hot_pixel_writes[n - 1].data & 0x1FFFF);
+    CHECK(rising);
+    CHECK(drawn.hot_pixel_writes[255].data >> 7 <= (1u << 10) + 15);
+
+    CHECK(error_of("hot_pixel 1 5 3 5 3\n").find("inline:1: hot-pixel entries not in strictly") == 0);
+    CHECK(error_of("frame 0 rows 0 2\n hot_pixel_commit\nend\n").find("inline:2:") == 0);
+    CHECK(error_of("frame 0 rows 0 2\n hot_pixel_at reset\nend\n").find("inline:2:") == 0);
+    CHECK(error_of("hot_pixel_at row 3\n").find("inline:1:") == 0);
+    CHECK(error_of("hot_pixel_word 1 0 0x10001\n").find("inline:1:") == 0);
+    CHECK(error_of("hot_pixel_block 0 0 0 3 128\n").find("more than 256") != std::string::npos);
+}
+
+TEST(case_hot_pixel_expected_output) {
+    const char* lines =
+        "dark 100\n"
+        "calibrate\n"
+        "%s"
+        "hot_pixel 1 2 3\n"
+        "hot_pixel_at before\n"
+        "hot_pixel_end\n"
+        "hot_pixel_commit\n"
+        "frame 0 rows 0 8\n"
+        "  pixel 131 2 900\n"
+        "end\n";
+    auto expected = [&](const char* timing) {
+        char text[512];
+        std::snprintf(text, sizeof text, lines, timing);
+        std::ostringstream out;
+        write_expected(parse(text), out);
+        return out.str();
+    };
+#ifdef READOUT_WITH_ESTIMATOR
+    // listed: no record, half 1 in marker word 6
+    std::string listed = expected("");
+    CHECK(listed.find("frame 0 rows 8 blobs 0 records 0") != std::string::npos);
+    size_t word = listed.find("marker 0 6 ");
+    CHECK(word != std::string::npos);
+    CHECK_EQ(std::stoull(listed.substr(word + 11, 16), nullptr, 16) & 3, 1u);
+
+    // refused in reset: only the end word is in the list, so the pixel counts
+    std::string refused = expected("hot_pixel_at reset\n");
+    CHECK(refused.find("frame 0 rows 8 blobs 1 records 1") != std::string::npos);
+#endif
 }

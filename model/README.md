@@ -97,6 +97,31 @@ columns and rows.
 | `status dropped`, `left_missing`, `right_missing`, `partial ROW` | pairing outcome of the frame |
 | `end` | closes the frame |
 
+Hot-pixel lines write HOT_PIXEL_DATA words, each at the HOT_PIXEL_ADDRESS of
+its stripe and word, in the order of the file. Between frames a write is made
+before the next frame, and inside a frame block after the row that
+`hot_pixel_at row` names. The following table gives the lines. STRIPE is 0 to 7,
+ROW a sensor row and COLUMN the column within the stripe (0 to 127).
+
+| Line | Meaning |
+|---|---|
+| `hot_pixel STRIPE ROW COLUMN [ROW COLUMN ..]` | the next entries of the stripe's new list, entry n at word a(n), in strictly increasing raster order |
+| `hot_pixel_block STRIPE ROW COLUMN ROWS COLUMNS` | an entry for every pixel of the rectangle, in raster order |
+| `hot_pixel_random STRIPE COUNT FIRST ROWS SEED` | COUNT distinct pixels of rows FIRST..FIRST+ROWS-1, in raster order |
+| `hot_pixel_word STRIPE WORD DATA` | one list word as given, for unsorted or repeated lists (no commit) |
+| `hot_pixel_end [STRIPE ..]` | an end word after the new list of each stripe named (all eight by default), none after 256 entries |
+| `hot_pixel_commit [HALF]` | a commit naming HALF, by default the shadow half as the writes so far leave it; the next entries start new lists |
+| `hot_pixel_at before` | the writes that follow are made between frames (the default) |
+| `hot_pixel_at row ROW` | inside a frame, the writes that follow are made once the sensor has sent ROW |
+| `hot_pixel_at reset` | between frames, each write is made while the stripe domain is held in reset (status 2, never applied) |
+| `hot_pixel_at release CYCLE` | between frames, each write is made in sys_clk cycle CYCLE after the release of a stripe reset |
+
+A frame block or its `end` line returns the timing to `before`. The expected
+output carries `HotPixelTables` across the frames of a case, with writes in
+reset left out and every other write applied. The testbench takes the writes
+that reached the stripe domain instead, because a write in the first cycle after
+a release may be refused.
+
 The plain sensor gives dark + column offset + row common mode + noise + signal,
 rounded and clipped to 4 to 1019. The tracks sensor is the one of the specification's section Track model, with
 every signal of the block added as a deposit.
@@ -146,8 +171,8 @@ the frame start when a commit is pending, walks the active lists, leaves listed
 pixels out of the common mode and the foreground, and fills marker word 6 bits 0
 (list half) and 1 (a list not finished). `HotPixelTables::write` takes the
 HOT_PIXEL_ADDRESS and HOT_PIXEL_DATA of one table write, entry n at word
-`hot_pixel_word(n)`. Table writes are applied between frames, and case files have
-no directive for the list yet.
+`hot_pixel_word(n)`. Table writes are applied between frames, and case files
+give them with the hot-pixel lines of section 3.
 
 ## 7 What the model does not cover
 
