@@ -247,6 +247,34 @@ allow_drops, require_drops      event records may be dropped at the ring reserve
                                 one must be
 ==============================  ==============================================================
 
+The hot-pixel lines of a case (section Case files of the model's README) are
+register writes as well. The bench writes HOT_PIXEL_ADDRESS when it changes and
+HOT_PIXEL_DATA, polls HOT_PIXEL_STATUS until it reads 2, and checks that the
+word reached the stripe domain once with the address and data sent. Writes
+between frames are made once the previous frame's rows have been sent, and
+writes inside a frame once the sensor has sent the named row. A write in reset
+is made while CONTROL[1] holds the stripe domain: it must be refused with reply
+status 2, leave HOT_PIXEL_STATUS as it was and never reach the stripes. For a
+write after a release the bench holds the stripe reset itself
+(``force_stripe_hold``) and releases it during the data write. ``tb_top.sv``
+reports the cycle of the register file's table write counted from the fall of
+``stripe_in_reset`` (0 in reset, 1 in the first cycle after it), and the bench
+moves the release from the measured latencies and repeats the write, each time
+in a new reset, until it lands in the stated cycle (at most eight attempts). A
+write in reset must be refused, one in the first cycle may be refused or
+accepted, one from the second cycle on must be accepted, and a refused write
+never reaches the stripes. Every frame opened before such a reset is not
+compared.
+
+The model's tables follow the words that reached the stripe domain, in order,
+and the frame starts that the pipeline took (``tb_frame_start``), so a commit
+swaps the halves at the first frame start after its word arrived. A word that
+arrives within 2 us of a frame start fails the case, because the hold could
+issue it on either side of the frame start. At the end every accepted write
+must have reached the stripes exactly once, and no refused one. A stripe reset
+numbers frames from 0 again, so each sent frame is compared with the first
+marker of its number that followed its frame sync.
+
 The following table lists the cases with what each checks and the section of
 the specification (or the design review finding) it comes from.
 
@@ -301,6 +329,33 @@ counterexample_marker_drain           one count saturated by k = 7 blobs, satura
 counterexample_swap_drain             record of the last rows at every fraction end               Protocol models
 counterexample_swap_held              fractions far shorter than a sweep, swaps held              Protocol models
 counterexample_reset_in_sweep         sys reset during a sweep                                    Protocol models
+hot_pixel_empty_list                  empty lists after configuration and after a commit of end   Hot-pixel list
+                                      words, marker half bit 0 then 1, list bit clear
+hot_pixel_random_256                  256 random entries in stripe 2 and 40 in stripe 6 under a   List verification
+                                      dose of 0.02
+hot_pixel_row_128                     row 6 of stripe 5 listed whole with 128 random entries      List verification
+                                      around it, blobs split at the row
+hot_pixel_column_256                  column 808 listed in rows 0 to 255, a hot column counting   List verification
+                                      nothing, tracks across it split
+hot_pixel_seam_columns                columns 384, 511, 512 and 639 listed beside the seam 3/4,   List verification
+                                      blobs across the seam
+hot_pixel_first_last_rows             rows 1008 and 1023 of frames ending at the last sensor      List verification
+                                      row, then rows 0 and 15
+hot_pixel_track_crossing              row and column tracks split at a listed pixel, a 3 x 3      Listed pixels
+                                      blob kept whole around one
+hot_pixel_hot_every_frame             pixels at 1000 in every frame with HIT_LEVEL 1023, counted  Listed pixels
+                                      before their list is active and never after
+hot_pixel_commit_acquiring            lists written and committed mid-frame, the new half in the  List updates, Frame
+                                      next frame's own marker, a word after a commit cancelling   markers
+                                      its swap
+hot_pixel_unsorted                    an unsorted list and a repeated entry, walk stopped there,  List errors
+                                      list bit set, cleared by sorted lists
+hot_pixel_full_list                   256 entries without an end word in both halves, list bit    List format
+                                      clear
+hot_pixel_write_in_reset              list word refused with status 2 in a stripe reset, never    Host interface, Table
+                                      applied, the active list kept through the reset             writes
+hot_pixel_write_after_release         list words in the first and second sys_clk cycle after a    Host interface, review
+                                      stripe reset's release                                      25
 ====================================  ==========================================================  =========================
 
 The following table lists the cases of the event image. Each is built on a
@@ -338,6 +393,9 @@ event_sys_reset_mid_burst             sys reset at row 8 of the sixth frame at t
                                       dose, with events in the ring: no event taken before the    domain
                                       reset leaves after it, sequence and word count from 0,
                                       later frames exact
+event_hot_pixel_*                     the thirteen hot_pixel cases of the counting image, with    Hot-pixel list
+                                      the events of every record and marker word 6 in the
+                                      stream
 ====================================  ==========================================================  =========================
 
 The event image's records of a frame's last rows, its seam and stripe edges and

@@ -401,6 +401,7 @@ Simulation::Simulation(const std::vector<std::string>& plusargs) {
     top->right_sensor_clock = 0;
     top->rgmii_rxc          = 0;
     top->force_sys_reset    = 0;
+    top->force_stripe_hold  = 0;
     top->eval();
 }
 

@@ -52,6 +52,9 @@ constexpr uint32_t REG_LANE_INVERT         = 0x00C0;
 constexpr uint32_t REG_OFFSET_ADDRESS      = 0x0100;
 constexpr uint32_t REG_OFFSET_DATA         = 0x0104;
 constexpr uint32_t REG_OFFSET_STATUS       = 0x0108;
+constexpr uint32_t REG_HOT_PIXEL_ADDRESS   = 0x0110;
+constexpr uint32_t REG_HOT_PIXEL_DATA      = 0x0114;
+constexpr uint32_t REG_HOT_PIXEL_STATUS    = 0x0118;
 constexpr uint32_t REG_LOSS_TOTALS         = 0x0200;
 constexpr uint32_t REG_FRAMES_PER_FRACTION = 0x0400;
 constexpr uint32_t REG_VARIANT_STATUS      = 0x0404;
@@ -60,6 +63,9 @@ constexpr uint32_t CONTROL_ACQUIRE      = 1u << 0;
 constexpr uint32_t CONTROL_STRIPE_RESET = 1u << 1;
 constexpr uint32_t CONTROL_LEFT_RESET   = 1u << 2;
 constexpr uint32_t CONTROL_RIGHT_RESET  = 1u << 3;
+
+constexpr uint32_t STATUS_STRIPE_IN_RESET = 1u << 4;
+constexpr uint64_t SYS_CLOCK_PERIOD       = 8 * NS;
 
 // =============================================================================
 // Words taken by the variant core
@@ -85,6 +91,26 @@ bool plant(const char* name) {
 int                      sys_epoch = 0;
 std::vector<uint64_t>    sys_reset_times;
 std::vector<std::pair<int, int>> offset_writes;
+
+struct HotPixelArrival {
+    uint32_t address = 0;
+    uint32_t data    = 0;
+    uint64_t time    = 0;
+};
+
+// table write in the register file, released = sys_clk cycles since
+// stripe_in_reset fell (0 in reset, 1 in the first cycle after)
+struct TableRequest {
+    bool     hot_pixel = false;
+    int      released  = 0;
+    bool     accepted  = false;
+    uint64_t time      = 0;
+};
+
+std::vector<HotPixelArrival> hot_pixel_arrivals;
+std::vector<TableRequest>    table_requests;
+std::vector<uint64_t>        stripe_releases;
+std::vector<uint64_t>        frame_starts;
 Simulation*              current = nullptr;
 
 // =============================================================================
@@ -208,6 +234,18 @@ private:
     void               number_frame(SentFrame& frame);
     void               acquire_check(const std::vector<uint32_t>& started);
 
+    // hot-pixel list
+    void               hot_pixel_writes(int frame, bool inside);
+    void               hot_pixel_write(const readout::HotPixelWrite& write);
+    void               hot_pixel_in_reset(const readout::HotPixelWrite& write);
+    void               hot_pixel_after_release(const readout::HotPixelWrite& write);
+    bool               hot_pixel_accepted(const readout::HotPixelWrite& write, size_t arrivals_before);
+    void               hot_pixel_address(uint32_t address);
+    void               stripe_domain_reset_taken();
+    void               hot_pixel_tables();
+    void               hot_pixel_final_check();
+    readout::FrameResult expected_result(size_t sent, const readout::SensorFrame& input);
+
     // event image
     using SentMarker = std::pair<uint64_t, readout::MarkerWords>;
     void                    event_boot();
@@ -248,6 +286,19 @@ private:
     bool                      event_image_   = false;
     bool                      allow_drops_   = false;
     bool                      require_drops_ = false;
+
+    // hot-pixel writes taken by the register bridge, in order, and the tables
+    // before each sent frame's frame_start (none for a frame that never started)
+    struct AcceptedWrite {
+        uint32_t address;
+        uint32_t data;
+    };
+    size_t                                     next_hot_pixel_    = 0;
+    uint32_t                                   hot_pixel_register_ = 0;
+    std::vector<AcceptedWrite>                 accepted_;
+    std::vector<uint64_t>                      data_latencies_;
+    std::map<size_t, readout::HotPixelTables>  tables_before_;
+    int                                        released_writes_[3] = {0, 0, 0};
 };
 
 // -- register commands
@@ -530,6 +581,7 @@ void Run::directive(const Directive& directive) {
             if (!frame.closed || frame.sync_time + 200 * US > sim_.now) frame.uncertain = true;
         hardware_ = readout::PipelineSettings{};
         hardware_.estimator = readout::EstimatorSettings{};
+        hot_pixel_register_ = 0;
         sim_.host->device_reset();
         sim_.run_for(5 * US);
         arp_check();
@@ -713,7 +765,10 @@ void Run::execute() {
         bool directives_before = next_directive < spec_.directives.size() &&
                                  spec_.directives[next_directive].frame == int(i) &&
                                  !spec_.directives[next_directive].inside;
-        if (changed || directives_before) wait_sent();
+        const auto& writes = spec_.model.hot_pixel_writes;
+        bool writes_before = next_hot_pixel_ < writes.size() && writes[next_hot_pixel_].frame == int(i) &&
+                             writes[next_hot_pixel_].when != readout::HotPixelWrite::When::row;
+        if (changed || directives_before || writes_before) wait_sent();
         run_directives(int(i), false);
         if (changed) {
             // The frame open while settings change is corrected partly with the
@@ -724,11 +779,15 @@ void Run::execute() {
             wait_sent();
             configure(case_frame.settings);
         }
+        hot_pixel_writes(int(i), false);
         queue_frame(case_frame, int(i));
         run_directives(int(i), true);
+        hot_pixel_writes(int(i), true);
     }
-    if (next_directive < spec_.directives.size()) wait_sent();
+    if (next_directive < spec_.directives.size() || next_hot_pixel_ < spec_.model.hot_pixel_writes.size())
+        wait_sent();
     run_directives(int(spec_.model.frames.size()), false);
+    hot_pixel_writes(int(spec_.model.frames.size()), false);
     close_frames();
 
     // wait for every marker of a closed frame and every fraction
@@ -855,6 +914,248 @@ void Run::final_checks() {
 }
 
 // =============================================================================
+// Hot-pixel list
+// =============================================================================
+
+std::string hex(uint64_t value) {
+    char text[24];
+    std::snprintf(text, sizeof text, "%016llX", static_cast<unsigned long long>(value));
+    return text;
+}
+
+void Run::hot_pixel_writes(int frame, bool inside) {
+    const auto& writes = spec_.model.hot_pixel_writes;
+    for (; next_hot_pixel_ < writes.size() && writes[next_hot_pixel_].frame == frame; ++next_hot_pixel_) {
+        const auto& write = writes[next_hot_pixel_];
+        bool at_row = write.when == readout::HotPixelWrite::When::row;
+        if (at_row != inside) break;
+        report.note("hot-pixel write " + hex(write.data).substr(11) + " at " + hex(write.address).substr(13) +
+                    " (line " + std::to_string(write.line) + ")");
+        if (at_row) {
+            const SentFrame& sent = sent_.back();
+            long first = sent.frame.rows.empty() ? 0 : sent.frame.rows.front().number;
+            uint64_t slot = sent.sync_slot + 1 + uint64_t(write.row - first);
+            sim_.run_until([&] { return side_position() >= slot; }, 20 * MS, "row " + std::to_string(write.row));
+        }
+        switch (write.when) {
+            case readout::HotPixelWrite::When::reset:   hot_pixel_in_reset(write); break;
+            case readout::HotPixelWrite::When::release: hot_pixel_after_release(write); break;
+            default:                                    hot_pixel_write(write); break;
+        }
+    }
+}
+
+// A commit ignores HOT_PIXEL_ADDRESS, so it is written with the address left
+// as it is.
+void Run::hot_pixel_address(uint32_t address) {
+    if (address == hot_pixel_register_) return;
+    write(REG_HOT_PIXEL_ADDRESS, address);
+    hot_pixel_register_ = address;
+}
+
+// The write reaches the stripe domain once, with the address and data sent,
+// and HOT_PIXEL_STATUS shows it done before the next table write.
+bool Run::hot_pixel_accepted(const readout::HotPixelWrite& write, size_t arrivals_before) {
+    uint32_t status = 0;
+    for (int attempt = 0; attempt < 20 && status != 2; ++attempt) status = read(REG_HOT_PIXEL_STATUS) & 3;
+    std::string name = "hot-pixel write of line " + std::to_string(write.line);
+    if (status != 2) report.fail(name + ": HOT_PIXEL_STATUS " + std::to_string(status) + ", not done");
+    size_t count = hot_pixel_arrivals.size() - arrivals_before;
+    bool same = count == 1 && hot_pixel_arrivals.back().address == hot_pixel_register_ &&
+                hot_pixel_arrivals.back().data == write.data;
+    if (!same) report.fail(name + " reached the stripes " + std::to_string(count) + " times or changed");
+    accepted_.push_back({hot_pixel_register_, write.data});
+    return same;
+}
+
+void Run::hot_pixel_write(const readout::HotPixelWrite& write) {
+    bool commit = (write.data >> 16) == 1;
+    if (!commit) hot_pixel_address(write.address);
+    size_t arrivals = hot_pixel_arrivals.size(), requests = table_requests.size();
+    uint64_t sent = sim_.now;
+    this->write(REG_HOT_PIXEL_DATA, write.data);
+    if (table_requests.size() > requests) data_latencies_.push_back(table_requests[requests].time - sent);
+    hot_pixel_accepted(write, arrivals);
+}
+
+// Frames open across a reset are not compared, and the stripe frame counter
+// starts again from 0.
+void Run::stripe_domain_reset_taken() {
+    for (auto& frame : sent_)
+        if (!frame.closed || frame.sync_time + 100 * US > sim_.now) frame.uncertain = true;
+    frame_count_ = 0;
+    ++stripe_epoch_;
+}
+
+// Refused with status 2 while CONTROL[1] holds the stripe domain, with
+// HOT_PIXEL_STATUS unchanged and nothing sent to the stripes, then or later.
+void Run::hot_pixel_in_reset(const readout::HotPixelWrite& write) {
+    bool commit = (write.data >> 16) == 1;
+    this->write(REG_CONTROL, control_ | CONTROL_STRIPE_RESET);
+    sim_.run_until([&] { return (read(REG_STATUS) & STATUS_STRIPE_IN_RESET) != 0; }, 100 * US,
+                   "STATUS to show the stripe domain in reset");
+    uint32_t before = read(REG_HOT_PIXEL_STATUS);
+    if (!commit) hot_pixel_address(write.address);
+    size_t arrivals = hot_pixel_arrivals.size();
+    this->write(REG_HOT_PIXEL_DATA, write.data, readout::STATUS_UNAVAILABLE);
+    uint32_t after = read(REG_HOT_PIXEL_STATUS);
+    if (after != before)
+        report.fail("HOT_PIXEL_STATUS " + std::to_string(before) + " before a write refused in reset, " +
+                    std::to_string(after) + " after it");
+    sim_.run_for(5 * US);
+    if (hot_pixel_arrivals.size() != arrivals)
+        report.fail("hot-pixel write of line " + std::to_string(write.line) + " refused in reset reached the stripes");
+    this->write(REG_CONTROL, control_);
+    stripe_domain_reset_taken();
+}
+
+// The bench holds the stripe reset and releases it during the data write, so
+// that the register file takes the write in the stated sys_clk cycle after
+// stripe_in_reset falls. The release time is corrected from each attempt's
+// measured latencies until the write lands in that cycle. A write in reset is
+// refused, one in the first cycle may be refused, one from the second cycle on
+// is accepted, and a refused write never reaches the stripes.
+void Run::hot_pixel_after_release(const readout::HotPixelWrite& write) {
+    bool commit = (write.data >> 16) == 1;
+    if (!commit) hot_pixel_address(write.address);
+    std::string name = "hot-pixel write of line " + std::to_string(write.line);
+    int64_t latency = data_latencies_.empty() ? 0 : int64_t(data_latencies_.back());
+    int64_t release_delay = 1500 * int64_t(NS);  // from the force release to stripe_in_reset falling, a guess
+    int64_t delay = std::max<int64_t>(0, latency - release_delay - (write.cycle - 1) * int64_t(SYS_CLOCK_PERIOD));
+
+    for (int attempt = 0; attempt < 8; ++attempt) {
+        sim_.top->force_stripe_hold = 1;
+        sim_.run_until([&] { return (read(REG_STATUS) & STATUS_STRIPE_IN_RESET) != 0; }, 100 * US,
+                       "STATUS to show the stripe domain in reset");
+        sim_.run_for(2 * US);
+
+        size_t arrivals = hot_pixel_arrivals.size(), requests = table_requests.size();
+        size_t releases = stripe_releases.size();
+        uint64_t sent = sim_.now, released_at = sent + uint64_t(delay);
+        sim_.actions.at(released_at, [this] { sim_.top->force_stripe_hold = 0; });
+        auto reply = command(readout::REGISTER_WRITE, REG_HOT_PIXEL_DATA, write.data);
+        sim_.run_until([&] { return stripe_releases.size() > releases; }, 100 * US, "the stripe reset's release");
+        stripe_domain_reset_taken();
+
+        const TableRequest* request = nullptr;
+        for (size_t i = requests; i < table_requests.size(); ++i)
+            if (table_requests[i].hot_pixel) request = &table_requests[i];
+        if (!request || stripe_releases.size() <= releases) {
+            report.fail(name + ": no table write or release seen by the bench");
+            return;
+        }
+        int cycle = request->released;
+        ++released_writes_[std::min(cycle, 2)];
+        report.note(name + ": attempt " + std::to_string(attempt + 1) + " in cycle " + std::to_string(cycle) +
+                    " after the release, reply status " + std::to_string(reply.status));
+
+        // outcome against the cycle
+        bool refused = reply.status == readout::STATUS_UNAVAILABLE;
+        if (refused != !request->accepted)
+            report.fail(name + ": reply status " + std::to_string(reply.status) + " but the register file " +
+                        (request->accepted ? "accepted" : "refused") + " the write");
+        if (cycle == 0 && !refused) report.fail(name + ": accepted while the stripe domain was in reset");
+        if (cycle >= 2 && refused)
+            report.fail(name + ": refused in cycle " + std::to_string(cycle) + " after the release");
+        if (!refused && reply.status != readout::STATUS_DONE)
+            report.fail(name + ": reply status " + std::to_string(reply.status));
+        if (refused) {
+            sim_.run_for(5 * US);
+            if (hot_pixel_arrivals.size() != arrivals) report.fail(name + ": refused but reached the stripes");
+        } else {
+            hot_pixel_accepted(write, arrivals);
+        }
+        if (cycle == write.cycle) return;
+
+        // next release from the latencies just measured
+        int64_t measured_latency = int64_t(request->time - sent);
+        int64_t measured_release = int64_t(stripe_releases[releases]) - int64_t(released_at);
+        delay = std::max<int64_t>(0, measured_latency - measured_release -
+                                         (write.cycle - 1) * int64_t(SYS_CLOCK_PERIOD) + int64_t(NS));
+    }
+    report.fail(name + ": not placed in cycle " + std::to_string(write.cycle) + " after the release in 8 attempts");
+}
+
+// The model's tables follow the writes as they reached the stripe domain and
+// the frame starts as the pipeline took them. A write within 2 us of a frame
+// start could be issued on either side of it, which no case is built for.
+void Run::hot_pixel_tables() {
+    readout::HotPixelTables tables;
+    size_t arrival = 0, start = 0;
+#ifdef TB_NETLIST
+    // a netlist has no frame_start to watch, so the frame syncs stand in
+    const bool netlist = true;
+#else
+    const bool netlist = false;
+#endif
+    std::vector<HotPixelArrival> arrivals = hot_pixel_arrivals;
+    if (plant("hot_pixel")) {
+        for (size_t i = arrivals.size(); i-- > 0;)
+            if ((arrivals[i].data >> 16) != 1) {
+                arrivals.erase(arrivals.begin() + long(i));
+                break;
+            }
+    }
+    for (size_t f = 0; f < sent_.size(); ++f) {
+        const SentFrame& frame = sent_[f];
+        if (frame.sync_time == 0 || frame.skipped) continue;
+        uint64_t next_sync = NEVER;
+        for (size_t g = f + 1; g < sent_.size(); ++g)
+            if (sent_[g].sync_time) {
+                next_sync = sent_[g].sync_time;
+                break;
+            }
+        uint64_t began = frame.sync_time;
+        if (!netlist) {
+            while (start < frame_starts.size() && frame_starts[start] <= frame.sync_time) ++start;
+            if (start >= frame_starts.size() || frame_starts[start] >= next_sync) continue;
+            began = frame_starts[start++];
+        }
+
+        for (; arrival < arrivals.size() && arrivals[arrival].time < began; ++arrival) {
+            if (arrivals[arrival].time + 2 * US > began)
+                report.fail("hot-pixel write reached the stripes " +
+                            std::to_string((began - arrivals[arrival].time) / NS) + " ns before a frame start");
+            tables.write(arrivals[arrival].address, arrivals[arrival].data);
+        }
+        if (arrival < arrivals.size() && arrivals[arrival].time < began + 2 * US)
+            report.fail("hot-pixel write reached the stripes " +
+                        std::to_string((arrivals[arrival].time - began) / NS) + " ns after a frame start");
+        tables_before_[f] = tables;
+        tables.frame_start();
+    }
+}
+
+// Every write the register bridge accepted reached the stripes once and in
+// order, and none refused reached them later.
+void Run::hot_pixel_final_check() {
+    bool same = accepted_.size() == hot_pixel_arrivals.size();
+    for (size_t i = 0; same && i < accepted_.size(); ++i)
+        same = accepted_[i].address == hot_pixel_arrivals[i].address && accepted_[i].data == hot_pixel_arrivals[i].data;
+    if (!same)
+        report.fail(std::to_string(hot_pixel_arrivals.size()) + " hot-pixel writes reached the stripes, " +
+                    std::to_string(accepted_.size()) + " were accepted");
+    for (const auto& write : spec_.model.hot_pixel_writes)
+        if (write.when == readout::HotPixelWrite::When::release && released_writes_[std::min(write.cycle, 2)] == 0)
+            report.fail("no hot-pixel write landed in cycle " + std::to_string(write.cycle) + " after a release");
+    if (!spec_.model.hot_pixel_writes.empty())
+        report.note(std::to_string(accepted_.size()) + " hot-pixel writes reached the stripes, writes after a release " +
+                    "in reset " + std::to_string(released_writes_[0]) + ", first cycle " +
+                    std::to_string(released_writes_[1]) + ", later " + std::to_string(released_writes_[2]));
+}
+
+readout::FrameResult Run::expected_result(size_t sent, const readout::SensorFrame& input) {
+    auto found = tables_before_.find(sent);
+    if (found == tables_before_.end()) {
+        report.fail("frame " + std::to_string(input.number) + ": compared, but the bench saw no frame start for it");
+        readout::HotPixelTables empty;
+        return readout::process_frame(input, sent_[sent].settings, empty);
+    }
+    readout::HotPixelTables tables = found->second;
+    return readout::process_frame(input, sent_[sent].settings, tables);
+}
+
+// =============================================================================
 // Comparison
 // =============================================================================
 
@@ -897,13 +1198,10 @@ void Run::acquire_check(const std::vector<uint32_t>& started) {
                 " frames started and closed");
 }
 
-std::string hex(uint64_t value) {
-    char text[24];
-    std::snprintf(text, sizeof text, "%016llX", static_cast<unsigned long long>(value));
-    return text;
-}
-
 void Run::compare() {
+    hot_pixel_tables();
+    hot_pixel_final_check();
+
     // -- group the tapped stream by marker
     std::vector<TappedFrame> frames;
     TappedFrame building;
@@ -937,21 +1235,29 @@ void Run::compare() {
     frames.clear();
     for (const auto& frame : sent_) {
         if (!frame.closed || frame.uncertain || frame.skipped) continue;
-        auto result = readout::process_frame(frame.frame, frame.settings);
+        auto result = expected_result(size_t(&frame - sent_.data()), frame.frame);
         TappedFrame model;
         model.records = result.records;
         model.marker  = readout::pack_marker(result.marker);
         model.epoch   = 1;
-        model.time    = frame.sync_time;
+        model.time    = frame.sync_time + 1;
         frames.push_back(model);
     }
 #else
     // -- pipeline against the model, frame by frame
-    std::map<uint32_t, const TappedFrame*> by_number;
+    // A stripe reset numbers frames from 0 again, so a sent frame takes the
+    // first marker of its number that came after its frame sync.
+    std::multimap<uint32_t, const TappedFrame*> by_number;
     for (const auto& frame : frames) {
         auto marker = readout::unpack_marker(frame.marker);
-        by_number[marker.frame_number] = &frame;
+        by_number.emplace(marker.frame_number, &frame);
     }
+    auto marker_after = [&](const SentFrame& sent) {
+        auto range = by_number.equal_range(sent.frame.number);
+        for (auto it = range.first; it != range.second; ++it)
+            if (it->second->time > sent.sync_time) return it;
+        return by_number.end();
+    };
     int compared = 0;
     for (auto& frame : sent_) {
         if (!frame.closed) continue;
@@ -963,9 +1269,9 @@ void Run::compare() {
                                       [&](const readout::SensorRow& row) { return row.number >= input.status.first_lost_row; }),
                        rows.end());
         }
-        auto result = readout::process_frame(input, frame.settings);
+        auto result = expected_result(size_t(&frame - sent_.data()), input);
         if (!result.records.empty() && plant("record")) result.records[0].x_q2 ^= 1;
-        auto found = by_number.find(frame.frame.number);
+        auto found = marker_after(frame);
         std::string name = "frame " + std::to_string(frame.frame.number);
         if (found == by_number.end()) {
             report.fail(name + ": no marker reached the variant core");
@@ -999,6 +1305,7 @@ void Run::compare() {
                 report.note(name + ": first lost row one below the stop");
             }
         }
+        if (plant("list_half")) expected[6] ^= 1;
         for (int i : {0, 3, 4, 5, 6, 7})
             if (found->second->marker[size_t(i)] != expected[size_t(i)])
                 report.fail(name + ": pipeline marker word " + std::to_string(i) + " " +
@@ -1508,8 +1815,14 @@ void Run::compare_events(const std::vector<TappedFrame>& frames) {
     }
 
     // -- events of every compared frame against the model's records
-    std::map<uint32_t, const Matched*> by_number;
-    for (const auto& m : matched) by_number[m.marker.frame_number] = &m;
+    std::multimap<uint32_t, const Matched*> by_number;
+    for (const auto& m : matched) by_number.emplace(m.marker.frame_number, &m);
+    auto marker_after = [&](const SentFrame& sent) {
+        auto range = by_number.equal_range(sent.frame.number);
+        for (auto it = range.first; it != range.second; ++it)
+            if (it->second->out->time > sent.sync_time) return it;
+        return by_number.end();
+    };
     int compared = 0;
     for (const auto& frame : sent_) {
         if (!frame.closed || frame.uncertain || frame.skipped) continue;
@@ -1520,7 +1833,7 @@ void Run::compare_events(const std::vector<TappedFrame>& frames) {
                                       [&](const readout::SensorRow& row) { return row.number >= input.status.first_lost_row; }),
                        rows.end());
         }
-        auto found = by_number.find(frame.frame.number);
+        auto found = marker_after(frame);
         std::string name = "frame " + std::to_string(frame.frame.number);
         if (found == by_number.end()) {
             report.fail(name + ": no marker in the event stream");
@@ -1528,7 +1841,7 @@ void Run::compare_events(const std::vector<TappedFrame>& frames) {
         }
         ++compared;
         const Matched& m = *found->second;
-        auto result = readout::process_frame(input, frame.settings);
+        auto result = expected_result(size_t(&frame - sent_.data()), input);
         std::vector<uint64_t> want, got;
         for (const auto& record : result.records)
             for (int i = 0; i < record.multiplicity; ++i) want.push_back(readout::pack_event(record, m.marker.scan));
@@ -1611,6 +1924,22 @@ void tb_sys_reset_event() {
 }
 
 void tb_offset_write(int column, int value) { offset_writes.emplace_back(column, value); }
+
+void tb_hot_pixel_write(int address, int data) {
+    hot_pixel_arrivals.push_back({uint32_t(address), uint32_t(data), current ? current->now : 0});
+}
+
+void tb_table_request(int hot_pixel, int released, int accepted) {
+    table_requests.push_back({hot_pixel != 0, released, accepted != 0, current ? current->now : 0});
+}
+
+void tb_stripe_release() {
+    if (current) stripe_releases.push_back(current->now);
+}
+
+void tb_frame_start() {
+    if (current) frame_starts.push_back(current->now);
+}
 
 // =============================================================================
 // Main

@@ -928,6 +928,10 @@ void tb_record_word(unsigned long long data, int clearing) { tapped.push_back({d
 void tb_sys_reset_event() { ++sys_resets; }
 
 void tb_offset_write(int, int) {}
+void tb_hot_pixel_write(int, int) {}
+void tb_table_request(int, int, int) {}
+void tb_stripe_release() {}
+void tb_frame_start() {}
 
 // =============================================================================
 // Main

@@ -26,6 +26,7 @@ module tb_top
   input  logic        scan_frame,
   input  logic        sensor_protection,
   input  logic        force_sys_reset,
+  input  logic        force_stripe_hold,
   output logic        phy_reset_n,
   output logic        sensor_reset_n,
   output logic [1:0]  led,
@@ -202,6 +203,10 @@ module tb_top
   import "DPI-C" function void tb_record_word(input longint unsigned data, input int clearing);
   import "DPI-C" function void tb_sys_reset_event();
   import "DPI-C" function void tb_offset_write(input int column, input int value);
+  import "DPI-C" function void tb_hot_pixel_write(input int address, input int data);
+  import "DPI-C" function void tb_table_request(input int hot_pixel, input int released, input int accepted);
+  import "DPI-C" function void tb_stripe_release();
+  import "DPI-C" function void tb_frame_start();
 
 `ifdef TB_NETLIST
   assign monitor_errors       = 0;
@@ -373,6 +378,39 @@ module tb_top
       end
       tb_offset_write(int'(camera.offset_column), int'(camera.offset_value));
     end
+
+  always @(posedge stripe_clk)
+    if (camera.hot_pixel_write) begin
+      if (stripe_reset) begin
+        errors++;
+        $display("monitor: hot-pixel write during stripe_reset at %0t", $time);
+      end
+      tb_hot_pixel_write(int'(camera.hot_pixel_address), int'(camera.hot_pixel_data));
+    end
+
+  always @(posedge stripe_clk)
+    if (camera.pipeline.frame_start) tb_frame_start();
+
+  // -- stripe reset held from the bench, as CONTROL[1] holds it
+  always @(posedge force_stripe_hold) force camera.shell.control.stripe_reset_hold = 1'b1;
+  always @(negedge force_stripe_hold) release camera.shell.control.stripe_reset_hold;
+
+  // -- table writes against the release of stripe_in_reset
+  // released counts the sys_clk cycles with stripe_in_reset low, so a write
+  // in the first cycle after the release reports 1 and one in reset 0.
+  int   released = 0;
+  logic in_reset_before = 1'b1;
+
+  always @(posedge sys_clk) begin
+    if (camera.shell.mac.core.registers.table_write)
+      tb_table_request(int'(camera.shell.mac.core.registers.index_1 == 7'h45),
+                       camera.shell.mac.core.stripe_in_reset ? 0 : released + 1,
+                       int'(camera.shell.mac.core.registers.table_ready));
+    if (in_reset_before && !camera.shell.mac.core.stripe_in_reset) tb_stripe_release();
+    in_reset_before = camera.shell.mac.core.stripe_in_reset;
+    if (camera.shell.mac.core.stripe_in_reset) released = 0;
+    else if (released < 1000000) released = released + 1;
+  end
 
   always @(posedge stripe_clk)
     if (stripe_reset && (camera.left_row_release || camera.right_row_release)) begin
