@@ -150,16 +150,20 @@ full-ring: $(LIBRARY)
 	tail -n 8 full_ring.log; grep -q '^case .*: pass' full_ring.log
 
 # -- each check seen to fail: one reference value corrupted per run
-# The acquire check is active only in a case that skips frames, and the drop
-# count only in a case that fills the event ring.
+# The acquire check is active only in a case that skips frames, the drop
+# count only in a case that fills the event ring, and the hot-pixel tables
+# (one list word left out of the model) and marker word 6 (bit 0 flipped) in
+# a case that loads lists.
 PLANTS := $(if $(filter event,$(VARIANT)),record marker event drops sram totals timestamp scan ethernet, \
-            record marker fraction sram totals timestamp scan ethernet acquire)
+            record marker fraction sram totals timestamp scan ethernet acquire) hot_pixel list_half
+HOT_PIXEL_CASE := $(if $(filter event,$(VARIANT)),event_)hot_pixel_commit_acquiring
 
 faults: $(BUILD)/obj/Vtb_top
 	@mkdir -p $(BUILD)/faults; missed=0; \
 	for plant in $(PLANTS); do \
 	  case=$(basename $(notdir $(SMOKE_CASE))); if [ $$plant = acquire ]; then case=acquire_rise; fi; \
 	  if [ $$plant = drops ]; then case=event_ring_full; fi; \
+	  if [ $$plant = hot_pixel ] || [ $$plant = list_half ]; then case=$(HOT_PIXEL_CASE); fi; \
 	  (cd $(BUILD)/faults && TB_PLANT=$$plant timeout 900 $(BUILD)/obj/Vtb_top $(ROOT)/tests/cases/$$case.txt) \
 	    > $(BUILD)/faults/$$plant.log 2>&1; \
 	  if grep -q '^case .*: FAIL' $(BUILD)/faults/$$plant.log; then \
