@@ -153,8 +153,9 @@ FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& sett
 
 // The same with the hot-pixel list when settings.correction.hot_pixel_list is
 // set: the swap at frame_start, the walk, and list_half and list_open in the
-// marker. A dropped frame takes no pixel. With the switch clear the tables are
-// left alone and the result is that of process_frame above.
+// marker. A dropped frame takes no pixel and reports no open list. With the
+// switch clear the tables are left alone and the result is that of
+// process_frame above.
 FrameResult process_frame(const SensorFrame& frame, const PipelineSettings& settings,
                           HotPixelTables& tables);
 
