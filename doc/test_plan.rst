@@ -723,7 +723,9 @@ make faults                     the smoke case once per check with one reference
                                 timestamp, scan position, Ethernet byte), fails unless every run
                                 fails; with VARIANT=event event_smoke with the event and marker
                                 checks in place of the fraction check, and event_ring_full with
-                                one drop count corrupted
+                                one drop count corrupted; in both images the commit case of the
+                                hot-pixel list with the model's last list word left out and with
+                                marker word 6 bit 0 flipped
 make full-ring VARIANT=event    the bench with the image's ring of 2^20 entries (FRACTION_LINES
                                 2048) and event_full_size_ring, the ring_full burst frame 6,000
                                 times and a light frame 2,400 times, 280 ms simulated, outside
