@@ -49,6 +49,8 @@ struct FrameSpec {
     int lost_row = 0;
     int records[kSources] = {};  // records per source
     bool dropped = false;        // no rows: start and end back to back
+    int list_half = 0;           // list inputs at the frame's frame_end
+    int list_open = 0;
 };
 
 struct Event {
@@ -68,6 +70,10 @@ struct Options {
     int token_cycle = -1;      // every token this many cycles after the frame start
     int repeat_source = -1;    // this source sends a second token with other counts
     int repeat_offset = 0;     // cycles from its first token to the second
+    int dropped_cycles = 2;    // frame_start to frame_end of a dropped frame
+    int frame_gap = 200;       // frame_end to the next frame_start
+    int seam_hold_frames = 0;  // seam token of frame f after the frame_end of frame f + n
+    bool list_noise = false;   // list inputs differ from the frame's values off frame_end
 };
 
 struct Counts {
@@ -90,6 +96,7 @@ struct Counts {
 struct Expected {
     uint32_t number;
     int flags, lost_row;
+    int list_bits;  // marker word 6 bits 1:0
     std::multiset<uint64_t> records;
     uint64_t electrons = 0, multiple = 0;
     Counts counts;    // every token added
@@ -106,12 +113,23 @@ int run_case(const std::string& name, const std::vector<FrameSpec>& frames, cons
     std::vector<std::pair<long, int>> bus;  // (cycle, frame index), negative index is frame end
     std::vector<Expected> expected;
     uint32_t serial = 0;
+
+    // bus times first, so a held token can name a later frame_end
+    std::vector<long> starts, ends;
     long t = 20;
+    for (const auto& spec : frames) {
+        starts.push_back(t);
+        ends.push_back(spec.dropped ? t + options.dropped_cycles : t + options.frame_cycles);
+        t = ends.back() + options.frame_gap;
+    }
+    const long last_frame = long(frames.size()) - 1;
+
     for (size_t f = 0; f < frames.size(); ++f) {
         const auto& spec = frames[f];
-        Expected e{spec.number, spec.flags, spec.lost_row, {}};
-        long start = t;
-        long end = spec.dropped ? start + 2 : start + options.frame_cycles;
+        int list_bits = (spec.list_half & 1) | ((spec.flags & 1) ? 0 : (spec.list_open & 1) << 1);
+        Expected e{spec.number, spec.flags, spec.lost_row, list_bits, {}};
+        long start = starts[f];
+        long end = ends[f];
         bus.push_back({start, int(f)});
         bus.push_back({end, -int(f) - 1});
         Counts replaced_first;
@@ -138,8 +156,13 @@ int run_case(const std::string& name, const std::vector<FrameSpec>& frames, cons
             // The repeated source's first token is never empty, so a marker that
             // adds both tokens differs from one that keeps only the second.
             if (s == options.repeat_source) label = 1 + label % 4;
+            long token_end = end;
+            if (s == kSources - 1 && options.seam_hold_frames > 0) {
+                long later = long(f) + options.seam_hold_frames;
+                token_end = ends[std::min(later, last_frame)] + 100 * std::max(0L, later - last_frame);
+            }
             long when_token = options.token_cycle >= 0 ? std::max(when + 2, start + options.token_cycle)
-                                                       : std::max(when + 2, end + 60 + lag + long(random() % 40));
+                                                       : std::max(when + 2, token_end + 60 + lag + long(random() % 40));
             Counts first{uint64_t(label), uint64_t(ring), uint64_t(work), uint64_t(over), uint64_t(fragments)};
             sources[s].push_back({when_token, token(spec.number, label, ring, work, over), uint16_t(fragments)});
             e.counts.add(first);
@@ -158,8 +181,12 @@ int run_case(const std::string& name, const std::vector<FrameSpec>& frames, cons
         e.replaced = e.counts;
         e.replaced.add(replaced_first, -1);
         expected.push_back(e);
-        t = end + 200;
     }
+
+    // a held token is sent in time order with the later frames' records
+    if (options.seam_hold_frames > 0)
+        std::stable_sort(sources[kSources - 1].begin(), sources[kSources - 1].end(),
+                         [](const Event& a, const Event& b) { return a.when < b.when; });
 
     auto tick = [&]() {
         dut->clk = 0;
@@ -171,25 +198,58 @@ int run_case(const std::string& name, const std::vector<FrameSpec>& frames, cons
     for (int c = 0; c < 4; ++c) tick();
     dut->reset = 0;
 
+    // Off frame_end the list inputs take a value that neither neighbouring
+    // frame's marker could show, so a bit sampled in any other cycle is seen.
+    // A dropped frame's marker shows only the half bit, which can leave one
+    // such value, and otherwise the value changes every cycle.
+    std::mt19937 noise_random(seed + 1000);
+    auto list_value = [&](size_t f) { return (frames[f].list_half & 1) | (frames[f].list_open & 1) << 1; };
+    auto list_mask = [&](size_t f) { return (frames[f].flags & 1) ? 1 : 3; };
+    auto list_noise = [&](size_t ended, int previous) {
+        std::vector<int> allowed, toggled;
+        for (int v = 0; v < 4; ++v) {
+            bool clash = false;
+            for (size_t f : {ended - 1, ended})
+                if (f < frames.size() && (v & list_mask(f)) == (list_value(f) & list_mask(f))) clash = true;
+            if (clash) continue;
+            allowed.push_back(v);
+            if (v != previous) toggled.push_back(v);
+        }
+        const auto& pool = !toggled.empty() ? toggled : allowed;
+        return pool.empty() ? int(noise_random() % 4) : pool[noise_random() % pool.size()];
+    };
+
     std::deque<uint64_t> fifo;
     std::vector<uint64_t> out;
+    std::vector<long> sorted_at_start, sorted_at_end;
     long limit = t + 40000;
     size_t bus_index = 0;
+    size_t ended = 0;
+    int list_driven = 0;
     for (long cycle = 0; cycle < limit; ++cycle) {
         dut->frame_start = 0;
         dut->frame_end = 0;
+        bool at_end = false;
         while (bus_index < bus.size() && bus[bus_index].first == cycle) {
             int f = bus[bus_index].second;
             if (f >= 0) {
                 dut->frame_start = 1;
                 dut->frame_number = frames[f].number;
+                sorted_at_start.push_back(long(dut->sorted_frames));
             } else {
                 dut->frame_end = 1;
                 dut->frame_flags = frames[-f - 1].flags;
                 dut->first_lost_row = frames[-f - 1].lost_row;
+                sorted_at_end.push_back(long(dut->sorted_frames));
+                list_driven = list_value(size_t(-f - 1));
+                ended = size_t(-f);
+                at_end = true;
             }
             ++bus_index;
         }
+        if (!at_end) list_driven = options.list_noise ? list_noise(ended, list_driven) : 0;
+        dut->list_half = list_driven & 1;
+        dut->list_open = (list_driven >> 1) & 1;
         uint32_t valid = 0;
         for (int s = 0; s < kSources; ++s) {
             if (!sources[s].empty() && sources[s].front().when <= cycle) {
@@ -262,6 +322,10 @@ int run_case(const std::string& name, const std::vector<FrameSpec>& frames, cons
         check(seen.work == want.work && seen.fragments == want.fragments, name + " work queue and fragment counts");
         check(seen.oversized == want.oversized, name + " oversized count");
         check(payload[1] == 0 && payload[2] == 0 && payload[8] == 0, name + " variant words left zero");
+        check((payload[6] & 3) == uint64_t(e.list_bits), name + " list half and list not finished",
+              "frame " + std::to_string(e.number) + " bits " + std::to_string(payload[6] & 3) + " expected " +
+                  std::to_string(e.list_bits));
+        check(((payload[6] >> 2) & 3) == 0, name + " word 6 bits 3:2 zero");
         // every record is released or counted, never both
         bool subset = std::includes(e.records.begin(), e.records.end(), got.begin(), got.end());
         check(subset, name + " released records were sent in that frame");
@@ -286,6 +350,15 @@ int run_case(const std::string& name, const std::vector<FrameSpec>& frames, cons
     if (options.stall_from < 0) check(total_fifo == 0, name + " no FIFO drop", std::to_string(total_fifo));
     else check(total_fifo > 0, name + " stall drops counted");
     if (options.region_full) check(total_sort > 0, name + " full regions dropped and counted");
+
+    // n + 1 frames in flight at each frame_end, and a free lane at each frame_start
+    if (options.seam_hold_frames > 0) {
+        long n = options.seam_hold_frames;
+        bool in_flight = sorted_at_end.size() == frames.size() && sorted_at_start.size() == frames.size();
+        for (size_t f = 0; in_flight && f < frames.size(); ++f)
+            in_flight = sorted_at_end[f] == std::max(0L, long(f) - n) && sorted_at_start[f] >= long(f) - n;
+        check(in_flight, name + " frames in flight", std::to_string(n + 1) + " at each frame_end");
+    }
     dut->final();
     return replacements;
 }
@@ -349,6 +422,36 @@ int main(int argc, char** argv) {
     fill.stall_to = 9000;
     fill.region_full = true;
     run_case("region_full", {frame(60, 90, random), frame(61, 90, random), frame(62, 90, random)}, fill, 8);
+
+    // Four frames in flight, the seam token of each held until three frames
+    // later, each frame with its own list bits. Two dropped frames come with
+    // list_open set and must show bit 1 clear, and a partial frame keeps it.
+    {
+        const int halves[8] = {1, 0, 1, 0, 1, 0, 1, 0};
+        const int opens[8] = {0, 1, 1, 0, 1, 1, 0, 1};
+        std::vector<FrameSpec> frames;
+        for (int f = 0; f < 8; ++f) {
+            FrameSpec spec = frame(4093 + f, 6, random);
+            spec.list_half = halves[f];
+            spec.list_open = opens[f];
+            frames.push_back(spec);
+        }
+        for (int f : {2, 5}) {
+            FrameSpec& d = frames[f];
+            d.dropped = true;
+            d.flags = f == 2 ? (1 | 4) : 1;
+            for (int& r : d.records) r = 0;
+        }
+        frames[4].flags = 2;
+        frames[4].lost_row = 301;
+        Options lanes = plain;
+        lanes.frame_cycles = 1500;
+        lanes.frame_gap = 400;
+        lanes.dropped_cycles = 1;
+        lanes.seam_hold_frames = 3;
+        lanes.list_noise = true;
+        run_case("list_half_lane", frames, lanes, 10);
+    }
 
     // Every source sends its token in the same cycle and one source sends a
     // second token a growing number of cycles later. The second replaces the
