@@ -14,6 +14,12 @@ plant() {
   local copy="$build/$name"
   rm -rf "$copy" && mkdir -p "$copy"
   cp "$root"/rtl/pkg/readout_pkg.sv "$root"/rtl/merge/*.sv "$copy"/
+  local lines twice
+  lines=$(sed -n "/$pattern/p" "$copy/$file" | wc -l)
+  twice=$(sed -n "s/$pattern/&/2p" "$copy/$file" | wc -l)
+  if [ "$lines" -ne 1 ] || [ "$twice" -ne 0 ]; then
+    echo "fault $name: pattern found $lines times, not once"; missed=$((missed + 1)); return
+  fi
   sed -i "s/$pattern/$replacement/" "$copy/$file"
   if cmp -s "$root/rtl/merge/$file" "$copy/$file"; then
     echo "fault $name: pattern not found"; missed=$((missed + 1)); return
@@ -56,6 +62,16 @@ plant token_free_ignored    event_sort.sv "if (token_free) begin" "if (!token_fu
 plant region_full_ignored   event_sort.sv 'push\[s\] = grant_stage\[s\] \&\& !region_full\[s\];' 'push[s] = grant_stage[s];' \
       event_sort tb_sort.cpp
 plant token_fix_dropped     event_sort.sv '|(grant_token \& token_load)' "1'b0" event_sort tb_sort.cpp
+plant list_half_at_start    event_sort.sv 'list_half_q               <= list_half;' \
+      'list_half_q <= frame_start ? list_half : list_half_q;' event_sort tb_sort.cpp
+plant list_open_at_start    event_sort.sv 'list_open_q               <= list_open;' \
+      'list_open_q <= frame_start ? list_open : list_open_q;' event_sort tb_sort.cpp
+plant list_half_late        event_sort.sv 'list_half_q,$' 'list_half,' event_sort tb_sort.cpp
+plant list_bits_swapped     event_sort.sv "2'd0, release_list_open, release_list_half}" \
+      "2'd0, release_list_half, release_list_open}" event_sort tb_sort.cpp
+plant dropped_open_kept     event_sort.sv 'list_open_q \&\& !frame_flags_q\[FLAG_DROPPED\]' 'list_open_q' \
+      event_sort tb_sort.cpp
+plant open_gated_by_partial event_sort.sv 'frame_flags_q\[FLAG_DROPPED\]' 'frame_flags_q[1]' event_sort tb_sort.cpp
 
 echo "faults: $caught passed, $missed failed"
 [ "$missed" -eq 0 ]
