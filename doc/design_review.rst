@@ -320,10 +320,13 @@ findings.
        spare bit of its lane end memory. list_half changes only at a
        frame_start, so at frame_end it is the half that the walk used for the
        whole frame.
-     - Testbench case ``hot_pixel_commit_marker`` (commit one and ten cycles
-       before a frame_start, every marker's half bit compared with the half the
-       model walked); sort unit case ``list_half_lane``.
-     - planned
+     - Sort unit case ``list_half_lane`` (the half and the list bit kept per
+       lane with four frames in flight); testbench cases
+       ``hot_pixel_commit_acquiring`` and ``event_hot_pixel_commit_acquiring``
+       (lists committed during a frame, every marker's half bit compared with
+       the half the model walked). The case with commits one and ten cycles
+       before a frame_start is not yet written.
+     - passes
    * - 23
      - Stripe 0's list holds (row 10, column 5) and (row 510, column 7), and a
        frame brings rows 500 to 529, as frame 3 of the testbench case
@@ -339,9 +342,10 @@ findings.
        Testbench lists are made for each case's rows. Skipping passed entries in hardware needs a
        magnitude compare in the one-cycle loop (about 10 COMB a unit), which the
        logic allowance does not leave room for.
-     - Testbench case ``hot_pixel_short_frame`` (rows 500 to 529 with a list
-       for them, then with an entry in row 10 and list_open checked).
-     - planned
+     - Correction unit case ``short_frame`` (rows 500 to 529 with an entry in
+       row 10, list_open checked against the model). The top-level case
+       ``hot_pixel_short_frame`` is not yet written.
+     - passes
    * - 24
      - A list word reaches the pipeline's queue during a burst, and the stripe
        domain enters reset two cycles later, before the acknowledge reaches
@@ -368,9 +372,12 @@ findings.
      - The interface row says that a write in the first sys_clk cycle after
        the release may be refused with status 2, and is then never applied, and
        that writes are accepted from the second cycle on.
-     - Testbench case ``table_write_after_stripe_reset`` (writes in the first
-       and second cycle after release, with each synchronizer releasing first).
-     - planned
+     - Testbench cases ``hot_pixel_write_after_release`` and
+       ``event_hot_pixel_write_after_release`` (writes in the first and second
+       sys_clk cycle after the release, each write applied once if accepted and
+       never if refused). In both images the write in the first cycle was
+       accepted, so the refusal itself has not been produced.
+     - passes
    * - 26
      - Load A is written into half 0 and committed, and half 0 becomes active at
        frame 20, so half 1 holds the list of two loads earlier. A delayed copy

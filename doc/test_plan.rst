@@ -799,12 +799,11 @@ sys_reset_in_ring           sys reset at six points of a burst with events in th
 Hot-pixel list tests
 ====================
 
-The tests of the hot-pixel list and of the common mode rounded down are being
-written together with the list's RTL. This section gives them as planned, and
-no result of them is recorded yet. Every test compares the design with the
-bit-exact model, whose hot-pixel list and rounded-down common mode follow the
-specification (section Correction). Each new check must be seen to fail once
-on a planted fault before it is relied on.
+The tests of the hot-pixel list and of the common mode rounded down compare the
+design with the bit-exact model, whose hot-pixel list and rounded-down common
+mode follow the specification (section Correction). Each check was seen to fail
+on a planted fault. Their results are in the results table at the end of this
+document.
 
 Correction unit testbench
 -------------------------
@@ -815,8 +814,13 @@ cycle by cycle, including table writes in the free cycles next to a burst and
 to a frame_start, and compares every value the unit streams to the labeler,
 every pass request and list_open at every frame_end with the model's
 correction and hot-pixel walk. ``make run`` in ``tests/unit/correction`` runs
-it, last line ``correction: N passed, N failed``. ``make faults`` plants faults
-in copies of the unit and fails unless each one makes the testbench fail.
+it, last line ``correction: N passed, N failed``, after ``make faults``, which
+plants fourteen faults in copies of the unit (walk address not stepped, compare
+on the column only, listed pixel in the common mode or foreground, wrong half,
+list_open inverted, the rounding constant put back, offset bits shifted, entry
+bit 17 not checked, first entry not read, walk not restarted, passed flag never
+set, first entry read before the swap, table write gated by the reset) and
+fails unless each one makes the testbench fail.
 
 The unit testbench and the top-level cases take the situations of the
 following table from the design of the list (Hot-Pixel List, section List
@@ -866,27 +870,35 @@ compare every marker's word 6 bits with the half and the list state that the
 model walked. The event cases check that a listed pixel produces no event and
 that word 6 reaches the host in the event stream. The lists of a case hold
 only rows that its frames bring, except where a case tests the opposite. The
-following table gives the cases that the design and its review name.
+following table gives the cases that the design and its review name, and the
+state of each.
 
-====================================  ==========================================================  =========================
-Case                                  Checks                                                      Source
-====================================  ==========================================================  =========================
-hot_pixel_commit_marker               commits one and ten cycles before a frame_start, every      Hot-pixel list, review 22
-                                      marker's half bit equal to the half the model walked
-hot_pixel_short_frame                 rows 500 to 529 with a list for those rows, then with an    List errors, review 23
-                                      entry in row 10 and the list bit checked
-hot_pixel_reset_queued_write          stripe reset in each cycle around the arrival of a list     Table writes, review 24
+====================================  ==========================================================  ============================
+Case                                  Checks                                                      State
+====================================  ==========================================================  ============================
+hot_pixel_commit_marker               commits one and ten cycles before a frame_start, every      not written, lists committed
+                                      marker's half bit equal to the half the model walked        during a frame in
+                                                                                                  hot_pixel_commit_acquiring
+hot_pixel_short_frame                 rows 500 to 529 with a list for those rows, then with an    not written at the top
+                                      entry in row 10 and the list bit checked                    level, correction unit case
+                                                                                                  short_frame
+hot_pixel_reset_queued_write          stripe reset in each cycle around the arrival of a list     not written
                                       word, the word applied once or not at all, and in order
-table_write_after_stripe_reset        writes in the first and second sys_clk cycle after the      Settings crossing,
-                                      release, with each synchronizer releasing first             review 25
-hot_pixel_delayed_copies              delayed copies of a list word and a commit after the        List updates, review 26
+table_write_after_stripe_reset        writes in the first and second sys_clk cycle after the      written as
+                                      release                                                     hot_pixel_write_after_release,
+                                                                                                  the first write accepted in
+                                                                                                  both images, no refusal seen
+hot_pixel_delayed_copies              delayed copies of a list word and a commit after the        not written
                                       swap, marker half bits checked
-====================================  ==========================================================  =========================
+====================================  ==========================================================  ============================
 
-The other situations of the table above are spread over further
-``hot_pixel_`` and ``event_hot_pixel_`` cases. The event sort's unit
-testbench in ``tests/unit/merge`` takes the case ``list_half_lane``, which
-keeps the half and the list bit per lane with four frames in flight.
+The other situations of the situation table are spread over the thirteen
+``hot_pixel_`` cases and their ``event_hot_pixel_`` copies. A repeated commit,
+a commit naming the active half and table writes back to back during a burst
+are taken by the model's and the correction unit's tests only. The event
+sort's unit testbench in ``tests/unit/merge`` takes the case
+``list_half_lane``, which keeps the half and the list bit per lane with four
+frames in flight, with six planted faults on the list bits.
 
 Results
 =======
@@ -917,8 +929,13 @@ event image, full size         72.01 MB/s of events at the rated dose,       rel
                                electrons per pixel, no loss
 flash images of the release    7 passed, 0 failed, 4 of 4 wrong images       release 1.0
                                caught
-hot-pixel list tests           being written, no result yet                  section `Hot-pixel list
-                                                                             tests`_
+correction unit testbench      16 passed, 0 failed, 14 of 14 planted         commit 9025fab
+                               faults caught
+hot-pixel cases                counting 46 and event 25 cases passed, 0      commit 9b8635c
+                               failed, with the thirteen cases of each
+                               image
+sort unit, list bits           22,231 checks passed, 17 of 17 planted        commit 4937a66
+                               faults caught
 =============================  ============================================  ============================
 
 The event image's ring at the image's size is given in ``runs/tb/event_image.md``.
