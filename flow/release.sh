@@ -141,10 +141,11 @@ for variant in "${images[@]}"; do
 done | tee "$out/shell_netlist.txt"
 grep -q 'not the map' "$out/shell_netlist.txt" && shell_status=1
 
-# -- flash images from the committed seeds' bitstreams; the counting image is
-#    also the golden image
+# -- flash images from the committed seeds' bitstreams, beside the golden image
+#    that GOLDEN_BIT names (the specification's, which is not committed); without
+#    it the counting image of this run stands in for it
 committed=${seeds[0]}
-step flash_images env GOLDEN_BIT="$out/counting/seed$committed/camera_top.bit" \
+step flash_images env GOLDEN_BIT="${GOLDEN_BIT:-$out/counting/seed$committed/camera_top.bit}" \
   COUNTING_BIT="$out/counting/seed$committed/camera_top.bit" \
   EVENT_BIT="$out/event/seed$committed/camera_top.bit" flow/flash_images.sh "$out/flash_images"
 
