@@ -305,9 +305,12 @@ findings.
        7 in the sort, 202 in all, 14 under the allowance (Hot-Pixel List,
        section Cost). Unless the final RTL comes within 216, its figure and
        cause go into the known issues.
-     - Out-of-context runs of stripe_correction, stripe_channel, event_sort and
-       pipeline on seeds 1 and 2, before and after the list (run record).
-     - planned
+     - Out-of-context runs of stripe_correction, stripe_channel and event_sort
+       on seeds 1 and 2 at release 1.0 and release 1.1: the correction unit
+       270 and 275 COMB (291 with the rounding constant kept), the sort 2,859
+       and 2,892; the pipeline has no run of its own, and the placed images
+       grew by 168 (counting) and 83 (event) COMB (run record of release 1.1).
+     - run
    * - 22
      - A commit is issued ten cycles before the frame_start of frame 7. The
        walk of frame 7 reads word 0 of the new half in the cycle after

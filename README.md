@@ -21,7 +21,7 @@ shell. Only the variant core differs between the images.
 | [doc/interface.rst](doc/interface.rst) | partition ports and the register map |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [doc/test_plan.rst](doc/test_plan.rst) | top-level testbench, board models and cases |
-| [doc/hot_pixel_list.rst](doc/hot_pixel_list.rst) | design of the hot-pixel list for the next release, not built |
+| [doc/hot_pixel_list.rst](doc/hot_pixel_list.rst) | design record of the hot-pixel list: the design reviewed before its RTL, its answers to the review and its cost |
 | [model/README.md](model/README.md) | the bit-exact C++ model and its case files |
 
 ## Build and test
@@ -32,7 +32,8 @@ compiler, GNU make, Python 3 and docutils are installed by `.ci/run` when
 missing. `make model` installs `rumur` from Debian.
 
 The test command is `make test` (CI runs it as `make -k -j4 -O test` through
-`.ci/run`, 18 min 2 s on 15 cores in the release run of 7a41c34, beside eight routing runs).
+`.ci/run`, 24 min 16 s on 15 cores in the release run of 8030067 beside eight
+routing runs, and about 25 minutes at 21d6b7e beside the same runs).
 
 | Command | What it does |
 |---|---|
@@ -45,6 +46,32 @@ The test command is `make test` (CI runs it as `make -k -j4 -O test` through
 | `make release` | every release result from a clean checkout: both images routed side by side around the committed shell map on the committed seed and three others fixed in the Makefile (`RELEASE_SEEDS`), judged by the release rule (flow/release_runs.py: each image meets every clock, hold too, on the committed seed and on at least one other, with 0 shell cells moved); beside the routing, CI's test command, the models, unit timing, the four-state run and the netlist smoke case of both images, line coverage of both images and of their union, the sustained runs; then flash images from the routed bitstreams |
 
 Build output goes to `build/`, which may be a link to a cache folder.
+
+## Release 1.1 run: not made
+
+Commit 8030067 adds the hot-pixel list of up to 256 pixels per stripe to the
+correction units (specification, Correction), rounds the common mode down,
+and registers the labeler's run list read. Its `make release` from a fresh
+clone (runs/release/1.1.md, 17:43 to 21:20 UTC) fails the release rule, so
+release 1.0 stays the release. The event image passes: its committed seed 1
+and seeds 2 and 4 meet every clock, hold too. The counting image's committed
+seed 1 missed stripe_clk and sys_clk, seed 3 missed sys_clk by 0.04 ns, seed 4
+met and seed 2 was stopped unrouted (known issues 1 and 26). In every routed
+run 0 of 14,175 shell cells moved and 709 crossings passed, and both shell
+netlists equal the map's source, so the list needed no shell change.
+
+| Image | Committed seed 1: stripe_clk (90), sys_clk (125) MHz | Other seeds | Bitstream of seed 1, SHA-256 |
+|---|---|---|---|
+| counting | **88.21**, **105.43** | seed 4 met (91.99, 131.34); seed 3 missed sys_clk (90.51, 124.46); seed 2 stopped unrouted after 11,317 s | none |
+| event | 95.26, 135.10 | seeds 2 and 4 met (98.71, 133.46; 92.11, 138.24); seed 3 missed stripe_clk (89.28) | 2207301e...c440e5 |
+
+The correction unit alone takes 275 TRELLIS_COMB out of context against 270
+at release 1.0 (+1.9%, 291 with the old rounding kept), with 2 block RAMs as
+before; both images keep 189 of 208 block RAMs. The stripe channel meets its
+120 MHz out of context on both seeds (125.58 and 122.47 MHz). The list is
+tested by the correction unit's testbench (16 cases, 14 of 14 planted faults
+caught), 13 top-level cases in each image against the model, and the event
+sort's list bits (6 of 6 planted faults caught).
 
 ## Release 1.0
 
@@ -68,11 +95,12 @@ out-of-context target on seed 1 (115.94 against 120 MHz, known issue 4). Two
 of the counting image's four seeds did not meet their clocks (known issue 1).
 `make release` ends with status 1 on the event rate.
 
-The count efficiency of the design is 0.965 events per placed electron on the
+The count efficiency of release 1.0 is 0.965 events per placed electron on the
 track model at the register reset values (THRESHOLD and HIT_LEVEL 20), over
 100 full frames at the rated dose, and 0.992 with both at 15 and the common
 mode rounded down, the setting on which the estimator's count limits were
-tuned (runs/model/electron_accounting.md). Nearly every electron not counted
+tuned (runs/model/electron_accounting.md). The RTL rounds the common mode down
+since 043ca37, which gives 0.969 at the reset values. Nearly every electron not counted
 sits in a blob of touching tracks whose k was estimated too low; 0.02% fall
 below the threshold, and none are lost at stripe edges or to
 overflow.
@@ -87,76 +115,81 @@ an empty HOME, at the commit named.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 33 passed, 0 failed | release 1.0 (7a41c34) |
-| Top-level testbench of the event image, every event, marker and packet against the model | 12 passed, 0 failed | release 1.0, runs/tb/event_image.md |
-| Top-level testbench checks, each seen to fail on a corrupted reference | counting 9 of 9 plants, event 9 of 9 plants, field update 30 of 30 plants and 4 of 4 mutants | runs/tb/event_image.md, runs/tb/field_update.md |
-| Line coverage of the RTL by the top-level testbenches | counting 95.6% (1,997 of 2,089 lines), event 94.0% (1,877 of 1,997), both 95.5% (2,133 of 2,233); uncovered lines listed by file | runs/release/1.0.md |
-| Unit testbenches, each seen to fail on planted faults | 48,215 checks passed, 0 failed, in 12 units (the release rule's 12 cases among them) | release 1.0 |
+| Top-level testbench of the counting image, bit level, against the model | 46 passed, 0 failed, 13 of them hot-pixel list cases; 33 in the CI step of release 1.1, which ran before those cases were merged | CI trial at 21d6b7e; release 1.1 (8030067) |
+| Top-level testbench of the event image, every event, marker and packet against the model | 25 passed, 0 failed, 13 of them hot-pixel list cases; 12 in the CI step of release 1.1 | CI trial at 21d6b7e; release 1.1, runs/tb/event_image.md |
+| Top-level testbench checks, each seen to fail on a corrupted reference | counting 11 of 11 plants, event 11 of 11 plants (two on the hot-pixel tables and marker word 6), field update 30 of 30 plants and 4 of 4 mutants | `make -C tests/tb faults` at a0aacf2, runs/tb/event_image.md, runs/tb/field_update.md |
+| Line coverage of the RTL by the top-level testbenches | counting 95.5% (2,021 of 2,116 lines), event 93.7% (1,897 of 2,024), both 95.4% (2,157 of 2,260), without the hot-pixel cases, so the list swap's lines of the pipeline are among the uncovered; uncovered lines listed by file | runs/release/1.1.md |
+| Unit testbenches, each seen to fail on planted faults | 49,062 checks passed, 0 failed, in 13 units (the release rule's 12 cases, the correction unit's 16 cases with 14 of 14 planted faults caught, the sort's list bits with 6 of 6) | CI trial at 21d6b7e |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
 | Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | release 1.0, runs/faults/table_runs.md |
-| Bit-exact model unit tests | 63 passed, 0 failed at 7a41c34; 79 with the accounting study's and the hot-pixel list's tests | release 1.0; `make -C model test` after the merge of the hot-pixel model |
-| Murphi models of the fraction protocol and the read-modify-write pipeline; register replay model (`make model`) | no error; 20,023,800 states in 82 s and 6,851,752 states in 181 s; register replay in order passes, the two expected counterexamples found | release 1.0 |
+| Hot-pixel list of up to 256 pixels per stripe in the correction units, within a tenth more logic and no more block RAM, on the unchanged shell | correction unit 275 TRELLIS_COMB against 270 at release 1.0 (+1.9%; 291, +7.8%, with the old rounding kept), 2 DP16KD as before; 189 EBR in each image; shell map and shell netlist unchanged, 0 shell cells moved | runs/release/1.1.md, section 2 |
+| Bit-exact model unit tests | 81 passed, 0 failed, with the hot-pixel list and the rounded-down common mode on by default | CI trial at 21d6b7e |
+| Murphi models of the fraction protocol and the read-modify-write pipeline; register replay model (`make model`) | no error; 20,023,800 states in 106 s and 6,851,752 states in 214 s; register replay in order passes, the two expected counterexamples found | release 1.1 |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons (threshold and hit level 15, common mode rounded down) | runs/model/touching_evaluation.rst, runs/model/electron_accounting.md |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
-| Counting image at full size and the rated dose, Verilator, 120 frames | 500.28 frames/s, 20.01 fractions/s, each fraction sent in 40.50 to 40.52 ms while the next accumulates, 13,108 fraction packets equal to the model, no loss | release 1.0, runs/tb/sustained_counting.md |
-| Event link capacity at full size, Verilator, 24 frames at 0.0216 electrons per pixel | 80.38 MB/s of events (85.01 MB/s on the wire), every event and packet equal to the model, no loss | release 1.0 |
+| Counting image at full size and the rated dose, Verilator, 120 frames | 500.28 frames/s, 20.01 fractions/s, each fraction sent in 40.48 to 40.52 ms while the next accumulates, every fraction packet equal to the model, no loss | release 1.1, runs/tb/sustained_counting.md |
+| Event link capacity at full size, Verilator, 24 frames at 0.0216 electrons per pixel | 80.51 MB/s of events (85.15 MB/s on the wire), every event and packet equal to the model, no loss | release 1.1 |
 | Event ring at the image's size (2^20 entries) outside CI | case event_full_size_ring, 279 ms simulated | runs/tb/event_image.md |
 | Field update at the top level: primary region programmed through the register bus, golden region refused, sensor-bus transfer, PROGRAMN with RECONFIGURE | 4 cases passed | runs/tb/field_update.md |
 | Flash images of both variants beside the golden image, built with ecpmulti from the release bitstreams (the counting image of release 1.0 is the golden image) | 7 passed, 0 failed; 4 of 4 wrong images caught | release 1.0 |
-| Four-state run of the top level in Icarus, both images, sensor clocks running and stopped | 24 control outputs known in 50,000 samples after reset; both planted faults caught in each image | release 1.0 |
-| Smoke case of the top-level testbench on the synthesized netlist of both images (bench parameters, flow/local_constants.py applied) | passed, counting 1.101 ms and event 0.320 ms simulated | release 1.0 |
+| Four-state run of the top level in Icarus, both images, sensor clocks running and stopped | 24 control outputs known in 50,000 samples after reset; both planted faults caught in each image | release 1.1 |
+| Smoke case of the top-level testbench on the synthesized netlist of both images (bench parameters, flow/local_constants.py applied) | passed, counting 1.101 ms and event 0.320 ms simulated | release 1.1 |
 | Clock constraints against the specified domain table | 6 domains and 2 forwarded sensor clocks equal, in CI (pack stage) | flow/clock_check.py |
 | Synthesis and pack of both images from one source | in CI | `make synth pack`, `make synth pack VARIANT=event` |
 | Pin and bank plan checked against the package database | 137 pins, 880 checks | tests/unit/pins |
 | Every SRAM and RGMII pin path with its register in the I/O cell, routed images | 80 pins, 143 paths in IOLOGIC, 0 from fabric registers, SRAM inputs at 68 DELAYG taps, counting and event seed 1 | runs/release/1.0.md |
 | Timing budgets of the SRAM, RGMII and sensor interfaces, assumed figures marked | SRAM read capture slack 1.1 ns each side, turnaround margins 0.5 and 3.5 ns; RGMII receive delay 108 taps from the budget (worst slack 0.18 ns); RGMII transmit 0.35 ns each side with the PHY's transmit delay on | Specification, sections Clocks and resets (Interface timing) and Memory interface; commits 5a69ff3, f1fe6ca, 18334a2 |
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
-| Both images meet every clock at full size with the committed shell map, without `--timing-allow-fail`, on the committed seed and at least one other | counting seeds 1 and 3, event seeds 1 to 4 (table above); no hold violation in any routed run | runs/release/1.0.md |
-| Both images fit the LFE5U-85F, placed and routed | counting 70,147 of 83,640 TRELLIS_COMB (83.9%), 58,783 FF; event 68,171 (81.5%), 57,476 FF; each 189 of 208 EBR, 115 of 156 multipliers, 119 I/O cells | runs/release/1.0.md |
-| Shell placement locked: the committed map (constraints/shell_placement.json, from the placement of e393b63 seed 6) applied at full size, shell compare after routing; both shell netlists equal to the map's source (SHA-256 152d6777...5d90f93) | 14,175 shell cells, 0 differ, in every routed run of the release and of 60157c3, ec25b5e, 027971a and 6af9c97 | runs/release/1.0.md, runs/full/closure_60157c3.md |
-| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of the release; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy), a shell placement the committed map does not share; self-test 2 passed | runs/release/1.0.md, runs/full/closure_b6ac4f2.md |
-| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 58,783 of 58,783 on every routed counting run of the release, 57,476 of 57,476 on every event run; one flipped SD gives status 1 | runs/release/1.0.md, flow/check_ff_inputs.py (f56b275) |
-| Release rule, seen to fail | passes on the release's eight runs; fails on seven wrong tables (committed seed missed, hold, status, unread field, no other seed met, shell cells moved, three runs) and on a round with no runs | tests/unit/release, runs/release/1.0.md |
+| Both images meet every clock at full size with the committed shell map, without `--timing-allow-fail`, on the committed seed and at least one other | release 1.0: counting seeds 1 and 3, event seeds 1 to 4; with the hot-pixel list (8030067) the event image only (seeds 1, 2 and 4), the counting image on seed 4 but not on its committed seed 1 (known issue 1); no hold violation in any routed run | runs/release/1.0.md, runs/release/1.1.md |
+| Both images fit the LFE5U-85F, placed and routed | with the hot-pixel list: counting 70,315 of 83,640 TRELLIS_COMB (84.1%), 59,138 FF; event 68,254 (81.6%), 57,831 FF; each 189 of 208 EBR (as in release 1.0), 115 of 156 multipliers | runs/release/1.1.md |
+| Shell placement locked: the committed map (constraints/shell_placement.json, from the placement of e393b63 seed 6) applied at full size, shell compare after routing; both shell netlists equal to the map's source (SHA-256 152d6777...5d90f93) | 14,175 shell cells, 0 differ, in every routed run of the release 1.1 run, of release 1.0 and of 60157c3, ec25b5e, 027971a and 6af9c97 | runs/release/1.1.md, runs/release/1.0.md, runs/full/closure_60157c3.md |
+| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of releases 1.0 and 1.1; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy), a shell placement the committed map does not share; self-test 2 passed | runs/release/1.0.md, runs/full/closure_b6ac4f2.md |
+| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 59,138 of 59,138 on every routed counting run of the release 1.1 run, 57,831 of 57,831 on every event run; one flipped SD gives status 1 | runs/release/1.1.md, flow/check_ff_inputs.py (f56b275) |
+| Release rule, seen to fail | passes on release 1.0's eight runs and fails on the release 1.1 run (counting committed seed missed); fails on seven wrong tables (committed seed missed, hold, status, unread field, no other seed met, shell cells moved, three runs) and on a round with no runs | tests/unit/release, runs/release/1.0.md |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` in the release run at
-7a41c34 (runs/release/1.0.md).
+8030067 (runs/release/1.1.md).
 
-| Unit | Target | Achieved, seeds 1 and 2 | Result |
-|---|---|---|---|
-| receiver core (rx clock) | 133 MHz | 153.99, 160.15 MHz | met |
-| stripe sequencer | 120 MHz | 208.77, 195.89 MHz | met |
-| stripe channel, STRIPE 0 | 120 MHz | 115.94, 125.22 MHz | missed on seed 1, on the labeler's run memory into the label memory's address; known issue 4 |
-| estimator core | 120 MHz | 149.86, 146.31 MHz | met |
-| merge unit | 120 MHz | 135.03, 136.95 MHz | met |
-| event sort | 120 MHz | 161.68, 157.73 MHz | met |
-| control | 167 MHz | 194.36, 185.49 MHz | met |
-| MAC core | 167 MHz | 173.91, 175.25 MHz | met |
-| counting core | 167 MHz | 180.05, 182.72 MHz | met |
-| event core | 167 MHz | 177.15, 184.57 MHz | met |
-| SRAM controller with counting core | 167 MHz | 177.71, 175.13 MHz | met |
+| Unit | Target | Achieved, seeds 1 and 2 | TRELLIS_COMB | Result |
+|---|---|---|---|---|
+| receiver core (rx clock) | 133 MHz | 153.99, 160.15 MHz | 1,506 | met |
+| stripe sequencer | 120 MHz | 208.77, 195.89 MHz | 315 | met |
+| stripe channel, STRIPE 0 | 120 MHz | 125.58, 122.47 MHz | 6,073 | met |
+| correction unit | 120 MHz | 137.84, 135.89 MHz | 275 | met |
+| estimator core | 120 MHz | 149.86, 146.31 MHz | 1,985 | met |
+| merge unit | 120 MHz | 135.03, 136.95 MHz | 5,425 | met |
+| event sort | 120 MHz | 161.79, 162.28 MHz | 2,892 | met |
+| control | 167 MHz | 194.36, 185.49 MHz | 1,194 | met |
+| MAC core | 167 MHz | 173.91, 175.25 MHz | 2,767 | met |
+| counting core | 167 MHz | 180.05, 182.72 MHz | 3,682 | met |
+| event core | 167 MHz | 177.15, 184.57 MHz | 1,616 | met |
+| SRAM controller with counting core | 167 MHz | 177.71, 175.13 MHz | 3,673 | met |
 
 The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
-(runs/stripe/timing.md).
+(runs/stripe/timing.md), before the hot-pixel list.
 
 ### Not met
 
-Release 1.0 meets every clock of both images on the committed seed and on at
-least one other. The counting image missed sys_clk on seed 4 (119.70 MHz, the
-accumulator's loss pipeline, 2 LUT, 8.35 ns of which 6.83 ns routing), and its
-seed 2 did not finish routing (stopped after 7,290 s with 46,607 arcs still on
-congested wires, as at 60157c3). The routing of a placed netlist does not
-repeat from one run to the next: the placements of the release are those of
-60157c3 byte for byte, but the routed figures differ (counting seed 1 sys_clk
-136.33 MHz then, 127.88 now), and the cause was not found (runs/release/1.0.md).
+With the hot-pixel list (8030067) the counting image does not meet its clocks
+on its committed seed 1 (stripe_clk 88.21 MHz, sys_clk 105.43 MHz after 10,922
+s of routing, against 7,002 s for the same seed in release 1.0), so the
+release rule fails and release 1.1 is not made; the event image passes it. The
+list's own walk is among the worst stripe_clk paths at full size and made
+event seed 3 miss by 0.11 ns (known issue 26). The hot-pixel list itself is
+built and tested, within its logic budget and with no more block RAM, and the
+shell did not change (runs/release/1.1.md).
 
-The event image sends 72.01 MB/s of events in the sustained case at the rated
+Release 1.0 meets every clock of both images on the committed seed and on at
+least one other. Its counting image missed sys_clk on seed 4 (119.70 MHz, the
+accumulator's loss pipeline) and its seed 2 did not finish routing. The
+routing of a placed netlist does not repeat from one run to the next
+(runs/release/1.0.md).
+
+The event image sends 72.11 MB/s of events in the sustained case at the rated
 dose, not the stated 80 MB/s (known issue 7). Head accuracy is 58.60% in the
 image and 60.78% with the third attempt's reach table, against 90% (known
 issue 2).
-
-The hot-pixel list of the requirements' later change is not built (known
-issue 25).
 
 ## Known issues
 
@@ -165,13 +198,13 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image meets every clock on two of the four seeds of release 1.0 (committed seed 1 and seed 3): seed 4 missed sys_clk (119.70 MHz) and seed 2 did not finish routing; at 60157c3 it met on three of five routed seeds (1, 3, 6) | Wire between cells placed apart, not logic depth: on seed 4 the accumulator's loss pipeline (retired_excess into loss_low, 2 LUT, 8.35 ns in the release, 8.20 ns at 60157c3); seed 2's placement leaves the router with about 47,000 arcs on congested wires after two hours, at 60157c3 too; at 60157c3 seed 5 missed on the record stage's marker flag into the core's intake counters (10.60 ns) and a correction divider's quotient into its multiplier (11.26 ns). The routing of one placement does not repeat from run to run (runs/release/1.0.md, runs/full/closure_60157c3.md) |
+| 1 | With the hot-pixel list (8030067) the counting image misses its clocks on its committed seed 1 (stripe_clk 88.21, sys_clk 105.43 MHz), so the release rule fails; it met on seed 4, missed sys_clk on seed 3 (124.46 MHz) and seed 2 did not finish routing. In release 1.0 it met on two of four seeds (1 and 3), at 60157c3 on three of five (1, 3, 6) | Wire between cells placed apart, not logic depth: on seed 1 the sys_clk paths are the counting core's pair_sum into entry_increment (9.49 ns, 3 LUT), in RTL unchanged since release 1.0, after a routing that took 10,922 s against 7,002 s on the same seed in release 1.0; stripe_clk missed on the labeler's lost-blob check (11.05 ns, 6 LUT) and the sequencer's pixel_valid into a far channel's frame-end logic (10.93 ns). Seed 3 missed on the record stage's marker flag into the core (8.04 ns). One run with the list was made; the fixes read from it (known issue 26 and a registered pixel_valid per channel) are not built or run (runs/release/1.1.md, runs/release/1.0.md, runs/full/closure_60157c3.md) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
-| 4 | The stripe channel misses its 120 MHz out of context on seed 1 (115.94 MHz in the release run, 125.22 on seed 2); out-of-context timing is run on seeds 1 and 2 only | The miss is the labeler's run memory output into the label memory's address multiplexer (8.63 ns), the path that missed at 97c5a80 (111.46 MHz) and met at cd13f53 (121.92), unchanged since; in the full device it routed at 9.03 ns at most against 11.11 ns (runs/ooc/units.md, runs/release/1.0.md). The stripe-to-sys FIFO of the pipeline is not an out-of-context unit |
+| 4 | Out-of-context timing is run on seeds 1 and 2 only, and the stripe channel's margin over its 120 MHz is small (125.58 and 122.47 MHz at release 1.1) | The labeler's run list read is registered since 34ea0c2 (seed 1 115.94 to 130.09 MHz before the list was merged); the worst paths are now the labeler's record memory into complete_match (7.96 ns) and the label memory into the record memory (8.16 ns). The stripe-to-sys FIFO of the pipeline is not an out-of-context unit (runs/release/1.1.md) |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
-| 7 | The event image sends 72.01 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss (release 1.0) | The case places 20,028 point electrons a frame and the model and the RTL agree on 17,990 events. The electron accounting over 100 frames (runs/model/electron_accounting.md) gives every placed electron one outcome: the case's point electrons are weaker than tracks, so 64% of touching pairs read as one electron (0.067 of the 0.102 shortfall); on the track model the design counts 0.965 events per electron at the register reset values, because the estimator's count limits were tuned at THRESHOLD and HIT_LEVEL 15 with the common mode rounded down, while the registers reset to 20 and the RTL rounds to nearest. With both undone the track model gives 0.9919, 79.4 MB/s of events. The rounding is an image change planned with the next change of the stripe channels (model switch round_down_common_mode, off by default); the reset values are shell parameters, so until the shell changes the host writes 15 to both registers (Specification, Dose). At 0.0216 electrons per pixel the link carries 80.38 MB/s of events with no loss |
+| 7 | The event image sends 72.11 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss (release 1.1; 72.01 in release 1.0) | The case places 20,028 point electrons a frame. The electron accounting over 100 frames (runs/model/electron_accounting.md) gives every placed electron one outcome: the case's point electrons are weaker than tracks, so 64% of touching pairs read as one electron. The common mode is rounded down in the RTL since 043ca37, as the estimator's count limits were tuned on it: the track model then counts 0.9689 events per electron at the register reset values (THRESHOLD and HIT_LEVEL 20) and 0.9919 with both at 15, 79.4 MB/s of events. The reset values are shell parameters, so until the shell changes the host writes 15 to both registers (Specification, Dose). At 0.0216 electrons per pixel the link carries 80.51 MB/s of events with no loss |
 | 8 | The shell map is taken from one placement, chosen by estimated delays before routing, and locks the shell's own paths for both images: with it the register file's address decode into word_write_1 (5 LUT) routed at 7.21 to 8.42 ns (over the sys_clk period on 027971a seeds 1 and 2, where it was not the worst path), and the transmitter's position into pick_now (9 LUT) at up to 7.83 ns | The map (constraints/shell_placement.json, 14,175 shell cells, 372 partners by relation) comes from the placement of e393b63 seed 6, which then met every clock routed; seeds 2 and 3, placed with the MAC's block RAMs by the PHY pins, had longer estimated shell paths (runs/full/closure_027971a.md). The event image takes it with 2 flip-flop data inputs moved from DI to M, checked in the routed configuration. A shell change needs a new map from a new shell-free placement. The shell's 70 flip-flops with a constant D still take it on M from the design's constant net, so the map holds them where that net pulled them in its source placement (flow/local_constants.py leaves the shell alone); at 60157c3 the shell's own sys_clk paths routed at 7.1 to 8.1 ns (address decode into word_write_1, 8.07 ns on seed 5, over the period there) |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY or SRAM, and no public figure of the DELAYG tap (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
@@ -188,8 +221,10 @@ built, each with its reason.
 | 21 | The sys boxes of the floorplan never legalise, and the channel boxes with every cell held legalise on few seeds: 1 of 4 at 97c5a80, 0 of 1 at cd13f53, 3 of 4 at b6ac4f2; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. Holding only each channel's multipliers and block RAMs (`FLOORPLAN_KINDS="MULT18X18D DP16KD"`, the default of `make full` since 027971a) legalised on every placement tried since f302668 (33 placements, with the MAC block RAM box, the merge multiplier box and the variant block RAM box too) (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md, runs/full/closure_027971a.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses | As specified (Specification, MAC, and the interface document): the variant core returns no status, so a host reads a window word back to see whether a write took effect |
 | 23 | Routing does not repeat: the placements of release 1.0 equal those of 60157c3 byte for byte, but router1 gave other routings and figures (counting seed 1 sys_clk 136.33 then, 127.88 now) | Cause not found; the public nextpnr source hashes router1's arc key on a heap address, but the out-of-context runs repeated exactly. A seed fixes the placement only, so a routed figure is one sample (runs/release/1.0.md) |
-| 24 | `make release` ends with status 1 | The event image's sustained run at the rated dose misses its rate (row 7); every other step of release 1.0 passed (runs/release/1.0.md) |
-| 25 | The hot-pixel list of up to 256 pixels per stripe is not built | The design is written (doc/hot_pixel_list.rst: a raster-order list in the offset block RAM walked with one compare a cycle, which keeps up with 128 listed pixels in one row, two list halves swapped at a frame start) and was reviewed before any RTL (design review findings 21 to 26); the design was then revised against each finding. A trial synthesis of sketches of the added logic, not the RTL, gives 202 TRELLIS_COMB for the eight correction units and their share in the pipeline, against the tenth's 216 (the sort's part is within mapping noise of 3 over). The model has the list behind a switch that is off (13 model tests from the design, 14 planted faults caught); no RTL or testbench cases of the list yet; review finding 16 stays open until the list closes on the unchanged shell |
+| 24 | `make release` ends with status 1 | Release 1.0: the event image's sustained run at the rated dose misses its rate (row 7), every other step passed (runs/release/1.0.md). The release 1.1 run: the release rule (counting committed seed), the sustained event rate and the flash images, which need the counting image of the committed seed (runs/release/1.1.md) |
+| 25 | Hot-pixel list: four of the five top-level cases that the design's review named are not written (commits one and ten cycles before a frame_start, a short frame at the top level, a stripe reset in each cycle around a list word's arrival, delayed copies of a word and a commit; review findings 24 and 26 stay planned), the refusal of a write in the first sys_clk cycle after a stripe reset was never produced, and the hot-pixel cases ran in the CI trial at 21d6b7e but not in the release's CI step or coverage runs | Not written for want of time; the situations are taken by the correction unit's testbench (short frame, reset in a frame, writes between bursts) and the model's tests (repeated and active-half commits). The bench accepts either outcome of the first-cycle write, and in both images the write was accepted (doc/test_plan.rst, Hot-pixel list tests) |
+| 26 | The hot-pixel walk is among the worst stripe_clk paths at full size: event seed 3 of the release 1.1 run missed stripe_clk (89.28 MHz) on sequencer.frame_start into a correction unit's tables memory address (11.00 ns, 3 LUT), and on other runs channel 7's arrive_row reaches channel 4's walk read enable (10.01 to 10.60 ns) | Synthesis moved the walk address register into the block RAM's address register, so its next value, which depends on frame_start from the sequencer, is one net to all eight channels; and the row register of the key compare is equal in the eight channels, so one register serves all. Fix specified (runs/release/1.1.md, section 3) and not built: restart the walk from each channel's registered frame_start and make the compare's row and column own registers of each channel |
+| 27 | The golden image of the specification (the counting image of release 1.0, SHA-256 3ac72b9f...3b92d8) cannot be rebuilt byte for byte from committed files, since routing does not repeat (row 23) | No bitstream is committed. `make release` takes it from GOLDEN_BIT when given and otherwise puts the counting image of its own run in its place (flow/release.sh) |
 
 ## Layout
 

@@ -115,8 +115,9 @@ rerun at full size (runs/tb/sustained_event.md is of ea70183).
 
 Placement pictures: runs/full/counting_60157c3_routed.png (seed 1),
 runs/full/event_60157c3_routed.png (seed 2), replaced by those of release 1.0
-(runs/release/counting_1.0_routed.png and event_1.0_routed.png, whose
-placements are the same as seed 1 of 60157c3).
+(counting_1.0_routed.png and event_1.0_routed.png, whose placements are the
+same as seed 1 of 60157c3, committed at 68dfb2c), in turn replaced by those of
+the release 1.1 run.
 
 ## Not checked
 

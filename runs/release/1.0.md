@@ -256,8 +256,9 @@ exception when primary and golden were the same bitstream, because both were
 unpacked at once into one file; flow/flash_check.py now unpacks equal images
 once.
 
-Placement pictures: runs/release/counting_1.0_routed.png and
-runs/release/event_1.0_routed.png (seed 1 of each image, boxes drawn).
+Placement pictures of seed 1 of each image were committed at 68dfb2c
+(runs/release/counting_1.0_routed.png and event_1.0_routed.png) and replaced
+by those of the release 1.1 run (runs/release/1.1.md).
 
 ## 7 Not run or not checked
 
