@@ -35,7 +35,13 @@ rtl/ and constraints/ are those of the release.
 | common mode rounded down, cm = (S · R[n]) >>> 16 | 043ca37 | the estimator's count limits were tuned on it (runs/model/electron_accounting.md); model switch `round_down_common_mode` on |
 | run list read one cycle ahead and registered in the labeler | 34ea0c2 | label memory port A address from a register; channel behaviour at its ports the same cycle for cycle |
 | frame ends counted in the correction unit | 9025fab | a frame with no row that ends while the row before is still in the common mode no longer merges two frame ends into one request (present since release 1.0, found by the correction unit testbench) |
-| the hold takes the write kind from offset_write | 4c74d10 | the shell's hot_pixel_write LUT alone on an image flip-flop's data input was packed with it into a slice the map gives to a shell cell; the first trial run stopped in apply_shell_placement |
+| the hold takes the write kind from offset_write | 4c74d10 | the shell's hot_pixel_write LUT alone on an image flip-flop's data input was packed with it into a slice the map gives to a shell cell; a full-device trial run stopped in apply_shell_placement |
+
+Two full-device trial runs of both images were started before the release and
+stopped early. At 043ca37 the joined synthesis stopped on its own-register
+count (226 against 218, the walk's eight local copies of list_half, which
+9025fab removed). At 9025fab nextpnr's apply_shell_placement stopped on two
+cells mapped to one site, fixed at 4c74d10.
 
 ## 2 Logic budget
 
