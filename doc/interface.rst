@@ -222,7 +222,8 @@ two bits.
 Word 6 bit  Meaning
 ==========  ======================================================================
 0           the half of the lists that the frame used, 0 after configuration
-1           the walk of at least one stripe stopped before the end of its list
+1           the walk of at least one stripe stopped before the end of its list,
+            0 in a dropped frame
 ==========  ======================================================================
 
 Loading the lists
