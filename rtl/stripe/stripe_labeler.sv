@@ -860,10 +860,8 @@ module stripe_labeler #(
       edge_left_valid  <= 1'b0;
       edge_right_valid <= 1'b0;
     end
-    if (pass_finish) begin
-      current_bank   <= !current_bank;
-      previous_count <= pass_frame_end ? 7'd0 : run_count;
-    end
+    current_bank <= current_bank_next;
+    if (pass_finish) previous_count <= pass_frame_end ? 7'd0 : run_count;
 
     if (reset) begin
       out_merge       <= 1'b0;
