@@ -23,11 +23,11 @@
 
 namespace {
 
-constexpr int COLUMNS         = 128;
+constexpr int COLUMNS         = readout::STRIPE_COLUMNS;
 constexpr int ROW_SPACING     = 175;
 constexpr int STREAM_LATENCY  = 5;
 constexpr int LIST_BASE       = 512;
-constexpr int LIST_WORDS      = 256;
+constexpr int LIST_WORDS      = readout::HOT_PIXEL_WORDS;
 constexpr int MODEL_STRIPE    = 0;
 constexpr int REPORT_LIMIT    = 8;
 
@@ -564,7 +564,7 @@ struct Bench {
 // =============================================================================
 
 uint32_t key_of(int row, int column) { return uint32_t(row) * COLUMNS + uint32_t(column); }
-uint32_t entry_of(uint32_t key) { return (1u << 17) | key; }
+uint32_t entry_of(uint32_t key) { return readout::hot_pixel_entry(int(key >> 7), int(key & 0x7F)); }
 
 std::vector<int> row_range(int first, int count) {
     std::vector<int> rows(static_cast<size_t>(count));
