@@ -24,8 +24,10 @@ netlists equal the map's source.
 | tools | those of release 1.0 (runs/release/1.0.md): Yosys 0.69+post, nextpnr-ecp5 0.11.1 (static placer, router1), Verilator 5.046, Icarus Verilog 13.0, g++ 12.4.0, Python 3.13.5 |
 
 The commits after 8030067 add tests, documents and this record. Of flow/,
-only release.sh changed after it (the flash step takes GOLDEN_BIT, section 6);
-rtl/ and constraints/ are those of the release.
+only release.sh changed after it (the flash step takes GOLDEN_BIT, section 6).
+constraints/ is that of the release. rtl/ changed once after it (5487b92: the
+labeler's bank register takes the next-value expression the read-ahead uses,
+channel ports identical cycle for cycle), which was not placed or routed.
 
 ## 1 Changes since release 1.0
 
