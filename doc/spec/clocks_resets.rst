@@ -139,10 +139,14 @@ rx_right      stripe side, and the stripe sequencer ignores them until their fir
               again at the release.
 stripe        The pipeline and the frame counter restart. The stripe-to-sys FIFO is
               reset as a unit, so records in it are lost, and the sys copy of the
-              frame count reads 0 until the counter runs again. A table write in
-              flight is reported cancelled, and is still applied if it had reached
-              the table hold. Offsets, hot-pixel lists and the hold keep their
-              contents. Threshold, hit level and estimator settings are copied again.
+              frame count reads 0 until the counter runs again. The frame table
+              keeps its entries, so a marker already past the FIFO leaves with
+              its own timestamp and scan position, and the frames after the
+              reset, numbered from 0, overwrite the entries as they start. A
+              table write in flight is reported cancelled, and is still applied
+              if it had reached the table hold. Offsets, hot-pixel lists and the
+              hold keep their contents. Threshold, hit level and estimator
+              settings are copied again.
 sys           The register file returns to its defaults, the timestamp restarts at 0,
               the frame table is emptied and the variant core starts over (the
               counting core clears both banks). Reads already accepted by the SRAM

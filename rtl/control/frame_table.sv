@@ -74,7 +74,8 @@ module frame_table (
 
   // table
   // Each entry holds its frame number, and a lookup of a frame that is no
-  // longer in the table returns zeros.
+  // longer in the table returns zeros. A stripe reset leaves the entries, so
+  // a marker already past the stripe-to-sys FIFO still finds its own frame.
   logic [75:0] entries [16];
   logic [15:0] entry_valid;
   logic [75:0] entry_read;
@@ -94,8 +95,8 @@ module frame_table (
     if (write_pending) entries[write_value[67:64]] <= write_value;
 
   always_ff @(posedge sys_clk)
-    if (sys_reset || count_hold) entry_valid <= '0;
-    else if (write_pending)      entry_valid[write_value[67:64]] <= 1'b1;
+    if (sys_reset)          entry_valid <= '0;
+    else if (write_pending) entry_valid[write_value[67:64]] <= 1'b1;
 
   always_ff @(posedge sys_clk) begin
     entry_read       <= entries[frame_table_frame[3:0]];

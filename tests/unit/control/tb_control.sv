@@ -174,6 +174,8 @@ module tb_control;
   int          spacing_left = 0;
   realtime     advance_time [0:63];
   logic [15:0] advance_scan [0:63];
+  int          last_frame;
+  logic [15:0] last_scan;
   bit          advance_seen [0:63];
 
   task automatic clear_advances;
@@ -367,9 +369,18 @@ module tb_control;
     close_test("frame table");
 
     // ---- stripe reset in mid-frame: count restarts, no entry is made by the reset
+    last_frame = frame_count - 1;
+    last_scan  = advance_scan[last_frame];
     @(negedge sys_clk) stripe_reset_request = 1;
     #300_000;
     check(frame_count == 0, "sys frame count not cleared by the stripe reset");
+
+    // a marker in flight across the reset still finds its entry
+    @(negedge sys_clk) frame_table_frame = 12'(last_frame);
+    @(negedge sys_clk);
+    check(frame_table_scan == last_scan && frame_table_timestamp != 0,
+          $sformatf("frame %0d entry lost at the stripe reset: scan %0d, timestamp %0d",
+                    last_frame, frame_table_scan, frame_table_timestamp));
     @(negedge sys_clk) stripe_reset_request = 0;
     clear_advances();
     #(5 * 300 * 11_111);
