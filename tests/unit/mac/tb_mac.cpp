@@ -992,6 +992,96 @@ static bool test_arbitration(Bench& bench) {
     return ok;
 }
 
+// LOCAL_IP is written alternately to two addresses that differ in every byte
+// while short data frames leave back to back. Each command goes to the current
+// address as soon as the host has seen the previous reply, 0 to 1.5 us later.
+static bool test_local_ip_write_during_data(Bench& bench) {
+    bool ok = true;
+    Host host(bench);
+    set_data_destination(host);
+    const uint32_t addresses[2] = {FPGA_IP, 0x0AFE5A3C};
+    const int writes = 200;
+
+    uint32_t seed = 0x2468ACE;
+    uint32_t packet_number = 0;
+    bool feeding = true;
+    auto top_up = [&] {
+        while (feeding && bench.packet_queue.size() < 600) {
+            seed = seed * 1664525u + 1013904223u;
+            std::vector<uint64_t> words(1 + (seed >> 24) % 24);
+            for (size_t w = 0; w < words.size(); w++) words[w] = (uint64_t(packet_number) << 40) | (w << 29) | (1ull << 28);
+            bench.queue_packet(data_packet(2, packet_number++, words));
+        }
+    };
+    top_up();
+    bench.run_ns(3000);
+
+    size_t before = bench.frames.size();
+    uint32_t current = FPGA_IP;
+    int replies = 0;
+    for (int i = 0; i < writes; i++) {
+        uint32_t value = addresses[(i + 1) % 2];
+        Command c;
+        c.op = 2;
+        c.session = host.session;
+        c.sequence = ++host.sequence;
+        c.address = 0x0028;
+        c.data = value;
+        size_t asked = bench.frames.size();
+        bench.send_command(c, HOST_PORT, false, {}, current);
+        size_t reply_index = 0;
+        bool seen = bench.run_until([&] {
+            top_up();
+            for (size_t f = asked; f < bench.frames.size(); f++)
+                if (bench.frames[f].bytes.size() > 36 && get16(bench.frames[f].bytes, 34) == 50000) {
+                    reply_index = f;
+                    return true;
+                }
+            return false;
+        }, 60000);
+        if (!seen) {
+            EXPECT(false, "reply to a LOCAL_IP write");
+            break;
+        }
+        const Bytes& b = bench.frames[reply_index].bytes;
+        EXPECT(get32(b, 26) == value && get32(b, 58) == value && b[45] == 0,
+               "reply to the write comes from the new address");
+        current = value;
+        replies++;
+        seed = seed * 1664525u + 1013904223u;
+        uint64_t turnaround = (seed >> 8) % 1500;
+        bench.run_until([&] { top_up(); return false; }, turnaround);
+    }
+    feeding = false;
+    bench.run_until([&] { return bench.packet_queue.empty(); }, 100000);
+    bench.run_ns(20000);
+
+    int checksum_errors = 0;
+    int mixed = 0;
+    int data_frames = 0;
+    for (size_t i = before; i < bench.frames.size(); i++) {
+        const Frame& f = bench.frames[i];
+        const Bytes& b = f.bytes;
+        if (!f.preamble_ok || !f.fcs_ok || b.size() < 64 || get16(b, 12) != 0x0800) {
+            EXPECT(false, "framing and FCS");
+            continue;
+        }
+        if (get16(b, 34) == 50001) data_frames++;
+        if (ip_checksum(b, 14) != 0) checksum_errors++;
+        uint32_t source = get32(b, 26);
+        if (get48(b, 6) != FPGA_MAC || (source != addresses[0] && source != addresses[1])) mixed++;
+    }
+    std::printf("  %d writes answered, %d data frames, %d wrong header checksums, %d mixed addresses\n",
+                replies, data_frames, checksum_errors, mixed);
+    EXPECT(replies == writes, "every write answered");
+    EXPECT(data_frames > writes, "data frames left between the writes");
+    EXPECT(checksum_errors == 0, "every IPv4 header checksum right");
+    EXPECT(mixed == 0, "every frame carries one whole set of addresses");
+    Reply r = host.read(0x0028);
+    EXPECT(r.ok && r.data == FPGA_IP, "LOCAL_IP back at its first value");
+    return ok;
+}
+
 static bool test_loss_totals(Bench& bench) {
     bool ok = true;
     Host host(bench);
@@ -1272,6 +1362,7 @@ int main(int argc, char** argv) {
         {"status_with_clock_stopped", test_status_with_clock_stopped},
         {"data_packets", test_data_packets},
         {"arbitration", test_arbitration},
+        {"local_ip_write_during_data", test_local_ip_write_during_data},
         {"loss_totals", test_loss_totals},
         {"rgmii_reset_mid_frame", test_rgmii_reset_mid_frame},
         {"sys_reset_first_cycle", test_sys_reset_first_cycle},
