@@ -148,10 +148,12 @@ zeros to 60 bytes and ends with the FCS. The gap between frames is 13 byte times
 IPv4 frames carry DF, TTL 64, protocol 17, an identification that counts IPv4
 frames from 0 after reset, and a UDP checksum of 0. Data packets leave from port
 50001 to HOST_MAC, HOST_IP and HOST_PORT. Register replies leave from port 50000.
-The transmitter reads LOCAL_MAC and LOCAL_IP while it sends a frame's header, so
-the reply to a write of either carries the new value. A write while a frame's
-header is being sent can give that frame a mix of old and new bytes and a wrong
-IP header checksum, so the host changes them only while no data is sent.
+LOCAL_MAC and LOCAL_IP are copied with the other header fields when a frame
+starts, and the frame's header and IP header checksum are taken from that copy.
+Every frame therefore carries the values that the two registers held at its
+start, and the reply to a write of either register carries the new value. A new
+LOCAL_MAC takes two writes, and frames that start between them carry the new
+low word with the old high word.
 
 Register bridge
 ---------------

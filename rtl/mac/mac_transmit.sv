@@ -162,6 +162,8 @@ module mac_transmit (
   // ---------------------------------------------------------------------------
   logic        is_arp;
   logic        is_data;
+  logic [47:0] frame_mac;
+  logic [31:0] frame_ip;
   logic [47:0] target_mac;
   logic [31:0] target_ip;
   logic [15:0] source_port;
@@ -214,8 +216,8 @@ module mac_transmit (
     case (step)
       3'd0:    checksum_term <= identification;
       3'd1:    checksum_term <= ip_length;
-      3'd2:    checksum_term <= local_ip[31:16];
-      3'd3:    checksum_term <= local_ip[15:0];
+      3'd2:    checksum_term <= frame_ip[31:16];
+      3'd3:    checksum_term <= frame_ip[15:0];
       3'd4:    checksum_term <= target_ip[31:16];
       3'd5:    checksum_term <= target_ip[15:0];
       default: checksum_term <= 16'd0;
@@ -241,6 +243,8 @@ module mac_transmit (
             last_source    <= next_source;
             is_arp         <= next_source == SOURCE_ARP;
             is_data        <= next_source == SOURCE_DATA;
+            frame_mac      <= local_mac;
+            frame_ip       <= local_ip;
             target_mac     <= next_source == SOURCE_DATA ? host_mac : peer_mac;
             target_ip      <= next_source == SOURCE_DATA ? host_ip  : peer_ip;
             target_port    <= next_source == SOURCE_DATA ? host_port : peer_port;
@@ -355,10 +359,10 @@ module mac_transmit (
   always_comb begin
     for (int i = 0; i < 6; i++) begin
       header_sources[i]     = byte_of48(target_mac, 3'(i));
-      header_sources[6 + i] = byte_of48(local_mac, 3'(i));
+      header_sources[6 + i] = byte_of48(frame_mac, 3'(i));
     end
     for (int i = 0; i < 4; i++) begin
-      header_sources[12 + i] = byte_of32(local_ip, 2'(i));
+      header_sources[12 + i] = byte_of32(frame_ip, 2'(i));
       header_sources[16 + i] = byte_of32(target_ip, 2'(i));
     end
     header_sources[20] = ip_length[15:8];
