@@ -144,18 +144,19 @@ module frame_parser (
     end
   end
 
-  // own address, each byte compared at once and the result picked by position
-  logic [5:0] mac_equal;
-  logic [3:0] ip_equal;
-  logic       is_mac_byte;
-  logic       is_ip_byte;
+  // length reached, registered ahead of the check stage
+  // The check stage writes the frame's needed length at byte 34 and this
+  // stage takes it at byte 41, so bytes up to 41 are still compared with the
+  // previous frame's length. A length above 2047 is never reached.
+  logic [15:0] frame_needed_new;
+  logic [10:0] frame_needed;
+  logic        frame_needed_short;
 
-  always_comb begin
-    for (int i = 0; i < 6; i++) mac_equal[i] = data == local_mac[47 - 8*i -: 8];
-    for (int i = 0; i < 4; i++) ip_equal[i]  = data == local_ip[31 - 8*i -: 8];
-    is_mac_byte = |(slot[5:0] & mac_equal);
-    is_ip_byte  = |((slot[33:30] | slot[41:38]) & ip_equal);
-  end
+  always_ff @(posedge clk)
+    if (take && slot[41]) begin
+      frame_needed       <= frame_needed_new[10:0];
+      frame_needed_short <= frame_needed_new[15:11] == 5'd0;
+    end
 
   // decoded byte
   logic        byte_take;
@@ -163,8 +164,13 @@ module frame_parser (
   logic [5:0]  byte_status;
   field_t      byte_field;
   logic [7:0]  byte_value;
+  logic [5:0]  byte_mac_equal;
+  logic [3:0]  byte_ip_equal;
+  logic [5:0]  byte_mac_slot;
+  logic [3:0]  byte_ip_slot;
   logic        byte_is_mac;
   logic        byte_is_ip;
+  logic        byte_at_needed;
   logic        byte_is_broadcast;
   logic        byte_is_expected;
   logic        byte_first;
@@ -173,7 +179,6 @@ module frame_parser (
   logic        byte_fold;
   logic        byte_payload_start;
   logic        byte_payload_stop;
-  logic [10:0] byte_position;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -188,7 +193,6 @@ module frame_parser (
     byte_status        <= byte_data[5:0];
     byte_field         <= field;
     byte_value         <= data;
-    byte_position      <= position;
     byte_first         <= slot[0];
     byte_odd           <= position[0];
     byte_sum           <= |{slot[33], slot[31], slot[29], slot[27], slot[25], slot[23],
@@ -196,11 +200,23 @@ module frame_parser (
     byte_fold          <= slot[34];
     byte_payload_start <= slot[41];
     byte_payload_stop  <= slot[61];
-    byte_is_mac        <= is_mac_byte;
-    byte_is_ip         <= is_ip_byte;
+    byte_mac_slot      <= slot[5:0];
+    byte_ip_slot       <= slot[33:30] | slot[41:38];
+    byte_at_needed     <= position == frame_needed && frame_needed_short;
     byte_is_broadcast  <= data == 8'hFF;
     byte_is_expected   <= data == expected;
   end
+
+  // own address compares
+  // Every byte is compared with all ten address bytes, and the check stage
+  // picks the result by slot.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) byte_mac_equal[i] <= data == local_mac[47 - 8*i -: 8];
+    for (int i = 0; i < 4; i++) byte_ip_equal[i]  <= data == local_ip[31 - 8*i -: 8];
+  end
+
+  assign byte_is_mac = |(byte_mac_slot & byte_mac_equal);
+  assign byte_is_ip  = |(byte_ip_slot & byte_ip_equal);
 
   // ---------------------------------------------------------------------------
   // check stage
@@ -217,7 +233,6 @@ module frame_parser (
   logic [7:0]  held_byte;
   logic        payload;
   logic [10:0] payload_left;
-  logic [15:0] frame_needed;
   logic        frame_long_enough;
   logic        header_lengths_ok;
 
@@ -266,15 +281,15 @@ module frame_parser (
       end
 
       // IP length against the bytes received, counted as they arrive
-      if (byte_payload_start) begin
-        frame_needed      <= ip_length + 16'd17;
+      if (byte_fold)
+        frame_needed_new <= ip_length + 16'd17;
+      if (byte_payload_start)
         header_lengths_ok <= udp_at_least_8 && !length_spread[16] &&
                              (length_spread[15:5] != 11'd0 ||
                               (length_spread[4] && length_spread[3:2] != 2'd0));
-      end
       if (byte_first)
         frame_long_enough <= 1'b0;
-      else if ({5'd0, byte_position} == frame_needed)
+      else if (byte_at_needed)
         frame_long_enough <= 1'b1;
 
       // header checksum over bytes 14 to 33, one 16-bit word per odd byte
