@@ -116,7 +116,7 @@ model:
 # fixed here before the run, and checks that both images' shell netlist is the
 # one the committed map was taken from.
 RELEASE_SEEDS := 1 2 3 4
-SHELL_SHA256  := 866a2c7d5205b533c33ab5f266aab90885f669d949b841c8e21bebb199b49e78
+SHELL_SHA256  := 8c941bcaa789e2fe3d3aff8e945da5e3fb3e316b74d9f020862e71e7627cb3f5
 
 release:
 	FLOORPLAN=$(FLOORPLAN) RELEASE_SEEDS="$(RELEASE_SEEDS)" SHELL_SHA256=$(SHELL_SHA256) \
