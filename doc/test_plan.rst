@@ -138,9 +138,17 @@ fraction packets                       header and every word pair equal to the m
 held swap                              a fraction may hold more frames than FRAMES_PER_FRACTION
                                        only through a held swap, never fewer, and SWAPS_HELD
                                        agrees
+record frame numbers                   every record taken before a marker carries that
+                                       marker's frame number, and a dropped frame's marker
+                                       follows no record, except across a stripe reset
 timestamp                              steps between markers within 400 ticks of the steps
-                                       between the frame syncs sent
-scan position                          equal to the strobes sent up to the frame's sync
+                                       between the frame syncs sent, and every marker within
+                                       100 ns of its own frame start against the first marker
+                                       since the sys reset
+scan position                          equal to the strobes sent up to the frame's sync, or
+                                       with ``scan_period`` to the probe strobes sent up to its
+                                       frame start, a strobe within 100 ns of it counting either
+                                       way
 loss totals                            LOSS_TOTALS 0 to 15 equal the sums over the marker
                                        packets received since the last sys reset
 FRAME_COUNT                            equals the frames started since the last stripe reset, none
@@ -262,6 +270,15 @@ hold_by_timing                  the frame is compared with the model if the sort
                                 frame four before it was not written at its frame start
 markers_in_order                the markers taken by the variant core number the frames 0, 1,
                                 2 and so on, each once
+after_sync FRAMES NS DIRECTIVE  the directive NS nanoseconds after the frame sync of the frame
+                                sent FRAMES frames before this one (0 this frame), so that the
+                                frames queued ahead keep the sensor going while it runs
+scan_period NS                  one scan frame strobe, then a scan pixel strobe every NS
+                                nanoseconds to the end of the run
+local_ip_writes COUNT           LOCAL_IP written COUNT times, in turn 10.254.90.60 and the
+                                boot address 192.168.1.100, each command sent to the address
+                                in force once the previous reply has come; until 20 us after
+                                the last reply a frame may come from either address, whole
 commit_before_start CYCLES      between frames, a commit naming the shadow half, placed so that
                                 the table hold issues it CYCLES stripe_clk cycles before the
                                 frame start of the next frame
@@ -437,6 +454,22 @@ hot_pixel_delayed_copies              delayed copies of a list word and a commit
 ring_merge_overwritten                event_ring_merge_overwritten on the counting image          Pixel ring, Work queue
 scan_coincident_strobes               event_scan_coincident_strobes on the counting image, the    Scan position and
                                       position in the next frame's marker                         timestamp
+busy_frame_numbers                    640 single-pixel blobs in rows 0, 2, 4 and 6 of a 7-row     Records, Event sort,
+                                      frame, then eight frames of two row times: every record     Frame format
+                                      with its own frame number before its marker, walk queue
+                                      losses counted, the short frames without records
+partial_frame_numbers                 the same busy frame ended partial by a right receiver       Records, Reset of one
+                                      reset, the short frames after it dropped: every record      domain
+                                      with its own frame number, no record in a dropped frame
+held_marker_frame_table               two frames at THRESHOLD 0 held past thirty frames of two    Scan position and
+                                      row times, probe strobes every 700 ns: every marker with    timestamp, Event sort
+                                      the timestamp and probe count of its own frame start
+stripe_reset_marker_in_flight         stripe resets written 6.2 to 9.2 us after a frame sync      Reset of one domain,
+                                      among frames of two row times: every marker that arrives    Scan position and
+                                      with its own frame's timestamp and probe count              timestamp
+local_ip_while_sending                LOCAL_IP written 140 times in turn to two addresses         Transmit path
+                                      during a fraction sweep: every frame with a right IPv4
+                                      header checksum and one address whole
 ====================================  ==========================================================  =========================
 
 The following table lists the cases of the event image. Each is built on a
@@ -491,6 +524,17 @@ event_busy_then_short_frames          112 blobs of 8 x 7 pixels in a frame of 7 
                                       busy frame held whole, each short one held or marked not
                                       held as the frames in flight at its start decide, markers
                                       in order
+event_busy_frame_numbers              busy_frame_numbers on the event image, the events of each   Records, Event sort
+                                      record in its own frame
+event_partial_frame_numbers           partial_frame_numbers on the event image                    Records, Reset of one
+                                                                                                  domain
+event_held_marker_frame_table         held_marker_frame_table on the event image, every marker    Scan position and
+                                      and event with its own frame's scan position                timestamp
+event_stripe_reset_marker_in_flight   stripe_reset_marker_in_flight on the event image            Reset of one domain
+event_local_ip_while_sending          LOCAL_IP written 140 times in turn to two addresses while   Transmit path
+                                      bursts of 672 events a frame keep the link busy, drops at
+                                      the ring reserve allowed: every frame with a right IPv4
+                                      header checksum and one address whole
 event_hot_pixel_*                     the seventeen hot_pixel cases of the counting image, with   Hot-pixel list
                                       the events of every record and marker word 6 in the
                                       stream

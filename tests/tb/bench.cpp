@@ -344,8 +344,8 @@ void Host::frame_done(uint64_t now) {
                  std::to_string(ip_identification_));
     ip_identification_ = datagram.identification;
     if (!datagram.dont_fragment || datagram.ttl != 64) report.fail("IPv4 header: DF or TTL wrong");
-    if (datagram.source_mac != device_mac || datagram.source_ip != device_ip)
-        report.fail("UDP frame from another source address");
+    bool own_ip = datagram.source_ip == device_ip || (device_ip_previous && datagram.source_ip == device_ip_previous);
+    if (datagram.source_mac != device_mac || !own_ip) report.fail("UDP frame from another source address");
 
     if (datagram.source_port == readout::REGISTER_PORT) {
         if (datagram.destination_port != host_port || datagram.destination_ip != host_ip ||

@@ -203,6 +203,7 @@ public:
     uint16_t            data_port = 50002;
     readout::MacAddress device_mac{{0x02, 0x42, 0x44, 0x45, 0x44, 0x00}};
     uint32_t            device_ip = 0xC0A80164;
+    uint32_t            device_ip_previous = 0;  // also taken while LOCAL_IP changes
 
     // frames to the device
     void send_frame(const readout::Bytes& frame);

@@ -41,6 +41,7 @@ constexpr uint32_t REG_VARIANT             = 0x0008;
 constexpr uint32_t REG_CONTROL             = 0x0010;
 constexpr uint32_t REG_STATUS              = 0x0014;
 constexpr uint32_t REG_FRAME_COUNT         = 0x0018;
+constexpr uint32_t REG_LOCAL_IP            = 0x0028;
 constexpr uint32_t REG_HOST_IP             = 0x002C;
 constexpr uint32_t REG_HOST_MAC_LOW        = 0x0030;
 constexpr uint32_t REG_HOST_MAC_HIGH       = 0x0034;
@@ -220,6 +221,9 @@ constexpr unsigned LOSS_FRAGMENT = 2;
 
 struct TappedFrame;
 
+// LOCAL_IP values written in turn, every byte different
+constexpr uint32_t LOCAL_IP_OTHER = 0x0AFE5A3C;  // 10.254.90.60
+
 // =============================================================================
 // Bench run
 // =============================================================================
@@ -258,6 +262,13 @@ private:
     void               number_frame(SentFrame& frame);
     void               acquire_check(const std::vector<uint32_t>& started);
     void               hold_check(size_t sent, bool not_held, const std::string& name);
+    void               after_sync(const Directive& directive);
+    void               local_ip_writes(long count);
+    void               scan_probe(uint64_t time);
+    bool               scan_matches(const SentFrame& frame, uint16_t scan, std::string& expected) const;
+    void               timestamp_check(const SentFrame& frame, uint64_t timestamp, uint64_t arrival,
+                                       const std::string& name);
+    void               frame_number_check(const std::vector<TappedFrame>& frames);
 
     // hot-pixel list
     void               hot_pixel_writes(int frame, bool inside);
@@ -322,6 +333,14 @@ private:
     bool                      require_drops_ = false;
     bool                      markers_in_order_ = false;
     std::set<size_t>          not_held_;  // sent frames marked not held
+
+    // probe strobes every scan_period_ after one scan frame strobe
+    uint64_t                  scan_period_     = 0;
+    uint64_t                  scan_frame_time_ = 0;
+    std::vector<uint64_t>     scan_rises_;
+
+    // frame start against timestamp ticks, per sys reset period
+    std::map<int, int64_t>    timestamp_offset_;
 
     // hot-pixel writes taken by the register bridge, in order, and the tables
     // before each sent frame's frame_start (none for a frame that never started)
@@ -711,6 +730,17 @@ void Run::directive(const Directive& directive) {
     } else if (key == "reset_around_write") {
         for (long cycle = number_of(directive, 1); cycle <= number_of(directive, 2); ++cycle)
             reset_cycles_.push_back(int(cycle));
+    } else if (key == "after_sync") {
+        after_sync(directive);
+    } else if (key == "local_ip_writes") {
+        local_ip_writes(number_of(directive, 1));
+    } else if (key == "scan_period") {
+        // one frame strobe, then a probe strobe every period to the end of the run
+        scan_period_     = uint64_t(number_of(directive, 1)) * NS;
+        scan_frame_time_ = sim_.now;
+        sim_.top->scan_frame = 1;
+        sim_.actions.at(sim_.now + 40 * NS, [this] { sim_.top->scan_frame = 0; });
+        scan_probe(sim_.now + scan_period_);
     } else if (key == "markers_in_order") {
         markers_in_order_ = true;
     } else if (key == "allow_drops") {
@@ -758,6 +788,65 @@ void Run::sync_in_row(const Directive& directive) {
     RowSlot& pending = sim_.schedule.pending[size_t(slot - decided)];
     pending.sync_side  = side;
     pending.sync_frame = int(sent_.size()) - 1;
+}
+
+// The directive runs NS nanoseconds after the frame sync of the frame sent
+// FRAMES frames before this one, so that frames queued ahead keep the sensor
+// going while it runs.
+void Run::after_sync(const Directive& directive) {
+    long back = number_of(directive, 1);
+    if (directive.words.size() < 4 || back < 0 || size_t(back) >= sent_.size())
+        throw std::runtime_error("line " + std::to_string(directive.line) + ": after_sync FRAMES NS DIRECTIVE");
+    size_t   index = sent_.size() - 1 - size_t(back);
+    uint64_t delay = uint64_t(number_of(directive, 2)) * NS;
+    sim_.run_until([&] { return sent_[index].sync_time != 0; }, 20 * MS, "the frame sync of after_sync");
+    uint64_t when = sent_[index].sync_time + delay;
+    if (sim_.now > when)
+        report.fail("after_sync: line " + std::to_string(directive.line) + " reached " +
+                    std::to_string((sim_.now - when) / NS) + " ns late");
+    else
+        sim_.run_for(when - sim_.now);
+
+    size_t resets = stripe_reset_rises.size();
+    Directive rest = directive;
+    rest.words.erase(rest.words.begin(), rest.words.begin() + 3);
+    this->directive(rest);
+    if (stripe_reset_rises.size() > resets)
+        report.note("after_sync: stripe reset " + std::to_string((stripe_reset_rises[resets] - sent_[index].sync_time) / NS) +
+                    " ns after the frame sync");
+}
+
+// LOCAL_IP is written in turn to 10.254.90.60 and back, each command sent to
+// the address in force as soon as the reply to the one before has come. The
+// reply to a write comes from the new address, and a data frame under way may
+// carry either, but never a mix of the two.
+void Run::local_ip_writes(long count) {
+    uint32_t home = sim_.host->device_ip;
+    for (long i = 0; i < count; ++i) {
+        uint32_t value = i % 2 == 0 ? LOCAL_IP_OTHER : home;
+        readout::RegisterCommand request;
+        request.op       = readout::REGISTER_WRITE;
+        request.session  = session_;
+        request.sequence = ++sequence_;
+        request.address  = REG_LOCAL_IP;
+        request.data     = value;
+        size_t seen = sim_.host->replies.size();
+        sim_.host->send_command(request);
+        sim_.host->device_ip_previous = sim_.host->device_ip;
+        sim_.host->device_ip          = value;
+        if (!sim_.run_until([&] { return sim_.host->replies.size() > seen; }, 200 * US,
+                            "the reply to LOCAL_IP write " + std::to_string(i + 1)))
+            return;
+        const auto& reply = sim_.host->replies.back();
+        if (reply.status != readout::STATUS_DONE || reply.sequence != request.sequence || reply.address != REG_LOCAL_IP)
+            report.fail("LOCAL_IP write " + std::to_string(i + 1) + " answered with status " +
+                        std::to_string(reply.status));
+    }
+    report.note(std::to_string(count) + " LOCAL_IP writes made");
+
+    // frames begun before the last reply may still carry the old address
+    sim_.run_for(20 * US);
+    sim_.host->device_ip_previous = 0;
 }
 
 // a row of a frame queued for the schedule and kept with the frame sent
@@ -1006,6 +1095,61 @@ void Run::scan_strobes(const Directive& directive) {
                       want & 0xFFFF, want >> 16);
         report.fail(text);
     }
+}
+
+// -- periodic probe strobes
+
+void Run::scan_probe(uint64_t time) {
+    sim_.actions.at(time, [this, time] {
+        sim_.top->scan_pixel = 1;
+        scan_rises_.push_back(time);
+        sim_.actions.at(time + 40 * NS, [this] { sim_.top->scan_pixel = 0; });
+        scan_probe(time + scan_period_);
+    });
+}
+
+// With periodic probe strobes the frame table takes the position within a
+// few cycles of the frame start, so a strobe within 100 ns of it may count
+// either way. Without a frame start seen, the window runs from the frame sync
+// to 2.5 us after it.
+bool Run::scan_matches(const SentFrame& frame, uint16_t scan, std::string& expected) const {
+    if (!scan_period_) {
+        expected = std::to_string(frame.scan_strobes);
+        return scan == uint16_t(frame.scan_strobes);
+    }
+    uint64_t first = frame.start_time ? frame.start_time - 100 * NS : frame.sync_time;
+    uint64_t last  = frame.start_time ? frame.start_time + 100 * NS : frame.sync_time + 2500 * NS;
+    auto before = [&](uint64_t time) {
+        if (time < scan_frame_time_) return 0L;
+        return long(std::lower_bound(scan_rises_.begin(), scan_rises_.end(), time) - scan_rises_.begin());
+    };
+    long low  = last < scan_frame_time_ + 100 * NS ? 0 : before(first);
+    long high = before(last);
+    if (first < scan_frame_time_ + 100 * NS) low = std::min<long>(low, frame.scan_strobes);
+    expected = low == high ? std::to_string(low) : std::to_string(low) + " to " + std::to_string(high);
+    return long(scan) >= low && long(scan) <= high;
+}
+
+// The timestamp counts sys_clk ticks from the sys reset, so within one reset
+// period every frame's timestamp lies a fixed time from its frame start. The
+// first marker of the period sets that offset.
+void Run::timestamp_check(const SentFrame& frame, uint64_t timestamp, uint64_t arrival, const std::string& name) {
+    if (!frame.start_time) return;
+    auto epoch_of = [&](uint64_t time) {
+        return int(std::count_if(sys_reset_times.begin(), sys_reset_times.end(), [&](uint64_t t) { return t <= time; }));
+    };
+    int epoch = epoch_of(frame.start_time);
+    if (epoch_of(arrival) != epoch) return;
+    int64_t offset = int64_t(timestamp * SYS_CLOCK_PERIOD) - int64_t(frame.start_time);
+    if (plant("frame_time")) offset += int64_t(SYS_CLOCK_PERIOD) * 100;
+    auto found = timestamp_offset_.find(epoch);
+    if (found == timestamp_offset_.end()) {
+        timestamp_offset_[epoch] = offset;
+        return;
+    }
+    if (std::llabs(offset - found->second) > int64_t(100 * NS))
+        report.fail(name + ": timestamp " + std::to_string(timestamp) + " ticks, its frame start gives " +
+                    std::to_string((int64_t(frame.start_time) + found->second) / int64_t(SYS_CLOCK_PERIOD)));
 }
 
 // -- register replay rule
@@ -1588,7 +1732,34 @@ struct TappedFrame {
     readout::MarkerWords                 marker{};
     int                                  epoch = 0;
     uint64_t                             time = 0;
+    uint64_t                             first_time = 0;
 };
+
+// Every record taken before a marker carries that marker's frame number, and
+// a dropped frame carries none. A stripe reset may lose a marker in the
+// stripe-to-sys FIFO, so a frame whose words span one is left out.
+void Run::frame_number_check(const std::vector<TappedFrame>& frames) {
+    for (const auto& frame : frames) {
+        if (frame.records.empty()) continue;
+        if (std::any_of(stripe_reset_rises.begin(), stripe_reset_rises.end(),
+                        [&](uint64_t t) { return t >= frame.first_time && t <= frame.time; }))
+            continue;
+        auto     marker = readout::unpack_marker(frame.marker);
+        uint16_t number = uint16_t(marker.frame_number & 0xFFF);
+        std::string name = "frame " + std::to_string(marker.frame_number);
+        std::map<uint16_t, int> foreign;
+        for (const auto& record : frame.records) {
+            uint16_t carried = record.frame;
+            if (plant("frame_number") && &record == &frame.records.front()) carried ^= 1;
+            if (carried != number) ++foreign[carried];
+        }
+        for (const auto& entry : foreign)
+            report.fail(name + ": " + std::to_string(entry.second) + " of its " + std::to_string(frame.records.size()) +
+                        " records carry frame number " + std::to_string(entry.first));
+        if (marker.dropped)
+            report.fail(name + ": dropped, but " + std::to_string(frame.records.size()) + " records came before its marker");
+    }
+}
 
 // With acquire cleared for some frames, the markers that reached the variant
 // core must be those of the frames sent with acquire set, in order, and none
@@ -1747,6 +1918,7 @@ void Run::compare() {
             building.epoch = word.epoch;
             index_expected = 0;
         }
+        if (!building.first_time) building.first_time = word.time;
         if (!readout::is_marker_word(word.data)) {
             building.records.push_back(readout::unpack_record(word.data));
             continue;
@@ -1763,6 +1935,8 @@ void Run::compare() {
             index_expected = 0;
         }
     }
+
+    frame_number_check(frames);
 
     // -- markers in frame order, every frame once
     if (markers_in_order_) {
@@ -1927,9 +2101,11 @@ void Run::compare() {
             continue;
         }
         if (plant("scan")) ++marker.scan;
-        if (marker.scan != uint16_t(frame->scan_strobes))
+        std::string strobes;
+        if (!scan_matches(*frame, marker.scan, strobes))
             report.fail("frame " + std::to_string(marker.frame_number) + ": scan position " +
-                        std::to_string(marker.scan) + ", strobes sent by its sync " + std::to_string(frame->scan_strobes));
+                        std::to_string(marker.scan) + ", strobes sent by its start " + strobes);
+        timestamp_check(*frame, marker.timestamp, packet->time, "frame " + std::to_string(marker.frame_number));
         bool same_run = previous && previous->sync_time < frame->sync_time &&
                         std::none_of(sys_reset_times.begin(), sys_reset_times.end(),
                                      [&](uint64_t t) { return t > previous->sync_time && t < packet->time; });
@@ -2450,9 +2626,11 @@ void Run::compare_events(const std::vector<TappedFrame>& frames) {
         }
         uint16_t scan = m.marker.scan;
         if (plant("scan")) ++scan;
-        if (scan != uint16_t(frame->scan_strobes))
+        std::string strobes;
+        if (!scan_matches(*frame, scan, strobes))
             report.fail("frame " + std::to_string(m.marker.frame_number) + ": scan position " + std::to_string(scan) +
-                        " in its marker and events, strobes sent by its sync " + std::to_string(frame->scan_strobes));
+                        " in its marker and events, strobes sent by its start " + strobes);
+        timestamp_check(*frame, m.marker.timestamp, m.out->time, "frame " + std::to_string(m.marker.frame_number));
         bool same_run = previous && previous->sync_time < frame->sync_time &&
                         std::none_of(sys_reset_times.begin(), sys_reset_times.end(),
                                      [&](uint64_t t) { return t > previous->sync_time && t < m.out->time; });
