@@ -143,7 +143,7 @@ record frame numbers                   every record taken before a marker carrie
                                        follows no record, except across a stripe reset
 timestamp                              steps between markers within 400 ticks of the steps
                                        between the frame syncs sent, and every marker within
-                                       100 ns of its own frame start against the first marker
+                                       2.5 us of its own frame start against the first marker
                                        since the sys reset
 scan position                          equal to the strobes sent up to the frame's sync, or
                                        with ``scan_period`` to the probe strobes sent up to its
@@ -247,7 +247,9 @@ wait_us US                      the sensor goes on with background rows
 filler_frames N                 N background frames of 16 rows, for example to cover a
                                 sweep or a bank clear
 uncertain                       the frame is not compared with the model
-repeat_frame N                  the frame is sent N times
+repeat_frame N                  the frame is sent N times, each copy with the directives
+                                ``uncertain``, ``allow_losses`` and ``hold_by_timing`` given
+                                before this line
 replay                          the register replay sequence of section `Register replay`_
 require_multiple, require_held  the case fails unless a record with k above 1 came, or a swap
                                 was held

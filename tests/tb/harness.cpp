@@ -266,7 +266,7 @@ private:
     void               local_ip_writes(long count);
     void               scan_probe(uint64_t time);
     bool               scan_matches(const SentFrame& frame, uint16_t scan, std::string& expected) const;
-    void               timestamp_check(const SentFrame& frame, uint64_t timestamp, uint64_t arrival,
+    void               timestamp_check(const SentFrame& frame, const readout::FrameMarker& marker, uint64_t arrival,
                                        const std::string& name);
     void               frame_number_check(const std::vector<TappedFrame>& frames);
 
@@ -621,8 +621,15 @@ void Run::directive(const Directive& directive) {
         require_held_ = true;
     } else if (key == "repeat_frame") {
         // the frame just queued is sent again, each copy with its own number
+        // and the bench flags given before this line
         const auto& case_frame = spec_.model.frames[size_t(directive.frame)];
-        for (long copy = 1; copy < number_of(directive, 1); ++copy) queue_frame(case_frame, directive.frame);
+        SentFrame   original   = sent_[size_t(case_to_sent_[directive.frame])];
+        for (long copy = 1; copy < number_of(directive, 1); ++copy) {
+            queue_frame(case_frame, directive.frame);
+            sent_.back().uncertain      = original.uncertain;
+            sent_.back().losses         = original.losses;
+            sent_.back().hold_by_timing = original.hold_by_timing;
+        }
     } else if (key == "boot_read" || key == "boot_write") {
         return;
     } else if (key == "uncertain") {
@@ -662,14 +669,24 @@ void Run::directive(const Directive& directive) {
     } else if (key == "stripe_reset" || key == "left_reset" || key == "right_reset") {
         uint32_t bit = key == "stripe_reset" ? CONTROL_STRIPE_RESET
                      : key == "left_reset"   ? CONTROL_LEFT_RESET : CONTROL_RIGHT_RESET;
+        size_t releases = stripe_releases.size();
         write(REG_CONTROL, control_ | bit);
         if (w.size() > 1) sim_.run_for(uint64_t(number_of(directive, 1)) * US);
         write(REG_CONTROL, control_);
         for (auto& frame : sent_)
             if (!frame.closed || frame.sync_time + 100 * US > sim_.now) frame.uncertain = true;
         if (key == "stripe_reset") {
+            // Frames queued ahead whose sync comes after the release take the
+            // numbers from 0, and so does one whose sync came after it.
+            sim_.run_until([&] { return stripe_releases.size() > releases; }, 10 * US, "the stripe reset's release");
+            uint64_t released = stripe_releases.size() > releases ? stripe_releases[releases] : sim_.now;
             frame_count_ = 0;
             ++stripe_epoch_;
+            for (auto& frame : sent_)
+                if (!frame.skipped && (frame.sync_time == 0 || frame.sync_time > released)) {
+                    number_frame(frame);
+                    frame.stripe_epoch = stripe_epoch_;
+                }
         }
     } else if (key == "stop") {
         // A stop between frames takes effect at the next frame sync, so the
@@ -811,9 +828,19 @@ void Run::after_sync(const Directive& directive) {
     Directive rest = directive;
     rest.words.erase(rest.words.begin(), rest.words.begin() + 3);
     this->directive(rest);
-    if (stripe_reset_rises.size() > resets)
-        report.note("after_sync: stripe reset " + std::to_string((stripe_reset_rises[resets] - sent_[index].sync_time) / NS) +
-                    " ns after the frame sync");
+    if (stripe_reset_rises.size() > resets) {
+        // where the reset fell among the markers written by the sort and taken by the core
+        uint64_t rise = stripe_reset_rises[resets];
+        uint64_t sorted = 0, taken = 0;
+        for (const auto& marker : sorted_markers)
+            if (marker.second <= rise) sorted = marker.second;
+        for (const auto& word : tapped)
+            if (word.time <= rise && readout::is_marker_word(word.data)) taken = word.time;
+        report.note("after_sync: stripe reset " + std::to_string((rise - sent_[index].sync_time) / NS) +
+                    " ns after the frame sync, " + std::to_string((rise - sorted) / NS) +
+                    " ns after the last marker written by the sort, " + std::to_string((rise - taken) / NS) +
+                    " ns after the last marker word taken by the core");
+    }
 }
 
 // LOCAL_IP is written in turn to 10.254.90.60 and back, each command sent to
@@ -984,8 +1011,11 @@ void Run::execute() {
     close_frames();
 
     // wait for every marker of a closed frame and every fraction
+    // Without a reset every frame started gets a marker, uncertain ones too,
+    // so that markers held behind them are awaited as well.
     size_t closed = 0;
-    for (const auto& frame : sent_) closed += frame.closed && !frame.uncertain && !frame.skipped;
+    bool   resets = stripe_epoch_ != 0 || sys_reset_times.size() > 1;
+    for (const auto& frame : sent_) closed += frame.closed && (!frame.uncertain || !resets) && !frame.skipped;
     // Counted as packets arrive, because the wait checks at every time step.
     size_t markers = 0, scanned = 0;
     auto markers_in = [&] {
@@ -1132,9 +1162,15 @@ bool Run::scan_matches(const SentFrame& frame, uint16_t scan, std::string& expec
 
 // The timestamp counts sys_clk ticks from the sys reset, so within one reset
 // period every frame's timestamp lies a fixed time from its frame start. The
-// first marker of the period sets that offset.
-void Run::timestamp_check(const SentFrame& frame, uint64_t timestamp, uint64_t arrival, const std::string& name) {
-    if (!frame.start_time) return;
+// first marker of the period sets that offset. Around a side's return the
+// frame counter can advance up to a row time before the stripe bus starts the
+// frame, so 2.5 us are allowed, less than the 3.9 us between the syncs of the
+// shortest frames. A dropped frame has no frame start on the stripe bus, so
+// only the step check covers it.
+void Run::timestamp_check(const SentFrame& frame, const readout::FrameMarker& marker, uint64_t arrival,
+                          const std::string& name) {
+    if (!frame.start_time || marker.dropped) return;
+    uint64_t timestamp = marker.timestamp;
     auto epoch_of = [&](uint64_t time) {
         return int(std::count_if(sys_reset_times.begin(), sys_reset_times.end(), [&](uint64_t t) { return t <= time; }));
     };
@@ -1147,7 +1183,7 @@ void Run::timestamp_check(const SentFrame& frame, uint64_t timestamp, uint64_t a
         timestamp_offset_[epoch] = offset;
         return;
     }
-    if (std::llabs(offset - found->second) > int64_t(100 * NS))
+    if (std::llabs(offset - found->second) > int64_t(2500 * NS))
         report.fail(name + ": timestamp " + std::to_string(timestamp) + " ticks, its frame start gives " +
                     std::to_string((int64_t(frame.start_time) + found->second) / int64_t(SYS_CLOCK_PERIOD)));
 }
@@ -1912,6 +1948,8 @@ void Run::compare() {
     std::vector<TappedFrame> frames;
     TappedFrame building;
     int index_expected = 0;
+    uint64_t marker_start = 0;
+    size_t   marker_records = 0;  // records taken before the marker's word 0
     for (const auto& word : tapped) {
         if (word.epoch != building.epoch) {
             building = TappedFrame{};
@@ -1924,7 +1962,30 @@ void Run::compare() {
             continue;
         }
         int index = readout::marker_index(word.data);
-        if (index != index_expected) report.fail("marker word " + std::to_string(index) + " out of order");
+
+        // A stripe reset empties the stripe-to-sys FIFO, so a marker begun
+        // before it may end there. Its words and records are left out, and
+        // records taken after its word 0 go to the next marker. Words past
+        // the FIFO's read side can still be taken after the reset.
+        bool cut = index == 0 && index != index_expected &&
+                   std::any_of(stripe_reset_rises.begin(), stripe_reset_rises.end(),
+                               [&](uint64_t t) { return t + 200 * NS > marker_start && t <= word.time; });
+        if (cut) {
+            report.note("marker of frame " +
+                        std::to_string(readout::get_field(readout::marker_word_payload(building.marker[0]), 4, 32)) +
+                        " cut after word " + std::to_string(index_expected - 1) + " by a stripe reset");
+            building.records.erase(building.records.begin(), building.records.begin() + long(marker_records));
+            building.marker     = readout::MarkerWords{};
+            building.first_time = marker_start;
+            index_expected      = 0;
+        }
+        if (index != index_expected)
+            report.fail("marker word " + std::to_string(index) + " out of order, word " + std::to_string(index_expected) +
+                        " due, at " + std::to_string(word.time / NS) + " ns");
+        if (index == 0) {
+            marker_start   = word.time;
+            marker_records = building.records.size();
+        }
         index_expected = index + 1;
         if (index >= 0 && index < readout::MARKER_WORDS) building.marker[size_t(index)] = word.data;
         if (index == readout::MARKER_WORDS - 1) {
@@ -2092,9 +2153,13 @@ void Run::compare() {
         readout::MarkerWords words{};
         for (int i = 0; i < 9; ++i) words[size_t(i)] = readout::get_be(packet->payload.data() + 8 * i, 8);
         auto marker = readout::unpack_marker(words);
+        // Markers leave in frame order, so a marker delayed past a stripe
+        // reset is still matched with its own frame and not a later one of
+        // the same number.
         const SentFrame* frame = nullptr;
         for (const auto& candidate : sent_)
-            if (candidate.frame.number == marker.frame_number && candidate.sync_time && candidate.sync_time < packet->time)
+            if (candidate.frame.number == marker.frame_number && candidate.sync_time && candidate.sync_time < packet->time &&
+                (!previous || candidate.sync_time > previous->sync_time) && !frame)
                 frame = &candidate;
         if (!frame) {
             report.fail("marker packet of frame " + std::to_string(marker.frame_number) + " that was never sent");
@@ -2105,7 +2170,7 @@ void Run::compare() {
         if (!scan_matches(*frame, marker.scan, strobes))
             report.fail("frame " + std::to_string(marker.frame_number) + ": scan position " +
                         std::to_string(marker.scan) + ", strobes sent by its start " + strobes);
-        timestamp_check(*frame, marker.timestamp, packet->time, "frame " + std::to_string(marker.frame_number));
+        timestamp_check(*frame, marker, packet->time, "frame " + std::to_string(marker.frame_number));
         bool same_run = previous && previous->sync_time < frame->sync_time &&
                         std::none_of(sys_reset_times.begin(), sys_reset_times.end(),
                                      [&](uint64_t t) { return t > previous->sync_time && t < packet->time; });
@@ -2618,7 +2683,8 @@ void Run::compare_events(const std::vector<TappedFrame>& frames) {
     for (const auto& m : matched) {
         const SentFrame* frame = nullptr;
         for (const auto& candidate : sent_)
-            if (candidate.frame.number == m.marker.frame_number && candidate.sync_time && candidate.sync_time < m.out->time)
+            if (candidate.frame.number == m.marker.frame_number && candidate.sync_time &&
+                candidate.sync_time < m.out->time && (!previous || candidate.sync_time > previous->sync_time) && !frame)
                 frame = &candidate;
         if (!frame) {
             report.fail("marker of frame " + std::to_string(m.marker.frame_number) + " that was never sent");
@@ -2630,7 +2696,7 @@ void Run::compare_events(const std::vector<TappedFrame>& frames) {
         if (!scan_matches(*frame, scan, strobes))
             report.fail("frame " + std::to_string(m.marker.frame_number) + ": scan position " + std::to_string(scan) +
                         " in its marker and events, strobes sent by its start " + strobes);
-        timestamp_check(*frame, m.marker.timestamp, m.out->time, "frame " + std::to_string(m.marker.frame_number));
+        timestamp_check(*frame, m.marker, m.out->time, "frame " + std::to_string(m.marker.frame_number));
         bool same_run = previous && previous->sync_time < frame->sync_time &&
                         std::none_of(sys_reset_times.begin(), sys_reset_times.end(),
                                      [&](uint64_t t) { return t > previous->sync_time && t < m.out->time; });
