@@ -460,18 +460,20 @@ busy_frame_numbers                    640 single-pixel blobs in rows 0, 2, 4 and
                                       frame, then eight frames of two row times: every record     Frame format
                                       with its own frame number before its marker, walk queue
                                       losses counted, the short frames without records
-partial_frame_numbers                 the same busy frame ended partial by a right receiver       Records, Reset of one
-                                      reset, the short frames after it dropped: every record      domain
+partial_frame_numbers                 the same busy frame, a right receiver reset that ends the   Records, Reset of one
+                                      next frame partial and drops those after it: every record   domain
                                       with its own frame number, no record in a dropped frame
-held_marker_frame_table               two frames at THRESHOLD 0 held past thirty frames of two    Scan position and
-                                      row times, probe strobes every 700 ns: every marker with    timestamp, Event sort
-                                      the timestamp and probe count of its own frame start
-stripe_reset_marker_in_flight         stripe resets written 6.2 to 9.2 us after a frame sync      Reset of one domain,
-                                      among frames of two row times: every marker that arrives    Scan position and
-                                      with its own frame's timestamp and probe count              timestamp
-local_ip_while_sending                LOCAL_IP written 140 times in turn to two addresses         Transmit path
-                                      during a fraction sweep: every frame with a right IPv4
-                                      header checksum and one address whole
+held_marker_frame_table               forty frames of two row times behind held swaps, marker     Scan position and
+                                      packets waiting behind fraction packets, probe strobes      timestamp, Event sort
+                                      every 700 ns: every marker with the timestamp and probe
+                                      count of its own frame start
+stripe_reset_marker_in_flight         stripe resets landing around the sort's write of a marker   Reset of one domain,
+                                      among frames of two row times: markers lost or cut in the   Scan position and
+                                      FIFO allowed, every marker that arrives with its own        timestamp
+                                      frame's timestamp and probe count
+local_ip_while_sending                LOCAL_IP written 140 times in turn to two addresses while    Transmit path
+                                      a marker packet leaves every 3.9 us: every frame with a
+                                      right IPv4 header checksum and one address whole
 ====================================  ==========================================================  =========================
 
 The following table lists the cases of the event image. Each is built on a
@@ -530,13 +532,13 @@ event_busy_frame_numbers              busy_frame_numbers on the event image, the
                                       record in its own frame
 event_partial_frame_numbers           partial_frame_numbers on the event image                    Records, Reset of one
                                                                                                   domain
-event_held_marker_frame_table         held_marker_frame_table on the event image, every marker    Scan position and
-                                      and event with its own frame's scan position                timestamp
+event_held_marker_frame_table         forty frames of two row times with twenty single-pixel      Scan position and
+                                      blobs per stripe, walked for longer than a frame time, the  timestamp, Event sort
+                                      sort falling behind: every marker and event with its own
+                                      frame's timestamp and probe count
 event_stripe_reset_marker_in_flight   stripe_reset_marker_in_flight on the event image            Reset of one domain
-event_local_ip_while_sending          LOCAL_IP written 140 times in turn to two addresses while   Transmit path
-                                      bursts of 672 events a frame keep the link busy, drops at
-                                      the ring reserve allowed: every frame with a right IPv4
-                                      header checksum and one address whole
+event_local_ip_while_sending          local_ip_while_sending on the event image, event packets    Transmit path
+                                      closed at every marker
 event_hot_pixel_*                     the seventeen hot_pixel cases of the counting image, with   Hot-pixel list
                                       the events of every record and marker word 6 in the
                                       stream
