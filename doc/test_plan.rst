@@ -311,6 +311,13 @@ before it came more than 250 ns after its frame start, and a frame marked not
 held fails when it came more than 250 ns before. The margin covers the sort's
 input and output registers.
 
+A stripe reset empties the stripe-to-sys FIFO, but marker words already past
+its read side can still be taken after the reset. A marker whose word 0 came
+before a stripe reset and that is followed by another word 0 is therefore left
+out with its records, and the records taken after its word 0 go to the next
+marker. Frames whose sync comes after the reset's release are numbered from 0,
+also those queued before the reset.
+
 The hot-pixel lines of a case (section Case files of the model's README) are
 register writes as well. The bench writes HOT_PIXEL_ADDRESS when it changes and
 HOT_PIXEL_DATA, polls HOT_PIXEL_STATUS until it reads 2, and checks that the

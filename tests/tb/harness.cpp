@@ -2153,13 +2153,9 @@ void Run::compare() {
         readout::MarkerWords words{};
         for (int i = 0; i < 9; ++i) words[size_t(i)] = readout::get_be(packet->payload.data() + 8 * i, 8);
         auto marker = readout::unpack_marker(words);
-        // Markers leave in frame order, so a marker delayed past a stripe
-        // reset is still matched with its own frame and not a later one of
-        // the same number.
         const SentFrame* frame = nullptr;
         for (const auto& candidate : sent_)
-            if (candidate.frame.number == marker.frame_number && candidate.sync_time && candidate.sync_time < packet->time &&
-                (!previous || candidate.sync_time > previous->sync_time) && !frame)
+            if (candidate.frame.number == marker.frame_number && candidate.sync_time && candidate.sync_time < packet->time)
                 frame = &candidate;
         if (!frame) {
             report.fail("marker packet of frame " + std::to_string(marker.frame_number) + " that was never sent");
@@ -2683,8 +2679,7 @@ void Run::compare_events(const std::vector<TappedFrame>& frames) {
     for (const auto& m : matched) {
         const SentFrame* frame = nullptr;
         for (const auto& candidate : sent_)
-            if (candidate.frame.number == m.marker.frame_number && candidate.sync_time &&
-                candidate.sync_time < m.out->time && (!previous || candidate.sync_time > previous->sync_time) && !frame)
+            if (candidate.frame.number == m.marker.frame_number && candidate.sync_time && candidate.sync_time < m.out->time)
                 frame = &candidate;
         if (!frame) {
             report.fail("marker of frame " + std::to_string(m.marker.frame_number) + " that was never sent");
