@@ -1177,12 +1177,12 @@ void Run::timestamp_check(const SentFrame& frame, const readout::FrameMarker& ma
     int epoch = epoch_of(frame.start_time);
     if (epoch_of(arrival) != epoch) return;
     int64_t offset = int64_t(timestamp * SYS_CLOCK_PERIOD) - int64_t(frame.start_time);
-    if (plant("frame_time")) offset += int64_t(SYS_CLOCK_PERIOD) * 100;
     auto found = timestamp_offset_.find(epoch);
     if (found == timestamp_offset_.end()) {
         timestamp_offset_[epoch] = offset;
         return;
     }
+    if (plant("frame_time")) offset += 3000 * int64_t(NS);
     if (std::llabs(offset - found->second) > int64_t(2500 * NS))
         report.fail(name + ": timestamp " + std::to_string(timestamp) + " ticks, its frame start gives " +
                     std::to_string((int64_t(frame.start_time) + found->second) / int64_t(SYS_CLOCK_PERIOD)));
