@@ -279,8 +279,8 @@ scan_period NS                  one scan frame strobe, then a scan pixel strobe 
                                 nanoseconds to the end of the run
 local_ip_writes COUNT           LOCAL_IP written COUNT times, in turn 10.254.90.60 and the
                                 boot address 192.168.1.100, each command sent to the address
-                                in force once the previous reply has come; until 20 us after
-                                the last reply a frame may come from either address, whole
+                                in force once the previous reply has come. Until 20 us after
+                                the last reply a frame may come from either address, whole.
 commit_before_start CYCLES      between frames, a commit naming the shadow half, placed so that
                                 the table hold issues it CYCLES stripe_clk cycles before the
                                 frame start of the next frame
@@ -478,9 +478,9 @@ stripe_reset_marker_in_flight         stripe resets landing around the sort's wr
                                       among frames of two row times: markers lost or cut in the   Scan position and
                                       FIFO allowed, every marker that arrives with its own        timestamp
                                       frame's timestamp and probe count
-local_ip_while_sending                LOCAL_IP written 140 times in turn to two addresses while    Transmit path
-                                      a marker packet leaves every 3.9 us: every frame with a
-                                      right IPv4 header checksum and one address whole
+local_ip_while_sending                LOCAL_IP written 140 times in turn to two addresses         Transmit path
+                                      while a marker packet leaves every 3.9 us: every frame
+                                      with a right IPv4 header checksum and one address whole
 ====================================  ==========================================================  =========================
 
 The following table lists the cases of the event image. Each is built on a
