@@ -138,9 +138,17 @@ fraction packets                       header and every word pair equal to the m
 held swap                              a fraction may hold more frames than FRAMES_PER_FRACTION
                                        only through a held swap, never fewer, and SWAPS_HELD
                                        agrees
+record frame numbers                   every record taken before a marker carries that
+                                       marker's frame number, and a dropped frame's marker
+                                       follows no record, except across a stripe reset
 timestamp                              steps between markers within 400 ticks of the steps
-                                       between the frame syncs sent
-scan position                          equal to the strobes sent up to the frame's sync
+                                       between the frame syncs sent, and every marker within
+                                       2.5 us of its own frame start against the first marker
+                                       since the sys reset
+scan position                          equal to the strobes sent up to the frame's sync, or
+                                       with ``scan_period`` to the probe strobes sent up to its
+                                       frame start, a strobe within 100 ns of it counting either
+                                       way
 loss totals                            LOSS_TOTALS 0 to 15 equal the sums over the marker
                                        packets received since the last sys reset
 FRAME_COUNT                            equals the frames started since the last stripe reset, none
@@ -239,7 +247,9 @@ wait_us US                      the sensor goes on with background rows
 filler_frames N                 N background frames of 16 rows, for example to cover a
                                 sweep or a bank clear
 uncertain                       the frame is not compared with the model
-repeat_frame N                  the frame is sent N times
+repeat_frame N                  the frame is sent N times, each copy with the directives
+                                ``uncertain``, ``allow_losses`` and ``hold_by_timing`` given
+                                before this line
 replay                          the register replay sequence of section `Register replay`_
 require_multiple, require_held  the case fails unless a record with k above 1 came, or a swap
                                 was held
@@ -262,6 +272,15 @@ hold_by_timing                  the frame is compared with the model if the sort
                                 frame four before it was not written at its frame start
 markers_in_order                the markers taken by the variant core number the frames 0, 1,
                                 2 and so on, each once
+after_sync FRAMES NS DIRECTIVE  the directive NS nanoseconds after the frame sync of the frame
+                                sent FRAMES frames before this one (0 this frame), so that the
+                                frames queued ahead keep the sensor going while it runs
+scan_period NS                  one scan frame strobe, then a scan pixel strobe every NS
+                                nanoseconds to the end of the run
+local_ip_writes COUNT           LOCAL_IP written COUNT times, in turn 10.254.90.60 and the
+                                boot address 192.168.1.100, each command sent to the address
+                                in force once the previous reply has come. Until 20 us after
+                                the last reply a frame may come from either address, whole.
 commit_before_start CYCLES      between frames, a commit naming the shadow half, placed so that
                                 the table hold issues it CYCLES stripe_clk cycles before the
                                 frame start of the next frame
@@ -291,6 +310,13 @@ stripe-to-sys FIFO. A held frame fails when that marker of the frame four
 before it came more than 250 ns after its frame start, and a frame marked not
 held fails when it came more than 250 ns before. The margin covers the sort's
 input and output registers.
+
+A stripe reset empties the stripe-to-sys FIFO, but marker words already past
+its read side can still be taken after the reset. A marker whose word 0 came
+before a stripe reset and that is followed by another word 0 is therefore left
+out with its records, and the records taken after its word 0 go to the next
+marker. Frames whose sync comes after the reset's release are numbered from 0,
+also those queued before the reset.
 
 The hot-pixel lines of a case (section Case files of the model's README) are
 register writes as well. The bench writes HOT_PIXEL_ADDRESS when it changes and
@@ -437,6 +463,24 @@ hot_pixel_delayed_copies              delayed copies of a list word and a commit
 ring_merge_overwritten                event_ring_merge_overwritten on the counting image          Pixel ring, Work queue
 scan_coincident_strobes               event_scan_coincident_strobes on the counting image, the    Scan position and
                                       position in the next frame's marker                         timestamp
+busy_frame_numbers                    640 single-pixel blobs in rows 0, 2, 4 and 6 of a 7-row     Records, Event sort,
+                                      frame, then eight frames of two row times: every record     Frame format
+                                      with its own frame number before its marker, walk queue
+                                      losses counted, the short frames without records
+partial_frame_numbers                 the same busy frame, a right receiver reset that ends the   Records, Reset of one
+                                      next frame partial and drops those after it: every record   domain
+                                      with its own frame number, no record in a dropped frame
+held_marker_frame_table               forty frames of two row times behind held swaps, marker     Scan position and
+                                      packets waiting behind fraction packets, probe strobes      timestamp, Event sort
+                                      every 700 ns: every marker with the timestamp and probe
+                                      count of its own frame start
+stripe_reset_marker_in_flight         stripe resets landing around the sort's write of a marker   Reset of one domain,
+                                      among frames of two row times: markers lost or cut in the   Scan position and
+                                      FIFO allowed, every marker that arrives with its own        timestamp
+                                      frame's timestamp and probe count
+local_ip_while_sending                LOCAL_IP written 140 times in turn to two addresses         Transmit path
+                                      while a marker packet leaves every 3.9 us: every frame
+                                      with a right IPv4 header checksum and one address whole
 ====================================  ==========================================================  =========================
 
 The following table lists the cases of the event image. Each is built on a
@@ -491,6 +535,17 @@ event_busy_then_short_frames          112 blobs of 8 x 7 pixels in a frame of 7 
                                       busy frame held whole, each short one held or marked not
                                       held as the frames in flight at its start decide, markers
                                       in order
+event_busy_frame_numbers              busy_frame_numbers on the event image, the events of each   Records, Event sort
+                                      record in its own frame
+event_partial_frame_numbers           partial_frame_numbers on the event image                    Records, Reset of one
+                                                                                                  domain
+event_held_marker_frame_table         forty frames of two row times with twenty single-pixel      Scan position and
+                                      blobs per stripe, walked for longer than a frame time, the  timestamp, Event sort
+                                      sort falling behind: every marker and event with its own
+                                      frame's timestamp and probe count
+event_stripe_reset_marker_in_flight   stripe_reset_marker_in_flight on the event image            Reset of one domain
+event_local_ip_while_sending          local_ip_while_sending on the event image, event packets    Transmit path
+                                      closed at every marker
 event_hot_pixel_*                     the seventeen hot_pixel cases of the counting image, with   Hot-pixel list
                                       the events of every record and marker word 6 in the
                                       stream
