@@ -1841,7 +1841,8 @@ void Run::compare() {
 
         auto records = found->second->records;
         readout::sort_records(records);
-        if (frame.losses) {
+        // A frame not held carries no count, so it is compared as one.
+        if (frame.losses && !not_held_.count(index)) {
             loss_check(frame.losses, name, records, result, found->second->marker);
             continue;
         }
