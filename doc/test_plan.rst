@@ -399,6 +399,12 @@ partial_then_dropped                  a left frame sync in place of row 1 of a f
 busy_then_short_frames                112 blobs of 8 x 7 pixels in a frame of 7 rows, then eight  Event sort, Frame format
                                       frames of two row times: the busy frame held whole, each
                                       short one held or marked not held, markers in order
+seam_overload                         THRESHOLD 0 over random offsets, two frames of 12 and 3     Abandoned frames, Loss
+                                      rows with every pixel foreground between one-row dark       counters
+                                      frames: the overloaded blob lost only to counted
+                                      overflows, late seam counts but no record in the dark
+                                      frames after it, every marker in order, the frames after
+                                      a 60-row dark frame exact with their seam blobs
 hot_pixel_empty_list                  empty lists after configuration and after a commit of end   Hot-pixel list
                                       words, marker half bit 0 then 1, list bit clear
 hot_pixel_random_256                  256 random entries in stripe 2 and 40 in stripe 6 under a   List verification
@@ -491,6 +497,8 @@ event_busy_then_short_frames          112 blobs of 8 x 7 pixels in a frame of 7 
                                       busy frame held whole, each short one held or marked not
                                       held as the frames in flight at its start decide, markers
                                       in order
+event_seam_overload                   seam_overload with frames of 9 and 5 rows and other         Abandoned frames, Loss
+                                      offsets, noise and pixels, with the events of every frame   counters
 event_hot_pixel_*                     the seventeen hot_pixel cases of the counting image, with   Hot-pixel list
                                       the events of every record and marker word 6 in the
                                       stream
