@@ -81,7 +81,8 @@ FRACTION_LINES      2048          32           sweep of 16,384 words (0.63 ms at
                                                burst at 20 M events/s
 POWER_UP_BITS       18            8            power-up timer of 10 us instead of 10.5 ms
 STABLE_WINDOWS      100           4            a clock is declared present after 41 us
-frame height        1024 rows     3 to 40      short frames with any row numbers
+frame height        1024 rows     1 to 256     short frames with any row numbers, and full frames
+                                               in event_tracks_dose
 ==================  ============  ===========  ====================================================
 
 Records in rows 16 and above are dropped by the counting core as outside the
@@ -405,6 +406,8 @@ seam_overload                         THRESHOLD 0 over random offsets, two frame
                                       overflows, late seam counts but no record in the dark
                                       frames after it, every marker in order, the frames after
                                       a 60-row dark frame exact with their seam blobs
+seam_overload_7_10                    seam_overload with overloaded frames of 7 and 10 rows and   Abandoned frames, Loss
+                                      other offsets, noise and pixels                             counters
 hot_pixel_empty_list                  empty lists after configuration and after a commit of end   Hot-pixel list
                                       words, marker half bit 0 then 1, list bit clear
 hot_pixel_random_256                  256 random entries in stripe 2 and 40 in stripe 6 under a   List verification
@@ -499,6 +502,11 @@ event_busy_then_short_frames          112 blobs of 8 x 7 pixels in a frame of 7 
                                       in order
 event_seam_overload                   seam_overload with frames of 9 and 5 rows and other         Abandoned frames, Loss
                                       offsets, noise and pixels, with the events of every frame   counters
+event_seam_overload_7_10              seam_overload_7_10 with the events of every frame           Abandoned frames, Loss
+                                                                                                  counters
+event_tracks_dose                     four frames of 1024 rows of tracks of the track model, two  Rates, Merge unit
+                                      at 0.0180 and two at 0.0191 electrons per pixel, THRESHOLD
+                                      and HIT_LEVEL 20, no loss of any kind
 event_hot_pixel_*                     the seventeen hot_pixel cases of the counting image, with   Hot-pixel list
                                       the events of every record and marker word 6 in the
                                       stream
@@ -836,10 +844,31 @@ make full-ring VARIANT=event    the bench with the image's ring of 2^20 entries 
                                 2048) and event_full_size_ring, the ring_full burst frame 6,000
                                 times and a light frame 2,400 times, 280 ms simulated, outside
                                 continuous integration
+make sustained                  the long-run driver (``sustained.cpp``) at full size
+                                (FRACTION_LINES 2048) on SUSTAINED_CASE, by default
+                                ``sustained_VARIANT.case``, outside continuous integration
 ==============================  ==================================================================
 
 ``make tb`` at the top level runs ``make run`` for both images, each in its own
 build folder.
+
+The long-run driver sends full frames back to back from the one frame block of
+a ``.case`` file, seeded by the frame number (or by ``bench first_seed`` plus
+it), compares every record, marker and event or fraction packet with the model,
+and fails on any loss count. It also judges the stated rates unless the case
+says ``bench rates 0``. The release runs the following cases.
+
+==================================  =========================================================
+Case                                Frames
+==================================  =========================================================
+sustained_counting                  100 frames at 0.0191 electrons per pixel, four fractions
+sustained_event                     24 frames at 0.0191, the event rate judged
+sustained_event_rate                24 frames at 0.0216, 10 M events/s
+sustained_event_tracks_0180         8 frames of 18,874 tracks (0.0180), seeds 1800 to 1807,
+                                    THRESHOLD and HIT_LEVEL 20, no loss
+sustained_event_tracks_0191         12 frames of 20,028 tracks (0.0191), seeds 1910 to 1921,
+                                    THRESHOLD and HIT_LEVEL 20, no loss
+==================================  =========================================================
 
 A case that cannot run fails. A missing result line, a time-out, an exception
 or a missing unit is a failure, never a skip.

@@ -107,12 +107,16 @@ chain_coverage() {
     "$out/tb_counting/coverage/merged.dat" "$out/tb_event/coverage/merged.dat"
 }
 
-# -- full-size runs at the stated rates
+# -- full-size runs at the stated rates and doses
 chain_sustained() {
   step sustained_counting make -C tests/tb sustained VARIANT=counting BUILD="$out/tb_counting"
   step sustained_event make -C tests/tb sustained VARIANT=event BUILD="$out/tb_event"
   step sustained_event_rate make -C tests/tb sustained VARIANT=event BUILD="$out/tb_event" \
     SUSTAINED_CASE="$PWD/tests/cases/sustained_event_rate.case"
+  for dose in 0180 0191; do
+    step "sustained_event_tracks_$dose" make -C tests/tb sustained VARIANT=event BUILD="$out/tb_event" \
+      SUSTAINED_CASE="$PWD/tests/cases/sustained_event_tracks_$dose.case"
+  done
 }
 
 chain_tests & tests_pid=$!

@@ -121,6 +121,8 @@ struct LongCase {
     int      fractions  = 0;
     int      frames     = 0;
     uint64_t timeout_ms = 0;
+    bool     rates      = true;  // stated rates judged, or losses and the model alone
+    long     first_seed = -1;    // frame n seeded with first_seed + n, or with n
 
     // the top-level cases' side clocks unless the case sets its own
     DriftSettings left{60.0, 25.0, 200.0 * US, 0.0};
@@ -159,6 +161,8 @@ LongCase load_case(const std::string& path) {
             if (words[1] == "fractions")       spec.fractions  = int(value);
             else if (words[1] == "frames")     spec.frames     = int(value);
             else if (words[1] == "timeout_ms") spec.timeout_ms = uint64_t(value);
+            else if (words[1] == "rates")      spec.rates      = value != 0;
+            else if (words[1] == "first_seed") spec.first_seed = value;
             else throw std::runtime_error(spec.name + ": unknown bench line " + words[1]);
             continue;
         }
@@ -373,8 +377,9 @@ RowSlot LongRun::filler(uint64_t index) {
 
 void LongRun::queue_next_frame() {
     uint32_t number = next_frame_++;
-    std::istringstream text(spec_.header + "frame " + std::to_string(number) + spec_.frame_rest + "\n" + spec_.body +
-                            "end\n");
+    std::string seed = spec_.first_seed < 0 ? "" : " seed " + std::to_string(spec_.first_seed + long(number));
+    std::istringstream text(spec_.header + "frame " + std::to_string(number) + spec_.frame_rest + seed + "\n" +
+                            spec_.body + "end\n");
     readout::Case generated = readout::parse_case(text, spec_.name);
     const readout::CaseFrame& frame = generated.frames.at(0);
     auto result = readout::process_frame(frame.frame, frame.settings);
@@ -818,7 +823,7 @@ void LongRun::summary() {
         std::printf("frames through variant   %10llu\n", static_cast<unsigned long long>(frames_done_));
         std::printf("frame period, syncs      %10.3f us, %.2f frames/s\n", sensor / double(US), double(1e12) / sensor);
         std::printf("frame period, timestamps %10.3f us, %.2f frames/s\n", device / double(US), double(1e12) / device);
-        if (double(1e12) / device < STATED_FRAME_RATE * scale)
+        if (spec_.rates && double(1e12) / device < STATED_FRAME_RATE * scale)
             report.fail(format("%.2f frames/s, the stated rate is %.0f", double(1e12) / device, STATED_FRAME_RATE * scale));
     }
     if (latency_count_)
@@ -875,13 +880,14 @@ void LongRun::summary() {
             if (done[i]->number - done[i - 1]->number != per_fraction)
                 report.fail(format("fraction %u holds %u frames", done[i - 1]->number,
                                    done[i]->number - done[i - 1]->number));
+            if (!spec_.rates) continue;
             if (1e12 / period < STATED_FRACTION_RATE * scale)
                 report.fail(format("%.2f fractions/s, the stated rate is %.0f", 1e12 / period, STATED_FRACTION_RATE * scale));
             if (double(words) / (period * 1e-12) / 1e6 < STATED_FRACTION_MB * scale)
                 report.fail(format("%.2f MB/s of fraction words, the stated rate is %.0f",
                                    double(words) / (period * 1e-12) / 1e6, STATED_FRACTION_MB * scale));
         }
-        if (done.size() < 2) report.fail("fewer than two whole fractions, so no fraction period was measured");
+        if (spec_.rates && done.size() < 2) report.fail("fewer than two whole fractions, so no fraction period was measured");
     }
     if (spec_.model.event) {
         std::printf("event packets            %10llu compared, %llu differ, %llu frames with other words\n",
@@ -909,7 +915,7 @@ void LongRun::summary() {
                         8.0 * per_frame / period / 1e6);
             std::printf("event packets on link    %10.3f ms span, %.2f MB/s of payload, %.2f MB/s on the wire\n",
                         span * 1e3, double(data) / span / 1e6, double(wire) / span / 1e6);
-            if (8.0 * per_frame / period / 1e6 < STATED_EVENT_MB * scale)
+            if (spec_.rates && 8.0 * per_frame / period / 1e6 < STATED_EVENT_MB * scale)
                 report.fail(format("%.2f MB/s of events, the stated rate is %.0f", 8.0 * per_frame / period / 1e6,
                                    STATED_EVENT_MB * scale));
         }
