@@ -521,6 +521,12 @@ stripe-to-sys FIFO is reset with the sys domain and refills some cycles later.
 The event core's unit testbench offers one in that cycle (section `Event core
 unit testbench`_).
 
+The seam overload cases are written by ``tests/tb/seam_overload_cases.py``.
+Their overloaded frames overflow the seam FIFOs on purpose, and a seam loss is
+counted in the token that follows it, so the dark frames after them may carry
+fragment table and pixel ring counts but no record. Only the frames after a
+dark frame longer than the merge unit's time-out must equal the model exactly.
+
 The counterexample cases carry the situations of the counting testbench cases
 (``tests/cases/counting_*.txt``) to the device pins. Their cycle patterns cannot
 be forced from the pins, because the SRAM controller decides its ready and the
