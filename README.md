@@ -241,6 +241,7 @@ built, each with its reason.
 | 30 | A hot-pixel write that meets a stripe reset in the sys_clk cycle after the register file accepts it can be lost while HOT_PIXEL_STATUS reads 2, and a list word that arrives in the reset's first stripe_clk cycle reaches the stripes, which the testbench's port monitor counts as an error. Case hot_pixel_reset_queued_write fails in both images and stays in as a known miss (design review finding 24) | The register file replies from the crossing's ready in the cycle of the write, but the crossing's start is registered a cycle later, when the reset has already cleared ready, so the write never starts. The fix is in the shell's MAC and not built. Whether a word arriving in the reset's first cycle may be applied is not settled: the hot-pixel design allows it and the monitor's rule does not |
 | 31 | The merge unit meets 120 MHz out of context on seed 1 (128.24 MHz) but not on seed 2 (119.42 MHz), on the fragment FIFO head into work_first and work_ready_q, about 10 levels of logic | The unit's frame counter replaced its four-entry frame queue, which dropped a fifth frame start; the failing path is not in the changed logic. Seeds 3 and 4 gave 124.97 and 129.27 MHz in a trial run of the same RTL |
 | 32 | With the new shell map the shell's receive parser is the worst sys_clk path of six of the eight routed runs of 17d689c: byte_data into byte_is_mac (6 to 7 LUT, 7.37 to 8.18 ns) and byte_position or frame_needed into frame_long_enough (5 to 6 LUT, up to 8.15 ns); counting seeds 1, 3 and 4 missed on it by 0.03 to 0.15 ns, and event seeds 3 and 4 missed sys_clk | The map fixes these cells, so only the routing differs between runs. The map was chosen by the placer's estimate, which did not show these paths, and no placement with it was routed before the release. The fixes, not made: choose the map from routed shell-free runs by their routed shell paths, and add a register stage to the parser's address compare, a shell change that needs that new map (runs/release/1.2.md, section 3) |
+| 33 | Cases seam_overload, seam_overload_7_10, event_seam_overload, event_seam_overload_7_10 and event_tracks_dose fail, and so do the release's sustained_event_tracks_0180 (7 of 8 frames with a loss) and sustained_event_tracks_0191 (12 of 12) (runs/tb/seam_dose_cases.md) | After a frame that overflows the seam FIFOs, frames sent 120 us later lose seam records to fragment table overflows, and in the 7_10 cases no marker leaves again. With tracks at 0.0180 and 0.0191 electrons per pixel the markers count fragment table overflows. The merge unit is not yet mended for either. The full-size runs also count sort buffer and stripe-to-sys FIFO overflows, whose cause is not known |
 
 ## Layout
 
