@@ -1098,8 +1098,8 @@ sort unit, list bits           22,231 checks passed, 17 of 17 planted        com
 seam overload and track dose   counting 53 of 56 and event 32 of 36 cases    ``runs/tb/seam_dose_cases.md``
 cases                          passed on the RTL of e697992, the five new
                                cases failing there as they should, and both
-                               sustained track cases failing, one known miss
-                               in each image
+                               sustained track cases failing, one known
+                               miss in each image
 =============================  ============================================  ============================
 
 The event image's ring at the image's size is given in ``runs/tb/event_image.md``.
