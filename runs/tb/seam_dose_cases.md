@@ -72,6 +72,17 @@ frame changed, failed event_seam_overload at frames 17 to 19:
 
     FAIL   4771.117 us: frame 17: pipeline marker word 4 4000000000110000, model 4000000000110010
 
+## Other runs on the same checkout
+
+Both full case lists ran with two cases at a time. The counting image gave
+`tb: 53 passed, 2 failed, 1 known misses` and the event image `tb: 32 passed,
+3 failed, 1 known misses`, the failures being the new cases and the misses
+hot_pixel_reset_queued_write of each image. `make faults` caught 12 of 12
+plants on the counting image and 11 of 11 on the event image. The unchanged
+sustained_event case still judges the rate and fails on it as before:
+
+    FAIL  48165.045 us: 72.11 MB/s of events, the stated rate is 80
+
 ## Not checked
 
 The cases were not run on a mended design, so they are not yet seen to pass.
