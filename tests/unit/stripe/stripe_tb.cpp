@@ -885,6 +885,42 @@ const std::vector<std::string> W_SHAPE = {
 const std::vector<std::string> RING = {
     "..###..", ".#...#.", "#.....#", "#.....#", ".#...#.", "..###.."};
 
+// Twenty single-pixel blobs in each of the rows, so the work queue backs up
+// behind the frame. Blobs of adjacent rows are three columns apart.
+Canvas busy_canvas(int rows, const std::vector<int>& lit) {
+    Canvas canvas(rows);
+    for (int r : lit)
+        for (int i = 0; i < 20; ++i) canvas.set(r, 3 + 6 * i + (r % 4 == 2 ? 1 : 0) + (r % 2) * 3, 200 + 10 * (i % 10));
+    return canvas;
+}
+
+// Every record between two tokens carries the frame number of the later
+// token; a frame named in blobs gives each of its blobs a record or a loss.
+void check_frame_numbers(Checker& checker, const std::vector<Frame>& frames, const Outputs& out,
+                         const std::map<size_t, int>& blobs) {
+    auto split = split_frames(out);
+    for (size_t f = 0; f < frames.size() && f < split.size(); ++f) {
+        std::string tag = "frame " + std::to_string(frames[f].number);
+        for (uint64_t r : split[f].records)
+            if (int((r >> 16) & 0xFFF) != (frames[f].number & 0xFFF)) {
+                checker.fail("record with another frame's number before the token", tag + " record frame " +
+                                                                                      std::to_string((r >> 16) & 0xFFF));
+                break;
+            }
+        auto it = blobs.find(f);
+        if (it == blobs.end() || !split[f].has_token) continue;
+        uint64_t token = split[f].token;
+        int ring = int((token >> 40) & 0xFFF), queue = int((token >> 8) & 0xFF), oversized = int(token & 0xFF);
+        int accounted = int(split[f].records.size()) + ring + queue + oversized;
+        if (getenv("TB_VERBOSE"))
+            std::printf("    %s: %zu records, ring %d, queue %d, oversized %d\n", tag.c_str(),
+                        split[f].records.size(), ring, queue, oversized);
+        if (accounted != it->second)
+            checker.fail("blobs neither recorded nor counted", tag + " accounted " + std::to_string(accounted) +
+                                                                 " of " + std::to_string(it->second));
+    }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1284,6 +1320,83 @@ int main(int argc, char** argv) {
         expects[0].label_overflows = -2;
         expects[0].ring_overflows = -2;
         run_frames("flood: queue overflow, sweep, recovery", bench, frames, all, expects, result);
+    }
+
+    // -- a busy frame, its completions still queued while short frames pass
+    //    through the labeler: every record keeps its own frame's number and
+    //    leaves before its frame's token, and every blob is a record or a loss
+    if (want("late_completions")) {
+        std::mt19937 rng(21);
+        Bench bench(21);
+        Settings settings = default_settings(rng);
+        bench.apply_settings(settings);
+        std::vector<Frame> frames;
+        frames.push_back(build_frame(1200, 0, busy_canvas(7, {0, 2, 4, 6}), settings, rng));
+        for (int f = 1; f <= 8; ++f) {
+            frames.push_back(build_frame(1200 + f, 0, Canvas(f % 3 == 0 ? 2 : 1), settings, rng));
+        }
+        for (const auto& frame : frames) bench.drive_frame(frame);
+        std::vector<Expect> expects(frames.size());
+        expects[0].exact = false;
+        expects[0].label_overflows = -2;
+        expects[0].ring_overflows = -2;
+        expects[0].queue_overflows = -2;
+        run_frames("late completions, short frames behind", bench, frames,
+                   std::vector<Settings>(frames.size(), settings), expects, result, 0, false,
+                   [&](Checker& checker) { check_frame_numbers(checker, frames, bench.outputs(), {{0, 80}}); });
+    }
+
+    // -- a busy frame cut in a row, then frames dropped with no rows: the
+    //    dropped frames carry no records
+    if (want("dropped_after_partial")) {
+        std::mt19937 rng(22);
+        Bench bench(22);
+        Settings settings = default_settings(rng);
+        bench.apply_settings(settings);
+        std::vector<Frame> frames;
+        Frame partial = build_frame(1300, 0, busy_canvas(9, {0, 1, 2, 3, 4, 5, 6, 7}), settings, rng);
+        frames.push_back(partial);
+        bench.top().frame_start = 1;
+        bench.top().frame_number = partial.number;
+        bench.tick();
+        bench.top().frame_start = 0;
+        for (int i = 0; i < 4; ++i) bench.tick();
+        for (size_t r = 0; r < partial.rows.size(); ++r) {
+            bench.top().row_start = 1;
+            bench.top().row_number = partial.rows[r].number;
+            bench.tick();
+            bench.top().row_start = 0;
+            int columns = r + 1 == partial.rows.size() ? 60 : COLUMNS;
+            for (int c = 0; c < columns; ++c) {
+                bench.top().pixel_valid = 1;
+                bench.top().column_address = c;
+                bench.top().pixel_value = partial.rows[r].raw[c] & 0x3FF;
+                bench.tick();
+            }
+            bench.top().pixel_valid = 0;
+            for (int i = columns + 1; i < ROW_SPACING; ++i) bench.tick();
+        }
+        bench.top().frame_end = 1;
+        bench.tick();
+        bench.top().frame_end = 0;
+        for (int i = 1; i < partial.gap; ++i) bench.tick();
+        for (int f = 1; f <= 8; ++f) {
+            Frame dropped;
+            dropped.number = 1300 + f;
+            dropped.gap = 2 * ROW_SPACING;
+            frames.push_back(dropped);
+            bench.drive_frame(dropped);
+        }
+        std::vector<Expect> expects(frames.size());
+        expects[0].exact = false;
+        expects[0].label_overflows = -2;
+        expects[0].ring_overflows = -2;
+        expects[0].queue_overflows = -2;
+        // a row cut short is not labeled
+        frames[0].rows.pop_back();
+        run_frames("dropped frames after a partial one", bench, frames,
+                   std::vector<Settings>(frames.size(), settings), expects, result, 0, false,
+                   [&](Checker& checker) { check_frame_numbers(checker, frames, bench.outputs(), {{0, 160}}); });
     }
 
     // -- reset in mid-frame, then traffic from the first cycle after it
