@@ -895,7 +895,8 @@ Canvas busy_canvas(int rows, const std::vector<int>& lit) {
 }
 
 // Every record between two tokens carries the frame number of the later
-// token; a frame named in blobs gives each of its blobs a record or a loss.
+// token. A frame named in blobs, whose blobs are single pixels, gives each
+// of them a record or a loss.
 void check_frame_numbers(Checker& checker, const std::vector<Frame>& frames, const Outputs& out,
                          const std::map<size_t, int>& blobs) {
     auto split = split_frames(out);
@@ -910,11 +911,12 @@ void check_frame_numbers(Checker& checker, const std::vector<Frame>& frames, con
         auto it = blobs.find(f);
         if (it == blobs.end() || !split[f].has_token) continue;
         uint64_t token = split[f].token;
-        int ring = int((token >> 40) & 0xFFF), queue = int((token >> 8) & 0xFF), oversized = int(token & 0xFF);
-        int accounted = int(split[f].records.size()) + ring + queue + oversized;
+        int labels = int(token >> 52), ring = int((token >> 40) & 0xFFF), queue = int((token >> 8) & 0xFF);
+        int oversized = int(token & 0xFF);
+        int accounted = int(split[f].records.size()) + labels + ring + queue + oversized;
         if (getenv("TB_VERBOSE"))
-            std::printf("    %s: %zu records, ring %d, queue %d, oversized %d\n", tag.c_str(),
-                        split[f].records.size(), ring, queue, oversized);
+            std::printf("    %s: %zu records, labels %d, ring %d, queue %d, oversized %d\n", tag.c_str(),
+                        split[f].records.size(), labels, ring, queue, oversized);
         if (accounted != it->second)
             checker.fail("blobs neither recorded nor counted", tag + " accounted " + std::to_string(accounted) +
                                                                  " of " + std::to_string(it->second));
@@ -1397,6 +1399,35 @@ int main(int argc, char** argv) {
         run_frames("dropped frames after a partial one", bench, frames,
                    std::vector<Settings>(frames.size(), settings), expects, result, 0, false,
                    [&](Checker& checker) { check_frame_numbers(checker, frames, bench.outputs(), {{0, 160}}); });
+    }
+
+    // -- losses of short frames while a busy frame's token waits on a slow
+    //    estimator: each frame's token counts its own losses
+    if (want("late_losses")) {
+        std::mt19937 rng(23);
+        Bench bench(23);
+        Settings settings = default_settings(rng);
+        settings.stub_delay = 40;
+        bench.apply_settings(settings);
+        std::vector<Frame> frames;
+        std::map<size_t, int> blobs;
+        frames.push_back(build_frame(1400, 0, busy_canvas(7, {0, 1, 2, 3, 4, 5, 6}), settings, rng));
+        blobs[0] = 140;
+        for (int f = 1; f <= 8; ++f) {
+            frames.push_back(build_frame(1400 + f, 0, busy_canvas(2, {0}), settings, rng));
+            blobs[f] = 20;
+        }
+        for (const auto& frame : frames) bench.drive_frame(frame);
+        std::vector<Expect> expects(frames.size());
+        for (auto& expect : expects) {
+            expect.exact = false;
+            expect.label_overflows = -2;
+            expect.ring_overflows = -2;
+            expect.queue_overflows = -2;
+        }
+        run_frames("losses of short frames behind a busy one", bench, frames,
+                   std::vector<Settings>(frames.size(), settings), expects, result, 0, false,
+                   [&](Checker& checker) { check_frame_numbers(checker, frames, bench.outputs(), blobs); });
     }
 
     // -- reset in mid-frame, then traffic from the first cycle after it
