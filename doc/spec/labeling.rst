@@ -64,7 +64,7 @@ parent             9       root of the label's blob, the label itself for a root
 alive              1       set for a root of an open blob
 generation         4       incremented each time the label is taken
 edge               1       the root has been named to the merge unit
-frame              2       low bits of the frame count when the label was taken
+frame              2       tag of the frame in which the label was taken
 next               9       member list of a root, and the free list
 member tail        9       last label in a root's member list
 record             288     moment record and the pixel ring pointers of a root
@@ -109,7 +109,7 @@ modulo 512.
 Work queue
 ----------
 
-The work queue holds four kinds of entry, executed strictly in queue order. The
+The work queue holds five kinds of entry, executed strictly in queue order. The
 following table gives them.
 
 =============  ===========================  ================================================
@@ -118,20 +118,35 @@ Entry          Fields                       Queued
 MERGE          victim, survivor             during the pass, when found
 EDGE           row, left and right label    at the end of the pass, for every row
 COMPLETION     label, row tag               after the row's EDGE, for every candidate
-FRAME_END      frame                        after the completions of the empty pass
+FRAME_START    frame, frame tag             after the EDGE of the first row of a frame
+FRAME_END      frame, leak flag, label and  after the completions of the empty pass
+               work queue overflows
 =============  ===========================  ================================================
+
+FRAME_START is a FRAME_END entry with bit 17 set. The executor takes the frame
+number of every blob it closes from the last FRAME_START it has executed, so a
+frame's completions keep its number however many frames the passes are ahead.
+A frame without rows has no FRAME_START and no completions. The label and work
+queue overflows of a frame's passes are counted by the pass side and carried in
+its FRAME_END entry.
 
 The queue holds QUEUE_DEPTH MERGE and COMPLETION entries, 128 by default from
 the dose study (section `Work queue depth`_), in a block memory of 512 entries.
-EDGE and FRAME_END entries are always taken, in the entries above QUEUE_DEPTH. A MERGE or
+EDGE, FRAME_START and FRAME_END entries are always taken, in the entries above QUEUE_DEPTH. A MERGE or
 COMPLETION that finds the queue full is dropped and counted as a work queue
 overflow. A dropped merge leaves two blobs where there is one, and both are
 completed because of the candidate rule. A dropped completion leaves its blob
 open. When such a frame's FRAME_END entry is executed, a sweep starts that
-closes every root of that frame (by its frame bits) that is still alive, without
-measuring it, and frees its labels. The sweep runs only in executor cycles that
-no queue entry can use, one label per visit, and the next FRAME_END waits for
-it. It takes 4 cycles per label and 2 more per root it closes.
+closes every root with that frame's tag that is still alive, without measuring
+it, and frees its labels. The sweep runs only in executor cycles that no queue
+entry can use, one label per visit, and the next FRAME_END waits for it. It
+takes 4 cycles per label and 2 more per root it closes.
+
+Each frame labels with one of four tags. A frame that drops a completion holds
+its tag from its empty pass until its sweep ends, and every later frame takes a
+tag that is not held, so a sweep never meets a label of a later frame. A frame
+that finds all four tags held takes no label, and each of its runs is counted
+as a label overflow of that frame.
 
 Executor
 --------
@@ -161,6 +176,7 @@ MERGE of two blobs, victim of k labels    8 + 2(k − 1)     the member walk pau
 COMPLETION, discarded or measured         4
 COMPLETION, closing a lost blob           6                oversized, ring overwritten or walk
                                                            queue full, labels freed here
+FRAME_START                               1
 FRAME_END                                 1                waits for a running sweep
 label release after a walk                2
 ========================================  ===============  ======================================
@@ -316,9 +332,12 @@ After the last row of a frame the empty pass is made and FRAME_END is queued
 behind its completions. When the executor reaches it, every blob of the frame
 has been closed. It sends FRAME_END on the fragment port and passes a frame-end
 marker to the list walk, tagged with the number of blobs queued for the walk
-before it. The list walk, once those blobs are walked and every record of the
-frame has left the estimator, sends the frame-end token on the record port. The
-estimator gives exactly one record per started blob.
+before it. The marker carries the frame number, the pass side's counts from
+FRAME_END and the executor's own counts of the frame, which restart with the
+next frame. The list walk, once those blobs are walked and every record of the
+frame has left the estimator, sends the frame-end token on the record port,
+with its own pixel ring overflows of the frame added. The estimator gives
+exactly one record per started blob.
 
 Closed blobs and frame-end markers enter the list walk's queue through one
 write port. The labeler never pushes both in one cycle, because both come from
@@ -326,7 +345,8 @@ the executor, which works on one entry at a time. It pushes a blob only in the
 check cycle of a COMPLETION and a marker only in the cycle in which it takes
 FRAME_END from the queue. A simulation stops if both arrive together.
 
-The following table gives the loss counts of the token.
+The following table gives the loss counts of the token, each of the token's own
+frame.
 
 =====================  =================================================
 Count                  Incremented when
@@ -368,7 +388,8 @@ pixel ring               2           1024 x 36, four 9-bit write lanes
 run lists                1           128 x 23, two banks of 64 runs
 completion candidates    1           128 x 9, two banks of 64 labels
 walk queue               1           32 x 17, 16 closed blobs (fragment bit,
-                                     generation, frame) and 4 frame-end frames
+                                     generation, frame) and 4 frame-end frames,
+                                     whose 40 bits of counts are kept in flip-flops
 =======================  ==========  ===================================================
 
 The labeler uses five multipliers: two for I·c and I·c·x at every pixel and three

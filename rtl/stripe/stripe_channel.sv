@@ -109,6 +109,7 @@ module stripe_channel #(
   logic         end_push, end_full, marker_push, marker_full;
   logic [12:0]  end_id;
   logic [11:0]  marker_frame;
+  logic [39:0]  marker_losses;
   logic         record_request, record_grant;
   logic [8:0]   record_label;
   logic [287:0] record_q;
@@ -117,8 +118,6 @@ module stripe_channel #(
   logic [9:0]   ring_read_address;
   logic [35:0]  ring_read_data;
   logic [15:0]  ring_write_count;
-  logic         pass_parity, label_overflow, exec_parity, oversized_blob, ring_overflow;
-  logic [6:0]   queue_overflow;
   logic         pass_active;
   logic [9:0]   queue_count;
 
@@ -148,6 +147,7 @@ module stripe_channel #(
     .end_full            (end_full),
     .marker_push         (marker_push),
     .marker_frame        (marker_frame),
+    .marker_losses       (marker_losses),
     .marker_full         (marker_full),
     .walk_record_request (record_request),
     .walk_record_label   (record_label),
@@ -159,12 +159,6 @@ module stripe_channel #(
     .ring_read_address   (ring_read_address),
     .ring_read_data      (ring_read_data),
     .ring_write_count    (ring_write_count),
-    .pass_parity         (pass_parity),
-    .label_overflow      (label_overflow),
-    .queue_overflow      (queue_overflow),
-    .exec_parity         (exec_parity),
-    .oversized_blob      (oversized_blob),
-    .ring_overflow       (ring_overflow),
     .pass_active         (pass_active),
     .queue_count         (queue_count)
   );
@@ -192,6 +186,7 @@ module stripe_channel #(
     .end_full                  (end_full),
     .marker_push               (marker_push),
     .marker_frame              (marker_frame),
+    .marker_losses             (marker_losses),
     .marker_full               (marker_full),
     .record_request            (record_request),
     .record_label              (record_label),
@@ -203,12 +198,6 @@ module stripe_channel #(
     .ring_read_address         (ring_read_address),
     .ring_read_data            (ring_read_data),
     .ring_write_count          (ring_write_count),
-    .pass_parity               (pass_parity),
-    .label_overflow            (label_overflow),
-    .queue_overflow            (queue_overflow),
-    .exec_parity               (exec_parity),
-    .oversized_blob            (oversized_blob),
-    .exec_ring_overflow        (ring_overflow),
     .estimator_start           (estimator_start),
     .estimator_start_ready     (estimator_start_ready),
     .estimator_moments         (estimator_moments),

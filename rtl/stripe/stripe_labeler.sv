@@ -36,6 +36,7 @@ module stripe_labeler #(
   input  logic         end_full,
   output logic         marker_push,
   output logic [11:0]  marker_frame,
+  output logic [39:0]  marker_losses,
   input  logic         marker_full,
   input  logic         walk_record_request,
   input  logic [8:0]   walk_record_label,
@@ -47,14 +48,6 @@ module stripe_labeler #(
   input  logic [9:0]   ring_read_address,
   output logic [35:0]  ring_read_data,
   output logic [15:0]  ring_write_count,
-
-  // losses, each with the parity of its frame
-  output logic         pass_parity,
-  output logic         label_overflow,
-  output logic [6:0]   queue_overflow,
-  output logic         exec_parity,
-  output logic         oversized_blob,
-  output logic         ring_overflow,
 
   // status
   output logic         pass_active,
@@ -94,6 +87,22 @@ module stripe_labeler #(
   localparam int RUN_BITS        = 61;
 
   typedef enum logic [1:0] {ENTRY_MERGE, ENTRY_COMPLETION, ENTRY_EDGE, ENTRY_FRAME_END} entry_kind_t;
+
+  // FRAME_START shares the FRAME_END kind and sets this bit
+  localparam int FRAME_START_BIT = 17;
+
+  // FRAME_END carries the losses of the frame's passes
+  function automatic logic [35:0] frame_end_entry(input logic [11:0] frame, input logic leak,
+                                                  input logic [11:0] label_losses,
+                                                  input logic [7:0]  queue_losses);
+    return {queue_losses[7:4], ENTRY_FRAME_END, frame, 1'b0, queue_losses[3:0], leak, label_losses};
+  endfunction
+
+  function automatic logic [7:0] add8(input logic [7:0] count, input logic [6:0] amount);
+    logic [8:0] sum;
+    sum = 9'(count) + 9'(amount);
+    return sum[8] ? 8'hFF : sum[7:0];
+  endfunction
 
   // The constant is taken in signed digits, so 7 costs one subtraction.
   function automatic logic [39:0] times_constant(input logic [39:0] value, input int constant);
@@ -259,11 +268,11 @@ module stripe_labeler #(
   // -- work queue
   logic        queue_write;
   logic [8:0]  queue_write_address;
-  logic [31:0] queue_write_data;
+  logic [35:0] queue_write_data;
   logic [8:0]  queue_read_address;
-  logic [31:0] queue_q;
+  logic [35:0] queue_q;
 
-  stripe_sdp_ram #(.WIDTH(32), .DEPTH(512)) queue_ram (
+  stripe_sdp_ram #(.WIDTH(36), .DEPTH(512)) queue_ram (
     .clk           (clk),
     .write_enable  (queue_write),
     .write_bytes   (1'b1),
@@ -341,7 +350,12 @@ module stripe_labeler #(
   logic [9:0]  last_row;
   logic        last_row_valid;
   logic [1:0]  frame_tag;
-  logic [11:0] frame_numbers [2];
+  logic [3:0]  tags_swept;
+  logic        frame_unlabeled;
+  logic        sweep_done;
+  logic [1:0]  sweep_tag;
+  logic        leak_pending, candidates_cut;
+  logic [11:0] pass_frame;
   logic [1:0]  pre_count;
   logic        prefetch_ready;
   logic        pipeline_idle;
@@ -351,8 +365,6 @@ module stripe_labeler #(
 
   assign request_take = phase == PHASE_EXEC && request_count != 0;
   assign pass_active  = phase != PHASE_EXEC;
-  // losses of a pass are reported one cycle late, so their frame is too
-  always_ff @(posedge clk) pass_parity <= frame_tag[0];
 
   always_ff @(posedge clk) begin
     stream_start <= 1'b0;
@@ -364,7 +376,7 @@ module stripe_labeler #(
           pass_frame_end <= request_head[23];
           pass_row       <= request_head[22:13];
           pass_adjacent  <= !request_head[23] && last_row_valid && request_head[22:13] == last_row + 10'd1;
-          frame_numbers[frame_tag[0]] <= request_head[11:0];
+          pass_frame     <= request_head[11:0];
           stream_start   <= !request_head[23];
           stream_bank    <= request_head[12];
           pre_count      <= '0;
@@ -404,14 +416,40 @@ module stripe_labeler #(
     if (pass_finish) begin
       last_row       <= pass_frame_end ? last_row : pass_row;
       last_row_valid <= !pass_frame_end;
-      if (pass_frame_end) frame_tag <= frame_tag + 2'd1;
     end
 
     if (reset) begin
       phase          <= PHASE_EXEC;
       stream_start   <= 1'b0;
       last_row_valid <= 1'b0;
-      frame_tag      <= '0;
+    end
+  end
+
+  // -- frame tags
+  // A frame whose completions were cut is swept for its tag once the executor
+  // reaches its FRAME_END, which can be many frames later. Its tag is held
+  // from its frame end until the sweep ends, so no later frame labels with
+  // it. A frame that finds every tag held labels nothing, and its runs are
+  // counted as label overflows.
+  logic [3:0] tags_kept, tags_held;
+
+  assign tags_kept = tags_swept & ~(sweep_done ? 4'(1) << sweep_tag : 4'd0);
+  assign tags_held = tags_kept | (leak_pending || candidates_cut ? 4'(1) << frame_tag : 4'd0);
+
+  always_ff @(posedge clk) begin
+    tags_swept <= tags_kept;
+    if (pass_finish && pass_frame_end) begin
+      tags_swept      <= tags_held;
+      frame_unlabeled <= &tags_held;
+      if      (!tags_held[frame_tag + 2'd1]) frame_tag <= frame_tag + 2'd1;
+      else if (!tags_held[frame_tag + 2'd2]) frame_tag <= frame_tag + 2'd2;
+      else if (!tags_held[frame_tag + 2'd3]) frame_tag <= frame_tag + 2'd3;
+    end
+
+    if (reset) begin
+      frame_tag       <= '0;
+      tags_swept      <= '0;
+      frame_unlabeled <= 1'b0;
     end
   end
 
@@ -646,7 +684,7 @@ module stripe_labeler #(
   logic        ready_read, ready_write;
   logic [1:0]  ready_count;
 
-  assign allocate_ok         = !fresh[9] || ready_count != 0;
+  assign allocate_ok         = (!fresh[9] || ready_count != 0) && !frame_unlabeled;
   assign allocate_label      = !fresh[9] ? fresh[8:0] : ready_fifo[ready_read][12:4];
   assign allocate_generation = !fresh[9] ? 4'd0 : ready_fifo[ready_read][3:0];
 
@@ -880,6 +918,8 @@ module stripe_labeler #(
   assign candidate_write         = out_candidate;
   assign candidate_write_address = {current_bank, candidate_count[5:0]};
   assign candidate_write_data    = out_candidate_root;
+
+  logic label_overflow;
 
   assign label_overflow = out_run_end && !out_run_labeled;
 
@@ -1352,20 +1392,21 @@ module stripe_labeler #(
   logic [8:0]  drain_pointer;
   logic        drain_bank;
   logic [6:0]  drain_total, drain_index;
-  logic        drain_edge, drain_frame_end;
-  logic [31:0] drain_row_entry;
+  logic        drain_edge, drain_trailer;
+  logic [35:0] drain_row_entry, drain_opening_entry;
   logic [9:0]  drain_tag, drain_row;
   logic        drain_write;
-  logic [31:0] drain_data;
+  logic [35:0] drain_data;
   logic        drain_last;
   (* keep *) logic        candidate_select;
-  (* keep *) logic [31:0] queue_write_rest;
+  (* keep *) logic [35:0] queue_write_rest;
   logic        merge_accept;
   logic        queue_pop, queue_pop_work;
-  logic        leak_pending;
   logic [9:0]  queue_room;
-  logic [6:0]  candidate_taken;
-  logic        candidates_cut;
+  logic [6:0]  candidate_taken, candidate_lost;
+  logic [6:0]  queue_overflow;
+  logic [11:0] frame_label_losses;
+  logic [7:0]  frame_queue_losses;
 
   // The row's room is taken one cycle before its entries are placed. No
   // merge comes from the last label steps, so no merge is accepted in that
@@ -1386,6 +1427,7 @@ module stripe_labeler #(
     if (pass_counted) begin
       candidate_taken <= 10'(candidate_count) <= queue_room ? candidate_count : 7'(queue_room);
       candidates_cut  <= 10'(candidate_count) > queue_room;
+      candidate_lost  <= 10'(candidate_count) > queue_room ? candidate_count - 7'(queue_room) : 7'd0;
     end
   end
   assign queue_commit    = drain_active ? drain_pointer : queue_tail;
@@ -1407,25 +1449,25 @@ module stripe_labeler #(
 
   assign candidate_read_address = {drain_bank_next, drain_index_next[5:0]};
 
-  // order of a row's entries: its merges, EDGE, its completions, FRAME_END;
-  // a row has an EDGE or a FRAME_END, never both, so one register holds it
+  // order of a row's entries: its merges, EDGE, its completions, then
+  // FRAME_END at a frame end or FRAME_START in the first row of a frame
   always_comb begin
     drain_write      = drain_active && !merge_accept;
     drain_data       = drain_row_entry;
     drain_last       = 1'b0;
     candidate_select = 1'b0;
     if (drain_edge) begin
-      drain_last = drain_total == 7'd0 && !drain_frame_end;
+      drain_last = drain_total == 7'd0 && !drain_trailer;
     end else if (drain_index != drain_total) begin
-      drain_data       = {ENTRY_COMPLETION, 1'b0, drain_row, drain_tag, 9'd0};
-      drain_last       = drain_index + 7'd1 == drain_total && !drain_frame_end;
+      drain_data       = {4'd0, ENTRY_COMPLETION, 1'b0, drain_row, drain_tag, 9'd0};
+      drain_last       = drain_index + 7'd1 == drain_total && !drain_trailer;
       candidate_select = !merge_accept;
     end else begin
       drain_last = 1'b1;
     end
     queue_write         = merge_accept || drain_write;
     queue_write_address = merge_accept ? queue_tail : drain_pointer;
-    queue_write_rest    = merge_accept ? {ENTRY_MERGE, 12'd0, out_survivor, out_victim} : drain_data;
+    queue_write_rest    = merge_accept ? {4'd0, ENTRY_MERGE, 12'd0, out_survivor, out_victim} : drain_data;
   end
 
   // The candidate memory output enters the last lookup table of the queue
@@ -1442,8 +1484,12 @@ module stripe_labeler #(
 
     if (drain_write) begin
       drain_pointer <= drain_pointer + 9'd1;
-      if (drain_edge) drain_edge <= 1'b0;
-      else if (drain_index != drain_total) drain_index <= drain_index + 7'd1;
+      if (drain_edge) begin
+        drain_edge      <= 1'b0;
+        drain_row_entry <= drain_opening_entry;
+      end else if (drain_index != drain_total) begin
+        drain_index <= drain_index + 7'd1;
+      end
       if (drain_last) drain_active <= 1'b0;
     end
 
@@ -1455,15 +1501,18 @@ module stripe_labeler #(
       drain_total     <= candidate_taken;
       drain_index     <= '0;
       drain_edge      <= !pass_frame_end;
-      drain_frame_end <= pass_frame_end;
+      drain_trailer   <= pass_frame_end || !last_row_valid;
       drain_tag       <= last_row;
       drain_row       <= pass_frame_end ? last_row : pass_row;
       drain_row_entry <= pass_frame_end
-                         ? {ENTRY_FRAME_END, frame_numbers[frame_tag[0]], 5'd0, leak_pending || candidates_cut, 12'd0}
-                         : {ENTRY_EDGE, pass_row, edge_right_valid, edge_left_valid, edge_right_label, edge_left_label};
-      // one EDGE or one FRAME_END besides the completions
-      queue_tail     <= queue_tail + 9'(candidate_taken) + 9'd1;
-      queue_overflow <= candidate_count - candidate_taken;
+                         ? frame_end_entry(pass_frame, leak_pending || candidates_cut, frame_label_losses,
+                                           add8(frame_queue_losses, candidate_lost))
+                         : {4'd0, ENTRY_EDGE, pass_row, edge_right_valid, edge_left_valid, edge_right_label,
+                            edge_left_label};
+      drain_opening_entry <= {4'd0, ENTRY_FRAME_END, pass_frame, 1'b1, 15'd0, frame_tag};
+      // one EDGE or one FRAME_END besides the completions, and FRAME_START
+      queue_tail     <= queue_tail + 9'(candidate_taken) + (!pass_frame_end && !last_row_valid ? 9'd2 : 9'd1);
+      queue_overflow <= pass_frame_end ? 7'd0 : candidate_lost;
       if (pass_frame_end) leak_pending <= 1'b0;
       else if (candidates_cut) leak_pending <= 1'b1;
     end
@@ -1471,24 +1520,34 @@ module stripe_labeler #(
     work_count <= work_count + 10'(merge_accept) + (pass_finish ? 10'(candidate_taken) : 10'd0)
                   - 10'(queue_pop_work);
 
+    // losses of the frame's passes, up to its FRAME_END
+    frame_label_losses <= frame_label_losses + 12'(label_overflow && !(&frame_label_losses));
+    frame_queue_losses <= add8(frame_queue_losses, queue_overflow);
+    if (pass_finish && pass_frame_end) begin
+      frame_label_losses <= '0;
+      frame_queue_losses <= '0;
+    end
+
     if (reset) begin
       queue_tail      <= '0;
       work_count      <= '0;
       drain_active    <= 1'b0;
       drain_edge      <= 1'b0;
-      drain_frame_end <= 1'b0;
+      drain_trailer   <= 1'b0;
       leak_pending    <= 1'b0;
       queue_overflow  <= '0;
+      frame_label_losses <= '0;
+      frame_queue_losses <= '0;
     end
   end
 
   // -- two entries read ahead into registers for the executor
   (* ram_style = "logic" *)
-  logic [31:0] head_fifo [2];
+  logic [35:0] head_fifo [2];
   logic        head_read, head_write;
   logic [1:0]  head_count;
   logic        head_fetch, head_arrive;
-  logic [31:0] head_entry;
+  logic [35:0] head_entry;
 
   assign head_fetch         = queue_head != queue_commit && 2'(head_count) + 2'(head_arrive) < 2'd2
                               && !(head_arrive && queue_pop == 1'b0 && head_count == 2'd1);
@@ -1528,7 +1587,7 @@ module stripe_labeler #(
 
   exec_state_t exec_state;
   logic        exec_enable, exec_hold, exec_free;
-  logic [31:0] entry;
+  logic [35:0] entry;
   logic [8:0]  victim;
   logic [8:0]  record_label_exec;
   logic [7:0]  victim_info, survivor_info;
@@ -1538,8 +1597,11 @@ module stripe_labeler #(
   logic [8:0]  release_target;
   logic        release_resume_sweep;
   logic        sweep_active;
-  logic [1:0]  sweep_tag;
-  logic [1:0]  exec_tag;
+  logic [1:0]  exec_frame_tag;
+  logic [11:0] exec_frame;
+  logic        oversized_blob, ring_overflow;
+  logic [7:0]  exec_oversized_losses;
+  logic [11:0] exec_ring_losses;
   logic        sweep_go;
   logic [8:0]  sweep_index;
   logic        exec_record_read;
@@ -1550,8 +1612,7 @@ module stripe_labeler #(
   logic         serializer_oversized;
 
   // label word fields as seen in bits 16:9 (info): 0 alive, 4:1 generation,
-  // 5 edge, 6 parity
-  assign exec_parity = exec_tag[0];
+  // 5 edge, 7:6 frame tag
   assign exec_enable = phase == PHASE_EXEC || phase == PHASE_LEAD || phase == PHASE_HOLD;
   assign exec_hold   = phase == PHASE_HOLD;
   assign exec_free   = exec_enable && !exec_hold;
@@ -1567,12 +1628,15 @@ module stripe_labeler #(
   logic [1:0]  head_kind;
   logic        head_ready;
   logic        head_blocked;
+  logic        head_closing;
 
+  // FRAME_START is never held, so a sweep does not hold the next frame
   assign head_kind    = head_entry[31:30];
+  assign head_closing = head_kind == ENTRY_FRAME_END && !head_entry[FRAME_START_BIT];
   assign head_ready   = exec_free && head_count != 0 && !release_valid;
-  assign head_blocked = (head_kind == ENTRY_EDGE && head_entry[19:18] == 2'b00 || head_kind == ENTRY_FRAME_END)
-                        && !message_room
-                        || head_kind == ENTRY_FRAME_END && (marker_full || sweep_active);
+  assign head_blocked = (head_kind == ENTRY_EDGE && head_entry[19:18] == 2'b00 || head_closing) && !message_room
+                        || head_closing && (marker_full || sweep_active);
+  assign sweep_done   = exec_state == EXEC_SWEEP_NEXT && sweep_index == 9'd511;
   assign sweep_go     = exec_free && sweep_active && !release_valid && (head_count == 0 || head_blocked);
   assign queue_pop      = exec_state == EXEC_IDLE && head_ready && !head_blocked;
   assign queue_pop_work = queue_pop && (head_kind == ENTRY_MERGE || head_kind == ENTRY_COMPLETION);
@@ -1686,17 +1750,22 @@ module stripe_labeler #(
               end
             ENTRY_MERGE:      exec_state <= EXEC_MERGE_ROOTS;
             ENTRY_COMPLETION: exec_state <= EXEC_COMPLETE_ROOT;
-            default: begin
-              exec_message      <= 1'b1;
-              marker_push       <= 1'b1;
-              marker_frame      <= head_entry[29:18];
-              exec_tag          <= exec_tag + 2'd1;
-              if (head_entry[12]) begin
-                sweep_active <= 1'b1;
-                sweep_tag    <= exec_tag;
-                sweep_index  <= '0;
+            default:
+              if (head_entry[FRAME_START_BIT]) begin
+                exec_frame     <= head_entry[29:18];
+                exec_frame_tag <= head_entry[1:0];
+              end else begin
+                exec_message <= 1'b1;
+                marker_push  <= 1'b1;
+                marker_frame <= head_entry[29:18];
+                marker_losses <= {head_entry[11:0], exec_ring_losses, head_entry[35:32], head_entry[16:13],
+                                  exec_oversized_losses};
+                if (head_entry[12]) begin
+                  sweep_active <= 1'b1;
+                  sweep_tag    <= exec_frame_tag;
+                  sweep_index  <= '0;
+                end
               end
-            end
           endcase
         end else if (sweep_go) begin
           exec_state <= EXEC_SWEEP_READ;
@@ -1799,7 +1868,7 @@ module stripe_labeler #(
               exec_state           <= EXEC_RELEASE_READ;
             end else begin
               walk_push  <= 1'b1;
-              walk_entry <= {1'b1, victim, victim_info[4:1], frame_numbers[exec_tag[0]]};
+              walk_entry <= {1'b1, victim, victim_info[4:1], exec_frame};
               exec_state <= EXEC_IDLE;
             end
           end else if (complete_oversized || complete_lost || walk_full) begin
@@ -1809,7 +1878,7 @@ module stripe_labeler #(
             exec_state           <= EXEC_RELEASE_READ;
           end else begin
             walk_push  <= 1'b1;
-            walk_entry <= {1'b0, victim, victim_info[4:1], frame_numbers[exec_tag[0]]};
+            walk_entry <= {1'b0, victim, victim_info[4:1], exec_frame};
             exec_state <= EXEC_IDLE;
           end
         end
@@ -1860,12 +1929,21 @@ module stripe_labeler #(
 
     if (reset) begin
       exec_state   <= EXEC_IDLE;
-      exec_tag     <= '0;
       sweep_active <= 1'b0;
       walk_push    <= 1'b0;
       end_push     <= 1'b0;
       marker_push  <= 1'b0;
       exec_message <= 1'b0;
+    end
+  end
+
+  // -- losses of the executor's frame, up to its FRAME_END
+  always_ff @(posedge clk) begin
+    exec_oversized_losses <= exec_oversized_losses + 8'(oversized_blob && !(&exec_oversized_losses));
+    exec_ring_losses      <= exec_ring_losses + 12'(ring_overflow && !(&exec_ring_losses));
+    if (reset || marker_push) begin
+      exec_oversized_losses <= '0;
+      exec_ring_losses      <= '0;
     end
   end
 
@@ -2132,7 +2210,7 @@ module stripe_labeler #(
 
   logic unused;
   assign unused = ^{member_b_q[8:0], window_this[10], t3_run[10:0], rmw2_run, t2_run, rmw1_run[0],
-                    entry[31:30], entry[8:0], victim_info[7], victim_info[0], survivor_info[7],
+                    entry[35:30], entry[8:0], victim_info[7], victim_info[0], survivor_info[7],
                     survivor_info[5], survivor_info[0], 
                     latched_word[8:0], complete_height[8:0], complete_age[9:0], accumulator_age[9:0],
                     edge_right_word[14], edge_right_word[8:0],

@@ -17,6 +17,7 @@ module stripe_walk #(
   output logic         end_full,
   input  logic         marker_push,
   input  logic [11:0]  marker_frame,
+  input  logic [39:0]  marker_losses,
   output logic         marker_full,
 
   // labeler memories
@@ -30,14 +31,6 @@ module stripe_walk #(
   output logic [9:0]   ring_read_address,
   input  logic [35:0]  ring_read_data,
   input  logic [15:0]  ring_write_count,
-
-  // loss events
-  input  logic         pass_parity,
-  input  logic         label_overflow,
-  input  logic [6:0]   queue_overflow,
-  input  logic         exec_parity,
-  input  logic         oversized_blob,
-  input  logic         exec_ring_overflow,
 
   // estimator
   output logic         estimator_start,
@@ -114,6 +107,7 @@ module stripe_walk #(
 
   // -- frame ends, each tagged with the number of blobs queued before it
   logic [4:0]  marker_tags [4];
+  logic [39:0] marker_loss_fifo [4];
   logic [1:0]  marker_read, marker_write;
   logic [2:0]  marker_count;
   logic        marker_pop;
@@ -131,6 +125,7 @@ module stripe_walk #(
   always_ff @(posedge clk) begin
     if (marker_push) begin
       marker_tags[marker_write] <= marker_push_tag;
+      marker_loss_fifo[marker_write] <= marker_losses;
       marker_write <= marker_write + 2'd1;
     end
     if (marker_push && marker_write == marker_read + 2'(marker_pop)) marker_tag <= marker_push_tag;
@@ -398,15 +393,14 @@ module stripe_walk #(
   // Records and the frame-end token
   // ===========================================================================
 
-  logic        walk_parity;
-  logic [11:0] label_count [2];
-  logic [11:0] ring_count [2];
-  logic [7:0]  queue_count [2];
-  logic [7:0]  oversized_count [2];
+  logic [39:0] token_losses;
+  logic [11:0] walk_ring_losses;
+  logic        token_ready;
 
   // The token takes the record port for one cycle, so the estimator is held
-  // for that cycle. Every started blob gives one record.
-  assign token_send             = walk_state == WALK_TOKEN && records_settled && !estimator_record_valid;
+  // for that cycle. Every started blob gives one record. The token's counts
+  // are registered in its first cycle, so it leaves one cycle later.
+  assign token_send             = token_ready && records_settled && !estimator_record_valid;
   assign estimator_record_ready = !token_send;
 
   // A token is never sent beside an estimator record, so the data takes the
@@ -414,64 +408,36 @@ module stripe_walk #(
   always_ff @(posedge clk) begin
     record_valid <= token_send || estimator_record_valid;
     if (estimator_record_valid) record_data <= estimator_record_data;
-    else record_data <= {label_count[walk_parity], ring_count[walk_parity], 12'd0, marker_head,
-                         queue_count[walk_parity], oversized_count[walk_parity]};
+    else record_data <= {token_losses[39:16], 12'd0, marker_head, token_losses[15:0]};
 
     outstanding <= outstanding + 8'(estimator_start && estimator_start_ready)
                    - 8'(estimator_record_valid && estimator_record_ready);
     records_settled <= outstanding == 8'(estimator_record_valid && estimator_record_ready)
                        && !(estimator_start && estimator_start_ready);
 
-    if (token_send) walk_parity <= !walk_parity;
+    token_ready <= walk_state == WALK_TOKEN && !token_send;
 
     if (reset) begin
       record_valid <= 1'b0;
       outstanding  <= '0;
       records_settled <= 1'b1;
-      walk_parity  <= 1'b0;
+      token_ready  <= 1'b0;
     end
   end
 
-  // -- loss counts per frame parity, saturating
-  function automatic logic [7:0] add8(input logic [7:0] count, input logic [6:0] amount);
-    logic [8:0] sum;
-    sum = 9'(count) + 9'(amount);
-    return sum[8] ? 8'hFF : sum[7:0];
-  endfunction
+  // -- losses: the labeler's come with the frame end, the walk's own are
+  // counted here and added to its ring overflows, saturating
+  logic [12:0] ring_sum;
+  logic [39:0] head_losses;
 
-  // A frame's counts are cleared by the token itself, through the flip-flops'
-  // synchronous reset. A loss of that parity in the token's cycle is dropped,
-  // exactly as when the clear came one cycle later.
-  logic [1:0] clear;
+  assign head_losses = marker_loss_fifo[marker_read];
+  assign ring_sum    = 13'(head_losses[27:16]) + 13'(walk_ring_losses);
 
-  assign clear[0] = token_send && !walk_parity;
-  assign clear[1] = token_send && walk_parity;
-
-  // Every count stops at all ones by limiting its amount, so no multiplexer
-  // follows the adders.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      logic       label_add, oversized_add, ring_exec, ring_walk, ring_top;
-      logic [1:0] ring_add;
-      label_add     = pass_parity == 1'(p) && label_overflow && !(&label_count[p]);
-      oversized_add = exec_parity == 1'(p) && oversized_blob && !(&oversized_count[p]);
-      ring_exec     = exec_parity == 1'(p) && exec_ring_overflow;
-      ring_walk     = walk_parity == 1'(p) && ring_overflow_walk;
-      ring_top      = &ring_count[p][11:1];
-      ring_add      = ring_top ? {1'b0, !ring_count[p][0] && (ring_exec || ring_walk)}
-                               : {ring_exec && ring_walk, ring_exec ^ ring_walk};
+    walk_ring_losses <= walk_ring_losses + 12'(ring_overflow_walk && !(&walk_ring_losses));
+    if (reset || token_send) walk_ring_losses <= '0;
 
-      label_count[p]     <= label_count[p] + 12'(label_add);
-      oversized_count[p] <= oversized_count[p] + 8'(oversized_add);
-      ring_count[p]      <= ring_count[p] + 12'(ring_add);
-      if (pass_parity == 1'(p)) queue_count[p] <= add8(queue_count[p], queue_overflow);
-      if (reset || clear[p]) begin
-        label_count[p]     <= '0;
-        ring_count[p]      <= '0;
-        queue_count[p]     <= '0;
-        oversized_count[p] <= '0;
-      end
-    end
+    token_losses <= {head_losses[39:28], ring_sum[12] ? 12'hFFF : ring_sum[11:0], head_losses[15:0]};
   end
 
   logic unused;
