@@ -20,7 +20,7 @@ VFLAGS  := --cc --exe --build -j 2 -Wno-fatal -Wno-UNUSEDPARAM --x-assign unique
 run: build
 	@status=0; passed=0; failed=0; \
 	for config in stripe7 stripe0; do \
-	  tests=; [ $$config = stripe0 ] && tests="shapes edges queued_merge walked_members merge_wait broken_link random late_completions dropped_after_partial late_losses"; \
+	  tests=; [ $$config = stripe0 ] && tests="shapes edges queued_merge walked_members merge_wait broken_link random late_completions dropped_after_partial late_losses quick_drop"; \
 	  $(BUILD)/$$config/Vstripe_channel +verilator+rand+reset+2 $$tests > $(BUILD)/$$config.log 2>&1 || status=1; \
 	  cat $(BUILD)/$$config.log; \
 	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/$$config.log | tail -n 1); \

@@ -1430,6 +1430,38 @@ int main(int argc, char** argv) {
                    [&](Checker& checker) { check_frame_numbers(checker, frames, bench.outputs(), blobs); });
     }
 
+    // -- frames ended at once after their last row, each followed by a
+    //    frame with no rows while that row is still in the common mode
+    if (want("quick_drop")) {
+        std::mt19937 rng(24);
+        Bench bench(24);
+        Settings settings = default_settings(rng);
+        bench.apply_settings(settings);
+        std::vector<Frame> frames;
+        for (int f = 0; f < 4; ++f) {
+            Frame lit = build_frame(1500 + 2 * f, 0, busy_canvas(1, {0}), settings, rng);
+            lit.spacing = COLUMNS + 1;
+            lit.gap = 2;
+            frames.push_back(lit);
+            bench.drive_frame(lit);
+            Frame dropped;
+            dropped.number = 1501 + 2 * f;
+            dropped.gap = 2 * ROW_SPACING;
+            frames.push_back(dropped);
+            bench.drive_frame(dropped);
+        }
+        std::vector<Expect> expects(frames.size());
+        std::map<size_t, int> blobs;
+        for (size_t f = 0; f < frames.size(); f += 2) {
+            expects[f].exact = false;
+            expects[f].ring_overflows = -2;
+            blobs[f] = 20;
+        }
+        run_frames("frames dropped behind a row's common mode", bench, frames,
+                   std::vector<Settings>(frames.size(), settings), expects, result, 0, false,
+                   [&](Checker& checker) { check_frame_numbers(checker, frames, bench.outputs(), blobs); });
+    }
+
     // -- reset in mid-frame, then traffic from the first cycle after it
     if (want("reset")) {
         std::mt19937 rng(19);
