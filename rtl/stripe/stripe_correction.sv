@@ -78,7 +78,7 @@ module stripe_correction (
   logic signed [10:0] arrive2_d;
   logic [9:0]  arrive_row;
   logic        arrive_bank;
-  logic [11:0] current_frame;
+  logic [11:0] current_frame, arrive_frame;
 
   // rows count only between frame_start and frame_end
   logic in_frame;
@@ -169,6 +169,7 @@ module stripe_correction (
     arrive2_d      <= $signed({1'b0, arrive1_raw}) - $signed({1'b0, offset_word});
 
     if (row_start) arrive_row <= row_number;
+    if (row_start) arrive_frame <= current_frame;
     if (frame_start) current_frame <= frame_number;
 
     if (reset) begin
@@ -253,6 +254,7 @@ module stripe_correction (
   logic signed [35:0] product;
   logic signed [11:0] common_mode [2];
   logic [9:0]         mode_row;
+  logic [11:0]        mode_frame;
   logic               mode_bank;
   logic [8:0]         trial;
   logic [9:0]         difference;
@@ -270,6 +272,7 @@ module stripe_correction (
           quotient   <= 17'd1;
           mode_sum   <= sum_next;
           mode_row   <= arrive3_row;
+          mode_frame <= arrive_frame;
           mode_bank  <= arrive3_bank;
           mode_state <= MODE_DIVIDE;
         end
@@ -305,9 +308,11 @@ module stripe_correction (
   end
 
   // -- requests: a row when its common mode is stored, a frame end after it
-  logic [1:0] frame_end_count;
-  logic       frame_end_take;
-  logic       row_in_flight;
+  logic [1:0]  frame_end_count;
+  logic        frame_end_take;
+  logic        row_in_flight;
+  logic [11:0] end_frames [4];
+  logic [1:0]  end_read, end_write;
 
   assign row_in_flight  = pixel_valid || arrive0_valid || arrive1_valid || arrive2_valid
                           || arrive3_valid || mode_state != MODE_IDLE;
@@ -320,21 +325,29 @@ module stripe_correction (
       request_valid <= 1'b1;
       request_row   <= mode_row;
       request_bank  <= mode_bank;
-      request_frame <= current_frame;
+      request_frame <= mode_frame;
     end else if (frame_end_take) begin
       request_valid     <= 1'b1;
       request_frame_end <= 1'b1;
-      request_frame     <= current_frame;
+      request_frame     <= end_frames[end_read];
     end
 
-    // A frame with no row can end while the last row of the frame before is
-    // still in the common mode, so the frame ends are counted.
+    // A frame with no row can start and end while the last row of the frame
+    // before is still in the common mode, so the rows and the frame ends keep
+    // their own frame numbers.
     if (frame_end && in_frame && !frame_end_take)      frame_end_count <= frame_end_count + 2'd1;
     else if (frame_end_take && !(frame_end && in_frame)) frame_end_count <= frame_end_count - 2'd1;
+    if (frame_end && in_frame) begin
+      end_frames[end_write] <= current_frame;
+      end_write <= end_write + 2'd1;
+    end
+    if (frame_end_take) end_read <= end_read + 2'd1;
 
     if (reset) begin
       request_valid   <= 1'b0;
       frame_end_count <= '0;
+      end_read        <= '0;
+      end_write       <= '0;
     end
   end
 
