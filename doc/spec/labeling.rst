@@ -132,9 +132,9 @@ its FRAME_END entry.
 
 The queue holds QUEUE_DEPTH MERGE and COMPLETION entries, 128 by default from
 the dose study (section `Work queue depth`_), in a block memory of 512 entries.
-EDGE, FRAME_START and FRAME_END entries are always taken, in the entries above QUEUE_DEPTH. A MERGE or
-COMPLETION that finds the queue full is dropped and counted as a work queue
-overflow. A dropped merge leaves two blobs where there is one, and both are
+EDGE, FRAME_START and FRAME_END entries are always taken, in the entries above
+QUEUE_DEPTH. A MERGE or COMPLETION that finds the queue full is dropped and
+counted as a work queue overflow. A dropped merge leaves two blobs where there is one, and both are
 completed because of the candidate rule. A dropped completion leaves its blob
 open. When such a frame's FRAME_END entry is executed, a sweep starts that
 closes every root with that frame's tag that is still alive, without measuring
@@ -351,7 +351,8 @@ frame.
 =====================  =================================================
 Count                  Incremented when
 =====================  =================================================
-label overflow         a new run finds no free label
+label overflow         a new run finds no free label, or its frame found
+                       every frame tag held
 pixel ring overflow    a blob's oldest pixel is overwritten before or
                        during its walk, its walk reads N entries without
                        the end of its list, or the walk queue is full
