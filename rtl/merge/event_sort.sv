@@ -131,7 +131,11 @@ module event_sort
 
   // The release frame R is the oldest frame without its marker, and open_count
   // counts the frames from R to the last one started. A frame is held, and
-  // takes its lane, only when it starts within R to R+3.
+  // takes its lane, only when it starts within R to R+3. Once open_count passes
+  // LAG_LIMIT, R gets its marker without waiting for its sources, so a frame's
+  // table entry in sys is still its own when the marker reaches it.
+  localparam int LAG_LIMIT = 12;
+
   logic [3:0]  lane_valid;
   logic [3:0]  lane_ended;
   logic [1:0]  start_lane;
@@ -146,6 +150,7 @@ module event_sort
   logic        release_closed;
   logic        window_room;
   logic        marker_done;
+  logic        lag_limit;
 
   // flags, lost row and list bits of the lanes, in distributed RAM
   // A lane is read only after its frame has ended, so the memory needs no reset.
@@ -189,13 +194,17 @@ module event_sort
       release_number     <= '0;
       release_block_next <= 10'd1;
       open_count         <= '0;
+      lag_limit          <= 1'b0;
     end else begin
-      logic [3:0] valid_next;
-      logic [1:0] lane_next;
+      logic [3:0]  valid_next;
+      logic [1:0]  lane_next;
+      logic [31:0] count_next;
       valid_next = lane_valid;
       lane_next  = release_lane;
+      count_next = open_count + 32'(frame_start_q) - 32'(marker_done);
 
-      open_count <= open_count + 32'(frame_start_q) - 32'(marker_done);
+      open_count <= count_next;
+      lag_limit  <= count_next > 32'(LAG_LIMIT);
       if (marker_done) begin
         valid_next[release_lane] = 1'b0;
         lane_next                = release_lane + 2'd1;
@@ -241,13 +250,13 @@ module event_sort
   // cycle refills it, so one record per source is enough at that spacing.
   localparam int RECORD_SPACING = SOURCES + 1;
 
-  // staged record {x, y, intensity, k, frame lane}, the frame restored on release
+  // staged record {x, y, intensity, k, frame}
   typedef struct packed {
     logic [11:0] x;
     logic [11:0] y;
     logic [11:0] intensity;
     logic [2:0]  k;
-    logic [1:0]  lane;
+    logic [11:0] frame;
   } entry_t;
 
   entry_t             stage_data [SOURCES];
@@ -302,8 +311,7 @@ module event_sort
       arrival_record[s] = source_valid_q[s] && !arrival_token[s];
       arrival_near[s]   = (frame[11:2] == release_frame[11:2] && take_same[frame[1:0]])
                           || (frame[11:2] == release_block_next && take_next[frame[1:0]]);
-      arrival_entry[s]  = {source_data_q[64*s + 28 +: 36], source_data_q[64*s +: 3],
-                           source_data_q[64*s + RECORD_FRAME_LSB +: 2]};
+      arrival_entry[s]  = {source_data_q[64*s + 28 +: 36], source_data_q[64*s +: 3], frame};
       stage_open[s]     = !stage_full[s] || grant_stage[s];
       stage_drop[s]     = !reset && arrival_record[s] && (!stage_open[s] || !arrival_near[s]);
     end
@@ -365,7 +373,9 @@ module event_sort
   // Pending bits per source and lane, with their OR and the lane to be read
   // kept as registers beside them. A grant reads the lane that is named in
   // the cycle after it and clears that bit. A source never has two tokens of
-  // one frame, so a bit is never set and cleared in one cycle.
+  // one frame, so a bit is never set and cleared in one cycle. A bit whose
+  // lane has lost its frame is cleared, because a marker written at the lag
+  // limit leaves the tokens of its frame that were not yet counted.
   always_ff @(posedge clk)
     if (reset) begin
       token_request <= '0;
@@ -378,7 +388,7 @@ module event_sort
         logic [3:0] pending;
         pending = token_pending[s];
         if (grant_token[s]) pending[token_read_lane[s]] = 1'b0;
-        pending = pending | token_set[s];
+        pending = (pending | token_set[s]) & lane_valid;
         token_pending[s]   <= pending;
         token_request[s]   <= |pending;
         token_read_lane[s] <= pending[0] ? 2'd0 : pending[1] ? 2'd1 : pending[2] ? 2'd2 : 2'd3;
@@ -548,6 +558,9 @@ module event_sort
 
   assign token_free = !token_full && !(|grant_token);
 
+  // a granted token whose frame got its marker meanwhile is dropped uncounted
+  logic token_dropped;
+
   // count words per lane {label, ring}, {work, fragment}, {0, oversized}
   // The words are read and written back one at a time through a block RAM.
   // The marker reads the same RAM, and an update never starts while a marker
@@ -587,7 +600,7 @@ module event_sort
         token_full           <= 1'b1;
         token_source         <= source_of(grant_token);
         token_fragment_count <= token_granted[55:40];
-      end else if (count_last) begin
+      end else if (count_last || token_dropped) begin
         token_full <= 1'b0;
       end
     end
@@ -595,7 +608,9 @@ module event_sort
   assign token_lane = token[1:0];
 
   // update sequence, three reads then three writes two cycles behind
-  assign count_go   = token_full && !count_running && release_state != RELEASE_MARKER && !marker_start;
+  assign token_dropped = token_full && !count_running && !lane_valid[token_lane];
+  assign count_go      = token_full && !count_running && lane_valid[token_lane]
+                         && release_state != RELEASE_MARKER && !marker_start;
   assign count_last = count_valid[1] && count_field_delay[1] == 2'd2;
 
   always_ff @(posedge clk)
@@ -662,11 +677,14 @@ module event_sort
   logic [1:0]         drop_lane_q [SOURCES];
   logic               region_drop_q;
   logic [1:0]         region_drop_lane_q;
+  logic               release_stale;
+  logic               stale_drop_q;
 
   always_ff @(posedge clk) begin
     drop_q             <= stage_drop;
     region_drop_q      <= region_drop;
-    region_drop_lane_q <= grant_record.lane;
+    stale_drop_q       <= release_stale;
+    region_drop_lane_q <= lane_valid[grant_record.frame[1:0]] ? grant_record.frame[1:0] : release_lane;
     for (int s = 0; s < SOURCES; s++)
       drop_lane_q[s] <= arrival_near[s] ? source_data_q[64*s + RECORD_FRAME_LSB +: 2] : release_lane;
   end
@@ -677,7 +695,7 @@ module event_sort
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++) begin
       logic [3:0] drops;
-      drops = 4'(region_drop_q && region_drop_lane_q == 2'(l));
+      drops = 4'(region_drop_q && region_drop_lane_q == 2'(l)) + 4'(stale_drop_q && release_lane == 2'(l));
       for (int s = 0; s < SOURCES; s++) drops = drops + 4'(drop_q[s] && drop_lane_q[s] == 2'(l));
       lane_drops[l] <= reset ? 4'd0 : drops;
     end
@@ -720,7 +738,9 @@ module event_sort
   logic [FIFO_DEPTH_BITS:0] fifo_free;
   logic               record_room;
   logic               marker_room;
+  logic               release_ready;
   logic               release_due;
+  logic               release_early;
 
   assign fifo_free   = (FIFO_DEPTH_BITS+1)'(FIFO_DEPTH) - fifo_write_level;
   assign record_room = fifo_write_ready && fifo_free >= (FIFO_DEPTH_BITS+1)'(MARKER_WORDS + 1);
@@ -740,7 +760,8 @@ module event_sort
     end
 
   assign release_pick        = arbitrate(occupied & ~blocked, release_turn);
-  assign release_due         = release_pending && release_closed && (all_done || !release_held);
+  assign release_ready       = release_closed && (all_done || !release_held);
+  assign release_due         = release_pending && (release_ready || lag_limit);
   assign marker_start        = release_state == RELEASE_IDLE && release_due && marker_room && !count_running;
   assign buffer_read_address = {source_of(read_select), read_pointer_selected};
 
@@ -757,7 +778,7 @@ module event_sort
   logic [31:0] marker_counts;
   logic [15:0] marker_end;
 
-  assign marker_counts = release_held ? count_q : '0;
+  assign marker_counts = release_held && !lane_fresh[release_lane] ? count_q : '0;
   assign marker_end    = release_held ? lane_end_memory[release_lane] : '0;
 
   always_comb begin
@@ -767,20 +788,26 @@ module event_sort
       4'd3: payload = {marker_end[9:0], electrons};
       4'd4: payload = {marker_counts, 4'd0};
       4'd5: payload = {marker_counts, 4'd0};
-      4'd6: payload = {lane_sort[release_lane], fifo_overflows, 1'b0, !release_held, marker_end[15:14]};
+      4'd6: payload = {lane_sort[release_lane], fifo_overflows, release_early, !release_held, marker_end[15:14]};
       4'd7: payload = {multiple_blobs, marker_counts[15:0], 4'd0};
       default: payload = '0;
     endcase
   end
 
+  // A head record of a frame that is no longer held has been left behind by
+  // a marker written at the lag limit, so it is dropped and counted.
   logic release_match;
   logic release_record;
   logic release_drop;
+  logic head_held;
 
-  assign release_match  = release_state == RELEASE_CHECK && buffer_q.lane == release_lane;
+  assign head_held      = (buffer_q.frame[11:2] == release_frame[11:2] && take_same[buffer_q.frame[1:0]])
+                          || (buffer_q.frame[11:2] == release_block_next && take_next[buffer_q.frame[1:0]]);
+  assign release_match  = release_state == RELEASE_CHECK && buffer_q.frame == release_frame;
+  assign release_stale  = release_state == RELEASE_CHECK && !head_held;
   assign release_record = release_match && record_room;
   assign release_drop   = release_match && !record_room;
-  assign read_pop       = release_match;
+  assign read_pop       = release_match || release_stale;
 
   assign fifo_write_valid = release_record || release_state == RELEASE_MARKER;
   assign fifo_write_data  = release_state == RELEASE_MARKER
@@ -791,6 +818,7 @@ module event_sort
   always_ff @(posedge clk)
     if (reset) begin
       release_state  <= RELEASE_IDLE;
+      release_early  <= 1'b0;
       blocked        <= '0;
       release_turn   <= '1;
       read_select    <= SOURCES'(1);
@@ -808,6 +836,7 @@ module event_sort
             if (release_due) begin
               if (marker_start) begin
                 marker_word   <= '0;
+                release_early <= !release_ready;
                 release_state <= RELEASE_MARKER;
               end
             end else if (release_held && |release_pick.pick) begin
@@ -824,7 +853,7 @@ module event_sort
           release_state <= RELEASE_CHECK;
 
         RELEASE_CHECK: begin
-          if (!release_match) blocked <= blocked | read_select;
+          if (!release_match && !release_stale) blocked <= blocked | read_select;
           if (release_record) begin
             electrons      <= electrons + 26'(buffer_q.k) < electrons ? '1 : electrons + 26'(buffer_q.k);
             multiple_blobs <= add16(multiple_blobs, 16'(buffer_q.k > 3'd1));
