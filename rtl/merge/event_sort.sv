@@ -558,7 +558,9 @@ module event_sort
 
   assign token_free = !token_full && !(|grant_token);
 
-  // a granted token whose frame got its marker meanwhile is dropped uncounted
+  // A grant finds no token when the lane's pending bit was cleared in the
+  // cycle before it, and a granted token whose frame got its marker meanwhile
+  // is dropped uncounted.
   logic token_dropped;
 
   // count words per lane {label, ring}, {work, fragment}, {0, oversized}
@@ -595,7 +597,7 @@ module event_sort
       token_source         <= '0;
       token_fragment_count <= '0;
     end else begin
-      if (|grant_token) begin
+      if (|(grant_token & token_request)) begin
         token                <= {token_granted[39:0], token_granted_lane};
         token_full           <= 1'b1;
         token_source         <= source_of(grant_token);
@@ -700,6 +702,12 @@ module event_sort
       lane_drops[l] <= reset ? 4'd0 : drops;
     end
 
+  // The lane's drop count restarts as word 6 leaves, so a drop that comes
+  // after it is reported by the next frame of that lane and never lost.
+  logic sort_sent;
+
+  assign sort_sent = release_state == RELEASE_MARKER && marker_word == 4'd6;
+
   always_ff @(posedge clk)
     if (reset) begin
       lane_fresh <= '1;
@@ -712,10 +720,9 @@ module event_sort
         if (marker_done && release_lane == 2'(l)) begin
           token_seen[l] <= '0;
           lane_fresh[l] <= 1'b1;
-          lane_sort[l]  <= 16'(lane_drops[l]);
-        end else begin
-          lane_sort[l] <= add16(lane_sort[l], 16'(lane_drops[l]));
         end
+        if (sort_sent && release_lane == 2'(l)) lane_sort[l] <= 16'(lane_drops[l]);
+        else lane_sort[l] <= add16(lane_sort[l], 16'(lane_drops[l]));
         if (count_last && token_lane == 2'(l)) begin
           token_seen[l][token_source] <= 1'b1;
           lane_fresh[l]               <= 1'b0;

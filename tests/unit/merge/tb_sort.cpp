@@ -20,6 +20,7 @@ namespace {
 constexpr int kSources = 9;
 constexpr int kDepth = 32;
 constexpr int kRecordSpacing = 10;  // the sort's least spacing of one source's records
+constexpr int kLagLimit = 12;       // frames open before a start, at most
 
 int passed = 0, failed = 0;
 
@@ -59,7 +60,11 @@ struct FrameSpec {
     int straggler_source = -1;   // one more record, sent this long after that frame's end
     int straggler_after = -1;
     long straggler_delay = 0;
+    uint32_t straggler_mask = 0;  // more sources with stragglers, stragglers records each
+    int stragglers = 1;
     bool not_held = false;       // started while four older frames waited for their markers
+    int early = 0;               // released at the lag limit: 1 with word 6 bit 3, 2 either way
+    uint32_t late_mask = 0;      // tokens that this release leaves uncounted
 };
 
 struct Event {
@@ -81,6 +86,7 @@ struct Options {
     int frame_gap = 200;       // frame_end to the next frame_start
     int seam_hold_frames = 0;  // seam token of frame f after the frame_end of frame f + n
     bool list_noise = false;   // list inputs differ from the frame's values off frame_end
+    int drain = 2;             // cycles per word read from the stripe-to-sys FIFO
 };
 
 struct Counts {
@@ -107,7 +113,10 @@ struct Expected {
     std::multiset<uint64_t> records;
     uint64_t electrons = 0, multiple = 0;
     Counts counts;  // every token added
+    Counts late;    // tokens of late_mask
     bool not_held = false;
+    int early = 0;
+    size_t stragglers = 0;
 };
 
 void run_case(const std::string& name, const std::vector<FrameSpec>& frames, const Options& options,
@@ -135,6 +144,7 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
         int list_bits = (spec.list_half & 1) | ((spec.flags & 1) ? 0 : (spec.list_open & 1) << 1);
         Expected e{spec.number, spec.flags, spec.lost_row, list_bits, {}};
         e.not_held = spec.not_held;
+        e.early = spec.early;
         long start = starts[f];
         long end = ends[f];
         bus.push_back({start, int(f)});
@@ -157,11 +167,16 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
                 e.electrons += k;
                 if (k > 1) ++e.multiple;
             }
-            if (s == spec.straggler_source) {
-                uint64_t rec = record(spec.number, serial++, 1);
-                sources[s].push_back({ends[size_t(spec.straggler_after)] + spec.straggler_delay, rec, 0});
-                e.records.insert(rec);
-                ++e.electrons;
+            if (s == spec.straggler_source || (spec.straggler_mask >> s & 1)) {
+                int count = s == spec.straggler_source ? 1 : spec.stragglers;
+                for (int r = 0; r < count; ++r) {
+                    uint64_t rec = record(spec.number, serial++, 1);
+                    sources[s].push_back({ends[size_t(spec.straggler_after)] + spec.straggler_delay +
+                                              long(r) * kRecordSpacing, rec, 0});
+                    e.records.insert(rec);
+                    ++e.electrons;
+                    ++e.stragglers;
+                }
             }
             int label = random() % 5, ring = random() % 5, work = random() % 3, over = random() % 2;
             int fragments = s == kSources - 1 ? int(random() % 7) : 0;
@@ -175,8 +190,11 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
             if (spec.token_after >= 0 && (spec.token_mask >> s & 1))
                 when_token = std::max(when + 2, ends[size_t(spec.token_after)] + spec.token_delay);
             sources[s].push_back({when_token, token(spec.number, label, ring, work, over), uint16_t(fragments)});
-            if (!spec.not_held)
-                e.counts.add({uint64_t(label), uint64_t(ring), uint64_t(work), uint64_t(over), uint64_t(fragments)});
+            Counts sent{uint64_t(label), uint64_t(ring), uint64_t(work), uint64_t(over), uint64_t(fragments)};
+            if (spec.late_mask >> s & 1)
+                e.late.add(sent);
+            else if (!spec.not_held)
+                e.counts.add(sent);
         }
         expected.push_back(e);
     }
@@ -218,7 +236,7 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
 
     std::deque<uint64_t> fifo;
     std::vector<uint64_t> out;
-    std::vector<long> sorted_at_start, sorted_at_end;
+    std::vector<long> sorted_at_start, sorted_at_end, marker_cycles;
     long limit = t + 40000;
     size_t bus_index = 0;
     size_t ended = 0;
@@ -267,17 +285,20 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
             else check(false, name + " writes only with room");
         }
         bool stalled = cycle >= options.stall_from && cycle < options.stall_to;
-        if (!stalled && !fifo.empty() && cycle % 2 == 0) {
+        if (!stalled && !fifo.empty() && cycle % options.drain == 0) {
             out.push_back(fifo.front());
             fifo.pop_front();
         }
         tick();
+        while (marker_cycles.size() < size_t(dut->sorted_frames)) marker_cycles.push_back(cycle);
     }
 
     // the stream: records of a frame, then its nine marker words
     size_t i = 0;
     uint64_t total_sort = 0, total_fifo = 0, total_released = 0, total_records = 0, not_held_records = 0;
-    bool any_not_held = std::any_of(frames.begin(), frames.end(), [](const FrameSpec& f) { return f.not_held; });
+    uint64_t late_records = 0;
+    bool any_not_held = std::any_of(frames.begin(), frames.end(),
+                                    [](const FrameSpec& f) { return f.not_held || f.early; });
     for (const auto& e : expected) {
         std::multiset<uint64_t> got;
         while (i < out.size() && ((out[i] >> 28) & 0xFFF) != 0) {
@@ -314,13 +335,24 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
               "frame " + std::to_string(payload[0] >> 4) + " flags " + std::to_string(payload[0] & 15) +
                   " expected" + frame_name);
         check((payload[3] >> 26) == uint64_t(lost_row), name + " first lost row");
-        check(((payload[6] >> 2) & 3) == (e.not_held ? 1u : 0u), name + " word 6 bit 2 not held, bit 3 zero",
+        bool early = (payload[6] >> 3) & 1;
+        check(((payload[6] >> 2) & 1) == (e.not_held ? 1u : 0u), name + " word 6 bit 2 not held",
               frame_name + " bits " + std::to_string((payload[6] >> 2) & 3));
+        if (e.early != 2)
+            check(early == (e.early == 1), name + " word 6 bit 3 released at the lag limit",
+                  frame_name + " bit " + std::to_string(early));
 
-        // every token of the frame added, whatever came between them
+        // every token of the frame added, whatever came between them, and a
+        // token left out only by a release at the lag limit
         Counts seen{(payload[4] >> 20) & 0xFFFF, (payload[4] >> 4) & 0xFFFF, (payload[5] >> 20) & 0xFFFF,
                     (payload[7] >> 4) & 0xFFFF, (payload[5] >> 4) & 0xFFFF};
-        const Counts& want = e.counts;
+        Counts with = e.counts;
+        with.add(e.late);
+        Counts want = e.early == 1 ? e.counts : with;
+        if (e.early == 2 && !(seen == with)) {
+            want = e.counts;
+            check(early, name + " token left out only with word 6 bit 3", frame_name);
+        }
         check(seen.label == want.label && seen.ring == want.ring, name + " label and ring counts",
               frame_name + " label " + std::to_string(seen.label) + " of " + std::to_string(want.label));
         check(seen.work == want.work && seen.fragments == want.fragments, name + " work queue and fragment counts");
@@ -334,6 +366,7 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
         check(subset, name + " released records were sent in that frame", frame_name);
         total_released += got.size();
         total_records += e.records.size();
+        if (e.early) late_records += e.stragglers;
         if (e.not_held) {
             not_held_records += e.records.size();
             check(got.empty(), name + " no record released in a frame not held", frame_name);
@@ -364,8 +397,8 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
     // a stalled sys side also fills the regions behind the waiting marker
     bool close = options.burst_source >= 0 || (options.spacing > 0 && options.spacing < kRecordSpacing);
     if (!close && options.stall_from < 0)
-        check(total_sort == not_held_records, name + " no sort drop but the frames not held",
-              std::to_string(total_sort));
+        check(total_sort >= not_held_records && total_sort <= not_held_records + late_records,
+              name + " no sort drop but the frames not held and late records", std::to_string(total_sort));
     if (close) check(total_sort > 0, name + " close records dropped and counted");
     if (options.stall_from < 0) check(total_fifo == 0, name + " no FIFO drop", std::to_string(total_fifo));
     else check(total_fifo > 0, name + " stall drops counted");
@@ -375,6 +408,18 @@ void run_case(const std::string& name, const std::vector<FrameSpec>& frames, con
     bool after_end = sorted_at_end.size() == frames.size();
     for (size_t f = 0; after_end && f < frames.size(); ++f) after_end = sorted_at_end[f] <= long(f);
     check(after_end, name + " no marker before its frame_end");
+
+    // at most kLagLimit frames open at each frame_start, and a release at the
+    // limit within a few marker times of the start that forced it
+    long most_open = 0;
+    for (size_t f = 0; f < sorted_at_start.size(); ++f) most_open = std::max(most_open, long(f) - sorted_at_start[f]);
+    check(most_open <= kLagLimit, name + " frames open at a frame_start", std::to_string(most_open));
+    for (size_t f = 0; f < expected.size(); ++f) {
+        if (expected[f].early != 1 || f + kLagLimit >= starts.size()) continue;
+        long after = f < marker_cycles.size() ? marker_cycles[f] - starts[f + kLagLimit] : -1;
+        check(after >= 0 && after < 40, name + " marker soon after the start at the lag limit",
+              "frame " + std::to_string(expected[f].number) + " after " + std::to_string(after));
+    }
 
     // n + 1 frames in flight at each frame_end, and a free lane at each frame_start
     if (options.seam_hold_frames > 0) {
@@ -571,6 +616,87 @@ int main(int argc, char** argv) {
         frames[0].token_after = 3;
         frames[0].token_delay = 400;
         run_case("last_not_held", frames, plain, 13);
+    }
+
+    // One source holds back its token of frame 0 while 19 one-row frames
+    // follow. The start of frame 12 releases frame 0 at the lag limit, frames
+    // 4 to 14 are not held, since frames 1 to 3 release their records after
+    // it, and the token and three records of frame 0 that come after its
+    // marker are dropped. Frame 16 takes frame 0's lane.
+    Options one_row = plain;
+    one_row.frame_cycles = 100;
+    one_row.frame_gap = 75;
+    one_row.drain = 1;
+    {
+        std::vector<FrameSpec> frames;
+        for (int f = 0; f < 20; ++f) {
+            FrameSpec spec = frame(4088 + f, 2, random);
+            spec.not_held = f >= 4 && f <= 14;
+            frames.push_back(spec);
+        }
+        frames[0].early = 1;
+        frames[0].late_mask = 1u << 5;
+        frames[0].token_after = 14;
+        frames[0].token_mask = 1u << 5;
+        frames[0].token_delay = 30;
+        frames[0].straggler_mask = 1u << 5;
+        frames[0].stragglers = 3;
+        frames[0].straggler_after = 14;
+        frames[0].straggler_delay = 20;
+        run_case("lag_limit_one_row", frames, one_row, 14);
+    }
+
+    // The seam source sends the tokens of frames 0 to 5 fourteen two-row
+    // frames late, so frames 0 to 3 are released one after another by the
+    // starts of frames 12 to 15, and frames 4 to 15 are not held. Every
+    // source sends records of frame 0 just before its release, so some wait
+    // in the regions behind its marker and are dropped there.
+    {
+        Options two_row = plain;
+        two_row.frame_cycles = 250;
+        two_row.frame_gap = 100;
+        two_row.drain = 1;
+        std::vector<FrameSpec> frames;
+        for (int f = 0; f < 24; ++f) {
+            FrameSpec spec = frame(300 + f, 3, random);
+            spec.not_held = f >= 4 && f <= 15;
+            if (f <= 5) {
+                spec.token_after = f + 14;
+                spec.token_mask = 1u << (kSources - 1);
+                spec.token_delay = 20;
+                spec.late_mask = f <= 3 ? spec.token_mask : 0;
+                spec.early = f <= 3 ? 1 : 0;
+            }
+            frames.push_back(spec);
+        }
+        frames[0].straggler_mask = 0x1FF;
+        frames[0].stragglers = 4;
+        frames[0].straggler_after = 11;
+        frames[0].straggler_delay = 100 - 30;
+        run_case("lag_limit_chain", frames, two_row, 15);
+    }
+
+    // The held-back token comes from 30 cycles before to 30 cycles after the
+    // start at the limit. It is counted in frame 0, or frame 0 shows bit 3,
+    // and it is never counted in frame 16, which takes the same lane. Frame 13
+    // starts once the markers of frames 1 to 12 have left.
+    for (int offset = -30; offset <= 30; ++offset) {
+        std::mt19937 frame_random(16);
+        std::vector<FrameSpec> frames;
+        for (int f = 0; f < 18; ++f) {
+            FrameSpec spec = frame(40 + f, 1, frame_random);
+            spec.not_held = f >= 4 && f <= 12;
+            frames.push_back(spec);
+        }
+        frames[13].gap_before = 400;
+        frames[0].early = 2;
+        frames[0].late_mask = 1u << 2;
+        frames[0].token_after = 11;
+        frames[0].token_mask = 1u << 2;
+        frames[0].token_delay = one_row.frame_gap + offset;
+        if (offset < -20) frames[0].early = 0;
+        if (offset > 10) frames[0].early = 1;
+        run_case("lag_limit_token_edge " + std::to_string(offset), frames, one_row, 16);
     }
 
     std::printf("%d passed, %d failed\n", passed, failed);
