@@ -149,6 +149,7 @@ module event_sort
   logic        release_held;
   logic        release_closed;
   logic        window_room;
+  logic        count_two;
   logic        marker_done;
   logic        lag_limit;
 
@@ -166,13 +167,11 @@ module event_sort
 
   assign release_lane    = release_number[1:0];
   assign release_frame   = release_number[11:0];
-  assign release_pending = open_count != 0;
   assign release_held    = lane_valid[release_lane];
-  assign window_room     = open_count[31:2] == 0;
 
   // A frame that is not held has ended once a later frame has started.
   assign release_closed  = release_held ? lane_ended[release_lane]
-                                        : open_count[31:1] != 0 || start_ended;
+                                        : count_two || start_ended;
 
   // The block after the release frame's is kept beside it, so a word is placed
   // in the window by two equalities instead of a subtraction. The held lanes
@@ -194,17 +193,29 @@ module event_sort
       release_number     <= '0;
       release_block_next <= 10'd1;
       open_count         <= '0;
+      release_pending    <= 1'b0;
+      window_room        <= 1'b1;
+      count_two          <= 1'b0;
       lag_limit          <= 1'b0;
     end else begin
-      logic [3:0]  valid_next;
-      logic [1:0]  lane_next;
-      logic [31:0] count_next;
+      logic [3:0] valid_next;
+      logic [1:0] lane_next;
+      logic       count_large;
+      logic [4:0] small_next;
       valid_next = lane_valid;
       lane_next  = release_lane;
-      count_next = open_count + 32'(frame_start_q) - 32'(marker_done);
 
-      open_count <= count_next;
-      lag_limit  <= count_next > 32'(LAG_LIMIT);
+      // The flags of the next count are taken from its low bits, so the 32-bit
+      // adder and compares stay off the release and lane paths. A count of 16
+      // or more is at least 15 after the step.
+      count_large = open_count[31:4] != 0;
+      small_next  = 5'(open_count[3:0]) + 5'(frame_start_q) - 5'(marker_done);
+
+      open_count      <= open_count + 32'(frame_start_q) - 32'(marker_done);
+      release_pending <= count_large || small_next != 0;
+      window_room     <= !count_large && small_next < 5'd4;
+      count_two       <= count_large || small_next >= 5'd2;
+      lag_limit       <= count_large || small_next > 5'(LAG_LIMIT);
       if (marker_done) begin
         valid_next[release_lane] = 1'b0;
         lane_next                = release_lane + 2'd1;
@@ -366,9 +377,11 @@ module event_sort
     assign token_stored[s] = 56'(token_memory[token_read_lane[s]]);
   end
 
+  // No reset is needed, because the pending bits are masked by lane_valid,
+  // which is clear until a frame starts.
   always_ff @(posedge clk)
     for (int s = 0; s < SOURCES; s++)
-      token_set[s] <= reset || !token_write[s] ? 4'd0 : 4'd1 << source_data_q[64*s + RECORD_FRAME_LSB +: 2];
+      token_set[s] <= !token_write[s] ? 4'd0 : 4'd1 << source_data_q[64*s + RECORD_FRAME_LSB +: 2];
 
   // Pending bits per source and lane, with their OR and the lane to be read
   // kept as registers beside them. A grant reads the lane that is named in
@@ -525,6 +538,7 @@ module event_sort
     RELEASE_READ,
     RELEASE_WAIT,
     RELEASE_CHECK,
+    RELEASE_DROP,
     RELEASE_MARKER,
     RELEASE_SETTLE
   } release_state_t;
@@ -802,7 +816,8 @@ module event_sort
   end
 
   // A head record of a frame that is no longer held has been left behind by
-  // a marker written at the lag limit, so it is dropped and counted.
+  // a marker written at the lag limit. It is dropped and counted one cycle
+  // later, so the frame test stays off the region pointers.
   logic release_match;
   logic release_record;
   logic release_drop;
@@ -811,7 +826,7 @@ module event_sort
   assign head_held      = (buffer_q.frame[11:2] == release_frame[11:2] && take_same[buffer_q.frame[1:0]])
                           || (buffer_q.frame[11:2] == release_block_next && take_next[buffer_q.frame[1:0]]);
   assign release_match  = release_state == RELEASE_CHECK && buffer_q.frame == release_frame;
-  assign release_stale  = release_state == RELEASE_CHECK && !head_held;
+  assign release_stale  = release_state == RELEASE_DROP;
   assign release_record = release_match && record_room;
   assign release_drop   = release_match && !record_room;
   assign read_pop       = release_match || release_stale;
@@ -860,14 +875,17 @@ module event_sort
           release_state <= RELEASE_CHECK;
 
         RELEASE_CHECK: begin
-          if (!release_match && !release_stale) blocked <= blocked | read_select;
+          if (!release_match && head_held) blocked <= blocked | read_select;
           if (release_record) begin
             electrons      <= electrons + 26'(buffer_q.k) < electrons ? '1 : electrons + 26'(buffer_q.k);
             multiple_blobs <= add16(multiple_blobs, 16'(buffer_q.k > 3'd1));
           end
           if (release_drop) fifo_overflows <= add16(fifo_overflows, 16'd1);
-          release_state <= RELEASE_IDLE;
+          release_state <= !release_match && !head_held ? RELEASE_DROP : RELEASE_IDLE;
         end
+
+        RELEASE_DROP:
+          release_state <= RELEASE_IDLE;
 
         RELEASE_MARKER: begin
           marker_word <= marker_word + 4'd1;

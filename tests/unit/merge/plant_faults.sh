@@ -63,8 +63,8 @@ plant count_word_misread    event_sort.sv "4'd3:    marker_field = 2'd1" "4'd3: 
 plant token_free_ignored    event_sort.sv "if (token_free) begin" "if (!token_full) begin" event_sort tb_sort.cpp
 plant region_full_ignored   event_sort.sv 'push\[s\] = grant_stage\[s\] \&\& !region_full\[s\];' 'push[s] = grant_stage[s];' \
       event_sort tb_sort.cpp
-plant token_lane_replaced   event_sort.sv 'pending = pending | token_set\[s\];' \
-      'pending = token_set[s] != 0 ? token_set[s] : pending;' event_sort tb_sort.cpp
+plant token_lane_replaced   event_sort.sv 'pending = (pending | token_set\[s\]) \& lane_valid;' \
+      'pending = (token_set[s] != 0 ? token_set[s] : pending) \& lane_valid;' event_sort tb_sort.cpp
 plant token_lane_first      event_sort.sv "token_read_lane\[s\] <= pending\[0\] ? 2'd0" "token_read_lane[s] <= 1'b1 ? 2'd0" \
       event_sort tb_sort.cpp
 plant not_held_takes_lane   event_sort.sv 'if (window_room) begin' "if (1'b1) begin" event_sort tb_sort.cpp
@@ -73,11 +73,11 @@ plant near_without_lane     event_sort.sv "take_next\[l\] <= valid_next\[l\] \&\
       "take_next[l] <= 2'(l) < lane_next;" event_sort tb_sort.cpp
 plant token_store_unguarded event_sort.sv 'token_store\[s\] = arrival_token\[s\] \&\& !busy' \
       'token_store[s] = arrival_token[s] || !busy' event_sort tb_sort.cpp
-plant not_held_flag_missing event_sort.sv "1'b0, !release_held," "1'b0, 1'b0," event_sort tb_sort.cpp
-plant not_held_counts_kept  event_sort.sv "release_held ? count_q : '0" 'count_q' event_sort tb_sort.cpp
-plant not_held_end_early    event_sort.sv 'open_count\[31:1\] != 0 || start_ended' "1'b1" event_sort tb_sort.cpp
-plant not_held_end_ignored  event_sort.sv 'open_count\[31:1\] != 0 || start_ended' 'open_count[31:1] != 0' \
+plant not_held_flag_missing event_sort.sv "release_early, !release_held," "release_early, 1'b0," event_sort tb_sort.cpp
+plant not_held_counts_kept  event_sort.sv "release_held \&\& !lane_fresh\[release_lane\] ? count_q : '0" 'count_q' \
       event_sort tb_sort.cpp
+plant not_held_end_early    event_sort.sv ': count_two || start_ended' ": 1'b1" event_sort tb_sort.cpp
+plant not_held_end_ignored  event_sort.sv ': count_two || start_ended' ': count_two' event_sort tb_sort.cpp
 plant block_next_every_step event_sort.sv "if (release_lane == 2'd3) release_block_next" 'release_block_next' \
       event_sort tb_sort.cpp
 plant list_half_at_start    event_sort.sv 'list_half_q               <= list_half;' \
@@ -90,6 +90,22 @@ plant list_bits_swapped     event_sort.sv "!release_held, marker_end\[15:14\]}" 
 plant dropped_open_kept     event_sort.sv 'list_open_q \&\& !frame_flags_q\[FLAG_DROPPED\]' 'list_open_q' \
       event_sort tb_sort.cpp
 plant open_gated_by_partial event_sort.sv 'frame_flags_q\[FLAG_DROPPED\]' 'frame_flags_q[1]' event_sort tb_sort.cpp
+plant lag_limit_ignored     event_sort.sv '(release_ready || lag_limit)' '(release_ready)' event_sort tb_sort.cpp
+plant lag_limit_one_late    event_sort.sv "small_next > 5'(LAG_LIMIT)" "small_next > 5'(LAG_LIMIT + 1)" event_sort tb_sort.cpp
+plant early_flag_missing    event_sort.sv "release_early, !release_held," "1'b0, !release_held," event_sort tb_sort.cpp
+plant early_flag_always     event_sort.sv 'release_early <= !release_ready;' "release_early <= 1'b1;" event_sort tb_sort.cpp
+plant lost_lane_pending     event_sort.sv 'pending = (pending | token_set\[s\]) \& lane_valid;' \
+      'pending = pending | token_set[s];' event_sort tb_sort.cpp
+plant void_grant_taken      event_sort.sv 'if (|(grant_token \& token_request)) begin' 'if (|grant_token) begin' \
+      event_sort tb_sort.cpp
+plant lost_lane_counted     event_sort.sv 'token_full \&\& !count_running \&\& lane_valid\[token_lane\]$' \
+      'token_full \&\& !count_running' event_sort tb_sort.cpp
+plant stale_head_blocks     event_sort.sv "release_stale  = release_state == RELEASE_DROP;" \
+      "release_stale  = 1'b0;" event_sort tb_sort.cpp
+plant stale_head_released   event_sort.sv 'buffer_q.frame == release_frame;' 'buffer_q.frame[1:0] == release_lane;' \
+      event_sort tb_sort.cpp
+plant sort_count_at_done    event_sort.sv 'if (sort_sent \&\& release_lane' 'if (marker_done \&\& release_lane' \
+      event_sort tb_sort.cpp
 
 echo "faults: $caught passed, $missed failed"
 [ "$missed" -eq 0 ]

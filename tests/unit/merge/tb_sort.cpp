@@ -646,6 +646,23 @@ int main(int argc, char** argv) {
         run_case("lag_limit_one_row", frames, one_row, 14);
     }
 
+    // Every source holds back its token of frame 4, whose lane held frame 0's
+    // counts, so the release at the limit reports zero counts.
+    {
+        std::vector<FrameSpec> frames;
+        for (int f = 0; f < 20; ++f) {
+            FrameSpec spec = frame(800 + f, 2, random);
+            spec.not_held = f >= 8 && f <= 16;
+            frames.push_back(spec);
+        }
+        frames[4].early = 1;
+        frames[4].late_mask = 0x1FF;
+        frames[4].token_after = 18;
+        frames[4].token_delay = 30;
+        frames[17].gap_before = 400;
+        run_case("lag_limit_no_token", frames, one_row, 17);
+    }
+
     // The seam source sends the tokens of frames 0 to 5 fourteen two-row
     // frames late, so frames 0 to 3 are released one after another by the
     // starts of frames 12 to 15, and frames 4 to 15 are not held. Every
