@@ -217,7 +217,8 @@ a(n), inverted when bits 6:0 of a(n) are all 0 (specification, section List
 format).
 
 Every frame marker reports the lists in word 6. The following table gives the
-two bits and bit 2, which marks a frame whose bits 1 and 0 are not reported.
+two bits, bit 2, which marks a frame whose bits 1 and 0 are not reported, and
+bit 3.
 
 ==========  ======================================================================
 Word 6 bit  Meaning
@@ -227,6 +228,9 @@ Word 6 bit  Meaning
             0 in a dropped frame
 2           the frame was not held by the event sort, so its records, counts,
             flags and bits 1 and 0 are lost and read 0
+3           the event sort released the frame at the start of the twelfth frame
+            after it, before every source was done, so its counts and records
+            may be incomplete (bits 1 and 0 are reported)
 ==========  ======================================================================
 
 Loading the lists
@@ -385,6 +389,12 @@ the specification that defines it.
      - The event sort does not hold the frame. Its records are dropped and
        counted as sort buffer overflows of the frame being released, and its
        marker leaves in order with word 6 bit 2 set and no flags or counts.
+     - Stripe-edge merge and event sort
+   * - A frame start while twelve older frames wait for their markers
+     - The oldest is released at once with word 6 bit 3 set. Its tokens and
+       records that arrive later are dropped, the records counted as sort
+       buffer overflows of the frame being released, and never counted in
+       another frame.
      - Stripe-edge merge and event sort
    * - A marker and records when the stripe-to-sys FIFO is nearly full
      - Records are dropped and counted while fewer than ten entries are free.

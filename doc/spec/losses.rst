@@ -24,7 +24,8 @@ fragment table overflow    a seam message finds its FIFO full, or the           
                            fragment table or pixel store is full
 sort buffer overflow       a record finds its source FIFO in the event sort      event sort              6
                            full, or the marker reserve reached, or its frame
-                           is out of reach or not held by the sort
+                           is out of reach or not held by the sort, or its
+                           frame's marker was written at the lag limit
 stripe-to-sys overflow     a record finds the stripe-to-sys FIFO at its marker   event sort              6
                            reserve
 blobs with k > 1           a record with multiplicity above 1 is released        event sort              7

@@ -212,8 +212,8 @@ Every input is delayed by the same cycle, so the order of release is the same
 as without the stage.
 
 Each source has a stage of one record and a token store of four words. The
-stage keeps x, y, intensity, k and the frame's two low bits, and the frame
-number is restored on release. A round robin moves one staged record a cycle
+stage and the record buffer keep x, y, intensity, k and the frame's low 12
+bits. A round robin moves one staged record a cycle
 into the source's region of a 576-entry record buffer, or hands a pending token
 to the count update. Each source has a region of 64 entries, addressed by the
 source number above the region pointer, so no base is added on either access.
@@ -259,8 +259,9 @@ reads the head of each region in turn and sends it on when it belongs to that
 frame. A source is done with the frame when its token has been taken and its
 region is empty or shows a later frame. When all nine are done and the stripe
 bus has ended the frame, the nine marker words are written. A frame that the
-sort does not hold gets its marker as soon as it has ended (section `Frames in
-flight`_). The following table gives where the marker's counts come from.
+sort does not hold gets its marker as soon as it has ended, and a frame that
+reaches the lag limit gets it at once (section `Frames in flight`_). The
+following table gives where the marker's counts come from.
 
 =====  ==================================  ==========================================
 Word   Count                               Source
@@ -276,6 +277,8 @@ Word   Count                               Source
 6      list half, list not finished        list_half and list_open at frame_end
 6      frame not held                      frame_start four or more frames after the
                                            release frame
+6      released at the lag limit           frame_start twelve frames after the
+                                           release frame, before every source was done
 7      blobs with k > 1                    released records
 7      oversized blobs                     sum of the nine tokens
 =====  ==================================  ==========================================
@@ -283,6 +286,12 @@ Word   Count                               Source
 Words 1, 2 and 8 are left zero for the variant core. A record is written only
 while at least ten FIFO entries are free and is otherwise dropped and counted,
 so a marker, which waits for nine free entries, is always written whole.
+
+The sort buffer overflows of a lane are counted from word 6 of one marker of
+that lane to word 6 of the next. A drop that is counted in the release frame's
+lane while the last two marker words are written is therefore reported by the
+next frame of that lane. A frame whose lane took no token, which happens only at
+the lag limit, reports zero token counts.
 
 A source may deliver a token at any time, at most one per frame, but its
 records must be at least ten cycles apart. The round robin reaches a staged record within nine grants,
@@ -304,6 +313,11 @@ is enough for what can arrive there.
   three words are written.
 - The lane flags, counts and drops are kept per lane, and a lane is written
   only by the frame it holds.
+- A record buffer entry keeps its frame's low 12 bits. An entry left behind by
+  a marker at the lag limit is at the head of its region and is dropped within
+  a few row times, long before its frame number can recur 4096 frames later.
+- R and open_count are 32 bits. open_count never exceeds 13, and R wraps with
+  the stripe frame counter.
 
 The spacing is checked in simulation. The event sort stops the simulation on a
 record that arrives closer than ten cycles after the previous one of its source
@@ -335,6 +349,37 @@ above. A held frame is therefore never given another frame's records or counts.
 A frame that is not held is expected only after a stall of four frames, for
 example frames of two row times behind a frame whose walk takes several frame
 times.
+
+R lags the newest frame started by at most twelve frames. The frame_start of
+frame R+12, which makes 13 frames open, releases R without waiting for the
+sources that are not yet done. Its marker is written as soon as no count update
+is running and nine FIFO entries are free, with word 6 bit 3 set. It reports the
+records already released and the tokens already counted. The markers of R+1 to
+R+3 follow when their sources are done, and those of the frames that are not
+held follow at once. A start forces at most the one frame that brings
+open_count back to 12. The forced marker is written within about 20 cycles, and
+frame starts are at least one row time (175 cycles) apart, so a burst of starts
+cannot outrun the release.
+
+Nothing that R leaves behind is given to a later frame.
+
+- A token or record of R that arrives after the marker is behind R and is
+  dropped by the window test. A record is counted as a sort buffer overflow of
+  the frame being released.
+- A record of R that is still in its stage or region reaches the head of its
+  region later. Its frame is no longer held, so it is dropped there and counted
+  in the same way.
+- A token of R that waits for its count update when the marker is written is
+  discarded. A pending bit is cleared once its lane holds no frame, a grant
+  that finds its source's pending bits cleared takes no token, and a granted
+  token whose lane holds no frame is dropped without an update. The lane is
+  taken again only after nine more markers, by which time the discard is
+  complete.
+
+The sort keeps the tokens of frames R to R+3 only, so a marker at the limit is
+seen only when a source withholds its token for twelve frame starts, for
+example a stalled seam estimator or a channel whose work queue holds a frame's
+completions for that long.
 
 Stripe-to-sys FIFO
 ------------------

@@ -62,8 +62,8 @@ Word  Payload (bits 35:0)
 4     [35:20] label overflows, [19:4] pixel ring overflows, [3:0] zero
 5     [35:20] work queue overflows, [19:4] fragment table overflows, [3:0] zero
 6     [35:20] sort buffer overflows, [19:4] stripe-to-sys FIFO overflows, [3]
-      zero, [2] frame not held by the sort, [1] a hot-pixel list not finished,
-      [0] hot-pixel list half used
+      released before every source was done, [2] frame not held by the sort,
+      [1] a hot-pixel list not finished, [0] hot-pixel list half used
 7     [35:20] blobs with k > 1, [19:4] oversized blobs, [3:0] zero
 8     [35:20] variant drops, [19:4] variant saturations, [3:0] zero
 ====  ==============================================================================
@@ -80,6 +80,12 @@ Bit 2 of word 6 is set when the frame started while the event sort held four
 older frames without their markers. Its records, token counts and flags are
 lost. Word 0 gives its frame number and zero flags, and words 3 to 7 are zero
 except for bit 2 and the sort buffer overflows (section `Frames in flight`_). Every frame started gets a marker, in frame-number order.
+
+Bit 3 of word 6 is set when the event sort wrote the frame's marker at the
+start of the twelfth frame after it, while at least one source had not
+delivered its token or records. The counts of the tokens that came later are
+missing from words 4, 5 and 7. Records that came later are dropped and counted
+as sort buffer overflows of a later frame (section `Frames in flight`_).
 
 A dropped frame carries no records. A partial frame carries the records of blobs
 that were released before the fault and none after it, and word 3 gives the

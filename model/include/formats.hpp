@@ -189,6 +189,9 @@ struct FrameMarker {
     // word 6 bit 2, the frame's records, counts and flags lost in the event sort
     bool not_held = false;
 
+    // word 6 bit 3, the frame released at the event sort's lag limit
+    bool released_early = false;
+
     // counters, saturated when packed
     uint64_t electrons           = 0;
     uint64_t label_overflows     = 0;

@@ -23,6 +23,7 @@ struct FrameStatus {
     bool     right_missing  = false;
     uint16_t first_lost_row = 0;
     bool     not_held       = false;  // the event sort held four older frames at its start
+    bool     released_early = false;  // released at the event sort's lag limit
 };
 
 struct SensorFrame {

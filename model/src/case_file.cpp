@@ -431,10 +431,11 @@ void Parser::frame_line(const std::vector<std::string>& w) {
         else if (w[1] == "left_missing") status.left_missing = true;
         else if (w[1] == "right_missing") status.right_missing = true;
         else if (w[1] == "not_held") status.not_held = true;
+        else if (w[1] == "released_early") status.released_early = true;
         else if (w[1] == "partial" && w.size() == 3) {
             status.partial = true;
             status.first_lost_row = uint16_t(integer(w[2], 0, 1023));
-        } else error("status is dropped, left_missing, right_missing, not_held or partial ROW");
+        } else error("status is dropped, left_missing, right_missing, not_held, released_early or partial ROW");
     } else {
         error("unknown frame line " + key);
     }

@@ -119,7 +119,8 @@ uint64_t marker_payload(const FrameMarker& marker, int index) {
     case 4: return pair(marker.label_overflows, marker.ring_overflows);
     case 5: return pair(marker.queue_overflows, marker.fragment_overflows);
     case 6:
-        return pair(marker.sort_overflows, marker.fifo_overflows) | put_field(marker.not_held, 2, 1) |
+        return pair(marker.sort_overflows, marker.fifo_overflows) | put_field(marker.released_early, 3, 1) |
+               put_field(marker.not_held, 2, 1) |
                put_field(marker.list_open, 1, 1) | put_field(marker.list_half, 0, 1);
     case 7: return pair(marker.multiple_blobs, marker.oversized_blobs);
     case 8: return pair(marker.variant_drops, marker.variant_saturations);
@@ -173,6 +174,7 @@ FrameMarker unpack_marker(const MarkerWords& words) {
     marker.list_half = get_field(p[6], 0, 1);
     marker.list_open = get_field(p[6], 1, 1);
     marker.not_held = get_field(p[6], 2, 1);
+    marker.released_early = get_field(p[6], 3, 1);
     marker.multiple_blobs = get_field(p[7], 20, 16);
     marker.oversized_blobs = get_field(p[7], 4, 16);
     marker.variant_drops = get_field(p[8], 20, 16);

@@ -318,6 +318,7 @@ FrameResult frame_result(const SensorFrame& frame, const PipelineSettings& setti
 // A frame that the event sort does not hold keeps only its number and the
 // flag. Its blobs are still labeled, as the channels label them.
 FrameResult held_or_not(FrameResult result, const SensorFrame& frame) {
+    result.marker.released_early = frame.status.released_early && !frame.status.not_held;
     if (!frame.status.not_held) return result;
     result.records.clear();
     result.marker = FrameMarker{};

@@ -211,6 +211,28 @@ TEST(case_expected_output) {
     CHECK_EQ(count_lines(raw.str(), "raw_frame 8 rows 8"), 1);
 }
 
+TEST(case_released_early) {
+    Case test_case = parse(
+        "dark 100\n"
+        "calibrate\n"
+        "event\n"
+        "frame 10 rows 100 8\n"
+        "  status released_early\n"
+        "end\n"
+        "frame 11 rows 100 8\n"
+        "end\n");
+    CHECK(test_case.frames[0].frame.status.released_early);
+    CHECK(!test_case.frames[1].frame.status.released_early);
+    std::ostringstream out;
+#ifdef READOUT_WITH_ESTIMATOR
+    write_expected(test_case, out);
+    CHECK(out.str().find("marker 10 6 60000000000A0008") != std::string::npos);
+    CHECK(out.str().find("marker 11 6 60000000000B0000") != std::string::npos);
+#else
+    CHECK_THROWS(write_expected(test_case, out));
+#endif
+}
+
 TEST(case_hot_pixel_lines) {
     Case test_case = parse(
         "hot_pixel 2 5 3 5 7\n"

@@ -194,6 +194,10 @@ TEST(hot_pixel_marker_bits) {
     CHECK_EQ(marker_word_payload(pack_marker(marker)[6]), plain | 4);
     CHECK(unpack_marker(pack_marker(marker)).not_held);
     marker.not_held = false;
+    marker.released_early = true;
+    CHECK_EQ(marker_word_payload(pack_marker(marker)[6]), plain | 8);
+    CHECK(unpack_marker(pack_marker(marker)).released_early);
+    marker.released_early = false;
     marker.list_open = true;
 
     marker.list_half = true;

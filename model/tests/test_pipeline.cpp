@@ -320,6 +320,16 @@ TEST(frame_records) {
     CHECK_EQ(result.marker.oversized_blobs, 0u);
     CHECK_EQ(result.marker.electrons, 0u);
     CHECK_EQ(marker_word_payload(pack_marker(result.marker)[6]), 4u);
+    CHECK(!result.marker.released_early);
+
+    // released at the lag limit: word 6 bit 3 beside the frame's own fields
+    frame.status.not_held = false;
+    frame.status.released_early = true;
+    result = process_frame(frame, settings);
+    CHECK(result.marker.released_early);
+    CHECK(result.marker.partial);
+    CHECK_EQ(result.marker.first_lost_row, 104);
+    CHECK_EQ(marker_word_payload(pack_marker(result.marker)[6]) & 0xF, 8u);
 #else
     CHECK_THROWS(process_frame(frame, settings));
     frame.status.dropped = true;

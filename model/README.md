@@ -96,6 +96,7 @@ columns and rows.
 | `timestamp T`, `scan S` | frame table values for the counting variant (default 0) |
 | `status dropped`, `left_missing`, `right_missing`, `partial ROW` | pairing outcome of the frame |
 | `status not_held` | the event sort does not hold the frame: no records, and a marker with the frame number, word 6 bit 2 set and every other field zero |
+| `status released_early` | the event sort releases the frame at its lag limit: the frame's own records and marker, with word 6 bit 3 set |
 | `end` | closes the frame |
 
 Hot-pixel lines write HOT_PIXEL_DATA words, each at the HOT_PIXEL_ADDRESS of
@@ -187,6 +188,9 @@ decides it. A case states it with `status not_held` for each frame that starts
 while four older frames wait for their markers. The records of such a frame
 are counted as sort buffer overflows in the marker of the frame being released
 when they arrive, which the model does not give either, so a case that compares
-markers gives the frames that are not held no blob. The
+markers gives the frames that are not held no blob. A frame released at the lag
+limit is stated with `status released_early` in the same way. Which of its
+records and tokens reached the sort before the release depends on timing, so
+the model gives all of them, and a case that compares it gives it no blob. The
 dose study models the labeler's work queue separately (`model/tools/dose_study.cpp`, the
 specification's section Dose and sizes).
