@@ -369,12 +369,13 @@ Nothing that R leaves behind is given to a later frame.
 - A record of R that is still in its stage or region reaches the head of its
   region later. Its frame is no longer held, so it is dropped there and counted
   in the same way.
-- A token of R that waits for its count update when the marker is written is
-  discarded. A pending bit is cleared once its lane holds no frame, a grant
-  that finds its source's pending bits cleared takes no token, and a granted
-  token whose lane holds no frame is dropped without an update. The lane is
-  taken again only after nine more markers, by which time the discard is
-  complete.
+- A token of R that is pending when the marker is written is discarded,
+  because a pending bit is cleared once its lane holds no frame, and a grant
+  that finds its source's pending bits cleared takes no token. A token that
+  was granted just before the marker is still counted into R's lane after it.
+  That count is never seen, because frame R+4 started while R to R+3 were open
+  and is not held, so its marker clears the lane's token flags and counts
+  before the lane can be taken again.
 
 The sort keeps the tokens of frames R to R+3 only, so a marker at the limit is
 seen only when a source withholds its token for twelve frame starts, for

@@ -572,11 +572,6 @@ module event_sort
 
   assign token_free = !token_full && !(|grant_token);
 
-  // A grant finds no token when the lane's pending bit was cleared in the
-  // cycle before it, and a granted token whose frame got its marker meanwhile
-  // is dropped uncounted.
-  logic token_dropped;
-
   // count words per lane {label, ring}, {work, fragment}, {0, oversized}
   // The words are read and written back one at a time through a block RAM.
   // The marker reads the same RAM, and an update never starts while a marker
@@ -611,12 +606,14 @@ module event_sort
       token_source         <= '0;
       token_fragment_count <= '0;
     end else begin
+      // A grant finds no token when the lane's pending bit was cleared in
+      // the cycle before it.
       if (|(grant_token & token_request)) begin
         token                <= {token_granted[39:0], token_granted_lane};
         token_full           <= 1'b1;
         token_source         <= source_of(grant_token);
         token_fragment_count <= token_granted[55:40];
-      end else if (count_last || token_dropped) begin
+      end else if (count_last) begin
         token_full <= 1'b0;
       end
     end
@@ -624,9 +621,7 @@ module event_sort
   assign token_lane = token[1:0];
 
   // update sequence, three reads then three writes two cycles behind
-  assign token_dropped = token_full && !count_running && !lane_valid[token_lane];
-  assign count_go      = token_full && !count_running && lane_valid[token_lane]
-                         && release_state != RELEASE_MARKER && !marker_start;
+  assign count_go   = token_full && !count_running && release_state != RELEASE_MARKER && !marker_start;
   assign count_last = count_valid[1] && count_field_delay[1] == 2'd2;
 
   always_ff @(posedge clk)

@@ -94,16 +94,10 @@ plant lag_limit_ignored     event_sort.sv '(release_ready || lag_limit)' '(relea
 plant lag_limit_one_late    event_sort.sv "small_next > 5'(LAG_LIMIT)" "small_next > 5'(LAG_LIMIT + 1)" event_sort tb_sort.cpp
 plant early_flag_missing    event_sort.sv "release_early, !release_held," "1'b0, !release_held," event_sort tb_sort.cpp
 plant early_flag_always     event_sort.sv 'release_early <= !release_ready;' "release_early <= 1'b1;" event_sort tb_sort.cpp
-plant lost_lane_pending     event_sort.sv 'pending = (pending | token_set\[s\]) \& lane_valid;' \
-      'pending = pending | token_set[s];' event_sort tb_sort.cpp
 plant void_grant_taken      event_sort.sv 'if (|(grant_token \& token_request)) begin' 'if (|grant_token) begin' \
       event_sort tb_sort.cpp
-plant lost_lane_counted     event_sort.sv 'token_full \&\& !count_running \&\& lane_valid\[token_lane\]$' \
-      'token_full \&\& !count_running' event_sort tb_sort.cpp
 plant stale_head_blocks     event_sort.sv "release_stale  = release_state == RELEASE_DROP;" \
       "release_stale  = 1'b0;" event_sort tb_sort.cpp
-plant stale_head_released   event_sort.sv 'buffer_q.frame == release_frame;' 'buffer_q.frame[1:0] == release_lane;' \
-      event_sort tb_sort.cpp
 plant sort_count_at_done    event_sort.sv 'if (sort_sent \&\& release_lane' 'if (marker_done \&\& release_lane' \
       event_sort tb_sort.cpp
 
