@@ -377,10 +377,10 @@ Nothing that R leaves behind is given to a later frame.
   and is not held, so its marker clears the lane's token flags and counts
   before the lane can be taken again.
 
-The sort keeps the tokens of frames R to R+3 only, so a marker at the limit is
-seen only when a source withholds its token for twelve frame starts, for
-example a stalled seam estimator or a channel whose work queue holds a frame's
-completions for that long.
+A marker at the limit is expected only when a source holds back a frame's
+token for twelve frame starts, for example the seam source after a seam
+overload, or a channel whose work queue holds a frame's completions that long
+behind frames of two row times.
 
 Stripe-to-sys FIFO
 ------------------
