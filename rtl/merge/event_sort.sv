@@ -131,7 +131,11 @@ module event_sort
 
   // The release frame R is the oldest frame without its marker, and open_count
   // counts the frames from R to the last one started. A frame is held, and
-  // takes its lane, only when it starts within R to R+3.
+  // takes its lane, only when it starts within R to R+3. Once open_count passes
+  // LAG_LIMIT, R gets its marker without waiting for its sources, so a frame's
+  // table entry in sys is still its own when the marker reaches it.
+  localparam int LAG_LIMIT = 12;
+
   logic [3:0]  lane_valid;
   logic [3:0]  lane_ended;
   logic [1:0]  start_lane;
@@ -145,7 +149,9 @@ module event_sort
   logic        release_held;
   logic        release_closed;
   logic        window_room;
+  logic        count_two;
   logic        marker_done;
+  logic        lag_limit;
 
   // flags, lost row and list bits of the lanes, in distributed RAM
   // A lane is read only after its frame has ended, so the memory needs no reset.
@@ -161,13 +167,11 @@ module event_sort
 
   assign release_lane    = release_number[1:0];
   assign release_frame   = release_number[11:0];
-  assign release_pending = open_count != 0;
   assign release_held    = lane_valid[release_lane];
-  assign window_room     = open_count[31:2] == 0;
 
   // A frame that is not held has ended once a later frame has started.
   assign release_closed  = release_held ? lane_ended[release_lane]
-                                        : open_count[31:1] != 0 || start_ended;
+                                        : count_two || start_ended;
 
   // The block after the release frame's is kept beside it, so a word is placed
   // in the window by two equalities instead of a subtraction. The held lanes
@@ -189,13 +193,29 @@ module event_sort
       release_number     <= '0;
       release_block_next <= 10'd1;
       open_count         <= '0;
+      release_pending    <= 1'b0;
+      window_room        <= 1'b1;
+      count_two          <= 1'b0;
+      lag_limit          <= 1'b0;
     end else begin
       logic [3:0] valid_next;
       logic [1:0] lane_next;
+      logic       count_large;
+      logic [4:0] small_next;
       valid_next = lane_valid;
       lane_next  = release_lane;
 
-      open_count <= open_count + 32'(frame_start_q) - 32'(marker_done);
+      // The flags of the next count are taken from its low bits, so the 32-bit
+      // adder and compares stay off the release and lane paths. A count of 16
+      // or more is at least 15 after the step.
+      count_large = open_count[31:4] != 0;
+      small_next  = 5'(open_count[3:0]) + 5'(frame_start_q) - 5'(marker_done);
+
+      open_count      <= open_count + 32'(frame_start_q) - 32'(marker_done);
+      release_pending <= count_large || small_next != 0;
+      window_room     <= !count_large && small_next < 5'd4;
+      count_two       <= count_large || small_next >= 5'd2;
+      lag_limit       <= count_large || small_next > 5'(LAG_LIMIT);
       if (marker_done) begin
         valid_next[release_lane] = 1'b0;
         lane_next                = release_lane + 2'd1;
@@ -241,13 +261,13 @@ module event_sort
   // cycle refills it, so one record per source is enough at that spacing.
   localparam int RECORD_SPACING = SOURCES + 1;
 
-  // staged record {x, y, intensity, k, frame lane}, the frame restored on release
+  // staged record {x, y, intensity, k, frame}
   typedef struct packed {
     logic [11:0] x;
     logic [11:0] y;
     logic [11:0] intensity;
     logic [2:0]  k;
-    logic [1:0]  lane;
+    logic [11:0] frame;
   } entry_t;
 
   entry_t             stage_data [SOURCES];
@@ -302,8 +322,7 @@ module event_sort
       arrival_record[s] = source_valid_q[s] && !arrival_token[s];
       arrival_near[s]   = (frame[11:2] == release_frame[11:2] && take_same[frame[1:0]])
                           || (frame[11:2] == release_block_next && take_next[frame[1:0]]);
-      arrival_entry[s]  = {source_data_q[64*s + 28 +: 36], source_data_q[64*s +: 3],
-                           source_data_q[64*s + RECORD_FRAME_LSB +: 2]};
+      arrival_entry[s]  = {source_data_q[64*s + 28 +: 36], source_data_q[64*s +: 3], frame};
       stage_open[s]     = !stage_full[s] || grant_stage[s];
       stage_drop[s]     = !reset && arrival_record[s] && (!stage_open[s] || !arrival_near[s]);
     end
@@ -358,14 +377,18 @@ module event_sort
     assign token_stored[s] = 56'(token_memory[token_read_lane[s]]);
   end
 
+  // No reset is needed, because the pending bits are masked by lane_valid,
+  // which is clear until a frame starts.
   always_ff @(posedge clk)
     for (int s = 0; s < SOURCES; s++)
-      token_set[s] <= reset || !token_write[s] ? 4'd0 : 4'd1 << source_data_q[64*s + RECORD_FRAME_LSB +: 2];
+      token_set[s] <= !token_write[s] ? 4'd0 : 4'd1 << source_data_q[64*s + RECORD_FRAME_LSB +: 2];
 
   // Pending bits per source and lane, with their OR and the lane to be read
   // kept as registers beside them. A grant reads the lane that is named in
   // the cycle after it and clears that bit. A source never has two tokens of
-  // one frame, so a bit is never set and cleared in one cycle.
+  // one frame, so a bit is never set and cleared in one cycle. A bit whose
+  // lane has lost its frame is cleared, because a marker written at the lag
+  // limit leaves the tokens of its frame that were not yet counted.
   always_ff @(posedge clk)
     if (reset) begin
       token_request <= '0;
@@ -378,7 +401,7 @@ module event_sort
         logic [3:0] pending;
         pending = token_pending[s];
         if (grant_token[s]) pending[token_read_lane[s]] = 1'b0;
-        pending = pending | token_set[s];
+        pending = (pending | token_set[s]) & lane_valid;
         token_pending[s]   <= pending;
         token_request[s]   <= |pending;
         token_read_lane[s] <= pending[0] ? 2'd0 : pending[1] ? 2'd1 : pending[2] ? 2'd2 : 2'd3;
@@ -515,6 +538,7 @@ module event_sort
     RELEASE_READ,
     RELEASE_WAIT,
     RELEASE_CHECK,
+    RELEASE_DROP,
     RELEASE_MARKER,
     RELEASE_SETTLE
   } release_state_t;
@@ -582,7 +606,9 @@ module event_sort
       token_source         <= '0;
       token_fragment_count <= '0;
     end else begin
-      if (|grant_token) begin
+      // A grant finds no token when the lane's pending bit was cleared in
+      // the cycle before it.
+      if (|(grant_token & token_request)) begin
         token                <= {token_granted[39:0], token_granted_lane};
         token_full           <= 1'b1;
         token_source         <= source_of(grant_token);
@@ -662,11 +688,14 @@ module event_sort
   logic [1:0]         drop_lane_q [SOURCES];
   logic               region_drop_q;
   logic [1:0]         region_drop_lane_q;
+  logic               release_stale;
+  logic               stale_drop_q;
 
   always_ff @(posedge clk) begin
     drop_q             <= stage_drop;
     region_drop_q      <= region_drop;
-    region_drop_lane_q <= grant_record.lane;
+    stale_drop_q       <= release_stale;
+    region_drop_lane_q <= lane_valid[grant_record.frame[1:0]] ? grant_record.frame[1:0] : release_lane;
     for (int s = 0; s < SOURCES; s++)
       drop_lane_q[s] <= arrival_near[s] ? source_data_q[64*s + RECORD_FRAME_LSB +: 2] : release_lane;
   end
@@ -677,10 +706,16 @@ module event_sort
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++) begin
       logic [3:0] drops;
-      drops = 4'(region_drop_q && region_drop_lane_q == 2'(l));
+      drops = 4'(region_drop_q && region_drop_lane_q == 2'(l)) + 4'(stale_drop_q && release_lane == 2'(l));
       for (int s = 0; s < SOURCES; s++) drops = drops + 4'(drop_q[s] && drop_lane_q[s] == 2'(l));
       lane_drops[l] <= reset ? 4'd0 : drops;
     end
+
+  // The lane's drop count restarts as word 6 leaves, so a drop that comes
+  // after it is reported by the next frame of that lane and never lost.
+  logic sort_sent;
+
+  assign sort_sent = release_state == RELEASE_MARKER && marker_word == 4'd6;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -694,10 +729,9 @@ module event_sort
         if (marker_done && release_lane == 2'(l)) begin
           token_seen[l] <= '0;
           lane_fresh[l] <= 1'b1;
-          lane_sort[l]  <= 16'(lane_drops[l]);
-        end else begin
-          lane_sort[l] <= add16(lane_sort[l], 16'(lane_drops[l]));
         end
+        if (sort_sent && release_lane == 2'(l)) lane_sort[l] <= 16'(lane_drops[l]);
+        else lane_sort[l] <= add16(lane_sort[l], 16'(lane_drops[l]));
         if (count_last && token_lane == 2'(l)) begin
           token_seen[l][token_source] <= 1'b1;
           lane_fresh[l]               <= 1'b0;
@@ -720,7 +754,9 @@ module event_sort
   logic [FIFO_DEPTH_BITS:0] fifo_free;
   logic               record_room;
   logic               marker_room;
+  logic               release_ready;
   logic               release_due;
+  logic               release_early;
 
   assign fifo_free   = (FIFO_DEPTH_BITS+1)'(FIFO_DEPTH) - fifo_write_level;
   assign record_room = fifo_write_ready && fifo_free >= (FIFO_DEPTH_BITS+1)'(MARKER_WORDS + 1);
@@ -740,7 +776,8 @@ module event_sort
     end
 
   assign release_pick        = arbitrate(occupied & ~blocked, release_turn);
-  assign release_due         = release_pending && release_closed && (all_done || !release_held);
+  assign release_ready       = release_closed && (all_done || !release_held);
+  assign release_due         = release_pending && (release_ready || lag_limit);
   assign marker_start        = release_state == RELEASE_IDLE && release_due && marker_room && !count_running;
   assign buffer_read_address = {source_of(read_select), read_pointer_selected};
 
@@ -757,7 +794,7 @@ module event_sort
   logic [31:0] marker_counts;
   logic [15:0] marker_end;
 
-  assign marker_counts = release_held ? count_q : '0;
+  assign marker_counts = release_held && !lane_fresh[release_lane] ? count_q : '0;
   assign marker_end    = release_held ? lane_end_memory[release_lane] : '0;
 
   always_comb begin
@@ -767,20 +804,27 @@ module event_sort
       4'd3: payload = {marker_end[9:0], electrons};
       4'd4: payload = {marker_counts, 4'd0};
       4'd5: payload = {marker_counts, 4'd0};
-      4'd6: payload = {lane_sort[release_lane], fifo_overflows, 1'b0, !release_held, marker_end[15:14]};
+      4'd6: payload = {lane_sort[release_lane], fifo_overflows, release_early, !release_held, marker_end[15:14]};
       4'd7: payload = {multiple_blobs, marker_counts[15:0], 4'd0};
       default: payload = '0;
     endcase
   end
 
+  // A head record of a frame that is no longer held has been left behind by
+  // a marker written at the lag limit. It is dropped and counted one cycle
+  // later, so the frame test stays off the region pointers.
   logic release_match;
   logic release_record;
   logic release_drop;
+  logic head_held;
 
-  assign release_match  = release_state == RELEASE_CHECK && buffer_q.lane == release_lane;
+  assign head_held      = (buffer_q.frame[11:2] == release_frame[11:2] && take_same[buffer_q.frame[1:0]])
+                          || (buffer_q.frame[11:2] == release_block_next && take_next[buffer_q.frame[1:0]]);
+  assign release_match  = release_state == RELEASE_CHECK && buffer_q.frame == release_frame;
+  assign release_stale  = release_state == RELEASE_DROP;
   assign release_record = release_match && record_room;
   assign release_drop   = release_match && !record_room;
-  assign read_pop       = release_match;
+  assign read_pop       = release_match || release_stale;
 
   assign fifo_write_valid = release_record || release_state == RELEASE_MARKER;
   assign fifo_write_data  = release_state == RELEASE_MARKER
@@ -791,6 +835,7 @@ module event_sort
   always_ff @(posedge clk)
     if (reset) begin
       release_state  <= RELEASE_IDLE;
+      release_early  <= 1'b0;
       blocked        <= '0;
       release_turn   <= '1;
       read_select    <= SOURCES'(1);
@@ -808,6 +853,7 @@ module event_sort
             if (release_due) begin
               if (marker_start) begin
                 marker_word   <= '0;
+                release_early <= !release_ready;
                 release_state <= RELEASE_MARKER;
               end
             end else if (release_held && |release_pick.pick) begin
@@ -824,14 +870,17 @@ module event_sort
           release_state <= RELEASE_CHECK;
 
         RELEASE_CHECK: begin
-          if (!release_match) blocked <= blocked | read_select;
+          if (!release_match && head_held) blocked <= blocked | read_select;
           if (release_record) begin
             electrons      <= electrons + 26'(buffer_q.k) < electrons ? '1 : electrons + 26'(buffer_q.k);
             multiple_blobs <= add16(multiple_blobs, 16'(buffer_q.k > 3'd1));
           end
           if (release_drop) fifo_overflows <= add16(fifo_overflows, 16'd1);
-          release_state <= RELEASE_IDLE;
+          release_state <= !release_match && !head_held ? RELEASE_DROP : RELEASE_IDLE;
         end
+
+        RELEASE_DROP:
+          release_state <= RELEASE_IDLE;
 
         RELEASE_MARKER: begin
           marker_word <= marker_word + 4'd1;
