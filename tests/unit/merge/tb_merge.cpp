@@ -14,6 +14,12 @@ using Dut = Vseam_top;
 using Dut = Vmerge_unit;
 #endif
 
+// With FLOOD_FRAMES the full frames of the model's track generator are built.
+#ifdef FLOOD_FRAMES
+#include "chain.hpp"
+#include "tracks.hpp"
+#endif
+
 #include <algorithm>
 #include <cstdint>
 #include <cstdio>
@@ -634,7 +640,7 @@ struct Expect {
 
 void run_case(const std::string& name, const std::vector<Frame>& frames, const Options& options,
               const Expect& expect, uint32_t seed = 1) {
-    if (!only.empty() && only != name) return;
+    if (!only.empty() && name.rfind(only, 0) != 0) return;
     Result r = simulate(frames, options, seed);
     check(!r.timed_out, name + " completes");
     check(r.tokens.size() == frames.size(), name + " one token per frame",
@@ -763,6 +769,17 @@ Frame random_frame(uint32_t number, int first_row, int rows, int blobs, std::mt1
     }
     return f;
 }
+
+#ifdef FLOOD_FRAMES
+// full frame of model tracks, thresholded at the reset values
+Frame flood(uint32_t number, uint64_t seed, double dose) {
+    Frame f = blank(number, 0, 1024);
+    study::Labeled labeled = study::correct_and_label(readout::flood_frame(seed, dose), 20, 20);
+    for (const auto& blob : labeled.blobs)
+        for (const auto& p : blob.pixels) f.fg[{int(p.y), int(p.x)}] = int(p.intensity);
+    return f;
+}
+#endif
 
 }  // namespace
 
@@ -918,6 +935,29 @@ int main(int argc, char** argv) {
         run_case("fifo_overflow", {f, g}, burst, Expect{-1, 0, false});
     }
 
+    // One stripe's FRAME_END of the first frame is held, so the ENDs of the
+    // second frame's first blobs arrive before the first frame's step. The
+    // blob on seam 0 has its stripe 1 walk delayed, so that half is looked up
+    // only after the step. Every blob must be measured with its own frame.
+    {
+        Frame a = blank(40, 10, 12);
+        box(a, 380, 12, 385, 13);
+        Frame b = blank(41, 10, 24);
+        box(b, 124, 11, 131, 12);
+        box(b, 636, 11, 642, 12);
+        dot(b, 895, 12);
+        dot(b, 896, 12);
+        Frame c = blank(42, 10, 16);
+        box(c, 254, 12, 257, 14);
+        Frame d = blank(43, 10, 16);
+        box(d, 124, 13, 131, 14);
+        Options late = plain;
+        late.end_hold_stripe = 3;
+        late.end_hold = 1500;
+        late.walk_delay[1] = 2500;
+        run_case("late_fragment_next_frame", {a, b, c, d}, late, {});
+    }
+
     // a lost END: the frame is abandoned after the timeout and the next frame is whole
     {
         Frame f = blank(15, 10, 16);
@@ -960,6 +1000,20 @@ int main(int argc, char** argv) {
         check(got == expected, "reset_mid_traffic new frame's seam blobs measured once");
         }
     }
+
+#ifdef FLOOD_FRAMES
+    // seam load of full frames at and just below the rated dose, run only by name
+    if (only == "seam_load") {
+        for (double dose : {0.0180, 0.0191}) {
+            std::vector<Frame> frames;
+            for (uint32_t k = 0; k < 8; ++k) frames.push_back(flood(300 + k, 1 + k, dose));
+            std::string saved = only;
+            only.clear();
+            run_case(dose < 0.0185 ? "seam_load_0180" : "seam_load_0191", frames, plain, {});
+            only = saved;
+        }
+    }
+#endif
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
