@@ -122,6 +122,9 @@ module merge_unit
     logic [71:0] message;
     logic        message_known;
     logic        message_keep;
+    logic        message_end;
+    logic [5:0]  ends_owed;
+    logic        owed_write;
     logic [1:0]  beat;
     logic        fragment_full;
     logic        fragment_more;
@@ -134,6 +137,7 @@ module merge_unit
     assign message_known = message[71:68] >= FRAGMENT_EDGE && message[71:68] <= FRAGMENT_FRAME_END;
     assign message_keep  = message_known
                            && !(message[71:68] == FRAGMENT_MOMENT && (beat == 2'd1 || beat == 2'd2));
+    assign message_end   = message[71:68] == FRAGMENT_FRAME_END;
 
     always_ff @(posedge clk)
       if (reset)
@@ -145,7 +149,8 @@ module merge_unit
     assign pixel_is_end  = pixel_message[47:45] == PIXEL_END;
     assign pixel_known   = pixel_message[47:45] == PIXEL_ENTRY || pixel_is_end;
 
-    assign fragment_drop[s] = !reset && fragment_valid[s] && (!message_known || (message_keep && fragment_full));
+    assign fragment_drop[s] = !reset && fragment_valid[s] && !message_end
+                              && (!message_known || (message_keep && (fragment_full || ends_owed != 0)));
     assign pixel_drop[s]    = !reset && seam_pixel_valid[s] && (!pixel_known || pixel_full);
 
     // a dropped pixel message marks the next END written, whose list it was in
@@ -158,11 +163,26 @@ module merge_unit
       else if (seam_pixel_valid[s] && pixel_is_end)
         pixel_lost <= 1'b0;
 
+    // A FRAME_END that finds the FIFO full is owed and written as soon as there
+    // is room, and every other message is dropped until then. The frame steps
+    // then see every frame end of every stripe, in order, so the messages the
+    // engine takes always belong to the frame after the last step. The frame
+    // number field of a FRAME_END is not used.
+    assign owed_write = ends_owed != 0 && !fragment_full;
+
+    always_ff @(posedge clk)
+      if (reset)
+        ends_owed <= '0;
+      else
+        ends_owed <= ends_owed + 6'(fragment_valid[s] && message_end && (fragment_full || ends_owed != 0)
+                                    && ends_owed != 6'd63)
+                               - 6'(owed_write);
+
     merge_fifo #(.WIDTH(41), .DEPTH_BITS(4)) fragment_fifo (
       .clk         (clk),
       .reset       (reset),
-      .write_valid (fragment_valid[s] && message_keep),
-      .write_data  ({message[70:68], message[67:30]}),
+      .write_valid (owed_write || (fragment_valid[s] && message_keep && ends_owed == 0)),
+      .write_data  (owed_write ? {FRAGMENT_FRAME_END[2:0], 38'd0} : {message[70:68], message[67:30]}),
       .full        (fragment_full),
       .read_valid  (fragment_head_valid[s]),
       .read_more   (fragment_more),
@@ -239,6 +259,7 @@ module merge_unit
   // slot state, one-cycle read-modify-write
   typedef struct packed {
     logic       parity;
+    logic       framed;
     logic       completed;
     logic       ended;
     logic [6:0] count;
@@ -751,6 +772,7 @@ module merge_unit
     ENGINE_FIND_MAP,
     ENGINE_FIND_READ,
     ENGINE_FIND_CHECK,
+    ENGINE_FIND_FRAME,
     ENGINE_SHADOW,
     ENGINE_SHADOW_CUT,
     ENGINE_UNION_KEEP,
@@ -884,6 +906,7 @@ module merge_unit
 
   // frames
   logic          measure_parity;
+  logic          engine_parity;
   logic          frame_ahead;
   logic [13:0]   timer;
   logic          timer_expired;
@@ -1175,6 +1198,14 @@ module merge_unit
     else
       free_pick <= {free_queue_valid, free_queue[free_queue_head]};
 
+  // A slot is counted in the frame of its pending word, taken at allocation,
+  // moved when a slot taken by an END is framed, and freed with it.
+  logic frame_move;
+
+  assign engine_parity = measure_parity ^ frame_ahead;
+  assign frame_move    = engine_state == ENGINE_FIND_FRAME && !pending_read.framed
+                         && pending_read.parity != engine_parity;
+
   always_ff @(posedge clk)
     if (flush) begin
       used_count[0] <= '0;
@@ -1182,8 +1213,8 @@ module merge_unit
     end else begin
       for (int p = 0; p < 2; p++)
         used_count[p] <= used_count[p]
-                         + 7'(find_allocate && (measure_parity ^ frame_ahead) == 1'(p))
-                         - 7'(bitmap_free && measure_parity == 1'(p));
+                         + 7'((find_allocate || frame_move) && engine_parity == 1'(p))
+                         - 7'((bitmap_free || frame_move) && pending_read.parity == 1'(p));
     end
 
   // a root whose pending count reaches zero is queued by its frame parity
@@ -1451,7 +1482,18 @@ module merge_unit
           end else begin
             find_ok       <= 1'b0;
           end
-          if (!(!find_hit && label_match && slot_identity.shadow_valid)) engine_state <= find_return;
+          if (!(!find_hit && label_match && slot_identity.shadow_valid))
+            engine_state <= engine_state_t'(find_hit && find_return != ENGINE_END_FOUND ? ENGINE_FIND_FRAME
+                                                                                          : find_return);
+        end
+
+        // A slot taken by an END takes the frame of the first fragment message
+        // that finds it, because an END carries no frame and can arrive before
+        // the step of the frame ahead of its own. A framed slot of the other
+        // frame is never joined.
+        ENGINE_FIND_FRAME: begin
+          if (pending_read.framed && pending_read.parity != engine_parity) find_ok <= 1'b0;
+          engine_state <= find_return;
         end
 
         ENGINE_SHADOW: begin
@@ -1845,10 +1887,17 @@ module merge_unit
         if (find_allocate) begin
           slot_write         = 1'b1;
           pending_write      = 1'b1;
-          pending_write_data = {measure_parity ^ frame_ahead, 2'b00, 7'd2};
+          pending_write_data = {engine_parity, find_return != ENGINE_END_FOUND, 2'b00, 7'd2};
         end else if (!find_hit && !(label_match && slot_identity.shadow_valid)) begin
           engine_fragment_loss = 1'b1;
         end
+      end
+
+      ENGINE_FIND_FRAME: begin
+        pending_write             = !pending_read.framed;
+        pending_write_data.parity = engine_parity;
+        pending_write_data.framed = 1'b1;
+        engine_fragment_loss      = pending_read.framed && pending_read.parity != engine_parity;
       end
 
       ENGINE_UNION_KEEP:

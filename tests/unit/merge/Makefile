@@ -8,7 +8,7 @@ RTL    := $(ROOT)/rtl/pkg/readout_pkg.sv $(ROOT)/rtl/merge/merge_fifo.sv \
           $(ROOT)/rtl/merge/merge_moments.sv $(ROOT)/rtl/merge/merge_unit.sv
 MODEL  := $(ROOT)/model
 VFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM -O2 --top-module merge_unit -GTIMEOUT_CYCLES=2048 \
-          -CFLAGS "-std=c++17 -O2 -DFLOOD_FRAMES -I$(MODEL)/include -I$(MODEL)/studies"
+          -CFLAGS "-std=c++17 -O2 -DFLOOD_FRAMES -DUSED_COUNT_VISIBLE -I$(MODEL)/include -I$(MODEL)/studies"
 FLOOD  := $(MODEL)/studies/chain.cpp $(MODEL)/src/tracks.cpp $(MODEL)/src/estimator.cpp
 
 SORT   := $(ROOT)/rtl/pkg/readout_pkg.sv $(ROOT)/rtl/merge/event_sort.sv
@@ -23,7 +23,7 @@ SFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM -O2 \
 # Planted faults run first, so the last line is the testbench result.
 run: faults
 	mkdir -p $(BUILD)
-	verilator $(VFLAGS) -Mdir $(BUILD)/merge_unit $(RTL) tb_merge.cpp $(FLOOD) -o tb_merge > $(BUILD)/build.log 2>&1 \
+	verilator $(VFLAGS) -Mdir $(BUILD)/merge_unit used_count.vlt $(RTL) tb_merge.cpp $(FLOOD) -o tb_merge > $(BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/build.log; exit 1; }
 	verilator $(SFLAGS) -Mdir $(BUILD)/event_sort $(SORT) tb_sort.cpp -o tb_sort > $(BUILD)/build_sort.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/build_sort.log; exit 1; }

@@ -11,6 +11,9 @@
 using Dut = Vseam_top;
 #else
 #include "Vmerge_unit.h"
+#ifdef USED_COUNT_VISIBLE
+#include "Vmerge_unit___024root.h"
+#endif
 using Dut = Vmerge_unit;
 #endif
 
@@ -200,6 +203,7 @@ struct Options {
     int suppress_end_stripe = -1;                            // one END never sent
     int burst_stripe = -1;                                   // junk MERGE burst in frame 0
     int burst_length = 0;
+    bool burst_at_end = false;                               // the burst just before FRAME_END
     int oversized_stripe = -1;                               // flag fragments of a stripe oversized
     bool reset_before_last = false;                          // stripe reset ends as the last frame starts
     int end_hold_stripe = -1;                                // first FRAME_END of a stripe held back
@@ -290,8 +294,11 @@ public:
         for (int l : alive_roots()) complete(l, f.rows.back() + 1, end + kBurst + 6);
         long end_when = end + kBurst + 6;
         if (options_.end_hold_stripe == stripe_ && frame_index_ == 1) end_when += options_.end_hold;
+        if (options_.burst_stripe == stripe_ && options_.burst_at_end && f.number == first_frame_)
+            for (int j = 0; j < options_.burst_length; ++j)
+                send(end_when, field(2, 68) | field(u128(0x1F0), 55) | field(u128(0x1F1), 42));
         send(end_when, field(5, 68) | field(u128(f.number & 0xFFF), 56));
-        if (options_.burst_stripe == stripe_ && f.number == first_frame_) {
+        if (options_.burst_stripe == stripe_ && !options_.burst_at_end && f.number == first_frame_) {
             for (int j = 0; j < options_.burst_length; ++j)
                 send(start + 3 * kRowCycles + kBurst + 6, field(2, 68) | field(u128(0x1F0), 55) | field(u128(0x1F1), 42));
         }
@@ -427,6 +434,7 @@ struct Token {
 #endif
 
 struct Result {
+    int largest_used_count = 0;
     std::vector<Measured> measured;
     std::vector<uint64_t> records;
     std::vector<Token> tokens;
@@ -592,6 +600,11 @@ Result simulate(const std::vector<Frame>& frames, const Options& options, uint32
         dut->eval();
 #endif
         tick();
+#ifdef USED_COUNT_VISIBLE
+        for (int p = 0; p < 2; ++p)
+            result.largest_used_count = std::max(result.largest_used_count,
+                                                 int(dut->rootp->merge_unit__DOT__used_count[p]));
+#endif
 
         // record port after the edge
         if (dut->record_valid) {
@@ -659,6 +672,8 @@ void run_case(const std::string& name, const std::vector<Frame>& frames, const O
         check(total_fragment > 0, name + " fragment overflows counted", std::to_string(total_fragment));
     check(total_oversized == expect.oversized, name + " oversized count", std::to_string(total_oversized));
     check(r.records.size() == r.measured.size(), name + " one record per measured blob");
+    check(r.largest_used_count <= 64, name + " used counts within the 64 slots",
+          std::to_string(r.largest_used_count));
 
     // records of a frame come before its token
     size_t token_index = 0;
@@ -956,6 +971,48 @@ int main(int argc, char** argv) {
         late.end_hold = 1500;
         late.walk_delay[1] = 2500;
         run_case("late_fragment_next_frame", {a, b, c, d}, late, {});
+    }
+
+    // A junk burst fills stripe 1's FIFO just before its FRAME_END. The frame
+    // end must still close the frame, and the frames after it, whose rows lie
+    // after the first frame's, are whole.
+    {
+        Frame a = blank(50, 10, 12);
+        box(a, 380, 12, 385, 13);
+        std::vector<Frame> frames{a};
+        for (uint32_t n = 1; n < 5; ++n) {
+            Frame f = blank(50 + n, 26 + 4 * n, 3);
+            dot(f, 255, 26 + 4 * n);
+            dot(f, 256, 27 + 4 * n);
+            dot(f, 128 * n + 511, 27 + 4 * n);
+            dot(f, 128 * n + 512, 27 + 4 * n);
+            frames.push_back(f);
+        }
+        Options burst = plain;
+        burst.burst_stripe = 1;
+        burst.burst_length = 40;
+        burst.burst_at_end = true;
+        if (only.empty() || only == "frame_end_behind_burst") {
+        Result r = simulate(frames, burst, 5);
+        const std::string name = "frame_end_behind_burst";
+        check(!r.timed_out, name + " completes");
+        check(r.tokens.size() == frames.size(), name + " one token per frame", std::to_string(r.tokens.size()));
+        for (size_t k = 0; k < r.tokens.size() && k < frames.size(); ++k)
+            check(r.tokens[k].frame == frames[k].number, name + " token frame order");
+        check(r.largest_used_count <= 64, name + " used counts within the 64 slots");
+        for (size_t k = 1; k < frames.size(); ++k) {
+            std::multiset<std::vector<Pixel>> got, expected;
+            for (const auto& m : r.measured)
+                if (m.frame == frames[k].number) {
+                    auto p = m.pixels;
+                    std::sort(p.begin(), p.end());
+                    got.insert(p);
+                }
+            for (const auto& b : seam_blobs(frames[k])) expected.insert(b);
+            check(got == expected, name + " later frame whole", std::to_string(frames[k].number));
+            if (k + 1 < r.tokens.size()) check(r.tokens[k + 1].fragment_overflows == 0, name + " later frame no loss");
+        }
+        }
     }
 
     // a lost END: the frame is abandoned after the timeout and the next frame is whole
