@@ -190,7 +190,7 @@ module merge_unit
       .read_pop    (fragment_pop[s])
     );
 
-    merge_fifo #(.WIDTH(28), .DEPTH_BITS(4)) pixel_fifo (
+    merge_fifo #(.WIDTH(28), .DEPTH_BITS(5)) pixel_fifo (
       .clk         (clk),
       .reset       (reset),
       .write_valid (seam_pixel_valid[s] && pixel_known),
@@ -378,78 +378,122 @@ module merge_unit
   // Pixel store allocation
   // ===========================================================================
 
+  // Fresh entries are handed out first, then entries from a queue of free
+  // indices in block RAM. Returned lists are walked into that queue, one entry
+  // every three cycles, and the queue's head is read ahead into a spare buffer,
+  // so an allocation never waits while any entry is free.
+  localparam int SPARE_DEPTH = 4;
+
   logic [STORE_BITS:0] fresh;
-  store_index_t        free_list_head;
-  store_index_t        free_list_tail;
-  logic                free_list_valid;
-  store_index_t        free_list_link;
-  logic                free_list_link_valid;
-  logic [1:0]          prefetch_pending;
-  logic                prefetch_issue;
   logic                allocate;
   logic                allocate_ready;
   logic                store_exhausted;
   store_index_t        allocate_index;
-  logic                append;
   logic                pixel_write;
 
-  assign store_exhausted = fresh[STORE_BITS] && !free_list_valid;
-  logic free_list_single;
+  // free index queue
+  store_index_t        index_memory [1 << STORE_BITS];
+  logic [STORE_BITS:0] index_write_pointer;
+  logic [STORE_BITS:0] index_read_pointer;
+  logic                index_push;
+  store_index_t        index_push_data;
+  logic                index_read;
+  store_index_t        index_read_data;
+  store_index_t        index_q;
+  logic [1:0]          index_pending;
 
-  assign allocate_ready  = !fresh[STORE_BITS]
-                           || (free_list_valid && (free_list_single || free_list_link_valid));
-  assign allocate_index  = !fresh[STORE_BITS] ? fresh[STORE_BITS-1:0] : free_list_head;
+  // spare buffer of indices read ahead
+  store_index_t        spare [SPARE_DEPTH];
+  logic [2:0]          spare_level;
+  logic                spare_take;
 
-  // Returned lists are appended at the tail through the write port, so an
-  // append waits for a cycle without a pixel write.
-  assign append         = free_valid && !pixel_write;
-  assign free_pop       = append;
-  assign prefetch_issue = free_list_valid && !free_list_single
-                          && !free_list_link_valid && prefetch_pending == '0 && !append && !allocate;
+  // return walk
+  typedef enum logic [1:0] {
+    RETURN_IDLE,
+    RETURN_READ,
+    RETURN_WAIT,
+    RETURN_LINK
+  } return_state_t;
+
+  return_state_t       return_state;
+  store_index_t        return_entry;
+  store_index_t        return_tail;
+  logic                return_read;
+
+  always_ff @(posedge clk)
+    if (index_push) index_memory[index_write_pointer[STORE_BITS-1:0]] <= index_push_data;
+
+  always_ff @(posedge clk) begin
+    if (index_read) index_read_data <= index_memory[index_read_pointer[STORE_BITS-1:0]];
+    index_q <= index_read_data;
+  end
+
+  // A read is issued only when the buffer has room for it and the reads in
+  // flight.
+  assign index_read = index_write_pointer != index_read_pointer
+                      && spare_level + 3'(index_pending[0]) + 3'(index_pending[1]) < 3'(SPARE_DEPTH);
+  assign spare_take = allocate && fresh[STORE_BITS];
+
+  assign allocate_ready  = !fresh[STORE_BITS] || spare_level != 0;
+  assign allocate_index  = !fresh[STORE_BITS] ? fresh[STORE_BITS-1:0] : spare[0];
+  assign store_exhausted = fresh[STORE_BITS] && spare_level == 0 && index_pending == '0
+                           && index_write_pointer == index_read_pointer
+                           && return_state == RETURN_IDLE && !free_valid;
 
   always_ff @(posedge clk)
     if (flush) begin
-      fresh                <= '0;
-      free_list_valid      <= 1'b0;
-      free_list_link_valid <= 1'b0;
-      prefetch_pending     <= '0;
-      free_list_head       <= '0;
-      free_list_tail       <= '0;
-      free_list_single     <= 1'b1;
-      free_list_link       <= '0;
+      fresh               <= '0;
+      index_write_pointer <= '0;
+      index_read_pointer  <= '0;
+      index_pending       <= '0;
+      spare_level         <= '0;
     end else begin
-      prefetch_pending <= {prefetch_pending[0], prefetch_issue};
-      if (prefetch_pending[1]) begin
-        free_list_link       <= store_q[35:26];
-        free_list_link_valid <= 1'b1;
-      end
+      if (allocate && !fresh[STORE_BITS]) fresh <= fresh + 1'b1;
+      if (index_push) index_write_pointer <= index_write_pointer + 1'b1;
+      if (index_read) index_read_pointer <= index_read_pointer + 1'b1;
+      index_pending <= {index_pending[0], index_read};
+      spare_level   <= spare_level + 3'(index_pending[1]) - 3'(spare_take);
+    end
 
-      if (allocate) begin
-        if (!fresh[STORE_BITS]) begin
-          fresh <= fresh + 1'b1;
-        end else if (free_list_single) begin
-          free_list_valid <= 1'b0;
-        end else begin
-          free_list_head       <= free_list_link;
-          free_list_single     <= free_list_link == free_list_tail;
-          free_list_link_valid <= 1'b0;
-        end
-      end else if (append) begin
-        if (!free_list_valid) begin
-          free_list_head       <= free_head.head;
-          free_list_tail       <= free_head.tail;
-          free_list_single     <= free_head.head == free_head.tail;
-          free_list_valid      <= 1'b1;
-          free_list_link_valid <= 1'b0;
-        end else begin
-          free_list_tail   <= free_head.tail;
-          free_list_single <= free_list_head == free_head.tail;
-          if (free_list_single) begin
-            free_list_link       <= free_head.head;
-            free_list_link_valid <= 1'b1;
+  // the buffer shifts on a take, and the arriving index goes behind the rest
+  always_ff @(posedge clk)
+    for (int i = 0; i < SPARE_DEPTH; i++) begin
+      logic [2:0] slot_level;
+      slot_level = spare_take ? spare_level - 3'd1 : spare_level;
+      if (index_pending[1] && 3'(i) == slot_level)
+        spare[i] <= index_q;
+      else if (spare_take && i < SPARE_DEPTH - 1)
+        spare[i] <= spare[i + 1];
+    end
+
+  // return walk, the tail's link is not read
+  assign free_pop        = return_state == RETURN_IDLE && free_valid;
+  assign return_read     = return_state == RETURN_READ;
+  assign index_push      = return_read;
+  assign index_push_data = return_entry;
+
+  always_ff @(posedge clk)
+    if (flush) begin
+      return_state <= RETURN_IDLE;
+      return_entry <= '0;
+      return_tail  <= '0;
+    end else begin
+      case (return_state)
+        RETURN_IDLE:
+          if (free_valid) begin
+            return_entry <= free_head.head;
+            return_tail  <= free_head.tail;
+            return_state <= RETURN_READ;
           end
+        RETURN_READ:
+          return_state <= return_state_t'(return_entry == return_tail ? RETURN_IDLE : RETURN_WAIT);
+        RETURN_WAIT:
+          return_state <= RETURN_LINK;
+        default: begin
+          return_entry <= store_q[35:26];
+          return_state <= RETURN_READ;
         end
-      end
+      endcase
     end
 
   // ===========================================================================
@@ -583,13 +627,10 @@ module merge_unit
       run_lost[stage_stripe] <= stage_run_next[20];
     end
 
-  // store writes, pixels first
-  assign store_write         = pixel_write || (append && free_list_valid);
-  assign store_write_address = pixel_write ? allocate_index : free_list_tail;
-  assign store_write_data    = pixel_write
-                               ? {stage_run[21] ? stage_run[19:10] : allocate_index,
-                                  stage_entry[26:20], stage_entry[18:0]}
-                               : {free_head.head, 26'd0};
+  assign store_write         = pixel_write;
+  assign store_write_address = allocate_index;
+  assign store_write_data    = {stage_run[21] ? stage_run[19:10] : allocate_index,
+                                stage_entry[26:20], stage_entry[18:0]};
 
   // ===========================================================================
   // Streamer
@@ -630,10 +671,10 @@ module merge_unit
   logic [9:0]    pixel_y;
 
   assign stream_idle = stream_state == STREAM_IDLE && !stream_go;
-  assign stream_read = stream_state == STREAM_READ && !prefetch_issue;
+  assign stream_read = stream_state == STREAM_READ && !return_read;
 
-  assign store_read         = prefetch_issue || stream_read;
-  assign store_read_address = prefetch_issue ? free_list_head : stream_entry;
+  assign store_read         = return_read || stream_read;
+  assign store_read_address = return_read ? return_entry : stream_entry;
 
   member_t free_member;
   assign free_member      = member_memory[stream_index[3:0]];
