@@ -37,8 +37,9 @@ record_fragment_overflows    out  16      fragment table overflows, valid with t
 Intake
 ~~~~~~
 
-Every port of every stripe has its own 16-entry FIFO in distributed RAM, so the
-eight channels can deliver in the same cycle. The stripes run in lockstep and
+Every port of every stripe has its own FIFO in distributed RAM, 16 entries for
+fragment messages and 32 for pixel messages, so the eight channels can deliver
+in the same cycle. The stripes run in lockstep and
 send their EDGE messages in the same cycle, so a block RAM shared by the ports
 would drop messages that these FIFOs accept. MOMENT beats 1 and 2 are not kept, because the moment
 record is recomputed from the pixels. Beat 0 gives the fragment's last row and
@@ -46,6 +47,12 @@ height, beat 3 its oversized flag. A message that finds its FIFO full, or has an
 unknown type, is dropped and counted as a fragment table overflow. A pixel
 message dropped this way marks the next END of its stripe lost, because the
 dropped pixel belongs to that END's list.
+
+A FRAME_END is never dropped. One that finds its FIFO full is owed and written
+as soon as an entry is free, and every other message of that stripe is dropped
+and counted until then. The frame steps therefore see every frame end of every
+stripe in order, and every fragment message the engine takes belongs to the
+frame after the last frame step.
 
 Fragment table
 ~~~~~~~~~~~~~~
@@ -87,7 +94,17 @@ counts this per blob with a pending count that follows these rules.
 3. COMPLETE and END each remove 1.
 4. When two blobs join across a seam, their counts are added.
 
-A blob whose count reaches zero is measured. A COMPLETE leaves its stripe after
+A blob whose count reaches zero is measured.
+
+Each slot is counted in one of the two frames in flight, and freed and counted
+down in that frame. A slot taken by a fragment message belongs to the frame of
+the engine's messages. An END carries no frame and can arrive before the frame
+step of the frame ahead of its own, so a slot taken by an END is unframed until
+the first fragment message finds it, which moves it into that message's frame.
+An unframed slot waits for its COMPLETE and is never joined, because every join
+starts from fragment messages. A fragment message that finds a framed slot of
+the other frame is counted as a fragment table overflow and joins nothing, so
+no blob mixes two frames. A COMPLETE leaves its stripe after
 the EDGE messages of every row up to the row it names, and the unit joins the
 EDGE messages of a row only when all eight stripes have delivered that row.
 Every seam contact of the blob is therefore joined before its last COMPLETE
@@ -123,6 +140,10 @@ Pixels and measurement
 
 PIXEL messages are written into a 1024-entry pixel store as one linked list per
 stripe, with y kept modulo 512, and END hands the list to the fragment's slot.
+The stage takes one message a cycle from the eight pixel FIFOs in turn. Entries
+are taken fresh until each has been used once, and then from a queue of free
+indices in one block RAM, whose head is read ahead into a 4-entry buffer, so a
+pixel waits for an entry only while none is free.
 A blob whose pending count reaches zero waits in the ready queue of its frame.
 The two queues, one for each frame in flight, share a block RAM of 64 entries
 each. The head of the queue being measured is read ahead, and it is valid again
@@ -131,7 +152,9 @@ into an empty queue. A blob is measured by walking its member circle. The
 streamer then reads every member's list twice, at two cycles per pixel: once to
 form the moment record (six multipliers, exact sums in global coordinates) and
 once to send the pixels to the seam estimator after its start, the last one
-marked. The lists are then returned to the store's free list.
+marked. The lists are then returned. A return walk follows each returned list
+on the store's read port, three cycles per entry, and writes its entries into
+the free index queue.
 
 A blob is not measured in the following cases, and the count named in the table
 is incremented.
@@ -141,8 +164,8 @@ Case                                                       Counted as
 =========================================================  ============================
 a fragment is oversized, or the blob has over 1024 pixels  oversized blob
 a fragment was lost (dropped message, pixel store full,    fragment table overflow
-table full, a repeated COMPLETE or END, more than 16
-fragments)
+table full, a repeated COMPLETE or END, a slot of the
+other frame, more than 16 fragments)
 no pixels arrived                                          fragment table overflow
 =========================================================  ============================
 
@@ -163,9 +186,11 @@ Abandoned frames
 A frame whose blobs are still open 8192 cycles (TIMEOUT_CYCLES, 47 row times)
 after its frame step, or when the next frame's frame step arrives, is abandoned.
 Every slot of that frame is freed, its pixel lists are returned, and each slot is
-counted as a fragment table overflow. Slots of the next frame are kept. Only a
-lost message leaves a blob open this long, because a channel sends the last END
-of a frame within its walk backlog.
+counted as a fragment table overflow. Slots of the next frame are kept, and so
+is every slot counted in it. Only a lost message leaves a blob open this long,
+because a channel sends the last END of a frame within its walk backlog. An
+unframed slot whose COMPLETE was dropped is counted in the frame in which its
+END arrived, so it is abandoned with that frame at the latest.
 
 Engine costs
 ~~~~~~~~~~~~
@@ -176,7 +201,8 @@ gives its cycles, read from the RTL.
 ==============================  ==========================================
 Operation                       Cycles
 ==============================  ==========================================
-fragment lookup                 5, and 3 per shadow followed
+fragment lookup                 5, 6 when a fragment message finds its
+                                slot, and 3 per shadow followed
 join of two blobs               6, and 3 per member of the joined blob
 COMPLETE with its beats         14
 END                             10
@@ -373,21 +399,47 @@ per pixel in each of its two passes, about 91,000 cycles of a frame's 180,000.
 The study does not count merged-away labels, which add slots only to blobs
 that join inside a stripe.
 
-The 16-entry FIFOs absorb the rows in which several fragments of a stripe close
-at once.
+The 16-entry fragment FIFOs absorb the rows in which several fragments of a
+stripe close at once.
+
+A stripe's list walk sends a pixel message every second cycle, and the pixel
+stage takes one message a cycle from all eight stripes, so a pixel FIFO fills
+only while three or more walks overlap. The seam_load cases of the merge unit
+testbench run eight full frames of the track model at the reset threshold
+through the unit. The following table gives the deepest pixel FIFO seen over
+eight such frames (seeds 101 to 108) with 32-entry FIFOs.
+
+==========================  =============  ===============
+Dose, electrons per pixel   Deepest FIFO   Lost messages
+==========================  =============  ===============
+0.0180                      12             0
+0.0191 (rated)              11             0
+0.0286                      16             0
+0.0382 (twice rated)        21             0
+==========================  =============  ===============
+
+With 16 entries the FIFOs lost pixel messages at 0.0286, so they hold 32, 1.5
+times the depth seen at twice the rated dose.
+
+The free index queue holds all 1,024 indices, because only an entry in use is
+returned, and needs no full flag. The return walk frees three entries in the
+time the streamer takes to read one twice, so the queue keeps up with the
+measurements. An owed FRAME_END count of 6 bits covers the frames that start
+while a frame waits for its time-out (8,192 cycles over frames of at least two
+row times, 24 frames) with the 16 entries of the FIFO ahead of them.
 
 Resources
 ---------
 
 The following table gives the out-of-context results at the 120 MHz target,
-with the cells counted by the packer after a flat synthesis (``make ooc`` in
-the release run of 17d689c). The merge unit misses the target on seed 2, on
-the fragment FIFO head into work_first.
+with the cells counted by the packer after a flat synthesis (``flow/ooc.sh``,
+run record ``runs/merge/seam_overload.md`` for the merge unit and the release
+run of 17d689c for the event sort).
 
 ==============  ============  =====  ===  ===========  ==================================
 Unit            TRELLIS_COMB  FF     EBR  Multipliers  Fmax, seeds 1 and 2
 ==============  ============  =====  ===  ===========  ==================================
-merge_unit      5,374         1,960  6    6            128.24 and 119.42 MHz
+merge_unit      6,631         2,132  7    6            134.52 and 122.67 MHz
 event_sort      3,769         2,076  4    0            143.82 and 141.88 MHz
 ==============  ============  =====  ===  ===========  ==================================
 

@@ -436,9 +436,16 @@ module merge_unit
 
   assign allocate_ready  = !fresh[STORE_BITS] || spare_level != 0;
   assign allocate_index  = !fresh[STORE_BITS] ? fresh[STORE_BITS-1:0] : spare[0];
-  assign store_exhausted = fresh[STORE_BITS] && spare_level == 0 && index_pending == '0
-                           && index_write_pointer == index_read_pointer
-                           && return_state == RETURN_IDLE && !free_valid;
+  // Exhaustion is registered, so a pixel that meets the last entry returned in
+  // the cycle before it can be refused. It keeps the pointer compare out of the
+  // pixel stage and the loss counters.
+  always_ff @(posedge clk)
+    if (flush)
+      store_exhausted <= 1'b0;
+    else
+      store_exhausted <= fresh[STORE_BITS] && spare_level == 0 && index_pending == '0
+                         && index_write_pointer == index_read_pointer
+                         && return_state == RETURN_IDLE && !free_valid;
 
   always_ff @(posedge clk)
     if (flush) begin
@@ -1934,9 +1941,10 @@ module merge_unit
         end
       end
 
+      // the write is unconditional, so the enable does not wait for the read
       ENGINE_FIND_FRAME: begin
-        pending_write             = !pending_read.framed;
-        pending_write_data.parity = engine_parity;
+        pending_write             = 1'b1;
+        pending_write_data.parity = pending_read.framed ? pending_read.parity : engine_parity;
         pending_write_data.framed = 1'b1;
         engine_fragment_loss      = pending_read.framed && pending_read.parity != engine_parity;
       end
