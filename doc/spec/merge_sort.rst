@@ -426,7 +426,8 @@ returned, and needs no full flag. The return walk frees three entries in the
 time the streamer takes to read one twice, so the queue keeps up with the
 measurements. An owed FRAME_END count of 6 bits covers the frames that start
 while a frame waits for its time-out (8,192 cycles over frames of at least two
-row times, 24 frames) with the 16 entries of the FIFO ahead of them.
+row times, 24 frames) with the 16 entries of the FIFO ahead of them. A FRAME_END
+beyond 63 owed is dropped and counted as a fragment table overflow.
 
 Resources
 ---------

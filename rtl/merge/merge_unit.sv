@@ -149,8 +149,9 @@ module merge_unit
     assign pixel_is_end  = pixel_message[47:45] == PIXEL_END;
     assign pixel_known   = pixel_message[47:45] == PIXEL_ENTRY || pixel_is_end;
 
-    assign fragment_drop[s] = !reset && fragment_valid[s] && !message_end
-                              && (!message_known || (message_keep && (fragment_full || ends_owed != 0)));
+    assign fragment_drop[s] = !reset && fragment_valid[s]
+                              && (message_end ? ends_owed == 6'd63
+                                              : !message_known || (message_keep && (fragment_full || ends_owed != 0)));
     assign pixel_drop[s]    = !reset && seam_pixel_valid[s] && (!pixel_known || pixel_full);
 
     // a dropped pixel message marks the next END written, whose list it was in
@@ -167,7 +168,8 @@ module merge_unit
     // is room, and every other message is dropped until then. The frame steps
     // then see every frame end of every stripe, in order, so the messages the
     // engine takes always belong to the frame after the last step. The frame
-    // number field of a FRAME_END is not used.
+    // number field of a FRAME_END is not used. A 64th owed FRAME_END is dropped
+    // and counted.
     assign owed_write = ends_owed != 0 && !fragment_full;
 
     always_ff @(posedge clk)
@@ -436,6 +438,7 @@ module merge_unit
 
   assign allocate_ready  = !fresh[STORE_BITS] || spare_level != 0;
   assign allocate_index  = !fresh[STORE_BITS] ? fresh[STORE_BITS-1:0] : spare[0];
+
   // Exhaustion is registered, so a pixel that meets the last entry returned in
   // the cycle before it can be refused. It keeps the pointer compare out of the
   // pixel stage and the loss counters.
