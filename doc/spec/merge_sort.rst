@@ -440,7 +440,7 @@ run of 17d689c for the event sort).
 ==============  ============  =====  ===  ===========  ==================================
 Unit            TRELLIS_COMB  FF     EBR  Multipliers  Fmax, seeds 1 and 2
 ==============  ============  =====  ===  ===========  ==================================
-merge_unit      6,631         2,132  7    6            134.52 and 122.67 MHz
+merge_unit      6,639         2,132  7    6            127.34 and 129.79 MHz
 event_sort      3,769         2,076  4    0            143.82 and 141.88 MHz
 ==============  ============  =====  ===  ===========  ==================================
 

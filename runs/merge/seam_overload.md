@@ -1,8 +1,8 @@
 # Merge unit: frames after a seam overload, seam pixels at the rated dose
 
 Run on 2026-12-25 with Verilator 5.046, Yosys 0.69 and nextpnr-ecp5 0.11.1,
-LFE5U-85F-8 CABGA381, on the merge unit of e697992 (before) and of the branch
-head that carries this record (after).
+LFE5U-85F-8 CABGA381, on the merge unit of e697992 (before) and of cb34a2a
+(after). The top-level testbench figures before are those recorded at e697992.
 
 ```
 make -C tests/unit/merge run
@@ -34,34 +34,46 @@ filled by a walk of each returned list, and the pixel FIFOs hold 32 entries.
 
 The following table gives the testbench and out-of-context figures.
 
-| Figure | Before | After |
+| Figure | Before (e697992) | After (cb34a2a) |
 |---|---|---|
 | late_fragment_next_frame | 0 of 4 tokens, used count 127, 12 failed checks | 35 passed, 0 failed |
 | frame_end_behind_burst | 4 of 5 tokens, 7 failed checks | 15 passed, 0 failed |
 | seam_load, 0.0180, 8 frames | 54 fragment table overflows | 0 |
 | seam_load, 0.0191, 8 frames | 101 fragment table overflows | 0 |
 | merge and sort testbenches, all cases | not run | 60,657 passed, 0 failed, 28 of 28 faults caught |
-| Fmax seed 1 | 128.24 MHz | 134.52 MHz |
-| Fmax seed 2 | 119.42 MHz (missed) | 122.67 MHz |
-| TRELLIS_COMB | 5,374 | 6,631 |
+| top-level testbench, counting | 53 passed, 1 known miss | 53 passed, 0 failed, 1 known miss |
+| top-level testbench, event | 32 passed, 1 known miss | 32 passed, 0 failed, 1 known miss |
+| Fmax seed 1 | 128.24 MHz | 127.34 MHz |
+| Fmax seed 2 | 119.42 MHz (missed) | 129.79 MHz |
+| TRELLIS_COMB | 5,374 | 6,639 |
 | TRELLIS_FF | 1,960 | 2,132 |
 | DP16KD | 6 | 7 |
 
 ```
-seed 1  posedge clk -> posedge clk:   7.43 ns, routing  5.60 ns, 19 steps
+seed 1  posedge clk -> posedge clk:   7.85 ns, routing  5.84 ns, 23 steps
             from engine_state_TRELLIS_FF_Q_2
-            to   work_ready_q_TRELLIS_FF_Q
-seed 2  posedge clk -> posedge clk:   8.15 ns, routing  6.14 ns, 21 steps
-            from g_input[5].fragment_fifo.read_pointer_TRELLIS_FF_Q_DI_LUT4_C_Z_TRELLIS_FF_DI
+            to   pending_memory.0.2$DPRAM_COMB2
+seed 2  posedge clk -> posedge clk:   7.71 ns, routing  5.69 ns, 21 steps
+            from g_input[1].fragment_fifo.read_pointer_TRELLIS_FF_Q_1_DI_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q
             to   work_ready_q_TRELLIS_FF_Q
 ```
 
-Two intermediate placements of the same change gave 126.82 and 124.29 MHz, then
-121.04 and 124.86 MHz, with the pending word's write enable taken from its own
-read and the store-exhausted test in the pixel stage. The write in the framing
-step is now unconditional and the exhausted flag is registered.
+The placements of the steps on the way gave the following figures on seeds 1
+and 2. The pending word's write enable was first taken from its own read, and
+the store-exhausted test sat in the pixel stage. The write in the framing step
+is now unconditional and the exhausted flag is registered.
 
-The synthesis report of seed 1 gives 4,078 LUT4 against 3,480, 356 CCU2C
+| RTL | Seed 1 | Seed 2 |
+|---|---|---|
+| both mends, first form | 126.82 MHz | 124.29 MHz |
+| unconditional pending write | 121.04 MHz | 124.86 MHz |
+| registered exhausted flag (8754ddf) | 134.52 MHz | 122.67 MHz |
+| owed FRAME_END count checked (cb34a2a) | 127.34 MHz | 129.79 MHz |
+
+Seed 1 moves by up to 13 MHz between placements of nearly the same netlist, so
+its loss of 0.9 MHz against e697992 is within that spread.
+
+The synthesis report of seed 1 gives 4,057 LUT4 against 3,480, 356 CCU2C
 against 248 and 261 TRELLIS_DPR16X4 against 205, the 56 more distributed RAM
 cells being those of the doubled pixel FIFOs. The added block RAM is the free
 index queue.
