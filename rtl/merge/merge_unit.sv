@@ -122,6 +122,9 @@ module merge_unit
     logic [71:0] message;
     logic        message_known;
     logic        message_keep;
+    logic        message_end;
+    logic [5:0]  ends_owed;
+    logic        owed_write;
     logic [1:0]  beat;
     logic        fragment_full;
     logic        fragment_more;
@@ -134,6 +137,7 @@ module merge_unit
     assign message_known = message[71:68] >= FRAGMENT_EDGE && message[71:68] <= FRAGMENT_FRAME_END;
     assign message_keep  = message_known
                            && !(message[71:68] == FRAGMENT_MOMENT && (beat == 2'd1 || beat == 2'd2));
+    assign message_end   = message[71:68] == FRAGMENT_FRAME_END;
 
     always_ff @(posedge clk)
       if (reset)
@@ -145,7 +149,9 @@ module merge_unit
     assign pixel_is_end  = pixel_message[47:45] == PIXEL_END;
     assign pixel_known   = pixel_message[47:45] == PIXEL_ENTRY || pixel_is_end;
 
-    assign fragment_drop[s] = !reset && fragment_valid[s] && (!message_known || (message_keep && fragment_full));
+    assign fragment_drop[s] = !reset && fragment_valid[s]
+                              && (message_end ? ends_owed == 6'd63
+                                              : !message_known || (message_keep && (fragment_full || ends_owed != 0)));
     assign pixel_drop[s]    = !reset && seam_pixel_valid[s] && (!pixel_known || pixel_full);
 
     // a dropped pixel message marks the next END written, whose list it was in
@@ -158,11 +164,27 @@ module merge_unit
       else if (seam_pixel_valid[s] && pixel_is_end)
         pixel_lost <= 1'b0;
 
+    // A FRAME_END that finds the FIFO full is owed and written as soon as there
+    // is room, and every other message is dropped until then. The frame steps
+    // then see every frame end of every stripe, in order, so the messages the
+    // engine takes always belong to the frame after the last step. The frame
+    // number field of a FRAME_END is not used. A 64th owed FRAME_END is dropped
+    // and counted.
+    assign owed_write = ends_owed != 0 && !fragment_full;
+
+    always_ff @(posedge clk)
+      if (reset)
+        ends_owed <= '0;
+      else
+        ends_owed <= ends_owed + 6'(fragment_valid[s] && message_end && (fragment_full || ends_owed != 0)
+                                    && ends_owed != 6'd63)
+                               - 6'(owed_write);
+
     merge_fifo #(.WIDTH(41), .DEPTH_BITS(4)) fragment_fifo (
       .clk         (clk),
       .reset       (reset),
-      .write_valid (fragment_valid[s] && message_keep),
-      .write_data  ({message[70:68], message[67:30]}),
+      .write_valid (owed_write || (fragment_valid[s] && message_keep && ends_owed == 0)),
+      .write_data  (owed_write ? {FRAGMENT_FRAME_END[2:0], 38'd0} : {message[70:68], message[67:30]}),
       .full        (fragment_full),
       .read_valid  (fragment_head_valid[s]),
       .read_more   (fragment_more),
@@ -170,7 +192,7 @@ module merge_unit
       .read_pop    (fragment_pop[s])
     );
 
-    merge_fifo #(.WIDTH(28), .DEPTH_BITS(4)) pixel_fifo (
+    merge_fifo #(.WIDTH(28), .DEPTH_BITS(5)) pixel_fifo (
       .clk         (clk),
       .reset       (reset),
       .write_valid (seam_pixel_valid[s] && pixel_known),
@@ -239,6 +261,7 @@ module merge_unit
   // slot state, one-cycle read-modify-write
   typedef struct packed {
     logic       parity;
+    logic       framed;
     logic       completed;
     logic       ended;
     logic [6:0] count;
@@ -357,78 +380,130 @@ module merge_unit
   // Pixel store allocation
   // ===========================================================================
 
+  // Fresh entries are handed out first, then entries from a queue of free
+  // indices in block RAM. Returned lists are walked into that queue, one entry
+  // every three cycles, and the queue's head is read ahead into a spare buffer,
+  // so an allocation never waits while any entry is free.
+  localparam int SPARE_DEPTH = 4;
+
   logic [STORE_BITS:0] fresh;
-  store_index_t        free_list_head;
-  store_index_t        free_list_tail;
-  logic                free_list_valid;
-  store_index_t        free_list_link;
-  logic                free_list_link_valid;
-  logic [1:0]          prefetch_pending;
-  logic                prefetch_issue;
   logic                allocate;
   logic                allocate_ready;
   logic                store_exhausted;
   store_index_t        allocate_index;
-  logic                append;
   logic                pixel_write;
 
-  assign store_exhausted = fresh[STORE_BITS] && !free_list_valid;
-  logic free_list_single;
+  // free index queue
+  store_index_t        index_memory [1 << STORE_BITS];
+  logic [STORE_BITS:0] index_write_pointer;
+  logic [STORE_BITS:0] index_read_pointer;
+  logic                index_push;
+  store_index_t        index_push_data;
+  logic                index_read;
+  store_index_t        index_read_data;
+  store_index_t        index_q;
+  logic [1:0]          index_pending;
 
-  assign allocate_ready  = !fresh[STORE_BITS]
-                           || (free_list_valid && (free_list_single || free_list_link_valid));
-  assign allocate_index  = !fresh[STORE_BITS] ? fresh[STORE_BITS-1:0] : free_list_head;
+  // spare buffer of indices read ahead
+  store_index_t        spare [SPARE_DEPTH];
+  logic [2:0]          spare_level;
+  logic                spare_take;
 
-  // Returned lists are appended at the tail through the write port, so an
-  // append waits for a cycle without a pixel write.
-  assign append         = free_valid && !pixel_write;
-  assign free_pop       = append;
-  assign prefetch_issue = free_list_valid && !free_list_single
-                          && !free_list_link_valid && prefetch_pending == '0 && !append && !allocate;
+  // return walk
+  typedef enum logic [1:0] {
+    RETURN_IDLE,
+    RETURN_READ,
+    RETURN_WAIT,
+    RETURN_LINK
+  } return_state_t;
+
+  return_state_t       return_state;
+  store_index_t        return_entry;
+  store_index_t        return_tail;
+  logic                return_read;
+
+  always_ff @(posedge clk)
+    if (index_push) index_memory[index_write_pointer[STORE_BITS-1:0]] <= index_push_data;
+
+  always_ff @(posedge clk) begin
+    if (index_read) index_read_data <= index_memory[index_read_pointer[STORE_BITS-1:0]];
+    index_q <= index_read_data;
+  end
+
+  // A read is issued only when the buffer has room for it and the reads in
+  // flight.
+  assign index_read = index_write_pointer != index_read_pointer
+                      && spare_level + 3'(index_pending[0]) + 3'(index_pending[1]) < 3'(SPARE_DEPTH);
+  assign spare_take = allocate && fresh[STORE_BITS];
+
+  assign allocate_ready  = !fresh[STORE_BITS] || spare_level != 0;
+  assign allocate_index  = !fresh[STORE_BITS] ? fresh[STORE_BITS-1:0] : spare[0];
+
+  // Exhaustion is registered, so a pixel that meets the last entry returned in
+  // the cycle before it can be refused. It keeps the pointer compare out of the
+  // pixel stage and the loss counters.
+  always_ff @(posedge clk)
+    if (flush)
+      store_exhausted <= 1'b0;
+    else
+      store_exhausted <= fresh[STORE_BITS] && spare_level == 0 && index_pending == '0
+                         && index_write_pointer == index_read_pointer
+                         && return_state == RETURN_IDLE && !free_valid;
 
   always_ff @(posedge clk)
     if (flush) begin
-      fresh                <= '0;
-      free_list_valid      <= 1'b0;
-      free_list_link_valid <= 1'b0;
-      prefetch_pending     <= '0;
-      free_list_head       <= '0;
-      free_list_tail       <= '0;
-      free_list_single     <= 1'b1;
-      free_list_link       <= '0;
+      fresh               <= '0;
+      index_write_pointer <= '0;
+      index_read_pointer  <= '0;
+      index_pending       <= '0;
+      spare_level         <= '0;
     end else begin
-      prefetch_pending <= {prefetch_pending[0], prefetch_issue};
-      if (prefetch_pending[1]) begin
-        free_list_link       <= store_q[35:26];
-        free_list_link_valid <= 1'b1;
-      end
+      if (allocate && !fresh[STORE_BITS]) fresh <= fresh + 1'b1;
+      if (index_push) index_write_pointer <= index_write_pointer + 1'b1;
+      if (index_read) index_read_pointer <= index_read_pointer + 1'b1;
+      index_pending <= {index_pending[0], index_read};
+      spare_level   <= spare_level + 3'(index_pending[1]) - 3'(spare_take);
+    end
 
-      if (allocate) begin
-        if (!fresh[STORE_BITS]) begin
-          fresh <= fresh + 1'b1;
-        end else if (free_list_single) begin
-          free_list_valid <= 1'b0;
-        end else begin
-          free_list_head       <= free_list_link;
-          free_list_single     <= free_list_link == free_list_tail;
-          free_list_link_valid <= 1'b0;
-        end
-      end else if (append) begin
-        if (!free_list_valid) begin
-          free_list_head       <= free_head.head;
-          free_list_tail       <= free_head.tail;
-          free_list_single     <= free_head.head == free_head.tail;
-          free_list_valid      <= 1'b1;
-          free_list_link_valid <= 1'b0;
-        end else begin
-          free_list_tail   <= free_head.tail;
-          free_list_single <= free_list_head == free_head.tail;
-          if (free_list_single) begin
-            free_list_link       <= free_head.head;
-            free_list_link_valid <= 1'b1;
+  // the buffer shifts on a take, and the arriving index goes behind the rest
+  always_ff @(posedge clk)
+    for (int i = 0; i < SPARE_DEPTH; i++) begin
+      logic [2:0] slot_level;
+      slot_level = spare_take ? spare_level - 3'd1 : spare_level;
+      if (index_pending[1] && 3'(i) == slot_level)
+        spare[i] <= index_q;
+      else if (spare_take && i < SPARE_DEPTH - 1)
+        spare[i] <= spare[i + 1];
+    end
+
+  // return walk, the tail's link is not read
+  assign free_pop        = return_state == RETURN_IDLE && free_valid;
+  assign return_read     = return_state == RETURN_READ;
+  assign index_push      = return_read;
+  assign index_push_data = return_entry;
+
+  always_ff @(posedge clk)
+    if (flush) begin
+      return_state <= RETURN_IDLE;
+      return_entry <= '0;
+      return_tail  <= '0;
+    end else begin
+      case (return_state)
+        RETURN_IDLE:
+          if (free_valid) begin
+            return_entry <= free_head.head;
+            return_tail  <= free_head.tail;
+            return_state <= RETURN_READ;
           end
+        RETURN_READ:
+          return_state <= return_state_t'(return_entry == return_tail ? RETURN_IDLE : RETURN_WAIT);
+        RETURN_WAIT:
+          return_state <= RETURN_LINK;
+        default: begin
+          return_entry <= store_q[35:26];
+          return_state <= RETURN_READ;
         end
-      end
+      endcase
     end
 
   // ===========================================================================
@@ -562,13 +637,10 @@ module merge_unit
       run_lost[stage_stripe] <= stage_run_next[20];
     end
 
-  // store writes, pixels first
-  assign store_write         = pixel_write || (append && free_list_valid);
-  assign store_write_address = pixel_write ? allocate_index : free_list_tail;
-  assign store_write_data    = pixel_write
-                               ? {stage_run[21] ? stage_run[19:10] : allocate_index,
-                                  stage_entry[26:20], stage_entry[18:0]}
-                               : {free_head.head, 26'd0};
+  assign store_write         = pixel_write;
+  assign store_write_address = allocate_index;
+  assign store_write_data    = {stage_run[21] ? stage_run[19:10] : allocate_index,
+                                stage_entry[26:20], stage_entry[18:0]};
 
   // ===========================================================================
   // Streamer
@@ -609,10 +681,10 @@ module merge_unit
   logic [9:0]    pixel_y;
 
   assign stream_idle = stream_state == STREAM_IDLE && !stream_go;
-  assign stream_read = stream_state == STREAM_READ && !prefetch_issue;
+  assign stream_read = stream_state == STREAM_READ && !return_read;
 
-  assign store_read         = prefetch_issue || stream_read;
-  assign store_read_address = prefetch_issue ? free_list_head : stream_entry;
+  assign store_read         = return_read || stream_read;
+  assign store_read_address = return_read ? return_entry : stream_entry;
 
   member_t free_member;
   assign free_member      = member_memory[stream_index[3:0]];
@@ -751,6 +823,7 @@ module merge_unit
     ENGINE_FIND_MAP,
     ENGINE_FIND_READ,
     ENGINE_FIND_CHECK,
+    ENGINE_FIND_FRAME,
     ENGINE_SHADOW,
     ENGINE_SHADOW_CUT,
     ENGINE_UNION_KEEP,
@@ -884,6 +957,7 @@ module merge_unit
 
   // frames
   logic          measure_parity;
+  logic          engine_parity;
   logic          frame_ahead;
   logic [13:0]   timer;
   logic          timer_expired;
@@ -1175,6 +1249,14 @@ module merge_unit
     else
       free_pick <= {free_queue_valid, free_queue[free_queue_head]};
 
+  // A slot is counted in the frame of its pending word, taken at allocation,
+  // moved when a slot taken by an END is framed, and freed with it.
+  logic frame_move;
+
+  assign engine_parity = measure_parity ^ frame_ahead;
+  assign frame_move    = engine_state == ENGINE_FIND_FRAME && !pending_read.framed
+                         && pending_read.parity != engine_parity;
+
   always_ff @(posedge clk)
     if (flush) begin
       used_count[0] <= '0;
@@ -1182,8 +1264,8 @@ module merge_unit
     end else begin
       for (int p = 0; p < 2; p++)
         used_count[p] <= used_count[p]
-                         + 7'(find_allocate && (measure_parity ^ frame_ahead) == 1'(p))
-                         - 7'(bitmap_free && measure_parity == 1'(p));
+                         + 7'((find_allocate || frame_move) && engine_parity == 1'(p))
+                         - 7'((bitmap_free || frame_move) && pending_read.parity == 1'(p));
     end
 
   // a root whose pending count reaches zero is queued by its frame parity
@@ -1451,7 +1533,18 @@ module merge_unit
           end else begin
             find_ok       <= 1'b0;
           end
-          if (!(!find_hit && label_match && slot_identity.shadow_valid)) engine_state <= find_return;
+          if (!(!find_hit && label_match && slot_identity.shadow_valid))
+            engine_state <= engine_state_t'(find_hit && find_return != ENGINE_END_FOUND ? ENGINE_FIND_FRAME
+                                                                                          : find_return);
+        end
+
+        // A slot taken by an END takes the frame of the first fragment message
+        // that finds it, because an END carries no frame and can arrive before
+        // the step of the frame ahead of its own. A framed slot of the other
+        // frame is never joined.
+        ENGINE_FIND_FRAME: begin
+          if (pending_read.framed && pending_read.parity != engine_parity) find_ok <= 1'b0;
+          engine_state <= find_return;
         end
 
         ENGINE_SHADOW: begin
@@ -1845,10 +1938,18 @@ module merge_unit
         if (find_allocate) begin
           slot_write         = 1'b1;
           pending_write      = 1'b1;
-          pending_write_data = {measure_parity ^ frame_ahead, 2'b00, 7'd2};
+          pending_write_data = {engine_parity, find_return != ENGINE_END_FOUND, 2'b00, 7'd2};
         end else if (!find_hit && !(label_match && slot_identity.shadow_valid)) begin
           engine_fragment_loss = 1'b1;
         end
+      end
+
+      // the write is unconditional, so the enable does not wait for the read
+      ENGINE_FIND_FRAME: begin
+        pending_write             = 1'b1;
+        pending_write_data.parity = pending_read.framed ? pending_read.parity : engine_parity;
+        pending_write_data.framed = 1'b1;
+        engine_fragment_loss      = pending_read.framed && pending_read.parity != engine_parity;
       end
 
       ENGINE_UNION_KEEP:
