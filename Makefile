@@ -19,7 +19,7 @@ ECP5_BB       = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SIM_MODELS   := $(sort $(wildcard rtl/sim/ecp5/*.v))
 export RTL
 
-.PHONY: all test docs faults shell-demo lint model-test unit-test tb synth pack full shell-map ooc model release clean
+.PHONY: all test docs faults shell-demo lint model-test unit-test tb synth pack full shell-map shell-map-candidates ooc model release clean
 
 all: test
 
@@ -99,9 +99,13 @@ full:
 	flow/synth_joined.sh $(VARIANT) $(BUILD)/$(VARIANT)
 	FLOORPLAN=$(FLOORPLAN) SHELL_MAP=$(SHELL_MAP) flow/place_route.sh $(VARIANT) $(BUILD)/$(VARIANT) $(SEED)
 
+shell-map-candidates:
+	flow/shell_map_candidates.sh $(BUILD)/shell_map
+
 shell-map:
-	test -f "$(RUN)/routed.json"
-	python3 flow/export_shell_placement.py $(RUN)/routed.json constraints/shell_placement.json shell. \
+	test -f "$(RUN)/routed.json" -o -f "$(RUN)/placed.json"
+	python3 flow/export_shell_placement.py $(firstword $(wildcard $(RUN)/routed.json $(RUN)/placed.json)) \
+	  constraints/shell_placement.json shell. \
 	  "$(NOTE)"
 
 ooc:

@@ -79,15 +79,20 @@ Shell map
 
 The shell (sensor receivers, SRAM controller, MAC with register bridge,
 control and clocking) is placed identically in both images.
-``constraints/shell_placement.json`` gives the site of each of its 14,181
+``constraints/shell_placement.json`` gives the site of each of its 14,288
 cells, and 376 partner cells that the packer ties to shell cells (the
 flip-flop a shell LUT feeds, the LUT that feeds a shell flip-flop, the carry
 cells of a shell chain) by their relation to a shell cell, since their names
 differ between netlists. The map was exported from the placement of the
-counting image at 77c69f6, seed 2, with the channel boxes and the shell free.
-Of three shell-free placements (seeds 2, 3 and 6), it was the one whose
-rx_left_clk, rx_right_clk and sys_clk had the highest estimated frequencies
-before routing (93.68, 114.32 and 95.28 MHz).
+counting image at ce067bc, seed 3, with the channel boxes on and the shell
+free. Four shell-free placements were made (seeds 2 and 3 as above, seeds 5
+and 6 with the MAC's block RAMs held by the PHY pins). For each, the placer's
+delay estimate of every net was written out (``flow/net_delays.py``) and the
+paths that start and end in the shell were listed (``flow/path_list.py``). Seed
+3 had the fewest shell paths over the sys_clk period (33 against 48 to 81) and
+the least excess over it (22.9 ns in all against 58.4 to 95.6 ns). Its worst
+rx_left_clk path, the left receiver's reset into the MAC's settings copy, was
+estimated at 12.40 ns. The estimate is not a routed delay.
 
 A change of the shell's RTL renames cells far from the change, because the
 shell is mapped to LUTs as one netlist, and a cell that keeps its name can
@@ -105,10 +110,11 @@ it from a LUT of their own (``flow/local_constants.py``).
 
 A change of the shell needs a new map. It is made in three steps:
 
-1. Place and route the changed image with the shell free (``make full
-   LOCK_SHELL=0``), on several seeds, with ``SHELL_FLOORPLAN=1`` if the MAC's
-   block RAMs should stay by the PHY pins.
-2. Choose the run whose shell paths have the most margin and write its map
-   (``make shell-map RUN=build/counting/seedN NOTE="..."``).
+1. Place the counting image with the shell free on four seeds and list each
+   placement's shell paths by estimated delay (``make shell-map-candidates``,
+   results in ``build/shell_map/shell_paths.txt``).
+2. Choose the placement whose shell paths have the least excess over their
+   clock periods and write its map (``make shell-map
+   RUN=build/shell_map/counting/seedN NOTE="..."``).
 3. Set ``SHELL_SHA256`` to the new shell netlist's hash and close both images
    with the new map.
