@@ -235,7 +235,11 @@ The nine words of a marker are kept in a marker buffer. Words 0 and 3 to 7 are
 held in a 16 x 36 distributed RAM written at the word's index, and words 1, 2
 and 8, which the core fills at the frame end, in registers. While a marker is
 collected, frame_table_frame carries its frame number, and the timestamp and
-scan position are taken from the frame table at the frame end. At the frame end
+scan position are taken from the frame table at the frame end. The core takes
+a marker only after the previous one has left, and a marker packet can wait
+behind a fraction packet. When frames are so short that more than 16 frames
+start before the frame end, the entry has been overwritten and the marker
+carries timestamp 0 and scan position 0. At the frame end
 the core fills word 1 with timestamp bits 35:0, word 2 with timestamp bits 47:36
 and the scan position, and word 8 with its drops and saturations of the frame.
 Both counts are in electrons and saturate at 65535. The per-frame counts then

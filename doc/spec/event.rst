@@ -95,8 +95,9 @@ the control unit latches the timestamp and the scan position into a 16-entry
 frame table indexed by the low 4 bits of the new frame number. The variant core
 looks up each record's and marker's frame in the table, so records of a frame's
 last rows that arrive after the next strobe still get their own frame's
-position. An entry is overwritten 16 frame starts later. The event sort releases frame R by the start of frame R+12 at the latest
-(section `Frames in flight`_), and its records and marker then reach the lookup
+position. An entry is overwritten 16 frame starts later. The event sort
+releases frame R by the start of frame R+12 at the latest (section `Frames in
+flight`_), and its records and marker then reach the lookup
 within microseconds while the ring has room for markers (section `Marker
 reserve`_). The start of frame R+16 comes at least four frame starts of one
 row time later, so every record and marker reads its own frame's entry.
