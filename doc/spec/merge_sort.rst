@@ -45,8 +45,13 @@ would drop messages that these FIFOs accept. MOMENT beats 1 and 2 are not kept, 
 record is recomputed from the pixels. Beat 0 gives the fragment's last row and
 height, beat 3 its oversized flag. A message that finds its FIFO full, or has an
 unknown type, is dropped and counted as a fragment table overflow. A pixel
-message dropped this way marks the next END of its stripe lost, because the
-dropped pixel belongs to that END's list.
+message dropped this way marks the END of its list lost.
+
+An END is not dropped at a full pixel FIFO. It is owed and written as soon as
+an entry is free, and every pixel message of that stripe is dropped and counted
+until then, so no pixel of one list is taken into the next. An END that arrives
+while another is owed is dropped and counted. Its list was dropped whole, and
+its fragment is abandoned with its frame.
 
 A FRAME_END is never dropped. One that finds its FIFO full is owed and written
 as soon as an entry is free, and every other message of that stripe is dropped

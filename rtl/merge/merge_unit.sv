@@ -152,17 +152,41 @@ module merge_unit
     assign fragment_drop[s] = !reset && fragment_valid[s]
                               && (message_end ? ends_owed == 6'd63
                                               : !message_known || (message_keep && (fragment_full || ends_owed != 0)));
-    assign pixel_drop[s]    = !reset && seam_pixel_valid[s] && (!pixel_known || pixel_full);
+    // An END that finds the FIFO full is owed, and every message is dropped
+    // until it is written. A dropped END would leave its pixels in the stage's
+    // run, and the next END of the stripe would take them into another blob.
+    logic        end_owed;
+    logic        end_owed_lost;
+    logic [12:0] end_owed_id;
+    logic        end_owed_write;
 
-    // a dropped pixel message marks the next END written, whose list it was in
+    assign end_owed_write = end_owed && !pixel_full;
+
+    assign pixel_drop[s]    = !reset && seam_pixel_valid[s]
+                              && (!pixel_known || end_owed || (pixel_full && !pixel_is_end));
+
+    // a dropped pixel message marks the END of its list
     logic pixel_lost;
     always_ff @(posedge clk)
       if (reset)
         pixel_lost <= 1'b0;
-      else if (pixel_drop[s])
-        pixel_lost <= 1'b1;
       else if (seam_pixel_valid[s] && pixel_is_end)
         pixel_lost <= 1'b0;
+      else if (pixel_drop[s])
+        pixel_lost <= 1'b1;
+
+    always_ff @(posedge clk)
+      if (reset) begin
+        end_owed      <= 1'b0;
+        end_owed_lost <= 1'b0;
+        end_owed_id   <= '0;
+      end else if (end_owed_write) begin
+        end_owed <= 1'b0;
+      end else if (seam_pixel_valid[s] && pixel_is_end && pixel_full && !end_owed) begin
+        end_owed      <= 1'b1;
+        end_owed_lost <= pixel_lost;
+        end_owed_id   <= pixel_message[44:32];
+      end
 
     // A FRAME_END that finds the FIFO full is owed and written as soon as there
     // is room, and every other message is dropped until then. The frame steps
@@ -195,10 +219,11 @@ module merge_unit
     merge_fifo #(.WIDTH(28), .DEPTH_BITS(5)) pixel_fifo (
       .clk         (clk),
       .reset       (reset),
-      .write_valid (seam_pixel_valid[s] && pixel_known),
-      .write_data  ({pixel_is_end, pixel_is_end ? pixel_lost : pixel_message[26],
-                     pixel_message[25:13],
-                     pixel_is_end ? pixel_message[44:32] : pixel_message[12:0]}),
+      .write_valid (end_owed_write || (seam_pixel_valid[s] && pixel_known && !end_owed)),
+      .write_data  (end_owed ? {1'b1, end_owed_lost, 13'd0, end_owed_id}
+                             : {pixel_is_end, pixel_is_end ? pixel_lost : pixel_message[26],
+                                pixel_message[25:13],
+                                pixel_is_end ? pixel_message[44:32] : pixel_message[12:0]}),
       .full        (pixel_full),
       .read_valid  (pixel_head_valid[s]),
       .read_more   (pixel_head_more[s]),

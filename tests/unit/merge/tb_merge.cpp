@@ -1030,6 +1030,43 @@ int main(int argc, char** argv) {
         check(r.measured.size() == 1 && r.measured[0].frame == 16, "lost_end next frame measured");
         }
     }
+    // Every stripe walks a 200-pixel blob at once, so the pixel FIFOs fill and
+    // ENDs meet a full FIFO. The frames after it must be whole and loss-free,
+    // with no pixel or lost flag left over from the burst.
+    {
+        Frame a = blank(60, 10, 8);
+        for (int s = 0; s < kStripes; ++s) box(a, 128 * s, 11, 128 * s + 39, 15);
+        std::vector<Frame> frames{a};
+        for (uint32_t n = 1; n < 4; ++n) {
+            Frame f = blank(60 + n, 20 + 4 * n, 4);
+            box(f, 125, 21 + 4 * n, 130, 22 + 4 * n);
+            box(f, 509, 21 + 4 * n, 514, 23 + 4 * n);
+            for (int s = 2; s < kStripes; s += 2) box(f, 128 * s - 3, 21 + 4 * n, 128 * s + 1, 22 + 4 * n);
+            frames.push_back(f);
+        }
+        if (only.empty() || only == "pixel_fifo_burst") {
+        Result r = simulate(frames, plain, 6);
+        const std::string name = "pixel_fifo_burst";
+        check(!r.timed_out, name + " completes");
+        check(r.tokens.size() == frames.size(), name + " one token per frame", std::to_string(r.tokens.size()));
+        check(!r.tokens.empty() && r.tokens[0].fragment_overflows > 0, name + " burst losses counted");
+        for (size_t k = 1; k < frames.size(); ++k) {
+            std::multiset<std::vector<Pixel>> got, expected;
+            for (const auto& m : r.measured)
+                if (m.frame == frames[k].number) {
+                    auto p = m.pixels;
+                    std::sort(p.begin(), p.end());
+                    got.insert(p);
+                }
+            for (const auto& b : seam_blobs(frames[k])) expected.insert(b);
+            check(got == expected, name + " later frame whole", std::to_string(frames[k].number));
+            if (k + 1 < r.tokens.size())
+                check(r.tokens[k + 1].fragment_overflows == 0 && r.tokens[k + 1].pixel_overflows == 0,
+                      name + " later frame no loss", std::to_string(frames[k + 1].number));
+        }
+        }
+    }
+
     // stripe reset in the middle of a frame, the next frame starts right after it
     {
         Frame f = blank(17, 10, 30);
