@@ -174,6 +174,9 @@ other frame, more than 16 fragments)
 no pixels arrived                                          fragment table overflow
 =========================================================  ============================
 
+A blob whose slots already mark it lost or oversized is freed without reading
+its pixels, so the frame's token does not wait behind a large lost blob.
+
 Blobs are measured in frame order. After the last record of a frame the unit
 writes its frame-end token on the seam record port. Its layout is the record
 port's token, with the pixel ring field carrying the pixels refused by the full

@@ -756,12 +756,15 @@ module merge_unit
       estimator_pixel_intensity <= '0;
     end else begin
       case (stream_state)
+        // A blob already known lost or oversized is freed without a pass, so
+        // the frame's token does not wait behind its pixels.
         STREAM_IDLE:
           if (stream_go) begin
             stream_index  <= '0;
             stream_second <= 1'b0;
             stream_frame  <= measure_frame;
-            stream_state  <= STREAM_MEMBER;
+            stream_state  <= stream_state_t'(stream_bad || stream_oversized_flag ? STREAM_DECIDE
+                                                                                  : STREAM_MEMBER);
           end
 
         STREAM_MEMBER:
