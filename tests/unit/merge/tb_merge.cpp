@@ -426,6 +426,7 @@ struct Token {
     uint32_t frame;
     int pixel_overflows, oversized, fragment_overflows;
     size_t records_before;
+    long cycle;
 };
 
 // the event sort's least spacing of one source's records
@@ -614,7 +615,7 @@ Result simulate(const std::vector<Frame>& frames, const Options& options, uint32
                              unsigned(dut->record_fragment_overflows));
             if (((r >> 28) & 0xFFF) == 0) {
                 result.tokens.push_back({uint32_t((r >> 16) & 0xFFF), int((r >> 40) & 0xFFF), int(r & 0xFF),
-                                         int(dut->record_fragment_overflows), result.records.size()});
+                                         int(dut->record_fragment_overflows), result.records.size(), cycle});
             } else {
                 result.records.push_back(r);
                 if (result.last_record >= 0)
@@ -1050,6 +1051,11 @@ int main(int argc, char** argv) {
         check(!r.timed_out, name + " completes");
         check(r.tokens.size() == frames.size(), name + " one token per frame", std::to_string(r.tokens.size()));
         check(!r.tokens.empty() && r.tokens[0].fragment_overflows > 0, name + " burst losses counted");
+        // Reading the burst's lost blobs twice over would hold the token about
+        // 1,600 cycles into the next frame, freeing them at once about 840.
+        long next_start = 40 + long(a.rows.size() + 1) * kRowCycles + 10;
+        check(!r.tokens.empty() && r.tokens[0].cycle < next_start + 1200, name + " lost blobs freed unread",
+              r.tokens.empty() ? "" : std::to_string(r.tokens[0].cycle - next_start));
         for (size_t k = 1; k < frames.size(); ++k) {
             std::multiset<std::vector<Pixel>> got, expected;
             for (const auto& m : r.measured)
