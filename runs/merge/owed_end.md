@@ -55,10 +55,12 @@ seed 2  posedge clk -> posedge clk:   7.52 ns, routing  5.50 ns, 21 steps
 The 120 added flip-flops are the owed END, its lost flag and its 13-bit id of
 each stripe. Neither worst path passes through the added logic.
 
-The top-level case lists were run after the mend only. The event list gave 37
+The top-level case lists were run after the mend only. The counting list gave
+58 passed, 1 known miss (hot_pixel_reset_queued_write) and 2 failures,
+partial_frame_numbers and held_marker_frame_table. The event list gave 39
 passed, 1 known miss (event_hot_pixel_reset_queued_write) and 1 failure,
-event_partial_frame_numbers, whose timestamps are one frame off for a cause
-outside the merge unit.
+event_partial_frame_numbers. The three failures are of marker timestamps and
+scan positions, whose causes lie outside the merge unit.
 
 ## Not checked
 
