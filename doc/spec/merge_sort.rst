@@ -45,8 +45,13 @@ would drop messages that these FIFOs accept. MOMENT beats 1 and 2 are not kept, 
 record is recomputed from the pixels. Beat 0 gives the fragment's last row and
 height, beat 3 its oversized flag. A message that finds its FIFO full, or has an
 unknown type, is dropped and counted as a fragment table overflow. A pixel
-message dropped this way marks the next END of its stripe lost, because the
-dropped pixel belongs to that END's list.
+message dropped this way marks the END of its list lost.
+
+An END is not dropped at a full pixel FIFO. It is owed and written as soon as
+an entry is free, and every pixel message of that stripe is dropped and counted
+until then, so no pixel of one list is taken into the next. An END that arrives
+while another is owed is dropped and counted. Its list was dropped whole, and
+its fragment is abandoned with its frame.
 
 A FRAME_END is never dropped. One that finds its FIFO full is owed and written
 as soon as an entry is free, and every other message of that stripe is dropped
@@ -168,6 +173,9 @@ table full, a repeated COMPLETE or END, a slot of the
 other frame, more than 16 fragments)
 no pixels arrived                                          fragment table overflow
 =========================================================  ============================
+
+A blob whose slots already mark it lost or oversized is freed without reading
+its pixels, so the frame's token does not wait behind a large lost blob.
 
 Blobs are measured in frame order. After the last record of a frame the unit
 writes its frame-end token on the seam record port. Its layout is the record
@@ -480,13 +488,13 @@ Resources
 
 The following table gives the out-of-context results at the 120 MHz target,
 with the cells counted by the packer after a flat synthesis (``flow/ooc.sh``,
-run record ``runs/merge/seam_overload.md`` for the merge unit and the release
-run of 17d689c for the event sort).
+run record ``runs/merge/owed_end.md`` for the merge unit and the release run of
+17d689c for the event sort).
 
 ==============  ============  =====  ===  ===========  ==================================
 Unit            TRELLIS_COMB  FF     EBR  Multipliers  Fmax, seeds 1 and 2
 ==============  ============  =====  ===  ===========  ==================================
-merge_unit      6,639         2,132  7    6            127.34 and 129.79 MHz
+merge_unit      6,881         2,252  7    6            125.94 and 133.07 MHz
 event_sort      3,769         2,076  4    0            143.82 and 141.88 MHz
 ==============  ============  =====  ===  ===========  ==================================
 
