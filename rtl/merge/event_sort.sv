@@ -876,8 +876,7 @@ module event_sort
             multiple_blobs <= add16(multiple_blobs, 16'(buffer_q.k > 3'd1));
           end
           if (release_drop) fifo_overflows <= add16(fifo_overflows, 16'd1);
-          if (!release_match && !head_held) release_state <= RELEASE_DROP;
-          else                              release_state <= RELEASE_IDLE;
+          release_state <= release_state_t'(!release_match && !head_held ? RELEASE_DROP : RELEASE_IDLE);
         end
 
         RELEASE_DROP:

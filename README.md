@@ -216,11 +216,11 @@ built, each with its reason.
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.11 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss (the release 1.1 run and e850996; 72.01 in release 1.0) | The case places 20,028 point electrons a frame. The electron accounting over 100 frames (runs/model/electron_accounting.md) gives every placed electron one outcome: the case's point electrons are weaker than tracks, so 64% of touching pairs read as one electron. The common mode is rounded down in the RTL since 043ca37, as the estimator's count limits were tuned on it: the track model then counts 0.9689 events per electron at the register reset values (THRESHOLD and HIT_LEVEL 20) and 0.9919 with both at 15, 79.4 MB/s of events. The reset values are shell parameters, so until the shell changes the host writes 15 to both registers (Specification, Dose). At 0.0216 electrons per pixel the link carries 80.51 MB/s of events with no loss |
-| 8 | The shell map is taken from one placement, chosen by estimated delays before routing, and locks the shell's own paths for both images | The map (constraints/shell_placement.json, 14,181 shell cells, 376 partners by relation) comes from the shell-free placement of 77c69f6 seed 2, the best of seeds 2, 3 and 6 by estimated rx and sys clock frequencies, and was not routed before the release run; its shell paths then set the sys_clk misses (known issue 32). A shell change renames cells far from it, and a carried map failed nextpnr's validity check twice, so a shell change needs a new map from a new shell-free placement (specification, Floorplan). The shell's 70 flip-flops with a constant D take it on M from the design's constant net, so the map holds them where that net pulled them in its source placement (flow/local_constants.py leaves the shell alone) |
+| 8 | The shell map is taken from one placement, chosen by estimated delays before routing, and locks the shell's own paths for both images | The map (constraints/shell_placement.json, 14,288 shell cells, 376 partners by relation) comes from the shell-free placement of ce067bc seed 3, the one of seeds 2, 3, 5 and 6 whose shell paths had the least estimated excess over the sys_clk period (33 paths, 22.9 ns in all, against 48 to 81 paths; `make shell-map-candidates`), and was not routed before the release run. Routing a candidate takes about two hours. A shell change renames cells far from it, and a carried map failed nextpnr's validity check twice, so a shell change needs a new map from a new shell-free placement (specification, Floorplan). The shell's 70 flip-flops with a constant D take it on M from the design's constant net, so the map holds them where that net pulled them in its source placement (flow/local_constants.py leaves the shell alone) |
 | 9 | Hold is reported by nextpnr but with zero clock-network delay on ECP5 global nets, so skew is not analysed | nextpnr-ecp5 models no global clock delay; the routed runs of 4776978 report no hold violation under that model (runs/full/counting_routed.md) |
 | 10 | The interface budgets rest on assumed board, PHY, SRAM, flash and device figures: the 25 ps DELAYG tap (the RGMII receive slack of 0.18 ns becomes -0.09 ns if the tap is 10% off), 2.2 to 3.2 ns of clock insertion, the PHY's receive and transmit delays on (transmit 0.35 ns each side). MDIO is not driven | No datasheet of this board, PHY, SRAM or flash, and no public figure of the DELAYG tap or of USRMCLK (Specification, Clocks and resets, Interface timing). nextpnr times no pin path. The PHY's strapping is a board assumption |
 | 11 | The receiver has no automatic eye search; lane delays are static settings | Not built |
-| 12 | The model produces no timing-dependent losses (label, ring, queue, fragment, sort and FIFO overflows, held swaps, drops during the bank clear, the event ring's drops and held markers; it writes 0 into marker word 8) | The testbench checks those counters against the design's own reports; the studies use their own common-mode rounding (rounded-down mean), not the pipeline's |
+| 12 | The model produces no timing-dependent losses (label, ring, queue, fragment, sort and FIFO overflows, held swaps, releases at the event sort's lag limit, drops during the bank clear, the event ring's drops and held markers; it writes 0 into marker word 8) | The testbench checks those counters against the design's own reports; the studies use their own common-mode rounding (rounded-down mean), not the pipeline's |
 | 13 | A delayed copy of an older register command in the same session is executed again | As specified (Host link); refusing a sequence number behind the stored one would close it |
 | 14 | Two counting counterexamples (coalesce_same_count, merge_into_write) cannot be reproduced from the device pins; after the request register, merge_into_write no longer shows its fault at unit level either | Four other unit cases catch that fault; the top-level cases drive the nearest pattern |
 | 15 | The sensor sides must run at one clock offset: with the two sides at +60 and -45 ppm the counting image lost frame pairing at frame 49 of a full-size run, and the event image's full-size ring case at frame 3,476 | The long runs set both sides to one offset (runs/tb/sustained_counting.md, tests/cases/event_full_size_ring.txt). The pairing rule assumes sides on one sensor clock; sides on separate oscillators are not handled |
@@ -236,11 +236,17 @@ built, each with its reason.
 | 25 | Hot-pixel list: the refusal of a write in the first sys_clk cycle after a stripe reset was never produced, and the four newest hot-pixel cases (commit marker, short frame, reset around a queued word, delayed copies) ran in the CI trial at e1c72f6 but not in the release's CI step or coverage runs | The bench accepts either outcome of the first-cycle write, and in both images the write was accepted (doc/test_plan.rst, Hot-pixel list tests). The cases were written while the release of 17d689c routed |
 | 26 | The hot-pixel walk is among the worst stripe_clk paths at full size: in the release 1.1 run event seed 3 missed stripe_clk (89.28 MHz) on sequencer.frame_start into a correction unit's tables memory address (11.00 ns, 3 LUT); channel 7's arrive_row reaches channel 4's walk (10.01 to 10.62 ns, the latter on counting seed 1 of 17d689c, which met stripe_clk) | Synthesis moved the walk address register into the block RAM's address register, so its next value, which depends on frame_start from the sequencer, is one net to all eight channels; and the row register of the key compare is equal in the eight channels, so one register serves all. Fix specified (runs/release/1.1.md, section 3) and not built: restart the walk from each channel's registered frame_start and make the compare's row and column own registers of each channel |
 | 27 | The golden image of the specification (the counting image of release 1.0, SHA-256 3ac72b9f...3b92d8) cannot be rebuilt byte for byte from committed files, since routing does not repeat (row 23), and its only copy, in a build cache, is gone | No bitstream is committed. `make release` takes it from GOLDEN_BIT when given and otherwise puts the counting image of its own run in its place (flow/release.sh); the run of 17d689c had neither, so no flash image was built |
-| 28 | A write of LOCAL_MAC or LOCAL_IP while a frame is being sent can give that frame a mix of old and new address bytes and a wrong IP header checksum. The reply to the write itself carries the new value | The transmitter reads LOCAL_MAC and LOCAL_IP as the header goes out, and the IP checksum takes LOCAL_IP early in the preamble, rather than taking a copy at the frame's start. Found by reading rtl/mac/mac_transmit.sv, not simulated. The fix is in the shell's MAC and not built |
 | 29 | A receive frame under way when the rgmii_rx domain is reset, or when the reset is released, is lost without a count, except one whose start falls in the few cycles before the receive FIFO's write side is released, which is counted in loss total 17 | Found by reading the MAC's receive path, not simulated. The fix is in the shell's MAC and not built |
 | 30 | A hot-pixel write that meets a stripe reset in the sys_clk cycle after the register file accepts it can be lost while HOT_PIXEL_STATUS reads 2, and a list word that arrives in the reset's first stripe_clk cycle reaches the stripes, which the testbench's port monitor counts as an error. Case hot_pixel_reset_queued_write fails in both images and stays in as a known miss (design review finding 24) | The register file replies from the crossing's ready in the cycle of the write, but the crossing's start is registered a cycle later, when the reset has already cleared ready, so the write never starts. The fix is in the shell's MAC and not built. Whether a word arriving in the reset's first cycle may be applied is not settled: the hot-pixel design allows it and the monitor's rule does not |
 | 31 | The merge unit meets 120 MHz out of context on seed 1 (128.24 MHz) but not on seed 2 (119.42 MHz), on the fragment FIFO head into work_first and work_ready_q, about 10 levels of logic | The unit's frame counter replaced its four-entry frame queue, which dropped a fifth frame start; the failing path is not in the changed logic. Seeds 3 and 4 gave 124.97 and 129.27 MHz in a trial run of the same RTL |
 | 32 | With the new shell map the shell's receive parser is the worst sys_clk path of six of the eight routed runs of 17d689c: byte_data into byte_is_mac (6 to 7 LUT, 7.37 to 8.18 ns) and byte_position or frame_needed into frame_long_enough (5 to 6 LUT, up to 8.15 ns); counting seeds 1, 3 and 4 missed on it by 0.03 to 0.15 ns, and event seeds 3 and 4 missed sys_clk | The map fixes these cells, so only the routing differs between runs. The map was chosen by the placer's estimate, which did not show these paths, and no placement with it was routed before the release. The fixes, not made: choose the map from routed shell-free runs by their routed shell paths, and add a register stage to the parser's address compare, a shell change that needs that new map (runs/release/1.2.md, section 3) |
+| 33 | A marker whose frame-table lookup comes more than 16 frame starts after its frame began carries timestamp 0 and scan position 0. The counting image does so when a marker packet waits behind a fraction packet while frames of one or two row times go by: case held_marker_frame_table fails from frame 13 on and stays in as a known miss. In the event image the bound of the event sort holds only while the event ring has room for markers; a full ring holds markers back and was not simulated in that regime | The frame table keeps 16 entries, written at each frame start. The event sort releases a frame by the start of the twelfth frame after it, which covers the event image's path while the ring drains (specification, Event variant, Scan position and timestamp), but the counting core takes a marker only after the previous one has left and looks it up at the frame end. A fix needs a lookup that cannot fall behind the frame starts, such as the entry carried with the marker from the sort, which crosses the shell's interface |
+| 34 | A frame whose sync one side's receiver reset discards before the sequencer has paired it gets no frame start, no number and no marker. In case partial_frame_numbers (both images) the right receiver's reset falls 0.9 us after frame 3's sync; the frames after it are numbered one lower than the bench's count of syncs, so the bench's timestamp check fails on frames 6 and 7, and the case stays in as a known miss | Seen in the bench's frame-start log of the event case, not traced in the RTL. The specification (Clocks and resets, reset of one domain) counts frames started during the reset as dropped, but says nothing of a frame whose sync came before it. Whether the lost frame is counted anywhere was not examined |
+| 35 | A frame released at the event sort's lag limit (marker word 6 bit 3) loses the counts of the tokens that arrive after its marker, and its late records are counted as sort buffer overflows of a later frame. The merge unit reads a good blob of up to 1,024 pixels twice before its frame's token leaves, which behind frames of two row times can reach the limit | The limit bounds the frame-table lookups (known issue 33). The flag reports the release, not the counts it misses. Not seen in a top-level case after the merge unit's lost blobs were freed unread (5ef47b9) |
+| 36 | Seam margins: the merge unit's 32-entry seam pixel FIFOs rest on eight model frames per dose (deepest 12 at 0.0180 and 11 at 0.0191 electrons per pixel, 16 at 0.0286, 21 at 0.0382), with no tail estimate over 10,000 frames; above about twice the rated dose three long walks at once can overflow them (counted). The END of a fragment whose COMPLETE waits behind two or more unprocessed frame ends is abandoned with the wrong frame (the blob is lost and counted) | runs/merge/seam_overload.md, runs/merge/owed_end.md. The sustained track cases at 0.0180 and 0.0191 run only in the release (runs/tb/seam_dose_cases.md) |
+| 37 | Labeler limits found while mending its frame numbering: under a sustained flood several frames in a row can find all four frame tags held and lose every blob, counted as label overflows, which the model does not reproduce; the labeler's four-entry request queue and the correction unit's four-entry frame-end queue rest on bounds that were not proven from the sequencer's timing; EDGE, FRAME_START and FRAME_END entries are not counted against the 512-entry work queue | Found by reading the RTL and by the stripe unit cases (specification, Labeling). No top-level case drives these regimes |
+| 38 | The receive parser compares bytes up to byte 41 of a command frame with the previous frame's needed length, so a truncated command frame after a frame with an IP length of 24 or less, or of 65,520 or more, can pass the length check | Found by reading rtl/mac/frame_parser.sv when its compares were registered (behaviour unchanged, 0 differences in 24,598 random frames against the previous parser); not simulated as a fault. The fix is in the shell's MAC and not built |
+| 39 | Testbench limits: markers are matched to the last frame of their number synced before them, so a marker delayed past a stripe reset can be matched to a later frame of the same number; during LOCAL_IP writes and for 20 us after, the host model accepts the old address; the marker timestamp check allows 2.5 us; the mixed-address and after_sync lateness checks were not seen to fail; the seam overload cases allow late loss counts in up to 12 dark frames after an overloaded frame; the sustained track cases use the plain sensor's noise (6 ADU peak, about 2 ADU rms) rather than the track model's 3 ADU rms; `make -C tests/tb run` reuses a BUILD folder built for the other VARIANT, and then every case fails | doc/test_plan.rst |
 
 ## Layout
 
