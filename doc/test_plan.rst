@@ -1123,18 +1123,24 @@ record or commit that made it. The release 1.0 figures are from
 =============================  ============================================  ============================
 Item                           Result                                        Source
 =============================  ============================================  ============================
-counting image, cases          33 passed, 0 failed                           release 1.0 (7a41c34)
-event image, cases             12 passed, 0 failed                           release 1.0
+counting image, cases          58 passed, 0 failed, 3 known misses           CI step of the release run
+                               (hot_pixel_reset_queued_write,                of 5ef47b9
+                               held_marker_frame_table,
+                               partial_frame_numbers)
+event image, cases             39 passed, 0 failed, 2 known misses           CI step of the release run
+                               (event_hot_pixel_reset_queued_write,          of 5ef47b9
+                               event_partial_frame_numbers)
 counting image, plants         9 of 9 planted reference faults caught        ``make faults`` at commit
                                                                              4b679cb
 event image, plants            9 of 9 planted reference faults caught        ``runs/tb/event_image.md``
 field update, plants           30 of 30 plants and 4 of 4 mutants caught     ``runs/tb/field_update.md``
-line coverage of ``rtl/``      95.6 % counting, 94.0 % event, 95.5 % both    release 1.0
+line coverage of ``rtl/``      96.9 % counting, 97.0 % event, 97.6 % both    release run of 5ef47b9
 smoke case on a netlist        passed on the counting and the event netlist  release 1.0
 four-state run                 24 outputs known in both images, clocks       release 1.0
                                running and stopped; 2 of 2 plants caught in
                                each
-unit testbenches               48,215 checks passed, 0 failed                release 1.0
+unit testbenches               107,454 checks passed, 0 failed               CI step of the release run
+                                                                             of 5ef47b9
 counting image, full size      120 frames at 500.28 frames/s, 20.01          release 1.0
                                fractions/s, no loss
 event image, full size         72.01 MB/s of events at the rated dose,       release 1.0

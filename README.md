@@ -127,16 +127,16 @@ an empty HOME, at the commit named.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 53 passed, 0 failed, and hot_pixel_reset_queued_write a known miss (known issue 30); 50 in the CI step of the run of 17d689c, before the four newest hot-pixel cases | CI trial at e1c72f6; runs/release/1.2.md |
-| Top-level testbench of the event image, every event, marker and packet against the model | 32 passed, 0 failed, and event_hot_pixel_reset_queued_write a known miss (known issue 30); 29 in the CI step of the run of 17d689c | CI trial at e1c72f6; runs/release/1.2.md, runs/tb/event_image.md |
+| Top-level testbench of the counting image, bit level, against the model | 58 passed, 0 failed, and three known misses: hot_pixel_reset_queued_write (known issue 30), held_marker_frame_table (known issue 33) and partial_frame_numbers (known issue 34) | CI step of the release run of 5ef47b9, runs/release/1.3.md |
+| Top-level testbench of the event image, every event, marker and packet against the model | 39 passed, 0 failed, and two known misses: event_hot_pixel_reset_queued_write (known issue 30) and event_partial_frame_numbers (known issue 34) | CI step of the release run of 5ef47b9, runs/release/1.3.md, runs/tb/event_image.md |
 | Top-level testbench checks, each seen to fail on a corrupted reference | counting 11 of 11 plants, event 11 of 11 plants (two on the hot-pixel tables and marker word 6), field update 30 of 30 plants and 4 of 4 mutants | `make -C tests/tb faults` at a0aacf2, runs/tb/event_image.md, runs/tb/field_update.md |
-| Line coverage of the RTL by the top-level testbenches | counting 95.8% (2,034 of 2,124 lines), event 94.8% (1,926 of 2,032), both 95.7% (2,170 of 2,268), without the four newest hot-pixel cases; uncovered lines listed by file | runs/release/1.2.md |
-| Unit testbenches, each seen to fail on planted faults | 65,903 checks passed, 0 failed, with the event sort's token and held-frame cases (28 of 28 planted faults caught), the labeler's late join and broken link cases (stripe mutants 17 of 17) and the control unit's coincident scan strobes | CI trial at e1c72f6 |
+| Line coverage of the RTL by the top-level testbenches | counting 96.9% (2,098 of 2,166 lines), event 97.0% (2,011 of 2,074), both 97.6% (2,255 of 2,310); uncovered lines listed by file | release run of 5ef47b9, runs/release/1.3.md |
+| Unit testbenches, each seen to fail on planted faults | 107,454 checks passed, 0 failed, with the merge unit's late fragment, FRAME_END behind a burst, pixel FIFO burst and seam load cases (merge and sort planted faults 35 of 35), the event sort's lag-limit cases, the labeler's late completion, dropped-after-partial, late loss and quick drop cases, the MAC's LOCAL_IP writes during data frames and the control unit's frame table across a stripe reset | CI step of the release run of 5ef47b9 |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
 | Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | release 1.0, runs/faults/table_runs.md |
-| Hot-pixel list of up to 256 pixels per stripe in the correction units, within a tenth more logic and no more block RAM, on the unchanged shell | correction unit 275 TRELLIS_COMB against 270 at release 1.0 (+1.9%; 291, +7.8%, with the old rounding kept), 2 DP16KD as before; 189 EBR in each image; shell map and shell netlist unchanged, 0 shell cells moved | runs/release/1.1.md, section 2 |
-| Bit-exact model unit tests | 81 passed, 0 failed, with the hot-pixel list and the rounded-down common mode on by default | CI trial at e1c72f6 |
-| Murphi models of the fraction protocol and the read-modify-write pipeline; register replay model (`make model`) | no error; 20,023,800 states in 106 s and 6,851,752 states in 214 s; register replay in order passes, the two expected counterexamples found | runs/release/1.2.md |
+| Hot-pixel list of up to 256 pixels per stripe in the correction units, within a tenth more logic and no more block RAM, on the unchanged shell | correction unit 275 TRELLIS_COMB against 270 at release 1.0 (+1.9%; 291, +7.8%, with the old rounding kept), 2 DP16KD as before; 189 EBR in each image; shell map and shell netlist unchanged, 0 shell cells moved. At 5ef47b9 the unit takes 311 with a defect mend beside the list (known issue 31) | runs/release/1.1.md, section 2 |
+| Bit-exact model unit tests | 82 passed, 0 failed, with the hot-pixel list and the rounded-down common mode on by default | CI step of the release run of 5ef47b9 |
+| Murphi models of the fraction protocol and the read-modify-write pipeline; register replay model (`make model`) | no error; 20,023,800 states in 76 s and 6,851,752 states in 172 s; register replay in order passes, the two expected counterexamples found | release run of 5ef47b9, runs/release/1.3.md |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons (threshold and hit level 15, common mode rounded down) | runs/model/touching_evaluation.rst, runs/model/electron_accounting.md |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
 | Counting image at full size and the rated dose, Verilator, 120 frames | 500.28 frames/s, 20.01 fractions/s, each fraction sent in 40.48 to 40.52 ms while the next accumulates, every fraction packet equal to the model, no loss | e850996, runs/release/1.2.md, runs/tb/sustained_counting.md |
@@ -144,7 +144,7 @@ an empty HOME, at the commit named.
 | Event ring at the image's size (2^20 entries) outside CI | case event_full_size_ring, 279 ms simulated | runs/tb/event_image.md |
 | Field update at the top level: primary region programmed through the register bus, golden region refused, sensor-bus transfer, PROGRAMN with RECONFIGURE | 4 cases passed | runs/tb/field_update.md |
 | Flash images of both variants beside the golden image, built with ecpmulti from the release bitstreams (the counting image of release 1.0 is the golden image) | 7 passed, 0 failed; 4 of 4 wrong images caught | release 1.0 |
-| Four-state run of the top level in Icarus, both images, sensor clocks running and stopped | 24 control outputs known in 50,000 samples after reset; both planted faults caught in each image | runs/release/1.2.md |
+| Four-state run of the top level in Icarus, both images, sensor clocks running and stopped | 24 control outputs known in 50,000 samples after reset; both planted faults caught in each image | b02f0a4 (the release run of 5ef47b9 stopped at elaboration, known issue 24) |
 | Smoke case of the top-level testbench on the synthesized netlist of both images (bench parameters, flow/local_constants.py applied) | passed, counting 1.101 ms and event 0.320 ms simulated | runs/release/1.2.md |
 | Clock constraints against the specified domain table | 6 domains and 2 forwarded sensor clocks equal, in CI (pack stage) | flow/clock_check.py |
 | Synthesis and pack of both images from one source | in CI | `make synth pack`, `make synth pack VARIANT=event` |
@@ -161,19 +161,19 @@ an empty HOME, at the commit named.
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` in the release run of
-17d689c (runs/release/1.2.md).
+5ef47b9 (runs/release/1.3.md).
 
 | Unit | Target | Achieved, seeds 1 and 2 | TRELLIS_COMB | Result |
 |---|---|---|---|---|
 | receiver core (rx clock) | 133 MHz | 153.99, 160.15 MHz | 1,506 | met |
 | stripe sequencer | 120 MHz | 208.77, 195.89 MHz | 315 | met |
-| stripe channel, STRIPE 0 | 120 MHz | 125.28, 125.41 MHz | 6,109 | met |
-| correction unit | 120 MHz | 137.84, 135.89 MHz | 275 | met |
+| stripe channel, STRIPE 0 | 120 MHz | 128.44, 127.49 MHz | 6,181 | met |
+| correction unit | 120 MHz | 138.18, 138.27 MHz | 311 | met |
 | estimator core | 120 MHz | 149.86, 146.31 MHz | 1,985 | met |
-| merge unit | 120 MHz | 128.24, **119.42** MHz | 5,374 | missed on seed 2 (known issue 31) |
-| event sort | 120 MHz | 143.82, 141.88 MHz | 3,769 | met |
-| control | 167 MHz | 186.53, 198.53 MHz | 1,197 | met |
-| MAC core | 167 MHz | 173.91, 175.25 MHz | 2,767 | met |
+| merge unit | 120 MHz | 125.94, 133.07 MHz | 6,881 | met |
+| event sort | 120 MHz | 153.19, 143.84 MHz | 3,915 | met |
+| control | 167 MHz | 196.12, 194.25 MHz | 1,204 | met |
+| MAC core | 167 MHz | 181.65, 178.44 MHz | 2,764 | met |
 | counting core | 167 MHz | 180.05, 182.72 MHz | 3,682 | met |
 | event core | 167 MHz | 177.15, 184.57 MHz | 1,616 | met |
 | SRAM controller with counting core | 167 MHz | 177.71, 175.13 MHz | 3,673 | met |
@@ -212,7 +212,7 @@ built, each with its reason.
 | 1 | The counting image misses sys_clk on every seed at 17d689c (committed seed 1 124.55 MHz, seeds 2 to 4 115.63, 122.79, 124.29), so the release rule fails; with the hot-pixel list alone (8030067) it missed on its committed seed 1 (stripe_clk 88.21, sys_clk 105.43 MHz) and met on seed 4. In release 1.0 it met on two of four seeds (1 and 3), at 60157c3 on three of five (1, 3, 6) | At 17d689c seeds 1, 3 and 4 missed on the shell's receive parser (known issue 32) and seed 2 on the counting core's drop count (variant.dropped_now into total_drops, 8.45 ns, 3 LUT); stripe_clk met on every seed, and the committed seed routed in 6,754 s against 10,922 s in the release 1.1 run. At 8030067 the misses were wire in the counting core and the labeler after a slow routing (runs/release/1.2.md, runs/release/1.1.md, runs/release/1.0.md) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
-| 4 | Out-of-context timing is run on seeds 1 and 2 only, and the stripe channel's margin over its 120 MHz is small (125.28 and 125.41 MHz at 17d689c) | Its worst path on both seeds is from and to the correction unit's tables memory. At 3b96768, before the labeler's join test and the walk's read count, seed 1 gave 116.80 MHz on the same path, so the margin moves with placement. The stripe-to-sys FIFO of the pipeline is not an out-of-context unit (runs/release/1.2.md) |
+| 4 | Out-of-context timing is run on seeds 1 and 2 only, and the stripe channel's margin over its 120 MHz is small (128.44 and 127.49 MHz at 5ef47b9, 125.28 and 125.41 at 17d689c) | Its worst path was from and to the correction unit's tables memory in the runs of the labeler's frame numbering change. At 3b96768 seed 1 gave 116.80 MHz on the same path, so the margin moves with placement. The stripe-to-sys FIFO of the pipeline is not an out-of-context unit (runs/release/1.3.md, runs/release/1.2.md) |
 | 5 | The pixel ring of 1,024 entries overflows at twice the rated dose (79 blobs in 78 of 10,000 frames, largest distance 1,095) | A 2,048-entry ring gives no overflow in the study (two more EBR per channel, y kept modulo 256); not built, and the device has 19 EBR left |
 | 6 | The list-walk queue fills all 16 entries at twice the rated dose, without a loss | The walk offers the estimator its next start only after the last pixel, so each blob costs the estimator's 24 setup cycles (34.9 cycles per blob at 10.9 pixels); an earlier offer would hide most of them and is not built |
 | 7 | The event image sends 72.11 MB/s of events at the rated dose, against 80 MB/s; case sustained_event fails on its rate and stays in as a miss (the release 1.1 run and e850996; 72.01 in release 1.0) | The case places 20,028 point electrons a frame. The electron accounting over 100 frames (runs/model/electron_accounting.md) gives every placed electron one outcome: the case's point electrons are weaker than tracks, so 64% of touching pairs read as one electron. The common mode is rounded down in the RTL since 043ca37, as the estimator's count limits were tuned on it: the track model then counts 0.9689 events per electron at the register reset values (THRESHOLD and HIT_LEVEL 20) and 0.9919 with both at 15, 79.4 MB/s of events. The reset values are shell parameters, so until the shell changes the host writes 15 to both registers (Specification, Dose). At 0.0216 electrons per pixel the link carries 80.51 MB/s of events with no loss |
@@ -238,7 +238,7 @@ built, each with its reason.
 | 27 | The golden image of the specification (the counting image of release 1.0, SHA-256 3ac72b9f...3b92d8) cannot be rebuilt byte for byte from committed files, since routing does not repeat (row 23), and its only copy, in a build cache, is gone | No bitstream is committed. `make release` takes it from GOLDEN_BIT when given and otherwise puts the counting image of its own run in its place (flow/release.sh); the run of 17d689c had neither, so no flash image was built |
 | 29 | A receive frame under way when the rgmii_rx domain is reset, or when the reset is released, is lost without a count, except one whose start falls in the few cycles before the receive FIFO's write side is released, which is counted in loss total 17 | Found by reading the MAC's receive path, not simulated. The fix is in the shell's MAC and not built |
 | 30 | A hot-pixel write that meets a stripe reset in the sys_clk cycle after the register file accepts it can be lost while HOT_PIXEL_STATUS reads 2, and a list word that arrives in the reset's first stripe_clk cycle reaches the stripes, which the testbench's port monitor counts as an error. Case hot_pixel_reset_queued_write fails in both images and stays in as a known miss (design review finding 24) | The register file replies from the crossing's ready in the cycle of the write, but the crossing's start is registered a cycle later, when the reset has already cleared ready, so the write never starts. The fix is in the shell's MAC and not built. Whether a word arriving in the reset's first cycle may be applied is not settled: the hot-pixel design allows it and the monitor's rule does not |
-| 31 | The merge unit meets 120 MHz out of context on seed 1 (128.24 MHz) but not on seed 2 (119.42 MHz), on the fragment FIFO head into work_first and work_ready_q, about 10 levels of logic | The unit's frame counter replaced its four-entry frame queue, which dropped a fifth frame start; the failing path is not in the changed logic. Seeds 3 and 4 gave 124.97 and 129.27 MHz in a trial run of the same RTL |
+| 31 | The correction unit is 311 TRELLIS_COMB out of context at 5ef47b9, 15.2% above the 270 of release 1.0, against the hot-pixel list's target of a tenth more logic | The hot-pixel list itself added 5 (275 at 17d689c, runs/release/1.1.md). The other 36 come from numbering each row and frame-end request with its own frame (a four-entry queue of frame numbers), which mends records that took a dropped frame's number. The block RAMs are unchanged (2) |
 | 32 | With the new shell map the shell's receive parser is the worst sys_clk path of six of the eight routed runs of 17d689c: byte_data into byte_is_mac (6 to 7 LUT, 7.37 to 8.18 ns) and byte_position or frame_needed into frame_long_enough (5 to 6 LUT, up to 8.15 ns); counting seeds 1, 3 and 4 missed on it by 0.03 to 0.15 ns, and event seeds 3 and 4 missed sys_clk | The map fixes these cells, so only the routing differs between runs. The map was chosen by the placer's estimate, which did not show these paths, and no placement with it was routed before the release. The fixes, not made: choose the map from routed shell-free runs by their routed shell paths, and add a register stage to the parser's address compare, a shell change that needs that new map (runs/release/1.2.md, section 3) |
 | 33 | A marker whose frame-table lookup comes more than 16 frame starts after its frame began carries timestamp 0 and scan position 0. The counting image does so when a marker packet waits behind a fraction packet while frames of one or two row times go by: case held_marker_frame_table fails from frame 13 on and stays in as a known miss. In the event image the bound of the event sort holds only while the event ring has room for markers; a full ring holds markers back and was not simulated in that regime | The frame table keeps 16 entries, written at each frame start. The event sort releases a frame by the start of the twelfth frame after it, which covers the event image's path while the ring drains (specification, Event variant, Scan position and timestamp), but the counting core takes a marker only after the previous one has left and looks it up at the frame end. A fix needs a lookup that cannot fall behind the frame starts, such as the entry carried with the marker from the sort, which crosses the shell's interface |
 | 34 | A frame whose sync one side's receiver reset discards before the sequencer has paired it gets no frame start, no number and no marker. In case partial_frame_numbers (both images) the right receiver's reset falls 0.9 us after frame 3's sync; the frames after it are numbered one lower than the bench's count of syncs, so the bench's timestamp check fails on frames 6 and 7, and the case stays in as a known miss | Seen in the bench's frame-start log of the event case, not traced in the RTL. The specification (Clocks and resets, reset of one domain) counts frames started during the reset as dropped, but says nothing of a frame whose sync came before it. Whether the lost frame is counted anywhere was not examined |
