@@ -32,21 +32,52 @@ compiler, GNU make, Python 3 and docutils are installed by `.ci/run` when
 missing. `make model` installs `rumur` from Debian.
 
 The test command is `make test` (CI runs it as `make -k -j4 -O test` through
-`.ci/run`, 26 min 51 s on 15 cores in the release run of 17d689c beside eight
-routing runs, and about 25 minutes for the CI trial at e1c72f6 beside the
-same runs).
+`.ci/run`, 19 min 57 s on 15 cores in the release run of 5ef47b9 beside eight
+routing runs).
 
 | Command | What it does |
 |---|---|
 | `make test` | lint of the whole RTL and of the out-of-context wrappers of the two variant cores, document build, model unit tests, every unit testbench, the top-level testbench of both images against the model, the planted-fault table, the locked-shell flow on a small design, synthesis and pack of both images |
 | `make model` | both Murphi protocol models and the register-replay model (about 4 minutes), outside CI |
 | `make full SEED=n` | full-size synthesis of one image around the separately synthesized shell, placement, routing from the written placement, shell compare against the committed map, bitstream, reports (clock summary, routed crossing check, the 40 worst endpoints of stripe_clk and sys_clk with their routed delays) and placement picture (`VARIANT=counting` or `event`; by default each channel's multipliers and block RAMs are held in its box (`FLOORPLAN=1 FLOORPLAN_KINDS="MULT18X18D DP16KD"`) and the merge unit's multipliers under the merge logic (`MERGE_FLOORPLAN=1`) and the variant core's block RAMs in the row by the SRAM pins (`VARIANT_FLOORPLAN=1`), and image flip-flops with a constant D take it from a LUT of their own (flow/local_constants.py); `FLOORPLAN_KINDS=` holds every cell of a channel, `FLOORPLAN=0` none; `SYS_FLOORPLAN=1` adds the sys boxes, with which no placement has legalised; `SHELL_FLOORPLAN=1` the MAC's block RAMs by the PHY pins; `LOCK_SHELL=0` to leave the shell free; `ROUTER=router1` or `router2`; `ALLOW_FAIL=1` for an exploratory run) |
-| `make shell-map RUN=dir NOTE=text` | the shell's cell-to-site map of a routed run, written to constraints/shell_placement.json |
+| `make shell-map-candidates` | four shell-free placements of the counting image and each one's shell paths by estimated delay, to choose a new shell map from |
+| `make shell-map RUN=dir NOTE=text` | the shell's cell-to-site map of a placed or routed run, written to constraints/shell_placement.json |
 | `make flash-images` | flash image of each variant beside the golden image, with ecpmulti, and its read-back check |
 | `make ooc` | out-of-context timing of every unit on two seeds, with a summary table |
 | `make release` | every release result from a clean checkout: both images routed side by side around the committed shell map on the committed seed and three others fixed in the Makefile (`RELEASE_SEEDS`), judged by the release rule (flow/release_runs.py: each image meets every clock, hold too, on the committed seed and on at least one other, with 0 shell cells moved); beside the routing, CI's test command, the models, unit timing, the four-state run and the netlist smoke case of both images, line coverage of both images and of their union, the sustained runs; then flash images from the routed bitstreams |
 
 Build output goes to `build/`, which may be a link to a cache folder.
+
+## Release run of 5ef47b9: not judged
+
+Commit 5ef47b9 mends five defects of the design of 17d689c. The labeler and
+walk carry each frame's number and loss counts through the work queue, so a
+record keeps its own frame's number behind later frames. The event sort
+releases a frame at the latest when the twelfth frame after it starts (marker
+word 6 bit 3), and the frame table keeps its entries across a stripe reset, so
+the event image's markers find their timestamp and scan position. The merge
+unit counts and frees each slot in its own frame, keeps a FRAME_END or END
+that meets a full FIFO, frees a lost blob without reading it and takes free
+pixel-store entries from a queue read ahead, so a seam overload no longer
+stops the pipeline and no seam pixel is lost at the rated dose. The MAC copies
+LOCAL_MAC and LOCAL_IP at each frame's start, so a write while data leaves no
+longer gives a frame a wrong header checksum. The frame table and the MAC are
+in the shell, so the shell changed; its receive parser's compares were
+registered with it, and the shell map was made again.
+
+Its `make release` from a fresh clone (runs/release/1.3.md, from 19:19 UTC)
+had not finished routing when this README was written. At 22:00 UTC the event image met every clock, hold too, on its committed seed 1 and on seed 2, with seeds 3 and 4 still routing, and none of the four counting runs had finished routing (22,809 to 63,139 of about 337,500 arcs left after about 8,300 s). The release rule was therefore not judged, and release 1.0 stays the release. The routing runs that were still going stop with the session. In every finished run 0 of 14,288 shell cells moved, 709 crossings passed and no hold violation was reported, and both shell netlists equal the new map's source.
+
+| Image | Seed | Result |
+|---|---|---|
+| counting | 1, committed | routing not finished: 41,028 of 337,521 arcs left after 8,380 s |
+| counting | 2 | routing not finished: 22,809 of 337,378 arcs left after 8,402 s |
+| counting | 3 | routing not finished: 28,814 of 337,449 arcs left after 8,368 s |
+| counting | 4 | routing not finished: 63,139 of 337,432 arcs left after 8,424 s |
+| event | 1, committed | met: stripe_clk 100.89, sys_clk 141.08 MHz |
+| event | 2 | met: stripe_clk 98.80, sys_clk 137.91 MHz |
+| event | 3 | routing not finished: 2,806 of 329,694 arcs left after 8,515 s |
+| event | 4 | routing not finished: 8,143 of 329,627 arcs left after 8,527 s |
 
 ## Release run of 17d689c: not made
 
@@ -139,8 +170,9 @@ an empty HOME, at the commit named.
 | Murphi models of the fraction protocol and the read-modify-write pipeline; register replay model (`make model`) | no error; 20,023,800 states in 76 s and 6,851,752 states in 172 s; register replay in order passes, the two expected counterexamples found | release run of 5ef47b9, runs/release/1.3.md |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons (threshold and hit level 15, common mode rounded down) | runs/model/touching_evaluation.rst, runs/model/electron_accounting.md |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
-| Counting image at full size and the rated dose, Verilator, 120 frames | 500.28 frames/s, 20.01 fractions/s, each fraction sent in 40.48 to 40.52 ms while the next accumulates, every fraction packet equal to the model, no loss | e850996, runs/release/1.2.md, runs/tb/sustained_counting.md |
-| Event link capacity at full size, Verilator, 24 frames at 0.0216 electrons per pixel | 80.51 MB/s of events (85.15 MB/s on the wire), every event and packet equal to the model, no loss | e850996, runs/release/1.2.md |
+| Counting image at full size and the rated dose, Verilator, 120 frames | 500.28 frames/s, 20.01 fractions/s, every fraction packet equal to the model, no loss in 120 markers | release run of 5ef47b9, runs/release/1.3.md, runs/tb/sustained_counting.md |
+| Event link capacity at full size, Verilator, 24 frames at 0.0216 electrons per pixel | 80.51 MB/s of events (85.15 MB/s on the wire), every event and packet equal to the model, no loss | release run of 5ef47b9, runs/release/1.3.md |
+| No loss up to 20,000 electrons a frame, event image at full size, tracks of the track model, THRESHOLD and HIT_LEVEL 20 | 0.0180 electrons per pixel, 8 frames (18,358 events a frame), and 0.0191, 12 frames (19,425 a frame): no loss of any kind in any marker, every frame equal to the model; in CI, four frames of both doses (event_tracks_dose) | release run of 5ef47b9, runs/release/1.3.md, runs/tb/seam_dose_cases.md |
 | Event ring at the image's size (2^20 entries) outside CI | case event_full_size_ring, 279 ms simulated | runs/tb/event_image.md |
 | Field update at the top level: primary region programmed through the register bus, golden region refused, sensor-bus transfer, PROGRAMN with RECONFIGURE | 4 cases passed | runs/tb/field_update.md |
 | Flash images of both variants beside the golden image, built with ecpmulti from the release bitstreams (the counting image of release 1.0 is the golden image) | 7 passed, 0 failed; 4 of 4 wrong images caught | release 1.0 |
@@ -152,12 +184,12 @@ an empty HOME, at the commit named.
 | Every SRAM and RGMII pin path with its register in the I/O cell, routed images | 80 pins, 143 paths in IOLOGIC, 0 from fabric registers, SRAM inputs at 68 DELAYG taps, counting and event seed 1 | runs/release/1.0.md |
 | Timing budgets of the SRAM, RGMII, sensor lane, configuration flash and sensor SPI interfaces, assumed figures marked | SRAM read capture slack 1.1 ns each side, turnaround margins 0.5 and 3.5 ns; RGMII receive delay 108 taps from the budget (worst slack 0.18 ns); RGMII transmit 0.35 ns each side with the PHY's transmit delay on; flash read setup 10.83 ns and hold 12.65 ns at sys_clk / 6, MOSI 9.55 ns least; sensor SPI read setup 61.83 ns and hold 12.32 ns, MOSI 47.44 ns each side | Specification, sections Clocks and resets (Interface timing) and Memory interface; commits 5a69ff3, f1fe6ca, 18334a2, 77c69f6 |
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
-| Both images meet every clock at full size with the committed shell map, without `--timing-allow-fail`, on the committed seed and at least one other | release 1.0: counting seeds 1 and 3, event seeds 1 to 4; at 17d689c the event image only (seeds 1 and 2), no counting seed (known issue 1); no hold violation in any routed run | runs/release/1.0.md, runs/release/1.2.md |
-| Both images fit the LFE5U-85F, placed and routed | at 17d689c: counting 71,442 of 83,640 TRELLIS_COMB (85.4%), 58,559 FF; event 69,435 (83.0%), 57,252 FF; each 189 of 208 EBR (as in release 1.0), 115 of 156 multipliers | runs/release/1.2.md |
-| Shell placement locked: the committed map (constraints/shell_placement.json, from the shell-free placement of 77c69f6 seed 2) applied at full size, shell compare after routing; both shell netlists equal to the map's source (SHA-256 866a2c7d...99b49e78) | 14,181 shell cells, 0 differ, in every routed run of 17d689c; the old map (14,175 cells) in every run of release 1.0 and of the release 1.1 run | runs/release/1.2.md, runs/release/1.0.md |
-| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of release 1.0, of the release 1.1 run and of 17d689c; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy), a shell placement the committed map does not share; self-test 2 passed | runs/release/1.2.md, runs/release/1.0.md, runs/full/closure_b6ac4f2.md |
-| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 58,559 of 58,559 on every routed counting run of 17d689c, 57,252 of 57,252 on every event run; one flipped SD gives status 1 | runs/release/1.2.md, flow/check_ff_inputs.py (f56b275) |
-| Release rule, seen to fail | passes on release 1.0's eight runs and fails on the release 1.1 run and on the run of 17d689c (counting committed seed missed); fails on seven wrong tables (committed seed missed, hold, status, unread field, no other seed met, shell cells moved, three runs) and on a round with no runs | tests/unit/release, runs/release/1.0.md |
+| Both images meet every clock at full size with the committed shell map, without `--timing-allow-fail`, on the committed seed and at least one other | release 1.0: counting seeds 1 and 3, event seeds 1 to 4; at 5ef47b9 the event image (seeds 1 and 2, 141.08 and 137.91 MHz sys_clk), while no counting run had finished routing (known issue 1); at 17d689c the event image only; no hold violation in any routed run | runs/release/1.0.md, runs/release/1.3.md, runs/release/1.2.md |
+| Both images fit the LFE5U-85F, placed and routed | at 5ef47b9: counting 73,753 of 83,640 TRELLIS_COMB (88.2%), 59,940 FF, placed, routing not finished (known issue 1); event 71,661 (85.7%), 58,633 FF, placed and routed; each 190 of 208 EBR, 115 of 156 multipliers | runs/release/1.3.md |
+| Shell placement locked: the committed map (constraints/shell_placement.json, from the shell-free placement of ce067bc seed 3) applied at full size, shell compare after routing; both shell netlists equal to the map's source (SHA-256 8c941bca...627cb3f5) | 14,288 shell cells, 0 differ, in every finished routed run of 5ef47b9 (event seeds 1 and 2); the map of 17d689c (14,181 cells) in every run of that commit, the old map (14,175 cells) in every run of release 1.0 and of the release 1.1 run | runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md |
+| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of release 1.0, of the release 1.1 run, of 17d689c and on the finished runs of 5ef47b9; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy), a shell placement the committed map does not share; self-test 2 passed | runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md, runs/full/closure_b6ac4f2.md |
+| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 58,633 of 58,633 on the finished event runs of 5ef47b9; 58,559 of 58,559 on every routed counting run of 17d689c; one flipped SD gives status 1 | runs/release/1.3.md, runs/release/1.2.md, flow/check_ff_inputs.py (f56b275) |
+| Release rule, seen to fail | passes on release 1.0's eight runs and fails on the release 1.1 run and on the run of 17d689c (counting committed seed missed); not judged at 5ef47b9 (routing unfinished); fails on seven wrong tables (committed seed missed, hold, status, unread field, no other seed met, shell cells moved, three runs) and on a round with no runs | tests/unit/release, runs/release/1.0.md |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` in the release run of
@@ -183,13 +215,12 @@ The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 
 ### Not met
 
-At 17d689c, with the four defects mended and the new shell map, the counting
-image misses sys_clk on every seed, its committed seed 1 by 0.03 ns, so the
-release rule fails and no release is made by that run; the event image passes
-it. Three of the counting misses are on the shell's receive parser, whose
-cells the new map fixes (known issue 32), and one is the counting core's drop
-count (runs/release/1.2.md). With the hot-pixel list alone (8030067) the
-counting image also missed on its committed seed (runs/release/1.1.md).
+At 5ef47b9, with the five defects mended and a new shell map, the event image
+meets every clock on its committed seed 1 and on seed 2, but none of the
+counting image's routing runs finished within the session, so the release
+rule was not judged and no release is made by that run (known issue 1,
+runs/release/1.3.md). At 17d689c the counting image missed sys_clk on every
+seed, and with the hot-pixel list alone (8030067) on its committed seed.
 
 Release 1.0 meets every clock of both images on the committed seed and on at
 least one other. Its counting image missed sys_clk on seed 4 (119.70 MHz, the
@@ -209,7 +240,7 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image misses sys_clk on every seed at 17d689c (committed seed 1 124.55 MHz, seeds 2 to 4 115.63, 122.79, 124.29), so the release rule fails; with the hot-pixel list alone (8030067) it missed on its committed seed 1 (stripe_clk 88.21, sys_clk 105.43 MHz) and met on seed 4. In release 1.0 it met on two of four seeds (1 and 3), at 60157c3 on three of five (1, 3, 6) | At 17d689c seeds 1, 3 and 4 missed on the shell's receive parser (known issue 32) and seed 2 on the counting core's drop count (variant.dropped_now into total_drops, 8.45 ns, 3 LUT); stripe_clk met on every seed, and the committed seed routed in 6,754 s against 10,922 s in the release 1.1 run. At 8030067 the misses were wire in the counting core and the labeler after a slow routing (runs/release/1.2.md, runs/release/1.1.md, runs/release/1.0.md) |
+| 1 | The counting image does not close at 5ef47b9: none of its four routing runs finished within the session (about 23,000 to 63,000 of 337,500 arcs left after 8,300 s), at 73,753 TRELLIS_COMB (88.2%). At 17d689c it missed sys_clk on every seed (committed seed 1 124.55 MHz), in release 1.0 it met on two of four seeds (1 and 3), at 60157c3 on three of five | The image grew by 2,311 TRELLIS_COMB with the defect mends, most of them in the merge unit (6,881 out of context against 5,374), and router1 converges far more slowly: at 17d689c the committed seed had 580 arcs left after 6,677 s. At 17d689c seeds 1, 3 and 4 missed on the shell's receive parser, since registered (030ed87), and seed 2 on the counting core's drop count. Not tried: a smaller merge unit, router2, or routing beyond the session (runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
 | 4 | Out-of-context timing is run on seeds 1 and 2 only, and the stripe channel's margin over its 120 MHz is small (128.44 and 127.49 MHz at 5ef47b9, 125.28 and 125.41 at 17d689c) | Its worst path was from and to the correction unit's tables memory in the runs of the labeler's frame numbering change. At 3b96768 seed 1 gave 116.80 MHz on the same path, so the margin moves with placement. The stripe-to-sys FIFO of the pipeline is not an out-of-context unit (runs/release/1.3.md, runs/release/1.2.md) |
@@ -225,21 +256,21 @@ built, each with its reason.
 | 14 | Two counting counterexamples (coalesce_same_count, merge_into_write) cannot be reproduced from the device pins; after the request register, merge_into_write no longer shows its fault at unit level either | Four other unit cases catch that fault; the top-level cases drive the nearest pattern |
 | 15 | The sensor sides must run at one clock offset: with the two sides at +60 and -45 ppm the counting image lost frame pairing at frame 49 of a full-size run, and the event image's full-size ring case at frame 3,476 | The long runs set both sides to one offset (runs/tb/sustained_counting.md, tests/cases/event_full_size_ring.txt). The pairing rule assumes sides on one sensor clock; sides on separate oscillators are not handled |
 | 16 | No planted fault of the fault table is checked by the top-level testbench; 4 of the event core's 17 planted faults are caught only by the core's own ring check, not by the bench | The table's rows are caught by unit tests, pins and lint; the bench's own checks are each seen to fail by `make -C tests/tb faults` |
-| 17 | Multiplier use is 115 of 156 (estimate 92); block RAM use is 189 of 208 (estimate 144) | The estimator core uses 7 multipliers and 2 EBR per instance to save LUTs, and the labeler, walk, correction, merge unit and sort moved tables and queues into EBR |
+| 17 | Multiplier use is 115 of 156 (estimate 92); block RAM use is 190 of 208 (estimate 144) | The estimator core uses 7 multipliers and 2 EBR per instance to save LUTs, and the labeler, walk, correction, merge unit and sort moved tables and queues into EBR; the merge unit's free-index queue took one more at 5ef47b9 |
 | 18 | The first acquired frame is dropped whole when acquire is set during the bank clear (16.8 ms after configuration or a sys reset) | As specified (Bank clear); a host that waits for the clear loses no frame |
 | 19 | Field update: the device's fallback to the golden image after a failed load cannot be simulated; ecpmulti rebuilds the images uncompressed and chains the next-boot addresses through all three images; a RECONFIGURE reply will most likely not reach the host on a board; the bitstreams were not loaded into a device | No model of the configuration engine (runs/tb/field_update.md). The flash images of release 1.0 are built from the release bitstreams (runs/release/1.0.md) |
 | 20 | nextpnr's HeAP placer does not place the full image (commits 23233f2, 4776978, 5785bf4 and 3caa0b8): its legalization stops on a flip-flop of an estimator core, and with regions on "$nextpnr_CCU2C_1100"; at 3caa0b8 with the channel and sys boxes on a LUT of an estimator core after 10,001 attempts, with `--placer-heap-cell-placement-timeout` 200,000 and 100 alike | Not analysed further; the static placer places every run without the sys boxes |
 | 21 | The sys boxes of the floorplan never legalise, and the channel boxes with every cell held legalise on few seeds: 1 of 4 at 97c5a80, 0 of 1 at cd13f53, 3 of 4 at b6ac4f2; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. Holding only each channel's multipliers and block RAMs (`FLOORPLAN_KINDS="MULT18X18D DP16KD"`, the default of `make full` since 027971a) legalised on every placement tried since f302668 (33 placements, with the MAC block RAM box, the merge multiplier box and the variant block RAM box too) (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md, runs/full/closure_027971a.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses | As specified (Specification, MAC, and the interface document): the variant core returns no status, so a host reads a window word back to see whether a write took effect |
 | 23 | Routing does not repeat: the placements of release 1.0 equal those of 60157c3 byte for byte, but router1 gave other routings and figures (counting seed 1 sys_clk 136.33 then, 127.88 now) | Cause not found; the public nextpnr source hashes router1's arc key on a heap address, but the out-of-context runs repeated exactly. A seed fixes the placement only, so a routed figure is one sample (runs/release/1.0.md) |
-| 24 | `make release` ends with status 1 | Release 1.0: the event image's sustained run at the rated dose misses its rate (row 7), every other step passed (runs/release/1.0.md). The run of 17d689c: the release rule (counting image), the three sustained runs, which did not link in the release (made again at e850996: counting and the link capacity pass, the rated-dose event rate misses as in row 7), and the flash images, which need the counting image of the committed seed (runs/release/1.2.md) |
+| 24 | `make release` ends with status 1 | Release 1.0: the event image's sustained run at the rated dose misses its rate (row 7), every other step passed (runs/release/1.0.md). The run of 17d689c: the release rule, the three sustained runs (they did not link) and the flash images (runs/release/1.2.md). The run of 5ef47b9: the rated-dose event rate (row 7) and both four-state runs, which stopped at elaboration in Icarus on one line of the event sort, mended at b02f0a4 with netlists byte for byte equal; its routing, rule and flash images had not finished when the session ended (runs/release/1.3.md) |
 | 25 | Hot-pixel list: the refusal of a write in the first sys_clk cycle after a stripe reset was never produced, and the four newest hot-pixel cases (commit marker, short frame, reset around a queued word, delayed copies) ran in the CI trial at e1c72f6 but not in the release's CI step or coverage runs | The bench accepts either outcome of the first-cycle write, and in both images the write was accepted (doc/test_plan.rst, Hot-pixel list tests). The cases were written while the release of 17d689c routed |
 | 26 | The hot-pixel walk is among the worst stripe_clk paths at full size: in the release 1.1 run event seed 3 missed stripe_clk (89.28 MHz) on sequencer.frame_start into a correction unit's tables memory address (11.00 ns, 3 LUT); channel 7's arrive_row reaches channel 4's walk (10.01 to 10.62 ns, the latter on counting seed 1 of 17d689c, which met stripe_clk) | Synthesis moved the walk address register into the block RAM's address register, so its next value, which depends on frame_start from the sequencer, is one net to all eight channels; and the row register of the key compare is equal in the eight channels, so one register serves all. Fix specified (runs/release/1.1.md, section 3) and not built: restart the walk from each channel's registered frame_start and make the compare's row and column own registers of each channel |
 | 27 | The golden image of the specification (the counting image of release 1.0, SHA-256 3ac72b9f...3b92d8) cannot be rebuilt byte for byte from committed files, since routing does not repeat (row 23), and its only copy, in a build cache, is gone | No bitstream is committed. `make release` takes it from GOLDEN_BIT when given and otherwise puts the counting image of its own run in its place (flow/release.sh); the run of 17d689c had neither, so no flash image was built |
 | 29 | A receive frame under way when the rgmii_rx domain is reset, or when the reset is released, is lost without a count, except one whose start falls in the few cycles before the receive FIFO's write side is released, which is counted in loss total 17 | Found by reading the MAC's receive path, not simulated. The fix is in the shell's MAC and not built |
 | 30 | A hot-pixel write that meets a stripe reset in the sys_clk cycle after the register file accepts it can be lost while HOT_PIXEL_STATUS reads 2, and a list word that arrives in the reset's first stripe_clk cycle reaches the stripes, which the testbench's port monitor counts as an error. Case hot_pixel_reset_queued_write fails in both images and stays in as a known miss (design review finding 24) | The register file replies from the crossing's ready in the cycle of the write, but the crossing's start is registered a cycle later, when the reset has already cleared ready, so the write never starts. The fix is in the shell's MAC and not built. Whether a word arriving in the reset's first cycle may be applied is not settled: the hot-pixel design allows it and the monitor's rule does not |
 | 31 | The correction unit is 311 TRELLIS_COMB out of context at 5ef47b9, 15.2% above the 270 of release 1.0, against the hot-pixel list's target of a tenth more logic | The hot-pixel list itself added 5 (275 at 17d689c, runs/release/1.1.md). The other 36 come from numbering each row and frame-end request with its own frame (a four-entry queue of frame numbers), which mends records that took a dropped frame's number. The block RAMs are unchanged (2) |
-| 32 | With the new shell map the shell's receive parser is the worst sys_clk path of six of the eight routed runs of 17d689c: byte_data into byte_is_mac (6 to 7 LUT, 7.37 to 8.18 ns) and byte_position or frame_needed into frame_long_enough (5 to 6 LUT, up to 8.15 ns); counting seeds 1, 3 and 4 missed on it by 0.03 to 0.15 ns, and event seeds 3 and 4 missed sys_clk | The map fixes these cells, so only the routing differs between runs. The map was chosen by the placer's estimate, which did not show these paths, and no placement with it was routed before the release. The fixes, not made: choose the map from routed shell-free runs by their routed shell paths, and add a register stage to the parser's address compare, a shell change that needs that new map (runs/release/1.2.md, section 3) |
+| 32 | The shell's receive parser was the worst sys_clk path of six of the eight routed runs of 17d689c (6 to 7 LUT, up to 8.18 ns). Its compares are registered since 030ed87, and the finished event runs of 5ef47b9 no longer show it among their worst paths (worst sys_clk path 7.09 and 7.26 ns, the register file's address decode, 6 LUT); the counting runs of 5ef47b9 did not finish | The map of 5ef47b9 was again chosen by estimated delays (known issue 8) (runs/release/1.3.md, runs/release/1.2.md) |
 | 33 | A marker whose frame-table lookup comes more than 16 frame starts after its frame began carries timestamp 0 and scan position 0. The counting image does so when a marker packet waits behind a fraction packet while frames of one or two row times go by: case held_marker_frame_table fails from frame 13 on and stays in as a known miss. In the event image the bound of the event sort holds only while the event ring has room for markers; a full ring holds markers back and was not simulated in that regime | The frame table keeps 16 entries, written at each frame start. The event sort releases a frame by the start of the twelfth frame after it, which covers the event image's path while the ring drains (specification, Event variant, Scan position and timestamp), but the counting core takes a marker only after the previous one has left and looks it up at the frame end. A fix needs a lookup that cannot fall behind the frame starts, such as the entry carried with the marker from the sort, which crosses the shell's interface |
 | 34 | A frame whose sync one side's receiver reset discards before the sequencer has paired it gets no frame start, no number and no marker. In case partial_frame_numbers (both images) the right receiver's reset falls 0.9 us after frame 3's sync; the frames after it are numbered one lower than the bench's count of syncs, so the bench's timestamp check fails on frames 6 and 7, and the case stays in as a known miss | Seen in the bench's frame-start log of the event case, not traced in the RTL. The specification (Clocks and resets, reset of one domain) counts frames started during the reset as dropped, but says nothing of a frame whose sync came before it. Whether the lost frame is counted anywhere was not examined |
 | 35 | A frame released at the event sort's lag limit (marker word 6 bit 3) loses the counts of the tokens that arrive after its marker, and its late records are counted as sort buffer overflows of a later frame. The merge unit reads a good blob of up to 1,024 pixels twice before its frame's token leaves, which behind frames of two row times can reach the limit | The limit bounds the frame-table lookups (known issue 33). The flag reports the release, not the counts it misses. Not seen in a top-level case after the merge unit's lost blobs were freed unread (5ef47b9) |

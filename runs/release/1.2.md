@@ -216,6 +216,5 @@ replaced the frame queue (known issue 31).
 - nextpnr times no pin path and no clock insertion delay (known issue 10).
 - The bitstreams were not loaded into a device.
 
-Placement pictures: runs/release/counting_1.2_routed.png and
-runs/release/event_1.2_routed.png (seed 1 of each image, boxes drawn). They
-replace the pictures of the release 1.1 run.
+The placement pictures of this run were replaced by those of the run of
+5ef47b9 (runs/release/1.3.md).
