@@ -66,18 +66,18 @@ in the shell, so the shell changed; its receive parser's compares were
 registered with it, and the shell map was made again.
 
 Its `make release` from a fresh clone (runs/release/1.3.md, from 19:19 UTC)
-had not finished routing when this README was written. At 22:00 UTC the event image met every clock, hold too, on its committed seed 1 and on seed 2, with seeds 3 and 4 still routing, and none of the four counting runs had finished routing (22,809 to 63,139 of about 337,500 arcs left after about 8,300 s). The release rule was therefore not judged, and release 1.0 stays the release. The routing runs that were still going stop with the session. In every finished run 0 of 14,288 shell cells moved, 709 crossings passed and no hold violation was reported, and both shell netlists equal the new map's source.
+had not finished routing when this README was written. At 22:22 UTC the event image met every clock, hold too, on its committed seed 1 and on seeds 2, 3 and 4, and none of the four counting runs had finished routing (10,887 to 53,373 of about 337,500 arcs left after about 9,600 s). The release rule was therefore not judged, and release 1.0 stays the release. The routing runs that were still going stop with the session. In every finished run 0 of 14,288 shell cells moved, 709 crossings passed and no hold violation was reported, and both shell netlists equal the new map's source.
 
 | Image | Seed | Result |
 |---|---|---|
-| counting | 1, committed | routing not finished: 41,028 of 337,521 arcs left after 8,380 s |
-| counting | 2 | routing not finished: 22,809 of 337,378 arcs left after 8,402 s |
-| counting | 3 | routing not finished: 28,814 of 337,449 arcs left after 8,368 s |
-| counting | 4 | routing not finished: 63,139 of 337,432 arcs left after 8,424 s |
+| counting | 1, committed | routing not finished: 34,624 of 337,521 arcs left after 9,670 s |
+| counting | 2 | routing not finished: 10,887 of 337,378 arcs left after 9,682 s |
+| counting | 3 | routing not finished: 19,892 of 337,449 arcs left after 9,662 s |
+| counting | 4 | routing not finished: 53,373 of 337,432 arcs left after 9,703 s |
 | event | 1, committed | met: stripe_clk 100.89, sys_clk 141.08 MHz |
 | event | 2 | met: stripe_clk 98.80, sys_clk 137.91 MHz |
-| event | 3 | routing not finished: 2,806 of 329,694 arcs left after 8,515 s |
-| event | 4 | routing not finished: 8,143 of 329,627 arcs left after 8,527 s |
+| event | 3 | met: stripe_clk 99.18, sys_clk 140.19 MHz |
+| event | 4 | met: stripe_clk 92.02, sys_clk 129.30 MHz |
 
 ## Release run of 17d689c: not made
 
@@ -184,11 +184,11 @@ an empty HOME, at the commit named.
 | Every SRAM and RGMII pin path with its register in the I/O cell, routed images | 80 pins, 143 paths in IOLOGIC, 0 from fabric registers, SRAM inputs at 68 DELAYG taps, counting and event seed 1 | runs/release/1.0.md |
 | Timing budgets of the SRAM, RGMII, sensor lane, configuration flash and sensor SPI interfaces, assumed figures marked | SRAM read capture slack 1.1 ns each side, turnaround margins 0.5 and 3.5 ns; RGMII receive delay 108 taps from the budget (worst slack 0.18 ns); RGMII transmit 0.35 ns each side with the PHY's transmit delay on; flash read setup 10.83 ns and hold 12.65 ns at sys_clk / 6, MOSI 9.55 ns least; sensor SPI read setup 61.83 ns and hold 12.32 ns, MOSI 47.44 ns each side | Specification, sections Clocks and resets (Interface timing) and Memory interface; commits 5a69ff3, f1fe6ca, 18334a2, 77c69f6 |
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
-| Both images meet every clock at full size with the committed shell map, without `--timing-allow-fail`, on the committed seed and at least one other | release 1.0: counting seeds 1 and 3, event seeds 1 to 4; at 5ef47b9 the event image (seeds 1 and 2, 141.08 and 137.91 MHz sys_clk), while no counting run had finished routing (known issue 1); at 17d689c the event image only; no hold violation in any routed run | runs/release/1.0.md, runs/release/1.3.md, runs/release/1.2.md |
+| Both images meet every clock at full size with the committed shell map, without `--timing-allow-fail`, on the committed seed and at least one other | release 1.0: counting seeds 1 and 3, event seeds 1 to 4; at 5ef47b9 the event image (seeds 1 to 4, sys_clk 129.30 to 141.08 MHz), while no counting run had finished routing (known issue 1); at 17d689c the event image only; no hold violation in any routed run | runs/release/1.0.md, runs/release/1.3.md, runs/release/1.2.md |
 | Both images fit the LFE5U-85F, placed and routed | at 5ef47b9: counting 73,753 of 83,640 TRELLIS_COMB (88.2%), 59,940 FF, placed, routing not finished (known issue 1); event 71,661 (85.7%), 58,633 FF, placed and routed; each 190 of 208 EBR, 115 of 156 multipliers | runs/release/1.3.md |
-| Shell placement locked: the committed map (constraints/shell_placement.json, from the shell-free placement of ce067bc seed 3) applied at full size, shell compare after routing; both shell netlists equal to the map's source (SHA-256 8c941bca...627cb3f5) | 14,288 shell cells, 0 differ, in every finished routed run of 5ef47b9 (event seeds 1 and 2); the map of 17d689c (14,181 cells) in every run of that commit, the old map (14,175 cells) in every run of release 1.0 and of the release 1.1 run | runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md |
+| Shell placement locked: the committed map (constraints/shell_placement.json, from the shell-free placement of ce067bc seed 3) applied at full size, shell compare after routing; both shell netlists equal to the map's source (SHA-256 8c941bca...627cb3f5) | 14,288 shell cells, 0 differ, in every finished routed run of 5ef47b9 (event seeds 1 to 4); the map of 17d689c (14,181 cells) in every run of that commit, the old map (14,175 cells) in every run of release 1.0 and of the release 1.1 run | runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md |
 | Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of release 1.0, of the release 1.1 run, of 17d689c and on the finished runs of 5ef47b9; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy), a shell placement the committed map does not share; self-test 2 passed | runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md, runs/full/closure_b6ac4f2.md |
-| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 58,633 of 58,633 on the finished event runs of 5ef47b9; 58,559 of 58,559 on every routed counting run of 17d689c; one flipped SD gives status 1 | runs/release/1.3.md, runs/release/1.2.md, flow/check_ff_inputs.py (f56b275) |
+| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 58,633 of 58,633 on the four event runs of 5ef47b9; 58,559 of 58,559 on every routed counting run of 17d689c; one flipped SD gives status 1 | runs/release/1.3.md, runs/release/1.2.md, flow/check_ff_inputs.py (f56b275) |
 | Release rule, seen to fail | passes on release 1.0's eight runs and fails on the release 1.1 run and on the run of 17d689c (counting committed seed missed); not judged at 5ef47b9 (routing unfinished); fails on seven wrong tables (committed seed missed, hold, status, unread field, no other seed met, shell cells moved, three runs) and on a round with no runs | tests/unit/release, runs/release/1.0.md |
 
 The following table gives the out-of-context timing of each unit against a
@@ -216,7 +216,7 @@ The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 ### Not met
 
 At 5ef47b9, with the five defects mended and a new shell map, the event image
-meets every clock on its committed seed 1 and on seed 2, but none of the
+meets every clock on its committed seed 1 and on seeds 2 to 4, but none of the
 counting image's routing runs finished within the session, so the release
 rule was not judged and no release is made by that run (known issue 1,
 runs/release/1.3.md). At 17d689c the counting image missed sys_clk on every
@@ -240,7 +240,7 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image does not close at 5ef47b9: none of its four routing runs finished within the session (about 23,000 to 63,000 of 337,500 arcs left after 8,300 s), at 73,753 TRELLIS_COMB (88.2%). At 17d689c it missed sys_clk on every seed (committed seed 1 124.55 MHz), in release 1.0 it met on two of four seeds (1 and 3), at 60157c3 on three of five | The image grew by 2,311 TRELLIS_COMB with the defect mends, most of them in the merge unit (6,881 out of context against 5,374), and router1 converges far more slowly: at 17d689c the committed seed had 580 arcs left after 6,677 s. At 17d689c seeds 1, 3 and 4 missed on the shell's receive parser, since registered (030ed87), and seed 2 on the counting core's drop count. Not tried: a smaller merge unit, router2, or routing beyond the session (runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md) |
+| 1 | The counting image does not close at 5ef47b9: none of its four routing runs finished within the session (about 13,000 to 54,000 of 337,500 arcs left after 9,550 s), at 73,753 TRELLIS_COMB (88.2%). At 17d689c it missed sys_clk on every seed (committed seed 1 124.55 MHz), in release 1.0 it met on two of four seeds (1 and 3), at 60157c3 on three of five | The image grew by 2,311 TRELLIS_COMB with the defect mends, most of them in the merge unit (6,881 out of context against 5,374), and router1 converges far more slowly: at 17d689c the committed seed had 580 arcs left after 6,677 s, at 5ef47b9 about 38,700 after 9,550 s. At 17d689c seeds 1, 3 and 4 missed on the shell's receive parser, since registered (030ed87), and seed 2 on the counting core's drop count. Not tried: a smaller merge unit, router2, or routing beyond the session (runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
 | 4 | Out-of-context timing is run on seeds 1 and 2 only, and the stripe channel's margin over its 120 MHz is small (128.44 and 127.49 MHz at 5ef47b9, 125.28 and 125.41 at 17d689c) | Its worst path was from and to the correction unit's tables memory in the runs of the labeler's frame numbering change. At 3b96768 seed 1 gave 116.80 MHz on the same path, so the margin moves with placement. The stripe-to-sys FIFO of the pipeline is not an out-of-context unit (runs/release/1.3.md, runs/release/1.2.md) |
@@ -270,7 +270,7 @@ built, each with its reason.
 | 29 | A receive frame under way when the rgmii_rx domain is reset, or when the reset is released, is lost without a count, except one whose start falls in the few cycles before the receive FIFO's write side is released, which is counted in loss total 17 | Found by reading the MAC's receive path, not simulated. The fix is in the shell's MAC and not built |
 | 30 | A hot-pixel write that meets a stripe reset in the sys_clk cycle after the register file accepts it can be lost while HOT_PIXEL_STATUS reads 2, and a list word that arrives in the reset's first stripe_clk cycle reaches the stripes, which the testbench's port monitor counts as an error. Case hot_pixel_reset_queued_write fails in both images and stays in as a known miss (design review finding 24) | The register file replies from the crossing's ready in the cycle of the write, but the crossing's start is registered a cycle later, when the reset has already cleared ready, so the write never starts. The fix is in the shell's MAC and not built. Whether a word arriving in the reset's first cycle may be applied is not settled: the hot-pixel design allows it and the monitor's rule does not |
 | 31 | The correction unit is 311 TRELLIS_COMB out of context at 5ef47b9, 15.2% above the 270 of release 1.0, against the hot-pixel list's target of a tenth more logic | The hot-pixel list itself added 5 (275 at 17d689c, runs/release/1.1.md). The other 36 come from numbering each row and frame-end request with its own frame (a four-entry queue of frame numbers), which mends records that took a dropped frame's number. The block RAMs are unchanged (2) |
-| 32 | The shell's receive parser was the worst sys_clk path of six of the eight routed runs of 17d689c (6 to 7 LUT, up to 8.18 ns). Its compares are registered since 030ed87, and the finished event runs of 5ef47b9 no longer show it among their worst paths (worst sys_clk path 7.09 and 7.26 ns, the register file's address decode, 6 LUT); the counting runs of 5ef47b9 did not finish | The map of 5ef47b9 was again chosen by estimated delays (known issue 8) (runs/release/1.3.md, runs/release/1.2.md) |
+| 32 | The shell's receive parser was the worst sys_clk path of six of the eight routed runs of 17d689c (6 to 7 LUT, up to 8.18 ns). Its compares are registered since 030ed87, and the four event runs of 5ef47b9 no longer show it among their worst paths (worst sys_clk path 7.09 to 7.74 ns); the counting runs of 5ef47b9 did not finish | The map of 5ef47b9 was again chosen by estimated delays (known issue 8) (runs/release/1.3.md, runs/release/1.2.md) |
 | 33 | A marker whose frame-table lookup comes more than 16 frame starts after its frame began carries timestamp 0 and scan position 0. The counting image does so when a marker packet waits behind a fraction packet while frames of one or two row times go by: case held_marker_frame_table fails from frame 13 on and stays in as a known miss. In the event image the bound of the event sort holds only while the event ring has room for markers; a full ring holds markers back and was not simulated in that regime | The frame table keeps 16 entries, written at each frame start. The event sort releases a frame by the start of the twelfth frame after it, which covers the event image's path while the ring drains (specification, Event variant, Scan position and timestamp), but the counting core takes a marker only after the previous one has left and looks it up at the frame end. A fix needs a lookup that cannot fall behind the frame starts, such as the entry carried with the marker from the sort, which crosses the shell's interface |
 | 34 | A frame whose sync one side's receiver reset discards before the sequencer has paired it gets no frame start, no number and no marker. In case partial_frame_numbers (both images) the right receiver's reset falls 0.9 us after frame 3's sync; the frames after it are numbered one lower than the bench's count of syncs, so the bench's timestamp check fails on frames 6 and 7, and the case stays in as a known miss | Seen in the bench's frame-start log of the event case, not traced in the RTL. The specification (Clocks and resets, reset of one domain) counts frames started during the reset as dropped, but says nothing of a frame whose sync came before it. Whether the lost frame is counted anywhere was not examined |
 | 35 | A frame released at the event sort's lag limit (marker word 6 bit 3) loses the counts of the tokens that arrive after its marker, and its late records are counted as sort buffer overflows of a later frame. The merge unit reads a good blob of up to 1,024 pixels twice before its frame's token leaves, which behind frames of two row times can reach the limit | The limit bounds the frame-table lookups (known issue 33). The flag reports the release, not the counts it misses. Not seen in a top-level case after the merge unit's lost blobs were freed unread (5ef47b9) |

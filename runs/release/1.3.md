@@ -4,7 +4,7 @@ Commit 5ef47b9 mends five defects of the run of 17d689c's design and changes
 the shell for two of them, with a new shell map. Its `make release` was run on
 2026-12-25 in a fresh clone of that commit, with build/ a new empty folder,
 under `env -i` with an empty HOME, from 19:19 UTC. This record was written
-while the run was still routing. At 22:00 UTC the event image met every clock, hold too, on its committed seed 1 and on seed 2, with seeds 3 and 4 still routing, and none of the four counting runs had finished routing (22,809 to 63,139 of about 337,500 arcs left after about 8,300 s). The release rule was therefore not judged, and release 1.0 stays the release. The routing runs that were still going stop with the session. In every finished run 0 of 14,288 shell cells moved, 709 crossings passed and no hold violation was reported, and both shell netlists equal the new map's source.
+while the run was still routing. At 22:22 UTC the event image met every clock, hold too, on its committed seed 1 and on seeds 2, 3 and 4, and none of the four counting runs had finished routing (10,887 to 53,373 of about 337,500 arcs left after about 9,600 s). The release rule was therefore not judged, and release 1.0 stays the release. The routing runs that were still going stop with the session. In every finished run 0 of 14,288 shell cells moved, 709 crossings passed and no hold violation was reported, and both shell netlists equal the new map's source.
 
 | Item | Value |
 |---|---|
@@ -75,14 +75,14 @@ against its target, from nextpnr's report.
 
 | Image | Seed | stripe_clk (90) | sys_clk (125) | rx_left_clk, rx_right_clk (100) | rgmii_rx_clk (125) | ref_clk (25) | Result |
 |---|---|---|---|---|---|---|---|
-| counting | 1, committed | | | | | | routing not finished: 41,028 of 337,521 arcs left after 8,380 s |
-| counting | 2 | | | | | | routing not finished: 22,809 of 337,378 arcs left after 8,402 s |
-| counting | 3 | | | | | | routing not finished: 28,814 of 337,449 arcs left after 8,368 s |
-| counting | 4 | | | | | | routing not finished: 63,139 of 337,432 arcs left after 8,424 s |
+| counting | 1, committed | | | | | | routing not finished: 34,624 of 337,521 arcs left after 9,670 s |
+| counting | 2 | | | | | | routing not finished: 10,887 of 337,378 arcs left after 9,682 s |
+| counting | 3 | | | | | | routing not finished: 19,892 of 337,449 arcs left after 9,662 s |
+| counting | 4 | | | | | | routing not finished: 53,373 of 337,432 arcs left after 9,703 s |
 | event | 1, committed | 100.89 | 141.08 | 118.11, 135.67 | 162.39 | 180.86 | met |
 | event | 2 | 98.80 | 137.91 | 122.25, 137.01 | 170.01 | 181.06 | met |
-| event | 3 | | | | | | routing not finished: 2,806 of 329,694 arcs left after 8,515 s |
-| event | 4 | | | | | | routing not finished: 8,143 of 329,627 arcs left after 8,527 s |
+| event | 3 | 99.18 | 140.19 | 116.96, 132.35 | 162.63 | 180.86 | met |
+| event | 4 | 92.02 | 129.30 | 122.07, 130.02 | 167.31 | 179.63 | met |
 
 The following table gives the checks of each routed run.
 
@@ -90,38 +90,40 @@ The following table gives the checks of each routed run.
 |---|---|---|---|---|---|---|---|---|
 | event | 1 | 0 | 0 of 14,288 | 709 passed, 0 failed | 58,633 equal, 0 differ | 824 s | 7,225 s | 3107eda462aed0319375c31d1c939d69046b05c54d6b752422d1d6ab8bacb634 |
 | event | 2 | 0 | 0 of 14,288 | 709 passed, 0 failed | 58,633 equal, 0 differ | 730 s | 8,094 s | eff36514cf4187f1ab1b53b95ba75db8a2ed87d9a80f4a14ca705506f6292481 |
+| event | 3 | 0 | 0 of 14,288 | 709 passed, 0 failed | 58,633 equal, 0 differ | 806 s | 9,601 s | 042e98897b97b8da62b67ea281147058b53f2838791731791e441e9dbc4282f1 |
+| event | 4 | 0 | 0 of 14,288 | 709 passed, 0 failed | 58,633 equal, 0 differ | 775 s | 9,368 s | 39560975ab7f84e3ae1764cb40da4d086706c35dc028a21d78fec80408560bfe |
 
 ### sys_clk
 
-The receive parser is no longer among the worst sys_clk paths of the finished
-event runs. Their worst path is the register file's address decode into the
-estimator setting register (7.09 and 7.26 ns, 6 LUT), and sys_clk reached
-141.08 and 137.91 MHz, against 129.97 and 126.74 MHz on the same seeds at
-17d689c.
+The receive parser is no longer among the worst sys_clk paths of the event
+runs. On seeds 1 to 3 the worst path is the register file's address decode
+into the estimator setting register (7.09 to 7.26 ns, 6 LUT), on seed 4 the
+event core's generator (7.74 ns, 4 LUT). sys_clk reached 129.30 to 141.08 MHz,
+against 122.38 to 129.97 MHz at 17d689c, where two of four event seeds missed.
 
     event seed 1  7.09 ns  6 LUT  shell.mac.core.registers.address_0 -> shell.mac.core.registers.estimator_1.DI
-    event seed 2  7.26 ns  6 LUT  shell.mac.core.registers.address_0 -> shell.mac.core.registers.estimator_1.DI
+    event seed 4  7.74 ns  4 LUT  variant.generator_active -> variant.spare_request.M
 
 ### stripe_clk
 
-stripe_clk met on both finished runs (100.89 and 98.80 MHz). The worst paths
-are the merge unit's pixel FIFO read and pick logic and the labeler's work
-count and the walk's read count (9.58 to 9.86 ns, 7 to 10 LUT).
+stripe_clk met on all four event runs (92.02 to 100.89 MHz). The worst paths
+are the merge unit's pixel FIFO read, pick and fragment FIFO logic and the
+labeler's work count and the walk's read count (9.63 to 10.87 ns, 7 to 10 LUT).
 
-    event seed 1  9.63 ns  7 LUT  pipeline.merge.stage_valid -> pipeline.merge.g_input[2].pixel_fifo.read_more.DI
-    event seed 2  9.86 ns  9 LUT  pipeline.g_stripe[2].channel.labeler.write_count -> pipeline.g_stripe[2].channel.walk.pixels_read.LSR
+    event seed 1  9.63 ns   7 LUT  pipeline.merge.stage_valid -> pipeline.merge.g_input[2].pixel_fifo.read_more.DI
+    event seed 4  10.87 ns 10 LUT  pipeline.merge.g_input[7].fragment_fifo.read_pointer -> pipeline.merge.work_ready_q.DI
 
 ### Counting image routing
 
 The counting image places 2,311 more TRELLIS_COMB than at 17d689c (73,753, 88.2%
 of the device), most of them in the merge unit (1,507 more out of context).
 router1 converged far more slowly than at 17d689c: the committed seed had
-about 41,000 of 337,500 arcs left after 8,200 s, where the committed seed of
+about 38,700 of 337,500 arcs left after 9,550 s, where the committed seed of
 17d689c had 580 left after 6,677 s and finished after 6,754 s. The event
-image, 2,092 TRELLIS_COMB smaller, finished its first two seeds in 7,225 and
-8,094 s. Whether the counting runs would meet their clocks is not known. The
-size of the counting image is the likely limit. Neither a smaller merge unit
-nor another router was tried.
+image, 2,092 TRELLIS_COMB smaller, finished its four seeds in 7,225 to 9,601 s.
+Whether the counting runs would meet their clocks is not known. The size of
+the counting image is the likely limit. Neither a smaller merge unit nor
+another router was tried.
 
 ## 4 Tests, models and unit timing
 
@@ -163,9 +165,9 @@ The out-of-context figures of `make ooc`, seeds 1 and 2 (MHz):
 
 ## 5 Not run or not checked
 
-- The counting image's four routing runs and event seeds 3 and 4 had not
-  finished when this record was written, so the release rule, the flash
-  images and the counting image's routed checks were not run on them.
+- The counting image's four routing runs had not finished when this record
+  was written, so the release rule, the flash images and the counting image's
+  routed checks were not run.
 - No placement with the new shell map was routed before the release run, and
   the map was chosen by estimated, not routed, shell delays.
 - The routing of a placement does not repeat from run to run.
