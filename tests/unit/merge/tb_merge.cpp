@@ -444,6 +444,18 @@ struct Result {
     long closest_records = 1L << 30;
 };
 
+// measured blobs of one frame, each blob's pixels sorted
+std::multiset<std::vector<Pixel>> measured_blobs(const Result& r, uint32_t frame) {
+    std::multiset<std::vector<Pixel>> blobs;
+    for (const auto& m : r.measured) {
+        if (m.frame != frame) continue;
+        auto p = m.pixels;
+        std::sort(p.begin(), p.end());
+        blobs.insert(p);
+    }
+    return blobs;
+}
+
 void set_wide(VlWide<18>& w, int lsb, int width, uint64_t value) {
     for (int b = 0; b < width; ++b) {
         int bit = lsb + b;
@@ -696,13 +708,7 @@ void run_case(const std::string& name, const std::vector<Frame>& frames, const O
     // every seam blob measured exactly once, with all its pixels
     for (const auto& f : frames) {
         auto expected = seam_blobs(f);
-        std::multiset<std::vector<Pixel>> got;
-        for (const auto& m : r.measured) {
-            if (m.frame != (f.number & 0xFFF)) continue;
-            auto p = m.pixels;
-            std::sort(p.begin(), p.end());
-            got.insert(p);
-        }
+        auto got = measured_blobs(r, f.number & 0xFFF);
         size_t oversized_blobs = 0;
         for (const auto& b : expected) {
             if (b.size() > 1024 || options.oversized_stripe >= 0) {
@@ -1002,13 +1008,8 @@ int main(int argc, char** argv) {
             check(r.tokens[k].frame == frames[k].number, name + " token frame order");
         check(r.largest_used_count <= 64, name + " used counts within the 64 slots");
         for (size_t k = 1; k < frames.size(); ++k) {
-            std::multiset<std::vector<Pixel>> got, expected;
-            for (const auto& m : r.measured)
-                if (m.frame == frames[k].number) {
-                    auto p = m.pixels;
-                    std::sort(p.begin(), p.end());
-                    got.insert(p);
-                }
+            auto got = measured_blobs(r, frames[k].number);
+            std::multiset<std::vector<Pixel>> expected;
             for (const auto& b : seam_blobs(frames[k])) expected.insert(b);
             check(got == expected, name + " later frame whole", std::to_string(frames[k].number));
             if (k + 1 < r.tokens.size()) check(r.tokens[k + 1].fragment_overflows == 0, name + " later frame no loss");
@@ -1057,13 +1058,8 @@ int main(int argc, char** argv) {
         check(!r.tokens.empty() && r.tokens[0].cycle < next_start + 1200, name + " lost blobs freed unread",
               r.tokens.empty() ? "" : std::to_string(r.tokens[0].cycle - next_start));
         for (size_t k = 1; k < frames.size(); ++k) {
-            std::multiset<std::vector<Pixel>> got, expected;
-            for (const auto& m : r.measured)
-                if (m.frame == frames[k].number) {
-                    auto p = m.pixels;
-                    std::sort(p.begin(), p.end());
-                    got.insert(p);
-                }
+            auto got = measured_blobs(r, frames[k].number);
+            std::multiset<std::vector<Pixel>> expected;
             for (const auto& b : seam_blobs(frames[k])) expected.insert(b);
             check(got == expected, name + " later frame whole", std::to_string(frames[k].number));
             if (k + 1 < r.tokens.size())
@@ -1087,14 +1083,8 @@ int main(int argc, char** argv) {
         Result r = simulate({f, g}, reset, 4);
         check(r.tokens.size() == 1 && r.tokens[0].frame == 18, "reset_mid_traffic one token, for the new frame");
         check(r.tokens.size() == 1 && r.tokens[0].fragment_overflows == 0, "reset_mid_traffic no loss after reset");
-        std::multiset<std::vector<Pixel>> got;
         // blobs of the old frame closed before the reset may have been measured
-        for (const auto& m : r.measured) {
-            if (m.frame != 18) continue;
-            auto p = m.pixels;
-            std::sort(p.begin(), p.end());
-            got.insert(p);
-        }
+        auto got = measured_blobs(r, 18);
         std::multiset<std::vector<Pixel>> expected;
         for (const auto& b : seam_blobs(g)) expected.insert(b);
         check(got == expected, "reset_mid_traffic new frame's seam blobs measured once");
