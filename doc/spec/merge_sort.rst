@@ -195,8 +195,10 @@ A frame whose blobs are still open 8192 cycles (TIMEOUT_CYCLES, 47 row times)
 after its frame step, or when the next frame's frame step arrives, is abandoned.
 Every slot of that frame is freed, its pixel lists are returned, and each slot is
 counted as a fragment table overflow. Slots of the next frame are kept, and so
-is every slot counted in it. Only a lost message leaves a blob open this long,
-because a channel sends the last END of a frame within its walk backlog. An
+is every slot counted in it. A blob stays open this long only when a message
+was lost, or when a frame of a few rows follows a busy frame: a channel's
+FRAME_END leaves from the labeler's executor ahead of its list walk, so the
+busy frame's last ENDs can come after the short frame's frame step. An
 unframed slot whose COMPLETE was dropped is counted in the frame in which its
 END arrived, so it is abandoned with that frame at the latest.
 
