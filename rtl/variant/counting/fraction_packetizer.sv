@@ -18,8 +18,10 @@ module fraction_packetizer
   output logic          sweep_release,
   output logic          fraction_sent,
 
-  // marker buffer, held while marker_pending
+  // marker buffer, held while marker_pending; a marker is coming while the
+  // buffer collects one or a marker word waits at the head of the FIFO
   input  logic          marker_pending,
+  input  logic          marker_coming,
   input  logic [31:0]   marker_number,
   output logic [3:0]    marker_index,
   input  logic [35:0]   marker_word,
@@ -99,12 +101,17 @@ module fraction_packetizer
   logic                   fraction_ready;
 
   // Next packet's size and readiness, registered in up to three steps. Packet
-  // starts are at least 16 cycles apart, so the lag never shows.
+  // starts are at least 16 cycles apart, so the lag never shows. A fraction
+  // packet does not start while a marker is coming, so markers that wait go
+  // one after the other and at most one fraction packet passes between them.
+  // The coming flag is a cycle late: the cycle before the buffer turns
+  // pending it still shows the marker being collected.
   always_ff @(posedge clk) begin
     packet_is_last  <= fraction_offset >= LAST_OFFSET;
     packet_words    <= fraction_offset >= LAST_OFFSET ? 9'(END_OFFSET - fraction_offset) : 9'(FULL_WORDS);
     fraction_length <= 11'd16 + {packet_words[8:1], 3'd0} + 11'(packet_words[8:1]);
-    fraction_ready  <= fraction_active && fraction_offset != END_OFFSET && pairs_stored >= 11'(packet_words[8:1]);
+    fraction_ready  <= fraction_active && fraction_offset != END_OFFSET && pairs_stored >= 11'(packet_words[8:1])
+                       && !marker_coming;
   end
 
   // ===========================================================================

@@ -399,6 +399,7 @@ module variant_core
     .sweep_release    (sweep_release),
     .fraction_sent    (fraction_sent),
     .marker_pending   (marker_state == MARKER_PENDING),
+    .marker_coming    (marker_state == MARKER_COLLECTING || (record_valid && record_marker)),
     .marker_number    (marker_number),
     .marker_index     (marker_index),
     .marker_word      (marker_word),
