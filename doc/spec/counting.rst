@@ -236,10 +236,8 @@ held in a 16 x 36 distributed RAM written at the word's index, and words 1, 2
 and 8, which the core fills at the frame end, in registers. While a marker is
 collected, frame_table_frame carries its frame number, and the timestamp and
 scan position are taken from the frame table at the frame end. The core takes
-a marker only after the previous one has left, and a marker packet can wait
-behind a fraction packet. When frames are so short that more than 16 frames
-start before the frame end, the entry has been overwritten and the marker
-carries timestamp 0 and scan position 0. At the frame end
+a marker only after the previous one has left, which bounds how late the
+lookup comes (Event variant, Scan position and timestamp). At the frame end
 the core fills word 1 with timestamp bits 35:0, word 2 with timestamp bits 47:36
 and the scan position, and word 8 with its drops and saturations of the frame.
 Both counts are in electrons and saturate at 65535. The per-frame counts then
@@ -267,7 +265,13 @@ Packets go to the MAC as a byte stream with packet_length valid from the first
 byte and held to the last. Bytes are presented on every cycle from the
 first to the last (packet_valid stays high), because a fraction packet starts
 only when all of its words are in the sweep buffer. At a packet boundary a
-waiting marker packet goes before the next fraction packet. The following table
+waiting marker packet goes before the next fraction packet, and no fraction
+packet starts while a marker is collected or its first word waits at the head
+of the stripe-to-sys FIFO. Markers that wait for the link therefore leave one
+after the other, with at most one fraction packet before the first of them. A
+marker packet takes 154 byte times (1.23 us) on the wire and frames start at least 3.9 us
+apart, so the markers keep up with the frames while a sweep runs, and the
+fraction packets take the rest of the link. The following table
 gives the packets of the counting image.
 
 ==========  ==============  =============  ===================================================

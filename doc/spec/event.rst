@@ -91,16 +91,34 @@ frame strobe.
 The timestamp is a 48-bit count of sys_clk ticks.
 
 The stripe frame counter crosses into sys_clk as a Gray count. At each advance,
-the control unit latches the timestamp and the scan position into a 16-entry
-frame table indexed by the low 4 bits of the new frame number. The variant core
-looks up each record's and marker's frame in the table, so records of a frame's
-last rows that arrive after the next strobe still get their own frame's
-position. An entry is overwritten 16 frame starts later. The event sort
-releases frame R by the start of frame R+12 at the latest (section `Frames in
-flight`_), and its records and marker then reach the lookup
-within microseconds while the ring has room for markers (section `Marker
-reserve`_). The start of frame R+16 comes at least four frame starts of one
-row time later, so every record and marker reads its own frame's entry.
+the control unit latches the timestamp and the scan position into a 64-entry
+frame table in block RAM, indexed by the low 6 bits of the new frame number and
+tagged with bits 11:6. The variant core looks up each record's and marker's
+frame in the table, so records of a frame's last rows that arrive after the
+next strobe still get their own frame's position. A lookup of a frame whose
+entry holds another frame returns zeros. An entry is overwritten 64 frame
+starts later, and frames start at least two row times (3.9 us) apart, so a
+lookup is in time when it comes within 63 frame starts of its frame's start.
+
+The event sort writes a frame's marker by the start of the twelfth frame after
+it once nine stripe-to-sys FIFO entries are free, and the frame's records
+before it (section `Frames in flight`_). The variant core takes FIFO words at
+one every one or two cycles, except while it holds a marker word at the head of
+the FIFO:
+
+- The event core holds a marker until nine ring entries are free (section
+  `Marker reserve`_). The reads of the next event packet free them within one
+  packet's time on the wire, about 12 us.
+- The counting core holds a marker until the previous marker packet has left.
+  No fraction packet starts while a marker is collected or waits at the head of
+  the FIFO, so a waiting marker packet follows at most one fraction packet
+  (12.18 us), and each marker packet takes 1.23 us on the wire.
+
+The FIFO holds at most three markers, so a marker reaches its lookup within
+about 16 us of entering the FIFO, and a marker that the lag limit releases
+while the FIFO is full enters it within about 16 us as well. Every lookup
+therefore comes within twelve frame starts and about 32 us, nine more frame
+starts, of its frame's start, well inside the 63 that the table covers.
 
 Registers
 ---------
