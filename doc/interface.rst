@@ -56,8 +56,8 @@ packet_ready                 in      1      from the first of two two-entry regi
                                             during sys_reset, when packet_valid must be
                                             low
 frame_table_frame            out     12     frame number, low 12 bits
-frame_table_timestamp        in      48     one cycle after frame_table_frame
-frame_table_scan             in      16     one cycle after frame_table_frame
+frame_table_timestamp        in      48     two cycles after frame_table_frame
+frame_table_scan             in      16     two cycles after frame_table_frame
 variant_register_write       in      1      register window 0x0400 to 0x04FC
 variant_register_read        in      1
 variant_register_address     in      6      word index in the window

@@ -73,52 +73,61 @@ module frame_table (
   assign frame_count = count_last;
 
   // table
-  // 64 entries in block RAM, indexed by the frame's low 6 bits, each with the
-  // frame's bits 11:6 as its tag. A lookup of a frame whose entry holds
-  // another frame returns zeros. A stripe reset leaves the entries, so a
-  // marker already past the stripe-to-sys FIFO still finds its own frame.
-  // The depth covers every frame that can start before its last lookup
-  // (specification, Event variant, Scan position and timestamp). A lookup
-  // never asks for the entry written in the same cycle, because records and
-  // markers of a frame reach the variant core long after its start, so the
-  // block RAM's read-during-write result is never used.
+  // 64 entries, indexed by the frame's low 6 bits. Timestamp and scan are
+  // kept in block RAM and each entry's tag (frame bits 11:6) and valid bit in
+  // distributed RAM and flip-flops, so the hit is known when the block RAM
+  // answers and only masks its data into the output registers. The answer
+  // therefore comes two cycles after the frame is asked. A lookup of a frame
+  // whose entry holds another frame returns zeros. A stripe reset leaves the
+  // entries, so a marker already past the stripe-to-sys FIFO still finds its
+  // own frame.
   localparam int ENTRIES = 64;
 
   (* ram_style = "block", no_rw_check *)
-  logic [69:0]        entries [ENTRIES];
+  logic [63:0]        entry_data [ENTRIES];
+  (* ram_style = "distributed" *)
+  logic [5:0]         entry_tag  [ENTRIES];
   logic [ENTRIES-1:0] entry_valid;
-  logic [69:0]        entry_read;
-  logic               entry_read_valid;
-  logic [5:0]         tag_asked;
 
   // latch, then write
   logic        write_pending;
   logic [5:0]  write_index;
-  logic [69:0] write_value;
+  logic [5:0]  write_tag;
+  logic [63:0] write_value;
 
   always_ff @(posedge sys_clk) begin
     write_pending <= advance && !sys_reset;
     write_index   <= started[5:0];
-    write_value   <= {started[11:6], scan_position, timestamp};
+    write_tag     <= started[11:6];
+    write_value   <= {scan_position, timestamp};
   end
 
+  // A lookup never asks for the entry written in the same cycle, because the
+  // records and marker of a frame reach the variant core long after its
+  // start, so the block RAM's read-during-write result is never used.
   always_ff @(posedge sys_clk)
-    if (write_pending) entries[write_index] <= write_value;
+    if (write_pending) begin
+      entry_data[write_index] <= write_value;
+      entry_tag[write_index]  <= write_tag;
+    end
 
   always_ff @(posedge sys_clk)
     if (sys_reset)          entry_valid <= '0;
     else if (write_pending) entry_valid[write_index] <= 1'b1;
 
+  // read, then mask
+  logic [63:0] data_read;
+  logic        hit;
+
   always_ff @(posedge sys_clk) begin
-    entry_read       <= entries[frame_table_frame[5:0]];
-    entry_read_valid <= entry_valid[frame_table_frame[5:0]];
-    tag_asked        <= frame_table_frame[11:6];
+    data_read <= entry_data[frame_table_frame[5:0]];
+    hit       <= entry_valid[frame_table_frame[5:0]]
+                 && entry_tag[frame_table_frame[5:0]] == frame_table_frame[11:6];
   end
 
-  logic hit;
-
-  assign hit                   = entry_read_valid && entry_read[69:64] == tag_asked;
-  assign frame_table_timestamp = hit ? entry_read[47:0]  : 48'd0;
-  assign frame_table_scan      = hit ? entry_read[63:48] : 16'd0;
+  always_ff @(posedge sys_clk) begin
+    frame_table_timestamp <= hit ? data_read[47:0]  : 48'd0;
+    frame_table_scan      <= hit ? data_read[63:48] : 16'd0;
+  end
 
 endmodule

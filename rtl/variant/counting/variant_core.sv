@@ -195,7 +195,8 @@ module variant_core
   logic [15:0] frame_saturations;
 
   // Word 8 starts the drain and the frame end follows one cycle after the
-  // accumulator is idle. The register also gives the frame table its cycle.
+  // accumulator is idle. The frame table answers two cycles after the frame
+  // is asked, and the marker's frame is set nine words before the frame end.
 
   always_ff @(posedge sys_clk) begin
     if (sys_reset) begin

@@ -130,10 +130,11 @@ module variant_core
     end
   end
 
-  // The table answers one cycle after the frame is asked and the answer is
-  // registered once more, so a word waits until the frame asked two cycles
+  // The table answers two cycles after the frame is asked and the answer is
+  // registered once more, so a word waits until the frame asked three cycles
   // back is its own. Words of one frame follow each other without a wait.
   logic [11:0] asked_frame;
+  logic [11:0] asked_earlier;
   logic [47:0] lookup_timestamp;
   logic [15:0] lookup_scan;
   logic        lookup_match;
@@ -143,8 +144,9 @@ module variant_core
 
   always_ff @(posedge sys_clk) begin
     asked_frame      <= frame_table_frame;
-    lookup_match     <= asked_frame == (take ? record_data[RECORD_FRAME_MSB:RECORD_FRAME_LSB]
-                                             : frame_table_frame);
+    asked_earlier    <= asked_frame;
+    lookup_match     <= asked_earlier == (take ? record_data[RECORD_FRAME_MSB:RECORD_FRAME_LSB]
+                                               : frame_table_frame);
     lookup_timestamp <= frame_table_timestamp;
     lookup_scan      <= frame_table_scan;
   end

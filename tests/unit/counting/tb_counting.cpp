@@ -206,7 +206,9 @@ class Testbench {
       }
     }
     if (in_reset) for (auto& v : response_valid_) v = false;
-    table_frame_ = next_table_frame;
+    // the frame table answers two cycles after the frame is asked
+    table_frame_ = table_asked_;
+    table_asked_ = next_table_frame;
     register_write_ = false;
     register_read_ = false;
 
@@ -632,6 +634,7 @@ class Testbench {
   bool response_valid_[16] = {};
   uint64_t response_data_[16] = {};
   uint32_t table_frame_ = 0;
+  uint32_t table_asked_ = 0;
   bool register_write_ = false, register_read_ = false;
   int register_address_ = 0;
   uint32_t register_write_data_ = 0;

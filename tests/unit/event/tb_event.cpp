@@ -173,7 +173,9 @@ class Testbench {
       last_accepted_ = false;
     }
     if (in_reset) for (auto& v : response_valid_) v = false;
-    table_frame_ = next_table_frame;
+    // the frame table answers two cycles after the frame is asked
+    table_frame_ = table_asked_;
+    table_asked_ = next_table_frame;
 
     if (took) {
       taken_.push_back({stream_.front().word, epoch(), cycle_});
@@ -550,6 +552,7 @@ class Testbench {
   uint64_t response_data_[16] = {};
   bool last_accepted_ = false, last_write_ = false;
   uint32_t table_frame_ = 0;
+  uint32_t table_asked_ = 0;
   int next_entry_ = -1;
   bool in_packet_ = false;
   std::vector<uint8_t> packet_bytes_;
