@@ -108,7 +108,8 @@ the FIFO:
 
 - The event core holds a marker until nine ring entries are free (section
   `Marker reserve`_). The reads of the next event packet free them within one
-  packet's time on the wire, about 12 us.
+  packet's time on the wire (12.05 us for a 1440-byte payload) and nine
+  entries, about 13 us.
 - The counting core holds a marker until the previous marker packet has left.
   No fraction packet starts while a marker is collected or waits at the head of
   the FIFO, so a waiting marker packet follows at most one fraction packet
