@@ -120,7 +120,7 @@ model:
 # fixed here before the run, and checks that both images' shell netlist is the
 # one the committed map was taken from.
 RELEASE_SEEDS := 1 2 3 4
-SHELL_SHA256  := 8c941bcaa789e2fe3d3aff8e945da5e3fb3e316b74d9f020862e71e7627cb3f5
+SHELL_SHA256  := 040ad04bae7094d8dca5e3d3400d5458947f0080b6133a460043b6ae1e53bc01
 
 release:
 	FLOORPLAN=$(FLOORPLAN) RELEASE_SEEDS="$(RELEASE_SEEDS)" SHELL_SHA256=$(SHELL_SHA256) \

@@ -79,20 +79,21 @@ Shell map
 
 The shell (sensor receivers, SRAM controller, MAC with register bridge,
 control and clocking) is placed identically in both images.
-``constraints/shell_placement.json`` gives the site of each of its 14,288
-cells, and 376 partner cells that the packer ties to shell cells (the
+``constraints/shell_placement.json`` gives the site of each of its 14,278
+cells, and 312 partner cells that the packer ties to shell cells (the
 flip-flop a shell LUT feeds, the LUT that feeds a shell flip-flop, the carry
 cells of a shell chain) by their relation to a shell cell, since their names
 differ between netlists. The map was exported from the placement of the
-counting image at ce067bc, seed 3, with the channel boxes on and the shell
+counting image at 70fd7d4, seed 3, with the channel boxes on and the shell
 free. Four shell-free placements were made (seeds 2 and 3 as above, seeds 5
 and 6 with the MAC's block RAMs held by the PHY pins). For each, the placer's
 delay estimate of every net was written out (``flow/net_delays.py``) and the
 paths that start and end in the shell were listed (``flow/path_list.py``). Seed
-3 had the fewest shell paths over the sys_clk period (33 against 48 to 81) and
-the least excess over it (22.9 ns in all against 58.4 to 95.6 ns). Its worst
-rx_left_clk path, the left receiver's reset into the MAC's settings copy, was
-estimated at 12.40 ns. The estimate is not a routed delay.
+3 had the fewest shell paths over the sys_clk period (30 against 39 to 97) and
+the least excess over it (37.5 ns in all against 48.8 to 146.0 ns). Its worst
+sys_clk path, the stripe settings copy's handshake pulse into its toggle's
+enable, was estimated at 11.49 ns, and its worst rx_right_clk path at 10.62 ns.
+The estimate is not a routed delay.
 
 A change of the shell's RTL renames cells far from the change, because the
 shell is mapped to LUTs as one netlist, and a cell that keeps its name can
