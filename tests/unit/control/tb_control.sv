@@ -137,12 +137,14 @@ module tb_control;
   // Monitors that run throughout
   // ---------------------------------------------------------------------------
 
-  // a present clock never drops unless it was stopped
+  // a present clock never drops unless it was stopped or the PLLs unlocked
   bit left_loss_expected = 0;
+  bit plls_dropped = 0;
   always @(negedge left_clock_present)
-    if (!left_loss_expected && !ref_reset && $time > 0) check(0, "left clock declared lost while running");
+    if (!left_loss_expected && !plls_dropped && !ref_reset && $time > 0)
+      check(0, "left clock declared lost while running");
   always @(negedge right_clock_present)
-    if (!ref_reset && $time > 0) check(0, "right clock declared lost while running");
+    if (!plls_dropped && !ref_reset && $time > 0) check(0, "right clock declared lost while running");
 
   // the copies of sys_reset for the MAC and the SRAM controller, and the one
   // the control unit keeps, assert and release with sys_reset
@@ -172,14 +174,14 @@ module tb_control;
   bit          frames_running = 0;
   int          frame_spacing = 300;
   int          spacing_left = 0;
-  realtime     advance_time [0:63];
-  logic [15:0] advance_scan [0:63];
+  logic [47:0] advance_stamp [0:255];
+  logic [15:0] advance_scan [0:255];
   int          last_frame;
   logic [15:0] last_scan;
-  bit          advance_seen [0:63];
+  bit          advance_seen [0:255];
 
   task automatic clear_advances;
-    for (int i = 0; i < 64; i++) advance_seen[i] = 0;
+    for (int i = 0; i < 256; i++) advance_seen[i] = 0;
   endtask
 
   initial clear_advances();
@@ -197,11 +199,16 @@ module tb_control;
 
   // reference values: timestamp and scan position when sys sees each advance
   always @(posedge sys_clk)
-    if (dut.table_of_frames.advance && dut.table_of_frames.started < 64) begin
-      advance_time[dut.table_of_frames.started] = $realtime;
-      advance_scan[dut.table_of_frames.started] = dut.scan_position;
-      advance_seen[dut.table_of_frames.started] = 1;
+    if (dut.table_of_frames.advance && dut.table_of_frames.started < 256) begin
+      advance_stamp[dut.table_of_frames.started] = dut.timestamp;
+      advance_scan[dut.table_of_frames.started]  = dut.scan_position;
+      advance_seen[dut.table_of_frames.started]  = 1;
     end
+
+  task automatic table_lookup(input int frame);
+    @(negedge sys_clk) frame_table_frame = 12'(frame);
+    @(negedge sys_clk);
+  endtask
 
   // ---------------------------------------------------------------------------
   // Sequence
@@ -347,26 +354,51 @@ module tb_control;
     close_test("coincident scan strobes");
 
     // ---- frame table: each frame gets the timestamp and position of its start
+    // nothing written yet since the sys reset
+    for (int f = 0; f < 64; f++) begin
+      table_lookup(f);
+      check(frame_table_timestamp == 0 && frame_table_scan == 0,
+            $sformatf("frame %0d found before any frame start: scan %0d, timestamp %0d",
+                      f, frame_table_scan, frame_table_timestamp));
+    end
+
+    // 140 frame starts, then the table is read with the frames stopped
+    frame_spacing  = 100;
     frames_running = 1;
     fork
       forever begin
         scan_pixel = 1; #32_000; scan_pixel = 0; #200_000;
       end
     join_none
-    #(40 * 300 * 11_111);
-    for (int f = 0; f < 40; f++) begin
-      if (!advance_seen[f]) continue;
-      @(negedge sys_clk) frame_table_frame = 12'(f);
-      @(negedge sys_clk);
-      if (frame_count - 1 - f < 16) begin
-        check(frame_table_scan == advance_scan[f], $sformatf("frame %0d scan %0d, expected %0d", f, frame_table_scan, advance_scan[f]));
-        check(frame_table_timestamp != 0, $sformatf("frame %0d timestamp missing", f));
+    wait (frame_count >= 140);
+    frames_running = 0;
+    #1_000_000;
+    check(frame_count >= 140 && frame_count < 256, $sformatf("frame count %0d", frame_count));
+
+    // The newest 64 frames hit, up to 63 starts old. An older frame, one not
+    // yet started and one 2048 frames away share an index with a newer entry.
+    for (int f = 0; f < int'(frame_count) + 4; f++) begin
+      table_lookup(f);
+      if (f < int'(frame_count) && int'(frame_count) - 1 - f < 64) begin
+        check(advance_seen[f], $sformatf("frame %0d start not seen", f));
+        check(frame_table_scan == advance_scan[f] && frame_table_timestamp == advance_stamp[f],
+              $sformatf("frame %0d, %0d starts old: scan %0d, timestamp %0d, expected %0d and %0d", f,
+                        int'(frame_count) - 1 - f, frame_table_scan, frame_table_timestamp, advance_scan[f],
+                        advance_stamp[f]));
       end else begin
-        check(frame_table_timestamp == 0 && frame_table_scan == 0, $sformatf("frame %0d older than 16 not zero", f));
+        check(frame_table_timestamp == 0 && frame_table_scan == 0,
+              $sformatf("frame %0d, %0d starts old, not zero: scan %0d, timestamp %0d", f,
+                        int'(frame_count) - 1 - f, frame_table_scan, frame_table_timestamp));
+      end
+      if (f >= int'(frame_count) - 64 && f < int'(frame_count)) begin
+        table_lookup(f + 2048);
+        check(frame_table_timestamp == 0 && frame_table_scan == 0,
+              $sformatf("frame %0d found in the entry of frame %0d", f + 2048, f));
       end
     end
-    check(frame_count >= 35, $sformatf("frame count %0d", frame_count));
     close_test("frame table");
+    frame_spacing  = 300;
+    frames_running = 1;
 
     // ---- stripe reset in mid-frame: count restarts, no entry is made by the reset
     last_frame = frame_count - 1;
@@ -388,6 +420,25 @@ module tb_control;
     check(advance_seen[0] && advance_seen[1], "frames after a stripe reset not from 0");
     close_test("stripe reset and frame table");
     frames_running = 0;
+
+    // ---- sys reset: the entries written before it read zeros
+    last_frame = frame_count - 1;
+    check(last_frame >= 3, $sformatf("frame count %0d before the sys reset", frame_count));
+    plls_dropped = 1;
+    sys_pll_locked = 0;
+    wait (sys_reset);
+    #1_000_000;
+    sys_pll_locked = 1;
+    wait (!sys_reset);
+    wait (!rx_left_reset && !rx_right_reset && !rgmii_rx_reset);
+    plls_dropped = 0;
+    for (int f = 0; f <= last_frame; f++) begin
+      table_lookup(f);
+      check(frame_table_timestamp == 0 && frame_table_scan == 0,
+            $sformatf("frame %0d written before the sys reset found after it: scan %0d, timestamp %0d",
+                      f, frame_table_scan, frame_table_timestamp));
+    end
+    close_test("frame table after a sys reset");
 
     // ---- flash: identification, program and read back in the primary region
     register_write(4, 0);
