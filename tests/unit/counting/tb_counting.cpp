@@ -37,6 +37,7 @@ constexpr uint32_t kFrameBase     = 4090;  // frame numbers cross a 12-bit wrap
 constexpr uint64_t kWaitLimit     = 4000000;
 constexpr int      kCountMax      = 511;
 constexpr int      kFrameEndExtra = 8;  // drain L + 3, losses 4, frame end 1
+constexpr uint64_t kNoMarker      = ~0ull;
 
 // register word indices
 constexpr int kFramesPerFraction = 0x00;
@@ -75,6 +76,8 @@ struct StreamItem {
   uint64_t word;
   bool is_record;
   int x, y, k;
+  uint32_t marker_frame = 0;  // on a marker's word 0
+  bool seen = false;
 };
 
 struct SentRecord {
@@ -93,6 +96,12 @@ struct SentFrame {
 struct MarkerPacket {
   uint32_t frame;
   uint64_t words[9];
+};
+
+struct PacketSent {
+  bool marker;
+  uint64_t start, end;
+  uint32_t number;
 };
 
 struct Fraction {
@@ -128,6 +137,13 @@ class Testbench {
     d.record_valid = present;
     d.record_data = present ? stream_.front().word : (uint64_t(rng_()) << 32 | rng_());
     d.record_marker = ((d.record_data >> 28) & 0xFFF) == 0;
+
+    // a marker waits from its word 0 at the head to the start of its packet
+    if (present && !in_reset && !stream_.front().seen && d.record_marker && (d.record_data >> 60) == 0) {
+      stream_.front().seen = true;
+      markers_waiting_.push_back(cycle_);
+      marker_seen_[stream_.front().marker_frame] = cycle_;
+    }
 
     // controller ready, from a pattern or at random
     if (pattern_armed_ && present) { pattern_armed_ = false; pattern_running_ = true; }
@@ -182,6 +198,7 @@ class Testbench {
     waiting_write_ = write;
     waiting_address_ = address;
     waiting_data_ = data & kWordMask;
+    status_now_ = d.variant_status;
     observe_packet(d.packet_valid, link_ready, d.packet_data, d.packet_last, d.packet_length, in_reset);
     uint32_t next_table_frame = d.frame_table_frame;
     if (took) stream_taken_cycle_ = cycle_;
@@ -238,6 +255,12 @@ class Testbench {
   }
 
   uint32_t status() const { return dut_->variant_status; }
+
+  // bytes of the fraction packet being sent that the link has not taken, or -1
+  int fraction_bytes_left() const {
+    if (!in_packet_ || packet_length_ == 88) return -1;
+    return int(packet_length_ - packet_bytes_.size());
+  }
   uint32_t next_frame() const { return kFrameBase + frame_index_; }
   bool record_ready() const { return dut_->record_ready; }
 
@@ -274,6 +297,8 @@ class Testbench {
       in_packet_ = true;
       packet_bytes_.clear();
       packet_length_ = length;
+      packet_start_ = cycle_;
+      packet_marker_wait_ = markers_waiting_.empty() ? kNoMarker : markers_waiting_.front();
     } else if (length != packet_length_) {
       fail("packet_length changed inside a packet");
     }
@@ -308,12 +333,26 @@ class Testbench {
       for (int i = 0; i < 9; ++i)
         for (int j = 0; j < 8; ++j) m.words[i] = (m.words[i] << 8) | b[16 + 8 * i + j];
       markers_.push_back(m);
+      packets_.push_back({true, packet_start_, cycle_, m.frame});
+      if (markers_waiting_.empty()) fail("marker packet of a marker never seen at the head");
+      else markers_waiting_.pop_front();
       if (verbose_) printf("    cycle %llu: marker %d sent\n", (unsigned long long)cycle_, int(m.frame - kFrameBase));
       return;
     }
     if (type != 1) { fail("packet type"); return; }
 
     if (seq != fraction_seq_++) fail("fraction sequence number");
+
+    // The packetizer's readiness is registered, so a fraction packet may
+    // still start in the cycle after a marker word reaches the head.
+    if (packet_marker_wait_ != kNoMarker && packet_start_ >= packet_marker_wait_ + 2)
+      fail("fraction packet started " + std::to_string(packet_start_ - packet_marker_wait_) +
+           " cycles after a marker reached the head");
+    packets_.push_back({false, packet_start_, cycle_, arg0});
+    if (!markers_waiting_.empty() && cycle_ >= markers_waiting_.front() + 2) {
+      if (status_now_ & kMarkerWaiting) ++ends_marker_pending_;
+      else ++ends_marker_coming_;
+    }
     if ((arg1 & 0xFF) != 0 || (flags & 0xFE) != 0) fail("fraction header reserved bits");
     uint32_t offset = arg1 >> 8;
     size_t body = b.size() - 16;
@@ -379,6 +418,7 @@ class Testbench {
       payloads[size_t(i)] = payload;
       push_raw((uint64_t(i) << 60) | (((payload >> 16) & 0xFFFFF) << 40) |
                (uint64_t(number & 0xFFF) << 16) | (payload & 0xFFFF));
+      if (i == 0) stream_.back().marker_frame = number;
     }
     marker_payloads_[number] = payloads;
     ++frame_index_;
@@ -412,6 +452,8 @@ class Testbench {
     marker_seq_ = 0;
     fraction_seq_ = 0;
     segment_first_frame_ = kFrameBase + taken_frame_index_;
+    markers_waiting_.clear();
+    for (auto& item : stream_) item.seen = false;
     current_frame().records.clear();
     current_frame().begun = false;
     current_frame().begun_in_clear = false;
@@ -623,6 +665,10 @@ class Testbench {
   uint64_t drain_start_ = 0;
   uint64_t drain_longest_ = 0;
   int last_clear_cycle_takes_ = 0;
+  std::vector<PacketSent> packets_;
+  std::map<uint32_t, uint64_t> marker_seen_;
+  int ends_marker_pending_ = 0;  // fraction packet ends with a marker waiting
+  int ends_marker_coming_ = 0;
 
  private:
   std::unique_ptr<Vvariant_core> dut_;
@@ -642,6 +688,10 @@ class Testbench {
   size_t pattern_position_ = 0;
   bool pattern_armed_ = false, pattern_running_ = false;
   bool in_packet_ = false;
+  uint64_t packet_start_ = 0;
+  uint64_t packet_marker_wait_ = 0;
+  std::deque<uint64_t> markers_waiting_;
+  uint32_t status_now_ = 0;
   std::vector<uint8_t> packet_bytes_;
   uint32_t packet_length_ = 0;
   uint32_t marker_seq_ = 0, fraction_seq_ = 0;
@@ -872,6 +922,79 @@ int test_clear_start() {
   return tb.errors();
 }
 
+// Markers reach the head of the FIFO at set times before the end of a fraction
+// packet, one to three at a time, while a sweep keeps the next fraction packet
+// ready. The link takes a byte every fourth cycle. Every marker must leave
+// before the next fraction packet, and the markers of a group one after the
+// other. With the SRAM ready one cycle in ten, the frame end waits on the
+// drain, so a marker is still being collected when the packet ends.
+int test_marker_priority() {
+  Testbench tb(31);
+  start(tb, 1);
+  tb.link_slow_ = 4;
+  tb.push_record(2, 1, 3);
+  tb.push_marker();
+
+  struct Group {
+    uint32_t first, last;
+  };
+  std::vector<Group> groups;
+  for (double ready : {1.0, 0.1}) {
+    tb.sram_ready_probability_ = ready;
+    for (int before : {0, 4, 8, 12, 16, 20, 24, 32, 40, 48, 64, 96}) {
+      // a frame end starts the next sweep once the last one has finished
+      bool kicked = false;
+      auto sending = [&] {
+        if (!kicked && !(tb.status() & kSweeping) && tb.fraction_bytes_left() < 0) {
+          tb.push_marker();
+          kicked = true;
+        }
+        return tb.fraction_bytes_left() * 4 > before + 64;
+      };
+      if (!tb.wait_until("a fraction packet", sending)) break;
+      if (!tb.wait_until("the packet's end", [&] { return tb.fraction_bytes_left() * 4 <= before; })) break;
+      Group group{tb.next_frame(), 0};
+      int markers = 1 + (before / 4) % 3;
+      for (int m = 0; m < markers; ++m) {
+        if (ready < 1.0) for (int r = 0; r < 4; ++r) tb.push_record(r, 2 + m, 1 + r);
+        tb.push_marker();
+      }
+      group.last = tb.next_frame() - 1;
+      groups.push_back(group);
+      tb.wait_until("the group's markers", [&] {
+        return !tb.markers_.empty() && tb.markers_.back().frame == group.last;
+      });
+    }
+  }
+  tb.sram_ready_probability_ = 1.0;
+  tb.settle();
+  tb.verify_segment();
+
+  // packets from the first marker's arrival to the last marker's packet
+  for (const Group& group : groups) {
+    uint64_t arrived = tb.marker_seen_[group.first];
+    int fractions_before = 0;
+    bool first_seen = false;
+    for (const PacketSent& packet : tb.packets_) {
+      if (packet.end < arrived) continue;
+      if (packet.marker && packet.number == group.last) break;
+      if (packet.marker && packet.number == group.first) first_seen = true;
+      if (packet.marker) continue;
+      if (first_seen) tb.fail("fraction packet between the markers of frames " +
+                              std::to_string(group.first - kFrameBase) + " and " +
+                              std::to_string(group.last - kFrameBase));
+      else ++fractions_before;
+    }
+    if (fractions_before > 1)
+      tb.fail(std::to_string(fractions_before) + " fraction packets before the marker of frame " +
+              std::to_string(group.first - kFrameBase));
+  }
+  printf("    %zu groups, fraction packets ended with a marker coming %d and pending %d times\n", groups.size(),
+         tb.ends_marker_coming_, tb.ends_marker_pending_);
+  if (tb.ends_marker_coming_ == 0) tb.fail("no fraction packet ended while a marker was being collected");
+  return tb.errors();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -893,6 +1016,7 @@ int main(int argc, char** argv) {
   tests.push_back({"registers", test_registers});
   tests.push_back({"reset_edges", test_reset_edges});
   tests.push_back({"clear_start", test_clear_start});
+  tests.push_back({"marker_priority", test_marker_priority});
 
   int passed = 0, failed = 0;
   for (auto& [name, run] : tests) {
