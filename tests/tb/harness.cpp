@@ -269,6 +269,7 @@ private:
     void               timestamp_check(const SentFrame& frame, const readout::FrameMarker& marker, uint64_t arrival,
                                        const std::string& name);
     void               frame_number_check(const std::vector<TappedFrame>& frames);
+    void               lookup_lag(const std::vector<TappedFrame>& frames);
 
     // hot-pixel list
     void               hot_pixel_writes(int frame, bool inside);
@@ -332,6 +333,7 @@ private:
     bool                      allow_drops_   = false;
     bool                      require_drops_ = false;
     bool                      markers_in_order_ = false;
+    long                      lookup_lag_limit_ = -1;
     std::set<size_t>          not_held_;  // sent frames marked not held
 
     // probe strobes every scan_period_ after one scan frame strobe
@@ -760,6 +762,8 @@ void Run::directive(const Directive& directive) {
         scan_probe(sim_.now + scan_period_);
     } else if (key == "markers_in_order") {
         markers_in_order_ = true;
+    } else if (key == "lookup_lag") {
+        lookup_lag_limit_ = number_of(directive, 1);
     } else if (key == "allow_drops") {
         allow_drops_ = true;
     } else if (key == "require_drops") {
@@ -1940,6 +1944,35 @@ void Run::hold_check(size_t sent, bool not_held, const std::string& name) {
         report.note(name + state + earlier + when);
 }
 
+// The variant core looks a frame up in the frame table once it has taken the
+// marker's last word, so the frame starts seen by then show how late the
+// lookup came. The table covers 63 starts after the frame's own.
+void Run::lookup_lag(const std::vector<TappedFrame>& frames) {
+    long     worst = -1;
+    uint32_t worst_frame = 0;
+    for (const auto& frame : frames) {
+        uint32_t number = readout::unpack_marker(frame.marker).frame_number;
+        const SentFrame* sent = nullptr;
+        for (const auto& candidate : sent_)
+            if (candidate.frame.number == number && candidate.start_time && candidate.start_time < frame.time)
+                sent = &candidate;
+        if (!sent) continue;
+        auto first = std::upper_bound(frame_starts.begin(), frame_starts.end(), sent->start_time);
+        auto last  = std::upper_bound(frame_starts.begin(), frame_starts.end(), frame.time);
+        if (long(last - first) > worst) {
+            worst       = long(last - first);
+            worst_frame = number;
+        }
+    }
+    if (worst < 0) return;
+    std::string text = "frame " + std::to_string(worst_frame) + ": marker taken " + std::to_string(worst) +
+                       " frame starts after its own, the most of the run";
+    if (lookup_lag_limit_ >= 0 && worst > lookup_lag_limit_)
+        report.fail(text + ", the case allows " + std::to_string(lookup_lag_limit_));
+    else
+        report.note(text);
+}
+
 void Run::compare() {
     hot_pixel_tables();
     hot_pixel_final_check();
@@ -1998,6 +2031,7 @@ void Run::compare() {
     }
 
     frame_number_check(frames);
+    lookup_lag(frames);
 
     // -- markers in frame order, every frame once
     if (markers_in_order_) {
