@@ -1944,8 +1944,8 @@ void Run::hold_check(size_t sent, bool not_held, const std::string& name) {
         report.note(name + state + earlier + when);
 }
 
-// The variant core looks a frame up in the frame table once it has taken the
-// marker's last word, so the frame starts seen by then show how late the
+// A frame's last lookup in the frame table comes as the variant core takes its
+// marker's last word, so the frame starts seen by then show how late that
 // lookup came. The table covers 63 starts after the frame's own.
 void Run::lookup_lag(const std::vector<TappedFrame>& frames) {
     long     worst = -1;
@@ -1964,7 +1964,10 @@ void Run::lookup_lag(const std::vector<TappedFrame>& frames) {
             worst_frame = number;
         }
     }
-    if (worst < 0) return;
+    if (worst < 0) {
+        if (lookup_lag_limit_ >= 0) report.fail("lookup_lag: no marker of a started frame reached the variant core");
+        return;
+    }
     std::string text = "frame " + std::to_string(worst_frame) + ": marker taken " + std::to_string(worst) +
                        " frame starts after its own, the most of the run";
     if (lookup_lag_limit_ >= 0 && worst > lookup_lag_limit_)
