@@ -273,6 +273,9 @@ hold_by_timing                  the frame is compared with the model if the sort
                                 frame four before it was not written at its frame start
 markers_in_order                the markers taken by the variant core number the frames 0, 1,
                                 2 and so on, each once
+lookup_lag N                    the case fails if the variant core takes a marker's last word
+                                more than N frame starts after the frame's own start. Every
+                                case notes the most it saw.
 after_sync FRAMES NS DIRECTIVE  the directive NS nanoseconds after the frame sync of the frame
                                 sent FRAMES frames before this one (0 this frame), so that the
                                 frames queued ahead keep the sensor going while it runs
@@ -483,6 +486,10 @@ held_marker_frame_table               forty frames of two row times behind held 
                                       packets waiting behind fraction packets, probe strobes      timestamp, Event sort
                                       every 700 ns: every marker with the timestamp and probe
                                       count of its own frame start
+sweep_marker_frame_table              six hundred dark frames of two row times, one frame per     Scan position and
+                                      fraction, two whole sweeps among them, probe strobes every  timestamp, Packets
+                                      700 ns: every marker with the timestamp and probe count of
+                                      its own frame start, taken within 21 frame starts
 stripe_reset_marker_in_flight         stripe resets landing around the sort's write of a marker   Reset of one domain,
                                       among frames of two row times: markers lost or cut in the   Scan position and
                                       FIFO allowed, every marker that arrives with its own        timestamp
@@ -1123,12 +1130,11 @@ record or commit that made it. The release 1.0 figures are from
 =============================  ============================================  ============================
 Item                           Result                                        Source
 =============================  ============================================  ============================
-counting image, cases          58 passed, 0 failed, 3 known misses           CI step of the release run
-                               (hot_pixel_reset_queued_write,                of 5ef47b9
-                               held_marker_frame_table,
+counting image, cases          60 passed, 0 failed, 2 known misses           ``make run`` in ``tests/tb`` at
+                               (hot_pixel_reset_queued_write,                commit 15a855d
                                partial_frame_numbers)
-event image, cases             39 passed, 0 failed, 2 known misses           CI step of the release run
-                               (event_hot_pixel_reset_queued_write,          of 5ef47b9
+event image, cases             39 passed, 0 failed, 2 known misses           ``make run`` in ``tests/tb`` at
+                               (event_hot_pixel_reset_queued_write,          commit 15a855d
                                event_partial_frame_numbers)
 counting image, plants         9 of 9 planted reference faults caught        ``make faults`` at commit
                                                                              4b679cb
