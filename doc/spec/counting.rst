@@ -267,7 +267,9 @@ first to the last (packet_valid stays high), because a fraction packet starts
 only when all of its words are in the sweep buffer. At a packet boundary a
 waiting marker packet goes before the next fraction packet, and no fraction
 packet starts while a marker is collected or its first word waits at the head
-of the stripe-to-sys FIFO. Markers that wait for the link therefore leave one
+of the stripe-to-sys FIFO. The test is registered with the fraction packet's
+readiness, so a fraction packet can still start in the cycle in which a marker
+word first reaches the head. Markers that wait for the link therefore leave one
 after the other, with at most one fraction packet before the first of them. A
 marker packet takes 154 byte times (1.23 us) on the wire and frames start at least 3.9 us
 apart, so the markers keep up with the frames while a sweep runs, and the

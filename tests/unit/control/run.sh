@@ -54,8 +54,8 @@ plant() {
 plant monitor_undivided   clock_monitor.sv    '\.data_in  (divider\[3\])' '.data_in  (divider[0])'
 plant receiver_not_held   control.sv          'sys_reset_request || !left_clock_present  || left_reset_request' 'sys_reset_request || left_reset_request'
 plant table_off_by_one    frame_table.sv      'write_index   <= started\[5:0\];' 'write_index   <= count_seen[5:0];'
-plant table_tag_ignored   frame_table.sv      'entry_read\[69:64\] == tag_asked' '1'"'"'b1'
-plant table_valid_ignored frame_table.sv      'assign hit                   = entry_read_valid \&\& ' 'assign hit = '
+plant table_tag_ignored   frame_table.sv      '\&\& entry_tag\[frame_table_frame\[5:0\]\] == frame_table_frame\[11:6\];' ';'
+plant table_valid_ignored frame_table.sv      'hit       <= entry_valid\[frame_table_frame\[5:0\]\]' 'hit       <= 1'"'"'b1'
 plant golden_writable     flash_controller.sv '!(with_address \&\& in_primary)' '!with_address'
 plant frame_pixel_counted scan_sync.sv        'end else if (rising\[2\]) begin' 'end else if (rising[2] \&\& !rising[0]) begin'
 plant store_mid_word      flash_controller.sv "data_index\\[4:0\\] == 5'd31" "data_index[4:0] == 5'd15"

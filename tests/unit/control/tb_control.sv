@@ -207,7 +207,7 @@ module tb_control;
 
   task automatic table_lookup(input int frame);
     @(negedge sys_clk) frame_table_frame = 12'(frame);
-    @(negedge sys_clk);
+    repeat (2) @(negedge sys_clk);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -409,7 +409,7 @@ module tb_control;
 
     // a marker in flight across the reset still finds its entry
     @(negedge sys_clk) frame_table_frame = 12'(last_frame);
-    @(negedge sys_clk);
+    repeat (2) @(negedge sys_clk);
     check(frame_table_scan == last_scan && frame_table_timestamp != 0,
           $sformatf("frame %0d entry lost at the stripe reset: scan %0d, timestamp %0d",
                     last_frame, frame_table_scan, frame_table_timestamp));
