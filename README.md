@@ -271,13 +271,12 @@ built, each with its reason.
 | 30 | A hot-pixel write that meets a stripe reset in the sys_clk cycle after the register file accepts it can be lost while HOT_PIXEL_STATUS reads 2, and a list word that arrives in the reset's first stripe_clk cycle reaches the stripes, which the testbench's port monitor counts as an error. Case hot_pixel_reset_queued_write fails in both images and stays in as a known miss (design review finding 24) | The register file replies from the crossing's ready in the cycle of the write, but the crossing's start is registered a cycle later, when the reset has already cleared ready, so the write never starts. The fix is in the shell's MAC and not built. Whether a word arriving in the reset's first cycle may be applied is not settled: the hot-pixel design allows it and the monitor's rule does not |
 | 31 | The correction unit is 311 TRELLIS_COMB out of context at 5ef47b9, 15.2% above the 270 of release 1.0, against the hot-pixel list's target of a tenth more logic | The hot-pixel list itself added 5 (275 at 17d689c, runs/release/1.1.md). The other 36 come from numbering each row and frame-end request with its own frame (a four-entry queue of frame numbers), which mends records that took a dropped frame's number. The block RAMs are unchanged (2) |
 | 32 | The shell's receive parser was the worst sys_clk path of six of the eight routed runs of 17d689c (6 to 7 LUT, up to 8.18 ns). Its compares are registered since 030ed87, and the four event runs of 5ef47b9 no longer show it among their worst paths (worst sys_clk path 7.09 to 7.74 ns); the counting runs of 5ef47b9 did not finish | The map of 5ef47b9 was again chosen by estimated delays (known issue 8) (runs/release/1.3.md, runs/release/1.2.md) |
-| 33 | A marker whose frame-table lookup comes more than 16 frame starts after its frame began carries timestamp 0 and scan position 0. The counting image does so when a marker packet waits behind a fraction packet while frames of one or two row times go by: case held_marker_frame_table fails from frame 13 on and stays in as a known miss. In the event image the bound of the event sort holds only while the event ring has room for markers; a full ring holds markers back and was not simulated in that regime | The frame table keeps 16 entries, written at each frame start. The event sort releases a frame by the start of the twelfth frame after it, which covers the event image's path while the ring drains (specification, Event variant, Scan position and timestamp), but the counting core takes a marker only after the previous one has left and looks it up at the frame end. A fix needs a lookup that cannot fall behind the frame starts, such as the entry carried with the marker from the sort, which crosses the shell's interface |
 | 34 | A frame whose sync one side's receiver reset discards before the sequencer has paired it gets no frame start, no number and no marker. In case partial_frame_numbers (both images) the right receiver's reset falls 0.9 us after frame 3's sync; the frames after it are numbered one lower than the bench's count of syncs, so the bench's timestamp check fails on frames 6 and 7, and the case stays in as a known miss | Seen in the bench's frame-start log of the event case, not traced in the RTL. The specification (Clocks and resets, reset of one domain) counts frames started during the reset as dropped, but says nothing of a frame whose sync came before it. Whether the lost frame is counted anywhere was not examined |
-| 35 | A frame released at the event sort's lag limit (marker word 6 bit 3) loses the counts of the tokens that arrive after its marker, and its late records are counted as sort buffer overflows of a later frame. The merge unit reads a good blob of up to 1,024 pixels twice before its frame's token leaves, which behind frames of two row times can reach the limit | The limit bounds the frame-table lookups (known issue 33). The flag reports the release, not the counts it misses. Not seen in a top-level case after the merge unit's lost blobs were freed unread (5ef47b9) |
+| 35 | A frame released at the event sort's lag limit (marker word 6 bit 3) loses the counts of the tokens that arrive after its marker, and its late records are counted as sort buffer overflows of a later frame. The merge unit reads a good blob of up to 1,024 pixels twice before its frame's token leaves, which behind frames of two row times can reach the limit | The limit bounds how late the frame-table lookups come (specification, Event variant, Scan position and timestamp). The flag reports the release, not the counts it misses. Not seen in a top-level case after the merge unit's lost blobs were freed unread (5ef47b9) |
 | 36 | Seam margins: the merge unit's 32-entry seam pixel FIFOs rest on eight model frames per dose (deepest 12 at 0.0180 and 11 at 0.0191 electrons per pixel, 16 at 0.0286, 21 at 0.0382), with no tail estimate over 10,000 frames; above about twice the rated dose three long walks at once can overflow them (counted). The END of a fragment whose COMPLETE waits behind two or more unprocessed frame ends is abandoned with the wrong frame (the blob is lost and counted) | runs/merge/seam_overload.md, runs/merge/owed_end.md. The sustained track cases at 0.0180 and 0.0191 run only in the release (runs/tb/seam_dose_cases.md) |
 | 37 | Labeler limits found while mending its frame numbering: under a sustained flood several frames in a row can find all four frame tags held and lose every blob, counted as label overflows, which the model does not reproduce; the labeler's four-entry request queue and the correction unit's four-entry frame-end queue rest on bounds that were not proven from the sequencer's timing; EDGE, FRAME_START and FRAME_END entries are not counted against the 512-entry work queue | Found by reading the RTL and by the stripe unit cases (specification, Labeling). No top-level case drives these regimes |
 | 38 | The receive parser compares bytes up to byte 41 of a command frame with the previous frame's needed length, so a truncated command frame after a frame with an IP length of 24 or less, or of 65,520 or more, can pass the length check | Found by reading rtl/mac/frame_parser.sv when its compares were registered (behaviour unchanged, 0 differences in 24,598 random frames against the previous parser); not simulated as a fault. The fix is in the shell's MAC and not built |
-| 39 | Testbench limits: markers are matched to the last frame of their number synced before them, so a marker delayed past a stripe reset can be matched to a later frame of the same number; during LOCAL_IP writes and for 20 us after, the host model accepts the old address; the marker timestamp check allows 2.5 us; the mixed-address and after_sync lateness checks were not seen to fail; the seam overload cases allow late loss counts in up to 12 dark frames after an overloaded frame; the sustained track cases use the plain sensor's noise (6 ADU peak, about 2 ADU rms) rather than the track model's 3 ADU rms; `make -C tests/tb run` reuses a BUILD folder built for the other VARIANT, and then every case fails | doc/test_plan.rst |
+| 39 | Testbench limits: markers are matched to the last frame of their number synced before them, so a marker delayed past a stripe reset can be matched to a later frame of the same number; during LOCAL_IP writes and for 20 us after, the host model accepts the old address; the marker timestamp check allows 2.5 us; the mixed-address and after_sync lateness checks were not seen to fail; the seam overload cases allow late loss counts in up to 12 dark frames after an overloaded frame; the sustained track cases use the plain sensor's noise (6 ADU peak, about 2 ADU rms) rather than the track model's 3 ADU rms; `make -C tests/tb run` reuses a BUILD folder built for the other VARIANT, and then every case fails; no top-level case looks a marker up more than 12 frame starts after its frame's start (sweep_marker_frame_table at most 4, event_held_marker_frame_table 12), so the frame table's entries 17 to 64 starts back are exercised only by the control unit testbench, and the event image's bound with a full ring behind a lagging sort was not driven (a trial with brighter blobs lost them in the walk and never filled the ring) | doc/test_plan.rst |
 
 ## Layout
 
