@@ -16,14 +16,18 @@ for file in rtl/pkg/readout_pkg.sv rtl/merge/merge_fifo.sv rtl/merge/merge_momen
   cp "$root/$file" "$build/new/"
 done
 
-# -- both testbenches, traced
+# -- both testbenches, traced, with the flood frames of the seam load cases
+model=$root/model
+flood="$model/studies/chain.cpp $model/src/tracks.cpp $model/src/estimator.cpp"
 for tree in old new; do
-  verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-UNUSEDPARAM -O2 -CFLAGS "-std=c++17 -O2" \
+  verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-UNUSEDPARAM -O2 \
+    -CFLAGS "-std=c++17 -O2 -DFLOOD_FRAMES -I$model/include -I$model/studies" \
     --top-module merge_unit -GTIMEOUT_CYCLES=2048 -Mdir "$build/$tree/obj" \
     "$build/$tree"/readout_pkg.sv "$build/$tree"/merge_fifo.sv "$build/$tree"/merge_moments.sv \
-    "$build/$tree"/merge_unit.sv tb_merge.cpp -o tb > "$build/$tree/build.log" 2>&1 \
+    "$build/$tree"/merge_unit.sv tb_merge.cpp $flood -o tb > "$build/$tree/build.log" 2>&1 \
     || { tail -n 20 "$build/$tree/build.log"; exit 1; }
   MERGE_PORT_TRACE="$build/$tree/ports.txt" "$build/$tree/obj/tb" > "$build/$tree/tb.log" || true
+  MERGE_PORT_TRACE="$build/$tree/ports.txt" "$build/$tree/obj/tb" seam_load > "$build/$tree/tb_seam_load.log" || true
   [ -s "$build/$tree/ports.txt" ] || { echo "compare_ports: no trace from $tree"; exit 1; }
 done
 

@@ -595,8 +595,11 @@ Result simulate(const std::vector<Frame>& frames, const Options& options, uint32
             current = Measured{dut->estimator_frame, unpack(b), {}};
             state = PIXELS;
         }
-        if (port_trace() && start)
-            std::fprintf(port_trace(), "%ld start %u\n", cycle, unsigned(dut->estimator_frame));
+        if (port_trace() && start) {
+            std::fprintf(port_trace(), "%ld start %u", cycle, unsigned(dut->estimator_frame));
+            for (int w = 7; w >= 0; --w) std::fprintf(port_trace(), " %08x", unsigned(dut->estimator_moments[w]));
+            std::fprintf(port_trace(), "\n");
+        }
         if (port_trace() && pixel)
             std::fprintf(port_trace(), "%ld pixel %u %u %u %u\n", cycle, unsigned(dut->estimator_pixel_x),
                          unsigned(dut->estimator_pixel_y), unsigned(dut->estimator_pixel_intensity),
