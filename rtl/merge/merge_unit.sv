@@ -208,7 +208,7 @@ module merge_unit
       .clk         (clk),
       .reset       (reset),
       .write_valid (owed_write || (fragment_valid[s] && message_keep && ends_owed == 0)),
-      .write_data  (owed_write ? {FRAGMENT_FRAME_END[2:0], 38'd0} : {message[70:68], message[67:30]}),
+      .write_data  ({owed_write ? FRAGMENT_FRAME_END[2:0] : message[70:68], message[67:30]}),
       .full        (fragment_full),
       .read_valid  (fragment_head_valid[s]),
       .read_more   (fragment_more),
