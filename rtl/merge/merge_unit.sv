@@ -194,15 +194,17 @@ module merge_unit
     // engine takes always belong to the frame after the last step. The frame
     // number field of a FRAME_END is not used. A 64th owed FRAME_END is dropped
     // and counted.
-    assign owed_write = ends_owed != 0 && !fragment_full;
+    logic owed_add;
 
+    assign owed_write = ends_owed != 0 && !fragment_full;
+    assign owed_add   = fragment_valid[s] && message_end && (fragment_full || ends_owed != 0) && ends_owed != 6'd63;
+
+    // one adder, minus one as all ones
     always_ff @(posedge clk)
       if (reset)
         ends_owed <= '0;
-      else
-        ends_owed <= ends_owed + 6'(fragment_valid[s] && message_end && (fragment_full || ends_owed != 0)
-                                    && ends_owed != 6'd63)
-                               - 6'(owed_write);
+      else if (owed_add != owed_write)
+        ends_owed <= ends_owed + {{5{owed_write}}, 1'b1};
 
     merge_fifo #(.WIDTH(41), .DEPTH_BITS(4)) fragment_fifo (
       .clk         (clk),
