@@ -1078,53 +1078,40 @@ module merge_unit
     else
       work_ready_q <= fragment_pop == '0 && |head_work && engine_stripe == work_first;
 
-  // The head view is taken through three multiplexers in parallel, one for
-  // each source of engine_stripe, and the engine state picks among them at the
-  // register. The fragment FIFOs lie across the die, and the state decode that
-  // picks the stripe no longer comes before their long nets (the stripe_clk
-  // worst path of the routed event image of b6ac4f2, 12.19 ns). head_next
-  // equals fragment_head[engine_stripe] in every state.
+  // The head view is one AND-OR of the eight heads, selected by registers
+  // alone. The source of the engine's stripe is registered from the engine's
+  // next state, so no state decode comes before the long nets of the fragment
+  // FIFOs, which lie across the die (the stripe_clk worst path of the routed
+  // event image of b6ac4f2, 12.19 ns, ran through such a decode).
   logic [40:0] head_next;
   logic        head_valid_next;
-  (* keep *) logic [41:0] view_pick;
-  (* keep *) logic [41:0] view_scan;
-  (* keep *) logic [41:0] view_work;
+  logic [1:0]  stripe_source;
 
-  // each view an AND-OR of the eight heads, so synthesis does not share one
-  // shifter between them
-  always_comb begin
-    view_pick = '0;
-    view_scan = '0;
-    view_work = '0;
-    for (int s = 0; s < 8; s++) begin
-      view_pick |= work_pick == 3'(s)      ? {fragment_head_valid[s], fragment_head[s]} : '0;
-      view_scan |= scan_step[2:0] == 3'(s) ? {fragment_head_valid[s], fragment_head[s]} : '0;
-      view_work |= work_stripe == 3'(s)    ? {fragment_head_valid[s], fragment_head[s]} : '0;
-    end
-  end
-
-  // which register names the engine's stripe, decoded once for engine_stripe
-  // and for the head view
-  logic [1:0] stripe_source;
   localparam logic [1:0] SOURCE_PICK = 2'd0;
   localparam logic [1:0] SOURCE_SCAN = 2'd1;
   localparam logic [1:0] SOURCE_WORK = 2'd2;
 
-  always_comb begin
-    case (engine_state)
-      ENGINE_IDLE:     stripe_source = SOURCE_PICK;
+  function automatic logic [1:0] source_of(input engine_state_t state);
+    case (state)
+      ENGINE_IDLE:     source_of = SOURCE_PICK;
       ENGINE_ROW_SCAN,
-      ENGINE_ROW_LOAD: stripe_source = SOURCE_SCAN;
-      default:         stripe_source = SOURCE_WORK;
+      ENGINE_ROW_LOAD: source_of = SOURCE_SCAN;
+      default:         source_of = SOURCE_WORK;
+    endcase
+  endfunction
+
+  always_comb begin
+    case (stripe_source)
+      SOURCE_PICK: engine_stripe = work_pick;
+      SOURCE_SCAN: engine_stripe = scan_step[2:0];
+      default:     engine_stripe = work_stripe;
     endcase
   end
 
   always_comb begin
-    case (stripe_source)
-      SOURCE_PICK: {head_valid_next, head_next} = view_pick;
-      SOURCE_SCAN: {head_valid_next, head_next} = view_scan;
-      default:     {head_valid_next, head_next} = view_work;
-    endcase
+    {head_valid_next, head_next} = '0;
+    for (int s = 0; s < 8; s++)
+      {head_valid_next, head_next} |= engine_stripe == 3'(s) ? {fragment_head_valid[s], fragment_head[s]} : '0;
   end
 
   always_ff @(posedge clk)
@@ -1439,20 +1426,13 @@ module merge_unit
   assign choose_row     = !choose_token && !abandon && !end_valid && !any_work
                           && !(measure_ready && stream_idle) && barrier_ready;
 
-  always_comb begin
-    case (stripe_source)
-      SOURCE_PICK: engine_stripe = work_pick;
-      SOURCE_SCAN: engine_stripe = scan_step[2:0];
-      default:     engine_stripe = work_stripe;
-    endcase
-  end
-
   // ---------------------------------------------------------------------------
   // engine sequence
 
   always_ff @(posedge clk)
     if (reset) begin
       engine_state        <= ENGINE_IDLE;
+      stripe_source       <= SOURCE_PICK;
       find_return         <= ENGINE_IDLE;
       union_return        <= ENGINE_IDLE;
       wait_return         <= ENGINE_IDLE;
@@ -1475,6 +1455,9 @@ module merge_unit
       work_stripe         <= '0;
       scan_step           <= '0;
     end else begin
+      engine_state_t engine_next;
+
+      engine_next = engine_state;
       stream_go <= 1'b0;
 
       // seam records pass through, the token is placed when none is in flight
@@ -1487,17 +1470,17 @@ module merge_unit
 
         ENGINE_IDLE:
           if (choose_token) begin
-            engine_state <= ENGINE_TOKEN;
+            engine_next  = ENGINE_TOKEN;
           end else if (choose_abandon) begin
             walk         <= '0;
             pending_slot <= '0;
-            engine_state <= ENGINE_ABANDON_STEP;
+            engine_next  = ENGINE_ABANDON_STEP;
           end else if (choose_end) begin
             end_entry    <= end_head;
             find_stripe  <= end_head.stripe;
             find_id      <= end_head.id;
             find_return  <= ENGINE_END_FOUND;
-            engine_state <= ENGINE_FIND_MAP;
+            engine_next  = ENGINE_FIND_MAP;
           end else if (choose_work) begin
             work_stripe  <= head_stripe;
             work_entry   <= head;
@@ -1505,10 +1488,10 @@ module merge_unit
             find_id      <= head[37:25];
             if (head[40:38] == FRAGMENT_MERGE[2:0]) begin
               find_return  <= ENGINE_MERGE_AWAY;
-              engine_state <= ENGINE_FIND_MAP;
+              engine_next  = ENGINE_FIND_MAP;
             end else if (head[40:38] == FRAGMENT_COMPLETE[2:0]) begin
               find_return  <= ENGINE_COMPLETE_FOUND;
-              engine_state <= ENGINE_FIND_MAP;
+              engine_next  = ENGINE_FIND_MAP;
             end
           end else if (choose_measure) begin
             measure_root      <= ready_q;
@@ -1516,21 +1499,21 @@ module merge_unit
             pending_slot      <= ready_q;
             measure_bad       <= 1'b0;
             measure_oversized <= 1'b0;
-            engine_state      <= ENGINE_MEASURE_IDENTITY;
+            engine_next       = ENGINE_MEASURE_IDENTITY;
           end else if (choose_row) begin
             scan_step    <= '0;
             row_any      <= 1'b0;
             row_match    <= '0;
-            engine_state <= ENGINE_ROW_SCAN;
+            engine_next  = ENGINE_ROW_SCAN;
           end
 
         ENGINE_WAIT:
-          engine_state <= wait_return;
+          engine_next  = wait_return;
 
         // find: fragment id to slot and root, allocating on a miss
         ENGINE_FIND_MAP: begin
           wait_return  <= ENGINE_FIND_READ;
-          engine_state <= ENGINE_WAIT;
+          engine_next  = ENGINE_WAIT;
         end
 
         ENGINE_FIND_READ: begin
@@ -1539,7 +1522,7 @@ module merge_unit
           map_head        <= map_q;
           find_same_label <= 1'b0;
           wait_return     <= ENGINE_FIND_CHECK;
-          engine_state    <= ENGINE_WAIT;
+          engine_next     = ENGINE_WAIT;
         end
 
         ENGINE_FIND_CHECK: begin
@@ -1549,7 +1532,7 @@ module merge_unit
             map_slot      <= slot_identity.shadow;
             link_slot     <= map_slot;
             link_identity <= slot_identity;
-            engine_state  <= ENGINE_SHADOW;
+            engine_next   = ENGINE_SHADOW;
           end else if (find_hit) begin
             find_slot     <= map_slot;
             find_root     <= slot_identity.parent;
@@ -1564,8 +1547,8 @@ module merge_unit
             find_ok       <= 1'b0;
           end
           if (!(!find_hit && label_match && slot_identity.shadow_valid))
-            engine_state <= engine_state_t'(find_hit && find_return != ENGINE_END_FOUND ? ENGINE_FIND_FRAME
-                                                                                          : find_return);
+            engine_next  = engine_state_t'(find_hit && find_return != ENGINE_END_FOUND ? ENGINE_FIND_FRAME
+                                                                                         : find_return);
         end
 
         // A slot taken by an END takes the frame of the first fragment message
@@ -1574,87 +1557,87 @@ module merge_unit
         // frame is never joined.
         ENGINE_FIND_FRAME: begin
           if (pending_read.framed && pending_read.parity != engine_parity) find_ok <= 1'b0;
-          engine_state <= find_return;
+          engine_next  = find_return;
         end
 
         ENGINE_SHADOW: begin
           pending_slot <= free_pick[5:0];
-          engine_state <= ENGINE_SHADOW_CUT;
+          engine_next  = ENGINE_SHADOW_CUT;
         end
 
         ENGINE_SHADOW_CUT:
-          engine_state <= ENGINE_FIND_CHECK;
+          engine_next  = ENGINE_FIND_CHECK;
 
         // union: every member of the gone set is relabelled to the kept root
         ENGINE_UNION_KEEP: begin
           wait_return  <= ENGINE_UNION_GONE;
-          engine_state <= ENGINE_WAIT;
+          engine_next  = ENGINE_WAIT;
         end
 
         ENGINE_UNION_GONE: begin
           pending_slot  <= union_gone;
           keep_identity <= slot_identity;
           wait_return   <= ENGINE_UNION_LINK;
-          engine_state  <= ENGINE_WAIT;
+          engine_next   = ENGINE_WAIT;
         end
 
         ENGINE_UNION_LINK: begin
           pending_slot  <= union_keep;
           gone_identity <= slot_identity;
           gone_pending  <= pending_read.count;
-          engine_state  <= ENGINE_UNION_ROOT;
+          engine_next   = ENGINE_UNION_ROOT;
         end
 
         ENGINE_UNION_ROOT: begin
           relabel      <= gone_identity.next;
-          engine_state <= engine_state_t'(gone_identity.next == union_gone ? union_return
-                                                                            : ENGINE_RELABEL_READ);
+          engine_next  = engine_state_t'(gone_identity.next == union_gone ? union_return
+                                                                           : ENGINE_RELABEL_READ);
         end
 
         ENGINE_RELABEL_READ: begin
           wait_return  <= ENGINE_RELABEL;
-          engine_state <= ENGINE_WAIT;
+          engine_next  = ENGINE_WAIT;
         end
 
         ENGINE_RELABEL: begin
           relabel      <= slot_identity.next;
-          engine_state <= engine_state_t'(slot_identity.next == union_gone ? union_return
-                                                                            : ENGINE_RELABEL_READ);
+          engine_next  = engine_state_t'(slot_identity.next == union_gone ? union_return
+                                                                           : ENGINE_RELABEL_READ);
         end
 
         ENGINE_DECREMENT_READ: begin
           pending_q    <= pending_read;
-          engine_state <= ENGINE_DECREMENT;
+          engine_next  = ENGINE_DECREMENT;
         end
 
         ENGINE_DECREMENT:
-          engine_state <= ENGINE_IDLE;
+          engine_next  = ENGINE_IDLE;
 
         // MERGE: the merged-away label leaves its stripe's pending count
         ENGINE_MERGE_AWAY: begin
           first_root   <= find_root;
           find_id      <= work_entry[24:12];
           find_return  <= ENGINE_MERGE_SURVIVOR;
-          engine_state <= engine_state_t'(find_ok ? ENGINE_FIND_MAP : ENGINE_IDLE);
+          engine_next  = engine_state_t'(find_ok ? ENGINE_FIND_MAP : ENGINE_IDLE);
         end
 
         ENGINE_MERGE_SURVIVOR:
           if (!find_ok) begin
-            engine_state <= ENGINE_IDLE;
+            engine_next  = ENGINE_IDLE;
           end else if (find_root != first_root) begin
             union_keep   <= first_root;
             union_gone   <= find_root;
             union_return <= ENGINE_MERGE_JOIN;
-            engine_state <= ENGINE_UNION_KEEP;
+            engine_next  = ENGINE_UNION_KEEP;
           end else begin
-            engine_state <= ENGINE_MERGE_JOIN;
+            engine_next  = ENGINE_MERGE_JOIN;
           end
 
         ENGINE_MERGE_JOIN: begin
           decrement_root   <= first_root;
           pending_slot     <= first_root;
           decrement_amount <= 2'd2;
-          engine_state     <= ENGINE_DECREMENT_READ;
+          engine_next      = ENGINE_DECREMENT_READ;
         end
 
         // COMPLETE, then MOMENT beat 0 (rows) and beat 3 (oversized)
@@ -1665,7 +1648,7 @@ module merge_unit
           beat_y_max     <= '0;
           beat_tall      <= 1'b0;
           beat_oversized <= 1'b0;
-          engine_state   <= ENGINE_BEAT_FIRST;
+          engine_next    = ENGINE_BEAT_FIRST;
         end
 
         ENGINE_BEAT_FIRST:
@@ -1673,10 +1656,10 @@ module merge_unit
             if (head[40:38] == FRAGMENT_MOMENT[2:0]) begin
               beat_y_max   <= head[20:11];
               beat_tall    <= head[20:11] - head[10:1] >= 10'd512;
-              engine_state <= ENGINE_BEAT_LAST;
+              engine_next  = ENGINE_BEAT_LAST;
             end else begin
               beat_lost    <= 1'b1;
-              engine_state <= engine_state_t'(find_ok ? ENGINE_COMPLETE_CLOSE : ENGINE_IDLE);
+              engine_next  = engine_state_t'(find_ok ? ENGINE_COMPLETE_CLOSE : ENGINE_IDLE);
             end
           end
 
@@ -1684,31 +1667,31 @@ module merge_unit
           if (beat_head_ready) begin
             if (head[40:38] == FRAGMENT_MOMENT[2:0]) beat_oversized <= head[29];
             else beat_lost <= 1'b1;
-            engine_state <= engine_state_t'(find_ok ? ENGINE_COMPLETE_CLOSE : ENGINE_IDLE);
+            engine_next  = engine_state_t'(find_ok ? ENGINE_COMPLETE_CLOSE : ENGINE_IDLE);
           end
 
         ENGINE_COMPLETE_CLOSE: begin
           decrement_root   <= first_root;
           pending_slot     <= first_root;
           decrement_amount <= 2'd1;
-          engine_state     <= ENGINE_DECREMENT_READ;
+          engine_next      = ENGINE_DECREMENT_READ;
         end
 
         // END: the pixel list joins its slot
         ENGINE_END_FOUND: begin
           first_root   <= find_root;
           was_closed   <= pending_read.ended;
-          engine_state <= engine_state_t'(find_ok ? ENGINE_END_LIST : ENGINE_END_DROP);
+          engine_next  = engine_state_t'(find_ok ? ENGINE_END_LIST : ENGINE_END_DROP);
         end
 
         ENGINE_END_DROP:
-          if (!end_entry.has_pixels || !free_full) engine_state <= ENGINE_IDLE;
+          if (!end_entry.has_pixels || !free_full) engine_next = ENGINE_IDLE;
 
         ENGINE_END_LIST: begin
           decrement_root   <= first_root;
           pending_slot     <= first_root;
           decrement_amount <= 2'd1;
-          engine_state     <= ENGINE_DECREMENT_READ;
+          engine_next      = ENGINE_DECREMENT_READ;
         end
 
         // rows: stripes 0 to 7 scanned for the lowest row, then loaded, then
@@ -1731,9 +1714,9 @@ module merge_unit
             right_mask <= '0;
             if (row_any || scan_lower) begin
               row_current  <= scan_lower ? head[37:28] : row_first;
-              engine_state <= ENGINE_ROW_LOAD;
+              engine_next  = ENGINE_ROW_LOAD;
             end else begin
-              engine_state <= ENGINE_FRAME;
+              engine_next  = ENGINE_FRAME;
             end
           end
         end
@@ -1746,37 +1729,37 @@ module merge_unit
           end
           if (scan_step == 4'd8) begin
             previous_adjacent <= row_last_valid && row_current == row_last + 10'd1;
-            engine_state      <= ENGINE_SEAM_NEXT;
+            engine_next       = ENGINE_SEAM_NEXT;
             seams_left        <= 7'h7F;
           end
         end
 
         ENGINE_SEAM_NEXT:
           if ((seams_left & seam_candidates) == '0) begin
-            engine_state <= ENGINE_ROW_DONE;
+            engine_next  = ENGINE_ROW_DONE;
           end else begin
             seams_left   <= seams_left & seam_candidates;
-            engine_state <= ENGINE_SEAM_CURRENT;
+            engine_next  = ENGINE_SEAM_CURRENT;
           end
 
         ENGINE_SEAM_CURRENT: begin
           seam         <= seam_pick;
           seams_left[seam_pick] <= 1'b0;
           pair         <= '0;
-          engine_state <= ENGINE_SEAM_PREVIOUS;
+          engine_next  = ENGINE_SEAM_PREVIOUS;
         end
 
         ENGINE_SEAM_PREVIOUS:
-          engine_state <= ENGINE_SEAM;
+          engine_next  = ENGINE_SEAM;
 
         ENGINE_SEAM:
           if (pair_valid) begin
             find_stripe  <= seam;
             find_id      <= pair_first;
             find_return  <= ENGINE_SEAM_FIRST;
-            engine_state <= ENGINE_FIND_MAP;
+            engine_next  = ENGINE_FIND_MAP;
           end else begin
-            engine_state <= ENGINE_PAIR_NEXT;
+            engine_next  = ENGINE_PAIR_NEXT;
           end
 
         ENGINE_SEAM_FIRST: begin
@@ -1784,7 +1767,7 @@ module merge_unit
           find_stripe  <= seam + 3'd1;
           find_id      <= pair_second;
           find_return  <= ENGINE_SEAM_SECOND;
-          engine_state <= engine_state_t'(find_ok ? ENGINE_FIND_MAP : ENGINE_PAIR_NEXT);
+          engine_next  = engine_state_t'(find_ok ? ENGINE_FIND_MAP : ENGINE_PAIR_NEXT);
         end
 
         ENGINE_SEAM_SECOND:
@@ -1792,17 +1775,17 @@ module merge_unit
             union_keep   <= first_root;
             union_gone   <= find_root;
             union_return <= ENGINE_PAIR_NEXT;
-            engine_state <= ENGINE_UNION_KEEP;
+            engine_next  = ENGINE_UNION_KEEP;
           end else begin
-            engine_state <= ENGINE_PAIR_NEXT;
+            engine_next  = ENGINE_PAIR_NEXT;
           end
 
         ENGINE_PAIR_NEXT:
           if (pair == 2'd2) begin
-            engine_state <= ENGINE_SEAM_NEXT;
+            engine_next  = ENGINE_SEAM_NEXT;
           end else begin
             pair         <= pair + 2'd1;
-            engine_state <= ENGINE_SEAM;
+            engine_next  = ENGINE_SEAM;
           end
 
         ENGINE_ROW_DONE: begin
@@ -1811,7 +1794,7 @@ module merge_unit
           row_last_valid      <= 1'b1;
           previous_left_mask  <= left_mask;
           previous_right_mask <= right_mask;
-          engine_state        <= ENGINE_IDLE;
+          engine_next         = ENGINE_IDLE;
         end
 
         // frame end: a third frame is never opened, the oldest is abandoned
@@ -1823,49 +1806,49 @@ module merge_unit
             frame_ahead    <= 1'b1;
             timer          <= '0;
           end
-          engine_state <= ENGINE_IDLE;
+          engine_next  = ENGINE_IDLE;
         end
 
         // abandon: every slot of the oldest frame is freed and counted
         // Each slot takes a step cycle, in which the used bit of the walk is
         // registered, to keep the 64-way select out of the decision.
         ENGINE_ABANDON_STEP:
-          engine_state <= ENGINE_ABANDON;
+          engine_next  = ENGINE_ABANDON;
 
         ENGINE_ABANDON:
           if (walk_used && pending_read.parity == measure_parity) begin
             wait_return  <= engine_state_t'(pending_read.ended ? ENGINE_ABANDON_LIST : ENGINE_ABANDON_FREE);
-            engine_state <= engine_state_t'(pending_read.ended ? ENGINE_WAIT : ENGINE_ABANDON_FREE);
+            engine_next  = engine_state_t'(pending_read.ended ? ENGINE_WAIT : ENGINE_ABANDON_FREE);
           end else begin
             if (walk == 6'd63) abandon_done <= 1'b1;
             walk         <= walk + 6'd1;
             pending_slot <= walk + 6'd1;
-            engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON_STEP);
+            engine_next  = engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON_STEP);
           end
 
         ENGINE_ABANDON_LIST:
-          if (!slot_list.has_pixels || !free_full) engine_state <= ENGINE_ABANDON_FREE;
+          if (!slot_list.has_pixels || !free_full) engine_next = ENGINE_ABANDON_FREE;
 
         ENGINE_ABANDON_FREE: begin
           if (walk == 6'd63) abandon_done <= 1'b1;
           walk         <= walk + 6'd1;
           pending_slot <= walk + 6'd1;
-          engine_state <= engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON_STEP);
+          engine_next  = engine_state_t'(walk == 6'd63 ? ENGINE_IDLE : ENGINE_ABANDON_STEP);
         end
 
         // measurement: each member's three words, then the next member
         ENGINE_MEASURE_IDENTITY: begin
           member_completed <= pending_read.completed;
           member_ended     <= pending_read.ended;
-          engine_state     <= ENGINE_MEASURE_CLOSE;
+          engine_next      = ENGINE_MEASURE_CLOSE;
         end
 
         ENGINE_MEASURE_CLOSE:
-          engine_state <= ENGINE_MEASURE_LIST;
+          engine_next  = ENGINE_MEASURE_LIST;
 
         ENGINE_MEASURE_LIST: begin
           measure_identity <= slot_identity;
-          engine_state     <= ENGINE_MEASURE_FLAGS;
+          engine_next      = ENGINE_MEASURE_FLAGS;
         end
 
         ENGINE_MEASURE_FLAGS: begin
@@ -1874,7 +1857,7 @@ module merge_unit
             if (slot_close.oversized) measure_oversized <= 1'b1;
           end
           member_y_max <= slot_close.y_max;
-          engine_state <= ENGINE_MEASURE_MEMBER;
+          engine_next  = ENGINE_MEASURE_MEMBER;
         end
 
         ENGINE_MEASURE_MEMBER: begin
@@ -1882,13 +1865,13 @@ module merge_unit
             measure_bad <= 1'b1;
           walk         <= measure_identity.next;
           pending_slot <= measure_identity.next;
-          engine_state <= engine_state_t'(measure_identity.next == measure_root ? ENGINE_MEASURE_DONE
-                                                                                 : ENGINE_MEASURE_IDENTITY);
+          engine_next  = engine_state_t'(measure_identity.next == measure_root ? ENGINE_MEASURE_DONE
+                                                                                : ENGINE_MEASURE_IDENTITY);
         end
 
         ENGINE_MEASURE_DONE: begin
           stream_go    <= 1'b1;
-          engine_state <= ENGINE_IDLE;
+          engine_next  = ENGINE_IDLE;
         end
 
         ENGINE_TOKEN: begin
@@ -1899,13 +1882,16 @@ module merge_unit
           measure_parity <= !measure_parity;
           frame_ahead    <= 1'b0;
           timer          <= '0;
-          engine_state   <= ENGINE_IDLE;
+          engine_next    = ENGINE_IDLE;
         end
 
         default:
-          engine_state <= ENGINE_IDLE;
+          engine_next  = ENGINE_IDLE;
       endcase
 
+
+      engine_state  <= engine_next;
+      stripe_source <= source_of(engine_next);
     end
 
   // ---------------------------------------------------------------------------
