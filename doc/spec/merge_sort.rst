@@ -490,13 +490,13 @@ Resources
 
 The following table gives the out-of-context results at the 120 MHz target,
 with the cells counted by the packer after a flat synthesis (``flow/ooc.sh``,
-run record ``runs/merge/owed_end.md`` for the merge unit and the release run of
-17d689c for the event sort).
+run record ``runs/merge/area_growth.md`` for the merge unit and the release
+run of 17d689c for the event sort).
 
 ==============  ============  =====  ===  ===========  ==================================
 Unit            TRELLIS_COMB  FF     EBR  Multipliers  Fmax, seeds 1 and 2
 ==============  ============  =====  ===  ===========  ==================================
-merge_unit      6,881         2,252  7    6            125.94 and 133.07 MHz
+merge_unit      5,962         2,254  7    6            128.35 and 127.37 MHz
 event_sort      3,769         2,076  4    0            143.82 and 141.88 MHz
 ==============  ============  =====  ===  ===========  ==================================
 
