@@ -12,7 +12,8 @@ flow/cone_area.py merge_unit BEFORE.json AFTER.json
 flow/ooc.sh merge_unit 120 OUT SEED <sources of flow/ooc_units.sh>      # seeds 1 and 2
 tests/unit/merge/compare_ports.sh 67389c8
 make -C tests/unit/merge run
-make -C tests/tb run VARIANT=event JOBS=2
+make -C tests/tb run VARIANT=event|counting JOBS=2
+make -C tests/fourstate run VARIANT=counting|event
 ```
 
 ## Growth
@@ -65,6 +66,16 @@ events).
 LUT4 went from 4,299 to 3,380. CCU2C (356), DPR16X4 (261), DP16KD (7) and
 MULT18X18D (6) are unchanged. The unit is now 588 TRELLIS_COMB above 17d689c,
 where it was 1,507 above.
+
+The counting image was synthesized whole and packed with `make synth pack
+VARIANT=counting` on clean exports of both commits. The following table gives
+the packer's counts. This flow synthesizes the shell with the image, so its
+figures differ a little from those of the joined flow of `make full`.
+
+| Commit | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| 67389c8 | 73,534 (87.9%) | 59,771 | 192 | 115 |
+| 5b92ac2 | 72,604 (86.8%) | 59,773 | 192 | 115 |
 
 An owed FRAME_END was written as its type over 38 zero bits, so each fragment
 FIFO's write data passed a 41-bit select. No state reads a FRAME_END's payload.
@@ -135,16 +146,20 @@ estimated saving.
   difference in the moments of a start line and exited 1.
 - `make -C tests/unit/merge run` on 007d572 gave `merge_sort: 80610 passed, 0
   failed` and `faults: 35 passed, 0 failed`, in 10 min 6 s.
-- `make lint` gave `lint: 3 passed, 0 failed`. Icarus elaborates the merge unit.
-- The event image's top-level list is given below.
+- `make lint` gave `lint: 3 passed, 0 failed`.
+- The top-level lists on 5b92ac2 (RTL of 007d572) gave `tb: 39 passed, 0
+  failed, 2 known misses` for the event image (6 min 22 s) and `tb: 60 passed,
+  0 failed, 2 known misses` for the counting image (9 min 54 s). The misses are
+  the known ones of 15a855d, hot_pixel_reset_queued_write and
+  partial_frame_numbers, with the event_ prefix in the event list.
+- `make -C tests/fourstate run` passed for both images, with the sensor clocks
+  running and stopped.
 
 ## Not done or not checked
 
-- Neither image was synthesized or placed whole, so the cut in the counting
-  image's LUT count is expected, not measured. The unit is flattened into the
-  image as it is here.
-- The counting list of the top-level testbench and the four-state runs were not
-  run.
+- Neither image was placed or routed, so it is not known how much faster
+  router1 converges on the counting image at 86.8%. The event image was not
+  synthesized.
 - 4ea1c2c and 2fd3e81 were not placed alone, and seeds 3 and 4 were not run.
 - The source table of the growth is read from names that Yosys derives, so its
   smaller rows are estimates.
