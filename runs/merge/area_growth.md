@@ -121,7 +121,7 @@ written from the same value.
 ```
 
 Seed 1 of 007d572 ends on the new register, through the engine's next-state
-logic. Both seeds stay 7 MHz above the 120 MHz target, and no hold violation
+logic. Both seeds stay at least 7 MHz above the 120 MHz target, and no hold violation
 was reported.
 
 ## Candidates not made
@@ -147,7 +147,7 @@ estimated saving.
 - `make -C tests/unit/merge run` on 007d572 gave `merge_sort: 80610 passed, 0
   failed` and `faults: 35 passed, 0 failed`, in 10 min 6 s.
 - `make lint` gave `lint: 3 passed, 0 failed`.
-- The top-level lists on 5b92ac2 (RTL of 007d572) gave `tb: 39 passed, 0
+- The top-level lists on the RTL of 007d572 gave `tb: 39 passed, 0
   failed, 2 known misses` for the event image (6 min 22 s) and `tb: 60 passed,
   0 failed, 2 known misses` for the counting image (9 min 54 s). The misses are
   the known ones of 15a855d, hot_pixel_reset_queued_write and
