@@ -121,8 +121,8 @@ written from the same value.
 ```
 
 Seed 1 of 007d572 ends on the new register, through the engine's next-state
-logic. Both seeds stay at least 7 MHz above the 120 MHz target, and no hold violation
-was reported.
+logic. Both seeds stay at least 7 MHz above the 120 MHz target, and no hold
+violation was reported.
 
 ## Candidates not made
 
