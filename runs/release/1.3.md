@@ -175,6 +175,6 @@ The out-of-context figures of `make ooc`, seeds 1 and 2 (MHz):
 - The bitstreams were not loaded into a device.
 - No ECO or metal-change script exists for this design, so none is kept.
 
-Placement pictures: runs/release/counting_1.3_placed.png and
-runs/release/event_1.3_placed.png (seed 1 of each image, from the placed
-netlist, boxes drawn). They replace the pictures of the run of 17d689c.
+Placement pictures of seed 1 of each image, from the placed netlist, were
+committed with this record at 2764b09 and replaced by those of the run of
+2dd87ad (runs/release/1.4.md).
