@@ -69,5 +69,5 @@ PY
   done
 } | tee "$out/summary.txt"
 
-# -- a run without a report fails the summary; a missed target is a result
-! grep -q 'no report' "$out/summary.txt"
+# -- a run without a report or with a missed target fails the summary
+! grep -q -E 'no report|missed' "$out/summary.txt"

@@ -43,7 +43,7 @@ routing runs).
 | `make shell-map-candidates` | four shell-free placements of the counting image and each one's shell paths by estimated delay, to choose a new shell map from |
 | `make shell-map RUN=dir NOTE=text` | the shell's cell-to-site map of a placed or routed run, written to constraints/shell_placement.json |
 | `make flash-images` | flash image of each variant beside the golden image, with ecpmulti, and its read-back check |
-| `make ooc` | out-of-context timing of every unit on two seeds, with a summary table |
+| `make ooc` | out-of-context timing of every unit on two seeds, with a summary table; fails when a run misses its target |
 | `make release` | every release result from a clean checkout: both images routed side by side around the committed shell map on the committed seed and three others fixed in the Makefile (`RELEASE_SEEDS`), judged by the release rule (flow/release_runs.py: each image meets every clock, hold too, on the committed seed and on at least one other, with 0 shell cells moved); beside the routing, CI's test command, the models, unit timing, the four-state run and the netlist smoke case of both images, line coverage of both images and of their union, the sustained runs; then flash images from the routed bitstreams |
 
 Build output goes to `build/`, which may be a link to a cache folder.
