@@ -559,6 +559,13 @@ event_held_marker_frame_table         forty frames of two row times with twenty 
                                       blobs per stripe, walked for longer than a frame time, the  timestamp, Event sort
                                       sort falling behind: every marker and event with its own
                                       frame's timestamp and probe count
+event_lag_limit_frame_table           five groups of fourteen frames of two row times with        Scan position and
+                                      twenty single-pixel blobs of k = 7 per stripe, each group   timestamp, Frames in
+                                      followed by fourteen dark ones, the sort at its lag limit   flight
+                                      with the FIFO full of such records, the ring at its
+                                      reserve from the fourth group: every marker with the
+                                      timestamp and probe count of its own frame start, taken
+                                      within 21 frame starts (13 reached)
 event_stripe_reset_marker_in_flight   stripe_reset_marker_in_flight on the event image            Reset of one domain
 event_local_ip_while_sending          local_ip_while_sending on the event image, event packets    Transmit path
                                       closed at every marker
