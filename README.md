@@ -290,7 +290,7 @@ built, each with its reason.
 | 36 | Seam margins: the merge unit's 32-entry seam pixel FIFOs rest on eight model frames per dose (deepest 12 at 0.0180 and 11 at 0.0191 electrons per pixel, 16 at 0.0286, 21 at 0.0382), with no tail estimate over 10,000 frames; above about twice the rated dose three long walks at once can overflow them (counted). The END of a fragment whose COMPLETE waits behind two or more unprocessed frame ends is abandoned with the wrong frame (the blob is lost and counted) | runs/merge/seam_overload.md, runs/merge/owed_end.md. The sustained track cases at 0.0180 and 0.0191 run only in the release (runs/tb/seam_dose_cases.md) |
 | 37 | Labeler limits found while mending its frame numbering: under a sustained flood several frames in a row can find all four frame tags held and lose every blob, counted as label overflows, which the model does not reproduce; the labeler's four-entry request queue and the correction unit's four-entry frame-end queue rest on bounds that were not proven from the sequencer's timing; EDGE, FRAME_START and FRAME_END entries are not counted against the 512-entry work queue | Found by reading the RTL and by the stripe unit cases (specification, Labeling). No top-level case drives these regimes |
 | 38 | The receive parser compares bytes up to byte 41 of a command frame with the previous frame's needed length, so a truncated command frame after a frame with an IP length of 24 or less, or of 65,520 or more, can pass the length check | Found by reading rtl/mac/frame_parser.sv when its compares were registered (behaviour unchanged, 0 differences in 24,598 random frames against the previous parser); not simulated as a fault. The fix is in the shell's MAC and not built |
-| 39 | Testbench limits: markers are matched to the last frame of their number synced before them, so a marker delayed past a stripe reset can be matched to a later frame of the same number; during LOCAL_IP writes and for 20 us after, the host model accepts the old address; the marker timestamp check allows 2.5 us; the mixed-address and after_sync lateness checks were not seen to fail; the seam overload cases allow late loss counts in up to 12 dark frames after an overloaded frame; the sustained track cases use the plain sensor's noise (6 ADU peak, about 2 ADU rms) rather than the track model's 3 ADU rms; `make -C tests/tb run` reuses a BUILD folder built for the other VARIANT, and then every case fails; no top-level case looks a marker up more than 12 frame starts after its frame's start (sweep_marker_frame_table at most 4, event_held_marker_frame_table 12), so the frame table's entries 17 to 64 starts back are exercised only by the control unit testbench, and the event image's bound with a full ring behind a lagging sort was not driven (a trial with brighter blobs lost them in the walk and never filled the ring) | doc/test_plan.rst |
+| 39 | Testbench limits: markers are matched to the last frame of their number synced before them, so a marker delayed past a stripe reset can be matched to a later frame of the same number; during LOCAL_IP writes and for 20 us after, the host model accepts the old address; the marker timestamp check allows 2.5 us; the mixed-address and after_sync lateness checks were not seen to fail; the seam overload cases allow late loss counts in up to 12 dark frames after an overloaded frame; the sustained track cases use the plain sensor's noise (6 ADU peak, about 2 ADU rms) rather than the track model's 3 ADU rms; `make -C tests/tb run` reuses a BUILD folder built for the other VARIANT, and then every case fails; no top-level case looks a marker up more than 13 frame starts after its frame's start (sweep_marker_frame_table at most 4, event_held_marker_frame_table 12, event_lag_limit_frame_table 13), so the frame table's entries 14 to 63 starts back are exercised only by the control unit testbench. The event image cannot be driven further while the link runs: a marker at the sort's lag limit waits at most for a stripe-to-sys FIFO full of seven-event records (about 7.4 us at 32 sys_clk cycles a record), and the ring reserve is used up only by a burst of markers of frames not held, which started after the frame at the limit | doc/test_plan.rst |
 | 40 | The SRAM controller with the counting core missed its out-of-context target on seed 2 of the release run of 2dd87ad (164.72 MHz against 167; seed 1 178.19) | The path runs from the frame end through the sweep start and the swap-held test into the enable of frames_in_fraction (6.07 ns, 5 LUT, 4.78 ns of it routing). That logic did not change in the run; the same wrapper reached 177.71 and 175.13 MHz at 5ef47b9, so the figure moved with placement. Not mended: a registered swap decision would shorten it (runs/release/1.4.md) |
 
 ## Layout
