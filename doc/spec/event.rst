@@ -102,21 +102,27 @@ lookup is in time when it comes within 63 frame starts of its frame's start.
 
 The event sort writes a frame's marker by the start of the twelfth frame after
 it once nine stripe-to-sys FIFO entries are free, and the frame's records
-before it (section `Frames in flight`_). The variant core takes FIFO words at
-one every one or two cycles, except while it holds a marker word at the head of
-the FIFO:
+before it (section `Frames in flight`_). The variant core takes a FIFO word
+every one or two cycles, with three exceptions:
 
+- The event core writes a record of k events as 2k SRAM words, and reads and
+  writes share the SRAM in runs of up to 16 requests, so a record of seven
+  events can take 32 cycles. The FIFO's 32 entries then drain in at most about
+  8.2 us.
 - The event core holds a marker until nine ring entries are free (section
   `Marker reserve`_). The reads of the next event packet free them within one
   packet's time on the wire (12.05 us for a 1440-byte payload) and nine
-  entries, about 13 us.
+  entries, about 13 us. A marker is held only after six markers in a row with
+  no record written, so no record is written between it and the markers ahead
+  of it.
 - The counting core holds a marker until the previous marker packet has left.
   No fraction packet starts while a marker is collected or waits at the head of
   the FIFO, so a waiting marker packet follows at most one fraction packet
   (12.18 us), and each marker packet takes 1.23 us on the wire.
 
-The FIFO holds at most three markers, so a marker reaches its lookup within
-about 16 us of entering the FIFO, and a marker that the lag limit releases
+The FIFO holds at most three markers, and a held marker has no written record
+ahead of it, so a marker reaches its lookup within about 16 us of entering the
+FIFO, and a marker that the lag limit releases
 while the FIFO is full enters it within about 16 us as well. Every lookup
 therefore comes within twelve frame starts and about 32 us, nine more frame
 starts, of its frame's start, well inside the 63 that the table covers.
