@@ -62,6 +62,13 @@ constexpr uint32_t REG_FRAMES_PER_FRACTION = 0x0400;
 constexpr uint32_t REG_VARIANT_STATUS      = 0x0404;
 constexpr uint32_t REG_SCAN                = 0x0818;
 
+// register reset values; configure() writes only the settings that differ
+readout::PipelineSettings reset_settings() {
+    readout::PipelineSettings settings = readout::default_pipeline_settings();
+    settings.estimator = readout::default_estimator_settings();
+    return settings;
+}
+
 constexpr uint32_t CONTROL_ACQUIRE      = 1u << 0;
 constexpr uint32_t CONTROL_STRIPE_RESET = 1u << 1;
 constexpr uint32_t CONTROL_LEFT_RESET   = 1u << 2;
@@ -307,7 +314,7 @@ private:
     int                       next_row_    = 0;
     uint32_t                  frame_count_ = 0;
     uint64_t                  last_queued_ = 0;
-    readout::PipelineSettings hardware_;
+    readout::PipelineSettings hardware_ = reset_settings();
     uint32_t                  control_ = CONTROL_ACQUIRE;
     long                      first_fraction_ = -1;
     bool                      scan_each_frame_ = false;
@@ -655,8 +662,7 @@ void Run::directive(const Directive& directive) {
         sim_.top->force_sys_reset = 0;
         for (auto& frame : sent_)
             if (!frame.closed || frame.sync_time + 200 * US > sim_.now) frame.uncertain = true;
-        hardware_ = readout::PipelineSettings{};
-        hardware_.estimator = readout::EstimatorSettings{};
+        hardware_ = reset_settings();
         hot_pixel_register_ = 0;
         sim_.host->device_reset();
         sim_.run_for(5 * US);
