@@ -1138,10 +1138,10 @@ record or commit that made it. The release 1.0 figures are from
 Item                           Result                                        Source
 =============================  ============================================  ============================
 counting image, cases          60 passed, 0 failed, 2 known misses           ``make run`` in ``tests/tb`` at
-                               (hot_pixel_reset_queued_write,                commit 15a855d
+                               (hot_pixel_reset_queued_write,                commit a58000a
                                partial_frame_numbers)
 event image, cases             40 passed, 0 failed, 2 known misses           ``make run`` in ``tests/tb`` at
-                               (event_hot_pixel_reset_queued_write,          commit 3a7b6d3
+                               (event_hot_pixel_reset_queued_write,          commit a58000a
                                event_partial_frame_numbers)
 counting image, plants         9 of 9 planted reference faults caught        ``make faults`` at commit
                                                                              4b679cb
