@@ -1147,13 +1147,13 @@ counting image, plants         9 of 9 planted reference faults caught        ``m
                                                                              4b679cb
 event image, plants            9 of 9 planted reference faults caught        ``runs/tb/event_image.md``
 field update, plants           30 of 30 plants and 4 of 4 mutants caught     ``runs/tb/field_update.md``
-line coverage of ``rtl/``      96.9 % counting, 97.0 % event, 97.6 % both    release run of 5ef47b9
+line coverage of ``rtl/``      96.9 % counting, 97.0 % event, 97.6 % both    release run of d4356cb
 smoke case on a netlist        passed on the counting and the event netlist  release 1.0
 four-state run                 24 outputs known in both images, clocks       release 1.0
                                running and stopped; 2 of 2 plants caught in
                                each
-unit testbenches               107,454 checks passed, 0 failed               CI step of the release run
-                                                                             of 5ef47b9
+unit testbenches               107,460 checks passed, 0 failed               CI step of the release run
+                                                                             of d4356cb
 counting image, full size      120 frames at 500.28 frames/s, 20.01          release 1.0
                                fractions/s, no loss
 event image, full size         72.01 MB/s of events at the rated dose,       release 1.0

@@ -32,7 +32,7 @@ compiler, GNU make, Python 3 and docutils are installed by `.ci/run` when
 missing. `make model` installs `rumur` from Debian.
 
 The test command is `make test` (CI runs it as `make -k -j4 -O test` through
-`.ci/run`, 21 min 49 s on 15 cores in the release run of 2dd87ad beside eight
+`.ci/run`, 22 min 44 s on 15 cores in the release run of d4356cb beside eight
 routing runs).
 
 | Command | What it does |
@@ -48,38 +48,53 @@ routing runs).
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
-## Release run of 2dd87ad: not judged
+## Release run of d4356cb: fails the release rule
 
-Commit 2dd87ad gives every marker the timestamp and scan position of its own
-frame's start, however long it waits for the link. The frame table in the
-shell's control unit holds 64 entries, answered two cycles after the frame is
-asked, and the counting core starts no fraction packet while a marker is
-collected or waits at the head of the stripe-to-sys FIFO, so markers keep up
-with the frames during a sweep (specification, Event variant, Scan position
-and timestamp). The shell changed, so the shell map was made again. The
-commit also holds the five mends of 5ef47b9 (labeler frame numbers, the event
-sort's lag limit, the merge unit's slot bookkeeping, seam losses at the rated
-dose and the MAC's address copy), whose release run did not finish.
+Commit d4356cb holds the mends of the runs of 2dd87ad and 5ef47b9: the frame
+table of 64 entries, answered two cycles after the frame is asked, with the
+counting core's marker priority, so every marker carries the timestamp and
+scan position of its own frame's start (specification, Event variant, Scan
+position and timestamp), and the five mends of 5ef47b9 (labeler frame numbers,
+the event sort's lag limit, the merge unit's slot bookkeeping, seam losses at
+the rated dose and the MAC's address copy). It also holds the merge unit cut
+by 919 TRELLIS_COMB with its ports unchanged cycle for cycle (0211a52,
+runs/merge/area_growth.md), which packs the counting image at 72,783
+TRELLIS_COMB (87.0%). The shell and its map are those of 2dd87ad.
 
-Its `make release` from a fresh clone (runs/release/1.4.md, from 01:21 UTC)
-had not finished routing when this README was written. At 05:35 UTC the event image met every clock, hold too, on its committed seed 1 and on seeds 2, 3 and 4, and none of the four counting runs had finished routing (19,271 to 51,229 of about 337,300 arcs left after about 13,700 s). The release rule was therefore not judged, and release 1.0 stays the release. The routing runs that were still going stop with the session. In every finished run 0 of 14,278 shell cells moved, 709 crossings passed and no hold violation was reported, and both shell netlists equal the new map's source.
+Its `make release` from a fresh clone (runs/release/1.5.md, from 05:54 UTC)
+fails the release rule, so release 1.0 stays the release. The event image
+passes it: it met every clock, hold too, on its committed seed 1 and on seeds
+3 and 4 (sys_clk 127.08 to 128.97 MHz), and seed 2 missed sys_clk by 0.04 ns
+on the frame table's lookup (known issue 41). For the first time since the
+mends of 5ef47b9 counting runs finished routing, seeds 1, 2 and 3 after 11,956
+to 15,065 s, and each missed one clock: the committed seed 1 sys_clk by 0.04
+ns on the same lookup, seed 2 sys_clk on the counting core's drop count (98.48
+MHz) and seed 3 stripe_clk by 0.05 ns (known issue 1). Counting seed 4 was
+still routing when this README was written, which cannot change the outcome,
+so the rule was applied by hand to the run folders. In every finished run 0 of
+14,278 shell cells moved, 709 crossings passed and no hold violation was
+reported, and both shell netlists equal the map's source. CI's test command
+passed in the run (107,659 checks), as did the models, the four-state and
+netlist smoke runs of both images and the sustained runs but the one at the
+rated event dose (known issue 7).
 
 | Image | Seed | Result |
 |---|---|---|
-| counting | 1, committed | routing not finished: 19,271 of 337,384 arcs left after 13,690 s |
-| counting | 2 | routing not finished: 51,229 of 337,261 arcs left after 13,775 s |
-| counting | 3 | routing not finished: 29,903 of 337,389 arcs left after 13,759 s |
-| counting | 4 | routing not finished: 28,952 of 337,285 arcs left after 13,821 s |
-| event | 1, committed | met: stripe_clk 94.90, sys_clk 127.05 MHz |
-| event | 2 | met: stripe_clk 92.11, sys_clk 128.97 MHz |
-| event | 3 | met: stripe_clk 97.47, sys_clk 127.31 MHz |
-| event | 4 | met: stripe_clk 97.34, sys_clk 127.08 MHz |
+| counting | 1, committed | missed sys_clk: stripe_clk 94.12, sys_clk **124.38** MHz |
+| counting | 2 | missed sys_clk: stripe_clk 90.59, sys_clk **98.48** MHz |
+| counting | 3 | missed stripe_clk: stripe_clk **89.57**, sys_clk 126.89 MHz |
+| counting | 4 | routing not finished: 23,869 of 334,699 arcs left after 15,525 s |
+| event | 1, committed | met: stripe_clk 92.33, sys_clk 127.15 MHz |
+| event | 2 | missed sys_clk: stripe_clk 97.87, sys_clk **124.46** MHz |
+| event | 3 | met: stripe_clk 90.61, sys_clk 128.97 MHz |
+| event | 4 | met: stripe_clk 92.60, sys_clk 127.08 MHz |
 
-After that run the merge unit was cut by 919 TRELLIS_COMB with its ports
-unchanged cycle for cycle (0211a52, runs/merge/area_growth.md), which packs
-the counting image at 72,783 TRELLIS_COMB (87.0%) against 73,698. That image
-has not been routed to the end: a trial of seeds 1 and 3 (runs/release/1.4.md) had 52,850 and 45,651 arcs left after 5,783 s, against
-54,422 to 84,450 for the four runs of 2dd87ad at the same time.
+## Release run of 2dd87ad: not judged
+
+Its `make release` (runs/release/1.4.md) routed the event image on all four
+seeds, each meeting every clock, but none of the four counting runs had
+finished routing after about 13,700 s (19,271 to 51,229 of about 337,300 arcs
+left), so the release rule was not judged.
 
 ## Release run of 5ef47b9: not judged
 
@@ -167,42 +182,42 @@ an empty HOME, at the commit named.
 
 | Item | Figure | Source |
 |---|---|---|
-| Top-level testbench of the counting image, bit level, against the model | 60 passed, 0 failed, and two known misses: hot_pixel_reset_queued_write (known issue 30) and partial_frame_numbers (known issue 34); sweep_marker_frame_table runs 600 one-row frames over two whole sweeps with every marker's timestamp and scan position checked | CI step of the release run of 2dd87ad, runs/release/1.4.md |
-| Top-level testbench of the event image, every event, marker and packet against the model | 39 passed, 0 failed, and two known misses: event_hot_pixel_reset_queued_write (known issue 30) and event_partial_frame_numbers (known issue 34) | CI step of the release run of 2dd87ad, runs/release/1.4.md, runs/tb/event_image.md |
+| Top-level testbench of the counting image, bit level, against the model | 60 passed, 0 failed, and two known misses: hot_pixel_reset_queued_write (known issue 30) and partial_frame_numbers (known issue 34); sweep_marker_frame_table runs 600 one-row frames over two whole sweeps with every marker's timestamp and scan position checked | CI step of the release run of d4356cb, runs/release/1.5.md; the same at a58000a |
+| Top-level testbench of the event image, every event, marker and packet against the model | 40 passed, 0 failed, and two known misses: event_hot_pixel_reset_queued_write (known issue 30) and event_partial_frame_numbers (known issue 34); event_lag_limit_frame_table takes markers up to 13 frame starts after their own frame's start, behind a FIFO of seven-event records, with every timestamp and scan position checked | `make -C tests/tb run` at a58000a; 39 passed, the same misses, in the CI step of the release run of d4356cb (runs/release/1.5.md); runs/tb/event_image.md |
 | Top-level testbench checks, each seen to fail on a corrupted reference | counting 11 of 11 plants, event 11 of 11 plants (two on the hot-pixel tables and marker word 6), field update 30 of 30 plants and 4 of 4 mutants | `make -C tests/tb faults` at a0aacf2, runs/tb/event_image.md, runs/tb/field_update.md |
-| Line coverage of the RTL by the top-level testbenches | counting 96.9% (2,099 of 2,167 lines), event 97.0% (2,012 of 2,075), both 97.6% (2,256 of 2,311); uncovered lines listed by file | release run of 2dd87ad, runs/release/1.4.md |
-| Unit testbenches, each seen to fail on planted faults | 107,460 checks passed, 0 failed, with the merge unit's late fragment, FRAME_END behind a burst, pixel FIFO burst and seam load cases (merge and sort planted faults 35 of 35), the event sort's lag-limit cases, the labeler's late completion, dropped-after-partial, late loss and quick drop cases, the MAC's LOCAL_IP writes during data frames, the control unit's 64-entry frame table (tag and valid plants caught) and the counting core's marker priority (three plants caught) | CI step of the release run of 2dd87ad |
+| Line coverage of the RTL by the top-level testbenches | counting 96.9% (2,096 of 2,164 lines), event 97.0% (2,009 of 2,072), both 97.6% (2,253 of 2,308); uncovered lines listed by file | release run of d4356cb, runs/release/1.5.md |
+| Unit testbenches, each seen to fail on planted faults | 107,460 checks passed, 0 failed, with the merge unit's late fragment, FRAME_END behind a burst, pixel FIFO burst and seam load cases (merge and sort planted faults 35 of 35), the event sort's lag-limit cases, the labeler's late completion, dropped-after-partial, late loss and quick drop cases, the MAC's LOCAL_IP writes during data frames, the control unit's 64-entry frame table (tag and valid plants caught) and the counting core's marker priority (three plants caught) | CI step of the release run of d4356cb |
 | Event core planted faults | 17 of 17 caught (4 of them by the core's own ring check only) | `make -C tests/unit/event faults` at 54e9bc1 |
 | Planted-fault table (three RTL rows, one pin constraint, one lint waiver; two rows equivalent) | 5 of 5 caught | release 1.0, runs/faults/table_runs.md |
 | Hot-pixel list of up to 256 pixels per stripe in the correction units, within a tenth more logic and no more block RAM, on the unchanged shell | correction unit 275 TRELLIS_COMB against 270 at release 1.0 (+1.9%; 291, +7.8%, with the old rounding kept), 2 DP16KD as before; 189 EBR in each image; shell map and shell netlist unchanged, 0 shell cells moved. At 5ef47b9 the unit takes 311 with a defect mend beside the list (known issue 31) | runs/release/1.1.md, section 2 |
-| Bit-exact model unit tests | 82 passed, 0 failed, with the hot-pixel list and the rounded-down common mode on by default | CI step of the release run of 2dd87ad |
+| Bit-exact model unit tests | 82 passed, 0 failed, with the hot-pixel list and the rounded-down common mode on by default | CI step of the release run of d4356cb |
 | Murphi models of the fraction protocol and the read-modify-write pipeline; register replay model (`make model`) | no error; 20,023,800 states in 76 s and 6,851,752 states in 172 s; register replay in order passes, the two expected counterexamples found | release run of 2dd87ad, runs/release/1.4.md |
 | Touching tracks at the rated dose | 90.24% of blobs get the right k, sum of k 0.9918 of the electrons (threshold and hit level 15, common mode rounded down) | runs/model/touching_evaluation.rst, runs/model/electron_accounting.md |
 | Dose study at the rated dose, with the measured executor and estimator costs | no loss in 10,000 frames; work queue tail needs 20.5 entries for one loss in 10^8 frames; walk queue 10 of 16 | runs/model/dose_study.md |
-| Counting image at full size and the rated dose, Verilator, 120 frames | 500.28 frames/s, 20.01 fractions/s, every fraction packet equal to the model, no loss in 120 markers | release run of 2dd87ad, runs/release/1.4.md, runs/tb/sustained_counting.md |
-| Event link capacity at full size, Verilator, 24 frames at 0.0216 electrons per pixel | 80.51 MB/s of events (85.15 MB/s on the wire), every event and packet equal to the model, no loss | release run of 2dd87ad, runs/release/1.4.md |
-| No loss up to 20,000 electrons a frame, event image at full size, tracks of the track model, THRESHOLD and HIT_LEVEL 20 | 0.0180 electrons per pixel, 8 frames (18,358 events a frame), and 0.0191, 12 frames (19,425 a frame): no loss of any kind in any marker, every frame equal to the model; in CI, four frames of both doses (event_tracks_dose) | release run of 2dd87ad, runs/release/1.4.md, runs/tb/seam_dose_cases.md |
+| Counting image at full size and the rated dose, Verilator, 120 frames | 500.28 frames/s, 20.01 fractions/s, every fraction packet equal to the model, no loss in 120 markers | release run of d4356cb, runs/release/1.5.md, runs/tb/sustained_counting.md |
+| Event link capacity at full size, Verilator, 24 frames at 0.0216 electrons per pixel | 80.51 MB/s of events (85.15 MB/s on the wire), every event and packet equal to the model, no loss | release run of d4356cb, runs/release/1.5.md |
+| No loss up to 20,000 electrons a frame, event image at full size, tracks of the track model, THRESHOLD and HIT_LEVEL 20 | 0.0180 electrons per pixel, 8 frames (18,358 events a frame), and 0.0191, 12 frames (19,425 a frame): no loss of any kind in any marker, every frame equal to the model; in CI, four frames of both doses (event_tracks_dose) | release run of d4356cb, runs/release/1.5.md, runs/tb/seam_dose_cases.md |
 | Event ring at the image's size (2^20 entries) outside CI | case event_full_size_ring, 279 ms simulated | runs/tb/event_image.md |
 | Field update at the top level: primary region programmed through the register bus, golden region refused, sensor-bus transfer, PROGRAMN with RECONFIGURE | 4 cases passed | runs/tb/field_update.md |
 | Flash images of both variants beside the golden image, built with ecpmulti from the release bitstreams (the counting image of release 1.0 is the golden image) | 7 passed, 0 failed; 4 of 4 wrong images caught | release 1.0 |
-| Four-state run of the top level in Icarus, both images, sensor clocks running and stopped | 24 control outputs known in 50,000 samples after reset; both planted faults caught in each image | release run of 2dd87ad, runs/release/1.4.md |
-| Smoke case of the top-level testbench on the synthesized netlist of both images (bench parameters, flow/local_constants.py applied) | passed, counting 1.101 ms and event 0.320 ms simulated, primitive plants caught | release run of 2dd87ad, runs/release/1.4.md |
+| Four-state run of the top level in Icarus, both images, sensor clocks running and stopped | 24 control outputs known in 50,000 samples after reset; both planted faults caught in each image | release run of d4356cb, runs/release/1.5.md |
+| Smoke case of the top-level testbench on the synthesized netlist of both images (bench parameters, flow/local_constants.py applied) | passed, counting 1.101 ms and event 0.320 ms simulated, primitive plants caught | release run of d4356cb, runs/release/1.5.md |
 | Clock constraints against the specified domain table | 6 domains and 2 forwarded sensor clocks equal, in CI (pack stage) | flow/clock_check.py |
 | Synthesis and pack of both images from one source | in CI | `make synth pack`, `make synth pack VARIANT=event` |
 | Pin and bank plan checked against the package database | 137 pins, 880 checks | tests/unit/pins |
 | Every SRAM and RGMII pin path with its register in the I/O cell, routed images | 80 pins, 143 paths in IOLOGIC, 0 from fabric registers, SRAM inputs at 68 DELAYG taps, counting and event seed 1 | runs/release/1.0.md |
 | Timing budgets of the SRAM, RGMII, sensor lane, configuration flash and sensor SPI interfaces, assumed figures marked | SRAM read capture slack 1.1 ns each side, turnaround margins 0.5 and 3.5 ns; RGMII receive delay 108 taps from the budget (worst slack 0.18 ns); RGMII transmit 0.35 ns each side with the PHY's transmit delay on; flash read setup 10.83 ns and hold 12.65 ns at sys_clk / 6, MOSI 9.55 ns least; sensor SPI read setup 61.83 ns and hold 12.32 ns, MOSI 47.44 ns each side | Specification, sections Clocks and resets (Interface timing) and Memory interface; commits 5a69ff3, f1fe6ca, 18334a2, 77c69f6 |
 | Locked-shell flow on a small design: shell fixed after packing, compare, compare seen to fail | 5 passed, 0 failed, in CI | runs/shell_lock/demo.md |
-| Both images meet every clock at full size with the committed shell map, without `--timing-allow-fail`, on the committed seed and at least one other | release 1.0: counting seeds 1 and 3, event seeds 1 to 4; at 2dd87ad the event image on its committed seed 1 and on seeds 2, 3 and 4 (sys_clk 127.05 to 128.97 MHz), while no counting run had finished routing (known issue 1); at 5ef47b9 the event image on seeds 1 to 4, counting unfinished; at 17d689c the event image only; no hold violation in any routed run | runs/release/1.0.md, runs/release/1.4.md, runs/release/1.3.md, runs/release/1.2.md |
-| Both images fit the LFE5U-85F, placed and routed | at 2dd87ad: counting 73,698 of 83,640 TRELLIS_COMB (88.1%), 59,964 FF, placed, routing not finished (known issue 1); event 71,713 (85.7%), 58,669 FF, placed and routed; each 192 of 208 EBR, 115 of 156 multipliers | runs/release/1.4.md |
-| Shell placement locked: the committed map (constraints/shell_placement.json, from the shell-free placement of 70fd7d4 seed 3) applied at full size, shell compare after routing; both shell netlists equal to the map's source (SHA-256 040ad04b...1e53bc01) | 14,278 shell cells, 0 differ, in every finished routed run of 2dd87ad (event its committed seed 1 and on seeds 2, 3 and 4); the maps of 5ef47b9 (14,288 cells), 17d689c (14,181) and release 1.0 (14,175) in every finished run of those commits | runs/release/1.4.md, runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md |
-| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of release 1.0, of the release 1.1 run, of 17d689c and on the finished runs of 5ef47b9 and 2dd87ad; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy), a shell placement the committed map does not share; self-test 2 passed | runs/release/1.4.md, runs/release/1.3.md, runs/release/1.0.md, runs/full/closure_b6ac4f2.md |
-| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 58,669 of 58,669 on the finished event runs of 2dd87ad; 58,633 of 58,633 on the four event runs of 5ef47b9; 58,559 of 58,559 on every routed counting run of 17d689c; one flipped SD gives status 1 | runs/release/1.4.md, runs/release/1.3.md, runs/release/1.2.md, flow/check_ff_inputs.py (f56b275) |
-| Release rule, seen to fail | passes on release 1.0's eight runs and fails on the release 1.1 run and on the run of 17d689c (counting committed seed missed); not judged at 5ef47b9 and 2dd87ad (routing unfinished); fails on seven wrong tables (committed seed missed, hold, status, unread field, no other seed met, shell cells moved, three runs) and on a round with no runs | tests/unit/release, runs/release/1.0.md |
+| Both images meet every clock at full size with the committed shell map, without `--timing-allow-fail`, on the committed seed and at least one other | release 1.0: counting seeds 1 and 3, event seeds 1 to 4; at d4356cb the event image on its committed seed 1 and on seeds 3 and 4 (sys_clk 127.08 to 128.97 MHz; seed 2 missed sys_clk by 0.04 ns), and no counting run (seeds 2 and 3 routed and missed a clock, known issue 1); at 2dd87ad the event image on its committed seed 1 and on seeds 2, 3 and 4 (sys_clk 127.05 to 128.97 MHz), while no counting run had finished routing (known issue 1); at 5ef47b9 the event image on seeds 1 to 4, counting unfinished; at 17d689c the event image only; no hold violation in any routed run | runs/release/1.0.md, runs/release/1.5.md, runs/release/1.4.md, runs/release/1.3.md, runs/release/1.2.md |
+| Both images fit the LFE5U-85F, placed and routed | at d4356cb: counting 72,783 of 83,640 TRELLIS_COMB (87.0%), 59,966 FF, placed, routed on seeds 2 and 3 (known issue 1); event 70,700 (84.5%), 58,671 FF, placed and routed; each 192 of 208 EBR, 115 of 156 multipliers | runs/release/1.5.md |
+| Shell placement locked: the committed map (constraints/shell_placement.json, from the shell-free placement of 70fd7d4 seed 3) applied at full size, shell compare after routing; both shell netlists equal to the map's source (SHA-256 040ad04b...1e53bc01) | 14,278 shell cells, 0 differ, in every finished routed run of d4356cb (event seeds 1 to 4, counting seeds 2 and 3) and of 2dd87ad (event seeds 1 to 4); the maps of 5ef47b9 (14,288 cells), 17d689c (14,181) and release 1.0 (14,175) in every finished run of those commits | runs/release/1.5.md, runs/release/1.4.md, runs/release/1.3.md, runs/release/1.2.md, runs/release/1.0.md |
+| Routed clock-crossing check of the full image, seen to fail | 709 crossings passed, 0 failed on every routed run of release 1.0, of the release 1.1 run, of 17d689c and on the finished runs of 5ef47b9, 2dd87ad and d4356cb; counting seed 1 of b6ac4f2, shell free, failed 2 (the left receiver's reset into the MAC's settings copy), a shell placement the committed map does not share; self-test 2 passed | runs/release/1.5.md, runs/release/1.4.md, runs/release/1.3.md, runs/release/1.0.md, runs/full/closure_b6ac4f2.md |
+| Flip-flop data select (SD) in the routed configuration against each flip-flop's data port, seen to fail | 59,966 of 59,966 on the routed counting runs and 58,671 of 58,671 on the four event runs of d4356cb; 58,669 of 58,669 on the event runs of 2dd87ad; 58,633 of 58,633 on the four event runs of 5ef47b9; 58,559 of 58,559 on every routed counting run of 17d689c; one flipped SD gives status 1 | runs/release/1.5.md, runs/release/1.4.md, runs/release/1.3.md, runs/release/1.2.md, flow/check_ff_inputs.py (f56b275) |
+| Release rule, seen to fail | passes on release 1.0's eight runs and fails on the release 1.1 run and on the run of 17d689c (counting committed seed missed); fails on the run of d4356cb (counting committed seed missed, applied by hand with one counting run unfinished); not judged at 5ef47b9 and 2dd87ad (routing unfinished); fails on seven wrong tables (committed seed missed, hold, status, unread field, no other seed met, shell cells moved, three runs) and on a round with no runs | tests/unit/release, runs/release/1.0.md |
 
 The following table gives the out-of-context timing of each unit against a
 target a third faster than its clock, from `make ooc` in the release run of
-2dd87ad (runs/release/1.4.md).
+d4356cb (runs/release/1.5.md).
 
 | Unit | Target | Achieved, seeds 1 and 2 | TRELLIS_COMB | Result |
 |---|---|---|---|---|
@@ -211,7 +226,7 @@ target a third faster than its clock, from `make ooc` in the release run of
 | stripe channel, STRIPE 0 | 120 MHz | 128.44, 127.49 MHz | 6,181 | met |
 | correction unit | 120 MHz | 138.18, 138.27 MHz | 311 | met |
 | estimator core | 120 MHz | 149.86, 146.31 MHz | 1,985 | met |
-| merge unit | 120 MHz | 125.94, 133.07 MHz | 6,881 | met |
+| merge unit | 120 MHz | 128.35, 127.37 MHz | 5,962 | met |
 | event sort | 120 MHz | 153.19, 143.84 MHz | 3,915 | met |
 | control | 167 MHz | 183.35, 173.49 MHz | 1,176 | met |
 | MAC core | 167 MHz | 181.65, 178.44 MHz | 2,764 | met |
@@ -219,22 +234,19 @@ target a third faster than its clock, from `make ooc` in the release run of
 | event core | 167 MHz | 183.32, 183.02 MHz | 1,618 | met |
 | SRAM controller with counting core | 167 MHz | 178.19, **164.72** MHz | 3,680 | missed on seed 2 (known issue 40) |
 
-After that run the merge unit was cut to 5,962 TRELLIS_COMB with its ports
-unchanged cycle for cycle (0211a52, runs/merge/area_growth.md), and reached
-128.35 and 127.37 MHz out of context; no image has been laid out with it.
-
 The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 (runs/stripe/timing.md), before the hot-pixel list.
 
 ### Not met
 
-At 2dd87ad, with the five defects of 5ef47b9 and the late marker lookups
-mended and a new shell map, the event image meets every clock on its committed seed 1 and on seeds 2, 3 and 4,
-but none of the counting image's routing runs finished within the session, so
-the release rule was not judged and no release is made by that run (known
-issue 1, runs/release/1.4.md). The run of 5ef47b9 ended the same way for the
-counting image. At 17d689c the counting image missed sys_clk on every seed,
-and with the hot-pixel list alone (8030067) on its committed seed.
+At d4356cb, with the mends of 5ef47b9 and 2dd87ad and the smaller merge unit,
+the event image meets every clock on its committed seed 1 and on seeds 3 and
+4, and the counting image misses one clock on each of its three finished runs,
+its committed seed 1 sys_clk by 0.04 ns on the frame table's lookup, so the
+release rule fails and no release is made by that run (known issues 1 and 41,
+runs/release/1.5.md). At 2dd87ad and 5ef47b9 no counting run finished routing
+within the session. At 17d689c the counting image missed sys_clk on every
+seed, and with the hot-pixel list alone (8030067) on its committed seed.
 
 Release 1.0 meets every clock of both images on the committed seed and on at
 least one other. Its counting image missed sys_clk on seed 4 (119.70 MHz, the
@@ -254,7 +266,7 @@ built, each with its reason.
 
 | # | Issue | Reason or best figure |
 |---|---|---|
-| 1 | The counting image does not close at 2dd87ad or at 5ef47b9: none of its four routing runs finished within the session (at 2dd87ad 19,271 to 51,229 of about 337,300 arcs left after about 13,700 s, at 73,698 TRELLIS_COMB, 88.1%; at 5ef47b9 about 11,000 to 53,000 left after 9,600 s). At 17d689c it missed sys_clk on every seed (committed seed 1 124.55 MHz), in release 1.0 it met on two of four seeds (1 and 3), at 60157c3 on three of five | The image grew by 2,311 TRELLIS_COMB with the defect mends of 5ef47b9, most of them in the merge unit (6,881 out of context against 5,374), and router1 converges far more slowly: at 17d689c the committed seed had 580 arcs left after 6,677 s. router2 turns back after its seventh iteration, and its congestion heatmap at 2dd87ad spreads the overuse over the whole die. The merge unit was cut by 919 TRELLIS_COMB after the run (0211a52, 87.0%), not yet routed to the end (runs/release/1.4.md, runs/merge/area_growth.md, runs/release/1.3.md, runs/release/1.0.md) |
+| 1 | The counting image does not close in three release runs with the mends of 5ef47b9. At d4356cb (72,783 TRELLIS_COMB, 87.0%) seeds 2 and 3 routed and each missed a clock (seed 2 sys_clk 98.48 MHz, seed 3 stripe_clk 89.57 MHz), the committed seed 1 routed and missed sys_clk by 0.04 ns on the frame table's lookup (124.38 MHz, known issue 41), and seed 4 had not finished; at 2dd87ad (88.1%) and 5ef47b9 no run finished routing within the session. At 17d689c it missed sys_clk on every seed (committed seed 1 124.55 MHz), in release 1.0 it met on two of four seeds (1 and 3), at 60157c3 on three of five | Routing congestion at 87% of the LUTs: router1 needs 12,000 s or more, and routing dominates the failing paths (seed 2: the counting core's drop flag, placed at the top of the die, into its total_drops counter by the register read path at the bottom, 6.35 ns on one net; seed 3: the labeler's frame-end path of stripe 0, 8.98 of 11.17 ns). The image grew by 2,311 TRELLIS_COMB with the mends of 5ef47b9, most of them in the merge unit; with the merge unit cut of 0211a52 (919 fewer) two of four runs finished, each reaching a given number of arcs left about a third sooner than the runs of 2dd87ad. router2 turns back after its seventh iteration, and its heatmap at 2dd87ad spreads the overuse over the whole die (runs/release/1.5.md, runs/release/1.4.md, runs/merge/area_growth.md, runs/release/1.3.md, runs/release/1.0.md) |
 | 2 | Head accuracy: 58.60% of isolated tracks within half a pixel on evaluation seeds in the image, 60.78% with the third attempt, against 90% | Three attempts (profile third moment; track-model fit and a learned end filter; head placed where a hit is most probable from the end choice's confidence and the length). The track model's deposit rise along the track (2.6x) is comparable with its clumping, so the entry end is chosen right only about 68% of the time from the pixels (runs/model/accuracy_attempts.rst, runs/model/accuracy_attempt3.rst). The third attempt is carried into the estimator RTL and the model bit for bit on a branch of its own (unit testbench 25,633 passed, 0 failed; estimator core 153.52 / 147.73 MHz out of context), but not merged into the image: it adds 354 TRELLIS_COMB per estimator core, about 3,200 in the image, while the image does not meet its clocks at 83% of the LUT sites. The model's switch for it is off by default |
 | 3 | Units above their size estimates at commit 4776978: stripe channel 6,140 LUT sites (STRIPE 0) against 5,000, of which the labeler about 3,230 against 2,400; estimator core 2,047 against 2,000; merge unit and sort 7,478 against 4,500 (2,500 plus 2,000 for the seam estimator); counting core 3,734 against 3,000 | Three structural passes (runs/stripe/area.md, runs/estimator_core/area.md, runs/merge/area.md, runs/counting/area.md, runs/shell/area.md). The last pass also put independent sums of the estimator core and walk into shared carry chains (248 sites less per channel), which routed worse in the channel box and was taken back (runs/stripe/routability.md) |
 | 4 | Out-of-context timing is run on seeds 1 and 2 only, and the stripe channel's margin over its 120 MHz is small (128.44 and 127.49 MHz at 2dd87ad and 5ef47b9, 125.28 and 125.41 at 17d689c) | Its worst path was from and to the correction unit's tables memory in the runs of the labeler's frame numbering change. At 3b96768 seed 1 gave 116.80 MHz on the same path, so the margin moves with placement. The stripe-to-sys FIFO of the pipeline is not an out-of-context unit (runs/release/1.4.md, runs/release/1.2.md) |
@@ -277,7 +289,7 @@ built, each with its reason.
 | 21 | The sys boxes of the floorplan never legalise, and the channel boxes with every cell held legalise on few seeds: 1 of 4 at 97c5a80, 0 of 1 at cd13f53, 3 of 4 at b6ac4f2; with the sys boxes none of 8 did | The static placer's global phase does not see regions; only its strict legaliser tests a site against a cell's region, by a growing random search that rips up other cells (read in the public nextpnr source, a later revision than 0.11.1); the lower and upper channel boxes overlap in rows 30 to 47. Holding only each channel's multipliers and block RAMs (`FLOORPLAN_KINDS="MULT18X18D DP16KD"`, the default of `make full` since 027971a) legalised on every placement tried since f302668 (33 placements, with the MAC block RAM box, the merge multiplier box and the variant block RAM box too) (runs/full/closure_b6ac4f2.md, runs/full/closure_97c5a80.md, runs/full/closure_cd13f53.md, runs/full/floorplan_legaliser.md, runs/full/closure_027971a.md) |
 | 22 | Every access in the variant's register window replies status 0, also to writes of read-only words and to unlisted addresses | As specified (Specification, MAC, and the interface document): the variant core returns no status, so a host reads a window word back to see whether a write took effect |
 | 23 | Routing does not repeat: the placements of release 1.0 equal those of 60157c3 byte for byte, but router1 gave other routings and figures (counting seed 1 sys_clk 136.33 then, 127.88 now) | Cause not found; the public nextpnr source hashes router1's arc key on a heap address, but the out-of-context runs repeated exactly. A seed fixes the placement only, so a routed figure is one sample (runs/release/1.0.md) |
-| 24 | `make release` ends with status 1 | Release 1.0: the event image's sustained run at the rated dose misses its rate (row 7), every other step passed (runs/release/1.0.md). The run of 17d689c: the release rule, the three sustained runs (they did not link) and the flash images (runs/release/1.2.md). The runs of 5ef47b9 and 2dd87ad: the rated-dose event rate (row 7); at 5ef47b9 also both four-state runs, mended at b02f0a4; the routing, rule and flash images of both had not finished when their sessions ended (runs/release/1.3.md, runs/release/1.4.md) |
+| 24 | `make release` ends with status 1 | Release 1.0: the event image's sustained run at the rated dose misses its rate (row 7), every other step passed (runs/release/1.0.md). The run of 17d689c: the release rule, the three sustained runs (they did not link) and the flash images (runs/release/1.2.md). The runs of 5ef47b9 and 2dd87ad: the rated-dose event rate (row 7); at 5ef47b9 also both four-state runs, mended at b02f0a4; the routing, rule and flash images of both had not finished when their sessions ended (runs/release/1.3.md, runs/release/1.4.md). The run of d4356cb: the rated-dose event rate (row 7); the release rule (counting committed seed missed); counting seed 4 and the flash images had not finished when this README was written (runs/release/1.5.md) |
 | 25 | Hot-pixel list: the refusal of a write in the first sys_clk cycle after a stripe reset was never produced, and the four newest hot-pixel cases (commit marker, short frame, reset around a queued word, delayed copies) ran in the CI trial at e1c72f6 but not in the release's CI step or coverage runs | The bench accepts either outcome of the first-cycle write, and in both images the write was accepted (doc/test_plan.rst, Hot-pixel list tests). The cases were written while the release of 17d689c routed |
 | 26 | The hot-pixel walk is among the worst stripe_clk paths at full size: in the release 1.1 run event seed 3 missed stripe_clk (89.28 MHz) on sequencer.frame_start into a correction unit's tables memory address (11.00 ns, 3 LUT); channel 7's arrive_row reaches channel 4's walk (10.01 to 10.62 ns, the latter on counting seed 1 of 17d689c, which met stripe_clk) | Synthesis moved the walk address register into the block RAM's address register, so its next value, which depends on frame_start from the sequencer, is one net to all eight channels; and the row register of the key compare is equal in the eight channels, so one register serves all. Fix specified (runs/release/1.1.md, section 3) and not built: restart the walk from each channel's registered frame_start and make the compare's row and column own registers of each channel |
 | 27 | The golden image of the specification (the counting image of release 1.0, SHA-256 3ac72b9f...3b92d8) cannot be rebuilt byte for byte from committed files, since routing does not repeat (row 23), and its only copy, in a build cache, is gone | No bitstream is committed. `make release` takes it from GOLDEN_BIT when given and otherwise puts the counting image of its own run in its place (flow/release.sh); the run of 17d689c had neither, so no flash image was built |
@@ -291,7 +303,8 @@ built, each with its reason.
 | 37 | Labeler limits found while mending its frame numbering: under a sustained flood several frames in a row can find all four frame tags held and lose every blob, counted as label overflows, which the model does not reproduce; the labeler's four-entry request queue and the correction unit's four-entry frame-end queue rest on bounds that were not proven from the sequencer's timing; EDGE, FRAME_START and FRAME_END entries are not counted against the 512-entry work queue | Found by reading the RTL and by the stripe unit cases (specification, Labeling). No top-level case drives these regimes |
 | 38 | The receive parser compares bytes up to byte 41 of a command frame with the previous frame's needed length, so a truncated command frame after a frame with an IP length of 24 or less, or of 65,520 or more, can pass the length check | Found by reading rtl/mac/frame_parser.sv when its compares were registered (behaviour unchanged, 0 differences in 24,598 random frames against the previous parser); not simulated as a fault. The fix is in the shell's MAC and not built |
 | 39 | Testbench limits: markers are matched to the last frame of their number synced before them, so a marker delayed past a stripe reset can be matched to a later frame of the same number; during LOCAL_IP writes and for 20 us after, the host model accepts the old address; the marker timestamp check allows 2.5 us; the mixed-address and after_sync lateness checks were not seen to fail; the seam overload cases allow late loss counts in up to 12 dark frames after an overloaded frame; the sustained track cases use the plain sensor's noise (6 ADU peak, about 2 ADU rms) rather than the track model's 3 ADU rms; `make -C tests/tb run` reuses a BUILD folder built for the other VARIANT, and then every case fails; no top-level case looks a marker up more than 13 frame starts after its frame's start (sweep_marker_frame_table at most 4, event_held_marker_frame_table 12, event_lag_limit_frame_table 13), so the frame table's entries 14 to 63 starts back are exercised only by the control unit testbench. The event image cannot be driven further while the link runs: a marker at the sort's lag limit waits at most for a stripe-to-sys FIFO full of seven-event records (about 7.4 us at 32 sys_clk cycles a record), and the ring reserve is used up only by a burst of markers of frames not held, which started after the frame at the limit | doc/test_plan.rst |
-| 40 | The SRAM controller with the counting core missed its out-of-context target on seed 2 of the release run of 2dd87ad (164.72 MHz against 167; seed 1 178.19) | The path runs from the frame end through the sweep start and the swap-held test into the enable of frames_in_fraction (6.07 ns, 5 LUT, 4.78 ns of it routing). That logic did not change in the run; the same wrapper reached 177.71 and 175.13 MHz at 5ef47b9, so the figure moved with placement. Not mended: a registered swap decision would shorten it (runs/release/1.4.md) |
+| 40 | The SRAM controller with the counting core misses its out-of-context target on seed 2 (164.72 MHz against 167, seed 1 178.19) in the release runs of d4356cb and 2dd87ad; `make ooc` ends with status 1 on it since f970664 | The path runs from the frame end through the sweep start and the swap-held test into the enable of frames_in_fraction (6.07 ns, 5 LUT, 4.78 ns of it routing), through the compare of the saturating count. That logic did not change in the two runs; the same wrapper reached 177.71 and 175.13 MHz at 5ef47b9, so the figure moves with placement. Not mended (runs/release/1.5.md, runs/release/1.4.md) |
+| 41 | The frame table's lookup missed sys_clk by 0.04 ns on the counting image's committed seed 1 (124.38 MHz) and on event seed 2 (124.46 MHz) at d4356cb (8.04 ns on both) | The variant core's frame register addresses the table's 64-entry tag memory in distributed RAM in the shell's control unit without a register between, and the tag compare sets the hit register: 8 LUT, 6.20 ns of routing. The same path takes up to 7.93 ns on the other finished runs of both images. A register on the asked frame in the control unit would add a cycle to the answer, a shell change that needs a new map (runs/release/1.5.md) |
 
 ## Layout
 

@@ -173,6 +173,6 @@ same wrapper reached 177.71 and 175.13 MHz.
 - The bitstreams were not loaded into a device.
 - No ECO or metal-change script exists for this design, so none is kept.
 
-Placement pictures: runs/release/counting_1.4_placed.png and
-runs/release/event_1.4_placed.png (seed 1 of each image, from the placed
-netlist, boxes drawn). They replace the pictures of the run of 5ef47b9.
+Placement pictures of seed 1 of each image, from the placed netlist, were
+committed with this record at d4356cb and replaced by those of the run of
+d4356cb (runs/release/1.5.md).
