@@ -306,12 +306,29 @@ module variant_core
     end
   end
 
-  // Frame ends are at least nine words apart, so the swap condition is
-  // registered without ever being stale at a frame end.
+  // Frame ends are at least nine words apart, so the swap condition and the
+  // saturating counts' next values are registered without ever being stale
+  // at a frame end.
+  logic [15:0] frames_in_fraction_next;
+  logic        swaps_held_full;
+
   always_ff @(posedge sys_clk) begin
     swap_due <= mode == MODE_ACCUMULATE
                 && 17'(frames_in_fraction) + 17'd1 >= 17'(frames_per_fraction);
+    frames_in_fraction_next <= frames_in_fraction == 16'hFFFF ? frames_in_fraction
+                                                               : frames_in_fraction + 1'b1;
+    swaps_held_full <= swaps_held == '1;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge sys_clk) begin
+    if (!sys_reset && frame_end && frames_in_fraction_next != (frames_in_fraction == 16'hFFFF
+        ? frames_in_fraction : frames_in_fraction + 1'b1))
+      $error("frames_in_fraction_next is stale at a frame end");
+    if (!sys_reset && frame_end && swaps_held_full != (swaps_held == '1))
+      $error("swaps_held_full is stale at a frame end");
+  end
+`endif
   assign sweep_start = frame_end && swap_due && !sweep_busy;
 
   // A fraction is numbered by its first frame, which is known only at that
@@ -353,11 +370,10 @@ module variant_core
           frames_in_fraction <= '0;
           swap_held          <= 1'b0;
         end else begin
-          if (swap_due && !swap_held && swaps_held != '1) swaps_held <= swaps_held + 1'b1;
+          if (swap_due && !swap_held && !swaps_held_full) swaps_held <= swaps_held + 1'b1;
           swap_held          <= swap_due;
           fraction_number    <= sweep_number;
-          frames_in_fraction <= frames_in_fraction == 16'hFFFF ? frames_in_fraction
-                                                                : frames_in_fraction + 1'b1;
+          frames_in_fraction <= frames_in_fraction_next;
         end
       end
 
