@@ -315,20 +315,19 @@ module variant_core
   always_ff @(posedge sys_clk) begin
     swap_due <= mode == MODE_ACCUMULATE
                 && 17'(frames_in_fraction) + 17'd1 >= 17'(frames_per_fraction);
-    frames_in_fraction_next <= frames_in_fraction == 16'hFFFF ? frames_in_fraction
-                                                               : frames_in_fraction + 1'b1;
+    frames_in_fraction_next <= add_saturating16(frames_in_fraction, 16'd1);
     swaps_held_full <= swaps_held == '1;
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge sys_clk) begin
-    if (!sys_reset && frame_end && frames_in_fraction_next != (frames_in_fraction == 16'hFFFF
-        ? frames_in_fraction : frames_in_fraction + 1'b1))
+    if (!sys_reset && frame_end && frames_in_fraction_next != add_saturating16(frames_in_fraction, 16'd1))
       $error("frames_in_fraction_next is stale at a frame end");
     if (!sys_reset && frame_end && swaps_held_full != (swaps_held == '1))
       $error("swaps_held_full is stale at a frame end");
   end
 `endif
+
   assign sweep_start = frame_end && swap_due && !sweep_busy;
 
   // A fraction is numbered by its first frame, which is known only at that
