@@ -232,7 +232,7 @@ d4356cb (runs/release/1.5.md).
 | MAC core | 167 MHz | 181.65, 178.44 MHz | 2,764 | met |
 | counting core | 167 MHz | 176.06, 177.78 MHz | 3,713 | met |
 | event core | 167 MHz | 183.32, 183.02 MHz | 1,618 | met |
-| SRAM controller with counting core | 167 MHz | 178.19, **164.72** MHz | 3,680 | missed on seed 2 (known issue 40); 178.57, 175.13 MHz and 3,704 at 4dad9b0 |
+| SRAM controller with counting core | 167 MHz | 178.19, **164.72** MHz | 3,680 | missed on seed 2 (known issue 40); 176.68, 178.19 MHz and 3,678 at e0c427a |
 
 The stripe channel at STRIPE 7 reached 126.21 and 128.04 MHz at bc64de6
 (runs/stripe/timing.md), before the hot-pixel list.
@@ -303,7 +303,7 @@ built, each with its reason.
 | 37 | Labeler limits found while mending its frame numbering: under a sustained flood several frames in a row can find all four frame tags held and lose every blob, counted as label overflows, which the model does not reproduce; the labeler's four-entry request queue and the correction unit's four-entry frame-end queue rest on bounds that were not proven from the sequencer's timing; EDGE, FRAME_START and FRAME_END entries are not counted against the 512-entry work queue | Found by reading the RTL and by the stripe unit cases (specification, Labeling). No top-level case drives these regimes |
 | 38 | The receive parser compares bytes up to byte 41 of a command frame with the previous frame's needed length, so a truncated command frame after a frame with an IP length of 24 or less, or of 65,520 or more, can pass the length check | Found by reading rtl/mac/frame_parser.sv when its compares were registered (behaviour unchanged, 0 differences in 24,598 random frames against the previous parser); not simulated as a fault. The fix is in the shell's MAC and not built |
 | 39 | Testbench limits: markers are matched to the last frame of their number synced before them, so a marker delayed past a stripe reset can be matched to a later frame of the same number; during LOCAL_IP writes and for 20 us after, the host model accepts the old address; the marker timestamp check allows 2.5 us; the mixed-address and after_sync lateness checks were not seen to fail; the seam overload cases allow late loss counts in up to 12 dark frames after an overloaded frame; the sustained track cases use the plain sensor's noise (6 ADU peak, about 2 ADU rms) rather than the track model's 3 ADU rms; `make -C tests/tb run` reuses a BUILD folder built for the other VARIANT, and then every case fails; no top-level case looks a marker up more than 13 frame starts after its frame's start (sweep_marker_frame_table at most 4, event_held_marker_frame_table 12, event_lag_limit_frame_table 13), so the frame table's entries 14 to 63 starts back are exercised only by the control unit testbench. The event image cannot be driven further while the link runs: a marker at the sort's lag limit waits at most for a stripe-to-sys FIFO full of seven-event records (about 7.4 us at 32 sys_clk cycles a record), and the ring reserve is used up only by a burst of markers of frames not held, which started after the frame at the limit | doc/test_plan.rst |
-| 40 | The SRAM controller with the counting core missed its out-of-context target on seed 2 (164.72 MHz against 167, seed 1 178.19) in the release runs of d4356cb and 2dd87ad, on the fraction control; `make ooc` ends with status 1 on such a miss since f970664 | The path ran from the frame end through the sweep start and the swap-held test into the enable of frames_in_fraction (6.07 ns, 5 LUT, 4.78 ns of it routing), through the compare of the saturating count. Mended at 4dad9b0 (the saturating next values registered ahead of the frame end, checked in simulation): 178.57 and 175.13 MHz on seeds 1 and 2, counting unit testbench 48 passed and top level 60 passed with the two known misses. Not yet in a release run or a full-size layout (runs/release/1.5.md, runs/release/1.4.md) |
+| 40 | The SRAM controller with the counting core missed its out-of-context target on seed 2 (164.72 MHz against 167, seed 1 178.19) in the release runs of d4356cb and 2dd87ad, on the fraction control; `make ooc` ends with status 1 on such a miss since f970664 | The path ran from the frame end through the sweep start and the swap-held test into the enable of frames_in_fraction (6.07 ns, 5 LUT, 4.78 ns of it routing), through the compare of the saturating count. Mended at 4dad9b0 (the saturating next values registered ahead of the frame end, checked in simulation) and written with the core's saturating adder at e0c427a: 176.68 and 178.19 MHz on seeds 1 and 2 at e0c427a, counting unit testbench 48 passed and top level 60 passed with the two known misses. Not yet in a release run or a full-size layout (runs/release/1.5.md, runs/release/1.4.md) |
 | 41 | The frame table's lookup missed sys_clk by 0.04 ns on the counting image's committed seed 1 (124.38 MHz) and on event seed 2 (124.46 MHz) at d4356cb (8.04 ns on both) | The variant core's frame register addresses the table's 64-entry tag memory in distributed RAM in the shell's control unit without a register between, and the tag compare sets the hit register: 8 LUT, 6.20 ns of routing. The same path takes up to 7.93 ns on the other finished runs of both images. A register on the asked frame in the control unit would add a cycle to the answer, a shell change that needs a new map (runs/release/1.5.md) |
 
 ## Layout
